@@ -1,0 +1,471 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports of ``dmt_dsp`` and ``dmt_lane``
+and at the registers. It is complete enough to write a testbench from.
+Times are in cycles of the named clock unless a unit is given.
+
+Top ports
+---------
+
+All ports of ``dmt_dsp`` are active high unless the name ends in ``_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``pll_a``
+     - in
+     - 1
+     -
+     - south
+     - full-rate converter clock, 1.125 GHz
+   * - ``pll_b``
+     - in
+     - 1
+     -
+     - south
+     - reduced-rate converter clock, 750 MHz
+   * - ``phy_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - PHY reset: closes every lane clock and resets every lane
+   * - ``dac_data_0`` to ``dac_data_7``
+     - out
+     - 16
+     - ``lane_clk_N``
+     - south
+     - two DAC samples a cycle, first sample in bits 7:0
+   * - ``adc_data_0`` to ``adc_data_7``
+     - in
+     - 16
+     - ``lane_clk_N``
+     - south
+     - two ADC samples a cycle, first sample in bits 7:0
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - north
+     - fabric clock, 1.0 GHz
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - fabric reset: resets the fabric side and every lane
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``fab_clk``
+     - north
+     - host transmit data
+   * - ``s_axis_tdest``
+     - in
+     - 3
+     - ``fab_clk``
+     - north
+     - lane of the beat
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1
+     - ``fab_clk``
+     - north
+     - host transmit handshake; ``s_axis_tready`` comes from a flop
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``fab_clk``
+     - north
+     - host receive data
+   * - ``m_axis_tid``
+     - out
+     - 3
+     - ``fab_clk``
+     - north
+     - lane that received the beat
+   * - ``m_axis_tvalid``, ``m_axis_tready``
+     - out, in
+     - 1
+     - ``fab_clk``
+     - north
+     - host receive handshake
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - ``fab_clk``
+     - north
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - ``fab_clk``
+     - north
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``fab_clk``
+     - north
+     - interrupt, active high, level
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - north
+     - scan shift clock, 200 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - selects ``scan_clk`` for every flop; changes only while ``scan_clk`` is low
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - north
+     - shift enable
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``
+     - in, out
+     -
+     - ``scan_clk``
+     - north
+     - chains 4N to 4N+3 run through lane N, chains 32 to 35 through the top
+
+Every host, AHB and interrupt port is registered at the north edge. The
+converter buses of lane N leave the south edge under that lane.
+
+Lane ports
+----------
+
+``dmt_lane`` is placed eight times. Its ``cfg_*`` inputs come from fabric
+registers and are quasi-static: software changes them only while the lane
+is disabled or in reset, so the lane reads them without a synchronizer. Its
+``ctl_*`` inputs are fabric levels that the lane synchronizes itself. Its
+``sts_*`` outputs are synchronized at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``lane_clk``
+     - in
+     - 1
+     - south
+     - lane clock from the top's switch
+   * - ``lane_rst_n``
+     - in
+     - 1
+     - south
+     - lane reset, asserted asynchronously, released through the lane's synchronizer
+   * - ``dac_data``
+     - out
+     - 16
+     - south
+     - two DAC samples a cycle, first in bits 7:0
+   * - ``adc_data``
+     - in
+     - 16
+     - south
+     - two ADC samples a cycle, first in bits 7:0
+   * - ``rate_sel``
+     - out
+     - 1
+     - south
+     - clock the lane asks for: 0 ``pll_a``, 1 ``pll_b``
+   * - ``txm_ren``, ``txm_raddr[5:0]``
+     - out
+     -
+     - north, west half
+     - TX SRAM read port
+   * - ``txm_rdata[63:0]``
+     - in
+     -
+     - north, west half
+     - TX SRAM read data, valid the cycle after ``txm_ren``
+   * - ``rxm_wen``, ``rxm_waddr[5:0]``, ``rxm_wdata[63:0]``
+     - out
+     -
+     - north, east half
+     - RX SRAM write port
+   * - ``tx_wptr[4:0]``
+     - in
+     -
+     - north
+     - TX FIFO write pointer, Gray code, fabric side
+   * - ``tx_rptr[4:0]``
+     - out
+     -
+     - north
+     - TX FIFO read pointer, Gray code, lane side
+   * - ``rx_wptr[4:0]``
+     - out
+     -
+     - north
+     - RX FIFO write pointer, Gray code, lane side
+   * - ``rx_rptr[4:0]``
+     - in
+     -
+     - north
+     - RX FIFO read pointer, Gray code, fabric side
+   * - ``cfg_rx_bitload[23:0]``
+     - in
+     -
+     - north
+     - bit loading of the 12 received slots, 2 bits a slot
+   * - ``cfg_tx_train[7:0]``
+     - in
+     -
+     - north
+     - training symbols sent after a reset, a re-acquire request or a rate switch
+   * - ``cfg_rx_train[7:0]``
+     - in
+     -
+     - north
+     - training symbols the receiver counts after its timing is acquired
+   * - ``cfg_guard[3:0]``
+     - in
+     -
+     - north
+     - training symbols sent before a rate switch
+   * - ``cfg_mu_shift[3:0]``
+     - in
+     -
+     - north
+     - equalizer step size, as a right shift
+   * - ``ctl_rate``
+     - in
+     - 1
+     - north
+     - rate asked for by software: 0 full, 1 reduced
+   * - ``ctl_rx_restart``
+     - in
+     - 1
+     - north
+     - toggles once for each receive-only re-acquire request
+   * - ``ctl_tx_train``
+     - in
+     - 1
+     - north
+     - while high, the transmitter sends only training symbols
+   * - ``sts_rate``
+     - out
+     - 1
+     - north
+     - rate in effect
+   * - ``sts_busy``
+     - out
+     - 1
+     - north
+     - a rate switch is in progress
+   * - ``sts_rx_locked``
+     - out
+     - 1
+     - north
+     - receive symbol timing acquired
+   * - ``sts_rx_trained``
+     - out
+     - 1
+     - north
+     - receiver training count has run out; data symbols are stored
+   * - ``sts_ready``
+     - out
+     - 1
+     - north
+     - lane out of reset with its FIFO pointers cleared; falls asynchronously with ``lane_rst_n``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - north
+     - test controls
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     -
+     - north
+     - the lane's four scan chains
+
+Host streams
+------------
+
+Transmit
+~~~~~~~~
+
+A beat on ``s_axis`` is accepted in a cycle where ``s_axis_tvalid`` and
+``s_axis_tready`` are both high. ``s_axis_tdest`` names the lane. The beat
+enters a skid register, and ``s_axis_tready`` is low in the next cycle while
+the skid register holds a beat that could not be passed on. A beat waits in
+the skid register while its lane's beat buffer is full or its lane is in
+reset, and the beats behind it wait too. Beats of one lane keep their order.
+
+The lane's bits are taken from the beats in order, least significant bit
+first. A symbol takes as many bits as the slots of ``TX_BITLOAD`` carry
+(``B`` bits, 2 to 72). Slot 0 takes the first bits. Within a slot the first
+half of its bits select the I level and the second half the Q level. A
+symbol is written into the TX FIFO only when all its ``B`` bits have arrived,
+so a transfer that ends in mid-symbol stays in the mapper until more beats
+follow. With all slots at 6 bits, 9 beats make exactly 8 symbols.
+
+Each lane's beat buffer holds 16 beats. At full rate a lane drains 4 bits a
+lane cycle, that is 4.5 bits a fabric cycle. A burst of N beats to one lane
+is accepted at one beat a cycle while N stays within the buffer's room plus
+what drains meanwhile, ``N <= 16 / (1 - 4.5/64)``, so a burst of 17 beats
+runs at line rate into an empty buffer. The stream then slows to the lane's
+own rate.
+
+Receive
+~~~~~~~
+
+``m_axis`` carries beats of received data symbols in order for each lane,
+least significant bit first, packed as on transmit. ``m_axis_tid`` gives the
+lane. A lane offers a beat once it has 64 bits. The arbiter serves lanes with
+a beat round robin, one beat a cycle, and holds ``m_axis_tdata``,
+``m_axis_tid`` and ``m_axis_tvalid`` steady while ``m_axis_tready`` is low.
+A received symbol that finds its RX FIFO full is dropped by the lane, and the
+later beats of that lane are shifted by its ``B`` bits.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:2]``. Only 32-bit accesses are
+defined: the size is not checked and byte lanes are not separate. Every
+access completes in one cycle with ``ahb_hresp`` low, except while the
+register file is in reset, when ``ahb_hreadyout`` is held low and the
+transfer waits (see Resets). Reads of unused addresses return 0, and writes
+to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x444D5408
+     - block identifier; bits 3:0 give the lane count
+   * - 0x004
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - bit N: lane N finished a rate switch; bit 8+N: lane N became trained
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - mask for ``IRQ_STATUS``; ``irq`` is high while any enabled bit is set
+   * - 0x100 + 0x20 N
+     - ``LANE_CTRL``
+     - RW
+     - 0
+     - bit 0 ``enable``, bit 1 ``rate`` (0 full, 1 reduced), bit 2 ``reset``, bit 3 ``tx_train``
+   * - 0x104 + 0x20 N
+     - ``LANE_CMD``
+     - WO
+     -
+     - writing 1 to bit 0 requests a receive-only re-acquire
+   * - 0x108 + 0x20 N
+     - ``TX_BITLOAD``
+     - RW
+     - 0xFFFFFF
+     - 2 bits a transmitted slot, slot 0 in bits 1:0: 0 off, 1 QPSK, 2 16-QAM, 3 64-QAM
+   * - 0x10C + 0x20 N
+     - ``RX_BITLOAD``
+     - RW
+     - 0xFFFFFF
+     - the same for received slots
+   * - 0x110 + 0x20 N
+     - ``TRAIN``
+     - RW
+     - 0x0044_2040
+     - bits 7:0 ``tx_train`` count, 15:8 ``rx_train`` count, 19:16 ``guard``, 23:20 ``mu_shift``
+   * - 0x114 + 0x20 N
+     - ``LANE_STATUS``
+     - RO
+     - 0
+     - bit 0 ``rate``, bit 1 ``busy``, bit 2 ``rx_locked``, bit 3 ``rx_trained``, bit 4 ``ready``
+
+Writes take effect in the cycle after the data phase. A read in the data
+phase of a write to the same address returns the old value. A write to
+``IRQ_STATUS`` in the cycle that a new event sets a bit leaves the bit set.
+
+Lane control
+~~~~~~~~~~~~
+
+A lane runs while ``enable`` is 1 and ``reset`` is 0. Otherwise it is held in
+reset and, once ``enable`` is 0, its clock is stopped at the root gate. The
+fabric side of a lane (its mapper, demapper and both FIFO pointers) is held
+in reset until the lane reports ``ready``, so both sides of each FIFO start
+empty together.
+
+Writing ``rate`` starts a rate switch. The lane finishes the symbol in
+progress, sends ``guard`` training symbols, asks its clock switch for the
+other clock, and then sends ``tx_train`` training symbols while its receiver
+re-acquires. ``busy`` is high from the request to the end of that training.
+A new ``rate`` value written while ``busy`` is high is taken when the switch
+in progress ends; the lane then switches again if the value differs from the
+rate in effect.
+
+``LANE_CMD`` restarts the receiver alone: its timing and its training count
+start again while the transmitter goes on. Setting ``tx_train`` makes the
+transmitter send training symbols for as long as it is set, so that the far
+end can re-acquire.
+
+``TX_BITLOAD``, ``RX_BITLOAD`` and ``TRAIN`` are read by the lane without
+synchronization. Change them only while the lane is disabled or in reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Scope
+     - Minimum low time
+     - After release
+   * - ``fab_rst_n``
+     - registers, router, arbiter, mappers, demappers and every lane
+     - 20 ns
+     - ``ahb_hreadyout`` and ``s_axis_tready`` rise 3 ``fab_clk`` cycles after the rising edge; every lane is disabled
+   * - ``phy_rst_n``
+     - every lane clock switch, every lane and, through ``ready``, every lane's fabric side
+     - 30 ns
+     - the ``pll_a`` leg of each enabled lane opens by handshake; the lane leaves reset 20 lane cycles after its clock runs
+   * - ``LANE_CTRL.reset``
+     - one lane and its fabric side; the lane clock keeps running
+     - 20 lane cycles and 4 ``fab_clk`` cycles
+     - the lane is ready 20 lane cycles after the bit is cleared, plus 2 ``fab_clk`` cycles of synchronization
+
+Each reset asserts asynchronously. A reset shorter than its minimum may
+leave a synchronizer or a handshake that it must clear in its old state. A
+lane in reset sends zero samples to its DAC and stores nothing. While the
+register file is in reset, an AHB transfer is held with ``ahb_hreadyout``
+low, and it completes once the reset has been released. While a lane is in
+reset, a host beat for it waits in the skid register.
+
+After every lane reset the transmitter sends ``tx_train`` training symbols
+before data, as after a switch.
+
+Test
+----
+
+In shift mode ``test_mode`` is 1 and ``scan_clk`` clocks every flop: each
+lane clock switch opens its scan leg, and ``fab_clk`` is replaced by
+``scan_clk`` at a static test mux. ``test_mode`` may change only while
+``scan_clk`` is low and every PLL leg has been given 4 of its own cycles to
+close or open.

@@ -1,0 +1,371 @@
+Specification
+=============
+
+The block is the digital core of an eight-lane VCSEL transceiver in ASAP7.
+Each lane carries one DFT-spread DMT link both ways. The hardened lane
+partition ``dmt_lane`` is placed eight times in a row along the south edge of
+the top level ``dmt_dsp``. The top holds the AHB-Lite registers, the host
+streams, the bit-loading mappers and demappers, the lane clock switches and
+16 two-clock SRAMs that carry symbols between ``fab_clk`` and each lane
+clock. Ports and registers are given in the Interface chapter.
+
+Symbols and rates
+-----------------
+
+A symbol is 32 real samples and a 4-sample cyclic prefix. The converters move
+two samples a lane cycle, so a symbol takes 18 lane cycles each way. Twelve
+data tones carry up to 6 bits each, 72 bits a symbol, which is 4 payload bits
+a lane cycle: 4.5 Gb/s per lane at 1.125 GHz and 3.0 Gb/s at 750 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bins
+     - Use
+   * - 0, 1, 15, 16
+     - zero
+   * - 2 to 5
+     - subband 0, slots 0 to 3, 4-point DFT
+   * - 6 to 13
+     - subband 1, slots 4 to 11, 8-point DFT
+   * - 14
+     - marker tone, differential BPSK
+
+Notation
+--------
+
+``WIDTH`` (written W below) is the internal word width, 10 unless the sizing
+section says otherwise, and 9 to 12 are accepted. Every value is a two's
+complement integer. A complex value has a real and an imaginary part of the
+same width.
+
+- ``rnd(v, s)`` is ``(v + 2**(s-1)) >> s`` with an arithmetic shift, for
+  ``s >= 1``, and ``v`` for ``s = 0``.
+- ``sat(v, n)`` clamps ``v`` to ``[-2**(n-1), 2**(n-1) - 1]``.
+- ``scale(v)`` takes a value in 10-bit units to W-bit units: ``v << (W-10)``
+  for W of 10 or more, ``v >> 1`` (arithmetic) for W = 9.
+- ``unscale(v)`` is the inverse for decisions: ``v >> (W-10)`` for W of 10 or
+  more, ``v << 1`` for W = 9.
+- Unless stated, each result is saturated to W bits with ``sat(., W)``.
+
+Points and words
+----------------
+
+A point is a complex value in 10-bit units. Points cross the SRAMs three to
+a 64-bit word: point p of the word has its real part in bits ``20p+9:20p``
+and its imaginary part in bits ``20p+19:20p+10``. Bits 63:60 are 0. A symbol
+is 4 words, word w holding slots ``3w`` to ``3w+2``, so each SRAM holds 16
+symbols at any W.
+
+A slot with ``b`` bits (0, 2, 4 or 6) uses ``b/2`` bits for each part. The
+part's bits ``g``, first bit as least significant, are a Gray code. Its level
+index is ``L = gray_to_binary(g)`` and its value is
+``(2L - (2**(b/2) - 1)) * step`` with step 64 (QPSK), 32 (16-QAM) or 16
+(64-QAM). The levels are therefore +-64, {+-32, +-96} and {+-16, +-48, +-80,
++-112}, and share the thresholds 0, +-32, +-64 and +-96. A slot that is off
+carries the point 0.
+
+Training symbol
+---------------
+
+The training symbol carries fixed points, with c = 90 (10-bit units):
+
+- subband 0, slots 0 to 3: ``c * (1, 1, 1, -1)``
+- subband 1, slots 4 to 11: ``c * (1, 1, 1, j, -1, 1, -1, j)``
+
+Both sequences have a flat DFT, so every data tone of a training symbol has
+magnitude 90 after the unitary spreading below (up to rounding). The same
+points serve as the receiver's reference.
+
+Transmit
+--------
+
+tx_fetch
+~~~~~~~~
+
+At the start of every symbol period tx_fetch decides between data and
+training. It sends a data symbol when the TX FIFO holds a complete symbol
+(read pointer behind the synchronized write pointer) and lane control does
+not ask for training. It then reads the 4 words of the symbol at addresses
+``{rptr[3:0], w[1:0]}``, passes 12 points on, and advances its Gray read
+pointer ``tx_rptr`` by one symbol after the last read. Otherwise it sends the
+training symbol. Points are taken to W bits with ``scale``.
+
+The marker m of symbol n is ``m[n] = m[n-1]`` for a data symbol and
+``-m[n-1]`` for a training symbol, with ``m = +1`` before the first symbol
+after reset. Bin 14 carries ``(m * scale(90), 0)``.
+
+spreader
+~~~~~~~~
+
+Subband 0, slots ``s0..s3``, gives bins 2 to 5 by a unitary 4-point DFT:
+``X[2+k] = rnd(sum_n s_n (-j)**(n k), 1)``.
+
+Subband 1, slots ``s0..s7`` (slots 4 to 11), gives bins 6 to 13 by a unitary
+8-point DFT, computed exactly as follows (r = 181, the 1/sqrt(2) of 8
+fractional bits):
+
+1. ``a_n = s_n + s_{n+4}``, ``b_n = s_n - s_{n+4}`` for n = 0 to 3.
+2. ``t_0 = b_0``, ``t_1 = rnd(b_1 (1 - j) r, 8)``, ``t_2 = -j b_2``,
+   ``t_3 = rnd(b_3 (-1 - j) r, 8)``.
+3. ``E_k = sum_n a_n (-j)**(n k)``, ``O_k = sum_n t_n (-j)**(n k)`` for
+   k = 0 to 3, without rounding.
+4. ``X[6+2k] = rnd(E_k r, 9)``, ``X[7+2k] = rnd(O_k r, 9)``.
+
+Intermediate values keep full precision. Only the outputs are saturated.
+
+herm_map
+~~~~~~~~
+
+The real 32-point inverse DFT of bins 0 to 16 (Hermitian) is computed by a
+16-point complex inverse DFT. For k = 0 to 15, with ``X[k]`` zero outside
+bins 2 to 14:
+
+- ``P = X[k] + conj(X[16-k])``, ``D = X[k] - conj(X[16-k])``
+- twiddle ``T_k = e**(+j 2 pi k / 32)`` with parts ``round(cos, sin * 2**(W-1))``,
+  held in W+1 bits
+- ``Re Z[k] = rnd(Re P * 2**(W-1) - Im(D T_k), W)``
+- ``Im Z[k] = rnd(Im P * 2**(W-1) + Re(D T_k), W)``
+
+where ``Re(D T) = Re D Re T - Im D Im T`` and
+``Im(D T) = Re D Im T + Im D Re T``. One complex multiply is used a cycle.
+Z[0] to Z[15] leave in natural order, one a cycle.
+
+ifft16
+~~~~~~
+
+A pipelined radix-2^2 single-path delay-feedback inverse FFT, one complex
+word a cycle. With input index ``k = 8 k1 + 4 k2 + k3`` (k1, k2 in {0, 1},
+k3 in 0..3) and output index ``m = m1 + 2 m2 + 4 m3``:
+
+1. stage 1 (BF2I, distance 8): ``A = rnd(v[k] + v[k+8], 1)`` and
+   ``rnd(v[k] - v[k+8], 1)``, giving the m1 = 0 and m1 = 1 halves.
+2. stage 2 (BF2II, distance 4): the second operand of the m1 = 1 half is
+   first multiplied by ``+j`` (exact); ``rnd(u + w, 1)`` and ``rnd(u - w, 1)``
+   give m2 = 0 and m2 = 1.
+3. twiddle: each value with inner index k3 and outer index ``e = m1 + 2 m2``
+   is multiplied by ``T = e**(+j 2 pi k3 e / 16)``, parts
+   ``round(cos, sin * 2**(W-1))`` in W+1 bits, result ``rnd(., W-1)``.
+4. stage 3 (BF2I, distance 2) with ``rnd(., 1)``, and stage 4 (BF2II,
+   distance 1, ``+j`` on the m1 = 1 half) without scaling.
+
+Each stage's result is saturated to W bits. The output is
+``z[m] = (1/8) sum_k Z[k] e**(+j 2 pi k m / 16)`` up to rounding, in
+bit-reversed order. ``z[m]`` carries samples ``x[2m]`` (real part) and
+``x[2m+1]`` (imaginary part).
+
+tx_prefix
+~~~~~~~~~
+
+tx_prefix buffers a whole symbol and sends ``x[28]`` to ``x[31]`` and then
+``x[0]`` to ``x[31]``, two samples a cycle, the earlier in ``dac_data[7:0]``.
+Each sample is ``sat(unscale(x), 8)``. The buffer reorders the IFFT output,
+and a second buffer lets one symbol be sent while the next is written. A lane
+in reset sends 0.
+
+Receive
+-------
+
+rx_capture
+~~~~~~~~~~
+
+``adc_data`` is captured on the falling edge of the lane clock and then on
+the rising edge. The first sample of a cycle is in bits 7:0.
+
+rx_timing
+~~~~~~~~~
+
+Symbol timing is found by prefix correlation. Samples are numbered from the
+start of acquisition. For each of the 36 offsets d, the metric is
+``C(d) = sum over 8 symbol periods of sum_{i=0..3} r[i0+i] r[i0+i+32]``, with
+``i0 = 36 q + d`` for period q, on the 8-bit samples. The chosen offset is
+the d of the largest C(d), the lowest d on a tie. Acquisition starts after
+reset, after a rate switch and on a receive restart, and ``rx_locked`` rises
+when it ends.
+
+rx_strip
+~~~~~~~~
+
+rx_strip drops the 4 prefix samples of each symbol that starts at the chosen
+offset and pairs the next 32 as ``z[m] = r[2m] + j r[2m+1]``, re-pairing
+across cycles when the offset is odd. Samples are taken to W bits with
+``scale``.
+
+fft16
+~~~~~
+
+The forward counterpart of ifft16, with ``-j`` in place of ``+j`` and twiddles
+``e**(-j 2 pi k3 e / 16)``. Only stage 1 scales (``rnd(., 1)``); stages 2, 3
+and 4 do not. Each stage saturates to W bits. The output is
+``Z[k] = (1/2) sum_m z[m] e**(-j 2 pi k m / 16)`` up to rounding.
+
+herm_unmap
+~~~~~~~~~~
+
+For k = 2 to 14, with ``P = Z[k] + conj(Z[16-k])``,
+``D = Z[k] - conj(Z[16-k])`` and ``T'_k = e**(-j 2 pi k / 32)``
+(W+1 bits as above):
+
+- ``Re Y[k] = rnd(Re P * 2**(W-1) + Im(D T'_k), W)``
+- ``Im Y[k] = rnd(Im P * 2**(W-1) - Re(D T'_k), W)``
+
+The bins leave one a cycle, bin 14 first and then bins 2 to 13, 13 cycles in
+each 18-cycle symbol period.
+
+equalizer
+~~~~~~~~~
+
+Each of the 12 data tones k has a complex coefficient ``C_k`` of W+6 bits with
+W+2 fractional bits, set to 1.0 (``2**(W+2)``) by reset. A rate switch and a
+receive restart keep the coefficients.
+
+- product: ``Re V = rnd(Re C Re Y - Im C Im Y, W+2)``,
+  ``Im V = rnd(Re C Im Y + Im C Re Y, W+2)``, saturated to W bits
+- error, from respread: ``E_k = V_k - R_k``, W+1 bits, not saturated
+- update: ``U = E conj(Y)``, that is ``Re U = Re E Re Y + Im E Im Y`` and
+  ``Im U = Im E Re Y - Re E Im Y``, then
+  ``C_k <= sat(C_k - rnd(U, mu_shift), W+6)``
+
+The coefficient that the update subtracts from is the one stored when the
+update is written, never the one that the product read. Tone k of symbol n is
+read at cycle t and its update is written at t + 23, while symbol n+1 reads
+tone k at t + 18. Each update therefore first acts on symbol n+2. The
+coefficients are updated on every symbol once timing is acquired.
+
+.. list-table:: Equalizer loop, for the first tone of subband 1
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Ends at
+   * - coefficient read, product
+     - 4
+     - t + 4
+   * - wait for the last tone of subband 1
+     - 7
+     - t + 11
+   * - despread, 8 points at once
+     - 3
+     - t + 14
+   * - slice
+     - 1
+     - t + 15
+   * - respread, error
+     - 4
+     - t + 19
+   * - update product, add, write
+     - 4
+     - t + 23
+
+Tones are updated one a cycle in arrival order, each 23 cycles after its
+read. Subband 0 is padded to the same 23 cycles. The marker bin leaves
+herm_unmap one cycle ahead of bin 2, so its decision is ready before subband
+0 is sliced.
+
+despread
+~~~~~~~~
+
+The inverse of the spreader, on the products V: subband 0 by
+``s_n = rnd(sum_k V_k j**(n k), 1)``; subband 1 by the 8-point scheme of the
+spreader with ``(1 + j)`` and ``(-1 + j)`` in step 2, ``+j b_2`` for ``t_2``,
+and ``j**(n k)`` in step 3, giving ``s_{2n} = rnd(E_n r, 9)`` and
+``s_{2n+1} = rnd(O_n r, 9)``.
+
+slicer
+~~~~~~
+
+The marker decision for symbol n is training when
+``Re Y14[n] Re Y14[n-1] + Im Y14[n] Im Y14[n-1] < 0`` and data otherwise, on
+the unequalized bin. Each despread slot is sliced per part on the grid of its
+bit loading, scaled to W bits: the decision is the nearest level, and a part
+beyond the outermost level takes that level. A slot that is off decides 0.
+For a training symbol the decisions are the training points. Until the
+receiver's training count has run out every symbol is taken as training.
+
+respread
+~~~~~~~~
+
+The decisions are spread again exactly as by the spreader, giving the
+reference ``R_k`` of each tone.
+
+rx_store
+~~~~~~~~
+
+Once the receiver is trained, each data symbol's 12 decisions are taken to
+10-bit units with ``unscale`` and written as 4 words at
+``{wptr[3:0], w[1:0]}``. The Gray write pointer ``rx_wptr`` advances after
+the fourth word. A symbol that finds the FIFO full is dropped.
+
+Lane control
+~~~~~~~~~~~~
+
+lane_ctrl holds the lane in reset for 20 cycles after ``lane_rst_n`` is
+released and its clock runs, then raises ``ready``. It synchronizes the
+``ctl_*`` inputs, counts training symbols, and sequences a rate switch: end
+of symbol, ``guard`` training symbols, ``rate_sel`` changed, 32 cycles for the
+switch, then ``tx_train`` training symbols with the receiver restarted. After
+every lane reset the transmitter sends ``tx_train`` training symbols and the
+receiver acquires.
+
+The receiver counts ``rx_train`` symbols after acquiring timing, taking each
+as training, and then uses the marker decisions. The transmitter's count must
+cover acquisition (8 symbols), the pipeline (2 symbols) and the receiver's
+count. The reset values (64 and 32) leave 22 symbols of margin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Modes
+   * - ``pll_a``
+     - port, south
+     - 0.8889
+     - full, reduced
+   * - ``pll_b``
+     - port, south
+     - 1.3333
+     - full, reduced
+   * - ``lane_clk_0`` to ``lane_clk_7``
+     - generated at each lane_clock output
+     - 0.8889 in full (from ``pll_a``), 1.3333 in reduced (from ``pll_b``)
+     - full, reduced
+   * - ``fab_clk``
+     - port, north
+     - 1.0
+     - full, reduced
+   * - ``scan_clk``
+     - port, north
+     - 5.0
+     - shift
+
+At the lane level the clock on ``lane_clk`` is named ``lane_clk`` in full and
+reduced and ``scan_clk`` in shift. ``fab_clk`` is asynchronous to every lane
+clock, and ``pll_a``, ``pll_b`` and ``scan_clk`` are asynchronous to each other.
+
+Each lane_clock has three legs, ``pll_a``, ``pll_b`` and ``scan_clk``, each
+behind an integrated clock gate, ORed into the lane clock. The enable of a PLL
+leg is synchronized in that leg's own clock (with an asynchronous clear from
+``phy_rst_n``) and opens only after the other PLL leg's enable, synchronized
+in the same clock, is seen closed. No phase is then shorter than the faster
+clock's half period (444 ps). Closing every leg is the root gate. The scan
+leg's enable is ``test_mode`` itself, which is static in shift, and the PLL
+legs see ``test_mode`` through their own synchronizers, so ``scan_clk`` must be
+low while ``test_mode`` changes. The lane clock drives the lane's ``lane_clk``
+pin, the TX SRAM's ``rclk`` and the RX SRAM's ``wclk``.
+
+Memories
+--------
+
+Each SRAM is the kit's ``fakeregfile_64x64``: 1R1W, 64 words of 64 bits,
+separate ``wclk`` and ``rclk``, 8.36 x 28 um, all pins on its west edge on M4.
+Its only timing view is typical (0.7 V, 25 C). The project writes its
+simulation model. The TX SRAM is written on ``fab_clk`` and read on the lane
+clock, and the RX SRAM the reverse. Writes use the full mask. The FIFO
+pointers count symbols (a 4-bit index and a wrap bit, Gray coded), so a word
+is never read while it can be written: the order of a read and a write of one
+word in the same cycle cannot arise.

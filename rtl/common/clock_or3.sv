@@ -1,0 +1,15 @@
+module clock_or3 (
+  input  logic a,
+  input  logic b,
+  input  logic c,
+  output logic y
+);
+
+  OR3x2_ASAP7_75t_SL u_or (
+    .A (a),
+    .B (b),
+    .C (c),
+    .Y (y)
+  );
+
+endmodule
