@@ -1,0 +1,570 @@
+import math
+from collections import Counter
+
+WIDTH = 10
+SLOTS = 12
+SYMBOL_SAMPLES = 36
+PREFIX = 4
+TRAINING_LEVEL = 90
+ROOT_HALF = 181
+ACQUIRE_PERIODS = 8
+STEPS = {2: 64, 4: 32, 6: 16}
+
+TRAINING_POINTS = [
+    (90, 0), (90, 0), (90, 0), (-90, 0),
+    (90, 0), (90, 0), (90, 0), (0, 90), (-90, 0), (90, 0), (-90, 0), (0, 90),
+]
+
+# saturation events by unit, cleared by the caller
+saturations = Counter()
+
+
+# arithmetic of the notation section
+
+def rnd(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value, bits, unit=None):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    if value > high:
+        saturations[unit] += 1
+        return high
+    if value < low:
+        saturations[unit] += 1
+        return low
+    return value
+
+
+def scale(value, width):
+    if width >= 10:
+        return value << (width - 10)
+    return value >> 1
+
+
+def unscale(value, width):
+    if width >= 10:
+        return value >> (width - 10)
+    return value << 1
+
+
+def round_half_up(value):
+    return math.floor(value + 0.5)
+
+
+# complex values as (re, im) pairs of integers
+
+def cadd(a, b):
+    return (a[0] + b[0], a[1] + b[1])
+
+
+def csub(a, b):
+    return (a[0] - b[0], a[1] - b[1])
+
+
+def cmul(a, b):
+    return (a[0] * b[0] - a[1] * b[1], a[0] * b[1] + a[1] * b[0])
+
+
+def conj(a):
+    return (a[0], -a[1])
+
+
+def cj(a, power):
+    # multiply by j**power, exact
+    power %= 4
+    if power == 0:
+        return a
+    if power == 1:
+        return (-a[1], a[0])
+    if power == 2:
+        return (-a[0], -a[1])
+    return (a[1], -a[0])
+
+
+def crnd(a, shift):
+    return (rnd(a[0], shift), rnd(a[1], shift))
+
+
+def csat(a, bits, unit=None):
+    return (sat(a[0], bits, unit), sat(a[1], bits, unit))
+
+
+def cscale(a, factor):
+    return (a[0] * factor, a[1] * factor)
+
+
+def twiddle(index, size, sign, width):
+    # e**(sign j 2 pi index / size) with parts in W+1 bits
+    angle = 2.0 * math.pi * index / size
+    unit = 1 << (width - 1)
+    return (round_half_up(math.cos(angle) * unit), round_half_up(sign * math.sin(angle) * unit))
+
+
+# host side
+
+def gray_to_binary(code):
+    value = code
+    shift = code >> 1
+    while shift:
+        value ^= shift
+        shift >>= 1
+    return value
+
+
+def binary_to_gray(value):
+    return value ^ (value >> 1)
+
+
+def slot_bits(bitload):
+    return [2 * ((bitload >> (2 * slot)) & 3) for slot in range(SLOTS)]
+
+
+def symbol_bits(bitload):
+    return sum(slot_bits(bitload))
+
+
+def slot_levels(bits):
+    half = bits // 2
+    count = 1 << half
+    return [(2 * level - (count - 1)) * STEPS[bits] for level in range(count)]
+
+
+def beats_to_bits(beats):
+    bits = []
+    for beat in beats:
+        bits.extend((beat >> position) & 1 for position in range(64))
+    return bits
+
+
+def bits_to_beats(bits):
+    beats = []
+    for start in range(0, len(bits) - 63, 64):
+        beats.append(sum(bit << position for position, bit in enumerate(bits[start:start + 64])))
+    return beats
+
+
+def pack_words(points):
+    words = []
+    for word in range(4):
+        value = 0
+        for place in range(3):
+            re, im = points[3 * word + place]
+            value |= (re & 0x3FF) << (20 * place)
+            value |= (im & 0x3FF) << (20 * place + 10)
+        words.append(value)
+    return words
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def unpack_words(words):
+    points = []
+    for word in words:
+        for place in range(3):
+            points.append((signed(word >> (20 * place), 10), signed(word >> (20 * place + 10), 10)))
+    return points
+
+
+def part_value(code, bits):
+    half = bits // 2
+    level = gray_to_binary(code)
+    return (2 * level - ((1 << half) - 1)) * STEPS[bits]
+
+
+def part_code(value, bits):
+    half = bits // 2
+    level = (value // STEPS[bits] + (1 << half) - 1) // 2
+    return binary_to_gray(level)
+
+
+def mapper(beats, bitload):
+    """Host beats to TX FIFO words, 4 a symbol; a trailing part symbol stays behind."""
+    widths = slot_bits(bitload)
+    total = sum(widths)
+    stream = beats_to_bits(beats)
+    words = []
+    symbols = []
+    position = 0
+    while position + total <= len(stream):
+        points = []
+        for bits in widths:
+            if bits == 0:
+                points.append((0, 0))
+                continue
+            half = bits // 2
+            field = stream[position:position + bits]
+            position += bits
+            code_i = sum(bit << place for place, bit in enumerate(field[:half]))
+            code_q = sum(bit << place for place, bit in enumerate(field[half:]))
+            points.append((part_value(code_i, bits), part_value(code_q, bits)))
+        symbols.append(points)
+        words.extend(pack_words(points))
+    return words, symbols, len(stream) - position
+
+
+def demapper(words, bitload):
+    """Decision words back to a bit stream and whole 64-bit beats."""
+    widths = slot_bits(bitload)
+    bits = []
+    for start in range(0, len(words), 4):
+        points = unpack_words(words[start:start + 4])
+        for slot, width in enumerate(widths):
+            if width == 0:
+                continue
+            half = width // 2
+            for part in points[slot]:
+                code = part_code(part, width)
+                bits.extend((code >> place) & 1 for place in range(half))
+    return bits_to_beats(bits), bits
+
+
+# transmit
+
+def tx_fetch(words, marker, width):
+    """Data symbol when words are given, else training; returns slots, marker and bin 14."""
+    if words is None:
+        points = TRAINING_POINTS
+        marker = -marker
+    else:
+        points = unpack_words(words)
+    slots = [(scale(re, width), scale(im, width)) for re, im in points]
+    bin14 = (marker * scale(TRAINING_LEVEL, width), 0)
+    return slots, marker, bin14
+
+
+def dft4(values, sign):
+    # sum_n v_n (sign j)**(n k), full precision
+    return [
+        (sum(cj(values[n], sign * n * k)[0] for n in range(4)),
+         sum(cj(values[n], sign * n * k)[1] for n in range(4)))
+        for k in range(4)
+    ]
+
+
+def dft8(values, sign, width, unit):
+    # sign -1 forward (spreader), +1 inverse (despread)
+    a = [cadd(values[n], values[n + 4]) for n in range(4)]
+    b = [csub(values[n], values[n + 4]) for n in range(4)]
+    t = [
+        b[0],
+        crnd(cmul(b[1], (ROOT_HALF, sign * ROOT_HALF)), 8),
+        cj(b[2], sign),
+        crnd(cmul(b[3], (-ROOT_HALF, sign * ROOT_HALF)), 8),
+    ]
+    even = dft4(a, sign)
+    odd = dft4(t, sign)
+    out = []
+    for k in range(4):
+        out.append(csat(crnd(cscale(even[k], ROOT_HALF), 9), width, unit))
+        out.append(csat(crnd(cscale(odd[k], ROOT_HALF), 9), width, unit))
+    return out
+
+
+def spreader(slots, width, unit="spreader"):
+    """12 slots to the tones of bins 2 to 13."""
+    low = [csat(crnd(value, 1), width, unit) for value in dft4(slots[:4], -1)]
+    high = dft8(slots[4:], -1, width, unit)
+    return low + high
+
+
+def herm_map(tones, bin14, width):
+    """Bins 2 to 14 to the 16 complex inputs of the inverse FFT."""
+    bins = [(0, 0)] * 17
+    bins[2:14] = tones
+    bins[14] = bin14
+    unit = 1 << (width - 1)
+    out = []
+    for k in range(16):
+        mirror = conj(bins[16 - k])
+        p = cadd(bins[k], mirror)
+        d = csub(bins[k], mirror)
+        dt = cmul(d, twiddle(k, 32, 1, width))
+        re = rnd(p[0] * unit - dt[1], width)
+        im = rnd(p[1] * unit + dt[0], width)
+        out.append(csat((re, im), width, "herm_map"))
+    return out
+
+
+def radix22(values, sign, shifts, width, unit):
+    """Radix-2^2 decimation in frequency, natural order in and out."""
+    # input index k = 8 k1 + 4 k2 + k3, output m = m1 + 2 m2 + 4 (c + 2 d)
+    stage1 = {}
+    for k2 in range(2):
+        for k3 in range(4):
+            u = values[4 * k2 + k3]
+            w = values[8 + 4 * k2 + k3]
+            stage1[0, k2, k3] = csat(crnd(cadd(u, w), shifts[0]), width, unit)
+            stage1[1, k2, k3] = csat(crnd(csub(u, w), shifts[0]), width, unit)
+
+    stage2 = {}
+    for m1 in range(2):
+        for k3 in range(4):
+            u = stage1[m1, 0, k3]
+            w = cj(stage1[m1, 1, k3], sign * m1)
+            stage2[m1, 0, k3] = csat(crnd(cadd(u, w), shifts[1]), width, unit)
+            stage2[m1, 1, k3] = csat(crnd(csub(u, w), shifts[1]), width, unit)
+
+    rotated = {}
+    for m1 in range(2):
+        for m2 in range(2):
+            for k3 in range(4):
+                factor = twiddle(k3 * (m1 + 2 * m2), 16, sign, width)
+                product = crnd(cmul(stage2[m1, m2, k3], factor), width - 1)
+                rotated[m1, m2, k3] = csat(product, width, unit)
+
+    out = [None] * 16
+    for m1 in range(2):
+        for m2 in range(2):
+            stage3 = {}
+            for low in range(2):
+                u = rotated[m1, m2, low]
+                w = rotated[m1, m2, 2 + low]
+                stage3[0, low] = csat(crnd(cadd(u, w), shifts[2]), width, unit)
+                stage3[1, low] = csat(crnd(csub(u, w), shifts[2]), width, unit)
+            for c in range(2):
+                u = stage3[c, 0]
+                w = cj(stage3[c, 1], sign * c)
+                first = csat(crnd(cadd(u, w), shifts[3]), width, unit)
+                second = csat(crnd(csub(u, w), shifts[3]), width, unit)
+                out[m1 + 2 * m2 + 4 * c] = first
+                out[m1 + 2 * m2 + 4 * (c + 2)] = second
+    return out
+
+
+def ifft16(values, width):
+    """z[m] = (1/8) sum_k Z[k] e**(+j 2 pi k m / 16), natural order."""
+    return radix22(values, 1, (1, 1, 1, 0), width, "ifft16")
+
+
+def tx_prefix(values, width):
+    """36 DAC samples of one symbol, prefix first."""
+    samples = []
+    for re, im in values:
+        samples.append(re)
+        samples.append(im)
+    ordered = samples[32 - PREFIX:] + samples
+    return [sat(unscale(sample, width), 8, "tx_prefix") for sample in ordered]
+
+
+def dac_words(samples):
+    return [(samples[2 * n] & 0xFF) | ((samples[2 * n + 1] & 0xFF) << 8) for n in range(len(samples) // 2)]
+
+
+def transmit_symbol(words, marker, width):
+    slots, marker, bin14 = tx_fetch(words, marker, width)
+    tones = spreader(slots, width)
+    inputs = herm_map(tones, bin14, width)
+    outputs = ifft16(inputs, width)
+    return tx_prefix(outputs, width), marker
+
+
+def transmit_lane(fifo, symbols, width=WIDTH, tx_train=64, training_at=()):
+    """Sample stream of one lane from reset; fifo is a list of 4-word symbols."""
+    pending = list(fifo)
+    marker = 1
+    stream = []
+    kinds = []
+    for index in range(symbols):
+        training = index < tx_train or index in training_at or not pending
+        words = None if training else pending.pop(0)
+        samples, marker = transmit_symbol(words, marker, width)
+        stream.extend(samples)
+        kinds.append("training" if training else "data")
+    return stream, kinds
+
+
+# channel for end-to-end runs
+
+def channel(samples, taps=(1,), shift=0, noise=0.0, seed=1, delay=0):
+    """8-bit ADC samples: FIR of integer taps over 2**shift, noise in ADC steps."""
+    import numpy
+    source = [0] * delay + list(samples)
+    generator = numpy.random.default_rng(seed)
+    disturbance = generator.standard_normal(len(source)) * noise
+    out = []
+    for n in range(len(source)):
+        total = 0
+        for lag, tap in enumerate(taps):
+            if n - lag >= 0:
+                total += tap * source[n - lag]
+        value = total / (1 << shift) + disturbance[n]
+        out.append(sat(round_half_up(value), 8, "channel"))
+    return out
+
+
+# receive
+
+def acquisition_length():
+    return SYMBOL_SAMPLES * (ACQUIRE_PERIODS - 1) + (SYMBOL_SAMPLES - 1) + PREFIX + 32
+
+
+def rx_timing(samples, metric="correlation"):
+    """Offset of the largest prefix correlation over 8 periods, lowest on a tie.
+
+    The metric "difference" is the alternative that takes the smallest
+    sum of (r[i] - r[i+32])**2 instead, also lowest on a tie.
+    """
+    metrics = []
+    for offset in range(SYMBOL_SAMPLES):
+        total = 0
+        for period in range(ACQUIRE_PERIODS):
+            first = SYMBOL_SAMPLES * period + offset
+            for i in range(PREFIX):
+                if metric == "difference":
+                    total -= (samples[first + i] - samples[first + i + 32]) ** 2
+                else:
+                    total += samples[first + i] * samples[first + i + 32]
+        metrics.append(total)
+    best = max(metrics)
+    return metrics.index(best), metrics
+
+
+def first_symbol(offset):
+    # first symbol that starts after the last sample of acquisition
+    end = acquisition_length()
+    period = -(-(end - offset) // SYMBOL_SAMPLES)
+    return offset + SYMBOL_SAMPLES * period
+
+
+def rx_strip(samples, start, width):
+    body = samples[start + PREFIX:start + SYMBOL_SAMPLES]
+    return [(scale(body[2 * m], width), scale(body[2 * m + 1], width)) for m in range(16)]
+
+
+def fft16(values, width):
+    """Z[k] = (1/2) sum_m z[m] e**(-j 2 pi k m / 16), natural order."""
+    return radix22(values, -1, (1, 0, 0, 0), width, "fft16")
+
+
+def herm_unmap(values, width):
+    """16 FFT outputs to bins 2 to 14 (list indexed by bin, others None)."""
+    unit = 1 << (width - 1)
+    bins = [None] * 17
+    for k in range(2, 15):
+        mirror = conj(values[16 - k])
+        p = cadd(values[k], mirror)
+        d = csub(values[k], mirror)
+        dt = cmul(d, twiddle(k, 32, -1, width))
+        re = rnd(p[0] * unit + dt[1], width)
+        im = rnd(p[1] * unit - dt[0], width)
+        bins[k] = csat((re, im), width, "herm_unmap")
+    return bins
+
+
+def equalizer(coefficients, tones, width):
+    """Product V = C Y of the 12 tones."""
+    out = []
+    for c, y in zip(coefficients, tones):
+        product = crnd(cmul(c, y), width + 2)
+        out.append(csat(product, width, "equalizer"))
+    return out
+
+
+def equalizer_update(errors, tones, mu_shift):
+    """Rounded update rnd(E conj(Y), mu_shift) of each tone."""
+    return [crnd(cmul(e, conj(y)), mu_shift) for e, y in zip(errors, tones)]
+
+
+def equalizer_write(coefficients, updates, width):
+    """Coefficient as stored at write time, less the update."""
+    return [csat(csub(c, u), width + 6, "coefficient") for c, u in zip(coefficients, updates)]
+
+
+def despread(products, width):
+    """Inverse of the spreader on the products of bins 2 to 13."""
+    low = [csat(crnd(value, 1), width, "despread") for value in dft4(products[:4], 1)]
+    high = dft8(products[4:], 1, width, "despread")
+    return low + high
+
+
+def slice_part(value, bits, width):
+    levels = [scale(level, width) for level in slot_levels(bits)]
+    index = 0
+    for lower, upper in zip(levels, levels[1:]):
+        # a part on a threshold takes the upper level
+        if 2 * value >= lower + upper:
+            index += 1
+    return levels[index]
+
+
+def marker_training(bin14, previous):
+    return bin14[0] * previous[0] + bin14[1] * previous[1] < 0
+
+
+def slicer(slots, bin14, previous, trained, bitload, width, invert_marker=False):
+    """Decisions and the training flag of one symbol."""
+    training = marker_training(bin14, previous)
+    if invert_marker:
+        training = not training
+    if not trained:
+        training = True
+    if training:
+        return [(scale(re, width), scale(im, width)) for re, im in TRAINING_POINTS], True
+    decisions = []
+    for value, bits in zip(slots, slot_bits(bitload)):
+        if bits == 0:
+            decisions.append((0, 0))
+        else:
+            decisions.append((slice_part(value[0], bits, width), slice_part(value[1], bits, width)))
+    return decisions, False
+
+
+def respread(decisions, width):
+    return spreader(decisions, width, "respread")
+
+
+def rx_store(decisions, width):
+    """4 RX FIFO words of one data symbol."""
+    return pack_words([(unscale(re, width), unscale(im, width)) for re, im in decisions])
+
+
+def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4, invert_marker=False,
+                 timing="correlation"):
+    """Receive from acquisition on; returns stored words and one record a symbol."""
+    offset, metrics = rx_timing(samples, timing)
+    start = first_symbol(offset)
+    coefficients = [(1 << (width + 2), 0)] * SLOTS
+    pending = None
+    previous = (0, 0)
+    count = 0
+    stored = []
+    records = []
+    while start + SYMBOL_SAMPLES <= len(samples):
+        inputs = rx_strip(samples, start, width)
+        outputs = fft16(inputs, width)
+        bins = herm_unmap(outputs, width)
+        tones = bins[2:14]
+        read = coefficients
+        products = equalizer(read, tones, width)
+        slots = despread(products, width)
+        trained = count >= rx_train
+        decisions, training = slicer(slots, bins[14], previous, trained, bitload, width, invert_marker)
+        references = respread(decisions, width)
+        errors = [csub(v, r) for v, r in zip(products, references)]
+        update = equalizer_update(errors, tones, mu_shift)
+
+        # update of the symbol before lands after this read
+        if pending is not None:
+            coefficients = equalizer_write(coefficients, pending, width)
+        pending = update
+
+        if trained and not training:
+            stored.extend(rx_store(decisions, width))
+        records.append({
+            "start": start, "bins": bins, "products": products, "slots": slots,
+            "decisions": decisions, "training": training, "trained": trained,
+            "coefficients": read, "errors": errors,
+        })
+        previous = bins[14]
+        count += 1
+        start += SYMBOL_SAMPLES
+    return stored, records, offset, metrics
