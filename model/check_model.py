@@ -110,6 +110,8 @@ LINKS = [
     {"channel": "echo", "noise": 1.0},
     {"channel": "inverted", "noise": 1.0},
     {"channel": "quadrature", "noise": 0.5, "timing": "difference", "tx_train": 255},
+    {"channel": "echo", "noise": 1.0, "bitload": gen_cases.bitload_of(gen_cases.MIXED_CODES)},
+    {"channel": "through", "noise": 0.5, "width": 9, "bitload": 0xAAAAAA},
     {"channel": "echo", "noise": 0.5, "width": 11},
     {"channel": "inverted", "noise": 0.5, "width": 12, "mu_shift": 6},
 ]
@@ -125,7 +127,6 @@ def link_errors(settings, symbols, fault=None):
 
 
 def plant(fault):
-    """Replace one unit by a wrong one; returns the undo."""
     if fault == "twiddle":
         original = model.herm_unmap
 
@@ -161,8 +162,8 @@ def check_links(symbols, fault=None):
     try:
         for settings in LINKS:
             result = link_errors(settings, symbols, fault)
-            label = "link %s, width %d, noise %.1f" % (settings["channel"], settings.get("width", 10),
-                                                         settings["noise"])
+            label = "link %s, width %d, bit loading 0x%06x, noise %.1f" % (
+                settings["channel"], settings.get("width", 10), settings.get("bitload", 0xFFFFFF), settings["noise"])
             check(label, result["bit_errors"] == 0 and result["stored_symbols"] == result["data_symbols"],
                   "%d of %d bits wrong, %d of %d symbols stored, EVM %.1f dB"
                   % (result["bit_errors"], result["bits"], result["stored_symbols"], result["data_symbols"],

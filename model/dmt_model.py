@@ -187,7 +187,7 @@ def part_code(value, bits):
 
 
 def mapper(beats, bitload):
-    """Host beats to TX FIFO words, 4 a symbol; a trailing part symbol stays behind."""
+    # a part symbol at the end stays behind
     widths = slot_bits(bitload)
     total = sum(widths)
     stream = beats_to_bits(beats)
@@ -212,7 +212,6 @@ def mapper(beats, bitload):
 
 
 def demapper(words, bitload):
-    """Decision words back to a bit stream and whole 64-bit beats."""
     widths = slot_bits(bitload)
     bits = []
     for start in range(0, len(words), 4):
@@ -230,7 +229,7 @@ def demapper(words, bitload):
 # transmit
 
 def tx_fetch(words, marker, width):
-    """Data symbol when words are given, else training; returns slots, marker and bin 14."""
+    # no words means a training symbol
     if words is None:
         points = TRAINING_POINTS
         marker = -marker
@@ -270,14 +269,12 @@ def dft8(values, sign, width, unit):
 
 
 def spreader(slots, width, unit="spreader"):
-    """12 slots to the tones of bins 2 to 13."""
     low = [csat(crnd(value, 1), width, unit) for value in dft4(slots[:4], -1)]
     high = dft8(slots[4:], -1, width, unit)
     return low + high
 
 
 def herm_map(tones, bin14, width):
-    """Bins 2 to 14 to the 16 complex inputs of the inverse FFT."""
     bins = [(0, 0)] * 17
     bins[2:14] = tones
     bins[14] = bin14
@@ -295,7 +292,6 @@ def herm_map(tones, bin14, width):
 
 
 def radix22(values, sign, shifts, width, unit):
-    """Radix-2^2 decimation in frequency, natural order in and out."""
     # input index k = 8 k1 + 4 k2 + k3, output m = m1 + 2 m2 + 4 (c + 2 d)
     stage1 = {}
     for k2 in range(2):
@@ -341,12 +337,10 @@ def radix22(values, sign, shifts, width, unit):
 
 
 def ifft16(values, width):
-    """z[m] = (1/8) sum_k Z[k] e**(+j 2 pi k m / 16), natural order."""
     return radix22(values, 1, (1, 1, 1, 0), width, "ifft16")
 
 
 def tx_prefix(values, width):
-    """36 DAC samples of one symbol, prefix first."""
     samples = []
     for re, im in values:
         samples.append(re)
@@ -368,7 +362,6 @@ def transmit_symbol(words, marker, width):
 
 
 def transmit_lane(fifo, symbols, width=WIDTH, tx_train=64, training_at=()):
-    """Sample stream of one lane from reset; fifo is a list of 4-word symbols."""
     pending = list(fifo)
     marker = 1
     stream = []
@@ -385,7 +378,7 @@ def transmit_lane(fifo, symbols, width=WIDTH, tx_train=64, training_at=()):
 # channel for end-to-end runs
 
 def channel(samples, taps=(1,), shift=0, noise=0.0, seed=1, delay=0):
-    """8-bit ADC samples: FIR of integer taps over 2**shift, noise in ADC steps."""
+    # taps over 2**shift, noise rms in ADC steps
     import numpy
     source = [0] * delay + list(samples)
     generator = numpy.random.default_rng(seed)
@@ -408,11 +401,7 @@ def acquisition_length():
 
 
 def rx_timing(samples, metric="correlation"):
-    """Offset of the largest prefix correlation over 8 periods, lowest on a tie.
-
-    The metric "difference" is the alternative that takes the smallest
-    sum of (r[i] - r[i+32])**2 instead, also lowest on a tie.
-    """
+    # "difference" is not specified: it takes the smallest sum of (r[i] - r[i+32])**2
     metrics = []
     for offset in range(SYMBOL_SAMPLES):
         total = 0
@@ -441,12 +430,11 @@ def rx_strip(samples, start, width):
 
 
 def fft16(values, width):
-    """Z[k] = (1/2) sum_m z[m] e**(-j 2 pi k m / 16), natural order."""
     return radix22(values, -1, (1, 0, 0, 0), width, "fft16")
 
 
 def herm_unmap(values, width):
-    """16 FFT outputs to bins 2 to 14 (list indexed by bin, others None)."""
+    # list indexed by bin
     unit = 1 << (width - 1)
     bins = [None] * 17
     for k in range(2, 15):
@@ -461,7 +449,6 @@ def herm_unmap(values, width):
 
 
 def equalizer(coefficients, tones, width):
-    """Product V = C Y of the 12 tones."""
     out = []
     for c, y in zip(coefficients, tones):
         product = crnd(cmul(c, y), width + 2)
@@ -470,17 +457,14 @@ def equalizer(coefficients, tones, width):
 
 
 def equalizer_update(errors, tones, mu_shift):
-    """Rounded update rnd(E conj(Y), mu_shift) of each tone."""
     return [crnd(cmul(e, conj(y)), mu_shift) for e, y in zip(errors, tones)]
 
 
 def equalizer_write(coefficients, updates, width):
-    """Coefficient as stored at write time, less the update."""
     return [csat(csub(c, u), width + 6, "coefficient") for c, u in zip(coefficients, updates)]
 
 
 def despread(products, width):
-    """Inverse of the spreader on the products of bins 2 to 13."""
     low = [csat(crnd(value, 1), width, "despread") for value in dft4(products[:4], 1)]
     high = dft8(products[4:], 1, width, "despread")
     return low + high
@@ -501,7 +485,6 @@ def marker_training(bin14, previous):
 
 
 def slicer(slots, bin14, previous, trained, bitload, width, invert_marker=False):
-    """Decisions and the training flag of one symbol."""
     training = marker_training(bin14, previous)
     if invert_marker:
         training = not training
@@ -523,13 +506,11 @@ def respread(decisions, width):
 
 
 def rx_store(decisions, width):
-    """4 RX FIFO words of one data symbol."""
     return pack_words([(unscale(re, width), unscale(im, width)) for re, im in decisions])
 
 
 def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4, invert_marker=False,
                  timing="correlation"):
-    """Receive from acquisition on; returns stored words and one record a symbol."""
     offset, metrics = rx_timing(samples, timing)
     start = first_symbol(offset)
     coefficients = [(1 << (width + 2), 0)] * SLOTS

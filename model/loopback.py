@@ -31,8 +31,7 @@ def decibels(ratio):
 
 
 def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, data_symbols=1000,
-             tx_train=64, rx_train=32, mu_shift=4, invert_marker=False, fault=None, timing="correlation"):
-    """One lane from reset: host beats, TX, channel, RX, demapper."""
+             tx_train=64, rx_train=32, mu_shift=4, invert_marker=False, timing="correlation"):
     settings = CHANNELS[channel] if isinstance(channel, str) else channel
     bits_per_symbol = model.symbol_bits(bitload)
     beats = random_beats(beats_for(data_symbols, bitload), seed)
@@ -42,9 +41,8 @@ def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, d
     model.saturations.clear()
     tail = 3
     samples, kinds = model.transmit_lane(fifo, tx_train + len(fifo) + tail, width, tx_train)
+    # training symbols never clip, so every clipped sample is a data sample
     clipped = model.saturations["tx_prefix"]
-    if fault == "dac_sign":
-        samples = [-sample for sample in samples]
 
     received = model.channel(samples, settings["taps"], settings["shift"], noise, seed + 1000, settings["delay"])
     adc_clipped = model.saturations["channel"]
@@ -77,7 +75,7 @@ def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, d
             error_power += power
             decision_power += sum(d[0] ** 2 + d[1] ** 2 for d in record["decisions"])
 
-    # converged once the EVM over the last 8 symbols stays below the limit
+    # converged where every later window of 8 symbols stays below the limit
     converged = None
     for index in range(len(symbol_power) - AVERAGE, -1, -1):
         if decibels(sum(symbol_power[index:index + AVERAGE]) / AVERAGE) > CONVERGED_DB:
@@ -88,7 +86,7 @@ def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, d
     return {
         "channel": channel, "width": width, "noise": noise, "offset": offset,
         "data_symbols": data, "stored_symbols": len(stored) // 4,
-        "clip_rate": clipped / len(samples), "clipped": clipped, "samples": len(samples),
+        "clip_rate": clipped / (model.SYMBOL_SAMPLES * data), "clipped": clipped,
         "adc_clipped": adc_clipped,
         "evm_db": decibels(error_power / decision_power) if decision_power else float("nan"),
         "converged": converged, "bits": len(sent_bits), "bit_errors": errors,
@@ -97,15 +95,25 @@ def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, d
 
 
 def noise_limit(channel, args, start, step=0.25):
-    """Smallest noise, on a grid, that gives a bit error."""
     noise = start
     while noise < 20.0:
         result = run_link(args.width, args.bitload, channel, noise, args.seed, args.symbols,
-                          mu_shift=args.mu_shift, timing=args.timing)
+                          tx_train=args.tx_train, mu_shift=args.mu_shift, timing=args.timing)
         if result["bit_errors"]:
             return noise, result
         noise += step
     return None, None
+
+
+def acquisition(channel, args):
+    settings = CHANNELS[channel]
+    samples, _ = model.transmit_lane([], 12, args.width, args.tx_train)
+    found = {}
+    for seed in range(args.acquire):
+        received = model.channel(samples, settings["taps"], settings["shift"], args.noise, seed, settings["delay"])
+        offset = model.rx_timing(received, args.timing)[0] - settings["delay"]
+        found[offset] = found.get(offset, 0) + 1
+    return " ".join("%d:%d" % item for item in sorted(found.items()))
 
 
 def main():
@@ -116,6 +124,8 @@ def main():
     parser.add_argument("--symbols", type=int, default=1000, help="data symbols a run")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--mu-shift", type=int, default=4)
+    parser.add_argument("--tx-train", type=int, default=64)
+    parser.add_argument("--acquire", type=int, metavar="SEEDS", help="only count the offsets found over SEEDS seeds")
     parser.add_argument("--timing", choices=("correlation", "difference"), default="correlation")
     parser.add_argument("--channel", action="append", choices=sorted(CHANNELS))
     parser.add_argument("--limit", action="store_true", help="also search the noise that first gives errors")
@@ -123,13 +133,20 @@ def main():
     args = parser.parse_args()
 
     names = args.channel or list(CHANNELS)
-    print("width %d, bit loading 0x%06X, noise %.2f, %d data symbols, seed %d, mu_shift %d, %s timing"
-          % (args.width, args.bitload, args.noise, args.symbols, args.seed, args.mu_shift, args.timing))
-    print("%-11s %6s %10s %9s %9s %9s %11s %s" % ("channel", "offset", "clip rate", "EVM dB",
-                                                   "converge", "stored", "bit errors", "saturations"))
+    print("width %d, bit loading 0x%06X, noise %.2f, %d data symbols, seed %d, tx_train %d, mu_shift %d, %s timing"
+          % (args.width, args.bitload, args.noise, args.symbols, args.seed, args.tx_train, args.mu_shift,
+             args.timing))
+    if args.acquire:
+        print("offsets found less the channel delay, with their counts")
+    else:
+        print("%-11s %6s %10s %9s %9s %9s %11s %s" % ("channel", "offset", "clip rate", "EVM dB",
+                                                       "converge", "stored", "bit errors", "saturations"))
     for name in names:
+        if args.acquire:
+            print("%-11s %s" % (name, acquisition(name, args)))
+            continue
         result = run_link(args.width, args.bitload, name, args.noise, args.seed, args.symbols,
-                          mu_shift=args.mu_shift, timing=args.timing)
+                          tx_train=args.tx_train, mu_shift=args.mu_shift, timing=args.timing)
         converged = "-" if result["converged"] is None else str(result["converged"])
         print("%-11s %6d %10.2e %9.1f %9s %9d %5d/%-6d %s" % (
             name, result["offset"], result["clip_rate"], result["evm_db"], converged,

@@ -1,0 +1,394 @@
+Reference model
+===============
+
+The reference model is a bit-exact fixed-point description of one lane and
+of the host mappers, written in Python 3 with NumPy. It follows the
+Specification chapter unit by unit, so that every RTL unit can be compared
+with the function of the same name. Values are Python integers, a complex
+value is a pair (real, imaginary), and every unit takes the word width W as
+an argument (9 to 12, default 10). The transmit chain has no state beyond the
+marker, so a symbol's DAC samples depend only on its four FIFO words and the
+marker of the symbol before it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Unit
+     - Output
+   * - ``mapper``
+     - top, transmit
+     - FIFO words, 4 a symbol, and the points of each symbol
+   * - ``tx_fetch``
+     - transmit
+     - 12 slots in W bits, the marker and bin 14
+   * - ``spreader``
+     - transmit
+     - tones of bins 2 to 13
+   * - ``herm_map``
+     - transmit
+     - 16 inputs of the inverse FFT
+   * - ``ifft16``
+     - transmit
+     - ``z[0]`` to ``z[15]`` in natural order
+   * - ``tx_prefix``
+     - transmit
+     - 36 DAC samples, prefix first
+   * - ``rx_timing``
+     - receive
+     - chosen offset and the 36 metrics
+   * - ``rx_strip``
+     - receive
+     - 16 FFT inputs of the symbol that starts at a given sample
+   * - ``fft16``
+     - receive
+     - ``Z[0]`` to ``Z[15]`` in natural order
+   * - ``herm_unmap``
+     - receive
+     - bins 2 to 14
+   * - ``equalizer``
+     - receive
+     - products V of the 12 tones
+   * - ``equalizer_update``, ``equalizer_write``
+     - receive
+     - rounded update ``rnd(E conj(Y), mu_shift)`` and the written coefficient
+   * - ``despread``
+     - receive
+     - 12 slot values
+   * - ``slicer``
+     - receive
+     - 12 decisions and the training flag
+   * - ``respread``
+     - receive
+     - references R of the 12 tones
+   * - ``rx_store``
+     - receive
+     - RX FIFO words of a data symbol
+   * - ``demapper``
+     - top, receive
+     - bit stream and whole 64-bit beats
+
+``transmit_lane`` and ``receive_lane`` chain the units for a whole lane from
+reset. The receive loop reads the coefficients of symbol n before it writes
+the update of symbol n-1, so the update of symbol n first acts on symbol n+2
+and is subtracted from the coefficient as stored at write time, as the
+equalizer section of the Specification chapter requires. Every saturation
+is counted by unit in ``dmt_model.saturations``.
+
+Readings
+--------
+
+Where the Specification chapter leaves a choice, the model reads it as
+follows. The RTL must take the same reading for the vectors to match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reading
+   * - all
+     - ``rnd`` and ``sat`` of a complex value act on each part. A product with
+       ``+j`` or ``-j`` is exact and is taken before any rounding.
+   * - all
+     - Twiddle parts are rounded half up. No twiddle of these sizes falls on
+       a tie.
+   * - ifft16, fft16
+     - The twiddle product is ``rnd(., W-1)`` and is saturated to W bits like
+       each butterfly stage. In stage 4 the factor ``+j`` (``-j`` in fft16)
+       goes on the second operand of the half that left stage 3 as a
+       difference.
+   * - tx_fetch
+     - The training points are taken to W bits with ``scale``, like data
+       points. The first training symbol after reset carries marker -1, so a
+       run of 64 training symbols ends on marker +1.
+   * - tx_prefix
+     - ``unscale`` truncates towards minus infinity for W above 10.
+   * - rx_timing
+     - Acquisition ends with sample 322 (counted from its start), the last
+       that the metric uses. The first symbol received is the first that
+       starts after it, at sample ``d + 324``, or at 323 for ``d = 35``.
+   * - slicer
+     - A part that lies exactly on a threshold takes the upper level. The
+       bin 14 value that the first symbol after lock compares with is 0, so
+       its marker decision is data. That symbol is taken as training by the
+       count in any case.
+   * - equalizer
+     - The update uses the unequalized bin Y of the same symbol, and every
+       symbol from the first after lock updates the coefficients.
+   * - rx_store
+     - The model's RX FIFO never fills.
+
+Running
+-------
+
+Every command runs from the top of the repository on ``python3`` or
+``/usr/bin/python3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``python3 model/check_model.py``
+     - self-check, exit status 1 on any failure
+   * - ``python3 model/check_model.py --plant marker``
+     - the link checks with a planted fault (``marker``, ``twiddle``,
+       ``update`` or ``gray``), which must fail
+   * - ``python3 model/gen_cases.py``
+     - rewrites every file in ``tests/cases``
+   * - ``python3 model/loopback.py``
+     - end-to-end figures, see below
+   * - ``python3 model/trace.py --case qam64 --symbol 2``
+     - every unit's output for one symbol, for comparison with an RTL unit
+
+The self-check compares each transform with ``numpy.fft`` at W of 24, 12, 10
+and 9 (the largest error is 5 steps, in fft16), runs the mappers both ways,
+regenerates the vectors into a scratch folder and compares them with
+``tests/cases``, runs eight links without a bit error, and plants four faults
+(inverted marker rule, conjugate twiddle in herm_unmap, wrong update sign,
+no Gray decoding) that must each give bit errors. With ``--plant marker`` it
+exits 1 with 13486 of 14400 bits wrong on the first link. It takes about
+3 seconds.
+
+Channel
+-------
+
+The end-to-end runs put a channel between the DAC samples of one lane and
+its ADC samples. The channel is an FIR of up to 4 integer taps over a power
+of two, a delay in samples and Gaussian noise from NumPy's seeded generator,
+given as an rms value in ADC steps. The result is rounded and clipped to
+8 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Taps
+     - Delay
+     - Phase of bins 2 to 14
+     - Gain of bins 2 to 14
+   * - ``through``
+     - 1
+     - 0
+     - 0
+     - 1
+   * - ``echo``
+     - (7, 1) / 8
+     - 2
+     - -3 to -8 degrees
+     - 0.76 to 0.99
+   * - ``quadrature``
+     - (1, 0, -1) / 2
+     - 1
+     - 90 degrees after one sample of delay
+     - 0.38 to 1
+   * - ``inverted``
+     - -1
+     - 3
+     - 180 degrees
+     - 1
+
+A run sends ``tx_train`` training symbols, the data symbols and 3 more
+training symbols. The beats are random (seeded), and bit errors count every
+wrong, missing or extra bit after the demapper. The EVM is taken at the
+slicer over the stored data symbols against their decisions. A run has
+converged at the first symbol after lock from which the EVM of every window
+of 8 symbols stays below -25 dB.
+
+Figures
+-------
+
+All figures are at W = 10 with the reset values of the ``TRAIN`` register
+(``tx_train`` 64, ``rx_train`` 32, ``mu_shift`` 4), 64-QAM on every slot,
+noise 1.0 and seed 1, unless the command says otherwise.
+
+``python3 model/loopback.py --symbols 5000 --limit`` gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Offset
+     - Clipped samples
+     - EVM (dB)
+     - Converged after (symbols)
+     - Bit errors
+     - First errors at noise
+   * - ``through``
+     - 0
+     - 0 of 180000
+     - -28.3
+     - 0
+     - 0 of 360000
+     - 1.75
+   * - ``echo``
+     - 2
+     - 0 of 180000
+     - -27.7
+     - 11
+     - 0 of 360000
+     - 1.50
+   * - ``quadrature``
+     - 18
+     - 0 of 180000
+     - -7.2
+     - never
+     - 221287 of 360000
+     - 1.00
+   * - ``inverted``
+     - 3
+     - 0 of 180000
+     - -28.6
+     - 22
+     - 0 of 360000
+     - 1.50
+
+Random 64-QAM data never reached the DAC limits in 180000 samples. The
+peaks of a symbol can exceed them, and the third symbol of the ``qam64``
+vectors was built to clip one sample. Without noise
+(``python3 model/loopback.py --noise 0 --symbols 2000``) the EVM is
+-34.2 dB on ``through`` and ``inverted`` and -31.7 dB on ``echo``, which is
+the floor that the rounding of the 10-bit datapath and the 8-bit converters
+leave. 64-QAM first shows errors near -25 dB.
+
+On ``quadrature`` the specified prefix correlation picks offset 18 instead
+of 0 or 1, and on ``echo`` it picks a wrong offset for about a quarter of
+the noise seeds. ``python3 model/loopback.py --acquire 200`` counts the
+offsets found over 200 seeds, less the channel delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Specified correlation
+     - Smallest ``sum (r[i] - r[i+32])**2`` (``--timing difference``)
+   * - ``through``
+     - 0 (200)
+     - 0 (200)
+   * - ``echo``
+     - 0 (154), 15 (7), 16 (39)
+     - 0 (200)
+   * - ``quadrature``
+     - 17 (87), 18 (113)
+     - 0 (200)
+   * - ``inverted``
+     - 0 (200)
+     - 0 (200)
+
+The training symbols repeat, so at a wrong offset the correlation measures
+the waveform against itself 4 samples earlier, and the prefix samples of the
+training symbol (-58, 3, 8, -4 at marker +1) carry little energy. The
+difference metric is not part of the specification and serves only to run
+the rest of the receiver on ``quadrature``. With it
+(``--timing difference --symbols 5000``) that channel gives 123 bit errors
+at an EVM of -25.9 dB, because its band edges are 8.3 dB down. Its weak
+tones also converge slowly: without noise the run has 56 bit errors in the
+first data symbols and converges after 132 symbols, and at noise 0.5 it is
+error-free with ``--tx-train 128`` (converged after 81 symbols, EVM
+-29.1 dB) but not with 64 (65 bit errors).
+
+The equalizer's step grows with W, since the coefficient has W+2 fractional
+bits while the update grows with the square of the signal's scale. Runs on
+``through`` and ``inverted`` over 2000 symbols
+(``python3 model/loopback.py --width W --symbols 2000 --channel through
+--channel inverted``) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - ``mu_shift``
+     - EVM (dB)
+     - Bit errors (of 144000)
+   * - 9
+     - 4
+     - -25.2, -25.7
+     - 5, 2
+   * - 10
+     - 4
+     - -28.3, -28.6
+     - 0, 0
+   * - 11
+     - 4
+     - -28.9, -28.9
+     - 0, 0
+   * - 12
+     - 4
+     - -14.6, -14.9
+     - 63109, 61371
+   * - 12
+     - 6
+     - -30.0, -30.0
+     - 0, 0
+
+At W = 12 the update with ``mu_shift`` 4 is unstable on 64-QAM data, and
+``mu_shift`` 6 gives the step that 4 gives at W = 10. At W = 9 the receiver
+drops the ADC's least significant bit, and 64-QAM shows errors even without
+noise (-28.5 dB, 1 bit error on ``inverted``), while 16-QAM runs error-free
+(``--width 9 --bitload 0xAAAAAA``).
+
+Test vectors
+------------
+
+``tests/cases`` holds the vectors for the testbench at W = 10, written by
+``python3 model/gen_cases.py``. Each file is plain hex for ``$readmemh``,
+one value a line, and starts with comment lines (``//``), the first naming
+the generator. The files of one bit loading share its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - ``TX_BITLOAD``
+     - Beats
+     - Symbols
+     - Bits left in the mapper
+   * - ``qam64``
+     - 0xFFFFFF
+     - 9
+     - 8
+     - 0
+   * - ``mixed``
+     - 0x639CE4
+     - 5
+     - 8
+     - 32
+   * - ``qpsk``
+     - 0x555555
+     - 4
+     - 10
+     - 16
+
+The ``mixed`` loading has slots 0, 4 and 9 off, slots 1, 6 and 11 at QPSK,
+slots 2, 7 and 10 at 16-QAM and slots 3, 5 and 8 at 64-QAM (36 bits). The
+first two ``qam64`` symbols put every slot on the corner -112-112j and on
++112+112j, and the third clips one DAC sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Values
+   * - ``bitload.hex``
+     - ``TX_BITLOAD`` of ``qam64``, ``mixed`` and ``qpsk``, 6 digits each
+   * - ``NAME_beats.hex``
+     - host beats of one lane in order, 16 digits each
+   * - ``NAME_words.hex``
+     - TX FIFO words that the mapper writes for the beats, 16 digits each,
+       word w of symbol s at FIFO address ``4 s + w`` from a cleared pointer
+   * - ``NAME_dac_plus.hex``
+     - ``dac_data`` of each data symbol with marker +1, 18 words of 4 digits
+       a symbol in the order sent, first sample in bits 7:0
+   * - ``NAME_dac_minus.hex``
+     - the same with marker -1
+   * - ``training_dac_plus.hex``, ``training_dac_minus.hex``
+     - ``dac_data`` of the training symbol with marker +1 and -1, 18 words
+
+After reset the transmitter sends ``tx_train`` training symbols with markers
+-1, +1, -1 and so on, so with an even count the data symbols that follow
+carry marker +1. Looped back without noise, the receiver stores the words
+of ``NAME_words.hex`` except for the clipped third ``qam64`` symbol, whose
+decisions are wrong in two slots.
