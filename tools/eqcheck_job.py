@@ -1,0 +1,82 @@
+"""Writes an eqcheck job that proves a layout netlist against the RTL reference."""
+
+import argparse
+import pathlib
+import re
+import shutil
+
+
+def drop_outputs(text, ports):
+    """Turns the named outputs of the netlist into plain wires."""
+    for port in ports:
+        header = re.compile(r"(module\s+\w+\s*\()([^;]*)(\);)", re.S)
+        text = header.sub(
+            lambda m: m.group(1)
+            + ",".join(p for p in m.group(2).split(",") if p.strip() != port)
+            + m.group(3),
+            text,
+            count=1,
+        )
+        text = re.sub(rf"\boutput(\s+\[[^\]]+\])?\s+{re.escape(port)}\s*;", rf"wire\1 {port};", text)
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--hints", required=True)
+    parser.add_argument("--clocks", required=True)
+    parser.add_argument("--held", default="")
+    parser.add_argument("--removed", default="")
+    parser.add_argument("--libs", required=True)
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("--budget", default="3600")
+    args = parser.parse_args()
+
+    folder = pathlib.Path(args.folder).resolve()
+    inputs = folder / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+    removed = args.removed.split()
+    netlist = pathlib.Path(args.netlist).read_text()
+    (inputs / "netlist.v").write_text(drop_outputs(netlist, removed))
+    hints = pathlib.Path(args.hints)
+    if not hints.is_dir():
+        raise SystemExit(f"eqcheck_job: no synthesis stages in {hints}")
+    shutil.copytree(hints, inputs / "stages", dirs_exist_ok=True)
+
+    reference = ["in/reference.v"]
+    if (inputs / "reference.v.boxes").exists():
+        reference.append("in/reference.v.boxes")
+    candidate = ["in/netlist.v"] + reference[1:]
+    held = dict(pair.split("=") for pair in args.held.split())
+    libs = [str(pathlib.Path(lib).resolve()) for lib in args.libs.split()]
+
+    def listing(items):
+        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    lines = [
+        "input_paths:",
+        f"  - {listing(reference)}",
+        f"  - {listing(candidate)}",
+        f"verilog_design1_top: '{args.top}'",
+        f"verilog_design2_top: '{args.top}'",
+        f"liberty_files: {listing(libs)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {listing(args.clocks.split())}",
+        "control_rule: off",
+        "hints: ['in/stages']",
+        f"budget_wall_s: {args.budget}",
+        f"threads: {args.threads}",
+        "report_json: 'report.json'",
+    ]
+    if held:
+        lines.append("constants: {" + ", ".join(f"{k}: {v}" for k, v in held.items()) + "}")
+    (folder / "job.yaml").write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
