@@ -1,0 +1,57 @@
+BUILD_DIR ?= build
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+LANE_DIR ?= $(BUILD_DIR)/lane
+TOP_DIR ?= $(BUILD_DIR)/top
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM_DIR THREADS
+
+.PHONY: FORCE synth-lane synth-top early-lane early-top
+.DEFAULT_GOAL := lane-place
+FORCE:
+
+# A stage's sum is rewritten only when the content of its inputs or its
+# settings change, and the stage depends on the sum, so new dates alone redo
+# nothing. $(1) holds the settings that count.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON_RTL := rtl/common/dmt_pkg.sv $(filter-out rtl/common/dmt_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+LANE_SDC := constraints/dmt_lane.sdc
+TOP_SDC := constraints/dmt_dsp.sdc
+
+include tools/tools.mk
+
+# synthesis
+
+$(SYNTH_DIR)/dmt_lane.sum: $(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(LANE_RTL))
+
+$(SYNTH_DIR)/dmt_lane.v: $(SYNTH_DIR)/dmt_lane.sum
+	$(call synthesize,dmt_lane,$(LANE_RTL),none,$(LANE_SDC))
+
+$(SYNTH_DIR)/dmt_dsp.sum: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) FORCE
+	$(call content_stamp,$(SYNTH_VERSION) $(TOP_RTL))
+
+$(SYNTH_DIR)/dmt_dsp.v: $(SYNTH_DIR)/dmt_dsp.sum
+	$(call synthesize,dmt_dsp,$(TOP_RTL),dmt_lane,$(TOP_SDC))
+
+synth-lane: $(SYNTH_DIR)/dmt_lane.v
+synth-top: $(SYNTH_DIR)/dmt_dsp.v
+
+include flow/lane.mk
+-include flow/top.mk
+
+# constraints and taps before routing
+
+early-lane: $(LANE_DIR)/5_place.def
+	signoff run signoff/dmt_lane.toml --early $<
+
+early-top: $(SYNTH_DIR)/dmt_dsp.v
+	signoff run signoff/dmt_dsp.toml --early $<
