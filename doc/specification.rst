@@ -175,11 +175,18 @@ the rising edge. The first sample of a cycle is in bits 7:0.
 rx_timing
 ~~~~~~~~~
 
-Symbol timing is found by prefix correlation. Samples are numbered from the
-start of acquisition. For each of the 36 offsets d, the metric is
-``C(d) = sum over 8 symbol periods of sum_{i=0..3} r[i0+i] r[i0+i+32]``, with
-``i0 = 36 q + d`` for period q, on the 8-bit samples. The chosen offset is
-the d of the largest C(d), the lowest d on a tie. Acquisition starts after
+Symbol timing is found by comparing each candidate prefix with the samples
+32 later. Samples are numbered from the start of acquisition. For each of the
+36 offsets d, the metric is
+``C(d) = sum over 8 symbol periods of sum_{i=0..3} (r[i0+i] - r[i0+i+32])**2``,
+with ``i0 = 36 q + d`` for period q, on the 8-bit samples. The chosen offset
+is the d of the smallest C(d), the lowest d on a tie.
+
+A plain correlation of the prefix with its copy is not used. Consecutive
+training symbols differ only in the marker, so at a wrong offset it compares
+the waveform with itself 4 samples earlier and can win. The model picked a
+wrong offset on a channel that turns the band by 90 degrees in every seed it
+ran, and the squared difference picked the right one in all of them. Acquisition starts after
 reset, after a rate switch and on a receive restart, and ``rx_locked`` rises
 when it ends.
 
@@ -224,7 +231,11 @@ receive restart keep the coefficients.
 - error, from respread: ``E_k = V_k - R_k``, W+1 bits, not saturated
 - update: ``U = E conj(Y)``, that is ``Re U = Re E Re Y + Im E Im Y`` and
   ``Im U = Im E Re Y - Re E Im Y``, then
-  ``C_k <= sat(C_k - rnd(U, mu_shift), W+6)``
+  ``C_k <= sat(C_k - rnd(U, mu_shift + W - 10), W+6)``
+
+The shift grows with W because U grows by two bits for each bit of W while
+the coefficient gains one fractional bit, so the step stays the same at
+every W.
 
 The coefficient that the update subtracts from is the one stored when the
 update is written, never the one that the product read. Tone k of symbol n is
@@ -276,9 +287,11 @@ slicer
 
 The marker decision for symbol n is training when
 ``Re Y14[n] Re Y14[n-1] + Im Y14[n] Im Y14[n-1] < 0`` and data otherwise, on
-the unequalized bin. Each despread slot is sliced per part on the grid of its
-bit loading, scaled to W bits: the decision is the nearest level, and a part
-beyond the outermost level takes that level. A slot that is off decides 0.
+the unequalized bin, with the previous bin 14 taken as 0 after a reset or
+restart. Each despread slot is sliced per part on the grid of its bit
+loading, scaled to W bits: the decision is the nearest level, a part exactly
+on a threshold takes the upper level, and a part beyond the outermost level
+takes that level. A slot that is off decides 0.
 For a training symbol the decisions are the training points. Until the
 receiver's training count has run out every symbol is taken as training.
 
@@ -309,8 +322,15 @@ receiver acquires.
 
 The receiver counts ``rx_train`` symbols after acquiring timing, taking each
 as training, and then uses the marker decisions. The transmitter's count must
-cover acquisition (8 symbols), the pipeline (2 symbols) and the receiver's
-count. The reset values (64 and 32) leave 22 symbols of margin.
+cover acquisition (8 symbol periods and up to 35 samples, so the first symbol
+received starts up to 324 samples after acquisition begins), the pipeline
+(2 symbols) and the receiver's count. The reset values (64 and 32) leave
+about 21 symbols of margin. The step is not normalized per tone, so a
+channel whose tones differ by 8 dB or more needs a larger ``tx_train`` and
+``rx_train`` (the model needed 132 symbols at an 8 dB tilt).
+
+At W = 9 ``scale`` drops the lowest ADC bit, and 64-QAM is not error-free
+even without noise. W = 9 carries 16-QAM and below.
 
 Clocks
 ------
