@@ -1,0 +1,140 @@
+module lane_port (
+  input  logic        fab_clk,
+  input  logic        port_rst,
+  input  logic        pll_a,
+  input  logic        pll_b,
+  input  logic        scan_clk,
+  input  logic        phy_rst_n,
+  input  logic        test_mode,
+  input  logic        lane_enable,
+  input  logic        push,
+  input  logic [63:0] push_data,
+  output logic        push_ready,
+  input  logic [23:0] tx_bitload,
+  input  logic [23:0] rx_bitload,
+  output logic        beat_valid,
+  output logic [63:0] beat_data,
+  input  logic        beat_ack,
+  output logic        status_rate,
+  output logic        status_busy,
+  output logic        status_rx_locked,
+  output logic        status_rx_trained,
+  output logic        status_ready,
+  output logic        lane_clk,
+  input  logic        rate_sel,
+  input  logic        txm_ren,
+  input  logic [5:0]  txm_raddr,
+  output logic [63:0] txm_rdata,
+  input  logic        rxm_wen,
+  input  logic [5:0]  rxm_waddr,
+  input  logic [63:0] rxm_wdata,
+  output logic [4:0]  tx_wptr,
+  input  logic [4:0]  tx_rptr,
+  input  logic [4:0]  rx_wptr,
+  output logic [4:0]  rx_rptr,
+  input  logic        sts_rate,
+  input  logic        sts_busy,
+  input  logic        sts_rx_locked,
+  input  logic        sts_rx_trained,
+  input  logic        sts_ready
+);
+
+  logic [4:0]  tx_rptr_sync;
+  logic [4:0]  rx_wptr_sync;
+
+  logic        tx_wen;
+  logic [5:0]  tx_waddr;
+  logic [63:0] tx_wdata;
+  logic        rx_ren;
+  logic [5:0]  rx_raddr;
+  logic [63:0] rx_rdata;
+
+  lane_clock u_lane_clock (
+    .pll_a     (pll_a),
+    .pll_b     (pll_b),
+    .scan_clk  (scan_clk),
+    .phy_rst_n (phy_rst_n),
+    .test_mode (test_mode),
+    .run       (lane_enable),
+    .rate_sel  (rate_sel),
+    .lane_clk  (lane_clk)
+  );
+
+  // pointers and status from the lane
+  sync_2ff #(
+    .BITS (5)
+  ) u_tx_rptr_sync (
+    .clk (fab_clk),
+    .d   (tx_rptr),
+    .q   (tx_rptr_sync)
+  );
+
+  sync_2ff #(
+    .BITS (5)
+  ) u_rx_wptr_sync (
+    .clk (fab_clk),
+    .d   (rx_wptr),
+    .q   (rx_wptr_sync)
+  );
+
+  sync_2ff #(
+    .BITS (5)
+  ) u_status_sync (
+    .clk (fab_clk),
+    .d   ({sts_ready, sts_rx_trained, sts_rx_locked, sts_busy, sts_rate}),
+    .q   ({status_ready, status_rx_trained, status_rx_locked, status_busy, status_rate})
+  );
+
+  // transmit
+  tx_mapper u_tx_mapper (
+    .clk        (fab_clk),
+    .rst        (port_rst),
+    .push       (push),
+    .push_data  (push_data),
+    .push_ready (push_ready),
+    .bitload    (tx_bitload),
+    .rptr_sync  (tx_rptr_sync),
+    .sram_wen   (tx_wen),
+    .sram_waddr (tx_waddr),
+    .sram_wdata (tx_wdata),
+    .wptr_gray  (tx_wptr)
+  );
+
+  sram_64x64 u_tx_sram (
+    .wclk  (fab_clk),
+    .wen   (tx_wen),
+    .waddr (tx_waddr),
+    .wdata (tx_wdata),
+    .rclk  (lane_clk),
+    .ren   (txm_ren),
+    .raddr (txm_raddr),
+    .rdata (txm_rdata)
+  );
+
+  // receive
+  sram_64x64 u_rx_sram (
+    .wclk  (lane_clk),
+    .wen   (rxm_wen),
+    .waddr (rxm_waddr),
+    .wdata (rxm_wdata),
+    .rclk  (fab_clk),
+    .ren   (rx_ren),
+    .raddr (rx_raddr),
+    .rdata (rx_rdata)
+  );
+
+  rx_demapper u_rx_demapper (
+    .clk        (fab_clk),
+    .rst        (port_rst),
+    .bitload    (rx_bitload),
+    .wptr_sync  (rx_wptr_sync),
+    .rptr_gray  (rx_rptr),
+    .sram_ren   (rx_ren),
+    .sram_raddr (rx_raddr),
+    .sram_rdata (rx_rdata),
+    .beat_valid (beat_valid),
+    .beat_data  (beat_data),
+    .beat_ack   (beat_ack)
+  );
+
+endmodule

@@ -1,0 +1,31 @@
+module reset_ctrl (
+  input  logic       clk,
+  input  logic       fab_rst_n,
+  input  logic       phy_rst_n,
+  input  logic [7:0] lane_enable,
+  input  logic [7:0] lane_reset,
+  input  logic [7:0] lane_ready,
+  output logic       fab_rst,
+  output logic [7:0] lane_rst_n,
+  output logic [7:0] port_rst
+);
+
+  logic fab_rst_sync_n;
+
+  reset_sync u_fab_sync (
+    .clk        (clk),
+    .rst_n      (fab_rst_n),
+    .rst_sync_n (fab_rst_sync_n)
+  );
+
+  assign fab_rst = !fab_rst_sync_n;
+
+  // both raw resets assert every lane reset at once; the lane's own synchronizer releases it
+  assign lane_rst_n = {8{fab_rst_n & phy_rst_n}} & lane_enable & ~lane_reset;
+
+  // fabric side of each lane, held until the lane reports ready
+  always_ff @(posedge clk) begin
+    port_rst <= {8{fab_rst}} | ~lane_ready;
+  end
+
+endmodule

@@ -1,0 +1,179 @@
+module rx_demapper (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [23:0] bitload,
+  input  logic [4:0]  wptr_sync,
+  output logic [4:0]  rptr_gray,
+  output logic        sram_ren,
+  output logic [5:0]  sram_raddr,
+  input  logic [63:0] sram_rdata,
+  output logic        beat_valid,
+  output logic [63:0] beat_data,
+  input  logic        beat_ack
+);
+
+  logic [3:0][5:0] word_codes;
+  logic [3:0][3:0] word_half_need;
+  logic [3:0][2:0] word_half_start2;
+
+  logic [4:0]      rptr;
+  logic [4:0]      rptr_next;
+  logic [1:0]      word;
+  logic            empty;
+  logic            issue;
+
+  logic            returning;
+  logic [5:0]      return_codes;
+  logic [3:0]      return_half_need;
+  logic [2:0]      return_half_start2;
+  logic [5:0]      field0;
+  logic [5:0]      field1;
+  logic [5:0]      field2;
+  logic [17:0]     return_bits;
+
+  logic            queue0_valid;
+  logic [17:0]     queue0_bits;
+  logic [3:0]      queue0_half_need;
+  logic            queue1_valid;
+  logic [17:0]     queue1_bits;
+  logic [3:0]      queue1_half_need;
+
+  logic [80:0]     acc;
+  logic [6:0]      acc_count;
+  logic [80:0]     acc_base;
+  logic [80:0]     acc_word;
+  logic            emit;
+  logic            append;
+
+  // A decision is a grid level, so the level index of h bits a part is the top h bits
+  // of the value plus 128, that is of the value with bit 7 inverted.
+  function automatic logic [2:0] part_gray(input logic [9:0] value, input logic [1:0] code);
+    logic [2:0] index;
+    index = {~value[7], value[6], value[5]};
+    case (code)
+      2'd1: part_gray = {2'b00, index[2]};
+      2'd2: part_gray = {1'b0, index[2], index[2] ^ index[1]};
+      default: part_gray = {index[2], index[2] ^ index[1], index[1] ^ index[0]};
+    endcase
+  endfunction
+
+  function automatic logic [5:0] slot_field(input logic [19:0] point, input logic [1:0] code);
+    logic [2:0] in_phase;
+    logic [2:0] quadrature;
+    in_phase = part_gray(point[9:0], code);
+    quadrature = part_gray(point[19:10], code);
+    case (code)
+      2'd0: slot_field = 6'd0;
+      2'd1: slot_field = {4'd0, quadrature[0], in_phase[0]};
+      2'd2: slot_field = {2'd0, quadrature[1:0], in_phase[1:0]};
+      default: slot_field = {quadrature, in_phase};
+    endcase
+  endfunction
+
+  // bits and slot offsets of each word, from the static bit loading
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      word_codes[index] = bitload[6*index +: 6];
+      word_half_start2[index] = 3'(bitload[6*index +: 2]) + 3'(bitload[6*index+2 +: 2]);
+      word_half_need[index] = 4'(word_half_start2[index]) + 4'(bitload[6*index+4 +: 2]);
+    end
+  end
+
+  // SRAM reads, at most two words returning or queued
+  assign empty = rptr_gray == wptr_sync;
+  assign issue = !rst && !empty && (2'(queue0_valid) + 2'(queue1_valid) + 2'(returning) <= 2'd1);
+  assign sram_ren = issue;
+  assign sram_raddr = {rptr[3:0], word};
+  assign rptr_next = rptr + 5'd1;
+
+  // the pointer steps at the edge that reads the symbol's last word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rptr <= '0;
+      rptr_gray <= '0;
+      word <= '0;
+      returning <= 1'b0;
+    end else begin
+      if (issue) begin
+        word <= word + 2'd1;
+      end
+      if (issue && word == 2'd3) begin
+        rptr <= rptr_next;
+        rptr_gray <= rptr_next ^ (rptr_next >> 1);
+      end
+      returning <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_codes <= word_codes[word];
+    return_half_need <= word_half_need[word];
+    return_half_start2 <= word_half_start2[word];
+  end
+
+  // demap the returning word and pack its slots' bits
+  assign field0 = slot_field(sram_rdata[19:0], return_codes[1:0]);
+  assign field1 = slot_field(sram_rdata[39:20], return_codes[3:2]);
+  assign field2 = slot_field(sram_rdata[59:40], return_codes[5:4]);
+  assign return_bits = 18'(field0) | (18'(field1) << {return_codes[1:0], 1'b0}) | (18'(field2) << {return_half_start2, 1'b0});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue0_valid <= 1'b0;
+      queue1_valid <= 1'b0;
+    end else if (append) begin
+      queue0_valid <= queue1_valid || returning;
+      queue1_valid <= queue1_valid && returning;
+    end else if (returning) begin
+      if (queue0_valid) begin
+        queue1_valid <= 1'b1;
+      end else begin
+        queue0_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append) begin
+      queue0_bits <= queue1_valid ? queue1_bits : return_bits;
+      queue0_half_need <= queue1_valid ? queue1_half_need : return_half_need;
+    end else if (!queue0_valid) begin
+      queue0_bits <= return_bits;
+      queue0_half_need <= return_half_need;
+    end
+    if (!queue1_valid || append) begin
+      queue1_bits <= return_bits;
+      queue1_half_need <= return_half_need;
+    end
+  end
+
+  // Beats leave from the low end. A word is appended below 64 bits, or in the cycle
+  // that a beat leaves, when it goes in at the count less 64, which is count[5:0].
+  assign emit = acc_count[6] && !beat_valid;
+  assign append = queue0_valid && (!acc_count[6] || emit);
+  assign acc_base = emit ? (acc >> 64) : acc;
+  assign acc_word = append ? (81'(queue0_bits) << acc_count[5:0]) : 81'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc <= '0;
+      acc_count <= '0;
+      beat_valid <= 1'b0;
+    end else begin
+      acc <= acc_base | acc_word;
+      acc_count <= acc_count - (emit ? 7'd64 : 7'd0) + (append ? {2'b00, queue0_half_need, 1'b0} : 7'd0);
+      if (emit) begin
+        beat_valid <= 1'b1;
+      end else if (beat_ack) begin
+        beat_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      beat_data <= acc[63:0];
+    end
+  end
+
+endmodule

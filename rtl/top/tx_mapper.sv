@@ -1,0 +1,193 @@
+module tx_mapper (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        push,
+  input  logic [63:0] push_data,
+  output logic        push_ready,
+  input  logic [23:0] bitload,
+  input  logic [4:0]  rptr_sync,
+  output logic        sram_wen,
+  output logic [5:0]  sram_waddr,
+  output logic [63:0] sram_wdata,
+  output logic [4:0]  wptr_gray
+);
+
+  logic [15:0][63:0] buffer;
+  logic [3:0]        buffer_wptr;
+  logic [3:0]        buffer_rptr;
+  logic [4:0]        buffer_count;
+  logic [4:0]        buffer_count_next;
+  logic              pop;
+
+  logic              head_valid;
+  logic [63:0]       head;
+
+  logic [3:0][5:0]   word_codes;
+  logic [3:0][3:0]   word_half_need;
+  logic [3:0][2:0]   word_half_start2;
+
+  logic [1:0]        word;
+  logic [1:0]        word_next;
+  logic [5:0]        codes;
+  logic [4:0]        need;
+  logic [3:0]        start2;
+
+  logic [80:0]       acc;
+  logic [6:0]        acc_count;
+  logic              full;
+  logic              take;
+  logic              load;
+
+  logic [17:0]       bits;
+  logic [5:0]        field1;
+  logic [5:0]        field2;
+  logic [4:0]        wptr;
+  logic [4:0]        wptr_next;
+  logic [4:0]        wptr_gray_early;
+
+  // Map one slot. field holds the slot's bits, first bit lowest, I part first. The
+  // level index L of a part gives (2L + 1) * 2**(7-h) - 128 for h bits a part, which
+  // is the index with a one appended and the top bit inverted.
+  function automatic logic [9:0] part_value(input logic [2:0] gray, input logic [1:0] code);
+    logic [7:0] offset;
+    case (code)
+      2'd1: offset = {gray[0], 7'b100_0000};
+      2'd2: offset = {gray[1], gray[1] ^ gray[0], 6'b10_0000};
+      default: offset = {gray[2], gray[2] ^ gray[1], gray[2] ^ gray[1] ^ gray[0], 5'b1_0000};
+    endcase
+    if (code == 2'd0) begin
+      part_value = 10'd0;
+    end else begin
+      part_value = {{3{~offset[7]}}, offset[6:0]};
+    end
+  endfunction
+
+  function automatic logic [19:0] slot_point(input logic [5:0] field, input logic [1:0] code);
+    logic [2:0] in_phase;
+    logic [2:0] quadrature;
+    case (code)
+      2'd1: begin
+        in_phase = {2'b00, field[0]};
+        quadrature = {2'b00, field[1]};
+      end
+      2'd2: begin
+        in_phase = {1'b0, field[1:0]};
+        quadrature = {1'b0, field[3:2]};
+      end
+      default: begin
+        in_phase = field[2:0];
+        quadrature = field[5:3];
+      end
+    endcase
+    slot_point = {part_value(quadrature, code), part_value(in_phase, code)};
+  endfunction
+
+  // beat buffer
+  assign pop = (buffer_count != 5'd0) && (!head_valid || load);
+  assign buffer_count_next = buffer_count + 5'(push) - 5'(pop);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      buffer[buffer_wptr] <= push_data;
+    end
+    if (pop) begin
+      head <= buffer[buffer_rptr];
+    end
+  end
+
+  // The router registers its push, so a beat it passes on lands one cycle after it saw
+  // push_ready. Ready therefore drops at 15 beats to leave room for that one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_wptr <= '0;
+      buffer_rptr <= '0;
+      buffer_count <= '0;
+      head_valid <= 1'b0;
+      push_ready <= 1'b0;
+    end else begin
+      buffer_wptr <= buffer_wptr + 4'(push);
+      buffer_rptr <= buffer_rptr + 4'(pop);
+      buffer_count <= buffer_count_next;
+      if (pop) begin
+        head_valid <= 1'b1;
+      end else if (load) begin
+        head_valid <= 1'b0;
+      end
+      push_ready <= buffer_count_next <= 5'd14;
+    end
+  end
+
+  // bits and slot offsets of each word, from the static bit loading
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      word_codes[index] = bitload[6*index +: 6];
+      word_half_start2[index] = 3'(bitload[6*index +: 2]) + 3'(bitload[6*index+2 +: 2]);
+      word_half_need[index] = 4'(word_half_start2[index]) + 4'(bitload[6*index+4 +: 2]);
+    end
+  end
+
+  // gearbox: take a word when its bits are in, else load the next beat behind them
+  assign full = wptr_gray_early == {~rptr_sync[4:3], rptr_sync[2:0]};
+  assign take = (acc_count >= 7'(need)) && !(word == 2'd0 && full);
+  assign load = (acc_count < 7'(need)) && head_valid;
+  assign word_next = rst ? 2'd0 : word + 2'(take);
+
+  always_ff @(posedge clk) begin
+    codes <= word_codes[word_next];
+    need <= {word_half_need[word_next], 1'b0};
+    start2 <= {word_half_start2[word_next], 1'b0};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc <= '0;
+      acc_count <= '0;
+      word <= '0;
+    end else begin
+      if (take) begin
+        acc <= acc >> need;
+        acc_count <= acc_count - 7'(need);
+      end else if (load) begin
+        acc <= acc | (81'(head) << acc_count);
+        acc_count <= acc_count + 7'd64;
+      end
+      word <= word_next;
+    end
+  end
+
+  // map the word's three slots
+  assign bits = acc[17:0];
+  assign field1 = 6'(bits >> {codes[1:0], 1'b0});
+  assign field2 = 6'(bits >> start2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sram_wen <= 1'b0;
+    end else begin
+      sram_wen <= take;
+    end
+    sram_waddr <= {wptr[3:0], word};
+    sram_wdata <= {4'd0, slot_point(field2, codes[5:4]), slot_point(field1, codes[3:2]), slot_point(bits[5:0], codes[1:0])};
+  end
+
+  // The symbol pointer steps with the last word's take, and its Gray copy for the lane
+  // one cycle later, in the cycle that the SRAM writes that word.
+  assign wptr_next = wptr + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wptr <= '0;
+      wptr_gray_early <= '0;
+      wptr_gray <= '0;
+    end else begin
+      if (take && word == 2'd3) begin
+        wptr <= wptr_next;
+        wptr_gray_early <= wptr_next ^ (wptr_next >> 1);
+      end
+      wptr_gray <= wptr_gray_early;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) push |-> buffer_count < 5'd16);
+
+endmodule
