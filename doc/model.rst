@@ -54,7 +54,7 @@ Units
      - products V of the 12 tones
    * - ``equalizer_update``, ``equalizer_write``
      - receive
-     - rounded update ``rnd(E conj(Y), mu_shift)`` and the written coefficient
+     - rounded update ``rnd(E conj(Y), mu_shift + W - 10)`` and the written coefficient
    * - ``despread``
      - receive
      - 12 slot values
@@ -110,14 +110,13 @@ follows. The RTL must take the same reading for the vectors to match.
      - Acquisition ends with sample 322 (counted from its start), the last
        that the metric uses. The first symbol received is the first that
        starts after it, at sample ``d + 324``, or at 323 for ``d = 35``.
-   * - slicer
-     - A part that lies exactly on a threshold takes the upper level. The
-       bin 14 value that the first symbol after lock compares with is 0, so
-       its marker decision is data. That symbol is taken as training by the
-       count in any case.
    * - equalizer
      - The update uses the unequalized bin Y of the same symbol, and every
        symbol from the first after lock updates the coefficients.
+   * - equalizer
+     - ``rnd`` is not defined for a negative shift, which the update reaches
+       only with ``mu_shift`` 0 at W = 9. The model stops with an error
+       there.
    * - rx_store
      - The model's RX FIFO never fills.
 
@@ -147,11 +146,13 @@ Every command runs from the top of the repository on ``python3`` or
 The self-check compares each transform with ``numpy.fft`` at W of 24, 12, 10
 and 9 (the largest error is 5 steps, in fft16), runs the mappers both ways,
 regenerates the vectors into a scratch folder and compares them with
-``tests/cases``, runs eight links without a bit error, and plants four faults
-(inverted marker rule, conjugate twiddle in herm_unmap, wrong update sign,
-no Gray decoding) that must each give bit errors. With ``--plant marker`` it
-exits 1 with 13486 of 14400 bits wrong on the first link. It takes about
-3 seconds.
+``tests/cases``. It then checks that rx_timing finds every delay from 0 to 35
+on each channel without noise and takes offset 0 when every metric is equal,
+loops the words of each vector case back without noise, runs eight links
+without a bit error, and plants four faults (inverted marker rule, conjugate
+twiddle in herm_unmap, wrong update sign, no Gray decoding) that must each
+give bit errors. With ``--plant marker`` it exits 1 with 13486 of 14400 bits
+wrong on the first link. It takes about 3 seconds.
 
 Channel
 -------
@@ -232,11 +233,11 @@ noise 1.0 and seed 1, unless the command says otherwise.
      - 0 of 360000
      - 1.50
    * - ``quadrature``
-     - 18
+     - 1
      - 0 of 180000
-     - -7.2
-     - never
-     - 221287 of 360000
+     - -25.9
+     - 4929
+     - 123 of 360000
      - 1.00
    * - ``inverted``
      - 3
@@ -246,53 +247,32 @@ noise 1.0 and seed 1, unless the command says otherwise.
      - 0 of 360000
      - 1.50
 
-Random 64-QAM data never reached the DAC limits in 180000 samples. The
-peaks of a symbol can exceed them, and the third symbol of the ``qam64``
-vectors was built to clip one sample. Without noise
-(``python3 model/loopback.py --noise 0 --symbols 2000``) the EVM is
+Every offset is the channel delay. Random 64-QAM data never reached the DAC
+limits in 180000 samples. The peaks of a symbol can exceed them, and the
+third symbol of the ``qam64`` vectors was built to clip one sample. At the
+noise of the first errors the EVM is between -26.1 and -25.0 dB. Without
+noise (``python3 model/loopback.py --noise 0 --symbols 2000``) the EVM is
 -34.2 dB on ``through`` and ``inverted`` and -31.7 dB on ``echo``, which is
 the floor that the rounding of the 10-bit datapath and the 8-bit converters
-leave. 64-QAM first shows errors near -25 dB.
+leave.
 
-On ``quadrature`` the specified prefix correlation picks offset 18 instead
-of 0 or 1, and on ``echo`` it picks a wrong offset for about a quarter of
-the noise seeds. ``python3 model/loopback.py --acquire 200`` counts the
-offsets found over 200 seeds, less the channel delay:
+``python3 model/loopback.py --acquire 200`` finds the channel delay in each
+of 200 noise seeds on every channel.
 
-.. list-table::
-   :header-rows: 1
+The band edges of ``quadrature`` are 8.3 dB down, and the step is not
+normalized per tone, so its weak tones converge slowly. In the run above
+its EVM stays close to the -25 dB limit, so it counts as converged only
+near the end. Without noise
+(``python3 model/loopback.py --noise 0 --symbols 2000``) it has 56 bit
+errors, all in the first 70 data symbols, and converges after 132 symbols
+at an EVM of -30.0 dB. At noise 0.5
+(``python3 model/loopback.py --channel quadrature --noise 0.5 --symbols
+2000``) it has 65 bit errors, and with ``--tx-train 128`` added it has none
+and converges after 81 symbols at an EVM of -29.1 dB.
 
-   * - Channel
-     - Specified correlation
-     - Smallest ``sum (r[i] - r[i+32])**2`` (``--timing difference``)
-   * - ``through``
-     - 0 (200)
-     - 0 (200)
-   * - ``echo``
-     - 0 (154), 15 (7), 16 (39)
-     - 0 (200)
-   * - ``quadrature``
-     - 17 (87), 18 (113)
-     - 0 (200)
-   * - ``inverted``
-     - 0 (200)
-     - 0 (200)
-
-The training symbols repeat, so at a wrong offset the correlation measures
-the waveform against itself 4 samples earlier, and the prefix samples of the
-training symbol (-58, 3, 8, -4 at marker +1) carry little energy. The
-difference metric is not part of the specification and serves only to run
-the rest of the receiver on ``quadrature``. With it
-(``--timing difference --symbols 5000``) that channel gives 123 bit errors
-at an EVM of -25.9 dB, because its band edges are 8.3 dB down. Its weak
-tones also converge slowly: without noise the run has 56 bit errors in the
-first data symbols and converges after 132 symbols, and at noise 0.5 it is
-error-free with ``--tx-train 128`` (converged after 81 symbols, EVM
--29.1 dB) but not with 64 (65 bit errors).
-
-The equalizer's step grows with W, since the coefficient has W+2 fractional
-bits while the update grows with the square of the signal's scale. Runs on
-``through`` and ``inverted`` over 2000 symbols
+Because the update is rounded by ``mu_shift + W - 10``, the reset value of
+``mu_shift`` gives the same step at every W. Runs on ``through`` and
+``inverted`` over 2000 symbols
 (``python3 model/loopback.py --width W --symbols 2000 --channel through
 --channel inverted``) give:
 
@@ -300,35 +280,36 @@ bits while the update grows with the square of the signal's scale. Runs on
    :header-rows: 1
 
    * - W
-     - ``mu_shift``
      - EVM (dB)
+     - Converged after (symbols)
      - Bit errors (of 144000)
    * - 9
-     - 4
-     - -25.2, -25.7
-     - 5, 2
+     - -24.9, -25.4
+     - 2010, 2041
+     - 13, 4
    * - 10
-     - 4
-     - -28.3, -28.6
+     - -28.3, -28.5
+     - 0, 22
      - 0, 0
    * - 11
-     - 4
-     - -28.9, -28.9
+     - -29.8, -29.8
+     - 0, 23
      - 0, 0
    * - 12
-     - 4
-     - -14.6, -14.9
-     - 63109, 61371
-   * - 12
-     - 6
      - -30.0, -30.0
+     - 0, 22
      - 0, 0
 
-At W = 12 the update with ``mu_shift`` 4 is unstable on 64-QAM data, and
-``mu_shift`` 6 gives the step that 4 gives at W = 10. At W = 9 the receiver
-drops the ADC's least significant bit, and 64-QAM shows errors even without
-noise (-28.5 dB, 1 bit error on ``inverted``), while 16-QAM runs error-free
-(``--width 9 --bitload 0xAAAAAA``).
+``inverted`` converges after the same number of symbols at W of 10, 11 and
+12. At W = 9 the receiver drops the ADC's least significant bit, and at
+noise 1.0 the EVM of 64-QAM stays near the -25 dB limit with bit errors on
+both channels. Without noise
+(``python3 model/loopback.py --width 9 --noise 0 --symbols 5000``) 64-QAM is
+error-free on ``through`` and ``inverted`` but has 2 bit errors of 360000 on
+``echo`` and 199 on ``quadrature``. 16-QAM at W = 9 runs error-free at
+noise 1.0 (``python3 model/loopback.py --width 9 --bitload 0xAAAAAA
+--symbols 2000 --channel through --channel inverted``, 0 of 96000 bits on
+each). Two DAC samples clip in that run without a bit error.
 
 Test vectors
 ------------
@@ -389,6 +370,7 @@ first two ``qam64`` symbols put every slot on the corner -112-112j and on
 
 After reset the transmitter sends ``tx_train`` training symbols with markers
 -1, +1, -1 and so on, so with an even count the data symbols that follow
-carry marker +1. Looped back without noise, the receiver stores the words
-of ``NAME_words.hex`` except for the clipped third ``qam64`` symbol, whose
-decisions are wrong in two slots.
+carry marker +1. Looped back without noise at the reset values, the
+receiver stores the words of ``NAME_words.hex`` except for the clipped third
+``qam64`` symbol, whose decisions are wrong in slots 1 and 5
+(``python3 model/check_model.py`` reports them).

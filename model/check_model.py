@@ -105,15 +105,63 @@ def check_cases():
     check("tests/cases matches model/gen_cases.py", same, "%d files" % len(names))
 
 
+def check_timing():
+    samples, _ = model.transmit_lane([], 12, 10)
+    for name, settings in sorted(loopback.CHANNELS.items()):
+        wrong = []
+        for delay in range(model.SYMBOL_SAMPLES):
+            received = model.channel(samples, settings["taps"], settings["shift"], 0.0, 1, delay)
+            offset = model.rx_timing(received)[0]
+            if offset != delay:
+                wrong.append("%d at delay %d" % (offset, delay))
+        check("rx_timing on %s without noise finds every delay" % name, not wrong, ", ".join(wrong[:4]))
+    offset, metrics = model.rx_timing([17] * model.acquisition_length())
+    check("rx_timing takes the lowest offset on a tie", offset == 0 and not any(metrics), "offset %d" % offset)
+    model.saturations.clear()
+
+
+def check_vectors():
+    for name, stream in gen_cases.CASES:
+        bitload, beats = stream()
+        words, _, _ = model.mapper(beats, bitload)
+        fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
+        samples, _ = model.transmit_lane(fifo, 64 + len(fifo) + 3, 10)
+        stored = model.receive_lane(samples, bitload, 10)[0]
+
+        clipped = []
+        for index, symbol in enumerate(fifo):
+            model.saturations.clear()
+            model.transmit_symbol(symbol, 1, 10)
+            if model.saturations["tx_prefix"]:
+                clipped.append(index)
+        model.saturations.clear()
+
+        wrong = {}
+        for index, symbol in enumerate(fifo):
+            sent = model.unpack_words(symbol)
+            got = model.unpack_words(stored[4 * index:4 * index + 4])
+            slots = [slot for slot in range(model.SLOTS) if slot >= len(got) or got[slot] != sent[slot]]
+            if slots:
+                wrong[index] = slots
+        passed = len(stored) == len(words) and all(index in clipped for index in wrong)
+        detail = "%d of %d symbols stored" % (len(stored) // 4, len(fifo))
+        for index, slots in sorted(wrong.items())[:3]:
+            detail += ", symbol %d wrong in slots %s%s" % (index, " ".join(map(str, slots)),
+                                                          " (clipped)" if index in clipped else "")
+        if len(wrong) > 3:
+            detail += " and %d more" % (len(wrong) - 3)
+        check("%s words looped back without noise" % name, passed, detail)
+
+
 LINKS = [
     {"channel": "through", "noise": 1.0},
     {"channel": "echo", "noise": 1.0},
     {"channel": "inverted", "noise": 1.0},
-    {"channel": "quadrature", "noise": 0.5, "timing": "difference", "tx_train": 255},
+    {"channel": "quadrature", "noise": 0.5, "tx_train": 255},
     {"channel": "echo", "noise": 1.0, "bitload": gen_cases.bitload_of(gen_cases.MIXED_CODES)},
     {"channel": "through", "noise": 0.5, "width": 9, "bitload": 0xAAAAAA},
     {"channel": "echo", "noise": 0.5, "width": 11},
-    {"channel": "inverted", "noise": 0.5, "width": 12, "mu_shift": 6},
+    {"channel": "inverted", "noise": 0.5, "width": 12},
 ]
 
 
@@ -195,6 +243,8 @@ def main():
         check_transforms()
         check_mapper()
         check_cases()
+        check_timing()
+        check_vectors()
         check_links(args.symbols)
         check_faults(60)
 

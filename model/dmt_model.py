@@ -22,6 +22,8 @@ saturations = Counter()
 # arithmetic of the notation section
 
 def rnd(value, shift):
+    if shift < 0:
+        raise ValueError("rnd with a negative shift")
     if shift == 0:
         return value
     return (value + (1 << (shift - 1))) >> shift
@@ -400,21 +402,17 @@ def acquisition_length():
     return SYMBOL_SAMPLES * (ACQUIRE_PERIODS - 1) + (SYMBOL_SAMPLES - 1) + PREFIX + 32
 
 
-def rx_timing(samples, metric="correlation"):
-    # "difference" is not specified: it takes the smallest sum of (r[i] - r[i+32])**2
+def rx_timing(samples):
     metrics = []
     for offset in range(SYMBOL_SAMPLES):
         total = 0
         for period in range(ACQUIRE_PERIODS):
             first = SYMBOL_SAMPLES * period + offset
             for i in range(PREFIX):
-                if metric == "difference":
-                    total -= (samples[first + i] - samples[first + i + 32]) ** 2
-                else:
-                    total += samples[first + i] * samples[first + i + 32]
+                total += (samples[first + i] - samples[first + i + 32]) ** 2
         metrics.append(total)
-    best = max(metrics)
-    return metrics.index(best), metrics
+    # index() returns the lowest offset on a tie
+    return metrics.index(min(metrics)), metrics
 
 
 def first_symbol(offset):
@@ -456,8 +454,9 @@ def equalizer(coefficients, tones, width):
     return out
 
 
-def equalizer_update(errors, tones, mu_shift):
-    return [crnd(cmul(e, conj(y)), mu_shift) for e, y in zip(errors, tones)]
+def equalizer_update(errors, tones, mu_shift, width):
+    shift = mu_shift + width - 10
+    return [crnd(cmul(e, conj(y)), shift) for e, y in zip(errors, tones)]
 
 
 def equalizer_write(coefficients, updates, width):
@@ -509,9 +508,8 @@ def rx_store(decisions, width):
     return pack_words([(unscale(re, width), unscale(im, width)) for re, im in decisions])
 
 
-def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4, invert_marker=False,
-                 timing="correlation"):
-    offset, metrics = rx_timing(samples, timing)
+def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4, invert_marker=False):
+    offset, metrics = rx_timing(samples)
     start = first_symbol(offset)
     coefficients = [(1 << (width + 2), 0)] * SLOTS
     pending = None
@@ -531,7 +529,7 @@ def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4
         decisions, training = slicer(slots, bins[14], previous, trained, bitload, width, invert_marker)
         references = respread(decisions, width)
         errors = [csub(v, r) for v, r in zip(products, references)]
-        update = equalizer_update(errors, tones, mu_shift)
+        update = equalizer_update(errors, tones, mu_shift, width)
 
         # update of the symbol before lands after this read
         if pending is not None:

@@ -31,7 +31,7 @@ def decibels(ratio):
 
 
 def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, data_symbols=1000,
-             tx_train=64, rx_train=32, mu_shift=4, invert_marker=False, timing="correlation"):
+             tx_train=64, rx_train=32, mu_shift=4, invert_marker=False):
     settings = CHANNELS[channel] if isinstance(channel, str) else channel
     bits_per_symbol = model.symbol_bits(bitload)
     beats = random_beats(beats_for(data_symbols, bitload), seed)
@@ -46,8 +46,7 @@ def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, d
 
     received = model.channel(samples, settings["taps"], settings["shift"], noise, seed + 1000, settings["delay"])
     adc_clipped = model.saturations["channel"]
-    stored, records, offset, _ = model.receive_lane(received, bitload, width, rx_train, mu_shift, invert_marker,
-                                                    timing)
+    stored, records, offset, _ = model.receive_lane(received, bitload, width, rx_train, mu_shift, invert_marker)
 
     sent_bits = model.beats_to_bits(beats)[:len(fifo) * bits_per_symbol]
     _, got_bits = model.demapper(stored, bitload)
@@ -98,7 +97,7 @@ def noise_limit(channel, args, start, step=0.25):
     noise = start
     while noise < 20.0:
         result = run_link(args.width, args.bitload, channel, noise, args.seed, args.symbols,
-                          tx_train=args.tx_train, mu_shift=args.mu_shift, timing=args.timing)
+                          tx_train=args.tx_train, mu_shift=args.mu_shift)
         if result["bit_errors"]:
             return noise, result
         noise += step
@@ -111,7 +110,7 @@ def acquisition(channel, args):
     found = {}
     for seed in range(args.acquire):
         received = model.channel(samples, settings["taps"], settings["shift"], args.noise, seed, settings["delay"])
-        offset = model.rx_timing(received, args.timing)[0] - settings["delay"]
+        offset = model.rx_timing(received)[0] - settings["delay"]
         found[offset] = found.get(offset, 0) + 1
     return " ".join("%d:%d" % item for item in sorted(found.items()))
 
@@ -126,16 +125,14 @@ def main():
     parser.add_argument("--mu-shift", type=int, default=4)
     parser.add_argument("--tx-train", type=int, default=64)
     parser.add_argument("--acquire", type=int, metavar="SEEDS", help="only count the offsets found over SEEDS seeds")
-    parser.add_argument("--timing", choices=("correlation", "difference"), default="correlation")
     parser.add_argument("--channel", action="append", choices=sorted(CHANNELS))
     parser.add_argument("--limit", action="store_true", help="also search the noise that first gives errors")
     parser.add_argument("--trace", action="store_true", help="print the EVM of every symbol after lock")
     args = parser.parse_args()
 
     names = args.channel or list(CHANNELS)
-    print("width %d, bit loading 0x%06X, noise %.2f, %d data symbols, seed %d, tx_train %d, mu_shift %d, %s timing"
-          % (args.width, args.bitload, args.noise, args.symbols, args.seed, args.tx_train, args.mu_shift,
-             args.timing))
+    print("width %d, bit loading 0x%06X, noise %.2f, %d data symbols, seed %d, tx_train %d, mu_shift %d"
+          % (args.width, args.bitload, args.noise, args.symbols, args.seed, args.tx_train, args.mu_shift))
     if args.acquire:
         print("offsets found less the channel delay, with their counts")
     else:
@@ -146,7 +143,7 @@ def main():
             print("%-11s %s" % (name, acquisition(name, args)))
             continue
         result = run_link(args.width, args.bitload, name, args.noise, args.seed, args.symbols,
-                          tx_train=args.tx_train, mu_shift=args.mu_shift, timing=args.timing)
+                          tx_train=args.tx_train, mu_shift=args.mu_shift)
         converged = "-" if result["converged"] is None else str(result["converged"])
         print("%-11s %6d %10.2e %9.1f %9s %9d %5d/%-6d %s" % (
             name, result["offset"], result["clip_rate"], result["evm_db"], converged,

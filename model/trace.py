@@ -64,7 +64,7 @@ def main():
     show("respread", references)
     errors = [model.csub(v, r) for v, r in zip(products, references)]
     show("error", errors)
-    show("update", model.equalizer_update(errors, bins[2:14], 4))
+    show("update", model.equalizer_update(errors, bins[2:14], 4, width))
     if not training:
         print("%-13s %s" % ("rx_store", " ".join("%016x" % word for word in model.rx_store(decisions, width))))
 
