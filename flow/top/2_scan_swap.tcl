@@ -1,0 +1,56 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(TOP_DIR)
+
+read_db $build/1_floorplan.odb
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# swap every flop that can shift for its scan twin; the scan input stays open until stitching
+set swapped 0
+set kept [dict create]
+set flops {}
+foreach inst [$block getInsts] {
+  set twin [scan_twin [$inst getMaster]]
+  if {$twin ne "NULL"} {
+    lappend flops [list $inst $twin]
+  }
+}
+foreach flop $flops {
+  lassign $flop inst twin
+  set root [clock_root [$inst findITerm CLK]]
+  if {![shifts_in_test $root]} {
+    dict incr kept $root
+    continue
+  }
+  set name [$inst getName]
+  set group [$inst getGroup]
+  set nets [dict create]
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  [$scan findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
+  incr swapped
+}
+global_connect
+
+puts "scan swap: $swapped flops swapped"
+dict for {root count} $kept {
+  puts "  $count flops on $root kept, since that clock does not run in shift mode"
+}
+
+write_db $build/2_scan_swap.odb
