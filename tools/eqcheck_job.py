@@ -46,6 +46,13 @@ def main():
         raise SystemExit(f"eqcheck_job: no synthesis stages in {hints}")
     shutil.copytree(hints, inputs / "stages", dirs_exist_ok=True)
 
+    # an x, an undriven net or a case that names no default in the reference
+    # may take any value in the netlist
+    loose = {"x", "undriven", "full_case", "parallel_case"}
+    found = inputs / "reference.found"
+    kinds = {line.split()[0] for line in found.read_text().splitlines() if line.strip()} if found.exists() else set()
+    golden_x = "dont_care" if kinds & loose else "free"
+
     reference = ["in/reference.v"]
     if (inputs / "reference.v.boxes").exists():
         reference.append("in/reference.v.boxes")
@@ -64,7 +71,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {listing(libs)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {listing(args.clocks.split())}",
         "control_rule: off",
