@@ -17,7 +17,7 @@ module ahb_regs (
   input  logic [7:0]       status_rx_trained,
   input  logic [7:0]       status_ready,
   output logic [7:0]       lane_enable,
-  output logic [7:0]       lane_reset,
+  output logic [7:0]       lane_run,
   output logic [7:0]       ctl_rate,
   output logic [7:0]       ctl_tx_train,
   output logic [7:0]       ctl_rx_restart,
@@ -52,6 +52,7 @@ module ahb_regs (
   logic [7:0]       busy_last;
   logic [7:0]       trained_last;
 
+  logic [7:0]       lane_reset;
   logic [7:0][23:0] train;
 
   logic             read_now;
@@ -103,6 +104,7 @@ module ahb_regs (
       lane_enable <= '0;
       ctl_rate <= '0;
       lane_reset <= '0;
+      lane_run <= '0;
       ctl_tx_train <= '0;
       ctl_rx_restart <= '0;
       tx_bitload <= {8{24'hFF_FFFF}};
@@ -114,6 +116,7 @@ module ahb_regs (
           lane_enable[lane] <= write_data[0];
           ctl_rate[lane] <= write_data[1];
           lane_reset[lane] <= write_data[2];
+          lane_run[lane] <= write_data[0] & ~write_data[2];
           ctl_tx_train[lane] <= write_data[3];
         end
         if (write_select[lane] && write_index == 3'd1 && write_data[0]) begin

@@ -52,7 +52,7 @@ module dmt_dsp (
   logic [7:0]       port_rst;
 
   logic [7:0]       lane_enable;
-  logic [7:0]       lane_reset;
+  logic [7:0]       lane_run;
   logic [7:0]       ctl_rate;
   logic [7:0]       ctl_tx_train;
   logic [7:0]       ctl_rx_restart;
@@ -106,8 +106,7 @@ module dmt_dsp (
     .clk         (fabric_clk),
     .fab_rst_n   (fab_rst_n),
     .phy_rst_n   (phy_rst_n),
-    .lane_enable (lane_enable),
-    .lane_reset  (lane_reset),
+    .lane_run    (lane_run),
     .lane_ready  (status_ready),
     .fab_rst     (fab_rst),
     .lane_rst_n  (lane_rst_n),
@@ -133,7 +132,7 @@ module dmt_dsp (
     .status_rx_trained (status_rx_trained),
     .status_ready      (status_ready),
     .lane_enable       (lane_enable),
-    .lane_reset        (lane_reset),
+    .lane_run          (lane_run),
     .ctl_rate          (ctl_rate),
     .ctl_tx_train      (ctl_tx_train),
     .ctl_rx_restart    (ctl_rx_restart),
@@ -182,6 +181,7 @@ module dmt_dsp (
     .scan_clk          (scan_clk),
     .phy_rst_n         (phy_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lane_enable       (lane_enable[0]),
     .push              (push[0]),
     .push_data         (push_data),
@@ -223,6 +223,7 @@ module dmt_dsp (
     .scan_clk          (scan_clk),
     .phy_rst_n         (phy_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lane_enable       (lane_enable[1]),
     .push              (push[1]),
     .push_data         (push_data),
@@ -264,6 +265,7 @@ module dmt_dsp (
     .scan_clk          (scan_clk),
     .phy_rst_n         (phy_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lane_enable       (lane_enable[2]),
     .push              (push[2]),
     .push_data         (push_data),
@@ -305,6 +307,7 @@ module dmt_dsp (
     .scan_clk          (scan_clk),
     .phy_rst_n         (phy_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lane_enable       (lane_enable[3]),
     .push              (push[3]),
     .push_data         (push_data),
@@ -346,6 +349,7 @@ module dmt_dsp (
     .scan_clk          (scan_clk),
     .phy_rst_n         (phy_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lane_enable       (lane_enable[4]),
     .push              (push[4]),
     .push_data         (push_data),
@@ -387,6 +391,7 @@ module dmt_dsp (
     .scan_clk          (scan_clk),
     .phy_rst_n         (phy_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lane_enable       (lane_enable[5]),
     .push              (push[5]),
     .push_data         (push_data),
@@ -428,6 +433,7 @@ module dmt_dsp (
     .scan_clk          (scan_clk),
     .phy_rst_n         (phy_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lane_enable       (lane_enable[6]),
     .push              (push[6]),
     .push_data         (push_data),
@@ -469,6 +475,7 @@ module dmt_dsp (
     .scan_clk          (scan_clk),
     .phy_rst_n         (phy_rst_n),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .lane_enable       (lane_enable[7]),
     .push              (push[7]),
     .push_data         (push_data),

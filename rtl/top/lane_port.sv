@@ -6,6 +6,7 @@ module lane_port (
   input  logic        scan_clk,
   input  logic        phy_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        lane_enable,
   input  logic        push,
   input  logic [63:0] push_data,
@@ -89,6 +90,7 @@ module lane_port (
   tx_mapper u_tx_mapper (
     .clk        (fab_clk),
     .rst        (port_rst),
+    .scan_en    (scan_en),
     .push       (push),
     .push_data  (push_data),
     .push_ready (push_ready),

@@ -2,8 +2,7 @@ module reset_ctrl (
   input  logic       clk,
   input  logic       fab_rst_n,
   input  logic       phy_rst_n,
-  input  logic [7:0] lane_enable,
-  input  logic [7:0] lane_reset,
+  input  logic [7:0] lane_run,
   input  logic [7:0] lane_ready,
   output logic       fab_rst,
   output logic [7:0] lane_rst_n,
@@ -20,8 +19,10 @@ module reset_ctrl (
 
   assign fab_rst = !fab_rst_sync_n;
 
-  // both raw resets assert every lane reset at once; the lane's own synchronizer releases it
-  assign lane_rst_n = {8{fab_rst_n & phy_rst_n}} & lane_enable & ~lane_reset;
+  // The raw resets assert every lane reset at once, and the lane's own synchronizer
+  // releases it. lane_run is one flop of enable and not reset, so no two registers
+  // that change together can pulse the reset.
+  assign lane_rst_n = {8{fab_rst_n & phy_rst_n}} & lane_run;
 
   // fabric side of each lane, held until the lane reports ready
   always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module tx_mapper (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [63:0] push_data,
   output logic        push_ready,
@@ -13,10 +14,10 @@ module tx_mapper (
 );
 
   logic [15:0][63:0] buffer;
+  logic [15:0]       entry_clk;
   logic [3:0]        buffer_wptr;
   logic [3:0]        buffer_rptr;
   logic [4:0]        buffer_count;
-  logic [4:0]        buffer_count_next;
   logic              pop;
 
   logic              head_valid;
@@ -34,6 +35,8 @@ module tx_mapper (
 
   logic [80:0]       acc;
   logic [6:0]        acc_count;
+  logic [7:0]        surplus;
+  logic [4:0]        next_need;
   logic              full;
   logic              take;
   logic              load;
@@ -82,21 +85,34 @@ module tx_mapper (
     slot_point = {part_value(quadrature, code), part_value(in_phase, code)};
   endfunction
 
-  // beat buffer
+  // beat buffer, with a clock gate for each entry in place of a hold mux on every bit
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && buffer_wptr == 4'(entry)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[entry])
+    );
+
+    logic [63:0] data;
+
+    always_ff @(posedge entry_clk[entry]) begin
+      data <= push_data;
+    end
+
+    assign buffer[entry] = data;
+  end
+
   assign pop = (buffer_count != 5'd0) && (!head_valid || load);
-  assign buffer_count_next = buffer_count + 5'(push) - 5'(pop);
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      buffer[buffer_wptr] <= push_data;
-    end
     if (pop) begin
       head <= buffer[buffer_rptr];
     end
   end
 
-  // The router registers its push, so a beat it passes on lands one cycle after it saw
-  // push_ready. Ready therefore drops at 15 beats to leave room for that one.
+  // The router registers its push, so a beat that it passes on lands a cycle after it
+  // saw push_ready. Ready therefore falls at 15 beats, not counting this cycle's pop.
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_wptr <= '0;
@@ -107,13 +123,13 @@ module tx_mapper (
     end else begin
       buffer_wptr <= buffer_wptr + 4'(push);
       buffer_rptr <= buffer_rptr + 4'(pop);
-      buffer_count <= buffer_count_next;
+      buffer_count <= buffer_count + 5'(push) - 5'(pop);
       if (pop) begin
         head_valid <= 1'b1;
       end else if (load) begin
         head_valid <= 1'b0;
       end
-      push_ready <= buffer_count_next <= 5'd14;
+      push_ready <= buffer_count + 5'(push) <= 5'd14;
     end
   end
 
@@ -126,11 +142,13 @@ module tx_mapper (
     end
   end
 
-  // gearbox: take a word when its bits are in, else load the next beat behind them
+  // Gearbox: take a word when its bits are in, else load the next beat behind them.
+  // surplus holds acc_count less the word's need, so the decision is its sign bit.
   assign full = wptr_gray_early == {~rptr_sync[4:3], rptr_sync[2:0]};
-  assign take = (acc_count >= 7'(need)) && !(word == 2'd0 && full);
-  assign load = (acc_count < 7'(need)) && head_valid;
+  assign take = !surplus[7] && !(word == 2'd0 && full);
+  assign load = surplus[7] && head_valid;
   assign word_next = rst ? 2'd0 : word + 2'(take);
+  assign next_need = {word_half_need[word + 2'd1], 1'b0};
 
   always_ff @(posedge clk) begin
     codes <= word_codes[word_next];
@@ -142,14 +160,17 @@ module tx_mapper (
     if (rst) begin
       acc <= '0;
       acc_count <= '0;
+      surplus <= -{3'd0, word_half_need[0], 1'b0};
       word <= '0;
     end else begin
       if (take) begin
         acc <= acc >> need;
         acc_count <= acc_count - 7'(need);
+        surplus <= surplus - 8'(next_need);
       end else if (load) begin
         acc <= acc | (81'(head) << acc_count);
         acc_count <= acc_count + 7'd64;
+        surplus <= surplus + 8'd64;
       end
       word <= word_next;
     end
