@@ -1,0 +1,104 @@
+module rx_store
+  import dmt_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   store_start,
+  input  logic                   symbol_training,
+  input  logic [11:0][WIDTH-3:0] decision_re,
+  input  logic [11:0][WIDTH-3:0] decision_im,
+  input  logic [4:0]             rx_rptr,
+  output logic                   rxm_wen,
+  output logic [5:0]             rxm_waddr,
+  output logic [63:0]            rxm_wdata,
+  output logic [4:0]             rx_wptr
+);
+
+  localparam int W = WIDTH;
+
+  function automatic logic [POINT_BITS-1:0] unscale(input logic [W-3:0] value);
+    if (W >= 10) begin
+      return POINT_BITS'($signed(value) >>> (W - 10));
+    end
+    return POINT_BITS'($signed(value)) <<< 1;
+  endfunction
+
+  // fabric read pointer
+
+  logic [4:0] read_gray;
+
+  sync_2ff #(
+    .BITS (5)
+  ) u_read_sync (
+    .clk (clk),
+    .d   (rx_rptr),
+    .q   (read_gray)
+  );
+
+  // full when the write pointer is one lap ahead of the read pointer
+  logic full;
+
+  assign full = rx_wptr == {~read_gray[4:3], read_gray[2:0]};
+
+  // four words a symbol, then the pointer
+
+  logic [4:0] write_count;
+  logic storing;
+  logic [1:0] word;
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      storing <= 1'b0;
+      word <= '0;
+      advance <= 1'b0;
+    end else begin
+      advance <= rxm_wen && (rxm_waddr[1:0] == 2'd3);
+      if (store_start && !symbol_training && !full) begin
+        storing <= 1'b1;
+      end else if (word == 2'd3) begin
+        storing <= 1'b0;
+      end
+      if (storing) begin
+        word <= word + 2'd1;
+      end
+    end
+  end
+
+  logic [63:0] word_data;
+
+  always_comb begin
+    word_data = '0;
+    for (int place = 0; place < 3; place++) begin
+      word_data[20*place+:10] = unscale(decision_re[3*word+place]);
+      word_data[20*place+10+:10] = unscale(decision_im[3*word+place]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rxm_wen <= 1'b0;
+    end else begin
+      rxm_wen <= storing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (storing) begin
+      rxm_waddr <= {write_count[3:0], word};
+      rxm_wdata <= word_data;
+    end
+  end
+
+  // the pointer moves the cycle after the fourth word is written
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_count <= '0;
+      rx_wptr <= '0;
+    end else if (advance) begin
+      write_count <= write_count + 5'd1;
+      rx_wptr <= (write_count + 5'd1) ^ ((write_count + 5'd1) >> 1);
+    end
+  end
+
+endmodule
