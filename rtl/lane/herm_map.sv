@@ -5,7 +5,7 @@ module herm_map
   input  logic                    rst,
   input  logic signed [WIDTH-1:0] bin_re [2:13],
   input  logic signed [WIDTH-1:0] bin_im [2:13],
-  input  logic                    marker_negative,
+  input  logic                    bin14_negative,
   input  logic                    map_start,
   output logic                    freq_valid,
   output logic signed [WIDTH-1:0] freq_re,
@@ -70,7 +70,7 @@ module herm_map
 
   // bins k and 16 - k, zero outside bins 2 to 14
   assign mirror = 5'd16 - 5'(pair);
-  assign bin14_re = marker_negative ? -MARKER : MARKER;
+  assign bin14_re = bin14_negative ? -MARKER : MARKER;
 
   always_comb begin
     lookup_near_re = '0;

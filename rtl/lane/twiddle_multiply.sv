@@ -4,11 +4,11 @@ module twiddle_multiply
   parameter int DATA_BITS = WIDTH,
   parameter int ROUNDING  = 0
 ) (
-  input  logic                            clk,
-  input  logic signed [DATA_BITS-1:0]     data_re,
-  input  logic signed [DATA_BITS-1:0]     data_im,
-  input  logic signed [WIDTH:0]           twiddle_re,
-  input  logic signed [WIDTH:0]           twiddle_im,
+  input  logic                              clk,
+  input  logic signed [DATA_BITS-1:0]       data_re,
+  input  logic signed [DATA_BITS-1:0]       data_im,
+  input  logic signed [WIDTH:0]             twiddle_re,
+  input  logic signed [WIDTH:0]             twiddle_im,
   output logic signed [DATA_BITS+WIDTH+1:0] product_re,
   output logic signed [DATA_BITS+WIDTH+1:0] product_im
 );
