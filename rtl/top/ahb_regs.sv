@@ -67,9 +67,8 @@ module ahb_regs (
     write_data <= ahb_hwdata;
   end
 
-  // A read needs one wait state because hrdata comes from a flop and the address is
-  // registered first. The wait is decided from the raw address phase through one gate,
-  // which fits the input budget.
+  // a read takes one wait state because hrdata comes from a flop after a registered address
+  // the wait is decided from the raw address phase through one gate, inside the input budget
   always_ff @(posedge clk) begin
     if (rst) begin
       ahb_hreadyout <= 1'b0;

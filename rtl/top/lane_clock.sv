@@ -9,22 +9,25 @@ module lane_clock (
   output logic lane_clk
 );
 
-  // The pll legs never overlap and every phase of lane_clk is a whole phase of one leg:
-  // - A leg opens at its own edge once its view of the other leg's open flop has been
-  //   closed for two edges, so the other leg's last pulse ended more than 444 ps before.
-  // - Both legs can want to open only while their views of rate_sel differ. rate_sel is
-  //   a flop of the lane clock and lane_ctrl holds it through a switch, so it changes
-  //   at most once while one leg is open. Its view takes three stages against two for
-  //   the open flop, so the waiting leg sees the open leg no later than the new rate,
-  //   even when rate_sel changes on the first edge after a leg opens.
-  // - run and test_mode act on both legs alike and never make both want to open.
-  // - phy_rst_n clears only the run synchronizers, and the open flops close at their
-  //   next edge, so no gate enable changes asynchronously. An open flop that samples
-  //   the clear may go metastable once, with half a period to settle before its gate
-  //   latch opens. The rate and open views are not cleared, so at release they already
-  //   hold the settled rate and both legs closed.
+  // the pll legs never overlap and every phase of lane_clk is a whole phase of one leg:
+  // - a leg opens at its own edge after its view of the other leg's open flop has been
+  //   closed for two edges, more than 444 ps after the other leg's last pulse ended
+  // - both legs want to open only while their views of rate_sel differ, and rate_sel is
+  //   a flop of the lane clock that lane_ctrl holds through a switch, changing at most
+  //   once while one leg is open
+  // - the rate view takes three stages against two for the open view, and the waiting
+  //   leg sees the other leg open no later than the new rate, even for a change on the
+  //   first edge after a leg opens
+  // - run and test_mode act on both legs alike and never make both want to open
+  // - phy_rst_n clears only the run synchronizers and the open flops close at their next
+  //   edge, which keeps every gate enable synchronous
+  // - an open flop that samples that clear may go metastable once, with half a period
+  //   to settle before its gate latch opens
+  // - the rate and open views are not cleared, and at release they already hold the
+  //   settled rate and both legs closed
   // - test_mode closes a pll leg within 3.5 of its cycles, inside the four that must
-  //   pass before scan_clk rises. The scan leg's enable moves only while scan_clk is low.
+  //   pass before scan_clk rises, and the scan leg's enable moves only while scan_clk
+  //   is low
 
   logic run_a;
   logic rate_early_a;

@@ -19,9 +19,9 @@ module reset_ctrl (
 
   assign fab_rst = !fab_rst_sync_n;
 
-  // The raw resets assert every lane reset at once, and the lane's own synchronizer
-  // releases it. lane_run is one flop of enable and not reset, so no two registers
-  // that change together can pulse the reset.
+  // the raw resets assert every lane reset at once and the lane's own synchronizer releases it
+  // lane_run is one flop of enable and not reset, so no two registers switching together
+  // can pulse the reset
   assign lane_rst_n = {8{fab_rst_n & phy_rst_n}} & lane_run;
 
   // fabric side of each lane, held until the lane reports ready

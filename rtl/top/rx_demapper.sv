@@ -13,8 +13,8 @@ module rx_demapper (
 );
 
   logic [3:0][5:0] word_codes;
-  logic [3:0][3:0] word_half_need;
-  logic [3:0][2:0] word_half_start2;
+  logic [3:0][4:0] word_need;
+  logic [3:0][3:0] word_third_offset;
 
   logic [4:0]      rptr;
   logic [4:0]      rptr_next;
@@ -24,29 +24,29 @@ module rx_demapper (
 
   logic            returning;
   logic [5:0]      return_codes;
-  logic [3:0]      return_half_need;
-  logic [2:0]      return_half_start2;
-  logic [5:0]      field0;
-  logic [5:0]      field1;
-  logic [5:0]      field2;
+  logic [4:0]      return_need;
+  logic [3:0]      return_third_offset;
+  logic [5:0]      first_field;
+  logic [5:0]      second_field;
+  logic [5:0]      third_field;
   logic [17:0]     return_bits;
 
   logic            queue0_valid;
   logic [17:0]     queue0_bits;
-  logic [3:0]      queue0_half_need;
+  logic [4:0]      queue0_need;
   logic            queue1_valid;
   logic [17:0]     queue1_bits;
-  logic [3:0]      queue1_half_need;
+  logic [4:0]      queue1_need;
 
-  logic [80:0]     acc;
-  logic [6:0]      acc_count;
-  logic [80:0]     acc_base;
-  logic [80:0]     acc_word;
+  logic [80:0]     held;
+  logic [6:0]      held_count;
+  logic [80:0]     held_base;
+  logic [80:0]     held_word;
   logic            emit;
   logic            append;
 
-  // A decision is a grid level, so the level index of h bits a part is the top h bits
-  // of the value plus 128, that is of the value with bit 7 inverted.
+  // a decision lies on the grid, where the level index of a part of h bits is the top
+  // h bits of the value plus 128, that is of the value with bit 7 inverted
   function automatic logic [2:0] part_gray(input logic [9:0] value, input logic [1:0] code);
     logic [2:0] index;
     index = {~value[7], value[6], value[5]};
@@ -70,12 +70,12 @@ module rx_demapper (
     endcase
   endfunction
 
-  // bits and slot offsets of each word, from the static bit loading
+  // bits and third slot offset of each word, from the static bit loading
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       word_codes[index] = bitload[6*index +: 6];
-      word_half_start2[index] = 3'(bitload[6*index +: 2]) + 3'(bitload[6*index+2 +: 2]);
-      word_half_need[index] = 4'(word_half_start2[index]) + 4'(bitload[6*index+4 +: 2]);
+      word_third_offset[index] = {3'(bitload[6*index +: 2]) + 3'(bitload[6*index+2 +: 2]), 1'b0};
+      word_need[index] = 5'(word_third_offset[index]) + {2'd0, bitload[6*index+4 +: 2], 1'b0};
     end
   end
 
@@ -107,15 +107,15 @@ module rx_demapper (
 
   always_ff @(posedge clk) begin
     return_codes <= word_codes[word];
-    return_half_need <= word_half_need[word];
-    return_half_start2 <= word_half_start2[word];
+    return_need <= word_need[word];
+    return_third_offset <= word_third_offset[word];
   end
 
   // demap the returning word and pack its slots' bits
-  assign field0 = slot_field(sram_rdata[19:0], return_codes[1:0]);
-  assign field1 = slot_field(sram_rdata[39:20], return_codes[3:2]);
-  assign field2 = slot_field(sram_rdata[59:40], return_codes[5:4]);
-  assign return_bits = 18'(field0) | (18'(field1) << {return_codes[1:0], 1'b0}) | (18'(field2) << {return_half_start2, 1'b0});
+  assign first_field = slot_field(sram_rdata[19:0], return_codes[1:0]);
+  assign second_field = slot_field(sram_rdata[39:20], return_codes[3:2]);
+  assign third_field = slot_field(sram_rdata[59:40], return_codes[5:4]);
+  assign return_bits = 18'(first_field) | (18'(second_field) << {return_codes[1:0], 1'b0}) | (18'(third_field) << return_third_offset);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,32 +136,32 @@ module rx_demapper (
   always_ff @(posedge clk) begin
     if (append) begin
       queue0_bits <= queue1_valid ? queue1_bits : return_bits;
-      queue0_half_need <= queue1_valid ? queue1_half_need : return_half_need;
+      queue0_need <= queue1_valid ? queue1_need : return_need;
     end else if (!queue0_valid) begin
       queue0_bits <= return_bits;
-      queue0_half_need <= return_half_need;
+      queue0_need <= return_need;
     end
     if (!queue1_valid || append) begin
       queue1_bits <= return_bits;
-      queue1_half_need <= return_half_need;
+      queue1_need <= return_need;
     end
   end
 
-  // Beats leave from the low end. A word is appended below 64 bits, or in the cycle
-  // that a beat leaves, when it goes in at the count less 64, which is count[5:0].
-  assign emit = acc_count[6] && !beat_valid;
-  assign append = queue0_valid && (!acc_count[6] || emit);
-  assign acc_base = emit ? (acc >> 64) : acc;
-  assign acc_word = append ? (81'(queue0_bits) << acc_count[5:0]) : 81'd0;
+  // pack into beats, lowest bit first
+  // a word also goes in while a beat leaves, at the count less 64, which is count[5:0]
+  assign emit = held_count[6] && !beat_valid;
+  assign append = queue0_valid && (!held_count[6] || emit);
+  assign held_base = emit ? (held >> 64) : held;
+  assign held_word = append ? (81'(queue0_bits) << held_count[5:0]) : 81'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      acc <= '0;
-      acc_count <= '0;
+      held <= '0;
+      held_count <= '0;
       beat_valid <= 1'b0;
     end else begin
-      acc <= acc_base | acc_word;
-      acc_count <= acc_count - (emit ? 7'd64 : 7'd0) + (append ? {2'b00, queue0_half_need, 1'b0} : 7'd0);
+      held <= held_base | held_word;
+      held_count <= held_count - (emit ? 7'd64 : 7'd0) + (append ? 7'(queue0_need) : 7'd0);
       if (emit) begin
         beat_valid <= 1'b1;
       end else if (beat_ack) begin
@@ -172,7 +172,7 @@ module rx_demapper (
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      beat_data <= acc[63:0];
+      beat_data <= held[63:0];
     end
   end
 

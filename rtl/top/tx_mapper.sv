@@ -24,33 +24,32 @@ module tx_mapper (
   logic [63:0]       head;
 
   logic [3:0][5:0]   word_codes;
-  logic [3:0][3:0]   word_half_need;
-  logic [3:0][2:0]   word_half_start2;
+  logic [3:0][4:0]   word_need;
+  logic [3:0][3:0]   word_third_offset;
 
   logic [1:0]        word;
   logic [1:0]        word_next;
-  logic [5:0]        codes;
+  logic [5:0]        slot_codes;
   logic [4:0]        need;
-  logic [3:0]        start2;
+  logic [3:0]        third_offset;
 
-  logic [80:0]       acc;
-  logic [6:0]        acc_count;
+  logic [80:0]       held;
+  logic [6:0]        held_count;
   logic [7:0]        surplus;
   logic [4:0]        next_need;
   logic              full;
   logic              take;
   logic              load;
 
-  logic [17:0]       bits;
-  logic [5:0]        field1;
-  logic [5:0]        field2;
+  logic [17:0]       word_bits;
+  logic [5:0]        second_field;
+  logic [5:0]        third_field;
   logic [4:0]        wptr;
   logic [4:0]        wptr_next;
   logic [4:0]        wptr_gray_early;
 
-  // Map one slot. field holds the slot's bits, first bit lowest, I part first. The
-  // level index L of a part gives (2L + 1) * 2**(7-h) - 128 for h bits a part, which
-  // is the index with a one appended and the top bit inverted.
+  // a part of h bits with level index L is (2L + 1) * 2**(7-h) - 128, which is L with a
+  // one appended, at the top of a byte, with the top bit inverted
   function automatic logic [9:0] part_value(input logic [2:0] gray, input logic [1:0] code);
     logic [7:0] offset;
     case (code)
@@ -111,8 +110,8 @@ module tx_mapper (
     end
   end
 
-  // The router registers its push, so a beat that it passes on lands a cycle after it
-  // saw push_ready. Ready therefore falls at 15 beats, not counting this cycle's pop.
+  // the router registers its push, and a beat lands a cycle after it saw push_ready,
+  // which leaves ready to fall at 15 beats, counted before this cycle's pop
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_wptr <= '0;
@@ -133,43 +132,43 @@ module tx_mapper (
     end
   end
 
-  // bits and slot offsets of each word, from the static bit loading
+  // bits and third slot offset of each word, from the static bit loading
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       word_codes[index] = bitload[6*index +: 6];
-      word_half_start2[index] = 3'(bitload[6*index +: 2]) + 3'(bitload[6*index+2 +: 2]);
-      word_half_need[index] = 4'(word_half_start2[index]) + 4'(bitload[6*index+4 +: 2]);
+      word_third_offset[index] = {3'(bitload[6*index +: 2]) + 3'(bitload[6*index+2 +: 2]), 1'b0};
+      word_need[index] = 5'(word_third_offset[index]) + {2'd0, bitload[6*index+4 +: 2], 1'b0};
     end
   end
 
-  // Gearbox: take a word when its bits are in, else load the next beat behind them.
-  // surplus holds acc_count less the word's need, so the decision is its sign bit.
+  // gearbox: take a word once its bits are in, else load the next beat behind them
+  // surplus is held_count less the word's need, and its sign bit decides
   assign full = wptr_gray_early == {~rptr_sync[4:3], rptr_sync[2:0]};
   assign take = !surplus[7] && !(word == 2'd0 && full);
   assign load = surplus[7] && head_valid;
   assign word_next = rst ? 2'd0 : word + 2'(take);
-  assign next_need = {word_half_need[word + 2'd1], 1'b0};
+  assign next_need = word_need[word + 2'd1];
 
   always_ff @(posedge clk) begin
-    codes <= word_codes[word_next];
-    need <= {word_half_need[word_next], 1'b0};
-    start2 <= {word_half_start2[word_next], 1'b0};
+    slot_codes <= word_codes[word_next];
+    need <= word_need[word_next];
+    third_offset <= word_third_offset[word_next];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      acc <= '0;
-      acc_count <= '0;
-      surplus <= -{3'd0, word_half_need[0], 1'b0};
+      held <= '0;
+      held_count <= '0;
+      surplus <= -8'(word_need[0]);
       word <= '0;
     end else begin
       if (take) begin
-        acc <= acc >> need;
-        acc_count <= acc_count - 7'(need);
+        held <= held >> need;
+        held_count <= held_count - 7'(need);
         surplus <= surplus - 8'(next_need);
       end else if (load) begin
-        acc <= acc | (81'(head) << acc_count);
-        acc_count <= acc_count + 7'd64;
+        held <= held | (81'(head) << held_count);
+        held_count <= held_count + 7'd64;
         surplus <= surplus + 8'd64;
       end
       word <= word_next;
@@ -177,9 +176,9 @@ module tx_mapper (
   end
 
   // map the word's three slots
-  assign bits = acc[17:0];
-  assign field1 = 6'(bits >> {codes[1:0], 1'b0});
-  assign field2 = 6'(bits >> start2);
+  assign word_bits = held[17:0];
+  assign second_field = 6'(word_bits >> {slot_codes[1:0], 1'b0});
+  assign third_field = 6'(word_bits >> third_offset);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -188,11 +187,11 @@ module tx_mapper (
       sram_wen <= take;
     end
     sram_waddr <= {wptr[3:0], word};
-    sram_wdata <= {4'd0, slot_point(field2, codes[5:4]), slot_point(field1, codes[3:2]), slot_point(bits[5:0], codes[1:0])};
+    sram_wdata <= {4'd0, slot_point(third_field, slot_codes[5:4]), slot_point(second_field, slot_codes[3:2]), slot_point(word_bits[5:0], slot_codes[1:0])};
   end
 
-  // The symbol pointer steps with the last word's take, and its Gray copy for the lane
-  // one cycle later, in the cycle that the SRAM writes that word.
+  // the symbol pointer steps with the last word's take, and the Gray copy for the lane
+  // a cycle later, at the edge that writes that word into the SRAM
   assign wptr_next = wptr + 5'd1;
 
   always_ff @(posedge clk) begin
