@@ -355,23 +355,32 @@ module equalizer
     fi_high <= error_im * y_old_im_high;
   end
 
-  // the shift is mu_shift + W - 10, and 0 where that would be negative (W = 9)
+  // The shift is mu_shift + W - 10, and 0 where that would be negative
+  // (W = 9). It and its rounding constant are taken into flops, because
+  // cfg_mu_shift changes only in reset and would otherwise sit in front of
+  // the update sum.
+  localparam int RW = WIDTH + 5;
+
+  logic [4:0] shift_setting;
   logic [4:0] step_shift;
-  logic signed [UW-1:0] step_round;
+  logic [RW-1:0] step_round;
   logic signed [UW-1:0] u_re;
   logic signed [UW-1:0] u_im;
 
   if (WIDTH >= 10) begin : g_step_wide
-    assign step_shift = 5'(cfg_mu_shift) + 5'(WIDTH - 10);
+    assign shift_setting = 5'(cfg_mu_shift) + 5'(WIDTH - 10);
   end else begin : g_step_narrow
-    assign step_shift = (cfg_mu_shift == 4'd0) ? 5'd0 : 5'(cfg_mu_shift) - 5'd1;
+    assign shift_setting = (cfg_mu_shift == 4'd0) ? 5'd0 : 5'(cfg_mu_shift) - 5'd1;
   end
 
-  assign step_round = (step_shift == 5'd0) ? '0 : (UW'(1) <<< (step_shift - 5'd1));
+  always_ff @(posedge clk) begin
+    step_shift <= shift_setting;
+    step_round <= (shift_setting == 5'd0) ? '0 : (RW'(1) << (shift_setting - 5'd1));
+  end
 
   always_ff @(posedge clk) begin
-    u_re <= UW'(er_low) + UW'(fi_low) + ((UW'(er_high) + UW'(fi_high)) <<< LOW) + step_round;
-    u_im <= UW'(fr_low) - UW'(ei_low) + ((UW'(fr_high) - UW'(ei_high)) <<< LOW) + step_round;
+    u_re <= UW'(er_low) + UW'(fi_low) + ((UW'(er_high) + UW'(fi_high)) <<< LOW) + UW'($signed({1'b0, step_round}));
+    u_im <= UW'(fr_low) - UW'(ei_low) + ((UW'(fr_high) - UW'(ei_high)) <<< LOW) + UW'($signed({1'b0, step_round}));
   end
 
   logic signed [CW:0] step_re;
