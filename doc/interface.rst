@@ -445,11 +445,11 @@ Resets
    * - ``phy_rst_n``
      - every lane clock switch, every lane and, through ``ready``, every lane's fabric side
      - 30 ns
-     - the ``pll_a`` leg of each enabled lane opens by handshake; the lane leaves reset 20 lane cycles after its clock runs
+     - the ``pll_a`` leg of each enabled lane opens by handshake; the lane leaves reset 22 lane cycles after its clock runs
    * - ``LANE_CTRL.reset``
      - one lane and its fabric side; the lane clock keeps running
      - 20 lane cycles and 4 ``fab_clk`` cycles
-     - the lane is ready 20 lane cycles after the bit is cleared, plus 2 ``fab_clk`` cycles of synchronization
+     - the lane is ready 22 lane cycles after the bit is cleared, plus 2 ``fab_clk`` cycles of synchronization
 
 Each reset asserts asynchronously. A reset shorter than its minimum may
 leave a synchronizer or a handshake that it must clear in its old state. A

@@ -46,10 +46,6 @@ module fft16
   logic signed [WIDTH-1:0]        stage1_im;
   logic signed [WIDTH-1:0]        stage2_re;
   logic signed [WIDTH-1:0]        stage2_im;
-  logic signed [PRODUCT_BITS-1:0] product_rr;
-  logic signed [PRODUCT_BITS-1:0] product_ii;
-  logic signed [PRODUCT_BITS-1:0] product_ri;
-  logic signed [PRODUCT_BITS-1:0] product_ir;
   logic signed [PRODUCT_BITS:0]   rotated_re_sum;
   logic signed [PRODUCT_BITS:0]   rotated_im_sum;
   logic signed [WIDTH-1:0]        rotated_re;
@@ -154,21 +150,17 @@ module fft16
   end
 
   twiddle_multiply #(
-    .DATA_BITS (WIDTH)
+    .DATA_BITS (WIDTH),
+    .ROUNDING  (ROUND)
   ) u_twiddle_multiply (
     .clk        (clk),
     .data_re    (stage2_re),
     .data_im    (stage2_im),
     .twiddle_re (twiddle_re),
     .twiddle_im (twiddle_im),
-    .product_rr (product_rr),
-    .product_ii (product_ii),
-    .product_ri (product_ri),
-    .product_ir (product_ir)
+    .product_re (rotated_re_sum),
+    .product_im (rotated_im_sum)
   );
-
-  assign rotated_re_sum = (PRODUCT_BITS + 1)'(product_rr) - (PRODUCT_BITS + 1)'(product_ii) + ROUND;
-  assign rotated_im_sum = (PRODUCT_BITS + 1)'(product_ri) + (PRODUCT_BITS + 1)'(product_ir) + ROUND;
 
   always_ff @(posedge clk) begin
     rotated_re <= saturate(rotated_re_sum >>> (WIDTH - 1));

@@ -51,10 +51,8 @@ module herm_unmap
   logic signed [WIDTH:0]          p_im [4];
   logic signed [WIDTH:0]          d_re;
   logic signed [WIDTH:0]          d_im;
-  logic signed [PRODUCT_BITS-1:0] product_rr;
-  logic signed [PRODUCT_BITS-1:0] product_ii;
-  logic signed [PRODUCT_BITS-1:0] product_ri;
-  logic signed [PRODUCT_BITS-1:0] product_ir;
+  logic signed [PRODUCT_BITS:0]   product_re;
+  logic signed [PRODUCT_BITS:0]   product_im;
   logic signed [PRODUCT_BITS:0]   rotated_re;
   logic signed [PRODUCT_BITS:0]   rotated_im;
   logic signed [SUM_BITS-1:0]     total_re;
@@ -178,22 +176,21 @@ module herm_unmap
   end
 
   twiddle_multiply #(
-    .DATA_BITS (WIDTH + 1)
+    .DATA_BITS (WIDTH + 1),
+    .ROUNDING  (ROUND)
   ) u_twiddle_multiply (
     .clk        (clk),
     .data_re    (d_re),
     .data_im    (d_im),
     .twiddle_re (twiddle_re),
     .twiddle_im (twiddle_im),
-    .product_rr (product_rr),
-    .product_ii (product_ii),
-    .product_ri (product_ri),
-    .product_ir (product_ir)
+    .product_re (product_re),
+    .product_im (product_im)
   );
 
   always_ff @(posedge clk) begin
-    rotated_re <= (PRODUCT_BITS + 1)'(product_rr) - (PRODUCT_BITS + 1)'(product_ii) + ROUND;
-    rotated_im <= (PRODUCT_BITS + 1)'(product_ri) + (PRODUCT_BITS + 1)'(product_ir) + ROUND;
+    rotated_re <= product_re;
+    rotated_im <= product_im;
   end
 
   // Y = rnd(P 2**(W-1) + D T'', W)
