@@ -312,8 +312,9 @@ the fourth word. A symbol that finds the FIFO full is dropped.
 Lane control
 ~~~~~~~~~~~~
 
-lane_ctrl holds the lane in reset for 20 cycles after ``lane_rst_n`` is
-released and its clock runs, then raises ``ready``. It synchronizes the
+lane_ctrl holds the lane in reset for 20 cycles after its two-stage reset
+synchronizer releases, 22 cycles after ``lane_rst_n`` rises with the clock
+running, then raises ``ready``. It synchronizes the
 ``ctl_*`` inputs, counts training symbols, and sequences a rate switch: end
 of symbol, ``guard`` training symbols, ``rate_sel`` changed, 32 cycles for the
 switch, then ``tx_train`` training symbols with the receiver restarted. After
