@@ -1,0 +1,201 @@
+# times in ps, loads in fF
+
+set mode full
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {full reduced shift}} {
+  error "dmt_dsp.sdc: unknown mode '$mode'"
+}
+set role slow
+if {[info exists ::SIGNOFF_ROLE]} {
+  set role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+  set role $::env(SIGNOFF_ROLE)
+}
+set lanes 8
+
+# clocks
+
+if {$mode eq "shift"} {
+  create_clock -name scan_clk -period 5000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 150 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+  set fabric scan_clk
+} else {
+  create_clock -name pll_a -period 888.9 [get_ports pll_a]
+  create_clock -name pll_b -period 1333.3 [get_ports pll_b]
+  create_clock -name fab_clk -period 1000 [get_ports fab_clk]
+  set_clock_uncertainty -setup 26.7 [get_clocks pll_a]
+  set_clock_uncertainty -setup 40 [get_clocks pll_b]
+  set_clock_uncertainty -setup 30 [get_clocks fab_clk]
+  set_clock_uncertainty -hold 8 [get_clocks {pll_a pll_b fab_clk}]
+  set fabric fab_clk
+  set lane_master [expr {$mode eq "full" ? "pll_a" : "pll_b"}]
+  set lane_margin [expr {$mode eq "full" ? 26.7 : 40}]
+
+  # Each lane clock is named at the output of its switch's OR3 cell, the
+  # lane_clk_N of the specification. The mode's PLL is its master, since only
+  # that leg is open while the lane runs in the mode.
+  for {set n 0} {$n < $lanes} {incr n} {
+    set switch [get_cells -filter "ref_name =~ OR3x*" u_port_${n}?u_lane_clock?*]
+    if {[llength $switch] != 1} {
+      error "dmt_dsp.sdc: lane $n has [llength $switch] OR3 cells in its clock switch"
+    }
+    set pin [get_pins -of_objects $switch -filter "direction == output"]
+    create_generated_clock -name lane_clk_$n -combinational -source [get_ports $lane_master] \
+      -master_clock $lane_master $pin
+    set_clock_uncertainty -setup $lane_margin [get_clocks lane_clk_$n]
+    set_clock_uncertainty -hold 8 [get_clocks lane_clk_$n]
+  }
+
+  # The PLLs and the fabric clock are asynchronous to each other, and each
+  # lane clock runs with its master. Paths stay timed, because every crossing
+  # has its own bound below.
+  set other [expr {$mode eq "full" ? "pll_b" : "pll_a"}]
+  set_clock_groups -asynchronous -allow_paths -name clock_domains \
+    -group [concat [get_clocks $lane_master] [get_clocks lane_clk_*]] \
+    -group [get_clocks $other] -group [get_clocks fab_clk]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have a typical view only. Their delays and checks take the kit's
+# cell-delay ratio to TT, the median over every delay table of the RVT
+# libraries (corner_ratio.py: 1.45 at SS, 0.73 at FF), and never less than
+# 10% either way.
+switch $role {
+  slow    { set sram_late 1.45; set sram_early 0.90 }
+  fast    { set sram_late 1.10; set sram_early 0.73 }
+  default { set sram_late 1.10; set sram_early 0.90 }
+}
+set sram [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late $sram_late -cell_delay $sram
+set_timing_derate -early $sram_early -cell_delay $sram
+set_timing_derate -late $sram_late -cell_check $sram
+
+# test controls
+
+# test_mode and scan_en are static within a mode, and test_mode also sets
+# the fabric clock mux to scan_clk in shift
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+
+set clock_ports [get_ports {pll_a pll_b fab_clk scan_clk}]
+if {![info exists ::env(SDC_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $clock_ports
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {pll_a pll_b fab_clk scan_clk}} {
+      set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $port
+    }
+  }
+}
+set_load [expr {$mode eq "shift" ? 10 : 5}] [get_ports dac_data_*]
+set_load 10 [get_ports {s_axis_tready m_axis_t* ahb_hrdata* ahb_hreadyout ahb_hresp irq scan_out*}]
+
+# converters, against the PLL pin (pin timing); shift gives every data port a
+# fifth of the period
+
+set shift_budget 1000
+for {set n 0} {$n < $lanes} {incr n} {
+  if {$mode eq "shift"} {
+    set clock scan_clk
+    set dac $shift_budget
+    set adc $shift_budget
+  } else {
+    set clock lane_clk_$n
+    set dac [expr {$mode eq "reduced" ? 533 : 356}]
+    set adc [expr {$mode eq "reduced" ? 600 : 400}]
+  }
+  set_output_delay -clock $clock -max $dac [get_ports dac_data_$n*]
+  set_output_delay -clock $clock -min 0 [get_ports dac_data_$n*]
+  set_input_delay -clock $clock -max $adc [get_ports adc_data_$n*]
+  set_input_delay -clock $clock -min 0 [get_ports adc_data_$n*]
+}
+
+# host and AHB, against the mean arrival at the fabric registers
+
+source /opt/signoff/sdc.tcl
+set host_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* ahb_*}]
+set host_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* ahb_* irq}]
+set host_budget [expr {$mode eq "shift" ? $shift_budget : 550}]
+set outside [at_mean_arrival $fabric]
+set_input_delay {*}$outside -max $host_budget $host_inputs
+set_input_delay {*}$outside -min 0 $host_inputs
+set_output_delay {*}$outside -max $host_budget $host_outputs
+set_output_delay {*}$outside -min 0 $host_outputs
+
+# scan and test ports
+
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay -clock $fabric -max $shift_budget $test_inputs
+set_input_delay -clock $fabric -min 0 $test_inputs
+set_output_delay -clock $fabric -max $shift_budget [get_ports scan_out*]
+set_output_delay -clock $fabric -min 0 [get_ports scan_out*]
+
+# Outside shift scan_clk is held low, as test_mode changes only while it is
+# low. In shift the PLL and fabric clock ports are inputs like any other,
+# whose legs and mux test_mode keeps closed.
+if {$mode eq "shift"} {
+  set_input_delay -clock scan_clk -max $shift_budget [get_ports {pll_a pll_b fab_clk}]
+  set_input_delay -clock scan_clk -min 0 [get_ports {pll_a pll_b fab_clk}]
+} else {
+  set_case_analysis 0 [get_ports scan_clk]
+}
+if {$mode ne "shift"} {
+  # Outside shift scan_en is 0, so the scan inputs reach no register and the
+  # scan outputs carry nothing that is read.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}
+
+# resets and crossings
+
+set_input_delay -clock $fabric 0 [get_ports {fab_rst_n phy_rst_n}]
+
+# fab_rst_n and phy_rst_n assert asynchronously and are released through
+# reset synchronizers. The bound keeps their trees within one lane period.
+set_max_delay 800 -ignore_clock_latency -from [get_ports {fab_rst_n phy_rst_n}]
+set_false_path -hold -from [get_ports {fab_rst_n phy_rst_n}]
+
+# shift runs every flop on scan_clk, so nothing crosses there
+if {$mode ne "shift"} {
+  # Every signal that crosses between the fabric, the PLLs and the lanes ends
+  # at the first stage of a synchronizer, at the top or inside a lane. Each
+  # Gray word and level must settle within one period of the faster clock
+  # (888.9): the lanes take 400 of it, and the top the same.
+  set crossing_bound 400
+  set first_stages {}
+  foreach cell [get_cells -hierarchical *stage1*] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_name $pin] eq "D"} { lappend first_stages $pin }
+    }
+  }
+  set lane_inputs {}
+  for {set n 0} {$n < $lanes} {incr n} {
+    lappend lane_inputs {*}[get_pins "u_lane_$n/ctl_* u_lane_$n/tx_wptr* u_lane_$n/rx_rptr* u_lane_$n/lane_rst_n"]
+  }
+  set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
+  set_false_path -hold -to $first_stages
+  set_max_delay $crossing_bound -ignore_clock_latency -to $lane_inputs
+  set_false_path -hold -to $lane_inputs
+
+  # cfg_* are quasi-static: software changes them only while the lane is
+  # disabled or in reset, so they settle long before the lane leaves reset
+  set lane_config [get_pins "u_lane_*/cfg_*"]
+  set_max_delay 888.9 -ignore_clock_latency -to $lane_config
+  set_false_path -hold -to $lane_config
+}
