@@ -181,11 +181,13 @@ module ahb_regs (
       endcase
     end else if (address[9:6] == 4'b0001) begin
       case (address[2:0])
-        3'd0: read_value = {28'd0, ctl_tx_train[read_lane], lane_reset[read_lane], ctl_rate[read_lane], lane_enable[read_lane]};
+        3'd0: read_value = {28'd0, ctl_tx_train[read_lane], lane_reset[read_lane],
+                            ctl_rate[read_lane], lane_enable[read_lane]};
         3'd2: read_value = {8'd0, tx_bitload[read_lane]};
         3'd3: read_value = {8'd0, rx_bitload[read_lane]};
         3'd4: read_value = {8'd0, train[read_lane]};
-        3'd5: read_value = {27'd0, status_ready[read_lane], status_rx_trained[read_lane], status_rx_locked[read_lane], status_busy[read_lane], status_rate[read_lane]};
+        3'd5: read_value = {27'd0, status_ready[read_lane], status_rx_trained[read_lane],
+                            status_rx_locked[read_lane], status_busy[read_lane], status_rate[read_lane]};
         default: read_value = 32'd0;
       endcase
     end

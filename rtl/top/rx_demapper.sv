@@ -115,7 +115,9 @@ module rx_demapper (
   assign first_field = slot_field(sram_rdata[19:0], return_codes[1:0]);
   assign second_field = slot_field(sram_rdata[39:20], return_codes[3:2]);
   assign third_field = slot_field(sram_rdata[59:40], return_codes[5:4]);
-  assign return_bits = 18'(first_field) | (18'(second_field) << {return_codes[1:0], 1'b0}) | (18'(third_field) << return_third_offset);
+  assign return_bits = 18'(first_field)
+                     | (18'(second_field) << {return_codes[1:0], 1'b0})
+                     | (18'(third_field) << return_third_offset);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -187,7 +187,10 @@ module tx_mapper (
       sram_wen <= take;
     end
     sram_waddr <= {wptr[3:0], word};
-    sram_wdata <= {4'd0, slot_point(third_field, slot_codes[5:4]), slot_point(second_field, slot_codes[3:2]), slot_point(word_bits[5:0], slot_codes[1:0])};
+    sram_wdata <= {4'd0,
+                   slot_point(third_field, slot_codes[5:4]),
+                   slot_point(second_field, slot_codes[3:2]),
+                   slot_point(word_bits[5:0], slot_codes[1:0])};
   end
 
   // the symbol pointer steps with the last word's take, and the Gray copy for the lane
