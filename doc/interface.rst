@@ -317,12 +317,11 @@ symbol is written into the TX FIFO only when all its ``B`` bits have arrived,
 so a transfer that ends in mid-symbol stays in the mapper until more beats
 follow. With all slots at 6 bits, 9 beats make exactly 8 symbols.
 
-Each lane's beat buffer holds 16 beats. At full rate a lane drains 4 bits a
-lane cycle, that is 4.5 bits a fabric cycle. A burst of N beats to one lane
-is accepted at one beat a cycle while N stays within the buffer's room plus
-what drains meanwhile, ``N <= 16 / (1 - 4.5/64)``, so a burst of 17 beats
-runs at line rate into an empty buffer. The stream then slows to the lane's
-own rate.
+Each lane's beat buffer holds 16 beats, and the router, the mapper's head
+register and its gearbox hold a few more. At full rate a lane drains 4 bits a
+lane cycle, that is 4.5 bits a fabric cycle. A burst to one idle lane is
+accepted at one beat a cycle for up to 22 beats. The stream then slows to
+the lane's own rate.
 
 Receive
 ~~~~~~~
@@ -339,9 +338,11 @@ Registers
 ---------
 
 The AHB-Lite slave decodes ``ahb_haddr[11:2]``. Only 32-bit accesses are
-defined: the size is not checked and byte lanes are not separate. Every
-access completes in one cycle with ``ahb_hresp`` low, except while the
-register file is in reset, when ``ahb_hreadyout`` is held low and the
+defined: the size is not checked and byte lanes are not separate.
+``ahb_hresp`` is always low (OKAY). A write completes in its first data
+cycle. A read takes one wait state (``ahb_hreadyout`` low in its first data
+cycle), because every AHB input and output is registered at the north edge.
+While the register file is in reset ``ahb_hreadyout`` is held low and the
 transfer waits (see Resets). Reads of unused addresses return 0, and writes
 to them are ignored.
 
@@ -362,7 +363,7 @@ to them are ignored.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit N: lane N finished a rate switch; bit 8+N: lane N became trained
+     - bit N: lane N finished a rate switch (``busy`` fell while the lane was ready); bit 8+N: lane N became trained (``rx_trained`` rose)
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -466,6 +467,9 @@ Test
 
 In shift mode ``test_mode`` is 1 and ``scan_clk`` clocks every flop: each
 lane clock switch opens its scan leg, and ``fab_clk`` is replaced by
-``scan_clk`` at a static test mux. ``test_mode`` may change only while
+``scan_clk`` at a static test mux. Fabric state is not kept across a change
+of ``test_mode``, because the mux may cut a ``fab_clk`` pulse. Apply
+``fab_rst_n`` after leaving test mode. The flops of the lane clock switches
+run on ``pll_a`` and ``pll_b`` and are not on a scan chain. ``test_mode`` may change only while
 ``scan_clk`` is low and every PLL leg has been given 4 of its own cycles to
 close or open.
