@@ -390,3 +390,35 @@ clock, and the RX SRAM the reverse. Writes use the full mask. The FIFO
 pointers count symbols (a 4-bit index and a wrap bit, Gray coded), so a word
 is never read while it can be written: the order of a read and a write of one
 word in the same cycle cannot arise.
+
+Sizing
+------
+
+W sets the size of the lane. Each lane was synthesized at the slow corner
+with every flop kept (synthesis of the RTL at the commit that first
+assembled ``dmt_lane``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 9
+     - 34,996
+     - 7,625
+     - 5,224
+   * - 10
+     - 39,270
+     - 8,146
+     - 5,783
+
+No W in the accepted range comes near the estimate of 30,000 cells. W = 9
+comes nearest, but the model shows that it cannot carry 64-QAM error-free on
+the echo and quadrature channels even without noise, so it would cut the
+line rate of 4.5 Gb/s. W stays at 10, 31% above the estimate. The
+equalizer loop (about 19,000 cells with its despread, respread and store)
+is half of the lane, and the transmit chain (about 11,500) and the receive
+front (about 9,400) share the rest. The top holds about 39,300 cells, most
+of them the 16-beat buffers of the eight mappers (8,192 flops).
