@@ -179,7 +179,7 @@ if {$mode ne "shift"} {
   # (888.9): the lanes take 400 of it, and the top the same.
   set crossing_bound 400
   set first_stages {}
-  foreach cell [get_cells -hierarchical *stage1*] {
+  foreach cell [get_cells {*.stage1?*}] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_name $pin] eq "D"} { lappend first_stages $pin }
     }

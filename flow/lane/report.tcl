@@ -38,9 +38,50 @@ foreach clock [all_clocks] {
   }
 }
 puts $summary "worst hold slack [sta::worst_slack -min]"
+
+# cell places by unit, for the picture, and where each unit lies as shares
+# of the die from its south-west corner
+if {$mode eq "full"} {
+  set table [open $reports/place_cells.csv w]
+  puts $table "unit,x0,y0,x1,y1"
+  set die [[block] getDieArea]
+  set width [um [$die xMax]]
+  set height [um [$die yMax]]
+  puts $table "die,0,0,$width,$height"
+  set units {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set unit top
+    regexp {^(u_[^./\\]+)} [$inst getName] -> unit
+    set x0 [um [$box xMin]]
+    set y0 [um [$box yMin]]
+    set x1 [um [$box xMax]]
+    set y1 [um [$box yMax]]
+    puts $table "$unit,$x0,$y0,$x1,$y1"
+    set area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    if {![dict exists $units $unit]} { dict set units $unit {0 0 0} }
+    lassign [dict get $units $unit] sum sum_x sum_y
+    dict set units $unit [list [expr {$sum + $area}] [expr {$sum_x + $area * ($x0 + $x1) / 2}] \
+      [expr {$sum_y + $area * ($y0 + $y1) / 2}]]
+  }
+  close $table
+  set total [tcl::mathop::+ {*}[lmap {unit value} $units { lindex $value 0 }]]
+  puts $summary "units: share of the cell area, centre as shares of the die width and height"
+  foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] sum sum_x sum_y
+    puts $summary [format "  %-14s %5.1f%%  x %.2f  y %.2f" $unit [expr {100 * $sum / $total}] \
+      [expr {$sum_x / $sum / $width}] [expr {$sum_y / $sum / $height}]]
+  }
+}
 close $summary
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/place_${mode}_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/place_${mode}_hold.txt
 report_tns -digits 1 >> $reports/place_$mode.txt
 report_design_area >> $reports/place_$mode.txt
+
+# routing demand before the tree, for the congestion map
+if {$mode eq "full"} {
+  global_route -verbose -allow_congestion -congestion_report_file $reports/place_congestion.rpt
+}

@@ -15,7 +15,7 @@ proc port_net {name} {
 
 # a synchronizer's first stage samples a port that is not timed to lane_clk
 proc first_stage {inst} {
-  if {[string match *stage1* [$inst getName]]} { return 1 }
+  if {[string match {*.stage1?*} [$inst getName]]} { return 1 }
   set net [[$inst findITerm D] getNet]
   return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
 }
