@@ -18,7 +18,7 @@ LANE_ENV = LANE_DIR=$(abspath $(LANE_DIR)) LANE_NETLIST=$(abspath $(LANE_NETLIST
   LANE_MAX_LAYER=$(LANE_MAX_LAYER) LANE_DENSITY=$(LANE_DENSITY) LANE_SCAN_CHAINS=$(LANE_SCAN_CHAINS) \
   LANE_PLACE_REPAIR=$(LANE_PLACE_REPAIR)
 
-.PHONY: lane-floorplan lane-place lane-report lane-eqcheck lane-clean
+.PHONY: lane-floorplan lane-place lane-report lane-picture lane-eqcheck lane-clean
 
 # $(1) database, $(2) script, $(3) what it reads
 define lane_stage
@@ -57,3 +57,7 @@ lane-eqcheck: $(LANE_DIR)/5_place.v $(SYNTH_DIR)/dmt_lane.v
 
 lane-clean:
 	rm -rf $(LANE_DIR)
+
+# cells coloured by unit
+lane-picture: $(LANE_REPORTS)/place_full.txt
+	python3 flow/lane/unit_map.py $(LANE_REPORTS)/place_cells.csv $(LANE_REPORTS)/place_units.png 6
