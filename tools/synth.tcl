@@ -38,9 +38,13 @@ set_dont_use {
 
 set_thread_count [setting SYNTH_THREADS 4]
 
-# logic is optimised across module borders, and every cell keeps the path
-# of its module, so that layout finds each unit by name
-set_keep_hierarchy -all -across
+# Logic is optimised across module borders, and every cell keeps the path
+# of its module, so that layout finds each unit by name. A level with
+# repeated modules goes without, as those would be built once for all places.
+set unit_names [setting SYNTH_UNIT_NAMES 0]
+if {$unit_names} {
+  set_keep_hierarchy -all -across
+}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -58,5 +62,9 @@ report_results > $out/$top.results.txt
 report_estimate -path_count 4 > $out/$top.estimate.txt
 report_cell_usage -flat > $out/$top.cells.txt
 report_checks -path_count 20 > $out/$top.paths.txt
-write_netlist -flat -paths $out/$top.v
+if {$unit_names} {
+  write_netlist -flat -paths $out/$top.v
+} else {
+  write_netlist $out/$top.v
+}
 write_register_record $out/$top.registers.tsv

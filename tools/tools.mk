@@ -17,13 +17,13 @@ SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
   $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
-# $(call synthesize,top,sources,black boxes,sdc): writes $(SYNTH_DIR)/top.v
+# $(call synthesize,top,sources,black boxes,sdc,unit names 0 or 1): writes $(SYNTH_DIR)/top.v
 define synthesize
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis of $(1)"
 	@start=$$(date +%s); \
 	SYNTH_TOP=$(1) SYNTH_SOURCES="$(abspath $(2))" SYNTH_BLACKBOXES="$(3)" SYNTH_SDC=$(abspath $(4)) \
-	SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=full \
+	SYNTH_OUT=$(abspath $(SYNTH_DIR)) SYNTH_THREADS=$(THREADS) SYNTH_UNIT_NAMES=$(5) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=full \
 	$(SYNTH) --run-record $(SYNTH_DIR)/$(1).run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/$(1).log 2>&1 \
 	  || { tail -n 20 $(SYNTH_DIR)/$(1).log; exit 1; }; \
 	echo "$(1) synthesis $$(( $$(date +%s) - start )) s" > $(SYNTH_DIR)/$(1).time
