@@ -31,16 +31,16 @@ include tools/tools.mk
 # synthesis
 
 $(SYNTH_DIR)/dmt_lane.sum: $(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT) FORCE
-	$(call content_stamp,$(SYNTH_VERSION) $(LANE_RTL))
+	$(call content_stamp,$(SYNTH_VERSION) $(LANE_RTL) unit names)
 
 $(SYNTH_DIR)/dmt_lane.v: $(SYNTH_DIR)/dmt_lane.sum
-	$(call synthesize,dmt_lane,$(LANE_RTL),none,$(LANE_SDC))
+	$(call synthesize,dmt_lane,$(LANE_RTL),none,$(LANE_SDC),1)
 
 $(SYNTH_DIR)/dmt_dsp.sum: $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) FORCE
 	$(call content_stamp,$(SYNTH_VERSION) $(TOP_RTL))
 
 $(SYNTH_DIR)/dmt_dsp.v: $(SYNTH_DIR)/dmt_dsp.sum
-	$(call synthesize,dmt_dsp,$(TOP_RTL),dmt_lane,$(TOP_SDC))
+	$(call synthesize,dmt_dsp,$(TOP_RTL),dmt_lane,$(TOP_SDC),0)
 
 synth-lane: $(SYNTH_DIR)/dmt_lane.v
 synth-top: $(SYNTH_DIR)/dmt_dsp.v

@@ -25,19 +25,30 @@ foreach clock [all_clocks] {
   set failing 0
   foreach path $paths {
     set slack [get_property $path slack]
-    if {$slack >= 0} break
-    incr failing
+    if {$slack < 0} { incr failing }
     set key "[unit_of [get_property $path startpoint]] -> [unit_of [get_property $path endpoint]]"
     if {![dict exists $units $key]} { dict set units $key [list 0 $slack] }
     dict set units $key [list [expr {[lindex [dict get $units $key] 0] + 1}] [lindex [dict get $units $key] 1]]
   }
-  puts $summary "  failing endpoints (of the 1000 worst): $failing"
+  puts $summary "  failing endpoints: $failing of the [llength $paths] worst; the worst by units:"
   set ranked [lsort -real -index 2 [lmap {key value} $units { list $key {*}$value }]]
-  foreach row [lrange $ranked 0 19] {
-    puts $summary [format "  %-50s %5d endpoints, worst %.1f" {*}$row]
+  foreach row [lrange $ranked 0 11] {
+    puts $summary [format "  %-40s %5d endpoints, worst %.1f" {*}$row]
   }
 }
 puts $summary "worst hold slack [sta::worst_slack -min]"
+
+# cells by threshold voltage
+set flavours {R 0 L 0 SL 0}
+set cells 0
+foreach inst [[block] getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt] && [[$inst getMaster] getType] eq "CORE"} {
+    dict incr flavours $vt
+    incr cells
+  }
+}
+puts $summary [format "cells %d: RVT %.1f%%, LVT %.1f%%, SLVT %.1f%%" $cells \
+  {*}[lmap vt {R L SL} { expr {100.0 * [dict get $flavours $vt] / $cells} }]]
 
 # cell places by unit, for the picture, and where each unit lies as shares
 # of the die from its south-west corner
