@@ -30,16 +30,19 @@ foreach lib [$db getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_area [expr {$cell_area / $utilization}]
-set core_width [expr {sqrt($core_area / $aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_width * $aspect / $row_height))}]
-if {$rows % 2} { incr rows }
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 
-# the margin is a whole number of sites and rows, so the rows stay on the grid
+# the die, margins included, is the 1:3 outline that the top places, so the
+# core width solves aspect * (width + 2 margin) = height + 2 margin over the
+# core area; the margin is a whole number of sites and rows
 set margin [expr {30 * $site_width}]
+set core_area [expr {$cell_area / $utilization}]
+set extra [expr {2 * $margin * ($aspect - 1)}]
+set core_width [expr {(-$extra + sqrt($extra * $extra + 4 * $aspect * $core_area)) / (2 * $aspect)}]
+set sites [expr {int(round($core_width / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+set rows [expr {int(round(($aspect * ($core_width + 2 * $margin) - 2 * $margin) / $row_height))}]
+if {$rows % 2} { incr rows }
+set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: %d cells (%d flops as scan flops), %.1f um2 of cells" \
@@ -86,8 +89,8 @@ set_io_pin_constraint -region top:* \
   -pin_names [port_names {cfg_* ctl_* sts_* test_mode scan_en}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner
 
-# taps: a tap every 25 um of a row keeps every cell within the kit's 30 um
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+# taps: no cell more than 20 um from one, within the kit's 30 um
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # power grid: M1 and M2 rails, M5 and M6 straps, pins on M6
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
