@@ -10,7 +10,6 @@ EQUIV_JOB := tools/eqcheck_job.py
 # versions go into the stage sums, so a new tool redoes its stages
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -n 1)
-EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -n 1)
 
 # the slow corner of every Vt, for synthesis, the layout's timing and equivalence
 SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
