@@ -18,7 +18,7 @@ LANE_ENV = LANE_DIR=$(abspath $(LANE_DIR)) LANE_NETLIST=$(abspath $(LANE_NETLIST
   LANE_MAX_LAYER=$(LANE_MAX_LAYER) LANE_DENSITY=$(LANE_DENSITY) LANE_SCAN_CHAINS=$(LANE_SCAN_CHAINS) \
   LANE_PLACE_REPAIR=$(LANE_PLACE_REPAIR)
 
-.PHONY: lane-floorplan lane-place lane-report lane-picture lane-eqcheck lane-clean
+.PHONY: lane-floorplan lane-place lane-report lane-picture lane-equivalence lane-clean
 
 # $(1) database, $(2) script, $(3) what it reads
 define lane_stage
@@ -52,8 +52,8 @@ lane-report: $(foreach mode,$(LANE_MODES),$(LANE_REPORTS)/place_$(mode).txt)
 	@grep -h "^clock" $^
 
 # the placed netlist against the RTL, with scan held off and its outputs left out
-lane-eqcheck: $(LANE_DIR)/5_place.v $(SYNTH_DIR)/dmt_lane.v
-	$(call check_equivalence,dmt_lane,$(LANE_RTL),$(LANE_DIR)/5_place.v,$(SYNTH_DIR)/dmt_lane.stages,$(LANE_DIR)/eqcheck,lane_clk,scan_en=0 test_mode=0,scan_out)
+lane-equivalence: $(LANE_DIR)/5_place.v $(SYNTH_DIR)/dmt_lane.v
+	$(call check_equivalence,dmt_lane,$(LANE_RTL),$(LANE_DIR)/5_place.v,$(SYNTH_DIR)/dmt_lane.stages,$(LANE_DIR)/equivalence,lane_clk,scan_en=0 test_mode=0,scan_out)
 
 lane-clean:
 	rm -rf $(LANE_DIR)
