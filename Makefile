@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM_DIR THREADS
 
-.PHONY: FORCE synth-lane synth-top early-lane early-top
+.PHONY: FORCE synth-lane synth-top early-lane early-top ci
 .DEFAULT_GOAL := lane-place
 FORCE:
 
@@ -55,3 +55,6 @@ early-lane: $(LANE_DIR)/5_place.def
 
 early-top: $(SYNTH_DIR)/dmt_dsp.v
 	signoff run signoff/dmt_dsp.toml --early $<
+
+# landing checks; other includes add theirs to CI_CHECKS
+ci: lane-equivalence early-lane early-top $(CI_CHECKS)
