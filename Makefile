@@ -47,6 +47,7 @@ synth-top: $(SYNTH_DIR)/dmt_dsp.v
 
 include flow/lane.mk
 -include flow/top.mk
+-include tests/sim.mk
 
 # constraints and taps before routing
 
