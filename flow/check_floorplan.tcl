@@ -35,21 +35,36 @@ proc area {box} {
   return [expr {($x1 - $x0) * ($y1 - $y0)}]
 }
 
+# buffer and inverter masters, looked up once each
+set kinds [dict create]
+proc cell_kind {inst} {
+  set name [[$inst getMaster] getName]
+  if {![dict exists $::kinds $name]} {
+    set cell [get_lib_cells -quiet $name]
+    set kind other
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {$cell ne "" && [get_property $cell is_inverter]} {
+      set kind inverter
+    }
+    dict set ::kinds $name $kind
+  }
+  return [dict get $::kinds $name]
+}
+
 proc is_buffer {inst} {
-  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
-  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
+  return [expr {[cell_kind $inst] eq "buffer"}]
 }
 
 proc is_inverter {inst} {
-  set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
-  return [expr {$cell ne "" && [get_property $cell is_inverter]}]
+  return [expr {[cell_kind $inst] eq "inverter"}]
 }
 
 proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
-# the spec's sides: converters, lane clock, reset and rate south, everything else north
+# converters, lane clock, resets and rate south, everything else north
 proc expected_edge {level name} {
   if {$level eq "lane"} {
     set south {lane_clk lane_rst_n dac_data* adc_data* rate_sel}
@@ -104,7 +119,7 @@ proc main {} {
   set die_middle [expr {($die_x0 + $die_x1) / 2}]
   puts "checking $level [$block getName]: die [format {%.3f x %.3f} $die_width [expr {$die_y1 - $die_y0}]] um"
 
-  # utilization: cells, taps and macros over the core
+  # utilization of cells, taps and macros over the core
   set target [dict get {lane 58.0 top 52.0} $level]
   set used 0.0
   foreach inst [$block getInsts] {
@@ -345,9 +360,12 @@ proc main {} {
     foreach inst [$block getInsts] {
       set lane ""
       if {![regexp {^u_port_([0-9]+)[./]u_lane_clock[./]} [$inst getName] -> lane]} {
+        if {![is_buffer $inst]} {
+          continue
+        }
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net eq "NULL" || ![is_buffer $inst]} {
+          if {$net eq "NULL"} {
             continue
           }
           foreach bterm [$net getBTerms] {
@@ -471,7 +489,7 @@ proc main {} {
   }
 }
 
-# where a scan net leads: the next flop by its SI pin, through buffers, or the chain's output port
+# the next flop of a chain by its SI pin, or the chain's output port, through buffers
 proc chain_step {net port {depth 0}} {
   set found {}
   if {$net eq "NULL" || $depth > 20} {

@@ -12,6 +12,8 @@ TOP_ENV = TOP_DIR=$(abspath $(TOP_DIR)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TO
   LANE_LEF=$(abspath $(TOP_DIR)/dmt_lane.lef) LANE_LIB=$(abspath $(TOP_DIR)/dmt_lane_SS.lib) \
   TOP_MIN_LAYER=$(TOP_MIN_LAYER) TOP_MAX_LAYER=$(TOP_MAX_LAYER) SIGNOFF_MODE=$(TOP_MODE)
 
+CI_CHECKS += check-floorplan-bad check-floorplan
+
 .PHONY: top-views top-floorplan top-place top-picture top-early check-floorplan check-floorplan-bad top-clean
 
 # $(1) stage, $(2) what it reads besides the constraints and its own scripts
@@ -24,11 +26,11 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sum
 endef
 
 # the lane's abstract and slow timing view, from its placed database
-$(TOP_DIR)/0_lane_views.sum: $(TOP_LANE_ODB) $(LANE_SDC) flow/top/0_lane_views.tcl FORCE
+$(TOP_DIR)/0_lane_views.sum: $(TOP_LANE_ODB) $(LANE_SDC) flow/top/libraries.tcl flow/top/0_lane_views.tcl FORCE
 	$(call content_stamp,$(TOP_SETTINGS))
 
 $(TOP_DIR)/dmt_lane.lef: $(TOP_DIR)/0_lane_views.sum
-	$(call run_layout,$(TOP_ENV),flow/top/0_lane_views.tcl,$(TOP_DIR)/logs/0_lane_views.log)
+	$(call run_layout,$(TOP_ENV) LANE_LIB=,flow/top/0_lane_views.tcl,$(TOP_DIR)/logs/0_lane_views.log)
 
 $(TOP_DIR)/dmt_lane_SS.lib: $(TOP_DIR)/dmt_lane.lef ;
 
@@ -43,7 +45,7 @@ $(TOP_DIR)/placed.def $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/5_detail_place.o
 top-views: $(TOP_DIR)/dmt_lane.lef
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/placed.def
-	@grep -h -A12 "^placed setup slack" $(TOP_DIR)/logs/5_detail_place.log
+	@grep -h -A16 "^placed setup slack" $(TOP_DIR)/logs/5_detail_place.log
 
 top-picture: $(TOP_DIR)/placed.def
 	PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(abspath $(TOP_DIR)/dmt_lane.lef) PICTURE_DEF=$(abspath $<) \

@@ -107,7 +107,8 @@ if {$width < $least_width} {
   set width $least_width
   set height [expr {$core_area / $width}]
 }
-set sram_gap 2.16
+# the gap above the lanes carries their north pins sideways, two placement grids of it
+set sram_gap 4.32
 set least_height [expr {$strip_height + $lane_height + $sram_gap + $sram_height + 20.0}]
 if {$height < $least_height} {
   set height $least_height

@@ -10,7 +10,7 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-# swap every flop that can shift for its scan twin; the scan input stays open until stitching
+# every flop that can shift, with its scan input open until stitching
 set swapped 0
 set kept [dict create]
 set flops {}

@@ -9,10 +9,10 @@ set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 
 set block [ord::get_db_block]
 
-# port buffers; those of each lane's converter buses join its strip fence
+# port buffers
 buffer_ports
 
-# inputs that reach only a lane's pins get no buffer from buffer_ports
+# buffer_ports leaves out inputs that reach only a lane's pins
 set clocks {pll_a pll_b fab_clk scan_clk}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -31,6 +31,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# converter buffers join the strip fence of their lane
 foreach bterm [$block getBTerms] {
   if {![regexp {^[ad][ad]c_data_([0-9]+)\[} [$bterm getName] -> lane]} {
     continue
@@ -40,6 +41,20 @@ foreach bterm [$block getBTerms] {
     set inst [$iterm getInst]
     if {[$inst getGroup] eq "NULL" && [regexp {^BUF} [[$inst getMaster] getName]]} {
       $group addInst $inst
+    }
+  }
+}
+
+# the gate that drives each lane's reset sits in the strip beside the lane's south pin
+foreach inst [$block getInsts] {
+  if {![regexp {^u_lane_([0-9]+)$} [$inst getName] -> lane]} {
+    continue
+  }
+  set net [[$inst findITerm lane_rst_n] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$driver getGroup] eq "NULL"} {
+      [$block findGroup strip_$lane] addInst $driver
     }
   }
 }

@@ -19,30 +19,32 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
-# follows buffers from a lane pin to the port behind them
+# follows buffers from a lane pin to the port behind it, upstream from an input and downstream from an output
 proc buffered_port {iterm} {
+  set upstream [$iterm isInputSignal]
   set net [$iterm getNet]
-  while {$net ne "NULL"} {
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
     set next NULL
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {$other eq $iterm || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
         continue
       }
-      set input [$inst findITerm A]
-      set output [$inst findITerm Y]
-      set next [expr {[$iterm isInputSignal] ? [$input getNet] : [$output getNet]}]
-      set iterm [expr {[$iterm isInputSignal] ? $output : $input}]
+      if {$upstream && [$other isOutputSignal]} {
+        set next [[$inst findITerm A] getNet]
+      } elseif {!$upstream && [$other isInputSignal]} {
+        set next [[$inst findITerm Y] getNet]
+      }
     }
     set net $next
   }
   return ""
 }
 
-# lane chains: scan_in[4N+3:4N] and scan_out[4N+3:4N] through lane N
+# lane chains through each lane's scan pins
 foreach inst [$block getInsts] {
   if {![regexp {^u_lane_([0-9]+)$} [$inst getName] -> lane]} {
     continue
@@ -64,7 +66,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# top chains: scan_in[35:32] to scan_out[35:32], each in one clock domain
+# top chains by clock domain
 set domains [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -171,7 +173,7 @@ foreach entry $chains {
     set previous [$output getNet]
   }
 
-  # the port was tied low until now; its tie cell and the buffers behind it go
+  # the tie cell that held the port low goes, with the buffers behind it
   set bterm [$block findBTerm scan_out\[$chain\]]
   set tied [$bterm getNet]
   $bterm disconnect

@@ -1,4 +1,4 @@
-# slow corner views; the standard cells come first so that their units (ps, fF) hold for the constraints
+# The standard cells are read first, so that their units (ps, fF) hold for the constraints.
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach group {AO OA SIMPLE} {

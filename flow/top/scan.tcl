@@ -55,7 +55,7 @@ proc shifts_in_test {root} {
   return [expr {$root ne "unclocked" && (![string match port:* $root] || $root eq "port:scan_clk")}]
 }
 
-# clocks that reach the flop in the loaded mode; flops of one chain must share them
+# clocks that reach the flop in the loaded mode
 proc clock_domain {inst} {
   set pin [sta::find_pin [$inst getName]/CLK]
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
