@@ -321,6 +321,12 @@ switch, then ``tx_train`` training symbols with the receiver restarted. After
 every lane reset the transmitter sends ``tx_train`` training symbols and the
 receiver acquires.
 
+The receiver is restarted ``18 (guard + 1) + 33`` cycles after the last data
+symbol starts, and it must have stored the last data symbol of the far end
+by then. In loopback with no channel delay that symbol is stored 139 to 142
+cycles after it starts, so ``guard`` must be at least 6. Its reset value is 8,
+which leaves 3 symbols for the channel and the far end's own timing.
+
 The receiver counts ``rx_train`` symbols after acquiring timing, taking each
 as training, and then uses the marker decisions. The transmitter's count must
 cover acquisition (8 symbol periods and up to 35 samples, so the first symbol

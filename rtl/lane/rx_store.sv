@@ -84,8 +84,15 @@ module rx_store
   end
 
   always_ff @(posedge clk) begin
-    if (storing) begin
+    if (rst) begin
+      rxm_waddr <= '0;
+    end else if (storing) begin
       rxm_waddr <= {write_count[3:0], word};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (storing) begin
       rxm_wdata <= word_data;
     end
   end

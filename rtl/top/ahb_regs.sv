@@ -108,7 +108,7 @@ module ahb_regs (
       ctl_rx_restart <= '0;
       tx_bitload <= {8{24'hFF_FFFF}};
       rx_bitload <= {8{24'hFF_FFFF}};
-      train <= {8{24'h44_2040}};
+      train <= {8{24'h48_2040}};
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         if (write_select[lane] && write_index == 3'd0) begin
