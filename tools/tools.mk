@@ -53,3 +53,6 @@ define check_equivalence
 	echo "$(1) equivalence $$(( $$(date +%s) - start )) s, exit $$status" > $(abspath $(5))/check.time; \
 	tail -n 5 check.log; exit $$status
 endef
+
+# $(call simulate,file list,top,plusargs,log): compile and run a bench in four states
+simulate = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) $(3) > $(4) 2>&1
