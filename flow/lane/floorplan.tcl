@@ -81,9 +81,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 set_io_pin_constraint -region bottom:* \
   -pin_names [port_names {lane_rst_n dac_data* adc_data* rate_sel}]
-set_io_pin_constraint -region top:$corner-[expr {$half - $corner}] \
+# the memory pins face the SRAMs' pin edges, clear of the SRAM bodies that
+# stand above each lane's outer quarter (8.36 um wide plus room for their pins)
+set sram_clearance [setting LANE_SRAM_CLEARANCE 10.5]
+set_io_pin_constraint -region top:$sram_clearance-[expr {$half - $corner}] \
   -pin_names [port_names {txm_* tx_wptr* tx_rptr*}]
-set_io_pin_constraint -region top:[expr {$half + $corner}]-[expr {$die_width - $corner}] \
+set_io_pin_constraint -region top:[expr {$half + $corner}]-[expr {$die_width - $sram_clearance}] \
   -pin_names [port_names {rxm_* rx_wptr* rx_rptr*}]
 set_io_pin_constraint -region top:* \
   -pin_names [port_names {cfg_* ctl_* sts_* test_mode scan_en}]
