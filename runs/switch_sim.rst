@@ -167,6 +167,16 @@ and this check would then change.
 output of the lane, and ``ahb_hrdata`` at 147.130 ns at the top (the rate
 bit of ``LANE_STATUS``).
 
+After the fixes
+---------------
+
+Both failures were fixed in the RTL at commit 0e71632: the
+``guard`` field of ``TRAIN`` now resets to 8, and ``rx_store`` resets
+``rxm_waddr``. ``make switch-sim`` then passed all six runs (three seeds in
+each simulator) with no symbol lost and every phase at least 444 ps, and
+``make xreset-sim`` passed at both levels. The rule for the guard is stated
+in the Specification chapter (section Lane control).
+
 Run times
 ---------
 
