@@ -48,6 +48,7 @@ synth-top: $(SYNTH_DIR)/dmt_dsp.v
 include flow/lane.mk
 -include flow/top.mk
 -include tests/sim.mk
+-include tests/scan.mk
 
 # constraints and taps before routing
 
