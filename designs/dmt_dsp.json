@@ -1,0 +1,53 @@
+{
+  "top": "dmt_dsp",
+  "files": [
+    "rtl/common/dmt_pkg.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/sync_2ff_clr.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_or3.sv",
+    "rtl/common/clock_mux2.sv",
+    "rtl/common/sram_64x64.sv",
+    "rtl/lane/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "pll_a", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "pll_b", "period_ns": 1.3333, "target_ns": 1.3333},
+    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "fab_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "phy_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "dmt_dsp_tb",
+    "files": ["tb/dmt_tb_pkg.sv", "tb/dmt_loopback.sv", "tb/dmt_dsp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=reduced +seed=2",
+      "+test=switch +seed=3",
+      "+test=fab_reset +seed=4",
+      "+test=phy_reset +seed=5",
+      "+test=lane_reset +seed=6",
+      "+test=all_resets +seed=7",
+      "+test=lane_held +seed=8",
+      "+test=test_mode +seed=9",
+      "+test=burst +seed=10",
+      "+test=registers +seed=11"
+    ]
+  },
+  "spec": ["doc/specification.rst", "doc/interface.rst"],
+  "model": "model/dmt_model.py",
+  "macros": ["fakeregfile_64x64", "dmt_lane"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": null},
+  "goal": {"figure": "bench_lane_bits_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+}

@@ -1,0 +1,43 @@
+{
+  "top": "dmt_lane",
+  "files": [
+    "rtl/common/dmt_pkg.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/sync_2ff_clr.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/lane/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "lane_clk", "period_ns": 0.8889, "target_ns": 0.8889}
+  ],
+  "reset": {"port": "lane_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "dmt_dsp_tb",
+    "files": [
+      "rtl/common/clock_gate.sv",
+      "rtl/common/clock_or3.sv",
+      "rtl/common/clock_mux2.sv",
+      "rtl/common/sram_64x64.sv",
+      "rtl/top/*.sv",
+      "tb/dmt_tb_pkg.sv",
+      "tb/dmt_loopback.sv",
+      "tb/dmt_dsp_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lane_0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=switch +seed=3"
+    ]
+  },
+  "spec": ["doc/specification.rst", "doc/interface.rst"],
+  "model": "model/dmt_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/lane.mk", "sdc": ["constraints/dmt_lane.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+}

@@ -1,0 +1,104 @@
+package dmt_tb_pkg;
+
+  localparam int LANES = 8;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h004;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h008;
+  localparam logic [11:0] REG_LANE_BASE = 12'h100;
+  localparam logic [11:0] REG_LANE_STRIDE = 12'h020;
+
+  localparam logic [11:0] LANE_CTRL = 12'h000;
+  localparam logic [11:0] LANE_CMD = 12'h004;
+  localparam logic [11:0] TX_BITLOAD = 12'h008;
+  localparam logic [11:0] RX_BITLOAD = 12'h00C;
+  localparam logic [11:0] TRAIN = 12'h010;
+  localparam logic [11:0] LANE_STATUS = 12'h014;
+
+  localparam logic [31:0] ID_VALUE = 32'h444D_5408;
+  localparam logic [31:0] BITLOAD_RESET = 32'h00FF_FFFF;
+  localparam logic [31:0] TRAIN_RESET = 32'h0048_2040;
+
+  // LANE_CTRL fields
+  localparam logic [31:0] CTRL_ENABLE = 32'h1;
+  localparam logic [31:0] CTRL_RATE = 32'h2;
+  localparam logic [31:0] CTRL_RESET = 32'h4;
+  localparam logic [31:0] CTRL_TX_TRAIN = 32'h8;
+
+  // LANE_STATUS fields
+  localparam logic [31:0] STATUS_RATE = 32'h01;
+  localparam logic [31:0] STATUS_BUSY = 32'h02;
+  localparam logic [31:0] STATUS_LOCKED = 32'h04;
+  localparam logic [31:0] STATUS_TRAINED = 32'h08;
+  localparam logic [31:0] STATUS_READY = 32'h10;
+
+  // loopback channels, none with gain above 1, since random 64-QAM peaks
+  // reach 121 and a clipped sample can flip decisions
+  localparam logic [1:0] CHANNEL_PLAIN = 2'd0;
+  localparam logic [1:0] CHANNEL_INVERT = 2'd1;
+  localparam logic [1:0] CHANNEL_DOWN = 2'd2;
+  localparam logic [1:0] CHANNEL_INVERT_DOWN = 2'd3;
+
+  localparam int SYMBOL_CYCLES = 18;
+
+  function automatic logic [11:0] lane_reg(int lane, logic [11:0] offset);
+    return REG_LANE_BASE + REG_LANE_STRIDE * lane[11:0] + offset;
+  endfunction
+
+  function automatic logic [31:0] train_word(int tx_train, int rx_train, int guard, int mu_shift);
+    return {8'h00, mu_shift[3:0], guard[3:0], rx_train[7:0], tx_train[7:0]};
+  endfunction
+
+  // payload bits of one symbol under a bit loading
+  function automatic int payload_bits(logic [23:0] bitload);
+    int bits;
+    bits = 0;
+    for (int slot = 0; slot < 12; slot++) begin
+      bits += 2 * int'(bitload[2*slot +: 2]);
+    end
+    return bits;
+  endfunction
+
+  // beats that leave the receiver once bits of whole beats have been sent
+  function automatic longint delivered_beats(longint sent_beats, int bits);
+    longint symbols;
+    symbols = (64 * sent_beats) / bits;
+    return (symbols * bits) / 64;
+  endfunction
+
+  function automatic logic [63:0] mix64(logic [63:0] value);
+    logic [63:0] x;
+    x = value + 64'h9E37_79B9_7F4A_7C15;
+    x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return x ^ (x >> 31);
+  endfunction
+
+  // payload of beat number index of a lane's transmit stream
+  function automatic logic [63:0] beat_value(int seed, int lane, longint index);
+    return mix64({seed[15:0], lane[7:0], index[39:0]});
+  endfunction
+
+  function automatic logic [7:0] saturate8(int value);
+    if (value > 127) begin
+      return 8'sd127;
+    end
+    if (value < -128) begin
+      return -8'sd128;
+    end
+    return value[7:0];
+  endfunction
+
+  function automatic logic [7:0] channel_sample(logic [1:0] channel, logic [7:0] sample);
+    int value;
+    value = int'($signed(sample));
+    case (channel)
+      CHANNEL_INVERT: return saturate8(-value);
+      CHANNEL_DOWN: return saturate8((3 * value) >>> 2);
+      CHANNEL_INVERT_DOWN: return saturate8((-7 * value) >>> 3);
+      default: return sample;
+    endcase
+  endfunction
+
+endpackage
