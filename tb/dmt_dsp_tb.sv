@@ -1147,7 +1147,7 @@ module dmt_dsp_tb;
     wait_received(lanes, beats, 3000.0, "traffic after training");
   endtask
 
-  // reset helpers
+  // minimum reset lengths
   function automatic int lane_reset_cycles(real lane_period_ns);
     int cycles;
     cycles = int'($ceil(20.0 * lane_period_ns / fab_ns));
