@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM_DIR THREADS
 
-.PHONY: FORCE synth-lane synth-top early-lane early-top ci
+.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci ci
 .DEFAULT_GOAL := lane-place
 FORCE:
 
@@ -58,5 +58,15 @@ early-lane: $(LANE_DIR)/5_place.def
 early-top: $(SYNTH_DIR)/dmt_dsp.v
 	signoff run signoff/dmt_dsp.toml --early $<
 
+# reference model self-check
+model-check:
+	python3 model/check_model.py
+
+# function checks of the sign-off command: bench, coverage and mutants
+SIGNOFF_JOBS ?= 8
+function-check:
+	signoff run signoff/dmt_dsp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/function
+
 # landing checks; other includes add theirs to CI_CHECKS
-ci: lane-equivalence early-lane early-top $(CI_CHECKS)
+ci: model-check function-check lane-equivalence early-lane early-top $(CI_CHECKS)
