@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM_DIR THREADS
 
-.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci ci
+.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci
 .DEFAULT_GOAL := lane-place
 FORCE:
 
