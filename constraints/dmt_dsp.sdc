@@ -106,10 +106,15 @@ if {![info exists ::env(SDC_VIEWS)]} {
 set_load [expr {$mode eq "shift" ? 10 : 5}] [get_ports dac_data_*]
 set_load 10 [get_ports {s_axis_tready m_axis_t* ahb_hrdata* ahb_hreadyout ahb_hresp irq scan_out*}]
 
-# converters, against the PLL pin (pin timing); shift gives every data port a
-# fifth of the period
-
+# The converters count from the pin of their clock: the PLL's in full and
+# reduced and scan_clk's in shift, where every data port has a fifth of the
+# period. Every other port counts from the mean clock arrival at the fabric
+# registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $fabric]
 set shift_budget 1000
+
+# converters
 for {set n 0} {$n < $lanes} {incr n} {
   if {$mode eq "shift"} {
     set clock scan_clk
@@ -126,13 +131,10 @@ for {set n 0} {$n < $lanes} {incr n} {
   set_input_delay -clock $clock -min 0 [get_ports adc_data_$n*]
 }
 
-# host and AHB, against the mean arrival at the fabric registers
-
-source /opt/signoff/sdc.tcl
+# host and AHB
 set host_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_* ahb_*}]
 set host_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_* ahb_* irq}]
 set host_budget [expr {$mode eq "shift" ? $shift_budget : 550}]
-set outside [at_mean_arrival $fabric]
 set_input_delay {*}$outside -max $host_budget $host_inputs
 set_input_delay {*}$outside -min 0 $host_inputs
 set_output_delay {*}$outside -max $host_budget $host_outputs
@@ -141,17 +143,38 @@ set_output_delay {*}$outside -min 0 $host_outputs
 # scan and test ports
 
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay -clock $fabric -max $shift_budget $test_inputs
-set_input_delay -clock $fabric -min 0 $test_inputs
-set_output_delay -clock $fabric -max $shift_budget [get_ports scan_out*]
-set_output_delay -clock $fabric -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max $shift_budget $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max $shift_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Outside shift scan_clk is held low, as test_mode changes only while it is
 # low. In shift the PLL and fabric clock ports are inputs like any other,
 # whose legs and mux test_mode keeps closed.
 if {$mode eq "shift"} {
-  set_input_delay -clock scan_clk -max $shift_budget [get_ports {pll_a pll_b fab_clk}]
-  set_input_delay -clock scan_clk -min 0 [get_ports {pll_a pll_b fab_clk}]
+  set_input_delay {*}$outside -max $shift_budget [get_ports {pll_a pll_b fab_clk}]
+  set_input_delay {*}$outside -min 0 [get_ports {pll_a pll_b fab_clk}]
+
+  # The fabric clock mux, the only cell that fab_clk drives, is built as a
+  # product of sums. With test_mode at 1 the only term that still holds
+  # fab_clk also holds scan_clk, so fab_clk cannot change the mux's output,
+  # and its arcs through the mux are disabled. Timed, fab_clk would be data
+  # that gates scan_clk.
+  set fabric_mux_pins [get_pins -of_objects [get_nets fab_clk] -filter "direction == input"]
+  set fabric_mux [lsort -unique [lmap cell [get_cells -of_objects $fabric_mux_pins] {get_name $cell}]]
+  if {[llength $fabric_mux] != 1} {
+    error "dmt_dsp.sdc: fab_clk drives [llength $fabric_mux] cells, not the mux alone"
+  }
+  set_disable_timing $fabric_mux_pins
+
+  # Each PLL leg's gate is closed in shift, as test_mode, synchronized in the
+  # leg's own clock, clears its enable. The legs' arcs are disabled, so the
+  # PLL inputs, which are data in shift, do not reach the lane clocks.
+  set pll_gates [get_cells {u_port_*?u_lane_clock?u_gate_a?u_icg u_port_*?u_lane_clock?u_gate_b?u_icg}]
+  if {[llength $pll_gates] != 2 * $lanes} {
+    error "dmt_dsp.sdc: found [llength $pll_gates] PLL leg gates, not [expr {2 * $lanes}]"
+  }
+  set_disable_timing -from CLK -to GCLK $pll_gates
 } else {
   set_case_analysis 0 [get_ports scan_clk]
 }
@@ -176,22 +199,29 @@ if {$mode ne "shift"} {
   # Every signal that crosses between the fabric, the PLLs and the lanes ends
   # at the first stage of a synchronizer, at the top or inside a lane. Each
   # Gray word and level must settle within one period of the faster clock
-  # (888.9): the lanes take 400 of it, and the top the same.
-  set crossing_bound 400
+  # (888.9). A crossing within the top has 400 of it.
   set first_stages {}
   foreach cell [get_cells {*.stage1?*}] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
       if {[get_name $pin] eq "D"} { lappend first_stages $pin }
     }
   }
-  set lane_inputs {}
-  for {set n 0} {$n < $lanes} {incr n} {
-    lappend lane_inputs {*}[get_pins "u_lane_$n/ctl_* u_lane_$n/tx_wptr* u_lane_$n/rx_rptr* u_lane_$n/lane_rst_n"]
-  }
-  set_max_delay $crossing_bound -ignore_clock_latency -to $first_stages
+  set_max_delay 400 -ignore_clock_latency -to $first_stages
   set_false_path -hold -to $first_stages
-  set_max_delay $crossing_bound -ignore_clock_latency -to $lane_inputs
+
+  # A crossing into or out of a lane has the whole period, from the
+  # launching flop to the first stage, and the top takes what the lane leaves.
+  # The lane's view counts the lane's own part: its path from an input pin to
+  # its synchronizer as a setup check at the pin, and its clock tree and
+  # launch path in the arcs to its outputs. The lane bounds those paths to
+  # 400 ps itself. lane_rst_n comes from u_regs.lane_run through the reset
+  # gate in the strip, and the bound from fab_rst_n and phy_rst_n above still
+  # holds on their paths to the same pins.
+  set lane_inputs [get_pins "u_lane_*/ctl_* u_lane_*/tx_wptr* u_lane_*/rx_rptr* u_lane_*/lane_rst_n"]
+  set lane_outputs [get_pins "u_lane_*/sts_* u_lane_*/tx_rptr* u_lane_*/rx_wptr* u_lane_*/rate_sel"]
+  set_max_delay 888.9 -ignore_clock_latency -to $lane_inputs
   set_false_path -hold -to $lane_inputs
+  set_max_delay 888.9 -ignore_clock_latency -through $lane_outputs -to $first_stages
 
   # cfg_* are quasi-static: software changes them only while the lane is
   # disabled or in reset, so they settle long before the lane leaves reset
