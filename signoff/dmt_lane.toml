@@ -29,6 +29,20 @@ sources.VSS = [["M6", 12.304, 2.133], ["M6", 23.184, 2.133], ["M6", 34.064, 2.13
 name = ["u_tx_prefix.dac_data*"]
 reason = "the DAC launch flops hang on a buffer of their own two levels up the tree, so they are clocked about 50 ps ahead of the mean and dac_data meets the top's 356 ps budget at the pll pin"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no test logic of its own: in shift the top's clock switch gives lane_clk the scan clock, and scan_en alone steers the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["txm_rdata[60]", "txm_rdata[61]", "txm_rdata[62]", "txm_rdata[63]"]
+reason = "bits 63:60 of every SRAM word are 0 (Specification, Points and words), so the fetch reads only the three points in bits 59:0"
+
+[[retimed]]
+registers = ["u_equalizer.u_despread.*"]
+reason = "synthesis drops the five low bits of every despread output register, on which no slicer threshold depends (all are multiples of 32), so the check cannot pair the registers around them; the routed netlist is proved equal to the RTL with registers free (make lane-route-equivalence)"
+
 # inputs that the interface calls asynchronous or quasi-static
 [[crossing]]
 scheme = "reset"
@@ -57,44 +71,54 @@ sdc = ["constraints/dmt_lane.sdc"]
 name = "shift"
 sdc = ["constraints/dmt_lane.sdc"]
 
-# port budgets that the lane's constraints derive from the top's
+# Port budgets that the lane's constraints derive from the top's. They count
+# from the clock edge at the lane_clk pin, where the top's timing meets the
+# lane's view, so the lane's own insertion falls inside each budget.
 [[timing.port]]
 name = ["adc_data"]
 modes = ["full", "shift"]
 input_ns = [-0.18, 0.36]
+against = "pin"
 
 [[timing.port]]
 name = ["adc_data"]
 modes = ["reduced"]
 input_ns = [-0.18, 0.56]
+against = "pin"
 
 [[timing.port]]
 name = ["dac_data"]
 modes = ["full", "shift"]
 output_ns = [0.0, 0.616]
+against = "pin"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["dac_data"]
 modes = ["reduced"]
 output_ns = [0.0, 0.793]
+against = "pin"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["txm_rdata"]
 input_ns = [0.134, 0.376]
+against = "pin"
 
 [[timing.port]]
 name = ["txm_ren", "txm_raddr", "rxm_wen", "rxm_waddr", "rxm_wdata"]
 output_ns = [-0.08, 0.1325]
+against = "pin"
 
 [[timing.port]]
 name = ["scan_in", "scan_en", "test_mode"]
 input_pct = [20, 20]
+against = "pin"
 
 [[timing.port]]
 name = ["scan_out"]
 output_pct = [20, 20]
+against = "pin"
 
 [[timing.port]]
 name = ["lane_clk"]
