@@ -143,9 +143,21 @@ module ahb_regs (
     end
   end
 
+  // a lane that is not ready may have its clock stopped with its status
+  // flops never reset, so its status reads as zero until it is ready
+  logic [7:0] ready_rate;
+  logic [7:0] ready_busy;
+  logic [7:0] ready_rx_locked;
+  logic [7:0] ready_rx_trained;
+
+  assign ready_rate = status_rate & status_ready;
+  assign ready_busy = status_busy & status_ready;
+  assign ready_rx_locked = status_rx_locked & status_ready;
+  assign ready_rx_trained = status_rx_trained & status_ready;
+
   // interrupts: a switch ends when busy falls on a ready lane
-  assign irq_events[7:0] = busy_last & ~status_busy & status_ready;
-  assign irq_events[15:8] = ~trained_last & status_rx_trained;
+  assign irq_events[7:0] = busy_last & ~ready_busy & status_ready;
+  assign irq_events[15:8] = ~trained_last & ready_rx_trained;
   assign irq_clear = (write_global && write_address[1:0] == 2'd1) ? write_data[15:0] : 16'd0;
   assign irq_status_next = (irq_status & ~irq_clear) | irq_events;
   assign irq_enable_next = (write_global && write_address[1:0] == 2'd2) ? write_data[15:0] : irq_enable;
@@ -158,8 +170,8 @@ module ahb_regs (
       irq_enable <= '0;
       irq <= 1'b0;
     end else begin
-      busy_last <= status_busy;
-      trained_last <= status_rx_trained;
+      busy_last <= ready_busy;
+      trained_last <= ready_rx_trained;
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
       irq <= |(irq_status_next & irq_enable_next);
@@ -186,8 +198,8 @@ module ahb_regs (
         3'd2: read_value = {8'd0, tx_bitload[read_lane]};
         3'd3: read_value = {8'd0, rx_bitload[read_lane]};
         3'd4: read_value = {8'd0, train[read_lane]};
-        3'd5: read_value = {27'd0, status_ready[read_lane], status_rx_trained[read_lane],
-                            status_rx_locked[read_lane], status_busy[read_lane], status_rate[read_lane]};
+        3'd5: read_value = {27'd0, status_ready[read_lane], ready_rx_trained[read_lane],
+                            ready_rx_locked[read_lane], ready_busy[read_lane], ready_rate[read_lane]};
         default: read_value = 32'd0;
       endcase
     end
