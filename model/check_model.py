@@ -99,7 +99,9 @@ def check_cases():
         gen_cases.main()
         sys.argv = saved
         names = sorted(os.listdir(scratch))
-        present = os.path.isdir(folder) and sorted(os.listdir(folder)) == names
+        # the folder also holds bad inputs of other checks, which are not vectors
+        vectors = sorted(name for name in os.listdir(folder) if name.endswith(".hex")) if os.path.isdir(folder) else []
+        present = vectors == names
         same = present and all(filecmp.cmp(os.path.join(scratch, name), os.path.join(folder, name), shallow=False)
                                for name in names)
     check("tests/cases matches model/gen_cases.py", same, "%d files" % len(names))

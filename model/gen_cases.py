@@ -61,6 +61,45 @@ def qpsk_stream():
 
 CASES = [("qam64", qam64_stream), ("mixed", mixed_stream), ("qpsk", qpsk_stream)]
 
+# A lane's receiver starts acquiring 136 samples (68 lane cycles) before the
+# lane's first training symbol leaves its DAC port, where the testbench loops
+# that port back to the lane's own ADC port without delay. The lead comes from
+# the RTL's pipelines, so the link cases must be generated again if it changes.
+ACQUIRE_LEAD = 136
+
+# Links whose received beats the testbench compares with the model's, errors
+# included. Each gives the testbench's loopback channel, the TRAIN fields
+# (tx_train, rx_train, guard, mu_shift), the data symbols and the seed of its
+# beats. At the reset TRAIN value the equalizer of the dispersive channel is
+# still converging when data arrives, and with mu_shift 0 the coefficients on
+# the plain channel saturate.
+LINKS = [
+    ("dispersive", {"taps": (4, 2, -1), "shift": 3, "delay": 0}, (64, 32, 8, 4), 60, 7),
+    ("divergent", {"taps": (1,), "shift": 0, "delay": 0}, (64, 32, 8, 0), 32, 8),
+]
+TAIL_SYMBOLS = 4
+
+
+def train_value(train):
+    tx_train, rx_train, guard, mu_shift = train
+    return tx_train | (rx_train << 8) | (guard << 16) | (mu_shift << 20)
+
+
+def link_case(settings, train, symbols, seed, width):
+    tx_train, rx_train, _, mu_shift = train
+    bitload = 0xFFFFFF
+    generator = random.Random(seed)
+    count = -(-symbols * model.symbol_bits(bitload) // 64)
+    beats = [generator.getrandbits(64) for _ in range(count)]
+    words, _, left = model.mapper(beats, bitload)
+    fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
+    samples, _ = model.transmit_lane(fifo, tx_train + len(fifo) + TAIL_SYMBOLS, width, tx_train)
+    received = model.channel([0] * ACQUIRE_LEAD + samples, settings["taps"], settings["shift"], 0.0, 1,
+                             settings["delay"])
+    stored = model.receive_lane(received, bitload, width, rx_train, mu_shift)[0]
+    delivered, _ = model.demapper(stored, bitload)
+    return bitload, beats, words, left, delivered
+
 
 def write(folder, name, notes, values, digits):
     lines = [GENERATOR] + ["// " + note for note in notes]
@@ -111,6 +150,26 @@ def main():
               ["width %d, training symbol with marker %+d, 18 words" % (width, marker)], dac, 4)
 
     write(args.out, "bitload.hex", ["TX_BITLOAD of " + ", ".join(name for name, _ in CASES)], loads, 6)
+
+    for name, settings, train, symbols, seed in LINKS:
+        bitload, beats, words, left, delivered = link_case(settings, train, symbols, seed, width)
+        count = len(words) // 4
+        header = "TX_BITLOAD 0x%06x, TRAIN 0x%08x, channel taps %s over %d, delay %d" % (
+            bitload, train_value(train), ",".join(map(str, settings["taps"])), 1 << settings["shift"], settings["delay"])
+        write(args.out, name + "_beats.hex",
+              [header, "%d beats, %d whole symbols, %d bits left in the mapper" % (len(beats), count, left)],
+              beats, 16)
+        dac = []
+        for index in range(count):
+            dac.extend(symbol_dac(words[4 * index:4 * index + 4], 1, width))
+        write(args.out, name + "_dac_plus.hex",
+              [header, "width %d, marker +1, %d data symbols, 18 words a symbol" % (width, count)], dac, 4)
+        write(args.out, name + "_received.hex",
+              [header, "%d beats that the receiver delivers from reset, %d samples of acquisition before "
+               "the first training symbol" % (len(delivered), ACQUIRE_LEAD)], delivered, 16)
+
+    write(args.out, "links.hex", ["TRAIN of " + ", ".join(name for name, *_ in LINKS)],
+          [train_value(train) for _, _, train, _, _ in LINKS], 8)
 
 
 if __name__ == "__main__":
