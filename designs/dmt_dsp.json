@@ -40,7 +40,8 @@
       "+test=lane_held +seed=8",
       "+test=test_mode +seed=9",
       "+test=burst +seed=10",
-      "+test=registers +seed=11"
+      "+test=registers +seed=11",
+      "+test=equalizer +seed=12"
     ]
   },
   "spec": ["doc/specification.rst", "doc/interface.rst"],

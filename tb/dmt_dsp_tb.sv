@@ -111,7 +111,7 @@ module dmt_dsp_tb;
   // loopback
   int source_of [LANES];
   logic shift_of [LANES];
-  logic [1:0] channel_of [LANES];
+  logic [2:0] channel_of [LANES];
   wire [15:0] loop_in [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_loop
@@ -290,48 +290,67 @@ module dmt_dsp_tb;
   localparam int CASE_QAM64 = 0;
   localparam int CASE_MIXED = 1;
   localparam int CASE_QPSK = 2;
+  localparam int CASE_DISPERSIVE = 3;
+  localparam int CASE_DIVERGENT = 4;
+  localparam int CASES = 5;
+  localparam int CASE_BEATS = 128;
+  localparam int CASE_WORDS = 2048;
 
-  logic [64:0] qam64_beats [64];
-  logic [64:0] mixed_beats [64];
-  logic [64:0] qpsk_beats [64];
-  logic [16:0] qam64_plus [512];
-  logic [16:0] mixed_plus [512];
-  logic [16:0] qpsk_plus [512];
+  logic [64:0] qam64_beats [CASE_BEATS];
+  logic [64:0] mixed_beats [CASE_BEATS];
+  logic [64:0] qpsk_beats [CASE_BEATS];
+  logic [64:0] dispersive_beats [CASE_BEATS];
+  logic [64:0] divergent_beats [CASE_BEATS];
+  logic [16:0] qam64_plus [CASE_WORDS];
+  logic [16:0] mixed_plus [CASE_WORDS];
+  logic [16:0] qpsk_plus [CASE_WORDS];
+  logic [16:0] dispersive_plus [CASE_WORDS];
+  logic [16:0] divergent_plus [CASE_WORDS];
+  logic [64:0] dispersive_received [CASE_BEATS];
+  logic [64:0] divergent_received [CASE_BEATS];
   logic [16:0] training_plus [32];
   logic [16:0] training_minus [32];
   logic [24:0] case_loads [8];
-  int case_beat_count [3];
-  int case_symbols [3];
+  logic [32:0] link_train [8];
+  int case_beat_count [CASES];
+  int case_symbols [CASES];
+  int case_received_count [CASES];
   int lane_case [LANES];
 
-  function automatic int filled65(logic [64:0] values [64]);
-    for (int index = 0; index < 64; index++) begin
+  function automatic int filled65(logic [64:0] values [CASE_BEATS]);
+    for (int index = 0; index < CASE_BEATS; index++) begin
       if (values[index][64]) begin
         return index;
       end
     end
-    return 64;
+    return CASE_BEATS;
   endfunction
 
-  function automatic int filled17(logic [16:0] values [512]);
-    for (int index = 0; index < 512; index++) begin
+  function automatic int filled17(logic [16:0] values [CASE_WORDS]);
+    for (int index = 0; index < CASE_WORDS; index++) begin
       if (values[index][16]) begin
         return index;
       end
     end
-    return 512;
+    return CASE_WORDS;
   endfunction
 
   initial begin
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < CASE_BEATS; index++) begin
       qam64_beats[index] = {1'b1, 64'h0};
       mixed_beats[index] = {1'b1, 64'h0};
       qpsk_beats[index] = {1'b1, 64'h0};
+      dispersive_beats[index] = {1'b1, 64'h0};
+      divergent_beats[index] = {1'b1, 64'h0};
+      dispersive_received[index] = {1'b1, 64'h0};
+      divergent_received[index] = {1'b1, 64'h0};
     end
-    for (int index = 0; index < 512; index++) begin
+    for (int index = 0; index < CASE_WORDS; index++) begin
       qam64_plus[index] = {1'b1, 16'h0};
       mixed_plus[index] = {1'b1, 16'h0};
       qpsk_plus[index] = {1'b1, 16'h0};
+      dispersive_plus[index] = {1'b1, 16'h0};
+      divergent_plus[index] = {1'b1, 16'h0};
     end
     for (int index = 0; index < 32; index++) begin
       training_plus[index] = {1'b1, 16'h0};
@@ -339,6 +358,7 @@ module dmt_dsp_tb;
     end
     for (int index = 0; index < 8; index++) begin
       case_loads[index] = {1'b1, 24'h0};
+      link_train[index] = {1'b1, 32'h0};
     end
     $readmemh("tests/cases/bitload.hex", case_loads);
     $readmemh("tests/cases/qam64_beats.hex", qam64_beats);
@@ -349,12 +369,28 @@ module dmt_dsp_tb;
     $readmemh("tests/cases/qpsk_dac_plus.hex", qpsk_plus);
     $readmemh("tests/cases/training_dac_plus.hex", training_plus);
     $readmemh("tests/cases/training_dac_minus.hex", training_minus);
+    $readmemh("tests/cases/dispersive_beats.hex", dispersive_beats);
+    $readmemh("tests/cases/divergent_beats.hex", divergent_beats);
+    $readmemh("tests/cases/dispersive_dac_plus.hex", dispersive_plus);
+    $readmemh("tests/cases/divergent_dac_plus.hex", divergent_plus);
+    $readmemh("tests/cases/dispersive_received.hex", dispersive_received);
+    $readmemh("tests/cases/divergent_received.hex", divergent_received);
+    $readmemh("tests/cases/links.hex", link_train);
     case_beat_count[CASE_QAM64] = filled65(qam64_beats);
     case_beat_count[CASE_MIXED] = filled65(mixed_beats);
     case_beat_count[CASE_QPSK] = filled65(qpsk_beats);
+    case_beat_count[CASE_DISPERSIVE] = filled65(dispersive_beats);
+    case_beat_count[CASE_DIVERGENT] = filled65(divergent_beats);
     case_symbols[CASE_QAM64] = filled17(qam64_plus) / SYMBOL_CYCLES;
     case_symbols[CASE_MIXED] = filled17(mixed_plus) / SYMBOL_CYCLES;
     case_symbols[CASE_QPSK] = filled17(qpsk_plus) / SYMBOL_CYCLES;
+    case_symbols[CASE_DISPERSIVE] = filled17(dispersive_plus) / SYMBOL_CYCLES;
+    case_symbols[CASE_DIVERGENT] = filled17(divergent_plus) / SYMBOL_CYCLES;
+    for (int which = 0; which < CASES; which++) begin
+      case_received_count[which] = -1;
+    end
+    case_received_count[CASE_DISPERSIVE] = filled65(dispersive_received);
+    case_received_count[CASE_DIVERGENT] = filled65(divergent_received);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_case[lane] = CASE_NONE;
     end
@@ -368,6 +404,8 @@ module dmt_dsp_tb;
     case (which)
       CASE_QAM64: return qam64_beats[index][63:0];
       CASE_MIXED: return mixed_beats[index][63:0];
+      CASE_DISPERSIVE: return dispersive_beats[index][63:0];
+      CASE_DIVERGENT: return divergent_beats[index][63:0];
       default: return qpsk_beats[index][63:0];
     endcase
   endfunction
@@ -376,8 +414,22 @@ module dmt_dsp_tb;
     case (which)
       CASE_QAM64: return qam64_plus[index][15:0];
       CASE_MIXED: return mixed_plus[index][15:0];
+      CASE_DISPERSIVE: return dispersive_plus[index][15:0];
+      CASE_DIVERGENT: return divergent_plus[index][15:0];
       default: return qpsk_plus[index][15:0];
     endcase
+  endfunction
+
+  // the beats that the model's receiver delivers on a link case
+  function automatic logic [63:0] case_received(int which, longint index);
+    if (which == CASE_DISPERSIVE) begin
+      return dispersive_received[index][63:0];
+    end
+    return divergent_received[index][63:0];
+  endfunction
+
+  function automatic bit predicted(int lane);
+    return lane_case[lane] != CASE_NONE && case_received_count[lane_case[lane]] >= 0;
   endfunction
 
   // a lane's stream opens with its vector's beats
@@ -510,6 +562,19 @@ module dmt_dsp_tb;
     source = source_of[lane];
     rx_times[lane].push_back($realtime);
     rx_count[lane]++;
+    if (predicted(source)) begin
+      int which;
+      which = lane_case[source];
+      if (rx_next[lane] >= case_received_count[which]) begin
+        fail($sformatf("lane %0d received beat %0h, but the model's receiver delivers only %0d beats", lane, data,
+                       case_received_count[which]));
+      end else if (data !== case_received(which, rx_next[lane])) begin
+        fail($sformatf("lane %0d received %0h for beat %0d, the model's receiver delivers %0h", lane, data, rx_next[lane],
+                       case_received(which, rx_next[lane])));
+      end
+      rx_next[lane]++;
+      return;
+    end
     if (!rx_resync[lane]) begin
       if (rx_next[lane] >= tx_sent[source]) begin
         fail($sformatf("lane %0d received beat %0h, but only %0d beats were sent to lane %0d", lane, data, tx_sent[source], source));
@@ -845,6 +910,19 @@ module dmt_dsp_tb;
     end
   endtask
 
+  task automatic wait_sent(logic [LANES-1:0] lanes, real timeout_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (lanes[lane] && tx_sent[lane] < tx_limit[lane] && $realtime <= deadline) begin
+        host_tick();
+      end
+      if (lanes[lane] && tx_sent[lane] < tx_limit[lane]) begin
+        fail($sformatf("lane %0d took only %0d of its %0d beats in %0.0f ns", lane, tx_sent[lane], tx_limit[lane], timeout_ns));
+      end
+    end
+  endtask
+
   task automatic stop_traffic();
     int ticks;
     tx_run = 0;
@@ -878,7 +956,9 @@ module dmt_dsp_tb;
         fail($sformatf("bench: lane %0d receives with bit loading %06h, lane %0d sends with %06h", lane, rx_bitload[lane], source,
                        tx_bitload[source]));
       end
-      if (rx_resync[lane]) begin
+      if (predicted(source)) begin
+        expected[lane] = case_received_count[lane_case[source]];
+      end else if (rx_resync[lane]) begin
         expected[lane] = rx_next[lane];
         if (tx_sent[source] - rx_new_lo[lane] > 2) begin
           fail($sformatf("lane %0d received nothing after its reset, while %0d beats were sent", lane, tx_sent[source] - rx_new_lo[lane]));
@@ -935,7 +1015,7 @@ module dmt_dsp_tb;
     end
   endtask
 
-  task automatic set_channels(logic [1:0] first, logic [1:0] second, logic [1:0] third, logic [1:0] fourth);
+  task automatic set_channels(logic [2:0] first, logic [2:0] second, logic [2:0] third, logic [2:0] fourth);
     for (int lane = 0; lane < LANES; lane++) begin
       case (lane % 4)
         0: channel_of[lane] = first;
@@ -991,15 +1071,17 @@ module dmt_dsp_tb;
     end
   endtask
 
-  // the DAC words after a lane first leaves reset at full rate: tx_train
-  // training symbols with markers -1, +1 and so on, then the data symbols of
-  // the lane's vector, which with an even count carry marker +1
+  // the DAC words after a lane is enabled or leaves reset at full rate: 0
+  // once the reset has acted, then tx_train training symbols with markers -1,
+  // +1 and so on and, where the lane's stream starts with its vector, the
+  // vector's data symbols, which with an even count carry marker +1
   real load_start_ns = 0.0;
   real load_end_ns = 0.0;
   bit dac_check_armed = 0;
   bit dac_watch_long = 0;
   bit dac_watch_done = 0;
   int dac_start [LANES];
+  int dac_watch [LANES];
   logic [15:0] dac_words [LANES][$];
   real dac_times [LANES][$];
 
@@ -1019,19 +1101,29 @@ module dmt_dsp_tb;
     return plus || minus;
   endfunction
 
-  task automatic check_dac_start(int lane, int train_count);
+  task automatic check_dac_start(int lane, int train_count, bit with_data);
     int which;
     int symbols;
     int start;
+    int settled;
     int leading;
     int needed;
+    int watch;
+    dac_watch[lane]++;
+    watch = dac_watch[lane];
+    dac_words[lane].delete();
+    dac_times[lane].delete();
     which = lane_case[lane];
-    symbols = (which == CASE_NONE || train_count % 2 != 0) ? 0 : case_symbols[which];
+    symbols = (!with_data || which == CASE_NONE || train_count % 2 != 0) ? 0 : case_symbols[which];
     needed = 400 + SYMBOL_CYCLES * (train_count + symbols);
     dac_start[lane] = -1;
     while (dac_words[lane].size() < needed || (dac_watch_long && !dac_watch_done)) begin
       @(posedge pll_a);
       #0.2;
+      // a later reset of the lane starts a watch of its own
+      if (dac_watch[lane] != watch) begin
+        return;
+      end
       dac_words[lane].push_back(dac_data[lane]);
       dac_times[lane].push_back($realtime);
       if (dac_words[lane].size() != needed) begin
@@ -1051,18 +1143,25 @@ module dmt_dsp_tb;
         end
       end
       if (start < 0) begin
-        fail($sformatf("lane %0d: no training symbol with marker -1 in the first 400 DAC words after it was enabled", lane));
+        fail($sformatf("lane %0d: no training symbol with marker -1 in the first 400 DAC words after its enable or reset", lane));
         continue;
       end
       dac_start[lane] = start;
+
+      // a disabled lane's clock is stopped, so its DAC keeps the word it had
+      // until the clock runs and the reset acts
+      settled = 0;
+      while (settled < start && dac_words[lane][settled] !== 16'h0000) begin
+        settled++;
+      end
       leading = 0;
-      for (int index = 0; index < start; index++) begin
+      for (int index = settled; index < start; index++) begin
         if (dac_words[lane][index] !== 16'h0000) begin
           leading++;
         end
       end
       if (leading > 0) begin
-        note($sformatf("lane %0d sent %0d words other than 0 before its first training symbol", lane, leading));
+        fail($sformatf("lane %0d sent %0d words other than 0 between its reset and its first training symbol", lane, leading));
       end
       for (int symbol = 0; symbol < train_count + symbols; symbol++) begin
         bit wrong;
@@ -1116,6 +1215,19 @@ module dmt_dsp_tb;
     return real'(data * payload_bits(tx_bitload[lane])) / real'(SYMBOL_CYCLES * periods);
   endfunction
 
+  // watches the DAC of each lane in the mask, at full rate
+  task automatic watch_dac(logic [LANES-1:0] lanes, bit with_data);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        fork
+          automatic int checked = lane;
+          check_dac_start(checked, int'(train_setting[7:0]), with_data);
+        join_none
+      end
+    end
+    #0;
+  endtask
+
   task automatic use_vectors();
     for (int lane = 0; lane < LANES; lane++) begin
       lane_case[lane] = CASE_NONE;
@@ -1131,18 +1243,42 @@ module dmt_dsp_tb;
     dac_check_armed = 1;
   endtask
 
+  // every lane sends the beats of a link case and receives the model's beats
+  task automatic use_link(int which);
+    logic [32:0] train;
+    train = link_train[which - CASE_DISPERSIVE];
+    if (case_beat_count[which] == 0 || case_symbols[which] == 0 || case_received_count[which] <= 0 || train[32]
+        || training_minus[0][16]) begin
+      fail("bench: the link vectors in tests/cases could not be read");
+    end
+    train_setting = train[31:0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_case[lane] = which;
+      tx_bitload[lane] = BITLOAD_RESET[23:0];
+      rx_bitload[lane] = BITLOAD_RESET[23:0];
+      tx_limit[lane] = case_beat_count[which];
+    end
+    dac_check_armed = 1;
+  endtask
+
+  // streams start again from their first beat, once no beat is in flight
+  task automatic restart_streams();
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_sent[lane] = 0;
+      tx_ticks[lane].delete();
+      tx_times[lane].delete();
+      rx_next[lane] = 0;
+      rx_start[lane] = 0;
+      rx_resync[lane] = 0;
+      rx_wrong[lane] = 0;
+    end
+  endtask
+
   // brings the lanes up with traffic flowing both ways
   task automatic bring_up(logic [LANES-1:0] lanes, logic [31:0] control, int beats);
     configure_all(lanes);
-    if (dac_check_armed && !control[1]) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (lanes[lane]) begin
-          fork
-            automatic int checked = lane;
-            check_dac_start(checked, int'(train_setting[7:0]));
-          join_none
-        end
-      end
+    if (!control[1]) begin
+      watch_dac(lanes, dac_check_armed);
     end
     dac_check_armed = 0;
     write_lanes(lanes, LANE_CTRL, control);
@@ -1240,6 +1376,7 @@ module dmt_dsp_tb;
     note_reset('1, 8, 4);
     #30.0;
     phy_rst_n = 1'b1;
+    watch_dac('1, 1'b0);
     pattern = 32'(random_below(test_random, 65536));
     last_tick_ns = $realtime;
     ahb_write(REG_IRQ_ENABLE, pattern);
@@ -1269,6 +1406,9 @@ module dmt_dsp_tb;
     host_wait(cycles - 2);
     tx_run = 0;
     ahb_write(lane_reg(lane, LANE_CTRL), control);
+    if (!control[1]) begin
+      watch_dac(LANES'(1) << lane, 1'b0);
+    end
     cleared_ns = $realtime - 0.1;
     tx_focus = lane;
     ahb_write(REG_IRQ_ENABLE, 32'h0000_0100 << lane);
@@ -1527,6 +1667,32 @@ module dmt_dsp_tb;
     drain_and_check('1, 3000.0);
   endtask
 
+  // every lane through the model's link cases: the dispersive channel at the
+  // reset TRAIN value, where the equalizer is still converging when data
+  // arrives, and the plain channel with mu_shift 0, where the coefficients
+  // saturate; each received beat must be the model's, errors included
+  task automatic test_equalizer();
+    loop_self(1'b0);
+    set_channels(CHANNEL_DISPERSIVE, CHANNEL_DISPERSIVE, CHANNEL_DISPERSIVE, CHANNEL_DISPERSIVE);
+    use_link(CASE_DISPERSIVE);
+    power_up();
+    bring_up('1, CTRL_ENABLE, 4);
+    wait_sent('1, 3000.0);
+    drain_and_check('1, 3000.0);
+    $display("dispersive link: %0d beats a lane compared with the model's", case_received_count[CASE_DISPERSIVE]);
+
+    write_lanes('1, LANE_CTRL, 32'h0);
+    host_wait(100);
+    check_dac_zero('1, "while disabled");
+    restart_streams();
+    set_channels(CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN);
+    use_link(CASE_DIVERGENT);
+    bring_up('1, CTRL_ENABLE, 4);
+    wait_sent('1, 3000.0);
+    drain_and_check('1, 3000.0);
+    $display("divergent link: %0d beats a lane compared with the model's", case_received_count[CASE_DIVERGENT]);
+  endtask
+
   task automatic test_fab_reset();
     ahb_strict = 1;
     loop_pairs();
@@ -1634,6 +1800,7 @@ module dmt_dsp_tb;
     note_reset('1, 8, 4);
     #30.0;
     phy_rst_n = 1'b1;
+    watch_dac('1, 1'b0);
     last_tick_ns = $realtime;
     ahb_write(REG_IRQ_ENABLE, 32'h0000_0055);
     ahb_expect(REG_IRQ_ENABLE, 32'h0000_0055, "IRQ_ENABLE written in the first cycle after phy_rst_n");
@@ -1733,12 +1900,14 @@ module dmt_dsp_tb;
     end
 
     ahb_write(lane_reg(held, LANE_CTRL), CTRL_ENABLE);
+    watch_dac(LANES'(1) << held, 1'b0);
     tx_allowed[held] = 1;
     tx_focus = held;
     ahb_write(REG_IRQ_ENABLE, 32'h0000_0001);
     ahb_expect(REG_IRQ_ENABLE, 32'h0000_0001, "IRQ_ENABLE written in the first cycle after LANE_CTRL.reset");
     ahb_write(REG_IRQ_ENABLE, 32'h0);
     ahb_write(lane_reg(stopped, LANE_CTRL), CTRL_ENABLE);
+    watch_dac(LANES'(1) << stopped, 1'b0);
     tx_allowed[stopped] = 1;
     wait_trained((LANES'(1) << held) | (LANES'(1) << stopped), 1'b0, 6000.0);
     wait_received('1, 12, 3000.0, "traffic after the lanes returned");
@@ -1761,11 +1930,19 @@ module dmt_dsp_tb;
     train_setting = train_word(48, 8, 8, 4);
     tx_bitload[1] = case_bitload(CASE_QPSK);
     rx_bitload[1] = case_bitload(CASE_QPSK);
+    tx_bitload[2] = case_bitload(CASE_MIXED);
+    rx_bitload[2] = case_bitload(CASE_MIXED);
     tx_bitload[6] = case_bitload(CASE_MIXED);
     rx_bitload[6] = case_bitload(CASE_MIXED);
     use_vectors();
     power_up();
+
+    // stalls long enough that a demapper holds a beat while the words of the
+    // next one queue behind it
+    rx_stall_percent = 2;
+    rx_stall_longest = 60;
     bring_up('1, CTRL_ENABLE, 12);
+    wait_received('1, 24, 4000.0, "traffic while the receive stream stalls");
     drain_and_check('1, 3000.0);
 
     enter_test_mode(1'b1);
@@ -1948,6 +2125,7 @@ module dmt_dsp_tb;
       "test_mode": test_test_mode();
       "burst": test_burst();
       "registers": test_registers();
+      "equalizer": test_equalizer();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     host_wait(4);

@@ -35,10 +35,14 @@ package dmt_tb_pkg;
 
   // loopback channels, none with gain above 1, since random 64-QAM peaks
   // reach 121 and a clipped sample can flip decisions
-  localparam logic [1:0] CHANNEL_PLAIN = 2'd0;
-  localparam logic [1:0] CHANNEL_INVERT = 2'd1;
-  localparam logic [1:0] CHANNEL_DOWN = 2'd2;
-  localparam logic [1:0] CHANNEL_INVERT_DOWN = 2'd3;
+  localparam logic [2:0] CHANNEL_PLAIN = 3'd0;
+  localparam logic [2:0] CHANNEL_INVERT = 3'd1;
+  localparam logic [2:0] CHANNEL_DOWN = 3'd2;
+  localparam logic [2:0] CHANNEL_INVERT_DOWN = 3'd3;
+
+  // (4 s[n] + 2 s[n-1] - s[n-2]) / 8, rounded half up as the model's channel
+  // rounds, with bin 14 about 12 dB down
+  localparam logic [2:0] CHANNEL_DISPERSIVE = 3'd4;
 
   localparam int SYMBOL_CYCLES = 18;
 
@@ -90,7 +94,7 @@ package dmt_tb_pkg;
     return value[7:0];
   endfunction
 
-  function automatic logic [7:0] channel_sample(logic [1:0] channel, logic [7:0] sample);
+  function automatic logic [7:0] channel_sample(logic [2:0] channel, logic [7:0] sample);
     int value;
     value = int'($signed(sample));
     case (channel)
@@ -99,6 +103,12 @@ package dmt_tb_pkg;
       CHANNEL_INVERT_DOWN: return saturate8((-7 * value) >>> 3);
       default: return sample;
     endcase
+  endfunction
+
+  function automatic logic [7:0] dispersed_sample(logic [7:0] newest, logic [7:0] middle, logic [7:0] oldest);
+    int total;
+    total = 4 * int'($signed(newest)) + 2 * int'($signed(middle)) - int'($signed(oldest));
+    return saturate8((total + 4) >>> 3);
   endfunction
 
 endpackage
