@@ -49,6 +49,7 @@ include flow/lane.mk
 -include flow/top.mk
 -include tests/sim.mk
 -include tests/scan.mk
+-include tests/power.mk
 
 # constraints and taps before routing
 
