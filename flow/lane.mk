@@ -215,7 +215,10 @@ lane-power-sources: $(LANE_DIR)/dmt_lane.def
 	@python3 flow/lane/power_sources.py --def $< --pitch $(LANE_TOP_STRAP_PITCH) \
 	  --vdd $(LANE_TOP_STRAP_VDD) --vss $(LANE_TOP_STRAP_VSS)
 
-# one whole sign-off run of the lane
+# one whole sign-off run of the lane; SIGNOFF_ARGS=--record renews its row
+# in runs/signoff.csv
+SIGNOFF_ARGS ?=
 lane-signoff: $(LANE_DIR)/dmt_lane.def $(LANE_DIR)/dmt_lane.gds $(SYNTH_DIR)/dmt_lane.v
-	nice $(SIGNOFF) run -j $(THREADS) signoff/dmt_lane.toml --out $(BUILD_DIR)/signoff/lane > $(LANE_DIR)/logs/signoff.log 2>&1; \
+	nice $(SIGNOFF) run -j $(THREADS) $(SIGNOFF_ARGS) signoff/dmt_lane.toml --out $(BUILD_DIR)/signoff/lane \
+	  > $(LANE_DIR)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(LANE_DIR)/logs/signoff.log; exit $$status

@@ -100,9 +100,10 @@ output_ns = [0.0, 0.793]
 against = "pin"
 load_ff = 5.0
 
+# read data from the typical-only SRAM: 218 x 0.73 - 30 + 5 and 218 x 1.45 + 30 + 30 ps
 [[timing.port]]
 name = ["txm_rdata"]
-input_ns = [0.134, 0.376]
+input_ns = [0.13414, 0.3761]
 against = "pin"
 
 [[timing.port]]

@@ -1,0 +1,49 @@
+Runs
+====
+
+Each run that decided something about the lane's layout has a record of its
+own, titled with the run's name. Slacks are the worst over modes, setup at SS and
+hold at FF, from extracted parasitics once the lane is routed and from
+placement estimates before. Area is the standard-cell area without fillers
+and taps. DRC is the count of the router's markers and of sign-off's drc
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane-cts-1
+     - tree, no repair
+     - -35.8
+     - -540
+     - -4.8
+     - not routed
+     - not routed
+     - 6,598
+     - Lane clock tree, run lane-cts-1
+   * - lane-route-1
+     - routed, sign-off run 1 (FAIL)
+     - 29.7
+     - 0
+     - 8.9
+     - 0
+     - 0 and 0
+     - 6,611
+     - Routed lane and first sign-off, run lane-route-1
+   * - lane-route-2
+     - routed, sign-off run 2 (FAIL, mutants only)
+     - 29.7
+     - 0
+     - 8.9
+     - 0
+     - 0 and 0
+     - 6,611
+     - Second sign-off of the routed lane, run lane-route-2
