@@ -40,7 +40,10 @@ holds 40,924 cells, of which 245 are SLVT (0.6%): the 213 tree buffers, the
      - 27.3
      - 8.9
 
-No slew, capacitance or fanout limit is broken in any mode or corner.
+No slew, capacitance or fanout limit is broken in any mode or corner. The
+budgets of the SRAM ports (``txm_*``, ``rxm_*``) rest on the SRAM's
+typical-only view scaled to SS and FF, so the slacks of those ports are
+estimates.
 
 .. image:: lane_routed.png
    :alt: the routed lane, cells and signal wires, north up
