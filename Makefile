@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM_DIR THREADS
 
-.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci
+.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci signoff
 .DEFAULT_GOAL := lane-place
 FORCE:
 
@@ -71,3 +71,8 @@ function-check:
 
 # landing checks; other includes add theirs to CI_CHECKS
 ci: model-check function-check lane-equivalence early-lane early-top $(CI_CHECKS)
+
+# every level from a clean checkout to GDS, the sign-off command on each, and
+# the project's own checks of the targets that the command does not measure;
+# the includes add theirs to SIGNOFF_CHECKS
+signoff: lane-signoff top-signoff switch-sim xreset-sim $(SIGNOFF_CHECKS)

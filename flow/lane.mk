@@ -97,7 +97,7 @@ LANE_ROUTE_ENV = $(LANE_ENV) LANE_CTS_MAX_SKEW=$(LANE_CTS_MAX_SKEW) LANE_DAC_TAP
   LANE_ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) LANE_FINAL=$(LANE_FINAL) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
   LANE_SPEF=$(abspath $(LANE_DIR)/dmt_lane.spef)
 
-CI_CHECKS += lane-clocks-bad lane-clocks
+SIGNOFF_CHECKS += lane-clocks-bad lane-clocks
 
 .PHONY: lane-cts lane-groute lane-route lane-route-equivalence lane-gds lane-views lane-clocks lane-clocks-bad lane-timing \
   lane-route-picture lane-power-sources lane-signoff
