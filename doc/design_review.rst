@@ -27,42 +27,43 @@ First review
      - DAC launch flops, port buffers and lane clock cells are SLVT.
        Insertion is at most 345 ps to every lane's DAC flops (about 160 ps
        at the top to the end lanes and 185 ps in the lane).
-     - DAC output slack in full mode at SS from the first clock tree on, and
-       the insertion script
+     - ``dac_data`` output slack in the sign-off runs of both levels, and
+       the clock measurement scripts (``make lane-clocks``, ``make top-clocks``)
    * - 2
      - Two SRAMs rotated take 56 um against a 55.5 um lane pitch, so
        neighbours overlap.
      - serious
      - SRAMs stand upright, the TX SRAM mirrored in the lane's west half and
        the RX SRAM unmirrored in its east half, pin edges facing.
-     - signoff macros check and the floorplan check's orientation rule
+     - the sign-off ``macros`` check and the SRAM rule of ``make check-floorplan``
    * - 3
      - With bins in order, bin 14 arrives 12 cycles after bin 2, so the
        update of subband 0 is written 25 or 26 cycles after its read.
      - serious
      - herm_unmap sends bin 14 first. The model uses the same order.
-     - equalizer assertion that every coefficient is written at most 24
-       cycles after its read, active in every bench run
+     - the equalizer's assertion ``a_write_deadline`` (every coefficient
+       written at most 24 cycles after its read), active in every bench run
    * - 4
      - The lane core sized before the scan swap grows from 58% to 64% when
        5,000 flops become SDFHx1.
      - serious
      - Every flop is costed as SDFHx1 when the core is sized.
-     - floorplan check of utilization after the swap
+     - the utilization rule of ``make check-floorplan`` on the placed lane
    * - 5
      - An early capture flop (40 ps skew, 5% OCV) leaves 365 ps of the host
        budget, not 420 ps.
      - minor
      - 365 ps budget, and every host and AHB port registered at the north
        edge.
-     - host and AHB port slack in signoff
+     - host and AHB port budgets and slack in the top's sign-off run
    * - 6
      - A 10% SRAM derate understates SS, where the kit's SS/TT ratio is
        about 1.45 (rclk to rdata about 316 ps, not 240 ps).
      - minor
      - The SRAMs are derated by the kit's SS/TT and FF/TT ratios, never under
        10%. Figures that rest on them are estimates.
-     - SDC derate lines and SRAM path slack in signoff
+     - the SRAM derates of the top's SDC (ratios measured by
+       ``constraints/corner_ratio.py``) and SRAM path slack in sign-off
    * - 7
      - Resetting the clock switch opens ``pll_a`` while ``pll_b``'s last
        pulse ends, giving a 48 ps low phase.
@@ -70,8 +71,8 @@ First review
      - Resets act on the legs only through their synchronizers and
        interlock. ``phy_rst_n`` closes every leg, and ``pll_a`` opens by
        handshake after it.
-     - switch simulation with ``phy_rst_n`` at many phases, every phase at
-       least 444 ps
+     - ``make switch-sim``: six ``phy_rst_n`` pulses a run at drifting clock
+       phases, every phase at least 444 ps
    * - 8
      - A scan leg enable synchronized in ``scan_clk`` stays open when
        ``scan_clk`` stops, so no PLL leg opens after shift.
@@ -79,23 +80,23 @@ First review
      - The scan leg's enable is ``test_mode`` itself. The PLL legs see
        ``test_mode`` through their own synchronizers, and ``scan_clk`` is low
        while ``test_mode`` changes.
-     - bench run that enters and leaves test mode and then carries traffic
+     - bench run ``test_mode``, and the test mode visits of ``make switch-sim``
    * - 9
      - ``fab_rst_n`` zeroes only ``tx_wptr`` (write 20 to 0, read 18), so the
        lane resends 12 stale symbols and the fabric sees the FIFO full.
      - serious
      - ``fab_rst_n`` resets every lane, so both pointers of every FIFO reset
        together.
-     - bench run with ``fab_rst_n`` alone in mid-traffic, no stale or
-       duplicated data after it
+     - bench run ``fab_reset``: ``fab_rst_n`` alone in mid-traffic, no stale
+       or duplicated data after it
    * - 10
      - Registers still in synchronous reset at the first edge accept a write
        and complete it with OKAY.
      - serious
      - A transfer that arrives before the register file's reset is released
        is held with ``ahb_hreadyout`` low.
-     - bench run with an AHB write and read in the first cycle after
-       ``fab_rst_n`` ends
+     - bench runs ``fab_reset`` and ``registers``: an AHB write and read in
+       the first cycle after ``fab_rst_n`` ends
    * - 11
      - Before timing is acquired bin 14 is random, so about 4 garbage
        symbols reach ``m_axis``, and a stale marker coefficient past 90
@@ -105,23 +106,23 @@ First review
        receiver stores nothing until timing is acquired and its own training
        count has run out. One fixed training pattern with equal-magnitude
        tones.
-     - bench rate-switch run with error-free traffic, and the model's
-       loopback run at channel phases near 90 and 180 degrees
+     - bench run ``switch`` with error-free traffic after each switch, and
+       the model's inverted and quadrature links (``model/check_model.py``)
    * - 12
      - ``s_axis_tready`` that depends on the beat's ``tdest`` is an
        input-to-output path with 1000 - 550 - 550 - 30 = -130 ps.
      - serious
      - Skid register on ``s_axis`` with ``s_axis_tready`` from a flop. A beat
        for a full or reset lane waits there.
-     - ``s_axis`` port slack in signoff, and the bench run with a lane in
-       reset under traffic
+     - ``s_axis`` port slack in the top's sign-off run, and bench run
+       ``lane_held`` (a lane in reset under traffic on the others)
    * - 13
      - The mapper writes 18 bits a cycle, so a 9-beat burst to one lane
        takes 32 cycles and the stream runs at 18 Gb/s.
      - serious
      - A 16-beat buffer in each tx_mapper. The Interface chapter states the
        longest burst at line rate.
-     - bench burst run that measures the per-lane rate
+     - bench run ``burst``: 22 beats to one lane at one a cycle
 
 Second reading
 --------------
@@ -142,7 +143,8 @@ Second reading
      - serious
      - ``LANE_CMD`` restarts the receiver alone, and ``LANE_CTRL.tx_train``
        makes the transmitter send training symbols for as long as it is set.
-     - bench reset run (receive restart under traffic)
+     - bench run ``phy_reset`` (a receive restart by ``LANE_CMD`` with the
+       far end on ``tx_train``)
    * - 15
      - ``phy_rst_n`` alone clears the lane's pointers but not the fabric's,
        so the lane resends old symbols and the demapper reads old words.
@@ -151,7 +153,8 @@ Second reading
        ``ready``, which falls asynchronously with the lane reset and rises
        only after the lane's own pointers are cleared with its clock
        running.
-     - bench run with ``phy_rst_n`` alone in mid-traffic
+     - bench run ``phy_reset``: ``phy_rst_n`` alone in mid-traffic, no stale
+       data after it
    * - 16
      - One lost symbol (RX FIFO full, a wrong marker decision) shifts every
        later host beat of that lane by the symbol's bits, with no error
@@ -168,7 +171,8 @@ Second reading
      - After every lane reset, as after a switch, the transmitter sends
        ``tx_train`` training symbols, which must cover acquisition, the
        pipeline and the receiver's own count.
-     - bench reset runs with traffic waiting at the release
+     - bench runs ``lane_reset`` and ``all_resets``, whose DAC check after
+       every reset requires ``tx_train`` training symbols before data
    * - 18
      - The PHY is not told when a lane changes rate, so its converters may
        still run on the old clock while the receiver acquires.
