@@ -56,3 +56,8 @@ endef
 
 # $(call simulate,file list,top,plusargs,log): compile and run a bench in four states
 simulate = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) $(3) > $(4) 2>&1
+
+# $(call simulate_activity,file list,top,plusargs,log,activity file,scope,start in ticks): cell state tables start at 0;
+# with an activity file, the toggles of scope from the start to the end of the run are written as SAIF
+simulate_activity = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) -initreg 0 \
+  $(if $(5),--activity $(5) --activity-scope $(6) --activity-from $(7)) $(3) > $(4) 2>&1
