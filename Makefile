@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM_DIR THREADS
 
-.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci signoff
+.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci signoff slvt-share
 .DEFAULT_GOAL := lane-place
 FORCE:
 
@@ -75,4 +75,9 @@ ci: model-check function-check lane-equivalence early-lane early-top $(CI_CHECKS
 # every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks of the targets that the command does not measure;
 # the includes add theirs to SIGNOFF_CHECKS
-signoff: lane-signoff top-signoff switch-sim xreset-sim $(SIGNOFF_CHECKS)
+signoff: lane-signoff top-signoff switch-sim xreset-sim scan-sim idle-power top-clocks slvt-share \
+  $(SIGNOFF_CHECKS)
+
+# SLVT share over every level's final netlist, the lane counted eight times
+slvt-share: $(LANE_DIR)/dmt_lane.v $(TOP_DIR)/final.v
+	python3 flow/slvt_share.py --top $(TOP_DIR)/final.v --block $(LANE_DIR)/dmt_lane.v:8
