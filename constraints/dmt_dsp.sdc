@@ -155,15 +155,23 @@ if {$mode eq "shift"} {
   set_input_delay {*}$outside -max $shift_budget [get_ports {pll_a pll_b fab_clk}]
   set_input_delay {*}$outside -min 0 [get_ports {pll_a pll_b fab_clk}]
 
-  # The fabric clock mux, the only cell that fab_clk drives, is built as a
-  # product of sums. With test_mode at 1 the only term that still holds
-  # fab_clk also holds scan_clk, so fab_clk cannot change the mux's output,
-  # and its arcs through the mux are disabled. Timed, fab_clk would be data
-  # that gates scan_clk.
-  set fabric_mux_pins [get_pins -of_objects [get_nets fab_clk] -filter "direction == input"]
-  set fabric_mux [lsort -unique [lmap cell [get_cells -of_objects $fabric_mux_pins] {get_name $cell}]]
-  if {[llength $fabric_mux] != 1} {
-    error "dmt_dsp.sdc: fab_clk drives [llength $fabric_mux] cells, not the mux alone"
+  # The fabric clock mux, the cell that fab_clk reaches through its port
+  # buffer, is built as a product of sums. With test_mode at 1 the only term
+  # that still holds fab_clk also holds scan_clk, so fab_clk cannot change the
+  # mux's output, and its arcs through the mux are disabled. Timed, fab_clk
+  # would be data that gates scan_clk.
+  set fabric_net [get_nets fab_clk]
+  while {1} {
+    set fabric_mux_pins [get_pins -of_objects $fabric_net -filter "direction == input"]
+    set fabric_mux [lsort -unique [lmap pin $fabric_mux_pins {get_name [get_cells -of_objects $pin]}]]
+    if {[llength $fabric_mux] != 1} {
+      error "dmt_dsp.sdc: fab_clk reaches [llength $fabric_mux] cells, not the mux alone"
+    }
+    set fabric_cell [get_cells -of_objects [lindex $fabric_mux_pins 0]]
+    if {![string match BUF* [get_property $fabric_cell ref_name]]} {
+      break
+    }
+    set fabric_net [get_nets -of_objects [get_pins -of_objects $fabric_cell -filter "direction == output"]]
   }
   set_disable_timing $fabric_mux_pins
 
