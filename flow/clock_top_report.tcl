@@ -204,8 +204,15 @@ foreach {pin transition} [register_pins $fabric_clock] {
   }
   lappend fabric {*}[clock_arrival $pin $fabric_clock rise]
 }
-set mux_output [get_pins -of_objects [lindex [get_cells -of_objects [get_pins -of_objects [get_nets fab_clk] \
-  -filter "direction == input"]] 0] -filter "direction == output"]
+set fabric_net [get_nets fab_clk]
+while {1} {
+  set fabric_cell [lindex [get_cells -of_objects [get_pins -of_objects $fabric_net -filter "direction == input"]] 0]
+  set mux_output [get_pins -of_objects $fabric_cell -filter "direction == output"]
+  if {![string match BUF* [get_property $fabric_cell ref_name]]} {
+    break
+  }
+  set fabric_net [get_nets -of_objects $mux_output]
+}
 set root [clock_arrival $mux_output $fabric_clock rise]
 set ports {}
 foreach index [lmap lane $lane_cells {regsub {^u_lane_} $lane {}}] {

@@ -93,16 +93,22 @@ $(TOP_DIR)/8_repair_shift.sum: $(TOP_DIR)/8_repair_full.odb $(TOP_REPAIR_DEPS)
 $(TOP_DIR)/8_repair_shift.odb: $(TOP_DIR)/8_repair_shift.sum
 	$(call run_layout,$(TOP_REPAIR_ENV) SIGNOFF_MODE=shift REPAIR_FROM=8_repair_full,flow/top/8_repair.tcl,$(TOP_DIR)/logs/8_repair_shift.log)
 
-# global route and repair on its wires, in full at SS and FF
-$(TOP_DIR)/9_groute.sum: $(TOP_DIR)/8_repair_shift.odb $(TOP_REPAIR_DEPS) flow/top/clocks.tcl flow/top/9_groute.tcl
+# global route and repair on its wires, in full and then in shift, at SS and FF
+$(TOP_DIR)/9_groute_full.sum: $(TOP_DIR)/8_repair_shift.odb $(TOP_REPAIR_DEPS) flow/top/clocks.tcl flow/top/9_groute.tcl
 	$(call content_stamp,$(TOP_REPAIR_SETTINGS))
 
-$(TOP_DIR)/9_groute.odb: $(TOP_DIR)/9_groute.sum
+$(TOP_DIR)/9_groute_full.odb: $(TOP_DIR)/9_groute_full.sum
 	@mkdir -p $(TOP_DIR)/reports
-	$(call run_layout,$(TOP_REPAIR_ENV) SIGNOFF_MODE=full,flow/top/9_groute.tcl,$(TOP_DIR)/logs/9_groute.log)
+	$(call run_layout,$(TOP_REPAIR_ENV) SIGNOFF_MODE=full GROUTE_FROM=8_repair_shift,flow/top/9_groute.tcl,$(TOP_DIR)/logs/9_groute_full.log)
+
+$(TOP_DIR)/9_groute_shift.sum: $(TOP_DIR)/9_groute_full.odb $(TOP_REPAIR_DEPS) flow/top/clocks.tcl flow/top/9_groute.tcl
+	$(call content_stamp,$(TOP_REPAIR_SETTINGS))
+
+$(TOP_DIR)/9_groute_shift.odb: $(TOP_DIR)/9_groute_shift.sum
+	$(call run_layout,$(TOP_REPAIR_ENV) SIGNOFF_MODE=shift GROUTE_FROM=9_groute_full,flow/top/9_groute.tcl,$(TOP_DIR)/logs/9_groute_shift.log)
 
 # detailed route, then fill, the final database, DEF, netlist and parasitics
-$(eval $(call top_stage,10_route,$(TOP_DIR)/9_groute.odb $(TOP_LANE_LIBS) flow/top/corners.tcl))
+$(eval $(call top_stage,10_route,$(TOP_DIR)/9_groute_shift.odb $(TOP_LANE_LIBS) flow/top/corners.tcl))
 $(eval $(call top_stage,11_final,$(TOP_DIR)/10_route.odb))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/11_final.odb ;
@@ -177,7 +183,7 @@ top-picture: $(TOP_DIR)/placed.def
 
 top-cts: $(TOP_DIR)/6_cts.odb
 top-repair: $(TOP_DIR)/8_repair_shift.odb
-top-groute: $(TOP_DIR)/9_groute.odb
+top-groute: $(TOP_DIR)/9_groute_shift.odb
 top-route: $(TOP_DIR)/final.def
 top-gds: $(TOP_DIR)/dmt_dsp.gds
 

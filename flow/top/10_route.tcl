@@ -3,7 +3,7 @@ set build $::env(TOP_DIR)
 
 source [file join [file dirname [info script]] corners.tcl]
 read_corners {SS FF}
-read_db $build/9_groute.odb
+read_db $build/9_groute_shift.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl

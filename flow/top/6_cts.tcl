@@ -222,7 +222,17 @@ foreach y [list [expr {$scan_y - 4.0}] [expr {$strip_top + 190.0}] [expr {$strip
 }
 strip_trunk scan_clk $feed $root $row $direct $tapped
 
-# fabric tree
+# fabric tree, from a buffer at its port
+set fabric_net [[$block findBTerm fab_clk] getNet]
+lassign [pin_centre [$block findBTerm fab_clk]] fabric_x fabric_y
+set fabric_loads [$fabric_net getITerms]
+set net [clock_net fab_clk_port]
+clock_buffer fab_clk_port $trunk_cell $fabric_x [expr {$fabric_y - 2.0}] $fabric_net $net
+foreach iterm $fabric_loads {
+  $iterm connect $net
+}
+lappend built_nets $net
+
 set skip {}
 foreach port {pll_a pll_b scan_clk fab_clk} {
   lappend skip [[[$block findBTerm $port] getNet] getName]
@@ -346,7 +356,7 @@ global_connect
 estimate_parasitics -placement
 match_sram_branches {} {global_connect; estimate_parasitics -placement}
 global_connect
-set kept [keep_clock_cells {pll_a_* pll_b_* scan_clk_* lane_*_sram_* fab_clk_sram_*}]
+set kept [keep_clock_cells {pll_a_* pll_b_* scan_clk_* lane_*_sram_* fab_clk_sram_* fab_clk_port}]
 puts "$kept clock cells of the flow's own kept from repair"
 
 detailed_placement

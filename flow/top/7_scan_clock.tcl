@@ -14,24 +14,22 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set lanes [lane_instances]
 
-# In shift scan_clk reaches the fabric through the test mux and the lanes
-# through their switches, whose path with the lane's own tree is far longer.
-# Delay buffers ahead of the mux's scan inputs bring the fabric registers to
-# the mean arrival at the lanes' registers, so that paths between the two
-# need no hold cells that would slow their crossings in full and reduced.
+# In shift scan_clk reaches the fabric through the test mux, the only cell
+# but buffers on its port's net, and the lanes through their switches, whose
+# path with the lane's own tree is far longer. Delay buffers ahead of the
+# mux's scan inputs bring the fabric registers to the mean arrival at the
+# lanes' registers, so that paths between the two need no hold cells that
+# would slow their crossings in full and reduced.
 set scan_net [[$block findBTerm scan_clk] getNet]
-set fabric_net [[$block findBTerm fab_clk] getNet]
 set mux ""
-foreach iterm [$fabric_net getITerms] {
+foreach iterm [$scan_net getITerms] {
   set inst [$iterm getInst]
-  foreach input [$inst getITerms] {
-    if {[$input getNet] eq $scan_net} {
-      set mux $inst
-    }
+  if {[$iterm isInputSignal] && ![string match BUF* [[$inst getMaster] getName]]} {
+    set mux $inst
   }
 }
 if {$mux eq ""} {
-  error "no cell takes both fab_clk and scan_clk"
+  error "no cell but buffers takes scan_clk"
 }
 set mux_pins {}
 foreach iterm [$mux getITerms] {

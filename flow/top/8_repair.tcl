@@ -20,7 +20,7 @@ estimate_parasitics -placement
 if {$mode eq "shift"} {
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_size_down
 } else {
-  repair_design
+  repair_design -case_ports
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 }

@@ -55,8 +55,10 @@ proc clock_buffer {name master x y input output {group ""}} {
   return $inst
 }
 
+# nets take their buffer's name with _out, as a netlist may not give a net
+# and a cell one name
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
   $net setSigType CLOCK
   return $net
 }
