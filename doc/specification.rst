@@ -428,3 +428,12 @@ equalizer loop (about 19,000 cells with its despread, respread and store)
 is half of the lane, and the transmit chain (about 11,500) and the receive
 front (about 9,400) share the rest. The top holds about 39,300 cells, most
 of them the 16-beat buffers of the eight mappers (8,192 flops).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 14fd69f. Every unit of both levels is in, the
+bench passes all its runs, and coverage of lines and branches and the
+mutation scores meet their bars. From this commit on, a change to ``rtl/``
+needs a reason from a report, a review or a failing test, named in its
+commit message.

@@ -1,0 +1,79 @@
+# DMT transceiver DSP
+
+The digital core of an eight-lane short-reach optical transceiver in ASAP7.
+Each lane carries a DFT-spread DMT link both ways at up to 4.5 Gb/s: a
+4- and 8-point subband spreader, a 32-sample real IFFT with a cyclic prefix
+toward the DAC, and prefix timing, FFT, a one-tap LMS equalizer and a
+despreading slicer from the ADC. One hardened lane partition, `dmt_lane`, is
+placed eight times in a row along the south edge of the top, `dmt_dsp`,
+which holds the AHB-Lite registers, the 64-bit AXI4-Stream host ports, the
+bit-loading mappers, the lane clock switches and 16 two-clock SRAMs. The
+lanes run at 1.125 GHz (`pll_a`, mode full) or 750 MHz (`pll_b`, mode
+reduced), the fabric at 1.0 GHz, and scan shifts at 200 MHz (mode shift).
+
+<img src="runs/lane_routed.png" alt="routed lane" height="300">
+
+The picture is the routed lane, 62.7 x 188.5 um (run lane-route-1).
+
+## Status
+
+**Not signed off.** The lane passes every check of the sign-off command but
+the mutation score of its own run (run lane-route-2, before the bench
+gained its equalizer run). The top is routed to GDS, and its sign-off runs
+so far were partial, with misses in parasitics, slew and shift hold
+(`signoff/pending`). The RTL is frozen at commit 14fd69f (Specification,
+section RTL freeze). Figures name the run or commit that made them, and
+`runs/` holds the run table and records.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| lane payload rate | at least 4.0 bits a lane cycle | 4.0000 | bench workload, commit 8775b2a |
+| lane setup slack at SS (full, reduced, shift) | at least 0 | 29.7, 72.2, 133.3 ps | lane-route-2 |
+| lane hold slack at FF | at least 0 | 8.9 ps | lane-route-2 |
+| lane clock to the DAC flops, inside the lane, SS | about 185 ps | 126 ps | lane-route-2, `make lane-clocks` |
+| lane clock skew inside the lane, SS | at most 80 ps | 53.9 ps | lane-route-2, `make lane-clocks` |
+| lane static IR drop | at most 1% | 0.35% | lane-route-2 |
+| lane DRC, LVS, routing | clean | clean | lane-route-2 |
+| SLVT share, all levels | at most 32% | 0.7% | `make slvt-share`, routed lane and top at commit 9dcf2fe |
+| idle standard-cell power against full-rate load | at most 15% | 4.78% (11.50 of 240.90 mW, estimate at TT) | `make idle-power`, commit 6288ffc |
+| lane clock phases in the switch simulation | at least 444 ps | 444 ps, no symbol lost | `make switch-sim`, commit 0e71632 |
+| control outputs known after reset | all | all, both levels | `make xreset-sim`, commit 0e71632 |
+| scan shift through every chain | 36 chains | 36 pass (placed netlists) | `make scan-sim`, commit b466aef |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 85% | function sign-off, commit aeacbd6 |
+| RTL lines and branches covered | 90% | passes | function sign-off, commit aeacbd6 |
+| lane utilization | 58% | 57.9% at the floorplan | lane flow, commit 7719b55 |
+| top utilization | 52% | 52.0% at the floorplan | top flow, commit b466aef |
+| channels between lanes | at most 12 um | 11.61 um | top flow, commit b466aef |
+| lane cells (W = 10) | about 30,000 | 39,270 synthesized | commit 24d3bc7 |
+| top cells | about 16,000 | 39,304 synthesized | commit b466aef |
+
+## Using it
+
+`make ci` runs the landing checks: the reference model's self-check, the
+function checks of the sign-off command (bench, coverage, mutants), the
+lane's flow through placement with its equivalence check, the early sign-off
+of both levels, the floorplan check and the scan check on a broken chain.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the
+sign-off command on each level, and runs the project's own checks: clock
+insertion and skew, the switch, reset and scan simulations, idle power and
+the SLVT share.
+
+The project needs the machine's `signoff` command, the ASAP7 kit in
+`$PDK_ROOT/asap7` with its flow platform in `$FLOW_HOME/platforms/asap7`,
+and the synthesis, layout, simulation and equivalence tools that `tools/`
+names, with their versions and the steps they run (`tools/README.rst`).
+Python 3 with NumPy runs the reference model, and OpenROAD and KLayout the
+reports, pictures and the GDS merge.
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, floorplan and clocking, model, design review |
+| `rtl/` | SystemVerilog of both levels and the shared wrappers |
+| `model/` | bit-exact reference model and the vector generator |
+| `tb/` | testbench and the project's own simulations |
+| `tests/` | vectors and bad inputs that the project writes, and the simulation targets |
+| `constraints/` | SDC of both levels for every mode |
+| `flow/` | layout scripts of both levels, one per stage, and the measurement scripts |
+| `tools/` | tool commands and the synthesis script |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table and records |
