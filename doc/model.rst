@@ -367,6 +367,15 @@ first two ``qam64`` symbols put every slot on the corner -112-112j and on
      - the same with marker -1
    * - ``training_dac_plus.hex``, ``training_dac_minus.hex``
      - ``dac_data`` of the training symbol with marker +1 and -1, 18 words
+   * - ``links.hex``
+     - ``TRAIN`` of the two link cases, ``dispersive`` and ``divergent``,
+       8 digits each
+   * - ``LINK_beats.hex``, ``LINK_dac_plus.hex``
+     - host beats of a link case and the DAC words of its data symbols, as
+       above
+   * - ``LINK_received.hex``
+     - the beats that the receiver of a lane looped to itself delivers from
+       reset on that link, errors included, 16 digits each
 
 After reset the transmitter sends ``tx_train`` training symbols with markers
 -1, +1, -1 and so on, so with an even count the data symbols that follow
@@ -374,3 +383,11 @@ carry marker +1. Looped back without noise at the reset values, the
 receiver stores the words of ``NAME_words.hex`` except for the clipped third
 ``qam64`` symbol, whose decisions are wrong in slots 1 and 5
 (``python3 model/check_model.py`` reports them).
+
+The two link cases run a lane looped to itself from reset. ``dispersive``
+uses the channel (4, 2, -1)/8 at the reset ``TRAIN`` value, so that the
+equalizer is still converging when data arrives. ``divergent`` uses the
+plain channel with ``mu_shift`` 0, so that the coefficients saturate. The
+received beats depend on one pipeline figure: the receiver starts to acquire
+136 samples before the lane's first training symbol leaves its DAC. A change
+of the lane's latency needs the cases generated again.
