@@ -514,11 +514,12 @@ proc chain_step {net port {depth 0}} {
   return $found
 }
 
-# the net ahead of buffers and pairs of inverters
+# the net ahead of buffers and pairs of inverters; hold repair in shift mode
+# leaves chains of up to about 50 buffers on scan_en, so the walk allows 256
 proc buffered_source {net} {
   set inverted 0
   set source $net
-  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 256} {incr depth} {
     if {!$inverted} {
       set source $net
     }
