@@ -9,9 +9,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "lane_clk", "period_ns": 0.8889, "target_ns": 0.8889}
+    {
+      "port": "lane_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
   ],
-  "reset": {"port": "lane_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "lane_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "dmt_dsp_tb",
     "files": [
@@ -25,19 +33,48 @@
       "tb/dmt_dsp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane_0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=switch +seed=3"
+      "+test=reduced +seed=2",
+      "+test=switch +seed=3",
+      "+test=fab_reset +seed=4",
+      "+test=phy_reset +seed=5",
+      "+test=lane_reset +seed=6",
+      "+test=all_resets +seed=7",
+      "+test=lane_held +seed=8",
+      "+test=test_mode +seed=9",
+      "+test=burst +seed=10",
+      "+test=registers +seed=11",
+      "+test=equalizer +seed=12"
     ]
   },
-  "spec": ["doc/specification.rst", "doc/interface.rst"],
+  "spec": [
+    "doc/specification.rst",
+    "doc/interface.rst"
+  ],
   "model": "model/dmt_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/lane.mk", "sdc": ["constraints/dmt_lane.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+  "flow": {
+    "config": "flow/lane.mk",
+    "sdc": [
+      "constraints/dmt_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
 }
