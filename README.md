@@ -33,6 +33,10 @@ section RTL freeze). Figures name the run or commit that made them, and
 | lane clock to the DAC flops, inside the lane, SS | about 185 ps | 126 ps | lane-route-2, `make lane-clocks` |
 | lane clock skew inside the lane, SS | at most 80 ps | 53.9 ps | lane-route-2, `make lane-clocks` |
 | lane static IR drop | at most 1% | 0.35% | lane-route-2 |
+| lane clock insertion from the pll pin to the DAC flops, SS (full, reduced) | at most 345 ps | 288.8, 286.2 ps | `make top-clocks`, routed top at commit 9dcf2fe |
+| lane clock insertion to any lane flop or SRAM port, SS | at most 595 ps | 342.1 ps | `make top-clocks`, commit 9dcf2fe |
+| lane clock skew, within a lane and with its SRAM ports, SS | 80 and 100 ps | 70.8 and 79.4 ps | `make top-clocks`, commit 9dcf2fe |
+| fab_clk insertion and skew, SS | 350 and 80 ps | 317.1 and 69.1 ps | `make top-clocks`, commit 9dcf2fe |
 | lane DRC, LVS, routing | clean | clean | lane-route-2 |
 | SLVT share, all levels | at most 32% | 0.7% | `make slvt-share`, routed lane and top at commit 9dcf2fe |
 | idle standard-cell power against full-rate load | at most 15% | 4.78% (11.50 of 240.90 mW, estimate at TT) | `make idle-power`, commit 6288ffc |
