@@ -19,19 +19,28 @@ set lanes 8
 
 # clocks
 
+# The PLLs run in every mode. In shift their legs are held closed, and only
+# the switches' own flops run on them.
+create_clock -name pll_a -period 888.9 [get_ports pll_a]
+create_clock -name pll_b -period 1333.3 [get_ports pll_b]
+set_clock_uncertainty -setup 26.7 [get_clocks pll_a]
+set_clock_uncertainty -setup 40 [get_clocks pll_b]
+set_clock_uncertainty -hold 8 [get_clocks {pll_a pll_b}]
+
 if {$mode eq "shift"} {
   create_clock -name scan_clk -period 5000 [get_ports scan_clk]
   set_clock_uncertainty -setup 150 [get_clocks scan_clk]
   set_clock_uncertainty -hold 8 [get_clocks scan_clk]
   set fabric scan_clk
+
+  # scan_clk and the PLLs are asynchronous, and every crossing between them
+  # has its own bound below
+  set_clock_groups -asynchronous -allow_paths -name clock_domains \
+    -group [get_clocks scan_clk] -group [get_clocks pll_a] -group [get_clocks pll_b]
 } else {
-  create_clock -name pll_a -period 888.9 [get_ports pll_a]
-  create_clock -name pll_b -period 1333.3 [get_ports pll_b]
   create_clock -name fab_clk -period 1000 [get_ports fab_clk]
-  set_clock_uncertainty -setup 26.7 [get_clocks pll_a]
-  set_clock_uncertainty -setup 40 [get_clocks pll_b]
   set_clock_uncertainty -setup 30 [get_clocks fab_clk]
-  set_clock_uncertainty -hold 8 [get_clocks {pll_a pll_b fab_clk}]
+  set_clock_uncertainty -hold 8 [get_clocks fab_clk]
   set fabric fab_clk
   set lane_master [expr {$mode eq "full" ? "pll_a" : "pll_b"}]
   set lane_margin [expr {$mode eq "full" ? 26.7 : 40}]
@@ -143,18 +152,39 @@ set_output_delay {*}$outside -min 0 $host_outputs
 # scan and test ports
 
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$outside -max $shift_budget $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max $shift_budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $shift_budget $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+  set_output_delay {*}$outside -max $shift_budget [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+  set_input_delay {*}$outside -max $shift_budget [get_ports fab_clk]
+  set_input_delay {*}$outside -min 0 [get_ports fab_clk]
+} else {
+  # Outside shift scan_en is 0, so the scan inputs reach no register and the
+  # scan outputs carry nothing that is read. The delays only give each port a
+  # clock. The ports of the lanes' chains (0 to 31) cross between the fabric
+  # clock and the lane clocks, and keep a bound of one lane period with no
+  # hold check. Those of the top's chains are not timed.
+  set_input_delay {*}$outside 0 $test_inputs
+  set_output_delay {*}$outside 0 [get_ports scan_out*]
+  set lane_scan_inputs {}
+  set lane_scan_outputs {}
+  for {set bit 0} {$bit < 4 * $lanes} {incr bit} {
+    lappend lane_scan_inputs [get_ports scan_in\[$bit\]]
+    lappend lane_scan_outputs [get_ports scan_out\[$bit\]]
+  }
+  set_max_delay 888.9 -ignore_clock_latency -from $lane_scan_inputs
+  set_false_path -hold -from $lane_scan_inputs
+  set_max_delay 888.9 -ignore_clock_latency -to $lane_scan_outputs
+  set_false_path -hold -to $lane_scan_outputs
+  set_false_path -from [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+  set_false_path -to [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+}
 
 # Outside shift scan_clk is held low, as test_mode changes only while it is
-# low. In shift the PLL and fabric clock ports are inputs like any other,
-# whose legs and mux test_mode keeps closed.
+# low. In shift fab_clk is an input like any other, whose mux test_mode keeps
+# closed.
 if {$mode eq "shift"} {
-  set_input_delay {*}$outside -max $shift_budget [get_ports {pll_a pll_b fab_clk}]
-  set_input_delay {*}$outside -min 0 [get_ports {pll_a pll_b fab_clk}]
-
   # The fabric clock mux, the cell that fab_clk reaches through its port
   # buffer, is built as a product of sums. With test_mode at 1 the only term
   # that still holds fab_clk also holds scan_clk, so fab_clk cannot change the
@@ -177,7 +207,7 @@ if {$mode eq "shift"} {
 
   # Each PLL leg's gate is closed in shift, as test_mode, synchronized in the
   # leg's own clock, clears its enable. The legs' arcs are disabled, so the
-  # PLL inputs, which are data in shift, do not reach the lane clocks.
+  # PLLs, which keep running, do not reach the lane clocks.
   set pll_gates [get_cells {u_port_*?u_lane_clock?u_gate_a?u_icg u_port_*?u_lane_clock?u_gate_b?u_icg}]
   if {[llength $pll_gates] != 2 * $lanes} {
     error "dmt_dsp.sdc: found [llength $pll_gates] PLL leg gates, not [expr {2 * $lanes}]"
@@ -185,12 +215,6 @@ if {$mode eq "shift"} {
   set_disable_timing -from CLK -to GCLK $pll_gates
 } else {
   set_case_analysis 0 [get_ports scan_clk]
-}
-if {$mode ne "shift"} {
-  # Outside shift scan_en is 0, so the scan inputs reach no register and the
-  # scan outputs carry nothing that is read.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
 }
 
 # resets and crossings
@@ -202,34 +226,37 @@ set_input_delay -clock $fabric 0 [get_ports {fab_rst_n phy_rst_n}]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {fab_rst_n phy_rst_n}]
 set_false_path -hold -from [get_ports {fab_rst_n phy_rst_n}]
 
-# shift runs every flop on scan_clk, so nothing crosses there
-if {$mode ne "shift"} {
-  # Every signal that crosses between the fabric, the PLLs and the lanes ends
-  # at the first stage of a synchronizer, at the top or inside a lane. Each
-  # Gray word and level must settle within one period of the faster clock
-  # (888.9). A crossing within the top has 400 of it.
-  set first_stages {}
-  foreach cell [get_cells {*.stage1?*}] {
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_name $pin] eq "D"} { lappend first_stages $pin }
-    }
+# Every signal that crosses between clocks ends at the first stage of a
+# synchronizer, at the top or inside a lane. Each Gray word and level must
+# settle within one period of the faster clock (888.9). A crossing within the
+# top has 400 of it. In shift scan_clk runs every flop but those of the lane
+# clock switches, so only the switches' synchronizers take crossings there.
+set first_stages {}
+foreach cell [get_cells {*.stage1?*}] {
+  if {$mode eq "shift" && ![string match *u_lane_clock* [get_name $cell]]} {
+    continue
   }
-  set_max_delay 400 -ignore_clock_latency -to $first_stages
-  set_false_path -hold -to $first_stages
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_name $pin] eq "D"} { lappend first_stages $pin }
+  }
+}
+set_max_delay 400 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
 
-  # A crossing into or out of a lane has the whole period, from the
-  # launching flop to the first stage, and the top takes what the lane leaves.
-  # The lane's view counts the lane's own part: its path from an input pin to
-  # its synchronizer as a setup check at the pin, and its clock tree and
-  # launch path in the arcs to its outputs. The lane bounds those paths to
-  # 400 ps itself. lane_rst_n comes from u_regs.lane_run through the reset
-  # gate in the strip, and the bound from fab_rst_n and phy_rst_n above still
-  # holds on their paths to the same pins.
+# A crossing into or out of a lane has the whole period, from the launching
+# flop to the first stage, and the top takes what the lane leaves. The lane's
+# view counts the lane's own part: its path from an input pin to its
+# synchronizer as a setup check at the pin, and its clock tree and launch path
+# in the arcs to its outputs. The lane bounds those paths to 400 ps itself.
+# lane_rst_n comes from u_regs.lane_run through the reset gate in the strip,
+# and the bound from fab_rst_n and phy_rst_n above still holds on their paths
+# to the same pins.
+set lane_outputs [get_pins "u_lane_*/sts_* u_lane_*/tx_rptr* u_lane_*/rx_wptr* u_lane_*/rate_sel"]
+set_max_delay 888.9 -ignore_clock_latency -through $lane_outputs -to $first_stages
+if {$mode ne "shift"} {
   set lane_inputs [get_pins "u_lane_*/ctl_* u_lane_*/tx_wptr* u_lane_*/rx_rptr* u_lane_*/lane_rst_n"]
-  set lane_outputs [get_pins "u_lane_*/sts_* u_lane_*/tx_rptr* u_lane_*/rx_wptr* u_lane_*/rate_sel"]
   set_max_delay 888.9 -ignore_clock_latency -to $lane_inputs
   set_false_path -hold -to $lane_inputs
-  set_max_delay 888.9 -ignore_clock_latency -through $lane_outputs -to $first_stages
 
   # cfg_* are quasi-static: software changes them only while the lane is
   # disabled or in reset, so they settle long before the lane leaves reset
