@@ -116,6 +116,7 @@ dict for {domain flops} $domains {
   }
   set placed [lsort -integer -index 1 $placed]
   set per_column [expr {int(ceil(double([llength $placed]) / $columns))}]
+  set orders {}
   for {set column 0} {$column < $columns} {incr column} {
     set members [lrange $placed [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
     set rows [dict create]
@@ -134,7 +135,40 @@ dict for {domain flops} $domains {
         lappend order [lindex $member 0]
       }
     }
+    lappend orders $order
+  }
 
+  # each synchronizer's second stage follows its first, even from another
+  # column, so that the first stage feeds nothing but the second, scan input
+  # included
+  set where [dict create]
+  for {set column 0} {$column < $columns} {incr column} {
+    foreach inst [lindex $orders $column] {
+      dict set where [$inst getName] $column
+    }
+  }
+  for {set column 0} {$column < $columns} {incr column} {
+    foreach inst [lindex $orders $column] {
+      if {![first_sync_stage $inst]} {
+        continue
+      }
+      set partner [regsub {([./])stage1(\\?\[[0-9]+\\?\])?([$].*)?$} [$inst getName] {\1stage2\2\3}]
+      if {![dict exists $where $partner]} {
+        continue
+      }
+      set from [dict get $where $partner]
+      set second [[ord::get_db_block] findInst $partner]
+      set source [lindex $orders $from]
+      set source [lreplace $source [lsearch -exact $source $second] [lsearch -exact $source $second]]
+      lset orders $from $source
+      set target [lindex $orders $column]
+      set target [linsert $target [expr {[lsearch -exact $target $inst] + 1}] $second]
+      lset orders $column $target
+      dict set where $partner $column
+    }
+  }
+
+  foreach order $orders {
     # falling-edge flops lead, and no chain ends on a synchronizer's first stage
     set falling {}
     set rising {}

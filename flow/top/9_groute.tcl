@@ -21,7 +21,7 @@ if {$mode eq "shift"} {
   # The lanes' abstracts close M1 to M6 over them, so only M7 crosses a lane,
   # and the strip and channels carry every wire between the lanes and the
   # ports.
-  global_route -congestion_report_file $build/reports/9_groute_congestion.rpt
+  global_route -verbose -congestion_report_file $build/reports/9_groute_congestion.rpt
 
   # The SRAM branches are matched again on the global routes, whose estimate
   # comes far nearer to the routed wires than that of the placement.

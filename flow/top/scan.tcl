@@ -61,7 +61,8 @@ proc clock_domain {inst} {
   return [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
 }
 
-# the synchronizer wrappers name their first stage stage1
+# the synchronizer wrappers name their first stage stage1; the database
+# keeps the escapes of a bit index
 proc first_sync_stage {inst} {
-  return [regexp {[./]stage1(\[[0-9]+\])?([$].*)?$} [$inst getName]]
+  return [regexp {[./]stage1(\\?\[[0-9]+\\?\])?([$].*)?$} [$inst getName]]
 }
