@@ -47,3 +47,21 @@ check.
      - 0 and 0
      - 6,611
      - Second sign-off of the routed lane, run lane-route-2
+   * - lane-route-3
+     - routed, sign-off run 3 (FAIL, mutants only: 23 of 30 with two bench runs)
+     - 29.7
+     - 0
+     - 8.9
+     - 0
+     - 0 and 0
+     - 6,611
+     - Mutation runs
+   * - lane-route-4
+     - routed, sign-off run 4 (PASS, all twelve bench runs)
+     - 29.7
+     - 0
+     - 8.9
+     - 0
+     - 0 and 0
+     - 6,611
+     - Mutation runs; report lines in ``lane_signoff_4.txt``

@@ -33,6 +33,12 @@ below.
      - 23 of 30 (76.7%)
      - not reported as failing
      - FAIL
+   * - lane-route-4
+     - ``dmt_lane``
+     - twelve runs, commit 163a65b
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - PASS
 
 Round 1 left survivors in the equalizer, despread, respread, slicer, symbol
 timing and the transmit prefix, all in lanes whose data the bench did not
@@ -48,5 +54,9 @@ and a lost reset on a clock switch synchronizer that only shows when
 ``phy_rst_n`` falls inside a handover.
 
 The lane's own run draws its mutants in ``u_lane_0`` and ran only two of the
-bench runs (run lane-route-3). ``designs/dmt_lane.json`` now lists all
-twelve, and the lane is run again.
+bench runs (run lane-route-3). With all twelve listed in
+``designs/dmt_lane.json``, run lane-route-4 caught 27 of 30 (90%) and 19 of
+20 control mutants (95%), and the lane's whole sign-off run passed. Its
+survivors are a stuck switch-done flag in lane control, one bit of the
+symbol timing's pair sum, and one low bit of the Hermitian map's twiddle
+product.

@@ -17,17 +17,19 @@ The picture is the routed lane, 62.7 x 188.5 um (run lane-route-1).
 
 ## Status
 
-**Not signed off.** The lane passes every check of the sign-off command but
-the mutation score of its own run (run lane-route-2, before the bench
-gained its equalizer run). The top is routed to GDS, and its sign-off runs
-so far were partial, with misses in parasitics, slew and shift hold
-(`signoff/pending`). The RTL is frozen at commit 14fd69f (Specification,
-section RTL freeze). Figures name the run or commit that made them, and
-`runs/` holds the run table and records.
+**Not signed off.** The lane passes a whole run of the sign-off command
+(SIGNOFF PASS, run lane-route-4, report lines in `runs/lane_signoff_4.txt`).
+The top is routed to GDS, but only partial sign-off runs of it were made, and
+they showed misses in parasitics of the flow's own clock nets, slew at the
+lane clock switches' scan gates and hold in shift mode (`signoff/pending`),
+so the top and the design as a whole are not signed off. The RTL is frozen at
+commit 14fd69f (Specification, section RTL freeze). Figures name the run or
+commit that made them, and `runs/` holds the run table and records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane payload rate | at least 4.0 bits a lane cycle | 4.0000 | bench workload, commit 8775b2a |
+| lane sign-off, all three modes | SIGNOFF PASS | SIGNOFF PASS | lane-route-4 |
 | lane setup slack at SS (full, reduced, shift) | at least 0 | 29.7, 72.2, 133.3 ps | lane-route-2 |
 | lane hold slack at FF | at least 0 | 8.9 ps | lane-route-2 |
 | lane clock to the DAC flops, inside the lane, SS | about 185 ps | 126 ps | lane-route-2, `make lane-clocks` |
@@ -43,7 +45,7 @@ section RTL freeze). Figures name the run or commit that made them, and
 | lane clock phases in the switch simulation | at least 444 ps | 444 ps, no symbol lost | `make switch-sim`, commit 0e71632 |
 | control outputs known after reset | all | all, both levels | `make xreset-sim`, commit 0e71632 |
 | scan shift through every chain | 36 chains | 36 pass (placed netlists) | `make scan-sim`, commit b466aef |
-| mutants caught (all, control) | 85%, 70% | 93.3%, 85% | function sign-off, commit aeacbd6 |
+| mutants caught (all, control) | 85%, 70% | top 93.3%, 85%; lane 90%, 95% | function sign-off, commit aeacbd6; lane-route-4 |
 | RTL lines and branches covered | 90% | passes | function sign-off, commit aeacbd6 |
 | lane utilization | 58% | 57.9% at the floorplan | lane flow, commit 7719b55 |
 | top utilization | 52% | 52.0% at the floorplan | top flow, commit b466aef |
