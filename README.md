@@ -19,10 +19,12 @@ The picture is the routed lane, 62.7 x 188.5 um (run lane-route-1).
 
 **Not signed off.** The lane passes a whole run of the sign-off command
 (SIGNOFF PASS, run lane-route-4, report lines in `runs/lane_signoff_4.txt`).
-The top is routed to GDS, but only partial sign-off runs of it were made, and
-they showed misses in parasitics of the flow's own clock nets, slew at the
-lane clock switches' scan gates and hold in shift mode (`signoff/pending`),
-so the top and the design as a whole are not signed off. The RTL is frozen at
+The top is routed to GDS, but only partial sign-off runs of it were made.
+The last one passed every timing check (setup, hold, clocks, slew and port
+budgets in all three modes at SS, TT and FF) and failed the structure and
+crossing lists of its configuration, and the rest of the top's checks have
+not been run (`signoff/pending`), so the top and the design as a whole are
+not signed off. The RTL is frozen at
 commit 14fd69f (Specification, section RTL freeze). Figures name the run or
 commit that made them, and `runs/` holds the run table and records.
 
