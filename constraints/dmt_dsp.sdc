@@ -115,10 +115,9 @@ if {![info exists ::env(SDC_VIEWS)]} {
 set_load [expr {$mode eq "shift" ? 10 : 5}] [get_ports dac_data_*]
 set_load 10 [get_ports {s_axis_tready m_axis_t* ahb_hrdata* ahb_hreadyout ahb_hresp irq scan_out*}]
 
-# The converters count from the pin of their clock: the PLL's in full and
-# reduced and scan_clk's in shift, where every data port has a fifth of the
-# period. Every other port counts from the mean clock arrival at the fabric
-# registers.
+# The converters count from the PLL pin in full and reduced. Every other
+# port, and the converters in shift, where every data port has a fifth of the
+# period, count from the mean clock arrival at the fabric registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $fabric]
 set shift_budget 1000
@@ -126,18 +125,18 @@ set shift_budget 1000
 # converters
 for {set n 0} {$n < $lanes} {incr n} {
   if {$mode eq "shift"} {
-    set clock scan_clk
+    set against $outside
     set dac $shift_budget
     set adc $shift_budget
   } else {
-    set clock lane_clk_$n
+    set against [list -clock lane_clk_$n]
     set dac [expr {$mode eq "reduced" ? 533 : 356}]
     set adc [expr {$mode eq "reduced" ? 600 : 400}]
   }
-  set_output_delay -clock $clock -max $dac [get_ports dac_data_$n*]
-  set_output_delay -clock $clock -min 0 [get_ports dac_data_$n*]
-  set_input_delay -clock $clock -max $adc [get_ports adc_data_$n*]
-  set_input_delay -clock $clock -min 0 [get_ports adc_data_$n*]
+  set_output_delay {*}$against -max $dac [get_ports dac_data_$n*]
+  set_output_delay {*}$against -min 0 [get_ports dac_data_$n*]
+  set_input_delay {*}$against -max $adc [get_ports adc_data_$n*]
+  set_input_delay {*}$against -min 0 [get_ports adc_data_$n*]
 }
 
 # host and AHB
