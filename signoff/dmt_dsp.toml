@@ -113,16 +113,7 @@ modes = ["shift"]
 period_ns = 1.3333
 uncertainty_ns = [0.008, 0.0400]
 
-# Shift gives every data port a fifth of the scan clock's period. The
-# converter buses keep the pin timing of full and reduced, against the
-# scan_clk pin; the other ports count from the mean arrival.
-[[timing.port]]
-name = ["dac_data_*", "adc_data_*"]
-modes = ["shift"]
-input_pct = [0, 20]
-output_pct = [0, 20]
-against = "pin"
-
+# shift gives every data port a fifth of the scan clock's period
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
