@@ -76,7 +76,7 @@ $(TOP_DIR)/7_scan_clock.odb: $(TOP_DIR)/7_scan_clock.sum
 
 # timing repair after the tree, first in full and then in shift, each at SS and FF
 TOP_SETUP_MARGIN ?= 10
-TOP_HOLD_MARGIN ?= 5
+TOP_HOLD_MARGIN ?= 10
 TOP_REPAIR_SETTINGS = $(TOP_SETTINGS) SETUP=$(TOP_SETUP_MARGIN) HOLD=$(TOP_HOLD_MARGIN)
 TOP_REPAIR_DEPS = $(TOP_SDC) $(TOP_LANE_LIBS) flow/top/corners.tcl flow/top/8_repair.tcl FORCE
 TOP_REPAIR_ENV = $(TOP_ENV) TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)

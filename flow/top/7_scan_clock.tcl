@@ -17,9 +17,10 @@ set lanes [lane_instances]
 # In shift scan_clk reaches the fabric through the test mux, the only cell
 # but buffers on its port's net, and the lanes through their switches, whose
 # path with the lane's own tree is far longer. Delay buffers ahead of the
-# mux's scan inputs bring the fabric registers to the mean arrival at the
-# lanes' registers, so that paths between the two need no hold cells that
-# would slow their crossings in full and reduced.
+# mux's scan inputs bring the fabric registers' mean arrival to the lanes'
+# earliest flops, their DAC launch flops. The DAC outputs, which shift times
+# against that mean, then hold without delay cells, which would slow them in
+# full and reduced, and the paths from the lanes into the fabric hold too.
 set scan_net [[$block findBTerm scan_clk] getNet]
 set mux ""
 foreach iterm [$scan_net getITerms] {
@@ -39,11 +40,11 @@ foreach iterm [$mux getITerms] {
 }
 lassign [centre_of $mux] mux_x mux_y
 
-proc lane_mean {} {
+proc lanes_dac_arrival {} {
   set sum 0.0
   foreach entry $::lanes {
     set pin [get_pins [[lindex $entry 1] getName]/lane_clk]
-    set inside [liberty_clock_tree $::env(LANE_LIB) max [get_property $pin slew_max_rise]]
+    set inside [liberty_clock_tree $::env(LANE_LIB) min [get_property $pin slew_max_rise]]
     set sum [expr {$sum + [get_property $pin arrival_max_rise] + $inside}]
   }
   return [expr {$sum / [llength $::lanes]}]
@@ -79,7 +80,7 @@ set tried [dict create]
 set count 0
 for {set round 0} {$round < 8} {incr round} {
   build_delay $count
-  set error [expr {[mean_clock_arrival scan_clk] - [lane_mean]}]
+  set error [expr {[mean_clock_arrival scan_clk] - [lanes_dac_arrival]}]
   dict set tried $count $error
   set next [expr {max(0, $count + round(-$error / 20.0))}]
   if {[dict exists $tried $next]} {
@@ -94,8 +95,8 @@ dict for {tried_count error} $tried {
   }
 }
 build_delay $best
-puts [format "scan clock: %d delay buffers ahead of the fabric mux, fabric %+.1f ps from the lanes' mean of %.1f ps" \
-  $best [dict get $tried $best] [lane_mean]]
+puts [format "scan clock: %d delay buffers ahead of the fabric mux, fabric %+.1f ps from the lanes' DAC flops at %.1f ps" \
+  $best [dict get $tried $best] [lanes_dac_arrival]]
 keep_clock_cells {scan_clk_fabric_*}
 
 detailed_placement

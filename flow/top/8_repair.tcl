@@ -18,11 +18,11 @@ set_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL}
 # its wide setup slack would let the repair slow the crossings of full.
 estimate_parasitics -placement
 if {$mode eq "shift"} {
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_size_down
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only -skip_size_down
 } else {
   repair_design -case_ports
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only
 }
 detailed_placement
 check_placement

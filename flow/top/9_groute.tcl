@@ -16,7 +16,7 @@ if {$mode eq "shift"} {
   # shift, after full, only gets hold cells and sizes nothing down
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -skip_size_down
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only -skip_size_down
 } else {
   # The lanes' abstracts close M1 to M6 over them, so only M7 crosses a lane,
   # and the strip and channels carry every wire between the lanes and the
@@ -35,7 +35,7 @@ if {$mode eq "shift"} {
   global_route -start_incremental
   repair_design -case_ports
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only
 }
 detailed_placement
 check_placement
