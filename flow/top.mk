@@ -162,7 +162,7 @@ top-clocks-bad: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/5_place.v
 # the routed top as a picture
 top-route-picture: $(TOP_DIR)/final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) LANE_LEF=$(abspath $(TOP_LANE_LEF)) PICTURE_DEF=$(abspath $<) \
-	PICTURE_PNG=$(abspath $(TOP_DIR)/routed.png) PICTURE_LAYERS="M4 M5 M6 M7" QT_QPA_PLATFORM=offscreen \
+	PICTURE_PNG=$(abspath $(TOP_DIR)/routed.png) PICTURE_LAYERS="M4 M5" PICTURE_WIDTH=1000 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/top/picture.tcl > $(TOP_DIR)/logs/route_picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/route_picture.log; exit 1; }
 

@@ -11,8 +11,12 @@ set options {}
 foreach layer $::env(PICTURE_LAYERS) {
   lappend options -display_option [list Layers/$layer true]
 }
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
 set area {}
 if {[info exists ::env(PICTURE_AREA)]} {
   set area [list -area $::env(PICTURE_AREA)]
 }
-save_image {*}$area -width 1600 -display_option {Layers/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$options $::env(PICTURE_PNG)
+save_image {*}$area -width $width -display_option {Layers/* false} -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$options $::env(PICTURE_PNG)
