@@ -65,3 +65,21 @@ check.
      - 0 and 0
      - 6,611
      - Mutation runs; report lines in ``lane_signoff_4.txt``
+   * - top-route-1
+     - top routed, partial sign-off (FAIL)
+     - 26.4
+     - 0
+     - -19.3
+     - 0
+     - 0 and not run
+     - 9,510
+     - Routed top and partial sign-off, run top-route-1
+   * - top-signoff-1
+     - top routed, whole sign-off run 1 (FAIL, gatesim only)
+     - 26.9
+     - 0
+     - 6.0
+     - 0
+     - 0 and 0
+     - 9,528
+     - Routed top and first whole sign-off, run top-signoff-1; report lines in ``top_signoff_1.txt``
