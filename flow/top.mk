@@ -57,14 +57,14 @@ $(eval $(call top_stage,5_detail_place,$(TOP_DIR)/4_scan_stitch.odb))
 $(TOP_DIR)/placed.def $(TOP_DIR)/power_sources.toml: $(TOP_DIR)/5_detail_place.odb ;
 
 # clock trees; the fabric SRAM ports run this far ahead of the fabric registers
-TOP_SRAM_LEAD ?= 50
+TOP_SRAM_EARLY ?= 50
 
 $(TOP_DIR)/6_cts.sum: $(TOP_DIR)/5_detail_place.odb $(TOP_SDC) $(TOP_LANE_LIB) flow/top/libraries.tcl flow/top/clocks.tcl \
   flow/top/6_cts.tcl FORCE
-	$(call content_stamp,$(TOP_SETTINGS) SRAM_LEAD=$(TOP_SRAM_LEAD))
+	$(call content_stamp,$(TOP_SETTINGS) SRAM_EARLY=$(TOP_SRAM_EARLY))
 
 $(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.sum
-	$(call run_layout,$(TOP_ENV) TOP_SRAM_LEAD=$(TOP_SRAM_LEAD),flow/top/6_cts.tcl,$(TOP_DIR)/logs/6_cts.log)
+	$(call run_layout,$(TOP_ENV) TOP_SRAM_EARLY=$(TOP_SRAM_EARLY),flow/top/6_cts.tcl,$(TOP_DIR)/logs/6_cts.log)
 
 # the scan clock's fabric branch, balanced in shift
 $(TOP_DIR)/7_scan_clock.sum: $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_LANE_LIB) flow/top/libraries.tcl flow/top/clocks.tcl \

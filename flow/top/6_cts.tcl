@@ -258,15 +258,16 @@ set_dont_use $tree_cells
 # Each fabric pin of an SRAM, a load of 25 fF, gets a buffer of its own
 # beside it, fed from the net of the register tree within 100 um whose
 # arrival, with that buffer, comes nearest to the fabric registers' mean
-# arrival less a lead. The SRAMs want 50 ps of hold at every corner, which
-# the lead gives without delay cells; their setup has hundreds of ps to spare.
-set sram_lead $::env(TOP_SRAM_LEAD)
+# arrival, TOP_SRAM_EARLY ahead of it. The SRAMs want 50 ps of hold at every
+# corner, which that gives without delay cells; their setup has hundreds of
+# ps to spare.
+set sram_early $::env(TOP_SRAM_EARLY)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set fabric_mean [mean_clock_arrival fab_clk]
 set ::clock_tree_built 0
-set fabric_target [expr {$fabric_mean - $sram_lead}]
+set fabric_target [expr {$fabric_mean - $sram_early}]
 set taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
