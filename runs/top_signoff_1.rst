@@ -154,7 +154,12 @@ corner.
      - 52.9
 
 Reduced at TT and FF and shift at TT and FF lie between the rows above
-(``build/top/clocks``). The lane's skew is the lane's own: its DAC launch
+(``build/top/clocks``). ``make top-clocks-bad`` puts the placed lane, whose
+clock has no tree yet, in every lane's place, and the measurement ends in
+``CLOCKS FAIL`` with exit 1 (``lane_insertion u_lane_7 4708.7 ps, over 595
+ps``, and the DAC and SRAM skew limits broken in every lane).
+
+The lane's skew is the lane's own: its DAC launch
 flops sit on an early branch of its tree. The falling edge reaches the ADC
 capture flops up to 47.7 ps later than the rising one at SS, most of it in
 the switch's OR3, whose falling edge is the slower. In shift the fabric runs
