@@ -1,0 +1,61 @@
+# Setup and hold of the whole hierarchy flat, every lane as its routed
+# netlist with its parasitics, in every mode and corner. A run that fails
+# still leaves its report, so that the summary covers all nine.
+FLAT_DIR = $(TOP_DIR)/flat_timing
+FLAT_MODES := full reduced shift
+FLAT_CORNERS := SS TT FF
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
+FLAT_LANE_NETLIST = $(TOP_DIR)/flat/dmt_lane.v
+FLAT_ENV = FLAT_TOP_NETLIST=$(abspath $(TOP_DIR)/final.v) FLAT_TOP_SPEF=$(abspath $(TOP_DIR)/final.spef) \
+  FLAT_LANE_SPEF=$(abspath $(FLAT_DIR)/dmt_lane.spef) FLAT_SDC=$(abspath $(TOP_SDC))
+
+.PHONY: top-flat-timing top-flat-timing-bad
+.IGNORE: $(FLAT_REPORTS)
+
+# The lane's SPEF leaves the brackets of a bit index unescaped where more of
+# the name follows (adc_data[0]_port), and such names match no net of the
+# netlist. The copy escapes them.
+$(FLAT_DIR)/dmt_lane.spef: $(LANE_DIR)/dmt_lane.spef
+	@mkdir -p $(FLAT_DIR)
+	sed -E ':again; s/^(\*[0-9]+ [^ ]*[^\\ ])\[([0-9]+)\]([^ ])/\1\\[\2\\]\3/; t again' $< > $@
+
+$(FLAT_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLAT_LANE_NETLIST) $(FLAT_DIR)/dmt_lane.spef $(TOP_SDC) \
+  flow/flat_timing.tcl
+	@rm -f $@
+	$(call run_layout,$(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_NETLIST)) FLAT_REPORT=$(abspath $(FLAT_DIR)/$*),flow/flat_timing.tcl,$(FLAT_DIR)/$*.log)
+
+top-flat-timing: $(FLAT_REPORTS)
+	@printf "%-8s %-6s %-9s %8s %6s %10s %8s %6s %10s  %s\n" mode corner paths setup ends tns hold ends tns verdict
+	@status=0; for report in $^; do \
+	  verdict=$$(tail -n 1 $$report 2>/dev/null); \
+	  case "$$verdict" in "FLAT PASS") ;; "FLAT FAIL") status=1 ;; *) verdict="no verdict"; status=1 ;; esac; \
+	  sed -n 2,3p $$report 2>/dev/null | sed "1s/$$/  $$verdict/"; \
+	  test -s $$report || echo "$$(basename $$report .txt)  no report, see its log"; \
+	done; exit $$status
+
+# The check must fail a lane netlist without dmt_lane, the placed lane, which
+# has no clock tree and is timed with the routed lane's parasitics, and one
+# lane read without its parasitics.
+FLAT_BAD = $(FLAT_DIR)/bad
+
+comma := ,
+
+# $(call flat_bad,case,environment,start of a line that the report must hold)
+define flat_bad
+	@rm -f $(FLAT_BAD)/$(1).txt
+	@$(FLAT_ENV) SIGNOFF_MODE=full FLAT_CORNER=SS FLAT_REPORT=$(abspath $(FLAT_BAD)/$(1)) $(2) \
+	  $(PNR) -threads $(THREADS) -no_init -exit flow/flat_timing.tcl > $(FLAT_BAD)/$(1).log 2>&1; \
+	  status=$$?; grep -E "^(lanes|parasitics|FAIL|FLAT)" $(FLAT_BAD)/$(1).txt; \
+	  test $$status -eq 1 || { echo "flat timing ended with $$status on $(1), not 1"; exit 1; }; \
+	  test "$$(tail -n 1 $(FLAT_BAD)/$(1).txt)" = "FLAT FAIL" || { echo "flat timing did not fail $(1)"; exit 1; }; \
+	  grep -q "^$(3)" $(FLAT_BAD)/$(1).txt || { echo "flat timing missed '$(3)' on $(1)"; exit 1; }
+endef
+
+top-flat-timing-bad: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLAT_LANE_NETLIST) $(LANE_DIR)/5_place.v $(FLAT_DIR)/dmt_lane.spef \
+  $(TOP_SDC) flow/flat_timing.tcl
+	@mkdir -p $(FLAT_BAD)
+	@: > $(FLAT_BAD)/no_lane.v
+	$(call flat_bad,no_lane,FLAT_LANE_NETLIST=$(abspath $(FLAT_BAD)/no_lane.v),FAIL  u_lane_0 is an empty box)
+	$(call flat_bad,placed_lane,FLAT_LANE_NETLIST=$(abspath $(LANE_DIR)/5_place.v),FAIL  hold -)
+	$(call flat_bad,lane_3_unextracted,FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_NETLIST)) FLAT_LANES_WITHOUT_SPEF=u_lane_3,parasitics: missing in u_lane_3$(comma))
