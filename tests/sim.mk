@@ -176,3 +176,85 @@ xreset-sim-fault: $(XRESET_FAULT_LIST)
 	if [ $$code -ne 0 ] && grep -qx 'XRESET FAIL' $$log && grep -q 'dmt_lane: first unknown output is rate_sel' $$log; then \
 	  echo "rate_sel reset removed: XRESET FAIL, as expected"; \
 	else echo "rate_sel reset removed: the bench did not see rate_sel unknown (exit $$code)"; exit 1; fi
+
+# lane clock switches on the routed netlists
+
+# The netlists run without delays, so the meters see the logical phases at
+# each lane's lane_clk pin and the delays of the clock trees are not simulated.
+# Every cell's state table starts at 0 (simulate_activity without an activity
+# file), because from X no pll leg ever opens, as rate_sel stays unknown until
+# a lane clock runs.
+
+TOP_DIR ?= $(BUILD_DIR)/top
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SWITCH_ROUTED_DIR ?= $(BUILD_DIR)/switch_routed
+SWITCH_ROUTED_NETLIST ?= $(TOP_DIR)/final.v
+SWITCH_ROUTED_LANE ?= $(TOP_DIR)/flat/dmt_lane.v
+
+.PHONY: switch-sim-routed switch-sim-routed-fault
+
+SIGNOFF_CHECKS += switch-sim-routed
+
+# the kit models only its RVT cells, so the LVT and SLVT cells get renamed
+# copies, without the UDPs that the RVT files already define
+SWITCH_ROUTED_KIT := $(PLATFORM_DIR)/verilog/stdcell
+SWITCH_ROUTED_KIT_FILES := $(sort $(wildcard $(SWITCH_ROUTED_KIT)/asap7sc7p5t_*.v)) $(SWITCH_ROUTED_KIT)/empty.v
+SWITCH_ROUTED_KIT_COPIES := $(foreach vt,L SL,$(patsubst $(SWITCH_ROUTED_KIT)/%,$(SWITCH_ROUTED_DIR)/cells/$(vt)/%,$(SWITCH_ROUTED_KIT_FILES)))
+SWITCH_ROUTED_CELLS := $(SWITCH_ROUTED_KIT_FILES) $(SWITCH_ROUTED_KIT_COPIES)
+
+$(SWITCH_ROUTED_DIR)/cells/L/%.v: $(SWITCH_ROUTED_KIT)/%.v
+	@mkdir -p $(dir $@)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SWITCH_ROUTED_DIR)/cells/SL/%.v: $(SWITCH_ROUTED_KIT)/%.v
+	@mkdir -p $(dir $@)
+	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+SWITCH_ROUTED_DUT = $(SWITCH_ROUTED_CELLS) $(SIM_MODELS) $(SWITCH_ROUTED_LANE)
+SWITCH_ROUTED_LIST := $(SWITCH_ROUTED_DIR)/design/files.f
+SWITCH_ROUTED_FAULT_LIST := $(SWITCH_ROUTED_DIR)/fault/files.f
+
+# the fault copy holds the pll_b gate of lane 0 open through its test enable,
+# so that both plls reach that lane's clock pin together
+SWITCH_ROUTED_FAULT_NETLIST := $(SWITCH_ROUTED_DIR)/fault/dmt_dsp.v
+
+$(SWITCH_ROUTED_FAULT_NETLIST): $(SWITCH_ROUTED_NETLIST)
+	@mkdir -p $(dir $@)
+	sed -e '/^ ICGx2_ASAP7_75t_[A-Z]* \\u_port_0\.u_lane_clock\.u_gate_b\.u_icg  (/,/;$$/s/\.SE([^)]*)/.SE(1'"'"'b1)/' $< > $@
+	@if [ "$$(diff $< $@ | grep -c '^[<>]')" != 2 ]; then echo "$@: not exactly one pin changed"; rm -f $@; exit 1; fi
+
+$(SWITCH_ROUTED_LIST): $(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_NETLIST) FORCE
+	@test -n "$(wildcard $(SWITCH_ROUTED_KIT)/asap7sc7p5t_*.v)" || { echo "no cell models in $(SWITCH_ROUTED_KIT)"; exit 1; }
+	$(call write_list,$(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_NETLIST) $(SWITCH_BENCH))
+
+$(SWITCH_ROUTED_FAULT_LIST): $(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_FAULT_NETLIST) FORCE
+	@test -n "$(wildcard $(SWITCH_ROUTED_KIT)/asap7sc7p5t_*.v)" || { echo "no cell models in $(SWITCH_ROUTED_KIT)"; exit 1; }
+	$(call write_list,$(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_FAULT_NETLIST) $(SWITCH_BENCH))
+
+define need_simulate_activity
+	@$(if $(value simulate_activity),true,echo "tools/tools.mk defines no simulate_activity macro"; exit 1)
+endef
+
+# the same seeds and verdict as the RTL runs
+switch-sim-routed: $(SWITCH_ROUTED_LIST)
+	$(need_simulate_activity)
+	@failed=0; mkdir -p $(SWITCH_ROUTED_DIR)/design/4state; \
+	for seed in $(SWITCH_SEEDS); do \
+	  log=$(SWITCH_ROUTED_DIR)/design/4state/seed$$seed.log; start=$$(date +%s); \
+	  timeout $(SIM_TIME_LIMIT) $(call simulate_activity,$(SWITCH_ROUTED_LIST),$(SWITCH_TOP),+seed=$$seed $(SWITCH_PLUSARGS),$$log); \
+	  code=$$?; sed -n '/^seed /,/^SWITCH /p' $$log; echo "routed, seed $$seed: $$(( $$(date +%s) - start )) s"; \
+	  $(call verdict,SWITCH,$$log,code); \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "SWITCH PASS"; else echo "SWITCH FAIL"; exit 1; fi
+
+# the bench must reject the routed top with one pll gate held open
+switch-sim-routed-fault: $(SWITCH_ROUTED_FAULT_LIST)
+	$(need_simulate_activity)
+	@mkdir -p $(SWITCH_ROUTED_DIR)/fault/4state
+	@log=$(SWITCH_ROUTED_DIR)/fault/4state/check.log; \
+	timeout $(SIM_TIME_LIMIT) $(call simulate_activity,$(SWITCH_ROUTED_FAULT_LIST),$(SWITCH_TOP),+seed=1,$$log); code=$$?; \
+	grep 'under 444 ps' $$log | head -n 3; tail -n 12 $$log | sed -n '/^shortest phase/,/^SWITCH /p'; \
+	if [ $$code -ne 0 ] && grep -qx 'SWITCH FAIL' $$log && grep -q 'lane 0 clock: .* under 444 ps' $$log \
+	  && ! grep -q 'lane [1-7] clock: ' $$log; then \
+	  echo "lane 0 pll_b gate held open: SWITCH FAIL on lane 0, as expected"; \
+	else echo "lane 0 pll_b gate held open: the bench did not fail on lane 0 alone (exit $$code)"; exit 1; fi
