@@ -1,4 +1,4 @@
-# scan shift through every chain, on the stitched netlists
+# scan shift through every chain, on the routed netlists
 
 BUILD_DIR ?= build
 LANE_DIR ?= $(BUILD_DIR)/lane
@@ -13,20 +13,30 @@ endif
 SCAN_DIR ?= $(BUILD_DIR)/scan
 SCAN_TIME_LIMIT ?= 600
 SCAN_LANE_RECORD ?= $(LANE_DIR)/logs/4_stitch.log
-SCAN_TOP_DEF ?= $(TOP_DIR)/placed.def
-SCAN_TOP_LEF ?= $(TOP_DIR)/dmt_lane.lef
-SCAN_TOP_WRITTEN := $(SCAN_DIR)/netlists/dmt_dsp.v
-SCAN_TOP_NETLIST ?= $(SCAN_TOP_WRITTEN)
 SCAN_TOP_RECORD ?= $(TOP_DIR)/logs/4_scan_stitch.log
 
-# a lane given as DEF (the routed one) gets its netlist written from that
+# A level given as DEF (the placed top, say) gets its netlist written from
+# that, the top with the lane abstract beside it.
+SCAN_TOP_DEF ?=
+SCAN_TOP_LEF ?= $(TOP_DIR)/dmt_lane.lef
+SCAN_TOP_WRITTEN := $(SCAN_DIR)/netlists/dmt_dsp.v
+ifeq ($(SCAN_TOP_DEF),)
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/final.v
+else
+SCAN_TOP_NETLIST ?= $(SCAN_TOP_WRITTEN)
+endif
+
 SCAN_LANE_DEF ?=
 SCAN_LANE_WRITTEN := $(SCAN_DIR)/netlists/dmt_lane.v
 ifeq ($(SCAN_LANE_DEF),)
-SCAN_LANE_NETLIST ?= $(LANE_DIR)/5_place.v
+SCAN_LANE_NETLIST ?= $(TOP_DIR)/flat/dmt_lane.v
 else
 SCAN_LANE_NETLIST ?= $(SCAN_LANE_WRITTEN)
 endif
+
+# The fault runs break the placed lane, so that the landing checks need no
+# routed layout. SCAN_BAD_NETLIST can name any traced lane netlist.
+SCAN_BAD_NETLIST ?= $(LANE_DIR)/5_place.v
 
 .PHONY: scan-sim scan-sim-bad scan-cells
 
@@ -97,7 +107,7 @@ scan-sim: scan-cells $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST)
 # a copy of the lane netlist with one chain broken must fail on that chain only
 define scan_bad_case
 folder=$(SCAN_DIR)/bad/$(1); mkdir -p $$folder; \
-python3 tb/scan/break_chain.py --netlist $(SCAN_LANE_NETLIST) --order $(SCAN_DIR)/bad/good/order.txt --chain $(2) \
+python3 tb/scan/break_chain.py --netlist $(SCAN_BAD_NETLIST) --order $(SCAN_DIR)/bad/good/order.txt --chain $(2) \
   --fault $(1) --out $$folder/dmt_lane.v || exit 1; \
 $(call scan_level,$$folder/run,$$folder/dmt_lane.v,dmt_lane,0:3,$(SCAN_LANE_RECORD),,,scan_lane_tb,$(SCAN_LANE_BENCH)); \
 failed=$$(sed -n 's/^chain *\([0-9]*\): .*, FAIL$$/\1/p' $$folder/run/sim.log | tr '\n' ' '); \
@@ -109,9 +119,9 @@ else echo "$(1) on chain $(2): chains '$$failed' failed and $$passed passed, exp
   exit 1; fi
 endef
 
-scan-sim-bad: scan-cells $(SCAN_LANE_NETLIST)
+scan-sim-bad: scan-cells $(SCAN_BAD_NETLIST)
 	@mkdir -p $(SCAN_DIR)/bad/good
-	@$(SCAN_TRACE) --netlist $(SCAN_LANE_NETLIST) --top dmt_lane --cells $(SCAN_CELLS) --chains 0:3 \
+	@$(SCAN_TRACE) --netlist $(SCAN_BAD_NETLIST) --top dmt_lane --cells $(SCAN_CELLS) --chains 0:3 \
 	  --record $(SCAN_LANE_RECORD) --out $(SCAN_DIR)/bad/good/chains.txt --order $(SCAN_DIR)/bad/good/order.txt \
 	  > $(SCAN_DIR)/bad/good/trace.log 2>&1 || { tail -n 10 $(SCAN_DIR)/bad/good/trace.log; echo "the lane netlist does not trace"; exit 1; }
 	@$(call scan_bad_case,swap,1,the stitch stage recorded)
