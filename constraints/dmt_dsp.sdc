@@ -247,7 +247,7 @@ set_false_path -hold -to $first_stages
 # view counts the lane's own part: its path from an input pin to its
 # synchronizer as a setup check at the pin, and its clock tree and launch path
 # in the arcs to its outputs. The lane bounds those paths to 400 ps itself.
-# lane_rst_n comes from u_regs.lane_run through the reset gate in the strip,
+# lane_rst_n comes from u_reset_ctrl.lane_release through the reset gate in the strip,
 # and the bound from fab_rst_n and phy_rst_n above still holds on their paths
 # to the same pins.
 set lane_outputs [get_pins "u_lane_*/sts_* u_lane_*/tx_rptr* u_lane_*/rx_wptr* u_lane_*/rate_sel"]

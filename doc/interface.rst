@@ -413,6 +413,13 @@ fabric side of a lane (its mapper, demapper and both FIFO pointers) is held
 in reset until the lane reports ``ready``, so both sides of each FIFO start
 empty together.
 
+The lane's ``lane_rst_n`` rises 16 ``fab_clk`` cycles after the lane is set
+to run, so its clock has been running while the reset was asserted. Until
+then ``ready`` reads 0 and the fabric side stays in reset, whatever the lane
+reports. A reset input that is low from power-up has no edge for the lane's
+asynchronous clear in an event-driven simulation, and the release delay
+keeps a stopped lane's power-up state out of the fabric there too.
+
 Writing ``rate`` starts a rate switch. The lane finishes the symbol in
 progress, sends ``guard`` training symbols, asks its clock switch for the
 other clock, and then sends ``tx_train`` training symbols while its receiver
@@ -450,7 +457,7 @@ Resets
    * - ``LANE_CTRL.reset``
      - one lane and its fabric side; the lane clock keeps running
      - 20 lane cycles and 4 ``fab_clk`` cycles
-     - the lane is ready 22 lane cycles after the bit is cleared, plus 2 ``fab_clk`` cycles of synchronization
+     - the lane is ready 16 ``fab_clk`` cycles and 22 lane cycles after the bit is cleared, plus 2 ``fab_clk`` cycles of synchronization
 
 Each reset asserts asynchronously. A reset shorter than its minimum may
 leave a synchronizer or a handshake that it must clear in its old state. A

@@ -56,7 +56,7 @@ reason = "the PHY reset clears each switch's run synchronizers, which close the 
 
 [[crossing]]
 scheme = "other"
-from = ["fab_rst_n", "phy_rst_n", "u_regs.lane_run"]
+from = ["fab_rst_n", "phy_rst_n", "u_reset_ctrl.lane_release"]
 to = ["u_lane_*.lane_rst_n"]
 reason = "each lane's reset asserts asynchronously and is released through the lane's own reset synchronizer, which the lane's own run lists"
 

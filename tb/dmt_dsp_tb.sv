@@ -1428,9 +1428,10 @@ module dmt_dsp_tb;
     end
     if (ready_ns < 0.0) begin
       fail($sformatf("lane %0d is not ready 40 reads after LANE_CTRL.reset was cleared", lane));
-    end else if (ready_ns < 22.0 * lane_ns[lane] - fab_ns || ready_ns > 22.0 * lane_ns[lane] + 8.0 * fab_ns) begin
+    end else if (ready_ns < 22.0 * lane_ns[lane] + (RELEASE_CYCLES - 1) * fab_ns
+                 || ready_ns > 22.0 * lane_ns[lane] + (RELEASE_CYCLES + 8) * fab_ns) begin
       fail($sformatf("lane %0d was ready %0.1f ns after LANE_CTRL.reset was cleared, expected about %0.1f", lane, ready_ns,
-                     22.0 * lane_ns[lane] + 2.0 * fab_ns));
+                     22.0 * lane_ns[lane] + (RELEASE_CYCLES + 2) * fab_ns));
     end
     ahb_write(REG_IRQ_ENABLE, 32'h0);
     tx_run = 1;

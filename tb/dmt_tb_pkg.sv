@@ -46,6 +46,9 @@ package dmt_tb_pkg;
 
   localparam int SYMBOL_CYCLES = 18;
 
+  // fab_clk cycles from a lane's run bit to the release of its reset
+  localparam int RELEASE_CYCLES = 16;
+
   function automatic logic [11:0] lane_reg(int lane, logic [11:0] offset);
     return REG_LANE_BASE + REG_LANE_STRIDE * lane[11:0] + offset;
   endfunction

@@ -93,6 +93,7 @@ module dmt_dsp (
   logic [7:0]       sts_rx_locked;
   logic [7:0]       sts_rx_trained;
   logic [7:0]       sts_ready;
+  logic [7:0]       lane_up;
 
   // scan_clk takes over the fabric in shift mode
   clock_mux2 u_fab_clock_mux (
@@ -110,6 +111,7 @@ module dmt_dsp (
     .lane_ready  (status_ready),
     .fab_rst     (fab_rst),
     .lane_rst_n  (lane_rst_n),
+    .lane_up     (lane_up),
     .port_rst    (port_rst)
   );
 
@@ -130,7 +132,7 @@ module dmt_dsp (
     .status_busy       (status_busy),
     .status_rx_locked  (status_rx_locked),
     .status_rx_trained (status_rx_trained),
-    .status_ready      (status_ready),
+    .status_ready      (lane_up),
     .lane_enable       (lane_enable),
     .lane_run          (lane_run),
     .ctl_rate          (ctl_rate),

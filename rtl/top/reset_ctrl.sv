@@ -6,10 +6,15 @@ module reset_ctrl (
   input  logic [7:0] lane_ready,
   output logic       fab_rst,
   output logic [7:0] lane_rst_n,
+  output logic [7:0] lane_up,
   output logic [7:0] port_rst
 );
 
-  logic fab_rst_sync_n;
+  localparam int RELEASE_CYCLES = 16;
+
+  logic            fab_rst_sync_n;
+  logic [7:0]      lane_release;
+  logic [7:0][3:0] release_count;
 
   reset_sync u_fab_sync (
     .clk        (clk),
@@ -19,14 +24,30 @@ module reset_ctrl (
 
   assign fab_rst = !fab_rst_sync_n;
 
+  // A lane's reset is released 16 cycles after its run bit rises, so its clock
+  // has run in reset, and its ready counts only once released. A reset that
+  // is low from power-up has no edge for the synchronizer's clear, and a
+  // simulation from a random start leaves a stopped lane ready without this.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lane_run[lane]) begin
+        release_count[lane] <= '0;
+        lane_release[lane] <= 1'b0;
+      end else if (!lane_release[lane]) begin
+        release_count[lane] <= release_count[lane] + 4'd1;
+        lane_release[lane] <= (release_count[lane] == 4'(RELEASE_CYCLES - 1));
+      end
+    end
+  end
+
   // the raw resets assert every lane reset at once and the lane's own synchronizer releases it
-  // lane_run is one flop of enable and not reset, so no two registers switching together
-  // can pulse the reset
-  assign lane_rst_n = {8{fab_rst_n & phy_rst_n}} & lane_run;
+  // lane_release is one flop, so no two registers switching together can pulse the reset
+  assign lane_rst_n = {8{fab_rst_n & phy_rst_n}} & lane_release;
+  assign lane_up = lane_ready & lane_release;
 
   // fabric side of each lane, held until the lane reports ready
   always_ff @(posedge clk) begin
-    port_rst <= {8{fab_rst}} | ~lane_ready;
+    port_rst <= {8{fab_rst}} | ~lane_up;
   end
 
 endmodule
