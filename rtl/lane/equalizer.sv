@@ -398,12 +398,25 @@ module equalizer
   assign next_re = saturate_coefficient(48'(base_re) - 48'(step_re));
   assign next_im = saturate_coefficient(48'(base_im) - 48'(step_im));
 
+  // The checks start at the first reset, because at power-up a clock edge can
+  // reach the lane before its reset has acted.
+  logic checks_armed = 1'b0;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assign checks_off = flush | ~checks_armed;
+
   // the bin stream: 13 bins in a row, the marker first, 18 cycles a symbol
-  a_marker_valid : assert property (@(posedge clk) disable iff (flush)
+  a_marker_valid : assert property (@(posedge clk) disable iff (checks_off)
     bin_marker |-> bin_valid);
-  a_marker_spacing : assert property (@(posedge clk) disable iff (flush)
+  a_marker_spacing : assert property (@(posedge clk) disable iff (checks_off)
     marker_start |-> ~|token[SYMBOL_CYCLES-1:1]);
-  a_bins_follow : assert property (@(posedge clk) disable iff (flush)
+  a_bins_follow : assert property (@(posedge clk) disable iff (checks_off)
     |token[SLOTS:1] |-> bin_valid & ~bin_marker);
 
   // Every write of tone k must land at most 24 cycles after the read of the
@@ -438,11 +451,11 @@ module equalizer
   end
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_loop_checks
-    a_write_deadline : assert property (@(posedge clk) disable iff (flush)
+    a_write_deadline : assert property (@(posedge clk) disable iff (checks_off)
       write_select[k] |-> (pending[k] != 2'd0) && (8'(cycle - read_cycle[k][0]) <= 8'd23));
-    a_write_base : assert property (@(posedge clk) disable iff (flush)
+    a_write_base : assert property (@(posedge clk) disable iff (checks_off)
       write_select[k] |-> (base_re == coef_re[k]) && (base_im == coef_im[k]));
-    a_read_order : assert property (@(posedge clk) disable iff (flush)
+    a_read_order : assert property (@(posedge clk) disable iff (checks_off)
       read_select[k] |-> pending[k] < 2'd2);
   end
 

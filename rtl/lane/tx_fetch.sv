@@ -132,9 +132,18 @@ module tx_fetch
     end
   end
 
+  // the check starts at the first reset, as a clock edge can come before it at power-up
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // data symbol rate
   word_rate : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (rst || !checks_armed)
     $past(txm_ren && txm_raddr[1:0] == 2'd0, 18) && $past(send_data)
     |-> txm_ren && txm_raddr[1:0] == 2'd0
   );

@@ -211,6 +211,15 @@ module tx_mapper (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) push |-> buffer_count < 5'd16);
+  // the check starts at the first reset, as a clock edge can come before it at power-up
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) push |-> buffer_count < 5'd16);
 
 endmodule
