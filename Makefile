@@ -47,6 +47,7 @@ synth-top: $(SYNTH_DIR)/dmt_dsp.v
 
 include flow/lane.mk
 -include flow/top.mk
+-include flow/flat.mk
 -include tests/sim.mk
 -include tests/scan.mk
 -include tests/power.mk
@@ -75,7 +76,7 @@ ci: model-check function-check lane-equivalence early-lane early-top $(CI_CHECKS
 # every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks of the targets that the command does not measure;
 # the includes add theirs to SIGNOFF_CHECKS
-signoff: lane-signoff top-signoff switch-sim xreset-sim scan-sim idle-power top-clocks slvt-share \
+signoff: lane-signoff top-signoff switch-sim xreset-sim scan-sim idle-power top-clocks top-flat-timing slvt-share \
   $(SIGNOFF_CHECKS)
 
 # SLVT share over every level's final netlist, the lane counted eight times

@@ -7,19 +7,13 @@ FLAT_CORNERS := SS TT FF
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).txt))
 FLAT_LANE_NETLIST = $(TOP_DIR)/flat/dmt_lane.v
 FLAT_ENV = FLAT_TOP_NETLIST=$(abspath $(TOP_DIR)/final.v) FLAT_TOP_SPEF=$(abspath $(TOP_DIR)/final.spef) \
-  FLAT_LANE_SPEF=$(abspath $(FLAT_DIR)/dmt_lane.spef) FLAT_SDC=$(abspath $(TOP_SDC))
+  FLAT_LANE_SPEF=$(abspath $(TOP_LANE_SPEF)) FLAT_SDC=$(abspath $(TOP_SDC))
 
 .PHONY: top-flat-timing top-flat-timing-bad
+SIGNOFF_CHECKS += top-flat-timing-bad
 .IGNORE: $(FLAT_REPORTS)
 
-# The lane's SPEF leaves the brackets of a bit index unescaped where more of
-# the name follows (adc_data[0]_port), and such names match no net of the
-# netlist. The copy escapes them.
-$(FLAT_DIR)/dmt_lane.spef: $(LANE_DIR)/dmt_lane.spef
-	@mkdir -p $(FLAT_DIR)
-	sed -E ':again; s/^(\*[0-9]+ [^ ]*[^\\ ])\[([0-9]+)\]([^ ])/\1\\[\2\\]\3/; t again' $< > $@
-
-$(FLAT_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLAT_LANE_NETLIST) $(FLAT_DIR)/dmt_lane.spef $(TOP_SDC) \
+$(FLAT_DIR)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLAT_LANE_NETLIST) $(TOP_LANE_SPEF) $(TOP_SDC) \
   flow/flat_timing.tcl
 	@rm -f $@
 	$(call run_layout,$(FLAT_ENV) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -52,7 +46,7 @@ define flat_bad
 	  grep -q "^$(3)" $(FLAT_BAD)/$(1).txt || { echo "flat timing missed '$(3)' on $(1)"; exit 1; }
 endef
 
-top-flat-timing-bad: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLAT_LANE_NETLIST) $(LANE_DIR)/5_place.v $(FLAT_DIR)/dmt_lane.spef \
+top-flat-timing-bad: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLAT_LANE_NETLIST) $(LANE_DIR)/5_place.v $(TOP_LANE_SPEF) \
   $(TOP_SDC) flow/flat_timing.tcl
 	@mkdir -p $(FLAT_BAD)
 	@: > $(FLAT_BAD)/no_lane.v
