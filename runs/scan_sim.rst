@@ -192,9 +192,9 @@ Not checked
   mode.
 - Capture (``scan_en`` at 0), the entry into and exit from test mode, and
   the fabric clock mux under a running ``fab_clk`` are not exercised.
-- The routed netlists have not been run. The routed lane is written as DEF
-  only, and ``SCAN_LANE_DEF`` takes it. The lane after the clock tree stage
-  was run against a top placed with the placed lane's views.
+- These runs were on the placed netlists. The routed netlists are run by
+  default since, and their figures are in the record of the routed-netlist
+  simulations.
 - The top's netlist comes from its DEF, not from the layout tool's own
   writer.
 - Fault coverage of the chains and of capture is not measured.

@@ -188,9 +188,9 @@ Not checked
 -----------
 
 - The RTL runs with zero delays and ideal gate and OR models, so glitches
-  from cell delays or skew between the legs are not seen. Routed netlists
-  can be run by setting ``SWITCH_DUT``, ``SIM_CELLS`` and ``SWITCH_TOP``,
-  but this has not been done yet.
+  from cell delays or skew between the legs are not seen. The routed
+  netlists were run later without delays (``make switch-sim-routed``, see
+  the record of the routed-netlist simulations).
 - ``pll_a`` is not detuned, so its phases equal the 444 ps limit, and a
   detuned ``pll_a`` faster than 0.8889 ns would fail the bound by design.
 - Each lane's loopback is its own far end, so both ends of a link switch
