@@ -2,7 +2,10 @@ Switch and scan simulations on the routed netlists
 ==================================================
 
 The switch bench and the scan shift bench were run on the routed netlists of
-both levels at commit 9f19b89. The top is ``build/top/final.v`` (59,887 cells
+both levels, first with the flow of commit 9f19b89 and again at commit 8f9dae1,
+whose RTL (710d60e) releases each lane's reset 16 fabric cycles after its run
+bit; the figures below are from the first runs, and the second runs gave the
+same phases, switch counts and chain results. The top is ``build/top/final.v`` (59,887 cells
 with 8 ``dmt_lane`` instances and the 16 ``fakeregfile_64x64`` memories on
 their simulation model). Each lane instance holds the routed lane netlist
 ``build/top/flat/dmt_lane.v`` (40,924 cells), written from the lane's routed
