@@ -1,6 +1,9 @@
 # Setup and hold of the whole hierarchy flat, every lane as its routed
-# netlist with its parasitics, in every mode and corner. A run that fails
-# still leaves its report, so that the summary covers all nine.
+# netlist with its parasitics, in every mode and corner. The verdict is on the
+# paths between registers, every lane crossing among them. Port paths are the
+# top's budgets, which sign-off judges on the top's own registers, and are
+# listed for information only. A run that fails still leaves its report, so
+# that the summary covers all nine.
 FLAT_DIR = $(TOP_DIR)/flat_timing
 FLAT_MODES := full reduced shift
 FLAT_CORNERS := SS TT FF
@@ -24,13 +27,13 @@ top-flat-timing: $(FLAT_REPORTS)
 	@status=0; for report in $^; do \
 	  verdict=$$(tail -n 1 $$report 2>/dev/null); \
 	  case "$$verdict" in "FLAT PASS") ;; "FLAT FAIL") status=1 ;; *) verdict="no verdict"; status=1 ;; esac; \
-	  sed -n 2,3p $$report 2>/dev/null | sed "1s/$$/  $$verdict/"; \
+	  sed -n 2,3p $$report 2>/dev/null | sed "1s/$$/  $$verdict/; 2s/$$/  for information/"; \
 	  test -s $$report || echo "$$(basename $$report .txt)  no report, see its log"; \
 	done; exit $$status
 
 # The check must fail a lane netlist without dmt_lane, the placed lane, which
-# has no clock tree and is timed with the routed lane's parasitics, and one
-# lane read without its parasitics.
+# has no clock tree and is timed with the routed lane's parasitics, one lane
+# read without its parasitics, and the lanes without their own exceptions.
 FLAT_BAD = $(FLAT_DIR)/bad
 
 comma := ,
@@ -53,3 +56,4 @@ top-flat-timing-bad: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLAT_LANE_NETLIS
 	$(call flat_bad,no_lane,FLAT_LANE_NETLIST=$(abspath $(FLAT_BAD)/no_lane.v),FAIL  u_lane_0 is an empty box)
 	$(call flat_bad,placed_lane,FLAT_LANE_NETLIST=$(abspath $(LANE_DIR)/5_place.v),FAIL  hold -)
 	$(call flat_bad,lane_3_unextracted,FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_NETLIST)) FLAT_LANES_WITHOUT_SPEF=u_lane_3,parasitics: missing in u_lane_3$(comma))
+	$(call flat_bad,no_lane_exceptions,FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_NETLIST)) FLAT_SKIP_LANE_EXCEPTIONS=1,FAIL  setup -)

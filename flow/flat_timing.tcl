@@ -17,7 +17,8 @@ proc finish {} {
     puts $output [format "%-8s %-6s %-9s %8s %6s %10s %8s %6s %10s" $::mode $::corner {*}$row]
   }
   puts $output ""
-  puts $output "flat timing, mode $::mode, corner $::corner, in ps with the 5% derates"
+  puts $output "flat timing, mode $::mode, corner $::corner, in ps with the 5% derates, judged on the paths between\
+    registers (port paths are shown for information, as sign-off judges the top's port budgets on its own registers)"
   puts $output [join $::lines \n]
   foreach failure $::failures {
     puts $output "FAIL  $failure"
@@ -32,6 +33,17 @@ proc finish {} {
 proc captured {command} {
   with_output_to_variable text {uplevel 1 $command}
   return [string trim [join [lsearch -all -inline -not -regexp [split $text \n] {^\[WARNING}] \n]]
+}
+
+# the data inputs of synchronizer first stages
+proc stage_inputs {cells} {
+  set pins {}
+  foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+    if {[get_name $pin] eq "D"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # worst slack, total negative slack and failing ends of both checks
@@ -51,11 +63,11 @@ proc figures {paths} {
 }
 
 # the five worst paths of each check in full
-proc worst_paths {title} {
+proc worst_paths {} {
   foreach {check side} {setup max hold min} {
     set ends [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1]
     set ends [lrange [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]] 0 4]
-    lappend ::lines "five worst $check paths$title" ""
+    lappend ::lines "five worst $check paths between registers" ""
     foreach item $ends {
       set end [lindex $item 1]
       lappend ::lines [captured [list report_checks -path_delay $side -from [get_property $end startpoint] \
@@ -80,16 +92,16 @@ if {[catch {link_design dmt_dsp} message]} {
 }
 
 # every lane instance must hold the lane's netlist, not an empty box
-set lanes [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dmt_lane" *] {get_name $cell}]]
-if {[llength $lanes] == 0} {
+set lane_instances [lsort -dictionary [lmap cell [get_cells -filter "ref_name == dmt_lane" *] {get_name $cell}]]
+if {[llength $lane_instances] == 0} {
   lappend failures "the top has no dmt_lane instance"
 }
-foreach lane $lanes {
+foreach lane $lane_instances {
   if {[llength [get_cells -quiet $lane/*]] == 0} {
     lappend failures "$lane is an empty box, as the lane netlist has no dmt_lane"
   }
 }
-lappend lines "lanes: $lanes"
+lappend lines "lanes: $lane_instances"
 if {[llength $failures]} {
   finish
 }
@@ -97,7 +109,7 @@ if {[llength $failures]} {
 # the bad case leaves out the lanes in FLAT_LANES_WITHOUT_SPEF
 read_spef $::env(FLAT_TOP_SPEF)
 set unextracted [expr {[info exists ::env(FLAT_LANES_WITHOUT_SPEF)] ? $::env(FLAT_LANES_WITHOUT_SPEF) : ""}]
-foreach lane $lanes {
+foreach lane $lane_instances {
   if {$lane ni $unextracted} {
     read_spef -path $lane $::env(FLAT_LANE_SPEF)
   }
@@ -133,10 +145,139 @@ set ::SIGNOFF_MODE $mode
 set ::SIGNOFF_CORNER $corner
 set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
+
+# The constraints run at global level and set names of their own there, lanes
+# among them, so the lane list above is kept under another name.
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-lassign [figures all] - setup setup_ends setup_total hold hold_ends hold_total
+# The lane's own exceptions, set on each instance through its pins. A
+# hierarchical pin is no endpoint in the flat design, so the top's exceptions
+# that end on lane pins match nothing, and each of these names the pins with
+# -through instead. The lane frees its asynchronous inputs and outputs of hold
+# in every mode, and a crossing has the whole lane period from the launching
+# flop to the first stage of its synchronizer. The bad case leaves them out.
+set skip [expr {[info exists ::env(FLAT_SKIP_LANE_EXCEPTIONS)] && $::env(FLAT_SKIP_LANE_EXCEPTIONS) eq "1"}]
+set crossing_period 888.9
+set top_stages [stage_inputs [get_cells {*.stage1?*}]]
+set input_pins {}
+set output_pins {}
+set lane_stages {}
+foreach lane $lane_instances {
+  set inputs [get_pins [lmap pattern {lane_rst_n ctl_* tx_wptr* rx_rptr*} {string cat $lane/ $pattern}]]
+  set outputs [get_pins [lmap pattern {tx_rptr* rx_wptr* sts_* rate_sel} {string cat $lane/ $pattern}]]
+  set stages [stage_inputs [get_cells $lane/*.stage1?*]]
+  lappend input_pins {*}$inputs
+  lappend output_pins {*}$outputs
+  lappend lane_stages {*}$stages
+  if {!$skip} {
+    set_false_path -hold -through $inputs
+    set_false_path -hold -through $outputs
+    set_max_delay $crossing_period -ignore_clock_latency -through $inputs -to $stages
+    set_max_delay $crossing_period -ignore_clock_latency -through $outputs -to $top_stages
+  }
+}
+set config_pins [get_pins u_lane_*/cfg_*]
+set reset_pins [get_pins u_lane_*/lane_rst_n]
+set reset_flops [get_cells -filter "ref_name =~ DFF*" u_lane_*/u_lane_ctrl.u_reset_sync.stage*]
+
+if {$skip} {
+  lappend lines "" "lane exceptions: left out (FLAT_SKIP_LANE_EXCEPTIONS)"
+} else {
+  # Software changes cfg_* only while the lane is disabled or in reset, and the
+  # lane's reset is released 16 fabric cycles after its run bit and then held
+  # 22 lane cycles, so they are settled long before a flop reads them. For the
+  # report their paths are first bounded as a lane crossing, and then cut.
+  set_max_delay $crossing_period -ignore_clock_latency -through $config_pins
+  set config_ends {}
+  foreach path [find_timing_paths -path_delay max -through $config_pins -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+    dict set config_ends [get_full_name [get_property $path endpoint]] [get_property $path endpoint]
+  }
+  set paths [find_timing_paths -path_delay max -through $config_pins -group_path_count 1 -endpoint_path_count 1]
+  lassign [lindex [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]] 0] config_slack path
+  set config_report [captured [list report_checks -path_delay max -from [get_property $path startpoint] \
+    -through $config_pins -to [get_property $path endpoint] -format full -digits 1]]
+  set_false_path -through $config_pins
+  set still_timed [find_timing_paths -path_delay max -to [dict values $config_ends] -group_path_count 1000000 \
+    -endpoint_path_count 1]
+
+  # lane_rst_n asserts asynchronously and is released through the lane's own
+  # reset synchronizer, whose two flops take it on their clears, so their
+  # recovery and removal are not timed. The top's reset synchronizers keep
+  # the top's constraints.
+  set_false_path -through $reset_pins -to $reset_flops
+
+  set exceptions [list \
+    "hold false through asynchronous inputs" $input_pins {} \
+    "hold false through asynchronous outputs" $output_pins {} \
+    "max $crossing_period through asynchronous inputs to first stages" $input_pins $lane_stages \
+    "max $crossing_period through asynchronous outputs to first stages" $output_pins $top_stages \
+    "false through cfg_*, setup and hold" $config_pins {} \
+    "false through lane_rst_n to the reset synchronizers" $reset_pins $reset_flops]
+  lappend lines "" "lane exceptions, one command of each kind on each lane" \
+    [format "%-64s %8s %6s %6s" exception commands pins ends]
+  foreach {name pins targets} $exceptions {
+    set targets [lmap target $targets {get_full_name $target}]
+    set ends 0
+    foreach end [get_fanout -from $pins -endpoints_only -flat] {
+      if {[llength $targets] == 0 || [get_full_name $end] in $targets
+          || [get_full_name [get_cells -of_objects $end]] in $targets} {
+        incr ends
+      }
+    }
+    lappend lines [format "%-64s %8d %6d %6d" $name [llength $lane_instances] [llength $pins] $ends]
+  }
+  lappend lines "" "The cut through cfg_* frees [dict size $config_ends] setup ends,\
+    [expr {[dict size $config_ends] - [llength $still_timed]}] of them with no other timed path. Bounded as a lane\
+    crossing, their worst path had [format %.1f $config_slack] ps of slack within $crossing_period:" "" $config_report
+}
+
+# Port paths carry the top's budgets, which sign-off judges against the top's
+# own registers. Flat, the lanes' registers move the mean clock arrival that
+# the budgets count from, so these paths are shown and not judged.
+set port_rows {}
+set port_lines {}
+foreach {check side} {setup max hold min} {
+  set worst {}
+  set starts {}
+  foreach selection [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]] {
+    foreach end [find_timing_paths -path_delay $side {*}$selection -group_path_count 1000000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+        dict set worst $name $slack
+        dict set starts $name [get_full_name [get_property $end startpoint]]
+      }
+    }
+  }
+  set slacks [lsort -real -stride 2 -index 1 $worst]
+  set failing {}
+  foreach {name slack} $slacks {
+    if {$slack < 0} {
+      lappend failing $slack
+    }
+  }
+  if {[llength $slacks] == 0} {
+    lappend port_rows - 0 -
+  } else {
+    lappend port_rows [format %.1f [lindex $slacks 1]] [llength $failing] [format %.1f [tcl::mathop::+ 0.0 {*}$failing]]
+  }
+  lappend port_lines "five worst $check port ends, for information" [format "%8s  %s" slack "endpoint from startpoint"]
+  foreach {name slack} [lrange $slacks 0 9] {
+    lappend port_lines [format "%8.1f  %s from %s" $slack $name [dict get $starts $name]]
+  }
+  lappend port_lines ""
+}
+set port_inputs [all_inputs -no_clocks]
+set port_outputs [all_outputs]
+set_false_path -from $port_inputs
+set_false_path -to $port_outputs
+lappend lines "" "port paths, from [llength $port_inputs] inputs and to [llength $port_outputs] outputs, are cut once\
+  their figures are taken (ports row and the list at the end)"
+
+lassign [figures registers] - setup setup_ends setup_total hold hold_ends hold_total
+lappend rows [list ports {*}$port_rows]
 foreach {check worst ends total} [list setup $setup $setup_ends $setup_total hold $hold $hold_ends $hold_total] {
   if {$worst eq "-"} {
     lappend failures "no $check path was found"
@@ -145,23 +286,15 @@ foreach {check worst ends total} [list setup $setup $setup_ends $setup_total hol
   }
 }
 
-# Paths through the lanes' asynchronous and configuration pins. The lane's
-# own constraints bound them and free them of hold, while flat only the top's
-# apply, and those that name these pins as ends find no path.
-set crossings {
-  "asynchronous inputs"  {lane_rst_n ctl_* tx_wptr* rx_rptr*}
-  "configuration inputs" {cfg_*}
-  "asynchronous outputs" {tx_rptr* rx_wptr* sts_* rate_sel}
-}
-lappend lines "" "paths through the lanes' crossing pins" \
-  [format "%-22s %8s %6s %8s %6s  %s" pins setup ends hold ends "worst end"]
-set crossing_pins {}
-foreach {name patterns} $crossings {
-  set pins [get_pins [lmap pattern $patterns {string cat "u_lane_*/" $pattern}]]
-  lappend crossing_pins {*}$pins
+# paths through the lanes' crossing pins, with the exceptions above
+set crossings [list "asynchronous inputs" $input_pins "configuration inputs" $config_pins \
+  "asynchronous outputs" $output_pins]
+lappend lines "" "paths between registers through the lanes' crossing pins" \
+  [format "%-22s %8s %6s %8s %6s  %s" pins setup ends hold ends "end of the worst path"]
+foreach {name pins} $crossings {
   set row [list $name]
   set worst_end ""
-  set worst_slack 0.0
+  set worst_slack inf
   foreach side {max min} {
     set ends [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -endpoint_path_count 1]
     set ends [lsort -real -index 0 [lmap end $ends {list [get_property $end slack] $end}]]
@@ -181,17 +314,8 @@ foreach {name patterns} $crossings {
   lappend lines [format "%-22s %8s %6s %8s %6s  %s" {*}$row $worst_end]
 }
 lappend lines ""
-worst_paths ""
-
-# Every other path, with those through the crossing pins cut in this session
-# alone. The verdict stands on all paths above.
-set_false_path -through $crossing_pins
-figures others
-foreach {check side} {setup max hold min} {
-  lappend lines "five worst $check ends of each group, other than the crossings" \
-    [captured [list report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format end -digits 1]] ""
-}
-worst_paths ", other than the crossings"
+worst_paths
+lappend lines {*}$port_lines
 
 lappend lines "session [expr {[clock seconds] - $start}] s"
 finish
