@@ -17,11 +17,11 @@ dmt_dsp,setup_slack_ns,0.026892
 dmt_dsp,synth_cells,39310
 dmt_dsp,timed_endpoints,90158
 dmt_dsp,wire_length_um,448833
-dmt_lane,bench_idle_end_ns,5665.83
-dmt_lane,bench_idle_start_ns,3664.83
+dmt_lane,bench_idle_end_ns,5682.83
+dmt_lane,bench_idle_start_ns,3681.83
 dmt_lane,bench_lane_bits_per_cycle,4
-dmt_lane,bench_load_end_ns,2657.83
-dmt_lane,bench_load_start_ns,1521.83
+dmt_lane,bench_load_end_ns,2671.83
+dmt_lane,bench_load_start_ns,1535.83
 dmt_lane,cell_area_um2,6611.27
 dmt_lane,core_area_um2,11012.1
 dmt_lane,die_area_um2,11815.3
@@ -30,7 +30,7 @@ dmt_lane,exceptions,10
 dmt_lane,hold_slack_ns,0.008948
 dmt_lane,max_delays_ns,7.6222
 dmt_lane,period_ns,0.8889
-dmt_lane,power_mw,15.9421
+dmt_lane,power_mw,15.9392
 dmt_lane,setup_slack_ns,0.029737
 dmt_lane,synth_cells,39033
 dmt_lane,timed_endpoints,49197
