@@ -225,6 +225,25 @@ Building the placed netlists of both levels into an empty folder took 54 s
 at commit aadc4d5.
 The target is not part of ``make ci``.
 
+Rerun on the layout with the reset release
+------------------------------------------
+
+The routed run was repeated at commit 5e33400 on the top laid out again
+after the reset release (RTL 710d60e) and on the routed lane of run
+lane-route-5, with the lane's SPEF read through the copy whose bracketed
+names are escaped (``build/top/flat/dmt_lane.spef``), in
+``POWER_DIR=build/power/routed2``. Idle power is 11.517 mW, 4.77% of the load
+power of 241.245 mW, and both bad cases fail as before::
+
+  ok    idle power 11.517 mW is 4.77% of the load power 241.245 mW, within 15%
+  IDLE POWER PASS
+  load window as the idle one: IDLE POWER FAIL, as expected
+  limit of 0%: IDLE POWER FAIL, as expected
+
+``make idle-power`` with its defaults reads the placed netlists without
+parasitics and gave 1.81% (5.341 of 295.531 mW) on the same commit. The
+figure that counts is the routed one.
+
 Not checked
 -----------
 
