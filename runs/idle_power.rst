@@ -240,9 +240,11 @@ power of 241.245 mW, and both bad cases fail as before::
   load window as the idle one: IDLE POWER FAIL, as expected
   limit of 0%: IDLE POWER FAIL, as expected
 
-``make idle-power`` with its defaults reads the placed netlists without
-parasitics and gave 1.81% (5.341 of 295.531 mW) on the same commit. The
-figure that counts is the routed one.
+``make idle-power`` then read the placed netlists without parasitics by
+default and gave 1.81% (5.341 of 295.531 mW) on the same commit. Its
+defaults are now the routed netlists with the parasitics of both levels
+(``POWER_ROUTED=`` gives the placed ones), and with them it gave the
+routed run's 4.77% again.
 
 Not checked
 -----------

@@ -19,14 +19,22 @@ POWER_LANE_GHZ := 1.125
 POWER_SDC := constraints/dmt_dsp.sdc
 POWER_SCOPE := power_window.bench.dut
 
-# the placed designs unless given; a design handed over as DEF gets its
-# netlist written from it, and SPEF is read where given
+# the routed designs with their parasitics unless given; a design handed
+# over as DEF gets its netlist written from it (POWER_ROUTED= for the placed
+# ones, without parasitics)
+POWER_ROUTED ?= 1
 POWER_TOP_DEF ?= $(TOP_DIR)/placed.def
 POWER_TOP_LEF ?= $(if $(TOP_LANE_LEF),$(TOP_LANE_LEF),$(TOP_DIR)/dmt_lane.lef)
 POWER_TOP_WRITTEN := $(POWER_DIR)/written/dmt_dsp.v
-POWER_TOP_NETLIST ?= $(POWER_TOP_WRITTEN)
 POWER_LANE_DEF ?=
 POWER_LANE_WRITTEN := $(POWER_DIR)/written/dmt_lane.v
+ifneq ($(POWER_ROUTED),)
+POWER_TOP_NETLIST ?= $(TOP_DIR)/final.v
+POWER_TOP_SPEF ?= $(TOP_DIR)/final.spef
+POWER_LANE_NETLIST ?= $(LANE_DIR)/dmt_lane.v
+POWER_LANE_SPEF ?= $(TOP_LANE_SPEF)
+endif
+POWER_TOP_NETLIST ?= $(POWER_TOP_WRITTEN)
 ifeq ($(POWER_LANE_DEF),)
 POWER_LANE_NETLIST ?= $(LANE_DIR)/5_place.v
 else
