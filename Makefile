@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM_DIR THREADS
 
-.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci signoff slvt-share
+.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci signoff slvt-share slvt-share-bad
 .DEFAULT_GOAL := lane-place
 FORCE:
 
@@ -76,9 +76,16 @@ ci: model-check function-check lane-equivalence early-lane early-top $(CI_CHECKS
 # every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks of the targets that the command does not measure;
 # the includes add theirs to SIGNOFF_CHECKS
-signoff: lane-signoff top-signoff switch-sim xreset-sim scan-sim idle-power top-clocks top-flat-timing slvt-share \
+signoff: lane-signoff top-signoff switch-sim switch-sim-fault switch-sim-routed-fault xreset-sim xreset-sim-fault scan-sim \
+  idle-power idle-power-bad top-clocks top-clocks-bad top-flat-timing slvt-share-bad slvt-share \
   $(SIGNOFF_CHECKS)
 
 # SLVT share over every level's final netlist, the lane counted eight times
 slvt-share: $(LANE_DIR)/dmt_lane.v $(TOP_DIR)/final.v
 	python3 flow/slvt_share.py --top $(TOP_DIR)/final.v --block $(LANE_DIR)/dmt_lane.v:8
+
+# the count must fail a netlist whose cells are two thirds SLVT
+slvt-share-bad:
+	@python3 flow/slvt_share.py --top tests/cases/slvt_bad/netlist.v; status=$$?; \
+	  test $$status -eq 1 || { echo "the SLVT count ended with $$status on its bad input, not 1"; exit 1; }; \
+	  echo "SLVT share on its bad input: fails, as expected"
