@@ -437,3 +437,20 @@ bench passes all its runs, and coverage of lines and branches and the
 mutation scores meet their bars. From this commit on, a change to ``rtl/``
 needs a reason from a report, a review or a failing test, named in its
 commit message.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ca16f12
+     - reset_ctrl releases a lane's reset 16 ``fab_clk`` cycles after its run
+       bit and masks its ``ready`` until then
+     - gate-level simulation of the synthesized top from a random start: a
+       stopped lane whose reset was low from power-up reported ``ready``
+   * - 710d60e
+     - the assertions of equalizer, tx_fetch and tx_mapper start at the first
+       reset
+     - gate-level simulation of the final top from a random start: an
+       assertion fired at a lane clock edge before any reset had acted
