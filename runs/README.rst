@@ -83,3 +83,21 @@ check.
      - 0 and 0
      - 9,528
      - Routed top and first whole sign-off, run top-signoff-1; report lines in ``top_signoff_1.txt``
+   * - lane-route-5
+     - routed, sign-off run 5 (PASS, RTL 710d60e with the armed assertions)
+     - 29.7
+     - 0
+     - 8.9
+     - 0
+     - 0 and 0
+     - 6,611
+     - Reset release and second whole sign-off of the top, run top-signoff-2; report lines in ``lane_signoff_5.txt``
+   * - top-signoff-2
+     - top routed again after the reset release, whole sign-off run 2 (PASS)
+     - 26.9
+     - 0
+     - 8.0
+     - 0
+     - 0 and 0
+     - 9,593
+     - Reset release and second whole sign-off of the top, run top-signoff-2; report lines in ``top_signoff_2.txt``

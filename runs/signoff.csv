@@ -1,22 +1,22 @@
 name,figure,value
-dmt_dsp,bench_idle_end_ns,5665.83
-dmt_dsp,bench_idle_start_ns,3664.83
+dmt_dsp,bench_idle_end_ns,5682.83
+dmt_dsp,bench_idle_start_ns,3681.83
 dmt_dsp,bench_lane_bits_per_cycle,4
-dmt_dsp,bench_load_end_ns,2657.83
-dmt_dsp,bench_load_start_ns,1521.83
-dmt_dsp,cell_area_um2,9528.35
-dmt_dsp,core_area_um2,203969
-dmt_dsp,die_area_um2,203969
+dmt_dsp,bench_load_end_ns,2671.83
+dmt_dsp,bench_load_start_ns,1535.83
+dmt_dsp,cell_area_um2,9592.62
+dmt_dsp,core_area_um2,203997
+dmt_dsp,die_area_um2,203997
 dmt_dsp,excepted_endpoints,5148
 dmt_dsp,exceptions,24
-dmt_dsp,hold_slack_ns,0.005963
+dmt_dsp,hold_slack_ns,0.007981
 dmt_dsp,max_delays_ns,2.0889
 dmt_dsp,period_ns,0.8889
-dmt_dsp,power_mw,238.554
-dmt_dsp,setup_slack_ns,0.026892
-dmt_dsp,synth_cells,39310
-dmt_dsp,timed_endpoints,90158
-dmt_dsp,wire_length_um,448833
+dmt_dsp,power_mw,238.601
+dmt_dsp,setup_slack_ns,0.026878
+dmt_dsp,synth_cells,39484
+dmt_dsp,timed_endpoints,90398
+dmt_dsp,wire_length_um,454591
 dmt_lane,bench_idle_end_ns,5682.83
 dmt_lane,bench_idle_start_ns,3681.83
 dmt_lane,bench_lane_bits_per_cycle,4

@@ -17,43 +17,55 @@ The picture is the routed lane, 62.7 x 188.5 um (run lane-route-1).
 
 ## Status
 
-**Not signed off.** The lane passes a whole run of the sign-off command
-(SIGNOFF PASS, run lane-route-4, report lines in `runs/lane_signoff_4.txt`).
-The top is routed to GDS, but only partial sign-off runs of it were made.
-The last one passed every timing check (setup, hold, clocks, slew and port
-budgets in all three modes at SS, TT and FF) and failed the structure and
-crossing lists of its configuration, and the rest of the top's checks have
-not been run (`signoff/pending`), so the top and the design as a whole are
-not signed off. The RTL is frozen at
-commit 14fd69f (Specification, section RTL freeze). Figures name the run or
-commit that made them, and `runs/` holds the run table and records.
+**Signed off.** Both levels pass a whole run of the sign-off command in
+modes full, reduced and shift at SS, TT and FF. The lane gives SIGNOFF PASS
+in run lane-route-5 (report lines in `runs/lane_signoff_5.txt`), and the top
+gives SIGNOFF PASS in run top-signoff-2, with `levels` passing on the lane's
+run (report lines in `runs/top_signoff_2.txt`, record
+`runs/top_signoff_2.rst`). The RTL was frozen at commit 14fd69f
+(Specification, section RTL freeze), and two changes followed for a failing
+gate-level simulation from a random start (commits ca16f12 and 710d60e).
+The items still open are in `signoff/pending`: the locked cell limits of
+both levels, which misstate the requirements' sizes, and three cases of the
+design review (a lost symbol shifts the later beats of its lane, the PHY is
+not told of a rate switch, and a partial symbol waits in the transmit
+gearbox). Figures name the run or commit that made them, and `runs/` holds
+the run table and records.
+
+<img src="runs/top_routed.png" alt="routed top" width="700">
+
+The picture is the routed top, 782.0 x 260.8 um, on M4 and M5 (run
+top-signoff-2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lane payload rate | at least 4.0 bits a lane cycle | 4.0000 | bench workload, commit 8775b2a |
-| lane sign-off, all three modes | SIGNOFF PASS | SIGNOFF PASS | lane-route-4 |
-| lane setup slack at SS (full, reduced, shift) | at least 0 | 29.7, 72.2, 133.3 ps | lane-route-2 |
-| lane hold slack at FF | at least 0 | 8.9 ps | lane-route-2 |
+| lane payload rate | at least 4.0 bits a lane cycle | 4.0000 | bench workload, top-signoff-2 |
+| sign-off of both levels, all three modes | SIGNOFF PASS | SIGNOFF PASS, both levels | lane-route-5, top-signoff-2 |
+| lane setup slack at SS (full, reduced, shift) | at least 0 | 29.7, 72.2, 133.3 ps | lane-route-2, layout unchanged in lane-route-5 |
+| lane hold slack at FF | at least 0 | 8.9 ps | lane-route-5 |
+| top setup slack at SS (full, reduced, shift) | at least 0 | 26.9, 36.5, 49.1 ps | top-signoff-2 |
+| top hold slack at FF | at least 0 | 8.0 ps | top-signoff-2 |
+| flat timing of both levels, paths between registers, 9 mode and corner runs | at least 0 | setup 29.5 ps at SS, hold 8.3 ps at FF | `make top-flat-timing`, commit 86f0318 |
 | lane clock to the DAC flops, inside the lane, SS | about 185 ps | 126 ps | lane-route-2, `make lane-clocks` |
 | lane clock skew inside the lane, SS | at most 80 ps | 53.9 ps | lane-route-2, `make lane-clocks` |
 | lane static IR drop | at most 1% | 0.35% | lane-route-2 |
-| lane clock insertion from the pll pin to the DAC flops, SS (full, reduced) | at most 345 ps | 288.8, 286.2 ps | `make top-clocks`, routed top at commit 9dcf2fe |
-| lane clock insertion to any lane flop or SRAM port, SS | at most 595 ps | 342.1 ps | `make top-clocks`, commit 9dcf2fe |
-| lane clock skew, within a lane and with its SRAM ports, SS | 80 and 100 ps | 70.8 and 79.4 ps | `make top-clocks`, commit 9dcf2fe |
-| fab_clk insertion and skew, SS | 350 and 80 ps | 317.1 and 69.1 ps | `make top-clocks`, commit 9dcf2fe |
-| lane DRC, LVS, routing | clean | clean | lane-route-2 |
-| SLVT share, all levels | at most 32% | 0.7% | `make slvt-share`, routed lane and top at commit 9dcf2fe |
-| idle standard-cell power against full-rate load | at most 15% | 4.78% (11.50 of 240.90 mW, estimate at TT) | `make idle-power`, commit 6288ffc |
-| lane clock phases in the switch simulation | at least 444 ps | 444 ps, no symbol lost | `make switch-sim`, commit 0e71632 |
+| lane clock insertion from the pll pin to the DAC flops, SS (full, reduced) | at most 345 ps | 288.9, 286.2 ps | `make top-clocks`, commit af45c39 |
+| lane clock insertion to any lane flop or SRAM port, SS | at most 595 ps | 342.2 ps | `make top-clocks`, commit af45c39 |
+| lane clock skew, within a lane and with its SRAM ports, SS | 80 and 100 ps | 70.8 and 70.8 ps | `make top-clocks`, commit af45c39 |
+| fab_clk insertion and skew, SS | 350 and 80 ps | 313.1 and 64.0 ps | `make top-clocks`, commit af45c39 |
+| DRC, LVS, routing of both levels | clean | clean | lane-route-5, top-signoff-2 |
+| SLVT share, all levels | at most 32% | 0.8% | `make slvt-share`, commit 5e33400 |
+| idle standard-cell power against full-rate load | at most 15% | 4.77% (11.52 of 241.25 mW, estimate at TT) | `make idle-power` on the routed netlists, commit 5e33400 |
+| lane clock phases in the switch simulation, RTL and routed netlists | at least 444 ps | 444 ps, no symbol lost | `make switch-sim`, commit 0e71632; `make switch-sim-routed`, commit 8f9dae1 |
 | control outputs known after reset | all | all, both levels | `make xreset-sim`, commit 0e71632 |
-| scan shift through every chain | 36 chains | 36 pass (placed netlists) | `make scan-sim`, commit b466aef |
-| mutants caught (all, control) | 85%, 70% | top 93.3%, 85%; lane 90%, 95% | function sign-off, commit aeacbd6; lane-route-4 |
-| RTL lines and branches covered | 90% | passes | function sign-off, commit aeacbd6 |
+| scan shift through every chain | 36 chains | 36 pass (routed netlists) | `make scan-sim`, commit 8f9dae1 |
+| mutants caught (all, control) | 85%, 70% | top 93.3%, 85%; lane 90%, 95% | top-signoff-2, lane-route-5 |
+| RTL lines and branches covered | 90% | passes | top-signoff-2 |
 | lane utilization | 58% | 57.9% at the floorplan | lane flow, commit 7719b55 |
 | top utilization | 52% | 52.0% at the floorplan | top flow, commit b466aef |
 | channels between lanes | at most 12 um | 11.61 um | top flow, commit b466aef |
-| lane cells (W = 10) | about 30,000 | 39,270 synthesized | commit 24d3bc7 |
-| top cells | about 16,000 | 39,304 synthesized | commit b466aef |
+| lane cells (W = 10) | about 30,000 | 39,033 synthesized | lane-route-5 |
+| top cells | about 16,000 | 39,484 synthesized | top-signoff-2 |
 
 ## Using it
 
@@ -63,8 +75,10 @@ lane's flow through placement with its equivalence check, the early sign-off
 of both levels, the floorplan check and the scan check on a broken chain.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the project's own checks: clock
-insertion and skew, the switch, reset and scan simulations, idle power and
-the SLVT share.
+insertion and skew, flat timing of the whole hierarchy, the switch
+simulation on RTL and on the routed netlists, the reset and scan
+simulations, idle power and the SLVT share. Each of these checks has a bad
+input on which it is seen to fail.
 
 The project needs the machine's `signoff` command, the ASAP7 kit in
 `$PDK_ROOT/asap7` with its flow platform in `$FLOW_HOME/platforms/asap7`,
