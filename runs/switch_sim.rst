@@ -184,6 +184,14 @@ Run times
 Verilator seed 5 to 6 s and each four-state seed 2 to 3 s. ``make xreset-sim``
 took under 2 s.
 
+Rerun after the reset release
+-----------------------------
+
+``make switch-sim`` was run again at commit 2c423cf, on the RTL of commit
+710d60e, whose lanes leave reset 16 fabric cycles after their run bit. All
+three seeds passed in both simulators with every phase at 444 ps or more
+and no symbol lost or repeated.
+
 Not checked
 -----------
 
