@@ -56,7 +56,7 @@ top-signoff-2).
 | DRC, LVS, routing of both levels | clean | clean | lane-route-5, top-signoff-2 |
 | SLVT share, all levels | at most 32% | 0.8% | `make slvt-share`, commit 5e33400 |
 | idle standard-cell power against full-rate load | at most 15% | 4.77% (11.52 of 241.25 mW, estimate at TT) | `make idle-power` on the routed netlists, commit 5e33400 |
-| lane clock phases in the switch simulation, RTL and routed netlists | at least 444 ps | 444 ps, no symbol lost | `make switch-sim` and `make switch-sim-routed`, commit 2c423cf (RTL 710d60e) |
+| lane clock phases in the switch simulation, RTL and routed netlists | at least 444 ps | 444 ps, no symbol lost | `make switch-sim` at commit 2c423cf, `make switch-sim-routed` at commit 8f9dae1, both on RTL 710d60e |
 | control outputs known after reset | all | all, both levels | `make xreset-sim`, commit 2c423cf (RTL 710d60e) |
 | scan shift through every chain | 36 chains | 36 pass (routed netlists) | `make scan-sim`, commit 8f9dae1 |
 | mutants caught (all, control) | 85%, 70% | top 93.3%, 85%; lane 90%, 95% | top-signoff-2, lane-route-5 |
