@@ -78,7 +78,9 @@ sign-off command on each level, and runs the project's own checks: clock
 insertion and skew, flat timing of the whole hierarchy, the switch
 simulation on RTL and on the routed netlists, the reset and scan
 simulations, idle power and the SLVT share. Each of these checks has a bad
-input on which it is seen to fail.
+input on which it is seen to fail. The figures above come from its parts, run one
+by one on one build folder; the whole target has not been run in one piece
+from an empty folder.
 
 The project needs the machine's `signoff` command, the ASAP7 kit in
 `$PDK_ROOT/asap7` with its flow platform in `$FLOW_HOME/platforms/asap7`,
