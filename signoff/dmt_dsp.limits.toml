@@ -93,3 +93,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_lane_bits_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 208100
