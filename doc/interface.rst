@@ -49,6 +49,18 @@ All ports of ``dmt_dsp`` are active high unless the name ends in ``_n``.
      - ``lane_clk_N``
      - south
      - two ADC samples a cycle, first sample in bits 7:0
+   * - ``phy_rate_0`` to ``phy_rate_7``
+     - out
+     - 1
+     - asynchronous
+     - south, under its lane
+     - rate that lane N asks the PHY's converters for: 0 ``pll_a``, 1 ``pll_b``; a level from a ``fab_clk`` flop
+   * - ``phy_rate_ack_0`` to ``phy_rate_ack_7``
+     - in
+     - 1
+     - asynchronous
+     - south, under its lane
+     - rate on which the PHY's converters of lane N run; a level, synchronized where it is read
    * - ``fab_clk``
      - in
      - 1
@@ -141,7 +153,8 @@ All ports of ``dmt_dsp`` are active high unless the name ends in ``_n``.
      - chains 4N to 4N+3 run through lane N, chains 32 to 35 through the top
 
 Every host, AHB and interrupt port is registered at the north edge. The
-converter buses of lane N leave the south edge under that lane.
+converter buses and the rate handshake of lane N leave the south edge under
+that lane.
 
 Lane ports
 ----------
@@ -185,6 +198,11 @@ is disabled or in reset, so the lane reads them without a synchronizer. Its
      - 1
      - south
      - clock the lane asks for: 0 ``pll_a``, 1 ``pll_b``
+   * - ``rate_ack``
+     - in
+     - 1
+     - south
+     - the PHY's rate acknowledge of this lane, synchronized inside
    * - ``txm_ren``, ``txm_raddr[5:0]``
      - out
      -
@@ -312,10 +330,29 @@ reset, and the beats behind it wait too. Beats of one lane keep their order.
 The lane's bits are taken from the beats in order, least significant bit
 first. A symbol takes as many bits as the slots of ``TX_BITLOAD`` carry
 (``B`` bits, 2 to 72). Slot 0 takes the first bits. Within a slot the first
-half of its bits select the I level and the second half the Q level. A
-symbol is written into the TX FIFO only when all its ``B`` bits have arrived,
-so a transfer that ends in mid-symbol stays in the mapper until more beats
-follow. With all slots at 6 bits, 9 beats make exactly 8 symbols.
+half of its bits select the I level and the second half the Q level. The
+mapper writes a symbol's four words into the TX FIFO only once its gearbox
+holds all ``B`` bits of the symbol. With all slots at 6 bits, 9 beats make
+exactly 8 symbols. Each symbol's code (Specification, Marker and framing)
+goes with its words: the first symbol after reset and every symbol 32
+symbols after the last frame start, or after a padded symbol, is a frame
+start, and the others are data.
+
+When the gearbox holds ``h`` bits with ``0 < h < B``, no beat waits in the
+mapper's beat buffer or head register and no beat is pushed, the mapper
+counts idle cycles. Any other cycle
+clears the count. After 64 such cycles in a row it sends a padded symbol,
+which carries the first ``r`` of the held bits and ``B - r`` zero bits, with
+``r = h`` when ``h`` is 64 or less and ``r = h - 64`` otherwise. That is the
+rest of the beat that is open at the far end's demapper, and the ``h - r``
+bits left (0 or 64) go into the next symbol, a frame start. A beat pushed in
+the 64th cycle clears the count, and no padded symbol is sent. A beat pushed
+once the padded symbol is decided goes into the symbols after it. A padded
+symbol waits for room in the TX FIFO like any other. At 70 bits a symbol, a
+transfer that pauses after 11 beats of a frame leaves 4 bits of its 11th
+beat and is flushed by one padded symbol, and one that pauses after 12
+beats leaves 68 bits and is flushed by two (4 bits, then 64 after another
+64 idle cycles). Every beat sent reaches the far end's ``m_axis`` once.
 
 Each lane's beat buffer holds 16 beats, and the router, the mapper's head
 register and its gearbox hold a few more. At full rate a lane drains 4 bits a
@@ -331,8 +368,18 @@ least significant bit first, packed as on transmit. ``m_axis_tid`` gives the
 lane. A lane offers a beat once it has 64 bits. The arbiter serves lanes with
 a beat round robin, one beat a cycle, and holds ``m_axis_tdata``,
 ``m_axis_tid`` and ``m_axis_tvalid`` steady while ``m_axis_tready`` is low.
-A received symbol that finds its RX FIFO full is dropped by the lane, and the
-later beats of that lane are shifted by its ``B`` bits.
+
+The demapper reads each symbol's code with its words. At a frame start it
+drops the bits of an incomplete beat that it holds, so every frame starts a
+new beat. Of a padded symbol it takes only the bits that complete the open
+beat (64 when none is open), delivers that beat and drops the rest. A
+received symbol that finds its RX FIFO full is dropped by the lane, and a
+symbol whose code is decided wrongly is taken for another kind. In both
+cases the beats of that lane from the symbol to the end of the next frame
+may be missing or wrong, and from the second frame start after it the beats
+are those sent (Specification, Marker and framing). The host holds
+``m_axis_tready`` low for long enough to fill a lane's RX FIFO only at that
+cost.
 
 Registers
 ---------
@@ -363,7 +410,7 @@ to them are ignored.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit N: lane N finished a rate switch (``busy`` fell while the lane was ready); bit 8+N: lane N became trained (``rx_trained`` rose)
+     - bit N: lane N finished a rate switch (``busy`` fell while the lane was ready); bit 8+N: lane N became trained (``rx_trained`` rose); bit 16+N: lane N's rate acknowledge timed out
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -378,7 +425,7 @@ to them are ignored.
      - ``LANE_CMD``
      - WO
      -
-     - writing 1 to bit 0 requests a receive-only re-acquire
+     - writing 1 to bit 0 requests a receive-only re-acquire; writing 1 to bit 1 clears the lane's rate error and its ``DROPPED`` count
    * - 0x108 + 0x20 N
      - ``TX_BITLOAD``
      - RW
@@ -398,7 +445,12 @@ to them are ignored.
      - ``LANE_STATUS``
      - RO
      - 0
-     - bit 0 ``rate``, bit 1 ``busy``, bit 2 ``rx_locked``, bit 3 ``rx_trained``, bit 4 ``ready``
+     - bit 0 ``rate``, bit 1 ``busy``, bit 2 ``rx_locked``, bit 3 ``rx_trained``, bit 4 ``ready``, bit 5 ``rx_wait`` (``rx_locked`` and not ``rx_trained``: the receiver waits for training), bit 6 ``rate_pending`` (the synchronized acknowledge differs from ``phy_rate_N``), bit 7 ``rate_error``, bit 8 ``phy_rate`` (the level of ``phy_rate_N``), bit 9 ``phy_rate_ack`` (the synchronized acknowledge)
+   * - 0x118 + 0x20 N
+     - ``DROPPED``
+     - RO
+     - 0
+     - bits 15:0: host beats for lane N dropped while its rate error stood, stopping at 0xFFFF
 
 Writes take effect in the cycle after the data phase. A read in the data
 phase of a write to the same address returns the old value. A write to
@@ -407,14 +459,16 @@ phase of a write to the same address returns the old value. A write to
 Lane control
 ~~~~~~~~~~~~
 
-A lane runs while ``enable`` is 1 and ``reset`` is 0. Otherwise it is held in
-reset and, once ``enable`` is 0, its clock is stopped at the root gate. The
+A lane runs while ``enable`` is 1, ``reset`` is 0 and it has no rate error.
+Otherwise it is held in reset and, once ``enable`` is 0, its clock is
+stopped at the root gate. The
 fabric side of a lane (its mapper, demapper and both FIFO pointers) is held
 in reset until the lane reports ``ready``, so both sides of each FIFO start
 empty together.
 
-The lane's ``lane_rst_n`` rises 16 ``fab_clk`` cycles after the lane is set
-to run, so its clock has been running while the reset was asserted. Until
+The lane's ``lane_rst_n`` rises after the lane has been set to run and its
+PHY rate handshake has been settled for 16 ``fab_clk`` cycles, so its clock
+has been running while the reset was asserted. Until
 then ``ready`` reads 0 and the fabric side stays in reset, whatever the lane
 reports. A reset input that is low from power-up has no edge for the lane's
 asynchronous clear in an event-driven simulation, and the release delay
@@ -436,6 +490,55 @@ end can re-acquire.
 ``TX_BITLOAD``, ``RX_BITLOAD`` and ``TRAIN`` are read by the lane without
 synchronization. Change them only while the lane is disabled or in reset.
 
+PHY rate handshake
+~~~~~~~~~~~~~~~~~~
+
+``phy_rate_N`` follows the rate that lane N's clock switch selects, one
+request at a time: it changes only in a ``fab_clk`` cycle in which the
+synchronized ``phy_rate_ack_N`` equals it (Specification, PHY rate
+handshake). The PHY must set ``phy_rate_ack_N`` to the value of
+``phy_rate_N`` once lane N's converters run on that rate, and hold it there
+until the request changes. A rate switch keeps ``busy`` high and the lane
+sends training symbols until the acknowledge matches, and only then do its
+training counts and its receiver's acquisition start. The lane's reset is
+released only while the handshake is settled.
+
+If the acknowledge differs from the request for 1024 ``fab_clk`` cycles in a
+row, the lane is in rate error: ``rate_error`` and ``IRQ_STATUS`` bit 16+N
+are set, the lane is held in reset and its clock switch is returned to
+``pll_a``, and the router takes every host beat for that lane and drops it,
+counting it in ``DROPPED``. The other lanes' beats pass as usual. The error
+stands until ``LANE_CMD`` bit 1 is written, ``fab_rst_n`` is asserted or
+``phy_rst_n`` is asserted. ``phy_rst_n`` also clears ``phy_rate_N`` within 3
+``fab_clk`` cycles, and the request stays 0 while it is low.
+
+Where events meet, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events in one cycle, or overlapping
+     - Outcome
+   * - a lane reset, a disable or a rate error while a request is pending
+     - the clock switch returns to ``pll_a`` at once; the pending request
+       stays until its acknowledge, then ``phy_rate_N`` returns to 0 and
+       waits for its own acknowledge; the lane stays in reset until then
+   * - the acknowledge arrives in the cycle in which a lane reset starts
+     - the request is complete; ``phy_rate_N`` then follows the switch to
+       ``pll_a`` as a new request
+   * - the switch's rate changes while a request is pending
+     - the new value waits until the pending request is acknowledged
+   * - the acknowledge matches in what would be the 1024th cycle
+     - no error; the count clears
+   * - ``LANE_CMD`` bit 1 written while the acknowledge still differs
+     - the error clears and the count starts again from 0
+   * - a host beat for the lane when the error is set or cleared
+     - a beat at the head of the router is dropped in each cycle in which
+       its lane's error stands, including a beat that was waiting there
+       when the error was set; from the cycle after the clear, beats wait
+       or pass as usual
+
+
 Resets
 ------
 
@@ -447,17 +550,17 @@ Resets
      - Minimum low time
      - After release
    * - ``fab_rst_n``
-     - registers, router, arbiter, mappers, demappers and every lane
+     - registers, router, arbiter, mappers, demappers, rate errors and every lane, but not the PHY rate requests, which keep their handshake
      - 20 ns
      - ``ahb_hreadyout`` and ``s_axis_tready`` rise 3 ``fab_clk`` cycles after the rising edge; every lane is disabled
    * - ``phy_rst_n``
      - every lane clock switch, every lane and, through ``ready``, every lane's fabric side
      - 30 ns
-     - the ``pll_a`` leg of each enabled lane opens by handshake; the lane leaves reset 22 lane cycles after its clock runs
+     - ``phy_rate_N`` is 0 within 3 ``fab_clk`` cycles of the falling edge; the ``pll_a`` leg of each enabled lane opens by handshake; the lane leaves reset 22 lane cycles after its clock runs, once the PHY acknowledges rate 0
    * - ``LANE_CTRL.reset``
      - one lane and its fabric side; the lane clock keeps running
      - 20 lane cycles and 4 ``fab_clk`` cycles
-     - the lane is ready 16 ``fab_clk`` cycles and 22 lane cycles after the bit is cleared, plus 2 ``fab_clk`` cycles of synchronization
+     - the lane is ready 16 ``fab_clk`` cycles and 22 lane cycles after the bit is cleared and the rate handshake is settled, plus 2 ``fab_clk`` cycles of synchronization
 
 Each reset asserts asynchronously. A reset shorter than its minimum may
 leave a synchronizer or a handshake that it must clear in its old state. A

@@ -29,7 +29,7 @@ a lane cycle: 4.5 Gb/s per lane at 1.125 GHz and 3.0 Gb/s at 750 MHz.
    * - 6 to 13
      - subband 1, slots 4 to 11, 8-point DFT
    * - 14
-     - marker tone, differential BPSK
+     - marker tone, differential QPSK carrying the symbol's code
 
 Notation
 --------
@@ -53,9 +53,10 @@ Points and words
 
 A point is a complex value in 10-bit units. Points cross the SRAMs three to
 a 64-bit word: point p of the word has its real part in bits ``20p+9:20p``
-and its imaginary part in bits ``20p+19:20p+10``. Bits 63:60 are 0. A symbol
-is 4 words, word w holding slots ``3w`` to ``3w+2``, so each SRAM holds 16
-symbols at any W.
+and its imaginary part in bits ``20p+19:20p+10``. Bits 61:60 of every word
+of a symbol hold the symbol's code (see Marker and framing), and bits 63:62
+are 0. A symbol is 4 words, word w holding slots ``3w`` to ``3w+2``, so each
+SRAM holds 16 symbols at any W.
 
 A slot with ``b`` bits (0, 2, 4 or 6) uses ``b/2`` bits for each part. The
 part's bits ``g``, first bit as least significant, are a Gray code. Its level
@@ -77,6 +78,60 @@ Both sequences have a flat DFT, so every data tone of a training symbol has
 magnitude 90 after the unitary spreading below (up to rounding). The same
 points serve as the receiver's reference.
 
+Marker and framing
+------------------
+
+Every symbol carries one of four codes on bin 14, as the phase step of bin
+14 from the symbol before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Value
+     - Step of bin 14
+     - Symbol
+   * - data
+     - 0
+     - none
+     - data symbol
+   * - frame start
+     - 1
+     - ``+j`` (90 degrees)
+     - first data symbol of a frame
+   * - training
+     - 2
+     - ``-1`` (180 degrees)
+     - training symbol
+   * - padded
+     - 3
+     - ``-j`` (270 degrees)
+     - data symbol that ends a transfer, filled with padding
+
+A frame is a run of data symbols that starts with a frame start. The
+transmitting mapper marks its first symbol after reset as a frame start, and
+then every symbol that follows 32 symbols after the last frame start or
+follows a padded symbol. Every slot carries an even number of bits, so 32
+symbols of ``B`` bits hold exactly ``B/2`` beats, and every frame starts on a
+beat boundary of the host stream.
+
+The receiving demapper restarts its beat at each frame start: it drops the
+bits of an incomplete beat that it holds and packs the frame start's bits
+from a beat boundary. A symbol that is lost (dropped at a full RX FIFO) or
+decided wrongly therefore damages the beats from that symbol to the end of
+its frame. One noisy bin-14 value turns two differential decisions, those of
+its own symbol and the next, and around a frame boundary it can miss or move
+the frame start. The damage of one lost symbol or one wrong decision is
+bounded by the rest of its frame and the whole next frame. From the second
+frame start after it, beats are delivered as sent.
+
+A padded symbol ends exactly one beat at the receiver. Its first ``r`` bits
+are the rest of the beat that is open at the demapper (``r = 64`` when no
+beat is open) and its other ``B - r`` bits are 0. The demapper delivers that
+beat, drops the padding and starts a new beat, and the next symbol is a frame
+start. When and how the mapper sends one is given in the Interface chapter
+(Host streams).
+
 Transmit
 --------
 
@@ -91,9 +146,12 @@ not ask for training. It then reads the 4 words of the symbol at addresses
 pointer ``tx_rptr`` by one symbol after the last read. Otherwise it sends the
 training symbol. Points are taken to W bits with ``scale``.
 
-The marker m of symbol n is ``m[n] = m[n-1]`` for a data symbol and
-``-m[n-1]`` for a training symbol, with ``m = +1`` before the first symbol
-after reset. Bin 14 carries ``(m * scale(90), 0)``.
+The code of a data symbol is read from bits 61:60 of its first word, and a
+training symbol has code 2. The marker phase ``q`` of symbol n is
+``q[n] = (q[n-1] + code) mod 4``, with ``q = 0`` before the first symbol
+after reset. Bin 14 carries ``scale(90) * j**q``, that is ``(scale(90), 0)``,
+``(0, scale(90))``, ``(-scale(90), 0)`` and ``(0, -scale(90))`` for ``q`` = 0
+to 3.
 
 spreader
 ~~~~~~~~
@@ -186,9 +244,10 @@ A plain correlation of the prefix with its copy is not used. Consecutive
 training symbols differ only in the marker, so at a wrong offset it compares
 the waveform with itself 4 samples earlier and can win. The model picked a
 wrong offset on a channel that turns the band by 90 degrees in every seed it
-ran, and the squared difference picked the right one in all of them. Acquisition starts after
-reset, after a rate switch and on a receive restart, and ``rx_locked`` rises
-when it ends.
+ran, and the squared difference picked the right one in all of them.
+Acquisition starts after reset, after a rate switch and on a receive restart,
+in each case once the PHY's rate acknowledge matches (see Lane control), and
+``rx_locked`` rises when it ends.
 
 rx_strip
 ~~~~~~~~
@@ -240,8 +299,11 @@ every W.
 The coefficient that the update subtracts from is the one stored when the
 update is written, never the one that the product read. Tone k of symbol n is
 read at cycle t and its update is written at t + 23, while symbol n+1 reads
-tone k at t + 18. Each update therefore first acts on symbol n+2. The
-coefficients are updated on every symbol once timing is acquired.
+tone k at t + 18. Each update therefore first acts on symbol n+2. Once timing
+is acquired, the coefficients are updated on every symbol decided as
+training, against the training points. Symbols decided as data (codes 0, 1
+and 3) update them against their decisions only once the receiver is
+trained, and leave them unchanged before.
 
 .. list-table:: Equalizer loop, for the first tone of subband 1
    :header-rows: 1
@@ -285,15 +347,19 @@ and ``j**(n k)`` in step 3, giving ``s_{2n} = rnd(E_n r, 9)`` and
 slicer
 ~~~~~~
 
-The marker decision for symbol n is training when
-``Re Y14[n] Re Y14[n-1] + Im Y14[n] Im Y14[n-1] < 0`` and data otherwise, on
-the unequalized bin, with the previous bin 14 taken as 0 after a reset or
-restart. Each despread slot is sliced per part on the grid of its bit
+The code of symbol n is decided on the unequalized bin from
+``d = Y14[n] conj(Y14[n-1])``, with ``Re d = Re Y14[n] Re Y14[n-1] +
+Im Y14[n] Im Y14[n-1]`` and ``Im d = Im Y14[n] Re Y14[n-1] - Re Y14[n]
+Im Y14[n-1]``, and the previous bin 14 taken as 0 after a reset or restart.
+With ``a = Re d + Im d`` and ``b = Re d - Im d``, the code is 0 (data) when
+``a >= 0`` and ``b >= 0``, 1 (frame start) when ``a >= 0`` and ``b < 0``, 2
+(training) when ``a < 0`` and ``b < 0``, and 3 (padded) when ``a < 0`` and
+``b >= 0``. The decision needs no coefficient, so it is used from the first
+symbol after timing is acquired. Each despread slot is sliced per part on the grid of its bit
 loading, scaled to W bits: the decision is the nearest level, a part exactly
 on a threshold takes the upper level, and a part beyond the outermost level
 takes that level. A slot that is off decides 0.
-For a training symbol the decisions are the training points. Until the
-receiver's training count has run out every symbol is taken as training.
+For a symbol decided as training the decisions are the training points.
 
 respread
 ~~~~~~~~
@@ -304,36 +370,49 @@ reference ``R_k`` of each tone.
 rx_store
 ~~~~~~~~
 
-Once the receiver is trained, each data symbol's 12 decisions are taken to
-10-bit units with ``unscale`` and written as 4 words at
-``{wptr[3:0], w[1:0]}``. The Gray write pointer ``rx_wptr`` advances after
-the fourth word. A symbol that finds the FIFO full is dropped.
+Once the receiver is trained, each symbol decided as data (codes 0, 1 and
+3) has its 12 decisions taken to 10-bit units with ``unscale`` and written as
+4 words at ``{wptr[3:0], w[1:0]}``, with its code in bits 61:60 of every
+word. Symbols decided as training are never stored. The Gray write pointer
+``rx_wptr`` advances after the fourth word. A symbol that finds the FIFO full
+is dropped.
 
 Lane control
 ~~~~~~~~~~~~
 
 lane_ctrl holds the lane in reset for 20 cycles after its two-stage reset
 synchronizer releases, 22 cycles after ``lane_rst_n`` rises with the clock
-running, then raises ``ready``. It synchronizes the
-``ctl_*`` inputs, counts training symbols, and sequences a rate switch: end
-of symbol, ``guard`` training symbols, ``rate_sel`` changed, 32 cycles for the
-switch, then ``tx_train`` training symbols with the receiver restarted. After
-every lane reset the transmitter sends ``tx_train`` training symbols and the
-receiver acquires.
+running, then raises ``ready``. It synchronizes the ``ctl_*`` inputs and the
+PHY's rate acknowledge ``rate_ack``, counts training symbols, and sequences a
+rate switch: end of symbol, ``guard`` training symbols, ``rate_sel`` changed,
+then at least 32 cycles for the switch and until the synchronized
+``rate_ack`` equals ``rate_sel``, then ``tx_train`` training symbols with the
+receiver restarted. After every lane reset the transmitter sends ``tx_train``
+training symbols and the receiver acquires. While ``rate_ack`` differs from
+``rate_sel`` the transmitter sends training symbols without counting them
+and the receiver is held at the start of acquisition, so neither training
+count starts before the PHY's converters run on the lane's rate.
 
-The receiver is restarted ``18 (guard + 1) + 33`` cycles after the last data
-symbol starts, and it must have stored the last data symbol of the far end
-by then. In loopback with no channel delay that symbol is stored 139 to 142
-cycles after it starts, so ``guard`` must be at least 6. Its reset value is 8,
-which leaves 3 symbols for the channel and the far end's own timing.
+The receiver is restarted at least ``18 (guard + 1) + 33`` cycles after the
+last data symbol starts, and it must have stored the last data symbol of the
+far end by then. In loopback with no channel delay that symbol is stored 139
+to 142 cycles after it starts, so ``guard`` must be at least 6. Its reset
+value is 8, which leaves 3 symbols for the channel and the far end's own
+timing.
 
-The receiver counts ``rx_train`` symbols after acquiring timing, taking each
-as training, and then uses the marker decisions. The transmitter's count must
-cover acquisition (8 symbol periods and up to 35 samples, so the first symbol
-received starts up to 324 samples after acquisition begins), the pipeline
-(2 symbols) and the receiver's count. The reset values (64 and 32) leave
-about 21 symbols of margin. The step is not normalized per tone, so a
-channel whose tones differ by 8 dB or more needs a larger ``tx_train`` and
+Once its timing is acquired, the receiver counts the symbols that it decides
+as training. It is trained (``rx_trained``) when ``rx_train`` of them have
+been seen, and only then stores data symbols. Until then it waits for
+training (``rx_locked`` high and ``rx_trained`` low), and symbols decided as
+data are neither stored nor used to adapt. A receiver whose end alone was
+reset, while the far end goes on sending data, therefore stores nothing and
+shows that it waits; software then asks the far end for training with the
+far end's ``LANE_CTRL.tx_train``. The transmitter's count must cover
+acquisition (8 symbol periods and up to 35 samples, so the first symbol
+received starts up to 324 samples after acquisition begins), the pipeline (2
+symbols) and the receiver's count. The reset values (64 and 32) leave about
+21 symbols of margin. The step is not normalized per tone, so a channel
+whose tones differ by 8 dB or more needs a larger ``tx_train`` and
 ``rx_train`` (the model needed 132 symbols at an 8 dB tilt).
 
 At W = 9 ``scale`` drops the lowest ADC bit, and 64-QAM is not error-free
@@ -384,6 +463,44 @@ leg's enable is ``test_mode`` itself, which is static in shift, and the PLL
 legs see ``test_mode`` through their own synchronizers, so ``scan_clk`` must be
 low while ``test_mode`` changes. The lane clock drives the lane's ``lane_clk``
 pin, the TX SRAM's ``rclk`` and the RX SRAM's ``wclk``.
+
+The switch selects ``pll_b`` while the flop ``clock_rate`` of the lane's
+phy_rate_ctrl is 1. That flop runs on ``fab_clk``, follows the lane's
+``rate_sel`` through a synchronizer, and is forced to 0 (``pll_a``) while the
+lane is disabled, held in reset or in rate error, so the fabric can bring a
+lane back to ``pll_a`` when its own clock has stopped. It changes at most
+once in 16 ``fab_clk`` cycles, which gives each handover of the legs (at
+most three cycles of the old leg and four of the new, under 10 ns) time to
+end before the next change.
+
+PHY rate handshake
+------------------
+
+Each lane's phy_rate_ctrl, on ``fab_clk``, tells the PHY which rate the lane
+runs at and waits for the PHY's converters to follow. Its request flop drives
+``phy_rate_N`` (1 for ``pll_b``), and ``phy_rate_ack_N`` returns the rate
+once the converters of lane N run on it. Both are levels, synchronized by
+two flops where they are read.
+
+At each ``fab_clk`` edge where the synchronized acknowledge equals the
+request, the request takes the value of ``clock_rate``. A request therefore
+changes only after the acknowledge of the one before it, through lane and
+fabric resets alike, and an old acknowledge is never taken for a new request.
+Only ``phy_rst_n`` clears the request, through its synchronizer on
+``fab_clk``, without any lane clock. The handshake is settled when the
+synchronized acknowledge, the request and ``clock_rate`` are equal.
+
+While the acknowledge differs from the request, a counter on ``fab_clk``
+runs, and at 1024 cycles the lane is in rate error. The count is kept at the
+top, because the lane clock stops when the requested PLL does not run. A
+rate error holds the lane in reset, forces ``clock_rate`` to 0, sets the
+lane's error status and interrupt, and makes the router drop and count the
+lane's host beats, so the other lanes keep their traffic. It stands until
+software clears it (Interface, Lane control).
+
+The lane itself waits for the synchronized ``rate_ack`` to equal its
+``rate_sel`` (Lane control above), and the fabric releases a lane's reset
+only once its handshake is settled.
 
 Memories
 --------
