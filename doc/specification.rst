@@ -546,6 +546,33 @@ is half of the lane, and the transmit chain (about 11,500) and the receive
 front (about 9,400) share the rest. The top holds about 39,300 cells, most
 of them the 16-beat buffers of the eight mappers (8,192 flops).
 
+The planned sizes that sign-off holds each level to are twice the
+estimates, and the sign-off command allows up to 1.5 times a planned size.
+Both levels lie within that ceiling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate (cells)
+     - Planned size (cells)
+     - Synthesized (cells)
+     - Reason for the difference from the estimate
+   * - ``dmt_lane``
+     - about 30,000
+     - 60,000
+     - 39,033
+     - W = 10, needed for 64-QAM on every channel of the model
+   * - ``dmt_dsp``
+     - about 16,000
+     - 32,000
+     - 39,484
+     - the eight 16-beat transmit buffers (8,192 flops) that carry a
+       one-lane burst at the host's rate
+
+The synthesized counts are those of the last layouts signed off (runs
+lane-route-5 and top-signoff-2).
+
 RTL freeze
 ----------
 
