@@ -33,7 +33,8 @@ top-flat-timing: $(FLAT_REPORTS)
 
 # The check must fail a lane netlist without dmt_lane, the placed lane, which
 # has no clock tree and is timed with the routed lane's parasitics, one lane
-# read without its parasitics, and the lanes without their own exceptions.
+# read without its parasitics, the lanes without their own exceptions, and a
+# lane whose reset synchronizer has another name than its exceptions use.
 FLAT_BAD = $(FLAT_DIR)/bad
 
 comma := ,
@@ -49,11 +50,24 @@ define flat_bad
 	  grep -q "^$(3)" $(FLAT_BAD)/$(1).txt || { echo "flat timing missed '$(3)' on $(1)"; exit 1; }
 endef
 
+# the routed lane with u_lane_ctrl.u_reset_sync renamed, in its netlist and in
+# its parasitics alike
+$(FLAT_BAD)/renamed_sync.v: $(FLAT_LANE_NETLIST)
+	@mkdir -p $(dir $@)
+	sed 's/u_lane_ctrl\.u_reset_sync\./u_lane_ctrl.u_reset_hold./g' $< > $@
+
+$(FLAT_BAD)/renamed_sync.spef: $(TOP_LANE_SPEF)
+	@mkdir -p $(dir $@)
+	sed 's/u_lane_ctrl\\\.u_reset_sync\\\./u_lane_ctrl\\.u_reset_hold\\./g' $< > $@
+
+FLAT_RENAMED = FLAT_LANE_NETLIST=$(abspath $(FLAT_BAD)/renamed_sync.v) FLAT_LANE_SPEF=$(abspath $(FLAT_BAD)/renamed_sync.spef)
+
 top-flat-timing-bad: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(FLAT_LANE_NETLIST) $(LANE_DIR)/5_place.v $(TOP_LANE_SPEF) \
-  $(TOP_SDC) flow/flat_timing.tcl
+  $(FLAT_BAD)/renamed_sync.v $(FLAT_BAD)/renamed_sync.spef $(TOP_SDC) flow/flat_timing.tcl
 	@mkdir -p $(FLAT_BAD)
 	@: > $(FLAT_BAD)/no_lane.v
 	$(call flat_bad,no_lane,FLAT_LANE_NETLIST=$(abspath $(FLAT_BAD)/no_lane.v),FAIL  u_lane_0 is an empty box)
 	$(call flat_bad,placed_lane,FLAT_LANE_NETLIST=$(abspath $(LANE_DIR)/5_place.v),FAIL  hold -)
 	$(call flat_bad,lane_3_unextracted,FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_NETLIST)) FLAT_LANES_WITHOUT_SPEF=u_lane_3,parasitics: missing in u_lane_3$(comma))
 	$(call flat_bad,no_lane_exceptions,FLAT_LANE_NETLIST=$(abspath $(FLAT_LANE_NETLIST)) FLAT_SKIP_LANE_EXCEPTIONS=1,FAIL  setup -)
+	$(call flat_bad,renamed_sync,$(FLAT_RENAMED),FAIL  lane names: no reset synchronizer flop matches u_lane_ctrl.u_reset_sync.stage)

@@ -35,9 +35,13 @@ proc captured {command} {
   return [string trim [join [lsearch -all -inline -not -regexp [split $text \n] {^\[WARNING}] \n]]
 }
 
-# the data inputs of synchronizer first stages
-proc stage_inputs {cells} {
+# the data inputs of the synchronizer first stages that a pattern names
+proc first_stages {pattern} {
   set pins {}
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] == 0} {
+    return {}
+  }
   foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
     if {[get_name $pin] eq "D"} {
       lappend pins $pin
@@ -159,14 +163,63 @@ set_propagated_clock [all_clocks]
 # flop to the first stage of its synchronizer. The bad case leaves them out.
 set skip [expr {[info exists ::env(FLAT_SKIP_LANE_EXCEPTIONS)] && $::env(FLAT_SKIP_LANE_EXCEPTIONS) eq "1"}]
 set crossing_period 888.9
-set top_stages [stage_inputs [get_cells {*.stage1?*}]]
+set input_patterns {lane_rst_n ctl_* tx_wptr* rx_rptr*}
+set output_patterns {tx_rptr* rx_wptr* sts_* rate_sel}
+set config_pattern cfg_*
+set stage_pattern *.stage1?*
+set reset_pattern u_lane_ctrl.u_reset_sync.stage*
+
+proc reset_flops {pattern} {
+  return [get_cells -quiet -filter "ref_name =~ DFF*" $pattern]
+}
+
+# Every pin and synchronizer name of these exceptions must match in every
+# lane instance, as a name that matches nothing would leave its paths timed
+# without a word. The run stops at a name that is missing.
+lappend lines "" "lane names that the exceptions use, matches in each lane instance" \
+  [format "%-34s %-22s %9s  %s" name kind "per lane" "lanes without a match"]
+set name_checks {}
+set unmatched 0
+foreach pattern [concat $input_patterns $output_patterns $config_pattern] {
+  lappend name_checks $pattern pin {get_pins -quiet}
+}
+lappend name_checks $stage_pattern "first stage D pin" first_stages $reset_pattern "reset synchronizer flop" reset_flops
+foreach {pattern kind query} $name_checks {
+  set counts {}
+  set missing {}
+  foreach lane $lane_instances {
+    set count [llength [{*}$query $lane/$pattern]]
+    lappend counts $count
+    if {$count == 0} {
+      lappend missing $lane
+    }
+  }
+  set fewest [tcl::mathfunc::min {*}$counts]
+  set most [tcl::mathfunc::max {*}$counts]
+  lappend lines [format "%-34s %-22s %9s  %s" $pattern $kind [expr {$fewest == $most ? $fewest : "$fewest-$most"}] \
+    [expr {[llength $missing] ? $missing : "none"}]]
+  if {[llength $missing]} {
+    lappend failures "lane names: no $kind matches $pattern in $missing"
+    incr unmatched
+  }
+}
+set top_stages [first_stages $stage_pattern]
+lappend lines [format "%-34s %-22s %9s" "$stage_pattern at the top" "first stage D pin" [llength $top_stages]]
+if {[llength $top_stages] == 0} {
+  lappend failures "lane names: no first stage D pin matches $stage_pattern at the top"
+  incr unmatched
+}
+if {$unmatched} {
+  finish
+}
+
 set input_pins {}
 set output_pins {}
 set lane_stages {}
 foreach lane $lane_instances {
-  set inputs [get_pins [lmap pattern {lane_rst_n ctl_* tx_wptr* rx_rptr*} {string cat $lane/ $pattern}]]
-  set outputs [get_pins [lmap pattern {tx_rptr* rx_wptr* sts_* rate_sel} {string cat $lane/ $pattern}]]
-  set stages [stage_inputs [get_cells $lane/*.stage1?*]]
+  set inputs [get_pins -quiet [lmap pattern $input_patterns {string cat $lane/ $pattern}]]
+  set outputs [get_pins -quiet [lmap pattern $output_patterns {string cat $lane/ $pattern}]]
+  set stages [first_stages $lane/$stage_pattern]
   lappend input_pins {*}$inputs
   lappend output_pins {*}$outputs
   lappend lane_stages {*}$stages
@@ -177,9 +230,9 @@ foreach lane $lane_instances {
     set_max_delay $crossing_period -ignore_clock_latency -through $outputs -to $top_stages
   }
 }
-set config_pins [get_pins u_lane_*/cfg_*]
-set reset_pins [get_pins u_lane_*/lane_rst_n]
-set reset_flops [get_cells -filter "ref_name =~ DFF*" u_lane_*/u_lane_ctrl.u_reset_sync.stage*]
+set config_pins [get_pins -quiet u_lane_*/$config_pattern]
+set reset_pins [get_pins -quiet u_lane_*/lane_rst_n]
+set reset_flops [reset_flops u_lane_*/$reset_pattern]
 
 if {$skip} {
   lappend lines "" "lane exceptions: left out (FLAT_SKIP_LANE_EXCEPTIONS)"
