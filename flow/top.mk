@@ -128,7 +128,7 @@ $(TOP_DIR)/dmt_dsp.gds: $(TOP_DIR)/final.def $(TOP_LANE_LEF) $(TOP_LANE_GDS) flo
 # netlist, in every mode and corner. The bad case puts the placed lane, which
 # has no tree yet, in each lane's place.
 TOP_LANE_ROUTED_DEF ?= $(LANE_DIR)/dmt_lane.def
-TOP_LANE_SPEF ?= $(TOP_DIR)/flat/dmt_lane.spef
+TOP_LANE_SPEF ?= $(LANE_DIR)/dmt_lane.spef
 TOP_CLOCKS = $(TOP_DIR)/clocks
 TOP_MODES := full reduced shift
 TOP_CORNERS := SS TT FF
@@ -139,13 +139,6 @@ TOP_CLOCK_ENV = $(CLOCK_LIMITS) CLOCK_TOP_NETLIST=$(abspath $(TOP_DIR)/final.v) 
 
 $(TOP_DIR)/flat/dmt_lane.v: $(TOP_LANE_ROUTED_DEF) flow/top/lane_netlist.tcl
 	$(call run_layout,LANE_DEF=$(abspath $<) LANE_NETLIST=$(abspath $@),flow/top/lane_netlist.tcl,$(TOP_DIR)/logs/lane_netlist.log)
-
-# The lane's SPEF leaves the brackets of a bit index unescaped where more of
-# the name follows (adc_data[0]_port), and such names match no net of the
-# netlist when a lane is read by its path. The copy escapes them.
-$(TOP_DIR)/flat/dmt_lane.spef: $(LANE_DIR)/dmt_lane.spef
-	@mkdir -p $(dir $@)
-	sed -E ':again; s/^(\*[0-9]+ [^ ]*[^\\ ])\[([0-9]+)\]([^ ])/\1\\[\2\\]\3/; t again' $< > $@
 
 $(TOP_CLOCKS)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/flat/dmt_lane.v $(TOP_LANE_SPEF) $(TOP_SDC) \
   flow/clock_top_report.tcl

@@ -19,7 +19,9 @@ foreach bterm [[block] getBTerms] {
   set iterms [$net getITerms]
   if {![llength $iterms]} continue
   if {[llength $iterms] == 1 && [buffer_like [[lindex $iterms 0] getInst]]} continue
-  set inner [odb::dbNet_create [block] ${name}_port]
+  # The inner net takes the bit index as a suffix (adc_data_0_port), as a
+  # bracket with more of the name after it goes unescaped into the SPEF.
+  set inner [odb::dbNet_create [block] [regsub -all {\[([0-9]+)\]} $name {_\1}]_port]
   set inst [odb::dbInst_create [block] $buffer port_buffer_[$bterm getId]]
   foreach iterm $iterms {
     reconnect $iterm $inner
