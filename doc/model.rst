@@ -7,8 +7,8 @@ Specification chapter unit by unit, so that every RTL unit can be compared
 with the function of the same name. Values are Python integers, a complex
 value is a pair (real, imaginary), and every unit takes the word width W as
 an argument (9 to 12, default 10). The transmit chain has no state beyond the
-marker, so a symbol's DAC samples depend only on its four FIFO words and the
-marker of the symbol before it.
+marker phase, so a symbol's DAC samples depend only on its four FIFO words
+and its own marker phase.
 
 Units
 -----
@@ -19,12 +19,17 @@ Units
    * - Function
      - Unit
      - Output
+   * - ``map_transfers``
+     - top, transmit
+     - FIFO words with their codes, 4 a symbol, the points and code of each
+       symbol and the bits left, for transfers of beats each followed by a
+       pause, padded symbols included
    * - ``mapper``
      - top, transmit
-     - FIFO words, 4 a symbol, and the points of each symbol
+     - the same for one transfer
    * - ``tx_fetch``
      - transmit
-     - 12 slots in W bits, the marker and bin 14
+     - 12 slots in W bits, the marker phase and bin 14
    * - ``spreader``
      - transmit
      - tones of bins 2 to 13
@@ -58,25 +63,31 @@ Units
    * - ``despread``
      - receive
      - 12 slot values
+   * - ``marker_code``
+     - receive
+     - code of a symbol from its bin 14 and the one before
    * - ``slicer``
      - receive
-     - 12 decisions and the training flag
+     - 12 decisions and the symbol's code
    * - ``respread``
      - receive
      - references R of the 12 tones
    * - ``rx_store``
      - receive
-     - RX FIFO words of a data symbol
+     - RX FIFO words of a data symbol with its code
    * - ``demapper``
      - top, receive
-     - bit stream and whole 64-bit beats
+     - 64-bit beats, restarted at each frame start and ended by each padded
+       symbol, and the count of beats delivered before each symbol
 
 ``transmit_lane`` and ``receive_lane`` chain the units for a whole lane from
 reset. The receive loop reads the coefficients of symbol n before it writes
 the update of symbol n-1, so the update of symbol n first acts on symbol n+2
 and is subtracted from the coefficient as stored at write time, as the
-equalizer section of the Specification chapter requires. Every saturation
-is counted by unit in ``dmt_model.saturations``.
+equalizer section of the Specification chapter requires. A symbol that does
+not adapt writes no update. Every saturation is counted by unit in
+``dmt_model.saturations``. For the framing checks ``receive_lane`` can replace
+the bin 14 of chosen symbols (``bin14_faults``).
 
 Readings
 --------
@@ -102,8 +113,21 @@ follows. The RTL must take the same reading for the vectors to match.
        difference.
    * - tx_fetch
      - The training points are taken to W bits with ``scale``, like data
-       points. The first training symbol after reset carries marker -1, so a
-       run of 64 training symbols ends on marker +1.
+       points.
+   * - mapper
+     - A pause is counted in the mapper's idle cycles, so a pause of ``p``
+       cycles sends at most ``p // 64`` padded symbols, and a pause of 63
+       sends none.
+   * - mapper
+     - A padded symbol keeps code 3 where the count of 32 or a padded symbol
+       before it calls for a frame start, and the frame start moves to the
+       next symbol that is not padded. A frame start in its place would take
+       the padding as data.
+   * - demapper
+     - The code is read from the first word of a symbol. A padded symbol
+       that cannot complete the open beat, which happens only after a fault,
+       gives all its bits to that beat, and the beat is dropped as
+       incomplete. Code 2 is never stored and would be taken as data.
    * - tx_prefix
      - ``unscale`` truncates towards minus infinity for W above 10.
    * - rx_timing
@@ -111,14 +135,18 @@ follows. The RTL must take the same reading for the vectors to match.
        that the metric uses. The first symbol received is the first that
        starts after it, at sample ``d + 324``, or at 323 for ``d = 35``.
    * - equalizer
-     - The update uses the unequalized bin Y of the same symbol, and every
-       symbol from the first after lock updates the coefficients.
+     - The update uses the unequalized bin Y of the same symbol.
    * - equalizer
      - ``rnd`` is not defined for a negative shift, which the update reaches
        only with ``mu_shift`` 0 at W = 9. The model stops with an error
        there.
+   * - slicer
+     - The first symbol after lock is decided as data, because the bin 14
+       before it is taken as 0. Before the receiver is trained it is neither
+       counted, stored nor used to adapt.
    * - rx_store
-     - The model's RX FIFO never fills.
+     - The model's RX FIFO never fills. The framing checks drop a symbol
+       from its output to model a full FIFO.
 
 Running
 -------
@@ -134,8 +162,9 @@ Every command runs from the top of the repository on ``python3`` or
    * - ``python3 model/check_model.py``
      - self-check, exit status 1 on any failure
    * - ``python3 model/check_model.py --plant marker``
-     - the link checks with a planted fault (``marker``, ``twiddle``,
-       ``update`` or ``gray``), which must fail
+     - the link and framing checks with a planted fault (``marker``,
+       ``twiddle``, ``update``, ``gray``, ``restart`` or ``padding``), which
+       must fail
    * - ``python3 model/gen_cases.py``
      - rewrites every file in ``tests/cases``
    * - ``python3 model/loopback.py``
@@ -145,14 +174,76 @@ Every command runs from the top of the repository on ``python3`` or
 
 The self-check compares each transform with ``numpy.fft`` at W of 24, 12, 10
 and 9 (the largest error is 5 steps, in fft16), runs the mappers both ways,
-regenerates the vectors into a scratch folder and compares them with
-``tests/cases``. It then checks that rx_timing finds every delay from 0 to 35
-on each channel without noise and takes offset 0 when every metric is equal,
-loops the words of each vector case back without noise, runs eight links
-without a bit error, and plants four faults (inverted marker rule, conjugate
-twiddle in herm_unmap, wrong update sign, no Gray decoding) that must each
-give bit errors. With ``--plant marker`` it exits 1 with 13486 of 14400 bits
-wrong on the first link. It takes about 3 seconds.
+checks the codes and frame starts of the words and the padded symbols of the
+example at 70 bits a symbol in the Interface chapter (Host streams),
+regenerates the vectors into
+a scratch folder and compares them with ``tests/cases``. It then checks that
+rx_timing finds every delay from 0 to 35 on each channel without noise and
+takes offset 0 when every metric is equal, loops the words of each vector
+case back without noise, runs eight links without a bit error and runs the
+framing checks below. Four planted faults (inverted marker rule, which adds
+2 to every code, conjugate twiddle in herm_unmap, wrong update sign, no Gray
+decoding) must each give bit errors, and two more must fail a framing check:
+``restart`` (the demapper reads frame starts as data) fails the lost-symbol
+check and ``padding`` (the demapper reads padded symbols as data) fails the
+transfer checks. With ``--plant marker`` it exits 1 with 14109 of 14400 bits
+wrong on the first link. It takes about 9 seconds.
+
+The self-check does not pass at present. The bin-14 check of the framing
+fails (see Framing), so ``python3 model/check_model.py`` ends with
+``1 check failed`` and exit status 1.
+
+Framing
+-------
+
+The framing checks loop a lane to itself on the ``through`` channel at noise
+1.0 with 64-QAM on every slot. Without a fault the receiver stores every word
+as sent, and five frames of data (160 symbols, 180 beats) arrive as sent. After
+a fault, the beats are as sent from the first beat of the longest run at the
+end of the received beats that matches the end of the sent beats, and a check
+names the frame start after the fault from which that holds. The
+Specification chapter (Marker and framing) bounds the damage of one lost symbol or one wrong decision by
+the rest of its frame and the whole next frame, so the beats must be as sent
+from the second frame start after the fault, and every beat before the fault
+must be as sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Faults
+     - Beats as sent from
+     - Result
+   * - lost symbol
+     - one data symbol dropped from the RX FIFO, at each of the 96 positions
+       of frames 0 to 2
+     - the first frame start after it, in every case
+     - pass
+   * - bin 14
+     - bin 14 of one symbol turned by ``+j``, ``-1`` or ``-j`` or set to 0,
+       at each symbol from 3 before to 3 after frame start 2 (28 cases)
+     - the first frame start after it in 18 cases and the second in 1, never
+       in 9
+     - fail
+   * - transfers
+     - seven transfers of n beats for each n from 1 to 12, followed by
+       pauses of 64, 63, 128, 127, 0 and 200 idle cycles and the last by a
+       pause without end, at 70 bits a symbol (slot 11 at 16-QAM) and at 72
+     - every beat delivered once (63 and 55 padded symbols)
+     - pass
+
+The bin-14 check is a listed miss. In each of its 9 failing cases a data
+symbol, or two in a row, is decided as training after the receiver is
+trained, so the equalizer adapts against the training points, as the
+equalizer section of the Specification chapter requires. The coefficients
+move from within 0.04 of 1.0 to between 0.57 and 1.46 away from it, the
+decision-directed loop then holds wrong decisions, and on average 5 to 11
+slots of every later symbol are wrong to the end of the run. Two of the
+cases, run over 12 frames, stay wrong in every frame after the fault. The
+framing itself keeps to the bound. Every case that gives no training
+decision is as sent from the first or the second frame start, and the
+second is reached only where a frame start is decided one symbol early. A
+lost symbol costs the rest of its own frame only.
 
 Channel
 -------
@@ -193,9 +284,10 @@ given as an rms value in ADC steps. The result is rounded and clipped to
      - 1
 
 A run sends ``tx_train`` training symbols, the data symbols and 3 more
-training symbols. The beats are random (seeded), and bit errors count every
-wrong, missing or extra bit after the demapper. The EVM is taken at the
-slicer over the stored data symbols against their decisions. A run has
+training symbols. The beats are random (seeded) and end in a pause, so a
+last symbol that the beats do not fill is padded. Bit errors count every
+wrong, missing or extra bit of the beats after the demapper. The EVM is
+taken at the slicer over the stored data symbols against their decisions. A run has
 converged at the first symbol after lock from which the EVM of every window
 of 8 symbols stays below -25 dB.
 
@@ -222,39 +314,40 @@ noise 1.0 and seed 1, unless the command says otherwise.
      - 0
      - 0 of 180000
      - -28.3
-     - 0
+     - 1
      - 0 of 360000
      - 1.75
    * - ``echo``
      - 2
      - 0 of 180000
      - -27.7
-     - 11
+     - 12
      - 0 of 360000
      - 1.50
    * - ``quadrature``
      - 1
      - 0 of 180000
      - -25.9
-     - 4929
-     - 123 of 360000
+     - 4749
+     - 138 of 360000
      - 1.00
    * - ``inverted``
      - 3
      - 0 of 180000
      - -28.6
-     - 22
+     - 23
      - 0 of 360000
      - 1.50
 
-Every offset is the channel delay. Random 64-QAM data never reached the DAC
-limits in 180000 samples. The peaks of a symbol can exceed them, and the
-third symbol of the ``qam64`` vectors was built to clip one sample. At the
-noise of the first errors the EVM is between -26.1 and -25.0 dB. Without
-noise (``python3 model/loopback.py --noise 0 --symbols 2000``) the EVM is
--34.2 dB on ``through`` and ``inverted`` and -31.7 dB on ``echo``, which is
-the floor that the rounding of the 10-bit datapath and the 8-bit converters
-leave.
+Every offset is the channel delay. The first symbol after lock is decided as
+data and is not sliced against the training points, so no run converges
+before symbol 1. Random 64-QAM data never reached the DAC limits in 180000
+samples. The peaks of a symbol can exceed them, and the third symbol of the
+``qam64`` vectors was built to clip one sample. At the noise of the first
+errors the EVM is between -26.1 and -25.0 dB. Without noise
+(``python3 model/loopback.py --noise 0 --symbols 2000``) the EVM is -34.2 dB
+on ``through`` and ``inverted`` and -31.7 dB on ``echo``, which is the floor
+that the rounding of the 10-bit datapath and the 8-bit converters leave.
 
 ``python3 model/loopback.py --acquire 200`` finds the channel delay in each
 of 200 noise seeds on every channel.
@@ -263,12 +356,12 @@ The band edges of ``quadrature`` are 8.3 dB down, and the step is not
 normalized per tone, so its weak tones converge slowly. In the run above
 its EVM stays close to the -25 dB limit, so it counts as converged only
 near the end. Without noise
-(``python3 model/loopback.py --noise 0 --symbols 2000``) it has 56 bit
-errors, all in the first 70 data symbols, and converges after 132 symbols
-at an EVM of -30.0 dB. At noise 0.5
+(``python3 model/loopback.py --noise 0 --symbols 2000``) it has 90 bit
+errors, all in the first 96 data symbols, and converges after 151 symbols
+at an EVM of -29.8 dB. At noise 0.5
 (``python3 model/loopback.py --channel quadrature --noise 0.5 --symbols
-2000``) it has 65 bit errors, and with ``--tx-train 128`` added it has none
-and converges after 81 symbols at an EVM of -29.1 dB.
+2000``) it has 87 bit errors, and with ``--tx-train 128`` added it has none
+and converges after 86 symbols at an EVM of -29.0 dB.
 
 Because the update is rounded by ``mu_shift + W - 10``, the reset value of
 ``mu_shift`` gives the same step at every W. Runs on ``through`` and
@@ -285,19 +378,19 @@ Because the update is rounded by ``mu_shift + W - 10``, the reset value of
      - Bit errors (of 144000)
    * - 9
      - -24.9, -25.4
-     - 2010, 2041
-     - 13, 4
+     - not converged, 1998
+     - 11, 3
    * - 10
      - -28.3, -28.5
-     - 0, 22
+     - 1, 23
      - 0, 0
    * - 11
-     - -29.8, -29.8
-     - 0, 23
+     - -29.7, -29.8
+     - 1, 23
      - 0, 0
    * - 12
-     - -30.0, -30.0
-     - 0, 22
+     - -30.0, -30.1
+     - 1, 23
      - 0, 0
 
 ``inverted`` converges after the same number of symbols at W of 10, 11 and
@@ -305,11 +398,12 @@ Because the update is rounded by ``mu_shift + W - 10``, the reset value of
 noise 1.0 the EVM of 64-QAM stays near the -25 dB limit with bit errors on
 both channels. Without noise
 (``python3 model/loopback.py --width 9 --noise 0 --symbols 5000``) 64-QAM is
-error-free on ``through`` and ``inverted`` but has 2 bit errors of 360000 on
-``echo`` and 199 on ``quadrature``. 16-QAM at W = 9 runs error-free at
+error-free on ``through`` and ``inverted`` but has 6 bit errors of 360000 on
+``echo`` and 181 on ``quadrature``. 16-QAM at W = 9 runs error-free at
 noise 1.0 (``python3 model/loopback.py --width 9 --bitload 0xAAAAAA
 --symbols 2000 --channel through --channel inverted``, 0 of 96000 bits on
-each). Two DAC samples clip in that run without a bit error.
+each). Two DAC samples clip on each channel in that run, and one ADC sample
+on ``through``, without a bit error.
 
 Test vectors
 ------------
@@ -317,7 +411,9 @@ Test vectors
 ``tests/cases`` holds the vectors for the testbench at W = 10, written by
 ``python3 model/gen_cases.py``. Each file is plain hex for ``$readmemh``,
 one value a line, and starts with comment lines (``//``), the first naming
-the generator. The files of one bit loading share its name.
+the generator. The files of one bit loading share its name. The beats of
+each case are sent as one transfer followed by a pause of at least 64 idle
+cycles, so the mapper pads the last symbol where the beats do not fill it.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +422,7 @@ the generator. The files of one bit loading share its name.
      - ``TX_BITLOAD``
      - Beats
      - Symbols
-     - Bits left in the mapper
+     - Padded symbols
    * - ``qam64``
      - 0xFFFFFF
      - 9
@@ -335,18 +431,18 @@ the generator. The files of one bit loading share its name.
    * - ``mixed``
      - 0x639CE4
      - 5
-     - 8
-     - 32
+     - 9
+     - 1 (32 bits and 4 of padding)
    * - ``qpsk``
      - 0x555555
      - 4
-     - 10
-     - 16
+     - 11
+     - 1 (16 bits and 8 of padding)
 
 The ``mixed`` loading has slots 0, 4 and 9 off, slots 1, 6 and 11 at QPSK,
 slots 2, 7 and 10 at 16-QAM and slots 3, 5 and 8 at 64-QAM (36 bits). The
 first two ``qam64`` symbols put every slot on the corner -112-112j and on
-+112+112j, and the third clips one DAC sample.
++112+112j, and the third clips one DAC sample at every marker phase.
 
 .. list-table::
    :header-rows: 1
@@ -358,36 +454,75 @@ first two ``qam64`` symbols put every slot on the corner -112-112j and on
    * - ``NAME_beats.hex``
      - host beats of one lane in order, 16 digits each
    * - ``NAME_words.hex``
-     - TX FIFO words that the mapper writes for the beats, 16 digits each,
-       word w of symbol s at FIFO address ``4 s + w`` from a cleared pointer
-   * - ``NAME_dac_plus.hex``
-     - ``dac_data`` of each data symbol with marker +1, 18 words of 4 digits
-       a symbol in the order sent, first sample in bits 7:0
-   * - ``NAME_dac_minus.hex``
-     - the same with marker -1
-   * - ``training_dac_plus.hex``, ``training_dac_minus.hex``
-     - ``dac_data`` of the training symbol with marker +1 and -1, 18 words
+     - TX FIFO words that the mapper writes for the beats, padded symbols
+       included, 16 digits each, word w of symbol s at FIFO address
+       ``4 s + w`` from a cleared pointer, the symbol's code in bits 61:60
+   * - ``NAME_dac_q0.hex`` to ``NAME_dac_q3.hex``
+     - ``dac_data`` of every symbol of ``NAME_words.hex`` sent with marker
+       phase 0 to 3, 18 words of 4 digits a symbol in the order sent, first
+       sample in bits 7:0
+   * - ``training_dac_q0.hex`` to ``training_dac_q3.hex``
+     - ``dac_data`` of the training symbol sent with marker phase 0 to 3,
+       18 words
    * - ``links.hex``
      - ``TRAIN`` of the two link cases, ``dispersive`` and ``divergent``,
        8 digits each
-   * - ``LINK_beats.hex``, ``LINK_dac_plus.hex``
-     - host beats of a link case and the DAC words of its data symbols, as
-       above
+   * - ``LINK_beats.hex``, ``LINK_dac_q0.hex`` to ``LINK_dac_q3.hex``
+     - host beats of a link case and the DAC words of its symbols at each
+       marker phase, as above
    * - ``LINK_received.hex``
      - the beats that the receiver of a lane looped to itself delivers from
        reset on that link, errors included, 16 digits each
 
-After reset the transmitter sends ``tx_train`` training symbols with markers
--1, +1, -1 and so on, so with an even count the data symbols that follow
-carry marker +1. Looped back without noise at the reset values, the
-receiver stores the words of ``NAME_words.hex`` except for the clipped third
-``qam64`` symbol, whose decisions are wrong in slots 1 and 5
-(``python3 model/check_model.py`` reports them).
+The marker phase of a file is the symbol's own, the ``q`` whose value bin 14
+carries, so the phase before the symbol is ``q`` less its code (mod 4).
+After reset the transmitter sends ``tx_train`` training symbols at phases 2,
+0, 2 and so on, so with an even count the phase is 0 before the first data
+symbol. Sent right after that training, the symbols of each case take these
+phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Symbols at phase 0
+     - Symbols at phase 1
+     - Symbols at phase 2
+   * - ``qam64``
+     -
+     - 0 to 7
+     -
+   * - ``mixed``
+     - 8 (padded)
+     - 0 to 7
+     -
+   * - ``qpsk``
+     - 10 (padded)
+     - 0 to 9
+     -
+   * - ``dispersive``
+     -
+     - 0 to 31 and 60 (padded)
+     - 32 to 59
+   * - ``divergent``
+     -
+     - 0 to 31
+     -
+
+A training symbol between data symbols adds 2 to the phase, so a testbench
+that follows the phase symbol by symbol picks the file for each. Looped
+back without noise at the reset values, the receiver stores the words of
+``NAME_words.hex``, codes included. The clipped third ``qam64`` symbol is
+still decided right at phase 1 (``python3 model/check_model.py`` reports
+any symbol that is not).
 
 The two link cases run a lane looped to itself from reset. ``dispersive``
 uses the channel (4, 2, -1)/8 at the reset ``TRAIN`` value, so that the
-equalizer is still converging when data arrives. ``divergent`` uses the
-plain channel with ``mu_shift`` 0, so that the coefficients saturate. The
-received beats depend on one pipeline figure: the receiver starts to acquire
-136 samples before the lane's first training symbol leaves its DAC. A change
-of the lane's latency needs the cases generated again.
+equalizer is still converging when data arrives, and its 68 beats end in a
+padded symbol. ``divergent`` uses the plain channel with ``mu_shift`` 0, so
+that the coefficients saturate, and its 36 beats fill 32 symbols. The
+received beats assume that the data symbols, the padded one included,
+follow the training without a gap, as they do when the beats are pushed
+during the training. They also depend on one pipeline figure: the receiver
+starts to acquire 136 samples before the lane's first training symbol leaves
+its DAC. A change of the lane's latency needs the cases generated again.

@@ -11,13 +11,18 @@ import dmt_model as model
 import gen_cases
 import loopback
 
-FAULTS = ("marker", "twiddle", "update", "gray")
+FAULTS = ("marker", "twiddle", "update", "gray", "restart", "padding")
 
 failures = []
+planted = []
 
 
 def check(name, passed, detail=""):
-    print("%-4s %s%s" % ("ok" if passed else "FAIL", name, ": " + detail if detail else ""))
+    # under a planted fault a failure is the expected result
+    if planted:
+        print("     with %s, %s %s%s" % (planted[0], "passes" if passed else "fails", name, ": " + detail if detail else ""))
+    else:
+        print("%-4s %s%s" % ("ok" if passed else "FAIL", name, ": " + detail if detail else ""))
     if not passed:
         failures.append(name)
 
@@ -82,13 +87,42 @@ def check_mapper():
         bitload, beats = stream()
         words, symbols, left = model.mapper(beats, bitload)
         bits = model.beats_to_bits(beats)
-        _, back = model.demapper(words, bitload)
         whole = len(symbols) * model.symbol_bits(bitload)
-        check("mapper and demapper of %s" % name,
-              back == bits[:whole] and left == len(bits) - whole and len(words) == 4 * len(symbols),
+        sent = [model.symbol_points(bits[model.symbol_bits(bitload) * n:], model.slot_bits(bitload))
+                for n in range(len(symbols))]
+        check("mapper of %s without a pause" % name,
+              symbols == sent and left == len(bits) - whole and len(words) == 4 * len(symbols),
               "%d symbols, %d bits left" % (len(symbols), left))
-        high = [word >> 60 for word in words]
-        check("bits 63:60 of %s words are 0" % name, not any(high))
+
+        words, symbols, codes, left = model.map_transfers([(beats, None)], bitload)
+        back, _ = model.demapper(words, bitload)
+        check("mapper and demapper of %s with a pause" % name, back == beats and left == 0,
+              "%d symbols, %d padded, %d of %d beats back" % (len(codes), codes.count(model.PADDED), len(back),
+                                                             len(beats)))
+        marked = all(word >> 62 == 0 and model.word_code(word) == codes[index // 4]
+                     for index, word in enumerate(words))
+        check("bits 63:62 of %s words are 0 and bits 61:60 hold the code" % name, marked)
+
+    # frame starts every 32 symbols of a long stream
+    generator = random.Random(5)
+    beats = [generator.getrandbits(64) for _ in range(117)]
+    _, _, codes, left = model.map_transfers([(beats, 0)], 0xFFFFFF)
+    starts = [index for index, code in enumerate(codes) if code == model.FRAME_START]
+    check("frame starts of a 104-symbol stream", starts == [0, 32, 64, 96] and left == 0
+          and codes.count(model.DATA) == 100, "at symbols %s" % " ".join(map(str, starts)))
+
+    # the idle rule at 70 bits a symbol, after 11 and 12 beats of a frame
+    bitload = gen_cases.bitload_of([3] * 11 + [2])
+    results = []
+    for count, pause, padded, left_after in ((11, 64, 1, 0), (12, 63, 0, 68), (12, 64, 1, 64), (12, 127, 1, 64),
+                                             (12, 128, 2, 0)):
+        _, _, codes, left = model.map_transfers([(beats[:count], pause)], bitload)
+        results.append(codes.count(model.PADDED) == padded and left == left_after
+                       and codes[:10] == [model.FRAME_START] + [model.DATA] * 9)
+        if padded:
+            _, _, codes, _ = model.map_transfers([(beats[:count], pause), (beats[count:count + 9], 0)], bitload)
+            results.append(codes[10 + padded] == model.FRAME_START)
+    check("padded symbols at 70 bits a symbol after 11 and 12 beats", all(results))
 
 
 def check_cases():
@@ -125,15 +159,17 @@ def check_timing():
 def check_vectors():
     for name, stream in gen_cases.CASES:
         bitload, beats = stream()
-        words, _, _ = model.mapper(beats, bitload)
+        words, _, _, _ = model.map_transfers([(beats, None)], bitload)
         fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
         samples, _ = model.transmit_lane(fifo, 64 + len(fifo) + 3, 10)
         stored = model.receive_lane(samples, bitload, 10)[0]
 
+        # after 64 training symbols the marker phase is 0 again
         clipped = []
+        phase = 0
         for index, symbol in enumerate(fifo):
             model.saturations.clear()
-            model.transmit_symbol(symbol, 1, 10)
+            _, phase = model.transmit_symbol(symbol, phase, 10)
             if model.saturations["tx_prefix"]:
                 clipped.append(index)
         model.saturations.clear()
@@ -145,8 +181,11 @@ def check_vectors():
             slots = [slot for slot in range(model.SLOTS) if slot >= len(got) or got[slot] != sent[slot]]
             if slots:
                 wrong[index] = slots
-        passed = len(stored) == len(words) and all(index in clipped for index in wrong)
+        codes = [word >> 60 for word in words] == [word >> 60 for word in stored]
+        passed = len(stored) == len(words) and codes and all(index in clipped for index in wrong)
         detail = "%d of %d symbols stored" % (len(stored) // 4, len(fifo))
+        if not codes:
+            detail += ", codes differ"
         for index, slots in sorted(wrong.items())[:3]:
             detail += ", symbol %d wrong in slots %s%s" % (index, " ".join(map(str, slots)),
                                                           " (clipped)" if index in clipped else "")
@@ -204,6 +243,15 @@ def plant(fault):
         original = model.part_code
         model.part_code = lambda value, bits: (value // model.STEPS[bits] + (1 << (bits // 2)) - 1) // 2
         return lambda: setattr(model, "part_code", original)
+    if fault in ("restart", "padding"):
+        # the demapper reads frame starts, or padded symbols, as data
+        original = model.demapper
+        code = model.FRAME_START if fault == "restart" else model.PADDED
+
+        def demapper(words, bitload):
+            return original([word & ~(3 << 60) if model.word_code(word) == code else word for word in words], bitload)
+        model.demapper = demapper
+        return lambda: setattr(model, "demapper", original)
     return lambda: None
 
 
@@ -222,8 +270,138 @@ def check_links(symbols, fault=None):
         undo()
 
 
+# framing over a looped lane, 64-QAM on the plain channel at noise 1.0
+FRAMING_CHANNEL = loopback.CHANNELS["through"]
+FRAMING_FRAMES = 5
+ROTATIONS = (("+j", lambda v: model.cj(v, 1)), ("-1", lambda v: model.cj(v, 2)), ("-j", lambda v: model.cj(v, 3)),
+             ("0", lambda v: (0, 0)))
+TRANSFER_PAUSES = (64, 63, 128, 127, 0, 200, None)
+
+
+def framing_samples(transfers, bitload):
+    words, _, codes, _ = model.map_transfers(transfers, bitload)
+    fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
+    samples, _ = model.transmit_lane(fifo, 64 + len(fifo) + 3, 10)
+    received = model.channel(samples, FRAMING_CHANNEL["taps"], FRAMING_CHANNEL["shift"], 1.0, 1001,
+                             FRAMING_CHANNEL["delay"])
+    return words, codes, received
+
+
+def intact_from(sent, got):
+    # first beat of the longest run at the end that arrives as sent
+    same = 0
+    while same < min(len(sent), len(got)) and sent[-1 - same] == got[-1 - same]:
+        same += 1
+    return len(sent) - same
+
+
+def frame_reach(codes, marks, fault, intact):
+    # the frame start after the fault from which every beat is as sent
+    later = [index for index in range(fault + 1, len(codes)) if codes[index] == model.FRAME_START]
+    for number, index in enumerate(later):
+        if marks[index] >= intact:
+            return number + 1
+    return None
+
+
+def framing_damage(beats, codes, marks, fault, got):
+    intact = intact_from(beats, got)
+    head = got[:marks[fault]] == beats[:marks[fault]]
+    reach = frame_reach(codes, marks, fault, intact)
+    return head and reach is not None and reach <= 2, reach, len(beats) - len(got)
+
+
+def reach_text(reaches):
+    names = sorted(set("none" if reach is None else str(reach) for reach in reaches))
+    return "beats as sent from frame start %s after it" % " or ".join(names)
+
+
+def framing_link():
+    bitload = 0xFFFFFF
+    generator = random.Random(11)
+    beats = [generator.getrandbits(64) for _ in range(FRAMING_FRAMES * model.FRAME_SYMBOLS * 72 // 64)]
+    words, codes, received = framing_samples([(beats, None)], bitload)
+    stored = model.receive_lane(received, bitload, 10)[0]
+    marks = model.demapper(words, bitload)[1]
+    clean = stored == words and model.demapper(stored, bitload)[0] == beats
+    check("framing link without a fault", clean, "%d symbols, %d frames" % (len(codes), FRAMING_FRAMES))
+    return bitload, beats, words, codes, received, stored, marks, clean
+
+
+def check_lost(link):
+    bitload, beats, _, codes, _, stored, marks, clean = link
+    reaches = []
+    passed = clean
+    for lost in range(3 * model.FRAME_SYMBOLS):
+        got = model.demapper(stored[:4 * lost] + stored[4 * lost + 4:], bitload)[0]
+        bounded, reach, _ = framing_damage(beats, codes, marks, lost, got)
+        passed = passed and bounded
+        reaches.append(reach)
+    check("a lost symbol leaves the beats as sent from the second frame start after it", passed,
+          "at each of the %d positions of frames 0 to 2, %s" % (len(reaches), reach_text(reaches)))
+
+
+def check_bin14(link):
+    bitload, beats, _, codes, received, _, marks, clean = link
+    boundary = 2 * model.FRAME_SYMBOLS
+    reaches = []
+    beyond = []
+    passed = clean
+    for position in range(boundary - 3, boundary + 4):
+        start = FRAMING_CHANNEL["delay"] + model.SYMBOL_SAMPLES * (64 + position)
+        for label, rotate in ROTATIONS:
+            got = model.demapper(model.receive_lane(received, bitload, 10, bin14_faults={start: rotate})[0],
+                                 bitload)[0]
+            bounded, reach, _ = framing_damage(beats, codes, marks, position, got)
+            passed = passed and bounded
+            reaches.append(reach)
+            if not bounded:
+                beyond.append("%+d %s" % (position - boundary, label))
+    detail = "%d faults at symbols -3 to +3 of frame start 2 (rotated by +j, -1, -j, or 0), %s" % (
+        len(reaches), reach_text(reaches))
+    if beyond:
+        detail += ", beyond the bound: " + ", ".join(beyond)
+    check("one bad bin-14 value near a frame start leaves the beats as sent from the second frame start after it",
+          passed, detail)
+
+
+def check_transfers():
+    generator = random.Random(12)
+    for bitload in (gen_cases.bitload_of([3] * 11 + [2]), 0xFFFFFF):
+        wrong = []
+        padded = 0
+        for count in range(1, 13):
+            transfers = [([generator.getrandbits(64) for _ in range(count)], pause) for pause in TRANSFER_PAUSES]
+            sent = [beat for part, _ in transfers for beat in part]
+            _, codes, received = framing_samples(transfers, bitload)
+            padded += codes.count(model.PADDED)
+            got = model.demapper(model.receive_lane(received, bitload, 10)[0], bitload)[0]
+            if got != sent:
+                wrong.append("%d beats (%d of %d back)" % (count, len(got), len(sent)))
+        check("transfers of 1 to 12 beats with pauses at %d bits a symbol deliver every beat once"
+              % model.symbol_bits(bitload), not wrong,
+              "pauses %s, %d padded symbols%s" % (" ".join("end" if pause is None else str(pause)
+                                                         for pause in TRANSFER_PAUSES), padded,
+                                                 ", wrong at " + ", ".join(wrong[:4]) if wrong else ""))
+
+
+def check_framing(fault=None, parts=("lost", "bin14", "transfers")):
+    undo = plant(fault)
+    try:
+        if "lost" in parts or "bin14" in parts:
+            link = framing_link()
+        if "lost" in parts:
+            check_lost(link)
+        if "bin14" in parts:
+            check_bin14(link)
+        if "transfers" in parts:
+            check_transfers()
+    finally:
+        undo()
+
+
 def check_faults(symbols):
-    for fault in FAULTS:
+    for fault in FAULTS[:4]:
         undo = plant(fault)
         try:
             result = link_errors(LINKS[0], symbols, fault)
@@ -231,6 +409,16 @@ def check_faults(symbols):
             undo()
         check("planted fault %s is caught" % fault, result["bit_errors"] > 0,
               "%d bits wrong" % result["bit_errors"])
+    for fault, part in (("restart", "lost"), ("padding", "transfers")):
+        before = len(failures)
+        planted.append(fault)
+        try:
+            check_framing(fault, (part,))
+        finally:
+            planted.clear()
+        caught = len(failures) - before
+        del failures[before:]
+        check("planted fault %s is caught" % fault, caught > 0, "framing checks failed: %d" % caught)
 
 
 def main():
@@ -241,6 +429,7 @@ def main():
 
     if args.plant:
         check_links(args.symbols, args.plant)
+        check_framing(args.plant)
     else:
         check_transforms()
         check_mapper()
@@ -248,10 +437,11 @@ def main():
         check_timing()
         check_vectors()
         check_links(args.symbols)
+        check_framing()
         check_faults(60)
 
     if failures:
-        print("%d checks failed" % len(failures))
+        print("%d check%s failed" % (len(failures), "" if len(failures) == 1 else "s"))
         sys.exit(1)
     print("all checks passed")
 

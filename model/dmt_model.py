@@ -10,6 +10,15 @@ ROOT_HALF = 181
 ACQUIRE_PERIODS = 8
 STEPS = {2: 64, 4: 32, 6: 16}
 
+# symbol codes, carried in bits 61:60 of every FIFO word
+DATA = 0
+FRAME_START = 1
+TRAINING = 2
+PADDED = 3
+FRAME_SYMBOLS = 32
+IDLE_CYCLES = 64
+BEAT_BITS = 64
+
 TRAINING_POINTS = [
     (90, 0), (90, 0), (90, 0), (-90, 0),
     (90, 0), (90, 0), (90, 0), (0, 90), (-90, 0), (90, 0), (-90, 0), (0, 90),
@@ -149,16 +158,20 @@ def bits_to_beats(bits):
     return beats
 
 
-def pack_words(points):
+def pack_words(points, code=DATA):
     words = []
     for word in range(4):
-        value = 0
+        value = code << 60
         for place in range(3):
             re, im = points[3 * word + place]
             value |= (re & 0x3FF) << (20 * place)
             value |= (im & 0x3FF) << (20 * place + 10)
         words.append(value)
     return words
+
+
+def word_code(word):
+    return (word >> 60) & 3
 
 
 def signed(value, bits):
@@ -188,58 +201,120 @@ def part_code(value, bits):
     return binary_to_gray(level)
 
 
-def mapper(beats, bitload):
-    # a part symbol at the end stays behind
+def symbol_points(field, widths):
+    points = []
+    position = 0
+    for bits in widths:
+        if bits == 0:
+            points.append((0, 0))
+            continue
+        half = bits // 2
+        code_i = sum(bit << place for place, bit in enumerate(field[position:position + half]))
+        code_q = sum(bit << place for place, bit in enumerate(field[position + half:position + bits]))
+        position += bits
+        points.append((part_value(code_i, bits), part_value(code_q, bits)))
+    return points
+
+
+def map_transfers(transfers, bitload):
+    # transfers are (beats, pause), the pause in idle cycles of the mapper
+    # after the transfer's last beat, None for a pause without end
     widths = slot_bits(bitload)
     total = sum(widths)
-    stream = beats_to_bits(beats)
+    if total == 0:
+        raise ValueError("bit loading with every slot off")
+    held = []
     words = []
     symbols = []
-    position = 0
-    while position + total <= len(stream):
-        points = []
-        for bits in widths:
-            if bits == 0:
-                points.append((0, 0))
-                continue
-            half = bits // 2
-            field = stream[position:position + bits]
-            position += bits
-            code_i = sum(bit << place for place, bit in enumerate(field[:half]))
-            code_q = sum(bit << place for place, bit in enumerate(field[half:]))
-            points.append((part_value(code_i, bits), part_value(code_q, bits)))
+    codes = []
+    frame_due = True
+    since_start = 0
+
+    def send(field, padded):
+        nonlocal frame_due, since_start
+        if padded:
+            code = PADDED
+            frame_due = True
+        elif frame_due or since_start == FRAME_SYMBOLS:
+            code = FRAME_START
+            frame_due = False
+            since_start = 0
+        else:
+            code = DATA
+        since_start += 1
+        points = symbol_points(field, widths)
         symbols.append(points)
-        words.extend(pack_words(points))
-    return words, symbols, len(stream) - position
+        codes.append(code)
+        words.extend(pack_words(points, code))
+
+    for beats, pause in transfers:
+        for beat in beats:
+            held.extend((beat >> position) & 1 for position in range(BEAT_BITS))
+            while len(held) >= total:
+                send(held[:total], False)
+                held = held[total:]
+
+        # each padded symbol needs its own run of idle cycles
+        flushes = None if pause is None else pause // IDLE_CYCLES
+        while held and (flushes is None or flushes > 0):
+            rest = len(held) if len(held) <= BEAT_BITS else len(held) - BEAT_BITS
+            send(held[:rest] + [0] * (total - rest), True)
+            held = held[rest:]
+            if flushes is not None:
+                flushes -= 1
+    return words, symbols, codes, len(held)
+
+
+def mapper(beats, bitload, pause=0):
+    words, symbols, codes, left = map_transfers([(beats, pause)], bitload)
+    return words, symbols, left
 
 
 def demapper(words, bitload):
+    # starts[n] is the count of beats delivered before symbol n
     widths = slot_bits(bitload)
-    bits = []
-    for start in range(0, len(words), 4):
-        points = unpack_words(words[start:start + 4])
+    beats = []
+    starts = []
+    open_bits = []
+    for first in range(0, len(words) - 3, 4):
+        starts.append(len(beats))
+        code = word_code(words[first])
+        points = unpack_words(words[first:first + 4])
+        bits = []
         for slot, width in enumerate(widths):
             if width == 0:
                 continue
             half = width // 2
             for part in points[slot]:
-                code = part_code(part, width)
-                bits.extend((code >> place) & 1 for place in range(half))
-    return bits_to_beats(bits), bits
+                value = part_code(part, width)
+                bits.extend((value >> place) & 1 for place in range(half))
+        if code == FRAME_START:
+            open_bits = []
+        if code == PADDED:
+            bits = bits[:BEAT_BITS - len(open_bits)]
+        open_bits.extend(bits)
+        while len(open_bits) >= BEAT_BITS:
+            beats.append(sum(bit << place for place, bit in enumerate(open_bits[:BEAT_BITS])))
+            open_bits = open_bits[BEAT_BITS:]
+        if code == PADDED:
+            open_bits = []
+    return beats, starts
 
 
 # transmit
 
-def tx_fetch(words, marker, width):
-    # no words means a training symbol
+def tx_fetch(words, phase, width):
+    # no words means a training symbol; phase is that of the symbol before
     if words is None:
         points = TRAINING_POINTS
-        marker = -marker
+        code = TRAINING
     else:
         points = unpack_words(words)
+        code = word_code(words[0])
+    phase = (phase + code) % 4
     slots = [(scale(re, width), scale(im, width)) for re, im in points]
-    bin14 = (marker * scale(TRAINING_LEVEL, width), 0)
-    return slots, marker, bin14
+    bin14 = cj((scale(TRAINING_LEVEL, width), 0), phase)
+    return slots, phase, bin14
 
 
 def dft4(values, sign):
@@ -355,23 +430,23 @@ def dac_words(samples):
     return [(samples[2 * n] & 0xFF) | ((samples[2 * n + 1] & 0xFF) << 8) for n in range(len(samples) // 2)]
 
 
-def transmit_symbol(words, marker, width):
-    slots, marker, bin14 = tx_fetch(words, marker, width)
+def transmit_symbol(words, phase, width):
+    slots, phase, bin14 = tx_fetch(words, phase, width)
     tones = spreader(slots, width)
     inputs = herm_map(tones, bin14, width)
     outputs = ifft16(inputs, width)
-    return tx_prefix(outputs, width), marker
+    return tx_prefix(outputs, width), phase
 
 
 def transmit_lane(fifo, symbols, width=WIDTH, tx_train=64, training_at=()):
     pending = list(fifo)
-    marker = 1
+    phase = 0
     stream = []
     kinds = []
     for index in range(symbols):
         training = index < tx_train or index in training_at or not pending
         words = None if training else pending.pop(0)
-        samples, marker = transmit_symbol(words, marker, width)
+        samples, phase = transmit_symbol(words, phase, width)
         stream.extend(samples)
         kinds.append("training" if training else "data")
     return stream, kinds
@@ -479,36 +554,43 @@ def slice_part(value, bits, width):
     return levels[index]
 
 
-def marker_training(bin14, previous):
-    return bin14[0] * previous[0] + bin14[1] * previous[1] < 0
+def marker_code(bin14, previous):
+    # d = Y14[n] conj(Y14[n-1]); a and b split the plane at 45 degrees
+    re_d = bin14[0] * previous[0] + bin14[1] * previous[1]
+    im_d = bin14[1] * previous[0] - bin14[0] * previous[1]
+    a = re_d + im_d
+    b = re_d - im_d
+    if a >= 0:
+        return DATA if b >= 0 else FRAME_START
+    return PADDED if b >= 0 else TRAINING
 
 
-def slicer(slots, bin14, previous, trained, bitload, width, invert_marker=False):
-    training = marker_training(bin14, previous)
+def slicer(slots, bin14, previous, bitload, width, invert_marker=False):
+    code = marker_code(bin14, previous)
     if invert_marker:
-        training = not training
-    if not trained:
-        training = True
-    if training:
-        return [(scale(re, width), scale(im, width)) for re, im in TRAINING_POINTS], True
+        code ^= 2
+    if code == TRAINING:
+        return [(scale(re, width), scale(im, width)) for re, im in TRAINING_POINTS], code
     decisions = []
     for value, bits in zip(slots, slot_bits(bitload)):
         if bits == 0:
             decisions.append((0, 0))
         else:
             decisions.append((slice_part(value[0], bits, width), slice_part(value[1], bits, width)))
-    return decisions, False
+    return decisions, code
 
 
 def respread(decisions, width):
     return spreader(decisions, width, "respread")
 
 
-def rx_store(decisions, width):
-    return pack_words([(unscale(re, width), unscale(im, width)) for re, im in decisions])
+def rx_store(decisions, code, width):
+    return pack_words([(unscale(re, width), unscale(im, width)) for re, im in decisions], code)
 
 
-def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4, invert_marker=False):
+def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4, invert_marker=False,
+                 bin14_faults=None):
+    # bin14_faults maps the first sample of a symbol to a function of its bin 14
     offset, metrics = rx_timing(samples)
     start = first_symbol(offset)
     coefficients = [(1 << (width + 2), 0)] * SLOTS
@@ -521,29 +603,35 @@ def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4
         inputs = rx_strip(samples, start, width)
         outputs = fft16(inputs, width)
         bins = herm_unmap(outputs, width)
+        bin14 = bins[14]
+        if bin14_faults and start in bin14_faults:
+            bin14 = bin14_faults[start](bin14)
         tones = bins[2:14]
         read = coefficients
         products = equalizer(read, tones, width)
         slots = despread(products, width)
         trained = count >= rx_train
-        decisions, training = slicer(slots, bins[14], previous, trained, bitload, width, invert_marker)
+        decisions, code = slicer(slots, bin14, previous, bitload, width, invert_marker)
+        training = code == TRAINING
         references = respread(decisions, width)
         errors = [csub(v, r) for v, r in zip(products, references)]
-        update = equalizer_update(errors, tones, mu_shift, width)
+        # data decisions adapt only once the receiver is trained
+        update = equalizer_update(errors, tones, mu_shift, width) if training or trained else None
 
         # update of the symbol before lands after this read
         if pending is not None:
             coefficients = equalizer_write(coefficients, pending, width)
         pending = update
 
-        if trained and not training:
-            stored.extend(rx_store(decisions, width))
+        if training:
+            count += 1
+        elif trained:
+            stored.extend(rx_store(decisions, code, width))
         records.append({
-            "start": start, "bins": bins, "products": products, "slots": slots,
-            "decisions": decisions, "training": training, "trained": trained,
+            "start": start, "bins": bins, "bin14": bin14, "products": products, "slots": slots,
+            "decisions": decisions, "code": code, "training": training, "trained": trained,
             "coefficients": read, "errors": errors,
         })
-        previous = bins[14]
-        count += 1
+        previous = bin14
         start += SYMBOL_SAMPLES
     return stored, records, offset, metrics

@@ -31,7 +31,7 @@ def peak_bits(sample):
         for part in range(2):
             points = [(0, 0)] * model.SLOTS
             points[slot] = (112, 0) if part == 0 else (0, 112)
-            samples, _ = model.transmit_symbol(model.pack_words(points), 1, 10)
+            samples, _ = model.transmit_symbol(model.pack_words(points), 0, 10)
             level = 112 if samples[sample] >= 0 else -112
             code = model.part_code(level, 6)
             bits.extend((code >> place) & 1 for place in range(3))
@@ -91,14 +91,14 @@ def link_case(settings, train, symbols, seed, width):
     generator = random.Random(seed)
     count = -(-symbols * model.symbol_bits(bitload) // 64)
     beats = [generator.getrandbits(64) for _ in range(count)]
-    words, _, left = model.mapper(beats, bitload)
+    words, _, codes, _ = model.map_transfers([(beats, None)], bitload)
     fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
     samples, _ = model.transmit_lane(fifo, tx_train + len(fifo) + TAIL_SYMBOLS, width, tx_train)
     received = model.channel([0] * ACQUIRE_LEAD + samples, settings["taps"], settings["shift"], 0.0, 1,
                              settings["delay"])
     stored = model.receive_lane(received, bitload, width, rx_train, mu_shift)[0]
     delivered, _ = model.demapper(stored, bitload)
-    return bitload, beats, words, left, delivered
+    return bitload, beats, words, codes, delivered
 
 
 def write(folder, name, notes, values, digits):
@@ -108,10 +108,27 @@ def write(folder, name, notes, values, digits):
         handle.write("\n".join(lines) + "\n")
 
 
-def symbol_dac(words, marker, width):
-    # marker is the value before the symbol; a data symbol keeps it
-    samples, _ = model.transmit_symbol(words, marker, width)
+def symbol_dac(words, phase, width):
+    # phase is the symbol's own, so the one before it is phase less its code
+    code = model.TRAINING if words is None else model.word_code(words[0])
+    samples, _ = model.transmit_symbol(words, (phase - code) % 4, width)
     return model.dac_words(samples)
+
+
+def symbol_counts(codes):
+    padded = codes.count(model.PADDED)
+    return "%d symbols, %d of them padded" % (len(codes), padded)
+
+
+def write_dac(folder, name, header, words, width):
+    count = len(words) // 4
+    for phase in range(4):
+        dac = []
+        for index in range(count):
+            dac.extend(symbol_dac(words[4 * index:4 * index + 4], phase, width))
+        write(folder, "%s_dac_q%d.hex" % (name, phase),
+              [header, "width %d, every data symbol sent with marker phase %d, 18 words a symbol" % (width, phase)],
+              dac, 4)
 
 
 def main():
@@ -126,44 +143,31 @@ def main():
     for name, stream in CASES:
         bitload, beats = stream()
         loads.append(bitload)
-        words, symbols, left = model.mapper(beats, bitload)
-        count = len(symbols)
+        words, _, codes, _ = model.map_transfers([(beats, None)], bitload)
         header = "TX_BITLOAD 0x%06x, %d bits a symbol" % (bitload, model.symbol_bits(bitload))
         write(args.out, name + "_beats.hex",
-              [header, "%d beats, %d whole symbols, %d bits left in the mapper" % (len(beats), count, left)],
+              [header, "%d beats followed by a pause, %s" % (len(beats), symbol_counts(codes))],
               beats, 16)
         write(args.out, name + "_words.hex",
-              [header, "%d symbols, 4 words a symbol from FIFO address 0" % count],
+              [header, "%s, 4 words a symbol from FIFO address 0, code in bits 61:60" % symbol_counts(codes)],
               words, 16)
-        for marker, label in ((1, "plus"), (-1, "minus")):
-            dac = []
-            for index in range(count):
-                dac.extend(symbol_dac(words[4 * index:4 * index + 4], marker, width))
-            write(args.out, "%s_dac_%s.hex" % (name, label),
-                  [header, "width %d, marker %+d, %d data symbols, 18 words a symbol" % (width, marker, count)],
-                  dac, 4)
+        write_dac(args.out, name, header, words, width)
 
-    for marker, label in ((1, "plus"), (-1, "minus")):
-        # a training symbol sent with marker m follows a symbol with marker -m
-        dac = symbol_dac(None, -marker, width)
-        write(args.out, "training_dac_%s.hex" % label,
-              ["width %d, training symbol with marker %+d, 18 words" % (width, marker)], dac, 4)
+    for phase in range(4):
+        write(args.out, "training_dac_q%d.hex" % phase,
+              ["width %d, training symbol sent with marker phase %d, 18 words" % (width, phase)],
+              symbol_dac(None, phase, width), 4)
 
     write(args.out, "bitload.hex", ["TX_BITLOAD of " + ", ".join(name for name, _ in CASES)], loads, 6)
 
     for name, settings, train, symbols, seed in LINKS:
-        bitload, beats, words, left, delivered = link_case(settings, train, symbols, seed, width)
-        count = len(words) // 4
+        bitload, beats, words, codes, delivered = link_case(settings, train, symbols, seed, width)
         header = "TX_BITLOAD 0x%06x, TRAIN 0x%08x, channel taps %s over %d, delay %d" % (
             bitload, train_value(train), ",".join(map(str, settings["taps"])), 1 << settings["shift"], settings["delay"])
         write(args.out, name + "_beats.hex",
-              [header, "%d beats, %d whole symbols, %d bits left in the mapper" % (len(beats), count, left)],
+              [header, "%d beats followed by a pause, %s" % (len(beats), symbol_counts(codes))],
               beats, 16)
-        dac = []
-        for index in range(count):
-            dac.extend(symbol_dac(words[4 * index:4 * index + 4], 1, width))
-        write(args.out, name + "_dac_plus.hex",
-              [header, "width %d, marker +1, %d data symbols, 18 words a symbol" % (width, count)], dac, 4)
+        write_dac(args.out, name, header, words, width)
         write(args.out, name + "_received.hex",
               [header, "%d beats that the receiver delivers from reset, %d samples of acquisition before "
                "the first training symbol" % (len(delivered), ACQUIRE_LEAD)], delivered, 16)

@@ -33,9 +33,9 @@ def decibels(ratio):
 def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, data_symbols=1000,
              tx_train=64, rx_train=32, mu_shift=4, invert_marker=False):
     settings = CHANNELS[channel] if isinstance(channel, str) else channel
-    bits_per_symbol = model.symbol_bits(bitload)
     beats = random_beats(beats_for(data_symbols, bitload), seed)
-    words, _, _ = model.mapper(beats, bitload)
+    # the pause after the last beat pads the last symbol
+    words, _, _ = model.mapper(beats, bitload, None)
     fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
 
     model.saturations.clear()
@@ -48,8 +48,8 @@ def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, d
     adc_clipped = model.saturations["channel"]
     stored, records, offset, _ = model.receive_lane(received, bitload, width, rx_train, mu_shift, invert_marker)
 
-    sent_bits = model.beats_to_bits(beats)[:len(fifo) * bits_per_symbol]
-    _, got_bits = model.demapper(stored, bitload)
+    sent_bits = model.beats_to_bits(beats)
+    got_bits = model.beats_to_bits(model.demapper(stored, bitload)[0])
     errors = sum(a != b for a, b in zip(sent_bits, got_bits))
     errors += abs(len(sent_bits) - len(got_bits))
 

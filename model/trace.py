@@ -16,7 +16,7 @@ def main():
     parser = argparse.ArgumentParser(description="print every unit's output for one symbol")
     parser.add_argument("--case", choices=[name for name, _ in gen_cases.CASES] + ["training"], default="qam64")
     parser.add_argument("--symbol", type=int, default=0, help="data symbol of the case")
-    parser.add_argument("--marker", type=int, choices=(1, -1), default=1, help="marker of the symbol")
+    parser.add_argument("--phase", type=int, choices=range(4), default=1, help="marker phase of the symbol")
     parser.add_argument("--width", type=int, default=10, choices=range(9, 13))
     args = parser.parse_args()
     width = args.width
@@ -26,13 +26,14 @@ def main():
     words = None
     if args.case != "training":
         bitload, beats = streams[args.case]()
-        all_words, _, _ = model.mapper(beats, bitload)
+        all_words, _, _, _ = model.map_transfers([(beats, None)], bitload)
         words = all_words[4 * args.symbol:4 * args.symbol + 4]
         print("%-13s %s" % ("words", " ".join("%016x" % word for word in words)))
 
     # transmit
-    before = args.marker if words is not None else -args.marker
-    slots, marker, bin14 = model.tx_fetch(words, before, width)
+    code = model.TRAINING if words is None else model.word_code(words[0])
+    before = (args.phase - code) % 4
+    slots, phase, bin14 = model.tx_fetch(words, before, width)
     show("tx_fetch", slots + [bin14])
     tones = model.spreader(slots, width)
     show("spreader", tones)
@@ -56,17 +57,18 @@ def main():
     show("equalizer", products)
     despread = model.despread(products, width)
     show("despread", despread)
-    previous = (before * model.scale(model.TRAINING_LEVEL, width), 0)
-    decisions, training = model.slicer(despread, bins[14], previous, True, bitload, width)
+    previous = model.cj((model.scale(model.TRAINING_LEVEL, width), 0), before)
+    decisions, code = model.slicer(despread, bins[14], previous, bitload, width)
     show("slicer", decisions)
-    print("%-13s %s" % ("marker", "training" if training else "data"))
+    print("%-13s %d (%s)" % ("code", code, ("data", "frame start", "training", "padded")[code]))
     references = model.respread(decisions, width)
     show("respread", references)
     errors = [model.csub(v, r) for v, r in zip(products, references)]
     show("error", errors)
     show("update", model.equalizer_update(errors, bins[2:14], 4, width))
-    if not training:
-        print("%-13s %s" % ("rx_store", " ".join("%016x" % word for word in model.rx_store(decisions, width))))
+    if code != model.TRAINING:
+        words = model.rx_store(decisions, code, width)
+        print("%-13s %s" % ("rx_store", " ".join("%016x" % word for word in words)))
 
 
 if __name__ == "__main__":
