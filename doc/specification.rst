@@ -129,7 +129,10 @@ A padded symbol ends exactly one beat at the receiver. Its first ``r`` bits
 are the rest of the beat that is open at the demapper (``r = 64`` when no
 beat is open) and its other ``B - r`` bits are 0. The demapper delivers that
 beat, drops the padding and starts a new beat, and the next symbol is a frame
-start. When and how the mapper sends one is given in the Interface chapter
+start. A padded symbol takes the padded code even where a frame start is due,
+and the frame start then goes to the symbol after it. After a loss a padded
+symbol may hold too few bits to complete the open beat; the demapper then
+drops that incomplete beat with the padding. When and how the mapper sends one is given in the Interface chapter
 (Host streams).
 
 Transmit
@@ -300,10 +303,13 @@ The coefficient that the update subtracts from is the one stored when the
 update is written, never the one that the product read. Tone k of symbol n is
 read at cycle t and its update is written at t + 23, while symbol n+1 reads
 tone k at t + 18. Each update therefore first acts on symbol n+2. Once timing
-is acquired, the coefficients are updated on every symbol decided as
-training, against the training points. Symbols decided as data (codes 0, 1
-and 3) update them against their decisions only once the receiver is
-trained, and leave them unchanged before.
+is acquired and until the receiver is trained, the coefficients are updated
+only on symbols decided as training, against the training points. Once it is
+trained, they are updated only on symbols decided as data (codes 0, 1 and
+3), against their decisions. A data symbol decided wrongly as training after
+training would otherwise pull every coefficient toward the training points
+and keep the later symbols wrong for good, which the damage bound of one
+wrong decision does not allow.
 
 .. list-table:: Equalizer loop, for the first tone of subband 1
    :header-rows: 1
