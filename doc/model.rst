@@ -189,9 +189,7 @@ check and ``padding`` (the demapper reads padded symbols as data) fails the
 transfer checks. With ``--plant marker`` it exits 1 with 14109 of 14400 bits
 wrong on the first link. It takes about 9 seconds.
 
-The self-check does not pass at present. The bin-14 check of the framing
-fails (see Framing), so ``python3 model/check_model.py`` ends with
-``1 check failed`` and exit status 1.
+The self-check passes, in about 9 s.
 
 Framing
 -------
@@ -222,9 +220,8 @@ must be as sent.
    * - bin 14
      - bin 14 of one symbol turned by ``+j``, ``-1`` or ``-j`` or set to 0,
        at each symbol from 3 before to 3 after frame start 2 (28 cases)
-     - the first frame start after it in 18 cases and the second in 1, never
-       in 9
-     - fail
+     - the first or the second frame start after it, in every case
+     - pass
    * - transfers
      - seven transfers of n beats for each n from 1 to 12, followed by
        pauses of 64, 63, 128, 127, 0 and 200 idle cycles and the last by a
@@ -232,18 +229,14 @@ must be as sent.
      - every beat delivered once (63 and 55 padded symbols)
      - pass
 
-The bin-14 check is a listed miss. In each of its 9 failing cases a data
-symbol, or two in a row, is decided as training after the receiver is
-trained, so the equalizer adapts against the training points, as the
-equalizer section of the Specification chapter requires. The coefficients
-move from within 0.04 of 1.0 to between 0.57 and 1.46 away from it, the
-decision-directed loop then holds wrong decisions, and on average 5 to 11
-slots of every later symbol are wrong to the end of the run. Two of the
-cases, run over 12 frames, stay wrong in every frame after the fault. The
-framing itself keeps to the bound. Every case that gives no training
-decision is as sent from the first or the second frame start, and the
-second is reached only where a frame start is decided one symbol early. A
-lost symbol costs the rest of its own frame only.
+The second frame start is reached only where a frame start is decided one
+symbol early. A lost symbol costs the rest of its own frame only. The bin-14
+check failed in 9 of its 28 cases while a trained receiver still adapted on
+symbols decided as training: a data symbol, or two in a row, decided as
+training pulled the coefficients 0.57 to 1.46 away from 1.0, and 5 to 11
+slots of every later symbol stayed wrong. The Specification's equalizer
+section has since limited a trained receiver to updates on data decisions,
+and all 28 cases pass.
 
 Channel
 -------
@@ -360,8 +353,11 @@ near the end. Without noise
 errors, all in the first 96 data symbols, and converges after 151 symbols
 at an EVM of -29.8 dB. At noise 0.5
 (``python3 model/loopback.py --channel quadrature --noise 0.5 --symbols
-2000``) it has 87 bit errors, and with ``--tx-train 128`` added it has none
-and converges after 86 symbols at an EVM of -29.0 dB.
+2000``) it has 6960 bit errors at the reset values, and with
+``--tx-train 160 --rx-train 128`` added it has none and converges after 86
+symbols at an EVM of -29.0 dB. The receiver adapts on training only until it
+is trained, so such a channel needs the longer ``rx_train`` as well as the
+longer ``tx_train``.
 
 Because the update is rounded by ``mu_shift + W - 10``, the reset value of
 ``mu_shift`` gives the same step at every W. Runs on ``through`` and

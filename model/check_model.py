@@ -198,7 +198,7 @@ LINKS = [
     {"channel": "through", "noise": 1.0},
     {"channel": "echo", "noise": 1.0},
     {"channel": "inverted", "noise": 1.0},
-    {"channel": "quadrature", "noise": 0.5, "tx_train": 255},
+    {"channel": "quadrature", "noise": 0.5, "tx_train": 255, "rx_train": 128},
     {"channel": "echo", "noise": 1.0, "bitload": gen_cases.bitload_of(gen_cases.MIXED_CODES)},
     {"channel": "through", "noise": 0.5, "width": 9, "bitload": 0xAAAAAA},
     {"channel": "echo", "noise": 0.5, "width": 11},

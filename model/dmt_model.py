@@ -615,8 +615,8 @@ def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4
         training = code == TRAINING
         references = respread(decisions, width)
         errors = [csub(v, r) for v, r in zip(products, references)]
-        # data decisions adapt only once the receiver is trained
-        update = equalizer_update(errors, tones, mu_shift, width) if training or trained else None
+        # training decisions adapt until the receiver is trained, data decisions after
+        update = equalizer_update(errors, tones, mu_shift, width) if training != trained else None
 
         # update of the symbol before lands after this read
         if pending is not None:

@@ -97,7 +97,7 @@ def noise_limit(channel, args, start, step=0.25):
     noise = start
     while noise < 20.0:
         result = run_link(args.width, args.bitload, channel, noise, args.seed, args.symbols,
-                          tx_train=args.tx_train, mu_shift=args.mu_shift)
+                          tx_train=args.tx_train, rx_train=args.rx_train, mu_shift=args.mu_shift)
         if result["bit_errors"]:
             return noise, result
         noise += step
@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--mu-shift", type=int, default=4)
     parser.add_argument("--tx-train", type=int, default=64)
+    parser.add_argument("--rx-train", type=int, default=32)
     parser.add_argument("--acquire", type=int, metavar="SEEDS", help="only count the offsets found over SEEDS seeds")
     parser.add_argument("--channel", action="append", choices=sorted(CHANNELS))
     parser.add_argument("--limit", action="store_true", help="also search the noise that first gives errors")
@@ -131,8 +132,9 @@ def main():
     args = parser.parse_args()
 
     names = args.channel or list(CHANNELS)
-    print("width %d, bit loading 0x%06X, noise %.2f, %d data symbols, seed %d, tx_train %d, mu_shift %d"
-          % (args.width, args.bitload, args.noise, args.symbols, args.seed, args.tx_train, args.mu_shift))
+    print("width %d, bit loading 0x%06X, noise %.2f, %d data symbols, seed %d, tx_train %d, rx_train %d, mu_shift %d"
+          % (args.width, args.bitload, args.noise, args.symbols, args.seed, args.tx_train, args.rx_train,
+             args.mu_shift))
     if args.acquire:
         print("offsets found less the channel delay, with their counts")
     else:
@@ -143,7 +145,7 @@ def main():
             print("%-11s %s" % (name, acquisition(name, args)))
             continue
         result = run_link(args.width, args.bitload, name, args.noise, args.seed, args.symbols,
-                          tx_train=args.tx_train, mu_shift=args.mu_shift)
+                          tx_train=args.tx_train, rx_train=args.rx_train, mu_shift=args.mu_shift)
         converged = "-" if result["converged"] is None else str(result["converged"])
         print("%-11s %6d %10.2e %9.1f %9s %9d %5d/%-6d %s" % (
             name, result["offset"], result["clip_rate"], result["evm_db"], converged,
