@@ -186,7 +186,7 @@ framing checks below. Four planted faults (inverted marker rule, which adds
 decoding) must each give bit errors, and two more must fail a framing check:
 ``restart`` (the demapper reads frame starts as data) fails the lost-symbol
 check and ``padding`` (the demapper reads padded symbols as data) fails the
-transfer checks. With ``--plant marker`` it exits 1 with 14109 of 14400 bits
+transfer checks. With ``--plant marker`` it exits 1 with 14101 of 14400 bits
 wrong on the first link. It takes about 9 seconds.
 
 The self-check passes, in about 9 s.
@@ -320,9 +320,9 @@ noise 1.0 and seed 1, unless the command says otherwise.
    * - ``quadrature``
      - 1
      - 0 of 180000
-     - -25.9
-     - 4749
-     - 138 of 360000
+     - -21.2
+     - not converged
+     - 27976 of 360000
      - 1.00
    * - ``inverted``
      - 3
@@ -336,8 +336,10 @@ Every offset is the channel delay. The first symbol after lock is decided as
 data and is not sliced against the training points, so no run converges
 before symbol 1. Random 64-QAM data never reached the DAC limits in 180000
 samples. The peaks of a symbol can exceed them, and the third symbol of the
-``qam64`` vectors was built to clip one sample. At the noise of the first
-errors the EVM is between -26.1 and -25.0 dB. Without noise
+``qam64`` vectors was built to clip one sample. The search for the first
+errors starts at noise 1.0. At the noise of the first errors the EVM is
+between -26.1 and -25.0 dB on ``through``, ``echo`` and ``inverted``, and
+``quadrature`` already has errors at noise 1.0. Without noise
 (``python3 model/loopback.py --noise 0 --symbols 2000``) the EVM is -34.2 dB
 on ``through`` and ``inverted`` and -31.7 dB on ``echo``, which is the floor
 that the rounding of the 10-bit datapath and the 8-bit converters leave.
@@ -346,18 +348,22 @@ that the rounding of the 10-bit datapath and the 8-bit converters leave.
 of 200 noise seeds on every channel.
 
 The band edges of ``quadrature`` are 8.3 dB down, and the step is not
-normalized per tone, so its weak tones converge slowly. In the run above
-its EVM stays close to the -25 dB limit, so it counts as converged only
-near the end. Without noise
-(``python3 model/loopback.py --noise 0 --symbols 2000``) it has 90 bit
-errors, all in the first 96 data symbols, and converges after 151 symbols
-at an EVM of -29.8 dB. At noise 0.5
+normalized per tone, so its weak tones converge slowly. The receiver adapts
+on training only until it is trained, so at the reset values these tones
+have only 32 training updates, and the updates on data decisions that
+follow do not bring them in. In the run above it never converges, and its
+bit errors grow towards the end of the run. Without noise
+(``python3 model/loopback.py --noise 0 --symbols 2000``) it has 11308 bit
+errors of 144000 and does not converge, at an EVM of -21.7 dB. At noise 0.5
 (``python3 model/loopback.py --channel quadrature --noise 0.5 --symbols
 2000``) it has 6960 bit errors at the reset values, and with
 ``--tx-train 160 --rx-train 128`` added it has none and converges after 86
-symbols at an EVM of -29.0 dB. The receiver adapts on training only until it
-is trained, so such a channel needs the longer ``rx_train`` as well as the
-longer ``tx_train``.
+symbols at an EVM of -29.0 dB. With the same training lengths it has no bit
+error without noise (converged after 73 symbols, -30.8 dB), and at noise 1.0
+(``python3 model/loopback.py --channel quadrature --symbols 5000 --tx-train
+160 --rx-train 128``) it has 11 bit errors of 360000 at an EVM of -26.1 dB.
+Such a channel needs the longer ``rx_train`` as well as the longer
+``tx_train``.
 
 Because the update is rounded by ``mu_shift + W - 10``, the reset value of
 ``mu_shift`` gives the same step at every W. Runs on ``through`` and
@@ -375,7 +381,7 @@ Because the update is rounded by ``mu_shift + W - 10``, the reset value of
    * - 9
      - -24.9, -25.4
      - not converged, 1998
-     - 11, 3
+     - 10, 3
    * - 10
      - -28.3, -28.5
      - 1, 23
@@ -385,7 +391,7 @@ Because the update is rounded by ``mu_shift + W - 10``, the reset value of
      - 1, 23
      - 0, 0
    * - 12
-     - -30.0, -30.1
+     - -30.1, -30.0
      - 1, 23
      - 0, 0
 
@@ -395,8 +401,9 @@ noise 1.0 the EVM of 64-QAM stays near the -25 dB limit with bit errors on
 both channels. Without noise
 (``python3 model/loopback.py --width 9 --noise 0 --symbols 5000``) 64-QAM is
 error-free on ``through`` and ``inverted`` but has 6 bit errors of 360000 on
-``echo`` and 181 on ``quadrature``. 16-QAM at W = 9 runs error-free at
-noise 1.0 (``python3 model/loopback.py --width 9 --bitload 0xAAAAAA
+``echo`` and 46981 on ``quadrature``, which has 67 with ``--tx-train 160
+--rx-train 128``. 16-QAM at W = 9 runs error-free at noise 1.0
+(``python3 model/loopback.py --width 9 --bitload 0xAAAAAA
 --symbols 2000 --channel through --channel inverted``, 0 of 96000 bits on
 each). Two DAC samples clip on each channel in that run, and one ADC sample
 on ``through``, without a bit error.
