@@ -23,6 +23,9 @@ module rx_demapper (
   logic            issue;
 
   logic            returning;
+  logic [1:0]      return_word;
+  logic [1:0]      return_code;
+  logic [1:0]      symbol_code;
   logic [5:0]      return_codes;
   logic [4:0]      return_need;
   logic [3:0]      return_third_offset;
@@ -34,9 +37,13 @@ module rx_demapper (
   logic            queue0_valid;
   logic [17:0]     queue0_bits;
   logic [4:0]      queue0_need;
+  logic [1:0]      queue0_word;
+  logic [1:0]      queue0_code;
   logic            queue1_valid;
   logic [17:0]     queue1_bits;
   logic [4:0]      queue1_need;
+  logic [1:0]      queue1_word;
+  logic [1:0]      queue1_code;
 
   logic [80:0]     held;
   logic [6:0]      held_count;
@@ -44,6 +51,13 @@ module rx_demapper (
   logic [80:0]     held_word;
   logic            emit;
   logic            append;
+  logic            frame_start;
+  logic            padded;
+  logic            pad_drop;
+  logic [6:0]      pad_left;
+  logic [6:0]      pad_open;
+  logic [4:0]      word_take;
+  logic [17:0]     word_mask;
 
   // a decision lies on the grid, where the level index of a part of h bits is the top
   // h bits of the value plus 128, that is of the value with bit 7 inverted
@@ -106,6 +120,7 @@ module rx_demapper (
   end
 
   always_ff @(posedge clk) begin
+    return_word <= word;
     return_codes <= word_codes[word];
     return_need <= word_need[word];
     return_third_offset <= word_third_offset[word];
@@ -118,6 +133,15 @@ module rx_demapper (
   assign return_bits = 18'(first_field)
                      | (18'(second_field) << {return_codes[1:0], 1'b0})
                      | (18'(third_field) << return_third_offset);
+
+  // symbol code, from bits 61:60 of the first word
+  assign return_code = return_word == 2'd0 ? sram_rdata[61:60] : symbol_code;
+
+  always_ff @(posedge clk) begin
+    if (returning && return_word == 2'd0) begin
+      symbol_code <= sram_rdata[61:60];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,22 +163,57 @@ module rx_demapper (
     if (append) begin
       queue0_bits <= queue1_valid ? queue1_bits : return_bits;
       queue0_need <= queue1_valid ? queue1_need : return_need;
+      queue0_word <= queue1_valid ? queue1_word : return_word;
+      queue0_code <= queue1_valid ? queue1_code : return_code;
     end else if (!queue0_valid) begin
       queue0_bits <= return_bits;
       queue0_need <= return_need;
+      queue0_word <= return_word;
+      queue0_code <= return_code;
     end
     if (!queue1_valid || append) begin
       queue1_bits <= return_bits;
       queue1_need <= return_need;
+      queue1_word <= return_word;
+      queue1_code <= return_code;
     end
   end
 
   // pack into beats, lowest bit first
   // a word also goes in while a beat leaves, at the count less 64, which is count[5:0]
+  // A frame start drops the bits of an open beat, and a padded symbol gives only the
+  // bits that complete it, or drops the beat with its padding where it has too few.
+  // Code 2 is never stored and counts as data.
   assign emit = held_count[6] && !beat_valid;
   assign append = queue0_valid && (!held_count[6] || emit);
-  assign held_base = emit ? (held >> 64) : held;
-  assign held_word = append ? (81'(queue0_bits) << held_count[5:0]) : 81'd0;
+  assign frame_start = append && queue0_word == 2'd0 && queue0_code == 2'd1;
+  assign padded = queue0_code == 2'd3;
+  assign pad_open = queue0_word == 2'd0 ? 7'd64 - 7'(held_count[5:0]) : pad_left;
+  assign pad_drop = append && padded && queue0_word == 2'd3 && pad_open != 7'(word_take);
+
+  always_comb begin
+    if (!padded) begin
+      word_take = queue0_need;
+    end else if (pad_open < 7'(queue0_need)) begin
+      word_take = 5'(pad_open);
+    end else begin
+      word_take = queue0_need;
+    end
+    for (int bit_index = 0; bit_index < 18; bit_index++) begin
+      word_mask[bit_index] = word_take > 5'(bit_index);
+    end
+  end
+
+  assign held_base = (frame_start || pad_drop) ? 81'd0 : (emit ? (held >> 64) : held);
+  assign held_word = (!append || pad_drop) ? 81'd0
+                   : frame_start ? 81'(queue0_bits)
+                   : (81'(queue0_bits & word_mask) << held_count[5:0]);
+
+  always_ff @(posedge clk) begin
+    if (append && padded) begin
+      pad_left <= pad_open - 7'(word_take);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,7 +222,13 @@ module rx_demapper (
       beat_valid <= 1'b0;
     end else begin
       held <= held_base | held_word;
-      held_count <= held_count - (emit ? 7'd64 : 7'd0) + (append ? 7'(queue0_need) : 7'd0);
+      if (frame_start) begin
+        held_count <= 7'(queue0_need);
+      end else if (pad_drop) begin
+        held_count <= 7'd0;
+      end else begin
+        held_count <= held_count - (emit ? 7'd64 : 7'd0) + (append ? 7'(word_take) : 7'd0);
+      end
       if (emit) begin
         beat_valid <= 1'b1;
       end else if (beat_ack) begin
