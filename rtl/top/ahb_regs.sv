@@ -16,11 +16,17 @@ module ahb_regs (
   input  logic [7:0]       status_rx_locked,
   input  logic [7:0]       status_rx_trained,
   input  logic [7:0]       status_ready,
+  input  logic [7:0]       rate_pending,
+  input  logic [7:0]       rate_error,
+  input  logic [7:0]       phy_rate,
+  input  logic [7:0]       phy_rate_ack,
+  input  logic [7:0]       drop,
   output logic [7:0]       lane_enable,
   output logic [7:0]       lane_run,
   output logic [7:0]       ctl_rate,
   output logic [7:0]       ctl_tx_train,
   output logic [7:0]       ctl_rx_restart,
+  output logic [7:0]       rate_clear,
   output logic [7:0][23:0] tx_bitload,
   output logic [7:0][23:0] rx_bitload,
   output logic [7:0][7:0]  cfg_tx_train,
@@ -43,14 +49,18 @@ module ahb_regs (
   logic [2:0]       write_index;
   logic [7:0]       write_select;
 
-  logic [15:0]      irq_status;
-  logic [15:0]      irq_enable;
-  logic [15:0]      irq_clear;
-  logic [15:0]      irq_events;
-  logic [15:0]      irq_status_next;
-  logic [15:0]      irq_enable_next;
+  logic [23:0]      irq_status;
+  logic [23:0]      irq_enable;
+  logic [23:0]      irq_clear;
+  logic [23:0]      irq_events;
+  logic [23:0]      irq_status_next;
+  logic [23:0]      irq_enable_next;
   logic [7:0]       busy_last;
   logic [7:0]       trained_last;
+  logic [7:0]       error_last;
+
+  logic [7:0]       dropped_clear;
+  logic [7:0][15:0] dropped;
 
   logic [7:0]       lane_reset;
   logic [7:0][23:0] train;
@@ -134,6 +144,13 @@ module ahb_regs (
     end
   end
 
+  // rate error clear, LANE_CMD bit 1
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      rate_clear[lane] = write_select[lane] && write_index == 3'd1 && write_data[1];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       cfg_tx_train[lane] = train[lane][7:0];
@@ -149,29 +166,52 @@ module ahb_regs (
   logic [7:0] ready_busy;
   logic [7:0] ready_rx_locked;
   logic [7:0] ready_rx_trained;
+  logic [7:0] rx_wait;
 
   assign ready_rate = status_rate & status_ready;
   assign ready_busy = status_busy & status_ready;
   assign ready_rx_locked = status_rx_locked & status_ready;
   assign ready_rx_trained = status_rx_trained & status_ready;
+  assign rx_wait = ready_rx_locked & ~ready_rx_trained;
+
+  // dropped beats
+  // the clear acts a cycle late, because the router registers the drop of the clear's own cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropped_clear <= '0;
+      dropped <= '0;
+    end else begin
+      dropped_clear <= rate_clear;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (dropped_clear[lane]) begin
+          dropped[lane] <= '0;
+        end else if (drop[lane] && dropped[lane] != 16'hFFFF) begin
+          dropped[lane] <= dropped[lane] + 16'd1;
+        end
+      end
+    end
+  end
 
   // interrupts: a switch ends when busy falls on a ready lane
   assign irq_events[7:0] = busy_last & ~ready_busy & status_ready;
   assign irq_events[15:8] = ~trained_last & ready_rx_trained;
-  assign irq_clear = (write_global && write_address[1:0] == 2'd1) ? write_data[15:0] : 16'd0;
+  assign irq_events[23:16] = ~error_last & rate_error;
+  assign irq_clear = (write_global && write_address[1:0] == 2'd1) ? write_data : 24'd0;
   assign irq_status_next = (irq_status & ~irq_clear) | irq_events;
-  assign irq_enable_next = (write_global && write_address[1:0] == 2'd2) ? write_data[15:0] : irq_enable;
+  assign irq_enable_next = (write_global && write_address[1:0] == 2'd2) ? write_data : irq_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_last <= '0;
       trained_last <= '0;
+      error_last <= '0;
       irq_status <= '0;
       irq_enable <= '0;
       irq <= 1'b0;
     end else begin
       busy_last <= ready_busy;
       trained_last <= ready_rx_trained;
+      error_last <= rate_error;
       irq_status <= irq_status_next;
       irq_enable <= irq_enable_next;
       irq <= |(irq_status_next & irq_enable_next);
@@ -187,8 +227,8 @@ module ahb_regs (
     if (address[9:2] == 8'd0) begin
       case (address[1:0])
         2'd0: read_value = BLOCK_ID;
-        2'd1: read_value = {16'd0, irq_status};
-        2'd2: read_value = {16'd0, irq_enable};
+        2'd1: read_value = {8'd0, irq_status};
+        2'd2: read_value = {8'd0, irq_enable};
         default: read_value = 32'd0;
       endcase
     end else if (address[9:6] == 4'b0001) begin
@@ -198,8 +238,11 @@ module ahb_regs (
         3'd2: read_value = {8'd0, tx_bitload[read_lane]};
         3'd3: read_value = {8'd0, rx_bitload[read_lane]};
         3'd4: read_value = {8'd0, train[read_lane]};
-        3'd5: read_value = {27'd0, status_ready[read_lane], ready_rx_trained[read_lane],
-                            ready_rx_locked[read_lane], ready_busy[read_lane], ready_rate[read_lane]};
+        3'd5: read_value = {22'd0, phy_rate_ack[read_lane], phy_rate[read_lane], rate_error[read_lane],
+                            rate_pending[read_lane], rx_wait[read_lane], status_ready[read_lane],
+                            ready_rx_trained[read_lane], ready_rx_locked[read_lane], ready_busy[read_lane],
+                            ready_rate[read_lane]};
+        3'd6: read_value = {16'd0, dropped[read_lane]};
         default: read_value = 32'd0;
       endcase
     end

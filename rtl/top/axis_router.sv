@@ -7,8 +7,10 @@ module axis_router (
   output logic        s_axis_tready,
   input  logic [7:0]  lane_ready,
   input  logic [7:0]  lane_rst,
+  input  logic [7:0]  lane_error,
   output logic [7:0]  push,
-  output logic [63:0] push_data
+  output logic [63:0] push_data,
+  output logic [7:0]  drop
 );
 
   logic        head_valid;
@@ -21,13 +23,18 @@ module axis_router (
   logic        accept;
   logic [7:0]  lane_open;
   logic        pass;
+  logic        discard;
   logic        head_free;
   logic [7:0]  push_next;
+  logic [7:0]  drop_next;
 
   assign accept = s_axis_tvalid & s_axis_tready;
-  assign lane_open = lane_ready & ~lane_rst;
+  assign lane_open = lane_ready & ~lane_rst & ~lane_error;
   assign pass = head_valid & lane_open[head_dest];
-  assign head_free = !head_valid || pass;
+
+  // a beat for a lane in rate error is taken and dropped
+  assign discard = head_valid & lane_error[head_dest];
+  assign head_free = !head_valid || pass || discard;
 
   // the head waits for its lane, and the beat accepted meanwhile waits behind it
   assign skid_next = !head_free && (skid_valid || accept);
@@ -57,17 +64,21 @@ module axis_router (
     end
   end
 
-  // registered push, one lane at a time
+  // registered push and drop, one lane at a time
   always_comb begin
     push_next = '0;
+    drop_next = '0;
     push_next[head_dest] = pass;
+    drop_next[head_dest] = discard;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       push <= '0;
+      drop <= '0;
     end else begin
       push <= push_next;
+      drop <= drop_next;
     end
     push_data <= head_data;
   end

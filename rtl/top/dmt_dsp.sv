@@ -18,6 +18,22 @@ module dmt_dsp (
   input  logic [15:0] adc_data_5,
   input  logic [15:0] adc_data_6,
   input  logic [15:0] adc_data_7,
+  output logic        phy_rate_0,
+  output logic        phy_rate_1,
+  output logic        phy_rate_2,
+  output logic        phy_rate_3,
+  output logic        phy_rate_4,
+  output logic        phy_rate_5,
+  output logic        phy_rate_6,
+  output logic        phy_rate_7,
+  input  logic        phy_rate_ack_0,
+  input  logic        phy_rate_ack_1,
+  input  logic        phy_rate_ack_2,
+  input  logic        phy_rate_ack_3,
+  input  logic        phy_rate_ack_4,
+  input  logic        phy_rate_ack_5,
+  input  logic        phy_rate_ack_6,
+  input  logic        phy_rate_ack_7,
   input  logic        fab_clk,
   input  logic        fab_rst_n,
   input  logic [63:0] s_axis_tdata,
@@ -48,7 +64,9 @@ module dmt_dsp (
 
   logic             fabric_clk;
   logic             fab_rst;
+  logic             phy_rst;
   logic [7:0]       lane_rst_n;
+  logic [7:0]       lane_released;
   logic [7:0]       port_rst;
 
   logic [7:0]       lane_enable;
@@ -56,6 +74,7 @@ module dmt_dsp (
   logic [7:0]       ctl_rate;
   logic [7:0]       ctl_tx_train;
   logic [7:0]       ctl_rx_restart;
+  logic [7:0]       rate_clear;
   logic [7:0][23:0] tx_bitload;
   logic [7:0][23:0] rx_bitload;
   logic [7:0][7:0]  cfg_tx_train;
@@ -69,9 +88,17 @@ module dmt_dsp (
   logic [7:0]       status_rx_trained;
   logic [7:0]       status_ready;
 
+  logic [7:0]       phy_rate;
+  logic [7:0]       phy_rate_ack;
+  logic [7:0]       rate_settled;
+  logic [7:0]       rate_pending;
+  logic [7:0]       rate_error;
+  logic [7:0]       rate_ack_sync;
+
   logic [7:0]       push;
   logic [63:0]      push_data;
   logic [7:0]       push_ready;
+  logic [7:0]       drop;
   logic [7:0]       beat_valid;
   logic [7:0][63:0] beat_data;
   logic [7:0]       beat_ack;
@@ -95,6 +122,12 @@ module dmt_dsp (
   logic [7:0]       sts_ready;
   logic [7:0]       lane_up;
 
+  // rate handshake ports of each lane
+  assign {phy_rate_7, phy_rate_6, phy_rate_5, phy_rate_4,
+          phy_rate_3, phy_rate_2, phy_rate_1, phy_rate_0} = phy_rate;
+  assign phy_rate_ack = {phy_rate_ack_7, phy_rate_ack_6, phy_rate_ack_5, phy_rate_ack_4,
+                         phy_rate_ack_3, phy_rate_ack_2, phy_rate_ack_1, phy_rate_ack_0};
+
   // scan_clk takes over the fabric in shift mode
   clock_mux2 u_fab_clock_mux (
     .a      (fab_clk),
@@ -104,15 +137,19 @@ module dmt_dsp (
   );
 
   reset_ctrl u_reset_ctrl (
-    .clk         (fabric_clk),
-    .fab_rst_n   (fab_rst_n),
-    .phy_rst_n   (phy_rst_n),
-    .lane_run    (lane_run),
-    .lane_ready  (status_ready),
-    .fab_rst     (fab_rst),
-    .lane_rst_n  (lane_rst_n),
-    .lane_up     (lane_up),
-    .port_rst    (port_rst)
+    .clk           (fabric_clk),
+    .fab_rst_n     (fab_rst_n),
+    .phy_rst_n     (phy_rst_n),
+    .lane_run      (lane_run),
+    .lane_error    (rate_error),
+    .lane_settled  (rate_settled),
+    .lane_ready    (status_ready),
+    .fab_rst       (fab_rst),
+    .phy_rst       (phy_rst),
+    .lane_rst_n    (lane_rst_n),
+    .lane_released (lane_released),
+    .lane_up       (lane_up),
+    .port_rst      (port_rst)
   );
 
   ahb_regs u_regs (
@@ -133,11 +170,17 @@ module dmt_dsp (
     .status_rx_locked  (status_rx_locked),
     .status_rx_trained (status_rx_trained),
     .status_ready      (lane_up),
+    .rate_pending      (rate_pending),
+    .rate_error        (rate_error),
+    .phy_rate          (phy_rate),
+    .phy_rate_ack      (rate_ack_sync),
+    .drop              (drop),
     .lane_enable       (lane_enable),
     .lane_run          (lane_run),
     .ctl_rate          (ctl_rate),
     .ctl_tx_train      (ctl_tx_train),
     .ctl_rx_restart    (ctl_rx_restart),
+    .rate_clear        (rate_clear),
     .tx_bitload        (tx_bitload),
     .rx_bitload        (rx_bitload),
     .cfg_tx_train      (cfg_tx_train),
@@ -155,8 +198,10 @@ module dmt_dsp (
     .s_axis_tready (s_axis_tready),
     .lane_ready    (push_ready),
     .lane_rst      (port_rst),
+    .lane_error    (rate_error),
     .push          (push),
-    .push_data     (push_data)
+    .push_data     (push_data),
+    .drop          (drop)
   );
 
   axis_arbiter u_arbiter (
@@ -177,6 +222,8 @@ module dmt_dsp (
   // fabric side of each lane
   lane_port u_port_0 (
     .fab_clk           (fabric_clk),
+    .fab_rst           (fab_rst),
+    .phy_rst           (phy_rst),
     .port_rst          (port_rst[0]),
     .pll_a             (pll_a),
     .pll_b             (pll_b),
@@ -185,6 +232,14 @@ module dmt_dsp (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .lane_enable       (lane_enable[0]),
+    .lane_released     (lane_released[0]),
+    .rate_clear        (rate_clear[0]),
+    .phy_rate_ack      (phy_rate_ack[0]),
+    .phy_rate          (phy_rate[0]),
+    .rate_settled      (rate_settled[0]),
+    .rate_pending      (rate_pending[0]),
+    .rate_error        (rate_error[0]),
+    .rate_ack_sync     (rate_ack_sync[0]),
     .push              (push[0]),
     .push_data         (push_data),
     .push_ready        (push_ready[0]),
@@ -219,6 +274,8 @@ module dmt_dsp (
 
   lane_port u_port_1 (
     .fab_clk           (fabric_clk),
+    .fab_rst           (fab_rst),
+    .phy_rst           (phy_rst),
     .port_rst          (port_rst[1]),
     .pll_a             (pll_a),
     .pll_b             (pll_b),
@@ -227,6 +284,14 @@ module dmt_dsp (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .lane_enable       (lane_enable[1]),
+    .lane_released     (lane_released[1]),
+    .rate_clear        (rate_clear[1]),
+    .phy_rate_ack      (phy_rate_ack[1]),
+    .phy_rate          (phy_rate[1]),
+    .rate_settled      (rate_settled[1]),
+    .rate_pending      (rate_pending[1]),
+    .rate_error        (rate_error[1]),
+    .rate_ack_sync     (rate_ack_sync[1]),
     .push              (push[1]),
     .push_data         (push_data),
     .push_ready        (push_ready[1]),
@@ -261,6 +326,8 @@ module dmt_dsp (
 
   lane_port u_port_2 (
     .fab_clk           (fabric_clk),
+    .fab_rst           (fab_rst),
+    .phy_rst           (phy_rst),
     .port_rst          (port_rst[2]),
     .pll_a             (pll_a),
     .pll_b             (pll_b),
@@ -269,6 +336,14 @@ module dmt_dsp (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .lane_enable       (lane_enable[2]),
+    .lane_released     (lane_released[2]),
+    .rate_clear        (rate_clear[2]),
+    .phy_rate_ack      (phy_rate_ack[2]),
+    .phy_rate          (phy_rate[2]),
+    .rate_settled      (rate_settled[2]),
+    .rate_pending      (rate_pending[2]),
+    .rate_error        (rate_error[2]),
+    .rate_ack_sync     (rate_ack_sync[2]),
     .push              (push[2]),
     .push_data         (push_data),
     .push_ready        (push_ready[2]),
@@ -303,6 +378,8 @@ module dmt_dsp (
 
   lane_port u_port_3 (
     .fab_clk           (fabric_clk),
+    .fab_rst           (fab_rst),
+    .phy_rst           (phy_rst),
     .port_rst          (port_rst[3]),
     .pll_a             (pll_a),
     .pll_b             (pll_b),
@@ -311,6 +388,14 @@ module dmt_dsp (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .lane_enable       (lane_enable[3]),
+    .lane_released     (lane_released[3]),
+    .rate_clear        (rate_clear[3]),
+    .phy_rate_ack      (phy_rate_ack[3]),
+    .phy_rate          (phy_rate[3]),
+    .rate_settled      (rate_settled[3]),
+    .rate_pending      (rate_pending[3]),
+    .rate_error        (rate_error[3]),
+    .rate_ack_sync     (rate_ack_sync[3]),
     .push              (push[3]),
     .push_data         (push_data),
     .push_ready        (push_ready[3]),
@@ -345,6 +430,8 @@ module dmt_dsp (
 
   lane_port u_port_4 (
     .fab_clk           (fabric_clk),
+    .fab_rst           (fab_rst),
+    .phy_rst           (phy_rst),
     .port_rst          (port_rst[4]),
     .pll_a             (pll_a),
     .pll_b             (pll_b),
@@ -353,6 +440,14 @@ module dmt_dsp (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .lane_enable       (lane_enable[4]),
+    .lane_released     (lane_released[4]),
+    .rate_clear        (rate_clear[4]),
+    .phy_rate_ack      (phy_rate_ack[4]),
+    .phy_rate          (phy_rate[4]),
+    .rate_settled      (rate_settled[4]),
+    .rate_pending      (rate_pending[4]),
+    .rate_error        (rate_error[4]),
+    .rate_ack_sync     (rate_ack_sync[4]),
     .push              (push[4]),
     .push_data         (push_data),
     .push_ready        (push_ready[4]),
@@ -387,6 +482,8 @@ module dmt_dsp (
 
   lane_port u_port_5 (
     .fab_clk           (fabric_clk),
+    .fab_rst           (fab_rst),
+    .phy_rst           (phy_rst),
     .port_rst          (port_rst[5]),
     .pll_a             (pll_a),
     .pll_b             (pll_b),
@@ -395,6 +492,14 @@ module dmt_dsp (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .lane_enable       (lane_enable[5]),
+    .lane_released     (lane_released[5]),
+    .rate_clear        (rate_clear[5]),
+    .phy_rate_ack      (phy_rate_ack[5]),
+    .phy_rate          (phy_rate[5]),
+    .rate_settled      (rate_settled[5]),
+    .rate_pending      (rate_pending[5]),
+    .rate_error        (rate_error[5]),
+    .rate_ack_sync     (rate_ack_sync[5]),
     .push              (push[5]),
     .push_data         (push_data),
     .push_ready        (push_ready[5]),
@@ -429,6 +534,8 @@ module dmt_dsp (
 
   lane_port u_port_6 (
     .fab_clk           (fabric_clk),
+    .fab_rst           (fab_rst),
+    .phy_rst           (phy_rst),
     .port_rst          (port_rst[6]),
     .pll_a             (pll_a),
     .pll_b             (pll_b),
@@ -437,6 +544,14 @@ module dmt_dsp (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .lane_enable       (lane_enable[6]),
+    .lane_released     (lane_released[6]),
+    .rate_clear        (rate_clear[6]),
+    .phy_rate_ack      (phy_rate_ack[6]),
+    .phy_rate          (phy_rate[6]),
+    .rate_settled      (rate_settled[6]),
+    .rate_pending      (rate_pending[6]),
+    .rate_error        (rate_error[6]),
+    .rate_ack_sync     (rate_ack_sync[6]),
     .push              (push[6]),
     .push_data         (push_data),
     .push_ready        (push_ready[6]),
@@ -471,6 +586,8 @@ module dmt_dsp (
 
   lane_port u_port_7 (
     .fab_clk           (fabric_clk),
+    .fab_rst           (fab_rst),
+    .phy_rst           (phy_rst),
     .port_rst          (port_rst[7]),
     .pll_a             (pll_a),
     .pll_b             (pll_b),
@@ -479,6 +596,14 @@ module dmt_dsp (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .lane_enable       (lane_enable[7]),
+    .lane_released     (lane_released[7]),
+    .rate_clear        (rate_clear[7]),
+    .phy_rate_ack      (phy_rate_ack[7]),
+    .phy_rate          (phy_rate[7]),
+    .rate_settled      (rate_settled[7]),
+    .rate_pending      (rate_pending[7]),
+    .rate_error        (rate_error[7]),
+    .rate_ack_sync     (rate_ack_sync[7]),
     .push              (push[7]),
     .push_data         (push_data),
     .push_ready        (push_ready[7]),
@@ -518,6 +643,7 @@ module dmt_dsp (
     .dac_data       (dac_data_0),
     .adc_data       (adc_data_0),
     .rate_sel       (rate_sel[0]),
+    .rate_ack       (phy_rate_ack[0]),
     .txm_ren        (txm_ren[0]),
     .txm_raddr      (txm_raddr[0]),
     .txm_rdata      (txm_rdata[0]),
@@ -553,6 +679,7 @@ module dmt_dsp (
     .dac_data       (dac_data_1),
     .adc_data       (adc_data_1),
     .rate_sel       (rate_sel[1]),
+    .rate_ack       (phy_rate_ack[1]),
     .txm_ren        (txm_ren[1]),
     .txm_raddr      (txm_raddr[1]),
     .txm_rdata      (txm_rdata[1]),
@@ -588,6 +715,7 @@ module dmt_dsp (
     .dac_data       (dac_data_2),
     .adc_data       (adc_data_2),
     .rate_sel       (rate_sel[2]),
+    .rate_ack       (phy_rate_ack[2]),
     .txm_ren        (txm_ren[2]),
     .txm_raddr      (txm_raddr[2]),
     .txm_rdata      (txm_rdata[2]),
@@ -623,6 +751,7 @@ module dmt_dsp (
     .dac_data       (dac_data_3),
     .adc_data       (adc_data_3),
     .rate_sel       (rate_sel[3]),
+    .rate_ack       (phy_rate_ack[3]),
     .txm_ren        (txm_ren[3]),
     .txm_raddr      (txm_raddr[3]),
     .txm_rdata      (txm_rdata[3]),
@@ -658,6 +787,7 @@ module dmt_dsp (
     .dac_data       (dac_data_4),
     .adc_data       (adc_data_4),
     .rate_sel       (rate_sel[4]),
+    .rate_ack       (phy_rate_ack[4]),
     .txm_ren        (txm_ren[4]),
     .txm_raddr      (txm_raddr[4]),
     .txm_rdata      (txm_rdata[4]),
@@ -693,6 +823,7 @@ module dmt_dsp (
     .dac_data       (dac_data_5),
     .adc_data       (adc_data_5),
     .rate_sel       (rate_sel[5]),
+    .rate_ack       (phy_rate_ack[5]),
     .txm_ren        (txm_ren[5]),
     .txm_raddr      (txm_raddr[5]),
     .txm_rdata      (txm_rdata[5]),
@@ -728,6 +859,7 @@ module dmt_dsp (
     .dac_data       (dac_data_6),
     .adc_data       (adc_data_6),
     .rate_sel       (rate_sel[6]),
+    .rate_ack       (phy_rate_ack[6]),
     .txm_ren        (txm_ren[6]),
     .txm_raddr      (txm_raddr[6]),
     .txm_rdata      (txm_rdata[6]),
@@ -763,6 +895,7 @@ module dmt_dsp (
     .dac_data       (dac_data_7),
     .adc_data       (adc_data_7),
     .rate_sel       (rate_sel[7]),
+    .rate_ack       (phy_rate_ack[7]),
     .txm_ren        (txm_ren[7]),
     .txm_raddr      (txm_raddr[7]),
     .txm_rdata      (txm_rdata[7]),

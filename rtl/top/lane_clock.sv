@@ -13,8 +13,9 @@ module lane_clock (
   // - a leg opens at its own edge after its view of the other leg's open flop has been
   //   closed for two edges, more than 444 ps after the other leg's last pulse ended
   // - both legs want to open only while their views of rate_sel differ, and rate_sel is
-  //   a flop of the lane clock that lane_ctrl holds through a switch, changing at most
-  //   once while one leg is open
+  //   the fab_clk flop clock_rate of phy_rate_ctrl, which changes at most once in 16
+  //   fab_clk cycles, longer than a handover of the legs takes, so at most once while
+  //   one leg is open
   // - the rate view takes three stages against two for the open view, and the waiting
   //   leg sees the other leg open no later than the new rate, even for a change on the
   //   first edge after a leg opens

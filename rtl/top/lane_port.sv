@@ -1,5 +1,7 @@
 module lane_port (
   input  logic        fab_clk,
+  input  logic        fab_rst,
+  input  logic        phy_rst,
   input  logic        port_rst,
   input  logic        pll_a,
   input  logic        pll_b,
@@ -8,6 +10,14 @@ module lane_port (
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        lane_enable,
+  input  logic        lane_released,
+  input  logic        rate_clear,
+  input  logic        phy_rate_ack,
+  output logic        phy_rate,
+  output logic        rate_settled,
+  output logic        rate_pending,
+  output logic        rate_error,
+  output logic        rate_ack_sync,
   input  logic        push,
   input  logic [63:0] push_data,
   output logic        push_ready,
@@ -40,6 +50,7 @@ module lane_port (
   input  logic        sts_ready
 );
 
+  logic        clock_rate;
   logic [4:0]  tx_rptr_sync;
   logic [4:0]  rx_wptr_sync;
 
@@ -50,6 +61,23 @@ module lane_port (
   logic [5:0]  rx_raddr;
   logic [63:0] rx_rdata;
 
+  // rate handshake with the phy, and the select of the clock switch
+  phy_rate_ctrl u_phy_rate (
+    .clk          (fab_clk),
+    .fab_rst      (fab_rst),
+    .phy_rst      (phy_rst),
+    .released     (lane_released),
+    .rate_sel     (rate_sel),
+    .rate_ack     (phy_rate_ack),
+    .error_clear  (rate_clear),
+    .request      (phy_rate),
+    .clock_rate   (clock_rate),
+    .settled      (rate_settled),
+    .rate_pending (rate_pending),
+    .rate_error   (rate_error),
+    .ack_sync     (rate_ack_sync)
+  );
+
   lane_clock u_lane_clock (
     .pll_a     (pll_a),
     .pll_b     (pll_b),
@@ -57,7 +85,7 @@ module lane_port (
     .phy_rst_n (phy_rst_n),
     .test_mode (test_mode),
     .run       (lane_enable),
-    .rate_sel  (rate_sel),
+    .rate_sel  (clock_rate),
     .lane_clk  (lane_clk)
   );
 

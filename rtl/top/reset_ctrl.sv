@@ -3,9 +3,13 @@ module reset_ctrl (
   input  logic       fab_rst_n,
   input  logic       phy_rst_n,
   input  logic [7:0] lane_run,
+  input  logic [7:0] lane_error,
+  input  logic [7:0] lane_settled,
   input  logic [7:0] lane_ready,
   output logic       fab_rst,
+  output logic       phy_rst,
   output logic [7:0] lane_rst_n,
+  output logic [7:0] lane_released,
   output logic [7:0] lane_up,
   output logic [7:0] port_rst
 );
@@ -13,6 +17,8 @@ module reset_ctrl (
   localparam int RELEASE_CYCLES = 16;
 
   logic            fab_rst_sync_n;
+  logic            phy_rst_sync_n;
+  logic [7:0]      lane_go;
   logic [7:0]      lane_release;
   logic [7:0][3:0] release_count;
 
@@ -22,20 +28,35 @@ module reset_ctrl (
     .rst_sync_n (fab_rst_sync_n)
   );
 
-  assign fab_rst = !fab_rst_sync_n;
+  reset_sync u_phy_sync (
+    .clk        (clk),
+    .rst_n      (phy_rst_n),
+    .rst_sync_n (phy_rst_sync_n)
+  );
 
-  // A lane's reset is released 16 cycles after its run bit rises, so its clock
-  // has run in reset, and its ready counts only once released. A reset that
-  // is low from power-up has no edge for the synchronizer's clear, and a
-  // simulation from a random start leaves a stopped lane ready without this.
+  assign fab_rst = !fab_rst_sync_n;
+  assign phy_rst = !phy_rst_sync_n;
+
+  // A lane's reset is released once its run bit has been set and its rate
+  // handshake settled for 16 cycles in a row, so its clock has run in reset,
+  // and its ready counts only once released. A reset that is low from power-up
+  // has no edge for the synchronizer's clear, and a simulation from a random
+  // start leaves a stopped lane ready without this. Once released, the lane
+  // stays out of reset through a rate switch, while the handshake is open.
+  assign lane_go = lane_run & ~lane_error;
+
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (!lane_run[lane]) begin
+      if (!lane_go[lane] || phy_rst) begin
         release_count[lane] <= '0;
         lane_release[lane] <= 1'b0;
       end else if (!lane_release[lane]) begin
-        release_count[lane] <= release_count[lane] + 4'd1;
-        lane_release[lane] <= (release_count[lane] == 4'(RELEASE_CYCLES - 1));
+        if (lane_settled[lane]) begin
+          release_count[lane] <= release_count[lane] + 4'd1;
+        end else begin
+          release_count[lane] <= '0;
+        end
+        lane_release[lane] <= lane_settled[lane] && (release_count[lane] == 4'(RELEASE_CYCLES - 1));
       end
     end
   end
@@ -43,6 +64,7 @@ module reset_ctrl (
   // the raw resets assert every lane reset at once and the lane's own synchronizer releases it
   // lane_release is one flop, so no two registers switching together can pulse the reset
   assign lane_rst_n = {8{fab_rst_n & phy_rst_n}} & lane_release;
+  assign lane_released = lane_release;
   assign lane_up = lane_ready & lane_release;
 
   // fabric side of each lane, held until the lane reports ready
