@@ -12,6 +12,7 @@ module scan_dsp_tb;
   logic        scan_clk;
   logic [35:0] scan_in;
   logic [35:0] scan_out;
+  wire  [7:0]  phy_rate;
   bit          passed;
 
   scan_stream #(.CHAINS(36)) u_stream (
@@ -40,6 +41,22 @@ module scan_dsp_tb;
     .adc_data_5    (16'h0),
     .adc_data_6    (16'h0),
     .adc_data_7    (16'h0),
+    .phy_rate_0    (phy_rate[0]),
+    .phy_rate_1    (phy_rate[1]),
+    .phy_rate_2    (phy_rate[2]),
+    .phy_rate_3    (phy_rate[3]),
+    .phy_rate_4    (phy_rate[4]),
+    .phy_rate_5    (phy_rate[5]),
+    .phy_rate_6    (phy_rate[6]),
+    .phy_rate_7    (phy_rate[7]),
+    .phy_rate_ack_0 (phy_rate[0]),
+    .phy_rate_ack_1 (phy_rate[1]),
+    .phy_rate_ack_2 (phy_rate[2]),
+    .phy_rate_ack_3 (phy_rate[3]),
+    .phy_rate_ack_4 (phy_rate[4]),
+    .phy_rate_ack_5 (phy_rate[5]),
+    .phy_rate_ack_6 (phy_rate[6]),
+    .phy_rate_ack_7 (phy_rate[7]),
     .fab_clk       (1'b0),
     .fab_rst_n     (fab_rst_n),
     .s_axis_tdata  (64'h0),

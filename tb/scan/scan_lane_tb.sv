@@ -6,6 +6,7 @@ module scan_lane_tb;
   logic        scan_clk;
   logic [3:0]  scan_in;
   logic [3:0]  scan_out;
+  wire         rate_sel;
   logic        test_mode = 1'b1;
   logic        scan_en = 1'b1;
   bit          passed;
@@ -22,7 +23,8 @@ module scan_lane_tb;
     .lane_rst_n     (1'b0),
     .dac_data       (),
     .adc_data       (16'h0),
-    .rate_sel       (),
+    .rate_sel       (rate_sel),
+    .rate_ack       (rate_sel),
     .txm_ren        (),
     .txm_raddr      (),
     .txm_rdata      (64'h0),

@@ -41,6 +41,11 @@ module xreset_dsp (
   wire irq;
 
   wire [15:0] dac_data [LANES];
+  wire [LANES-1:0] phy_rate;
+  wire [LANES-1:0] phy_rate_ack;
+
+  // the phy's converters follow each rate request a few nanoseconds later
+  assign #5.0 phy_rate_ack = phy_rate;
 
   dmt_dsp dut (
     .pll_a         (pll_a),
@@ -62,6 +67,22 @@ module xreset_dsp (
     .adc_data_5    (dac_data[5]),
     .adc_data_6    (dac_data[6]),
     .adc_data_7    (dac_data[7]),
+    .phy_rate_0    (phy_rate[0]),
+    .phy_rate_1    (phy_rate[1]),
+    .phy_rate_2    (phy_rate[2]),
+    .phy_rate_3    (phy_rate[3]),
+    .phy_rate_4    (phy_rate[4]),
+    .phy_rate_5    (phy_rate[5]),
+    .phy_rate_6    (phy_rate[6]),
+    .phy_rate_7    (phy_rate[7]),
+    .phy_rate_ack_0 (phy_rate_ack[0]),
+    .phy_rate_ack_1 (phy_rate_ack[1]),
+    .phy_rate_ack_2 (phy_rate_ack[2]),
+    .phy_rate_ack_3 (phy_rate_ack[3]),
+    .phy_rate_ack_4 (phy_rate_ack[4]),
+    .phy_rate_ack_5 (phy_rate_ack[5]),
+    .phy_rate_ack_6 (phy_rate_ack[6]),
+    .phy_rate_ack_7 (phy_rate_ack[7]),
     .fab_clk       (fab_clk),
     .fab_rst_n     (fab_rst_n),
     .s_axis_tdata  (s_axis_tdata),

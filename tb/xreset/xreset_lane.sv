@@ -36,6 +36,7 @@ module xreset_lane (
     .dac_data       (dac_data),
     .adc_data       (adc_data),
     .rate_sel       (rate_sel),
+    .rate_ack       (rate_sel),
     .txm_ren        (txm_ren),
     .txm_raddr      (txm_raddr),
     .txm_rdata      (64'd0),
