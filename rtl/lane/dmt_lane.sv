@@ -7,6 +7,7 @@ module dmt_lane
   output logic [15:0] dac_data,
   input  logic [15:0] adc_data,
   output logic        rate_sel,
+  input  logic        rate_ack,
 
   output logic        txm_ren,
   output logic [5:0]  txm_raddr,
@@ -96,6 +97,7 @@ module dmt_lane
     .tx_symbol_start  (tx_symbol_start),
     .tx_send_training (tx_send_training),
     .rate_sel         (rate_sel),
+    .rate_ack         (rate_ack),
     .rx_restart       (rx_restart),
     .rx_locked        (rx_locked),
     .rx_trained       (rx_trained),

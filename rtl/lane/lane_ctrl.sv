@@ -13,6 +13,7 @@ module lane_ctrl
   input  logic       tx_symbol_start,
   output logic       tx_send_training,
   output logic       rate_sel,
+  input  logic       rate_ack,
   output logic       rx_restart,
   input  logic       rx_locked,
   input  logic       rx_trained,
@@ -37,6 +38,8 @@ module lane_ctrl
   logic          rate_request;
   logic          restart_level;
   logic          train_level;
+  logic          ack_level;
+  logic          ack_match;
   logic          restart_seen;
   switch_state_t state;
   logic [3:0]    guard_left;
@@ -45,6 +48,7 @@ module lane_ctrl
   logic          switch_training;
   logic          busy;
   logic          switch_done;
+  logic          switch_settling;
 
   // reset release, then 20 cycles of hold after the synchronizer's two
   reset_sync u_reset_sync (
@@ -67,25 +71,28 @@ module lane_ctrl
   assign sts_ready = rst_sync_n && hold_done;
   assign rst = !sts_ready;
 
-  // fabric controls
+  // fabric controls and the PHY's rate acknowledge
   sync_2ff #(
-    .BITS (3)
+    .BITS (4)
   ) u_ctl_sync (
     .clk (clk),
-    .d   ({ctl_rate, ctl_rx_restart, ctl_tx_train}),
-    .q   ({rate_request, restart_level, train_level})
+    .d   ({ctl_rate, ctl_rx_restart, ctl_tx_train, rate_ack}),
+    .q   ({rate_request, restart_level, train_level, ack_level})
   );
+
+  assign ack_match = (ack_level == rate_sel);
 
   always_ff @(posedge clk) begin
     restart_seen <= restart_level;
   end
 
   // rate switch. GUARD counts cfg_guard symbol starts and changes rate_sel at
-  // the next one, whose symbol is also training. SWITCH then waits 32 cycles
-  // and restarts the receiver. rate_sel returns to pll_a on every reset, so a
-  // lane that leaves reset with ctl_rate high switches at once.
+  // the next one, whose symbol is also training. SWITCH then waits at least
+  // 32 cycles and until the acknowledge matches, and restarts the receiver.
+  // rate_sel returns to pll_a on every reset, so a lane that leaves reset
+  // with ctl_rate high switches at once.
   assign busy = (state != RUN) || switch_training;
-  assign switch_done = (state == SWITCH) && (switch_count == 5'(SWITCH_CYCLES - 1));
+  assign switch_done = (state == SWITCH) && (switch_count == 5'(SWITCH_CYCLES - 1)) && ack_match;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,7 +120,9 @@ module lane_ctrl
           end
         end
         default: begin
-          switch_count <= switch_count + 5'd1;
+          if (switch_count != 5'(SWITCH_CYCLES - 1)) begin
+            switch_count <= switch_count + 5'd1;
+          end
           if (switch_done) begin
             state <= RUN;
           end
@@ -122,8 +131,9 @@ module lane_ctrl
     end
   end
 
-  // training count, loaded after every reset and every switch. busy stays up
-  // until the first symbol start after the last of these training symbols.
+  // training count, loaded after every reset and every switch. It waits while
+  // the acknowledge differs, and busy stays up until the first symbol start
+  // after the last of these training symbols.
   always_ff @(posedge clk) begin
     if (rst) begin
       train_left <= cfg_tx_train;
@@ -131,7 +141,7 @@ module lane_ctrl
     end else if (switch_done) begin
       train_left <= cfg_tx_train;
       switch_training <= 1'b1;
-    end else if (tx_symbol_start && state == RUN) begin
+    end else if (tx_symbol_start && state == RUN && ack_match) begin
       if (train_left != '0) begin
         train_left <= train_left - 8'd1;
       end else begin
@@ -140,14 +150,19 @@ module lane_ctrl
     end
   end
 
-  assign tx_send_training = (state != RUN) || (train_left != '0) || train_level;
+  assign tx_send_training = (state != RUN) || (train_left != '0) || train_level || !ack_match;
 
-  // restart pulse on each toggle of ctl_rx_restart and at the end of a switch
+  // Restart pulse on each toggle of ctl_rx_restart and at the end of a
+  // switch, held while the acknowledge differs. The hold waits out the first
+  // 32 cycles of a switch, because the guard symbols count on the receiver
+  // to store the far end's last data symbol within them.
+  assign switch_settling = (state == SWITCH) && (switch_count != 5'(SWITCH_CYCLES - 1));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rx_restart <= 1'b0;
     end else begin
-      rx_restart <= (restart_level != restart_seen) || switch_done;
+      rx_restart <= (restart_level != restart_seen) || switch_done || (!ack_match && !switch_settling);
     end
   end
 
