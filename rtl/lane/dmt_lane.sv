@@ -55,10 +55,10 @@ module dmt_lane
   logic                    slots_ready;
   logic signed [WIDTH-1:0] slot_re [SLOTS];
   logic signed [WIDTH-1:0] slot_im [SLOTS];
-  logic                    marker_negative;
+  logic [1:0]              marker_phase;
   logic signed [WIDTH-1:0] tone_re [2:13];
   logic signed [WIDTH-1:0] tone_im [2:13];
-  logic                    bin14_negative;
+  logic [1:0]              bin14_phase;
   logic                    map_start;
   logic                    freq_valid;
   logic signed [WIDTH-1:0] freq_re;
@@ -120,7 +120,7 @@ module dmt_lane
     .slots_ready      (slots_ready),
     .slot_re          (slot_re),
     .slot_im          (slot_im),
-    .marker_negative  (marker_negative)
+    .marker_phase     (marker_phase)
   );
 
   spreader u_spreader (
@@ -129,10 +129,10 @@ module dmt_lane
     .slots_ready     (slots_ready),
     .slot_re         (slot_re),
     .slot_im         (slot_im),
-    .marker_negative (marker_negative),
+    .marker_phase    (marker_phase),
     .bin_re          (tone_re),
     .bin_im          (tone_im),
-    .bin14_negative  (bin14_negative),
+    .bin14_phase     (bin14_phase),
     .map_start       (map_start)
   );
 
@@ -141,7 +141,7 @@ module dmt_lane
     .rst            (rst),
     .bin_re         (tone_re),
     .bin_im         (tone_im),
-    .bin14_negative (bin14_negative),
+    .bin14_phase    (bin14_phase),
     .map_start      (map_start),
     .freq_valid     (freq_valid),
     .freq_re        (freq_re),

@@ -36,7 +36,10 @@ module equalizer
   // its product is out at k + VALUE, its update enters at k + UPDATE and is
   // written at the end of k + WRITE
   localparam int READ = 1;
-  localparam int FLAG = 2;
+  localparam int ROTATE = 1;
+  localparam int SIGN = 2;
+  localparam int FLAG = 3;
+  localparam int COUNT = 4;
   localparam int VALUE = 5;
   localparam int LOW_SLICE = 18;
   localparam int HIGH_SLICE = 19;
@@ -100,23 +103,39 @@ module equalizer
     end
   end
 
-  // training count
+  // training count, on symbols decided as training
 
   logic [7:0] train_count;
   logic training_left;
+  logic symbol_training;
 
   assign training_left = train_count < cfg_rx_train;
 
   always_ff @(posedge clk) begin
     if (flush) begin
       train_count <= '0;
-    end else if (marker_start && training_left) begin
+    end else if (token[COUNT] && symbol_training && training_left) begin
       train_count <= train_count + 8'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     rx_trained <= ~flush & ~training_left;
+  end
+
+  // Training decisions adapt until the receiver is trained and data decisions
+  // after. The choice is made against the count before the symbol's own step
+  // and held from UPDATE through the symbol's writes.
+  logic adapt_decided;
+  logic adapt;
+
+  always_ff @(posedge clk) begin
+    if (token[COUNT]) begin
+      adapt_decided <= (symbol_training == training_left);
+    end
+    if (token[UPDATE]) begin
+      adapt <= adapt_decided;
+    end
   end
 
   // coefficient file
@@ -138,7 +157,7 @@ module equalizer
       if (rst) begin
         coef_re[k] <= UNITY;
         coef_im[k] <= '0;
-      end else if (write_select[k]) begin
+      end else if (write_select[k] && adapt) begin
         coef_re[k] <= next_re;
         coef_im[k] <= next_im;
       end
@@ -252,15 +271,16 @@ module equalizer
 
   logic [11:0][W-3:0] decision_re;
   logic [11:0][W-3:0] decision_im;
-  logic symbol_training;
+  logic [1:0] symbol_code;
 
   slicer u_slicer (
     .clk             (clk),
     .clear           (flush),
     .marker_start    (marker_start),
+    .marker_rotate   (token[ROTATE]),
     .marker_re       (bin_re),
     .marker_im       (bin_im),
-    .training_left   (training_left),
+    .sign_load       (token[SIGN]),
     .flag_load       (token[FLAG]),
     .low_load        (token[LOW_SLICE]),
     .high_load       (token[HIGH_SLICE]),
@@ -271,6 +291,7 @@ module equalizer
     .high_slot_im    (high_slot_im),
     .decision_re     (decision_re),
     .decision_im     (decision_im),
+    .symbol_code     (symbol_code),
     .symbol_training (symbol_training)
   );
 
@@ -295,7 +316,8 @@ module equalizer
     .clk             (clk),
     .rst             (rst),
     .store_start     (token[STORE]),
-    .symbol_training (symbol_training),
+    .rx_trained      (rx_trained),
+    .symbol_code     (symbol_code),
     .decision_re     (decision_re),
     .decision_im     (decision_im),
     .rx_rptr         (rx_rptr),

@@ -5,7 +5,7 @@ module herm_map
   input  logic                    rst,
   input  logic signed [WIDTH-1:0] bin_re [2:13],
   input  logic signed [WIDTH-1:0] bin_im [2:13],
-  input  logic                    bin14_negative,
+  input  logic [1:0]              bin14_phase,
   input  logic                    map_start,
   output logic                    freq_valid,
   output logic signed [WIDTH-1:0] freq_re,
@@ -32,6 +32,7 @@ module herm_map
   logic [3:0]                     pair;
   logic [4:0]                     mirror;
   logic signed [WIDTH-1:0]        bin14_re;
+  logic signed [WIDTH-1:0]        bin14_im;
   logic signed [WIDTH-1:0]        lookup_near_re;
   logic signed [WIDTH-1:0]        lookup_near_im;
   logic signed [WIDTH-1:0]        lookup_far_re;
@@ -70,7 +71,28 @@ module herm_map
 
   // bins k and 16 - k, zero outside bins 2 to 14
   assign mirror = 5'd16 - 5'(pair);
-  assign bin14_re = bin14_negative ? -MARKER : MARKER;
+
+  // marker j**q
+  always_comb begin
+    case (bin14_phase)
+      2'd0: begin
+        bin14_re = MARKER;
+        bin14_im = '0;
+      end
+      2'd1: begin
+        bin14_re = '0;
+        bin14_im = MARKER;
+      end
+      2'd2: begin
+        bin14_re = -MARKER;
+        bin14_im = '0;
+      end
+      default: begin
+        bin14_re = '0;
+        bin14_im = -MARKER;
+      end
+    endcase
+  end
 
   always_comb begin
     lookup_near_re = '0;
@@ -83,6 +105,7 @@ module herm_map
     end
     if (pair == 4'd14) begin
       lookup_near_re = bin14_re;
+      lookup_near_im = bin14_im;
     end
     if (mirror >= 5'd2 && mirror <= 5'd13) begin
       lookup_far_re = bin_re[mirror];
@@ -90,6 +113,7 @@ module herm_map
     end
     if (mirror == 5'd14) begin
       lookup_far_re = bin14_re;
+      lookup_far_im = bin14_im;
     end
   end
 

@@ -4,7 +4,8 @@ module rx_store
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   store_start,
-  input  logic                   symbol_training,
+  input  logic                   rx_trained,
+  input  logic [1:0]             symbol_code,
   input  logic [11:0][WIDTH-3:0] decision_re,
   input  logic [11:0][WIDTH-3:0] decision_im,
   input  logic [4:0]             rx_rptr,
@@ -45,6 +46,7 @@ module rx_store
   logic [4:0] write_count;
   logic storing;
   logic [1:0] word;
+  logic [1:0] code;
   logic advance;
 
   always_ff @(posedge clk) begin
@@ -54,7 +56,7 @@ module rx_store
       advance <= 1'b0;
     end else begin
       advance <= rxm_wen && (rxm_waddr[1:0] == 2'd3);
-      if (store_start && !symbol_training && !full) begin
+      if (store_start && rx_trained && symbol_code != 2'd2 && !full) begin
         storing <= 1'b1;
       end else if (word == 2'd3) begin
         storing <= 1'b0;
@@ -65,10 +67,18 @@ module rx_store
     end
   end
 
+  // the next symbol's decision replaces symbol_code before the last word
+  always_ff @(posedge clk) begin
+    if (store_start) begin
+      code <= symbol_code;
+    end
+  end
+
   logic [63:0] word_data;
 
   always_comb begin
     word_data = '0;
+    word_data[61:60] = code;
     for (int place = 0; place < 3; place++) begin
       word_data[20*place+:10] = unscale(decision_re[3*word+place]);
       word_data[20*place+10+:10] = unscale(decision_im[3*word+place]);

@@ -4,9 +4,10 @@ module slicer
   input  logic                   clk,
   input  logic                   clear,
   input  logic                   marker_start,
+  input  logic                   marker_rotate,
   input  logic [WIDTH-1:0]       marker_re,
   input  logic [WIDTH-1:0]       marker_im,
-  input  logic                   training_left,
+  input  logic                   sign_load,
   input  logic                   flag_load,
   input  logic                   low_load,
   input  logic                   high_load,
@@ -17,6 +18,7 @@ module slicer
   input  logic [7:0][WIDTH+1:0]  high_slot_im,
   output logic [11:0][WIDTH-3:0] decision_re,
   output logic [11:0][WIDTH-3:0] decision_im,
+  output logic [1:0]             symbol_code,
   output logic                   symbol_training
 );
 
@@ -24,6 +26,8 @@ module slicer
   localparam int LOW = WIDTH / 2;
   localparam int HIGH = WIDTH - LOW;
   localparam int MW = 2 * WIDTH + 2;
+  localparam int LW = WIDTH + LOW + 1;
+  localparam int HW = WIDTH + HIGH + 1;
   localparam int TRAINING = 90;
 
   // every level and training point lies within 112 in 10-bit units, so a
@@ -107,13 +111,12 @@ module slicer
     return TRAINING_IMAGINARY[slot] ? decide(TRAINING) : '0;
   endfunction
 
-  // marker: training when Re(Y14[n] conj(Y14[n-1])) < 0
+  // marker code from d = Y14[n] conj(Y14[n-1])
 
   logic signed [W-1:0] current_re;
   logic signed [W-1:0] current_im;
-  logic signed [W-1:0] previous_re;
-  logic signed [W-1:0] previous_im;
-  logic forced;
+  logic signed [W:0] turned_re;
+  logic signed [W:0] turned_im;
 
   // clearing the newest bin makes the first symbol after a flush compare
   // against zero, which decides data
@@ -127,43 +130,56 @@ module slicer
     end
   end
 
+  // The previous bin is kept turned by 1 + j, so that the real part of the
+  // product is a = Re d + Im d. Turned by -j in the next cycle, the same
+  // product gives b = Re d - Im d, and one set of multipliers serves both.
   always_ff @(posedge clk) begin
     if (marker_start) begin
-      previous_re <= current_re;
-      previous_im <= current_im;
-      forced <= training_left;
+      turned_re <= (W + 1)'(current_re) - (W + 1)'(current_im);
+      turned_im <= (W + 1)'(current_re) + (W + 1)'(current_im);
+    end else if (marker_rotate) begin
+      turned_re <= turned_im;
+      turned_im <= -turned_re;
     end
   end
 
-  logic signed [LOW:0] previous_re_low;
-  logic signed [LOW:0] previous_im_low;
-  logic signed [HIGH-1:0] previous_re_high;
-  logic signed [HIGH-1:0] previous_im_high;
-  logic signed [MW-1:0] rr_low;
-  logic signed [MW-1:0] rr_high;
-  logic signed [MW-1:0] ii_low;
-  logic signed [MW-1:0] ii_high;
+  logic signed [LOW:0] turned_re_low;
+  logic signed [LOW:0] turned_im_low;
+  logic signed [HIGH:0] turned_re_high;
+  logic signed [HIGH:0] turned_im_high;
+  logic signed [LW-1:0] rr_low;
+  logic signed [HW-1:0] rr_high;
+  logic signed [LW-1:0] ii_low;
+  logic signed [HW-1:0] ii_high;
   logic signed [MW-1:0] marker_sum;
 
-  assign previous_re_low = $signed({1'b0, previous_re[LOW-1:0]});
-  assign previous_im_low = $signed({1'b0, previous_im[LOW-1:0]});
-  assign previous_re_high = previous_re[W-1:LOW];
-  assign previous_im_high = previous_im[W-1:LOW];
+  assign turned_re_low = $signed({1'b0, turned_re[LOW-1:0]});
+  assign turned_im_low = $signed({1'b0, turned_im[LOW-1:0]});
+  assign turned_re_high = turned_re[W:LOW];
+  assign turned_im_high = turned_im[W:LOW];
 
   always_ff @(posedge clk) begin
-    rr_low <= current_re * previous_re_low;
-    rr_high <= current_re * previous_re_high;
-    ii_low <= current_im * previous_im_low;
-    ii_high <= current_im * previous_im_high;
+    rr_low <= current_re * turned_re_low;
+    rr_high <= current_re * turned_re_high;
+    ii_low <= current_im * turned_im_low;
+    ii_high <= current_im * turned_im_high;
   end
 
-  assign marker_sum = rr_low + ii_low + ((rr_high + ii_high) <<< LOW);
+  assign marker_sum = MW'(rr_low) + MW'(ii_low) + ((MW'(rr_high) + MW'(ii_high)) <<< LOW);
+
+  // code 0 to 3 by the signs of a and b, a value of 0 counting as positive
+  logic a_negative;
 
   always_ff @(posedge clk) begin
+    if (sign_load) begin
+      a_negative <= marker_sum[MW-1];
+    end
     if (flag_load) begin
-      symbol_training <= forced | marker_sum[MW-1];
+      symbol_code <= {a_negative, a_negative ^ marker_sum[MW-1]};
     end
   end
+
+  assign symbol_training = (symbol_code == 2'd2);
 
   // decisions
 

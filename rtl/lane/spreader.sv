@@ -6,10 +6,10 @@ module spreader
   input  logic                    slots_ready,
   input  logic signed [WIDTH-1:0] slot_re [SLOTS],
   input  logic signed [WIDTH-1:0] slot_im [SLOTS],
-  input  logic                    marker_negative,
+  input  logic [1:0]              marker_phase,
   output logic signed [WIDTH-1:0] bin_re [2:13],
   output logic signed [WIDTH-1:0] bin_im [2:13],
-  output logic                    bin14_negative,
+  output logic [1:0]              bin14_phase,
   output logic                    map_start
 );
 
@@ -36,7 +36,7 @@ module spreader
   logic                    next_rotor;
   logic [1:0]              next_source;
   logic [1:0]              next_tone;
-  logic                    held_marker;
+  logic [1:0]              held_marker;
   logic signed [WIDTH:0]   even_re [4];
   logic signed [WIDTH:0]   even_im [4];
   logic signed [WIDTH:0]   first_re;
@@ -204,7 +204,7 @@ module spreader
       rotor_im[0] <= slot_im[5] - slot_im[9];
       rotor_re[1] <= slot_re[11] - slot_re[7];
       rotor_im[1] <= slot_im[11] - slot_im[7];
-      held_marker <= marker_negative;
+      held_marker <= marker_phase;
     end
   end
 
@@ -382,7 +382,7 @@ module spreader
       bin_re[product_index] <= saturate(product_re);
       bin_im[product_index] <= saturate(product_im);
       if (product_index == 4'd2) begin
-        bin14_negative <= held_marker;
+        bin14_phase <= held_marker;
       end
     end
   end

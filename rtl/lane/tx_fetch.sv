@@ -13,7 +13,7 @@ module tx_fetch
   output logic                    slots_ready,
   output logic signed [WIDTH-1:0] slot_re [SLOTS],
   output logic signed [WIDTH-1:0] slot_im [SLOTS],
-  output logic                    marker_negative
+  output logic [1:0]              marker_phase
 );
 
   // training points as FIFO words
@@ -68,16 +68,12 @@ module tx_fetch
 
   assign tx_symbol_start = (phase == 5'd0);
 
-  // data or training, and the marker
+  // data or training
   always_ff @(posedge clk) begin
     if (rst) begin
       data_symbol <= 1'b0;
-      marker_negative <= 1'b0;
     end else if (tx_symbol_start) begin
       data_symbol <= send_data;
-      if (!send_data) begin
-        marker_negative <= !marker_negative;
-      end
     end
   end
 
@@ -114,6 +110,16 @@ module tx_fetch
       if (phase == 5'(w + 2)) begin
         words[w] <= data_symbol ? txm_rdata[59:0] : training_word(w);
       end
+    end
+  end
+
+  // The marker phase steps by the code as word 0 arrives in phase 2. The
+  // spreader takes it with the slots in phase 6, so it is stable by then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      marker_phase <= '0;
+    end else if (phase == 5'd2) begin
+      marker_phase <= marker_phase + (data_symbol ? txm_rdata[61:60] : 2'd2);
     end
   end
 
