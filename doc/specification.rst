@@ -397,7 +397,11 @@ receiver restarted. After every lane reset the transmitter sends ``tx_train``
 training symbols and the receiver acquires. While ``rate_ack`` differs from
 ``rate_sel`` the transmitter sends training symbols without counting them
 and the receiver is held at the start of acquisition, so neither training
-count starts before the PHY's converters run on the lane's rate.
+count starts before the PHY's converters run on the lane's rate. In a switch
+the receiver is held only after the first 32 cycles, so that it can still
+store the far end's last data symbols. An acknowledge that is lost in normal
+running has the same effect and reloads no count, and it ends in a rate
+error at the top unless it returns.
 
 The receiver is restarted at least ``18 (guard + 1) + 33`` cycles after the
 last data symbol starts, and it must have stored the last data symbol of the
@@ -408,7 +412,10 @@ timing.
 
 Once its timing is acquired, the receiver counts the symbols that it decides
 as training. It is trained (``rx_trained``) when ``rx_train`` of them have
-been seen, and only then stores data symbols. Until then it waits for
+been seen, and only then stores data symbols. The symbol that completes the
+count still adapts as training. ``rx_train`` must be at least 1, because a
+receiver trained at once would store the first symbol after acquisition,
+which is decided against a zero bin 14. Until then it waits for
 training (``rx_locked`` high and ``rx_trained`` low), and symbols decided as
 data are neither stored nor used to adapt. A receiver whose end alone was
 reset, while the far end goes on sending data, therefore stores nothing and
