@@ -440,7 +440,7 @@ to them are ignored.
      - ``TRAIN``
      - RW
      - 0x0048_2040
-     - bits 7:0 ``tx_train`` count, 15:8 ``rx_train`` count, 19:16 ``guard``, 23:20 ``mu_shift``
+     - bits 7:0 ``tx_train`` count, 15:8 ``rx_train`` count (at least 1), 19:16 ``guard``, 23:20 ``mu_shift``
    * - 0x114 + 0x20 N
      - ``LANE_STATUS``
      - RO
