@@ -331,8 +331,9 @@ The lane's bits are taken from the beats in order, least significant bit
 first. A symbol takes as many bits as the slots of ``TX_BITLOAD`` carry
 (``B`` bits, 2 to 72). Slot 0 takes the first bits. Within a slot the first
 half of its bits select the I level and the second half the Q level. The
-mapper writes a symbol's four words into the TX FIFO only once its gearbox
-holds all ``B`` bits of the symbol. With all slots at 6 bits, 9 beats make
+mapper starts a symbol's four words only once all ``B`` bits of the symbol
+are in its gearbox or in the beat waiting in its head register, so the words
+of one symbol are written 4 or 5 cycles apart. With all slots at 6 bits, 9 beats make
 exactly 8 symbols. Each symbol's code (Specification, Marker and framing)
 goes with its words: the first symbol after reset and every symbol 32
 symbols after the last frame start, or after a padded symbol, is a frame
@@ -504,7 +505,7 @@ training counts and its receiver's acquisition start. The lane's reset is
 released only while the handshake is settled.
 
 If the acknowledge differs from the request for 1024 ``fab_clk`` cycles in a
-row, the lane is in rate error: ``rate_error`` and ``IRQ_STATUS`` bit 16+N
+row, the lane is in rate error, whether it is enabled or not: ``rate_error`` and ``IRQ_STATUS`` bit 16+N
 are set, the lane is held in reset and its clock switch is returned to
 ``pll_a``, and the router takes every host beat for that lane and drops it,
 counting it in ``DROPPED``. The other lanes' beats pass as usual. The error
@@ -520,7 +521,8 @@ Where events meet, the outcome is as follows.
    * - Events in one cycle, or overlapping
      - Outcome
    * - a lane reset, a disable or a rate error while a request is pending
-     - the clock switch returns to ``pll_a`` at once; the pending request
+     - the clock switch returns to ``pll_a`` within 16 ``fab_clk`` cycles
+       (a change of the switch's rate is held for 16 cycles); the pending request
        stays until its acknowledge, then ``phy_rate_N`` returns to 0 and
        waits for its own acknowledge; the lane stays in reset until then
    * - the acknowledge arrives in the cycle in which a lane reset starts
@@ -532,6 +534,8 @@ Where events meet, the outcome is as follows.
      - no error; the count clears
    * - ``LANE_CMD`` bit 1 written while the acknowledge still differs
      - the error clears and the count starts again from 0
+   * - a beat dropped in the cycle in which ``LANE_CMD`` bit 1 clears the error
+     - it is not counted, as ``DROPPED`` clears one cycle after the error
    * - a host beat for the lane when the error is set or cleared
      - a beat at the head of the router is dropped in each cycle in which
        its lane's error stands, including a beat that was waiting there

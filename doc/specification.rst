@@ -480,11 +480,13 @@ pin, the TX SRAM's ``rclk`` and the RX SRAM's ``wclk``.
 The switch selects ``pll_b`` while the flop ``clock_rate`` of the lane's
 phy_rate_ctrl is 1. That flop runs on ``fab_clk``, follows the lane's
 ``rate_sel`` through a synchronizer, and is forced to 0 (``pll_a``) while the
-lane is disabled, held in reset or in rate error, so the fabric can bring a
-lane back to ``pll_a`` when its own clock has stopped. It changes at most
-once in 16 ``fab_clk`` cycles, which gives each handover of the legs (at
-most three cycles of the old leg and four of the new, under 10 ns) time to
-end before the next change.
+lane is disabled, in rate error, or held in reset until its reset is
+released, so the fabric can bring a lane back to ``pll_a`` when its own clock
+has stopped, and a lane stopped on ``pll_b`` does not ask the PHY for it
+again when it is enabled. It changes at most once in 16 ``fab_clk`` cycles,
+which gives each handover of the legs (at most three cycles of the old leg
+and four of the new, under 10 ns) time to end before the next change. The
+fabric and PHY resets cut that hold short, since they also close the legs.
 
 PHY rate handshake
 ------------------
