@@ -113,7 +113,7 @@ if {![info exists ::env(SDC_VIEWS)]} {
   }
 }
 set_load [expr {$mode eq "shift" ? 10 : 5}] [get_ports dac_data_*]
-set_load 10 [get_ports {s_axis_tready m_axis_t* ahb_hrdata* ahb_hreadyout ahb_hresp irq scan_out*}]
+set_load 10 [get_ports {s_axis_tready m_axis_t* ahb_hrdata* ahb_hreadyout ahb_hresp irq phy_rate_? scan_out*}]
 
 # The converters count from the PLL pin in full and reduced. Every other
 # port, and the converters in shift, where every data port has a fifth of the
@@ -224,6 +224,23 @@ set_input_delay -clock $fabric 0 [get_ports {fab_rst_n phy_rst_n}]
 # reset synchronizers. The bound keeps their trees within one lane period.
 set_max_delay 800 -ignore_clock_latency -from [get_ports {fab_rst_n phy_rst_n}]
 set_false_path -hold -from [get_ports {fab_rst_n phy_rst_n}]
+
+# PHY rate handshake: the delays only give each port a clock
+set rate_requests [get_ports phy_rate_?]
+set rate_acks [get_ports phy_rate_ack_*]
+set_output_delay -clock $fabric 0 $rate_requests
+set_input_delay -clock $fabric 0 $rate_acks
+
+# phy_rate_N is a level from u_port_N.u_phy_rate.request that the PHY reads
+# through its own synchronizer. phy_rate_ack_N is a level from the PHY that
+# u_port_N.u_phy_rate.u_ack_sync takes, and lane N's control synchronizer
+# through the lane's rate_ack pin. Each bound keeps the wire within the 400 of
+# a crossing within the top, so the level is at the pin or at the
+# synchronizer within 400 of its edge, and neither has a hold check.
+set_max_delay 400 -ignore_clock_latency -to $rate_requests
+set_false_path -hold -to $rate_requests
+set_max_delay 400 -ignore_clock_latency -from $rate_acks
+set_false_path -hold -from $rate_acks
 
 # Every signal that crosses between clocks ends at the first stage of a
 # synchronizer, at the top or inside a lane. Each Gray word and level must

@@ -100,18 +100,19 @@ set_output_delay -clock $clock_name $scan_io [get_ports scan_out*]
 
 # fabric and reset ports: the delays only give every port a clock, the
 # bounds below replace them
-set async_inputs [get_ports {lane_rst_n ctl_* tx_wptr* rx_rptr*}]
+set async_inputs [get_ports {lane_rst_n ctl_* tx_wptr* rx_rptr* rate_ack}]
 set config_inputs [get_ports cfg_*]
 set async_outputs [get_ports {tx_rptr* rx_wptr* sts_* rate_sel}]
 set_input_delay -clock $clock_name 0 $async_inputs
 set_input_delay -clock $clock_name 0 $config_inputs
 set_output_delay -clock $clock_name 0 $async_outputs
 
-# Resets, fabric levels and Gray pointers cross into the lane through
-# synchronizers (reset_sync, sync_2ff), and the pointers and status leave for
-# the top's synchronizers. A Gray word must settle within one period of the
-# faster clock (lane_clk at 888.9, fab_clk at 1000). The lane takes 400 of
-# that and leaves the rest to the top.
+# Resets, fabric levels, the PHY's rate acknowledge (rate_ack) and Gray
+# pointers cross into the lane through synchronizers (reset_sync, sync_2ff),
+# and the pointers, rate_sel and status leave for the top's synchronizers. A
+# Gray word or level must settle within one period of the faster clock
+# (lane_clk at 888.9, fab_clk at 1000). The lane takes 400 of that and leaves
+# the rest to the top.
 set crossing_bound 400
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

@@ -163,7 +163,7 @@ set_propagated_clock [all_clocks]
 # flop to the first stage of its synchronizer. The bad case leaves them out.
 set skip [expr {[info exists ::env(FLAT_SKIP_LANE_EXCEPTIONS)] && $::env(FLAT_SKIP_LANE_EXCEPTIONS) eq "1"}]
 set crossing_period 888.9
-set input_patterns {lane_rst_n ctl_* tx_wptr* rx_rptr*}
+set input_patterns {lane_rst_n ctl_* tx_wptr* rx_rptr* rate_ack}
 set output_patterns {tx_rptr* rx_wptr* sts_* rate_sel}
 set config_pattern cfg_*
 set stage_pattern *.stage1?*

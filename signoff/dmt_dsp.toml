@@ -39,8 +39,20 @@ sdc = ["constraints/dmt_dsp.sdc"]
 # crossings between the fabric, the PLLs and the lanes
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_*.rate_sel", "u_lane_*.rx_wptr", "u_lane_*.tx_rptr", "u_lane_*.sts_*", "u_port_*.u_lane_clock.open_a", "u_port_*.u_lane_clock.open_b", "u_regs.lane_enable"]
-reason = "Gray FIFO pointers and status levels from each lane, the rate a lane asks for, each leg's open flop and the lane enables, each bit through sync_2ff, or sync_2ff_clr where phy_rst_n clears it"
+from = ["u_lane_*.rate_sel", "u_lane_*.rx_wptr", "u_lane_*.tx_rptr", "u_lane_*.sts_*", "u_port_*.u_phy_rate.clock_rate", "u_port_*.u_lane_clock.open_a", "u_port_*.u_lane_clock.open_b", "u_regs.lane_enable"]
+reason = "Gray FIFO pointers and status levels from each lane, the rate a lane asks for, the rate that each clock switch is set to, each leg's open flop and the lane enables, each bit through sync_2ff, or sync_2ff_clr where phy_rst_n clears it"
+
+[[crossing]]
+scheme = "other"
+from = ["phy_rate_ack_*"]
+to = ["u_lane_*.rate_ack"]
+reason = "the PHY's rate acknowledge, a level that each lane takes through sync_2ff inside, which the lane's own run lists"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_rate_ack_*"]
+to = ["u_port_*.u_phy_rate.u_ack_sync.stage*"]
+reason = "the PHY's rate acknowledge, an asynchronous level (Interface, Top ports), through sync_2ff on fab_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -51,8 +63,8 @@ reason = "the fabric reset asserts asynchronously and is released through reset_
 [[crossing]]
 scheme = "reset"
 from = ["phy_rst_n"]
-to = ["u_port_*.u_lane_clock.u_run_sync_a.stage*", "u_port_*.u_lane_clock.u_run_sync_b.stage*"]
-reason = "the PHY reset clears each switch's run synchronizers, which close the legs at their next edges"
+to = ["u_port_*.u_lane_clock.u_run_sync_a.stage*", "u_port_*.u_lane_clock.u_run_sync_b.stage*", "u_reset_ctrl.u_phy_sync.stage*"]
+reason = "the PHY reset clears each switch's run synchronizers, which close the legs at their next edges, and is released to the fabric through reset_sync"
 
 [[crossing]]
 scheme = "other"

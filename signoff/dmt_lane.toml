@@ -51,8 +51,8 @@ reason = "the lane reset is asserted asynchronously and released through reset_s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ctl_rate", "ctl_rx_restart", "ctl_tx_train", "tx_wptr", "rx_rptr"]
-reason = "fabric levels and Gray FIFO pointers from the fab_clk side, each bit through sync_2ff"
+from = ["ctl_rate", "ctl_rx_restart", "ctl_tx_train", "tx_wptr", "rx_rptr", "rate_ack"]
+reason = "fabric levels and Gray FIFO pointers from the fab_clk side, and the PHY's rate acknowledge, each bit through sync_2ff"
 
 [[crossing]]
 scheme = "static"

@@ -58,7 +58,8 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal [setting LANE_MIN_LAYER M2]-[setting LANE_MAX_LAYER M6] \
   -clock [setting LANE_MIN_LAYER M2]-[setting LANE_MAX_LAYER M6]
 
-# pins: converters and reset south, memories, pointers, fabric and test north
+# pins: converters, reset and the rate pair south, memories, pointers, fabric
+# and test north
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -80,7 +81,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 set_io_pin_constraint -region bottom:* \
-  -pin_names [port_names {lane_rst_n dac_data* adc_data* rate_sel}]
+  -pin_names [port_names {lane_rst_n dac_data* adc_data* rate_sel rate_ack}]
+set_io_pin_constraint -group -order -pin_names [port_names {rate_sel rate_ack}]
 # the memory pins face the SRAMs' pin edges, clear of the SRAM bodies that
 # stand above each lane's outer quarter (8.36 um wide plus room for their pins)
 set sram_clearance [setting LANE_SRAM_CLEARANCE 10.5]

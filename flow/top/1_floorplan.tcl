@@ -250,14 +250,24 @@ place_pin -pin_name pll_a -layer M5 -location "[expr {$middle - 1.0}] 0" -force_
 place_pin -pin_name pll_b -layer M5 -location "[expr {$middle + 1.0}] 0" -force_to_die_boundary
 place_pin -pin_name phy_rst_n -layer M5 -location "[expr {$middle + 3.0}] 0" -force_to_die_boundary
 
+# each lane's converter buses and its PHY rate pair under the lane, the pair
+# side by side and within reach of the lane's own rate pins
 set converter_span [pin_span $lane_master {[ad][ad]c_data*}]
+set rate_span [pin_span $lane_master {rate_*}]
+set span_low [expr {min([lindex $converter_span 0], [lindex $rate_span 0])}]
+set span_high [expr {max([lindex $converter_span 1], [lindex $rate_span 1])}]
 set south {pll_a pll_b phy_rst_n}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set x [lindex [lindex $lane_boxes $lane] 0]
-  set ports [get_ports "dac_data_${lane}* adc_data_${lane}*"]
-  set from [expr {$x + [lindex $converter_span 0] - 1.0}]
-  set to [expr {$x + [lindex $converter_span 1] + 1.0}]
+  set rate_pair [get_ports -quiet "phy_rate_$lane phy_rate_ack_$lane"]
+  if {[llength $rate_pair] != 2} {
+    error "lane $lane has [llength $rate_pair] of the ports phy_rate_$lane and phy_rate_ack_$lane"
+  }
+  set ports [concat [get_ports "dac_data_${lane}* adc_data_${lane}*"] $rate_pair]
+  set from [expr {$x + $span_low - 1.0}]
+  set to [expr {$x + $span_high + 1.0}]
   set_io_pin_constraint -pin_names $ports -region bottom:$from-$to
+  set_io_pin_constraint -group -order -pin_names $rate_pair
   foreach port $ports {
     lappend south [get_full_name $port]
   }

@@ -31,9 +31,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# converter buffers join the strip fence of their lane
+# converter and rate pair buffers join the strip fence of their lane
 foreach bterm [$block getBTerms] {
-  if {![regexp {^[ad][ad]c_data_([0-9]+)\[} [$bterm getName] -> lane]} {
+  set name [$bterm getName]
+  if {![regexp {^[ad][ad]c_data_([0-9]+)\[} $name -> lane] && ![regexp {^phy_rate(?:_ack)?_([0-9]+)$} $name -> lane]} {
     continue
   }
   set group [$block findGroup strip_$lane]
