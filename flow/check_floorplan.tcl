@@ -64,12 +64,12 @@ proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
-# converters, lane clock, resets and rate south, everything else north
+# converters, lane clock, resets and the rate handshake south, everything else north
 proc expected_edge {level name} {
   if {$level eq "lane"} {
-    set south {lane_clk lane_rst_n dac_data* adc_data* rate_sel}
+    set south {lane_clk lane_rst_n dac_data* adc_data* rate_sel rate_ack}
   } else {
-    set south {pll_a pll_b phy_rst_n dac_data_* adc_data_*}
+    set south {pll_a pll_b phy_rst_n dac_data_* adc_data_* phy_rate_*}
   }
   foreach pattern $south {
     if {[string match $pattern $name]} {
