@@ -64,6 +64,9 @@ early-top: $(SYNTH_DIR)/dmt_dsp.v
 model-check:
 	python3 model/check_model.py
 
+# whole sign-off runs of a level, one at a time, at 6 jobs for the top's memory
+SIGNOFF_RUN_JOBS ?= 6
+
 # function checks of the sign-off command: bench, coverage and mutants
 SIGNOFF_JOBS ?= 8
 function-check:

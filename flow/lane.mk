@@ -221,6 +221,6 @@ lane-power-sources: $(LANE_DIR)/dmt_lane.def
 # in runs/signoff.csv
 SIGNOFF_ARGS ?=
 lane-signoff: $(LANE_DIR)/dmt_lane.def $(LANE_DIR)/dmt_lane.gds $(SYNTH_DIR)/dmt_lane.v
-	nice $(SIGNOFF) run -j $(THREADS) $(SIGNOFF_ARGS) signoff/dmt_lane.toml --out $(BUILD_DIR)/signoff/lane \
+	nice $(SIGNOFF) run -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) signoff/dmt_lane.toml --out $(BUILD_DIR)/signoff/lane \
 	  > $(LANE_DIR)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(LANE_DIR)/logs/signoff.log; exit $$status

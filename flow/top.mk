@@ -168,7 +168,7 @@ top-route-picture: $(TOP_DIR)/final.def
 
 # one whole sign-off run of the top
 top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/dmt_dsp.gds $(SYNTH_DIR)/dmt_dsp.v
-	nice $(SIGNOFF) run -j $(THREADS) --record signoff/dmt_dsp.toml --out $(BUILD_DIR)/signoff/top > $(TOP_DIR)/logs/signoff.log 2>&1; \
+	nice $(SIGNOFF) run -j $(SIGNOFF_RUN_JOBS) --record signoff/dmt_dsp.toml --out $(BUILD_DIR)/signoff/top > $(TOP_DIR)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(TOP_DIR)/logs/signoff.log; exit $$status
 
 top-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB)
