@@ -36,8 +36,8 @@ reason = "the lane has no test logic of its own: in shift the top's clock switch
 
 [[allow]]
 what = "unread_input"
-names = ["txm_rdata[60]", "txm_rdata[61]", "txm_rdata[62]", "txm_rdata[63]"]
-reason = "bits 63:60 of every SRAM word are 0 (Specification, Points and words), so the fetch reads only the three points in bits 59:0"
+names = ["txm_rdata[62]", "txm_rdata[63]"]
+reason = "bits 63:62 of every SRAM word are 0 (Specification, Points and words), so the fetch reads only the three points in bits 59:0 and the code in bits 61:60"
 
 [[retimed]]
 registers = ["u_equalizer.u_despread.*"]
