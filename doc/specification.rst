@@ -613,3 +613,28 @@ commit message.
        reset
      - gate-level simulation of the final top from a random start: an
        assertion fired at a lane clock edge before any reset had acted
+   * - 7736291
+     - tx_mapper carries each symbol's code in its words, frames of 32
+       symbols and padded symbols after 64 idle cycles; rx_demapper restarts
+       its beat at each frame start and ends one at each padded symbol
+     - Design review, second reading, cases 16 and 19, and review of
+       revision 2, finding 14
+   * - c184fbe
+     - phy_rate_ctrl: the PHY rate request and acknowledge, the time-out on
+       ``fab_clk``, the rate error that holds the lane and drops its beats;
+       the clock switch's select from a ``fab_clk`` flop; new registers and
+       status bits
+     - Design review, second reading, case 18, and review of revision 2,
+       findings 16 and 17
+   * - 07107ce
+     - lane_ctrl waits for the synchronized ``rate_ack`` before its training
+       counts and acquisition start
+     - Design review, second reading, case 18, and review of revision 2,
+       finding 16
+   * - e98b8ad
+     - the four-code differential marker on the lane, the training count on
+       symbols decided as training, adaptation on training decisions until
+       trained and on data decisions after, and the code stored with every
+       RX word
+     - Design review, second reading, case 16, and review of revision 2,
+       findings 15 and 18
