@@ -61,3 +61,16 @@ simulate = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build
 # with an activity file, the toggles of scope from the start to the end of the run are written as SAIF
 simulate_activity = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) -initreg 0 \
   $(if $(5),--activity $(5) --activity-scope $(6) --activity-from $(7)) $(3) > $(4) 2>&1
+
+# $(call simulate_annotated,file list,top,plusargs,log,scope=SDF pairs,min or max,timing check report):
+# as simulate_activity, with each SDF file annotated at its scope, interconnect delays to a
+# scope's ports acting at the port, and every timing check violation written to the report
+simulate_annotated = $(SIM) sim -f $(1) --top $(2) --timescale 1ns/1ps --threads 1 --build-threads $(THREADS) -initreg 0 \
+  $(foreach pair,$(5),-sdf $(6):$(pair)) -sdf_port_wires -tchk_report $(7) $(3) > $(4) 2>&1
+
+# $(call annotation_counts,log): a line for each SDF file, with its cells matched, its cells and
+# its interconnect rows left unresolved
+annotation_counts = sed -n 's/^\[sdf\] \([^ ]*\) (.* cells \([0-9]*\)\/\([0-9]*\) matched .*, \([0-9]*\) unresolved).*/\1 \2 \3 \4/p' $(1)
+
+# $(call timing_violations,report): time in ps, instance and check of each violation
+timing_violations = awk -F '\t' 'NR > 1 { print $$1, $$2, $$4 }' $(1)
