@@ -18,7 +18,13 @@ foreach bterm [[block] getBTerms] {
   if {$name eq "lane_clk" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
   set iterms [$net getITerms]
   if {![llength $iterms]} continue
-  if {[llength $iterms] == 1 && [buffer_like [[lindex $iterms 0] getInst]]} continue
+
+  # The repairs below may otherwise move a load back onto the port's net.
+  if {[llength $iterms] == 1 && [buffer_like [[lindex $iterms 0] getInst]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+    $net setDoNotTouch 1
+    continue
+  }
   # The inner net takes the bit index as a suffix (adc_data_0_port), as a
   # bracket with more of the name after it goes unescaped into the SPEF.
   set inner [odb::dbNet_create [block] [regsub -all {\[([0-9]+)\]} $name {_\1}]_port]
@@ -40,6 +46,7 @@ foreach bterm [[block] getBTerms] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   $inst setDoNotTouch 1
+  $net setDoNotTouch 1
   incr added
 }
 puts "dplace: $added port buffers"
