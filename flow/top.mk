@@ -74,9 +74,11 @@ $(TOP_DIR)/7_scan_clock.sum: $(TOP_DIR)/6_cts.odb $(TOP_SDC) $(TOP_LANE_LIB) flo
 $(TOP_DIR)/7_scan_clock.odb: $(TOP_DIR)/7_scan_clock.sum
 	$(call run_layout,$(TOP_ENV) SIGNOFF_MODE=shift,flow/top/7_scan_clock.tcl,$(TOP_DIR)/logs/7_scan_clock.log)
 
-# timing repair after the tree, first in full and then in shift, each at SS and FF
+# timing repair after the tree, first in full and then in shift, each at SS and FF;
+# hold repaired to 10 ps came out at 6.5 ps after routing, on a scan path into
+# a gated mapper entry, so hold is repaired to 14 ps
 TOP_SETUP_MARGIN ?= 10
-TOP_HOLD_MARGIN ?= 10
+TOP_HOLD_MARGIN ?= 14
 TOP_REPAIR_SETTINGS = $(TOP_SETTINGS) SETUP=$(TOP_SETUP_MARGIN) HOLD=$(TOP_HOLD_MARGIN)
 TOP_REPAIR_DEPS = $(TOP_SDC) $(TOP_LANE_LIBS) flow/top/corners.tcl flow/top/8_repair.tcl FORCE
 TOP_REPAIR_ENV = $(TOP_ENV) TOP_SETUP_MARGIN=$(TOP_SETUP_MARGIN) TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN)
@@ -166,8 +168,9 @@ top-route-picture: $(TOP_DIR)/final.def
 	  $(OPENROAD) -exit -no_init -threads $(THREADS) flow/top/picture.tcl > $(TOP_DIR)/logs/route_picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/route_picture.log; exit 1; }
 
-# one whole sign-off run of the top
-top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/dmt_dsp.gds $(SYNTH_DIR)/dmt_dsp.v
+# one whole sign-off run of the top, after the lane's, whose report its
+# levels check reads; a parallel make runs no two whole runs at once
+top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/dmt_dsp.gds $(SYNTH_DIR)/dmt_dsp.v | lane-signoff
 	nice $(SIGNOFF) run -j $(SIGNOFF_RUN_JOBS) --record signoff/dmt_dsp.toml --out $(BUILD_DIR)/signoff/top > $(TOP_DIR)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(TOP_DIR)/logs/signoff.log; exit $$status
 

@@ -31,9 +31,11 @@ if {$mode eq "shift"} {
   keep_clock_cells {lane_*_sram_*}
 
   # Nets that every mode holds by case analysis, such as those of test_mode
-  # and scan_en, are never timed, but their slew still counts.
+  # and scan_en, are never timed, but their slew still counts. The routed
+  # slew of a long scan_en branch came out 1% above the global-route
+  # estimate, so 5% of each limit is kept in hand.
   global_route -start_incremental
-  repair_design -case_ports
+  repair_design -case_ports -slew_margin 5
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only
 }
