@@ -47,6 +47,10 @@ SWITCH_DUT ?= $(TOP_RTL) $(SIM_MODELS) $(SIM_CELLS)
 SWITCH_BENCH := tb/switch/switch_pkg.sv tb/switch/clock_meter.sv tb/switch/switch_tb.sv
 SWITCH_VERILATOR_FLAGS ?= -Wno-fatal -Wno-LATCH -Wno-ZERODLY
 
+# the bench models each lane's PHY once the top has the rate ports
+switch_defines = $(if $(filter %/phy_rate_ctrl.sv,$(1)),+define+SWITCH_PHY_RATE)
+netlist_defines = +define+SWITCH_NETLIST $(if $(shell grep -l -m 1 phy_rate_ack_0 $(1) 2>/dev/null),+define+SWITCH_PHY_RATE)
+
 # SWITCH_FAULT=interlock swaps in a lane_clock whose pll legs open without
 # waiting for the other leg to close
 SWITCH_FAULT ?=
@@ -72,10 +76,10 @@ $(SWITCH_FAULT_COPY): rtl/top/lane_clock.sv
 	@if grep -q '~other_[ab];' $@ || cmp -s $< $@; then echo "$@: interlock still in place"; exit 1; fi
 
 $(SWITCH_DIR)/design/files.f: FORCE
-	$(call write_list,$(SWITCH_DUT) $(SWITCH_BENCH))
+	$(call write_list,$(call switch_defines,$(SWITCH_DUT)) $(SWITCH_DUT) $(SWITCH_BENCH))
 
 $(SWITCH_FAULT_LIST): $(SWITCH_FAULT_COPY) FORCE
-	$(call write_list,$(SWITCH_FAULT_SOURCES))
+	$(call write_list,$(call switch_defines,$(SWITCH_DUT)) $(SWITCH_FAULT_SOURCES))
 
 $(SWITCH_BIN): $(SWITCH_LIST) $(SWITCH_SOURCES)
 	@mkdir -p $(dir $@)
@@ -218,18 +222,22 @@ SWITCH_ROUTED_FAULT_LIST := $(SWITCH_ROUTED_DIR)/fault/files.f
 # so that both plls reach that lane's clock pin together
 SWITCH_ROUTED_FAULT_NETLIST := $(SWITCH_ROUTED_DIR)/fault/dmt_dsp.v
 
-$(SWITCH_ROUTED_FAULT_NETLIST): $(SWITCH_ROUTED_NETLIST)
+define hold_gate_open
 	@mkdir -p $(dir $@)
 	sed -e '/^ ICGx2_ASAP7_75t_[A-Z]* \\u_port_0\.u_lane_clock\.u_gate_b\.u_icg  (/,/;$$/s/\.SE([^)]*)/.SE(1'"'"'b1)/' $< > $@
 	@if [ "$$(diff $< $@ | grep -c '^[<>]')" != 2 ]; then echo "$@: not exactly one pin changed"; rm -f $@; exit 1; fi
+endef
+
+$(SWITCH_ROUTED_FAULT_NETLIST): $(SWITCH_ROUTED_NETLIST)
+	$(hold_gate_open)
 
 $(SWITCH_ROUTED_LIST): $(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_NETLIST) FORCE
 	@test -n "$(wildcard $(SWITCH_ROUTED_KIT)/asap7sc7p5t_*.v)" || { echo "no cell models in $(SWITCH_ROUTED_KIT)"; exit 1; }
-	$(call write_list,$(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_NETLIST) $(SWITCH_BENCH))
+	$(call write_list,$(call netlist_defines,$(SWITCH_ROUTED_NETLIST)) $(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_NETLIST) $(SWITCH_BENCH))
 
 $(SWITCH_ROUTED_FAULT_LIST): $(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_FAULT_NETLIST) FORCE
 	@test -n "$(wildcard $(SWITCH_ROUTED_KIT)/asap7sc7p5t_*.v)" || { echo "no cell models in $(SWITCH_ROUTED_KIT)"; exit 1; }
-	$(call write_list,$(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_FAULT_NETLIST) $(SWITCH_BENCH))
+	$(call write_list,$(call netlist_defines,$(SWITCH_ROUTED_FAULT_NETLIST)) $(SWITCH_ROUTED_DUT) $(SWITCH_ROUTED_FAULT_NETLIST) $(SWITCH_BENCH))
 
 define need_simulate_activity
 	@$(if $(value simulate_activity),true,echo "tools/tools.mk defines no simulate_activity macro"; exit 1)
@@ -255,6 +263,114 @@ switch-sim-routed-fault: $(SWITCH_ROUTED_FAULT_LIST)
 	timeout $(SIM_TIME_LIMIT) $(call simulate_activity,$(SWITCH_ROUTED_FAULT_LIST),$(SWITCH_TOP),+seed=1,$$log); code=$$?; \
 	grep 'under 444 ps' $$log | head -n 3; tail -n 12 $$log | sed -n '/^shortest phase/,/^SWITCH /p'; \
 	if [ $$code -ne 0 ] && grep -qx 'SWITCH FAIL' $$log && grep -q 'lane 0 clock: .* under 444 ps' $$log \
-	  && ! grep -q 'lane [1-7] clock: ' $$log; then \
+	  && ! grep -q 'error: lane [1-7] ' $$log; then \
 	  echo "lane 0 pll_b gate held open: SWITCH FAIL on lane 0, as expected"; \
 	else echo "lane 0 pll_b gate held open: the bench did not fail on lane 0 alone (exit $$code)"; exit 1; fi
+
+# lane clock switches on the routed netlists with their delays
+
+# Each corner's run takes the netlists and SDF files of make views, the top's
+# at dut and the lane's at every lane instance: the late delays at SS and the
+# early ones at FF. The top's SDF times each lane by its Liberty view, and
+# those cells are taken out, since the lanes run as netlists with delays of
+# their own; the top's wires into the lane pins (at most 8 ps at SS) are then
+# left without delay.
+#
+# The trees shorten one phase of every pll pulse at the pins (to 409 ps at
+# lane_clk and 398 ps at the SRAM pins at SS), so a phase may come within
+# SWITCH_SDF_ALLOWANCE of 444 ps, the rate check takes that tolerance, and
+# every phase must be at least the shortest steady phase of its own pin.
+#
+# The delayed netlists simulate about 11 ns a second, so the runs take the
+# scripted events with one switch round, one phy reset and one test mode visit
+# (about 27 us), and the time limit is raised to fit them.
+
+VIEWS_DIR ?= $(BUILD_DIR)/views
+SWITCH_SDF_DIR ?= $(BUILD_DIR)/switch_sdf
+SWITCH_SDF_VIEWS ?= $(VIEWS_DIR)
+SWITCH_SDF_CORNERS ?= SS FF
+SWITCH_SDF_SEED ?= 1
+SWITCH_SDF_ALLOWANCE ?= 60
+SWITCH_SDF_TIME_LIMIT ?= 5400
+SWITCH_SDF_TOP = $(SWITCH_SDF_VIEWS)/dmt_dsp/dmt_dsp
+SWITCH_SDF_LANE = $(SWITCH_SDF_VIEWS)/dmt_lane/dmt_lane
+SWITCH_SDF_FAULT_NETLIST := $(SWITCH_SDF_DIR)/fault/dmt_dsp.v
+
+# A switch that takes its rate from the lane's rate_sel flop (the RTL before
+# phy_rate_ctrl) never opens a leg when that flop starts unknown, which it does
+# with delays, so the bench then holds rate_sel at 0 until the first lane reset.
+switch_sdf_plusargs = +seed=$(SWITCH_SDF_SEED) +rounds=1 +phy_pulses=1 +test_visits=1 \
+  +pin_allowance_ps=$(SWITCH_SDF_ALLOWANCE) $(if $(shell grep -l -m 1 phy_rate_ack_0 $(1) 2>/dev/null),,+rate_start) \
+  $(SWITCH_PLUSARGS)
+switch_sdf_delays = $(if $(filter FF,$(1)),min,max)
+switch_sdf_files = switch_tb.dut=$(SWITCH_SDF_DIR)/$(1)/dmt_dsp.sdf \
+  $(foreach lane,0 1 2 3 4 5 6 7,switch_tb.dut.u_lane_$(lane)=$(SWITCH_SDF_LANE)_$(1).sdf)
+
+.PHONY: switch-sim-sdf switch-sim-sdf-fault
+.PRECIOUS: $(SWITCH_SDF_DIR)/%/dmt_dsp.sdf $(SWITCH_SDF_DIR)/%/lane_wires
+
+$(SWITCH_SDF_DIR)/%/dmt_dsp.sdf: $(SWITCH_SDF_TOP)_%.sdf
+	@mkdir -p $(dir $@)
+	@awk '/^ \(CELL$$/ { cell = $$0; getline; if ($$0 ~ /CELLTYPE "dmt_lane"/) { skip = 1; dropped++ } else { print cell } } \
+	  skip && /^ \)$$/ { skip = 0; next } !skip { print } END { print dropped > "$@.lanes" }' $< > $@
+	@test "$$(cat $@.lanes)" = 8 || { echo "$@: $$(cat $@.lanes) lane cells taken out, not 8"; rm -f $@; exit 1; }
+
+$(SWITCH_SDF_DIR)/%/lane_wires: $(SWITCH_SDF_DIR)/%/dmt_dsp.sdf
+	@grep -c '^ *(INTERCONNECT [^ ]* u_lane_[0-7]\.' $< > $@ || { echo "$<: no wires into the lane pins"; exit 1; }
+
+$(SWITCH_SDF_FAULT_NETLIST): $(SWITCH_SDF_TOP).v
+	$(hold_gate_open)
+
+$(SWITCH_SDF_DIR)/design/files.f: $(SWITCH_ROUTED_CELLS) $(SWITCH_SDF_TOP).v $(SWITCH_SDF_LANE).v FORCE
+	$(call write_list,$(call netlist_defines,$(SWITCH_SDF_TOP).v) $(SWITCH_ROUTED_CELLS) $(SIM_MODELS) \
+	  $(SWITCH_SDF_LANE).v $(SWITCH_SDF_TOP).v $(SWITCH_BENCH))
+
+$(SWITCH_SDF_DIR)/fault/files.f: $(SWITCH_ROUTED_CELLS) $(SWITCH_SDF_FAULT_NETLIST) $(SWITCH_SDF_LANE).v FORCE
+	$(call write_list,$(call netlist_defines,$(SWITCH_SDF_FAULT_NETLIST)) $(SWITCH_ROUTED_CELLS) $(SIM_MODELS) \
+	  $(SWITCH_SDF_LANE).v $(SWITCH_SDF_FAULT_NETLIST) $(SWITCH_BENCH))
+
+define need_simulate_annotated
+	@$(if $(and $(value simulate_annotated),$(value annotation_counts),$(value timing_violations)),true,\
+	  echo "tools/tools.mk defines no simulate_annotated, annotation_counts or timing_violations macro"; exit 1)
+endef
+
+# $(call switch_sdf_run,corner,file list,run folder): one delayed run and its verdict. Every SDF
+# file must match all its cells, the lanes' with every wire, the top's with all but its wires
+# into the lane pins. Timing check violations are listed, those of the first 40 ns (the start
+# from unknown nets) apart.
+define switch_sdf_run
+log=$(3)/run.log; start=$$(date +%s); mkdir -p $(3); \
+timeout $(SWITCH_SDF_TIME_LIMIT) $(call simulate_annotated,$(2),$(SWITCH_TOP),$(call switch_sdf_plusargs,$(SWITCH_SDF_TOP).v),$$log,$(call switch_sdf_files,$(1)),$(call switch_sdf_delays,$(1)),$(3)/checks.txt); \
+code=$$?; sed -n '/^seed /,/^SWITCH /p' $$log; echo "$(1), $(call switch_sdf_delays,$(1)) delays: $$(( $$(date +%s) - start )) s"; \
+$(call annotation_counts,$$log) > $(3)/annotation.txt; \
+wires=$$(cat $(SWITCH_SDF_DIR)/$(1)/lane_wires); \
+awk -v wires=$$wires '{ files++; if ($$2 != $$3) bad = bad " " $$1 " matched " $$2 " of " $$3 " cells"; \
+  if (files == 1 && $$4 != wires) bad = bad " " $$1 " left " $$4 " wires, not " wires; \
+  if (files > 1 && $$4 != 0) bad = bad " " $$1 " left " $$4 " wires" } \
+  END { if (files != 9) bad = bad " " files " SDF files annotated, not 9"; \
+  if (bad != "") { print "annotation:" bad; exit 1 } print "annotation: 9 SDF files, every cell matched" }' \
+  $(3)/annotation.txt || failed=1; \
+$(call timing_violations,$(3)/checks.txt) | awk '{ if ($$1 < 40000) early++; else { late++; print "timing check:", $$0 } } \
+  END { printf "timing checks: %d violations in the first 40 ns, %d after\n", early, late }' | tail -n 20
+endef
+
+# one target a corner, so that make -j 2 runs both corners side by side
+switch-sim-sdf: $(foreach corner,$(SWITCH_SDF_CORNERS),switch-sim-sdf-$(corner))
+	@for corner in $(SWITCH_SDF_CORNERS); do grep -H -x 'SWITCH PASS' $(SWITCH_SDF_DIR)/design/$$corner/run.log; done
+	@echo "SWITCH PASS"
+
+switch-sim-sdf-%: $(SWITCH_SDF_DIR)/design/files.f $(SWITCH_SDF_DIR)/%/lane_wires $(SWITCH_SDF_LANE)_%.sdf
+	$(need_simulate_annotated)
+	@failed=0; $(call switch_sdf_run,$*,$<,$(SWITCH_SDF_DIR)/design/$*); \
+	$(call verdict,SWITCH,$(SWITCH_SDF_DIR)/design/$*/run.log,code); \
+	if [ $$failed -eq 0 ]; then echo "SWITCH PASS"; else echo "SWITCH FAIL"; exit 1; fi
+
+# the bench must reject the delayed top with one pll gate held open, at SS
+switch-sim-sdf-fault: $(SWITCH_SDF_DIR)/fault/files.f $(SWITCH_SDF_DIR)/SS/lane_wires $(SWITCH_SDF_LANE)_SS.sdf
+	$(need_simulate_annotated)
+	@failed=0; $(call switch_sdf_run,SS,$<,$(SWITCH_SDF_DIR)/fault/SS); log=$(SWITCH_SDF_DIR)/fault/SS/run.log; \
+	grep 'error: lane 0 ' $$log | head -n 3; \
+	if [ $$code -ne 0 ] && grep -qx 'SWITCH FAIL' $$log && grep -q 'error: lane 0 clock: .* under' $$log \
+	  && ! grep -q 'error: lane [1-7] ' $$log; then \
+	  echo "lane 0 pll_b gate held open, with delays: SWITCH FAIL on lane 0, as expected"; \
+	else echo "lane 0 pll_b gate held open, with delays: the bench did not fail on lane 0 alone (exit $$code)"; exit 1; fi

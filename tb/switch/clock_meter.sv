@@ -1,7 +1,9 @@
 module clock_meter
   import switch_pkg::*;
 #(
-  parameter int LANE = 0
+  parameter int    LANE = 0,
+  parameter string POINT = "clock",
+  parameter string PIN = "lane_clk"
 ) (
   input  logic                   clock,
   input  logic                   rate_sel,
@@ -11,6 +13,8 @@ module clock_meter
   input  logic                   clear,
   input  logic [31:0]            half_a_ps,
   input  logic [31:0]            half_b_ps,
+  input  logic [31:0]            tolerance_ps,
+  input  logic [31:0]            min_phase_ps,
   output logic [KINDS-1:0][31:0] shortest,
   output logic [KINDS-1:0][31:0] phases,
   output logic [31:0]            since_shortest,
@@ -58,7 +62,7 @@ module clock_meter
   function automatic void fail(string message);
     failures = failures + 1;
     if (failures <= REPORTED_FAILURES) begin
-      $display("%0.3f us: error: lane %0d clock: %s", real'($time) / 1.0e6, LANE, message);
+      $display("%0.3f us: error: lane %0d %s: %s", real'($time) / 1.0e6, LANE, POINT, message);
     end
   endfunction
 
@@ -102,7 +106,7 @@ module clock_meter
 
     now = $time;
     if (clock !== 1'b0 && clock !== 1'b1) begin
-      fail($sformatf("lane_clk is %b", clock));
+      fail($sformatf("%s is %b", PIN, clock));
       seen_edge = 1'b0;
       return;
     end
@@ -122,14 +126,14 @@ module clock_meter
       if (phase < since_shortest) begin
         since_shortest = phase;
       end
-      if (phase < MIN_PHASE_PS) begin
+      if (phase < min_phase_ps) begin
         fail($sformatf("%s phase of %0d ps (%s), under %0d ps", level, phase, kind_name(kind),
-                       MIN_PHASE_PS));
+                       min_phase_ps));
       end
 
       // the low phase in which one leg hands over to the other, longer than any pll phase
-      if (kind == KIND_SWITCH && clock && phase > half_a_ps + PERIOD_TOLERANCE_PS
-          && phase > half_b_ps + PERIOD_TOLERANCE_PS) begin
+      if (kind == KIND_SWITCH && clock && phase > half_a_ps + tolerance_ps
+          && phase > half_b_ps + tolerance_ps) begin
         gaps = gaps + 1;
         if (phase < gap_shortest) begin
           gap_shortest = phase;
@@ -141,8 +145,8 @@ module clock_meter
 
       // away from every event the clock runs at the rate that rate_sel asks for
       expected = rate_sel ? half_b_ps : half_a_ps;
-      if (kind == KIND_STEADY && (phase > expected + PERIOD_TOLERANCE_PS
-                                  || phase < expected - PERIOD_TOLERANCE_PS)) begin
+      if (kind == KIND_STEADY && (phase > expected + tolerance_ps
+                                  || phase < expected - tolerance_ps)) begin
         fail($sformatf("%s phase of %0d ps with rate_sel %b, %0d ps expected", level, phase, rate_sel,
                        expected));
       end

@@ -19,6 +19,8 @@ module switch_tb;
   real scan_ns = 5.0;
   real watchdog_us = 400.0;
   real settle_us = 12.0;
+  // with delays the clock trees shorten one phase of every pulse at the pins
+  int pin_allowance_ps = 0;
   bit settings_ready = 1'b0;
 
   // ports
@@ -56,6 +58,11 @@ module switch_tb;
 
   wire [15:0] dac_data [LANES];
   wire [15:0] adc_data [LANES];
+
+`ifdef SWITCH_PHY_RATE
+  wire [LANES-1:0] phy_rate;
+  logic [LANES-1:0] phy_rate_ack = '0;
+`endif
 
   assign ahb_hready = ahb_hreadyout;
 
@@ -104,6 +111,24 @@ module switch_tb;
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in),
+`ifdef SWITCH_PHY_RATE
+    .phy_rate_0     (phy_rate[0]),
+    .phy_rate_1     (phy_rate[1]),
+    .phy_rate_2     (phy_rate[2]),
+    .phy_rate_3     (phy_rate[3]),
+    .phy_rate_4     (phy_rate[4]),
+    .phy_rate_5     (phy_rate[5]),
+    .phy_rate_6     (phy_rate[6]),
+    .phy_rate_7     (phy_rate[7]),
+    .phy_rate_ack_0 (phy_rate_ack[0]),
+    .phy_rate_ack_1 (phy_rate_ack[1]),
+    .phy_rate_ack_2 (phy_rate_ack[2]),
+    .phy_rate_ack_3 (phy_rate_ack[3]),
+    .phy_rate_ack_4 (phy_rate_ack[4]),
+    .phy_rate_ack_5 (phy_rate_ack[5]),
+    .phy_rate_ack_6 (phy_rate_ack[6]),
+    .phy_rate_ack_7 (phy_rate_ack[7]),
+`endif
     .scan_out      (scan_out)
   );
 
@@ -112,77 +137,183 @@ module switch_tb;
     assign adc_data[lane] = dac_data[lane];
   end
 
-  // lane pins inside the top
+`ifdef SWITCH_PHY_RATE
+  // PHY of each lane: its converters follow phy_rate_N and acknowledge the
+  // new rate after a delay of the lane's own, drawn from 20 to 200 ns
+  real phy_delay_ns [LANES];
+  int phy_acks = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : phy
+    initial begin
+      logic wanted;
+      wait (settings_ready);
+      forever begin
+        wait ((phy_rate[lane] === 1'b0 || phy_rate[lane] === 1'b1) && phy_rate[lane] !== phy_rate_ack[lane]);
+        wanted = phy_rate[lane];
+        #(phy_delay_ns[lane]);
+        phy_rate_ack[lane] = wanted;
+        phy_acks = phy_acks + 1;
+      end
+    end
+  end
+`endif
+
+  // lane pins inside the top, and the lane clock at the pins of each lane's SRAMs
   wire [LANES-1:0] lane_clock;
   wire [LANES-1:0] lane_rate;
   wire [LANES-1:0] lane_ready;
+  wire [LANES-1:0] lane_reset;
+  wire [LANES-1:0] tx_sram_clock;
+  wire [LANES-1:0] rx_sram_clock;
 
-  assign lane_clock[0] = dut.u_lane_0.lane_clk;
-  assign lane_clock[1] = dut.u_lane_1.lane_clk;
-  assign lane_clock[2] = dut.u_lane_2.lane_clk;
-  assign lane_clock[3] = dut.u_lane_3.lane_clk;
-  assign lane_clock[4] = dut.u_lane_4.lane_clk;
-  assign lane_clock[5] = dut.u_lane_5.lane_clk;
-  assign lane_clock[6] = dut.u_lane_6.lane_clk;
-  assign lane_clock[7] = dut.u_lane_7.lane_clk;
+`define SWITCH_LANE(n) \
+  assign lane_clock[n] = dut.u_lane_``n.lane_clk; \
+  assign lane_rate[n] = dut.u_lane_``n.rate_sel; \
+  assign lane_ready[n] = dut.u_lane_``n.sts_ready; \
+  assign lane_reset[n] = dut.u_lane_``n.lane_rst_n;
+  `SWITCH_LANE(0)
+  `SWITCH_LANE(1)
+  `SWITCH_LANE(2)
+  `SWITCH_LANE(3)
+  `SWITCH_LANE(4)
+  `SWITCH_LANE(5)
+  `SWITCH_LANE(6)
+  `SWITCH_LANE(7)
 
-  assign lane_rate[0] = dut.u_lane_0.rate_sel;
-  assign lane_rate[1] = dut.u_lane_1.rate_sel;
-  assign lane_rate[2] = dut.u_lane_2.rate_sel;
-  assign lane_rate[3] = dut.u_lane_3.rate_sel;
-  assign lane_rate[4] = dut.u_lane_4.rate_sel;
-  assign lane_rate[5] = dut.u_lane_5.rate_sel;
-  assign lane_rate[6] = dut.u_lane_6.rate_sel;
-  assign lane_rate[7] = dut.u_lane_7.rate_sel;
+  // the netlists keep each SRAM's path in its escaped name
+`ifdef SWITCH_NETLIST
+  assign tx_sram_clock[0] = dut.\u_port_0.u_tx_sram.u_mem .rclk;
+  assign tx_sram_clock[1] = dut.\u_port_1.u_tx_sram.u_mem .rclk;
+  assign tx_sram_clock[2] = dut.\u_port_2.u_tx_sram.u_mem .rclk;
+  assign tx_sram_clock[3] = dut.\u_port_3.u_tx_sram.u_mem .rclk;
+  assign tx_sram_clock[4] = dut.\u_port_4.u_tx_sram.u_mem .rclk;
+  assign tx_sram_clock[5] = dut.\u_port_5.u_tx_sram.u_mem .rclk;
+  assign tx_sram_clock[6] = dut.\u_port_6.u_tx_sram.u_mem .rclk;
+  assign tx_sram_clock[7] = dut.\u_port_7.u_tx_sram.u_mem .rclk;
+  assign rx_sram_clock[0] = dut.\u_port_0.u_rx_sram.u_mem .wclk;
+  assign rx_sram_clock[1] = dut.\u_port_1.u_rx_sram.u_mem .wclk;
+  assign rx_sram_clock[2] = dut.\u_port_2.u_rx_sram.u_mem .wclk;
+  assign rx_sram_clock[3] = dut.\u_port_3.u_rx_sram.u_mem .wclk;
+  assign rx_sram_clock[4] = dut.\u_port_4.u_rx_sram.u_mem .wclk;
+  assign rx_sram_clock[5] = dut.\u_port_5.u_rx_sram.u_mem .wclk;
+  assign rx_sram_clock[6] = dut.\u_port_6.u_rx_sram.u_mem .wclk;
+  assign rx_sram_clock[7] = dut.\u_port_7.u_rx_sram.u_mem .wclk;
+`else
+`define SWITCH_SRAMS(n) \
+  assign tx_sram_clock[n] = dut.u_port_``n.u_tx_sram.u_mem.rclk; \
+  assign rx_sram_clock[n] = dut.u_port_``n.u_rx_sram.u_mem.wclk;
+  `SWITCH_SRAMS(0)
+  `SWITCH_SRAMS(1)
+  `SWITCH_SRAMS(2)
+  `SWITCH_SRAMS(3)
+  `SWITCH_SRAMS(4)
+  `SWITCH_SRAMS(5)
+  `SWITCH_SRAMS(6)
+  `SWITCH_SRAMS(7)
+`endif
 
-  assign lane_ready[0] = dut.u_lane_0.sts_ready;
-  assign lane_ready[1] = dut.u_lane_1.sts_ready;
-  assign lane_ready[2] = dut.u_lane_2.sts_ready;
-  assign lane_ready[3] = dut.u_lane_3.sts_ready;
-  assign lane_ready[4] = dut.u_lane_4.sts_ready;
-  assign lane_ready[5] = dut.u_lane_5.sts_ready;
-  assign lane_ready[6] = dut.u_lane_6.sts_ready;
-  assign lane_ready[7] = dut.u_lane_7.sts_ready;
+`ifdef SWITCH_NETLIST
+  // The clock switch of these netlists takes its rate from the lane's
+  // rate_sel flop, which only the lane clock can reset, and with delays every
+  // lane flop goes unknown in the first picoseconds, while its clock net is
+  // still unknown. With +rate_start each rate_sel is held at 0, a state it
+  // can power up in, until the lane's first reset has ended.
+`define SWITCH_START(n) \
+  initial begin \
+    if ($test$plusargs("rate_start")) begin \
+      force dut.u_lane_``n.rate_sel = 1'b0; \
+      wait (lane_reset[n] === 1'b0); \
+      wait (lane_reset[n] === 1'b1); \
+      release dut.u_lane_``n.rate_sel; \
+      $display("%0.3f us: lane %0d rate_sel released at the end of its first reset", $realtime / 1000.0, n); \
+    end \
+  end
 
-  // clock phase meters
+  `SWITCH_START(0)
+  `SWITCH_START(1)
+  `SWITCH_START(2)
+  `SWITCH_START(3)
+  `SWITCH_START(4)
+  `SWITCH_START(5)
+  `SWITCH_START(6)
+  `SWITCH_START(7)
+`endif
+
+  // The host acts on the fabric clock as the fabric registers see it, here
+  // at lane 0's TX SRAM write pin, because the constraints count the host
+  // ports' budgets from the registers' mean clock arrival. Without delays it
+  // is fab_clk, and scan_clk in test mode.
+  wire host_clk;
+
+`ifdef SWITCH_NETLIST
+  assign host_clk = dut.\u_port_0.u_tx_sram.u_mem .wclk;
+`else
+  assign host_clk = dut.u_port_0.u_tx_sram.u_mem.wclk;
+`endif
+
+  // clock phase meters, at each lane's clock pin and at its two SRAM pins
+  localparam int POINTS = 3;
+
   logic                   armed = 1'b0;
   logic [2:0]             window_kind = KIND_ENABLE;
   logic [LANES-1:0]       meter_clear = '0;
   logic [31:0]            half_a_ps;
   logic [31:0]            half_b_ps;
-  logic [KINDS-1:0][31:0] shortest [LANES];
-  logic [KINDS-1:0][31:0] phases [LANES];
-  logic [31:0]            since_shortest [LANES];
-  logic [31:0]            switches [LANES];
-  logic [31:0]            gaps [LANES];
-  logic [31:0]            gap_shortest [LANES];
-  logic [31:0]            gap_longest [LANES];
-  logic [31:0]            clock_failures [LANES];
+  logic [31:0]            rate_tolerance;
+  logic [31:0]            live_limit;
+  logic [KINDS-1:0][31:0] shortest [LANES][POINTS];
+  logic [KINDS-1:0][31:0] phases [LANES][POINTS];
+  logic [31:0]            since_shortest [LANES][POINTS];
+  logic [31:0]            switches [LANES][POINTS];
+  logic [31:0]            gaps [LANES][POINTS];
+  logic [31:0]            gap_shortest [LANES][POINTS];
+  logic [31:0]            gap_longest [LANES][POINTS];
+  logic [31:0]            clock_failures [LANES][POINTS];
+
+  function automatic string point_name(int point);
+    case (point)
+      0: return "lane_clk";
+      1: return "tx rclk";
+      default: return "rx wclk";
+    endcase
+  endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : meters
-    clock_meter #(
-      .LANE (lane)
-    ) u_meter (
-      .clock          (lane_clock[lane]),
-      .rate_sel       (lane_rate[lane]),
-      .ready          (lane_ready[lane]),
-      .armed          (armed),
-      .window_kind    (window_kind),
-      .clear          (meter_clear[lane]),
-      .half_a_ps      (half_a_ps),
-      .half_b_ps      (half_b_ps),
-      .shortest       (shortest[lane]),
-      .phases         (phases[lane]),
-      .since_shortest (since_shortest[lane]),
-      .switches       (switches[lane]),
-      .gaps           (gaps[lane]),
-      .gap_shortest   (gap_shortest[lane]),
-      .gap_longest    (gap_longest[lane]),
-      .failures       (clock_failures[lane])
-    );
+    wire [POINTS-1:0] pins = {rx_sram_clock[lane], tx_sram_clock[lane], lane_clock[lane]};
+
+    for (genvar point = 0; point < POINTS; point++) begin : points
+      localparam string LABEL = point == 0 ? "clock" : point == 1 ? "tx sram" : "rx sram";
+      localparam string PIN = point == 0 ? "lane_clk" : point == 1 ? "rclk" : "wclk";
+
+      clock_meter #(
+        .LANE  (lane),
+        .POINT (LABEL),
+        .PIN   (PIN)
+      ) u_meter (
+        .clock          (pins[point]),
+        .rate_sel       (lane_rate[lane]),
+        .ready          (lane_ready[lane]),
+        .armed          (armed),
+        .window_kind    (window_kind),
+        .clear          (meter_clear[lane]),
+        .half_a_ps      (half_a_ps),
+        .half_b_ps      (half_b_ps),
+        .tolerance_ps   (rate_tolerance),
+        .min_phase_ps   (live_limit),
+        .shortest       (shortest[lane][point]),
+        .phases         (phases[lane][point]),
+        .since_shortest (since_shortest[lane][point]),
+        .switches       (switches[lane][point]),
+        .gaps           (gaps[lane][point]),
+        .gap_shortest   (gap_shortest[lane][point]),
+        .gap_longest    (gap_longest[lane][point]),
+        .failures       (clock_failures[lane][point])
+      );
+    end
   end
 
   // results
+  bit stopping = 1'b0;
   int errors = 0;
   longint beats_sent = 0;
   longint beats_checked = 0;
@@ -203,6 +334,7 @@ module switch_tb;
   longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
   longint unsigned source_state = 64'h9E37_79B9_7F4A_7C15;
   longint unsigned sink_state = 64'hD1B5_4A32_D192_ED03;
+  longint unsigned phy_state = 64'h8CB9_2BA7_2F3D_8DD7;
 
   function automatic int unsigned draw_from(ref longint unsigned state, input int unsigned range);
     state = state ^ (state << 13);
@@ -274,39 +406,39 @@ module switch_tb;
   end
 
   // AHB-Lite master, one transfer at a time, driving and sampling at the falling edge of
-  // fab_clk, where every port holds the value that the next rising edge takes
+  // the host clock, where every port holds the value that the next rising edge takes
   task automatic ahb_write(logic [11:0] address, logic [31:0] data);
-    @(negedge fab_clk);
+    @(negedge host_clk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_hwrite = 1'b1;
     ahb_haddr = address;
     while (ahb_hreadyout !== 1'b1) begin
-      @(negedge fab_clk);
+      @(negedge host_clk);
     end
-    @(negedge fab_clk);
+    @(negedge host_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     ahb_hwdata = data;
     while (ahb_hreadyout !== 1'b1) begin
-      @(negedge fab_clk);
+      @(negedge host_clk);
     end
   endtask
 
   task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
-    @(negedge fab_clk);
+    @(negedge host_clk);
     ahb_hsel = 1'b1;
     ahb_htrans = 2'b10;
     ahb_hwrite = 1'b0;
     ahb_haddr = address;
     while (ahb_hreadyout !== 1'b1) begin
-      @(negedge fab_clk);
+      @(negedge host_clk);
     end
-    @(negedge fab_clk);
+    @(negedge host_clk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     while (ahb_hreadyout !== 1'b1) begin
-      @(negedge fab_clk);
+      @(negedge host_clk);
     end
     data = ahb_hrdata;
   endtask
@@ -359,10 +491,10 @@ module switch_tb;
     return 1'b0;
   endfunction
 
-  // the host side works on the falling edge of fab_clk, like the AHB master
+  // the host side works on the falling edge of the host clock, like the AHB master
   bit source_taken = 1'b0;
 
-  always @(negedge fab_clk) begin : source
+  always @(negedge host_clk) begin : source
     int lane;
     if (source_taken) begin
       sent[pending_lane] = sent[pending_lane] + 1;
@@ -467,7 +599,7 @@ module switch_tb;
     position[lane] = position[lane] + 64;
   endtask
 
-  always @(negedge fab_clk) begin : sink
+  always @(negedge host_clk) begin : sink
     m_axis_tready = sink_on && draw_from(sink_state, 10) != 0;
     if (m_axis_tvalid === 1'b1 && m_axis_tready && !test_mode) begin
       if ($isunknown({m_axis_tid, m_axis_tdata})) begin
@@ -558,8 +690,10 @@ module switch_tb;
     int low;
     low = NO_PHASE;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (since_shortest[lane] < low) begin
-        low = since_shortest[lane];
+      for (int point = 0; point < POINTS; point++) begin
+        if (since_shortest[lane][point] < low) begin
+          low = since_shortest[lane][point];
+        end
       end
     end
     events = events + 1;
@@ -635,7 +769,7 @@ module switch_tb;
     realtime limit;
     limit = $realtime + settle_us * 1000.0;
     while (!source_idle && $realtime < limit) begin
-      @(negedge fab_clk);
+      @(negedge host_clk);
     end
     if (!source_idle) begin
       fail($sformatf("%s: host beat for lane %0d still waiting", what, pending_lane));
@@ -735,11 +869,12 @@ module switch_tb;
     int gap_low;
     int gap_high;
     int clock_errors;
+    int lane_low [LANES][POINTS];
     string line;
 
     $display("");
-    $display("shortest lane clock phase (ps) by event, with the phases counted");
-    line = "lane";
+    $display("shortest lane clock phase (ps) by event and pin, with the phases counted");
+    line = "lane pin     ";
     for (int kind = 0; kind < KINDS; kind++) begin
       line = {line, $sformatf(" %16s", kind_name(3'(kind)))};
     end
@@ -751,35 +886,76 @@ module switch_tb;
     gap_high = 0;
     clock_errors = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      line = $sformatf("%4d", lane);
-      for (int kind = 0; kind < KINDS; kind++) begin
-        if (phases[lane][kind] == 0) begin
-          line = {line, $sformatf(" %16s", "-")};
+      lane_low[lane] = '{default: NO_PHASE};
+      for (int point = 0; point < POINTS; point++) begin
+        line = $sformatf("%4d %8s", lane, point_name(point));
+        for (int kind = 0; kind < KINDS; kind++) begin
+          if (phases[lane][point][kind] == 0) begin
+            line = {line, $sformatf(" %16s", "-")};
+          end else begin
+            line = {line, $sformatf(" %6d (%7d)", shortest[lane][point][kind], phases[lane][point][kind])};
+          end
+          if (shortest[lane][point][kind] < lane_low[lane][point]) begin
+            lane_low[lane][point] = shortest[lane][point][kind];
+          end
+        end
+        if (gaps[lane][point] == 0) begin
+          $display("%s %9d  -", line, switches[lane][point]);
         end else begin
-          line = {line, $sformatf(" %6d (%7d)", shortest[lane][kind], phases[lane][kind])};
+          $display("%s %9d  %0d to %0d", line, switches[lane][point], gap_shortest[lane][point],
+                   gap_longest[lane][point]);
         end
-        if (shortest[lane][kind] < low) begin
-          low = shortest[lane][kind];
+        if (lane_low[lane][point] < low) begin
+          low = lane_low[lane][point];
         end
+        clock_errors = clock_errors + int'(clock_failures[lane][point]);
       end
-      if (gaps[lane] == 0) begin
-        $display("%s %9d  -", line, switches[lane]);
-      end else begin
-        $display("%s %9d  %0d to %0d", line, switches[lane], gap_shortest[lane], gap_longest[lane]);
+
+      // switches and handovers are counted at the lane's own pin
+      total_switches = total_switches + int'(switches[lane][0]);
+      total_gaps = total_gaps + int'(gaps[lane][0]);
+      if (gaps[lane][0] != 0 && gap_shortest[lane][0] < gap_low) begin
+        gap_low = gap_shortest[lane][0];
       end
-      total_switches = total_switches + int'(switches[lane]);
-      total_gaps = total_gaps + int'(gaps[lane]);
-      if (gaps[lane] != 0 && gap_shortest[lane] < gap_low) begin
-        gap_low = gap_shortest[lane];
+      if (gap_longest[lane][0] > gap_high) begin
+        gap_high = gap_longest[lane][0];
       end
-      if (gap_longest[lane] > gap_high) begin
-        gap_high = gap_longest[lane];
-      end
-      clock_errors = clock_errors + int'(clock_failures[lane]);
     end
+    $display("");
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d shortest phase: %0d ps at lane_clk, %0d ps at tx rclk, %0d ps at rx wclk", lane,
+               lane_low[lane][0], lane_low[lane][1], lane_low[lane][2]);
+    end
+
+    // With an allowance no phase may be shorter than the pll pulses
+    // themselves are at the same pin, after the clock trees.
+    if (pin_allowance_ps > 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int point = 0; point < POINTS; point++) begin
+          if (phases[lane][point][KIND_STEADY] == 0) begin
+            if (!stopping) begin
+              fail($sformatf("lane %0d %s: no steady phase measured", lane, point_name(point)));
+            end
+            continue;
+          end
+          for (int kind = 0; kind < KINDS; kind++) begin
+            if (phases[lane][point][kind] != 0
+                && shortest[lane][point][kind] + PERIOD_TOLERANCE_PS < shortest[lane][point][KIND_STEADY]) begin
+              fail($sformatf("lane %0d %s: shortest %s phase %0d ps, under the pin's steady %0d ps", lane,
+                             point_name(point), kind_name(3'(kind)), shortest[lane][point][kind],
+                             shortest[lane][point][KIND_STEADY]));
+            end
+          end
+        end
+      end
+    end
+
     $display("");
     $display("shortest phase %0d ps (limit %0d ps), clock errors %0d", low, MIN_PHASE_PS, clock_errors);
     $display("switches %0d (rate writes %0d), events %0d", total_switches, switch_requests, events);
+`ifdef SWITCH_PHY_RATE
+    $display("phy rate acknowledges %0d", phy_acks);
+`endif
     $display("handover gaps %0d, from %0d to %0d ps", total_gaps, gap_low, gap_high);
     $display("beats sent %0d, checked %0d (late after a phy reset %0d), dropped by phy resets %0d",
              beats_sent, beats_checked, late_beats, dropped_beats);
@@ -789,7 +965,7 @@ module switch_tb;
     end
     $display("%s", line);
     $display("errors %0d", errors + clock_errors);
-    if (errors == 0 && clock_errors == 0 && low >= MIN_PHASE_PS && beats_checked > 0) begin
+    if (errors == 0 && clock_errors == 0 && low >= MIN_PHASE_PS - pin_allowance_ps && beats_checked > 0) begin
       $display("SWITCH PASS");
       $finish;
     end else begin
@@ -799,13 +975,13 @@ module switch_tb;
   endtask
 
   // a clock fault stops the run early
-  bit stopping = 1'b0;
-
   always @(negedge fab_clk) begin
     int clock_errors;
     clock_errors = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      clock_errors = clock_errors + int'(clock_failures[lane]);
+      for (int point = 0; point < POINTS; point++) begin
+        clock_errors = clock_errors + int'(clock_failures[lane][point]);
+      end
     end
     if (!stopping && (clock_errors >= 20 || errors >= 200)) begin
       stopping = 1'b1;
@@ -815,14 +991,18 @@ module switch_tb;
   end
 
   initial begin
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog: run not finished after %0.1f us", watchdog_us));
+    real limit_us;
+    limit_us = watchdog_us;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run not finished after %0.1f us", limit_us));
     summary();
   end
 
   initial begin
     logic [31:0] value;
     string guard_text;
+    string line;
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rounds=%d", rounds));
@@ -830,7 +1010,7 @@ module switch_tb;
     void'($value$plusargs("test_visits=%d", test_visits));
     void'($value$plusargs("pll_b_ns=%f", pll_b_ns));
     void'($value$plusargs("guard=%d", guard));
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($value$plusargs("pin_allowance_ps=%d", pin_allowance_ps));
     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     source_state = source_state ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     sink_state = sink_state ^ (64'(seed) * 64'h94D0_49BB_1331_11EB);
@@ -838,8 +1018,17 @@ module switch_tb;
     pll_b_start = draw_ns(0.05, 1.3);
     fab_start = draw_ns(0.05, 1.0);
     scan_start = draw_ns(0.05, 5.0);
+`ifdef SWITCH_PHY_RATE
+    // a sequence of their own, so that the scenario draws stay as they were
+    phy_state = phy_state ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+    for (int lane = 0; lane < LANES; lane++) begin
+      phy_delay_ns[lane] = 20.0 + 180.0 * real'(draw_from(phy_state, 1000)) / 1000.0;
+    end
+`endif
     half_a_ps = 32'($rtoi(pll_a_ns * 500.0 + 0.5));
     half_b_ps = 32'($rtoi(pll_b_ns * 500.0 + 0.5));
+    rate_tolerance = 32'(pin_allowance_ps > 0 ? pin_allowance_ps : PERIOD_TOLERANCE_PS);
+    live_limit = 32'(MIN_PHASE_PS - pin_allowance_ps);
     $display("seed %0d: pll_a %0.4f ns from %0.3f ns, pll_b %0.4f ns from %0.3f ns, fab_clk %0.1f ns, scan_clk %0.1f ns",
              seed, pll_a_ns, pll_a_start, pll_b_ns, pll_b_start, fab_ns, scan_ns);
     if (guard >= 0) begin
@@ -849,6 +1038,17 @@ module switch_tb;
     end
     $display("guard %s, %0d switch rounds, %0d phy resets, %0d test mode visits", guard_text, rounds,
              phy_pulses, test_visits);
+`ifdef SWITCH_PHY_RATE
+    line = "phy acknowledge delays (ns):";
+    for (int lane = 0; lane < LANES; lane++) begin
+      line = {line, $sformatf(" %0.1f", phy_delay_ns[lane])};
+    end
+    $display("%s", line);
+`endif
+    if (pin_allowance_ps > 0) begin
+      $display("phases from %0d ps on, rates within %0d ps, and every phase held to the steady phases of its pin",
+               MIN_PHASE_PS - pin_allowance_ps, pin_allowance_ps);
+    end
     settings_ready = 1'b1;
 
     // resets at their minimum lengths with the clocks running
