@@ -48,6 +48,7 @@ synth-top: $(SYNTH_DIR)/dmt_dsp.v
 include flow/lane.mk
 -include flow/top.mk
 -include flow/flat.mk
+-include flow/views.mk
 -include tests/sim.mk
 -include tests/scan.mk
 -include tests/power.mk
