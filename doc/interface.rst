@@ -584,6 +584,9 @@ lane clock switch opens its scan leg, and ``fab_clk`` is replaced by
 ``scan_clk`` at a static test mux. Fabric state is not kept across a change
 of ``test_mode``, because the mux may cut a ``fab_clk`` pulse. Apply
 ``fab_rst_n`` after leaving test mode. The flops of the lane clock switches
-run on ``pll_a`` and ``pll_b`` and are not on a scan chain. ``test_mode`` may change only while
+run on ``pll_a`` and ``pll_b`` and are not on a scan chain. Neither are each
+switch's select and its test count on ``fab_clk``: they keep every switch on
+``pll_a`` through shift and for 16 ``fab_clk`` cycles after ``test_mode``
+falls, so that the legs open on one settled rate. ``test_mode`` may change only while
 ``scan_clk`` is low and every PLL leg has been given 4 of its own cycles to
 close or open.

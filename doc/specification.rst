@@ -638,3 +638,10 @@ commit message.
        RX word
      - Design review, second reading, case 16, and review of revision 2,
        findings 15 and 18
+   * - (this commit)
+     - the clock switch's select is held on ``pll_a`` through shift and for
+       16 ``fab_clk`` cycles after ``test_mode`` falls, by two flops kept off
+       the scan chains
+     - the switch simulation on the routed netlists: after a test mode
+       visit both legs of lane 4 opened together (a low phase of 18 ps),
+       since the select was a scan flop that changed at the exit

@@ -20,6 +20,10 @@ foreach inst [$block getInsts] {
     lappend flops [list $inst $twin]
   }
 }
+# The clock switch's select and its test-mode count must keep their functional
+# values through shift (Specification, Clocks), so they stay plain flops.
+set unscanned {*.u_phy_rate.clock_rate* *.u_phy_rate.test_count*}
+
 foreach flop $flops {
   lassign $flop inst twin
   set root [clock_root [$inst findITerm CLK]]
@@ -28,6 +32,10 @@ foreach flop $flops {
     continue
   }
   set name [$inst getName]
+  if {[lsearch -exact [lmap pattern $unscanned {string match $pattern $name}] 1] >= 0} {
+    dict incr kept "the select of a clock switch"
+    continue
+  }
   set group [$inst getGroup]
   set nets [dict create]
   foreach pin {D CLK QN} {

@@ -29,6 +29,8 @@ module lane_clock (
   // - test_mode closes a pll leg within 3.5 of its cycles, inside the four that must
   //   pass before scan_clk rises, and the scan leg's enable moves only while scan_clk
   //   is low
+  // - clock_rate stays 0 through shift and for 16 fab_clk cycles after test_mode falls,
+  //   so both legs hold the same settled rate when test_mode lets them open again
 
   logic run_a;
   logic rate_early_a;

@@ -64,6 +64,7 @@ module lane_port (
   // rate handshake with the phy, and the select of the clock switch
   phy_rate_ctrl u_phy_rate (
     .clk          (fab_clk),
+    .test_mode    (test_mode),
     .fab_rst      (fab_rst),
     .phy_rst      (phy_rst),
     .released     (lane_released),

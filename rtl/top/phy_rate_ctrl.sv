@@ -1,5 +1,6 @@
 module phy_rate_ctrl (
   input  logic clk,
+  input  logic test_mode,
   input  logic fab_rst,
   input  logic phy_rst,
   input  logic released,
@@ -15,12 +16,14 @@ module phy_rate_ctrl (
 );
 
   localparam int HOLD_CYCLES = 16;
+  localparam int TEST_CYCLES = 16;
   localparam int TIMEOUT_CYCLES = 1024;
 
   logic       rate_sync;
   logic       rate_target;
   logic [3:0] hold_count;
   logic [9:0] wait_count;
+  logic [3:0] test_count;
 
   sync_2ff u_ack_sync (
     .clk (clk),
@@ -41,8 +44,25 @@ module phy_rate_ctrl (
   // shorter than the rate view.
   assign rate_target = released && !rate_error && rate_sync;
 
+  // Test mode holds the select on pll_a, and for 16 cycles after it ends, so both
+  // legs see one settled rate when they may open again while the fabric state is
+  // still that of the shift. test_count and clock_rate are kept off the scan
+  // chains and take these values at every edge of shift.
   always_ff @(posedge clk) begin
-    if (fab_rst || phy_rst) begin
+    if (test_mode) begin
+      test_count <= 4'(TEST_CYCLES - 1);
+    end else if (fab_rst) begin
+      test_count <= '0;
+    end else if (test_count != 4'd0) begin
+      test_count <= test_count - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (test_mode || test_count != 4'd0) begin
+      clock_rate <= 1'b0;
+      hold_count <= '0;
+    end else if (fab_rst || phy_rst) begin
       clock_rate <= 1'b0;
       hold_count <= '0;
     end else if (hold_count != 4'd0) begin
