@@ -638,7 +638,7 @@ commit message.
        RX word
      - Design review, second reading, case 16, and review of revision 2,
        findings 15 and 18
-   * - (this commit)
+   * - 6495e40
      - the clock switch's select is held on ``pll_a`` through shift and for
        16 ``fab_clk`` cycles after ``test_mode`` falls, by two flops kept off
        the scan chains
