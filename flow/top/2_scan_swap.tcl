@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 # The clock switch's select and its test-mode count must keep their functional
 # values through shift (Specification, Clocks), so they stay plain flops.
 set unscanned {*.u_phy_rate.clock_rate* *.u_phy_rate.test_count*}
+set unscanned_kept 0
 
 foreach flop $flops {
   lassign $flop inst twin
@@ -33,7 +34,7 @@ foreach flop $flops {
   }
   set name [$inst getName]
   if {[lsearch -exact [lmap pattern $unscanned {string match $pattern $name}] 1] >= 0} {
-    dict incr kept "the select of a clock switch"
+    incr unscanned_kept
     continue
   }
   set group [$inst getGroup]
@@ -60,5 +61,6 @@ puts "scan swap: $swapped flops swapped"
 dict for {root count} $kept {
   puts "  $count flops on $root kept, since that clock does not run in shift mode"
 }
+puts "  $unscanned_kept flops of the clock switches' selects kept, as they hold pll_a through shift"
 
 write_db $build/2_scan_swap.odb
