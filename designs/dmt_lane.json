@@ -50,7 +50,10 @@
       "+test=test_mode +seed=9",
       "+test=burst +seed=10",
       "+test=registers +seed=11",
-      "+test=equalizer +seed=12"
+      "+test=equalizer +seed=12",
+      "+test=lost_symbol +seed=13",
+      "+test=padding +seed=14",
+      "+test=one_sided_reset +seed=16"
     ]
   },
   "spec": [

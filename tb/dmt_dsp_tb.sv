@@ -12,6 +12,8 @@ module dmt_dsp_tb;
   real fab_ns = 1.0;
   real scan_ns = 5.0;
   real watchdog_ns = 40000.0;
+  real watchdog_end_ns = 40000.0;
+  string test_now = "";
   bit settings_ready = 0;
   int errors = 0;
   int notes = 0;
@@ -56,6 +58,8 @@ module dmt_dsp_tb;
 
   wire [15:0] dac_data [LANES];
   wire [15:0] adc_data [LANES];
+  wire phy_rate [LANES];
+  logic phy_rate_ack [LANES];
 
   // single slave, so the bus ready is the slave's own
   assign ahb_hready = ahb_hreadyout;
@@ -80,6 +84,22 @@ module dmt_dsp_tb;
     .adc_data_5     (adc_data[5]),
     .adc_data_6     (adc_data[6]),
     .adc_data_7     (adc_data[7]),
+    .phy_rate_0     (phy_rate[0]),
+    .phy_rate_1     (phy_rate[1]),
+    .phy_rate_2     (phy_rate[2]),
+    .phy_rate_3     (phy_rate[3]),
+    .phy_rate_4     (phy_rate[4]),
+    .phy_rate_5     (phy_rate[5]),
+    .phy_rate_6     (phy_rate[6]),
+    .phy_rate_7     (phy_rate[7]),
+    .phy_rate_ack_0 (phy_rate_ack[0]),
+    .phy_rate_ack_1 (phy_rate_ack[1]),
+    .phy_rate_ack_2 (phy_rate_ack[2]),
+    .phy_rate_ack_3 (phy_rate_ack[3]),
+    .phy_rate_ack_4 (phy_rate_ack[4]),
+    .phy_rate_ack_5 (phy_rate_ack[5]),
+    .phy_rate_ack_6 (phy_rate_ack[6]),
+    .phy_rate_ack_7 (phy_rate_ack[7]),
     .fab_clk        (fab_clk),
     .fab_rst_n      (fab_rst_n),
     .s_axis_tdata   (s_axis_tdata),
@@ -108,18 +128,160 @@ module dmt_dsp_tb;
     .scan_out       (scan_out)
   );
 
+  // PHY of each lane: its converters follow phy_rate_N and acknowledge it
+  // after phy_delay_ns, and they cannot follow a request for pll_b while
+  // pll_b is stopped
+  real phy_delay_ns [LANES];
+  bit pll_b_stopped = 0;
+  bit phy_checked = 0;
+  logic phy_request [LANES];
+  real phy_request_ns [LANES];
+  real phy_ack_ns [LANES];
+  int phy_changes [LANES];
+  real phy_reset_ns = -1.0e9;
+  real test_mode_end_ns = -1.0e9;
+  logic converter_select [LANES];
+  logic converter_clock [LANES];
+
+  // DAC words as the PHY samples them, 0.2 ns after its converter clock,
+  // and the extra samples that a test adds at the DAC of a lane
+  logic [15:0] dac_word [LANES];
+  longint dac_count [LANES];
+  // one event for every lane's sample, since the simulator does not wake a
+  // wait on an element of dac_count picked by a task argument
+  event dac_sampled;
+  logic [15:0] loop_extra [LANES];
+  longint inject_from [LANES];
+  logic [7:0] inject_samples [LANES][SYMBOL_SAMPLES];
+
+  function automatic bit known(logic value);
+    return value === 1'b0 || value === 1'b1;
+  endfunction
+
+  // the request may change only once its acknowledge has been through two
+  // fab_clk stages, except when phy_rst_n clears it or scan has shifted it
+  function automatic bit request_exempt();
+    return !phy_checked || !phy_rst_n || $realtime < phy_reset_ns + 4.0 * fab_ns || test_mode
+           || $realtime < test_mode_end_ns + 8.0 * fab_ns;
+  endfunction
+
+  always @(negedge phy_rst_n) begin
+    phy_reset_ns = $realtime;
+    if (phy_checked) begin
+      fork
+        begin
+          #(3.0 * fab_ns + 0.2);
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (phy_rate[lane] !== 1'b0 && !phy_rst_n) begin
+              fail($sformatf("phy_rate_%0d is %b 3 fab_clk cycles after phy_rst_n fell", lane, phy_rate[lane]));
+            end
+          end
+        end
+      join_none
+    end
+  end
+
+  always @(negedge test_mode) begin
+    test_mode_end_ns = $realtime;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_phy
+    initial begin
+      phy_rate_ack[lane] = 1'b0;
+      phy_request[lane] = 1'b0;
+      phy_request_ns[lane] = 0.0;
+      phy_ack_ns[lane] = 0.0;
+      phy_changes[lane] = 0;
+      phy_delay_ns[lane] = 20.0 + 3.0 * lane;
+      wait (settings_ready);
+      forever begin
+        logic wanted;
+        wait (known(phy_rate[lane]) && phy_rate[lane] !== phy_rate_ack[lane]);
+        wanted = phy_rate[lane];
+        #(phy_delay_ns[lane] + 0.37);
+        while (wanted === 1'b1 && pll_b_stopped) begin
+          wait (!pll_b_stopped);
+          #(phy_delay_ns[lane] + 0.37);
+        end
+        if (phy_rate[lane] === wanted) begin
+          phy_rate_ack[lane] = wanted;
+          phy_ack_ns[lane] = $realtime;
+        end
+      end
+    end
+
+    always @(phy_rate[lane]) begin
+      if (known(phy_rate[lane]) && phy_rate[lane] !== phy_request[lane]) begin
+        if (!request_exempt() && phy_rate_ack[lane] !== phy_request[lane]) begin
+          fail($sformatf("phy_rate_%0d changed to %b while phy_rate_ack_%0d was %b, before the acknowledge of the request before it",
+                         lane, phy_rate[lane], lane, phy_rate_ack[lane]));
+        end else if (!request_exempt() && $realtime - phy_ack_ns[lane] < 1.5 * fab_ns) begin
+          fail($sformatf("phy_rate_%0d changed %0.3f ns after its acknowledge, before two synchronizer stages", lane,
+                         $realtime - phy_ack_ns[lane]));
+        end
+        if (!phy_rst_n && phy_checked && phy_rate[lane] === 1'b1) begin
+          fail($sformatf("phy_rate_%0d rose while phy_rst_n was low", lane));
+        end
+        phy_request[lane] = phy_rate[lane];
+        phy_request_ns[lane] = $realtime;
+        phy_changes[lane]++;
+      end
+    end
+
+    // the converters change clock while both PLLs are low
+    initial begin
+      converter_select[lane] = 1'b0;
+      forever begin
+        wait (phy_rate_ack[lane] !== converter_select[lane]);
+        wait (!pll_a && !pll_b);
+        converter_select[lane] = phy_rate_ack[lane];
+      end
+    end
+
+    always @* begin
+      converter_clock[lane] = converter_select[lane] ? pll_b : pll_a;
+    end
+
+    initial begin
+      dac_count[lane] = 0;
+      dac_word[lane] = '0;
+      loop_extra[lane] = '0;
+      inject_from[lane] = -1;
+    end
+
+    always @(posedge converter_clock[lane]) begin
+      longint next;
+      #0.2;
+      dac_word[lane] = dac_data[lane];
+      dac_count[lane]++;
+      ->dac_sampled;
+      #0.1;
+      next = dac_count[lane] + 1 - inject_from[lane];
+      if (inject_from[lane] >= 0 && next >= 0 && next < SYMBOL_CYCLES) begin
+        loop_extra[lane] = {inject_samples[lane][2 * next + 1], inject_samples[lane][2 * next]};
+      end else begin
+        loop_extra[lane] = '0;
+      end
+    end
+  end
+
   // loopback
   int source_of [LANES];
   logic shift_of [LANES];
   logic [2:0] channel_of [LANES];
   wire [15:0] loop_in [LANES];
+  wire [15:0] loop_add [LANES];
+  wire loop_clock [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_loop
     assign loop_in[lane] = dac_data[source_of[lane]];
+    assign loop_add[lane] = loop_extra[source_of[lane]];
+    assign loop_clock[lane] = converter_clock[source_of[lane]];
 
     dmt_loopback u_loop (
-      .sample_clock (pll_a),
+      .sample_clock (loop_clock[lane]),
       .dac          (loop_in[lane]),
+      .extra        (loop_add[lane]),
       .shift        (shift_of[lane]),
       .channel      (channel_of[lane]),
       .adc          (adc_data[lane])
@@ -215,6 +377,9 @@ module dmt_dsp_tb;
     half_periods(pll_b_ns, high_ns, low_ns);
     #(0.137 + random_below(test_random, 500) / 1000.0);
     forever begin
+      if (pll_b_stopped) begin
+        wait (!pll_b_stopped);
+      end
       pll_b = 1'b1;
       #(high_ns);
       pll_b = 1'b0;
@@ -252,11 +417,13 @@ module dmt_dsp_tb;
     end
   end
 
-  // watchdog
+  // watchdog, renewed at the start of each test of the run
   initial begin
     wait (settings_ready);
-    #(watchdog_ns);
-    $display("ERROR at %0.3f ns: watchdog, test %s did not finish", $realtime, test_name);
+    while ($realtime < watchdog_end_ns) begin
+      #(watchdog_end_ns - $realtime);
+    end
+    $display("ERROR at %0.3f ns: watchdog, test %s did not finish", $realtime, test_now);
     $display("BENCH FAIL");
     $finish;
   end
@@ -296,26 +463,27 @@ module dmt_dsp_tb;
   localparam int CASE_BEATS = 128;
   localparam int CASE_WORDS = 2048;
 
-  logic [64:0] qam64_beats [CASE_BEATS];
-  logic [64:0] mixed_beats [CASE_BEATS];
-  logic [64:0] qpsk_beats [CASE_BEATS];
-  logic [64:0] dispersive_beats [CASE_BEATS];
-  logic [64:0] divergent_beats [CASE_BEATS];
-  logic [16:0] qam64_plus [CASE_WORDS];
-  logic [16:0] mixed_plus [CASE_WORDS];
-  logic [16:0] qpsk_plus [CASE_WORDS];
-  logic [16:0] dispersive_plus [CASE_WORDS];
-  logic [16:0] divergent_plus [CASE_WORDS];
-  logic [64:0] dispersive_received [CASE_BEATS];
-  logic [64:0] divergent_received [CASE_BEATS];
-  logic [16:0] training_plus [32];
-  logic [16:0] training_minus [32];
+  logic [64:0] case_beats [CASES][CASE_BEATS];
+  logic [64:0] case_received_beats [CASES][CASE_BEATS];
+  logic [15:0] case_dac_words [CASES][4][CASE_WORDS];
+  logic [15:0] training_words [4][SYMBOL_CYCLES];
+  bit vectors_read = 1;
   logic [24:0] case_loads [8];
   logic [32:0] link_train [8];
   int case_beat_count [CASES];
   int case_symbols [CASES];
   int case_received_count [CASES];
   int lane_case [LANES];
+
+  function automatic string case_name(int which);
+    case (which)
+      CASE_QAM64: return "qam64";
+      CASE_MIXED: return "mixed";
+      CASE_QPSK: return "qpsk";
+      CASE_DISPERSIVE: return "dispersive";
+      default: return "divergent";
+    endcase
+  endfunction
 
   function automatic int filled65(logic [64:0] values [CASE_BEATS]);
     for (int index = 0; index < CASE_BEATS; index++) begin
@@ -335,62 +503,66 @@ module dmt_dsp_tb;
     return CASE_WORDS;
   endfunction
 
-  initial begin
+  // every file of a case gives its data symbols at one marker phase, so all
+  // four must hold the same count of whole symbols
+  task automatic read_case_dac(int which);
+    logic [16:0] words [CASE_WORDS];
+    int count;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int index = 0; index < CASE_WORDS; index++) begin
+        words[index] = {1'b1, 16'h0};
+      end
+      $readmemh($sformatf("tests/cases/%s_dac_q%0d.hex", case_name(which), phase), words);
+      count = filled17(words);
+      if (count == 0 || count % SYMBOL_CYCLES != 0 || (phase > 0 && count / SYMBOL_CYCLES != case_symbols[which])) begin
+        vectors_read = 0;
+      end
+      case_symbols[which] = count / SYMBOL_CYCLES;
+      for (int index = 0; index < CASE_WORDS; index++) begin
+        case_dac_words[which][phase][index] = words[index][15:0];
+      end
+    end
+  endtask
+
+  task automatic read_beats(string name, output logic [64:0] beats [CASE_BEATS], output int count);
     for (int index = 0; index < CASE_BEATS; index++) begin
-      qam64_beats[index] = {1'b1, 64'h0};
-      mixed_beats[index] = {1'b1, 64'h0};
-      qpsk_beats[index] = {1'b1, 64'h0};
-      dispersive_beats[index] = {1'b1, 64'h0};
-      divergent_beats[index] = {1'b1, 64'h0};
-      dispersive_received[index] = {1'b1, 64'h0};
-      divergent_received[index] = {1'b1, 64'h0};
+      beats[index] = {1'b1, 64'h0};
     end
-    for (int index = 0; index < CASE_WORDS; index++) begin
-      qam64_plus[index] = {1'b1, 16'h0};
-      mixed_plus[index] = {1'b1, 16'h0};
-      qpsk_plus[index] = {1'b1, 16'h0};
-      dispersive_plus[index] = {1'b1, 16'h0};
-      divergent_plus[index] = {1'b1, 16'h0};
-    end
-    for (int index = 0; index < 32; index++) begin
-      training_plus[index] = {1'b1, 16'h0};
-      training_minus[index] = {1'b1, 16'h0};
-    end
+    $readmemh(name, beats);
+    count = filled65(beats);
+  endtask
+
+  initial begin
+    logic [16:0] training [CASE_WORDS];
+    logic [64:0] beats [CASE_BEATS];
     for (int index = 0; index < 8; index++) begin
       case_loads[index] = {1'b1, 24'h0};
       link_train[index] = {1'b1, 32'h0};
     end
     $readmemh("tests/cases/bitload.hex", case_loads);
-    $readmemh("tests/cases/qam64_beats.hex", qam64_beats);
-    $readmemh("tests/cases/mixed_beats.hex", mixed_beats);
-    $readmemh("tests/cases/qpsk_beats.hex", qpsk_beats);
-    $readmemh("tests/cases/qam64_dac_plus.hex", qam64_plus);
-    $readmemh("tests/cases/mixed_dac_plus.hex", mixed_plus);
-    $readmemh("tests/cases/qpsk_dac_plus.hex", qpsk_plus);
-    $readmemh("tests/cases/training_dac_plus.hex", training_plus);
-    $readmemh("tests/cases/training_dac_minus.hex", training_minus);
-    $readmemh("tests/cases/dispersive_beats.hex", dispersive_beats);
-    $readmemh("tests/cases/divergent_beats.hex", divergent_beats);
-    $readmemh("tests/cases/dispersive_dac_plus.hex", dispersive_plus);
-    $readmemh("tests/cases/divergent_dac_plus.hex", divergent_plus);
-    $readmemh("tests/cases/dispersive_received.hex", dispersive_received);
-    $readmemh("tests/cases/divergent_received.hex", divergent_received);
     $readmemh("tests/cases/links.hex", link_train);
-    case_beat_count[CASE_QAM64] = filled65(qam64_beats);
-    case_beat_count[CASE_MIXED] = filled65(mixed_beats);
-    case_beat_count[CASE_QPSK] = filled65(qpsk_beats);
-    case_beat_count[CASE_DISPERSIVE] = filled65(dispersive_beats);
-    case_beat_count[CASE_DIVERGENT] = filled65(divergent_beats);
-    case_symbols[CASE_QAM64] = filled17(qam64_plus) / SYMBOL_CYCLES;
-    case_symbols[CASE_MIXED] = filled17(mixed_plus) / SYMBOL_CYCLES;
-    case_symbols[CASE_QPSK] = filled17(qpsk_plus) / SYMBOL_CYCLES;
-    case_symbols[CASE_DISPERSIVE] = filled17(dispersive_plus) / SYMBOL_CYCLES;
-    case_symbols[CASE_DIVERGENT] = filled17(divergent_plus) / SYMBOL_CYCLES;
     for (int which = 0; which < CASES; which++) begin
+      read_beats($sformatf("tests/cases/%s_beats.hex", case_name(which)), beats, case_beat_count[which]);
+      case_beats[which] = beats;
       case_received_count[which] = -1;
+      if (which >= CASE_DISPERSIVE) begin
+        read_beats($sformatf("tests/cases/%s_received.hex", case_name(which)), beats, case_received_count[which]);
+        case_received_beats[which] = beats;
+      end
+      read_case_dac(which);
     end
-    case_received_count[CASE_DISPERSIVE] = filled65(dispersive_received);
-    case_received_count[CASE_DIVERGENT] = filled65(divergent_received);
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int index = 0; index < CASE_WORDS; index++) begin
+        training[index] = {1'b1, 16'h0};
+      end
+      $readmemh($sformatf("tests/cases/training_dac_q%0d.hex", phase), training);
+      if (filled17(training) != SYMBOL_CYCLES) begin
+        vectors_read = 0;
+      end
+      for (int word = 0; word < SYMBOL_CYCLES; word++) begin
+        training_words[phase][word] = training[word][15:0];
+      end
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       lane_case[lane] = CASE_NONE;
     end
@@ -401,31 +573,12 @@ module dmt_dsp_tb;
   endfunction
 
   function automatic logic [63:0] case_beat(int which, longint index);
-    case (which)
-      CASE_QAM64: return qam64_beats[index][63:0];
-      CASE_MIXED: return mixed_beats[index][63:0];
-      CASE_DISPERSIVE: return dispersive_beats[index][63:0];
-      CASE_DIVERGENT: return divergent_beats[index][63:0];
-      default: return qpsk_beats[index][63:0];
-    endcase
-  endfunction
-
-  function automatic logic [15:0] case_dac(int which, int index);
-    case (which)
-      CASE_QAM64: return qam64_plus[index][15:0];
-      CASE_MIXED: return mixed_plus[index][15:0];
-      CASE_DISPERSIVE: return dispersive_plus[index][15:0];
-      CASE_DIVERGENT: return divergent_plus[index][15:0];
-      default: return qpsk_plus[index][15:0];
-    endcase
+    return case_beats[which][index][63:0];
   endfunction
 
   // the beats that the model's receiver delivers on a link case
   function automatic logic [63:0] case_received(int which, longint index);
-    if (which == CASE_DISPERSIVE) begin
-      return dispersive_received[index][63:0];
-    end
-    return divergent_received[index][63:0];
+    return case_received_beats[which][index][63:0];
   endfunction
 
   function automatic bit predicted(int lane);
@@ -438,6 +591,21 @@ module dmt_dsp_tb;
       return case_beat(lane_case[lane], index);
     end
     return beat_value(seed, lane, index);
+  endfunction
+
+  // code of data symbol index of a vector, sent after a pause: a frame every
+  // 32 symbols and the padded symbols that flush its last bits
+  function automatic int case_code(int which, int index);
+    int padded;
+    padded = padded_symbols(case_beat_count[which], payload_bits(case_bitload_of(which)));
+    if (index >= case_symbols[which] - padded) begin
+      return CODE_PADDED;
+    end
+    return (index % FRAME_SYMBOLS == 0) ? CODE_FRAME : CODE_DATA;
+  endfunction
+
+  function automatic logic [23:0] case_bitload_of(int which);
+    return (which >= CASE_DISPERSIVE) ? BITLOAD_RESET[23:0] : case_bitload(which);
   endfunction
 
   // the third qam64 symbol clips a DAC sample on purpose and comes back
@@ -471,12 +639,18 @@ module dmt_dsp_tb;
   bit tx_allowed [LANES];
   longint tx_limit [LANES];
   int tx_gap_percent = 0;
+
+  // beats shared in the ratio of the lanes' bits a symbol, so that a lane
+  // with few bits does not hold the stream back for the others
+  bit tx_weighted = 0;
+  int tx_credit [LANES];
   int tx_focus = -1;
   int tx_turn = 0;
   longint tx_sent [LANES];
   longint tx_ticks [LANES][$];
   real tx_times [LANES][$];
   int tx_last_lane = -1;
+  int tx_previous_lane = -1;
   longint tx_total = 0;
   bit tx_ready_seen = 0;
 
@@ -502,6 +676,13 @@ module dmt_dsp_tb;
       int lane;
       lane = (tx_turn + step) % LANES;
       if (tx_allowed[lane] && tx_sent[lane] < tx_limit[lane]) begin
+        if (tx_weighted) begin
+          tx_credit[lane] += payload_bits(tx_bitload[lane]);
+          if (tx_credit[lane] < 72) begin
+            continue;
+          end
+          tx_credit[lane] -= 72;
+        end
         tx_turn = lane;
         tx_present(lane);
         return;
@@ -514,6 +695,7 @@ module dmt_dsp_tb;
       tx_allowed[lane] = 0;
       tx_limit[lane] = 64'h7FFF_FFFF_FFFF;
       tx_sent[lane] = 0;
+      tx_credit[lane] = 0;
     end
     wait (settings_ready);
     forever begin
@@ -525,6 +707,7 @@ module dmt_dsp_tb;
         tx_times[lane].push_back($realtime);
         tx_sent[lane]++;
         tx_total++;
+        tx_previous_lane = tx_last_lane;
         tx_last_lane = lane;
         s_axis_tvalid = 1'b0;
       end
@@ -555,6 +738,118 @@ module dmt_dsp_tb;
   logic [2:0] rx_tid_seen = '0;
   logic [23:0] tx_bitload [LANES];
   logic [23:0] rx_bitload [LANES];
+  bit rx_hold = 0;
+
+  // a receiver that keeps its old timing while its source restarts takes
+  // garbage until it is restarted itself
+  bit rx_loose [LANES];
+  int rx_loose_count [LANES];
+
+  // A lane whose stream has a known fault (a lost symbol, a wrong marker
+  // decision, a far end that goes on without it) may deliver wrong beats and
+  // miss beats until it picks the stream up again at a frame start. The
+  // frames of the source lane, as its DAC shows them, give the bound: the
+  // first beat of the second frame that starts after the faulty symbol,
+  // from which every beat is as sent.
+  bit rx_damaged [LANES];
+  longint rx_fault_symbol [LANES];
+  longint rx_damage_from [LANES];
+  int rx_damage_wrong [LANES];
+  longint rx_damage_missed [LANES];
+  int rx_faults_seen [LANES];
+
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
+
+  function automatic longint rx_bound(int lane);
+    int source;
+    int later;
+    source = source_of[lane];
+    later = 0;
+    foreach (dac_frame_symbols[source][index]) begin
+      if (dac_frame_symbols[source][index] > rx_fault_symbol[lane]) begin
+        later++;
+        if (later == 2) begin
+          return dac_frame_beats[source][index];
+        end
+      end
+    end
+    return NEVER;
+  endfunction
+
+  function automatic bit frame_beat(int source, longint beat);
+    foreach (dac_frame_beats[source][index]) begin
+      if (dac_frame_beats[source][index] == beat) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void damage_from(int lane, longint symbol);
+    if (!rx_damaged[lane]) begin
+      rx_damage_from[lane] = rx_next[lane];
+      rx_damage_wrong[lane] = 0;
+      rx_damage_missed[lane] = 0;
+    end
+    rx_damaged[lane] = 1;
+    rx_fault_symbol[lane] = symbol;
+  endfunction
+
+  function automatic void damage_close(int lane);
+    rx_damaged[lane] = 0;
+    if (rx_damage_wrong[lane] > 0 || rx_damage_missed[lane] > 0) begin
+      rx_faults_seen[lane]++;
+    end
+    note($sformatf("lane %0d picked its stream up again by beat %0d: %0d wrong and %0d missing beats from beat %0d", lane,
+                   rx_bound(lane), rx_damage_wrong[lane], rx_damage_missed[lane], rx_damage_from[lane]));
+  endfunction
+
+  function automatic void damage_accept(int lane, logic [63:0] data);
+    int source;
+    longint found;
+    longint bound;
+    source = source_of[lane];
+    bound = rx_bound(lane);
+    found = -1;
+    if (rx_next[lane] < tx_sent[source] && beat_matches(source, rx_next[lane], data)) begin
+      found = rx_next[lane];
+    end
+    foreach (dac_frame_beats[source][index]) begin
+      if (found < 0 && dac_frame_beats[source][index] > rx_next[lane] && dac_frame_beats[source][index] < tx_sent[source]
+          && beat_matches(source, dac_frame_beats[source][index], data)) begin
+        found = dac_frame_beats[source][index];
+      end
+    end
+    if (found > bound) begin
+      fail($sformatf("lane %0d picked its stream up again at beat %0d, after beat %0d, the first of the second frame after the fault",
+                     lane, found, bound));
+    end else if (found < 0 && rx_next[lane] >= bound) begin
+      fail($sformatf("lane %0d received %0h where beat %0d, the first of the second frame after the fault, was due", lane, data,
+                     bound));
+    end else if (found < 0) begin
+      rx_damage_wrong[lane]++;
+      if (bound < NEVER && rx_damage_wrong[lane] > bound - rx_damage_from[lane]) begin
+        fail($sformatf("lane %0d delivered %0d wrong beats after a fault, more than the %0d beats up to the bound", lane,
+                       rx_damage_wrong[lane], bound - rx_damage_from[lane]));
+      end
+      return;
+    end
+    rx_damage_missed[lane] += found - rx_next[lane];
+    rx_next[lane] = found + 1;
+    if (rx_next[lane] > bound) begin
+      damage_close(lane);
+    end
+  endfunction
+
+  // where a wrong beat was sent, if it was
+  function automatic string sent_as(int source, logic [63:0] data);
+    for (longint index = 0; index < tx_sent[source]; index++) begin
+      if (beat_matches(source, index, data)) begin
+        return $sformatf(" (beat %0d)", index);
+      end
+    end
+    return "";
+  endfunction
 
   function automatic void rx_accept(int lane, logic [63:0] data);
     int source;
@@ -562,6 +857,10 @@ module dmt_dsp_tb;
     source = source_of[lane];
     rx_times[lane].push_back($realtime);
     rx_count[lane]++;
+    if (rx_damaged[lane]) begin
+      damage_accept(lane, data);
+      return;
+    end
     if (predicted(source)) begin
       int which;
       which = lane_case[source];
@@ -618,8 +917,12 @@ module dmt_dsp_tb;
         return;
       end
     end
-    fail($sformatf("lane %0d received %0h after a reset, which is no beat of lane %0d from %0d to %0d: stale, duplicated or corrupt",
-                   lane, data, source, rx_new_lo[lane], high));
+    if (rx_loose[lane]) begin
+      rx_loose_count[lane]++;
+      return;
+    end
+    fail($sformatf("lane %0d received %0h after a reset, which is no beat of lane %0d from %0d to %0d: stale, duplicated or corrupt%s",
+                   lane, data, source, rx_new_lo[lane], high, sent_as(source, data)));
     rx_next[lane] = 64'h7FFF_FFFF_FFFF;
     rx_resync[lane] = 0;
   endfunction
@@ -637,6 +940,10 @@ module dmt_dsp_tb;
       rx_old_deadline[lane] = 0;
       rx_new_lo[lane] = 0;
       rx_new_hi[lane] = -1;
+      rx_damaged[lane] = 0;
+      rx_loose[lane] = 0;
+      rx_loose_count[lane] = 0;
+      rx_faults_seen[lane] = 0;
       tx_bitload[lane] = BITLOAD_RESET[23:0];
       rx_bitload[lane] = BITLOAD_RESET[23:0];
     end
@@ -664,7 +971,7 @@ module dmt_dsp_tb;
       end else if (rx_stall_percent > 0 && random_below(rx_random, 100) < rx_stall_percent) begin
         rx_stall_left = 1 + random_below(rx_random, rx_stall_longest);
       end
-      m_axis_tready = (rx_stall_left == 0);
+      m_axis_tready = (rx_stall_left == 0) && !rx_hold;
     end
   end
 
@@ -684,18 +991,34 @@ module dmt_dsp_tb;
   endfunction
 
   task automatic note_reset(logic [LANES-1:0] lanes, int window, int old_beats);
+    logic [LANES-1:0] receivers;
+    receivers = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane] && !lanes[source_of[lane]]) begin
+        continue;
+      end
+      if (!lanes[lane] || !lanes[source_of[lane]]) begin
+        fail($sformatf("bench: lane %0d is reset apart from its source lane %0d", lane, source_of[lane]));
+      end
+      receivers[lane] = 1'b1;
+    end
+    note_restart(receivers, window, old_beats);
+  endtask
+
+  // the streams that the lanes in the mask receive restart, as after a
+  // reset of their sources
+  task automatic note_restart(logic [LANES-1:0] receivers, int window, int old_beats);
     for (int lane = 0; lane < LANES; lane++) begin
       int source;
       longint low;
       source = source_of[lane];
-      if (!lanes[lane] && !lanes[source]) begin
+      if (!receivers[lane]) begin
         continue;
       end
-      if (!lanes[lane] || !lanes[source]) begin
-        fail($sformatf("bench: lane %0d is reset apart from its source lane %0d", lane, source));
-      end
+      // the router's head register holds a beat that waits for its lane, and
+      // its skid register one more behind it
       low = tx_sent[source] - recent_beats(source, window);
-      if (window > 0 && tx_last_lane == source && low > tx_sent[source] - 1) begin
+      if (window > 0 && (tx_last_lane == source || tx_previous_lane == source) && low > tx_sent[source] - 1) begin
         low = tx_sent[source] - 1;
       end
       low = (low < 0) ? 0 : low;
@@ -717,7 +1040,7 @@ module dmt_dsp_tb;
         begin
           host_wait(window);
           for (int lane = 0; lane < LANES; lane++) begin
-            if (lanes[lane] && rx_new_hi[lane] < 0) begin
+            if (receivers[lane] && rx_new_hi[lane] < 0) begin
               rx_new_hi[lane] = tx_sent[source_of[lane]];
             end
           end
@@ -937,8 +1260,8 @@ module dmt_dsp_tb;
     end
   endtask
 
-  // stops the host stream and checks that exactly the beats of whole
-  // symbols came back, for every lane in the mask
+  // stops the host stream and checks that every beat sent came back, the
+  // last ones in padded symbols once the mappers have been idle
   task automatic drain_and_check(logic [LANES-1:0] lanes, real timeout_ns);
     longint expected [LANES];
     real deadline;
@@ -946,9 +1269,7 @@ module dmt_dsp_tb;
     stop_traffic();
     for (int lane = 0; lane < LANES; lane++) begin
       int source;
-      int bits;
       source = source_of[lane];
-      bits = payload_bits(rx_bitload[lane]);
       if (!lanes[lane]) begin
         continue;
       end
@@ -964,7 +1285,7 @@ module dmt_dsp_tb;
           fail($sformatf("lane %0d received nothing after its reset, while %0d beats were sent", lane, tx_sent[source] - rx_new_lo[lane]));
         end
       end else begin
-        expected[lane] = rx_start[lane] + delivered_beats(tx_sent[source] - rx_start[lane], bits);
+        expected[lane] = tx_sent[source];
       end
     end
     deadline = $realtime + timeout_ns;
@@ -982,6 +1303,9 @@ module dmt_dsp_tb;
     end
     host_wait(200);
     for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && rx_damaged[lane]) begin
+        fail($sformatf("lane %0d never delivered beat %0d, the first of the second frame after its fault", lane, rx_bound(lane)));
+      end
       if (lanes[lane] && rx_next[lane] != expected[lane]) begin
         fail($sformatf("lane %0d: %0d beats came back after the drain, expected %0d of the %0d sent by lane %0d", lane,
                        rx_next[lane] - rx_start[lane], expected[lane] - rx_start[lane], tx_sent[source_of[lane]] - rx_start[lane],
@@ -996,6 +1320,26 @@ module dmt_dsp_tb;
         fail($sformatf("lane %0d sends %04h to its DAC %s", lane, dac_data[lane], when));
       end
     end
+  endtask
+
+  // waits until every PHY runs on the rate and has acknowledged it
+  task automatic wait_phy_settled(bit rate, real timeout_ns);
+    real deadline;
+    bit settled;
+    deadline = $realtime + timeout_ns;
+    do begin
+      host_tick();
+      settled = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (phy_rate[lane] !== rate || phy_rate_ack[lane] !== rate) begin
+          settled = 0;
+        end
+      end
+    end while (!settled && $realtime < deadline);
+    if (!settled) begin
+      fail($sformatf("the rate requests did not settle at %0d in %0.0f ns", rate, timeout_ns));
+    end
+    host_wait(4);
   endtask
 
   // loopback choices
@@ -1039,6 +1383,8 @@ module dmt_dsp_tb;
     while (ahb_hreadyout !== 1'b1) begin
       host_tick();
     end
+    phy_checked = 1;
+    rx_hold = 0;
     ahb_expect(REG_ID, ID_VALUE, "ID");
   endtask
 
@@ -1055,6 +1401,7 @@ module dmt_dsp_tb;
       ahb_expect(lane_reg(lane, RX_BITLOAD), BITLOAD_RESET, "RX_BITLOAD after reset");
       ahb_expect(lane_reg(lane, TRAIN), TRAIN_RESET, "TRAIN after reset");
       ahb_expect(lane_reg(lane, LANE_STATUS), 32'h0, "LANE_STATUS after reset");
+      ahb_expect(lane_reg(lane, DROPPED), 32'h0, "DROPPED after reset");
     end
     if (irq !== 1'b0) begin
       fail("irq is not low after reset");
@@ -1071,34 +1418,167 @@ module dmt_dsp_tb;
     end
   endtask
 
-  // the DAC words after a lane is enabled or leaves reset at full rate: 0
-  // once the reset has acted, then tx_train training symbols with markers -1,
-  // +1 and so on and, where the lane's stream starts with its vector, the
-  // vector's data symbols, which with an even count carry marker +1
+  // The DAC words of a lane from its enable or reset on: 0 once the reset
+  // has acted, then tx_train training symbols at marker phases 2, 0, 2 and
+  // so on and, where the lane's stream starts with its vector, the vector's
+  // symbols at the phases that their codes give. While a test follows the
+  // lanes, every later symbol period is decoded on bin 14 into its code.
   real load_start_ns = 0.0;
   real load_end_ns = 0.0;
   bit dac_check_armed = 0;
   bit dac_watch_long = 0;
   bit dac_watch_done = 0;
+  bit dac_framing = 0;
   int dac_start [LANES];
   int dac_watch [LANES];
+  longint dac_base [LANES];
   logic [15:0] dac_words [LANES][$];
   real dac_times [LANES][$];
+  int dac_periods [LANES];
+  int dac_phase [LANES];
+  int dac_data_symbols [LANES];
+  int dac_padded [LANES];
+  int dac_since_frame [LANES];
+  bit dac_after_padded [LANES];
+  bit dac_lost [LANES];
+  int dac_codes [LANES][$];
+  int dac_phases [LANES][$];
+  int dac_data_index [LANES][$];
+  longint dac_bits [LANES];
+  int dac_frame_symbols [LANES][$];
+  longint dac_frame_beats [LANES][$];
 
-  function automatic bit is_training(int lane, int first);
-    bit plus;
-    bit minus;
-    plus = 1;
-    minus = 1;
+  // bin 14 of the 32 samples after the prefix, turned so that the training
+  // vectors of phases 0 to 3 decode as 0 to 3
+  real marker_cos [32];
+  real marker_sin [32];
+  real marker_level = 0.0;
+  real marker_offset = 0.0;
+  real marker_turn = 1.0;
+
+  function automatic void marker_bin(input logic [15:0] words [SYMBOL_CYCLES], output real re, output real im);
+    re = 0.0;
+    im = 0.0;
+    for (int n = 0; n < 32; n++) begin
+      int sample;
+      sample = (n % 2 == 0) ? int'($signed(words[(n + 4) / 2][7:0])) : int'($signed(words[(n + 4) / 2][15:8]));
+      re += sample * marker_cos[n];
+      im -= sample * marker_sin[n];
+    end
+  endfunction
+
+  function automatic int decide_phase(real re, real im);
+    real turns;
+    int nearest;
+    if (re * re + im * im < 0.25 * marker_level * marker_level) begin
+      return -1;
+    end
+    turns = marker_turn * ($atan2(im, re) - marker_offset) / (3.14159265358979 / 2.0);
+    nearest = $rtoi(turns + 8.5) - 8;
+    if (turns - nearest > 0.3 || nearest - turns > 0.3) begin
+      return -1;
+    end
+    return ((nearest % 4) + 4) % 4;
+  endfunction
+
+  function automatic int period_phase(int lane, int first);
+    logic [15:0] words [SYMBOL_CYCLES];
+    real re;
+    real im;
     for (int word = 0; word < SYMBOL_CYCLES; word++) begin
-      if (dac_words[lane][first + word] !== training_plus[word][15:0]) begin
-        plus = 0;
-      end
-      if (dac_words[lane][first + word] !== training_minus[word][15:0]) begin
-        minus = 0;
+      words[word] = dac_words[lane][first + word];
+    end
+    marker_bin(words, re, im);
+    return decide_phase(re, im);
+  endfunction
+
+  task automatic marker_setup();
+    real re [4];
+    real im [4];
+    for (int n = 0; n < 32; n++) begin
+      marker_cos[n] = $cos(2.0 * 3.14159265358979 * 14.0 * n / 32.0);
+      marker_sin[n] = $sin(2.0 * 3.14159265358979 * 14.0 * n / 32.0);
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      marker_bin(training_words[phase], re[phase], im[phase]);
+    end
+    marker_level = $sqrt(re[0] * re[0] + im[0] * im[0]);
+    marker_offset = $atan2(im[0], re[0]);
+    marker_turn = (re[0] * im[1] - im[0] * re[1] >= 0.0) ? 1.0 : -1.0;
+    for (int phase = 0; phase < 4; phase++) begin
+      if (decide_phase(re[phase], im[phase]) != phase) begin
+        fail($sformatf("bench: bin 14 of the training vector of phase %0d decodes as %0d", phase, decide_phase(re[phase], im[phase])));
       end
     end
-    return plus || minus;
+  endtask
+
+  // phase of the training symbol in a period, -1 if it holds none
+  function automatic int training_phase(int lane, int first);
+    for (int phase = 0; phase < 4; phase++) begin
+      bit same;
+      same = 1;
+      for (int word = 0; word < SYMBOL_CYCLES && same; word++) begin
+        same = (dac_words[lane][first + word] === training_words[phase][word]);
+      end
+      if (same) begin
+        return phase;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Codes of data symbols: a frame start first after a reset, after a padded
+  // symbol and 32 symbols after the last frame start. The bits sent so far
+  // give the beat that each frame starts with, where a padded symbol carries
+  // the rest of the open beat, or a whole beat when none is open.
+  function automatic void follow_code(int lane, int code);
+    int index;
+    int expected;
+    dac_codes[lane].push_back(code);
+    if (code == CODE_TRAINING) begin
+      dac_data_index[lane].push_back(-1);
+      return;
+    end
+    index = dac_data_symbols[lane];
+    dac_data_index[lane].push_back(index);
+    dac_data_symbols[lane]++;
+    if (code == CODE_PADDED) begin
+      dac_padded[lane]++;
+      dac_after_padded[lane] = 1;
+      dac_bits[lane] += 64 - dac_bits[lane] % 64;
+      return;
+    end
+    expected = (index == 0 || dac_after_padded[lane] || dac_since_frame[lane] >= FRAME_SYMBOLS) ? CODE_FRAME : CODE_DATA;
+    if (dac_framing && code != expected) begin
+      fail($sformatf("lane %0d: data symbol %0d at the DAC has code %0d, the framing gives %0d", lane, index, code, expected));
+    end
+    if (code == CODE_FRAME) begin
+      if (dac_bits[lane] % 64 != 0) begin
+        fail($sformatf("lane %0d: data symbol %0d at the DAC starts a frame %0d bits into a beat", lane, index, dac_bits[lane] % 64));
+      end
+      dac_frame_symbols[lane].push_back(index);
+      dac_frame_beats[lane].push_back(dac_bits[lane] / 64);
+    end
+    dac_bits[lane] += payload_bits(tx_bitload[lane]);
+    dac_since_frame[lane] = (code == CODE_FRAME) ? 1 : dac_since_frame[lane] + 1;
+    dac_after_padded[lane] = 0;
+  endfunction
+
+  function automatic void follow_periods(int lane);
+    while (!dac_lost[lane] && dac_start[lane] + SYMBOL_CYCLES * (dac_periods[lane] + 1) <= dac_words[lane].size()) begin
+      int phase;
+      phase = period_phase(lane, dac_start[lane] + SYMBOL_CYCLES * dac_periods[lane]);
+      if (phase < 0) begin
+        dac_lost[lane] = 1;
+        note($sformatf("lane %0d: symbol period %0d at the DAC carries no marker, the DAC is no longer followed", lane,
+                       dac_periods[lane]));
+        return;
+      end
+      follow_code(lane, (phase - dac_phase[lane] + 4) % 4);
+      dac_phases[lane].push_back(phase);
+      dac_phase[lane] = phase;
+      dac_periods[lane]++;
+    end
   endfunction
 
   task automatic check_dac_start(int lane, int train_count, bit with_data);
@@ -1109,44 +1589,61 @@ module dmt_dsp_tb;
     int leading;
     int needed;
     int watch;
+    longint seen;
     dac_watch[lane]++;
     watch = dac_watch[lane];
     dac_words[lane].delete();
     dac_times[lane].delete();
+    dac_codes[lane].delete();
+    dac_phases[lane].delete();
+    dac_data_index[lane].delete();
+    dac_frame_symbols[lane].delete();
+    dac_frame_beats[lane].delete();
+    dac_bits[lane] = 0;
+    dac_periods[lane] = 0;
+    dac_phase[lane] = 0;
+    dac_data_symbols[lane] = 0;
+    dac_padded[lane] = 0;
+    dac_since_frame[lane] = 0;
+    dac_after_padded[lane] = 0;
+    dac_lost[lane] = 0;
     which = lane_case[lane];
-    symbols = (!with_data || which == CASE_NONE || train_count % 2 != 0) ? 0 : case_symbols[which];
+    symbols = (!with_data || which == CASE_NONE) ? 0 : case_symbols[which];
     needed = 400 + SYMBOL_CYCLES * (train_count + symbols);
     dac_start[lane] = -1;
+    seen = dac_count[lane];
     while (dac_words[lane].size() < needed || (dac_watch_long && !dac_watch_done)) begin
-      @(posedge pll_a);
-      #0.2;
+      while (dac_count[lane] == seen && dac_watch[lane] == watch) begin
+        @(dac_sampled);
+      end
       // a later reset of the lane starts a watch of its own
       if (dac_watch[lane] != watch) begin
         return;
       end
-      dac_words[lane].push_back(dac_data[lane]);
+      if (dac_count[lane] != seen + 1 && dac_words[lane].size() > 0) begin
+        fail($sformatf("bench: the DAC watch of lane %0d missed %0d words", lane, dac_count[lane] - seen - 1));
+      end
+      seen = dac_count[lane];
+      if (dac_words[lane].size() == 0) begin
+        dac_base[lane] = seen;
+      end
+      dac_words[lane].push_back(dac_word[lane]);
       dac_times[lane].push_back($realtime);
+      if (dac_start[lane] < 0 && dac_words[lane].size() >= SYMBOL_CYCLES && dac_words[lane].size() < 400 + SYMBOL_CYCLES
+          && training_phase(lane, dac_words[lane].size() - SYMBOL_CYCLES) == 2) begin
+        dac_start[lane] = dac_words[lane].size() - SYMBOL_CYCLES;
+      end
+      if (dac_start[lane] >= 0 && dac_watch_long) begin
+        follow_periods(lane);
+      end
       if (dac_words[lane].size() != needed) begin
         continue;
       end
-      start = -1;
-      for (int index = 0; index < 400 && start < 0; index++) begin
-        bit same;
-        same = 1;
-        for (int word = 0; word < SYMBOL_CYCLES; word++) begin
-          if (dac_words[lane][index + word] !== training_minus[word][15:0]) begin
-            same = 0;
-          end
-        end
-        if (same) begin
-          start = index;
-        end
-      end
+      start = dac_start[lane];
       if (start < 0) begin
-        fail($sformatf("lane %0d: no training symbol with marker -1 in the first 400 DAC words after its enable or reset", lane));
+        fail($sformatf("lane %0d: no training symbol at marker phase 2 in the first 400 DAC words after its enable or reset", lane));
         continue;
       end
-      dac_start[lane] = start;
 
       // a disabled lane's clock is stopped, so its DAC keeps the word it had
       // until the clock runs and the reset acts
@@ -1163,27 +1660,34 @@ module dmt_dsp_tb;
       if (leading > 0) begin
         fail($sformatf("lane %0d sent %0d words other than 0 between its reset and its first training symbol", lane, leading));
       end
-      for (int symbol = 0; symbol < train_count + symbols; symbol++) begin
-        bit wrong;
-        wrong = 0;
-        for (int word = 0; word < SYMBOL_CYCLES && !wrong; word++) begin
-          logic [15:0] expected;
-          logic [15:0] found;
-          if (symbol < train_count) begin
-            expected = (symbol % 2 == 0) ? training_minus[word][15:0] : training_plus[word][15:0];
-          end else begin
-            expected = case_dac(which, SYMBOL_CYCLES * (symbol - train_count) + word);
+      begin
+        int phase;
+        phase = 0;
+        for (int symbol = 0; symbol < train_count + symbols; symbol++) begin
+          bit wrong;
+          int first;
+          wrong = 0;
+          first = start + SYMBOL_CYCLES * symbol;
+          phase = (phase + ((symbol < train_count) ? CODE_TRAINING : case_code(which, symbol - train_count))) % 4;
+          for (int word = 0; word < SYMBOL_CYCLES && !wrong; word++) begin
+            logic [15:0] expected;
+            logic [15:0] found;
+            if (symbol < train_count) begin
+              expected = training_words[phase][word];
+            end else begin
+              expected = case_dac_words[which][phase][SYMBOL_CYCLES * (symbol - train_count) + word];
+            end
+            found = dac_words[lane][first + word];
+            if (found !== expected) begin
+              fail($sformatf("lane %0d: DAC word %0d of %s symbol %0d, at marker phase %0d, is %04h, the model gives %04h", lane,
+                             word, (symbol < train_count) ? "training" : "data", (symbol < train_count) ? symbol : symbol - train_count,
+                             phase, found, expected));
+              wrong = 1;
+            end
           end
-          found = dac_words[lane][start + SYMBOL_CYCLES * symbol + word];
-          if (found !== expected) begin
-            fail($sformatf("lane %0d: DAC word %0d of %s symbol %0d is %04h, the model gives %04h", lane, word,
-                           (symbol < train_count) ? "training" : "data", (symbol < train_count) ? symbol : symbol - train_count,
-                           found, expected));
-            wrong = 1;
+          if (wrong) begin
+            break;
           end
-        end
-        if (wrong) begin
-          break;
         end
       end
     end
@@ -1204,7 +1708,7 @@ module dmt_dsp_tb;
         continue;
       end
       periods++;
-      if (!is_training(lane, first)) begin
+      if (training_phase(lane, first) < 0) begin
         data++;
       end
     end
@@ -1237,7 +1741,7 @@ module dmt_dsp_tb;
         end
       end
     end
-    if (case_beat_count[CASE_QAM64] == 0 || case_symbols[CASE_QAM64] == 0 || training_minus[0][16]) begin
+    if (!vectors_read || case_beat_count[CASE_QAM64] == 0 || case_symbols[CASE_QAM64] == 0) begin
       fail("bench: the vectors in tests/cases could not be read");
     end
     dac_check_armed = 1;
@@ -1247,8 +1751,7 @@ module dmt_dsp_tb;
   task automatic use_link(int which);
     logic [32:0] train;
     train = link_train[which - CASE_DISPERSIVE];
-    if (case_beat_count[which] == 0 || case_symbols[which] == 0 || case_received_count[which] <= 0 || train[32]
-        || training_minus[0][16]) begin
+    if (!vectors_read || case_beat_count[which] == 0 || case_symbols[which] == 0 || case_received_count[which] <= 0 || train[32]) begin
       fail("bench: the link vectors in tests/cases could not be read");
     end
     train_setting = train[31:0];
@@ -1274,11 +1777,48 @@ module dmt_dsp_tb;
     end
   endtask
 
+  // The model's vectors end in a pause, so a lane whose DAC is compared with
+  // its vector holds the rest of its stream until the pause has flushed the
+  // vector's last bits in a padded symbol, while the lane still trains.
+  task automatic vector_pause(logic [LANES-1:0] lanes);
+    longint kept [LANES];
+    logic [LANES-1:0] paused;
+    paused = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && lane_case[lane] != CASE_NONE && tx_limit[lane] > case_beat_count[lane_case[lane]]) begin
+        paused[lane] = 1'b1;
+        kept[lane] = tx_limit[lane];
+        tx_limit[lane] = case_beat_count[lane_case[lane]];
+      end
+    end
+    if (paused == '0) begin
+      return;
+    end
+    fork
+      begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          while (paused[lane] && tx_sent[lane] < tx_limit[lane]) begin
+            host_tick();
+          end
+        end
+        host_wait(4 * IDLE_CYCLES);
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (paused[lane]) begin
+            tx_limit[lane] = kept[lane];
+          end
+        end
+      end
+    join_none
+  endtask
+
   // brings the lanes up with traffic flowing both ways
   task automatic bring_up(logic [LANES-1:0] lanes, logic [31:0] control, int beats);
     configure_all(lanes);
     if (!control[1]) begin
       watch_dac(lanes, dac_check_armed);
+      if (dac_check_armed) begin
+        vector_pause(lanes);
+      end
     end
     dac_check_armed = 0;
     write_lanes(lanes, LANE_CTRL, control);
@@ -1288,6 +1828,18 @@ module dmt_dsp_tb;
     tx_run = 1;
     wait_trained(lanes, control[1], 6000.0);
     wait_received(lanes, beats, 3000.0, "traffic after training");
+  endtask
+
+  // brings the lanes up and trains them before any beat is sent, so that
+  // every frame of a lane's stream starts at a whole multiple of its beats
+  task automatic bring_up_quiet(logic [LANES-1:0] lanes);
+    configure_all(lanes);
+    watch_dac(lanes, 1'b0);
+    write_lanes(lanes, LANE_CTRL, CTRL_ENABLE);
+    wait_trained(lanes, 1'b0, 6000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_allowed[lane] = lanes[lane];
+    end
   endtask
 
   // minimum reset lengths
@@ -1490,7 +2042,7 @@ module dmt_dsp_tb;
     logic [31:0] data;
     loop_pairs();
     set_channels(CHANNEL_INVERT, CHANNEL_PLAIN, CHANNEL_INVERT_DOWN, CHANNEL_DOWN);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     use_vectors();
     dac_watch_long = 1;
     power_up();
@@ -1558,7 +2110,7 @@ module dmt_dsp_tb;
     logic [23:0] load;
     loop_self(1'b0);
     set_channels(CHANNEL_PLAIN, CHANNEL_DOWN, CHANNEL_INVERT, CHANNEL_INVERT_DOWN);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     for (int lane = 0; lane < LANES; lane++) begin
       do begin
         for (int slot = 0; slot < 12; slot++) begin
@@ -1602,7 +2154,7 @@ module dmt_dsp_tb;
     int order [LANES];
     loop_self(1'b0);
     set_channels(CHANNEL_DOWN, CHANNEL_INVERT, CHANNEL_PLAIN, CHANNEL_INVERT_DOWN);
-    train_setting = train_word(40, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     tx_bitload[2] = case_bitload(CASE_MIXED);
     rx_bitload[2] = case_bitload(CASE_MIXED);
     tx_bitload[5] = case_bitload(CASE_QPSK);
@@ -1698,7 +2250,7 @@ module dmt_dsp_tb;
     ahb_strict = 1;
     loop_pairs();
     set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     use_vectors();
     power_up();
     bring_up('1, CTRL_ENABLE, 12);
@@ -1741,7 +2293,7 @@ module dmt_dsp_tb;
     int lane;
     loop_pairs();
     set_channels(CHANNEL_INVERT_DOWN, CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     use_vectors();
     power_up();
     bring_up('1, CTRL_ENABLE, 12);
@@ -1759,7 +2311,7 @@ module dmt_dsp_tb;
   task automatic test_lane_reset();
     loop_self(1'b1);
     set_channels(CHANNEL_INVERT, CHANNEL_INVERT_DOWN, CHANNEL_PLAIN, CHANNEL_DOWN);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     use_vectors();
     power_up();
     bring_up('1, CTRL_ENABLE, 12);
@@ -1781,7 +2333,7 @@ module dmt_dsp_tb;
     int cycles;
     loop_self(1'b1);
     set_channels(CHANNEL_PLAIN, CHANNEL_INVERT_DOWN, CHANNEL_DOWN, CHANNEL_INVERT);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     use_vectors();
     power_up();
     bring_up('1, CTRL_ENABLE, 12);
@@ -1864,7 +2416,7 @@ module dmt_dsp_tb;
     logic [31:0] status;
     loop_self(1'b1);
     set_channels(CHANNEL_INVERT_DOWN, CHANNEL_INVERT, CHANNEL_PLAIN, CHANNEL_DOWN);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     use_vectors();
     power_up();
     bring_up('1, CTRL_ENABLE, 12);
@@ -1928,7 +2480,7 @@ module dmt_dsp_tb;
   task automatic test_test_mode();
     loop_self(1'b0);
     set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_INVERT_DOWN, CHANNEL_DOWN);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     tx_bitload[1] = case_bitload(CASE_QPSK);
     rx_bitload[1] = case_bitload(CASE_QPSK);
     tx_bitload[2] = case_bitload(CASE_MIXED);
@@ -1963,6 +2515,9 @@ module dmt_dsp_tb;
     while (ahb_hreadyout !== 1'b1) begin
       host_tick();
     end
+
+    // fab_rst_n keeps the rate requests, which scan may have left at 1
+    wait_phy_settled(1'b0, 500.0);
     check_reset_values('1);
     bring_up('1, CTRL_ENABLE, 16);
     drain_and_check('1, 3000.0);
@@ -1999,7 +2554,7 @@ module dmt_dsp_tb;
     int lane;
     loop_self(1'b0);
     set_channels(CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN);
-    train_setting = train_word(48, 8, 8, 4);
+    train_setting = train_word(64, 32, 8, 4);
     use_vectors();
     lane = random_below(test_random, LANES);
     power_up();
@@ -2026,14 +2581,19 @@ module dmt_dsp_tb;
     ahb_expect(12'h00C, 32'h0, "unused address 00C");
     ahb_write(12'h0FC, 32'h1234_5678);
     ahb_expect(12'h0FC, 32'h0, "unused address 0FC");
-    ahb_write(12'h118, 32'h1);
-    ahb_expect(12'h118, 32'h0, "unused address 118");
+    ahb_write(12'h11C, 32'h1);
+    ahb_expect(12'h11C, 32'h0, "unused address 11C");
     ahb_write(12'h200, 32'h5A5A_5A5A);
     ahb_expect(12'h200, 32'h0, "unused address 200");
     ahb_write(REG_ID, 32'h0);
     ahb_expect(REG_ID, ID_VALUE, "ID after a write");
-    ahb_write(lane_reg(2, LANE_STATUS), 32'h1F);
+    ahb_write(lane_reg(2, LANE_STATUS), 32'h3FF);
     ahb_expect(lane_reg(2, LANE_STATUS), 32'h0, "LANE_STATUS after a write");
+    ahb_write(lane_reg(6, DROPPED), 32'hFFFF);
+    ahb_expect(lane_reg(6, DROPPED), 32'h0, "DROPPED after a write");
+    ahb_write(lane_reg(3, LANE_CMD), CMD_CLEAR_ERROR | CMD_RX_RESTART);
+    ahb_expect(lane_reg(3, LANE_STATUS), 32'h0, "LANE_STATUS after LANE_CMD on a disabled lane");
+    ahb_expect(lane_reg(3, DROPPED), 32'h0, "DROPPED after LANE_CMD on a disabled lane");
 
     // read-write fields, with a read in the data phase of a write
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2052,8 +2612,10 @@ module dmt_dsp_tb;
     ahb_write(lane_reg(5, LANE_CTRL), CTRL_RESET | CTRL_TX_TRAIN | CTRL_RATE);
     ahb_expect(lane_reg(5, LANE_CTRL), CTRL_RESET | CTRL_TX_TRAIN | CTRL_RATE, "LANE_CTRL");
     ahb_write(lane_reg(5, LANE_CTRL), 32'h0);
-    ahb_write(REG_IRQ_ENABLE, 32'h0000_FFFF);
-    ahb_expect(REG_IRQ_ENABLE, 32'h0000_FFFF, "IRQ_ENABLE");
+    ahb_write(REG_IRQ_ENABLE, 32'h00FF_FFFF);
+    ahb_expect(REG_IRQ_ENABLE, 32'h00FF_FFFF, "IRQ_ENABLE");
+    ahb_write(REG_IRQ_STATUS, 32'h00FF_FFFF);
+    ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a write of ones");
     if (irq !== 1'b0) begin
       fail("irq is high with no event");
     end
@@ -2102,34 +2664,752 @@ module dmt_dsp_tb;
     end
   endtask
 
-  // main sequence
+  // lost symbols and wrong marker decisions (Design review, case 16)
+
+  // every data symbol of a lane since its reset, at the DAC, is a frame
+  // start when its index is a multiple of 32, as long as no padded symbol
+  // has been sent
+  function automatic int phase_ahead(int lane, int symbol);
+    int phase;
+    phase = dac_phase[lane];
+    for (int index = dac_data_symbols[lane]; index <= symbol; index++) begin
+      phase = (phase + ((index % FRAME_SYMBOLS == 0) ? CODE_FRAME : CODE_DATA)) % 4;
+    end
+    return phase;
+  endfunction
+
+  function automatic int training_sample(int phase, int index);
+    logic [15:0] word;
+    word = training_words[phase][index / 2];
+    return (index % 2 == 0) ? int'($signed(word[7:0])) : int'($signed(word[15:8]));
+  endfunction
+
+  task automatic wait_picked_up(logic [LANES-1:0] lanes, real timeout_ns, string what);
+    real deadline;
+    bit open;
+    deadline = $realtime + timeout_ns;
+    do begin
+      host_tick();
+      open = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        open |= lanes[lane] && rx_damaged[lane];
+      end
+    end while (open && $realtime < deadline);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && rx_damaged[lane]) begin
+        fail($sformatf("lane %0d: %s, beat %0d did not arrive in %0.0f ns", lane, what, rx_bound(lane), timeout_ns));
+        rx_damaged[lane] = 0;
+      end
+    end
+  endtask
+
+  // m_axis_tready held low until every RX FIFO has overflowed
+  task automatic overflow_rx_fifos();
+    int seen [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      damage_from(lane, NEVER);
+      seen[lane] = rx_faults_seen[lane];
+    end
+    rx_hold = 1;
+    host_wait(int'(40.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    for (int lane = 0; lane < LANES; lane++) begin
+      damage_from(lane, dac_data_symbols[source_of[lane]]);
+    end
+    rx_hold = 0;
+    wait_picked_up('1, 4000.0, "after its RX FIFO overflowed");
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rx_faults_seen[lane] == seen[lane]) begin
+        fail($sformatf("bench: lane %0d lost no symbol while m_axis_tready was held low", lane));
+      end
+    end
+  endtask
+
+  // One bin-14 value a lane turned by a quarter, a half or three quarters
+  // of a turn at the DAC, in a symbol from 3 before to 3 after a frame
+  // start. The extra samples are the difference of two training symbols,
+  // which differ in their marker alone.
+  task automatic marker_faults(int round);
+    int target [LANES];
+    int period [LANES];
+    int phase [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      int combination;
+      int position;
+      int turn;
+      int last;
+      combination = (lane + LANES * round) % 21;
+      position = combination % 7 - 3;
+      turn = combination / 7 + 1;
+      last = dac_data_symbols[lane] - 1;
+      if (dac_lost[lane] || dac_codes[lane].size() == 0 || dac_codes[lane][$] == CODE_TRAINING) begin
+        fail($sformatf("bench: lane %0d does not send data steadily", lane));
+        continue;
+      end
+      target[lane] = FRAME_SYMBOLS * ((last + 1) / FRAME_SYMBOLS + 2) + position;
+      period[lane] = dac_periods[lane] - 1 + (target[lane] - last);
+      phase[lane] = phase_ahead(lane, target[lane]);
+      for (int index = 0; index < SYMBOL_SAMPLES; index++) begin
+        int difference;
+        difference = training_sample((phase[lane] + turn) % 4, index) - training_sample(phase[lane], index);
+        inject_samples[lane][index] = saturate8(difference);
+      end
+      inject_from[lane] = dac_base[lane] + dac_start[lane] + SYMBOL_CYCLES * period[lane];
+      damage_from(lane, target[lane] + 1);
+      $display("lane %0d: bin 14 of data symbol %0d, %0d from a frame start, turned by %0d quarters", lane, target[lane],
+               position, turn);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (dac_periods[lane] <= period[lane] && !dac_lost[lane]) begin
+        host_tick();
+      end
+      inject_from[lane] = -1;
+      if (dac_lost[lane] || dac_data_index[lane][period[lane]] != target[lane] || dac_phases[lane][period[lane]] != phase[lane]) begin
+        fail($sformatf("bench: lane %0d did not send data symbol %0d at phase %0d where its bin 14 was turned", lane, target[lane],
+                       phase[lane]));
+      end
+    end
+    wait_picked_up('1, 4000.0, "after a wrong marker decision");
+  endtask
+
+  task automatic test_lost_symbol();
+    int damaged;
+    loop_self(1'b1);
+    set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (lane % 4)
+        0: tx_bitload[lane] = 24'hFFFFFF;
+        1: tx_bitload[lane] = 24'hFFFFFE;
+        2: tx_bitload[lane] = 24'hAAAAAA;
+        default: tx_bitload[lane] = 24'hE4E4E4;
+      endcase
+      rx_bitload[lane] = tx_bitload[lane];
+    end
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    tx_weighted = 1;
+    power_up();
+    bring_up_quiet('1);
+    tx_run = 1;
+    wait_received('1, 40, 4000.0, "traffic before the faults");
+    overflow_rx_fifos();
+    damaged = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      damaged -= rx_faults_seen[lane];
+    end
+    for (int round = 0; round < 3; round++) begin
+      marker_faults(round);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      damaged += rx_faults_seen[lane];
+      if (dac_padded[lane] != 0) begin
+        fail($sformatf("bench: lane %0d sent a padded symbol, so its frames no longer start at whole multiples of its beats", lane));
+      end
+    end
+    $display("%0d of the %0d turned markers damaged their lane's beats", damaged, 3 * LANES);
+    if (damaged == 0) begin
+      fail("bench: no turned marker damaged a lane's beats");
+    end
+    wait_received('1, 24, 4000.0, "traffic after the faults");
+    dac_watch_done = 1;
+    drain_and_check('1, 4000.0);
+  endtask
+
+  // padded symbols (Design review, case 19)
+
+  // a transfer followed by a pause longer than the mapper's idle count ends
+  // at m_axis, flushed by the padded symbols that its last bits need
+  task automatic transfer(int lane, int beats, int short_pause, output real latency_ns);
+    int bits;
+    int padded_before;
+    int expected;
+    real deadline;
+    real last_ns;
+    bits = payload_bits(tx_bitload[lane]);
+    padded_before = dac_padded[lane];
+    expected = padded_symbols(beats + short_pause * beats, bits);
+    for (int part = 0; part <= short_pause; part++) begin
+      if (part > 0) begin
+        host_wait(IDLE_CYCLES / 2);
+      end
+      tx_limit[lane] = tx_sent[lane] + beats;
+      while (tx_sent[lane] < tx_limit[lane]) begin
+        host_tick();
+      end
+    end
+    last_ns = $realtime;
+    deadline = $realtime + 3000.0;
+    while (rx_next[lane] < tx_sent[lane] && $realtime < deadline) begin
+      host_tick();
+    end
+    latency_ns = $realtime - last_ns;
+    if (rx_next[lane] < tx_sent[lane]) begin
+      fail($sformatf("lane %0d: %0d of a transfer of %0d beats at %0d bits a symbol had not reached m_axis %0.0f ns after its last beat",
+                     lane, tx_sent[lane] - rx_next[lane], (short_pause + 1) * beats, bits, $realtime - last_ns));
+    end
+    host_wait(2 * IDLE_CYCLES);
+    if (dac_padded[lane] - padded_before != expected) begin
+      fail($sformatf("lane %0d: a transfer of %0d beats at %0d bits a symbol was flushed by %0d padded symbols, expected %0d", lane,
+                     (short_pause + 1) * beats, bits, dac_padded[lane] - padded_before, expected));
+    end
+  endtask
+
+  real transfer_longest [LANES];
+  int transfers_done = 0;
+
+  task automatic transfers(int lane);
+    real latency_ns;
+    real longest_ns;
+    longest_ns = 0.0;
+    for (int beats = 1; beats <= 12; beats++) begin
+      if (beats == 10) begin
+        continue;
+      end
+      transfer(lane, beats, 0, latency_ns);
+      longest_ns = (latency_ns > longest_ns) ? latency_ns : longest_ns;
+    end
+
+    // a pause shorter than the idle count sends no padded symbol
+    transfer(lane, 3, 1, latency_ns);
+    transfer_longest[lane] = longest_ns;
+    transfers_done++;
+  endtask
+
+  task automatic test_padding();
+    loop_self(1'b1);
+    set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    for (int lane = 0; lane < LANES; lane++) begin
+      case (lane)
+        0, 1, 2: tx_bitload[lane] = 24'hFFFFFE;
+        3, 4: tx_bitload[lane] = 24'hFFFFFF;
+        5: tx_bitload[lane] = 24'h639CE4;
+        6: tx_bitload[lane] = 24'hAAAAAA;
+        default: tx_bitload[lane] = 24'h555555;
+      endcase
+      rx_bitload[lane] = tx_bitload[lane];
+    end
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    bring_up_quiet('1);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_limit[lane] = 0;
+    end
+    tx_run = 1;
+    transfers_done = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fork
+        automatic int sending = lane;
+        transfers(sending);
+      join_none
+    end
+    wait (transfers_done == LANES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("lane %0d, %0d bits a symbol: the last beat of a transfer reached m_axis at most %0.1f ns after it was sent", lane,
+               payload_bits(tx_bitload[lane]), transfer_longest[lane]);
+      tx_limit[lane] = 64'h7FFF_FFFF_FFFF;
+    end
+    dac_watch_done = 1;
+    drain_and_check('1, 3000.0);
+  endtask
+
+  // one end of a link reset alone (Design review, finding 15)
+
+  task automatic test_one_sided_reset();
+    int near;
+    int far;
+    longint quiet_count;
+    int garbage;
+    logic [31:0] status;
+    loop_pairs();
+    set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    bring_up_quiet('1);
+    tx_run = 1;
+    wait_received('1, 24, 3000.0, "traffic before the reset");
+    near = random_below(test_random, LANES);
+    far = source_of[near];
+
+    // near end reset alone; the far end's receiver keeps the old timing and
+    // takes garbage until it is restarted on the near end's training
+    ahb_write(lane_reg(near, LANE_CTRL), CTRL_ENABLE | CTRL_RESET);
+    damage_from(near, NEVER);
+    note_restart(LANES'(1) << far, 8, 4);
+    rx_loose[far] = 1;
+    host_wait(lane_reset_cycles(pll_a_ns));
+    ahb_write(lane_reg(near, LANE_CTRL), CTRL_ENABLE);
+    watch_dac(LANES'(1) << near, 1'b0);
+    wait_status(LANES'(1) << near, STATUS_READY, STATUS_READY, 400.0, "ready after its reset");
+    host_wait(int'(3.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    ahb_write(lane_reg(far, LANE_CMD), CMD_RX_RESTART);
+    wait_status(LANES'(1) << far, STATUS_LOCKED, 32'h0, 200.0, "restarted");
+    wait_trained(LANES'(1) << far, 1'b0, 3000.0);
+    host_wait(100);
+    garbage = rx_loose_count[far];
+    rx_loose[far] = 0;
+
+    // the near end locks on the far end's data but stores none of it
+    quiet_count = rx_count[near];
+    wait_status(LANES'(1) << near, STATUS_LOCKED | STATUS_TRAINED | STATUS_RX_WAIT, STATUS_LOCKED | STATUS_RX_WAIT, 2000.0,
+                "waiting for training");
+    host_wait(int'(40.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    ahb_read(lane_reg(near, LANE_STATUS), status);
+    if ((status & (STATUS_LOCKED | STATUS_TRAINED | STATUS_RX_WAIT)) != (STATUS_LOCKED | STATUS_RX_WAIT)) begin
+      fail($sformatf("lane %0d: LANE_STATUS %03h while the far end sends data after its reset, expected rx_wait", near, status));
+    end
+    if (rx_count[near] != quiet_count) begin
+      fail($sformatf("lane %0d delivered %0d beats while it waited for training", near, rx_count[near] - quiet_count));
+    end
+
+    // the far end sends training until the near end has trained
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE | CTRL_TX_TRAIN);
+    wait_trained(LANES'(1) << near, 1'b0, 3000.0);
+    ahb_read(lane_reg(near, LANE_STATUS), status);
+    if (status & STATUS_RX_WAIT) begin
+      fail($sformatf("lane %0d still shows rx_wait once trained, LANE_STATUS %03h", near, status));
+    end
+    if (rx_count[near] != quiet_count) begin
+      fail($sformatf("lane %0d delivered %0d beats before it was trained", near, rx_count[near] - quiet_count));
+    end
+    if (dac_lost[far]) begin
+      fail($sformatf("bench: the DAC of lane %0d is no longer followed", far));
+    end
+    damage_from(near, dac_data_symbols[far]);
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE);
+    wait_picked_up(LANES'(1) << near, 4000.0, "after the far end's training");
+    $display("lane %0d took %0d wrong beats from lane %0d before its receive restart", far, garbage, near);
+    wait_received('1, 24, 3000.0, "traffic after the one-sided reset");
+    dac_watch_done = 1;
+    drain_and_check('1, 3000.0);
+  endtask
+
+  // PHY rate handshake (Design review, case 18)
+
+  task automatic wait_request(int lane, int changes, real timeout_ns, string what);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (phy_changes[lane] == changes && $realtime < deadline) begin
+      host_tick();
+    end
+    if (phy_changes[lane] == changes) begin
+      fail($sformatf("lane %0d: phy_rate_%0d did not change in %0.0f ns %s", lane, lane, timeout_ns, what));
+    end
+  endtask
+
+  task automatic check_settled(logic [LANES-1:0] lanes, logic [LANES-1:0] reduced, string when);
+    logic [31:0] status;
+    logic [31:0] mask;
+    logic [31:0] value;
+    mask = STATUS_RATE | STATUS_RATE_PENDING | STATUS_RATE_ERROR | STATUS_PHY_RATE | STATUS_PHY_RATE_ACK | STATUS_READY;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane]) begin
+        continue;
+      end
+      value = STATUS_READY | (reduced[lane] ? (STATUS_RATE | STATUS_PHY_RATE | STATUS_PHY_RATE_ACK) : 32'h0);
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      if ((status & mask) != value) begin
+        fail($sformatf("lane %0d: LANE_STATUS %03h %s, expected the handshake settled at %0d", lane, status, when, reduced[lane]));
+      end
+    end
+  endtask
+
+  // training symbols at the DAC once the PHY has acknowledged the new rate,
+  // which must cover the whole tx_train count
+  task automatic check_training_after(int lane, bit rate, int train_count);
+    logic [15:0] words [$];
+    longint seen;
+    int first;
+    int count;
+    int phase;
+    real deadline;
+    deadline = $realtime + 4000.0;
+    while ((phy_rate_ack[lane] !== rate || converter_select[lane] !== rate) && $realtime < deadline) begin
+      @(posedge pll_a);
+    end
+    seen = dac_count[lane];
+    while (words.size() < 400 + SYMBOL_CYCLES * (train_count + 2)) begin
+      while (dac_count[lane] == seen) begin
+        @(dac_sampled);
+      end
+      seen = dac_count[lane];
+      words.push_back(dac_word[lane]);
+    end
+    first = -1;
+    phase = -1;
+    for (int index = 0; index < 400 && first < 0 && index + SYMBOL_CYCLES <= words.size(); index++) begin
+      for (int which = 0; which < 4 && first < 0; which++) begin
+        bit same;
+        same = 1;
+        for (int word = 0; word < SYMBOL_CYCLES && same; word++) begin
+          same = (words[index + word] === training_words[which][word]);
+        end
+        if (same) begin
+          first = index;
+          phase = which;
+        end
+      end
+    end
+    count = 0;
+    while (first >= 0 && first + SYMBOL_CYCLES * (count + 1) <= words.size()) begin
+      bit same;
+      same = 1;
+      for (int word = 0; word < SYMBOL_CYCLES && same; word++) begin
+        same = (words[first + SYMBOL_CYCLES * count + word] === training_words[(phase + 2 * count) % 4][word]);
+      end
+      if (!same) begin
+        break;
+      end
+      count++;
+    end
+    if (count < train_count) begin
+      fail($sformatf("lane %0d sent %0d training symbols after its PHY acknowledged rate %0d, fewer than its %0d", lane, count, rate,
+                     train_count));
+    end
+  endtask
+
+  // A switch to the reduced rate, and a lane reset with a new rate 3
+  // cycles after its request, while the PHY acknowledges from 1 cycle
+  // before the reset to 23 cycles after it, one cycle later on each lane
+  // and round.
+  task automatic phy_sweep();
+    for (int round = 0; round < 3; round++) begin
+      logic [LANES-1:0] reduced;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int changes;
+        int offset;
+        offset = LANES * round + lane;
+        reduced[lane] = random_below(test_random, 2);
+        phy_delay_ns[lane] = 0.5 + offset * fab_ns;
+        changes = phy_changes[lane];
+        ahb_write(lane_reg(lane, LANE_CTRL), CTRL_ENABLE | CTRL_RATE);
+        wait_request(lane, changes, 1000.0, "after a switch to the reduced rate");
+        ahb_write(lane_reg(lane, LANE_CTRL), CTRL_ENABLE | CTRL_RESET | (reduced[lane] ? CTRL_RATE : 32'h0));
+        note_reset(LANES'(1) << lane, 8, 4);
+        host_wait(lane_reset_cycles(pll_a_ns));
+        ahb_write(lane_reg(lane, LANE_CTRL), CTRL_ENABLE | (reduced[lane] ? CTRL_RATE : 32'h0));
+      end
+      wait_trained(reduced, 1'b1, 8000.0);
+      wait_trained(~reduced, 1'b0, 8000.0);
+      check_settled('1, reduced, "after a reset in a pending handshake");
+      check_no_timeout('1, "after a reset in a pending handshake");
+      wait_received('1, 8, 3000.0, "traffic after a reset in a pending handshake");
+      write_lanes('1, LANE_CTRL, CTRL_ENABLE);
+      wait_trained('1, 1'b0, 8000.0);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      phy_delay_ns[lane] = 20.0 + 3.0 * lane;
+    end
+  endtask
+
+  task automatic check_no_timeout(logic [LANES-1:0] lanes, string when);
+    logic [31:0] data;
+    ahb_read(REG_IRQ_STATUS, data);
+    if ((data >> IRQ_RATE_TIMEOUT) & 32'(lanes)) begin
+      fail($sformatf("IRQ_STATUS %06h %s: a rate acknowledge timed out", data, when));
+    end
+  endtask
+
+  // the PHY acknowledges from 300 ns to 965 ns after each request, under
+  // the time-out, and each lane sends and receives only once its PHY runs
+  // on the new rate
+  task automatic phy_late(int watched);
+    logic [31:0] status;
+    int changes;
+    bit pending_seen;
+    ahb_write(REG_IRQ_STATUS, 32'h00FF_FFFF);
+    for (int rate = 1; rate >= 0; rate--) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        phy_delay_ns[lane] = 300.0 + 95.0 * ((lane + rate * 3) % LANES);
+        fork
+          automatic int checked = lane;
+          automatic bit wanted = rate;
+          check_training_after(checked, wanted, int'(train_setting[7:0]));
+        join_none
+      end
+      changes = phy_changes[watched];
+      write_lanes('1, LANE_CTRL, CTRL_ENABLE | (rate ? CTRL_RATE : 32'h0));
+      wait_request(watched, changes, 1000.0, "after a rate switch");
+
+      // the receiver may still store the far end's last data symbols in the
+      // first 32 cycles of the switch
+      host_wait(int'(32.0 * pll_b_ns / fab_ns) + 8);
+      pending_seen = 0;
+      do begin
+        ahb_read(lane_reg(watched, LANE_STATUS), status);
+        if (((status & STATUS_PHY_RATE) != 0) == rate && ((status & STATUS_PHY_RATE_ACK) != 0) != rate) begin
+          pending_seen = 1;
+          if ((status & (STATUS_BUSY | STATUS_RATE_PENDING | STATUS_RATE_ERROR | STATUS_LOCKED | STATUS_TRAINED | STATUS_PHY_RATE))
+              != (STATUS_BUSY | STATUS_RATE_PENDING | (rate ? STATUS_PHY_RATE : 32'h0))) begin
+            fail($sformatf("lane %0d: LANE_STATUS %03h while its PHY has not acknowledged rate %0d", watched, status, rate));
+          end
+        end
+        host_wait(40);
+      end while (phy_rate_ack[watched] !== rate);
+      if (!pending_seen) begin
+        fail($sformatf("bench: the late acknowledge of lane %0d was not seen pending", watched));
+      end
+      wait_trained('1, rate, 8000.0);
+      check_settled('1, {LANES{rate[0]}}, "after a late acknowledge");
+      ahb_read(REG_IRQ_STATUS, status);
+      if (status != 32'h0000_FFFF) begin
+        fail($sformatf("IRQ_STATUS %06h after switches with late acknowledges, expected every switch and training only", status));
+      end
+      ahb_write(REG_IRQ_STATUS, 32'h00FF_FFFF);
+      wait_received('1, 8, 3000.0, "traffic after a late acknowledge");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      phy_delay_ns[lane] = 20.0 + 3.0 * lane;
+    end
+  endtask
+
+  // pll_b stopped while one lane asks for it: its PHY never acknowledges,
+  // the lane is in rate error after 1024 fab_clk cycles and its host beats
+  // are dropped and counted, while the other lanes go on
+  task automatic phy_dead(int dead);
+    logic [31:0] status;
+    logic [31:0] data;
+    longint waiting;
+    longint taken;
+    longint quiet;
+    int changes;
+    real asked_ns;
+    real cleared_ns;
+    real cycles;
+    ahb_write(REG_IRQ_STATUS, 32'h00FF_FFFF);
+    ahb_write(REG_IRQ_ENABLE, 32'h1 << (IRQ_RATE_TIMEOUT + dead));
+    pll_b_stopped = 1;
+    host_wait(8);
+
+    // beats before the switch still come back; those taken after it are lost
+    rx_resync[dead] = 1;
+    rx_old_left[dead] = 1000000;
+    rx_old_deadline[dead] = 64'h7FFF_FFFF_FFFF;
+    rx_new_lo[dead] = 64'h7FFF_FFFF_FFFF;
+    rx_new_hi[dead] = 64'h7FFF_FFFF_FFFF;
+    changes = phy_changes[dead];
+    ahb_write(lane_reg(dead, LANE_CTRL), CTRL_ENABLE | CTRL_RATE);
+    wait_request(dead, changes, 1000.0, "after a switch to the stopped pll_b");
+    asked_ns = phy_request_ns[dead];
+
+    // the lane's clock stops, its buffers fill and one of its beats waits
+    // at the router until the error drops it
+    waiting = -1;
+    taken = tx_total;
+    quiet = host_ticks;
+    while (irq !== 1'b1 && $realtime < asked_ns + 1.5 * RATE_TIMEOUT_CYCLES * fab_ns) begin
+      host_tick();
+      if (tx_total != taken) begin
+        taken = tx_total;
+        quiet = host_ticks;
+      end else if (host_ticks - quiet == 100 && waiting < 0) begin
+        if (tx_last_lane != dead && tx_previous_lane != dead) begin
+          fail($sformatf("the host stream stopped at beats for lanes %0d and %0d, not at one for lane %0d whose clock stopped",
+                         tx_previous_lane, tx_last_lane, dead));
+        end
+        waiting = tx_sent[dead] - 1;
+      end
+    end
+    cycles = ($realtime - asked_ns) / fab_ns;
+    if (irq !== 1'b1) begin
+      fail($sformatf("lane %0d: no rate time-out %0.0f fab_clk cycles after its request for the stopped pll_b", dead, cycles));
+    end else if (cycles < RATE_TIMEOUT_CYCLES || cycles > RATE_TIMEOUT_CYCLES + 8) begin
+      fail($sformatf("lane %0d: irq rose %0.1f fab_clk cycles after its request for the stopped pll_b, expected 1024 to 1032", dead,
+                     cycles));
+    end
+    if (waiting < 0) begin
+      fail($sformatf("bench: no beat for lane %0d waited at the router when its rate error was set", dead));
+    end
+    ahb_expect(REG_IRQ_STATUS, 32'h1 << (IRQ_RATE_TIMEOUT + dead), "IRQ_STATUS after the rate time-out");
+    ahb_read(lane_reg(dead, LANE_STATUS), status);
+    if ((status & (STATUS_READY | STATUS_RATE_ERROR | STATUS_RATE_PENDING | STATUS_PHY_RATE | STATUS_PHY_RATE_ACK))
+        != (STATUS_RATE_ERROR | STATUS_RATE_PENDING | STATUS_PHY_RATE)) begin
+      fail($sformatf("lane %0d: LANE_STATUS %03h in rate error, expected rate_error and rate_pending with phy_rate 1", dead, status));
+    end
+    wait_received('1 & ~(LANES'(1) << dead), 12, 3000.0, "traffic beside a lane in rate error");
+    check_settled('1 & ~(LANES'(1) << dead), '0, "beside a lane in rate error");
+    tx_allowed[dead] = 0;
+    host_wait(20);
+    if (s_axis_tvalid && int'(s_axis_tdest) == dead) begin
+      host_wait(4);
+    end
+    ahb_read(lane_reg(dead, DROPPED), data);
+    if (data != 32'(tx_sent[dead] - waiting)) begin
+      fail($sformatf("lane %0d: DROPPED reads %0d, but %0d of its beats reached the router in rate error", dead, data,
+                     tx_sent[dead] - waiting));
+    end
+    $display("lane %0d: rate error %0.1f fab_clk cycles after its request, %0d host beats dropped", dead, cycles, data);
+
+    // a clear while the acknowledge still differs starts the count again
+    ahb_write(lane_reg(dead, LANE_CMD), CMD_CLEAR_ERROR);
+    cleared_ns = $realtime;
+    ahb_write(REG_IRQ_STATUS, 32'h1 << (IRQ_RATE_TIMEOUT + dead));
+    ahb_read(lane_reg(dead, LANE_STATUS), status);
+    if ((status & (STATUS_READY | STATUS_RATE_ERROR | STATUS_RATE_PENDING)) != STATUS_RATE_PENDING) begin
+      fail($sformatf("lane %0d: LANE_STATUS %03h after its rate error was cleared with the request still pending", dead, status));
+    end
+    ahb_expect(lane_reg(dead, DROPPED), 32'h0, "DROPPED after the rate error was cleared");
+    while (irq !== 1'b1 && $realtime < cleared_ns + 1.5 * RATE_TIMEOUT_CYCLES * fab_ns) begin
+      host_tick();
+    end
+    cycles = ($realtime - cleared_ns) / fab_ns;
+    if (irq !== 1'b1 || cycles < RATE_TIMEOUT_CYCLES - 4 || cycles > RATE_TIMEOUT_CYCLES + 8) begin
+      fail($sformatf("lane %0d: the rate error came back %0.1f fab_clk cycles after it was cleared, expected about 1024", dead, cycles));
+    end
+
+    // once pll_b runs, the PHY acknowledges the old request, the request
+    // returns to 0, and the lane leaves its error at full rate
+    pll_b_stopped = 0;
+    ahb_write(lane_reg(dead, LANE_CTRL), CTRL_ENABLE);
+    while ((phy_rate[dead] !== 1'b0 || phy_rate_ack[dead] !== 1'b0) && $realtime < cleared_ns + 4000.0) begin
+      host_tick();
+    end
+    if (phy_rate[dead] !== 1'b0 || phy_rate_ack[dead] !== 1'b0) begin
+      fail($sformatf("lane %0d: the rate request did not return to 0 once pll_b ran", dead));
+    end
+    watch_dac(LANES'(1) << dead, 1'b0);
+    ahb_write(lane_reg(dead, LANE_CMD), CMD_CLEAR_ERROR);
+    ahb_write(REG_IRQ_STATUS, 32'h00FF_FFFF);
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    rx_old_left[dead] = 0;
+    rx_new_lo[dead] = tx_sent[dead];
+    rx_new_hi[dead] = tx_sent[dead];
+    tx_allowed[dead] = 1;
+    wait_trained(LANES'(1) << dead, 1'b0, 4000.0);
+    check_settled(LANES'(1) << dead, '0, "after its rate error");
+    ahb_expect(lane_reg(dead, DROPPED), 32'h0, "DROPPED after the rate error");
+    wait_received('1, 12, 3000.0, "traffic after a rate error");
+  endtask
+
+  task automatic test_phy_rate();
+    int watched;
+    loop_self(1'b0);
+    set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    train_setting = train_word(64, 32, 8, 4);
+    power_up();
+    bring_up('1, CTRL_ENABLE, 8);
+    phy_sweep();
+    watched = random_below(test_random, LANES);
+    phy_late(watched);
+    phy_dead((watched + 1 + random_below(test_random, LANES - 1)) % LANES);
+
+    // phy_rst_n clears the requests of the lanes at the reduced rate
+    write_lanes(8'h0F, LANE_CTRL, CTRL_ENABLE | CTRL_RATE);
+    wait_trained(8'h0F, 1'b1, 6000.0);
+    random_delay_ticks(40);
+    random_offset();
+    phy_rst_n = 1'b0;
+    note_reset('1, 8, 4);
+    #30.0;
+    phy_rst_n = 1'b1;
+    wait_trained(8'h0F, 1'b1, 8000.0);
+    wait_trained(8'hF0, 1'b0, 8000.0);
+    check_settled('1, 8'h0F, "after phy_rst_n");
+    check_no_timeout('1, "after phy_rst_n");
+    wait_received('1, 8, 3000.0, "traffic after phy_rst_n");
+    drain_and_check('1, 4000.0);
+  endtask
+
+  // bench state back to its start, between the tests of one run
+  task automatic bench_clear();
+    rx_hold = 1;
+    tx_run = 0;
+    tx_focus = -1;
+    host_wait(8);
+    s_axis_tvalid = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      dac_watch[lane]++;
+      tx_allowed[lane] = 0;
+      tx_limit[lane] = 64'h7FFF_FFFF_FFFF;
+      tx_sent[lane] = 0;
+      tx_ticks[lane].delete();
+      tx_times[lane].delete();
+      rx_next[lane] = 0;
+      rx_start[lane] = 0;
+      rx_count[lane] = 0;
+      rx_times[lane].delete();
+      rx_resync[lane] = 0;
+      rx_wrong[lane] = 0;
+      rx_old_left[lane] = 0;
+      rx_new_lo[lane] = 0;
+      rx_new_hi[lane] = -1;
+      rx_damaged[lane] = 0;
+      rx_loose[lane] = 0;
+      tx_bitload[lane] = BITLOAD_RESET[23:0];
+      rx_bitload[lane] = BITLOAD_RESET[23:0];
+      lane_case[lane] = CASE_NONE;
+      lane_ns[lane] = pll_a_ns;
+      phy_delay_ns[lane] = 20.0 + 3.0 * lane;
+      inject_from[lane] = -1;
+    end
+    loop_self(1'b0);
+    set_channels(CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN);
+    tx_gap_percent = 0;
+    tx_weighted = 0;
+    rx_stall_percent = 0;
+    rx_stall_longest = 1;
+    ahb_strict = 0;
+    dac_check_armed = 0;
+    dac_watch_long = 0;
+    dac_watch_done = 0;
+    dac_framing = 0;
+    pll_b_stopped = 0;
+    host_wait(8);
+  endtask
+
+  // a run holds one test or several, separated by commas
   initial begin
+    string names [$];
+    int first;
     wait (settings_ready);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_ns[lane] = pll_a_ns;
     end
     #0.01;
-    case (test_name)
-      "workload": test_workload();
-      "reduced": begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          lane_ns[lane] = pll_b_ns;
-        end
-        test_reduced();
+    marker_setup();
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        names.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
       end
-      "switch": test_switch();
-      "fab_reset": test_fab_reset();
-      "phy_reset": test_phy_reset();
-      "lane_reset": test_lane_reset();
-      "all_resets": test_all_resets();
-      "lane_held": test_lane_held();
-      "test_mode": test_test_mode();
-      "burst": test_burst();
-      "registers": test_registers();
-      "equalizer": test_equalizer();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
-    host_wait(4);
+    end
+    foreach (names[step]) begin
+      if (step > 0) begin
+        bench_clear();
+      end
+      test_now = names[step];
+      watchdog_end_ns = $realtime + ((test_now == "phy_rate" || test_now == "lost_symbol") ? 2.0 * watchdog_ns : watchdog_ns);
+      $display("test %s starts at %0.1f ns", test_now, $realtime);
+      case (test_now)
+        "workload": test_workload();
+        "reduced": begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            lane_ns[lane] = pll_b_ns;
+          end
+          test_reduced();
+        end
+        "switch": test_switch();
+        "fab_reset": test_fab_reset();
+        "phy_reset": test_phy_reset();
+        "lane_reset": test_lane_reset();
+        "all_resets": test_all_resets();
+        "lane_held": test_lane_held();
+        "test_mode": test_test_mode();
+        "burst": test_burst();
+        "registers": test_registers();
+        "equalizer": test_equalizer();
+        "lost_symbol": test_lost_symbol();
+        "padding": test_padding();
+        "phy_rate": test_phy_rate();
+        "one_sided_reset": test_one_sided_reset();
+        default: fail($sformatf("no test named %s", test_now));
+      endcase
+      host_wait(4);
+    end
     if (ahb_wait_phases > 1) begin
       $display("%0d AHB data phases had other wait states than expected", ahb_wait_phases);
     end

@@ -5,29 +5,36 @@ module dmt_loopback
 (
   input  logic        sample_clock,
   input  logic [15:0] dac,
+  input  logic [15:0] extra,
   input  logic        shift,
   input  logic [2:0]  channel,
   output logic [15:0] adc
 );
 
-  logic [15:0] direct;
+  logic [15:0] direct = '0;
   logic [15:0] shifted = '0;
   logic [15:0] dispersed = '0;
   logic [7:0]  held = '0;
   logic [7:0]  older = '0;
+  logic [7:0]  first;
+  logic [7:0]  second;
 
-  // the converter input settles 0.2 ns after the far lane's rising edge,
-  // inside the input budget and clear of the falling edge that captures it
-  assign #0.2 direct = {channel_sample(channel, dac[15:8]), channel_sample(channel, dac[7:0])};
-
-  // one sample of delay, so that symbol timing lands on an odd offset, and the
-  // filtered channel; both are timed by pll_a and serve only lanes at full rate
+  // The converter clock of the sending lane's PHY times the channel, so a
+  // lane whose PHY runs on the other PLL sees samples repeated or lost. The
+  // samples are taken 0.2 ns after its rising edge, inside the input budget
+  // and clear of the falling edge that captures them. The extra values are
+  // added at the DAC, ahead of the channel.
   always @(posedge sample_clock) begin
     #0.2;
-    shifted = {channel_sample(channel, dac[7:0]), channel_sample(channel, held)};
-    dispersed = {dispersed_sample(dac[15:8], dac[7:0], held), dispersed_sample(dac[7:0], held, older)};
-    older = dac[7:0];
-    held = dac[15:8];
+    first = saturate8(int'($signed(dac[7:0])) + int'($signed(extra[7:0])));
+    second = saturate8(int'($signed(dac[15:8])) + int'($signed(extra[15:8])));
+    direct = {channel_sample(channel, second), channel_sample(channel, first)};
+
+    // one sample of delay, so that symbol timing lands on an odd offset
+    shifted = {channel_sample(channel, first), channel_sample(channel, held)};
+    dispersed = {dispersed_sample(second, first, held), dispersed_sample(first, held, older)};
+    older = first;
+    held = second;
   end
 
   assign adc = (channel == CHANNEL_DISPERSIVE) ? dispersed : (shift ? shifted : direct);

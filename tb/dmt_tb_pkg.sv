@@ -15,6 +15,7 @@ package dmt_tb_pkg;
   localparam logic [11:0] RX_BITLOAD = 12'h00C;
   localparam logic [11:0] TRAIN = 12'h010;
   localparam logic [11:0] LANE_STATUS = 12'h014;
+  localparam logic [11:0] DROPPED = 12'h018;
 
   localparam logic [31:0] ID_VALUE = 32'h444D_5408;
   localparam logic [31:0] BITLOAD_RESET = 32'h00FF_FFFF;
@@ -32,6 +33,20 @@ package dmt_tb_pkg;
   localparam logic [31:0] STATUS_LOCKED = 32'h04;
   localparam logic [31:0] STATUS_TRAINED = 32'h08;
   localparam logic [31:0] STATUS_READY = 32'h10;
+  localparam logic [31:0] STATUS_RX_WAIT = 32'h20;
+  localparam logic [31:0] STATUS_RATE_PENDING = 32'h40;
+  localparam logic [31:0] STATUS_RATE_ERROR = 32'h80;
+  localparam logic [31:0] STATUS_PHY_RATE = 32'h100;
+  localparam logic [31:0] STATUS_PHY_RATE_ACK = 32'h200;
+
+  // LANE_CMD fields
+  localparam logic [31:0] CMD_RX_RESTART = 32'h1;
+  localparam logic [31:0] CMD_CLEAR_ERROR = 32'h2;
+
+  // IRQ_STATUS groups, bit N of each for lane N
+  localparam int IRQ_SWITCHED = 0;
+  localparam int IRQ_TRAINED = 8;
+  localparam int IRQ_RATE_TIMEOUT = 16;
 
   // loopback channels, none with gain above 1, since random 64-QAM peaks
   // reach 121 and a clipped sample can flip decisions
@@ -45,6 +60,18 @@ package dmt_tb_pkg;
   localparam logic [2:0] CHANNEL_DISPERSIVE = 3'd4;
 
   localparam int SYMBOL_CYCLES = 18;
+  localparam int SYMBOL_SAMPLES = 36;
+
+  // symbol codes on bin 14, as the step of its marker phase
+  localparam int CODE_DATA = 0;
+  localparam int CODE_FRAME = 1;
+  localparam int CODE_TRAINING = 2;
+  localparam int CODE_PADDED = 3;
+  localparam int FRAME_SYMBOLS = 32;
+
+  // fab_clk cycles of the mapper's idle count and of the rate time-out
+  localparam int IDLE_CYCLES = 64;
+  localparam int RATE_TIMEOUT_CYCLES = 1024;
 
   // fab_clk cycles from a lane's run bit to the release of its reset
   localparam int RELEASE_CYCLES = 16;
@@ -67,11 +94,14 @@ package dmt_tb_pkg;
     return bits;
   endfunction
 
-  // beats that leave the receiver once bits of whole beats have been sent
-  function automatic longint delivered_beats(longint sent_beats, int bits);
-    longint symbols;
-    symbols = (64 * sent_beats) / bits;
-    return (symbols * bits) / 64;
+  // padded symbols that flush a transfer of the given beats, from an empty gearbox
+  function automatic int padded_symbols(longint beats, int bits);
+    longint held;
+    held = (64 * beats) % bits;
+    if (held == 0) begin
+      return 0;
+    end
+    return (held <= 64) ? 1 : 2;
   endfunction
 
   function automatic logic [63:0] mix64(logic [63:0] value);
