@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each found a fault by working a concrete case
 through the plan. The table keeps each failing case, its severity, the fix
 now in the specification and the test or run that covers it. Cases from a
-second reading of the plan follow in the second table.
+second reading of the plan follow in the second table, and the review of the
+changes that closed three of them in the third.
 
 First review
 ------------
@@ -160,10 +161,13 @@ Second reading
        later host beat of that lane by the symbol's bits, with no error
        shown.
      - serious
-     - None yet. The Interface chapter states the behaviour. A frame-start
-       code in the spare SRAM bits would bound the damage and is listed as
-       open.
-     - not covered (listed as open)
+     - Bin 14 carries one of four codes by differential QPSK, a frame start
+       every 32 data symbols, with the code in bits 61:60 of every SRAM
+       word. The demapper restarts its beat at each frame start
+       (Specification, Marker and framing).
+     - bench run ``lost_symbol`` (a full RX FIFO and one bad bin-14 value
+       at each position around a frame boundary), and the framing checks of
+       ``model/check_model.py``
    * - 17
      - After a reset or enable, data was sent before the far receiver had
        trained, and adaptation ran on data symbols taken as training.
@@ -177,13 +181,86 @@ Second reading
      - The PHY is not told when a lane changes rate, so its converters may
        still run on the old clock while the receiver acquires.
      - serious
-     - None yet. A rate output per lane with an acknowledge would close it
-       and needs a port that the plan does not have. Listed as open.
-     - not covered (listed as open)
+     - Ports ``phy_rate_N`` and ``phy_rate_ack_N``: the lane trains only
+       after the PHY acknowledges its rate (Specification, PHY rate
+       handshake).
+     - bench run ``phy_rate``, with a PHY model that follows the request
+       only after its acknowledge; it ends with 3 errors and is not yet
+       listed for sign-off, so this case stays open
    * - 19
      - A transfer that is not a whole number of symbols leaves its end in
        the transmit gearbox until more data follows.
      - minor
-     - None yet. The Interface chapter states that a partial symbol waits.
-       Listed as open.
-     - not covered (listed as open)
+     - After 64 idle cycles the mapper sends a padded symbol that ends
+       exactly one beat at the far end (Interface, Host streams).
+     - bench run ``padding`` (transfers of 1 to 9 beats, both pause points
+       at 70 bits a symbol), and the transfer checks of
+       ``model/check_model.py``
+
+Review of revision 2
+--------------------
+
+The revision of the plan for cases 16, 18 and 19 was reviewed by reading,
+as the plan was, and nothing was run for it. Each finding below was fixed in
+the specification before the RTL changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - At 70 bits a symbol, 10 symbols after a frame start leave 60 bits of
+       beat 11 at the demapper. A pause after 11 beats pads a symbol with 4
+       real bits and a pause after 12 beats with 68, and the demapper sees
+       the same code and state in both.
+     - serious
+     - A padded symbol ends exactly one beat: the rest of the open beat (64
+       bits when none is open), then padding. Bits held beyond it go in the
+       next symbol.
+     - bench run ``padding`` at both pause points, every beat delivered once
+   * - 15
+     - A lane reset alone while the far end keeps sending data acquires
+       timing on data, adapts toward the training points for its whole
+       count and then stores wrong decisions, with no status.
+     - serious
+     - Marker decisions are used once timing is acquired. The receiver
+       adapts on training only on symbols decided as training, stores
+       nothing until ``rx_train`` of them have been seen, and shows
+       ``rx_wait`` while it waits.
+     - bench run ``one_sided_reset``: nothing stored before training, no
+       error after
+   * - 16
+     - A reset or a new request returns ``phy_rate_N`` to 0 before the PHY
+       has acknowledged 1, so the lane takes the old acknowledge for the new
+       request while the PHY is still switching.
+     - serious
+     - A request changes only when the synchronized acknowledge equals the
+       request in force, through every reset but ``phy_rst_n``, which clears
+       the request without any lane clock.
+     - bench run ``phy_rate``: a reset and a new request in each cycle of a
+       pending handshake, with a PHY that acknowledges late (failing, open)
+   * - 17
+     - With ``pll_b`` stopped, a lane that asks for it loses its clock, so a
+       time-out counted on it never ends, a lane reset cannot act, and its
+       beats stall the host stream of every lane.
+     - serious
+     - The time-out is counted on ``fab_clk`` at the top. A time-out holds
+       the lane in reset, returns its switch to ``pll_a``, sets its error and
+       interrupt, and drops and counts its host beats.
+     - bench run ``phy_rate``: ``pll_b`` held stopped, the lane back on
+       ``pll_a``, the other lanes error-free (failing, open)
+   * - 18
+     - One noisy bin-14 value turns two differential decisions, and at a
+       frame boundary it misses or moves the frame start, so the whole next
+       frame is misaligned too.
+     - minor
+     - The damage bound is the rest of the frame and the whole next frame.
+       A trained receiver adapts only on data decisions, so a data symbol
+       decided as training cannot move the coefficients for good.
+     - bench run ``lost_symbol``, and the bin-14 check of
+       ``model/check_model.py`` (28 faults)

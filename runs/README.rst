@@ -101,3 +101,39 @@ check.
      - 0 and 0
      - 9,593
      - Reset release and second whole sign-off of the top, run top-signoff-2; report lines in ``top_signoff_2.txt``
+   * - lane-route-6
+     - routed on the RTL of revision 2, sign-off by parts (PASS but power and ir, not judged without the bench)
+     - 27.2
+     - 0
+     - 9.5
+     - 0
+     - 0 and 0
+     - 6,625
+     - Layouts of revision 2, runs lane-route-6 and top-route-2 to top-route-4 (``revision_2.rst``)
+   * - top-route-2
+     - top routed on revision 2, slack and electrical (FAIL, 37 scan_en pins over the slew limit)
+     - 25.3
+     - 0
+     - 8.0
+     - 0
+     - 0 and not run
+     - not read
+     - Layouts of revision 2 (``revision_2.rst``)
+   * - top-route-3
+     - slew kept 5% in hand, hold repaired to 14 ps; slack and electrical (PASS)
+     - 26.6
+     - 0
+     - 10.8
+     - 0
+     - 0 and not run
+     - not read
+     - Layouts of revision 2 (``revision_2.rst``)
+   * - top-route-4
+     - switch select held through shift (RTL 6495e40); sign-off by parts
+     - see record
+     - 0
+     - see record
+     - 0
+     - 0 and 0
+     - not read
+     - Layouts of revision 2 (``revision_2.rst``)

@@ -1,0 +1,76 @@
+Layouts of revision 2, runs lane-route-6 and top-route-2 to top-route-4
+=======================================================================
+
+Both levels were laid out again on the RTL of revision 2 (Specification, RTL
+freeze), in the build folder that the earlier runs used, with the flow at 4
+threads. Each layout was judged by parts of the sign-off command (``signoff
+run --only``, each in a folder of its own) and by the flow's own timing
+reports. No whole sign-off run was made on these layouts, because the
+testbench runs of revision 2 were not yet in, so ``bench``, ``coverage``,
+``mutants``, ``gatesim``, ``power`` and ``ir`` of the lane, and ``levels`` of
+the top, were not judged.
+
+Lane, run lane-route-6
+----------------------
+
+The first layout of the new lane met timing (27.6 ps of setup at SS, 8.7 ps
+of hold at FF), but sign-off's ``electrical`` check failed one item::
+
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: cfg_rx_bitload[22]
+
+The placement stage puts a buffer at each data port unless one already meets
+it. ``cfg_rx_bitload[22]`` met a single buffer there, and the repairs of the
+same stage then moved a slicer load back onto the port's net. The stage now
+holds each port's net, and a buffer that already meets it, untouched
+(commit 4701722). Laid out again, every one of the lane's 264 port nets has
+one load, and the checks below passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-route-5 (RTL 710d60e)
+     - lane-route-6
+   * - cells synthesized
+     - 39,033
+     - 39,281
+   * - die (um2)
+     - 11,819
+     - 11,825 (goal 12,050)
+   * - setup at SS, full, reduced, shift (ps)
+     - 29.7, 72.2, 133.3
+     - 27.2, 72.4, 136.0
+   * - hold at FF (ps)
+     - 8.9
+     - 9.5
+
+Sign-off's ``lock``, ``placement``, ``grid``, ``lvs``, ``crossings``,
+``equiv``, ``electrical``, ``slack``, ``routing``, ``constrained``,
+``exceptions``, ``clocks``, ``sdc`` and ``drc`` passed on lane-route-6.
+``power`` and ``ir`` need the bench's workload run and were not judged. The
+worst setup path is in the despread, which revision 2 did not touch; three
+layouts of nearly equal netlists gave 19.4 to 27.6 ps on it, so it moves with
+placement.
+
+Top, runs top-route-2 to top-route-4
+------------------------------------
+
+top-route-2, on the new lane's views, passed ``slack`` (25.3 ps of setup at
+SS, 8.0 ps of hold at FF) and failed ``electrical`` on 37 pins of a scan_en
+branch in lane 6's mapper, 3.5 ps over the 320 ps slew limit::
+
+  fail slew/full/SS: 37 pins over; worst load_slew25511/A 0.3235 ns (at most 0.32)
+
+The slew of nets held by case analysis is repaired at global route, where
+the estimate came out 1% under the routed slew. That repair now keeps 5% of
+each limit in hand (commit 9a786b6). The same layout then had 6.5 ps of hold
+at FF, on a scan path into a gated entry of lane 0's mapper, whose clock
+arrives 29 ps after the launching flop's; hold is now repaired to 14 ps in
+place of 10.
+
+top-route-3, with both changes, passed ``slack`` and ``electrical`` with 26.6
+ps of setup at SS and 10.8 ps of hold at FF.
+
+top-route-4 is the layout of commit 6495e40, whose RTL holds each clock
+switch's select on ``pll_a`` through shift with two flops kept off the scan
+chains (40 flops in all).

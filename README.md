@@ -17,34 +17,34 @@ The picture is the routed lane, 62.7 x 188.5 um (run lane-route-1).
 
 ## Status
 
-**Signed off.** Both levels pass a whole run of the sign-off command in
-modes full, reduced and shift at SS, TT and FF. The lane gives SIGNOFF PASS
-in run lane-route-5 (report lines in `runs/lane_signoff_5.txt`), and the top
-gives SIGNOFF PASS in run top-signoff-2, with `levels` passing on the lane's
-run (report lines in `runs/top_signoff_2.txt`, record
-`runs/top_signoff_2.rst`). The RTL was frozen at commit 14fd69f
-(Specification, section RTL freeze), and two changes followed for a failing
-gate-level simulation from a random start (commits ca16f12 and 710d60e).
-The items still open are in `signoff/pending`: the locked cell limits of
-both levels, which misstate the requirements' sizes, and three cases of the
-design review (a lost symbol shifts the later beats of its lane, the PHY is
-not told of a rate switch, and a partial symbol waits in the transmit
-gearbox). Figures name the run or commit that made them, and `runs/` holds
-the run table and records.
+**Not signed off at this commit.** Both levels gave SIGNOFF PASS in whole
+runs at commit ffeba25 (lane-route-5 and top-signoff-2). Revision 2 then
+changed the RTL of both levels for three cases of the design review
+(Specification, RTL freeze): bin 14 carries one of four codes and a frame
+start every 32 data symbols, so a lost symbol damages at most the rest of
+its frame and the next one; a transfer's end is flushed by a padded symbol
+after 64 idle cycles; and each lane tells the PHY its rate on `phy_rate_N`
+and trains only after `phy_rate_ack_N`, with a time-out on `fab_clk` that
+returns a lane to `pll_a` and drops its host beats. Both levels were laid
+out again on this RTL (runs lane-route-6 and top-route-2 to top-route-4,
+record `runs/revision_2.rst`) and judged by parts of the sign-off command;
+no whole run of either level and no one-piece `make signoff` from an empty
+build folder have been made on it. Items still open are in
+`signoff/pending`.
 
 <img src="runs/top_routed.png" alt="routed top" width="700">
 
-The picture is the routed top, 782.0 x 260.8 um, on M4 and M5 (run
-top-signoff-2).
+The picture is the routed top, 785.3 x 261.9 um, on M4 and M5 (run
+top-route-4, revision 2).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | lane payload rate | at least 4.0 bits a lane cycle | 4.0000 | bench workload, top-signoff-2 |
-| sign-off of both levels, all three modes | SIGNOFF PASS | SIGNOFF PASS, both levels | lane-route-5, top-signoff-2 |
-| lane setup slack at SS (full, reduced, shift) | at least 0 | 29.7, 72.2, 133.3 ps | lane-route-2, layout unchanged in lane-route-5 |
-| lane hold slack at FF | at least 0 | 8.9 ps | lane-route-5 |
-| top setup slack at SS (full, reduced, shift) | at least 0 | 26.9, 36.5, 49.1 ps | top-signoff-2 |
-| top hold slack at FF | at least 0 | 8.0 ps | top-signoff-2 |
+| sign-off of both levels, all three modes | SIGNOFF PASS | not run on revision 2; SIGNOFF PASS, both levels, at ffeba25 | lane-route-5, top-signoff-2 |
+| lane setup slack at SS (full, reduced, shift) | at least 0 | 27.2, 72.4, 136.0 ps | lane-route-6 (`make lane-timing`, and sign-off's slack check) |
+| lane hold slack at FF | at least 0 | 9.5 ps | lane-route-6 |
+| top setup slack at SS, worst of the modes | at least 0 | 26.6 ps (26.9, 36.5, 49.1 ps by mode at ffeba25) | top-route-3 (sign-off's slack check), top-signoff-2 |
+| top hold slack at FF | at least 0 | 10.8 ps | top-route-3 |
 | flat timing of both levels, paths between registers, 9 mode and corner runs | at least 0 | setup 29.5 ps at SS, hold 8.3 ps at FF | `make top-flat-timing`, commit 86f0318 |
 | lane clock to the DAC flops, inside the lane, SS | about 185 ps | 126 ps | lane-route-2, `make lane-clocks` |
 | lane clock skew inside the lane, SS | at most 80 ps | 53.9 ps | lane-route-2, `make lane-clocks` |
@@ -53,7 +53,7 @@ top-signoff-2).
 | lane clock insertion to any lane flop or SRAM port, SS | at most 595 ps | 342.2 ps | `make top-clocks`, commit af45c39 |
 | lane clock skew, within a lane and with its SRAM ports, SS | 80 and 100 ps | 70.8 and 70.8 ps | `make top-clocks`, commit af45c39 |
 | fab_clk insertion and skew, SS | 350 and 80 ps | 313.1 and 64.0 ps | `make top-clocks`, commit af45c39 |
-| DRC, LVS, routing of both levels | clean | clean | lane-route-5, top-signoff-2 |
+| DRC, LVS, routing of both levels | clean | lane clean (lane-route-6); top DRC and LVS clean (top-route-4) | sign-off's checks by parts, runs/revision_2.rst |
 | SLVT share, all levels | at most 32% | 0.8% | `make slvt-share`, commit 5e33400 |
 | idle standard-cell power against full-rate load | at most 15% | 4.77% (11.52 of 241.25 mW, estimate at TT) | `make idle-power` on the routed netlists, commit 5e33400 |
 | lane clock phases in the switch simulation, RTL and routed netlists | at least 444 ps | 444 ps, no symbol lost | `make switch-sim` at commit 2c423cf, `make switch-sim-routed` at commit 8f9dae1, both on RTL 710d60e |
@@ -64,8 +64,16 @@ top-signoff-2).
 | lane utilization | 58% | 57.9% at the floorplan | lane flow, commit 7719b55 |
 | top utilization | 52% | 52.0% at the floorplan | top flow, commit b466aef |
 | channels between lanes | at most 12 um | 11.61 um | top flow, commit b466aef |
-| lane cells (W = 10) | about 30,000 | 39,033 synthesized | lane-route-5 |
-| top cells | about 16,000 | 39,484 synthesized | top-signoff-2 |
+| lane cells (W = 10) | about 30,000 | 39,281 synthesized | lane-route-6 |
+| lane outline | at most 12,050 um2 | 11,825 um2 | lane-route-6 |
+| top cells | about 16,000 | 45,397 synthesized | top-route-2 |
+| top outline | at most 208,100 um2 | 205,676 um2 | top-route-2 to top-route-4 |
+| lane clock phases with SDF delays at the lane and SRAM clock pins (SS, FF) | at least 444 ps | 398, 419 ps, all steady duty distortion; open | `make switch-sim-sdf`, layout of ffeba25, `runs/switch_sim_sdf.rst` |
+
+Rows that name a run or commit from before revision 2 (ffeba25 and older)
+were not measured again on the RTL of revision 2. The bench's lane payload
+rate, coverage and mutants at this commit are those of the landing check
+(`make ci`).
 
 ## Using it
 
