@@ -48,12 +48,9 @@
       "+test=all_resets +seed=7",
       "+test=lane_held +seed=8",
       "+test=test_mode +seed=9",
-      "+test=burst +seed=10",
-      "+test=registers +seed=11",
-      "+test=equalizer +seed=12",
-      "+test=lost_symbol +seed=13",
-      "+test=padding +seed=14",
-      "+test=one_sided_reset +seed=16"
+      "+test=burst,one_sided_reset +seed=10",
+      "+test=registers,padding +seed=11",
+      "+test=equalizer,lost_symbol +seed=12"
     ]
   },
   "spec": [
