@@ -129,10 +129,10 @@ check.
      - not read
      - Layouts of revision 2 (``revision_2.rst``)
    * - top-route-4
-     - switch select held through shift (RTL 6495e40); sign-off by parts
-     - see record
+     - switch select held through shift (RTL 6495e40); sign-off by parts (FAIL, slew on 89 scan_en pins and IR drop 2.02%)
+     - 27.0
      - 0
-     - see record
+     - 8.4
      - 0
      - 0 and 0
      - not read

@@ -73,4 +73,29 @@ ps of setup at SS and 10.8 ps of hold at FF.
 
 top-route-4 is the layout of commit 6495e40, whose RTL holds each clock
 switch's select on ``pll_a`` through shift with two flops kept off the scan
-chains (40 flops in all).
+chains (40 flops in all). Sign-off's checks other than those of the bench
+(``bench``, ``coverage``, ``mutants``, ``gatesim``) and ``levels`` were run on
+it in one partial run. Its setup slack at SS is 27.0, 36.6 and 78.7 ps in
+full, reduced and shift, and its hold slack at FF 8.4 ps. ``lock``, ``size``, ``structure``, ``design``,
+``equiv``, ``rtl``, ``placement``, ``lvs``, ``crossings``, ``grid``, ``drc``,
+``macros`` and ``power`` passed, and ``ir`` failed by 0.02 points::
+
+  FAIL  ir           0 of 2 items passed, 4306 s
+          fail drop/VDD: 2.0214 % (at most 2), 14.1 mV at u_port_2.u_tx_sram.u_mem (257.524, 216.96)
+
+``electrical`` failed on slew, on 89 scan enable pins at 371 ps against 320
+ps at SS, all on one branch of the ``scan_en`` tree that feeds the mappers
+and demappers of lanes 0 to 5::
+
+  fail slew/full/SS: 89 pins over; worst u_port_5.u_rx_demapper.queue0_code[1]$_DFFE_PP_/SE 0.371 ns (at most 0.32)
+
+top-route-3, with the same flow on the netlist before 6495e40, passed
+``electrical``, so the repair at global route left this branch over its
+limit on the new netlist. The branch was not traced before the end of this
+work, and the item stands in ``signoff/pending``. ``slack`` and
+``corners`` passed.
+
+At ffeba25 the same grid and feed points gave 1.98%. Revision 2 added 10.8%
+of standard-cell area to the top (6,746 to 7,473 um2), most of it in the
+mappers and the registers, and the drop rose with it. The grid has not been
+changed yet, and the item stands in ``signoff/pending``.

@@ -27,9 +27,14 @@ after 64 idle cycles; and each lane tells the PHY its rate on `phy_rate_N`
 and trains only after `phy_rate_ack_N`, with a time-out on `fab_clk` that
 returns a lane to `pll_a` and drops its host beats. Both levels were laid
 out again on this RTL (runs lane-route-6 and top-route-2 to top-route-4,
-record `runs/revision_2.rst`) and judged by parts of the sign-off command;
-no whole run of either level and no one-piece `make signoff` from an empty
-build folder have been made on it. Items still open are in
+record `runs/revision_2.rst`) and judged by parts of the sign-off command.
+The lane passed every part that was run. The top met setup and hold in
+every mode and corner and passed DRC and LVS, but failed slew on 89 pins of
+one `scan_en` branch (371 ps against 320 ps) and static IR drop (2.02%
+against 2%). The bench run `phy_rate` ends with 3 errors and is not yet
+listed for sign-off, so case 18 of the design review stays open. No whole
+run of either level and no one-piece `make signoff` from an empty build
+folder have been made on this RTL. Items still open are in
 `signoff/pending`.
 
 <img src="runs/top_routed.png" alt="routed top" width="700">
@@ -43,8 +48,8 @@ top-route-4, revision 2).
 | sign-off of both levels, all three modes | SIGNOFF PASS | not run on revision 2; SIGNOFF PASS, both levels, at ffeba25 | lane-route-5, top-signoff-2 |
 | lane setup slack at SS (full, reduced, shift) | at least 0 | 27.2, 72.4, 136.0 ps | lane-route-6 (`make lane-timing`, and sign-off's slack check) |
 | lane hold slack at FF | at least 0 | 9.5 ps | lane-route-6 |
-| top setup slack at SS, worst of the modes | at least 0 | 26.6 ps (26.9, 36.5, 49.1 ps by mode at ffeba25) | top-route-3 (sign-off's slack check), top-signoff-2 |
-| top hold slack at FF | at least 0 | 10.8 ps | top-route-3 |
+| top setup slack at SS (full, reduced, shift) | at least 0 | 27.0, 36.6, 78.7 ps | top-route-4 (sign-off's slack check) |
+| top hold slack at FF | at least 0 | 8.4 ps | top-route-4 |
 | flat timing of both levels, paths between registers, 9 mode and corner runs | at least 0 | setup 29.5 ps at SS, hold 8.3 ps at FF | `make top-flat-timing`, commit 86f0318 |
 | lane clock to the DAC flops, inside the lane, SS | about 185 ps | 126 ps | lane-route-2, `make lane-clocks` |
 | lane clock skew inside the lane, SS | at most 80 ps | 53.9 ps | lane-route-2, `make lane-clocks` |
@@ -54,6 +59,8 @@ top-route-4, revision 2).
 | lane clock skew, within a lane and with its SRAM ports, SS | 80 and 100 ps | 70.8 and 70.8 ps | `make top-clocks`, commit af45c39 |
 | fab_clk insertion and skew, SS | 350 and 80 ps | 313.1 and 64.0 ps | `make top-clocks`, commit af45c39 |
 | DRC, LVS, routing of both levels | clean | lane clean (lane-route-6); top DRC and LVS clean (top-route-4) | sign-off's checks by parts, runs/revision_2.rst |
+| top slew on every pin, SS | at most 320 ps | 371 ps on 89 scan_en pins; open | top-route-4 |
+| top static IR drop | at most 2% | 2.02%; open | top-route-4 |
 | SLVT share, all levels | at most 32% | 0.8% | `make slvt-share`, commit 5e33400 |
 | idle standard-cell power against full-rate load | at most 15% | 4.77% (11.52 of 241.25 mW, estimate at TT) | `make idle-power` on the routed netlists, commit 5e33400 |
 | lane clock phases in the switch simulation, RTL and routed netlists | at least 444 ps | 444 ps, no symbol lost | `make switch-sim` at commit 2c423cf, `make switch-sim-routed` at commit 8f9dae1, both on RTL 710d60e |
