@@ -31,17 +31,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reduced +seed=2",
+      "+test=reduced,burst +seed=2",
       "+test=switch +seed=3",
-      "+test=fab_reset +seed=4",
+      "+test=registers,fab_reset +seed=4",
       "+test=phy_reset +seed=5",
-      "+test=lane_reset +seed=6",
-      "+test=all_resets +seed=7",
-      "+test=lane_held +seed=8",
-      "+test=test_mode +seed=9",
-      "+test=burst,one_sided_reset +seed=10",
-      "+test=registers,padding +seed=11",
-      "+test=equalizer,lost_symbol +seed=12"
+      "+test=lane_reset,all_resets +seed=6",
+      "+test=lane_held,test_mode +seed=8",
+      "+test=equalizer +seed=12",
+      "+test=lost_symbol +seed=13",
+      "+test=padding +seed=14",
+      "+test=phy_rate +seed=15",
+      "+test=one_sided_reset +seed=16"
     ]
   },
   "spec": ["doc/specification.rst", "doc/interface.rst"],

@@ -3313,6 +3313,177 @@ module dmt_dsp_tb;
     drain_and_check('1, 4000.0);
   endtask
 
+  // Each test runs in a process of its own, started by name, which keeps
+  // the simulator's compiled code for each process to one test.
+  int test_step = 0;
+  int test_finished = 0;
+
+  int test_code = -1;
+
+  function automatic int test_number(string name);
+    case (name)
+      "workload": return 0;
+      "reduced": return 1;
+      "switch": return 2;
+      "fab_reset": return 3;
+      "phy_reset": return 4;
+      "lane_reset": return 5;
+      "all_resets": return 6;
+      "lane_held": return 7;
+      "test_mode": return 8;
+      "burst": return 9;
+      "registers": return 10;
+      "equalizer": return 11;
+      "lost_symbol": return 12;
+      "padding": return 13;
+      "phy_rate": return 14;
+      "one_sided_reset": return 15;
+      default: return -1;
+    endcase
+  endfunction
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished);
+      if (test_code < 0) begin
+        fail($sformatf("no test named %s", test_now));
+        test_finished = test_step;
+      end
+      wait (test_step == test_finished);
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 0);
+      test_workload();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_ns[lane] = pll_b_ns;
+      end
+      test_reduced();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 2);
+      test_switch();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 3);
+      test_fab_reset();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 4);
+      test_phy_reset();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 5);
+      test_lane_reset();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 6);
+      test_all_resets();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 7);
+      test_lane_held();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 8);
+      test_test_mode();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 9);
+      test_burst();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 10);
+      test_registers();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 11);
+      test_equalizer();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 12);
+      test_lost_symbol();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 13);
+      test_padding();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 14);
+      test_phy_rate();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 15);
+      test_one_sided_reset();
+      test_finished = test_step;
+    end
+  end
+
   // bench state back to its start, between the tests of one run
   task automatic bench_clear();
     rx_hold = 1;
@@ -3380,34 +3551,16 @@ module dmt_dsp_tb;
     foreach (names[step]) begin
       if (step > 0) begin
         bench_clear();
+        test_random = mix64((64'(seed) ^ 64'h1000) + 64'(step) * 64'h1_0000_0000);
+        tx_random = mix64((64'(seed) ^ 64'h2000) + 64'(step) * 64'h1_0000_0000);
+        rx_random = mix64((64'(seed) ^ 64'h3000) + 64'(step) * 64'h1_0000_0000);
       end
       test_now = names[step];
       watchdog_end_ns = $realtime + ((test_now == "phy_rate" || test_now == "lost_symbol") ? 2.0 * watchdog_ns : watchdog_ns);
       $display("test %s starts at %0.1f ns", test_now, $realtime);
-      case (test_now)
-        "workload": test_workload();
-        "reduced": begin
-          for (int lane = 0; lane < LANES; lane++) begin
-            lane_ns[lane] = pll_b_ns;
-          end
-          test_reduced();
-        end
-        "switch": test_switch();
-        "fab_reset": test_fab_reset();
-        "phy_reset": test_phy_reset();
-        "lane_reset": test_lane_reset();
-        "all_resets": test_all_resets();
-        "lane_held": test_lane_held();
-        "test_mode": test_test_mode();
-        "burst": test_burst();
-        "registers": test_registers();
-        "equalizer": test_equalizer();
-        "lost_symbol": test_lost_symbol();
-        "padding": test_padding();
-        "phy_rate": test_phy_rate();
-        "one_sided_reset": test_one_sided_reset();
-        default: fail($sformatf("no test named %s", test_now));
-      endcase
+      test_code = test_number(test_now);
+      test_step++;
+      wait (test_finished == test_step);
       host_wait(4);
     end
     if (ahb_wait_phases > 1) begin
