@@ -2309,17 +2309,29 @@ module dmt_dsp_tb;
   endtask
 
   task automatic test_lane_reset();
+    int order [LANES];
     loop_self(1'b1);
     set_channels(CHANNEL_INVERT, CHANNEL_INVERT_DOWN, CHANNEL_PLAIN, CHANNEL_DOWN);
     train_setting = train_word(64, 32, 8, 4);
     use_vectors();
     power_up();
     bring_up('1, CTRL_ENABLE, 12);
-    for (int round = 0; round < 3; round++) begin
-      int lane;
-      lane = random_below(test_random, LANES);
-      lane_reset_pulse(lane, CTRL_ENABLE);
-      wait_trained(LANES'(1) << lane, 1'b0, 6000.0);
+
+    // every lane once, in a random order, since each has its own release count
+    for (int lane = 0; lane < LANES; lane++) begin
+      order[lane] = lane;
+    end
+    for (int lane = LANES - 1; lane > 0; lane--) begin
+      int other;
+      int kept;
+      other = random_below(test_random, lane + 1);
+      kept = order[lane];
+      order[lane] = order[other];
+      order[other] = kept;
+    end
+    for (int round = 0; round < LANES; round++) begin
+      lane_reset_pulse(order[round], CTRL_ENABLE);
+      wait_trained(LANES'(1) << order[round], 1'b0, 6000.0);
       wait_received('1, 8, 3000.0, "traffic after LANE_CTRL.reset");
     end
     drain_and_check('1, 3000.0);
@@ -3151,6 +3163,14 @@ module dmt_dsp_tb;
       end while (phy_rate_ack[watched] !== rate);
       if (!pending_seen) begin
         fail($sformatf("bench: the late acknowledge of lane %0d was not seen pending", watched));
+      end
+
+      // busy stays up through the tx_train symbols that follow the acknowledge
+      host_wait(int'(16.0 * SYMBOL_CYCLES * (rate ? pll_b_ns : pll_a_ns) / fab_ns));
+      ahb_read(lane_reg(watched, LANE_STATUS), status);
+      if ((status & (STATUS_BUSY | STATUS_PHY_RATE_ACK)) != (STATUS_BUSY | (rate ? STATUS_PHY_RATE_ACK : 32'h0))) begin
+        fail($sformatf("lane %0d: LANE_STATUS %03h 16 symbols after its PHY acknowledged rate %0d, expected busy through its training",
+                       watched, status, rate));
       end
       wait_trained('1, rate, 8000.0);
       check_settled('1, {LANES{rate[0]}}, "after a late acknowledge");

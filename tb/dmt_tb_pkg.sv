@@ -43,9 +43,7 @@ package dmt_tb_pkg;
   localparam logic [31:0] CMD_RX_RESTART = 32'h1;
   localparam logic [31:0] CMD_CLEAR_ERROR = 32'h2;
 
-  // IRQ_STATUS groups, bit N of each for lane N
-  localparam int IRQ_SWITCHED = 0;
-  localparam int IRQ_TRAINED = 8;
+  // IRQ_STATUS bit of lane 0's rate time-out
   localparam int IRQ_RATE_TIMEOUT = 16;
 
   // loopback channels, none with gain above 1, since random 64-QAM peaks
