@@ -185,8 +185,7 @@ Second reading
        after the PHY acknowledges its rate (Specification, PHY rate
        handshake).
      - bench run ``phy_rate``, with a PHY model that follows the request
-       only after its acknowledge; it ends with 3 errors and is not yet
-       listed for sign-off, so this case stays open
+       only after its acknowledge
    * - 19
      - A transfer that is not a whole number of symbols leaves its end in
        the transmit gearbox until more data follows.
@@ -243,7 +242,7 @@ the specification before the RTL changed.
        request in force, through every reset but ``phy_rst_n``, which clears
        the request without any lane clock.
      - bench run ``phy_rate``: a reset and a new request in each cycle of a
-       pending handshake, with a PHY that acknowledges late (failing, open)
+       pending handshake, with a PHY that acknowledges late
    * - 17
      - With ``pll_b`` stopped, a lane that asks for it loses its clock, so a
        time-out counted on it never ends, a lane reset cannot act, and its
@@ -253,7 +252,7 @@ the specification before the RTL changed.
        the lane in reset, returns its switch to ``pll_a``, sets its error and
        interrupt, and drops and counts its host beats.
      - bench run ``phy_rate``: ``pll_b`` held stopped, the lane back on
-       ``pll_a``, the other lanes error-free (failing, open)
+       ``pll_a``, the other lanes error-free
    * - 18
      - One noisy bin-14 value turns two differential decisions, and at a
        frame boundary it misses or moves the frame start, so the whole next

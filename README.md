@@ -31,10 +31,9 @@ record `runs/revision_2.rst`) and judged by parts of the sign-off command.
 The lane passed every part that was run. The top met setup and hold in
 every mode and corner and passed DRC and LVS, but failed slew on 89 pins of
 one `scan_en` branch (371 ps against 320 ps) and static IR drop (2.02%
-against 2%). The bench run `phy_rate` ends with 3 errors and is not yet
-listed for sign-off, so case 18 of the design review stays open, and the
-top's mutation score is 83.3% against 85%, its survivors mostly in the logic
-that only that run exercises. No whole
+against 2%). The bench runs of revision 2 (`lost_symbol`, `padding`,
+`phy_rate`, `one_sided_reset`) pass and are listed for sign-off, each seen
+to fail on a planted fault and on the RTL of ffeba25. No whole
 run of either level and no one-piece `make signoff` from an empty build
 folder have been made on this RTL. Items still open are in
 `signoff/pending`.
@@ -68,7 +67,8 @@ top-route-4, revision 2).
 | lane clock phases in the switch simulation, RTL and routed netlists | at least 444 ps | 444 ps, no symbol lost | `make switch-sim` at commit 2c423cf, `make switch-sim-routed` at commit 8f9dae1, both on RTL 710d60e |
 | control outputs known after reset | all | all, both levels | `make xreset-sim`, commit 2c423cf (RTL 710d60e) |
 | scan shift through every chain | 36 chains | 36 pass (routed netlists) | `make scan-sim`, commit 8f9dae1 |
-| mutants caught (all, control) | 85%, 70% | top 83.3% (25 of 30), open; 93.3% and 85% at ffeba25 | `make function-check` at b5fef13; top-signoff-2 |
+| mutants caught (all, control) | 85%, 70% | top 93.3%, 80%; lane 93.3%, 95% | sign-off's mutants check, bench of 8562354 |
+| RTL lines and branches covered at this commit | 90% | top 99.8%, 99.5%; lane 99.7%, 99.1% | sign-off's coverage check, bench of 8562354 |
 | RTL lines and branches covered | 90% | passes | top-signoff-2 |
 | lane utilization | 58% | 57.9% at the floorplan | lane flow, commit 7719b55 |
 | top utilization | 52% | 52.0% at the floorplan | top flow, commit b466aef |
