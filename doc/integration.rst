@@ -1,0 +1,524 @@
+Integration
+===========
+
+``dmt_dsp`` is a hard block of 785.160 x 261.900 um with its signal pins on
+the north and south edges and its supply pins on the M7 straps of its own
+grid. The eight lane partitions ``dmt_lane`` stand in a row along the south
+edge, each with its converter pins, its PHY rate pair and its clock switch
+below it. The host, register, fabric clock and test pins are on the north
+edge. Sizes and positions are read from the routed databases of runs
+lane-route-6 and top-route-4, the layouts of revision 2, and every other
+measured figure names its run or commit. Ports, registers and their
+behaviour are defined in the Interface chapter, and the derivation of the
+floorplan is in the Floorplan and clocking chapter.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``dmt_dsp`` die
+     - 785.160 x 261.900 um, core equal to the die, 52% utilization at the
+       floorplan
+   * - ``dmt_lane`` die
+     - 62.748 x 188.460 um (11,825 um2)
+   * - lane placement
+     - eight instances ``u_lane_0`` to ``u_lane_7``, orientation R0, at
+       y = 8.640 um, pitch 74.304 um, channel 11.556 um
+   * - SRAMs
+     - 16 ``fakeregfile_64x64`` of 8.36 x 28 um at y = 203.040 um, the TX
+       SRAM mirrored (MY) in the west half of its lane and the RX SRAM
+       unmirrored in the east half
+   * - south strip
+     - 8.640 um under the lanes for the clock switches, the PLL trunks and
+       the converter port buffers
+   * - signal routing
+     - M2 to M7 at the top, M2 to M6 inside the lane
+
+The die is derived from the synthesized area at each floorplan, so a new
+netlist changes it (782.028 x 260.820 um on the netlists that first placed
+both levels, Floorplan and clocking, section Top). The lane origins lie on a
+1.728 x 8.64 um grid that puts the lanes' pins on the top's tracks.
+
+.. csv-table:: Lanes, SRAMs and south pins by lane (x in um, top-route-4)
+   :header-rows: 1
+
+   Lane, Lane x, TX SRAM x, RX SRAM x, ``dac_data_N``, ``adc_data_N``, "``phy_rate_N``, ``phy_rate_ack_N``"
+   0, 100.224, 102.144, 150.744, 110.316 to 112.524, 134.028 to 145.836, "146.700, 146.796"
+   1, 174.528, 177.744, 226.344, 184.620 to 186.828, 208.332 to 220.140, "221.004, 221.100"
+   2, 248.832, 253.344, 301.944, 258.924 to 261.132, 282.636 to 294.444, "295.308, 295.404"
+   3, 323.136, 323.544, 372.144, 333.228 to 335.436, 356.940 to 368.748, "369.612, 369.708"
+   4, 397.440, 399.144, 447.744, 407.532 to 409.740, 431.244 to 442.956, "406.572, 406.668"
+   5, 471.744, 474.744, 523.344, 481.836 to 484.044, 505.548 to 517.356, "481.068, 481.164"
+   6, 546.048, 550.344, 598.944, 556.140 to 558.348, 579.852 to 591.660, "555.180, 555.276"
+   7, 620.352, 620.544, 669.144, 630.444 to 632.652, 654.156 to 665.964, "629.484, 629.580"
+
+Signal pins
+-----------
+
+Every signal pin is a 0.024 x 0.084 um shape on M5 at the die edge, 275 on
+the south edge and 302 on the north edge. The east and west edges carry no
+signal pins. ``pll_a``, ``pll_b`` and ``phy_rst_n`` are placed by the
+floorplan at the middle of the south edge (x = 391.596, 393.564 and
+395.580 um). Each lane's converter buses and rate pair are held to the span
+of that lane's own converter and rate pins, 1 um wider each side, and the
+rate pair stands side by side. The remaining ports may take any place on the
+north edge at least 5 um from the corners. Within these regions the pin
+placer chooses each position, so the positions below hold for top-route-4
+and can move when the top is laid out again.
+
+.. csv-table:: North pins (x in um, top-route-4)
+   :header-rows: 1
+
+   Ports, Pins, x
+   "``m_axis_tdata``, ``m_axis_tid``, ``m_axis_tvalid``, ``m_axis_tready``", 69, 304.812 to 311.724
+   "``s_axis_tdest``, ``s_axis_tvalid``, ``s_axis_tready``", 5, 397.644 to 398.124
+   ``s_axis_tdata``, 64, 399.660 to 491.532
+   "``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``", 3, 391.212 to 391.884
+   "``ahb_haddr``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_hwdata``", 49, 385.356 to 780.012
+   "``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``", 34, 389.292 to 420.300
+   ``irq``, 1, 392.652
+   "``fab_clk``, ``fab_rst_n``", 2, "395.148, 388.524"
+   "``scan_clk``, ``test_mode``, ``scan_en``", 3, "392.364, 387.468, 424.140"
+   ``scan_in[35:0]``, 36, 5.100 to 777.324
+   ``scan_out[35:0]``, 36, 113.004 to 677.772
+
+Power
+-----
+
+The top's grid is built by the floorplan stage and its pins are the M7
+straps, which run north to south over the whole height of the die. There
+are 72 straps of each net, 0.544 um wide on a pitch of 10.88 um, VSS centred
+at x = 2.000 + 10.88k um and VDD at x = 3.088 + 10.88k um (k = 0 to 71).
+
+.. csv-table:: Top grid (um)
+   :header-rows: 1
+
+   Layer, Width, Spacing, Pitch, Offset, Use
+   "M1, M2", 0.018, , 0.54, 0, rails along the cell rows
+   M5, 0.12, 0.072, 5.4, 0.3, straps over the standard cells
+   M6, 0.288, 0.096, 5.4, 0.513, straps over the standard cells
+   M7, 0.544, 0.544, 10.88, 2.0, "straps, pins of the block"
+   M5 over each SRAM, 0.12, 0.072, 1.8, 0.756, "stripes joined to the SRAM's M4 rails and to M6, within a 1 um halo"
+
+Over each lane the M7 straps are joined to the lane's own M6 straps, which
+are the lane's supply pins (35 of each net, 0.288 um wide on a pitch of
+5.4 um, from x = 1.620 to 61.128 um in the lane). The lane's grid below them
+has M1 and M2 rails and M5 and M6 straps.
+
+The chip grid feeds the block on its M7 straps. The top's IR-drop check
+feeds them at points every 40 um along each strap from y = 20 um, seven a
+strap, as the floorplan stage writes them, spaced like a chip grid's upper
+straps. The block's drop figures are measured from those points, so they
+hold for a chip grid that feeds every strap at least that densely, and the
+chip grid's own drop to the points is not part of them. The lane's check
+feeds its M6 straps where the top's M7 straps cross them.
+
+The abstract also lists the ends of the M1 and M2 rails and of the M6 straps
+at the east and west edges as shapes of ``VDD`` and ``VSS``. They are not
+feed points.
+
+.. csv-table:: Static IR drop
+   :header-rows: 1
+
+   Level, Limit, Measured, Run
+   ``dmt_lane``, 1% of the supply, 0.35%, lane-route-2
+   ``dmt_dsp``, 2% of the supply, "2.02% (14.1 mV at the TX SRAM of lane 2), open", top-route-4
+
+The static drop limit is 3% per rail, shared as 1% for the lane and 2% for
+the top (Floorplan and clocking, section Power grid). The analysis counts
+1.5 mW for each SRAM. The top-route-4 figure was measured before the M5
+stripes over the SRAMs were added to the grid, and no layout with them has
+been measured. Standard-cell power under full-rate load is 241.25 mW and
+idle power 11.52 mW, estimates at TT without the SRAMs (``make
+idle-power``, commit 5e33400).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Modes
+     - Uncertainty, setup and hold (ps)
+   * - ``pll_a``
+     - port, south
+     - 0.8889
+     - all
+     - 26.7, 8
+   * - ``pll_b``
+     - port, south
+     - 1.3333
+     - all
+     - 40, 8
+   * - ``lane_clk_0`` to ``lane_clk_7``
+     - generated at the OR3 output of each lane's clock switch
+     - 0.8889 from ``pll_a`` in full, 1.3333 from ``pll_b`` in reduced
+     - full, reduced
+     - as the master
+   * - ``fab_clk``
+     - port, north
+     - 1.0
+     - full, reduced
+     - 30, 8
+   * - ``scan_clk``
+     - port, north
+     - 5.0
+     - shift
+     - 150, 8
+   * - ``lane_clk`` of ``dmt_lane``
+     - port ``lane_clk``, middle of the lane's south edge
+     - as ``lane_clk_N``, and 5.0 as ``scan_clk`` in shift
+     - all
+     - as the top's clock
+
+The modes are those of timing. In full every lane clock runs from ``pll_a``
+and in reduced from ``pll_b``. At run time each lane takes its own rate
+from ``LANE_CTRL.rate``. In shift ``test_mode`` is 1, ``fab_clk`` is
+replaced by ``scan_clk`` at a static test mux and every lane clock comes
+through the scan leg of its switch. The PLLs may keep running in shift,
+where only the switches' own flops use them. Outside shift ``scan_clk``
+must be held low.
+
+``pll_a``, ``pll_b``, ``fab_clk`` and ``scan_clk`` are asynchronous to each
+other, and each lane clock belongs to the group of its master. Signals
+that cross between groups end at the first stage of a synchronizer, and
+each Gray word or level must settle within one period of the faster clock
+(888.9 ps), of which a crossing within the top has 400 ps. On-chip
+variation is taken as a derate of 5% either way.
+
+.. csv-table:: Clock insertion inside the block, SS
+   :header-rows: 1
+
+   Path, Limit (ps), Measured (ps)
+   "PLL pin to the DAC launch flops, full and reduced", 345, "288.9, 286.2"
+   PLL pin to any lane flop or SRAM clock pin, 595, 342.2
+   "lane clock skew within a lane, and with its SRAM ports", "80, 100", "70.8, 70.8"
+   ``fab_clk`` insertion and skew, "350, 80", "313.1, 64.0"
+
+These figures were measured by ``make top-clocks`` at commit af45c39,
+before revision 2, and have not been measured again.
+
+Lane clock switch
+~~~~~~~~~~~~~~~~~
+
+Each lane's switch stands in the south strip under the lane's clock pin. It
+has three legs, ``pll_a``, ``pll_b`` and ``scan_clk``, each behind an
+integrated clock gate, and an OR3 cell joins them into the lane clock, which
+drives the lane's ``lane_clk`` pin, the TX SRAM's ``rclk`` and the RX SRAM's
+``wclk``. The enable of a PLL leg is synchronized in that leg's own clock,
+with an asynchronous clear from ``phy_rst_n``, and opens only after the
+other PLL leg's enable, synchronized in the same clock, is seen closed. The
+scan leg's enable is ``test_mode`` itself. The select comes from the flop
+``clock_rate`` on ``fab_clk``, which changes at most once in 16 ``fab_clk``
+cycles, and a handover takes at most three cycles of the old leg and four of
+the new (Specification, section Clocks).
+
+By this interlock no phase of a lane clock is shorter than the faster
+clock's half period, 444 ps, at the switch's logic. The switch simulation
+holds it on the RTL (``make switch-sim``, commit 2c423cf) and on the routed
+netlists without delays (``make switch-sim-routed``, commit 8f9dae1), both
+on RTL 710d60e. With SDF delays the steady duty distortion of the OR3 cell
+and the trees brings the shortest phase at the lane and SRAM clock pins to
+398 ps at SS and 419 ps at FF on the layout of ffeba25, and no phase at a
+pin under a switch, reset or test mode visit was shorter than that pin's
+steady phase. The 444 ps limit at the pins is listed open, and this
+simulation has not been run on a layout of revision 2.
+
+Port timing
+-----------
+
+In full and reduced the converters count from the clock edge at the PLL
+pin, since their delays are set on ``lane_clk_N``, whose source is the pin
+of the mode's PLL. Every other port, and every port in shift, counts from
+the mean arrival of the fabric clock (``fab_clk``, or ``scan_clk`` in shift)
+at the block's fabric registers. A chip register that exchanges data with
+these ports therefore meets the budgets when its clock arrives with the
+block's fabric registers, whose insertion is given above. Minimum delays are
+0 unless stated.
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Input delay
+     - Output delay
+     - Reference
+   * - ``dac_data_N``
+     - full, reduced
+     -
+     - 356, 533
+     - ``lane_clk_N`` at the PLL pin
+   * - ``adc_data_N``
+     - full, reduced
+     - 400, 600
+     -
+     - ``lane_clk_N`` at the PLL pin, captured on the falling edge
+   * - ``s_axis_*``, ``m_axis_*``, ``ahb_*``, ``irq``
+     - full, reduced
+     - 550
+     - 550
+     - mean ``fab_clk`` arrival
+   * - every data and scan port, ``test_mode``, ``scan_en``
+     - shift
+     - 1000
+     - 1000
+     - mean ``scan_clk`` arrival
+   * - ``phy_rate_N``
+     - all
+     -
+     - at most 400 from the request flop, no hold check
+     - asynchronous level
+   * - ``phy_rate_ack_N``
+     - all
+     - at most 400 to each synchronizer, no hold check
+     -
+     - asynchronous level
+   * - ``fab_rst_n``, ``phy_rst_n``
+     - all
+     - at most 800 to every endpoint, no hold check
+     -
+     - asynchronous assertion
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - full, reduced
+     - at most 888.9, no hold check
+     - at most 888.9, no hold check
+     - not used (``scan_en`` is 0)
+   * - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - full, reduced
+     - not timed
+     - not timed
+     - not used
+
+Outside shift ``test_mode`` and ``scan_en`` are held at 0 by case analysis,
+and in shift both at 1. The constraints load ``dac_data_*`` with 5 fF (10 fF
+in shift) and every other output with 10 fF, and drive the clock inputs from
+a BUFx4 and every other input from a BUFx2 of the kit's RVT library. The
+Liberty views are written without those drivers.
+
+PHY rate handshake
+------------------
+
+Each lane tells the PHY its rate on ``phy_rate_N`` (0 ``pll_a``, 1
+``pll_b``), a level from a ``fab_clk`` flop. The PHY must set
+``phy_rate_ack_N`` to that value once lane N's converters run on that rate,
+and hold it until the request changes. The block reads the acknowledge
+through two-flop synchronizers and the PHY must read the request through its
+own. A request changes only in a ``fab_clk`` cycle in which the synchronized
+acknowledge equals it, so an old acknowledge is never taken for a new
+request, through lane and fabric resets alike. The lane trains, and its
+reset is released, only once the handshake is settled.
+
+If the acknowledge differs from the request for 1024 ``fab_clk`` cycles in a
+row (1.024 us), the lane is in rate error. It is held in reset, its switch
+returns to ``pll_a``, ``LANE_STATUS.rate_error`` and ``IRQ_STATUS`` bit 16+N
+are set, and the host beats for the lane are dropped and counted in
+``DROPPED`` while the other lanes run on. The error stands until
+``LANE_CMD`` bit 1 is written or ``fab_rst_n`` or ``phy_rst_n`` is asserted.
+Only ``phy_rst_n`` clears the request, within 3 ``fab_clk`` cycles, and it
+stays 0 while ``phy_rst_n`` is low (Specification, section PHY rate
+handshake, and Interface, section PHY rate handshake).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Scope
+     - Minimum low time
+     - After release
+   * - ``fab_rst_n``
+     - registers, router, arbiter, mappers, demappers, rate errors and every
+       lane, but not the PHY rate requests
+     - 20 ns
+     - ``ahb_hreadyout`` and ``s_axis_tready`` rise 3 ``fab_clk`` cycles
+       after the rising edge, and every lane is disabled
+   * - ``phy_rst_n``
+     - every lane clock switch, every lane and, through ``ready``, every
+       lane's fabric side
+     - 30 ns
+     - ``phy_rate_N`` is 0 within 3 ``fab_clk`` cycles of the falling edge,
+       and each enabled lane's ``pll_a`` leg opens by handshake
+   * - ``LANE_CTRL.reset``
+     - one lane and its fabric side, with its clock running
+     - 20 lane cycles and 4 ``fab_clk`` cycles
+     - ready 16 ``fab_clk`` cycles and 22 lane cycles after the bit is
+       cleared and the handshake is settled, plus 2 ``fab_clk`` cycles of
+       synchronization
+
+Each reset asserts asynchronously and is released through synchronizers, so
+its clocks must run for the release to act. A reset shorter than its minimum
+may leave a synchronizer or a handshake in its old state (Interface, section
+Resets). Bring-up follows from these rules:
+
+1. Assert ``fab_rst_n`` and ``phy_rst_n`` for at least their minimum times
+   with ``fab_clk`` and the PLLs running, ``test_mode`` at 0 and
+   ``scan_clk`` low.
+2. After release every lane is disabled and ``phy_rate_N`` is 0. The PHY
+   acknowledges 0 on ``phy_rate_ack_N`` once its converters run on
+   ``pll_a``.
+3. Software writes ``TX_BITLOAD``, ``RX_BITLOAD`` and ``TRAIN`` while the
+   lane is disabled, and then sets ``LANE_CTRL.enable``.
+4. The lane clock opens, the lane leaves reset 16 ``fab_clk`` cycles after
+   the handshake is settled, reports ``ready`` 22 lane cycles later, and
+   sends ``tx_train`` training symbols before data.
+
+Test mode and scan
+------------------
+
+In shift ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks every
+flop on a chain at 200 MHz. ``scan_clk`` must be low while
+``test_mode`` changes, and ``test_mode`` may change only after every PLL leg
+has been given 4 of its own cycles to close or open (Interface, section
+Test). On entry the scan leg opens with ``test_mode`` while the PLL legs
+close through their synchronizers, so the first ``scan_clk`` pulse follows
+those PLL cycles. On exit each switch's select stays on ``pll_a`` through
+shift and for 16 ``fab_clk`` cycles after ``test_mode`` falls. Fabric state
+is not kept across a change of ``test_mode``, because the test mux may cut a
+``fab_clk`` pulse, so ``fab_rst_n`` must be applied after leaving test mode.
+
+.. csv-table:: Scan chains
+   :header-rows: 1
+
+   Chains, Through, Flops, Clock in shift
+   "4N to 4N+3, ``scan_in[4N+3:4N]`` to ``scan_out[4N+3:4N]``", lane N (N = 0 to 7), "2,035, 2,036, 2,035 and 2,036", ``scan_clk`` through the scan leg
+   32 to 35, the top, "3,631, 3,625, 3,630 and 3,632", ``scan_clk`` through the test mux
+
+The counts are those of the stitch stages of lane-route-6 and top-route-4.
+The longest chain takes 3,632 cycles, 18.2 us at 200 MHz. Chain 4N+2 has 15
+falling-edge flops at its head and chain 4N+3 has one, which shortens their
+latency by one cycle. The flops of the lane clock switches, each switch's
+select and its test count on ``fab_clk``, and the reset synchronizers are on
+no chain. ``make scan-sim`` shifted all 36 chains of the routed netlists at
+commit 8f9dae1, before revision 2. Capture, the entry into and exit from
+test mode under a running ``fab_clk``, and fault coverage have not been
+simulated or measured.
+
+SRAMs
+-----
+
+Each of the 16 SRAMs is the kit's ``fakeregfile_64x64``, 1R1W with 64 words
+of 64 bits and separate ``wclk`` and ``rclk``, with all pins on its west
+edge on M4 (Specification, section Memories). The kit gives it an abstract
+and a typical timing view only (0.7 V, 25 C), and no drawn layout, so its
+instances are empty cells in the GDS of the top. Simulation uses the
+project's own model.
+
+The constraints scale the SRAM's delays and checks by the kit's median
+cell-delay ratio to TT, 1.45 at SS and 0.73 at FF, and never by less than
+10% either way, and sign-off times the SRAM paths with them.
+
+.. csv-table:: SRAM derates
+   :header-rows: 1
+
+   Corner role, Late (delays and checks), Early (delays)
+   slow (SS), 1.45, 0.90
+   typical (TT), 1.10, 0.90
+   fast (FF), 1.10, 0.73
+
+Every figure that rests on the SRAM's timing is therefore an estimate: the
+slack of each path to or from an SRAM pin, the lane's read data budget
+(218 ps of typical clock to read data becomes 316 ps at SS), the SRAM delays
+of the timing views and of the delayed switch simulation, and the 1.5 mW a
+macro that the power and IR-drop analyses count.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels from their routed databases
+into ``build/views/dmt_dsp`` and ``build/views/dmt_lane``. Each timing
+view is written in a session of its own with one corner loaded, and the
+Liberty views from constraints without ``set_driving_cell``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``dmt_dsp``
+     - ``dmt_lane``
+   * - GDS
+     - ``dmt_dsp.gds``, the kit's cells and the routed lane, SRAM cells empty
+     - ``dmt_lane.gds``
+   * - LEF abstract
+     - ``dmt_dsp.lef``, with every layer that the block uses blocked over
+       the whole outline
+     - ``dmt_lane.lef``, written the same way
+   * - Liberty
+     - ``dmt_dsp_SS.lib``, ``_TT.lib``, ``_FF.lib``, mode full, with the
+       corner's SRAM derates
+     - ``dmt_lane_SS.lib``, ``_TT.lib``, ``_FF.lib``, mode full with the
+       test controls free, so that one view serves every mode
+   * - netlist
+     - ``dmt_dsp.v``, the final netlist with the lanes as instances
+     - ``dmt_lane.v``
+   * - parasitics
+     - ``dmt_dsp.spef``, one for all corners
+     - ``dmt_lane.spef``, one for all corners
+   * - SDF
+     - ``dmt_dsp_SS.sdf``, ``_TT.sdf``, ``_FF.sdf``, mode full with the test
+       controls and ``scan_clk`` free
+     - ``dmt_lane_SS.sdf``, ``_TT.sdf``, ``_FF.sdf``, mode full with the
+       test controls free
+   * - SDC
+     - ``dmt_dsp_MODE_CORNER.sdc``, nine files, since the SRAM derates
+       depend on the corner
+     - ``dmt_lane_MODE.sdc``, three files, written at SS
+
+The parasitics come from the layout flow's extraction, one file a level,
+because the kit's extraction rules hold a single model. The abstract blocks
+M1 to M7 over the whole outline, so chip wiring can cross the block only
+above M7. The Liberty and SDF views of the top hold mode full alone, so
+reduced and shift need the netlist, the parasitics and the SDC of their
+mode.
+
+.. csv-table:: Routed databases
+   :header-rows: 1
+
+   Level, Database, Make target, Also written
+   ``dmt_lane``, ``build/lane/8_route.odb``, ``make lane-route``, ``build/lane/dmt_lane.def`` and ``dmt_lane.v``
+   ``dmt_dsp``, ``build/top/11_final.odb``, ``make top-route``, "``build/top/final.def``, ``final.v`` and ``final.spef``"
+
+``make views`` brings these databases up to date first. The thread count
+is one of the layout stages' settings, so make must be given ``THREADS=4``
+to reuse the databases as built.
+
+Open items
+----------
+
+The block is not signed off at this commit. Both levels passed whole
+sign-off runs at commit ffeba25 (lane-route-5 and top-signoff-2), before
+revision 2. The layouts of revision 2 were judged by parts of the sign-off
+command, and the following stand open in the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - ``whole_runs_revision_2``
+     - no whole sign-off run of either level and no one-piece ``make
+       signoff`` from an empty build folder on the RTL of revision 2
+   * - ``top_scan_en_slew``
+     - 89 ``scan_en`` pins in the mappers and demappers of lanes 0 to 5 at
+       371 ps against 320 ps at SS on top-route-4, all on one branch of the
+       ``scan_en`` tree
+   * - ``top_ir_drop``
+     - 2.02% of static drop on ``VDD`` against 2% on top-route-4
+   * - ``switch_sim_sdf_phase``
+     - shortest lane clock phase with SDF delays 398 ps at SS and 419 ps
+       at FF against 444 ps, at the lane and SRAM clock pins, on the
+       layout of ffeba25, not yet run on revision 2
+
+On lane-route-6 the lane's power and IR-drop checks were not judged, since
+they need the bench's workload run, and the top's check of the levels was
+not run on top-route-4. The clock insertion figures and the scan and switch
+simulations above predate revision 2, as stated with each.
