@@ -88,3 +88,35 @@ views-top: $(VIEWS_TOP_FILES)
 
 views: views-lane views-top
 	@cd $(VIEWS_DIR) && ls -l $(patsubst $(VIEWS_DIR)/%,%,$(VIEWS_LANE_FILES) $(VIEWS_TOP_FILES)) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+# tables of the hand-off documents
+
+# The tables read the build as it stands and rebuild nothing, so that they
+# describe the runs that were judged. A missing input fails them.
+TABLES_DIR ?= $(BUILD_DIR)/tables
+TIMING_REPORTS ?= $(BUILD_DIR)/signoff/lane $(BUILD_DIR)/signoff/top
+
+.PHONY: timing-tables timing-tables-bad
+
+timing-tables:
+	@mkdir -p $(TABLES_DIR)
+	@for report in $(TIMING_REPORTS); do \
+	  python3 flow/timing_table.py $$report --out $(TABLES_DIR)/timing_$$(basename $$report).rst || exit 1; \
+	  echo "$(TABLES_DIR)/timing_$$(basename $$report).rst"; \
+	done
+
+# the table must refuse a copy of a report without one figure
+TIMING_BAD_SOURCE ?= $(firstword $(TIMING_REPORTS))
+TIMING_BAD_DIR = $(TABLES_DIR)/timing_bad
+TIMING_BAD_FIGURE = hold_slack_reduced_TT_ns
+
+timing-tables-bad:
+	@rm -rf $(TIMING_BAD_DIR) && mkdir -p $(TIMING_BAD_DIR)
+	@ln -s $(abspath $(TIMING_BAD_SOURCE))/timing $(TIMING_BAD_DIR)/timing
+	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["figures"][sys.argv[3]]; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+	  $(TIMING_BAD_SOURCE)/report.json $(TIMING_BAD_DIR)/report.json $(TIMING_BAD_FIGURE)
+	@python3 flow/timing_table.py $(TIMING_BAD_DIR) > /dev/null 2> $(TIMING_BAD_DIR)/message.txt; status=$$?; \
+	  cat $(TIMING_BAD_DIR)/message.txt; \
+	  test $$status -eq 1 && grep -q $(TIMING_BAD_FIGURE) $(TIMING_BAD_DIR)/message.txt \
+	    || { echo "the timing table ended with $$status on a report without $(TIMING_BAD_FIGURE)"; exit 1; }; \
+	  echo "timing table on its bad input: fails, as expected"
