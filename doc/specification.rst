@@ -588,6 +588,239 @@ Both levels lie within that ceiling.
 The synthesized counts are those of the last layouts signed off (runs
 lane-route-5 and top-signoff-2).
 
+Top cells by unit
+~~~~~~~~~~~~~~~~~
+
+The top of revision 2 synthesizes to 44,885 cells, with its 16 SRAM macros
+and eight lane partitions, which is 2.8 times the estimate of 16,000. The
+table gives the cells of each unit in the synthesized netlist and in the
+final netlist of run top-route-4.
+
+.. list-table:: Cells of the top by unit
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Flops
+     - Cells a lane, synthesized
+     - Synthesized
+     - Final
+   * - ``u_port_N.u_tx_mapper``
+     - host beat buffer, gearbox and bit-loading mapper
+     - 10,736
+     - 3,528 to 3,565
+     - 28,340
+     - 28,137
+   * - ``u_port_N.u_rx_demapper``
+     - bit-loading demapper and beat assembly
+     - 1,984
+     - 1,161 to 1,194
+     - 9,464
+     - 9,339
+   * - ``u_port_N.u_phy_rate``
+     - rate handshake with the PHY
+     - 200
+     - 94 to 103
+     - 771
+     - 771
+   * - ``u_port_N.u_lane_clock``
+     - lane clock switch
+     - 160
+     - 44
+     - 352
+     - 352
+   * - ``u_port_N.u_tx_rptr_sync``
+     - TX read pointer synchronizer
+     - 80
+     - 15
+     - 120
+     - 120
+   * - ``u_port_N.u_rx_wptr_sync``
+     - RX write pointer synchronizer
+     - 80
+     - 15
+     - 120
+     - 120
+   * - ``u_port_N.u_status_sync``
+     - status synchronizer
+     - 80
+     - 15
+     - 120
+     - 120
+   * - ``u_port_N.u_tx_sram``
+     - TX SRAM macro
+     -
+     - 1
+     - 8
+     - 8
+   * - ``u_port_N.u_rx_sram``
+     - RX SRAM macro
+     -
+     - 1
+     - 8
+     - 8
+   * - ``u_regs``
+     - AHB-Lite registers
+     - 913
+     -
+     - 3,740
+     - 3,694
+   * - ``u_router``
+     - host stream router
+     - 217
+     -
+     - 605
+     - 563
+   * - ``u_arbiter``
+     - host stream arbiter
+     - 220
+     -
+     - 983
+     - 983
+   * - ``u_reset_ctrl``
+     - reset control
+     - 52
+     -
+     - 237
+     - 237
+   * - other
+     - logic that reaches no unit
+     -
+     -
+     - 9
+     - 4
+   * - ``dmt_lane``
+     - lane partitions
+     -
+     -
+     - 8
+     - 8
+   * - clock tree
+     - added by the layout flow
+     -
+     -
+     - 0
+     - 667
+   * - hold buffers
+     - added by the layout flow
+     -
+     -
+     - 0
+     - 4,204
+   * - repair buffers and gates
+     - added by the layout flow
+     -
+     -
+     - 0
+     - 15,634
+   * - port buffers
+     - added by the layout flow
+     -
+     -
+     - 0
+     - 513
+   * - tie cells
+     - added by the layout flow
+     -
+     -
+     - 0
+     - 1,300
+   * - total
+     - without taps and fill
+     - 14,722
+     -
+     - 44,885
+     - 66,782
+   * - taps
+     - tap cells
+     -
+     -
+     -
+     - 22,636
+   * - fill
+     - filler and decap cells
+     -
+     -
+     -
+     - 3,109,891
+
+The eight TX mappers alone hold 28,340 cells, 1.8 times the estimate for the
+whole top, and 10,736 of the top's 14,722 flops. Each mapper keeps 16 host
+beats of 64 bits (1,024 flops and 16 clock gates), a 64-bit head register
+behind a 16-to-1 read multiplexer (742 cells) and an 81-bit gearbox register
+with its shifters (838 cells). The eight RX demappers add 9,464 cells, about
+half of them in each demapper's own 81-bit gearbox register (425 cells) and
+64-bit beat register (171 cells). The registers, router and arbiter take
+5,328 cells together.
+
+.. list-table:: Synthesized cells of ``u_port_0.u_tx_mapper`` by register group
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Cells
+   * - ``g_entry``
+     - 1,024
+     - 1,058
+   * - ``held``
+     - 81
+     - 838
+   * - ``head``
+     - 64
+     - 742
+   * - ``sram_wdata``
+     - 64
+     - 297
+   * - the rest
+     - 109
+     - 620
+   * - total
+     - 1,342
+     - 3,555
+
+.. list-table:: Synthesized cells of ``u_port_0.u_rx_demapper`` by register group
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Cells
+   * - ``held``
+     - 81
+     - 425
+   * - ``beat_data``
+     - 64
+     - 171
+   * - ``queue1_bits``
+     - 18
+     - 142
+   * - the rest
+     - 85
+     - 423
+   * - total
+     - 248
+     - 1,161
+
+The layout adds 22,318 cells, most of them repair buffers (15,634) and hold
+buffers (4,204). Repair also replaces 421 synthesized gates, which is why
+some units count fewer cells in the final netlist. The final netlist holds
+66,782 cells without taps and fill.
+
+Registers, clock gates and macros carry their unit in their instance names,
+the first level below the top or, inside a lane port, the second
+(``u_port_N.u_tx_mapper``). Synthesis names combinational cells without
+their module, so each is counted with the unit whose register and clock gate
+inputs its logic reaches first. Logic that feeds several units, or none, is
+counted with the unit that drives most of its inputs, so the router's push
+data, fanned out to all eight mappers, is the router's. A range in the lane
+column spans the eight copies of a unit. The register groups are those of
+lane 0. Cells that the layout adds are counted by kind from their names,
+with taps and fill apart from the total.
+
+The tables are written by ``flow/cell_units.py`` (``make top-cell-units``)
+from the synthesized netlist ``build/synth/dmt_dsp.v`` and the final netlist
+``build/top/final.v`` of run top-route-4. They will be written again from
+the release run.
+
 RTL freeze
 ----------
 

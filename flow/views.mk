@@ -96,7 +96,7 @@ views: views-lane views-top
 TABLES_DIR ?= $(BUILD_DIR)/tables
 TIMING_REPORTS ?= $(BUILD_DIR)/signoff/lane $(BUILD_DIR)/signoff/top
 
-.PHONY: timing-tables timing-tables-bad
+.PHONY: timing-tables timing-tables-bad top-cell-units
 
 timing-tables:
 	@mkdir -p $(TABLES_DIR)
@@ -120,3 +120,14 @@ timing-tables-bad:
 	  test $$status -eq 1 && grep -q $(TIMING_BAD_FIGURE) $(TIMING_BAD_DIR)/message.txt \
 	    || { echo "the timing table ended with $$status on a report without $(TIMING_BAD_FIGURE)"; exit 1; }; \
 	  echo "timing table on its bad input: fails, as expected"
+
+CELL_UNITS_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TOP_LANE_VIEWS)/dmt_lane_SS.lib
+
+top-cell-units:
+	@mkdir -p $(TABLES_DIR)
+	@python3 flow/cell_units.py --synth $(SYNTH_DIR)/dmt_dsp.v --final $(TOP_DIR)/final.v \
+	  $(addprefix --liberty ,$(CELL_UNITS_LIBS)) --macro fakeregfile_64x64 --block dmt_lane \
+	  --per-lane $(TABLES_DIR)/top_cell_units_lanes.rst \
+	  --parts u_tx_mapper --parts u_rx_demapper --parts-file $(TABLES_DIR)/top_cell_units_parts.rst \
+	  > $(TABLES_DIR)/top_cell_units.rst
+	@ls $(TABLES_DIR)/top_cell_units*.rst
