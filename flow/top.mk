@@ -96,14 +96,14 @@ $(TOP_DIR)/8_repair_shift.odb: $(TOP_DIR)/8_repair_shift.sum
 	$(call run_layout,$(TOP_REPAIR_ENV) SIGNOFF_MODE=shift REPAIR_FROM=8_repair_full,flow/top/8_repair.tcl,$(TOP_DIR)/logs/8_repair_shift.log)
 
 # global route and repair on its wires, in full and then in shift, at SS and FF
-$(TOP_DIR)/9_groute_full.sum: $(TOP_DIR)/8_repair_shift.odb $(TOP_REPAIR_DEPS) flow/top/clocks.tcl flow/top/9_groute.tcl
+$(TOP_DIR)/9_groute_full.sum: $(TOP_DIR)/8_repair_shift.odb $(TOP_REPAIR_DEPS) flow/top/clocks.tcl flow/top/scan.tcl flow/top/9_groute.tcl
 	$(call content_stamp,$(TOP_REPAIR_SETTINGS))
 
 $(TOP_DIR)/9_groute_full.odb: $(TOP_DIR)/9_groute_full.sum
 	@mkdir -p $(TOP_DIR)/reports
 	$(call run_layout,$(TOP_REPAIR_ENV) SIGNOFF_MODE=full GROUTE_FROM=8_repair_shift,flow/top/9_groute.tcl,$(TOP_DIR)/logs/9_groute_full.log)
 
-$(TOP_DIR)/9_groute_shift.sum: $(TOP_DIR)/9_groute_full.odb $(TOP_REPAIR_DEPS) flow/top/clocks.tcl flow/top/9_groute.tcl
+$(TOP_DIR)/9_groute_shift.sum: $(TOP_DIR)/9_groute_full.odb $(TOP_REPAIR_DEPS) flow/top/clocks.tcl flow/top/scan.tcl flow/top/9_groute.tcl
 	$(call content_stamp,$(TOP_REPAIR_SETTINGS))
 
 $(TOP_DIR)/9_groute_shift.odb: $(TOP_DIR)/9_groute_shift.sum

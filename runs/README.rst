@@ -137,3 +137,12 @@ check.
      - 0 and 0
      - not read
      - Layouts of revision 2 (``revision_2.rst``)
+   * - top-route-5
+     - ``scan_en`` tree held through setup repair, M5 straps over the SRAMs on a 1.8 um pitch; development timing and grid estimates only
+     - 21.3 (development extraction)
+     - 0
+     - 9.2 (development extraction)
+     - 0
+     - 0 and not run
+     - not read
+     - Layouts of revision 2 (``revision_2.rst``)

@@ -99,3 +99,57 @@ At ffeba25 the same grid and feed points gave 1.98%. Revision 2 added 10.8%
 of standard-cell area to the top (6,746 to 7,473 um2), most of it in the
 mappers and the registers, and the drop rose with it. The grid has not been
 changed yet, and the item stands in ``signoff/pending``.
+
+top-route-5: scan_en slew and the SRAMs' supply
+-----------------------------------------------
+
+The failing ``scan_en`` branch was traced on top-route-4 from the failing
+pin back to the port. Its last buffer, ``rebuffer1387``, drives 43 scan
+enables (48 fF) and was a BUFx3 in every database up to
+``8_repair_shift``, and a BUFx2 from ``9_groute_full`` on. The global-route
+stage repairs the slew of held nets first and then repairs setup, and the
+setup repair sizes cells down for area. Nets that every mode holds by case
+analysis are not timed, so nothing stopped it from shrinking that buffer.
+The stage now marks the buffers and inverters of the ``scan_en`` and
+``test_mode`` trees (1,494 cells) as not to be touched during setup repair
+only (commit of this record). A first attempt that repaired held nets a
+second time after setup repair added buffers to the ``phy_rst_n`` fan-out as
+well, and cost 7.9 ps of setup at SS there. It was not kept.
+
+All 16 SRAMs showed the same drop, 13.4 to 14.1 mV, against about 2.7 mV in
+the cells around them, so the drop sat in each SRAM's own connection: 18
+M4 supply rails per net, crossed by only two M5 straps of each net on the
+core's 5.4 um pitch. The SRAM grid now lays M5 straps of both nets on a
+1.8 um pitch over each SRAM, aligned with the core straps and tied to M6,
+which doubles the M4-to-M5 vias of each SRAM (50 to 104 per net) and the
+M5-to-M6 vias (14 to 29). The feed points of the configuration are again
+those that the floorplan writes: five VSS points at x = 464.4 um, where no
+M7 strap of the present grid lies, are gone.
+
+Figures of the development build, from the flow's own extraction and a
+timing session per mode and corner, and from the router's grid analysis
+with each SRAM at 6.13 mW (the sign-off command's power for it on
+top-route-4) and the other cells at the default activity. These are
+development estimates, not sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-4
+     - top-route-5
+   * - worst slew on the held ``scan_en`` pins, SS (limit 320 ps)
+     - 380 ps
+     - 43 ps at the same pin, no pin over
+   * - setup slack at SS, full
+     - 21.1 ps
+     - 21.3 ps
+   * - hold slack at FF, full and shift
+     - not read
+     - 11.2 and 9.2 ps
+   * - VDD drop, grid estimate
+     - 2.31% (16.2 mV)
+     - 1.92% (13.4 mV)
+
+Sign-off's own ``electrical`` and ``ir`` checks were not run on
+top-route-5. They run in the whole sign-off of the next build.

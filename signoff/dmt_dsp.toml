@@ -943,11 +943,6 @@ sources.VSS = [
   ["M7", 458.960, 180.000],
   ["M7", 458.960, 220.000],
   ["M7", 458.960, 260.000],
-  ["M7", 464.400, 20.000],
-  ["M7", 464.400, 60.000],
-  ["M7", 464.400, 100.000],
-  ["M7", 464.400, 140.000],
-  ["M7", 464.400, 180.000],
   ["M7", 469.840, 20.000],
   ["M7", 469.840, 60.000],
   ["M7", 469.840, 100.000],

@@ -211,7 +211,9 @@ define_pdn_grid -name lanes -macro -cells dmt_lane -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name srams -macro -cells fakeregfile_64x64 -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.756
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -4,6 +4,7 @@ set mode $::env(SIGNOFF_MODE)
 
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
+source [file join [file dirname [info script]] scan.tcl]
 read_corners {SS FF}
 read_db $build/$::env(GROUTE_FROM).odb
 set ::clock_tree_built 1
@@ -36,7 +37,16 @@ if {$mode eq "shift"} {
   # estimate, so 5% of each limit is kept in hand.
   global_route -start_incremental
   repair_design -case_ports -slew_margin 5
+
+  # Setup repair sizes cells down for area on nets that it does not time, and
+  # so took a scan_en buffer of 43 loads from BUFx3 to BUFx2 (371 ps of slew
+  # on top-route-4). The trees of the held ports stay as repair_design left
+  # them.
+  set held [get_cells [port_trees {scan_en test_mode}]]
+  puts "held port trees: [llength $held] cells"
+  set_dont_touch $held
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+  unset_dont_touch $held
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only
 }
 detailed_placement

@@ -66,3 +66,29 @@ proc clock_domain {inst} {
 proc first_sync_stage {inst} {
   return [regexp {[./]stage1(\\?\[[0-9]+\\?\])?([$].*)?$} [$inst getName]]
 }
+
+# buffers and inverters of the trees behind the given input ports
+proc port_trees {ports} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $ports {
+    lappend nets [[$block findBTerm $port] getNet]
+  }
+  set cells {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend cells [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
