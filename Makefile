@@ -82,7 +82,8 @@ ci: model-check function-check lane-equivalence early-lane early-top $(CI_CHECKS
 # the includes add theirs to SIGNOFF_CHECKS
 signoff: lane-signoff top-signoff switch-sim switch-sim-fault switch-sim-routed-fault xreset-sim xreset-sim-fault scan-sim \
   idle-power idle-power-bad top-clocks top-clocks-bad top-flat-timing slvt-share-bad slvt-share \
-  $(SIGNOFF_CHECKS)
+  views switch-sim-sdf switch-sim-sdf-fault $(SIGNOFF_CHECKS)
+	$(MAKE) --no-print-directory timing-tables timing-tables-bad top-cell-units
 
 # SLVT share over every level's final netlist, the lane counted eight times
 slvt-share: $(LANE_DIR)/dmt_lane.v $(TOP_DIR)/final.v
