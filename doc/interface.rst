@@ -321,11 +321,14 @@ Transmit
 ~~~~~~~~
 
 A beat on ``s_axis`` is accepted in a cycle where ``s_axis_tvalid`` and
-``s_axis_tready`` are both high. ``s_axis_tdest`` names the lane. The beat
-enters a skid register, and ``s_axis_tready`` is low in the next cycle while
-the skid register holds a beat that could not be passed on. A beat waits in
-the skid register while its lane's beat buffer is full or its lane is in
-reset, and the beats behind it wait too. Beats of one lane keep their order.
+``s_axis_tready`` are both high. ``s_axis_tdest`` names the lane. The router
+passes each beat through a head register to its lane's beat buffer. While
+the beat in the head register waits, because its lane's beat buffer is full
+or its lane is in reset, the next beat accepted waits in a skid register
+behind it, and ``s_axis_tready`` is low from the cycle after a beat enters
+the skid register until that beat moves to the head. A waiting lane therefore holds up to two beats in the router, and
+the beats of every lane behind them wait too. Beats of one lane keep their
+order.
 
 The lane's bits are taken from the beats in order, least significant bit
 first. A symbol takes as many bits as the slots of ``TX_BITLOAD`` carry

@@ -420,7 +420,14 @@ training (``rx_locked`` high and ``rx_trained`` low), and symbols decided as
 data are neither stored nor used to adapt. A receiver whose end alone was
 reset, while the far end goes on sending data, therefore stores nothing and
 shows that it waits; software then asks the far end for training with the
-far end's ``LANE_CTRL.tx_train``. The transmitter's count must cover
+far end's ``LANE_CTRL.tx_train``. When the far end's data resumes, the
+reset end joins its frames at an arbitrary symbol, so the beats that it
+delivers before the next frame start can be wrong (at most one frame, as
+after a lost symbol). The far end's own receiver keeps the symbol timing
+that it had before the reset and decides the reset end's symbols on the old
+boundaries, so it can deliver wrong beats until software restarts it with
+``LANE_CMD`` bit 0 while the reset end sends its training. The
+transmitter's count must cover
 acquisition (8 symbol periods and up to 35 samples, so the first symbol
 received starts up to 324 samples after acquisition begins), the pipeline (2
 symbols) and the receiver's count. The reset values (64 and 32) leave about
