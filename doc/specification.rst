@@ -451,11 +451,11 @@ Clocks
    * - ``pll_a``
      - port, south
      - 0.8889
-     - full, reduced
+     - full, reduced, shift
    * - ``pll_b``
      - port, south
      - 1.3333
-     - full, reduced
+     - full, reduced, shift
    * - ``lane_clk_0`` to ``lane_clk_7``
      - generated at each lane_clock output
      - 0.8889 in full (from ``pll_a``), 1.3333 in reduced (from ``pll_b``)
@@ -472,6 +472,8 @@ Clocks
 At the lane level the clock on ``lane_clk`` is named ``lane_clk`` in full and
 reduced and ``scan_clk`` in shift. ``fab_clk`` is asynchronous to every lane
 clock, and ``pll_a``, ``pll_b`` and ``scan_clk`` are asynchronous to each other.
+In shift the PLLs keep running, their legs are held closed, and only the
+switches' own flops run on them.
 
 Each lane_clock has three legs, ``pll_a``, ``pll_b`` and ``scan_clk``, each
 behind an integrated clock gate, ORed into the lane clock. The enable of a PLL
