@@ -140,6 +140,7 @@ TOP_CLOCK_ENV = $(CLOCK_LIMITS) CLOCK_TOP_NETLIST=$(abspath $(TOP_DIR)/final.v) 
   CLOCK_SDC=$(abspath $(TOP_SDC))
 
 $(TOP_DIR)/flat/dmt_lane.v: $(TOP_LANE_ROUTED_DEF) flow/top/lane_netlist.tcl
+	@mkdir -p $(dir $@)
 	$(call run_layout,LANE_DEF=$(abspath $<) LANE_NETLIST=$(abspath $@),flow/top/lane_netlist.tcl,$(TOP_DIR)/logs/lane_netlist.log)
 
 $(TOP_CLOCKS)/%.txt: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(TOP_DIR)/flat/dmt_lane.v $(TOP_LANE_SPEF) $(TOP_SDC) \
