@@ -6,16 +6,19 @@ TOP_MIN_LAYER ?= M2
 TOP_MAX_LAYER ?= M7
 OPENROAD ?= openroad
 
-# the routed lane's abstract and timing views once the lane's flow has written
-# them, else the placed lane's
+# The top is laid out on the routed lane's abstract and timing views, so the
+# lane is routed first. TOP_LANE_EARLY=1 takes the placed lane's views to
+# start the top early, but a top balanced to them does not hold on the routed
+# lane, and a build from an empty folder once mixed the two.
 TOP_LANE_VIEWS ?= $(LANE_DIR)/views
 TOP_LANE_GDS ?= $(LANE_DIR)/dmt_lane.gds
-ifneq ($(wildcard $(TOP_LANE_VIEWS)/dmt_lane.lef),)
-TOP_LANE_LEF := $(TOP_LANE_VIEWS)/dmt_lane.lef
-TOP_LANE_LIB := $(TOP_LANE_VIEWS)/dmt_lane_SS.lib
-else
+TOP_LANE_EARLY ?= 0
+ifeq ($(TOP_LANE_EARLY),1)
 TOP_LANE_LEF := $(TOP_DIR)/dmt_lane.lef
 TOP_LANE_LIB := $(TOP_DIR)/dmt_lane_SS.lib
+else
+TOP_LANE_LEF := $(TOP_LANE_VIEWS)/dmt_lane.lef
+TOP_LANE_LIB := $(TOP_LANE_VIEWS)/dmt_lane_SS.lib
 endif
 TOP_LANE_LIBS = $(foreach corner,SS TT FF,$(TOP_LANE_VIEWS)/dmt_lane_$(corner).lib)
 
