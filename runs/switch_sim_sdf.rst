@@ -10,7 +10,9 @@ lane instance holds the routed lane netlist. Their SDF files time 58,565
 and 40,917 cells. The targets are ``make switch-sim-sdf`` and ``make switch-sim-sdf-fault`` in
 ``tests/sim.mk``, and ``tools/`` holds the simulator command. Both corners
 pass. A later layout of the RTL with ``phy_rate_ctrl`` was run the same way,
-and it fails at test mode exit (section Layout with phy_rate_ctrl).
+and it fails at test mode exit (section Layout with phy_rate_ctrl). The
+layout of revision 2 passes at both corners (section Layout of revision 2,
+run make-signoff-1).
 
 Annotation
 ----------
@@ -315,6 +317,149 @@ scan chains.
 Both runs checked about 5,100 beats with no symbol lost, and the PHY model
 acknowledged 70 rate changes. They took 2,029 s (SS) and 1,845 s (FF).
 
+Layout of revision 2, run make-signoff-1
+----------------------------------------
+
+The one-piece ``make signoff`` of commit c5b2439 (run make-signoff-1, from
+an empty build folder) built the views and ran both corners and the fault
+run. Its RTL is that of 6495e40, which holds each switch's select on
+``pll_a`` through shift and for 16 ``fab_clk`` cycles after it, with the
+select and its count off the scan chains. Every lane clock started from the
+unknown nets without ``+rate_start``, each SDF file matched all its cells
+(the lane's 41,197 at both corners), and the test mode exit that failed on
+the layout with ``phy_rate_ctrl`` now passes. Both corners pass.
+
+.. list-table:: Shortest phase (ps), run make-signoff-1
+   :header-rows: 1
+
+   * - Lane
+     - SS ``lane_clk``
+     - SS TX ``rclk``
+     - SS RX ``wclk``
+     - FF ``lane_clk``
+     - FF TX ``rclk``
+     - FF RX ``wclk``
+   * - 0
+     - 408
+     - 397
+     - 397
+     - 428
+     - 422
+     - 423
+   * - 1
+     - 410
+     - 398
+     - 399
+     - 429
+     - 423
+     - 424
+   * - 2
+     - 414
+     - 403
+     - 403
+     - 430
+     - 424
+     - 424
+   * - 3
+     - 416
+     - 405
+     - 405
+     - 430
+     - 425
+     - 424
+   * - 4
+     - 417
+     - 405
+     - 406
+     - 431
+     - 425
+     - 425
+   * - 5
+     - 416
+     - 405
+     - 404
+     - 429
+     - 422
+     - 422
+   * - 6
+     - 414
+     - 403
+     - 403
+     - 428
+     - 423
+     - 425
+   * - 7
+     - 412
+     - 402
+     - 402
+     - 427
+     - 421
+     - 422
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Switches
+     - Rate acknowledges
+     - Handovers, gap (ns)
+     - Beats checked
+     - Beats dropped by PHY resets
+     - Symbols lost
+     - Result
+   * - SS
+     - 44
+     - 72
+     - 26, 2.21 to 4.80
+     - 5,108
+     - 318
+     - 0
+     - PASS
+   * - FF
+     - 46
+     - 72
+     - 26, 2.10 to 4.89
+     - 5,113
+     - 320
+     - 0
+     - PASS
+
+The PHY model of the bench follows each ``phy_rate_N`` only after its
+acknowledge. The beats dropped are those still in the lanes when
+``phy_rst_n`` resets them (Interface, section Resets), which the bench
+counts and then finds the next epoch's first beat. The shortest phase at every
+pin is again its steady phase, 397 ps at SS and 421 ps at FF, so the switch
+adds no short phase, and the 444 ps limit at the pins stays a miss from the
+trees' duty distortion. The fault run, with lane 0's ``pll_b`` gate held
+open, failed on lane 0 alone, as it must::
+
+   lane 0 pll_b gate held open, with delays: SWITCH FAIL on lane 0, as expected
+
+Timing check violations, listed and not judged as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - All
+     - First 40 ns
+     - Synchronizer stages after
+     - Other flops after
+   * - SS
+     - 1,677
+     - 452
+     - 942
+     - 283 (281 at 21.51 us, 2 at 24.48 us)
+   * - FF
+     - 4,845
+     - 3,994
+     - 641
+     - 210 (198 at 21.52 us, 12 at 24.49 us)
+
+The other flops fall at the same two events as on the layout of ffeba25:
+the PHY reset (lane datapath flops, reset asynchronously by ``phy_rst_n``)
+and the test mode visit (fabric flops behind the fabric clock mux).
+
 Timing checks
 -------------
 
@@ -361,9 +506,9 @@ in 53 s.
 Not checked
 -----------
 
-- The 444 ps limit at the pins is a miss at both corners on both layouts,
+- The 444 ps limit at the pins is a miss at both corners on every layout,
   from the trees alone (398 ps at SS and 419 ps at FF on the layout of
-  ffeba25). The runs judge the switch against each pin's own steady
+  ffeba25, 397 and 421 ps on make-signoff-1). The runs judge the switch against each pin's own steady
   phases instead.
 - The test mode exit of the layout with ``phy_rate_ctrl`` fails on lane 4
   at both corners and on lanes 4 and 7 without delays. It was not followed
