@@ -246,6 +246,29 @@ defaults are now the routed netlists with the parasitics of both levels
 (``POWER_ROUTED=`` gives the placed ones), and with them it gave the
 routed run's 4.77% again.
 
+Layout of revision 2, run make-signoff-1
+----------------------------------------
+
+The one-piece ``make signoff`` of commit c5b2439 ran the target from an
+empty build folder on the routed netlists of both levels with their
+parasitics, the bench of revision 2 and the TT libraries. The bench's
+windows moved with revision 2 (load 1,815.8 to 2,951.8 ns, idle 3,965.8 to
+5,966.8 ns), and 99.79% of the pins were annotated in both windows::
+
+  window level       clock  sequential  combinational   leakage     cells    macros
+  load   top         5.610       9.706          4.693     0.067    20.077    93.597
+  load   lanes      38.638     122.531         61.072     0.193   222.433     0.000
+  idle   top         4.762       8.072          0.000     0.073    12.907    45.102
+  idle   lanes       0.000       0.000          0.000     0.327     0.327     0.000
+  ok    idle power 13.234 mW is 5.46% of the load power 242.510 mW, within 15%
+  IDLE POWER PASS
+
+Every lane clock ran at 1.1250 GHz in the load window and not at all in the
+idle window. Idle power rose from 4.77% to 5.46% with revision 2, because
+the fabric side, which runs in both windows, grew (the mappers' framing and
+padding and the rate handshake); the lanes' idle power is leakage alone.
+Both bad cases failed as before.
+
 Not checked
 -----------
 
