@@ -264,10 +264,11 @@ windows moved with revision 2 (load 1,815.8 to 2,951.8 ns, idle 3,965.8 to
   IDLE POWER PASS
 
 Every lane clock ran at 1.1250 GHz in the load window and not at all in the
-idle window. Idle power rose from 4.77% to 5.46% with revision 2, because
-the fabric side, which runs in both windows, grew (the mappers' framing and
-padding and the rate handshake); the lanes' idle power is leakage alone.
-Both bad cases failed as before.
+idle window, and the lanes' idle power is leakage alone, so the idle figure
+is the top's fabric side. The earlier runs recorded only their totals, so
+the rise from 4.77% to 5.46% was not split by unit. Revision 2 added 10.8%
+of standard-cell area to the top, most of it in the mappers and registers
+that ``fab_clk`` clocks in both windows. Both bad cases failed as before.
 
 Not checked
 -----------
