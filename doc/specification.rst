@@ -603,7 +603,7 @@ Top cells by unit
 The top of revision 2 synthesizes to 44,885 cells, with its 16 SRAM macros
 and eight lane partitions, which is 2.8 times the estimate of 16,000. The
 table gives the cells of each unit in the synthesized netlist and in the
-final netlist of run top-route-4.
+final netlist of run make-signoff-1.
 
 .. list-table:: Cells of the top by unit
    :header-rows: 1
@@ -619,25 +619,25 @@ final netlist of run top-route-4.
      - 10,736
      - 3,528 to 3,565
      - 28,340
-     - 28,137
+     - 26,336
    * - ``u_port_N.u_rx_demapper``
      - bit-loading demapper and beat assembly
      - 1,984
      - 1,161 to 1,194
      - 9,464
-     - 9,339
+     - 7,950
    * - ``u_port_N.u_phy_rate``
      - rate handshake with the PHY
      - 200
      - 94 to 103
      - 771
-     - 771
+     - 766
    * - ``u_port_N.u_lane_clock``
      - lane clock switch
      - 160
      - 44
      - 352
-     - 352
+     - 348
    * - ``u_port_N.u_tx_rptr_sync``
      - TX read pointer synchronizer
      - 80
@@ -673,25 +673,25 @@ final netlist of run top-route-4.
      - 913
      -
      - 3,740
-     - 3,694
+     - 3,599
    * - ``u_router``
      - host stream router
      - 217
      -
      - 605
-     - 563
+     - 591
    * - ``u_arbiter``
      - host stream arbiter
      - 220
      -
      - 983
-     - 983
+     - 892
    * - ``u_reset_ctrl``
      - reset control
      - 52
      -
      - 237
-     - 237
+     - 232
    * - other
      - logic that reaches no unit
      -
@@ -709,25 +709,25 @@ final netlist of run top-route-4.
      -
      -
      - 0
-     - 667
+     - 924
    * - hold buffers
      - added by the layout flow
      -
      -
      - 0
-     - 4,204
+     - 2,852
    * - repair buffers and gates
      - added by the layout flow
      -
      -
      - 0
-     - 15,634
+     - 18,298
    * - port buffers
      - added by the layout flow
      -
      -
      - 0
-     - 513
+     - 512
    * - tie cells
      - added by the layout flow
      -
@@ -739,7 +739,7 @@ final netlist of run top-route-4.
      - 14,722
      -
      - 44,885
-     - 66,782
+     - 64,988
    * - taps
      - tap cells
      -
@@ -751,7 +751,7 @@ final netlist of run top-route-4.
      -
      -
      -
-     - 3,109,891
+     - 3,110,816
 
 The eight TX mappers alone hold 28,340 cells, 1.8 times the estimate for the
 whole top, and 10,736 of the top's 14,722 flops. Each mapper keeps 16 host
@@ -809,10 +809,11 @@ half of them in each demapper's own 81-bit gearbox register (425 cells) and
      - 248
      - 1,161
 
-The layout adds 22,318 cells, most of them repair buffers (15,634) and hold
-buffers (4,204). Repair also replaces 421 synthesized gates, which is why
-some units count fewer cells in the final netlist. The final netlist holds
-66,782 cells without taps and fill.
+The layout adds 23,886 cells, most of them repair buffers and gates
+(18,298) and hold buffers (2,852). Repair also rebuilds and resizes
+synthesized logic, which is why the units count fewer cells in the final
+netlist (the TX mappers 2,004 fewer). The final netlist holds 64,988 cells
+without taps and fill.
 
 Registers, clock gates and macros carry their unit in their instance names,
 the first level below the top or, inside a lane port, the second
@@ -827,8 +828,7 @@ with taps and fill apart from the total.
 
 The tables are written by ``flow/cell_units.py`` (``make top-cell-units``)
 from the synthesized netlist ``build/synth/dmt_dsp.v`` and the final netlist
-``build/top/final.v`` of run top-route-4. They will be written again from
-the release run.
+``build/top/final.v`` of run make-signoff-1 (commit c5b2439).
 
 RTL freeze
 ----------

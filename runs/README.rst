@@ -146,3 +146,12 @@ check.
      - 0 and not run
      - not read
      - Layouts of revision 2 (``revision_2.rst``)
+   * - make-signoff-1
+     - one ``make signoff`` from an empty build folder at c5b2439: SIGNOFF PASS, lane and top
+     - 27.2 (lane), 27.2 (top)
+     - 0
+     - 9.5 (lane), 2.3 (top, shift)
+     - 0
+     - 0 and 0
+     - 6,625 (lane), 10,451 (top)
+     - One-piece sign-off of revision 2 (``make_signoff_1.rst``, ``make_signoff_1_lane.txt``, ``make_signoff_1_top.txt``, ``timing_tables.rst``)

@@ -151,5 +151,8 @@ development estimates, not sign-off's figures:
      - 2.31% (16.2 mV)
      - 1.92% (13.4 mV)
 
-Sign-off's own ``electrical`` and ``ir`` checks were not run on
-top-route-5. They run in the whole sign-off of the next build.
+Sign-off's own ``electrical`` and ``ir`` checks were not run on the
+development build. Run make-signoff-1, which built the same layout from an
+empty folder, passed both in its whole sign-off: worst slew 279 ps at SS
+with no pin over 320 ps, and static drop 1.63% on VDD and 1.59% on VSS
+(``make_signoff_1.rst``).
