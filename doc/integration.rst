@@ -7,7 +7,8 @@ grid. The eight lane partitions ``dmt_lane`` stand in a row along the south
 edge, each with its converter pins, its PHY rate pair and its clock switch
 below it. The host, register, fabric clock and test pins are on the north
 edge. Sizes and positions are read from the routed databases of runs
-lane-route-6 and top-route-4, the layouts of revision 2, and every other
+lane-route-6 and top-route-4, the layouts of revision 2, whose pin and
+macro positions are those of run make-signoff-1 as well, and every other
 measured figure names its run or commit. Ports, registers and their
 behaviour are defined in the Interface chapter, and the derivation of the
 floorplan is in the Floorplan and clocking chapter.
@@ -67,7 +68,7 @@ floorplan at the middle of the south edge (x = 391.596, 393.564 and
 of that lane's own converter and rate pins, 1 um wider each side, and the
 rate pair stands side by side. The remaining ports may take any place on the
 north edge at least 5 um from the corners. Within these regions the pin
-placer chooses each position, so the positions below hold for top-route-4
+placer chooses each position, so the positions below hold for top-route-4 and make-signoff-1
 and can move when the top is laid out again.
 
 .. csv-table:: North pins (x in um, top-route-4)
@@ -125,16 +126,17 @@ feed points.
    :header-rows: 1
 
    Level, Limit, Measured, Run
-   ``dmt_lane``, 1% of the supply, 0.35%, lane-route-2
-   ``dmt_dsp``, 2% of the supply, "2.02% (14.1 mV at the TX SRAM of lane 2), open", top-route-4
+   ``dmt_lane``, 1% of the supply, 0.47%, make-signoff-1
+   ``dmt_dsp``, 2% of the supply, "1.63% on VDD, 1.59% on VSS (11.4 mV at the TX SRAM of lane 2)", make-signoff-1
 
 The static drop limit is 3% per rail, shared as 1% for the lane and 2% for
-the top (Floorplan and clocking, section Power grid). The analysis counts
-1.5 mW for each SRAM. The top-route-4 figure was measured before the M5
-stripes over the SRAMs were added to the grid, and no layout with them has
-been measured. Standard-cell power under full-rate load is 241.25 mW and
-idle power 11.52 mW, estimates at TT without the SRAMs (``make
-idle-power``, commit 5e33400).
+the top (Floorplan and clocking, section Power grid). The configuration
+gives each SRAM 1.5 mW (``power.macro_mw``), and the sign-off command's
+drop analysis of top-route-4 took 6.13 mW for each, as its generated script
+shows. The top's drop was 2.02% on top-route-4, before the
+M5 straps over the SRAMs. Standard-cell power under full-rate load is
+242.51 mW and idle power 13.23 mW, estimates at TT without the SRAMs
+(``make idle-power``, run make-signoff-1).
 
 Clocks
 ------
@@ -197,13 +199,12 @@ variation is taken as a derate of 5% either way.
    :header-rows: 1
 
    Path, Limit (ps), Measured (ps)
-   "PLL pin to the DAC launch flops, full and reduced", 345, "288.9, 286.2"
-   PLL pin to any lane flop or SRAM clock pin, 595, 342.2
-   "lane clock skew within a lane, and with its SRAM ports", "80, 100", "70.8, 70.8"
-   ``fab_clk`` insertion and skew, "350, 80", "313.1, 64.0"
+   "PLL pin to the DAC launch flops, full and reduced", 345, "291.0, 288.5"
+   PLL pin to any lane flop or SRAM clock pin, 595, 340.9
+   "lane clock skew within a lane, and with its SRAM ports", "80, 100", "67.9, 67.9"
+   ``fab_clk`` insertion and skew, "350, 80", "309.6, 57.0"
 
-These figures were measured by ``make top-clocks`` at commit af45c39,
-before revision 2, and have not been measured again.
+These figures were measured by ``make top-clocks`` in run make-signoff-1.
 
 Lane clock switch
 ~~~~~~~~~~~~~~~~~
@@ -222,14 +223,13 @@ the new (Specification, section Clocks).
 
 By this interlock no phase of a lane clock is shorter than the faster
 clock's half period, 444 ps, at the switch's logic. The switch simulation
-holds it on the RTL (``make switch-sim``, commit 2c423cf) and on the routed
-netlists without delays (``make switch-sim-routed``, commit 8f9dae1), both
-on RTL 710d60e. With SDF delays the steady duty distortion of the OR3 cell
-and the trees brings the shortest phase at the lane and SRAM clock pins to
-398 ps at SS and 419 ps at FF on the layout of ffeba25, and no phase at a
-pin under a switch, reset or test mode visit was shorter than that pin's
-steady phase. The 444 ps limit at the pins is listed open, and this
-simulation has not been run on a layout of revision 2.
+holds it on the RTL (``make switch-sim``) and on the routed netlists without
+delays (``make switch-sim-routed``), both in run make-signoff-1. With SDF
+delays the steady duty distortion of the OR3 cell and the trees brings the
+shortest phase at the lane and SRAM clock pins to 397 ps at SS and 421 ps
+at FF (``make switch-sim-sdf``, run make-signoff-1), and no phase at a pin
+under a switch, reset or test mode visit was shorter than that pin's steady
+phase. The 444 ps limit at the pins is listed open.
 
 Port timing
 -----------
@@ -391,15 +391,15 @@ is not kept across a change of ``test_mode``, because the test mux may cut a
 
    Chains, Through, Flops, Clock in shift
    "4N to 4N+3, ``scan_in[4N+3:4N]`` to ``scan_out[4N+3:4N]``", lane N (N = 0 to 7), "2,035, 2,036, 2,035 and 2,036", ``scan_clk`` through the scan leg
-   32 to 35, the top, "3,631, 3,625, 3,630 and 3,632", ``scan_clk`` through the test mux
+   32 to 35, the top, "3,630, 3,626, 3,630 and 3,632", ``scan_clk`` through the test mux
 
-The counts are those of the stitch stages of lane-route-6 and top-route-4.
+The counts are those of the routed netlists of run make-signoff-1.
 The longest chain takes 3,632 cycles, 18.2 us at 200 MHz. Chain 4N+2 has 15
 falling-edge flops at its head and chain 4N+3 has one, which shortens their
 latency by one cycle. The flops of the lane clock switches, each switch's
 select and its test count on ``fab_clk``, and the reset synchronizers are on
-no chain. ``make scan-sim`` shifted all 36 chains of the routed netlists at
-commit 8f9dae1, before revision 2. Capture, the entry into and exit from
+no chain. ``make scan-sim`` shifted all 36 chains of the routed netlists in
+run make-signoff-1. Capture, the entry into and exit from
 test mode under a running ``fab_clk``, and fault coverage have not been
 simulated or measured.
 
@@ -428,8 +428,8 @@ cell-delay ratio to TT, 1.45 at SS and 0.73 at FF, and never by less than
 Every figure that rests on the SRAM's timing is therefore an estimate: the
 slack of each path to or from an SRAM pin, the lane's read data budget
 (218 ps of typical clock to read data becomes 316 ps at SS), the SRAM delays
-of the timing views and of the delayed switch simulation, and the 1.5 mW a
-macro that the power and IR-drop analyses count.
+of the timing views and of the delayed switch simulation, and the SRAM
+power that the power and IR-drop analyses count.
 
 Hand-off views
 --------------
@@ -494,31 +494,23 @@ to reuse the databases as built.
 Open items
 ----------
 
-The block is not signed off at this commit. Both levels passed whole
-sign-off runs at commit ffeba25 (lane-route-5 and top-signoff-2), before
-revision 2. The layouts of revision 2 were judged by parts of the sign-off
-command, and the following stand open in the sign-off configuration.
+Both levels gave SIGNOFF PASS in all three modes at SS, TT and FF in one
+``make signoff`` from an empty build folder (run make-signoff-1, commit
+c5b2439), and every project check of that target passed. The release runs
+of the sign-off command have not been made. The following stand open in
+the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``whole_runs_revision_2``
-     - no whole sign-off run of either level and no one-piece ``make
-       signoff`` from an empty build folder on the RTL of revision 2
-   * - ``top_scan_en_slew``
-     - 89 ``scan_en`` pins in the mappers and demappers of lanes 0 to 5 at
-       371 ps against 320 ps at SS on top-route-4, all on one branch of the
-       ``scan_en`` tree
-   * - ``top_ir_drop``
-     - 2.02% of static drop on ``VDD`` against 2% on top-route-4
    * - ``switch_sim_sdf_phase``
-     - shortest lane clock phase with SDF delays 398 ps at SS and 419 ps
-       at FF against 444 ps, at the lane and SRAM clock pins, on the
-       layout of ffeba25, not yet run on revision 2
-
-On lane-route-6 the lane's power and IR-drop checks were not judged, since
-they need the bench's workload run, and the top's check of the levels was
-not run on top-route-4. The clock insertion figures and the scan and switch
-simulations above predate revision 2, as stated with each.
+     - shortest lane clock phase with SDF delays 397 ps at SS and 421 ps
+       at FF against 444 ps, at the lane and SRAM clock pins, all of it the
+       trees' steady duty distortion
+   * - ``top_shift_port_hold``
+     - hold at FF in shift of 2.3 ps on the scan input ports into the
+       lanes, above 0 but below the 8 ps of earlier layouts
+   * - ``release_1_0``
+     - ``signoff run --release`` not yet run on either level

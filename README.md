@@ -11,78 +11,81 @@ bit-loading mappers, the lane clock switches and 16 two-clock SRAMs. The
 lanes run at 1.125 GHz (`pll_a`, mode full) or 750 MHz (`pll_b`, mode
 reduced), the fabric at 1.0 GHz, and scan shifts at 200 MHz (mode shift).
 
-<img src="runs/lane_routed.png" alt="routed lane" height="300">
+<img src="runs/top_routed.png" alt="routed top" width="600">
 
-The picture is the routed lane, 62.7 x 188.5 um (run lane-route-1).
+The picture is the routed top, 785.160 x 261.900 um, on M4 and M5, with its
+eight lanes and the 16 SRAMs above them (run make-signoff-1).
 
 ## Status
 
-**Not signed off at this commit.** Both levels gave SIGNOFF PASS in whole
-runs at commit ffeba25 (lane-route-5 and top-signoff-2). Revision 2 then
-changed the RTL of both levels for three cases of the design review
-(Specification, RTL freeze): bin 14 carries one of four codes and a frame
-start every 32 data symbols, so a lost symbol damages at most the rest of
-its frame and the next one; a transfer's end is flushed by a padded symbol
-after 64 idle cycles; and each lane tells the PHY its rate on `phy_rate_N`
-and trains only after `phy_rate_ack_N`, with a time-out on `fab_clk` that
-returns a lane to `pll_a` and drops its host beats. Both levels were laid
-out again on this RTL (runs lane-route-6 and top-route-2 to top-route-4,
-record `runs/revision_2.rst`) and judged by parts of the sign-off command.
-The lane passed every part that was run. The top met setup and hold in
-every mode and corner and passed DRC and LVS, but failed slew on 89 pins of
-one `scan_en` branch (371 ps against 320 ps) and static IR drop (2.02%
-against 2%). The bench runs of revision 2 (`lost_symbol`, `padding`,
-`phy_rate`, `one_sided_reset`) pass and are listed for sign-off, each seen
-to fail on a planted fault and on the RTL of ffeba25. No whole
-run of either level and no one-piece `make signoff` from an empty build
-folder have been made on this RTL. Items still open are in
-`signoff/pending`.
+**Signed off at commit c5b2439, not yet released.** One `make signoff` from
+an empty build folder (run make-signoff-1) gave SIGNOFF PASS on both levels,
+`dmt_lane` and `dmt_dsp`, in modes full, reduced and shift at SS, TT and
+FF, on one layout, and every project check of the target passed. The RTL is
+revision 2 (Specification, RTL freeze), which closed the second review's
+function cases: bin 14 carries one of four codes and a frame start every 32
+data symbols, so a lost symbol damages at most the rest of its frame and the
+next one; a transfer's end is flushed by a padded symbol after 64 idle
+cycles; and each lane tells the PHY its rate on `phy_rate_N` and trains only
+after `phy_rate_ack_N`, with a time-out on `fab_clk`. Commits after c5b2439
+change only documents and records.
 
-<img src="runs/top_routed.png" alt="routed top" width="700">
+Open, each in `signoff/pending`:
 
-The picture is the routed top, 785.3 x 261.9 um, on M4 and M5 (run
-top-route-4, revision 2).
+- With SDF delays, the lane clock phases at the lane and SRAM clock pins are
+  397 ps at SS and 421 ps at FF against 444 ps. All of it is the steady
+  duty distortion of the clock switch's OR3 cell and the trees; the switch
+  adds no shorter phase (`runs/switch_sim_sdf.rst`).
+- Hold at FF in shift is 2.3 ps on the scan input ports into the lanes,
+  above 0 but below the 8 ps of earlier layouts.
+- The release runs (`signoff run --release` on both levels) have not been
+  made, so release 1.0 is not made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| lane payload rate | at least 4.0 bits a lane cycle | 4.0000 | bench workload, top-signoff-2 |
-| sign-off of both levels, all three modes | SIGNOFF PASS | not run on revision 2; SIGNOFF PASS, both levels, at ffeba25 | lane-route-5, top-signoff-2 |
-| lane setup slack at SS (full, reduced, shift) | at least 0 | 27.2, 72.4, 136.0 ps | lane-route-6 (`make lane-timing`, and sign-off's slack check) |
-| lane hold slack at FF | at least 0 | 9.5 ps | lane-route-6 |
-| top setup slack at SS (full, reduced, shift) | at least 0 | 27.0, 36.6, 78.7 ps | top-route-4 (sign-off's slack check) |
-| top hold slack at FF | at least 0 | 8.4 ps | top-route-4 |
-| flat timing of both levels, paths between registers, 9 mode and corner runs | at least 0 | setup 29.5 ps at SS, hold 8.3 ps at FF | `make top-flat-timing`, commit 86f0318 |
-| lane clock to the DAC flops, inside the lane, SS | about 185 ps | 126 ps | lane-route-2, `make lane-clocks` |
-| lane clock skew inside the lane, SS | at most 80 ps | 53.9 ps | lane-route-2, `make lane-clocks` |
-| lane static IR drop | at most 1% | 0.35% | lane-route-2 |
-| lane clock insertion from the pll pin to the DAC flops, SS (full, reduced) | at most 345 ps | 288.9, 286.2 ps | `make top-clocks`, commit af45c39 |
-| lane clock insertion to any lane flop or SRAM port, SS | at most 595 ps | 342.2 ps | `make top-clocks`, commit af45c39 |
-| lane clock skew, within a lane and with its SRAM ports, SS | 80 and 100 ps | 70.8 and 70.8 ps | `make top-clocks`, commit af45c39 |
-| fab_clk insertion and skew, SS | 350 and 80 ps | 313.1 and 64.0 ps | `make top-clocks`, commit af45c39 |
-| DRC, LVS, routing of both levels | clean | lane clean (lane-route-6); top DRC and LVS clean (top-route-4) | sign-off's checks by parts, runs/revision_2.rst |
-| top slew on every pin, SS | at most 320 ps | 371 ps on 89 scan_en pins; open | top-route-4 |
-| top static IR drop | at most 2% | 2.02%; open | top-route-4 |
-| SLVT share, all levels | at most 32% | 0.8% | `make slvt-share`, commit 5e33400 |
-| idle standard-cell power against full-rate load | at most 15% | 4.77% (11.52 of 241.25 mW, estimate at TT) | `make idle-power` on the routed netlists, commit 5e33400 |
-| lane clock phases in the switch simulation, RTL and routed netlists | at least 444 ps | 444 ps, no symbol lost | `make switch-sim` at commit 2c423cf, `make switch-sim-routed` at commit 8f9dae1, both on RTL 710d60e |
-| control outputs known after reset | all | all, both levels | `make xreset-sim`, commit 2c423cf (RTL 710d60e) |
-| scan shift through every chain | 36 chains | 36 pass (routed netlists) | `make scan-sim`, commit 8f9dae1 |
-| mutants caught (all, control) | 85%, 70% | top 93.3%, 80%; lane 93.3%, 95% | sign-off's mutants check, bench of 8562354 |
-| RTL lines and branches covered at this commit | 90% | top 99.8%, 99.5%; lane 99.7%, 99.1% | sign-off's coverage check, bench of 8562354 |
-| RTL lines and branches covered | 90% | passes | top-signoff-2 |
+| sign-off of both levels, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, lane and top | make-signoff-1 |
+| lane payload rate | at least 4.0 bits a lane cycle | 4.0 | make-signoff-1 (bench workload) |
+| lane setup slack at SS (full, reduced, shift) | at least 0 | 27.2, 72.4, 136.0 ps | make-signoff-1 |
+| lane hold slack at FF | at least 0 | 9.5 ps | make-signoff-1 |
+| top setup slack at SS (full, reduced, shift) | at least 0 | 27.2, 36.7, 81.9 ps | make-signoff-1 |
+| top hold slack at FF (full, reduced, shift) | at least 0 | 11.0, 11.0, 2.3 ps | make-signoff-1 |
+| flat timing of both levels, paths between registers, 9 mode and corner runs | at least 0 | setup 27.0 ps at SS, hold 9.5 ps at FF | make-signoff-1 (`make top-flat-timing`) |
+| lane clock to the DAC flops, inside the lane, SS | about 185 ps | 128.2 ps | make-signoff-1 (`make lane-clocks`) |
+| lane clock skew inside the lane, SS | at most 80 ps | 50.5 ps | make-signoff-1 (`make lane-clocks`) |
+| lane clock insertion from the pll pin to the DAC flops, SS (full, reduced) | at most 345 ps | 291.0, 288.5 ps | make-signoff-1 (`make top-clocks`) |
+| lane clock insertion to any lane flop or SRAM port, SS, full | at most 595 ps | 340.9 ps | make-signoff-1 (`make top-clocks`) |
+| lane clock skew, within a lane and with its SRAM ports, SS | 80 and 100 ps | 67.9 and 67.9 ps | make-signoff-1 (`make top-clocks`) |
+| fab_clk insertion and skew, SS | 350 and 80 ps | 309.6 and 57.0 ps | make-signoff-1 (`make top-clocks`) |
+| slew on every pin, SS | at most 320 ps | 279 ps (top), lane passed | make-signoff-1 |
+| static IR drop, lane and top | 1% and 2% | 0.47%; 1.63% VDD, 1.59% VSS | make-signoff-1 |
+| DRC, LVS, routing of both levels | clean | clean | make-signoff-1 |
+| SLVT share, all levels | at most 32% | 0.7% | make-signoff-1 (`make slvt-share`) |
+| idle standard-cell power against full-rate load, TT | at most 15% | 5.46% (13.234 of 242.510 mW) | make-signoff-1 (`make idle-power`), `runs/idle_power.rst` |
+| lane clock phases in the switch simulation, RTL and routed netlists | at least 444 ps | 444 ps, no symbol lost | make-signoff-1 (`make switch-sim`, `make switch-sim-routed`) |
+| lane clock phases with SDF delays at the lane and SRAM clock pins (SS, FF) | at least 444 ps | 397, 421 ps, all steady duty distortion, no symbol lost; open | make-signoff-1 (`make switch-sim-sdf`) |
+| control outputs known after reset | all | all, both levels | make-signoff-1 (`make xreset-sim`) |
+| scan shift through every chain | 36 chains | 36 pass (routed netlists) | make-signoff-1 (`make scan-sim`) |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 80% | make-signoff-1 (top bench) |
+| RTL lines and branches covered | 90% | 99.8%, 99.5% | make-signoff-1 (top bench) |
+| lane outline | at most 12,050 um2 | 11,825 um2 (62.748 x 188.460 um) | make-signoff-1 |
+| top outline | at most 208,100 um2 | 205,633 um2 (785.160 x 261.900 um) | make-signoff-1 |
+| lane cells (W = 10) | about 30,000 | 39,281 synthesized | make-signoff-1 |
+| top cells | about 16,000 | 44,861 synthesized (Specification, section Top cells by unit) | make-signoff-1 |
 | lane utilization | 58% | 57.9% at the floorplan | lane flow, commit 7719b55 |
 | top utilization | 52% | 52.0% at the floorplan | top flow, commit b466aef |
-| channels between lanes | at most 12 um | 11.61 um | top flow, commit b466aef |
-| lane cells (W = 10) | about 30,000 | 39,281 synthesized | lane-route-6 |
-| lane outline | at most 12,050 um2 | 11,825 um2 | lane-route-6 |
-| top cells | about 16,000 | 45,397 synthesized | top-route-2 |
-| top outline | at most 208,100 um2 | 205,676 um2 | top-route-2 to top-route-4 |
-| lane clock phases with SDF delays at the lane and SRAM clock pins (SS, FF) | at least 444 ps | 398, 419 ps, all steady duty distortion; open | `make switch-sim-sdf`, layout of ffeba25, `runs/switch_sim_sdf.rst` |
+| channels between lanes | at most 12 um | 11.556 um (pitch 74.304 um, lane 62.748 um) | make-signoff-1 |
 
-Rows that name a run or commit from before revision 2 (ffeba25 and older)
-were not measured again on the RTL of revision 2. The bench's lane payload
-rate, coverage and mutants at this commit are those of the landing check
-(`make ci`).
+Figures of runs other than make-signoff-1 were not measured again on the
+layout of revision 2. Timing of both levels by mode and corner is in
+`runs/timing_tables.rst`, and the run record is `runs/make_signoff_1.rst`.
+
+## Release 1.0
+
+Release 1.0 is not made yet. Its figures are to come from a release run,
+one `make signoff` from a clean checkout with an empty build folder followed
+by `signoff run --release` on both levels. Run make-signoff-1 is the first
+half of it, at commit c5b2439. The release runs of the sign-off command
+have not been made.
 
 ## Using it
 
@@ -93,11 +96,16 @@ of both levels, the floorplan check and the scan check on a broken chain.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on each level, and runs the project's own checks: clock
 insertion and skew, flat timing of the whole hierarchy, the switch
-simulation on RTL and on the routed netlists, the reset and scan
-simulations, idle power and the SLVT share. Each of these checks has a bad
-input on which it is seen to fail. The figures above come from its parts, run one
-by one on one build folder; the whole target has not been run in one piece
-from an empty folder.
+simulation on RTL, on the routed netlists and with SDF delays, the reset and
+scan simulations, idle power and the SLVT share. Each of these checks has a
+bad input on which it is seen to fail. It also builds the hand-off views
+(`make views`) and writes the timing tables and the top's cells by unit into
+`build/tables`. `make -j3 THREADS=4 SIGNOFF_ARGS=--record signoff` from an
+empty build folder took 8,519 s (2 h 22 min) on this machine (run make-signoff-1). The
+layouts repeat exactly at a fixed thread count, and `THREADS=4` is the count
+of every recorded run.
+
+The integration notes for a chip team are in `doc/integration.rst`.
 
 The project needs the machine's `signoff` command, the ASAP7 kit in
 `$PDK_ROOT/asap7` with its flow platform in `$FLOW_HOME/platforms/asap7`,
@@ -108,7 +116,7 @@ reports, pictures and the GDS merge.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, floorplan and clocking, model, design review |
+| `doc/` | specification, interface, floorplan and clocking, model, design review, integration notes |
 | `rtl/` | SystemVerilog of both levels and the shared wrappers |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/` | testbench and the project's own simulations |
