@@ -179,7 +179,9 @@ the timing table without a figure). The scan check's bad inputs run in
 Not checked or open
 -------------------
 
-- ``signoff run --release`` was not run on either level.
+- ``signoff run --release`` passed on the lane (SIGNOFF PASS, ``record``
+  compared and passing, ``release_1_lane.txt``), run on a clean clone of
+  47743fe with this run's build folder. It was not run on the top.
 - The 444 ps phase limit at the lane and SRAM clock pins, with delays
   (``signoff/pending``).
 - Hold of 2.3 ps at FF on the shift-mode scan input ports of the top, above

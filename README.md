@@ -38,8 +38,8 @@ Open, each in `signoff/pending`:
   adds no shorter phase (`runs/switch_sim_sdf.rst`).
 - Hold at FF in shift is 2.3 ps on the scan input ports into the lanes,
   above 0 but below the 8 ps of earlier layouts.
-- The release runs (`signoff run --release` on both levels) have not been
-  made, so release 1.0 is not made.
+- The top's release run (`signoff run --release` on `dmt_dsp`) has not been
+  made, so release 1.0 is not made. The lane's passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -81,11 +81,13 @@ layout of revision 2. Timing of both levels by mode and corner is in
 
 ## Release 1.0
 
-Release 1.0 is not made yet. Its figures are to come from a release run,
-one `make signoff` from a clean checkout with an empty build folder followed
-by `signoff run --release` on both levels. Run make-signoff-1 is the first
-half of it, at commit c5b2439. The release runs of the sign-off command
-have not been made.
+Release 1.0 is not made yet. Its release run is one `make signoff` from a
+clean checkout with an empty build folder, followed by `signoff run
+--release` on both levels. Run make-signoff-1 is the first half, at commit
+c5b2439. On its build folder, `signoff run --release` gave SIGNOFF PASS on
+the lane (`runs/release_1_lane.txt`, checkout 47743fe, whose changes since
+c5b2439 are documents, records and open items). The top's release run,
+about two hours, has not been made.
 
 ## Using it
 
