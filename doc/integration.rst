@@ -511,6 +511,8 @@ the sign-off configuration.
        trees' steady duty distortion
    * - ``top_shift_port_hold``
      - hold at FF in shift of 2.3 ps on the scan input ports into the
-       lanes, above 0 but below the 8 ps of earlier layouts
+       lanes, above 0 but below the 8 ps of earlier layouts; the cause is
+       traced in the run records (shift hold of the scan input ports), and
+       its fix needs a new layout of the top
    * - ``release_1_0``
      - ``signoff run --release`` not yet run on either level

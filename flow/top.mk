@@ -30,7 +30,7 @@ TOP_ENV = TOP_DIR=$(abspath $(TOP_DIR)) TOP_NETLIST=$(abspath $(TOP_NETLIST)) TO
 
 CI_CHECKS += check-floorplan-bad check-floorplan
 
-.PHONY: top-views top-floorplan top-place top-cts top-repair top-groute top-route top-gds top-clocks top-clocks-bad \
+.PHONY: top-trace-port-hold top-views top-floorplan top-place top-cts top-repair top-groute top-route top-gds top-clocks top-clocks-bad \
   top-route-picture top-signoff top-picture top-early check-floorplan check-floorplan-bad top-clean
 
 # $(1) stage, $(2) what it reads besides the constraints and its own scripts
@@ -164,6 +164,21 @@ top-clocks-bad: $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(LANE_DIR)/5_place.v
 	  status=$$?; cat $(TOP_CLOCKS)/bad/full_SS.txt; \
 	  test $$status -eq 1 || { echo "the clock report ended with $$status on the placed lanes, not 1"; exit 1; }; \
 	  grep -q "^FAIL  lane_insertion" $(TOP_CLOCKS)/bad/full_SS.txt || { echo "the clock report missed the insertion"; exit 1; }
+
+# Trace of the shift-mode hold of one scan input port at FF, on the
+# global-route estimate and on the routed layout (runs/port_hold_trace.rst).
+TOP_TRACE_FROM ?= scan_in[4]
+TOP_TRACE := $(TOP_DIR)/trace
+top-trace-port-hold: $(TOP_DIR)/11_final.odb $(TOP_DIR)/final.spef $(TOP_DIR)/9_groute_shift.odb flow/top/trace_port_hold.tcl
+	@mkdir -p $(TOP_TRACE)
+	@for reading in groute final; do for order in flow signoff; do \
+	  $(TOP_ENV) SIGNOFF_MODE=shift TRACE_READING=$$reading TRACE_ORDER=$$order TRACE_FROM='$(TOP_TRACE_FROM)' \
+	    $(PNR) -threads $(THREADS) -no_init -exit flow/top/trace_port_hold.tcl > $(TOP_TRACE)/port_hold_$${reading}_$$order.log 2>&1 \
+	    || { tail -n 20 $(TOP_TRACE)/port_hold_$${reading}_$$order.log; exit 1; }; \
+	  grep "^trace $$reading $$order: " $(TOP_TRACE)/port_hold_$${reading}_$$order.log; \
+	  grep -q "^trace $$reading $$order: hold slack" $(TOP_TRACE)/port_hold_$${reading}_$$order.log \
+	    || { echo "no slack in the $$reading $$order trace"; exit 1; }; \
+	done; done
 
 # the routed top as a picture
 top-route-picture: $(TOP_DIR)/final.def

@@ -114,7 +114,7 @@ top-route-4 to ``u_port_2.u_tx_mapper.head[29]`` here. The layout's own
 hold repair keeps 14 ps in hand and reported 14.0 ps of hold at FF in shift
 after global route, so about 12 ps were lost between the layout's estimate
 and sign-off's reading of these port paths. That difference was not traced
-further. The four worst shift holds at FF are all such port paths (2.3 to
+in this run; a later trace on this build is in ``port_hold_trace.rst``. The four worst shift holds at FF are all such port paths (2.3 to
 5.3 ps, then ``s_axis_tdata`` into the router at 6.2 ps). They pass, and
 they were not repaired further in this run.
 

@@ -37,7 +37,12 @@ Open, each in `signoff/pending`:
   duty distortion of the clock switch's OR3 cell and the trees; the switch
   adds no shorter phase (`runs/switch_sim_sdf.rst`).
 - Hold at FF in shift is 2.3 ps on the scan input ports into the lanes,
-  above 0 but below the 8 ps of earlier layouts.
+  above 0 but below the 8 ps of earlier layouts. Traced on one path
+  (`runs/port_hold_trace.rst`): the layout picks the port budgets'
+  reference register before loading its parasitics, 8 to 12 ps later than
+  the one sign-off picks, and the routed clocks ran 14 ps from the
+  global-route estimate on that path. The fix needs a new layout of the top,
+  which was not made.
 - The top's release run (`signoff run --release` on `dmt_dsp`) has not been
   made, so release 1.0 is not made. The lane's passed.
 
