@@ -8,7 +8,7 @@ What was run
 (script ``flow/top/trace_port_hold.tcl``), on the build folder of run
 make-signoff-1 (commit c5b2439), with the three databases that it reads
 marked old (``make -o``) so that nothing of that build was redone; four
-laypnr sessions of 4 threads, 38 s together. Each
+layout tool sessions of 4 threads, 38 s together. Each
 reads SS and FF in one session, as the layout stages do, and reports the hold
 path at FF in shift from ``scan_in[4]`` with both clocks expanded. The four
 readings are:
