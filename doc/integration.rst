@@ -497,8 +497,9 @@ Open items
 Both levels gave SIGNOFF PASS in all three modes at SS, TT and FF in one
 ``make signoff`` from an empty build folder (run make-signoff-1, commit
 c5b2439), and every project check of that target passed. The release runs
-of the sign-off command have not been made. The following stand open in
-the sign-off configuration.
+of the sign-off command on that build passed on both levels with the locked
+limits compared (release 1.0). The following stand open in the sign-off
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -514,5 +515,3 @@ the sign-off configuration.
        lanes, above 0 but below the 8 ps of earlier layouts; the cause is
        traced in the run records (shift hold of the scan input ports), and
        its fix needs a new layout of the top
-   * - ``release_1_0``
-     - ``signoff run --release`` not yet run on either level

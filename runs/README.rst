@@ -155,3 +155,12 @@ check.
      - 0 and 0
      - 6,625 (lane), 10,451 (top)
      - One-piece sign-off of revision 2 (``make_signoff_1.rst``, ``make_signoff_1_lane.txt``, ``make_signoff_1_top.txt``, ``timing_tables.rst``)
+   * - release-1
+     - ``signoff run --release`` on both levels on the build of make-signoff-1, checkout 47b075d: SIGNOFF PASS, lane and top, locked limits compared
+     - 27.2 (lane), 27.2 (top)
+     - 0
+     - 9.5 (lane), 2.3 (top, shift)
+     - 0
+     - 0 and 0
+     - 6,625 (lane), 10,451 (top)
+     - Release runs of release 1.0 (``release_1_lane.txt``, ``release_1_top.txt``)

@@ -6,7 +6,9 @@ sign-off runs of run make-signoff-1 (commit c5b2439, one ``make signoff``
 from an empty build folder). WNS is the sign-off command's figure and TNS
 the sum of the negative end slacks of its timing tables. The tables are
 written by ``flow/timing_table.py`` (``make timing-tables``) and copied here
-unchanged.
+unchanged. The release runs of release 1.0 (``signoff run --release`` on the
+same build) gave the same tables, written by the same script from their
+reports and compared line by line apart from the title's folder.
 
 Lane
 ----

@@ -18,7 +18,7 @@ eight lanes and the 16 SRAMs above them (run make-signoff-1).
 
 ## Status
 
-**Signed off at commit c5b2439, not yet released.** One `make signoff` from
+**Release 1.0, signed off at commit c5b2439.** One `make signoff` from
 an empty build folder (run make-signoff-1) gave SIGNOFF PASS on both levels,
 `dmt_lane` and `dmt_dsp`, in modes full, reduced and shift at SS, TT and
 FF, on one layout, and every project check of the target passed. The RTL is
@@ -28,9 +28,13 @@ data symbols, so a lost symbol damages at most the rest of its frame and the
 next one; a transfer's end is flushed by a padded symbol after 64 idle
 cycles; and each lane tells the PHY its rate on `phy_rate_N` and trains only
 after `phy_rate_ack_N`, with a time-out on `fab_clk`. Commits after c5b2439
-change only documents and records.
+change documents and records, and add one report target
+(`make top-trace-port-hold`) that changes no built file. `signoff run --release` then gave
+SIGNOFF PASS on both levels on the build of that run (release 1.0 below).
 
-Open, each in `signoff/pending`:
+Open, each in `signoff/pending`. The first is a project target that is not
+met, and so is not signed off. The second passes sign-off with a thin
+margin.
 
 - With SDF delays, the lane clock phases at the lane and SRAM clock pins are
   397 ps at SS and 421 ps at FF against 444 ps. All of it is the steady
@@ -43,8 +47,6 @@ Open, each in `signoff/pending`:
   the one sign-off picks, and the routed clocks ran 14 ps from the
   global-route estimate on that path. The fix needs a new layout of the top,
   which was not made.
-- The top's release run (`signoff run --release` on `dmt_dsp`) has not been
-  made, so release 1.0 is not made. The lane's passed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -86,13 +88,26 @@ layout of revision 2. Timing of both levels by mode and corner is in
 
 ## Release 1.0
 
-Release 1.0 is not made yet. Its release run is one `make signoff` from a
-clean checkout with an empty build folder, followed by `signoff run
---release` on both levels. Run make-signoff-1 is the first half, at commit
-c5b2439. On its build folder, `signoff run --release` gave SIGNOFF PASS on
-the lane (`runs/release_1_lane.txt`, checkout 47743fe, whose changes since
-c5b2439 are documents, records and open items). The top's release run,
-about two hours, has not been made.
+Release 1.0 is the design, constraints and flow of commit c5b2439, with
+the records and documents of the commit tagged `release-1.0`, which adds
+only the report target above. Its release
+run is one `make signoff` from a clean checkout with an empty build folder
+(run make-signoff-1, at c5b2439), followed by `signoff run --release` on
+both levels on that build folder, from clean checkouts whose changes since
+c5b2439 are documents, records and open items only:
+
+| Level | Checkout | Result | Record |
+|---|---|---|---|
+| `dmt_dsp` | 47b075d | SIGNOFF PASS, 30 checks, locked limits compared, recorded figures within bounds | `runs/release_1_top.txt` |
+| `dmt_lane` | 47b075d | SIGNOFF PASS, 28 checks, locked limits compared, recorded figures within bounds | `runs/release_1_lane.txt` |
+
+The lane's first release run, on checkout 47743fe, where no locked limits
+were found, passed as well but compared none; it is kept in the same
+record. The timing tables of both release runs equal those of
+make-signoff-1. Signed off are both levels in all three modes at SS, TT and
+FF, and every project check of the `make signoff` target. Open are the two
+items above: the lane clock phase with SDF delays, a miss of a project
+target, and the thin shift hold on the scan input ports.
 
 ## Using it
 
