@@ -29,8 +29,9 @@ next one; a transfer's end is flushed by a padded symbol after 64 idle
 cycles; and each lane tells the PHY its rate on `phy_rate_N` and trains only
 after `phy_rate_ack_N`, with a time-out on `fab_clk`. Commits after c5b2439
 change documents and records, and add one report target
-(`make top-trace-port-hold`) that changes no built file. `signoff run --release` then gave
-SIGNOFF PASS on both levels on the build of that run (release 1.0 below).
+(`make top-trace-port-hold`) that changes no built file. `signoff run
+--release` then gave SIGNOFF PASS on both levels on the build of that run
+(Release 1.0 below).
 
 Open, each in `signoff/pending`. The first is a project target that is not
 met, and so is not signed off. The second passes sign-off with a thin
@@ -90,8 +91,8 @@ layout of revision 2. Timing of both levels by mode and corner is in
 
 Release 1.0 is the design, constraints and flow of commit c5b2439, with
 the records and documents of the commit tagged `release-1.0`, which adds
-only the report target above. Its release
-run is one `make signoff` from a clean checkout with an empty build folder
+only the report target above. Its release run is one `make signoff` from a
+clean checkout with an empty build folder
 (run make-signoff-1, at c5b2439), followed by `signoff run --release` on
 both levels on that build folder, from clean checkouts whose changes since
 c5b2439 are documents, records and open items only:
