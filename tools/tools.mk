@@ -38,12 +38,13 @@ define run_layout
 	echo "$(notdir $(basename $(3))) $$(( $$(date +%s) - start )) s" > $(basename $(3)).time
 endef
 
-# $(call check_equivalence,top,sources,netlist,hints,folder,clocks,held inputs,removed outputs)
+# $(call check_equivalence,top,sources,netlist,hints,folder,clocks,held inputs,removed outputs,black boxes)
 # The job runs in the real folder with its inputs one level below, as the
 # checker refuses links and inputs beside the job.
 define check_equivalence
 	@rm -rf $(5) && mkdir -p $(5)/in
 	$(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
+	  $(foreach box,$(9),--blackbox $(box)) \
 	  --findings $(5)/in/reference.found -o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 \
 	  || { tail -n 20 $(5)/reference.log; exit 1; }
 	python3 $(EQUIV_JOB) --folder $(5) --top $(1) --netlist $(3) --hints $(4) \
