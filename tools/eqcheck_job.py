@@ -29,6 +29,8 @@ def main():
     parser.add_argument("--hints", required=True)
     parser.add_argument("--clocks", required=True)
     parser.add_argument("--held", default="")
+    parser.add_argument("--reset", default="")
+    parser.add_argument("--reset-cycles", default="8")
     parser.add_argument("--removed", default="")
     parser.add_argument("--libs", required=True)
     parser.add_argument("--threads", default="4")
@@ -82,6 +84,10 @@ def main():
     ]
     if held:
         lines.append("constants: {" + ", ".join(f"{k}: {v}" for k, v in held.items()) + "}")
+    reset = dict(pair.split("=") for pair in args.reset.split())
+    if reset:
+        lines.append("reset: {" + ", ".join(f"{k}: {v}" for k, v in reset.items()) + "}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")
 
 

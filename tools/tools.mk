@@ -38,7 +38,7 @@ define run_layout
 	echo "$(notdir $(basename $(3))) $$(( $$(date +%s) - start )) s" > $(basename $(3)).time
 endef
 
-# $(call check_equivalence,top,sources,netlist,hints,folder,clocks,held inputs,removed outputs,black boxes)
+# $(call check_equivalence,top,sources,netlist,hints,folder,clocks,held inputs,removed outputs,black boxes,resets)
 # The job runs in the real folder with its inputs one level below, as the
 # checker refuses links and inputs beside the job.
 define check_equivalence
@@ -48,7 +48,7 @@ define check_equivalence
 	  --findings $(5)/in/reference.found -o $(5)/in/reference.v $(2) > $(5)/reference.log 2>&1 \
 	  || { tail -n 20 $(5)/reference.log; exit 1; }
 	python3 $(EQUIV_JOB) --folder $(5) --top $(1) --netlist $(3) --hints $(4) \
-	  --clocks "$(6)" --held "$(7)" --removed "$(8)" --threads $(THREADS) --libs "$(SLOW_LIBS)"
+	  --clocks "$(6)" --held "$(7)" --removed "$(8)" --reset "$(10)" --threads $(THREADS) --libs "$(SLOW_LIBS)"
 	@start=$$(date +%s); \
 	cd $$(realpath $(5)) && $(EQUIV) --config job.yaml > check.log 2>&1; status=$$?; \
 	echo "$(1) equivalence $$(( $$(date +%s) - start )) s, exit $$status" > $(abspath $(5))/check.time; \
