@@ -21,6 +21,22 @@ def drop_outputs(text, ports):
     return text
 
 
+def add_boxes(stages, boxes):
+    """Gives each synthesis stage the black boxes that it uses and does not
+    define: a stage takes a macro such as an SRAM as a library cell, which the
+    checker refuses beside the reference's box of the same name."""
+    if not boxes.exists():
+        return
+    pattern = re.compile(r"^(?:\(\*[^\n]*\*\)\s*\n)?module\s+(\w+)\b.*?^endmodule\b", re.M | re.S)
+    blocks = {match.group(1): match.group(0) for match in pattern.finditer(boxes.read_text())}
+    for stage in sorted(stages.glob("*.v")):
+        text = stage.read_text()
+        missing = [name for name in blocks if re.search(rf"^\s*{name}\s", text, re.M)
+                   and not re.search(rf"^module\s+{name}\b", text, re.M)]
+        if missing:
+            stage.write_text(text + "\n" + "\n".join(blocks[name] for name in missing) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
@@ -47,6 +63,7 @@ def main():
     if not hints.is_dir():
         raise SystemExit(f"eqcheck_job: no synthesis stages in {hints}")
     shutil.copytree(hints, inputs / "stages", dirs_exist_ok=True)
+    add_boxes(inputs / "stages", inputs / "reference.v.boxes")
 
     # an x, an undriven net or a case that names no default in the reference
     # may take any value in the netlist
