@@ -338,9 +338,10 @@ mapper starts a symbol's four words only once all ``B`` bits of the symbol
 are in its gearbox or in the beat waiting in its head register, so the words
 of one symbol are written 4 or 5 cycles apart. With all slots at 6 bits, 9 beats make
 exactly 8 symbols. Each symbol's code (Specification, Marker and framing)
-goes with its words: the first symbol after reset and every symbol 32
-symbols after the last frame start, or after a padded symbol, is a frame
-start, and the others are data.
+goes with its words. After reset the mapper first sends the restart mark,
+two padded symbols whose data bits are 0 and which take no host bits. The
+symbol after them and every symbol 32 symbols after the last frame start,
+or after a padded symbol, is a frame start, and the others are data.
 
 When the gearbox holds ``h`` bits with ``0 < h < B``, no beat waits in the
 mapper's beat buffer or head register and no beat is pushed, the mapper
@@ -383,7 +384,13 @@ cases the beats of that lane from the symbol to the end of the next frame
 may be missing or wrong, and from the second frame start after it the beats
 are those sent (Specification, Marker and framing). The host holds
 ``m_axis_tready`` low for long enough to fill a lane's RX FIFO only at that
-cost.
+cost, which ``FRAME_ERRORS`` counts as overflows.
+
+The demapper delivers beats only in frame. After its reset it delivers
+nothing before the first frame start that it reads, and it stops at a frame
+error until the next frame start. It halts at a loss of frame or a far-end
+restart, and then delivers nothing until its receiver is restarted (Frame
+status and recovery).
 
 Registers
 ---------
@@ -414,7 +421,7 @@ to them are ignored.
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit N: lane N finished a rate switch (``busy`` fell while the lane was ready); bit 8+N: lane N became trained (``rx_trained`` rose); bit 16+N: lane N's rate acknowledge timed out
+     - bit N: lane N finished a rate switch (``busy`` fell while the lane was ready); bit 8+N: lane N became trained (``rx_trained`` rose); bit 16+N: lane N's rate acknowledge timed out; bit 24+N: lane N's demapper set ``frame_lost`` or ``far_restart``
    * - 0x008
      - ``IRQ_ENABLE``
      - RW
@@ -429,7 +436,7 @@ to them are ignored.
      - ``LANE_CMD``
      - WO
      -
-     - writing 1 to bit 0 requests a receive-only re-acquire; writing 1 to bit 1 clears the lane's rate error and its ``DROPPED`` count
+     - writing 1 to bit 0 requests a receive-only re-acquire and drains the demapper; writing 1 to bit 1 clears the lane's rate error and its ``DROPPED`` count; writing 1 to bit 2 clears ``frame_lost``, ``far_restart``, ``rx_overflow`` and ``FRAME_ERRORS``
    * - 0x108 + 0x20 N
      - ``TX_BITLOAD``
      - RW
@@ -449,12 +456,17 @@ to them are ignored.
      - ``LANE_STATUS``
      - RO
      - 0
-     - bit 0 ``rate``, bit 1 ``busy``, bit 2 ``rx_locked``, bit 3 ``rx_trained``, bit 4 ``ready``, bit 5 ``rx_wait`` (``rx_locked`` and not ``rx_trained``: the receiver waits for training), bit 6 ``rate_pending`` (the synchronized acknowledge differs from ``phy_rate_N``), bit 7 ``rate_error``, bit 8 ``phy_rate`` (the level of ``phy_rate_N``), bit 9 ``phy_rate_ack`` (the synchronized acknowledge)
+     - bit 0 ``rate``, bit 1 ``busy``, bit 2 ``rx_locked``, bit 3 ``rx_trained``, bit 4 ``ready``, bit 5 ``rx_wait`` (``rx_locked`` and not ``rx_trained``: the receiver waits for training), bit 6 ``rate_pending`` (the synchronized acknowledge differs from ``phy_rate_N``), bit 7 ``rate_error``, bit 8 ``phy_rate`` (the level of ``phy_rate_N``), bit 9 ``phy_rate_ack`` (the synchronized acknowledge), bit 10 ``frame_lost``, bit 11 ``far_restart``, bit 12 ``rx_overflow``
    * - 0x118 + 0x20 N
      - ``DROPPED``
      - RO
      - 0
      - bits 15:0: host beats for lane N dropped while its rate error stood, stopping at 0xFFFF
+   * - 0x11C + 0x20 N
+     - ``FRAME_ERRORS``
+     - RO
+     - 0
+     - bits 15:0: frame errors of lane N's demapper, bits 31:16: its overflows, each stopping at 0xFFFF
 
 Writes take effect in the cycle after the data phase. A read in the data
 phase of a write to the same address returns the old value. A write to
@@ -493,6 +505,82 @@ end can re-acquire.
 
 ``TX_BITLOAD``, ``RX_BITLOAD`` and ``TRAIN`` are read by the lane without
 synchronization. Change them only while the lane is disabled or in reset.
+
+Frame status and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each demapper checks the frame cadence of the symbols that it reads
+(Specification, Marker and framing, Frame check) and reports in
+``LANE_STATUS`` and ``FRAME_ERRORS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Set when
+     - Demapper
+   * - ``frame_lost`` (bit 10)
+     - three frame errors, overflows not counted, fall within 96 stored symbols
+     - halted
+   * - ``far_restart`` (bit 11)
+     - a restart mark is read in frame or out of frame (not in search)
+     - halted
+   * - ``rx_overflow`` (bit 12)
+     - a frame error follows a time at which the RX FIFO held 14 or more symbols
+     - out of frame, or in a new frame at an early frame start
+
+``frame_lost`` and ``far_restart`` set ``IRQ_STATUS`` bit 24+N in the cycle
+in which either is set. The three status bits and both counts are cleared by
+``LANE_CMD`` bit 2, by ``fab_rst_n`` and by every reset of the lane's fabric
+side. A halted demapper stays halted until ``LANE_CMD`` bit 0 or a reset,
+whatever bit 2 clears. ``LANE_CMD`` bit 0 also drains the demapper: it drops
+every symbol until it has found the RX FIFO empty 64 or more ``fab_clk``
+cycles after the command, and then waits for a frame start.
+
+The recovery is the same after each status. On the end that reported
+(end A), write ``LANE_CMD`` with bits 0 and 2 and set the far end's
+``LANE_CTRL.tx_train`` until A's ``rx_trained`` rises (``IRQ_STATUS`` bit
+8+N), then clear it. If the far end (end B) shows ``rx_wait``, set A's
+``tx_train`` until B is trained. A's demapper then delivers from B's next
+frame start. ``rx_overflow`` needs no recovery: the symbols lost at the full
+FIFO are gone, the beats of their frames are missing or were not delivered,
+and the frame check takes the next frame start. An end that was reset alone
+(end B) needs no restart of its own demapper, which delivers nothing before
+A's next frame start, but its receiver waits for A's training as in release
+1.0 (Specification, Lane control). A far end of release 1.0 sends no
+restart mark, so its reset is reported only as ``frame_lost`` where this
+end's decisions are garbage.
+
+A restart mark read in search is taken as the start of the far end and
+sets nothing. Where this end's receiver acquired on the far end's old
+stream, then stored nothing while it waited for training, and the far end
+was reset in that time, its timing may be stale and the mark is not
+reported. Restart this end's receiver after resetting the far end, as the
+recovery does.
+
+Where events meet, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events in one cycle, or overlapping
+     - Outcome
+   * - a frame error or an overflow in the cycle in which ``LANE_CMD`` bit 2 clears
+     - the event is counted from 0 (the count reads 1) and the status bit that it sets stays set
+   * - ``frame_lost`` or ``far_restart`` set in the cycle in which ``IRQ_STATUS`` bit 24+N is written with 1
+     - the bit stays set
+   * - ``LANE_CMD`` bit 0 in the cycle in which a frame start is read
+     - the command wins: the frame start is dropped with the drain
+   * - ``LANE_CMD`` bits 0 and 2 in one write
+     - both act; the drain does not clear the counts by itself
+   * - a restart mark while the RX FIFO is full
+     - both padded symbols stored: ``far_restart`` as usual, not an overflow;
+       one of them dropped: no mark, and the symbol after the stored one is
+       read as usual (a frame start, or a frame error counted as an overflow)
+   * - a lane reset while out of frame or halted
+     - the demapper is reset: search, status and counts cleared
+   * - a rate switch while out of frame, in search or halted
+     - the state is kept; the training of the switch is not stored and counts as no symbol
 
 PHY rate handshake
 ~~~~~~~~~~~~~~~~~~

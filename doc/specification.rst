@@ -109,9 +109,11 @@ Every symbol carries one of four codes on bin 14, as the phase step of bin
      - data symbol that ends a transfer, filled with padding
 
 A frame is a run of data symbols that starts with a frame start. The
-transmitting mapper marks its first symbol after reset as a frame start, and
-then every symbol that follows 32 symbols after the last frame start or
-follows a padded symbol. Every slot carries an even number of bits, so 32
+transmitting mapper sends a restart mark after reset (two padded symbols
+that carry no host bits, see Frame check below), so its first data symbol
+is a frame start, and then marks every symbol that follows 32 symbols after
+the last frame start or follows a padded symbol. A mapper of release 1.0
+sends no mark and marks its first symbol after reset as a frame start. Every slot carries an even number of bits, so 32
 symbols of ``B`` bits hold exactly ``B/2`` beats, and every frame starts on a
 beat boundary of the host stream.
 
@@ -134,6 +136,135 @@ and the frame start then goes to the symbol after it. After a loss a padded
 symbol may hold too few bits to complete the open beat; the demapper then
 drops that incomplete beat with the padding. When and how the mapper sends one is given in the Interface chapter
 (Host streams).
+
+Frame check
+~~~~~~~~~~~
+
+From release 1.1 each demapper checks the cadence of the codes that it
+reads, reports framing faults and stops delivering beats that may have been
+decided on stale timing. Release 1.0 has none of this: it delivers every
+beat that it packs.
+
+The demapper is in one of four frame states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Beats
+   * - search
+     - after the demapper's reset, and at the end of the drain that a receive
+       restart starts
+     - none; a restart mark is taken as the far end's start and sets no status
+   * - in frame
+     - at a frame start read in search or out of frame
+     - delivered as in release 1.0
+   * - out of frame
+     - at a frame error
+     - none; a restart mark sets ``far_restart``
+   * - halted
+     - when ``frame_lost`` or ``far_restart`` is set
+     - none, and no frame start is taken, until a receive restart or a reset
+       of the lane's fabric side
+
+Going out of frame, halting and a receive restart drop the bits of the open
+beat. A beat that was complete before the event is delivered. Training
+symbols are never stored, so the gaps of training in a far end's data and the
+training of a rate switch keep the frame state, and a rate switch stays
+lossless. A symbol that the lane drops at a full RX FIFO is never seen.
+
+Symbols are counted from the last frame start, which is at position 0. In
+frame, each symbol read is checked against the cadence that the mapper
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol read in frame
+     - Result
+   * - frame start, at position 32 or right after a padded symbol
+     - a new frame
+   * - frame start at positions 1 to 31, not after a padded symbol
+     - frame error (early frame start); a new frame starts there, so one
+       wrong decision still heals at the second frame start after it
+   * - data at positions 1 to 31, or padded at positions 1 to 32
+     - none
+   * - data at position 32, or data right after a padded symbol
+     - frame error; out of frame
+   * - padded right after a padded symbol
+     - restart mark; ``far_restart`` is set and the demapper halts
+
+Code 2 is never stored and counts as data. Out of frame and in search, 33
+stored symbols in a row without a frame start are a frame error, after which
+the count starts again, since ordinary framing puts at most 32 other symbols
+between two frame starts. A demapper that decides garbage therefore keeps
+finding frame errors even where its codes never show a frame start.
+
+Overflow. Once the demapper has seen 14 or more symbols in its RX FIFO, the
+next frame error is an overflow. It is handled as above, but counted as an
+overflow, not as a frame error, sets ``rx_overflow`` and is kept out of the
+loss rule. The threshold lies below the 16 symbols at which the lane drops
+one because the lane sees the read pointer through its synchronizer, two
+lane cycles late, and the demapper may read a symbol in that time. Seeing
+the FIFO so full is forgotten at that overflow, at a receive restart and at
+a reset. The host that holds ``m_axis_tready`` low for long therefore gets
+overflows, not a loss of frame.
+
+Loss of frame. A window opens at a frame error that is not an overflow and
+spans the 96 stored symbols that follow it. ``frame_lost`` is set, and the
+demapper halts, at the third such frame error in an open window, the one
+that opened it included. A window that ends with fewer closes, and the next
+frame error opens a new one. The figures follow from two bounds. One lost
+symbol or one noisy bin-14 value, at any position around a frame boundary,
+makes at most two frame errors: a moved or missed frame start is met
+again, as an early frame start or as data where one is due, at the next
+frame start of the far end. The reference model checks this bound at every
+position at 70 and 72 bits a symbol. A demapper that decides only data codes
+after a loss finds a frame error every 33 stored symbols, so three of them
+lie within 67 stored symbols, and the window of 96 catches them with room for
+the position of the first.
+
+Restart mark. A mapper just out of reset sends two padded symbols before
+its first frame start. Their data bits are 0 and carry no host bits, and the
+frame start after them opens the first frame on a beat boundary. Ordinary
+framing never puts a padded symbol right after a padded one, and no single
+lost symbol makes that pair. One noisy bin-14 value can make it only next to
+a gap of training (a data symbol and a training symbol decided as two padded
+symbols), which the loss rule does not cover either. A demapper in search
+takes the mark as the start of the far end, since its own timing was then
+acquired after its reset or receive restart. A release 1.0 demapper takes the
+mark as two padded symbols: it may deliver the beat that it holds open,
+completed with zero bits, and at 64 bits a symbol or more one beat of zero
+bits. A far end of release 1.0 sends no mark.
+
+Receive restart. ``LANE_CMD`` bit 0 restarts the lane's receiver, and the
+symbols already in the RX FIFO, or stored before the restart reaches the
+lane, were decided on the old timing. The demapper therefore drains: it
+reads and drops every symbol, takes no frame start and no mark, and enters
+search once it has found the RX FIFO empty 64 or more ``fab_clk`` cycles after
+the command. The command reaches the lane's receiver within 4 lane cycles, a
+symbol in the lane's pipeline is stored within one symbol period (24 ns at
+reduced rate), and the pointer returns through a two-stage synchronizer, so
+64 ns covers every symbol decided on the old timing, and the new timing
+stores nothing before its 8 symbol periods of acquisition and its training
+count. The drain also releases a halted demapper, closes the loss window and
+forgets an RX FIFO seen full.
+
+Damage before detection. A reset of the far end alone leaves this end's
+receiver on the old symbol timing. Where its decisions are garbage, the
+first frame error comes within 33 stored symbols of the first symbol decided
+on the old timing, and ``frame_lost`` within the 96 stored symbols after that
+error, so at most 129 stored symbols are decided before detection. Only
+those read in frame are delivered, which the reference model measures (the
+Reference model chapter gives its figures). Where the codes are still
+decided correctly, the mark is read two stored symbols after the far end's
+training and sets ``far_restart``; only the beat that its first padded
+symbol completes is delivered before that. Where the codes are decided
+correctly but the mark is not (a symbol of the mark lost at a full FIFO, or
+decided wrongly) and the data decisions are wrong, the frame check cannot
+see it, and wrong beats flow with no status. A far end of release 1.0, which
+sends no mark, is detected only by the loss rule.
 
 Transmit
 --------
@@ -421,12 +552,15 @@ data are neither stored nor used to adapt. A receiver whose end alone was
 reset, while the far end goes on sending data, therefore stores nothing and
 shows that it waits; software then asks the far end for training with the
 far end's ``LANE_CTRL.tx_train``. When the far end's data resumes, the
-reset end joins its frames at an arbitrary symbol, so the beats that it
-delivers before the next frame start can be wrong (at most one frame, as
-after a lost symbol). The far end's own receiver keeps the symbol timing
-that it had before the reset and decides the reset end's symbols on the old
-boundaries, so it can deliver wrong beats until software restarts it with
-``LANE_CMD`` bit 0 while the reset end sends its training. The
+reset end's demapper, in search since its reset, delivers nothing before the
+far end's next frame start (release 1.0 joined the frames at an arbitrary
+symbol and could deliver up to a frame of wrong beats). The far end's own
+receiver keeps the symbol timing that it had before the reset and decides
+the reset end's symbols on the old boundaries. From release 1.1 its
+demapper reports ``far_restart`` at the reset end's restart mark, or
+``frame_lost`` where its decisions are garbage, and halts (Marker and
+framing, Frame check); software then restarts it with ``LANE_CMD`` bit 0
+while the reset end sends its training. The
 transmitter's count must cover
 acquisition (8 symbol periods and up to 35 samples, so the first symbol
 received starts up to 324 samples after acquisition begins), the pipeline (2
