@@ -52,6 +52,7 @@ include flow/lane.mk
 -include tests/sim.mk
 -include tests/scan.mk
 -include tests/power.mk
+-include eco/source.mk
 
 # constraints and taps before routing
 

@@ -1,0 +1,54 @@
+{
+  "top": "dmt_dsp",
+  "files": [
+    "build/eco/src/rtl/common/dmt_pkg.sv",
+    "build/eco/src/rtl/common/sync_2ff.sv",
+    "build/eco/src/rtl/common/sync_2ff_clr.sv",
+    "build/eco/src/rtl/common/reset_sync.sv",
+    "build/eco/src/rtl/common/clock_gate.sv",
+    "build/eco/src/rtl/common/clock_or3.sv",
+    "build/eco/src/rtl/common/clock_mux2.sv",
+    "build/eco/src/rtl/common/sram_64x64.sv",
+    "build/eco/src/rtl/lane/*.sv",
+    "build/eco/src/rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "pll_a", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "pll_b", "period_ns": 1.3333, "target_ns": 1.3333},
+    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "scan_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "fab_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "phy_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "dmt_dsp_tb",
+    "files": ["build/eco/src/tb/dmt_tb_pkg.sv", "build/eco/src/tb/dmt_loopback.sv", "build/eco/src/tb/dmt_dsp_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=reduced,burst +seed=2",
+      "+test=switch +seed=3",
+      "+test=registers,fab_reset +seed=4",
+      "+test=phy_reset +seed=5",
+      "+test=lane_reset,all_resets +seed=6",
+      "+test=lane_held,test_mode +seed=8",
+      "+test=equalizer +seed=12",
+      "+test=lost_symbol +seed=13",
+      "+test=padding +seed=14",
+      "+test=phy_rate +seed=15",
+      "+test=one_sided_reset +seed=16"
+    ]
+  },
+  "spec": ["doc/specification.rst", "doc/interface.rst"],
+  "model": "model/dmt_model.py",
+  "macros": ["fakeregfile_64x64", "dmt_lane"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": null},
+  "goal": {"figure": "bench_lane_bits_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["doc/specification.rst", "doc/interface.rst"]}
+}
