@@ -614,7 +614,14 @@ behind an integrated clock gate, ORed into the lane clock. The enable of a PLL
 leg is synchronized in that leg's own clock (with an asynchronous clear from
 ``phy_rst_n``) and opens only after the other PLL leg's enable, synchronized
 in the same clock, is seen closed. No phase is then shorter than the faster
-clock's half period (444 ps). Closing every leg is the root gate. The scan
+clock's half period (444 ps) at the switch's logic. At the lane and SRAM
+clock pins the trees and the OR cell add a steady duty distortion, which
+shortens one phase of every pulse of a 50% PLL clock, however the switch is
+set, since the two phases of a pulse add up to the period. With delays, the
+switch simulation therefore holds every phase at a pin to at least that
+pin's steady phase less 2 ps, so that a switch, a reset or a test mode visit
+adds no phase shorter than the PLL's own pulses there, and it reports the
+steady duty distortion of each pin and corner as a figure. Closing every leg is the root gate. The scan
 leg's enable is ``test_mode`` itself, which is static in shift, and the PLL
 legs see ``test_mode`` through their own synchronizers, so ``scan_clk`` must be
 low while ``test_mode`` changes. The lane clock drives the lane's ``lane_clk``

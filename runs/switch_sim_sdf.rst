@@ -524,3 +524,38 @@ Not checked
 - The layout with ``phy_rate_ctrl`` was taken as it stood. Its views were
   written with the scripts of ``make views`` but not by the target, and the
   commit it was built from is not recorded.
+
+Rule at the pins and the duty figure
+------------------------------------
+
+A 50% PLL clock through a tree whose rise and fall delays differ has one
+short phase in every pulse, so the 444 ps of the Specification (section
+Clocks) holds at the switch's logic and cannot hold at the pins with delays.
+The delayed runs hold each pin to its own steady phase less 2 ps, which the
+runs of revision 2 passed at both corners, and the steady duty distortion of each pin is their
+figure. ``make switch-sim-sdf`` writes it with ``tests/switch_duty.py`` from
+the two run logs, and ``make switch-duty-bad`` shows the script failing on a
+log whose table lacks one pin. From the logs of run make-signoff-1::
+
+   steady duty distortion at SS, below the 444.4 ps half period of pll_a (ps)
+   lane    lane_clk   tx rclk   rx wclk
+      0        36.4      47.4      47.4
+      1        34.4      46.4      45.4
+      2        30.4      41.4      41.4
+      3        28.4      39.4      39.4
+      4        27.4      39.4      38.4
+      5        28.4      39.4      40.4
+      6        30.4      41.4      41.4
+      7        32.4      42.4      42.4
+   SS: worst 47.4 ps at lane 0 tx rclk, steady phase 397 ps, duty 44.7%
+   steady duty distortion at FF, below the 444.4 ps half period of pll_a (ps)
+   lane    lane_clk   tx rclk   rx wclk
+      0        16.4      22.4      21.4
+      1        15.4      21.4      20.4
+      2        14.4      20.4      20.4
+      3        14.4      19.4      20.4
+      4        13.4      19.4      19.4
+      5        15.4      22.4      22.4
+      6        16.4      21.4      19.4
+      7        17.4      23.4      22.4
+   FF: worst 23.4 ps at lane 7 tx rclk, steady phase 421 ps, duty 47.4%

@@ -355,9 +355,23 @@ $(call timing_violations,$(3)/checks.txt) | awk '{ if ($$1 < 40000) early++; els
 endef
 
 # one target a corner, so that make -j 2 runs both corners side by side
+# The delayed runs hold every phase at a pin to that pin's steady phase less
+# 2 ps (Specification, Clocks), and the steady duty distortion of each pin is
+# their figure.
+SWITCH_DUTY = python3 tests/switch_duty.py
+
 switch-sim-sdf: $(foreach corner,$(SWITCH_SDF_CORNERS),switch-sim-sdf-$(corner))
 	@for corner in $(SWITCH_SDF_CORNERS); do grep -H -x 'SWITCH PASS' $(SWITCH_SDF_DIR)/design/$$corner/run.log; done
+	@$(SWITCH_DUTY) $(foreach corner,$(SWITCH_SDF_CORNERS),$(corner)=$(SWITCH_SDF_DIR)/design/$(corner)/run.log) \
+	  > $(SWITCH_SDF_DIR)/duty_distortion.txt; status=$$?; cat $(SWITCH_SDF_DIR)/duty_distortion.txt; exit $$status
 	@echo "SWITCH PASS"
+
+# the figure must fail a run log whose table lacks a pin
+CI_CHECKS += switch-duty-bad
+switch-duty-bad:
+	@$(SWITCH_DUTY) SS=tests/cases/duty_bad/run.log; status=$$?; \
+	  test $$status -eq 1 || { echo "the duty figure ended with $$status on its bad input, not 1"; exit 1; }; \
+	  echo "duty distortion on its bad input: fails, as expected"
 
 switch-sim-sdf-%: $(SWITCH_SDF_DIR)/design/files.f $(SWITCH_SDF_DIR)/%/lane_wires $(SWITCH_SDF_LANE)_%.sdf
 	$(need_simulate_annotated)
