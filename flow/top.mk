@@ -188,9 +188,11 @@ top-route-picture: $(TOP_DIR)/final.def
 	  || { tail -n 20 $(TOP_DIR)/logs/route_picture.log; exit 1; }
 
 # one whole sign-off run of the top, after the lane's, whose report its
-# levels check reads; a parallel make runs no two whole runs at once
+# levels check reads; a parallel make runs no two whole runs at once.
+# As for the lane, the run compares its figures with runs/signoff.csv, and
+# SIGNOFF_ARGS=--record renews its row.
 top-signoff: $(TOP_DIR)/final.def $(TOP_DIR)/dmt_dsp.gds $(SYNTH_DIR)/dmt_dsp.v | lane-signoff
-	nice $(SIGNOFF) run -j $(SIGNOFF_RUN_JOBS) --record signoff/dmt_dsp.toml --out $(BUILD_DIR)/signoff/top > $(TOP_DIR)/logs/signoff.log 2>&1; \
+	nice $(SIGNOFF) run -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) signoff/dmt_dsp.toml --out $(BUILD_DIR)/signoff/top > $(TOP_DIR)/logs/signoff.log 2>&1; \
 	  status=$$?; tail -n 40 $(TOP_DIR)/logs/signoff.log; exit $$status
 
 top-views: $(TOP_LANE_LEF) $(TOP_LANE_LIB)
