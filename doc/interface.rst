@@ -339,9 +339,11 @@ are in its gearbox or in the beat waiting in its head register, so the words
 of one symbol are written 4 or 5 cycles apart. With all slots at 6 bits, 9 beats make
 exactly 8 symbols. Each symbol's code (Specification, Marker and framing)
 goes with its words. After reset the mapper first sends the restart mark,
-two padded symbols whose data bits are 0 and which take no host bits. The
-symbol after them and every symbol 32 symbols after the last frame start,
-or after a padded symbol, is a frame start, and the others are data.
+five symbols with the codes padded, data, data, padded, data, whose data
+bits are all 1 and which take no host bits (Specification, Marker and
+framing). The symbol after them and every symbol 32 symbols after the last
+frame start, or after a padded symbol, is a frame start, and the others
+are data.
 
 When the gearbox holds ``h`` bits with ``0 < h < B``, no beat waits in the
 mapper's beat buffer or head register and no beat is pushed, the mapper
@@ -574,9 +576,10 @@ Where events meet, the outcome is as follows.
    * - ``LANE_CMD`` bits 0 and 2 in one write
      - both act; the drain does not clear the counts by itself
    * - a restart mark while the RX FIFO is full
-     - both padded symbols stored: ``far_restart`` as usual, not an overflow;
-       one of them dropped: no mark, and the symbol after the stored one is
-       read as usual (a frame start, or a frame error counted as an overflow)
+     - no mark: a symbol read while the RX FIFO holds 14 or more symbols
+       is not taken as part of a mark, and the mark's symbols are read as
+       ordinary ones (its first data symbol in frame is a frame error,
+       counted as an overflow)
    * - a lane reset while out of frame or halted
      - the demapper is reset: search, status and counts cleared
    * - a rate switch while out of frame, in search or halted

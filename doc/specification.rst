@@ -109,9 +109,9 @@ Every symbol carries one of four codes on bin 14, as the phase step of bin
      - data symbol that ends a transfer, filled with padding
 
 A frame is a run of data symbols that starts with a frame start. The
-transmitting mapper sends a restart mark after reset (two padded symbols
-that carry no host bits, see Frame check below), so its first data symbol
-is a frame start, and then marks every symbol that follows 32 symbols after
+transmitting mapper sends a restart mark after reset (five symbols that
+carry no host bits, see Frame check below), so its first data symbol is a
+frame start, and then marks every symbol that follows 32 symbols after
 the last frame start or follows a padded symbol. A mapper of release 1.0
 sends no mark and marks its first symbol after reset as a frame start. Every slot carries an even number of bits, so 32
 symbols of ``B`` bits hold exactly ``B/2`` beats, and every frame starts on a
@@ -192,8 +192,8 @@ writes.
      - none
    * - data at position 32, or data right after a padded symbol
      - frame error; out of frame
-   * - padded right after a padded symbol
-     - restart mark; ``far_restart`` is set and the demapper halts
+   * - the fifth symbol of a restart mark
+     - ``far_restart`` is set and the demapper halts
 
 Code 2 is never stored and counts as data. Out of frame and in search, 33
 stored symbols in a row without a frame start are a frame error, after which
@@ -225,18 +225,42 @@ after a loss finds a frame error every 33 stored symbols, so three of them
 lie within 67 stored symbols, and the window of 96 catches them with room for
 the position of the first.
 
-Restart mark. A mapper just out of reset sends two padded symbols before
-its first frame start. Their data bits are 0 and carry no host bits, and the
-frame start after them opens the first frame on a beat boundary. Ordinary
-framing never puts a padded symbol right after a padded one, and no single
-lost symbol makes that pair. One noisy bin-14 value can make it only next to
-a gap of training (a data symbol and a training symbol decided as two padded
-symbols), which the loss rule does not cover either. A demapper in search
-takes the mark as the start of the far end, since its own timing was then
-acquired after its reset or receive restart. A release 1.0 demapper takes the
-mark as two padded symbols: it may deliver the beat that it holds open,
-completed with zero bits, and at 64 bits a symbol or more one beat of zero
-bits. A far end of release 1.0 sends no mark.
+Restart mark. A mapper just out of reset sends five symbols with the
+codes padded, data, data, padded, data before its first data symbol. Every
+data bit of them is 1 and none is a host bit. (With every bit 0 each slot
+sits on the outermost level, and the far end's equalizer, which adapts on
+data decisions, overshoots on them: the reference model and the bench both
+lost beats after such a mark on a channel that inverts and tilts the band.)
+After the mark the mapper is in the state that follows a padded symbol, so
+its first data symbol is a frame start, or a padded symbol where the first
+transfer is flushed before it fills a symbol, and the first frame opens on a
+beat boundary.
+
+The demapper reads the mark in five stored symbols with those codes in a
+row, none of them read while its RX FIFO holds 14 or more symbols, since
+lost symbols could make one. Out of frame and in frame (where the mark's
+first data symbol is a frame error) the mark sets ``far_restart``. In
+search it sets nothing, since the demapper's timing was then acquired after
+its reset or receive restart: the demapper takes the mark as the far end's
+start, and the symbol after it opens a frame, whether it is a frame start
+or a padded symbol.
+
+Ordinary framing never puts a data symbol right after a padded one, and
+around any frame boundary, with or without gaps of training, neither one
+lost symbol nor one noisy bin-14 value makes the mark. A noisy bin-14
+value turns the codes of its own symbol and the next by opposite angles, so
+it changes two adjacent codes whose sum it keeps, or moves by one. Shorter
+sequences do not have that margin: two padded symbols in a row are ordinary
+(a flush of more than 64 bits sends them), and every pair of codes lies
+within one noisy value of an ordinary pair. The margin was found by trying
+every code sequence of five against every ordinary stored sequence of up to
+11 symbols, with one lost symbol, and with one noisy value next to up to
+three training symbols.
+
+A release 1.0 demapper takes the mark as ordinary symbols. At 64 bits a
+symbol or more it delivers up to five beats of one bits, the first of which
+may complete the beat that it held open. A far end of release 1.0 sends no
+mark.
 
 Receive restart. ``LANE_CMD`` bit 0 restarts the lane's receiver, and the
 symbols already in the RX FIFO, or stored before the restart reaches the
@@ -252,19 +276,24 @@ count. The drain also releases a halted demapper, closes the loss window and
 forgets an RX FIFO seen full.
 
 Damage before detection. A reset of the far end alone leaves this end's
-receiver on the old symbol timing. Where its decisions are garbage, the
-first frame error comes within 33 stored symbols of the first symbol decided
-on the old timing, and ``frame_lost`` within the 96 stored symbols after that
-error, so at most 129 stored symbols are decided before detection. Only
-those read in frame are delivered, which the reference model measures (the
-Reference model chapter gives its figures). Where the codes are still
-decided correctly, the mark is read two stored symbols after the far end's
-training and sets ``far_restart``; only the beat that its first padded
-symbol completes is delivered before that. Where the codes are decided
-correctly but the mark is not (a symbol of the mark lost at a full FIFO, or
-decided wrongly) and the data decisions are wrong, the frame check cannot
-see it, and wrong beats flow with no status. A far end of release 1.0, which
-sends no mark, is detected only by the loss rule.
+receiver on the old symbol timing. While the far end is in reset its DAC
+sends zero samples, which are decided as data symbols and, in frame, are
+delivered until a frame start is due. Its training follows, and on the old
+timing it can be decided as a cadence that the frame check accepts (on a
+channel of the model that turns the band by 90 degrees it gave alternating
+frame starts and padded symbols, each pair delivering two beats). Where the
+decisions after that are garbage, ``frame_lost`` comes within the 96 stored
+symbols after the first frame error, so detection comes within
+``tx_train + 129`` stored symbols of the first symbol decided on the old
+timing. Where the codes are still decided correctly, the mark is read five
+stored symbols after the far end's training and sets ``far_restart``. Only
+beats read in frame are delivered before detection, and none after it. The
+Reference model chapter gives the figures of every channel and phase of the
+model. Where the codes are decided correctly but the mark is not (a symbol
+of it lost at a full FIFO, or decided wrongly) and the data decisions are
+wrong, the frame check cannot see it, and wrong beats flow with no status.
+A far end of release 1.0, which sends no mark, is detected only by the loss
+rule.
 
 Transmit
 --------
