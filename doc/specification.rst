@@ -192,8 +192,6 @@ writes.
      - none
    * - data at position 32, or data right after a padded symbol
      - frame error; out of frame
-   * - the fifth symbol of a restart mark
-     - ``far_restart`` is set and the demapper halts
 
 Code 2 is never stored and counts as data. Out of frame and in search, 33
 stored symbols in a row without a frame start are a frame error, after which
@@ -259,8 +257,11 @@ three training symbols.
 
 A release 1.0 demapper takes the mark as ordinary symbols. At 64 bits a
 symbol or more it delivers up to five beats of one bits, the first of which
-may complete the beat that it held open. A far end of release 1.0 sends no
-mark.
+may complete the beat that it held open, and the mark's last data symbol
+leaves ``B - 64`` one bits open. Where the far end's first transfer is then
+flushed by a padded symbol before a frame start, its first host beat begins
+with those bits and loses its last ``B - 64`` bits. A far end of release 1.0
+sends no mark.
 
 Receive restart. ``LANE_CMD`` bit 0 restarts the lane's receiver, and the
 symbols already in the RX FIFO, or stored before the restart reaches the
@@ -292,8 +293,9 @@ Reference model chapter gives the figures of every channel and phase of the
 model. Where the codes are decided correctly but the mark is not (a symbol
 of it lost at a full FIFO, or decided wrongly) and the data decisions are
 wrong, the frame check cannot see it, and wrong beats flow with no status.
-A far end of release 1.0, which sends no mark, is detected only by the loss
-rule.
+A far end of release 1.0 sends no mark. Its reset is detected by the loss
+rule, or where the decisions of its reset output happen to form the mark,
+by ``far_restart``.
 
 Transmit
 --------
