@@ -216,9 +216,10 @@ def symbol_points(field, widths):
     return points
 
 
-def map_transfers(transfers, bitload):
+def map_transfers(transfers, bitload, restart_mark=False):
     # transfers are (beats, pause), the pause in idle cycles of the mapper
-    # after the transfer's last beat, None for a pause without end
+    # after the transfer's last beat, None for a pause without end; release
+    # 1.0 sends no restart mark
     widths = slot_bits(bitload)
     total = sum(widths)
     if total == 0:
@@ -247,6 +248,11 @@ def map_transfers(transfers, bitload):
         codes.append(code)
         words.extend(pack_words(points, code))
 
+    # restart mark, two padded symbols of zero bits that take no host bits
+    if restart_mark:
+        for _ in range(2):
+            send([0] * total, True)
+
     for beats, pause in transfers:
         for beat in beats:
             held.extend((beat >> position) & 1 for position in range(BEAT_BITS))
@@ -265,13 +271,28 @@ def map_transfers(transfers, bitload):
     return words, symbols, codes, len(held)
 
 
-def mapper(beats, bitload, pause=0):
-    words, symbols, codes, left = map_transfers([(beats, pause)], bitload)
+def mapper(beats, bitload, pause=0, restart_mark=False):
+    words, symbols, codes, left = map_transfers([(beats, pause)], bitload, restart_mark)
     return words, symbols, left
 
 
+def symbol_field(words, widths):
+    # host bits of one stored symbol, slot 0 first
+    points = unpack_words(words)
+    bits = []
+    for slot, width in enumerate(widths):
+        if width == 0:
+            continue
+        half = width // 2
+        for part in points[slot]:
+            value = part_code(part, width)
+            bits.extend((value >> place) & 1 for place in range(half))
+    return bits
+
+
 def demapper(words, bitload):
-    # starts[n] is the count of beats delivered before symbol n
+    # release 1.0, without the frame check; starts[n] is the count of beats
+    # delivered before symbol n
     widths = slot_bits(bitload)
     beats = []
     starts = []
@@ -279,15 +300,7 @@ def demapper(words, bitload):
     for first in range(0, len(words) - 3, 4):
         starts.append(len(beats))
         code = word_code(words[first])
-        points = unpack_words(words[first:first + 4])
-        bits = []
-        for slot, width in enumerate(widths):
-            if width == 0:
-                continue
-            half = width // 2
-            for part in points[slot]:
-                value = part_code(part, width)
-                bits.extend((value >> place) & 1 for place in range(half))
+        bits = symbol_field(words[first:first + 4], widths)
         if code == FRAME_START:
             open_bits = []
         if code == PADDED:
@@ -299,6 +312,159 @@ def demapper(words, bitload):
         if code == PADDED:
             open_bits = []
     return beats, starts
+
+
+# frame check of release 1.1
+
+SEARCH = "search"
+IN_FRAME = "in frame"
+OUT_OF_FRAME = "out of frame"
+HALTED = "halted"
+MISSING_START = 33
+LOSS_WINDOW = 96
+LOSS_ERRORS = 3
+COUNT_LIMIT = 0xFFFF
+
+
+class FrameDemapper:
+    # events are (symbol, kind, cause), symbols counted from reset
+
+    def __init__(self, bitload):
+        self.widths = slot_bits(bitload)
+        self.beats = []
+        self.starts = []
+        self.states = []
+        self.events = []
+        self.symbols = 0
+        self.frame_errors = 0
+        self.overflows = 0
+        self.frame_lost = False
+        self.far_restart = False
+        self.rx_overflow = False
+        self.state = SEARCH
+        self.position = 0
+        self.missing = 0
+        self.after_padded = False
+        self.seen_full = False
+        self.window_end = None
+        self.window_errors = 0
+        self.open_bits = []
+
+    def read(self, words, full=False):
+        # full: the FIFO was seen with 14 or more symbols by this read
+        index = self.symbols
+        self.symbols += 1
+        self.starts.append(len(self.beats))
+        if self.state != HALTED:
+            self.check(index, words, full)
+        self.states.append(self.state)
+
+    def check(self, index, words, full):
+        if full:
+            self.seen_full = True
+        code = word_code(words[0])
+        if code == TRAINING:
+            code = DATA
+        after_padded = self.after_padded
+        self.after_padded = code == PADDED
+        mark = code == PADDED and after_padded
+
+        if self.state == IN_FRAME:
+            self.position += 1
+            if mark:
+                self.halt(index, "far restart")
+            elif code == FRAME_START:
+                # an early frame start still opens a new frame
+                early = self.position < FRAME_SYMBOLS and not after_padded
+                self.open_bits = []
+                self.position = 0
+                if early:
+                    self.frame_error(index, "early frame start")
+            elif code == DATA and (self.position >= FRAME_SYMBOLS or after_padded):
+                self.open_bits = []
+                self.state = OUT_OF_FRAME
+                self.missing = 0
+                self.frame_error(index, "data where a frame start is due")
+        elif code == FRAME_START:
+            self.state = IN_FRAME
+            self.position = 0
+            self.open_bits = []
+        elif mark and self.state == OUT_OF_FRAME:
+            self.halt(index, "far restart")
+        else:
+            self.missing += 1
+            if self.missing == MISSING_START:
+                self.missing = 0
+                self.state = OUT_OF_FRAME
+                self.frame_error(index, "no frame start in %d symbols" % MISSING_START)
+
+        if self.state == IN_FRAME:
+            self.pack(words, code)
+
+    def pack(self, words, code):
+        bits = symbol_field(words, self.widths)
+        if code == PADDED:
+            bits = bits[:BEAT_BITS - len(self.open_bits)]
+        self.open_bits.extend(bits)
+        while len(self.open_bits) >= BEAT_BITS:
+            self.beats.append(sum(bit << place for place, bit in enumerate(self.open_bits[:BEAT_BITS])))
+            self.open_bits = self.open_bits[BEAT_BITS:]
+        if code == PADDED:
+            self.open_bits = []
+
+    def frame_error(self, index, cause):
+        if self.seen_full:
+            self.seen_full = False
+            self.overflows = min(self.overflows + 1, COUNT_LIMIT)
+            self.rx_overflow = True
+            self.events.append((index, "overflow", cause))
+            return
+        self.frame_errors = min(self.frame_errors + 1, COUNT_LIMIT)
+        self.events.append((index, "frame error", cause))
+        if self.window_end is None or index > self.window_end:
+            self.window_end = index + LOSS_WINDOW
+            self.window_errors = 0
+        self.window_errors += 1
+        if self.window_errors >= LOSS_ERRORS:
+            self.frame_lost = True
+            self.halt(index, "frame lost")
+
+    def halt(self, index, kind):
+        if kind == "far restart":
+            self.far_restart = True
+        self.state = HALTED
+        self.open_bits = []
+        self.events.append((index, kind, ""))
+
+    def drain(self):
+        # end of the drain after a receive restart, between two reads
+        self.state = SEARCH
+        self.position = 0
+        self.missing = 0
+        self.after_padded = False
+        self.seen_full = False
+        self.window_end = None
+        self.window_errors = 0
+        self.open_bits = []
+        self.events.append((self.symbols, "drain", ""))
+
+    def clear(self):
+        # LANE_CMD bit 2
+        self.frame_errors = 0
+        self.overflows = 0
+        self.frame_lost = False
+        self.far_restart = False
+        self.rx_overflow = False
+
+
+def frame_demapper(words, bitload, full=(), drains=()):
+    # full and drains hold symbol numbers; a drain ends just before its symbol
+    check = FrameDemapper(bitload)
+    for index, first in enumerate(range(0, len(words) - 3, 4)):
+        if index in drains:
+            check.drain()
+        check.read(words[first:first + 4], index in full)
+    return check
 
 
 # transmit
