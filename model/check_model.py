@@ -11,7 +11,7 @@ import dmt_model as model
 import gen_cases
 import loopback
 
-FAULTS = ("marker", "twiddle", "update", "gray", "restart", "padding")
+FAULTS = ("marker", "twiddle", "update", "gray", "restart", "padding", "window", "overflow", "mark", "errors")
 
 failures = []
 planted = []
@@ -243,6 +243,29 @@ def plant(fault):
         original = model.part_code
         model.part_code = lambda value, bits: (value // model.STEPS[bits] + (1 << (bits // 2)) - 1) // 2
         return lambda: setattr(model, "part_code", original)
+    if fault in ("window", "errors"):
+        # a loss window of 64 symbols, or frame_lost at the second frame error
+        name, value = ("LOSS_WINDOW", 64) if fault == "window" else ("LOSS_ERRORS", 2)
+        original = getattr(model, name)
+        setattr(model, name, value)
+        return lambda: setattr(model, name, original)
+    if fault == "overflow":
+        original = model.FrameDemapper.read
+        model.FrameDemapper.read = lambda self, words, full=False: original(self, words, False)
+        return lambda: setattr(model.FrameDemapper, "read", original)
+    if fault == "mark":
+        # two padded symbols in a row read as padded, then data after a padded symbol
+        original = model.FrameDemapper.halt
+
+        def halt(self, index, kind):
+            if kind == "far restart":
+                self.state = model.OUT_OF_FRAME
+                self.missing = 0
+                self.open_bits = []
+                return
+            original(self, index, kind)
+        model.FrameDemapper.halt = halt
+        return lambda: setattr(model.FrameDemapper, "halt", original)
     if fault in ("restart", "padding"):
         # the demapper reads frame starts, or padded symbols, as data
         original = model.demapper
@@ -400,6 +423,131 @@ def check_framing(fault=None, parts=("lost", "bin14", "transfers")):
         undo()
 
 
+# frame check rules on code sequences: F frame start, D data, P padded, T training
+
+def code_words(text, points=None):
+    letters = {"D": model.DATA, "F": model.FRAME_START, "T": model.TRAINING, "P": model.PADDED}
+    zero = [(0, 0)] * model.SLOTS
+    words = []
+    for index, letter in enumerate(text.replace(" ", "")):
+        words.extend(model.pack_words(points[index] if points else zero, letters[letter]))
+    return words
+
+
+def cadence(length, errors):
+    # frames of 32 from symbol 0, with an early frame start at each error
+    codes = []
+    last = 0
+    for index in range(length):
+        if index == 0 or index in errors or index == last + model.FRAME_SYMBOLS:
+            codes.append("F")
+            last = index
+        else:
+            codes.append("D")
+    return "".join(codes)
+
+
+def frame_events(result, kinds=("frame error", "overflow", "frame lost", "far restart")):
+    return [(index, kind) for index, kind, _ in result.events if kind in kinds]
+
+
+FRAME_RULES = [
+    # name, codes, symbols read with the FIFO seen full, drains, events, final state
+    ("frames of 32 symbols", "F" + "D" * 31 + "F" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
+    ("frame start taken in search", "D" * 32 + "F", (), (), [], model.IN_FRAME),
+    ("33 symbols without a frame start in search", "D" * 33, (), (), [(32, "frame error")],
+     model.OUT_OF_FRAME),
+    ("early frame start opens a new frame", "F" + "D" * 9 + "F" + "D" * 31 + "F", (), (), [(10, "frame error")],
+     model.IN_FRAME),
+    ("data where a frame start is due", "F" + "D" * 32, (), (), [(32, "frame error")], model.OUT_OF_FRAME),
+    ("training code counts as data", "F" + "D" * 31 + "T", (), (), [(32, "frame error")], model.OUT_OF_FRAME),
+    ("padded where a frame start is due, then a frame start", "F" + "D" * 31 + "PF" + "D" * 31 + "F", (), (), [],
+     model.IN_FRAME),
+    ("frame start early after a padded symbol", "F" + "D" * 4 + "PF" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
+    ("data after a padded symbol", "F" + "D" * 4 + "PD", (), (), [(6, "frame error")], model.OUT_OF_FRAME),
+    ("33 symbols without a frame start out of frame", "F" + "D" * 32 + "D" * 33 + "F", (), (),
+     [(32, "frame error"), (65, "frame error")], model.IN_FRAME),
+    ("restart mark in frame", "F" + "D" * 4 + "PPF" + "D" * 3, (), (), [(6, "far restart")], model.HALTED),
+    ("restart mark out of frame", "F" + "D" * 32 + "PPF", (), (), [(32, "frame error"), (34, "far restart")],
+     model.HALTED),
+    ("restart mark in search", "PPF" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
+    ("third frame error at the end of the window", cadence(150, (40, 100, 136)), (), (),
+     [(40, "frame error"), (100, "frame error"), (136, "frame error"), (136, "frame lost")], model.HALTED),
+    ("third frame error after the window", cadence(150, (40, 100, 137)), (), (),
+     [(40, "frame error"), (100, "frame error"), (137, "frame error")], model.IN_FRAME),
+    ("frame errors every 33 symbols out of frame", "D" * 120, (), (),
+     [(32, "frame error"), (65, "frame error"), (98, "frame error"), (98, "frame lost")], model.HALTED),
+    ("an overflow is kept out of the loss rule", cadence(150, (40, 100, 136)), (90,), (),
+     [(40, "frame error"), (100, "overflow"), (136, "frame error")], model.IN_FRAME),
+    ("a full FIFO is forgotten at its overflow", cadence(150, (40, 100, 136)), (30,), (),
+     [(40, "overflow"), (100, "frame error"), (136, "frame error")], model.IN_FRAME),
+    ("drain releases a halt and closes the window", "F" + "D" * 4 + "PP" + "D" * 3 + "F" + "D" * 32 + "F", (), (10,),
+     [(6, "far restart"), (42, "frame error")], model.IN_FRAME),
+    ("drain forgets a full FIFO", "F" + "D" * 5 + "D" * 33, (2,), (3,), [(35, "frame error")], model.OUT_OF_FRAME),
+    ("a halt takes no frame start", "F" + "D" * 32 + "D" * 33 + "D" * 33 + "F" + "D" * 9, (), (),
+     [(32, "frame error"), (65, "frame error"), (98, "frame error"), (98, "frame lost")], model.HALTED),
+]
+
+
+def check_frame_rules():
+    wrong = []
+    for name, codes, full, drains, events, state in FRAME_RULES:
+        result = model.frame_demapper(code_words(codes), 0xFFFFFF, full, drains)
+        if frame_events(result) != events or result.state != state:
+            wrong.append("%s (%s, %s)" % (name, frame_events(result), result.state))
+    check("frame check rules on code sequences", not wrong, "%d sequences%s" % (
+        len(FRAME_RULES), ", wrong: " + "; ".join(wrong) if wrong else ""))
+
+    # status bits and counts
+    result = model.frame_demapper(code_words(cadence(150, (40, 100, 136))), 0xFFFFFF, (90,))
+    flags = (result.frame_errors, result.overflows, result.rx_overflow, result.frame_lost, result.far_restart)
+    result.clear()
+    cleared = (result.frame_errors, result.overflows, result.rx_overflow, result.state)
+    check("status bits and counts, and their clear", flags == (2, 1, True, False, False)
+          and cleared == (0, 0, False, model.IN_FRAME), "%s, then %s" % (flags, cleared))
+
+    # an overflow every 33 symbols with the FIFO always full, until the count stops
+    symbols = model.MISSING_START * (model.COUNT_LIMIT + 3)
+    check_words = model.pack_words([(0, 0)] * model.SLOTS, model.DATA)
+    demapper = model.FrameDemapper(0xFFFFFF)
+    for _ in range(symbols):
+        demapper.read(check_words, True)
+    check("overflow count stops at 0xFFFF", demapper.overflows == model.COUNT_LIMIT and demapper.frame_errors == 0
+          and demapper.state == model.OUT_OF_FRAME, "%d overflows in %d symbols" % (demapper.overflows, symbols))
+
+
+def check_frame_beats():
+    generator = random.Random(13)
+    for bitload in (gen_cases.bitload_of([3] * 11 + [2]), 0xFFFFFF, gen_cases.bitload_of(gen_cases.MIXED_CODES)):
+        bits = model.symbol_bits(bitload)
+        beats = [generator.getrandbits(64) for _ in range(3 * bits // 2 + 5)]
+        words, _, codes, _ = model.map_transfers([(beats, 200), (beats[:7], None)], bitload, True)
+        sent = beats + beats[:7]
+        marked = codes[:3] == [model.PADDED, model.PADDED, model.FRAME_START] and all(
+            model.unpack_words(words[4 * n:4 * n + 4]) == model.symbol_points([0] * bits, model.slot_bits(bitload))
+            for n in range(2))
+        result = model.frame_demapper(words, bitload)
+        older = model.demapper(words, bitload)[0]
+        zero = 2 if bits >= model.BEAT_BITS else 0
+        check("restart mark and frames at %d bits a symbol" % bits,
+              marked and result.beats == sent and not result.events and older == [0] * zero + sent,
+              "%d symbols, %d padded, %d of %d beats, a release 1.0 demapper adds %d zero beats"
+              % (len(codes), codes.count(model.PADDED), len(result.beats), len(sent), len(older) - len(sent)))
+
+    # beats only in frame; in frame every exit but a drain falls on a beat boundary
+    generator = random.Random(14)
+    points = [[(16 * (2 * generator.randint(0, 7) - 7), 16 * (2 * generator.randint(0, 7) - 7))
+               for _ in range(model.SLOTS)] for _ in range(80)]
+    codes = "F" + "D" * 31 + "D" * 6 + "F" + "D" * 9 + "D" * 3 + "F" + "D" * 9 + "PP" + "F" + "D" * 5
+    words = code_words(codes, points)
+    result = model.frame_demapper(words, 0xFFFFFF, drains=(48,))
+    older = [beat for first, last in ((0, 32), (38, 48), (51, 62))
+             for beat in model.demapper(words[4 * first:4 * last], 0xFFFFFF)[0]]
+    check("beats only in frame, the open beat dropped at a drain",
+          result.beats == older and result.state == model.HALTED,
+          "%d beats delivered, %s" % (len(result.beats), frame_events(result)))
+
+
 def check_faults(symbols):
     for fault in FAULTS[:4]:
         undo = plant(fault)
@@ -409,11 +557,19 @@ def check_faults(symbols):
             undo()
         check("planted fault %s is caught" % fault, result["bit_errors"] > 0,
               "%d bits wrong" % result["bit_errors"])
-    for fault, part in (("restart", "lost"), ("padding", "transfers")):
+    for fault, part in (("restart", "lost"), ("padding", "transfers"), ("window", "rules"), ("overflow", "rules"),
+                        ("mark", "rules")):
         before = len(failures)
         planted.append(fault)
         try:
-            check_framing(fault, (part,))
+            if part == "rules":
+                undo = plant(fault)
+                try:
+                    check_frame_rules()
+                finally:
+                    undo()
+            else:
+                check_framing(fault, (part,))
         finally:
             planted.clear()
         caught = len(failures) - before
@@ -430,6 +586,12 @@ def main():
     if args.plant:
         check_links(args.symbols, args.plant)
         check_framing(args.plant)
+        undo = plant(args.plant)
+        try:
+            check_frame_rules()
+            check_frame_beats()
+        finally:
+            undo()
     else:
         check_transforms()
         check_mapper()
@@ -438,6 +600,8 @@ def main():
         check_vectors()
         check_links(args.symbols)
         check_framing()
+        check_frame_rules()
+        check_frame_beats()
         check_faults(60)
 
     if failures:
