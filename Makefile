@@ -53,6 +53,7 @@ include flow/lane.mk
 -include tests/scan.mk
 -include tests/power.mk
 -include eco/source.mk
+-include eco/model.mk
 
 # constraints and taps before routing
 
