@@ -169,6 +169,46 @@ def report_a(results):
     return misses
 
 
+def run_transfers():
+    # the mapper's words go straight to the frame check, as the lane stores
+    # them on a clean link (the self-check's transfer checks)
+    results = []
+    for bits, bitload in LOADS + ((36, gen_cases.bitload_of(gen_cases.MIXED_CODES)),):
+        generator = random.Random(12)
+        for count in range(1, 13):
+            transfers = [([generator.getrandbits(64) for _ in range(count)], pause)
+                         for pause in check_model.TRANSFER_PAUSES]
+            sent = [beat for part, _ in transfers for beat in part]
+            words, _, codes, _ = model.map_transfers(transfers, bitload, True)
+            result = model.frame_demapper(words, bitload)
+            results.append({"bits": bits, "count": count, "codes": codes, "result": result,
+                            "passed": result.beats == sent and not result.events, "sent": len(sent)})
+    return results
+
+
+def report_transfers(results):
+    print()
+    print("transfers: seven transfers of n beats for n from 1 to 12 with pauses %s, after the restart mark"
+          % " ".join("end" if pause is None else str(pause) for pause in check_model.TRANSFER_PAUSES))
+    print("%-5s %8s %7s %16s %7s" % ("bits", "streams", "padded", "padded after one", "failed"))
+    misses = []
+    for bits in sorted({result["bits"] for result in results}):
+        cases = [result for result in results if result["bits"] == bits]
+        pairs = sum(sum(1 for index in range(3, len(case["codes"])) if case["codes"][index] == model.PADDED
+                        and case["codes"][index - 1] == model.PADDED) for case in cases)
+        print("%-5d %8d %7d %16d %7d" % (bits, len(cases), sum(case["codes"].count(model.PADDED) - 2 for case in cases),
+                                         pairs, sum(not case["passed"] for case in cases)))
+        for case in cases:
+            if not case["passed"]:
+                result = case["result"]
+                index = result.events[0][0] if result.events else len(case["codes"])
+                misses.append("%d bits, transfers of %d beats: %s at symbol %d (codes %s), %d of %d beats"
+                              % (bits, case["count"], " ".join(kind for _, kind, _ in result.events) or "no status",
+                                 index, "".join("DFTP"[code] for code in case["codes"][max(0, index - 3):index + 1]),
+                                 len(result.beats), case["sent"]))
+    return misses
+
+
 def run_b_case(task):
     name, noise, tx_train, rx_train, phase, mark = task
     settings = loopback.CHANNELS[name]
@@ -277,13 +317,13 @@ PLANTS = {"errors": "frame_lost", "mark": "not detected"}
 
 def main():
     parser = argparse.ArgumentParser(description="frame check runs A and B of the reference model")
-    parser.add_argument("--run", choices=("A", "B"), action="append", help="run only A or B")
+    parser.add_argument("--run", choices=("A", "B", "transfers"), action="append", help="run only these")
     parser.add_argument("--plant", choices=sorted(PLANTS), help="run with this fault in the frame check, which "
                         "must then show the misses that it causes")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--phases", type=int, default=model.SYMBOL_SAMPLES, help="phases 0 to N-1 in run B")
     args = parser.parse_args()
-    runs = args.run or ["A", "B"]
+    runs = args.run or ["A", "B", "transfers"]
     # forked workers would print the parent's buffered lines again
     sys.stdout.reconfigure(line_buffering=True)
     undo = check_model.plant(args.plant) if args.plant else (lambda: None)
@@ -303,6 +343,8 @@ def main():
                      for phase in range(args.phases)]
             misses += report_b(pool.map(run_b_case, tasks, chunksize=1))
             print("run B took %.0f s" % (time.time() - middle))
+    if "transfers" in runs:
+        misses += report_transfers(run_transfers())
     undo()
     print()
     for miss in misses:
@@ -314,7 +356,7 @@ def main():
     if misses:
         print("%d miss%s" % (len(misses), "" if len(misses) == 1 else "es"))
         sys.exit(1)
-    print("runs %s passed" % " and ".join(runs))
+    print("runs %s passed" % ", ".join(runs))
 
 
 if __name__ == "__main__":
