@@ -23,7 +23,8 @@ Units
      - top, transmit
      - FIFO words with their codes, 4 a symbol, the points and code of each
        symbol and the bits left, for transfers of beats each followed by a
-       pause, padded symbols included
+       pause, padded symbols included, and with ``restart_mark`` the restart
+       mark of release 1.1 first
    * - ``mapper``
      - top, transmit
      - the same for one transfer
@@ -77,8 +78,14 @@ Units
      - RX FIFO words of a data symbol with its code
    * - ``demapper``
      - top, receive
-     - 64-bit beats, restarted at each frame start and ended by each padded
-       symbol, and the count of beats delivered before each symbol
+     - release 1.0: 64-bit beats, restarted at each frame start and ended by
+       each padded symbol, and the count of beats delivered before each
+       symbol
+   * - ``FrameDemapper``, ``frame_demapper``
+     - top, receive
+     - release 1.1: the beats delivered, the frame state after each symbol,
+       the frame errors, overflows and halts with their symbols, the status
+       bits and both counts of ``FRAME_ERRORS``
 
 ``transmit_lane`` and ``receive_lane`` chain the units for a whole lane from
 reset. The receive loop reads the coefficients of symbol n before it writes
@@ -123,6 +130,27 @@ follows. The RTL must take the same reading for the vectors to match.
        before it calls for a frame start, and the frame start moves to the
        next symbol that is not padded. A frame start in its place would take
        the padding as data.
+   * - frame_demapper
+     - A frame error in search enters out of frame, as every frame error
+       does, so a restart mark after it sets ``far_restart``. A restart mark
+       in search changes nothing, and the count of 33 goes on through it.
+   * - frame_demapper
+     - The flag that the FIFO was seen with 14 or more symbols is given with
+       each stored symbol and takes effect before that symbol is checked, so
+       a frame error at the same symbol is already an overflow.
+   * - frame_demapper
+     - Stored symbols are counted as they are read. The window of a frame
+       error at symbol e holds symbols e+1 to e+96. A halted demapper reads
+       symbols but checks and counts none.
+   * - frame_demapper
+     - The drain is one event between two stored symbols, after which the
+       demapper is in search. The symbols that the drain drops are left out
+       of the input. The status bits and counts stay until ``clear``.
+   * - frame_demapper
+     - In frame, every symbol read since the frame start is packed, and 32
+       of them hold whole beats, so leaving the frame at a frame error, a
+       mark or a loss of frame finds no open beat. Only a drain drops open
+       bits.
    * - demapper
      - The code is read from the first word of a symbol. A padded symbol
        that cannot complete the open beat, which happens only after a fault,
@@ -171,6 +199,14 @@ Every command runs from the top of the repository on ``python3`` or
      - end-to-end figures, see below
    * - ``python3 model/trace.py --case qam64 --symbol 2``
      - every unit's output for one symbol, for comparison with an RTL unit
+   * - ``make model-frames THREADS=4``
+     - the frame check runs A and B and the transfers through the frame
+       check (``python3 model/frame_runs.py --jobs 4``), exit status 1 while
+       a miss stands
+   * - ``make model-frames-bad THREADS=4``
+     - the frame check runs with a planted fault (``errors``, the loss rule
+       at the second frame error, in run A, and ``mark``, no halt at a
+       restart mark, in run B), each of which must be caught
 
 The self-check compares each transform with ``numpy.fft`` at W of 24, 12, 10
 and 9 (the largest error is 5 steps, in fft16), runs the mappers both ways,
@@ -186,16 +222,22 @@ framing checks below. Four planted faults (inverted marker rule, which adds
 decoding) must each give bit errors, and two more must fail a framing check:
 ``restart`` (the demapper reads frame starts as data) fails the lost-symbol
 check and ``padding`` (the demapper reads padded symbols as data) fails the
-transfer checks. With ``--plant marker`` it exits 1 with 14101 of 14400 bits
-wrong on the first link. It takes about 9 seconds.
+transfer checks. It then checks the frame check rules on 21 code
+sequences, the status bits and their clear, the overflow count stopping at
+0xFFFF, the restart mark at 36, 70 and 72 bits a symbol, and that beats are
+delivered only in frame. The planted faults ``window`` (a window of 64
+symbols), ``overflow`` (the full FIFO ignored) and ``mark`` (no halt at a
+restart mark) must each fail the rules. With ``--plant marker`` it exits 1
+with 14101 of 14400 bits wrong on the first link.
 
-The self-check passes, in about 9 s.
+The self-check passes, in about 14 s.
 
 Framing
 -------
 
 The framing checks loop a lane to itself on the ``through`` channel at noise
-1.0 with 64-QAM on every slot. Without a fault the receiver stores every word
+1.0 with 64-QAM on every slot, and read the stored words with the release
+1.0 ``demapper``. Without a fault the receiver stores every word
 as sent, and five frames of data (160 symbols, 180 beats) arrive as sent. After
 a fault, the beats are as sent from the first beat of the longest run at the
 end of the received beats that matches the end of the sent beats, and a check
@@ -237,6 +279,400 @@ training pulled the coefficients 0.57 to 1.46 away from 1.0, and 5 to 11
 slots of every later symbol stayed wrong. The Specification's equalizer
 section has since limited a trained receiver to updates on data decisions,
 and all 28 cases pass.
+
+Frame check
+-----------
+
+``FrameDemapper`` models the demapper of release 1.1 (Specification, Marker
+and framing, Frame check). It reads stored symbols one at a time, each with
+the flag that the RX FIFO was seen with 14 or more symbols, and takes a
+drain and a clear of the status (``LANE_CMD`` bits 0 and 2) as events
+between two symbols. Beats are packed as by ``demapper`` in frame and not
+at all in the other states. ``frame_demapper`` runs it over a list of
+words. The mapper sends the restart mark only when ``map_transfers`` is
+given ``restart_mark``, so the release 1.0 streams, the vectors and the
+framing checks above are unchanged.
+
+``make model-frames`` runs three sets of cases on the model and lists every
+case that misses its rule. It takes 41 s on 4 jobs (161 s of processor
+time), too long for the self-check, so it is not part of CI. It ends with
+status 1 because of the misses below.
+
+Run A puts one fault on a lane looped to itself (plain channel, noise 1.0,
+five frames after the restart mark) at 72 bits a symbol and at 70 (slot 11
+at 16-QAM), at each of the last 3 symbols
+of frame 1, the 32 symbols of frame 2 and the first 3 of frame 3. A lost
+symbol is dropped from the stored words, once without and once with the
+FIFO seen full at the symbol after it. A noisy bin-14 value replaces bin 14
+of one symbol with a value that decides two codes of that symbol and the
+next through ``marker_code``. The values are bin 14 turned in 1 degree
+steps and 0, and each distinct pair of codes is one case. Where a code
+becomes training the whole receive chain runs again, because that symbol
+is neither stored nor adapted on. Otherwise only the two codes of the
+stored words change. Each case must set neither ``frame_lost`` nor
+``far_restart``, count at most 2 frame errors, and deliver every beat as
+sent up to the fault and from the second frame start after it.
+
+.. list-table:: Run A
+   :header-rows: 1
+
+   * - Bits a symbol
+     - Fault
+     - Cases
+     - Frame errors, most
+     - ``far_restart``
+     - Beats as sent from
+   * - 70
+     - lost symbol
+     - 38
+     - 1
+     - 0
+     - the first frame start after it
+   * - 70
+     - lost symbol, FIFO seen full
+     - 38
+     - 0 (1 overflow)
+     - 0
+     - the first frame start after it
+   * - 70
+     - noisy bin-14 value
+     - 256
+     - 2
+     - 4
+     - the first or second frame start after it, except the 4
+   * - 72
+     - lost symbol
+     - 38
+     - 1
+     - 0
+     - the first frame start after it
+   * - 72
+     - lost symbol, FIFO seen full
+     - 38
+     - 0 (1 overflow)
+     - 0
+     - the first frame start after it
+   * - 72
+     - noisy bin-14 value
+     - 228
+     - 2
+     - 4
+     - the first or second frame start after it, except the 4
+
+``frame_lost`` is never set. At most two frame errors follow one fault, as
+the Specification derives, and many faults reach exactly two, so the loss
+rule has one error of margin. The planted fault ``errors`` sets
+``frame_lost`` in 188 of the cases.
+
+The 8 ``far_restart`` cases are misses. A value that replaces bin 14 of a
+symbol turns the phase steps of that symbol and the next by opposite
+angles, so their sum is kept and the two codes add up to the sent pair's
+sum, or one more or less at a decision boundary. A data symbol next to a
+frame start sums to 1, and two padded symbols sum to 2 (mod 4), so one
+value can turn the last data symbol of a frame and the frame start after
+it, or the frame start and the data symbol after it, into a restart mark.
+The model's bin 14 carries a small fixed rotation (95-3j and -1+86j at
+phases 0 and 1), and each of the four frame boundary cases at both loadings
+lands on the padded side of both boundaries:
+
+.. list-table:: Restart marks made by one noisy bin-14 value
+   :header-rows: 1
+
+   * - Bits a symbol
+     - Symbol
+     - Value of bin 14
+     - Codes sent
+     - Codes decided
+   * - 70
+     - frame 1, symbol 31
+     - -70-66j
+     - 0, 1
+     - 3, 3
+   * - 70
+     - frame 2, symbol 0
+     - -62-58j
+     - 1, 0
+     - 3, 3
+   * - 70
+     - frame 2, symbol 31
+     - 63-63j
+     - 0, 1
+     - 3, 3
+   * - 70
+     - frame 3, symbol 0
+     - 64-62j
+     - 1, 0
+     - 3, 3
+   * - 72
+     - frame 1, symbol 31
+     - -69-65j
+     - 0, 1
+     - 3, 3
+   * - 72
+     - frame 2, symbol 0
+     - -62-59j
+     - 1, 0
+     - 3, 3
+   * - 72
+     - frame 2, symbol 31
+     - 65-64j
+     - 0, 1
+     - 3, 3
+   * - 72
+     - frame 3, symbol 0
+     - 63-61j
+     - 1, 0
+     - 3, 3
+
+The Specification (Marker and framing, Frame check) holds that one noisy
+bin-14 value makes the mark only next to a gap of training. By the same
+sum, it can do so at every frame start and at a data symbol before a
+padded one (sum 3). Only pairs that sum to 0, data after data and a frame
+start after a padded symbol, are safe.
+
+The transfers of the framing checks above, sent after the restart mark and
+read straight from the mapper's words, show a second way to the mark. At
+more than 64 bits a symbol the mapper puts a padded symbol right after a
+padded one in ordinary framing: a transfer that leaves more than 64 bits is
+flushed by two padded symbols (the 68 bits of 12 beats at 70 bits a symbol,
+Interface, Host streams), and a transfer of one beat after a padded symbol
+is flushed by one padded symbol. The frame check takes the pair for a
+restart mark and halts.
+
+.. list-table:: Transfers through the frame check
+   :header-rows: 1
+
+   * - Bits a symbol
+     - Streams
+     - Padded symbols
+     - Padded right after padded
+     - Streams halted
+   * - 36
+     - 12
+     - 55
+     - 0
+     - 0
+   * - 70
+     - 12
+     - 63
+     - 5
+     - 3 (transfers of 1, 6 and 12 beats)
+   * - 72
+     - 12
+     - 55
+     - 2
+     - 1 (transfers of 1 beat)
+
+Run B resets the far end alone on each channel of the model, with this
+end's receiver keeping its old timing. The far end's old stream (training,
+its own restart mark and three frames) is cut just after its frame start
+2, so the first symbol decided on stale timing is at position 1, where a
+run of data codes takes longest to reach a frame error. Zero samples
+follow for 8 symbol periods, then the far end's ``tx_train`` training
+symbols, its restart mark and five new frames, starting 0 to 35 samples
+after a boundary of the old timing. Each channel runs at the noise and
+training of its link check (``quadrature`` at noise 0.5 with ``tx_train``
+255 and ``rx_train`` 128) and without noise. Without noise, the zero
+samples decide as data symbols, and with noise as random codes. A far end
+of release 1.0 runs the same cases without either mark. Detection is
+counted in stored symbols from the first on stale timing to the one that
+sets the status, both included. A beat delivered after the first stale
+symbol is wrong when it is not the next beat sent.
+
+.. list-table:: Run B, far end of release 1.1, 36 phases a row
+   :header-rows: 1
+
+   * - Channel
+     - Noise
+     - ``frame_lost``
+     - ``far_restart``
+     - None
+     - Stored symbols to detection, most
+     - Wrong beats before detection, most
+   * - ``through``
+     - 1.0
+     - 0
+     - 36
+     - 0
+     - 6
+     - 4
+   * - ``through``
+     - 0
+     - 10
+     - 26
+     - 0
+     - 81
+     - 76
+   * - ``echo``
+     - 1.0
+     - 1
+     - 35
+     - 0
+     - 6
+     - 5
+   * - ``echo``
+     - 0
+     - 9
+     - 26
+     - 1
+     - 82
+     - 74
+   * - ``inverted``
+     - 1.0
+     - 1
+     - 35
+     - 0
+     - 6
+     - 5
+   * - ``inverted``
+     - 0
+     - 10
+     - 26
+     - 0
+     - 81
+     - 76
+   * - ``quadrature``
+     - 0.5
+     - 27
+     - 9
+     - 0
+     - 264
+     - 263
+   * - ``quadrature``
+     - 0
+     - 16
+     - 20
+     - 0
+     - 297
+     - 293
+
+.. list-table:: Run B, far end of release 1.0, 36 phases a row
+   :header-rows: 1
+
+   * - Channel
+     - Noise
+     - ``frame_lost``
+     - ``far_restart``
+     - None
+     - Stored symbols to detection, most
+     - Wrong beats before detection, most
+     - Wrong beats without detection, most
+   * - ``through``
+     - 1.0
+     - 0
+     - 36
+     - 0
+     - 6
+     - 5
+     -
+   * - ``through``
+     - 0
+     - 27
+     - 2
+     - 7
+     - 109
+     - 91
+     - 193
+   * - ``echo``
+     - 1.0
+     - 0
+     - 36
+     - 0
+     - 6
+     - 5
+     -
+   * - ``echo``
+     - 0
+     - 29
+     - 1
+     - 6
+     - 107
+     - 119
+     - 190
+   * - ``inverted``
+     - 1.0
+     - 17
+     - 15
+     - 4
+     - 83
+     - 83
+     - 185
+   * - ``inverted``
+     - 0
+     - 27
+     - 2
+     - 7
+     - 109
+     - 91
+     - 193
+   * - ``quadrature``
+     - 0.5
+     - 22
+     - 13
+     - 1
+     - 296
+     - 294
+     - 184
+   * - ``quadrature``
+     - 0
+     - 29
+     - 4
+     - 3
+     - 328
+     - 331
+     - 190
+
+No beat is delivered after a detection in any case. ``make model-frames``
+prints each case's status, symbols and wrong beats by phase.
+
+On ``through``, ``echo`` and ``inverted`` at noise 1.0 the far end's zero
+samples decide as random codes, whose frame errors or pairs of padded codes
+halt a demapper facing a far end of release 1.1 within 6 stored symbols. A
+far end of release 1.0 is often reported as ``far_restart`` there too, so
+the status does not tell the two releases apart. Without noise, the zero
+samples decide as data symbols and are delivered while the demapper stays
+in frame. Where the far end's training is then decided as training, the
+mark halts the demapper 11 or 12 stored symbols after the first stale one
+(the partly cut symbol, 8 symbols of zero samples and the mark), after at
+most 11 wrong beats, those of the zero symbols and the beat that the first
+padded symbol completes. The Specification (Damage before detection)
+counts only the last of them.
+
+The 129-symbol bound holds on ``through``, ``echo`` and ``inverted`` and is
+missed on ``quadrature`` in 2 cases at noise 0.5 and 14 without noise (and
+5 and 14 with a far end of release 1.0). There the far end's training,
+decided on stale timing, alternates between frame start and padded codes.
+The cadence accepts that without a frame error, since a padded symbol may
+come at any position and a frame start right after it opens a new frame,
+and each pair of 72-bit symbols delivers two wrong beats. The run lasts as
+long as the training, 255 symbols on this channel, and the mark or the
+loss rule halts the demapper after it. The same runs come on the other
+channels without noise, where the training of 64 symbols keeps them within
+the bound. The bound that holds is therefore
+``tx_train`` + 129 stored symbols plus those of the reset output before
+the training (9 here). Every case lies within ``tx_train`` + 129, the
+largest at 328 of 384.
+
+With a far end of release 1.1 one case is not detected. On ``echo``
+without noise at phase 35 the mark is decided as a padded symbol and a
+frame start, and the codes of the new frames are right but their data is
+not, so 159 wrong beats pass with no status. The Specification (Damage
+before detection) names this case, where the codes are right, the mark is
+not and the data is wrong. A far end of release 1.0 sends no mark, and the
+same holds near phase 0, where the codes of the new stream are decided
+right: at phases 0 to 5 and 35 on ``through`` and ``inverted`` without
+noise, 0 to 5 on ``echo`` and 0 to 2 on ``quadrature`` without noise, and
+0 and 2 to 4 on ``inverted`` and 2 on ``quadrature`` at their link noise.
+Up to 193 wrong beats pass there, every beat of the run. At phase 0 the
+data is right too, and only the beats of the zero symbols are wrong (6 to
+10).
+
+Neither run checks the threshold of 14 symbols. The model has no RX FIFO
+timing, so the flag that the FIFO was seen full is an input, and the runs
+set it by hand. The 96-symbol window is checked at its end by the rules of
+the self-check (frame errors at symbols 40, 100 and 136 halt, and at 40,
+100 and 137 do not). In run B, frame errors 33 symbols apart (at stale symbols
+2, 35 and 68) set ``frame_lost`` within the window.
 
 Channel
 -------
