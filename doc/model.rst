@@ -294,8 +294,8 @@ given ``restart_mark``, so the release 1.0 streams, the vectors and the
 framing checks above are unchanged.
 
 ``make model-frames`` runs three sets of cases on the model and lists every
-case that misses its rule. It takes 41 s on 4 jobs (161 s of processor
-time), too long for the self-check, so it is not part of CI. It ends with
+case that misses its rule. It takes 41 to 50 s on 4 jobs (160 to 190 s of
+processor time), too long for the self-check, so it is not part of CI. It ends with
 status 1 because of the misses below.
 
 Run A puts one fault on a lane looped to itself (plain channel, noise 1.0,
