@@ -467,10 +467,19 @@ FRAME_RULES = [
     ("data after a padded symbol", "F" + "D" * 4 + "PD", (), (), [(6, "frame error")], model.OUT_OF_FRAME),
     ("33 symbols without a frame start out of frame", "F" + "D" * 32 + "D" * 33 + "F", (), (),
      [(32, "frame error"), (65, "frame error")], model.IN_FRAME),
-    ("restart mark in frame", "F" + "D" * 4 + "PPF" + "D" * 3, (), (), [(6, "far restart")], model.HALTED),
-    ("restart mark out of frame", "F" + "D" * 32 + "PPF", (), (), [(32, "frame error"), (34, "far restart")],
+    ("two padded symbols in a row", "F" + "D" * 4 + "PPF" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
+    ("restart mark in frame", "F" + "D" * 4 + "PDDPDF" + "D" * 3, (), (), [(6, "frame error"), (9, "far restart")],
      model.HALTED),
-    ("restart mark in search", "PPF" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
+    ("restart mark out of frame", "F" + "D" * 32 + "PDDPDF", (), (), [(32, "frame error"), (37, "far restart")],
+     model.HALTED),
+    ("restart mark in search", "PDDPDF" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
+    ("padded symbol after a mark in search opens a frame", "PDDPDPF" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
+    ("padded symbol in search without a mark", "DDDP" + "D" * 29, (), (), [(32, "frame error")],
+     model.OUT_OF_FRAME),
+    ("33 symbols without a frame start through a mark in search", "PDDPD" + "D" * 28, (), (), [(32, "frame error")],
+     model.OUT_OF_FRAME),
+    ("mark with a symbol read at a full FIFO", "F" + "D" * 4 + "PDDPDF" + "D" * 31 + "F", (5,), (),
+     [(6, "overflow")], model.IN_FRAME),
     ("third frame error at the end of the window", cadence(150, (40, 100, 136)), (), (),
      [(40, "frame error"), (100, "frame error"), (136, "frame error"), (136, "frame lost")], model.HALTED),
     ("third frame error after the window", cadence(150, (40, 100, 137)), (), (),
@@ -481,8 +490,9 @@ FRAME_RULES = [
      [(40, "frame error"), (100, "overflow"), (136, "frame error")], model.IN_FRAME),
     ("a full FIFO is forgotten at its overflow", cadence(150, (40, 100, 136)), (30,), (),
      [(40, "overflow"), (100, "frame error"), (136, "frame error")], model.IN_FRAME),
-    ("drain releases a halt and closes the window", "F" + "D" * 4 + "PP" + "D" * 3 + "F" + "D" * 32 + "F", (), (10,),
-     [(6, "far restart"), (42, "frame error")], model.IN_FRAME),
+    ("drain releases a halt and closes the window", "F" + "D" * 4 + "PDDPD" + "D" * 3 + "F" + "D" * 32 + "F" + "D" * 9
+     + "F", (), (13,), [(6, "frame error"), (9, "far restart"), (45, "frame error"), (56, "frame error")],
+     model.IN_FRAME),
     ("drain forgets a full FIFO", "F" + "D" * 5 + "D" * 33, (2,), (3,), [(35, "frame error")], model.OUT_OF_FRAME),
     ("a halt takes no frame start", "F" + "D" * 32 + "D" * 33 + "D" * 33 + "F" + "D" * 9, (), (),
      [(32, "frame error"), (65, "frame error"), (98, "frame error"), (98, "frame lost")], model.HALTED),
@@ -518,27 +528,40 @@ def check_frame_rules():
 
 def check_frame_beats():
     generator = random.Random(13)
+    ones = (1 << model.BEAT_BITS) - 1
     for bitload in (gen_cases.bitload_of([3] * 11 + [2]), 0xFFFFFF, gen_cases.bitload_of(gen_cases.MIXED_CODES)):
         bits = model.symbol_bits(bitload)
         beats = [generator.getrandbits(64) for _ in range(3 * bits // 2 + 5)]
-        words, _, codes, _ = model.map_transfers([(beats, 200), (beats[:7], None)], bitload, True)
-        sent = beats + beats[:7]
-        marked = codes[:3] == [model.PADDED, model.PADDED, model.FRAME_START] and all(
-            model.unpack_words(words[4 * n:4 * n + 4]) == model.symbol_points([0] * bits, model.slot_bits(bitload))
-            for n in range(2))
-        result = model.frame_demapper(words, bitload)
-        older = model.demapper(words, bitload)[0]
-        zero = 2 if bits >= model.BEAT_BITS else 0
-        check("restart mark and frames at %d bits a symbol" % bits,
-              marked and result.beats == sent and not result.events and older == [0] * zero + sent,
-              "%d symbols, %d padded, %d of %d beats, a release 1.0 demapper adds %d zero beats"
-              % (len(codes), codes.count(model.PADDED), len(result.beats), len(sent), len(older) - len(sent)))
+        mark_points = model.symbol_points([1] * bits, model.slot_bits(bitload))
+        # a first transfer of one beat is flushed before it fills a symbol above 64 bits
+        for transfers in ([(beats, 200), (beats[:7], None)], [(beats[:1], 200), (beats[1:9], None)]):
+            words, _, codes, _ = model.map_transfers(transfers, bitload, True)
+            sent = [beat for part, _ in transfers for beat in part]
+            first = model.PADDED if len(transfers[0][0]) * model.BEAT_BITS < bits else model.FRAME_START
+            marked = tuple(codes[:5]) == model.RESTART_MARK and codes[5] == first and all(
+                model.unpack_words(words[4 * n:4 * n + 4]) == mark_points for n in range(5))
+            result = model.frame_demapper(words, bitload)
+
+            # a release 1.0 demapper delivers beats of one bits, and a padded
+            # symbol after the mark completes the beat of one bits left open
+            older = model.demapper(words, bitload)[0]
+            extra = 5 if bits >= model.BEAT_BITS else 1
+            expected = [ones] * extra + sent
+            if first == model.PADDED:
+                left = bits - model.BEAT_BITS
+                expected[extra] = ((sent[0] << left) | ((1 << left) - 1)) & ones
+            check("restart mark and %d transfers of %d beats at %d bits a symbol" % (len(transfers), len(sent), bits),
+                  marked and result.beats == sent and not result.events and older == expected,
+                  "%d symbols, first %s, %d padded, %d of %d beats, a release 1.0 demapper adds %d beats of one "
+                  "bits%s" % (len(codes), "padded" if first == model.PADDED else "frame start",
+                              codes.count(model.PADDED), len(result.beats), len(sent), extra,
+                              " and its first beat starts with %d one bits" % left if first == model.PADDED else ""))
 
     # beats only in frame; in frame every exit but a drain falls on a beat boundary
     generator = random.Random(14)
     points = [[(16 * (2 * generator.randint(0, 7) - 7), 16 * (2 * generator.randint(0, 7) - 7))
                for _ in range(model.SLOTS)] for _ in range(80)]
-    codes = "F" + "D" * 31 + "D" * 6 + "F" + "D" * 9 + "D" * 3 + "F" + "D" * 9 + "PP" + "F" + "D" * 5
+    codes = "F" + "D" * 31 + "D" * 6 + "F" + "D" * 9 + "D" * 3 + "F" + "D" * 9 + "PDDPD" + "F" + "D" * 5
     words = code_words(codes, points)
     result = model.frame_demapper(words, 0xFFFFFF, drains=(48,))
     older = [beat for first, last in ((0, 32), (38, 48), (51, 62))

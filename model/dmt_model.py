@@ -18,6 +18,7 @@ PADDED = 3
 FRAME_SYMBOLS = 32
 IDLE_CYCLES = 64
 BEAT_BITS = 64
+RESTART_MARK = (PADDED, DATA, DATA, PADDED, DATA)
 
 TRAINING_POINTS = [
     (90, 0), (90, 0), (90, 0), (-90, 0),
@@ -231,6 +232,12 @@ def map_transfers(transfers, bitload, restart_mark=False):
     frame_due = True
     since_start = 0
 
+    def emit(field, code):
+        points = symbol_points(field, widths)
+        symbols.append(points)
+        codes.append(code)
+        words.extend(pack_words(points, code))
+
     def send(field, padded):
         nonlocal frame_due, since_start
         if padded:
@@ -243,15 +250,13 @@ def map_transfers(transfers, bitload, restart_mark=False):
         else:
             code = DATA
         since_start += 1
-        points = symbol_points(field, widths)
-        symbols.append(points)
-        codes.append(code)
-        words.extend(pack_words(points, code))
+        emit(field, code)
 
-    # restart mark, two padded symbols of zero bits that take no host bits
+    # restart mark of one bits that take no host bits; the mapper then
+    # stays in the state after a padded symbol
     if restart_mark:
-        for _ in range(2):
-            send([0] * total, True)
+        for code in RESTART_MARK:
+            emit([1] * total, code)
 
     for beats, pause in transfers:
         for beat in beats:
@@ -345,6 +350,8 @@ class FrameDemapper:
         self.position = 0
         self.missing = 0
         self.after_padded = False
+        self.recent = []
+        self.marked = False
         self.seen_full = False
         self.window_end = None
         self.window_errors = 0
@@ -367,13 +374,16 @@ class FrameDemapper:
             code = DATA
         after_padded = self.after_padded
         self.after_padded = code == PADDED
-        mark = code == PADDED and after_padded
+
+        # a mark takes no symbol read with the FIFO at 14 or more
+        self.recent = (self.recent + [None if full else code])[-len(RESTART_MARK):]
+        mark = tuple(self.recent) == RESTART_MARK
+        opens = self.marked and code in (FRAME_START, PADDED)
+        self.marked = False
 
         if self.state == IN_FRAME:
             self.position += 1
-            if mark:
-                self.halt(index, "far restart")
-            elif code == FRAME_START:
+            if code == FRAME_START:
                 # an early frame start still opens a new frame
                 early = self.position < FRAME_SYMBOLS and not after_padded
                 self.open_bits = []
@@ -385,18 +395,21 @@ class FrameDemapper:
                 self.state = OUT_OF_FRAME
                 self.missing = 0
                 self.frame_error(index, "data where a frame start is due")
-        elif code == FRAME_START:
+        elif code == FRAME_START or opens:
             self.state = IN_FRAME
             self.position = 0
             self.open_bits = []
-        elif mark and self.state == OUT_OF_FRAME:
-            self.halt(index, "far restart")
         else:
             self.missing += 1
             if self.missing == MISSING_START:
                 self.missing = 0
                 self.state = OUT_OF_FRAME
                 self.frame_error(index, "no frame start in %d symbols" % MISSING_START)
+
+        if mark and self.state == SEARCH:
+            self.marked = True
+        elif mark and self.state != HALTED:
+            self.halt(index, "far restart")
 
         if self.state == IN_FRAME:
             self.pack(words, code)
@@ -442,6 +455,8 @@ class FrameDemapper:
         self.position = 0
         self.missing = 0
         self.after_padded = False
+        self.recent = []
+        self.marked = False
         self.seen_full = False
         self.window_end = None
         self.window_errors = 0
