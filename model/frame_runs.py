@@ -33,6 +33,7 @@ B_LINKS = (
 B_OLD_FRAMES = 3
 B_NEW_FRAMES = 5
 B_RESET_PERIODS = 8
+# detection within tx_train + 129 stored symbols of the first on stale timing
 B_BOUND = 129
 
 
@@ -194,7 +195,7 @@ def report_transfers(results):
     misses = []
     for bits in sorted({result["bits"] for result in results}):
         cases = [result for result in results if result["bits"] == bits]
-        pairs = sum(sum(1 for index in range(3, len(case["codes"])) if case["codes"][index] == model.PADDED
+        pairs = sum(sum(1 for index in range(1, len(case["codes"])) if case["codes"][index] == model.PADDED
                         and case["codes"][index - 1] == model.PADDED) for case in cases)
         print("%-5d %8d %7d %16d %7d" % (bits, len(cases), sum(case["codes"].count(model.PADDED) - 2 for case in cases),
                                          pairs, sum(not case["passed"] for case in cases)))
@@ -255,6 +256,7 @@ def run_b_case(task):
             break
     after = len(demapper.beats) - demapper.starts[detected] if detected is not None else 0
     return {"channel": name, "noise": noise, "phase": phase, "mark": mark, "setup": setup, "status": status,
+            "bound": tx_train + B_BOUND,
             "symbols": None if detected is None else detected - stale + 1, "damage": damage, "after": after,
             "stored": len(kept) - stale, "errors": demapper.frame_errors,
             "delivered": len(demapper.beats) - demapper.starts[stale]}
@@ -270,8 +272,8 @@ def report_b(results):
     print("run B: far end reset alone just after frame start 2 of its old stream, %d symbol periods of zero "
           "samples, then its training, the restart mark (release 1.1) and %d frames, %d phases"
           % (B_RESET_PERIODS, B_NEW_FRAMES, len({case["phase"] for case in results})))
-    print("%-11s %-5s %-4s %10s %11s %5s %13s %12s %12s %11s" % (
-        "channel", "noise", "far", "frame lost", "far restart", "none", "symbols (max)", "damage (max)",
+    print("%-11s %-5s %-4s %10s %11s %5s %13s %6s %12s %12s %11s" % (
+        "channel", "noise", "far", "frame lost", "far restart", "none", "symbols (max)", "bound", "damage (max)",
         "undetected", "after (max)"))
     misses = []
     for mark, name, noise in b_rows():
@@ -279,10 +281,10 @@ def report_b(results):
                  and case["noise"] == noise]
         found = [case for case in cases if case["symbols"] is not None]
         missed = [case for case in cases if case["symbols"] is None]
-        print("%-11s %-5.1f %-4s %10d %11d %5d %13s %12s %12s %11d" % (
+        print("%-11s %-5.1f %-4s %10d %11d %5d %13s %6d %12s %12s %11d" % (
             name, noise, "1.1" if mark else "1.0", sum(case["status"] == "frame lost" for case in cases),
             sum(case["status"] == "far restart" for case in cases), len(missed),
-            max(case["symbols"] for case in found) if found else "-",
+            max(case["symbols"] for case in found) if found else "-", cases[0]["bound"],
             max(case["damage"] for case in found) if found else "-",
             "%d beats" % max(case["damage"] for case in missed) if missed else "-",
             max(case["after"] for case in cases)))
@@ -292,9 +294,9 @@ def report_b(results):
                 misses.append("%s: the old stream is not delivered as sent" % label)
             if case["after"]:
                 misses.append("%s: %d beats after detection" % (label, case["after"]))
-            if case["symbols"] is not None and case["symbols"] > B_BOUND:
+            if case["symbols"] is not None and case["symbols"] > case["bound"]:
                 misses.append("%s: %s after %d stored symbols, bound %d" % (label, case["status"], case["symbols"],
-                                                                           B_BOUND))
+                                                                           case["bound"]))
             if mark and case["symbols"] is None:
                 misses.append("%s: not detected in %d stored symbols, %d wrong beats" % (label, case["stored"],
                                                                                          case["damage"]))
