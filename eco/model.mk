@@ -1,12 +1,17 @@
 # Frame check runs of the reference model for release 1.1, outside CI: about
-# 45 s on 4 jobs. They end with status 1 while the misses that they list
-# stand (Reference model, Frame check).
+# 55 s on 4 jobs. They end with status 1 on any miss that they list
+# (Reference model, Frame check).
 .PHONY: model-frames model-frames-bad
 
 model-frames:
 	python3 model/frame_runs.py --jobs $(THREADS)
+	python3 model/mark_margin.py --jobs $(THREADS)
 
-# each planted fault must be caught, on a share of run B's phases
+# each planted fault must be caught, on a share of run B's phases, and a
+# mark with a lost symbol's reach must fail the margin search
 model-frames-bad:
 	python3 model/frame_runs.py --run A --plant errors --jobs $(THREADS)
 	python3 model/frame_runs.py --run B --plant mark --phases 6 --jobs $(THREADS)
+	mkdir -p build/model
+	! python3 model/mark_margin.py --mark PDDPP --jobs $(THREADS) > build/model/mark_margin_bad.log
+	grep "^MISS mark PDDPP has no margin" build/model/mark_margin_bad.log
