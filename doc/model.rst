@@ -132,12 +132,23 @@ follows. The RTL must take the same reading for the vectors to match.
        the padding as data.
    * - frame_demapper
      - A frame error in search enters out of frame, as every frame error
-       does, so a restart mark after it sets ``far_restart``. A restart mark
-       in search changes nothing, and the count of 33 goes on through it.
+       does. The state after the mark's fifth symbol has been checked
+       decides, so a mark that the count of 33 ends in sets ``far_restart``.
+       In frame the mark's first data symbol leaves the frame, and the fifth
+       symbol halts the demapper out of frame.
+   * - frame_demapper
+     - A mark in search sets nothing and the count of 33 goes on through it.
+       Only the symbol right after it opens a frame when it is padded, and a
+       padded symbol that opens a frame is packed as in frame. A padded
+       symbol read in search otherwise opens none.
    * - frame_demapper
      - The flag that the FIFO was seen with 14 or more symbols is given with
        each stored symbol and takes effect before that symbol is checked, so
-       a frame error at the same symbol is already an overflow.
+       a frame error at the same symbol is already an overflow, and no mark
+       is taken from five symbols of which one has the flag.
+   * - frame_demapper
+     - Code 2, where it is stored, counts as data in the cadence, in the
+       count of 33 and in the mark.
    * - frame_demapper
      - Stored symbols are counted as they are read. The window of a frame
        error at symbol e holds symbols e+1 to e+96. A halted demapper reads
@@ -145,7 +156,8 @@ follows. The RTL must take the same reading for the vectors to match.
    * - frame_demapper
      - The drain is one event between two stored symbols, after which the
        demapper is in search. The symbols that the drain drops are left out
-       of the input. The status bits and counts stay until ``clear``.
+       of the input, and no mark is taken across the drain. The status bits
+       and counts stay until ``clear``.
    * - frame_demapper
      - In frame, every symbol read since the frame start is packed, and 32
        of them hold whole beats, so leaving the frame at a frame error, a
@@ -206,7 +218,12 @@ Every command runs from the top of the repository on ``python3`` or
    * - ``make model-frames-bad THREADS=4``
      - the frame check runs with a planted fault (``errors``, the loss rule
        at the second frame error, in run A, and ``mark``, no halt at a
-       restart mark, in run B), each of which must be caught
+       restart mark, in run B), each of which must be caught, and the mark
+       margin search on the mark PDDPP, which must exit 1
+   * - ``python3 model/mark_margin.py --jobs 4``
+     - the mark margin search, exit status 1 when the model's restart mark
+       has no margin or a shorter sequence has one (``--mark`` tries
+       another mark)
 
 The self-check compares each transform with ``numpy.fft`` at W of 24, 12, 10
 and 9 (the largest error is 5 steps, in fft16), runs the mappers both ways,
@@ -222,15 +239,22 @@ framing checks below. Four planted faults (inverted marker rule, which adds
 decoding) must each give bit errors, and two more must fail a framing check:
 ``restart`` (the demapper reads frame starts as data) fails the lost-symbol
 check and ``padding`` (the demapper reads padded symbols as data) fails the
-transfer checks. It then checks the frame check rules on 21 code
+transfer checks. It then checks the frame check rules on 26 code
 sequences, the status bits and their clear, the overflow count stopping at
-0xFFFF, the restart mark at 36, 70 and 72 bits a symbol, and that beats are
-delivered only in frame. The planted faults ``window`` (a window of 64
-symbols), ``overflow`` (the full FIFO ignored) and ``mark`` (no halt at a
-restart mark) must each fail the rules. With ``--plant marker`` it exits 1
+0xFFFF, and that beats are delivered only in frame. At 36, 70 and 72 bits a
+symbol it sends the restart mark before two transfers, once with a first
+transfer of one beat, which the mapper flushes by a padded symbol right
+after the mark above 64 bits a symbol. The frame check must deliver every
+beat without a status. A release 1.0 demapper must deliver five beats of
+one bits first (one at 36 bits a symbol) and, where a padded symbol
+follows the mark, a first host beat whose lowest ``B - 64`` bits are the
+mark's one bits, since the last data symbol of the mark leaves them open.
+The planted faults ``window`` (a window of 64 symbols), ``overflow`` (the
+full FIFO ignored) and ``mark`` (no halt at a restart mark) must each fail
+the rules. With ``--plant marker`` it exits 1
 with 14101 of 14400 bits wrong on the first link.
 
-The self-check passes, in about 14 s.
+The self-check passes, in about 15 s.
 
 Framing
 -------
@@ -288,38 +312,48 @@ and framing, Frame check). It reads stored symbols one at a time, each with
 the flag that the RX FIFO was seen with 14 or more symbols, and takes a
 drain and a clear of the status (``LANE_CMD`` bits 0 and 2) as events
 between two symbols. Beats are packed as by ``demapper`` in frame and not
-at all in the other states. ``frame_demapper`` runs it over a list of
-words. The mapper sends the restart mark only when ``map_transfers`` is
-given ``restart_mark``, so the release 1.0 streams, the vectors and the
-framing checks above are unchanged.
+at all in the other states. The mark is taken from the last five stored
+symbols whose codes are ``RESTART_MARK`` (padded, data, data, padded, data)
+and none of which was read with the flag set. ``frame_demapper`` runs the
+model over a list of words. The mapper sends the mark, five symbols of one
+bits, only when ``map_transfers`` is given ``restart_mark``, so the release
+1.0 streams, the vectors and the framing checks above are unchanged.
 
-``make model-frames`` runs three sets of cases on the model and lists every
-case that misses its rule. It takes 41 to 50 s on 4 jobs (160 to 190 s of
-processor time), too long for the self-check, so it is not part of CI. It ends with
-status 1 because of the misses below.
+``make model-frames THREADS=4`` runs three sets of cases on the model
+(``model/frame_runs.py``) and then the mark margin search
+(``model/mark_margin.py``). It lists every case that misses its rule and
+ends with status 1 while one stands. The whole target takes 54 s on 4 jobs
+(3.5 min of processor time): run A 5 s, run B 40 s, the transfers 1 s and
+the margin search 9 s. That is too long for the self-check, so it is not
+part of CI. Every case passes. ``make model-frames-bad THREADS=4`` takes
+21 s.
+
+Run A
+~~~~~
 
 Run A puts one fault on a lane looped to itself (plain channel, noise 1.0,
 five frames after the restart mark) at 72 bits a symbol and at 70 (slot 11
-at 16-QAM), at each of the last 3 symbols
-of frame 1, the 32 symbols of frame 2 and the first 3 of frame 3. A lost
-symbol is dropped from the stored words, once without and once with the
-FIFO seen full at the symbol after it. A noisy bin-14 value replaces bin 14
-of one symbol with a value that decides two codes of that symbol and the
-next through ``marker_code``. The values are bin 14 turned in 1 degree
-steps and 0, and each distinct pair of codes is one case. Where a code
-becomes training the whole receive chain runs again, because that symbol
-is neither stored nor adapted on. Otherwise only the two codes of the
-stored words change. Each case must set neither ``frame_lost`` nor
-``far_restart``, count at most 2 frame errors, and deliver every beat as
-sent up to the fault and from the second frame start after it.
+at 16-QAM), at each of the last 3 symbols of frame 1, the 32 symbols of
+frame 2 and the first 3 of frame 3. A lost symbol is dropped from the
+stored words, once without and once with the FIFO seen full at the symbol
+after it. A noisy bin-14 value replaces bin 14 of one symbol with a value
+that decides two codes of that symbol and the next through
+``marker_code``. The values are bin 14 turned in 1 degree steps and 0, and
+each distinct pair of codes is one case. Where a code becomes training the
+whole receive chain runs again, because that symbol is neither stored nor
+adapted on. Otherwise only the two codes of the stored words change. Each
+case must set neither ``frame_lost`` nor ``far_restart``, count at most 2
+frame errors, and deliver every beat as sent up to the fault and from the
+second frame start after it.
 
-.. list-table:: Run A
+.. list-table:: Run A (``make model-frames``)
    :header-rows: 1
 
    * - Bits a symbol
      - Fault
      - Cases
      - Frame errors, most
+     - ``frame_lost``
      - ``far_restart``
      - Beats as sent from
    * - 70
@@ -327,126 +361,69 @@ sent up to the fault and from the second frame start after it.
      - 38
      - 1
      - 0
+     - 0
      - the first frame start after it
    * - 70
      - lost symbol, FIFO seen full
      - 38
      - 0 (1 overflow)
      - 0
+     - 0
      - the first frame start after it
    * - 70
      - noisy bin-14 value
-     - 256
+     - 226
      - 2
-     - 4
-     - the first or second frame start after it, except the 4
+     - 0
+     - 0
+     - the first or second frame start after it
    * - 72
      - lost symbol
      - 38
      - 1
      - 0
+     - 0
      - the first frame start after it
    * - 72
      - lost symbol, FIFO seen full
      - 38
      - 0 (1 overflow)
+     - 0
      - 0
      - the first frame start after it
    * - 72
      - noisy bin-14 value
      - 228
      - 2
-     - 4
-     - the first or second frame start after it, except the 4
+     - 0
+     - 0
+     - the first or second frame start after it
 
-``frame_lost`` is never set. At most two frame errors follow one fault, as
-the Specification derives, and many faults reach exactly two, so the loss
-rule has one error of margin. The planted fault ``errors`` sets
-``frame_lost`` in 188 of the cases.
+Every case passes. At most two frame errors follow one fault, as the
+Specification derives, and many faults reach exactly two, so the loss rule
+has one error of margin. The planted fault ``errors`` (``frame_lost`` at
+the second frame error) sets ``frame_lost`` in 176 of the cases. With the
+mark of two padded symbols, one noisy value at a frame boundary turned a
+data symbol and a frame start into that pair in 8 of these cases, and the
+five-symbol mark removes them.
 
-The 8 ``far_restart`` cases are misses. A value that replaces bin 14 of a
-symbol turns the phase steps of that symbol and the next by opposite
-angles, so their sum is kept and the two codes add up to the sent pair's
-sum, or one more or less at a decision boundary. A data symbol next to a
-frame start sums to 1, and two padded symbols sum to 2 (mod 4), so one
-value can turn the last data symbol of a frame and the frame start after
-it, or the frame start and the data symbol after it, into a restart mark.
-The model's bin 14 carries a small fixed rotation (95-3j and -1+86j at
-phases 0 and 1), and each of the four frame boundary cases at both loadings
-lands on the padded side of both boundaries:
+Transfers
+~~~~~~~~~
 
-.. list-table:: Restart marks made by one noisy bin-14 value
-   :header-rows: 1
+The transfers of the framing checks above are sent after the restart mark
+and read straight from the mapper's words. At more than 64 bits a symbol
+the mapper puts two padded symbols in a row in ordinary framing (a transfer
+that leaves more than 64 bits is flushed by two padded symbols, Interface,
+Host streams), which the frame check accepts.
 
-   * - Bits a symbol
-     - Symbol
-     - Value of bin 14
-     - Codes sent
-     - Codes decided
-   * - 70
-     - frame 1, symbol 31
-     - -70-66j
-     - 0, 1
-     - 3, 3
-   * - 70
-     - frame 2, symbol 0
-     - -62-58j
-     - 1, 0
-     - 3, 3
-   * - 70
-     - frame 2, symbol 31
-     - 63-63j
-     - 0, 1
-     - 3, 3
-   * - 70
-     - frame 3, symbol 0
-     - 64-62j
-     - 1, 0
-     - 3, 3
-   * - 72
-     - frame 1, symbol 31
-     - -69-65j
-     - 0, 1
-     - 3, 3
-   * - 72
-     - frame 2, symbol 0
-     - -62-59j
-     - 1, 0
-     - 3, 3
-   * - 72
-     - frame 2, symbol 31
-     - 65-64j
-     - 0, 1
-     - 3, 3
-   * - 72
-     - frame 3, symbol 0
-     - 63-61j
-     - 1, 0
-     - 3, 3
-
-The Specification (Marker and framing, Frame check) holds that one noisy
-bin-14 value makes the mark only next to a gap of training. By the same
-sum, it can do so at every frame start and at a data symbol before a
-padded one (sum 3). Only pairs that sum to 0, data after data and a frame
-start after a padded symbol, are safe.
-
-The transfers of the framing checks above, sent after the restart mark and
-read straight from the mapper's words, show a second way to the mark. At
-more than 64 bits a symbol the mapper puts a padded symbol right after a
-padded one in ordinary framing: a transfer that leaves more than 64 bits is
-flushed by two padded symbols (the 68 bits of 12 beats at 70 bits a symbol,
-Interface, Host streams), and a transfer of one beat after a padded symbol
-is flushed by one padded symbol. The frame check takes the pair for a
-restart mark and halts.
-
-.. list-table:: Transfers through the frame check
+.. list-table:: Transfers through the frame check (``make model-frames``)
    :header-rows: 1
 
    * - Bits a symbol
      - Streams
      - Padded symbols
      - Padded right after padded
-     - Streams halted
+     - Streams with a status or a wrong beat
    * - 36
      - 12
      - 55
@@ -456,12 +433,15 @@ restart mark and halts.
      - 12
      - 63
      - 5
-     - 3 (transfers of 1, 6 and 12 beats)
+     - 0
    * - 72
      - 12
      - 55
      - 2
-     - 1 (transfers of 1 beat)
+     - 0
+
+Run B
+~~~~~
 
 Run B resets the far end alone on each channel of the model, with this
 end's receiver keeping its old timing. The far end's old stream (training,
@@ -472,14 +452,14 @@ follow for 8 symbol periods, then the far end's ``tx_train`` training
 symbols, its restart mark and five new frames, starting 0 to 35 samples
 after a boundary of the old timing. Each channel runs at the noise and
 training of its link check (``quadrature`` at noise 0.5 with ``tx_train``
-255 and ``rx_train`` 128) and without noise. Without noise, the zero
-samples decide as data symbols, and with noise as random codes. A far end
-of release 1.0 runs the same cases without either mark. Detection is
-counted in stored symbols from the first on stale timing to the one that
-sets the status, both included. A beat delivered after the first stale
-symbol is wrong when it is not the next beat sent.
+255 and ``rx_train`` 128, the others with 64 and 32) and without noise. A
+far end of release 1.0 runs the same cases without either mark. Detection
+is counted in stored symbols from the first on stale timing to the one
+that sets the status, both included, and must come within ``tx_train`` +
+129. A beat delivered after the first stale symbol is wrong when it is not
+the next beat sent.
 
-.. list-table:: Run B, far end of release 1.1, 36 phases a row
+.. list-table:: Run B, far end of release 1.1, 36 phases a row (``make model-frames``)
    :header-rows: 1
 
    * - Channel
@@ -488,65 +468,91 @@ symbol is wrong when it is not the next beat sent.
      - ``far_restart``
      - None
      - Stored symbols to detection, most
+     - ``tx_train`` + 129
      - Wrong beats before detection, most
    * - ``through``
      - 1.0
+     - 14
+     - 22
      - 0
-     - 36
-     - 0
-     - 6
-     - 4
+     - 124
+     - 193
+     - 110
    * - ``through``
      - 0
-     - 10
-     - 26
+     - 12
+     - 24
      - 0
-     - 81
-     - 76
+     - 119
+     - 193
+     - 104
    * - ``echo``
      - 1.0
-     - 1
-     - 35
+     - 19
+     - 17
      - 0
-     - 6
-     - 5
+     - 117
+     - 193
+     - 101
    * - ``echo``
      - 0
-     - 9
-     - 26
-     - 1
-     - 82
-     - 74
+     - 11
+     - 25
+     - 0
+     - 100
+     - 193
+     - 91
    * - ``inverted``
      - 1.0
-     - 1
-     - 35
+     - 15
+     - 21
      - 0
-     - 6
-     - 5
+     - 122
+     - 193
+     - 116
    * - ``inverted``
      - 0
-     - 10
-     - 26
+     - 11
+     - 25
      - 0
-     - 81
-     - 76
+     - 119
+     - 193
+     - 109
    * - ``quadrature``
      - 0.5
      - 27
      - 9
      - 0
-     - 264
-     - 263
+     - 278
+     - 384
+     - 271
    * - ``quadrature``
      - 0
      - 16
      - 20
      - 0
-     - 297
-     - 293
+     - 285
+     - 384
+     - 277
 
-.. list-table:: Run B, far end of release 1.0, 36 phases a row
+Every case is detected within ``tx_train`` + 129 stored symbols, and no
+beat is delivered after a detection. Without noise the zero samples decide
+as data symbols, and where the far end's training decides as training, the
+mark sets ``far_restart`` 13 to 16 stored symbols after the first stale one
+(the partly cut symbol, 8 symbols of zero samples and the mark). At most 13
+beats are wrong, those of the zero symbols that are delivered in frame. At
+the link noise the same comes after 9 to 24 stored symbols and at most 20
+wrong beats. Where the far end's training is decided on stale timing as
+alternating frame start and padded codes, which the cadence accepts, its
+beats are delivered until the mark is read after it (48 to 77 stored
+symbols with 64 training symbols, 266 to 269 on ``quadrature``). The other
+cases end in ``frame_lost``. The damage before detection is at most 116
+wrong beats with 64 training symbols and 277 on ``quadrature``. With the
+mark of two padded symbols, random codes made a mark within 6 stored
+symbols at noise 1.0. That no longer happens, so the loss rule now detects
+those cases, later and after more wrong beats.
+
+.. list-table:: Run B, far end of release 1.0, 36 phases a row (``make model-frames``)
    :header-rows: 1
 
    * - Channel
@@ -559,120 +565,160 @@ symbol is wrong when it is not the next beat sent.
      - Wrong beats without detection, most
    * - ``through``
      - 1.0
+     - 32
      - 0
-     - 36
-     - 0
-     - 6
-     - 5
-     -
+     - 4
+     - 84
+     - 84
+     - 188
    * - ``through``
      - 0
-     - 27
-     - 2
+     - 26
+     - 3
      - 7
      - 109
      - 91
      - 193
    * - ``echo``
      - 1.0
-     - 0
-     - 36
+     - 30
      - 0
      - 6
-     - 5
-     -
+     - 128
+     - 94
+     - 187
    * - ``echo``
      - 0
-     - 29
-     - 1
+     - 26
+     - 4
      - 6
      - 107
      - 119
      - 190
    * - ``inverted``
      - 1.0
-     - 17
-     - 15
-     - 4
+     - 30
+     - 0
+     - 6
      - 83
      - 83
-     - 185
+     - 186
    * - ``inverted``
      - 0
-     - 27
-     - 2
+     - 26
+     - 3
      - 7
      - 109
      - 91
      - 193
    * - ``quadrature``
      - 0.5
-     - 22
-     - 13
+     - 26
+     - 9
      - 1
-     - 296
-     - 294
+     - 304
+     - 305
      - 184
    * - ``quadrature``
      - 0
-     - 29
-     - 4
+     - 32
+     - 1
      - 3
      - 328
      - 331
      - 190
 
-No beat is delivered after a detection in any case. ``make model-frames``
-prints each case's status, symbols and wrong beats by phase.
+A far end of release 1.0 sends no mark. Where the codes of its new stream
+are decided right, near phase 0 and 35, the frame check cannot see the
+reset: at phases 1, 3, 4 and 35 on ``through`` at noise 1.0, 0 to 5 and 35
+on ``through`` and ``inverted`` without noise, 0 to 4 and 35 on ``echo``
+and ``inverted`` at noise 1.0, 0 to 5 on ``echo`` without noise, 2 on
+``quadrature`` at noise 0.5 and 0 to 2 on ``quadrature`` without noise. Up
+to 193 wrong beats pass there, every beat of the run. At phase 0 the data
+is right too, and only the beats of the zero symbols are wrong (6 to 10).
+Every detected case lies within ``tx_train`` + 129. The Specification
+(Damage before detection) states that a far end of release 1.0 is detected
+only by the loss rule, but the model also finds ``far_restart`` in five
+rows, from codes decided on stale timing. On ``quadrature`` at noise 0.5
+the partly cut symbol decides as padded and the zero samples as data,
+data, padded, data in 9 phases, so the far end's reset output itself makes
+the mark 5 stored symbols after the first stale one. Without noise it comes
+20 to 100 stored symbols after the first stale one in 1 to 4 phases a row,
+and once after 269 on ``quadrature``.
 
-On ``through``, ``echo`` and ``inverted`` at noise 1.0 the far end's zero
-samples decide as random codes, whose frame errors or pairs of padded codes
-halt a demapper facing a far end of release 1.1 within 6 stored symbols. A
-far end of release 1.0 is often reported as ``far_restart`` there too, so
-the status does not tell the two releases apart. Without noise, the zero
-samples decide as data symbols and are delivered while the demapper stays
-in frame. Where the far end's training is then decided as training, the
-mark halts the demapper 11 or 12 stored symbols after the first stale one
-(the partly cut symbol, 8 symbols of zero samples and the mark), after at
-most 11 wrong beats, those of the zero symbols and the beat that the first
-padded symbol completes. The Specification (Damage before detection)
-counts only the last of them.
+``make model-frames`` prints each case's status, symbols and wrong beats by
+phase. The planted fault ``mark`` (no halt at a restart mark) leaves 35 of
+the 48 cases of 6 phases with a far end of release 1.1 undetected.
 
-The 129-symbol bound holds on ``through``, ``echo`` and ``inverted`` and is
-missed on ``quadrature`` in 2 cases at noise 0.5 and 14 without noise (and
-5 and 14 with a far end of release 1.0). There the far end's training,
-decided on stale timing, alternates between frame start and padded codes.
-The cadence accepts that without a frame error, since a padded symbol may
-come at any position and a frame start right after it opens a new frame,
-and each pair of 72-bit symbols delivers two wrong beats. The run lasts as
-long as the training, 255 symbols on this channel, and the mark or the
-loss rule halts the demapper after it. The same runs come on the other
-channels without noise, where the training of 64 symbols keeps them within
-the bound. The bound that holds is therefore
-``tx_train`` + 129 stored symbols plus those of the reset output before
-the training (9 here). Every case lies within ``tx_train`` + 129, the
-largest at 328 of 384.
+Mark margin
+~~~~~~~~~~~
 
-With a far end of release 1.1 one case is not detected. On ``echo``
-without noise at phase 35 the mark is decided as a padded symbol and a
-frame start, and the codes of the new frames are right but their data is
-not, so 159 wrong beats pass with no status. The Specification (Damage
-before detection) names this case, where the codes are right, the mark is
-not and the data is wrong. A far end of release 1.0 sends no mark, and the
-same holds near phase 0, where the codes of the new stream are decided
-right: at phases 0 to 5 and 35 on ``through`` and ``inverted`` without
-noise, 0 to 5 on ``echo`` and 0 to 2 on ``quadrature`` without noise, and
-0 and 2 to 4 on ``inverted`` and 2 on ``quadrature`` at their link noise.
-Up to 193 wrong beats pass there, every beat of the run. At phase 0 the
-data is right too, and only the beats of the zero symbols are wrong (6 to
-10).
+``model/mark_margin.py`` searches every code sequence of 2 to 5 symbols
+over data, frame start and padded for one that no single fault makes out
+of ordinary framing. The ordinary stored sequences are the 4095 runs of 11
+symbols that the mapper's cadence writes from any state: after a frame
+start a data or padded symbol, data up to position 32, where a frame start
+is due, and after a padded symbol a frame start or another padded symbol.
+Each of them is tried with one lost symbol, with one noisy bin-14 value
+(``k`` quarter turns on one code and ``-k``, ``-k+1`` or ``-k-1`` on the
+next, with the value before the first or on the last symbol turning one
+code only) and with one noisy value next to a run of 1 to 3 training
+symbols, which are not stored unless the value turns them. Every shorter
+ordinary sequence with its fault lies within one of these. The search
+exits with status 1 when ``RESTART_MARK`` (or the mark given with
+``--mark``) has no margin, or when a sequence shorter than it has one.
+
+.. list-table:: Mark margin (``python3 model/mark_margin.py --jobs 4``, 9 s)
+   :header-rows: 1
+
+   * - Symbols
+     - Sequences
+     - Ordinary
+     - Made by a lost symbol
+     - Made by a noisy value
+     - With the margin
+   * - 2
+     - 9
+     - 7
+     - 2
+     - 0
+     - none
+   * - 3
+     - 27
+     - 15
+     - 10
+     - 2
+     - none
+   * - 4
+     - 81
+     - 31
+     - 34
+     - 16
+     - none
+   * - 5
+     - 243
+     - 63
+     - 98
+     - 66
+     - 16, padded, data, data, padded, data among them
+
+A sequence is counted under the first of the columns that makes it. The 16
+sequences of five with the margin are FFDFF, FFDPD, FFFDF, FFFFF, FFFPD,
+FFPDF, FFPFF, FFPPD, PDDFF, PDDPD, PDFDF, PDFFF, PDFPD, PDPDF, PDPFF and
+PDPPD (F frame start, D data, P padded). ``make model-frames-bad`` runs the
+search with ``--mark PDDPP``, which must exit 1, and it reports that one
+lost frame start makes it (ordinary DDDDDPFDDPP stored as DDDDDPDDPP).
+
+Not checked
+~~~~~~~~~~~
 
 Neither run checks the threshold of 14 symbols. The model has no RX FIFO
 timing, so the flag that the FIFO was seen full is an input, and the runs
-set it by hand. The 96-symbol window is checked at its end by the rules of
-the self-check (frame errors at symbols 40, 100 and 136 halt, and at 40,
-100 and 137 do not). In run B, frame errors 33 symbols apart (at stale symbols
-2, 35 and 68) set ``frame_lost`` within the window.
+and rules set it by hand. The 96-symbol window is checked at its end by
+the rules of the self-check (frame errors at symbols 40, 100 and 136 halt,
+and at 40, 100 and 137 do not). The margin search covers one fault of each
+kind, not two faults together and not garbage decided on stale timing,
+which run B covers on the model's channels only.
 
 Channel
 -------
