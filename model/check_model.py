@@ -254,7 +254,7 @@ def plant(fault):
         model.FrameDemapper.read = lambda self, words, full=False: original(self, words, False)
         return lambda: setattr(model.FrameDemapper, "read", original)
     if fault == "mark":
-        # two padded symbols in a row read as padded, then data after a padded symbol
+        # the mark goes out of frame without a halt
         original = model.FrameDemapper.halt
 
         def halt(self, index, kind):
