@@ -23,7 +23,8 @@ Units
      - top, transmit
      - FIFO words with their codes, 4 a symbol, the points and code of each
        symbol and the bits left, for transfers of beats each followed by a
-       pause, padded symbols included
+       pause, padded symbols included, and with ``restart_mark`` the restart
+       mark of release 1.1 first
    * - ``mapper``
      - top, transmit
      - the same for one transfer
@@ -77,8 +78,14 @@ Units
      - RX FIFO words of a data symbol with its code
    * - ``demapper``
      - top, receive
-     - 64-bit beats, restarted at each frame start and ended by each padded
-       symbol, and the count of beats delivered before each symbol
+     - release 1.0: 64-bit beats, restarted at each frame start and ended by
+       each padded symbol, and the count of beats delivered before each
+       symbol
+   * - ``FrameDemapper``, ``frame_demapper``
+     - top, receive
+     - release 1.1: the beats delivered, the frame state after each symbol,
+       the frame errors, overflows and halts with their symbols, the status
+       bits and both counts of ``FRAME_ERRORS``
 
 ``transmit_lane`` and ``receive_lane`` chain the units for a whole lane from
 reset. The receive loop reads the coefficients of symbol n before it writes
@@ -123,6 +130,39 @@ follows. The RTL must take the same reading for the vectors to match.
        before it calls for a frame start, and the frame start moves to the
        next symbol that is not padded. A frame start in its place would take
        the padding as data.
+   * - frame_demapper
+     - A frame error in search enters out of frame, as every frame error
+       does. The state after the mark's fifth symbol has been checked
+       decides, so a mark that the count of 33 ends in sets ``far_restart``.
+       In frame the mark's first data symbol leaves the frame, and the fifth
+       symbol halts the demapper out of frame.
+   * - frame_demapper
+     - A mark in search sets nothing and the count of 33 goes on through it.
+       Only the symbol right after it opens a frame when it is padded, and a
+       padded symbol that opens a frame is packed as in frame. A padded
+       symbol read in search otherwise opens none.
+   * - frame_demapper
+     - The flag that the FIFO was seen with 14 or more symbols is given with
+       each stored symbol and takes effect before that symbol is checked, so
+       a frame error at the same symbol is already an overflow, and no mark
+       is taken from five symbols of which one has the flag.
+   * - frame_demapper
+     - Code 2, where it is stored, counts as data in the cadence, in the
+       count of 33 and in the mark.
+   * - frame_demapper
+     - Stored symbols are counted as they are read. The window of a frame
+       error at symbol e holds symbols e+1 to e+96. A halted demapper reads
+       symbols but checks and counts none.
+   * - frame_demapper
+     - The drain is one event between two stored symbols, after which the
+       demapper is in search. The symbols that the drain drops are left out
+       of the input, and no mark is taken across the drain. The status bits
+       and counts stay until ``clear``.
+   * - frame_demapper
+     - In frame, every symbol read since the frame start is packed, and 32
+       of them hold whole beats, so leaving the frame at a frame error, a
+       mark or a loss of frame finds no open beat. Only a drain drops open
+       bits.
    * - demapper
      - The code is read from the first word of a symbol. A padded symbol
        that cannot complete the open beat, which happens only after a fault,
@@ -171,6 +211,19 @@ Every command runs from the top of the repository on ``python3`` or
      - end-to-end figures, see below
    * - ``python3 model/trace.py --case qam64 --symbol 2``
      - every unit's output for one symbol, for comparison with an RTL unit
+   * - ``make model-frames THREADS=4``
+     - the frame check runs A and B and the transfers through the frame
+       check (``python3 model/frame_runs.py --jobs 4``), exit status 1 while
+       a miss stands
+   * - ``make model-frames-bad THREADS=4``
+     - the frame check runs with a planted fault (``errors``, the loss rule
+       at the second frame error, in run A, and ``mark``, no halt at a
+       restart mark, in run B), each of which must be caught, and the mark
+       margin search on the mark PDDPP, which must exit 1
+   * - ``python3 model/mark_margin.py --jobs 4``
+     - the mark margin search, exit status 1 when the model's restart mark
+       has no margin or a shorter sequence has one (``--mark`` tries
+       another mark)
 
 The self-check compares each transform with ``numpy.fft`` at W of 24, 12, 10
 and 9 (the largest error is 5 steps, in fft16), runs the mappers both ways,
@@ -186,16 +239,29 @@ framing checks below. Four planted faults (inverted marker rule, which adds
 decoding) must each give bit errors, and two more must fail a framing check:
 ``restart`` (the demapper reads frame starts as data) fails the lost-symbol
 check and ``padding`` (the demapper reads padded symbols as data) fails the
-transfer checks. With ``--plant marker`` it exits 1 with 14101 of 14400 bits
-wrong on the first link. It takes about 9 seconds.
+transfer checks. It then checks the frame check rules on 26 code
+sequences, the status bits and their clear, the overflow count stopping at
+0xFFFF, and that beats are delivered only in frame. At 36, 70 and 72 bits a
+symbol it sends the restart mark before two transfers, once with a first
+transfer of one beat, which the mapper flushes by a padded symbol right
+after the mark above 64 bits a symbol. The frame check must deliver every
+beat without a status. A release 1.0 demapper must deliver five beats of
+one bits first (one at 36 bits a symbol) and, where a padded symbol
+follows the mark, a first host beat whose lowest ``B - 64`` bits are the
+mark's one bits, since the last data symbol of the mark leaves them open.
+The planted faults ``window`` (a window of 64 symbols), ``overflow`` (the
+full FIFO ignored) and ``mark`` (no halt at a restart mark) must each fail
+the rules. With ``--plant marker`` it exits 1
+with 14101 of 14400 bits wrong on the first link.
 
-The self-check passes, in about 9 s.
+The self-check passes, in about 15 s.
 
 Framing
 -------
 
 The framing checks loop a lane to itself on the ``through`` channel at noise
-1.0 with 64-QAM on every slot. Without a fault the receiver stores every word
+1.0 with 64-QAM on every slot, and read the stored words with the release
+1.0 ``demapper``. Without a fault the receiver stores every word
 as sent, and five frames of data (160 symbols, 180 beats) arrive as sent. After
 a fault, the beats are as sent from the first beat of the longest run at the
 end of the received beats that matches the end of the sent beats, and a check
@@ -237,6 +303,422 @@ training pulled the coefficients 0.57 to 1.46 away from 1.0, and 5 to 11
 slots of every later symbol stayed wrong. The Specification's equalizer
 section has since limited a trained receiver to updates on data decisions,
 and all 28 cases pass.
+
+Frame check
+-----------
+
+``FrameDemapper`` models the demapper of release 1.1 (Specification, Marker
+and framing, Frame check). It reads stored symbols one at a time, each with
+the flag that the RX FIFO was seen with 14 or more symbols, and takes a
+drain and a clear of the status (``LANE_CMD`` bits 0 and 2) as events
+between two symbols. Beats are packed as by ``demapper`` in frame and not
+at all in the other states. The mark is taken from the last five stored
+symbols whose codes are ``RESTART_MARK`` (padded, data, data, padded, data)
+and none of which was read with the flag set. ``frame_demapper`` runs the
+model over a list of words. The mapper sends the mark, five symbols of one
+bits, only when ``map_transfers`` is given ``restart_mark``, so the release
+1.0 streams, the vectors and the framing checks above are unchanged.
+
+``make model-frames THREADS=4`` runs three sets of cases on the model
+(``model/frame_runs.py``) and then the mark margin search
+(``model/mark_margin.py``). It lists every case that misses its rule and
+ends with status 1 while one stands. The whole target takes 54 s on 4 jobs
+(3.5 min of processor time): run A 5 s, run B 40 s, the transfers 1 s and
+the margin search 9 s. That is too long for the self-check, so it is not
+part of CI. Every case passes. ``make model-frames-bad THREADS=4`` takes
+21 s.
+
+Run A
+~~~~~
+
+Run A puts one fault on a lane looped to itself (plain channel, noise 1.0,
+five frames after the restart mark) at 72 bits a symbol and at 70 (slot 11
+at 16-QAM), at each of the last 3 symbols of frame 1, the 32 symbols of
+frame 2 and the first 3 of frame 3. A lost symbol is dropped from the
+stored words, once without and once with the FIFO seen full at the symbol
+after it. A noisy bin-14 value replaces bin 14 of one symbol with a value
+that decides two codes of that symbol and the next through
+``marker_code``. The values are bin 14 turned in 1 degree steps and 0, and
+each distinct pair of codes is one case. Where a code becomes training the
+whole receive chain runs again, because that symbol is neither stored nor
+adapted on. Otherwise only the two codes of the stored words change. Each
+case must set neither ``frame_lost`` nor ``far_restart``, count at most 2
+frame errors, and deliver every beat as sent up to the fault and from the
+second frame start after it.
+
+.. list-table:: Run A (``make model-frames``)
+   :header-rows: 1
+
+   * - Bits a symbol
+     - Fault
+     - Cases
+     - Frame errors, most
+     - ``frame_lost``
+     - ``far_restart``
+     - Beats as sent from
+   * - 70
+     - lost symbol
+     - 38
+     - 1
+     - 0
+     - 0
+     - the first frame start after it
+   * - 70
+     - lost symbol, FIFO seen full
+     - 38
+     - 0 (1 overflow)
+     - 0
+     - 0
+     - the first frame start after it
+   * - 70
+     - noisy bin-14 value
+     - 226
+     - 2
+     - 0
+     - 0
+     - the first or second frame start after it
+   * - 72
+     - lost symbol
+     - 38
+     - 1
+     - 0
+     - 0
+     - the first frame start after it
+   * - 72
+     - lost symbol, FIFO seen full
+     - 38
+     - 0 (1 overflow)
+     - 0
+     - 0
+     - the first frame start after it
+   * - 72
+     - noisy bin-14 value
+     - 228
+     - 2
+     - 0
+     - 0
+     - the first or second frame start after it
+
+Every case passes. At most two frame errors follow one fault, as the
+Specification derives, and many faults reach exactly two, so the loss rule
+has one error of margin. The planted fault ``errors`` (``frame_lost`` at
+the second frame error) sets ``frame_lost`` in 176 of the cases. With the
+mark of two padded symbols, one noisy value at a frame boundary turned a
+data symbol and a frame start into that pair in 8 of these cases, and the
+five-symbol mark removes them.
+
+Transfers
+~~~~~~~~~
+
+The transfers of the framing checks above are sent after the restart mark
+and read straight from the mapper's words. At more than 64 bits a symbol
+the mapper puts two padded symbols in a row in ordinary framing (a transfer
+that leaves more than 64 bits is flushed by two padded symbols, Interface,
+Host streams), which the frame check accepts.
+
+.. list-table:: Transfers through the frame check (``make model-frames``)
+   :header-rows: 1
+
+   * - Bits a symbol
+     - Streams
+     - Padded symbols
+     - Padded right after padded
+     - Streams with a status or a wrong beat
+   * - 36
+     - 12
+     - 55
+     - 0
+     - 0
+   * - 70
+     - 12
+     - 63
+     - 5
+     - 0
+   * - 72
+     - 12
+     - 55
+     - 2
+     - 0
+
+Run B
+~~~~~
+
+Run B resets the far end alone on each channel of the model, with this
+end's receiver keeping its old timing. The far end's old stream (training,
+its own restart mark and three frames) is cut just after its frame start
+2, so the first symbol decided on stale timing is at position 1, where a
+run of data codes takes longest to reach a frame error. Zero samples
+follow for 8 symbol periods, then the far end's ``tx_train`` training
+symbols, its restart mark and five new frames, starting 0 to 35 samples
+after a boundary of the old timing. Each channel runs at the noise and
+training of its link check (``quadrature`` at noise 0.5 with ``tx_train``
+255 and ``rx_train`` 128, the others with 64 and 32) and without noise. A
+far end of release 1.0 runs the same cases without either mark. Detection
+is counted in stored symbols from the first on stale timing to the one
+that sets the status, both included, and must come within ``tx_train`` +
+129. A beat delivered after the first stale symbol is wrong when it is not
+the next beat sent.
+
+.. list-table:: Run B, far end of release 1.1, 36 phases a row (``make model-frames``)
+   :header-rows: 1
+
+   * - Channel
+     - Noise
+     - ``frame_lost``
+     - ``far_restart``
+     - None
+     - Stored symbols to detection, most
+     - ``tx_train`` + 129
+     - Wrong beats before detection, most
+   * - ``through``
+     - 1.0
+     - 14
+     - 22
+     - 0
+     - 124
+     - 193
+     - 110
+   * - ``through``
+     - 0
+     - 12
+     - 24
+     - 0
+     - 119
+     - 193
+     - 104
+   * - ``echo``
+     - 1.0
+     - 19
+     - 17
+     - 0
+     - 117
+     - 193
+     - 101
+   * - ``echo``
+     - 0
+     - 11
+     - 25
+     - 0
+     - 100
+     - 193
+     - 91
+   * - ``inverted``
+     - 1.0
+     - 15
+     - 21
+     - 0
+     - 122
+     - 193
+     - 116
+   * - ``inverted``
+     - 0
+     - 11
+     - 25
+     - 0
+     - 119
+     - 193
+     - 109
+   * - ``quadrature``
+     - 0.5
+     - 27
+     - 9
+     - 0
+     - 278
+     - 384
+     - 271
+   * - ``quadrature``
+     - 0
+     - 16
+     - 20
+     - 0
+     - 285
+     - 384
+     - 277
+
+Every case is detected within ``tx_train`` + 129 stored symbols, and no
+beat is delivered after a detection. Without noise the zero samples decide
+as data symbols, and where the far end's training decides as training, the
+mark sets ``far_restart`` 13 to 16 stored symbols after the first stale one
+(the partly cut symbol, 8 symbols of zero samples and the mark). At most 13
+beats are wrong, those of the zero symbols that are delivered in frame. At
+the link noise the same comes after 9 to 24 stored symbols and at most 20
+wrong beats. Where the far end's training is decided on stale timing as
+alternating frame start and padded codes, which the cadence accepts, its
+beats are delivered until the mark is read after it (48 to 77 stored
+symbols with 64 training symbols, 266 to 269 on ``quadrature``). The other
+cases end in ``frame_lost``. The damage before detection is at most 116
+wrong beats with 64 training symbols and 277 on ``quadrature``. With the
+mark of two padded symbols, random codes made a mark within 6 stored
+symbols at noise 1.0. That no longer happens, so the loss rule now detects
+those cases, later and after more wrong beats.
+
+.. list-table:: Run B, far end of release 1.0, 36 phases a row (``make model-frames``)
+   :header-rows: 1
+
+   * - Channel
+     - Noise
+     - ``frame_lost``
+     - ``far_restart``
+     - None
+     - Stored symbols to detection, most
+     - Wrong beats before detection, most
+     - Wrong beats without detection, most
+   * - ``through``
+     - 1.0
+     - 32
+     - 0
+     - 4
+     - 84
+     - 84
+     - 188
+   * - ``through``
+     - 0
+     - 26
+     - 3
+     - 7
+     - 109
+     - 91
+     - 193
+   * - ``echo``
+     - 1.0
+     - 30
+     - 0
+     - 6
+     - 128
+     - 94
+     - 187
+   * - ``echo``
+     - 0
+     - 26
+     - 4
+     - 6
+     - 107
+     - 119
+     - 190
+   * - ``inverted``
+     - 1.0
+     - 30
+     - 0
+     - 6
+     - 83
+     - 83
+     - 186
+   * - ``inverted``
+     - 0
+     - 26
+     - 3
+     - 7
+     - 109
+     - 91
+     - 193
+   * - ``quadrature``
+     - 0.5
+     - 26
+     - 9
+     - 1
+     - 304
+     - 305
+     - 184
+   * - ``quadrature``
+     - 0
+     - 32
+     - 1
+     - 3
+     - 328
+     - 331
+     - 190
+
+A far end of release 1.0 sends no mark. Where the codes of its new stream
+are decided right, near phase 0 and 35, the frame check cannot see the
+reset: at phases 1, 3, 4 and 35 on ``through`` at noise 1.0, 0 to 5 and 35
+on ``through`` and ``inverted`` without noise, 0 to 4 and 35 on ``echo``
+and ``inverted`` at noise 1.0, 0 to 5 on ``echo`` without noise, 2 on
+``quadrature`` at noise 0.5 and 0 to 2 on ``quadrature`` without noise. Up
+to 193 wrong beats pass there, every beat of the run. At phase 0 the data
+is right too, and only the beats of the zero symbols are wrong (6 to 10).
+Every detected case lies within ``tx_train`` + 129. The Specification
+(Damage before detection) states that a far end of release 1.0 is detected
+only by the loss rule, but the model also finds ``far_restart`` in five
+rows, from codes decided on stale timing. On ``quadrature`` at noise 0.5
+the partly cut symbol decides as padded and the zero samples as data,
+data, padded, data in 9 phases, so the far end's reset output itself makes
+the mark 5 stored symbols after the first stale one. Without noise it comes
+20 to 100 stored symbols after the first stale one in 1 to 4 phases a row,
+and once after 269 on ``quadrature``.
+
+``make model-frames`` prints each case's status, symbols and wrong beats by
+phase. The planted fault ``mark`` (no halt at a restart mark) leaves 35 of
+the 48 cases of 6 phases with a far end of release 1.1 undetected.
+
+Mark margin
+~~~~~~~~~~~
+
+``model/mark_margin.py`` searches every code sequence of 2 to 5 symbols
+over data, frame start and padded for one that no single fault makes out
+of ordinary framing. The ordinary stored sequences are the 4095 runs of 11
+symbols that the mapper's cadence writes from any state: after a frame
+start a data or padded symbol, data up to position 32, where a frame start
+is due, and after a padded symbol a frame start or another padded symbol.
+Each of them is tried with one lost symbol, with one noisy bin-14 value
+(``k`` quarter turns on one code and ``-k``, ``-k+1`` or ``-k-1`` on the
+next, with the value before the first or on the last symbol turning one
+code only) and with one noisy value next to a run of 1 to 3 training
+symbols, which are not stored unless the value turns them. Every shorter
+ordinary sequence with its fault lies within one of these. The search
+exits with status 1 when ``RESTART_MARK`` (or the mark given with
+``--mark``) has no margin, or when a sequence shorter than it has one.
+
+.. list-table:: Mark margin (``python3 model/mark_margin.py --jobs 4``, 9 s)
+   :header-rows: 1
+
+   * - Symbols
+     - Sequences
+     - Ordinary
+     - Made by a lost symbol
+     - Made by a noisy value
+     - With the margin
+   * - 2
+     - 9
+     - 7
+     - 2
+     - 0
+     - none
+   * - 3
+     - 27
+     - 15
+     - 10
+     - 2
+     - none
+   * - 4
+     - 81
+     - 31
+     - 34
+     - 16
+     - none
+   * - 5
+     - 243
+     - 63
+     - 98
+     - 66
+     - 16, padded, data, data, padded, data among them
+
+A sequence is counted under the first of the columns that makes it. The 16
+sequences of five with the margin are FFDFF, FFDPD, FFFDF, FFFFF, FFFPD,
+FFPDF, FFPFF, FFPPD, PDDFF, PDDPD, PDFDF, PDFFF, PDFPD, PDPDF, PDPFF and
+PDPPD (F frame start, D data, P padded). ``make model-frames-bad`` runs the
+search with ``--mark PDDPP``, which must exit 1, and it reports that one
+lost frame start makes it (ordinary DDDDDPFDDPP stored as DDDDDPDDPP).
+
+Not checked
+~~~~~~~~~~~
+
+Neither run checks the threshold of 14 symbols. The model has no RX FIFO
+timing, so the flag that the FIFO was seen full is an input, and the runs
+and rules set it by hand. The 96-symbol window is checked at its end by
+the rules of the self-check (frame errors at symbols 40, 100 and 136 halt,
+and at 40, 100 and 137 do not). The margin search covers one fault of each
+kind, not two faults together and not garbage decided on stale timing,
+which run B covers on the model's channels only.
 
 Channel
 -------
