@@ -385,7 +385,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
    logic [3:0][5:0] word_codes;
    logic [3:0][4:0] word_need;
    logic [3:0][3:0] word_third_offset;
-@@ -58,6 +71,47 @@
+@@ -58,6 +71,51 @@
    logic [6:0]      pad_open;
    logic [4:0]      word_take;
    logic [17:0]     word_mask;
@@ -395,8 +395,11 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +  logic [1:0]      frame_state;
 +  logic [1:0]      state_next;
 +  logic [5:0]      symbol_count;
++  logic            frame_due;
++  logic            hunt_due;
 +  logic            after_padded;
-+  logic            after_two_padded;
++  logic [2:0]      mark_match;
++  logic [2:0]      match_next;
 +  logic            mark_taken;
 +  logic            frame_open;
 +  logic            symbol_first;
@@ -405,6 +408,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +  logic            checking;
 +  logic            code_start;
 +  logic            code_padded;
++  logic            code_data;
 +  logic            restart_mark;
 +  logic            count_clear;
 +  logic            frame_error;
@@ -433,7 +437,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
  
    // a decision lies on the grid, where the level index of a part of h bits is the top
    // h bits of the value plus 128, that is of the value with bit 7 inverted
-@@ -184,12 +238,19 @@
+@@ -184,12 +242,19 @@
    // A frame start drops the bits of an open beat, and a padded symbol gives only the
    // bits that complete it, or drops the beat with its padding where it has too few.
    // Code 2 is never stored and counts as data.
@@ -455,7 +459,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
  
    always_comb begin
      if (!padded) begin
-@@ -204,8 +265,8 @@
+@@ -204,8 +269,8 @@
      end
    end
  
@@ -466,7 +470,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
                     : frame_start ? 81'(queue0_bits)
                     : (81'(queue0_bits & word_mask) << held_count[5:0]);
  
-@@ -226,8 +287,10 @@
+@@ -226,8 +291,10 @@
          held_count <= 7'(queue0_need);
        end else if (pad_drop) begin
          held_count <= 7'd0;
@@ -478,34 +482,58 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
        end
        if (emit) begin
          beat_valid <= 1'b1;
-@@ -243,4 +306,183 @@
+@@ -243,4 +310,205 @@
      end
    end
  
 +  // frame check, at the first word of each symbol
 +  // Symbols are counted from the last frame start in frame, and
 +  // from the last frame error, reset or drain out of frame and in search.
-+  // The restart mark is a third padded symbol in a row, since a transfer that pauses with
-+  // more than 64 bits held is flushed by two. In search the symbol after the mark opens the
-+  // frame, whether it is a frame start or a padded symbol that flushes a short transfer.
++  // frame_due and hunt_due flag the counts of 31 and 32 a symbol ahead, to keep the
++  // compare off the path into the packer.
++  // In search the symbol after a restart mark opens the frame, whether it is a frame start
++  // or a padded symbol that flushes a short transfer.
 +  assign checking = symbol_first && !drain && !draining && frame_state != HALTED;
 +  assign code_start = queue0_code == 2'd1;
 +  assign code_padded = queue0_code == 2'd3;
-+  assign restart_mark = code_padded && after_two_padded;
++  assign code_data = !code_start && !code_padded;
++
++  // restart mark, codes padded, data, data, padded, data
++  // mark_match counts the codes matched so far. A symbol read while the FIFO holds 14 or
++  // more restarts the match, and a whole mark leaves its last two codes matched.
++  assign restart_mark = mark_match == 3'd4 && code_data && !fifo_high;
++
++  always_comb begin
++    if (fifo_high || code_start) begin
++      match_next = 3'd0;
++    end else if (code_padded) begin
++      match_next = mark_match == 3'd3 ? 3'd4 : 3'd1;
++    end else begin
++      case (mark_match)
++        3'd1: match_next = 3'd2;
++        3'd2: match_next = 3'd3;
++        3'd4: match_next = 3'd2;
++        default: match_next = 3'd0;
++      endcase
++    end
++  end
 +
 +  always_comb begin
 +    state_next = frame_state;
 +    count_clear = 1'b0;
 +    frame_error = 1'b0;
 +    mark_seen = 1'b0;
-+    if (frame_state == IN_FRAME) begin
-+      if (code_start) begin
-+        count_clear = 1'b1;
-+        frame_error = symbol_count != 6'd31 && !after_padded;
-+      end else if (restart_mark) begin
++    if (restart_mark) begin
++      count_clear = 1'b1;
++      if (frame_state != SEARCH) begin
 +        state_next = HALTED;
 +        mark_seen = 1'b1;
-+      end else if (!code_padded && (symbol_count == 6'd31 || after_padded)) begin
++      end
++    end else if (frame_state == IN_FRAME) begin
++      if (code_start) begin
++        count_clear = 1'b1;
++        frame_error = !frame_due && !after_padded;
++      end else if (!code_padded && (frame_due || after_padded)) begin
 +        state_next = OUT_OF_FRAME;
 +        count_clear = 1'b1;
 +        frame_error = 1'b1;
@@ -513,13 +541,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +    end else if (code_start || (code_padded && mark_taken)) begin
 +      state_next = IN_FRAME;
 +      count_clear = 1'b1;
-+    end else if (restart_mark) begin
-+      count_clear = 1'b1;
-+      if (frame_state == OUT_OF_FRAME) begin
-+        state_next = HALTED;
-+        mark_seen = 1'b1;
-+      end
-+    end else if (symbol_count == 6'd32) begin
++    end else if (hunt_due) begin
 +      state_next = OUT_OF_FRAME;
 +      count_clear = 1'b1;
 +      frame_error = 1'b1;
@@ -538,14 +560,18 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +    if (rst || drain) begin
 +      frame_state <= SEARCH;
 +      symbol_count <= '0;
++      frame_due <= 1'b0;
++      hunt_due <= 1'b0;
 +      after_padded <= 1'b0;
-+      after_two_padded <= 1'b0;
++      mark_match <= '0;
 +      mark_taken <= 1'b0;
 +    end else if (checking) begin
 +      frame_state <= state_next;
 +      symbol_count <= count_clear ? 6'd0 : symbol_count + 6'd1;
++      frame_due <= !count_clear && symbol_count == 6'd30;
++      hunt_due <= !count_clear && symbol_count == 6'd31;
 +      after_padded <= code_padded;
-+      after_two_padded <= code_padded && after_padded;
++      mark_match <= match_next;
 +      mark_taken <= restart_mark && state_next == SEARCH;
 +    end
 +  end
@@ -665,31 +691,31 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 diff -ruN a/rtl/top/tx_mapper.sv b/rtl/top/tx_mapper.sv
 --- a/rtl/top/tx_mapper.sv
 +++ b/rtl/top/tx_mapper.sv
-@@ -63,6 +63,8 @@
+@@ -63,6 +63,9 @@
    logic              pad_end;
    logic [6:0]        pad_left;
    logic              pad_keeps_beat;
-+  logic [1:0]        mark_left;
++  logic [2:0]        mark_left;
 +  logic              marking;
++  logic [1:0]        mark_code;
  
    logic [4:0]        frame_count;
    logic [1:0]        start_code;
-@@ -217,7 +219,7 @@
+@@ -217,7 +220,7 @@
    end
  
    assign head_valid_next = pop || (head_valid && !load);
 -  assign padding_next = pad_decide || (padding && !pad_end);
-+  assign padding_next = pad_decide || (padding && !pad_end) || (pad_end && mark_left != 2'd0);
++  assign padding_next = pad_decide || (padding && !pad_end) || (pad_end && mark_left != 3'd0);
    assign pad_ready_next = padding && !pad_end;
    assign wptr_gray_early_next = (take && word == 2'd3) ? wptr_next ^ (wptr_next >> 1) : wptr_gray_early;
    assign full = wptr_gray_early == {~rptr_sync[4:3], rptr_sync[2:0]};
-@@ -281,6 +283,9 @@
+@@ -281,6 +284,8 @@
    // idle count and padded symbol
    // The rest of the beat open at the far end is r = h, or h - 64 when h > 64, and the
    // h - r bits left form the next symbol's first beat.
-+  // The restart mark is three padded symbols that take no bits, as ordinary flushing sends
-+  // at most two in a row. It leaves reset as a padded symbol with no bits left, and each
-+  // of the others follows at the end of the one before, so that no beat is loaded between.
++  // The restart mark runs as five padded symbols that take no bits, each following at the
++  // end of the one before, so that no beat is loaded between. Only their codes differ.
    assign idle = word == 2'd0 && !padding && held_count != 7'd0 && symbol_surplus[8]
                && buffer_count == 5'd0 && !head_valid && !push;
    assign pad_decide = idle && idle_count == 6'd63;
@@ -700,16 +726,16 @@ diff -ruN a/rtl/top/tx_mapper.sv b/rtl/top/tx_mapper.sv
 -      padding <= 1'b0;
 +      padding <= 1'b1;
        pad_ready <= 1'b0;
-+      mark_left <= 2'd2;
++      mark_left <= 3'd4;
 +      marking <= 1'b1;
      end else begin
        idle_count <= idle ? idle_count + 6'd1 : 6'd0;
        padding <= padding_next;
        pad_ready <= pad_ready_next;
-+      if (pad_end && mark_left != 2'd0) begin
-+        mark_left <= mark_left - 2'd1;
++      if (pad_end && mark_left != 3'd0) begin
++        mark_left <= mark_left - 3'd1;
 +      end
-+      if (pad_end && mark_left == 2'd0) begin
++      if (pad_end && mark_left == 3'd0) begin
 +        marking <= 1'b0;
 +      end
      end
@@ -724,21 +750,25 @@ diff -ruN a/rtl/top/tx_mapper.sv b/rtl/top/tx_mapper.sv
        pad_left <= held_count > 7'd64 ? held_count - 7'd64 : held_count;
        pad_keeps_beat <= held_count > 7'd64;
      end else if (padding && take) begin
-@@ -306,7 +322,7 @@
+@@ -306,8 +322,10 @@
      end
    end
  
 -  // symbol code, a frame start after reset, 32 symbols after the last one and after a padded symbol
+-  assign start_code = padding ? 2'd3 : {1'b0, frame_count == 5'd0};
 +  // symbol code, a frame start after the restart mark, 32 symbols after the last one and after a padded symbol
-   assign start_code = padding ? 2'd3 : {1'b0, frame_count == 5'd0};
++  // restart mark codes padded, data, data, padded, data
++  assign mark_code = (mark_left == 3'd4 || mark_left == 3'd1) ? 2'd3 : 2'd0;
++  assign start_code = marking ? mark_code : padding ? 2'd3 : {1'b0, frame_count == 5'd0};
    assign word_code = word == 2'd0 ? start_code : symbol_code;
  
-@@ -325,13 +341,15 @@
+   always_ff @(posedge clk) begin
+@@ -325,13 +343,15 @@
    end
  
    // map the word's three slots, with the bits past the word's share cleared
-+  // The mark's data bits are all 1. Zero bits put every slot on the outer corner, and the
-+  // far end's equalizer, whose step is not normalized, then overshoots on bins 2 and 6.
++  // The mark's data bits are all 1. Zero bits put every slot on its outermost level, on
++  // which the far end's equalizer overshoots.
    always_comb begin
      for (int bit_index = 0; bit_index < 18; bit_index++) begin
        word_mask[bit_index] = shift > 5'(bit_index);
