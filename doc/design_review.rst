@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each found a fault by working a concrete case
 through the plan. The table keeps each failing case, its severity, the fix
 now in the specification and the test or run that covers it. Cases from a
-second reading of the plan follow in the second table, and the review of the
-changes that closed three of them in the third.
+second reading of the plan follow in the second table, the review of the
+changes that closed three of them in the third, and the review of the frame
+check of release 1.1 in the fourth.
 
 First review
 ------------
@@ -263,3 +264,83 @@ the specification before the RTL changed.
        decided as training cannot move the coefficients for good.
      - bench run ``lost_symbol``, and the bin-14 check of
        ``model/check_model.py`` (28 faults)
+
+Review of revision 3
+--------------------
+
+The frame check of release 1.1 was first planned with an automatic
+recovery: a loss of frame restarted the receiver, made its own transmitter
+train and forced a frame start. That plan was reviewed by reading, and
+nothing was run for it. The findings below led to the plan of the
+Specification (Marker and framing, Frame check), in which detection stops
+delivery and software recovers, as in release 1.0. The restart mark then
+planned, two padded symbols, turned out to be ordinary framing at more than
+64 bits a symbol in the reference model and was replaced by a five-symbol
+mark before any layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - At 72 bits a symbol a loss of frame after symbol 10 of a frame
+       leaves beat 11 open with 16 bits sent. A forced frame start makes the
+       far demapper restart its beat there, so every later beat is shifted
+       by 16 bits while the cadence stays correct.
+     - serious
+     - No forced frame start. Recovery leaves the mapper's framing alone,
+       and the only new transmit sequence, the restart mark, is sent by a
+       mapper just out of reset, on a beat boundary.
+     - bench run ``restart_alignment``: two link ends at 70 and 72 bits a
+       symbol, every beat after recovery delivered as sent
+   * - 20
+     - End B is reset alone, and B's training ends before end A detects
+       the loss. A re-acquires and waits for training, and A's own
+       training brings B into frame without an error, so B never trains
+       again and A stores nothing.
+     - serious
+     - No automatic recovery. Detection stops delivery and sets status and
+       the interrupt, and software restarts the receiver that reported and
+       has the far end train (Interface, Frame status and recovery).
+     - bench run ``far_end_reset``: the recovery sequence after a reset of
+       each end alone, error-free traffic after it
+   * - 21
+     - B is reset alone and its new symbol start lands one sample outside
+       A's interference-free window. Bin 14 is still decided correctly, so
+       the cadence holds, while 64-QAM decisions fail and are delivered
+       with no status.
+     - serious
+     - A mapper just out of reset sends a restart mark. A demapper that
+       reads it in frame or out of frame sets ``far_restart`` and delivers
+       nothing until its receiver is restarted.
+     - bench run ``far_end_reset`` at several symbol phases, and run B of
+       ``make model-frames`` at every phase of every channel of the model
+   * - 22
+     - A's host holds ``m_axis_tready`` low half the time. The RX FIFO
+       fills, symbols are lost, frame starts arrive early, a frame error
+       comes every frame, and the loss rule fires.
+     - serious
+     - A frame error after the RX FIFO was seen with 14 or more symbols is
+       an overflow, with its own status bit and count, and stays out of the
+       loss rule.
+     - bench run ``slow_host``: no ``frame_lost``, every beat delivered or
+       counted as lost to an overflow
+   * - 23
+     - The loss rule fires on an early frame start decided from garbage
+       with 8 garbage bits of an open beat held. A receive restart keeps the
+       frame state, so after recovery the far end's data is appended to
+       that beat and every beat up to the next frame start is shifted.
+     - serious
+     - A loss of frame, a far-end restart and a receive restart put the
+       demapper out of frame and drop its open beat, and the drain after a
+       receive restart drops every symbol decided on the old timing. Only
+       training gaps and rate switches keep the frame state.
+     - bench runs ``restart_alignment`` (a receive restart while the far end
+       sends data, and the recovery after ``frame_lost``, with no shifted
+       beat) and ``switch_traffic`` (a rate switch under traffic, no frame
+       error and no beat lost)

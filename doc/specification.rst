@@ -188,7 +188,7 @@ writes.
    * - frame start at positions 1 to 31, not after a padded symbol
      - frame error (early frame start); a new frame starts there, so one
        wrong decision still heals at the second frame start after it
-   * - data at positions 1 to 31, or padded at positions 1 to 32
+   * - data at positions 1 to 31, or padded at any position
      - none
    * - data at position 32, or data right after a padded symbol
      - frame error; out of frame
@@ -235,13 +235,16 @@ transfer is flushed before it fills a symbol, and the first frame opens on a
 beat boundary.
 
 The demapper reads the mark in five stored symbols with those codes in a
-row, none of them read while its RX FIFO holds 14 or more symbols, since
-lost symbols could make one. Out of frame and in frame (where the mark's
-first data symbol is a frame error) the mark sets ``far_restart``. In
+row, none of them read while its RX FIFO holds 14 or more symbols (the
+fill that the demapper sees, from the synchronized write pointer, when it
+reads the symbol), since lost symbols could make one. Marks may overlap: the
+last two symbols of one are the first two of the next. Out of frame and in
+frame (where the mark's first data symbol is a frame error) the mark sets
+``far_restart``, unless that frame error sets ``frame_lost`` first. In
 search it sets nothing, since the demapper's timing was then acquired after
 its reset or receive restart: the demapper takes the mark as the far end's
 start, and the symbol after it opens a frame, whether it is a frame start
-or a padded symbol.
+or a padded symbol. A data symbol after it leaves the demapper in search.
 
 Ordinary framing never puts a data symbol right after a padded one, and
 around any frame boundary, with or without gaps of training, neither one
