@@ -133,11 +133,13 @@ follows. The RTL must take the same reading for the vectors to match.
    * - frame_demapper
      - A frame error in search enters out of frame, as every frame error
        does. The state after the mark's fifth symbol has been checked
-       decides, so a mark that the count of 33 ends in sets ``far_restart``.
+       decides, so a mark that the count of 33 ends in before its fifth
+       symbol sets ``far_restart``. On its fifth symbol the mark wins.
        In frame the mark's first data symbol leaves the frame, and the fifth
        symbol halts the demapper out of frame.
    * - frame_demapper
-     - A mark in search sets nothing and the count of 33 goes on through it.
+     - A mark in search sets nothing and starts the count of 33 again, as
+       the RTL does.
        Only the symbol right after it opens a frame when it is padded, and a
        padded symbol that opens a frame is packed as in frame. A padded
        symbol read in search otherwise opens none.

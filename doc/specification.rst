@@ -195,7 +195,8 @@ writes.
 
 Code 2 is never stored and counts as data. Out of frame and in search, 33
 stored symbols in a row without a frame start are a frame error, after which
-the count starts again, since ordinary framing puts at most 32 other symbols
+the count starts again (a restart mark read in search also starts it
+again, even on its 33rd symbol), since ordinary framing puts at most 32 other symbols
 between two frame starts. A demapper that decides garbage therefore keeps
 finding frame errors even where its codes never show a frame start.
 

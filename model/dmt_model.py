@@ -399,6 +399,9 @@ class FrameDemapper:
             self.state = IN_FRAME
             self.position = 0
             self.open_bits = []
+        elif mark:
+            # a mark restarts the count, even on its 33rd symbol
+            self.missing = 0
         else:
             self.missing += 1
             if self.missing == MISSING_START:
