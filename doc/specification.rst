@@ -109,9 +109,11 @@ Every symbol carries one of four codes on bin 14, as the phase step of bin
      - data symbol that ends a transfer, filled with padding
 
 A frame is a run of data symbols that starts with a frame start. The
-transmitting mapper marks its first symbol after reset as a frame start, and
-then every symbol that follows 32 symbols after the last frame start or
-follows a padded symbol. Every slot carries an even number of bits, so 32
+transmitting mapper sends a restart mark after reset (five symbols that
+carry no host bits, see Frame check below), so its first data symbol is a
+frame start, and then marks every symbol that follows 32 symbols after
+the last frame start or follows a padded symbol. A mapper of release 1.0
+sends no mark and marks its first symbol after reset as a frame start. Every slot carries an even number of bits, so 32
 symbols of ``B`` bits hold exactly ``B/2`` beats, and every frame starts on a
 beat boundary of the host stream.
 
@@ -134,6 +136,170 @@ and the frame start then goes to the symbol after it. After a loss a padded
 symbol may hold too few bits to complete the open beat; the demapper then
 drops that incomplete beat with the padding. When and how the mapper sends one is given in the Interface chapter
 (Host streams).
+
+Frame check
+~~~~~~~~~~~
+
+From release 1.1 each demapper checks the cadence of the codes that it
+reads, reports framing faults and stops delivering beats that may have been
+decided on stale timing. Release 1.0 has none of this: it delivers every
+beat that it packs.
+
+The demapper is in one of four frame states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered
+     - Beats
+   * - search
+     - after the demapper's reset, and at the end of the drain that a receive
+       restart starts
+     - none; a restart mark is taken as the far end's start and sets no status
+   * - in frame
+     - at a frame start read in search or out of frame
+     - delivered as in release 1.0
+   * - out of frame
+     - at a frame error
+     - none; a restart mark sets ``far_restart``
+   * - halted
+     - when ``frame_lost`` or ``far_restart`` is set
+     - none, and no frame start is taken, until a receive restart or a reset
+       of the lane's fabric side
+
+Going out of frame, halting and a receive restart drop the bits of the open
+beat. A beat that was complete before the event is delivered. Training
+symbols are never stored, so the gaps of training in a far end's data and the
+training of a rate switch keep the frame state, and a rate switch stays
+lossless. A symbol that the lane drops at a full RX FIFO is never seen.
+
+Symbols are counted from the last frame start, which is at position 0. In
+frame, each symbol read is checked against the cadence that the mapper
+writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol read in frame
+     - Result
+   * - frame start, at position 32 or right after a padded symbol
+     - a new frame
+   * - frame start at positions 1 to 31, not after a padded symbol
+     - frame error (early frame start); a new frame starts there, so one
+       wrong decision still heals at the second frame start after it
+   * - data at positions 1 to 31, or padded at any position
+     - none
+   * - data at position 32, or data right after a padded symbol
+     - frame error; out of frame
+
+Code 2 is never stored and counts as data. Out of frame and in search, 33
+stored symbols in a row without a frame start are a frame error, after which
+the count starts again (a restart mark read in search also starts it
+again, even on its 33rd symbol), since ordinary framing puts at most 32 other symbols
+between two frame starts. A demapper that decides garbage therefore keeps
+finding frame errors even where its codes never show a frame start.
+
+Overflow. Once the demapper has seen 14 or more symbols in its RX FIFO, the
+next frame error is an overflow. It is handled as above, but counted as an
+overflow, not as a frame error, sets ``rx_overflow`` and is kept out of the
+loss rule. The threshold lies below the 16 symbols at which the lane drops
+one because the lane sees the read pointer through its synchronizer, two
+lane cycles late, and the demapper may read a symbol in that time. Seeing
+the FIFO so full is forgotten at that overflow, at a receive restart and at
+a reset. The host that holds ``m_axis_tready`` low for long therefore gets
+overflows, not a loss of frame.
+
+Loss of frame. A window opens at a frame error that is not an overflow and
+spans the 96 stored symbols that follow it. ``frame_lost`` is set, and the
+demapper halts, at the third such frame error in an open window, the one
+that opened it included. A window that ends with fewer closes, and the next
+frame error opens a new one. The figures follow from two bounds. One lost
+symbol or one noisy bin-14 value, at any position around a frame boundary,
+makes at most two frame errors: a moved or missed frame start is met
+again, as an early frame start or as data where one is due, at the next
+frame start of the far end. The reference model checks this bound at every
+position at 70 and 72 bits a symbol. A demapper that decides only data codes
+after a loss finds a frame error every 33 stored symbols, so three of them
+lie within 67 stored symbols, and the window of 96 catches them with room for
+the position of the first.
+
+Restart mark. A mapper just out of reset sends five symbols with the
+codes padded, data, data, padded, data before its first data symbol. Every
+data bit of them is 1 and none is a host bit. (With every bit 0 each slot
+sits on the outermost level, and the far end's equalizer, which adapts on
+data decisions, overshoots on them: the reference model and the bench both
+lost beats after such a mark on a channel that inverts and tilts the band.)
+After the mark the mapper is in the state that follows a padded symbol, so
+its first data symbol is a frame start, or a padded symbol where the first
+transfer is flushed before it fills a symbol, and the first frame opens on a
+beat boundary.
+
+The demapper reads the mark in five stored symbols with those codes in a
+row, none of them read while its RX FIFO holds 14 or more symbols (the
+fill that the demapper sees, from the synchronized write pointer, when it
+reads the symbol), since lost symbols could make one. Marks may overlap: the
+last two symbols of one are the first two of the next. Out of frame and in
+frame (where the mark's first data symbol is a frame error) the mark sets
+``far_restart``, unless that frame error sets ``frame_lost`` first. In
+search it sets nothing, since the demapper's timing was then acquired after
+its reset or receive restart: the demapper takes the mark as the far end's
+start, and the symbol after it opens a frame, whether it is a frame start
+or a padded symbol. A data symbol after it leaves the demapper in search.
+
+Ordinary framing never puts a data symbol right after a padded one, and
+around any frame boundary, with or without gaps of training, neither one
+lost symbol nor one noisy bin-14 value makes the mark. A noisy bin-14
+value turns the codes of its own symbol and the next by opposite angles, so
+it changes two adjacent codes whose sum it keeps, or moves by one. Shorter
+sequences do not have that margin: two padded symbols in a row are ordinary
+(a flush of more than 64 bits sends them), and every pair of codes lies
+within one noisy value of an ordinary pair. The margin was found by trying
+every code sequence of five against every ordinary stored sequence of up to
+11 symbols, with one lost symbol, and with one noisy value next to up to
+three training symbols.
+
+A release 1.0 demapper takes the mark as ordinary symbols. At 64 bits a
+symbol or more it delivers up to five beats of one bits, the first of which
+may complete the beat that it held open, and the mark's last data symbol
+leaves ``B - 64`` one bits open. Where the far end's first transfer is then
+flushed by a padded symbol before a frame start, its first host beat begins
+with those bits and loses its last ``B - 64`` bits. A far end of release 1.0
+sends no mark.
+
+Receive restart. ``LANE_CMD`` bit 0 restarts the lane's receiver, and the
+symbols already in the RX FIFO, or stored before the restart reaches the
+lane, were decided on the old timing. The demapper therefore drains: it
+reads and drops every symbol, takes no frame start and no mark, and enters
+search once it has found the RX FIFO empty 64 or more ``fab_clk`` cycles after
+the command. The command reaches the lane's receiver within 4 lane cycles, a
+symbol in the lane's pipeline is stored within one symbol period (24 ns at
+reduced rate), and the pointer returns through a two-stage synchronizer, so
+64 ns covers every symbol decided on the old timing, and the new timing
+stores nothing before its 8 symbol periods of acquisition and its training
+count. The drain also releases a halted demapper, closes the loss window and
+forgets an RX FIFO seen full.
+
+Damage before detection. A reset of the far end alone leaves this end's
+receiver on the old symbol timing. While the far end is in reset its DAC
+sends zero samples, which are decided as data symbols and, in frame, are
+delivered until a frame start is due. Its training follows, and on the old
+timing it can be decided as a cadence that the frame check accepts (on a
+channel of the model that turns the band by 90 degrees it gave alternating
+frame starts and padded symbols, each pair delivering two beats). Where the
+decisions after that are garbage, ``frame_lost`` comes within the 96 stored
+symbols after the first frame error, so detection comes within
+``tx_train + 129`` stored symbols of the first symbol decided on the old
+timing. Where the codes are still decided correctly, the mark is read five
+stored symbols after the far end's training and sets ``far_restart``. Only
+beats read in frame are delivered before detection, and none after it. The
+Reference model chapter gives the figures of every channel and phase of the
+model. Where the codes are decided correctly but the mark is not (a symbol
+of it lost at a full FIFO, or decided wrongly) and the data decisions are
+wrong, the frame check cannot see it, and wrong beats flow with no status.
+A far end of release 1.0 sends no mark. Its reset is detected by the loss
+rule, or where the decisions of its reset output happen to form the mark,
+by ``far_restart``.
 
 Transmit
 --------
@@ -421,12 +587,15 @@ data are neither stored nor used to adapt. A receiver whose end alone was
 reset, while the far end goes on sending data, therefore stores nothing and
 shows that it waits; software then asks the far end for training with the
 far end's ``LANE_CTRL.tx_train``. When the far end's data resumes, the
-reset end joins its frames at an arbitrary symbol, so the beats that it
-delivers before the next frame start can be wrong (at most one frame, as
-after a lost symbol). The far end's own receiver keeps the symbol timing
-that it had before the reset and decides the reset end's symbols on the old
-boundaries, so it can deliver wrong beats until software restarts it with
-``LANE_CMD`` bit 0 while the reset end sends its training. The
+reset end's demapper, in search since its reset, delivers nothing before the
+far end's next frame start (release 1.0 joined the frames at an arbitrary
+symbol and could deliver up to a frame of wrong beats). The far end's own
+receiver keeps the symbol timing that it had before the reset and decides
+the reset end's symbols on the old boundaries. From release 1.1 its
+demapper reports ``far_restart`` at the reset end's restart mark, or
+``frame_lost`` where its decisions are garbage, and halts (Marker and
+framing, Frame check); software then restarts it with ``LANE_CMD`` bit 0
+while the reset end sends its training. The
 transmitter's count must cover
 acquisition (8 symbol periods and up to 35 samples, so the first symbol
 received starts up to 324 samples after acquisition begins), the pipeline (2
@@ -480,7 +649,14 @@ behind an integrated clock gate, ORed into the lane clock. The enable of a PLL
 leg is synchronized in that leg's own clock (with an asynchronous clear from
 ``phy_rst_n``) and opens only after the other PLL leg's enable, synchronized
 in the same clock, is seen closed. No phase is then shorter than the faster
-clock's half period (444 ps). Closing every leg is the root gate. The scan
+clock's half period (444 ps) at the switch's logic. At the lane and SRAM
+clock pins the trees and the OR cell add a steady duty distortion, which
+shortens one phase of every pulse of a 50% PLL clock, however the switch is
+set, since the two phases of a pulse add up to the period. With delays, the
+switch simulation therefore holds every phase at a pin to at least that
+pin's steady phase less 2 ps, so that a switch, a reset or a test mode visit
+adds no phase shorter than the PLL's own pulses there, and it reports the
+steady duty distortion of each pin and corner as a figure. Closing every leg is the root gate. The scan
 leg's enable is ``test_mode`` itself, which is static in shift, and the PLL
 legs see ``test_mode`` through their own synchronizers, so ``scan_clk`` must be
 low while ``test_mode`` changes. The lane clock drives the lane's ``lane_clk``
