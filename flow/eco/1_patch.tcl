@@ -638,6 +638,42 @@ foreach inst $added {
   }
 }
 puts "eco: $moved_loads new loads moved to nearer copies of their signals"
+
+# The clocks were joined before the placer spread the new flops, so each
+# new flop now takes the nearest leaf of its tree from where it stands. A
+# leaf takes a few new flops at most: piled on the leaves nearest the means,
+# they slowed those buffers by 280 ps at FF, and hold repair then put long
+# buffer chains into paths that setup needs.
+set most_per_leaf 4
+set leaf_loads [dict create]
+foreach entry $new_flops {
+  lassign $entry inst clock
+  lassign [point_of $inst] x y
+  set ranked {}
+  foreach leaf [dict get $clock_leaves $clock] {
+    lassign $leaf net parity leaf_x leaf_y
+    if {$parity == 0} {
+      lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
+    }
+  }
+  set best ""
+  foreach pair [lsort -integer -index 0 $ranked] {
+    set net [lindex $pair 1]
+    set name [$net getName]
+    if {![dict exists $leaf_loads $name] || [dict get $leaf_loads $name] < $most_per_leaf} {
+      set best $net
+      break
+    }
+  }
+  if {$best eq ""} {
+    error "every leaf of $clock has $most_per_leaf new flops"
+  }
+  dict incr leaf_loads [$best getName]
+  if {[[$inst findITerm CLK] getNet] ne $best} {
+    connect [$inst findITerm CLK] $best
+  }
+}
+puts "eco: new flops on [dict size $leaf_loads] clock leaves, at most $most_per_leaf on one"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
