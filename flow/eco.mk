@@ -141,13 +141,16 @@ endef
 
 # Repair on the routed layout's own extraction, with the constraints read
 # after it, in full and then in shift, each followed by a route. Setup aims
-# at release 1.0's sign-off margin of 27 ps, on an extraction that read the
-# release's worst setup path 6 ps worse than sign-off did (21.3 against
-# 27.2 ps at SS). Hold aims at 10 ps, 2 ps above the target, as the two
+# at 30 ps, 3 ps above release 1.0's sign-off margin of 27 ps: the own
+# extraction read the release's worst register path 6 ps worse than sign-off
+# did (21.3 against 27.2 ps at SS), but the ECO's worst sign-off path, the
+# 400 ps crossing from u_regs.lane_enable[1] to lane 1's leg synchronizers,
+# 2.3 ps better (28.9 against 26.6 ps), so a margin of 27 left it under 27 ps
+# at sign-off. Hold aims at 10 ps, 2 ps above the target, as the two
 # extractions read the traced scan path 1 ps apart (runs/port_hold_trace.rst),
 # and the scan inputs into the lanes at 12 ps, which also covers the delay
 # buffers' own routes.
-ECO_ROUTED_SETUP_MARGIN ?= 27
+ECO_ROUTED_SETUP_MARGIN ?= 30
 ECO_ROUTED_HOLD_MARGIN ?= 10
 ECO_PORT_HOLD_MARGIN ?= 12
 ECO_ROUTED_SETTINGS = $(TOP_SETTINGS) SETUP=$(ECO_ROUTED_SETUP_MARGIN) HOLD=$(ECO_ROUTED_HOLD_MARGIN) \

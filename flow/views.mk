@@ -121,11 +121,12 @@ timing-tables-bad:
 	    || { echo "the timing table ended with $$status on a report without $(TIMING_BAD_FIGURE)"; exit 1; }; \
 	  echo "timing table on its bad input: fails, as expected"
 
+CELL_UNITS_SYNTH ?= $(SYNTH_DIR)/dmt_dsp.v
 CELL_UNITS_LIBS = $(SLOW_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(TOP_LANE_VIEWS)/dmt_lane_SS.lib
 
 top-cell-units:
 	@mkdir -p $(TABLES_DIR)
-	@python3 flow/cell_units.py --synth $(SYNTH_DIR)/dmt_dsp.v --final $(TOP_DIR)/final.v \
+	@python3 flow/cell_units.py --synth $(CELL_UNITS_SYNTH) --final $(TOP_DIR)/final.v \
 	  $(addprefix --liberty ,$(CELL_UNITS_LIBS)) --macro fakeregfile_64x64 --block dmt_lane \
 	  --per-lane $(TABLES_DIR)/top_cell_units_lanes.rst \
 	  --parts u_tx_mapper --parts u_rx_demapper --parts-file $(TABLES_DIR)/top_cell_units_parts.rst \

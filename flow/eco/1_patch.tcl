@@ -558,6 +558,34 @@ foreach scan $scanned {
 }
 puts "eco: [llength $scanned] scan flops stitched"
 
+# the top's chains counted from their scan inputs, in the lines of the
+# stitch stage's record, which the scan simulation checks
+foreach chain {32 33 34 35} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set count 0
+  set roots {}
+  while {1} {
+    set hops [scan_hops $net]
+    if {[llength $hops] == 0} {
+      error "chain $chain stops after $count flops without reaching its scan output"
+    }
+    set inst [[lindex $hops end] getInst]
+    if {[string match scan_out_buffer* [$inst getName]]} {
+      break
+    }
+    incr count
+    set root [clock_root [$inst findITerm CLK]]
+    if {[lsearch -exact $roots $root] < 0} {
+      lappend roots $root
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {[llength $roots] != 1} {
+    error "chain $chain runs on [llength $roots] clocks: $roots"
+  }
+  puts [format "  chain %d: %5d flops on %s" $chain $count [string map {" " _} [lindex $roots 0]]]
+}
+
 # ports read for the first time get their buffer
 foreach name $unbuffered_ports {
   insert_buffer -net [get_nets -of_objects [get_ports $name]] -buffer_cell BUFx3_ASAP7_75t_L \
