@@ -188,12 +188,10 @@ writes.
    * - frame start at positions 1 to 31, not after a padded symbol
      - frame error (early frame start); a new frame starts there, so one
        wrong decision still heals at the second frame start after it
-   * - data at positions 1 to 31, or padded at positions 1 to 32
+   * - data at positions 1 to 31, or padded at any position
      - none
    * - data at position 32, or data right after a padded symbol
      - frame error; out of frame
-   * - the fifth symbol of a restart mark
-     - ``far_restart`` is set and the demapper halts
 
 Code 2 is never stored and counts as data. Out of frame and in search, 33
 stored symbols in a row without a frame start are a frame error, after which
@@ -237,13 +235,16 @@ transfer is flushed before it fills a symbol, and the first frame opens on a
 beat boundary.
 
 The demapper reads the mark in five stored symbols with those codes in a
-row, none of them read while its RX FIFO holds 14 or more symbols, since
-lost symbols could make one. Out of frame and in frame (where the mark's
-first data symbol is a frame error) the mark sets ``far_restart``. In
+row, none of them read while its RX FIFO holds 14 or more symbols (the
+fill that the demapper sees, from the synchronized write pointer, when it
+reads the symbol), since lost symbols could make one. Marks may overlap: the
+last two symbols of one are the first two of the next. Out of frame and in
+frame (where the mark's first data symbol is a frame error) the mark sets
+``far_restart``, unless that frame error sets ``frame_lost`` first. In
 search it sets nothing, since the demapper's timing was then acquired after
 its reset or receive restart: the demapper takes the mark as the far end's
 start, and the symbol after it opens a frame, whether it is a frame start
-or a padded symbol.
+or a padded symbol. A data symbol after it leaves the demapper in search.
 
 Ordinary framing never puts a data symbol right after a padded one, and
 around any frame boundary, with or without gaps of training, neither one
@@ -259,8 +260,11 @@ three training symbols.
 
 A release 1.0 demapper takes the mark as ordinary symbols. At 64 bits a
 symbol or more it delivers up to five beats of one bits, the first of which
-may complete the beat that it held open. A far end of release 1.0 sends no
-mark.
+may complete the beat that it held open, and the mark's last data symbol
+leaves ``B - 64`` one bits open. Where the far end's first transfer is then
+flushed by a padded symbol before a frame start, its first host beat begins
+with those bits and loses its last ``B - 64`` bits. A far end of release 1.0
+sends no mark.
 
 Receive restart. ``LANE_CMD`` bit 0 restarts the lane's receiver, and the
 symbols already in the RX FIFO, or stored before the restart reaches the
@@ -292,8 +296,9 @@ Reference model chapter gives the figures of every channel and phase of the
 model. Where the codes are decided correctly but the mark is not (a symbol
 of it lost at a full FIFO, or decided wrongly) and the data decisions are
 wrong, the frame check cannot see it, and wrong beats flow with no status.
-A far end of release 1.0, which sends no mark, is detected only by the loss
-rule.
+A far end of release 1.0 sends no mark. Its reset is detected by the loss
+rule, or where the decisions of its reset output happen to form the mark,
+by ``far_restart``.
 
 Transmit
 --------
