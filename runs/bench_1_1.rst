@@ -60,6 +60,13 @@ restart as any later beat of the far end's stream, and checks every beat
 after it in order, as it does after a reset. It does not follow the DAC, so
 it does not check that the skip ends at a frame start. The new tests do.
 
+The faults of ``lost_symbol``. Its turned bin-14 values were two frames
+apart. Under the loss rule of release 1.1 two of them can make three frame
+errors within 96 stored symbols, and on the patched RTL lane 5 lost its
+frame that way (``LANE_STATUS`` 141c, five frame errors) and delivered
+nothing for the rest of the test. The faults are now four frames apart, so
+that the loss window of each has closed before the next.
+
 Nothing else of an existing test changed. The ``registers`` test still
 writes 1 to address 0x11C and reads 0 there. In release 1.1 that address is
 lane 0's ``FRAME_ERRORS``, which is read-only and 0 with the lane disabled,
@@ -84,8 +91,13 @@ New tests
    ``IRQ_STATUS`` bit 24+A set and ``irq`` high, within ``tx_train + 129``
    stored symbols. Then A must deliver no beat until the recovery of the
    Interface, and its first beat after it must be the first beat of B's
-   first frame sent after B's ``tx_train`` was cleared. B must deliver no
-   beat before A's first frame after A's ``tx_train`` was cleared. Both
+   first frame sent after B's ``tx_train`` was cleared. B's first beat
+   after its reset must start one of A's frames. B can train before the
+   recovery, because B's host beats fill its buffer while B trains and hold
+   the host stream, so that A's mapper runs dry and sends training. The
+   release lands within a lane cycle or two of its aim, so the 6-sample
+   phase is tried again on the next pair, up to four more times, and the
+   test fails if it is never reached. Both
    ends then carry traffic with every beat as sent, and their frame bits
    and counts read 0.
 ``frame_faults``
@@ -136,10 +148,11 @@ New tests
    lane 0 a loss of frame sets ``frame_lost`` alone with 3 or more frame
    errors, and ``LANE_CMD`` bit 2 clears status and counts but leaves the
    demapper halted and ``IRQ_STATUS`` set. On lanes 1 to 7 a single write of
-   ``LANE_CMD`` bit 2 or of ``IRQ_STATUS`` bit 24+N is placed one cycle
-   before, in or after the cycle in which the loss of frame is set, from the
-   delays that lane 0 measured, and the cycle actually reached is read back
-   from ``irq``. In that cycle the count must read 1 with ``frame_lost``
+   ``LANE_CMD`` bit 2 (even lanes) or of ``IRQ_STATUS`` bit 24+N (odd lanes)
+   is aimed at the cycle in which the loss of frame is set, from the delays
+   that lane 0 measured, corrected by each miss, and the cycle actually
+   reached is read back from ``irq``. Lanes 1 to 4 are tried again until
+   both kinds have reached it. In that cycle the count must read 1 with ``frame_lost``
    set, and the ``IRQ_STATUS`` bit must stay set. The test fails if neither
    kind of write reached the cycle of the event. Last, ``m_axis_tready`` is
    held low until every RX FIFO overflows, which must show ``rx_overflow``
@@ -155,53 +168,109 @@ restart mark::
    ERROR at 1838.702 ns: lane 0: symbol 0 of the restart mark at the DAC decodes at marker phase 1, expected 3
 
 Each new test also fails on its own checks there, except ``switch_traffic``,
-whose checks a release 1.0 design cannot fail: it counts nothing and sends
+whose checks a release 1.0 design cannot fail: it counts nothing and sets
 no frame bits. ``tests/faults/switch_traffic_glitch.patch`` plants a fault
 for it, applied to ``build/eco/src`` after ``make eco-source``: one symbol of
-lane 2 is overwritten with noise after the first rate switch. The first
-failing message of each, from the sign-off runs or, where the run's error
-limit of 40 was reached before the new test, from the test run alone:
+lane 2 is overwritten with noise after the first rate switch. The table gives
+the first failing message of each test's own checks, from the sign-off runs
+or, where a run's limit of 40 errors was reached before the new test, from
+the test run alone. On the patched RTL (``eco/rtl.patch`` of commit 00c35d8)
+every new test passes, in the sign-off runs and alone. The wall time is that
+of the test alone (seed 7), which simulated 7 to 25 us.
 
 .. list-table::
    :header-rows: 1
 
    * - Test
-     - Release 1.0 RTL or planted fault
-     - Release 1.1 RTL
+     - Release 1.0 RTL, or planted fault
+     - Patched RTL
      - Wall time (s)
    * - ``far_end_reset``
      - FAIL: ``lane 1 reported neither frame_lost nor far_restart in 5000 ns``
-     - not run
-     -
+     - PASS
+     - 2.8
    * - ``frame_faults``
      - FAIL: ``no frame error was counted for eight wrong bin-14 values``
-     - not run
-     -
+     - PASS
+     - 4.0
    * - ``slow_host``
      - FAIL: ``lane 0: FRAME_ERRORS 0 overflows and LANE_STATUS 001c after its RX FIFO overflowed, expected overflows and rx_overflow``
-     - not run
-     -
+     - PASS
+     - 2.0
    * - ``restart_alignment``
      - FAIL (alone): ``lane 1 delivered 2776e0a11eb7ab4c before lane 0 sent its first frame start after the recovery``
-     - not run
-     -
+     - PASS
+     - 1.8
    * - ``switch_traffic``
-     - planted fault on the release 1.0 RTL, with the mark check off in a
-       scratch copy: FAIL, ``lane 2 received 86eebb2712d40512 for beat 26 of
-       lane 2, expected a6eebb27168d0512``
-     - not run
-     -
+     - planted fault on the patched RTL: FAIL, ``lane 2 received
+       86eebb2712d40512 for beat 26 of lane 2, expected a6eebb27168d0512``
+       and ``FRAME_ERRORS of lane 2 after a rate switch under traffic: read
+       00000001 at 15c, expected 00000000``
+     - PASS
+     - 1.1
    * - ``frame_resets``
      - FAIL: ``lane 0: LANE_STATUS 001c with 0 frame errors, expected frame_lost before the reset``
-     - not run
-     -
+     - PASS
+     - 2.0
    * - ``frame_registers``
      - FAIL: ``IRQ_ENABLE bits 31:24: read 00000000 at 008, expected a5000000``
-     - not run
-     -
+     - PASS
+     - 3.6
 
-The patched RTL was not on main when this record was written, so no run of
-the release 1.1 bench has passed yet.
+In the sign-off bench check on the patched RTL, 11 of the 12 runs pass (17
+of 18 items, 136 s with the build), and each run took 0.3 to 4.9 s. The
+``equalizer`` run fails and stays in as a listed miss::
+
+   ERROR at 1425.681 ns: lane 0 received d63e082412ab2d32 for beat 3, the model's receiver delivers d636082412ab2d32
+
+Its link vectors (``tests/cases/dispersive_received.hex`` and
+``divergent_received.hex``) are those of a release 1.0 link, with no
+restart mark, and stay byte-identical in release 1.1. A trained receiver
+adapts on every symbol decided as data (Specification, equalizer: "Once it
+is trained, they are updated only on symbols decided as data (codes 0, 1
+and 3), against their decisions"), so the five symbols of the mark move the
+coefficients before the vector's first symbol, and the model's beats of
+release 1.0 no longer apply. This follows from the Specification, so it is
+not taken as an RTL fault. The run needs received vectors of a link with
+the mark from the reference model.
+
+The phases that ``far_end_reset`` reached (seed 7, alone), and what the
+other end reported, are below. The bound is ``tx_train + 129`` = 193 stored
+symbols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset end
+     - New timing after the old (samples)
+     - Report
+     - Stored symbols counted
+     - Wrong beats before the report
+   * - lane 0
+     - 12
+     - ``frame_lost``
+     - 136
+     - 112
+   * - lane 2
+     - 10
+     - ``far_restart``
+     - 10
+     - 10
+   * - lane 4
+     - 14
+     - ``far_restart``
+     - 73
+     - 10
+   * - lane 6
+     - 8
+     - ``far_restart``
+     - 10
+     - 10
+   * - lane 0
+     - 6
+     - ``far_restart``
+     - 10
+     - 1
 
 What is not checked
 -------------------
@@ -218,7 +287,10 @@ What is not checked
   exactly. Their number and position in the frame vary by lane, and the
   damage bound is taken from the last symbol that could have been lost.
 - ``far_restart`` is only reached in ``far_end_reset``, where either status
-  is accepted.
+  is accepted. No phase inside the interference-free part of the prefix
+  (0 to 4 samples) is run.
+- In ``frame_registers`` a write that lands after the event is checked only
+  where the aim misses that way, which happened in one run of several.
 - The bench cannot see which symbols a lane stores or which beats it reads
   in frame, so the cases of the Interface's table of events that need
   either (a mark at a full RX FIFO, ``LANE_CMD`` bit 0 in the cycle of a
