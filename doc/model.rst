@@ -209,6 +209,10 @@ Every command runs from the top of the repository on ``python3`` or
        must fail
    * - ``python3 model/gen_cases.py``
      - rewrites every file in ``tests/cases``
+   * - ``python3 model/gen_cases.py --mark``
+     - rewrites ``tests/cases/mark``, the received beats of the two link
+       cases when the mapper sends the restart mark of release 1.1, taken
+       from the frame check
    * - ``python3 model/loopback.py``
      - end-to-end figures, see below
    * - ``python3 model/trace.py --case qam64 --symbol 2``
@@ -232,7 +236,8 @@ and 9 (the largest error is 5 steps, in fft16), runs the mappers both ways,
 checks the codes and frame starts of the words and the padded symbols of the
 example at 70 bits a symbol in the Interface chapter (Host streams),
 regenerates the vectors into
-a scratch folder and compares them with ``tests/cases``. It then checks that
+a scratch folder and compares them with ``tests/cases`` and, with ``--mark``,
+with ``tests/cases/mark``. It then checks that
 rx_timing finds every delay from 0 to 35 on each channel without noise and
 takes offset 0 when every metric is equal, loops the words of each vector
 case back without noise, runs eight links without a bit error and runs the
@@ -960,6 +965,9 @@ first two ``qam64`` symbols put every slot on the corner -112-112j and on
    * - ``LINK_received.hex``
      - the beats that the receiver of a lane looped to itself delivers from
        reset on that link, errors included, 16 digits each
+   * - ``mark/LINK_received.hex``
+     - the same for release 1.1, where the restart mark follows the
+       training and the frame check delivers the beats
 
 The marker phase of a file is the symbol's own, the ``q`` whose value bin 14
 carries, so the phase before the symbol is ``q`` less its code (mod 4).
@@ -1013,3 +1021,13 @@ follow the training without a gap, as they do when the beats are pushed
 during the training. They also depend on one pipeline figure: the receiver
 starts to acquire 136 samples before the lane's first training symbol leaves
 its DAC. A change of the lane's latency needs the cases generated again.
+
+In release 1.1 the five symbols of the restart mark come between the
+training and the first data symbol. The mark takes no host bits and leaves
+the mapper as after a padded symbol, so the data words, and with them the
+beats and DAC vectors of each link case, stay those of release 1.0, at
+marker phases two quarters on. The received beats change, because the
+receiver is trained when the mark arrives and adapts on its symbols, which
+are decided as data. ``tests/cases/mark`` therefore holds only the received
+beats of the two link cases. The generator stops with an error if the mark
+moves a data word.

@@ -138,7 +138,16 @@ def check_cases():
         present = vectors == names
         same = present and all(filecmp.cmp(os.path.join(scratch, name), os.path.join(folder, name), shallow=False)
                                for name in names)
-    check("tests/cases matches model/gen_cases.py", same, "%d files" % len(names))
+        check("tests/cases matches model/gen_cases.py", same, "%d files" % len(names))
+
+        sys.argv = ["gen_cases.py", "--out", scratch, "--mark"]
+        gen_cases.main()
+        sys.argv = saved
+        marks = sorted(os.listdir(os.path.join(scratch, "mark")))
+        kept = sorted(os.listdir(os.path.join(folder, "mark"))) if os.path.isdir(os.path.join(folder, "mark")) else []
+        same = marks == kept and all(filecmp.cmp(os.path.join(scratch, "mark", name), os.path.join(folder, "mark", name),
+                                                 shallow=False) for name in marks)
+    check("tests/cases/mark matches model/gen_cases.py --mark", same, "%d files" % len(marks))
 
 
 def check_timing():
