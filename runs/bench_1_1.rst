@@ -37,7 +37,7 @@ Runs
      - ``far_end_reset``
 
 The other five runs (``workload``, ``lane_held,test_mode``, ``equalizer``,
-``padding`` and ``phy_rate``) are unchanged.
+``padding`` and ``phy_rate``) keep their tests and seeds.
 
 Changes to the existing tests
 -----------------------------
@@ -66,6 +66,15 @@ errors within 96 stored symbols, and on the patched RTL lane 5 lost its
 frame that way (``LANE_STATUS`` 141c, five frame errors) and delivered
 nothing for the rest of the test. The faults are now four frames apart, so
 that the loss window of each has closed before the next.
+
+The received beats of ``equalizer``. The two link cases compare every
+received beat with the model's. The patched bench reads those beats from
+``tests/cases/mark``, which ``python3 model/gen_cases.py --mark`` writes from
+a model link whose mapper sends the restart mark after the training, with the
+frame check of release 1.1 delivering the beats. The host beats and DAC
+vectors of the link cases are those of release 1.0, since the mark takes no
+host bits, and ``tests/cases`` itself is unchanged because the release 1.0
+bench reads it.
 
 Nothing else of an existing test changed. The ``registers`` test still
 writes 1 to address 0x11C and reads 0 there. In release 1.1 that address is
@@ -216,23 +225,60 @@ of the test alone (seed 7), which simulated 7 to 25 us.
      - FAIL: ``IRQ_ENABLE bits 31:24: read 00000000 at 008, expected a5000000``
      - PASS
      - 3.6
+   * - ``equalizer`` (changed vectors)
+     - release 1.0 link vectors on the patched RTL: FAIL, ``lane 0 received
+       d63e082412ab2d32 for beat 3, the model's receiver delivers
+       d636082412ab2d32``
+     - PASS with ``tests/cases/mark``
+     - 0.8
 
-In the sign-off bench check on the patched RTL, 11 of the 12 runs pass (17
-of 18 items, 136 s with the build), and each run took 0.3 to 4.9 s. The
-``equalizer`` run fails and stays in as a listed miss::
+The ``equalizer`` run first failed in the sign-off bench check, where 11 of
+the 12 runs passed (17 of 18 items, 136 s with the build)::
 
    ERROR at 1425.681 ns: lane 0 received d63e082412ab2d32 for beat 3, the model's receiver delivers d636082412ab2d32
 
-Its link vectors (``tests/cases/dispersive_received.hex`` and
-``divergent_received.hex``) are those of a release 1.0 link, with no
-restart mark, and stay byte-identical in release 1.1. A trained receiver
-adapts on every symbol decided as data (Specification, equalizer: "Once it
-is trained, they are updated only on symbols decided as data (codes 0, 1
-and 3), against their decisions"), so the five symbols of the mark move the
-coefficients before the vector's first symbol, and the model's beats of
-release 1.0 no longer apply. This follows from the Specification, so it is
-not taken as an RTL fault. The run needs received vectors of a link with
-the mark from the reference model.
+It then read the link vectors of release 1.0
+(``tests/cases/dispersive_received.hex`` and ``divergent_received.hex``),
+which have no restart mark. A trained receiver adapts on every symbol
+decided as data (Specification, equalizer: "Once it is trained, they are
+updated only on symbols decided as data (codes 0, 1 and 3), against their
+decisions"), so the five symbols of the mark move the coefficients before
+the vector's first symbol, and the beats of a release 1.0 link no longer
+apply. This follows from the Specification and is not an RTL fault.
+
+The fix is in the vectors and the bench patch. The model's link with the
+mark (``tests/cases/mark``) delivers d63e082412ab2d32 for beat 3 of the
+dispersive link, the value that the RTL delivered. Against the release 1.0
+vectors it differs in 45 of the 68 dispersive beats and in all 36 divergent
+beats, so the comparison would catch vectors of the wrong link. With
+``eco/tb.patch`` of commit ade8b3c reading them, every one of the 12 runs
+passes the sign-off bench check on the patched RTL (18 of 18 items, 124 s
+with the build), and each run took 0.6 to 5.5 s. Each lane's 68 dispersive
+and 36 divergent beats were compared with the model's::
+
+   dispersive link: 68 beats a lane compared with the model's
+   divergent link: 36 beats a lane compared with the model's
+   BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench check on the patched RTL
+     - Release 1.0 link vectors
+     - Link vectors with the mark
+   * - Runs passed
+     - 11 of 12
+     - 12 of 12
+   * - Items passed
+     - 17 of 18
+     - 18 of 18
+   * - ``equalizer``
+     - FAIL at beat 3 of lane 0, dispersive link
+     - PASS, 68 and 36 beats a lane compared
+
+``equalizer`` alone (seed 7) also passes, in 0.8 s. In that one-run
+configuration the check's ``clock/scan_clk`` item fails, because no test of
+it toggles ``scan_clk``.
 
 The phases that ``far_end_reset`` reached (seed 7, alone), and what the
 other end reported, are below. The bound is ``tx_train + 129`` = 193 stored
@@ -277,6 +323,10 @@ What is not checked
 
 - The data points of the restart mark at the DAC, since the model's vectors
   hold none.
+- The ``equalizer`` vectors with the mark assume that the mark and the data
+  symbols follow the training without a gap, as the release 1.0 vectors
+  assume for the data symbols. The patched bench was not run on the release
+  1.0 RTL with these vectors.
 - In ``far_end_reset``, the stored symbols before detection are counted from
   the reset end's DAC words on the old symbol timing, as every symbol period
   whose bin 14 is not clearly decided as training. The count can only be
