@@ -77,8 +77,17 @@ function-check:
 	signoff run signoff/dmt_dsp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/function
 
+# the same on the patched design of release 1.1, and the ECO top's early
+# sign-off on its synthesized netlist
+eco-function-check: $(ECO_SRC)/patched.txt
+	signoff run signoff/dmt_dsp_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD_DIR)/signoff/eco_function
+
+early-eco: $(ECO_DIR)/synth/dmt_dsp.v
+	signoff run signoff/dmt_dsp_eco.toml --early $<
+
 # landing checks; other includes add theirs to CI_CHECKS
-ci: model-check function-check lane-equivalence early-lane early-top $(CI_CHECKS)
+ci: model-check function-check eco-function-check lane-equivalence early-lane early-top early-eco $(CI_CHECKS)
 
 # Release 1.0: every level from a clean checkout to GDS, the sign-off command
 # on each, and the project's own checks of the targets that the command does
