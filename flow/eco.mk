@@ -14,7 +14,7 @@ ECO_START_FILES = $(ECO_START_DB) $(ECO_START_NETLIST) $(TOP_DIR)/final.def $(TO
   $(TOP_LANE_LEF) $(TOP_LANE_LIBS) $(TOP_LANE_GDS)
 
 .PHONY: eco-source eco-source-bad eco-synth eco-cones eco-patch eco-repair eco-route eco-final eco-gds eco-equivalence eco-hold \
-  eco-timing eco-signoff-try eco-frozen-except eco-clean
+  eco-equivalence-run eco-equivalence-bad eco-timing eco-signoff-try eco-frozen-except eco-clean
 
 # patched sources
 
@@ -198,8 +198,14 @@ eco-gds: $(ECO_TOP)/dmt_dsp.gds
 # at their pins
 ECO_CLOCKS := pll_a pll_b fab_clk scan_clk
 
+ECO_EQUIVALENCE_NETLIST ?= $(ECO_TOP)/final.v
+ECO_EQUIVALENCE_DIR ?= $(ECO_DIR)/equivalence
+
 eco-equivalence: $(ECO_TOP)/final.v $(ECO_DIR)/synth/dmt_dsp.v
-	$(call check_equivalence,dmt_dsp,$(ECO_TOP_RTL) $(ECO_SRC)/rtl/model/fakeregfile_64x64.v,$(ECO_TOP)/final.v,$(ECO_DIR)/synth/dmt_dsp.stages,$(ECO_DIR)/equivalence,$(ECO_CLOCKS),scan_en=0 test_mode=0,scan_out,dmt_lane fakeregfile_64x64,fab_rst_n=0 phy_rst_n=0)
+	@$(MAKE) --no-print-directory eco-equivalence-run
+
+eco-equivalence-run:
+	$(call check_equivalence,dmt_dsp,$(ECO_TOP_RTL) $(ECO_SRC)/rtl/model/fakeregfile_64x64.v,$(ECO_EQUIVALENCE_NETLIST),$(ECO_DIR)/synth/dmt_dsp.stages,$(ECO_EQUIVALENCE_DIR),$(ECO_CLOCKS),scan_en=0 test_mode=0,scan_out,dmt_lane fakeregfile_64x64,fab_rst_n=0 phy_rst_n=0)
 
 # worst slack of each mode on a layout's own extraction: the release's
 # routed top (ECO_REPORT=start) or the ECO's
@@ -228,3 +234,17 @@ eco-clean:
 # as the except list of the ECO's [frozen] table
 eco-frozen-except: $(ECO_TOP)/final.def $(ECO_DIR)/start.sum flow/eco/frozen_except.py
 	python3 flow/eco/frozen_except.py --start $(TOP_DIR)/final.def --final $(ECO_TOP)/final.def --toml signoff/dmt_dsp_eco.toml
+
+# A copy of the final netlist with the first AND2 of the new cones made an
+# OR2 must be found different (exit 1). No answer (exit 2) does not count as
+# seen to fail.
+ECO_BAD_NETLIST := $(ECO_DIR)/equivalence_bad.v
+
+eco-equivalence-bad: $(ECO_TOP)/final.v $(ECO_DIR)/synth/dmt_dsp.v
+	@sed -E '0,/^ AND2(x[0-9]+_ASAP7_75t_[RL]) (eco_[0-9]+) /s//  OR2\1 \2 /' $< > $(ECO_BAD_NETLIST)
+	@! cmp -s $< $(ECO_BAD_NETLIST) || { echo "no AND2 of the new cones to change"; exit 1; }
+	@$(MAKE) --no-print-directory ECO_EQUIVALENCE_NETLIST=$(ECO_BAD_NETLIST) ECO_EQUIVALENCE_DIR=$(ECO_DIR)/equivalence_bad \
+	  eco-equivalence-run; status=$$?; \
+	  grep -q "exit 1$$" $(ECO_DIR)/equivalence_bad/check.time \
+	    || { echo "the check ended with $$status on the changed netlist, not with a difference"; exit 1; }; \
+	  echo "equivalence on a netlist with one gate changed: fails, as expected"
