@@ -128,6 +128,16 @@ empty build folder took 8,519 s (2 h 22 min) on this machine (run make-signoff-1
 layouts repeat exactly at a fixed thread count, and `THREADS=4` is the count
 of every recorded run.
 
+Release 1.1 is made as an ECO on the routed top of release 1.0
+(`flow/eco.mk`), so the release's RTL, bench and layout scripts stay as they
+are. After `make top-route top-gds`, `make eco-gds eco-equivalence` applies
+the patches in `eco/` to a copy of the sources, synthesizes it, rebuilds the
+changed cones in the routed top, repairs and routes them, repairs hold on
+the scan inputs into the lanes on the routed extraction, and proves the
+final netlist equal to the patched RTL. `make eco-frozen-except` writes the
+except list of `signoff/dmt_dsp_eco.toml`. The flow was developed on a trial
+patch (`runs/eco_1.rst`).
+
 The integration notes for a chip team are in `doc/integration.rst`.
 
 The project needs the machine's `signoff` command, the ASAP7 kit in
