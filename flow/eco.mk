@@ -193,9 +193,9 @@ $(ECO_TOP)/dmt_dsp.gds: $(ECO_TOP)/final.def $(ECO_DIR)/start.sum flow/top/gds.p
 eco-final: $(ECO_TOP)/final.def
 eco-gds: $(ECO_TOP)/dmt_dsp.gds
 
-# the final netlist against the patched RTL, with scan and test mode held off, its
-# scan outputs left out and both resets named; the lanes and SRAMs are compared
-# at their pins
+# The final netlist against the patched RTL, with scan and test mode held
+# off, the scan outputs left out and both resets named. The lanes and SRAMs
+# are compared at their pins.
 ECO_CLOCKS := pll_a pll_b fab_clk scan_clk
 
 ECO_EQUIVALENCE_NETLIST ?= $(ECO_TOP)/final.v

@@ -105,8 +105,8 @@ proc find_inst {name} {
   return $inst
 }
 
-# an input port's signal is taken after its port buffer; a port that had no
-# loads gets its buffer once it has
+# An input port's signal is taken after its port buffer. A port that had no
+# loads gets a buffer once it has them.
 set unbuffered_ports {}
 proc port_signal {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -304,8 +304,8 @@ while {[llength $released] > 0} {
 puts "eco: $swept gates swept"
 
 
-# new cells at the mean of the nets they join, in rounds, as cones of new
-# cells hang on one another; clocks and scan come after
+# New cells start at the mean of the nets they join, in rounds, as cones of
+# new cells hang on one another. Clocks and scan come after.
 proc point_of {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -366,8 +366,8 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# the leaves of a tree below a net, through buffers and inverters, that
-# feed the given pin of a register; each with its driver's place and parity
+# leaves of the tree below a net that feed the given pin of a register, each
+# with its driver's place and its parity through the tree's inverters
 proc tree_leaves {net pin {parity 0} {depth 0}} {
   set leaves {}
   set feeds 0
