@@ -94,8 +94,10 @@ $(POWER_LANE_CELLS): $(POWER_LANE_NETLIST)
 	@mkdir -p $(dir $@)
 	@grep -Ev $(POWER_PHYSICAL) $< > $@ || { rm -f $@; exit 1; }
 
-# the workload bench, unchanged, under a wrapper that ends the run on request
-POWER_BENCH := tb/dmt_tb_pkg.sv tb/dmt_loopback.sv tb/dmt_dsp_tb.sv tb/power/power_window.sv
+# the workload bench, unchanged, under a wrapper that ends the run on request;
+# POWER_BENCH_DIR names a patched copy of the bench for a patched design
+POWER_BENCH_DIR ?= tb
+POWER_BENCH := $(addprefix $(POWER_BENCH_DIR)/,dmt_tb_pkg.sv dmt_loopback.sv dmt_dsp_tb.sv power/power_window.sv)
 POWER_SOURCES := $(POWER_KIT_FILES) $(POWER_KIT_COPIES) rtl/model/fakeregfile_64x64.v \
   $(POWER_LANE_CELLS) $(POWER_TOP_CELLS) $(POWER_BENCH)
 POWER_PLUSARGS := +test=workload +seed=1

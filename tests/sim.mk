@@ -55,7 +55,7 @@ netlist_defines = +define+SWITCH_NETLIST $(if $(shell grep -l -m 1 phy_rate_ack_
 # waiting for the other leg to close
 SWITCH_FAULT ?=
 SWITCH_FAULT_COPY := $(SWITCH_DIR)/fault/lane_clock.sv
-SWITCH_FAULT_SOURCES := $(subst rtl/top/lane_clock.sv,$(SWITCH_FAULT_COPY),$(SWITCH_DUT)) $(SWITCH_BENCH)
+SWITCH_FAULT_SOURCES := $(patsubst %rtl/top/lane_clock.sv,$(SWITCH_FAULT_COPY),$(SWITCH_DUT)) $(SWITCH_BENCH)
 SWITCH_FAULT_LIST := $(SWITCH_DIR)/interlock/files.f
 
 ifeq ($(SWITCH_FAULT),interlock)
@@ -70,7 +70,7 @@ endif
 SWITCH_LIST := $(SWITCH_RUN_DIR)/files.f
 SWITCH_BIN := $(SWITCH_RUN_DIR)/verilator/V$(SWITCH_TOP)
 
-$(SWITCH_FAULT_COPY): rtl/top/lane_clock.sv
+$(SWITCH_FAULT_COPY): $(filter %rtl/top/lane_clock.sv,$(SWITCH_DUT))
 	@mkdir -p $(dir $@)
 	sed -e 's/ & ~other_a;/;/' -e 's/ & ~other_b;/;/' $< > $@
 	@if grep -q '~other_[ab];' $@ || cmp -s $< $@; then echo "$@: interlock still in place"; exit 1; fi
@@ -142,7 +142,7 @@ XRESET_BENCH := tb/xreset/xreset_lane.sv tb/xreset/xreset_dsp.sv tb/xreset/xrese
 XRESET_FAULT ?=
 XRESET_FAULT_COPY := $(XRESET_DIR)/fault/lane_ctrl.sv
 XRESET_FAULT_LIST := $(XRESET_DIR)/rate_sel/files.f
-XRESET_FAULT_SOURCES := $(subst rtl/lane/lane_ctrl.sv,$(XRESET_FAULT_COPY),$(XRESET_DUT)) $(XRESET_BENCH)
+XRESET_FAULT_SOURCES := $(patsubst %rtl/lane/lane_ctrl.sv,$(XRESET_FAULT_COPY),$(XRESET_DUT)) $(XRESET_BENCH)
 
 ifeq ($(XRESET_FAULT),rate_sel)
 XRESET_LIST := $(XRESET_FAULT_LIST)
