@@ -118,3 +118,189 @@ cycles apart. A copy that inverts only the value that ``adapt`` takes moves
 lane 0's adaptation from the training symbols to those after training, and
 the equalizer run rejects it from beat 1 of the dispersive link, so the bench
 does catch a wrong adaptation choice on lane 0.
+
+Survivors of the release 1.1 top
+--------------------------------
+
+The whole sign-off run of the ECO's top (``signoff/dmt_dsp_eco.toml``, on
+the patched design and bench) met both bars and left five survivors. Two of
+them change an output under inputs that the Interface allows, and the
+padding run now catches both. Survivors 8 and 14 are taken as equivalent
+under those inputs. Survivor 95 changes the cycle in which beats leave
+``m_axis``, and with it which symbols are lost at a full RX FIFO, both of
+which the Interface leaves open, so it stays a survivor with no new check.
+The reasons below were reasoned, not proven, and each mutant was also
+simulated as a copy of the patched RTL with the mutant written in by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Answer
+     - Evidence
+   * - 8 (all)
+     - ``u_port_2.u_lane_clock.u_run_sync_b.stage1`` never reset
+     - equivalent while ``pll_b`` runs and ``phy_rst_n`` keeps its minimum
+       low time
+     - reasoned; the twelve runs pass on the copy
+   * - 14 (all)
+     - saturation bound of ``u_lane_3.u_ifft16.u_stage2.out_im`` at 255
+       instead of 511
+     - unreachable, no constellation point reaches 256
+     - bound from the model's arithmetic (215 at most); the twelve runs
+       pass on the copy
+   * - 95 (control)
+     - ``emit`` stuck at 0 in ``u_port_4.u_rx_demapper.append``
+     - differs only where the Interface leaves the outcome open, no check
+       added
+     - reasoned; the twelve runs pass on the copy, and five runs traced
+       against the design
+   * - 105 (control)
+     - ``word == 2'd0`` stuck at 1 in ``u_port_2.u_tx_mapper.idle``
+     - caught by the padding run's idle edge check
+     - the copy fails on lanes 0 to 4, the patched RTL passes
+   * - 108 (control)
+     - ``idle`` stuck at 1 in ``u_port_4.u_tx_mapper.pad_decide``
+     - caught by the same check
+     - the copy fails on lanes 0 to 4, the patched RTL passes
+
+The copies change the module, so the mutant acts in every instance and not
+only in the one that was drawn. Survivor 14's copy lowers the bound in the
+sum branch of stage 2 alone, and survivor 8's replaces only the ``pll_b``
+leg's run synchronizer of each lane clock switch.
+
+Survivors 105 and 108
+~~~~~~~~~~~~~~~~~~~~~
+
+The Interface (Host streams) says that a beat pushed in the 64th idle cycle
+clears the count and that no padded symbol is sent. Survivor 108 decides the
+padded symbol in the 64th cycle whether or not a beat is pushed in it.
+Survivor 105 also counts the cycles in which the last words of a symbol are
+taken once the gearbox holds fewer than ``B`` bits and no beat waits. At 70
+bits a symbol its count then starts two cycles before the design's, and the
+padded symbol is decided in the 62nd idle cycle.
+
+The padding run now ends with an idle edge check on lanes 0 to 4, which
+carry 70 and 72 bits a symbol. Each lane takes an eight-beat transfer into
+an empty gearbox, which leaves 22 or 8 bits held after seven symbols, and
+then one more beat that the router pushes in the 64th idle cycle. A second
+transfer places that beat in the 65th cycle. The padded symbols counted at
+the DAC must then be those of a nine-beat transfer (1 at 70 bits, 0 at 72)
+and, for the late beat, one more than those of a lone beat (2). The beat is
+accepted 94 cycles after the transfer's last beat, which are 31 cycles for
+the gearbox to go idle and 63 more. The bench fails if the router takes it
+in any other cycle. Both copies fail the run on all five lanes and pass
+every other check of it, for example:
+
+.. code-block:: text
+
+   ERROR at 9975.528 ns: lane 2: a beat pushed in idle cycle 64 after 22 bits were left held was followed by 2 padded symbols, expected 1
+   ERROR at 11899.528 ns: lane 4: a beat pushed in idle cycle 64 after 8 bits were left held was followed by 2 padded symbols, expected 0
+
+The first line is survivor 105's copy on lane 2 and the second survivor
+108's on lane 4, the lanes where they were drawn. On the
+patched RTL the sign-off command's bench check passes all twelve runs (18 of
+18 items, 27.8 s of simulation in all, against the 40 s that its limit
+allows).
+
+Survivor 95
+~~~~~~~~~~~
+
+In the cycle in which a complete beat leaves the gearbox, the demapper also
+packs the next queued word, at the held count less 64. The mutant packs
+that word one cycle later, after the beat has left. Since the count less 64
+equals its low six bits, the word then lands at the same place, and the
+held bits, the count and the padded symbol's open count after both cycles
+equal the design's after the first. A frame start, a padded symbol's drop
+and a frame check's drop clear the gearbox the same way in either order. A
+word that the mutant still holds when ``LANE_CMD`` bit 0 drains the lane is
+dropped by the drain, which lasts until the queue is empty. Nothing is lost,
+because the SRAM reads wait for room in the two-word queue. The delay can
+hold back the following words and the next beat by one cycle until the
+queue empties, which it does in every symbol period while the host takes
+beats: a symbol brings at most two beats and four words, and the lane
+stores a symbol every 18 lane cycles.
+
+The outputs therefore differ in the cycle in which a beat is offered on
+``m_axis``, and with it in the cycle in which the read pointer returns to
+the lane. This is the one-cycle packing delay of round 2, since the
+expression is the same in the release 1.0 demapper, and the Interface still
+states neither a delivery cycle nor a drain rate. The mutant also offers a
+beat in the cycle after its gearbox holds 64 bits (Interface, Receive). The
+ECO's frame check adds two rules that read the RX FIFO's fill: a symbol read
+at 14 or more is no part of a restart mark, and a frame error after such a
+fill is an overflow. Both apply only while the host holds ``m_axis_tready``
+low until the FIFO is nearly full, where the Interface (Frame status and
+recovery) leaves the symbols lost and the fill seen at each read to the
+timing. A bench check that held the design to its own cycles there would
+copy the RTL's schedule rather than the Interface, so none was added.
+
+The copy and the design were traced on ``m_axis`` in five runs. The beats of
+each lane match in order and data in the workload, equalizer and padding
+runs. In the first two, which follow the outputs least, 56 and 49 beats
+leave one cycle later and none earlier. In the slow_host part of run
+``reduced,burst,slow_host`` (seed 2), where a host that takes a beat every
+other cycle fills the RX FIFOs, every lane loses different beats in the
+copy than in the design, and in the frame_faults part of run
+``lost_symbol,frame_faults`` (seed 13) lanes 2 and 5 do. Those losses lie
+within what the bench allows and the Interface states, and both pass.
+
+Survivor 8
+~~~~~~~~~~
+
+The mutant takes the asynchronous clear off the first stage of the run
+synchronizer of lane 2's ``pll_b`` leg, which then samples ``run`` (the
+lane's ``LANE_CTRL.enable``, which ``phy_rst_n`` does not clear) at every
+``pll_b`` edge, also while ``phy_rst_n`` is low. The second stage is still
+cleared, so ``run_b`` is 0 in both while ``phy_rst_n`` is low. At the first
+``pll_b`` edge after the release the second stage loads 0 in the design and
+the last sampled ``run`` in the mutant, and from the second edge on both
+hold the same values. ``run_b`` can therefore rise one ``pll_b`` cycle
+early, and it is read only by the leg's open flop, together with the leg's
+view of the rate. phy_rate_ctrl clears ``clock_rate`` at the first
+``fab_clk`` edge after ``phy_rst_n`` falls and keeps it at 0 until the
+lane's reset is released, at least 16 ``fab_clk`` cycles after ``phy_rst_n``
+rises. Its three-stage ``pll_b`` view is therefore 0 about 5 ns after the
+fall, well inside the 30 ns minimum of the Interface (Resets), and the
+``pll_b`` leg stays closed in both until long after ``run_b`` agrees. Only a
+shorter pulse, which the Interface allows to leave a synchronizer in its old
+state, can open the leg a cycle early. The reason assumes that ``pll_b``
+runs, as the Top ports give it. Where ``pll_b`` stops while its leg's rate
+view holds 1 and starts again after a ``phy_rst_n`` pulse, that view is
+stale at the restart, and the mutant can open the ``pll_b`` leg for two
+cycles where the design keeps it closed. The Interface describes no stopped
+PLL, and this case was not simulated. Round 2 left a lost reset on a clock
+switch synchronizer of the same kind, in code that the ECO leaves as
+released, but its record does not name the flop, so the reason is given here
+for this one.
+
+Survivor 14
+~~~~~~~~~~~
+
+The mutant lowers the positive bound of the stage 2 sum in lane 3's IFFT
+from 511 to 255, so a sum of 256 to 511 would saturate. The stage 2 sums are
+linear in the twelve slot values and the bin 14 marker, apart from rounding,
+and no earlier stage saturates on constellation points. With every slot
+component at its largest magnitude (112, at 6 bits a slot) and signed to
+match its coefficient, and with the marker in its worst phase, the
+imaginary sum reaches at most 214.4 before rounding, and 215 in the model's
+own arithmetic, over the eight sum positions of stage 2. Training points
+(90) and the restart mark's all-one bits stay within the same magnitude, so
+no symbol that the lane can send reaches the bound. Only the difference
+branch, which the mutant does not touch, reaches 266. This is the kind that
+round 2 listed as a saturation bound that no constellation point reaches,
+here in a file that the ECO leaves as released. The bound was computed with
+the reference model's functions and not proven on the RTL, which the bench
+holds to the model bit for bit on the symbols it sends.
+
+Not proven
+~~~~~~~~~~
+
+No survivor of this run was proven equivalent. The reasons for survivors 8
+and 95 were reasoned on the RTL, and survivor 14's bound was computed on the
+model's arithmetic. Survivor 8 with a stopped ``pll_b`` was not simulated.
+Survivor 95 loses other beats than the design at a full RX FIFO, as traced
+above, and is left as a survivor. The copies of survivors 8, 14 and 95
+passed all twelve runs, which shows only that the bench sees no difference.
+The mutants check itself was not run again with the new check in the bench.
