@@ -76,6 +76,14 @@ vectors of the link cases are those of release 1.0, since the mark takes no
 host bits, and ``tests/cases`` itself is unchanged because the release 1.0
 bench reads it.
 
+The idle edge of ``padding``. After its transfers the test sends lanes 0 to
+4 (70 and 72 bits a symbol) an eight-beat transfer each and then one more
+beat, which the router pushes in the mapper's 64th idle cycle, and in a
+second transfer in the 65th. The padded symbols at the DAC must show that the
+first beat cleared the count and that the second followed a padded symbol
+(Interface, Host streams). The check answers survivors 105 and 108 of the
+ECO top's mutants check (Mutation runs, Survivors of the release 1.1 top).
+
 Nothing else of an existing test changed. The ``registers`` test still
 writes 1 to address 0x11C and reads 0 there. In release 1.1 that address is
 lane 0's ``FRAME_ERRORS``, which is read-only and 0 with the lane disabled,
