@@ -492,6 +492,73 @@ mode.
 is one of the layout stages' settings, so make must be given ``THREADS=4``
 to reuse the databases as built.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the demapper's frame check and the mapper's restart mark
+(Specification, Marker and framing, Frame check) as a functional ECO on the
+routed top of release 1.0. The lane, its layout and its views are those of
+release 1.0. The frozen RTL, bench and layout scripts are unchanged, so
+``make`` still rebuilds the release 1.0 databases in ``build/top``, and the
+change is ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-source``
+applies to a copy in ``build/eco/src``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make eco-gds``
+     - the ECO's routed top, ``build/eco/top/8_final.odb``, with its
+       ``final.def``, ``final.v``, ``final.spef`` and ``dmt_dsp.gds``
+   * - ``make eco-equivalence``
+     - the final netlist proved equal to the patched RTL
+   * - ``make eco-signoff``
+     - one whole sign-off run of the ECO's top (``signoff/dmt_dsp_eco.toml``),
+       after the lane's
+   * - ``make eco-checks``, ``make eco-tables``
+     - the project's checks and tables of release 1.0, run on the ECO's top
+       into ``build/eco/checks``
+   * - ``make signoff``
+     - all of the above from an empty build folder, with the lane's whole run
+       and the model's frame check runs (``make model-frames``)
+   * - ``make signoff-1.0``
+     - the sign-off target of release 1.0, on the release 1.0 top
+
+The ECO keeps the ports, pins, pin order, outline, the lanes and SRAMs, and
+the placement and clock tree of every cell that the change does not touch,
+which the sign-off command's frozen check holds against the release 1.0
+routed DEF. The top's scan chains keep their ports and order. The ECO's 648
+new flops are scan flops stitched behind their nearest flops on the top's
+own chains, which now hold 3,634, 4,201, 3,687 and 3,644 flops (chains 32 to
+35), so a shift of the top takes 4,201 ``scan_clk`` cycles, 569 more than in
+release 1.0.
+
+New and changed registers (Interface, Registers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - bits 31:24, one per lane: ``frame_lost`` or ``far_restart`` set
+   * - ``LANE_CMD``
+     - bit 0 also drains the demapper; bit 2 clears the frame status and
+       ``FRAME_ERRORS``
+   * - ``LANE_STATUS``
+     - bits 10 ``frame_lost``, 11 ``far_restart``, 12 ``rx_overflow``
+   * - ``FRAME_ERRORS`` (0x11C + 0x20 N)
+     - frame errors in bits 15:0 and overflows in bits 31:16, saturating
+
+After ``IRQ_STATUS`` bit 24+N, software recovers both ends as the Interface
+gives it (Frame status and recovery): on the end that reported, write
+``LANE_CMD`` with bits 0 and 2 and set the far end's ``LANE_CTRL.tx_train``
+until this end's ``rx_trained`` rises, then clear it; if the far end shows
+``rx_wait``, set this end's ``tx_train`` until the far end is trained. A far
+end of release 1.0 sends no restart mark, so a mixed link detects a reset of
+its release 1.0 end only by the loss rule.
+
 Open items
 ----------
 
