@@ -562,20 +562,25 @@ its release 1.0 end only by the loss rule.
 Open items
 ----------
 
-Both levels gave SIGNOFF PASS in all three modes at SS, TT and FF in one
-``make signoff`` from an empty build folder (run make-signoff-1, commit
-c5b2439), and every project check of that target passed. The release runs
-of the sign-off command on that build passed on both levels with the locked
-limits compared (release 1.0). The following stand open in the sign-off
-configuration.
+Release 1.0 gave SIGNOFF PASS on both levels in all three modes at SS, TT
+and FF in one ``make signoff`` from an empty build folder (run
+make-signoff-1, commit c5b2439, now ``make signoff-1.0``), every project
+check of that target passed, and its release runs passed with the locked
+limits compared. Release 1.1 is not signed off. Its ECO top gave SIGNOFF
+FAIL in one whole run (run eco-signoff-1), and the following stand open in
+the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``top_shift_port_hold``
-     - hold at FF in shift of 2.3 ps on the scan input ports into the
-       lanes, above 0 but below the 8 ps of earlier layouts; the cause is
-       traced in the run records (shift hold of the scan input ports), and
-       its fix needs a new layout of the top
+   * - ``dmt_dsp_eco:size:cells``
+     - 48,759 synthesized cells against the locked bound of 48,000
+   * - ``dmt_dsp_eco:clocks:slew*``
+     - clock slew at TT of 122.8 ps against 60 ps on 186 clock pins of new
+       flops hung on long wires
+   * - ``eco_fabric_skew``
+     - ``fab_clk`` skew at SS of 81.8 ps against 80 ps, from the same flops
+   * - ``dmt_dsp_eco:goals:cells_added``, ``dmt_dsp_eco:goals:cells_moved``
+     - 12,108 and 829 against the ECO's own goals of 6,678 and 668

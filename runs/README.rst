@@ -164,3 +164,39 @@ check.
      - 0 and 0
      - 6,625 (lane), 10,451 (top)
      - Release runs of release 1.0 (``release_1_lane.txt``, ``release_1_top.txt``)
+   * - eco-1
+     - the ECO flow on a trial patch, release 1.0 top to GDS; ``--only frozen,timing``
+     - 27.2
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - not recorded
+     - ECO flow on the trial patch (``eco_1.rst``)
+   * - eco-2
+     - the ECO on release 1.1's patch, to GDS, own extraction
+     - -206.6
+     - -35,382
+     - 10.9
+     - 0
+     - 0
+     - not recorded
+     - new flops piled on a few clock leaves (``eco_2.rst``)
+   * - eco-3
+     - the same with the new flops spread over 165 leaves; ``--only frozen,timing`` stopped after full and reduced
+     - 26.6 (sign-off)
+     - 0
+     - 10.4 (sign-off)
+     - 0
+     - 0
+     - not recorded
+     - setup at SS under release 1.0's margin on a crossing (``eco_2.rst``)
+   * - eco-4, eco-signoff-1
+     - the ECO with a 30 ps setup margin; whole sign-off of the ECO top: SIGNOFF FAIL on size, clocks (slew) and goals
+     - 27.5
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - 11,290 (top)
+     - Release 1.1's ECO and its sign-off (``eco_2.rst``, ``eco_signoff_1.txt``)

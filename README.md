@@ -11,37 +11,103 @@ bit-loading mappers, the lane clock switches and 16 two-clock SRAMs. The
 lanes run at 1.125 GHz (`pll_a`, mode full) or 750 MHz (`pll_b`, mode
 reduced), the fabric at 1.0 GHz, and scan shifts at 200 MHz (mode shift).
 
-<img src="runs/top_routed.png" alt="routed top" width="600">
+<img src="runs/top_eco_routed.png" alt="routed top of release 1.1" width="600">
 
-The picture is the routed top, 785.160 x 261.900 um, on M4 and M5, with its
-eight lanes and the 16 SRAMs above them (run make-signoff-1).
+The picture is the routed top of release 1.1, 785.160 x 261.900 um, on M4
+and M5, with its eight lanes and the 16 SRAMs above them (run eco-4, the ECO
+on the top of release 1.0).
 
 ## Status
 
-**Release 1.0, signed off at commit c5b2439.** One `make signoff` from
-an empty build folder (run make-signoff-1) gave SIGNOFF PASS on both levels,
-`dmt_lane` and `dmt_dsp`, in modes full, reduced and shift at SS, TT and
-FF, on one layout, and every project check of the target passed. The RTL is
-revision 2 (Specification, RTL freeze), which closed the second review's
-function cases: bin 14 carries one of four codes and a frame start every 32
-data symbols, so a lost symbol damages at most the rest of its frame and the
-next one; a transfer's end is flushed by a padded symbol after 64 idle
-cycles; and each lane tells the PHY its rate on `phy_rate_N` and trains only
-after `phy_rate_ack_N`, with a time-out on `fab_clk`. Commits after c5b2439
-change documents and records, and add one report target
-(`make top-trace-port-hold`) that changes no built file. `signoff run
---release` then gave SIGNOFF PASS on both levels on the build of that run
-(Release 1.0 below).
+**Release 1.0 is signed off**: the design, constraints and flow of commit
+c5b2439, with its records at commit ac26c64 (section Release 1.0 below).
 
-Open in `signoff/pending`, passing sign-off with a thin margin:
+**Release 1.1 is built and not signed off.** It adds the demapper's frame
+check, the loss of frame, overflow and far-end restart status, the mapper's
+restart mark and the FRAME_ERRORS register (Specification, Marker and
+framing, Frame check; Interface, Frame status and recovery), and it brings
+the top's shift hold on the scan inputs into the lanes back above 8 ps. It
+is made as a functional ECO on the routed top of release 1.0
+(`flow/eco.mk`, `eco/rtl.patch`, `eco/tb.patch`); the lane is that of
+release 1.0. The ECO's routed top (run eco-4, `runs/eco_2.rst`) was signed
+off in one whole run of `signoff/dmt_dsp_eco.toml` (run eco-signoff-1,
+`runs/eco_signoff_1.txt`), and the project's checks ran on it with `make
+eco-checks` (run eco-checks-1). It gave SIGNOFF FAIL: 27 of its
+checks passed, among them frozen, equivalence, bench, coverage, mutants,
+gate simulation, crossings, placement, routing, the power grid, power, IR
+drop, DRC, LVS, every slack check in full, reduced and shift at SS, TT and
+FF, and levels, and three failed (size, clocks and goals, below). The
+equivalence checker proves the ECO's final netlist equal to the patched RTL
+(`make eco-equivalence`), and the project's checks pass on the ECO's top but
+for the fabric clock skew.
 
-- Hold at FF in shift is 2.3 ps on the scan input ports into the lanes,
-  above 0 but below the 8 ps of earlier layouts. Traced on one path
-  (`runs/port_hold_trace.rst`): the layout picks the port budgets'
-  reference register before loading its parasitics, 8 to 12 ps later than
-  the one sign-off picks, and the routed clocks ran 14 ps from the
-  global-route estimate on that path. The fix needs a new layout of the top,
-  which was not made.
+Open, each in `signoff/pending`:
+
+- The synthesized top has 48,759 cells against the locked bound of 48,000
+  (1.5 times the planned 32,000). Release 1.0 had 44,861, and the frame
+  check adds 3,966. A smaller RTL patch was not made.
+- Clock slew at TT is 122.8 ps against 60 ps on 186 of 15,370 clock pins,
+  and the fabric clock skew at SS is 81.8 ps (82.5 ps for `scan_clk` in
+  shift) against 80 ps. Both come from new flops hung on long wires from the
+  clock leaf that had room for them (`runs/eco_2.rst`). The fix, a clock
+  buffer for each cluster of new flops or a leaf chosen by load and
+  arrival, needs another ECO round and sign-off.
+- The ECO's own goals of at most 6,678 cells added and 668 moved, set before
+  the release 1.1 patch was written, are missed: 12,108 and 829.
+- The top's chain 33 took 575 of the 648 new scan flops, so the top's
+  shift is 4,201 cycles, 569 more than in release 1.0. It is not a target.
+
+Not run for release 1.1: `make signoff` from an empty build folder, and the
+release runs (`signoff run --release`) of both levels.
+
+| Target, release 1.1 | Limit | Measured | Run |
+|---|---|---|---|
+| sign-off of the ECO top, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL (size, clocks, goals); 27 checks pass | eco-signoff-1 |
+| top setup slack at SS (full, reduced, shift) | at least 27 ps, release 1.0's margin | 27.5, 28.0, 28.0 ps | eco-signoff-1 |
+| top hold slack at FF (full, reduced, shift) | at least 8 ps | 10.2, 10.2, 10.2 ps (release 1.0: 11.0, 11.0, 2.3) | eco-signoff-1 |
+| top IR drop | under 2% | 1.65% | eco-signoff-1 |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass; 12,108 cells added, 4,703 removed, 2,172 resized, 829 moved, 27,452 nets rerouted | eco-signoff-1 |
+| final netlist against the patched RTL | proved equal | equal (exit 0); a copy with the `irq` buffer inverted is found different | eco-4 (`make eco-equivalence eco-equivalence-bad`) |
+| synthesized top cells | at most 48,000 | 48,759; open | eco-signoff-1 |
+| clock slew, TT | at most 60 ps | 122.8 ps; open | eco-signoff-1 |
+| fab_clk insertion and skew, SS | 350 and 80 ps | 339.7 and 81.8 ps; skew open | eco-checks-1 (`make eco-checks`) |
+| bench, 12 runs with the 7 new tests of the frame check | pass | 12 of 12 | eco-signoff-1 |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 85% | eco-signoff-1 |
+| RTL lines and branches covered | 90% | 99.6%, 99.4% | eco-signoff-1 |
+| flat timing of both levels, paths between registers | at least 0 | setup 27.0 ps at SS, hold 9.5 ps at FF | eco-checks-1 |
+| scan shift through every chain | 36 chains | 36 pass | eco-checks-1 |
+| switch simulation on RTL and the routed netlists, reset simulation | pass | pass, every phase 444 ps | eco-checks-1 |
+| idle standard-cell power against full-rate load, TT | at most 15% | 6.19% (15.131 of 244.615 mW) | eco-checks-1 |
+| SLVT share, all levels | at most 32% | 0.7% | eco-checks-1 |
+| frame check of the reference model, runs A and B | no loss of frame from one fault; detection within `tx_train` + 129 stored symbols | met at every position and phase | `make model-frames` |
+
+Run eco-checks-1 is `make -k eco-checks` at commit e8713b1 on the database
+of run eco-4; its switch simulation with SDF delays had not ended when
+these figures were written. Figures of release 1.0 are in the section
+below.
+
+## Release 1.0
+
+Release 1.0 is the design, constraints and flow of commit c5b2439, with
+its records and documents at commit ac26c64, which adds only a report
+target (`make top-trace-port-hold`) and changes no built file. Its release
+run is one `make signoff` from a clean checkout with an empty build folder
+(run make-signoff-1, at c5b2439; the target is now `make signoff-1.0`),
+followed by `signoff run --release` on both levels on that build folder,
+from clean checkouts whose changes since c5b2439 are documents, records and
+open items only:
+
+| Level | Checkout | Result | Record |
+|---|---|---|---|
+| `dmt_dsp` | 47b075d | SIGNOFF PASS, 30 checks, locked limits compared, recorded figures within bounds | `runs/release_1_top.txt` |
+| `dmt_lane` | 47b075d | SIGNOFF PASS, 28 checks, locked limits compared, recorded figures within bounds | `runs/release_1_lane.txt` |
+
+The lane's first release run, on checkout 47743fe, where no locked limits
+were found, passed as well but compared none; it is kept in the same
+record. Signed off are both levels in all three modes at SS, TT and FF, and
+every project check of the target. Release 1.0 left the shift hold on the
+scan inputs into the lanes at 2.3 ps at FF (`runs/port_hold_trace.rst`),
+which release 1.1 addresses. Its figures:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,60 +143,39 @@ Open in `signoff/pending`, passing sign-off with a thin margin:
 | top utilization | 52% | 52.0% at the floorplan | top flow, commit b466aef |
 | channels between lanes | at most 12 um | 11.556 um (pitch 74.304 um, lane 62.748 um) | make-signoff-1 |
 
-Figures of runs other than make-signoff-1 were not measured again on the
-layout of revision 2. Timing of both levels by mode and corner is in
-`runs/timing_tables.rst`, and the run record is `runs/make_signoff_1.rst`.
-
-## Release 1.0
-
-Release 1.0 is the design, constraints and flow of commit c5b2439, with
-the records and documents of the commit tagged `release-1.0`, which adds
-only the report target above. Its release run is one `make signoff` from a
-clean checkout with an empty build folder
-(run make-signoff-1, at c5b2439), followed by `signoff run --release` on
-both levels on that build folder, from clean checkouts whose changes since
-c5b2439 are documents, records and open items only:
-
-| Level | Checkout | Result | Record |
-|---|---|---|---|
-| `dmt_dsp` | 47b075d | SIGNOFF PASS, 30 checks, locked limits compared, recorded figures within bounds | `runs/release_1_top.txt` |
-| `dmt_lane` | 47b075d | SIGNOFF PASS, 28 checks, locked limits compared, recorded figures within bounds | `runs/release_1_lane.txt` |
-
-The lane's first release run, on checkout 47743fe, where no locked limits
-were found, passed as well but compared none; it is kept in the same
-record. The timing tables of both release runs equal those of
-make-signoff-1. Signed off are both levels in all three modes at SS, TT and
-FF, and every project check of the `make signoff` target. Open are the two
-items above: the lane clock phase with SDF delays, a miss of a project
-target, and the thin shift hold on the scan input ports.
+Timing of both levels by mode and corner is in `runs/timing_tables.rst`,
+and the run record is `runs/make_signoff_1.rst`.
 
 ## Using it
 
 `make ci` runs the landing checks: the reference model's self-check, the
-function checks of the sign-off command (bench, coverage, mutants), the
-lane's flow through placement with its equivalence check, the early sign-off
-of both levels, the floorplan check and the scan check on a broken chain.
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the
-sign-off command on each level, and runs the project's own checks: clock
-insertion and skew, flat timing of the whole hierarchy, the switch
-simulation on RTL, on the routed netlists and with SDF delays, the reset and
-scan simulations, idle power and the SLVT share. Each of these checks has a
-bad input on which it is seen to fail. It also builds the hand-off views
-(`make views`) and writes the timing tables and the top's cells by unit into
-`build/tables`. `make -j3 THREADS=4 SIGNOFF_ARGS=--record signoff` from an
-empty build folder took 8,519 s (2 h 22 min) on this machine (run make-signoff-1). The
-layouts repeat exactly at a fixed thread count, and `THREADS=4` is the count
-of every recorded run.
+function checks of the sign-off command on release 1.0's design (bench,
+coverage, mutants) and on release 1.1's patched design (bench), the lane's
+flow through placement with its equivalence check, the early sign-off of
+both levels and of the ECO's top, the floorplan check and the checks of the
+project's own scripts on bad inputs.
 
 Release 1.1 is made as an ECO on the routed top of release 1.0
-(`flow/eco.mk`), so the release's RTL, bench and layout scripts stay as they
-are. After `make top-route top-gds`, `make eco-gds eco-equivalence` applies
-the patches in `eco/` to a copy of the sources, synthesizes it, rebuilds the
+(`flow/eco.mk`, `flow/release.mk`), so the release's RTL, bench and layout
+scripts stay as they are. `make eco-gds eco-equivalence` applies the
+patches in `eco/` to a copy of the sources, synthesizes it, rebuilds the
 changed cones in the routed top, repairs and routes them, repairs hold on
 the scan inputs into the lanes on the routed extraction, and proves the
-final netlist equal to the patched RTL. `make eco-frozen-except` writes the
-except list of `signoff/dmt_dsp_eco.toml`. The flow was developed on a trial
-patch (`runs/eco_1.rst`).
+final netlist equal to the patched RTL; on the release 1.0 build it takes
+about 3 minutes. `make eco-frozen-except` writes the except list of
+`signoff/dmt_dsp_eco.toml`. `make signoff` is release 1.1's target: it
+rebuilds the release 1.0 levels from a clean checkout, applies the ECO,
+runs the sign-off command on the lane and on the ECO's top, the model's
+frame check runs, and the project's own checks on the ECO's top (`make
+eco-checks`: clock insertion and skew, flat timing of the whole hierarchy,
+the switch simulation on RTL, on the routed netlists and with SDF delays,
+the reset and scan simulations, idle power, the SLVT share and the hand-off
+views), then the timing tables (`make eco-tables`). Each of these checks has
+a bad input on which it is seen to fail. It was not run from an empty build
+folder for release 1.1. `make signoff-1.0` is release 1.0's target, which
+took 8,519 s from an empty build folder with `make -j3 THREADS=4
+SIGNOFF_ARGS=--record` (run make-signoff-1). The layouts repeat exactly at
+a fixed thread count, and `THREADS=4` is the count of every recorded run.
 
 The integration notes for a chip team are in `doc/integration.rst`.
 
@@ -144,12 +189,13 @@ reports, pictures and the GDS merge.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, floorplan and clocking, model, design review, integration notes |
-| `rtl/` | SystemVerilog of both levels and the shared wrappers |
+| `rtl/` | SystemVerilog of both levels and the shared wrappers, as in release 1.0 |
+| `eco/` | release 1.1's RTL and bench patches, and the model's frame check targets |
 | `model/` | bit-exact reference model and the vector generator |
 | `tb/` | testbench and the project's own simulations |
 | `tests/` | vectors and bad inputs that the project writes, and the simulation targets |
 | `constraints/` | SDC of both levels for every mode |
-| `flow/` | layout scripts of both levels, one per stage, and the measurement scripts |
+| `flow/` | layout scripts of both levels, one per stage, the ECO's stages and the measurement scripts |
 | `tools/` | tool commands and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
