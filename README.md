@@ -38,7 +38,7 @@ gate simulation, crossings, placement, routing, the power grid, power, IR
 drop, DRC, LVS, every slack check in full, reduced and shift at SS, TT and
 FF, and levels, and three failed (size, clocks and goals, below). The
 equivalence checker proves the ECO's final netlist equal to the patched RTL
-(`make eco-equivalence`), and the project's checks pass on the ECO's top but
+(`make eco-equivalence`), and the project's checks that ended pass on the ECO's top but
 for the fabric clock skew.
 
 Open, each in `signoff/pending`:
@@ -54,6 +54,8 @@ Open, each in `signoff/pending`:
   arrival, needs another ECO round and sign-off.
 - The ECO's own goals of at most 6,678 cells added and 668 moved, set before
   the release 1.1 patch was written, are missed: 12,108 and 829.
+- The table of the top's cells by unit cannot be written for the ECO's top
+  (`flow/cell_units.py` reads one synthesized netlist).
 - The top's chain 33 took 575 of the 648 new scan flops, so the top's
   shift is 4,201 cycles, 569 more than in release 1.0. It is not a target.
 
@@ -79,11 +81,17 @@ release runs (`signoff run --release`) of both levels.
 | switch simulation on RTL and the routed netlists, reset simulation | pass | pass, every phase 444 ps | eco-checks-1 |
 | idle standard-cell power against full-rate load, TT | at most 15% | 6.19% (15.131 of 244.615 mW) | eco-checks-1 |
 | SLVT share, all levels | at most 32% | 0.7% | eco-checks-1 |
+| hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDF, SDC) | built | built | eco-checks-1 |
+| lane clock phases with SDF delays at the lane and SRAM clock pins | no phase under the pin's steady phase less 2 ps | SS: met, no symbol lost, steady duty distortion at most 46.4 ps (steady phase 398 ps); FF and the fault run had not ended | eco-checks-1 |
 | frame check of the reference model, runs A and B | no loss of frame from one fault; detection within `tx_train` + 129 stored symbols | met at every position and phase | `make model-frames` |
 
 Run eco-checks-1 is `make -k eco-checks` at commit e8713b1 on the database
-of run eco-4; its switch simulation with SDF delays had not ended when
-these figures were written. Figures of release 1.0 are in the section
+of run eco-4. Its switch simulation with SDF delays at FF and the delayed
+fault run had not ended when these figures were written. `make eco-tables`
+wrote the ECO top's timing table (`runs/timing_tables_eco.rst`), and its
+table of the top's cells by unit fails, since the ECO's final netlist keeps
+10,650 gate names of release 1.0's synthesis, which the ECO's synthesized
+netlist lacks (`signoff/pending`, eco_cell_units). Figures of release 1.0 are in the section
 below.
 
 ## Release 1.0
