@@ -235,8 +235,11 @@ What failed or was not checked
   was stopped, and one on the release netlist after 33 minutes. The bad
   case is now a copy whose ``irq`` port buffer is an inverter, which the
   checker found different (``make eco-equivalence-bad``, exit 1 in 139 s).
-- The goal on hold at FF in shift was not judged: the run that judged the
-  goals measured no timing, and the timing run had no except list yet.
+- A last run with ``--only frozen,timing,goals`` and the written except list
+  passed frozen and every timing check with the figures above, and judged
+  the three ECO goals met (cells added, cells moved, hold at FF in shift
+  9.9 ps). Its other two goals, the lane payload rate and the die area,
+  had no figure in a partial run, so it ended SIGNOFF FAIL on goals.
 - No whole sign-off run was made, so the bench, gatesim, equiv, rtl,
   crossings, structure, power, IR drop, DRC and LVS of the ECO top were not
   run. The IR drop under 2% is unchecked.
