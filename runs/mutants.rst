@@ -51,6 +51,18 @@ below.
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
      - PASS
+   * - eco-signoff-1
+     - ``dmt_dsp_eco``
+     - twelve runs, eco/tb.patch of commit ade8b3c
+     - 28 of 30 (93.3%)
+     - 17 of 20 (85%)
+     - PASS
+   * - eco-function-2
+     - ``dmt_dsp_eco``
+     - twelve runs, eco/tb.patch of commit 64e64d7
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - PASS
 
 Round 1 left survivors in the equalizer, despread, respread, slicer, symbol
 timing and the transmit prefix, all in lanes whose data the bench did not
@@ -131,6 +143,13 @@ under those inputs. Survivor 95 changes the cycle in which beats leave
 which the Interface leaves open, so it stays a survivor with no new check.
 The reasons below were reasoned, not proven, and each mutant was also
 simulated as a copy of the patched RTL with the mutant written in by hand.
+
+With the padding run's new check, a run of the function checks on the
+patched design (run eco-function-2: ``signoff run signoff/dmt_dsp_eco.toml
+--only lock,design,bench,coverage,mutants -j 4``, eco/tb.patch of commit
+64e64d7) caught survivors 105 and 108: 28 of 30 mutants (93.3%) and 19 of 20
+control mutants (95%), against 28 of 30 and 17 of 20 in run eco-signoff-1.
+Survivors 8, 14 and 95 remain, as below.
 
 .. list-table::
    :header-rows: 1

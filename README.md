@@ -74,7 +74,7 @@ release runs (`signoff run --release`) of both levels.
 | clock slew, TT | at most 60 ps | 122.8 ps; open | eco-signoff-1 |
 | fab_clk insertion and skew, SS | 350 and 80 ps | 339.7 and 81.8 ps; skew open | eco-checks-1 (`make eco-checks`) |
 | bench, 12 runs with the 7 new tests of the frame check | pass | 12 of 12 | eco-signoff-1 |
-| mutants caught (all, control) | 85%, 70% | 93.3%, 85% | eco-signoff-1 |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 85%; 93.3%, 95% with the padding run's new check | eco-signoff-1; eco-function-2 (`runs/mutants.rst`) |
 | RTL lines and branches covered | 90% | 99.6%, 99.4% | eco-signoff-1 |
 | flat timing of both levels, paths between registers | at least 0 | setup 27.0 ps at SS, hold 9.5 ps at FF | eco-checks-1 |
 | scan shift through every chain | 36 chains | 36 pass | eco-checks-1 |
