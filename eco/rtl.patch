@@ -321,7 +321,7 @@ diff -ruN a/rtl/top/lane_port.sv b/rtl/top/lane_port.sv
    output logic        status_rate,
    output logic        status_busy,
    output logic        status_rx_locked,
-@@ -155,17 +163,25 @@
+@@ -155,17 +163,26 @@
    );
  
    rx_demapper u_rx_demapper (
@@ -338,6 +338,7 @@ diff -ruN a/rtl/top/lane_port.sv b/rtl/top/lane_port.sv
 -    .beat_ack   (beat_ack)
 +    .clk            (fab_clk),
 +    .rst            (port_rst),
++    .scan_en        (scan_en),
 +    .bitload        (rx_bitload),
 +    .wptr_sync      (rx_wptr_sync),
 +    .rptr_gray      (rx_rptr),
@@ -361,7 +362,15 @@ diff -ruN a/rtl/top/lane_port.sv b/rtl/top/lane_port.sv
 diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 --- a/rtl/top/rx_demapper.sv
 +++ b/rtl/top/rx_demapper.sv
-@@ -9,9 +9,22 @@
+@@ -1,6 +1,7 @@
+ module rx_demapper (
+   input  logic        clk,
+   input  logic        rst,
++  input  logic        scan_en,
+   input  logic [23:0] bitload,
+   input  logic [4:0]  wptr_sync,
+   output logic [4:0]  rptr_gray,
+@@ -9,9 +10,22 @@
    input  logic [63:0] sram_rdata,
    output logic        beat_valid,
    output logic [63:0] beat_data,
@@ -385,7 +394,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
    logic [3:0][5:0] word_codes;
    logic [3:0][4:0] word_need;
    logic [3:0][3:0] word_third_offset;
-@@ -58,6 +71,51 @@
+@@ -58,6 +72,51 @@
    logic [6:0]      pad_open;
    logic [4:0]      word_take;
    logic [17:0]     word_mask;
@@ -417,6 +426,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +  logic            counted_error;
 +  logic            lost;
 +
++  logic            check_clk;
 +  logic            loss_window;
 +  logic [6:0]      window_symbols;
 +  logic            window_second;
@@ -427,7 +437,6 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +  logic            fifo_seen_full;
 +
 +  logic            draining;
-+  logic [6:0]      drain_count;
 +  logic            drain_end;
 +
 +  logic            error_event;
@@ -437,7 +446,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
  
    // a decision lies on the grid, where the level index of a part of h bits is the top
    // h bits of the value plus 128, that is of the value with bit 7 inverted
-@@ -184,12 +242,19 @@
+@@ -184,12 +243,19 @@
    // A frame start drops the bits of an open beat, and a padded symbol gives only the
    // bits that complete it, or drops the beat with its padding where it has too few.
    // Code 2 is never stored and counts as data.
@@ -459,7 +468,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
  
    always_comb begin
      if (!padded) begin
-@@ -204,8 +269,8 @@
+@@ -204,8 +270,8 @@
      end
    end
  
@@ -470,7 +479,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
                     : frame_start ? 81'(queue0_bits)
                     : (81'(queue0_bits & word_mask) << held_count[5:0]);
  
-@@ -226,8 +291,10 @@
+@@ -226,8 +292,10 @@
          held_count <= 7'(queue0_need);
        end else if (pad_drop) begin
          held_count <= 7'd0;
@@ -482,7 +491,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
        end
        if (emit) begin
          beat_valid <= 1'b1;
-@@ -243,4 +310,205 @@
+@@ -243,4 +311,236 @@
      end
    end
  
@@ -556,8 +565,17 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +
 +  assign symbol_pass = !draining && frame_state != HALTED && state_next == IN_FRAME;
 +
-+  always_ff @(posedge clk) begin
-+    if (rst || drain) begin
++  // The frame check's state takes its clock through a gate that opens at each checked
++  // symbol, a reset and a drain, in place of a hold mux on every bit.
++  clock_gate u_check_gate (
++    .clk         (clk),
++    .enable      (rst || drain || draining || checking),
++    .test_enable (scan_en),
++    .gclk        (check_clk)
++  );
++
++  always_ff @(posedge check_clk) begin
++    if (rst || drain || draining) begin
 +      frame_state <= SEARCH;
 +      symbol_count <= '0;
 +      frame_due <= 1'b0;
@@ -565,7 +583,7 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +      after_padded <= 1'b0;
 +      mark_match <= '0;
 +      mark_taken <= 1'b0;
-+    end else if (checking) begin
++    end else begin
 +      frame_state <= state_next;
 +      symbol_count <= count_clear ? 6'd0 : symbol_count + 6'd1;
 +      frame_due <= !count_clear && symbol_count == 6'd30;
@@ -585,12 +603,19 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +  end
 +
 +  // loss window of 96 stored symbols from a frame error that is not an overflow
-+  always_ff @(posedge clk) begin
-+    if (rst || drain) begin
++  // While the receive path drains, the window's count counts the drain's cycles.
++  always_ff @(posedge check_clk) begin
++    if (rst || drain || draining) begin
 +      loss_window <= 1'b0;
-+      window_symbols <= '0;
 +      window_second <= 1'b0;
-+    end else if (checking) begin
++      if (rst) begin
++        window_symbols <= '0;
++      end else if (drain) begin
++        window_symbols <= 7'd1;
++      end else if (!window_symbols[6]) begin
++        window_symbols <= window_symbols + 7'd1;
++      end
++    end else begin
 +      if (!loss_window) begin
 +        loss_window <= counted_error;
 +        window_symbols <= '0;
@@ -627,22 +652,15 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +  end
 +
 +  // drain after a receive restart, until the FIFO is found empty 64 cycles on
-+  assign drain_end = draining && drain_count[6] && empty && !returning && !queue0_valid && !queue1_valid;
++  assign drain_end = draining && window_symbols[6] && empty && !returning && !queue0_valid && !queue1_valid;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      draining <= 1'b0;
-+      drain_count <= '0;
 +    end else if (drain) begin
 +      draining <= 1'b1;
-+      drain_count <= 7'd1;
-+    end else begin
-+      if (draining && !drain_count[6]) begin
-+        drain_count <= drain_count + 7'd1;
-+      end
-+      if (drain_end) begin
-+        draining <= 1'b0;
-+      end
++    end else if (drain_end) begin
++      draining <= 1'b0;
 +    end
 +  end
 +
@@ -668,23 +686,45 @@ diff -ruN a/rtl/top/rx_demapper.sv b/rtl/top/rx_demapper.sv
 +      frame_lost <= 1'b0;
 +      far_restart <= 1'b0;
 +      rx_overflow <= 1'b0;
-+      error_count <= '0;
-+      overflow_count <= '0;
 +    end else begin
 +      frame_lost <= (frame_lost && !status_clear) || lost_event;
 +      far_restart <= (far_restart && !status_clear) || mark_event;
 +      rx_overflow <= (rx_overflow && !status_clear) || overflow_event;
-+      if (status_clear) begin
-+        error_count <= 16'(error_event);
-+      end else if (error_event && error_count != 16'hFFFF) begin
-+        error_count <= error_count + 16'd1;
-+      end
-+      if (status_clear) begin
-+        overflow_count <= 16'(overflow_event);
-+      end else if (overflow_event && overflow_count != 16'hFFFF) begin
-+        overflow_count <= overflow_count + 16'd1;
-+      end
 +    end
++  end
++
++  // The counts take their clock through a gate each, in place of a hold mux on every
++  // bit. A frame error is counted either as an error or as an overflow, never both,
++  // so both counts share one saturating incrementer.
++  logic [15:0] count_pick;
++  logic [15:0] count_next;
++  logic        count_step;
++  logic        error_clk;
++  logic        overflow_clk;
++  assign count_pick = error_event ? error_count : overflow_count;
++  assign count_next = count_pick + 16'd1;
++  assign count_step = count_pick != 16'hFFFF;
++
++  clock_gate u_error_gate (
++    .clk         (clk),
++    .enable      (rst || status_clear || (error_event && count_step)),
++    .test_enable (scan_en),
++    .gclk        (error_clk)
++  );
++
++  clock_gate u_overflow_gate (
++    .clk         (clk),
++    .enable      (rst || status_clear || (overflow_event && count_step)),
++    .test_enable (scan_en),
++    .gclk        (overflow_clk)
++  );
++
++  always_ff @(posedge error_clk) begin
++    error_count <= (rst || status_clear) ? 16'(error_event && !rst) : count_next;
++  end
++
++  always_ff @(posedge overflow_clk) begin
++    overflow_count <= (rst || status_clear) ? 16'(overflow_event && !rst) : count_next;
 +  end
 +
  endmodule
