@@ -28,8 +28,8 @@ TOP_UNITS = [
 # cells of the layout flow, by their names
 ADDED = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|cts)|_trunk_\d+$|^scan_clk_(drop|fabric)_\d+$|^pll_[ab]_lane_\d+"
-                              r"|^lane_\d+_sram|^fab_clk_(port|sram_\d+_(tx|rx))$")),
-    ("hold buffers", re.compile(r"^hold\d+$")),
+                              r"|^lane_\d+_sram|^fab_clk_(port|sram_\d+_(tx|rx))$|^eco_clock_buffer_\d+$")),
+    ("hold buffers", re.compile(r"^(eco_scan_)?hold\d+$")),
     ("repair buffers and gates", re.compile(r"^(rebuffer|load_slew|max_length|wire|split|clone|remap|gate)\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^(port|scan_in|scan_out)_buffer")),
     ("tie cells", None),
@@ -278,7 +278,29 @@ def added_kind(name, kind):
     return None
 
 
-def count_final(path, instances, keys):
+def read_patch(path):
+    """New cell name to the instance of the patched synthesis that it was
+    built from, from the cone patch that flow/eco/cones.py writes."""
+    origins = {}
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail("cannot read %s: %s" % (path, error))
+    if "set eco_cells {" not in text:
+        fail("%s has no list of new cells" % path)
+    for match in re.finditer(r"^  \{(eco_\d+) \S+ \{([^}]*)\}", text, re.M):
+        origins[match.group(1)] = match.group(2)
+    if not origins:
+        fail("%s lists no new cell" % path)
+    return origins
+
+
+def count_final(path, instances, keys, release=None, origins=None):
+    """Cells of the final netlist by unit. After an ECO, a cell that the
+    release layout kept takes its unit from the release synthesis (the two
+    syntheses number their gates alike, so its name says nothing in the new
+    one), and a cell that the patch built takes it from the instance of the
+    patched synthesis that it copies."""
     by_name = {instances[index][0]: key for index, key in keys.items()}
     cells = collections.Counter()
     unknown = []
@@ -287,6 +309,10 @@ def count_final(path, instances, keys):
             cells[(None, "fill")] += 1
         elif kind.startswith(TAP):
             cells[(None, "taps")] += 1
+        elif release is not None and name in release:
+            cells[release[name]] += 1
+        elif origins is not None and name in origins and origins[name] in by_name:
+            cells[by_name[origins[name]]] += 1
         elif name in by_name:
             cells[by_name[name]] += 1
         elif added_kind(name, kind):
@@ -406,17 +432,28 @@ def main():
     parser.add_argument("--parts", action="append", default=[], metavar="UNIT",
                         help="a lane unit to break down by register group")
     parser.add_argument("--parts-file", help="file for the register group tables")
+    parser.add_argument("--release-synth", help="after an ECO: the synthesized netlist of the release top")
+    parser.add_argument("--patch", help="after an ECO: the cone patch, which names each new cell's origin")
     args = parser.parse_args()
     if args.parts and not args.parts_file:
         parser.error("--parts needs --parts-file")
+    if bool(args.release_synth) != bool(args.patch):
+        parser.error("--release-synth and --patch go together")
 
     directions, clock_pins, registers = read_liberty(args.liberty)
     instances = read_netlist(args.synth, True)
     graph = Graph(instances, directions, clock_pins)
     keys, cells, flops = count_synthesized(instances, graph, set(args.macro) | set(args.block), registers)
     tables = {"synthesized": cells}
+    release = origins = None
+    if args.release_synth:
+        release_instances = read_netlist(args.release_synth, True)
+        release_keys, _, _ = count_synthesized(release_instances, Graph(release_instances, directions, clock_pins),
+                                               set(args.macro) | set(args.block), registers)
+        release = {release_instances[index][0]: key for index, key in release_keys.items()}
+        origins = read_patch(args.patch)
     if args.final:
-        tables["final"] = count_final(args.final, instances, keys)
+        tables["final"] = count_final(args.final, instances, keys, release, origins)
     check_units(tables, args.block)
 
     print(summary(tables, flops, args.block, args.caption), end="")

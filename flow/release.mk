@@ -19,7 +19,7 @@ ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(addprefix -o ,$(ECO_MADE)) TOP_D
   SWITCH_DIR=$(ECO_CHECKS_DIR)/switch XRESET_DIR=$(ECO_CHECKS_DIR)/xreset SWITCH_ROUTED_DIR=$(ECO_CHECKS_DIR)/switch_routed \
   VIEWS_DIR=$(ECO_CHECKS_DIR)/views SWITCH_SDF_DIR=$(ECO_CHECKS_DIR)/switch_sdf SCAN_DIR=$(ECO_CHECKS_DIR)/scan \
   POWER_DIR=$(ECO_CHECKS_DIR)/power TABLES_DIR=$(ECO_CHECKS_DIR)/tables SCAN_TOP_RECORD=$(ECO_TOP)/logs/1_patch.log \
-  TIMING_REPORTS="$(BUILD_DIR)/signoff/lane $(ECO_SIGNOFF_OUT)" CELL_UNITS_SYNTH=$(ECO_DIR)/synth/dmt_dsp.v \
+  TIMING_REPORTS="$(BUILD_DIR)/signoff/lane $(ECO_SIGNOFF_OUT)" CELL_UNITS_SYNTH=$(ECO_DIR)/synth/dmt_dsp.v CELL_UNITS_RELEASE=$(ECO_START_NETLIST) CELL_UNITS_PATCH=$(ECO_DIR)/patch.tcl \
   POWER_BENCH_DIR=$(ECO_SRC)/tb
 
 # one whole sign-off run of the ECO's top, after the lane's, whose report its

@@ -130,5 +130,6 @@ top-cell-units:
 	  $(addprefix --liberty ,$(CELL_UNITS_LIBS)) --macro fakeregfile_64x64 --block dmt_lane \
 	  --per-lane $(TABLES_DIR)/top_cell_units_lanes.rst \
 	  --parts u_tx_mapper --parts u_rx_demapper --parts-file $(TABLES_DIR)/top_cell_units_parts.rst \
+	  $(if $(CELL_UNITS_RELEASE),--release-synth $(CELL_UNITS_RELEASE) --patch $(CELL_UNITS_PATCH)) \
 	  > $(TABLES_DIR)/top_cell_units.rst
 	@ls $(TABLES_DIR)/top_cell_units*.rst

@@ -172,7 +172,9 @@ set new_flops {}
 foreach entry $eco_flops {
   lassign $entry name master_name clock
   set inst [new_inst $master_name [escaped $name]]
-  [$inst findITerm QN] connect [new_net eco_q_[llength $new_flops]]
+  if {[$inst findITerm QN] ne "NULL"} {
+    [$inst findITerm QN] connect [new_net eco_q_[llength $new_flops]]
+  }
   dict set registers [lindex [split $name $] 0] $inst
   lappend new_flops [list $inst $clock]
 }
@@ -413,10 +415,22 @@ proc nearest_leaf {leaves inst} {
   return $best
 }
 
-# each new flop on the nearest leaf of its clock's tree, which stays as built
+# each new flop on the nearest leaf of its clock's tree, which stays as built;
+# a flop behind a new clock gate hangs on the gate's output
 set clock_leaves [dict create]
+set new_gates [dict create]
 foreach entry $new_flops {
   lassign $entry inst clock
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set new_gates [$inst getName] $inst
+  }
+}
+foreach entry $new_flops {
+  lassign $entry inst clock
+  if {[regexp {^icg:(.*):GCLK$} $clock -> name] && [dict exists $new_gates [escaped $name]]} {
+    connect [$inst findITerm CLK] [output_net [dict get $new_gates [escaped $name]] GCLK]
+    continue
+  }
   if {![dict exists $clock_leaves $clock]} {
     if {[regexp {^port:(.*)$} $clock -> port]} {
       set root [[$block findBTerm $port] getNet]
@@ -667,41 +681,117 @@ foreach inst $added {
 }
 puts "eco: $moved_loads new loads moved to nearer copies of their signals"
 
-# The clocks were joined before the placer spread the new flops, so each
-# new flop now takes the nearest leaf of its tree from where it stands. A
-# leaf takes a few new flops at most: piled on the leaves nearest the means,
-# they slowed those buffers by 280 ps at FF, and hold repair then put long
-# buffer chains into paths that setup needs.
-set most_per_leaf 4
-set leaf_loads [dict create]
+# The clocks were joined before the placer spread the new flops. Now each
+# group of new flops that lie together gets a clock buffer of its own, as the
+# tree's leaves have, and each new clock gate drives its flops itself. Buffer
+# and gate hang on the net that feeds the leaf buffer nearest to them, so
+# that they stand beside the leaves of the tree and their flops see the
+# leaves' arrival. Run eco-signoff-1 had joined the flops to distant leaves
+# with room, and their long wires broke the clock slew and the fabric skew.
+set cluster_size 12
+set cluster_pitch [dbu 20.0]
+
+proc leaf_feeds {leaves} {
+  set feeds {}
+  foreach leaf $leaves {
+    lassign $leaf net parity leaf_x leaf_y
+    set driver [driver_of $net]
+    if {$parity != 0 || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![string match BUF* $master_name]} {
+      continue
+    }
+    set feed [[$inst findITerm A] getNet]
+    if {$feed ne "NULL"} {
+      lappend feeds [list $feed $master_name $leaf_x $leaf_y]
+    }
+  }
+  return $feeds
+}
+
+proc nearest_feed {feeds x y} {
+  set best ""
+  set best_distance 0
+  foreach feed $feeds {
+    lassign $feed net master_name feed_x feed_y
+    set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $feed
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set sinks [dict create]
 foreach entry $new_flops {
   lassign $entry inst clock
-  lassign [point_of $inst] x y
-  set ranked {}
-  foreach leaf [dict get $clock_leaves $clock] {
-    lassign $leaf net parity leaf_x leaf_y
-    if {$parity == 0} {
-      lappend ranked [list [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}] $net]
+  if {[regexp {^icg:(.*):GCLK$} $clock -> name] && [dict exists $new_gates [escaped $name]]} {
+    continue
+  }
+  dict lappend sinks $clock $inst
+}
+set clock_buffers 0
+set gate_count 0
+dict for {clock insts} $sinks {
+  set feeds [leaf_feeds [dict get $clock_leaves $clock]]
+  if {[llength $feeds] == 0} {
+    error "the tree of $clock has no leaf buffer to stand beside"
+  }
+  # clock gates stand beside the leaves themselves
+  set flops {}
+  foreach inst $insts {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lassign [point_of $inst] x y
+      connect [$inst findITerm CLK] [lindex [nearest_feed $feeds $x $y] 0]
+      [[$inst findITerm GCLK] getNet] setSigType CLOCK
+      incr gate_count
+    } else {
+      lappend flops $inst
     }
   }
-  set best ""
-  foreach pair [lsort -integer -index 0 $ranked] {
-    set net [lindex $pair 1]
-    set name [$net getName]
-    if {![dict exists $leaf_loads $name] || [dict get $leaf_loads $name] < $most_per_leaf} {
-      set best $net
-      break
+  # flops by the square of the grid they lie in, in groups of at most
+  # cluster_size, in the order of their place
+  set squares [dict create]
+  foreach inst $flops {
+    lassign [point_of $inst] x y
+    dict lappend squares "[expr {$x / $cluster_pitch}] [expr {$y / $cluster_pitch}]" [list $x $y $inst]
+  }
+  foreach square [lsort [dict keys $squares]] {
+    set members [lsort -integer -index 0 [lsort -integer -index 1 [dict get $squares $square]]]
+    set groups [expr {([llength $members] + $cluster_size - 1) / $cluster_size}]
+    set size [expr {([llength $members] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $members]} {incr first $size} {
+      set group [lrange $members $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $group {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      lassign [nearest_feed $feeds $x $y] feed master_name
+      set name eco_clock_buffer_$clock_buffers
+      set buffer [new_inst $master_name $name]
+      dict set fresh $name 1
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      connect [$buffer findITerm A] $feed
+      set net [new_net ${name}_out]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      foreach member $group {
+        connect [[lindex $member 2] findITerm CLK] $net
+      }
+      incr clock_buffers
     }
-  }
-  if {$best eq ""} {
-    error "every leaf of $clock has $most_per_leaf new flops"
-  }
-  dict incr leaf_loads [$best getName]
-  if {[[$inst findITerm CLK] getNet] ne $best} {
-    connect [$inst findITerm CLK] $best
   }
 }
-puts "eco: new flops on [dict size $leaf_loads] clock leaves, at most $most_per_leaf on one"
+puts "eco: $clock_buffers clock buffers for the new flops and $gate_count new clock gates beside the leaves of the tree"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

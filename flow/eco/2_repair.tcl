@@ -36,6 +36,11 @@ if {$mode eq "shift"} {
   repair_design -case_ports -slew_margin 5
   set held [get_cells [port_trees {scan_en test_mode}]]
   set_dont_touch $held
+  # The core has room (seven times the cells' area free), and with the
+  # default price of a period in area the repair of run eco-5 stopped at
+  # -56 ps (RSZ-9933): area counts for little here, so a period is priced
+  # higher, and the ends within reach are closed too.
+  set_opt_config -area_per_period 10 -close_reachable 1
   repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -skip_last_gasp
   unset_dont_touch $held
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only

@@ -44,6 +44,11 @@ proc port_hold {port} {
 # once more on the routed layout's own parasitics. Only paths under these
 # margins are touched.
 if {$::env(SIGNOFF_MODE) ne "shift"} {
+  # The core has room (seven times the cells' area free), and with the
+  # default price of a period in area the repair of run eco-5 stopped at
+  # -56 ps (RSZ-9933): area counts for little here, so a period is priced
+  # higher, and the ends within reach are closed too.
+  set_opt_config -area_per_period 10 -close_reachable 1
   repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_last_gasp
   repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -hold_missed_only
 } else {
