@@ -688,8 +688,13 @@ puts "eco: $moved_loads new loads moved to nearer copies of their signals"
 # that they stand beside the leaves of the tree and their flops see the
 # leaves' arrival. Run eco-signoff-1 had joined the flops to distant leaves
 # with room, and their long wires broke the clock slew and the fabric skew.
+# Which feed and which size each driver takes is chosen by arrival below.
 set cluster_size 12
 set cluster_pitch [dbu 20.0]
+set buffer_masters {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+  BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set gate_masters {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set clock_drivers {}
 
 proc leaf_feeds {leaves} {
   set feeds {}
@@ -705,9 +710,10 @@ proc leaf_feeds {leaves} {
       continue
     }
     set feed [[$inst findITerm A] getNet]
-    if {$feed ne "NULL"} {
-      lappend feeds [list $feed $master_name $leaf_x $leaf_y]
+    if {$feed eq "NULL"} {
+      continue
     }
+    lappend feeds [list $feed $master_name $leaf_x $leaf_y $net]
   }
   return $feeds
 }
@@ -716,7 +722,7 @@ proc nearest_feed {feeds x y} {
   set best ""
   set best_distance 0
   foreach feed $feeds {
-    lassign $feed net master_name feed_x feed_y
+    lassign $feed net master_name feed_x feed_y leaf
     set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $feed
@@ -746,7 +752,15 @@ dict for {clock insts} $sinks {
   foreach inst $insts {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       lassign [point_of $inst] x y
-      connect [$inst findITerm CLK] [lindex [nearest_feed $feeds $x $y] 0]
+      set loads 0
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      lassign [nearest_feed $feeds $x $y] feed master_name feed_x feed_y leaf
+      connect [$inst findITerm CLK] $feed
+      lappend clock_drivers [list $inst CLK GCLK [list $feed] $gate_masters]
       [[$inst findITerm GCLK] getNet] setSigType CLOCK
       incr gate_count
     } else {
@@ -774,9 +788,10 @@ dict for {clock insts} $sinks {
       }
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
-      lassign [nearest_feed $feeds $x $y] feed master_name
+      lassign [nearest_feed $feeds $x $y] feed master_name feed_x feed_y leaf
       set name eco_clock_buffer_$clock_buffers
-      set buffer [new_inst $master_name $name]
+      set buffer [new_inst [lindex $buffer_masters 0] $name]
+      lappend clock_drivers [list $buffer A Y [list $feed $leaf] $buffer_masters]
       dict set fresh $name 1
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -792,6 +807,92 @@ dict for {clock insts} $sinks {
   }
 }
 puts "eco: $clock_buffers clock buffers for the new flops and $gate_count new clock gates beside the leaves of the tree"
+
+# Run eco-6 hung every driver on the feed of its nearest leaf buffer with
+# the leaf's own buffer (BUFx8): at SS its buffered flops then came 10 ps
+# before the tree's earliest, and a gate of 24 flops (69 ps from CLK to GCLK)
+# put its flops 40 ps after the tree's latest, for 103 ps of fabric skew
+# against 80. Run eco-8 let each driver take the feed of its leaf buffer or
+# the one a level up, by arrival: skew fell, but a driver on a net a level
+# up slowed that net's whole subtree, and an output path of it lost 54 ps.
+# So each gate takes the feed of its nearest leaf buffer, and each buffer
+# that feed or the leaf itself, with the size whose flops' late clock
+# arrival at SS, on the placement's estimate, comes nearest the middle of the
+# release leaves'.
+proc late_clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set best ""
+  foreach line [split $text \n] {
+    if {[regexp {\(fab_clk \^\) r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
+      set best $late
+    }
+  }
+  if {$best eq ""} {
+    error "no rising fab_clk arrival at [get_full_name $pin]"
+  }
+  return $best
+}
+
+proc sink_pins {net} {
+  return [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [late_clock_arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+# the first flop of each leaf that the new flops left
+set release_arrivals {}
+dict for {clock leaves} $clock_leaves {
+  foreach leaf $leaves {
+    set net [lindex $leaf 0]
+    foreach pin [sink_pins $net] {
+      if {[regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend release_arrivals [late_clock_arrival $pin]
+        break
+      }
+    }
+  }
+}
+set release_arrivals [lsort -real $release_arrivals]
+set low [lindex $release_arrivals 0]
+set high [lindex $release_arrivals end]
+set target [expr {($low + $high) / 2.0}]
+puts [format "eco: release leaves' late clock arrival at SS %.1f to %.1f ps on %d leaves, aim %.1f ps" \
+  $low $high [llength $release_arrivals] $target]
+set worst 0.0
+foreach entry $clock_drivers {
+  lassign $entry inst input output nets masters
+  set pins [sink_pins [[$inst findITerm $output] getNet]]
+  set best ""
+  foreach net $nets {
+    connect [$inst findITerm $input] $net
+    foreach master_name $masters {
+      $inst swapMaster [master $master_name]
+      set miss [expr {abs([mean_arrival $pins] - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net $master_name]
+      }
+    }
+  }
+  lassign $best miss net master_name
+  connect [$inst findITerm $input] $net
+  $inst swapMaster [master $master_name]
+  puts [format "eco: clock driver %s on %s as %s, %d flops, %.1f ps from the aim" [$inst getName] [$net getName] \
+    $master_name [llength $pins] $miss]
+  set worst [expr {max($worst, $miss)}]
+}
+puts [format "eco: %d clock drivers sized and hung by arrival, at most %.1f ps from the aim" \
+  [llength $clock_drivers] $worst]
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -1,5 +1,5 @@
 """Lists the cells of the release layout that the ECO removed or moved, and
-the flops it added to the clock tree, and writes them as the except list of
+the flops, clock gates and clock buffers it added to the clock tree, and writes them as the except list of
 [frozen] in the ECO's sign-off configuration, between its two marker lines.
 """
 
@@ -10,7 +10,8 @@ import re
 FIRST = "# except: written by make eco-frozen-except from the release's and the ECO's final DEF"
 LAST = "# end of the written except list"
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL)")
-FLOP = re.compile(r"^(SDF|DFF)")
+FLOP = re.compile(r"^(SDF|DFF|ICG)")
+CLOCK_BUFFER = re.compile(r"^eco_clock_buffer_\d+$")
 
 
 def components(path):
@@ -52,11 +53,11 @@ def main():
         raise SystemExit("frozen_except: a DEF has no placed cells")
     removed = sorted(n for n, c in start.items() if not PHYSICAL.match(c[0]) and n not in final)
     moved = sorted(n for n, c in start.items() if not PHYSICAL.match(c[0]) and n in final and final[n][1:] != c[1:])
-    flops = sorted(n for n, c in final.items() if FLOP.match(c[0]) and n not in start)
+    flops = sorted(n for n, c in final.items() if (FLOP.match(c[0]) or CLOCK_BUFFER.match(n)) and n not in start)
 
     names = removed + moved + flops
     block = [FIRST,
-             f"# {len(removed)} cells removed, {len(moved)} moved, {len(flops)} flops added to the clock tree",
+             f"# {len(removed)} cells removed, {len(moved)} moved, {len(flops)} flops, clock gates and clock buffers added to the clock tree",
              "except = ["]
     block += [f'  "{name}",' for name in names]
     block += ["]", LAST]
@@ -68,7 +69,8 @@ def main():
     head = lines[:lines.index(FIRST)]
     tail = lines[lines.index(LAST) + 1:]
     path.write_text("\n".join(head + block + tail) + "\n")
-    print(f"frozen_except: {len(removed)} removed, {len(moved)} moved, {len(flops)} flops added, written to {path}")
+    print(f"frozen_except: {len(removed)} removed, {len(moved)} moved, {len(flops)} flops, clock gates and clock buffers added, "
+          f"written to {path}")
 
 
 if __name__ == "__main__":
