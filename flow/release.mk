@@ -34,10 +34,23 @@ ECO_TOP_CHECKS = switch-sim switch-sim-fault switch-sim-routed-fault xreset-sim 
   idle-power-bad top-clocks top-clocks-bad top-flat-timing slvt-share-bad slvt-share views switch-sim-sdf \
   switch-sim-sdf-fault $(SIGNOFF_CHECKS)
 
-eco-checks: $(ECO_MADE)
+# With the layout files taken as made, make would keep the checks' outputs
+# of an older ECO layout. Their folders go whenever the layout's content
+# changes.
+ECO_CHECK_OUTPUTS = $(ECO_CHECKS_DIR)/switch $(ECO_CHECKS_DIR)/xreset $(ECO_CHECKS_DIR)/switch_routed \
+  $(ECO_CHECKS_DIR)/views $(ECO_CHECKS_DIR)/switch_sdf $(ECO_CHECKS_DIR)/scan $(ECO_CHECKS_DIR)/power \
+  $(ECO_CHECKS_DIR)/tables $(ECO_TOP)/clocks $(ECO_TOP)/flat $(ECO_TOP)/flat_timing $(ECO_TOP)/trace
+
+$(ECO_CHECKS_DIR)/layout.sum: $(ECO_MADE) FORCE
+	@mkdir -p $(ECO_CHECKS_DIR)
+	@sha256sum $(ECO_MADE) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else rm -rf $(ECO_CHECK_OUTPUTS); mv $@.new $@; \
+	  echo "eco checks: the ECO layout changed, so its check outputs were cleared"; fi
+
+eco-checks: $(ECO_MADE) $(ECO_CHECKS_DIR)/layout.sum
 	$(ECO_CHECK_MAKE) $(ECO_TOP_CHECKS)
 
-eco-tables: $(ECO_MADE)
+eco-tables: $(ECO_MADE) $(ECO_CHECKS_DIR)/layout.sum
 	$(ECO_CHECK_MAKE) timing-tables timing-tables-bad top-cell-units
 
 # every level from a clean checkout: release 1.0's lane and top, the ECO on
