@@ -528,11 +528,15 @@ applies to a copy in ``build/eco/src``.
 The ECO keeps the ports, pins, pin order, outline, the lanes and SRAMs, and
 the placement and clock tree of every cell that the change does not touch,
 which the sign-off command's frozen check holds against the release 1.0
-routed DEF. The top's scan chains keep their ports and order. The ECO's 648
+routed DEF. The top's scan chains keep their ports and order. The ECO's 592
 new flops are scan flops stitched behind their nearest flops on the top's
-own chains, which now hold 3,634, 4,201, 3,687 and 3,644 flops (chains 32 to
-35), so a shift of the top takes 4,201 ``scan_clk`` cycles, 569 more than in
-release 1.0.
+own chains, which now hold 3,638, 4,139, 3,691 and 3,642 flops (chains 32 to
+35), so a shift of the top takes 4,139 ``scan_clk`` cycles, 507 more than in
+release 1.0. The ECO adds 24 clock gates (three in each lane port's
+demapper: its frame check's state, its frame error count and its overflow
+count) and 28 clock buffers for groups of new flops; each hangs beside a
+leaf of the fabric clock's tree, with the size that brings its flops'
+arrival to the middle of the tree's (``runs/eco_3.rst``).
 
 New and changed registers (Interface, Registers):
 
@@ -566,21 +570,20 @@ Release 1.0 gave SIGNOFF PASS on both levels in all three modes at SS, TT
 and FF in one ``make signoff`` from an empty build folder (run
 make-signoff-1, commit c5b2439, now ``make signoff-1.0``), every project
 check of that target passed, and its release runs passed with the locked
-limits compared. Release 1.1 is not signed off. Its ECO top gave SIGNOFF
-FAIL in one whole run (run eco-signoff-1), and the following stand open in
-the sign-off configuration.
+limits compared. Release 1.1 is not signed off. Its ECO top (run eco-10)
+gave SIGNOFF FAIL in one whole run (run eco-signoff-2) on the record check
+alone, whose figures were those of the larger patch before and have since
+been recorded again (run eco-record-2), with every other check passing but
+the ECO's own goals, which stand open in the sign-off configuration.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``dmt_dsp_eco:size:cells``
-     - 48,759 synthesized cells against the locked bound of 48,000
-   * - ``dmt_dsp_eco:clocks:slew*``
-     - clock slew at TT of 122.8 ps against 60 ps on 186 clock pins of new
-       flops hung on long wires
-   * - ``eco_fabric_skew``
-     - ``fab_clk`` skew at SS of 81.8 ps against 80 ps, from the same flops
    * - ``dmt_dsp_eco:goals:cells_added``, ``dmt_dsp_eco:goals:cells_moved``
-     - 12,108 and 829 against the ECO's own goals of 6,678 and 668
+     - 11,088 and 1,382 against the ECO's own goals of 6,678 and 668
+   * - release run
+     - not run: ``make signoff`` from an empty build folder, a whole run
+       that compares the renewed record, and ``signoff run --release`` on
+       both levels

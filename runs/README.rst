@@ -200,3 +200,48 @@ check.
      - 0
      - 11,290 (top)
      - Release 1.1's ECO and its sign-off (``eco_2.rst``, ``eco_signoff_1.txt``)
+   * - eco-5
+     - the ECO with the smaller RTL patch and a clock buffer for each group of new flops, own extraction
+     - -55.7
+     - -1,845.7
+     - 10.1
+     - 0
+     - 0
+     - not recorded
+     - repair stopped at the default price of a period in area (``eco_3.rst``)
+   * - eco-6
+     - the same with the repairs' period priced higher, own extraction
+     - 21.3
+     - 0
+     - 10.2
+     - 0
+     - 0
+     - not recorded
+     - fabric skew 103.2 ps from the new drivers' own delays (``eco_3.rst``)
+   * - eco-7, eco-8
+     - weaker buffers and gates a level up; then the choice by arrival with a level up allowed, own extraction
+     - 21.3; 0.9
+     - 0; 0
+     - 10.4; 10.7
+     - 0
+     - 0
+     - not recorded
+     - a driver a level up slowed its subtree (``eco_3.rst``)
+   * - eco-9, eco-10
+     - each new clock driver sized and hung beside the leaves by arrival, own extraction
+     - 21.3
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - not recorded
+     - Release 1.1's ECO (``eco_3.rst``)
+   * - eco-signoff-2
+     - whole sign-off of the ECO top of run eco-10: SIGNOFF FAIL on record only (the figures of run eco-signoff-1), goals open
+     - 27.2
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - 11,221 (top)
+     - Release 1.1's sign-off (``eco_signoff_2.txt``, ``eco_checks_2.txt``)

@@ -63,6 +63,12 @@ below.
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
      - PASS
+   * - eco-signoff-2
+     - ``dmt_dsp_eco``
+     - twelve runs, eco/rtl.patch of commit 3e8a147, eco/tb.patch of commit 64e64d7
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%)
+     - PASS
 
 Round 1 left survivors in the equalizer, despread, respread, slicer, symbol
 timing and the transmit prefix, all in lanes whose data the bench did not
@@ -150,6 +156,15 @@ patched design (run eco-function-2: ``signoff run signoff/dmt_dsp_eco.toml
 64e64d7) caught survivors 105 and 108: 28 of 30 mutants (93.3%) and 19 of 20
 control mutants (95%), against 28 of 30 and 17 of 20 in run eco-signoff-1.
 Survivors 8, 14 and 95 remain, as below.
+
+Run eco-signoff-2, on the smaller RTL patch of commit 3e8a147 (shared
+incrementer and clock gates in the frame check), drew its mutants again and
+left three survivors, which are the mutants 8, 14 and 95 below under new
+numbers: 9 (``u_port_2.u_lane_clock.u_run_sync_b.stage1`` never reset), 14
+(the same saturation bound) and 94 (``emit`` stuck at 0 in
+``u_port_4.u_rx_demapper.append``, now at line 250). None of them lies in
+the code that the smaller patch changed. The answers below hold for them as they
+stand; the copies were not run again on the new patch.
 
 .. list-table::
    :header-rows: 1

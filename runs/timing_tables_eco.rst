@@ -2,7 +2,7 @@ Timing of the release 1.1 top
 =============================
 
 Setup and hold slack of the ECO top of release 1.1 in every mode and corner,
-from its whole sign-off run (run eco-signoff-1, on the database of run eco-4).
+from its whole sign-off run (run eco-signoff-2, on the database of run eco-10).
 WNS is the sign-off command's figure and TNS the sum of the negative end
 slacks of its timing tables. The table is written by ``flow/timing_table.py``
 (``make eco-tables``) and copied here. The lane is that of release 1.0, whose
@@ -19,55 +19,55 @@ table is in ``timing_tables.rst``.
      - Hold TNS (ps)
    * - full
      - SS
-     - 27.5
+     - 27.2
      - 0.0
-     - 31.3
+     - 33.4
      - 0.0
    * - full
      - TT
-     - 42.2
+     - 42.0
      - 0.0
-     - 19.9
+     - 21.0
      - 0.0
    * - full
      - FF
-     - 52.4
+     - 52.3
      - 0.0
-     - 10.2
+     - 11.0
      - 0.0
    * - reduced
      - SS
-     - 28.0
+     - 36.7
      - 0.0
-     - 31.3
+     - 33.4
      - 0.0
    * - reduced
      - TT
-     - 51.5
+     - 51.3
      - 0.0
-     - 19.9
+     - 21.0
      - 0.0
    * - reduced
      - FF
-     - 61.5
+     - 61.3
      - 0.0
-     - 10.2
+     - 11.0
      - 0.0
    * - shift
      - SS
-     - 28.0
+     - 82.2
      - 0.0
-     - 31.3
+     - 33.4
      - 0.0
    * - shift
      - TT
-     - 123.3
+     - 178.4
      - 0.0
-     - 19.9
+     - 21.0
      - 0.0
    * - shift
      - FF
-     - 180.0
+     - 220.2
      - 0.0
-     - 10.2
+     - 11.0
      - 0.0

@@ -14,8 +14,8 @@ reduced), the fabric at 1.0 GHz, and scan shifts at 200 MHz (mode shift).
 <img src="runs/top_eco_routed.png" alt="routed top of release 1.1" width="600">
 
 The picture is the routed top of release 1.1, 785.160 x 261.900 um, on M4
-and M5, with its eight lanes and the 16 SRAMs above them (run eco-4, the ECO
-on the top of release 1.0).
+and M5, with its eight lanes and the 16 SRAMs above them (run eco-10, the
+ECO on the top of release 1.0).
 
 ## Status
 
@@ -29,69 +29,70 @@ framing, Frame check; Interface, Frame status and recovery), and it brings
 the top's shift hold on the scan inputs into the lanes back above 8 ps. It
 is made as a functional ECO on the routed top of release 1.0
 (`flow/eco.mk`, `eco/rtl.patch`, `eco/tb.patch`); the lane is that of
-release 1.0. The ECO's routed top (run eco-4, `runs/eco_2.rst`) was signed
-off in one whole run of `signoff/dmt_dsp_eco.toml` (run eco-signoff-1,
-`runs/eco_signoff_1.txt`), and the project's checks ran on it with `make
-eco-checks` (run eco-checks-1). It gave SIGNOFF FAIL: 27 of its
-checks passed, among them frozen, equivalence, bench, coverage, mutants,
-gate simulation, crossings, placement, routing, the power grid, power, IR
-drop, DRC, LVS, every slack check in full, reduced and shift at SS, TT and
-FF, and levels, and three failed (size, clocks and goals, below). The
-equivalence checker proves the ECO's final netlist equal to the patched RTL
-(`make eco-equivalence`), and the project's checks that ended pass on the ECO's top but
-for the fabric clock skew.
+release 1.0. The figures below come from the design, constraints, flow and
+sign-off configuration of commit 2ca0808: the ECO's routed top of run eco-10
+(`runs/eco_3.rst`), its whole sign-off run eco-signoff-2
+(`runs/eco_signoff_2.txt`) and the project's checks on it, run
+eco-checks-2 (`make -k eco-checks`, `runs/eco_checks_2.txt`).
 
-Open, each in `signoff/pending`:
+Run eco-signoff-2 gave SIGNOFF FAIL with 29 checks passing: every check
+of the design, the function, the layout, the decks and the timing passed,
+among them size (47,720 cells against the locked 48,000), frozen, clocks
+(slew at TT 48.3 ps against 60), slack in full, reduced and shift at SS, TT
+and FF, IR drop, DRC and LVS; antenna (the kit has no antenna rules),
+rebuilt (no rebuilt view is listed) and faults (none is listed for this
+run) had nothing to judge. Two did not pass:
 
-- The synthesized top has 48,759 cells against the locked bound of 48,000
-  (1.5 times the planned 32,000). Release 1.0 had 44,861, and the frame
-  check adds 3,966. A smaller RTL patch was not made.
-- Clock slew at TT is 122.8 ps against 60 ps on 186 of 15,370 clock pins,
-  and the fabric clock skew at SS is 81.8 ps (82.5 ps for `scan_clk` in
-  shift) against 80 ps. Both come from new flops hung on long wires from the
-  clock leaf that had room for them (`runs/eco_2.rst`). The fix, a clock
-  buffer for each cluster of new flops or a leaf chosen by load and
-  arrival, needs another ECO round and sign-off.
-- The ECO's own goals of at most 6,678 cells added and 668 moved, set before
-  the release 1.1 patch was written, are missed: 12,108 and 829.
-- The table of the top's cells by unit cannot be written for the ECO's top
-  (`flow/cell_units.py` reads one synthesized netlist).
-- The top's chain 33 took 575 of the 648 new scan flops, so the top's
-  shift is 4,201 cycles, 569 more than in release 1.0. It is not a target.
+- record failed, since the run compared its figures with those that run
+  eco-signoff-1 recorded for the larger patch of before (synthesized cells
+  47,720 against 48,827, wire length 568,196 um against 580,730). The
+  figures were recorded again afterwards with `signoff run
+  signoff/dmt_dsp_eco.toml --only size,routing --record` (run
+  eco-record-2); no whole run has compared with them yet.
+- goals stays open (`signoff/pending`): the ECO's own goals of at most
+  6,678 cells added and 668 moved, set before the release 1.1 patch was
+  written, are missed with 11,088 and 1,382. The patch alone builds 6,513
+  cells of changed cones.
 
-Not run for release 1.1: `make signoff` from an empty build folder, and the
-release runs (`signoff run --release`) of both levels.
+Every project check of the target passed on the ECO's top in run
+eco-checks-2 (exit 0), among them the fabric clock skew (65.3 ps at SS
+against 80), which failed on the layout of release 1.1's first sign-off.
+The equivalence checker proves the ECO's final netlist equal to the patched
+RTL (`make eco-equivalence` on run eco-10's netlist).
+
+Not run for release 1.1: `make signoff` from an empty build folder, a whole
+sign-off run that compares the renewed record, and the release runs
+(`signoff run --release`) of both levels. The top's chain 33 took 507 of the
+592 new scan flops, so the top's shift is 4,139 cycles, 507 more than in
+release 1.0; balancing the chains is not a target and was not tried.
 
 | Target, release 1.1 | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off of the ECO top, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL (size, clocks, goals); 27 checks pass | eco-signoff-1 |
-| top setup slack at SS (full, reduced, shift) | at least 27 ps, release 1.0's margin | 27.5, 28.0, 28.0 ps | eco-signoff-1 |
-| top hold slack at FF (full, reduced, shift) | at least 8 ps | 10.2, 10.2, 10.2 ps (release 1.0: 11.0, 11.0, 2.3) | eco-signoff-1 |
-| top IR drop | under 2% | 1.65% | eco-signoff-1 |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass; 12,108 cells added, 4,703 removed, 2,172 resized, 829 moved, 27,452 nets rerouted | eco-signoff-1 |
-| final netlist against the patched RTL | proved equal | equal (exit 0); a copy with the `irq` buffer inverted is found different | eco-4 (`make eco-equivalence eco-equivalence-bad`) |
-| synthesized top cells | at most 48,000 | 48,759; open | eco-signoff-1 |
-| clock slew, TT | at most 60 ps | 122.8 ps; open | eco-signoff-1 |
-| fab_clk insertion and skew, SS | 350 and 80 ps | 339.7 and 81.8 ps; skew open | eco-checks-1 (`make eco-checks`) |
-| bench, 12 runs with the 7 new tests of the frame check | pass | 12 of 12 | eco-signoff-1 |
-| mutants caught (all, control) | 85%, 70% | 93.3%, 85%; 93.3%, 95% with the padding run's new check | eco-signoff-1; eco-function-2 (`runs/mutants.rst`) |
-| RTL lines and branches covered | 90% | 99.6%, 99.4% | eco-signoff-1 |
-| flat timing of both levels, paths between registers | at least 0 | setup 27.0 ps at SS, hold 9.5 ps at FF | eco-checks-1 |
-| scan shift through every chain | 36 chains | 36 pass | eco-checks-1 |
-| switch simulation on RTL and the routed netlists, reset simulation | pass | pass, every phase 444 ps | eco-checks-1 |
-| idle standard-cell power against full-rate load, TT | at most 15% | 6.19% (15.131 of 244.615 mW) | eco-checks-1 |
-| SLVT share, all levels | at most 32% | 0.7% | eco-checks-1 |
-| hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDF, SDC) | built | built | eco-checks-1 |
-| lane clock phases with SDF delays at the lane and SRAM clock pins | no phase under the pin's steady phase less 2 ps | SS: met, no symbol lost, steady duty distortion at most 46.4 ps (steady phase 398 ps); FF and the fault run had not ended | eco-checks-1 |
+| sign-off of the ECO top, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL (record, before it was renewed); goals open; 29 checks pass | eco-signoff-2 |
+| top setup slack at SS (full, reduced, shift) | at least 27 ps, release 1.0's margin | 27.2, 36.7, 82.3 ps | eco-signoff-2 |
+| top hold slack at FF (full, reduced, shift) | at least 8 ps | 11.0, 11.0, 11.0 ps (release 1.0: 11.0, 11.0, 2.3) | eco-signoff-2 |
+| top IR drop | under 2% | 1.64% | eco-signoff-2 |
+| synthesized top cells | at most 48,000 | 47,720 | eco-signoff-2 |
+| clock slew, TT | at most 60 ps | 48.3 ps | eco-signoff-2 |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass; 11,088 cells added, 4,881 removed, 2,987 resized, 1,382 moved, 27,459 nets rerouted | eco-signoff-2 |
+| ECO's own goals: cells added, cells moved | at most 6,678 and 668 | 11,088 and 1,382; open | eco-signoff-2 |
+| final netlist against the patched RTL | proved equal | equal (exit 0); a copy with the `irq` buffer inverted is found different | eco-10 (`make eco-equivalence eco-equivalence-bad`) |
+| bench, 12 runs with the 7 new tests of the frame check | pass | 18 of 18 items | eco-signoff-2 |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 95% | eco-signoff-2 (`runs/mutants.rst`) |
+| RTL lines and branches covered | 90% | 99.6%, 99.4% | eco-signoff-2 |
+| fab_clk insertion and skew, SS | 350 and 80 ps | 320.2 and 65.3 ps (scan_clk in shift: 66.0 ps) | eco-checks-2 |
+| flat timing of both levels, paths between registers | at least 0 | setup 27.0 ps at SS, hold 9.5 ps at FF | eco-checks-2 |
+| scan shift through every chain | 36 chains | 36 pass | eco-checks-2 |
+| switch simulation on RTL and the routed netlists, reset simulation | pass | pass | eco-checks-2 |
+| idle standard-cell power against full-rate load, TT | at most 15% | 5.97% (14.520 of 243.248 mW) | eco-checks-2 |
+| SLVT share, all levels | at most 32% | 0.7% | eco-checks-2 |
+| hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDF, SDC) | built | built | eco-checks-2 |
+| lane clock phases with SDF delays at the lane and SRAM clock pins | no phase under the pin's steady phase less 2 ps | met at SS and FF, no symbol lost; steady duty distortion at most 47.4 ps at SS (steady phase 397 ps) and 23.4 ps at FF (421 ps); the fault run is caught | eco-checks-2 |
 | frame check of the reference model, runs A and B | no loss of frame from one fault; detection within `tx_train` + 129 stored symbols | met at every position and phase | `make model-frames` |
 
-Run eco-checks-1 is `make -k eco-checks` at commit e8713b1 on the database
-of run eco-4. Its switch simulation with SDF delays at FF and the delayed
-fault run had not ended when these figures were written. `make eco-tables`
-wrote the ECO top's timing table (`runs/timing_tables_eco.rst`), and its
-table of the top's cells by unit fails, since the ECO's final netlist keeps
-10,650 gate names of release 1.0's synthesis, which the ECO's synthesized
-netlist lacks (`signoff/pending`, eco_cell_units). Figures of release 1.0 are in the section
+`make eco-tables` wrote the ECO top's timing table
+(`runs/timing_tables_eco.rst`) and its table of cells by unit
+(`runs/top_cell_units_eco.rst`). Figures of release 1.0 are in the section
 below.
 
 ## Release 1.0
@@ -167,7 +168,9 @@ Release 1.1 is made as an ECO on the routed top of release 1.0
 (`flow/eco.mk`, `flow/release.mk`), so the release's RTL, bench and layout
 scripts stay as they are. `make eco-gds eco-equivalence` applies the
 patches in `eco/` to a copy of the sources, synthesizes it, rebuilds the
-changed cones in the routed top, repairs and routes them, repairs hold on
+changed cones in the routed top, gives the new flops and clock gates their
+clock drivers beside the tree's leaves, sized by clock arrival, repairs and
+routes them, repairs hold on
 the scan inputs into the lanes on the routed extraction, and proves the
 final netlist equal to the patched RTL; on the release 1.0 build it takes
 about 3 minutes. `make eco-frozen-except` writes the except list of
