@@ -17,6 +17,24 @@ dmt_dsp,setup_slack_ns,0.027226
 dmt_dsp,synth_cells,44861
 dmt_dsp,timed_endpoints,95447
 dmt_dsp,wire_length_um,493328
+dmt_dsp_eco,bench_idle_end_ns,6046.83
+dmt_dsp_eco,bench_idle_start_ns,4045.83
+dmt_dsp_eco,bench_lane_bits_per_cycle,4
+dmt_dsp_eco,bench_load_end_ns,3031.83
+dmt_dsp_eco,bench_load_start_ns,1894.83
+dmt_dsp_eco,cell_area_um2,11290.1
+dmt_dsp_eco,core_area_um2,205633
+dmt_dsp_eco,die_area_um2,205633
+dmt_dsp_eco,excepted_endpoints,5384
+dmt_dsp_eco,exceptions,28
+dmt_dsp_eco,hold_slack_ns,0.010225
+dmt_dsp_eco,max_delays_ns,2.0889
+dmt_dsp_eco,period_ns,0.8889
+dmt_dsp_eco,power_mw,246.265
+dmt_dsp_eco,setup_slack_ns,0.02747
+dmt_dsp_eco,synth_cells,47720
+dmt_dsp_eco,timed_endpoints,99335
+dmt_dsp_eco,wire_length_um,568196
 dmt_lane,bench_idle_end_ns,5966.83
 dmt_lane,bench_idle_start_ns,3965.83
 dmt_lane,bench_lane_bits_per_cycle,4
@@ -35,21 +53,3 @@ dmt_lane,setup_slack_ns,0.027191
 dmt_lane,synth_cells,39281
 dmt_lane,timed_endpoints,49185
 dmt_lane,wire_length_um,165474
-dmt_dsp_eco,bench_idle_end_ns,6046.83
-dmt_dsp_eco,bench_idle_start_ns,4045.83
-dmt_dsp_eco,bench_lane_bits_per_cycle,4
-dmt_dsp_eco,bench_load_end_ns,3031.83
-dmt_dsp_eco,bench_load_start_ns,1894.83
-dmt_dsp_eco,cell_area_um2,11290.1
-dmt_dsp_eco,core_area_um2,205633
-dmt_dsp_eco,die_area_um2,205633
-dmt_dsp_eco,excepted_endpoints,5384
-dmt_dsp_eco,exceptions,28
-dmt_dsp_eco,hold_slack_ns,0.010225
-dmt_dsp_eco,max_delays_ns,2.0889
-dmt_dsp_eco,period_ns,0.8889
-dmt_dsp_eco,power_mw,246.265
-dmt_dsp_eco,setup_slack_ns,0.02747
-dmt_dsp_eco,synth_cells,48827
-dmt_dsp_eco,timed_endpoints,99335
-dmt_dsp_eco,wire_length_um,580727
