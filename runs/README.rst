@@ -237,7 +237,7 @@ check.
      - not recorded
      - Release 1.1's ECO (``eco_3.rst``)
    * - eco-signoff-2
-     - whole sign-off of the ECO top of run eco-10: SIGNOFF FAIL on record only (the figures of run eco-signoff-1), goals open
+     - whole sign-off of the ECO top of run eco-10: SIGNOFF FAIL on record only (the figures of run eco-signoff-1, renewed afterwards by run eco-record-2), goals open
      - 27.2
      - 0
      - 11.0
