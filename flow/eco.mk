@@ -68,10 +68,10 @@ $(ECO_DIR)/synth/dmt_dsp.v: $(ECO_DIR)/synth/dmt_dsp.sum
 
 eco-synth: $(ECO_DIR)/synth/dmt_dsp.v
 
-# The release files are hashed, not made. A prerequisite on any of them
-# lets make rebuild release files whose scripts are newer than they are, as
-# in a fresh checkout, and the extraction then rewrites them in place.
-$(ECO_DIR)/start.sum: FORCE
+# The release files are hashed, so the ECO is redone when their content
+# changes. They are order-only prerequisites: an empty build folder makes
+# them first, and a newer date alone does not redo the ECO.
+$(ECO_DIR)/start.sum: FORCE | $(ECO_START_FILES)
 	@mkdir -p $(ECO_DIR)
 	@for file in $(ECO_START_FILES); do \
 	  test -f $$file || { echo "no $$file: the ECO starts from the release build (make top-route top-gds)"; exit 1; }; \
@@ -103,6 +103,8 @@ $(ECO_TOP)/1_patch.sum: $(ECO_DIR)/patch.tcl $(ECO_DIR)/start.sum $(ECO_LAYOUT_D
 $(ECO_TOP)/1_patch.odb: $(ECO_TOP)/1_patch.sum
 	$(call run_layout,$(ECO_ENV),flow/eco/1_patch.tcl,$(ECO_TOP)/logs/1_patch.log)
 	@grep "^eco:" $(ECO_TOP)/logs/1_patch.log
+
+$(ECO_TOP)/logs/1_patch.log: $(ECO_TOP)/1_patch.odb ;
 
 eco-patch: $(ECO_TOP)/1_patch.odb
 
