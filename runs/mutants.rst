@@ -164,7 +164,9 @@ numbers: 9 (``u_port_2.u_lane_clock.u_run_sync_b.stage1`` never reset), 14
 (the same saturation bound) and 94 (``emit`` stuck at 0 in
 ``u_port_4.u_rx_demapper.append``, now at line 250). None of them lies in
 the code that the smaller patch changed. The answers below hold for them as they
-stand; the copies were not run again on the new patch.
+stand. Run mutant-copies-3 made the three copies again on the smaller patch,
+and each passed all twelve runs, as the patched sources did (Copies on the
+smaller patch, below).
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +330,100 @@ here in a file that the ECO leaves as released. The bound was computed with
 the reference model's functions and not proven on the RTL, which the bench
 holds to the model bit for bit on the symbols it sends.
 
+Copies on the smaller patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run mutant-copies-3 ran the twelve bench runs on copies of the patched
+sources of commit e767ad4, whose ``eco/rtl.patch`` is that of commit 3e8a147
+and whose ``eco/tb.patch`` that of commit 64e64d7, the patches of run
+eco-signoff-2. ``make eco-source`` built the patched copy in
+``build/eco/src``. Each survivor's copy is that folder copied whole, to
+``build/mut/s9``, ``build/mut/s14`` and ``build/mut/s94``, with one file
+changed as in the copies of the larger patch. The bench files and every other
+RTL file are the patched copy's, byte for byte.
+
+Survivor 9, ``rtl/top/lane_clock.sv``: the ``pll_b`` leg's run synchronizer
+takes a one-bit module added at the end of the file, ``sync_2ff_clr`` with
+the clear taken off its first stage, which the ``pll_a`` leg does not use.
+
+.. code-block:: diff
+
+   -  sync_2ff_clr u_run_sync_b (
+   +  sync_2ff_clr_lost u_run_sync_b (
+   ...
+   +  always_ff @(posedge clk) begin
+   +    stage1 <= d;
+   +  end
+   +  always_ff @(posedge clk or negedge clr_n) begin
+   +    if (!clr_n) begin
+   +      stage2 <= 1'b0;
+
+Survivor 14, ``rtl/lane/sdf_butterfly.sv``: a second saturation function,
+``saturate_low``, is ``saturate`` with 255 in its positive comparison and
+its results unchanged, as the mutant inverts bit 8 of the constant that
+``scaled`` is compared with. Only the imaginary sum of the instance with
+``DISTANCE`` 4 and ``START`` 8 takes it, which is stage 2 of every lane's
+IFFT. The difference branch and the other stages keep ``saturate``.
+
+.. code-block:: diff
+
+   +    if (scaled > 255) begin
+   +      return (WIDTH)'((2 ** (WIDTH - 1)) - 1);
+   ...
+   -      out_im <= upper ? saturate(sum_im) : head_im;
+   +      out_im <= upper ? ((DISTANCE == 4 && START == 4'd8) ? saturate_low(sum_im) : saturate(sum_im)) : head_im;
+
+Survivor 94, ``rtl/top/rx_demapper.sv``, line 250, in every lane's demapper:
+
+.. code-block:: diff
+
+   -  assign append = queue0_valid && (!held_count[6] || emit);
+   +  assign append = queue0_valid && (!held_count[6] || 1'b0);
+
+Each copy ran through the sign-off command's bench check on a copy of
+``signoff/dmt_dsp_eco.toml`` and ``designs/dmt_dsp_eco.json`` in which the
+copy's folder replaces ``build/eco/src``, and the patched copy ran on the two
+files as they are, one check after another with two runs at a time:
+
+.. code-block:: text
+
+   make eco-source
+   signoff run signoff/dmt_dsp_eco.toml --only bench -j 2 --out build/mut/out_ref
+   signoff run build/mut/s9.toml --only bench -j 2 --out build/mut/out_s9
+   signoff run build/mut/s14.toml --only bench -j 2 --out build/mut/out_s14
+   signoff run build/mut/s94.toml --only bench -j 2 --out build/mut/out_s94
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sources
+     - Bench check
+     - Runs passed
+     - Time of the twelve runs
+   * - patched, no mutant
+     - PASS, 18 of 18 items
+     - 12 of 12
+     - 43.0 s
+   * - survivor 9's copy
+     - PASS, 18 of 18 items
+     - 12 of 12
+     - 31.8 s
+   * - survivor 14's copy
+     - PASS, 18 of 18 items
+     - 12 of 12
+     - 35.4 s
+   * - survivor 94's copy
+     - PASS, 18 of 18 items
+     - 12 of 12
+     - 35.5 s
+
+Every run ended with ``BENCH PASS`` and no ``ERROR`` line. The runs ended at
+the same simulated times on all four sources, except that the equalizer run
+of survivor 94's copy ended one ``fab_clk`` cycle later (4712.7 ns against
+4711.7 ns). That cycle was not traced. The five ``m_axis`` traces of survivor
+95 were not made again for survivor 94, and survivor 9's copy was not
+simulated with a stopped ``pll_b``.
+
 Not proven
 ~~~~~~~~~~
 
@@ -337,4 +433,4 @@ model's arithmetic. Survivor 8 with a stopped ``pll_b`` was not simulated.
 Survivor 95 loses other beats than the design at a full RX FIFO, as traced
 above, and is left as a survivor. The copies of survivors 8, 14 and 95
 passed all twelve runs, which shows only that the bench sees no difference.
-The mutants check itself was not run again with the new check in the bench.
+The mutants check ran again with the padding run's new check in the bench in runs eco-function-2 and eco-signoff-2.
