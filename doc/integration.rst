@@ -570,11 +570,11 @@ Release 1.0 gave SIGNOFF PASS on both levels in all three modes at SS, TT
 and FF in one ``make signoff`` from an empty build folder (run
 make-signoff-1, commit c5b2439, now ``make signoff-1.0``), every project
 check of that target passed, and its release runs passed with the locked
-limits compared. Release 1.1 is not signed off. Its ECO top (run eco-10)
-gave SIGNOFF FAIL in one whole run (run eco-signoff-2) on the record check
-alone, whose figures were those of the larger patch before and have since
-been recorded again (run eco-record-2), with every other check passing but
-the ECO's own goals, which stand open in the sign-off configuration.
+limits compared. Release 1.1 is not signed off. One ``make signoff`` from
+an empty build folder at commit 738621e (run make-signoff-2) ended with exit
+0: the lane gave SIGNOFF PASS and the ECO top SIGNOFF OPEN, every check
+passing but the ECO's own goals, and every project check of the target
+passed on the ECO top.
 
 .. list-table::
    :header-rows: 1
@@ -583,7 +583,5 @@ the ECO's own goals, which stand open in the sign-off configuration.
      - State
    * - ``dmt_dsp_eco:goals:cells_added``, ``dmt_dsp_eco:goals:cells_moved``
      - 11,088 and 1,382 against the ECO's own goals of 6,678 and 668
-   * - release run
-     - not run: ``make signoff`` from an empty build folder, a whole run
-       that compares the renewed record, and ``signoff run --release`` on
-       both levels
+   * - release run of the ECO top
+     - not run, since ``signoff run --release`` allows nothing open

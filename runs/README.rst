@@ -245,3 +245,12 @@ check.
      - 0
      - 11,221 (top)
      - Release 1.1's sign-off (``eco_signoff_2.txt``, ``eco_checks_2.txt``)
+   * - make-signoff-2
+     - one ``make signoff`` from an empty build folder at commit 738621e, exit 0 after 13,025 s: the lane SIGNOFF PASS, the ECO top SIGNOFF OPEN (goals alone), record compared on both, layouts identical to release 1.0 and run eco-10
+     - 27.2
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - 11,221 (top)
+     - Release run of release 1.1 (``make_signoff_2.rst``)

@@ -22,78 +22,73 @@ ECO on the top of release 1.0).
 **Release 1.0 is signed off**: the design, constraints and flow of commit
 c5b2439, with its records at commit ac26c64 (section Release 1.0 below).
 
-**Release 1.1 is built and not signed off.** It adds the demapper's frame
-check, the loss of frame, overflow and far-end restart status, the mapper's
-restart mark and the FRAME_ERRORS register (Specification, Marker and
-framing, Frame check; Interface, Frame status and recovery), and it brings
-the top's shift hold on the scan inputs into the lanes back above 8 ps. It
-is made as a functional ECO on the routed top of release 1.0
-(`flow/eco.mk`, `eco/rtl.patch`, `eco/tb.patch`); the lane is that of
-release 1.0. The figures below come from the design, constraints, flow and
-sign-off configuration of commit 2ca0808: the ECO's routed top of run eco-10
-(`runs/eco_3.rst`), its whole sign-off run eco-signoff-2
-(`runs/eco_signoff_2.txt`) and the project's checks on it, run
-eco-checks-2 (`make -k eco-checks`, `runs/eco_checks_2.txt`).
+**Release 1.1 is built and not signed off**: its ECO top gives SIGNOFF
+OPEN, with the ECO's own goals the only open check. It adds the demapper's frame check, the loss of frame, overflow and far-end
+restart status, the mapper's restart mark and the FRAME_ERRORS register
+(Specification, Marker and framing, Frame check; Interface, Frame status and
+recovery), and it brings the top's shift hold on the scan inputs into the
+lanes back above 8 ps. It is made as a functional ECO on the routed top of
+release 1.0 (`flow/eco.mk`, `eco/rtl.patch`, `eco/tb.patch`); the lane is
+that of release 1.0. Release 1.1 is the design, constraints, flow and
+sign-off configuration of commit 738621e. Its release run is run
+make-signoff-2 (`runs/make_signoff_2.rst`): one `make signoff` from a clean
+checkout of 738621e with an empty build folder, which ended with exit 0
+after 13,025 s. It rebuilt release 1.0's lane and top and run eco-10's ECO
+top file for file, and gave:
 
-Run eco-signoff-2 gave SIGNOFF FAIL with 29 checks passing: every check
-of the design, the function, the layout, the decks and the timing passed,
-among them size (47,720 cells against the locked 48,000), frozen, clocks
-(slew at TT 48.3 ps against 60), slack in full, reduced and shift at SS, TT
-and FF, IR drop, DRC and LVS; antenna (the kit has no antenna rules),
-rebuilt (no rebuilt view is listed) and faults (none is listed for this
-run) had nothing to judge. Two did not pass:
+| Level | Result | Report |
+|---|---|---|
+| `dmt_lane` | SIGNOFF PASS, 28 checks, locked limits and recorded figures compared | `runs/make_signoff_2_lane.txt` |
+| `dmt_dsp_eco` | SIGNOFF OPEN, 30 checks pass, locked limits and recorded figures compared; open: goals | `runs/make_signoff_2_top.txt` |
 
-- record failed, since the run compared its figures with those that run
-  eco-signoff-1 recorded for the larger patch of before (synthesized cells
-  47,720 against 48,827, wire length 568,196 um against 580,730). The
-  figures were recorded again afterwards with `signoff run
-  signoff/dmt_dsp_eco.toml --only size,routing --record` (run
-  eco-record-2); no whole run has compared with them yet.
-- goals stays open (`signoff/pending`): the ECO's own goals of at most
-  6,678 cells added and 668 moved, set before the release 1.1 patch was
-  written, are missed with 11,088 and 1,382. The patch alone builds 6,513
-  cells of changed cones.
+Every project check of the target passed on the ECO's top in the same run.
+The figures below come from run make-signoff-2.
 
-Every project check of the target passed on the ECO's top in run
-eco-checks-2 (exit 0), among them the fabric clock skew (65.3 ps at SS
-against 80), which failed on the layout of release 1.1's first sign-off.
-The equivalence checker proves the ECO's final netlist equal to the patched
-RTL (`make eco-equivalence` on run eco-10's netlist).
+Open for release 1.1 (`signoff/pending`):
 
-Not run for release 1.1: `make signoff` from an empty build folder, a whole
-sign-off run that compares the renewed record, and the release runs
-(`signoff run --release`) of both levels. The top's chain 33 took 507 of the
-592 new scan flops, so the top's shift is 4,139 cycles, 507 more than in
-release 1.0; balancing the chains is not a target and was not tried.
+- goals: the ECO's own goals of at most 6,678 cells added and 668 moved,
+  set before the release 1.1 patch was written, are missed with 11,088 and
+  1,382. The patch alone builds 6,513 cells of changed cones, and the
+  repairs add about 4,000. The goals stay as set, so the ECO's top is
+  SIGNOFF OPEN and not signed off.
+- The ECO top's release run (`signoff run --release`) was not made, since
+  the release bar allows nothing open.
+
+The top's chain 33 took 507 of the 592 new scan flops, so the top's shift
+is 4,139 cycles, 507 more than in release 1.0; balancing the chains is not a
+target and was not tried.
 
 | Target, release 1.1 | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off of the ECO top, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL (record, before it was renewed); goals open; 29 checks pass | eco-signoff-2 |
-| top setup slack at SS (full, reduced, shift) | at least 27 ps, release 1.0's margin | 27.2, 36.7, 82.3 ps | eco-signoff-2 |
-| top hold slack at FF (full, reduced, shift) | at least 8 ps | 11.0, 11.0, 11.0 ps (release 1.0: 11.0, 11.0, 2.3) | eco-signoff-2 |
-| top IR drop | under 2% | 1.64% | eco-signoff-2 |
-| synthesized top cells | at most 48,000 | 47,720 | eco-signoff-2 |
-| clock slew, TT | at most 60 ps | 48.3 ps | eco-signoff-2 |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass; 11,088 cells added, 4,881 removed, 2,987 resized, 1,382 moved, 27,459 nets rerouted | eco-signoff-2 |
-| ECO's own goals: cells added, cells moved | at most 6,678 and 668 | 11,088 and 1,382; open | eco-signoff-2 |
-| final netlist against the patched RTL | proved equal | equal (exit 0); a copy with the `irq` buffer inverted is found different | eco-10 (`make eco-equivalence eco-equivalence-bad`) |
-| bench, 12 runs with the 7 new tests of the frame check | pass | 18 of 18 items | eco-signoff-2 |
-| mutants caught (all, control) | 85%, 70% | 93.3%, 95% | eco-signoff-2 (`runs/mutants.rst`) |
-| RTL lines and branches covered | 90% | 99.6%, 99.4% | eco-signoff-2 |
-| fab_clk insertion and skew, SS | 350 and 80 ps | 320.2 and 65.3 ps (scan_clk in shift: 66.0 ps) | eco-checks-2 |
-| flat timing of both levels, paths between registers | at least 0 | setup 27.0 ps at SS, hold 9.5 ps at FF | eco-checks-2 |
-| scan shift through every chain | 36 chains | 36 pass | eco-checks-2 |
-| switch simulation on RTL and the routed netlists, reset simulation | pass | pass | eco-checks-2 |
-| idle standard-cell power against full-rate load, TT | at most 15% | 5.97% (14.520 of 243.248 mW) | eco-checks-2 |
-| SLVT share, all levels | at most 32% | 0.7% | eco-checks-2 |
-| hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDF, SDC) | built | built | eco-checks-2 |
-| lane clock phases with SDF delays at the lane and SRAM clock pins | no phase under the pin's steady phase less 2 ps | met at SS and FF, no symbol lost; steady duty distortion at most 47.4 ps at SS (steady phase 397 ps) and 23.4 ps at FF (421 ps); the fault run is caught | eco-checks-2 |
-| frame check of the reference model, runs A and B | no loss of frame from one fault; detection within `tx_train` + 129 stored symbols | met at every position and phase | `make model-frames` |
+| sign-off of the ECO top, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN (goals alone); 30 checks pass | make-signoff-2 |
+| sign-off of the lane (release 1.0's) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | make-signoff-2 |
+| top setup slack at SS (full, reduced, shift) | at least 27 ps, release 1.0's margin | 27.2, 36.7, 82.3 ps | make-signoff-2 |
+| top hold slack at FF (full, reduced, shift) | at least 8 ps | 11.0, 11.0, 11.0 ps (release 1.0: 11.0, 11.0, 2.3) | make-signoff-2 |
+| top IR drop | under 2% | 1.64% | make-signoff-2 |
+| synthesized top cells | at most 48,000 | 47,720 | make-signoff-2 |
+| clock slew, TT | at most 60 ps | 48.3 ps | make-signoff-2 |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass; 11,088 cells added, 4,881 removed, 2,987 resized, 1,382 moved, 27,459 nets rerouted | make-signoff-2 |
+| ECO's own goals: cells added, cells moved | at most 6,678 and 668 | 11,088 and 1,382; open | make-signoff-2 |
+| final netlist against the patched RTL | proved equal | equal (exit 0); a copy with the `irq` buffer inverted is found different | make-signoff-2 |
+| bench, 12 runs with the 7 new tests of the frame check | pass | 18 of 18 items | make-signoff-2 |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 95% | make-signoff-2 (`runs/mutants.rst`) |
+| RTL lines and branches covered | 90% | 99.6%, 99.4% | make-signoff-2 |
+| fab_clk insertion and skew, SS | 350 and 80 ps | 320.2 and 65.3 ps (scan_clk in shift: 66.0 ps) | make-signoff-2 |
+| flat timing of both levels, paths between registers | at least 0 | setup 27.0 ps at SS, hold 9.5 ps at FF | make-signoff-2 |
+| scan shift through every chain | 36 chains | 36 pass | make-signoff-2 |
+| switch simulation on RTL and the routed netlists, reset simulation | pass | pass | make-signoff-2 |
+| idle standard-cell power against full-rate load, TT | at most 15% | 5.97% (14.520 of 243.248 mW) | make-signoff-2 |
+| SLVT share, all levels | at most 32% | 0.7% | make-signoff-2 |
+| hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDF, SDC) | built | built | make-signoff-2 |
+| lane clock phases with SDF delays at the lane and SRAM clock pins | no phase under the pin's steady phase less 2 ps | met at SS and FF, no symbol lost; steady duty distortion at most 47.4 ps at SS (steady phase 397 ps) and 23.4 ps at FF (421 ps); the fault run is caught | make-signoff-2 |
+| frame check of the reference model, runs A and B | no loss of frame from one fault; detection within `tx_train` + 129 stored symbols | met at every position and phase | make-signoff-2 (`make model-frames`) |
 
 `make eco-tables` wrote the ECO top's timing table
 (`runs/timing_tables_eco.rst`) and its table of cells by unit
-(`runs/top_cell_units_eco.rst`). Figures of release 1.0 are in the section
-below.
+(`runs/top_cell_units_eco.rst`); run make-signoff-2 wrote the same
+tables. The ECO's layout runs are in `runs/eco_3.rst`, and its first
+whole sign-off runs in `runs/eco_signoff_2.txt`. Figures of release 1.0 are
+in the section below.
 
 ## Release 1.0
 
