@@ -52,7 +52,8 @@ Open for release 1.1 (`signoff/pending`):
   repairs add about 4,000. The goals stay as set, so the ECO's top is
   SIGNOFF OPEN and not signed off.
 - The ECO top's release run (`signoff run --release`) was not made, since
-  the release bar allows nothing open.
+  the release bar allows nothing open. The lane's release run on the same
+  build gave SIGNOFF PASS (28 checks, `runs/make_signoff_2_lane.txt`).
 
 The top's chain 33 took 507 of the 592 new scan flops, so the top's shift
 is 4,139 cycles, 507 more than in release 1.0; balancing the chains is not a
