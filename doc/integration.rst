@@ -530,13 +530,23 @@ the placement and clock tree of every cell that the change does not touch,
 which the sign-off command's frozen check holds against the release 1.0
 routed DEF. The top's scan chains keep their ports and order. The ECO's 592
 new flops are scan flops stitched behind their nearest flops on the top's
-own chains, which now hold 3,638, 4,139, 3,691 and 3,642 flops (chains 32 to
-35), so a shift of the top takes 4,139 ``scan_clk`` cycles, 507 more than in
+own chains, which now hold 3,638, 4,142, 3,688 and 3,642 flops (chains 32 to
+35), so a shift of the top takes 4,142 ``scan_clk`` cycles, 510 more than in
 release 1.0. The ECO adds 24 clock gates (three in each lane port's
 demapper: its frame check's state, its frame error count and its overflow
-count) and 28 clock buffers for groups of new flops; each hangs beside a
+count) and 27 clock buffers for groups of new flops; each hangs beside a
 leaf of the fabric clock's tree, with the size that brings its flops'
 arrival to the middle of the tree's (``runs/eco_3.rst``).
+
+The ECO keeps 600 gates of the release layout in place with a new function
+and rewires 1,943 of their inputs, and builds 4,926 cells of changed cones;
+its repairs buffer only the nets that break a limit of the kit or the
+constraints (``runs/eco_4.rst``). The nets of the patch that run into or over
+the lanes therefore have no buffers for sharper edges against crosstalk,
+which laypnr's own repair adds on every net (it warned of 436 pins among the
+lanes on a trial patch); no limit of the specification and no sign-off
+check asks for them, and a chip team with a crosstalk analysis should run it
+on these nets.
 
 New and changed registers (Interface, Registers):
 

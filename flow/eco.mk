@@ -13,7 +13,7 @@ ECO_START_NETLIST ?= $(SYNTH_DIR)/dmt_dsp.v
 ECO_START_FILES = $(ECO_START_DB) $(ECO_START_NETLIST) $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef \
   $(TOP_LANE_LEF) $(TOP_LANE_LIBS) $(TOP_LANE_GDS)
 
-.PHONY: eco-source eco-source-bad eco-synth eco-cones eco-patch eco-repair eco-route eco-final eco-gds eco-equivalence eco-hold \
+.PHONY: eco-source eco-source-bad eco-synth eco-cones eco-cones-bad eco-patch eco-repair eco-route eco-final eco-gds eco-equivalence eco-hold \
   eco-equivalence-run eco-equivalence-bad eco-timing eco-signoff-try eco-frozen-except eco-clean
 
 # patched sources
@@ -91,6 +91,18 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/cones.sum
 	  --lib $(SLOW_LIBS) --layout $(TOP_DIR)/final.v --tcl $@ --report $(ECO_DIR)/cones.json
 
 eco-cones: $(ECO_DIR)/patch.tcl
+
+# The patch's own check (a simulation of the patched layout netlist at every
+# endpoint and a proof of each changed one) must stop a patch with one pin
+# rewired wrongly.
+eco-cones-bad: $(ECO_DIR)/patch.tcl
+	@mkdir -p $(ECO_DIR)/bad && rm -f $(ECO_DIR)/bad/patch.tcl
+	@python3 flow/eco/cones.py --old $(ECO_START_NETLIST) --new $(ECO_DIR)/synth/dmt_dsp.v --lef $(ECO_LEFS) \
+	  --lib $(SLOW_LIBS) --layout $(TOP_DIR)/final.v --tcl $(ECO_DIR)/bad/patch.tcl --report $(ECO_DIR)/bad/cones.json \
+	  --plant-fault > $(ECO_DIR)/bad/cones.log 2>&1; status=$$?; tail -n 2 $(ECO_DIR)/bad/cones.log; \
+	if [ $$status -ne 0 ] && grep -q "^cones: check: " $(ECO_DIR)/bad/cones.log && ! test -e $(ECO_DIR)/bad/patch.tcl; then \
+	  echo "eco-cones-bad: the planted fault was found, as it should be"; \
+	else echo "eco-cones-bad: the planted fault was not found"; exit 1; fi
 
 # layout stages, each in a session of its own from the database before it
 ECO_ENV = $(TOP_ENV) ECO_TOP=$(abspath $(ECO_TOP)) ECO_START_DB=$(abspath $(ECO_START_DB)) \

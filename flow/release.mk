@@ -56,5 +56,5 @@ eco-tables: $(ECO_MADE) $(ECO_CHECKS_DIR)/layout.sum
 # every level from a clean checkout: release 1.0's lane and top, the ECO on
 # that top, the whole sign-off of the lane and of the ECO's top, the ECO's
 # equivalence, the model's frame check runs and the project's checks
-signoff: lane-signoff eco-signoff eco-equivalence eco-equivalence-bad model-frames model-frames-bad eco-checks
+signoff: lane-signoff eco-signoff eco-equivalence eco-equivalence-bad eco-cones-bad model-frames model-frames-bad eco-checks
 	$(MAKE) --no-print-directory eco-tables

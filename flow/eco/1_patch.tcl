@@ -192,8 +192,27 @@ foreach entry $eco_cells {
   }
 }
 
-# every changed endpoint onto its new cone, remembering what it left
+# layout gates that the patch keeps with a new function read their rewired
+# inputs, remembering what they left
 set released {}
+set rewired 0
+set rewired_pins {}
+foreach entry $eco_rewires {
+  lassign $entry name pin reference
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "$name has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    lappend released [[$iterm getNet] getName]
+  }
+  lappend rewired_pins $iterm
+  connect $iterm [signal $reference]
+  incr rewired
+}
+puts "eco: $rewired pins of layout gates rewired"
+
+# every changed endpoint onto its new cone, remembering what it left
 foreach entry $eco_ends {
   lassign $entry end reference
   set net [signal $reference]
@@ -649,34 +668,40 @@ proc signal_copies {net {depth 0}} {
 }
 
 set moved_loads 0
+set load_pins {}
 foreach inst $added {
   if {[regexp {^(SDF|DFF|TIE)} [[$inst getMaster] getName]]} {
     continue
   }
-  lassign [point_of $inst] x y
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    lappend load_pins $iterm
+  }
+}
+# the rewired inputs of kept layout gates are new loads too
+set load_pins [concat $load_pins $rewired_pins]
+foreach iterm $load_pins {
+  lassign [point_of [$iterm getInst]] x y
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set best $net
+  set best_distance ""
+  foreach copy [signal_copies $net] {
+    set driver [driver_of $copy]
+    if {$driver eq "NULL"} {
       continue
     }
-    set best $net
-    set best_distance ""
-    foreach copy [signal_copies $net] {
-      set driver [driver_of $copy]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      lassign [point_of [$driver getInst]] copy_x copy_y
-      set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
-      if {$best_distance eq "" || $distance < $best_distance} {
-        set best $copy
-        set best_distance $distance
-      }
+    lassign [point_of [$driver getInst]] copy_x copy_y
+    set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
     }
-    if {$best ne $net} {
-      connect $iterm $best
-      incr moved_loads
-    }
+  }
+  if {$best ne $net} {
+    connect $iterm $best
+    incr moved_loads
   }
 }
 puts "eco: $moved_loads new loads moved to nearer copies of their signals"

@@ -49,7 +49,26 @@ if {$::env(SIGNOFF_MODE) ne "shift"} {
   # -56 ps (RSZ-9933): area counts for little here, so a period is priced
   # higher, and the ends within reach are closed too.
   set_opt_config -area_per_period 10 -close_reachable 1
-  repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_last_gasp
+  # As in the repair stage: sizes and thresholds before buffers, no release
+  # cell made larger (the setting is kept in the database from that stage),
+  # then the cells of failing paths alone among the ECO's own cells.
+  repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_last_gasp -skip_buffering
+  set release [hold_release [read_added $eco/2_repair_shift.cells]]
+  set_opt_config -limit_sizing_area 100
+  repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_last_gasp -few_cells
+  set_opt_config -limit_sizing_area 1.0
+  free_release $release
+  # The release top's own worst path reads 21.3 ps here and no repair lifts
+  # it. Where the change left a path below 20 ps, the cells of the failing
+  # paths, release cells too, may grow: on the routed layout of run eco-15
+  # that lifted -3.0 ps to 21.3 ps with 2 cells added and 14 moved, where
+  # run eco-15's plain pass, with no cell made larger, added 372 cells and
+  # reached 17.1 ps.
+  if {[sta::worst_slack -max -corner SS] < 20.0} {
+    set_opt_config -limit_sizing_area 100
+    repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_last_gasp -few_cells
+    set_opt_config -limit_sizing_area 1.0
+  }
   repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -hold_missed_only
 } else {
   # The scan inputs into the lanes share no clock buffer with the reference

@@ -98,3 +98,107 @@ proc slack_line {stage} {
   }
 }
 
+
+# repair_design on the nets that break a limit of the kit or the constraints
+# (slew, capacitance, fanout) at the loaded estimate, and on no other net.
+# On every net it also buffers wires into or over the lanes for sharper
+# edges against crosstalk (RSZ-9972), which neither the specification nor
+# sign-off asks for: 2,462 nets and 2,819 buffers on the patch of run eco-11,
+# against 124 nets and 128 buffers on the release top alone. Nets that are
+# held already stay held. Returns the number of nets repaired.
+proc repair_limits {report} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set bad [dict create]
+  set violations 0
+  set parsed 0
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      incr violations
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    incr parsed
+    set objects [get_pins -quiet $name]
+    if {[llength $objects] == 0} {
+      set objects [get_ports -quiet $name]
+    }
+    if {[llength $objects] == 0} {
+      error "repair_limits: no pin or port $name in $report"
+    }
+    foreach net [get_nets -quiet -of_objects $objects] {
+      dict set bad [get_full_name $net] 1
+    }
+  }
+  if {$parsed != $violations} {
+    error "repair_limits: $parsed of the $violations violations in $report read"
+  }
+  if {[dict size $bad] == 0} {
+    return 0
+  }
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] && ![dict exists $bad [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -case_ports -slew_margin 5
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return [dict size $bad]
+}
+
+# The release's cells, those of the start database that neither the patch
+# nor a repair added, are held (dont_touch) while a repair pass works on the
+# ECO's own cells alone. new_cells is a dict of the names of the cells that
+# the ECO added. Cells held already stay held. Returns the cells held.
+proc hold_release {new_cells} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && ![$inst isBlock] && [$inst getPlacementStatus] eq "PLACED"
+        && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc free_release {held} {
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
+# names of the cells listed as "added NAME ..." in a file of a stage
+proc read_added {file} {
+  set names [dict create]
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[lindex $line 0] eq "added"} {
+      dict set names [lindex $line 1] 1
+    }
+  }
+  close $channel
+  if {[dict size $names] == 0} {
+    error "no added cells in $file"
+  }
+  return $names
+}
+
+# the ECO's cells of this stage, for the later stages
+proc write_added {file before new_cells} {
+  set channel [open $file w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $new_cells $name] || ![dict exists $before $name]} {
+      puts $channel "added $name [[$inst getMaster] getName]"
+    }
+  }
+  close $channel
+}
