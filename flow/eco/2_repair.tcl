@@ -64,8 +64,8 @@ if {$mode eq "shift"} {
   free_release $release
   unset_dont_touch $held
   # setup repair leaves a few slews over the limit (13 in a trial on the
-  # patch of run eco-11)
-  puts "eco repair: [repair_limits $eco/2_repair_limits_after.txt] nets that break a limit repaired after setup repair"
+  # patch of run eco-11); here nine tenths of the slew limit count
+  puts "eco repair: [repair_limits $eco/2_repair_limits_after.txt 0.9] nets near or over a limit repaired after setup repair"
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN) -hold_missed_only
 }
 legalize_changed $cells

@@ -69,6 +69,10 @@ if {$::env(SIGNOFF_MODE) ne "shift"} {
     repair_timing -setup -setup_margin $::env(ECO_ROUTED_SETUP_MARGIN) -skip_last_gasp -few_cells
     set_opt_config -limit_sizing_area 1.0
   }
+  # On the routes' own extraction, the nets over nine tenths of the slew
+  # limit or over another limit are repaired: sign-off read 55 pins over the
+  # slew limit on run eco-16, which had repaired limits on the estimate only.
+  puts "eco routed: [repair_limits $eco/$::env(ECO_STAGE)_limits.txt 0.9] nets near or over a limit repaired"
   repair_timing -hold -hold_margin $::env(ECO_ROUTED_HOLD_MARGIN) -hold_missed_only
 } else {
   # The scan inputs into the lanes share no clock buffer with the reference

@@ -100,13 +100,32 @@ proc slack_line {stage} {
 
 
 # repair_design on the nets that break a limit of the kit or the constraints
-# (slew, capacitance, fanout) at the loaded estimate, and on no other net.
+# (slew, capacitance, fanout) at the loaded parasitics, and on no other net.
 # On every net it also buffers wires into or over the lanes for sharper
 # edges against crosstalk (RSZ-9972), which neither the specification nor
 # sign-off asks for: 2,462 nets and 2,819 buffers on the patch of run eco-11,
 # against 124 nets and 128 buffers on the release top alone. Nets that are
-# held already stay held. Returns the number of nets repaired.
-proc repair_limits {report} {
+# held already stay held. The slew limit is judged, and repaired to, at the
+# fraction given of the kit's, and set back after: sign-off's extraction of
+# run eco-16 read 55 pins over the limit that the layout's estimate had put
+# under it. Returns the number of nets repaired.
+proc repair_limits {report {slew_share 1.0}} {
+  set limit ""
+  if {$slew_share < 1.0} {
+    # the kit's slew limit, from the worst pin's line of the full report
+    report_check_types -max_slew > $report
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {$limit eq "" && [regexp {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \((VIOLATED|MET)\)$} $line -> limit]} {
+        break
+      }
+    }
+    close $channel
+    if {$limit eq ""} {
+      error "repair_limits: no slew limit in $report"
+    }
+    set_max_transition [expr {$limit * $slew_share}] [current_design]
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
   set channel [open $report]
   set text [read $channel]
@@ -137,6 +156,9 @@ proc repair_limits {report} {
     error "repair_limits: $parsed of the $violations violations in $report read"
   }
   if {[dict size $bad] == 0} {
+    if {$limit ne ""} {
+      set_max_transition $limit [current_design]
+    }
     return 0
   }
   set held {}
@@ -149,6 +171,9 @@ proc repair_limits {report} {
   repair_design -case_ports -slew_margin 5
   foreach net $held {
     $net setDoNotTouch 0
+  }
+  if {$limit ne ""} {
+    set_max_transition $limit [current_design]
   }
   return [dict size $bad]
 }
