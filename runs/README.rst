@@ -254,3 +254,66 @@ check.
      - 0
      - 11,221 (top)
      - Release run of release 1.1 (``make_signoff_2.rst``)
+   * - eco-11
+     - cones paired with the layout's own gates (600 kept, 1,943 pins rewired), repairs as eco-10: 8,820 cells added, 883 moved
+     - 21.3
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - not recorded
+     - ECO of release 1.1 (``eco_4.rst``)
+   * - eco-12
+     - repairs to limit-breaking nets only, the ECO's cells sized first, no release cell larger: 7,545 added, 388 moved
+     - 21.3
+     - 0
+     - 11.1
+     - 0
+     - 0
+     - not recorded
+     - ECO of release 1.1 (``eco_4.rst``)
+   * - eco-13
+     - one gate from the layout's own signal, sizes before buffers: 6,988 added, 378 moved
+     - 21.3
+     - 0
+     - 11.4
+     - 0
+     - 0
+     - not recorded
+     - ECO of release 1.1 (``eco_4.rst``)
+   * - eco-14
+     - last pass of the repair stage on failing paths alone: 6,655 added, 303 moved, setup below the release's margin
+     - 4.5
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - not recorded
+     - ECO of release 1.1 (``eco_4.rst``)
+   * - eco-15
+     - complements of layout gates, last pass on the ECO's cells: 6,790 added, 303 moved
+     - 17.1
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - not recorded
+     - ECO of release 1.1 (``eco_4.rst``)
+   * - eco-16
+     - eco-15 with the routed repair letting the failing paths' cells grow: 6,420 added, 308 moved; sign-off's electrical check found 55 pins over the slew limit
+     - 21.3
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - not recorded
+     - ECO of release 1.1, commit e8af0b5 (``eco_4.rst``)
+   * - eco-17
+     - eco-16 with limits repaired at nine tenths of the slew limit on the routed extraction: 6,499 added, 309 moved
+     - 21.3
+     - 0
+     - 10.4
+     - 0
+     - 0
+     - not recorded
+     - ECO of release 1.1, commit 19ff983 (``eco_4.rst``)

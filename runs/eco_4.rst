@@ -1,7 +1,7 @@
-ECO of the routed top for release 1.1, runs eco-11 to eco-16
+ECO of the routed top for release 1.1, runs eco-11 to eco-17
 ============================================================
 
-Runs eco-11 to eco-16 take the release 1.0 top (``build/top/11_final.odb``)
+Runs eco-11 to eco-17 take the release 1.0 top (``build/top/11_final.odb``)
 through the ECO flow again. The build folder was made anew on this machine
 from an empty folder; its lane DEF, release synthesis, release top DEF and
 netlist and patched synthesis have the SHA-256 of run make-signoff-1's and
@@ -13,8 +13,8 @@ synthesized top (47,744 cells) and the cone comparison's endpoints are those
 of run eco-10; only the way the patch lands in the layout changed.
 
 Runs eco-11 to eco-15 are ``make ECO_DIR=... eco-final eco-gds`` with
-``ECO_DIR`` under ``/var/cache``; run eco-16 is ``make THREADS=4 eco-final
-eco-gds`` in the build folder. The cell counts are those of the frozen
+``ECO_DIR`` under ``/var/cache``; runs eco-16 and eco-17 are ``make
+THREADS=4 eco-final eco-gds`` in the build folder. The cell counts are those of the frozen
 check's figures, counted the same way from the release's and the ECO's final
 DEF (cells added and moved; taps and fill aside). Slacks are in ps, the worst
 of the whole top on the layout's own extraction after routing, setup at SS
@@ -107,8 +107,8 @@ proved with z3 before it is built. 129 signals were made so (124 AND2, 5
 OR2), and the cones to build fell to 4,966 cells. In the repair stage, a
 pass with buffers barred went before the buffering one; that plain pass,
 which sizes all cells together, then added 558 buffers to close 15 ps.
-A trial with ``-few_cells`` on the last pass added 875 cells and left
--12.9 ps.
+Added 6,988, moved 378; setup 21.3. A trial with ``-few_cells`` on the last
+pass added 875 cells in the stage and left -12.9 ps.
 
 Run eco-14
 ----------
@@ -140,8 +140,26 @@ stayed at -3.0 ps.
 Run eco-16
 ----------
 
-Run eco-15's flow with that routed repair, in the build folder. It is the
-ECO of the commit that records it.
+Run eco-15's flow with that routed repair, in the build folder (commit
+e8af0b5): added 6,420, moved 308, setup 21.3, hold 11.2 (full) and 10.4
+(shift). A sign-off run of its top with ``--only
+frozen,goals,slack,electrical,placement,routing,power,exceptions,constrained``
+passed frozen, placement, power and slack (63 of 63 items), and failed
+electrical: 55 pins over the 320 ps slew limit at SS in every mode, the
+worst ``eco_4086/A2`` at 382 ps, on nets that the repair stage had judged on
+the global-route estimate alone. The layout's own extraction of the final
+layout read 57 such pins. That run was stopped before its last checks, and
+its figures were not kept.
+
+Run eco-17
+----------
+
+``repair_limits`` judges the slew limit at a share of the kit's, nine
+tenths after setup repair and on the routed layout, repairs to it and sets
+it back; the routed stage calls it on its own extraction before hold repair
+(22 nets, 53 cells). On the layout's extraction of the final layout no pin
+is over the slew limit and 23 are over nine tenths of it. It is the ECO of
+commit 19ff983.
 
 .. list-table::
    :header-rows: 1
@@ -159,34 +177,37 @@ ECO of the commit that records it.
      - full SS setup -692.4, FF hold -12.2 (estimate)
      - 61
    * - ``2_repair_full``
-     - 51 nets that break a limit repaired; 876 cells added, 287 removed,
-       4,085 resized
-     - full SS setup 19.8, FF hold 3.5 (estimate)
+     - 51 nets that break a limit repaired before setup repair and 7 near
+       or over one after it; 900 cells added, 287 removed, 4,086 resized
+     - full SS setup 19.8 (estimate)
      - 66
    * - ``2_repair_shift``
-     - 119 hold cells
+     - 124 hold cells
      - shift FF hold 14.0 (estimate)
      - 17
    * - ``3_route``
-     - 2,147 routed nets lost their wires, no violation, no antenna fault
-     - full SS setup -10.0, FF hold 11.2
-     - 34
+     - the changed nets routed, no violation, no antenna fault
+     - full SS setup -0.6, FF hold 11.2
+     -
    * - ``4_routed_full``
-     - 2 cells added, 235 resized, 14 moved
+     - 22 nets near or over a limit repaired; 53 cells added, 231 resized,
+       15 moved
      - full SS setup 21.3, FF hold 11.2
-     - 20
+     -
    * - ``5_route`` to ``8_final``
-     - 7 delay buffers on scan inputs into the lanes, fill, final files
+     - delay buffers on scan inputs into the lanes, fill, final files
      - shift FF hold 10.4; hold of the scan inputs into the lanes at least
-       13.0 (layout's extraction)
-     - 43
+       13.3 (layout's extraction)
+     -
 
-The frozen figures: 6,420 cells added (goal at most 6,678), 3,037 removed,
-2,279 resized, 308 moved (goal at most 668). ``make eco-frozen-except``
+The frozen figures: 6,499 cells added (goal at most 6,678), 3,037 removed,
+2,272 resized, 309 moved (goal at most 668). ``make eco-frozen-except``
 wrote the except list of ``signoff/dmt_dsp_eco.toml`` from this layout:
-3,037 removed cells, 308 moved ones and the 643 new flops, clock gates and
-clock buffers on the clock tree. ``make eco-equivalence`` proves the final
-netlist equal to the patched RTL (eqcheck: EQUIVALENT, exit 0).
+3,037 removed cells, 309 moved ones and the 643 new flops, clock gates and
+clock buffers on the clock tree. ``make eco-equivalence`` proves run
+eco-17's final netlist equal to the patched RTL (eqcheck: EQUIVALENT, exit
+0), as it did run eco-16's, and ``make eco-equivalence-bad`` finds the copy
+with the ``irq`` buffer inverted different (exit 1).
 
 Chains 32 to 35 hold 3,638, 4,142, 3,688 and 3,642 flops; chain 33 again
 took most of the new scan flops, and a stitch that balances the chains was
