@@ -580,18 +580,26 @@ Release 1.0 gave SIGNOFF PASS on both levels in all three modes at SS, TT
 and FF in one ``make signoff`` from an empty build folder (run
 make-signoff-1, commit c5b2439, now ``make signoff-1.0``), every project
 check of that target passed, and its release runs passed with the locked
-limits compared. Release 1.1 is not signed off. One ``make signoff`` from
-an empty build folder at commit 738621e (run make-signoff-2) ended with exit
-0: the lane gave SIGNOFF PASS and the ECO top SIGNOFF OPEN, every check
-passing but the ECO's own goals, and every project check of the target
-passed on the ECO top.
+limits compared. Release 1.1 is not signed off. Its ECO now keeps the
+release layout's gates where the changed cones line up with them and
+repairs only what a limit asks for (``runs/eco_4.rst``); its frozen figures
+lie inside the ECO's own goals. The whole sign-off run eco-signoff-3 of the
+ECO top of run eco-17 failed on electrical alone (21 pins over the slew
+limit on scan-enable nets), and every project check of the target passed on
+that top (run eco-checks-3). The flow's fix (run eco-18) has had no
+sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``dmt_dsp_eco:goals:cells_added``, ``dmt_dsp_eco:goals:cells_moved``
-     - 11,088 and 1,382 against the ECO's own goals of 6,678 and 668
-   * - release run of the ECO top
-     - not run, since ``signoff run --release`` allows nothing open
+   * - ``dmt_dsp_eco:electrical``
+     - 21 pins over the 320 ps slew limit at SS, up to 334 ps, on run
+       eco-17; none on the layout's extraction of run eco-18, which has had
+       no sign-off run
+   * - release run of release 1.1
+     - not run on run eco-18's flow; the lane's sign-off with ``--release``
+       from an empty build folder passed (run make-signoff-3)
+   * - crosstalk on the ECO's nets into or over the lanes
+     - not analysed; no limit asks for it (above)

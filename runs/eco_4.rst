@@ -227,3 +227,68 @@ Not done, and why it matters
   AO22 of the layout against an AO32 of the new netlist, 123 of the
   ``held`` endpoints): 595 changed endpoints of release registers are still
   rebuilt from the new netlist.
+
+Run eco-18: the test controls freed while the limits are judged
+----------------------------------------------------------------
+
+The whole sign-off run eco-signoff-3 on run eco-17 (below) read 21 pins over
+the slew limit at SS, up to 334 ps, on the scan-enable tree's nets that took
+new scan flops (``net1461``, with ``max_length25210/A`` and the ``SE`` pins
+of ``u_port_3.u_tx_mapper.mark_left[1:0]`` and others). The layout's timer
+gave those pins 33 ps: ``scan_en`` is held by case analysis in every mode
+(0 in full and reduced, 1 in shift), and on a held net it gives no real
+slew, while sign-off judges the net's slew all the same. With the case
+analysis of ``scan_en`` and ``test_mode`` taken off, the layout's own
+extraction of run eco-17 reads the same 21 pins over the limit, the worst
+``max_length25210/A`` at 341 ps.
+
+``repair_limits`` now takes that case analysis off while it judges and
+repairs, and reads the constraints again after. Run eco-18 (``make
+ECO_DIR=... eco-final``): 6,658 cells added (goal at most 6,678), 3,026
+removed, 2,109 resized, 298 moved (goal at most 668); setup 21.3 ps at SS,
+hold 10.3 ps at FF in full and shift, hold of the scan inputs into the
+lanes at least 12.1 ps on the layout's extraction. With the test controls
+freed, the layout's extraction of run eco-18 has no pin over the slew limit
+and none over nine tenths of it. Run eco-18 has had no sign-off run: the
+whole run takes about three hours. Its cells added lie 20 under the goal.
+
+Run eco-signoff-3: the whole sign-off of run eco-17
+---------------------------------------------------
+
+``signoff run -j 4 --record signoff/dmt_dsp_eco.toml`` in the build folder
+at commit 34dcbef, on the ECO top of run eco-17, took 2:51:33 and held at
+most 27.0 GB (``eco_signoff_3.txt``). A first start with ``-j 6``, beside
+the project's checks, was ended by the kernel's out-of-memory killer after
+about 20 minutes and was started again with ``-j 4``.
+
+SIGNOFF FAIL, 28 checks passing. It failed electrical (21 pins over the slew
+limit at SS, run eco-18 above) and one of the ECO's goals: hold at FF in
+shift read 7.2 ps against 8 ps, on the path from the port
+``ahb_hwdata[27]`` through its new port buffer to the new flop
+``u_regs.write_data[27]``, whose clock comes from the new clock buffer
+``eco_clock_buffer_26`` 40 ps after the port budgets' reference register
+(``u_port_2.u_tx_mapper.g_entry[14].data[40]``). The routed stages took
+another register as the reference and read 10.4 ps, above their hold margin
+of 10 ps, so they left the path as it was. Run eco-18 has the same stages
+for this path and was not changed for it.
+
+Its figures: cells added 6,499 and moved 309 (goals pass); setup at SS
+27.2, 36.7 and 80.0 ps (full, reduced, shift); hold at FF 10.3, 10.3 and
+7.2 ps; clock slew 55.7 ps at TT; IR drop 1.63%; 47,720 synthesized cells;
+mutants 93.3% and 95% (survivors 9, 14 and 94, as before); lines and
+branches covered 99.6% and 99.4%; frozen, DRC, LVS, routing, clocks,
+slack, equivalence and the bench pass. With ``--record`` its figures were
+written to ``runs/signoff.csv`` and none was compared.
+
+Run make-signoff-3, stopped
+---------------------------
+
+Run make-signoff-3 was a release run of commit e8af0b5 (run eco-16's flow):
+``make -k -j3 THREADS=4 SIGNOFF_RUN_JOBS=4 SIGNOFF_ARGS=--release signoff``
+in a clean clone whose ``build`` was a link to a new, empty folder. Its
+builds matched the build folder's file for file (the release lane, top and
+ECO top DEFs and the patch have the same SHA-256). It was stopped during
+the lane's sign-off, once the electrical failure of run eco-16 was known;
+the lane's sign-off with ``--release`` ran to its end and gave SIGNOFF PASS
+with 28 checks, the locked limits and recorded figures compared
+(``make_signoff_3_lane.txt``). The lane is the same in every later commit.

@@ -22,19 +22,19 @@ dmt_dsp_eco,bench_idle_start_ns,4045.83
 dmt_dsp_eco,bench_lane_bits_per_cycle,4
 dmt_dsp_eco,bench_load_end_ns,3031.83
 dmt_dsp_eco,bench_load_start_ns,1894.83
-dmt_dsp_eco,cell_area_um2,11290.1
+dmt_dsp_eco,cell_area_um2,10959.6
 dmt_dsp_eco,core_area_um2,205633
 dmt_dsp_eco,die_area_um2,205633
 dmt_dsp_eco,excepted_endpoints,5384
 dmt_dsp_eco,exceptions,28
-dmt_dsp_eco,hold_slack_ns,0.010225
+dmt_dsp_eco,hold_slack_ns,0.007214
 dmt_dsp_eco,max_delays_ns,2.0889
 dmt_dsp_eco,period_ns,0.8889
-dmt_dsp_eco,power_mw,246.265
-dmt_dsp_eco,setup_slack_ns,0.02747
+dmt_dsp_eco,power_mw,245.066
+dmt_dsp_eco,setup_slack_ns,0.027226
 dmt_dsp_eco,synth_cells,47720
-dmt_dsp_eco,timed_endpoints,99335
-dmt_dsp_eco,wire_length_um,568196
+dmt_dsp_eco,timed_endpoints,99071
+dmt_dsp_eco,wire_length_um,558218
 dmt_lane,bench_idle_end_ns,5966.83
 dmt_lane,bench_idle_start_ns,3965.83
 dmt_lane,bench_lane_bits_per_cycle,4

@@ -110,6 +110,11 @@ proc slack_line {stage} {
 # run eco-16 read 55 pins over the limit that the layout's estimate had put
 # under it. Returns the number of nets repaired.
 proc repair_limits {report {slew_share 1.0}} {
+  # The test controls are freed from their case analysis meanwhile: on a
+  # held net the layout's timer gives no real slew (33 ps on net1461 of run
+  # eco-17, where sign-off read 333 ps on its new scan-enable loads), and
+  # sign-off judges those nets too.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   set limit ""
   if {$slew_share < 1.0} {
     # the kit's slew limit, from the worst pin's line of the full report
@@ -156,9 +161,7 @@ proc repair_limits {report {slew_share 1.0}} {
     error "repair_limits: $parsed of the $violations violations in $report read"
   }
   if {[dict size $bad] == 0} {
-    if {$limit ne ""} {
-      set_max_transition $limit [current_design]
-    }
+    restore_limits $limit
     return 0
   }
   set held {}
@@ -172,10 +175,17 @@ proc repair_limits {report {slew_share 1.0}} {
   foreach net $held {
     $net setDoNotTouch 0
   }
+  restore_limits $limit
+  return [dict size $bad]
+}
+
+# the slew limit and the constraints' case analysis as they were
+proc restore_limits {limit} {
   if {$limit ne ""} {
     set_max_transition $limit [current_design]
   }
-  return [dict size $bad]
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # The release's cells, those of the start database that neither the patch

@@ -14,82 +14,94 @@ reduced), the fabric at 1.0 GHz, and scan shifts at 200 MHz (mode shift).
 <img src="runs/top_eco_routed.png" alt="routed top of release 1.1" width="600">
 
 The picture is the routed top of release 1.1, 785.160 x 261.900 um, on M4
-and M5, with its eight lanes and the 16 SRAMs above them (run eco-10, the
-ECO on the top of release 1.0).
+and M5, with its eight lanes and the 16 SRAMs above them (run eco-17, the
+ECO on the top of release 1.0, commit 19ff983).
 
 ## Status
 
 **Release 1.0 is signed off**: the design, constraints and flow of commit
 c5b2439, with its records at commit ac26c64 (section Release 1.0 below).
 
-**Release 1.1 is built and not signed off**: its ECO top gives SIGNOFF
-OPEN, with the ECO's own goals the only open check. It adds the demapper's frame check, the loss of frame, overflow and far-end
-restart status, the mapper's restart mark and the FRAME_ERRORS register
-(Specification, Marker and framing, Frame check; Interface, Frame status and
-recovery), and it brings the top's shift hold on the scan inputs into the
-lanes back above 8 ps. It is made as a functional ECO on the routed top of
-release 1.0 (`flow/eco.mk`, `eco/rtl.patch`, `eco/tb.patch`); the lane is
-that of release 1.0. Release 1.1 is the design, constraints, flow and
-sign-off configuration of commit 738621e. Its release run is run
-make-signoff-2 (`runs/make_signoff_2.rst`): one `make signoff` from a clean
-checkout of 738621e with an empty build folder, which ended with exit 0
-after 13,025 s. It rebuilt release 1.0's lane and top and run eco-10's ECO
-top file for file, and gave:
+**Release 1.1 is built and not signed off.** It adds the demapper's frame
+check, the loss of frame, overflow and far-end restart status, the mapper's
+restart mark and the FRAME_ERRORS register (Specification, Marker and
+framing, Frame check; Interface, Frame status and recovery), and it brings
+the top's shift hold on the scan inputs into the lanes back above 8 ps. It
+is made as a functional ECO on the routed top of release 1.0 (`flow/eco.mk`,
+`eco/rtl.patch`, `eco/tb.patch`); the lane is that of release 1.0.
 
-| Level | Result | Report |
-|---|---|---|
-| `dmt_lane` | SIGNOFF PASS, 28 checks, locked limits and recorded figures compared | `runs/make_signoff_2_lane.txt` |
-| `dmt_dsp_eco` | SIGNOFF OPEN, 30 checks pass, locked limits and recorded figures compared; open: goals | `runs/make_signoff_2_top.txt` |
+Since run make-signoff-2, the ECO keeps 600 gates of the release layout in
+place with a new function, rewires only the inputs where the changed cones
+part from the layout's, and repairs only what a limit asks for
+(`runs/eco_4.rst`). Its layout (run eco-17, commit 19ff983) adds 6,499
+cells and moves 309 release cells, inside the ECO's own goals of 6,678 and
+668, where run eco-10 of make-signoff-2 added 11,088 and moved 1,382.
 
-Every project check of the target passed on the ECO's top in the same run.
-The figures below come from run make-signoff-2.
+The whole sign-off run of that ECO top (run eco-signoff-3, `signoff run -j 4
+--record signoff/dmt_dsp_eco.toml` in the build folder at commit 34dcbef,
+`runs/eco_signoff_3.txt`) gave SIGNOFF FAIL with 28 checks passing and two
+failing:
 
-Open for release 1.1 (`signoff/pending`):
+- electrical: 21 pins over the 320 ps slew limit at SS, up to 334 ps, on
+  scan-enable nets that took new scan flops. The layout's timer had given
+  them 33 ps, since `scan_en` is held by case analysis in every mode. The
+  fix, the ECO's limit repair with the test controls freed (run eco-18, in
+  the flow at this README's commit), leaves no pin over the limit on the
+  layout's own extraction, which reads the same 21 pins on eco-17. Run
+  eco-18 adds 6,658 cells and moves 298, inside the goals, and the frozen
+  check passes on it (`signoff run --only frozen`); it has had no whole
+  sign-off run.
+- goals, hold in shift at FF: 7.2 ps against the ECO's own goal of 8 ps, on
+  the path from `ahb_hwdata[27]` through its new port buffer to the new flop
+  `u_regs.write_data[27]` (the layout's extraction read 10.4 ps, with
+  another register as the port budgets' reference). Not repaired yet; the
+  ECO's other goals pass (6,499 cells added, 309 moved).
 
-- goals: the ECO's own goals of at most 6,678 cells added and 668 moved,
-  set before the release 1.1 patch was written, are missed with 11,088 and
-  1,382. The patch alone builds 6,513 cells of changed cones, and the
-  repairs add about 4,000. The goals stay as set, so the ECO's top is
-  SIGNOFF OPEN and not signed off.
-- The ECO top's release run (`signoff run --release`) was not made, since
-  the release bar allows nothing open. The lane's release run on the same
-  build gave SIGNOFF PASS (28 checks, `runs/make_signoff_2_lane.txt`).
+Every other check passed on eco-17, among them frozen, slack in every mode
+and corner, DRC, LVS, IR, clocks, mutants and coverage (figures below). The
+project's checks of the target ran on eco-17 (run eco-checks-3,
+`runs/eco_checks_3.txt`) and all passed. The lane's sign-off with
+`--release` from an empty build folder passed on this machine (run
+make-signoff-3, `runs/make_signoff_3_lane.txt`). Run make-signoff-2
+(`runs/make_signoff_2.rst`) is the last whole `make signoff` from an empty
+build folder, on the ECO of run eco-10. `runs/signoff.csv` holds run
+eco-signoff-3's figures of the ECO top.
 
-The top's chain 33 took 507 of the 592 new scan flops, so the top's shift
-is 4,139 cycles, 507 more than in release 1.0; balancing the chains is not a
-target and was not tried.
+Open for release 1.1 (`signoff/pending` lists the first two):
+
+- electrical on the ECO top: fixed in the flow (run eco-18), not signed off.
+- the ECO's goal of 8 ps hold at FF in shift: 7.2 ps on eco-17.
+- the release run of release 1.1 (`make signoff SIGNOFF_ARGS=--release`
+  from an empty build folder).
+- The ECO top's chain 33 took most of the 592 new scan flops (4,142 flops,
+  510 more shift cycles than release 1.0); balancing the chains was not
+  tried.
 
 | Target, release 1.1 | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off of the ECO top, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF OPEN (goals alone); 30 checks pass | make-signoff-2 |
-| sign-off of the lane (release 1.0's) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | make-signoff-2 |
-| top setup slack at SS (full, reduced, shift) | at least 27 ps, release 1.0's margin | 27.2, 36.7, 82.3 ps | make-signoff-2 |
-| top hold slack at FF (full, reduced, shift) | at least 8 ps | 11.0, 11.0, 11.0 ps (release 1.0: 11.0, 11.0, 2.3) | make-signoff-2 |
-| top IR drop | under 2% | 1.64% | make-signoff-2 |
-| synthesized top cells | at most 48,000 | 47,720 | make-signoff-2 |
-| clock slew, TT | at most 60 ps | 48.3 ps | make-signoff-2 |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass; 11,088 cells added, 4,881 removed, 2,987 resized, 1,382 moved, 27,459 nets rerouted | make-signoff-2 |
-| ECO's own goals: cells added, cells moved | at most 6,678 and 668 | 11,088 and 1,382; open | make-signoff-2 |
-| final netlist against the patched RTL | proved equal | equal (exit 0); a copy with the `irq` buffer inverted is found different | make-signoff-2 |
-| bench, 12 runs with the 7 new tests of the frame check | pass | 18 of 18 items | make-signoff-2 |
-| mutants caught (all, control) | 85%, 70% | 93.3%, 95% | make-signoff-2 (`runs/mutants.rst`) |
-| RTL lines and branches covered | 90% | 99.6%, 99.4% | make-signoff-2 |
-| fab_clk insertion and skew, SS | 350 and 80 ps | 320.2 and 65.3 ps (scan_clk in shift: 66.0 ps) | make-signoff-2 |
-| flat timing of both levels, paths between registers | at least 0 | setup 27.0 ps at SS, hold 9.5 ps at FF | make-signoff-2 |
-| scan shift through every chain | 36 chains | 36 pass | make-signoff-2 |
-| switch simulation on RTL and the routed netlists, reset simulation | pass | pass | make-signoff-2 |
-| idle standard-cell power against full-rate load, TT | at most 15% | 5.97% (14.520 of 243.248 mW) | make-signoff-2 |
-| SLVT share, all levels | at most 32% | 0.7% | make-signoff-2 |
-| hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDF, SDC) | built | built | make-signoff-2 |
-| lane clock phases with SDF delays at the lane and SRAM clock pins | no phase under the pin's steady phase less 2 ps | met at SS and FF, no symbol lost; steady duty distortion at most 47.4 ps at SS (steady phase 397 ps) and 23.4 ps at FF (421 ps); the fault run is caught | make-signoff-2 |
-| frame check of the reference model, runs A and B | no loss of frame from one fault; detection within `tx_train` + 129 stored symbols | met at every position and phase | make-signoff-2 (`make model-frames`) |
-
-`make eco-tables` wrote the ECO top's timing table
-(`runs/timing_tables_eco.rst`) and its table of cells by unit
-(`runs/top_cell_units_eco.rst`); run make-signoff-2 wrote the same
-tables. The ECO's layout runs are in `runs/eco_3.rst`, and its first
-whole sign-off runs in `runs/eco_signoff_2.txt`. Figures of release 1.0 are
-in the section below.
+| sign-off of the ECO top, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: electrical, goals (shift hold); 28 checks pass | eco-signoff-3 (eco-17) |
+| slew on every pin, SS | at most 320 ps | 334 ps on 21 pins (eco-17); none over it on the layout's extraction of eco-18 | eco-signoff-3; eco-18 |
+| ECO's own goals: cells added, cells moved | at most 6,678 and 668 | 6,499 and 309 (eco-17); 6,658 and 298 (eco-18) | eco-signoff-3; eco-18 |
+| ECO's own goal: hold at FF in shift | at least 8 ps | 7.2 ps (eco-17) | eco-signoff-3 |
+| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass on eco-17 and on eco-18 | eco-signoff-3; eco-18 (`--only frozen`) |
+| top setup slack at SS (full, reduced, shift) | at least 27 ps, release 1.0's margin | 27.2, 36.7, 80.0 ps | eco-signoff-3 |
+| top hold slack at FF (full, reduced, shift) | at least 8 ps | 10.3, 10.3, 7.2 ps | eco-signoff-3 |
+| top IR drop | under 2% | 1.63% | eco-signoff-3 |
+| synthesized top cells | at most 48,000 | 47,720 | eco-signoff-3 |
+| clock slew, TT | at most 60 ps | 55.7 ps | eco-signoff-3 |
+| DRC, LVS, routing | clean | clean | eco-signoff-3 |
+| bench, 12 runs with the 7 new tests of the frame check | pass | 18 of 18 items | eco-signoff-3 |
+| mutants caught (all, control) | 85%, 70% | 93.3%, 95% (survivors 9, 14, 94 as in `runs/mutants.rst`) | eco-signoff-3 |
+| RTL lines and branches covered | 90% | 99.6%, 99.4% | eco-signoff-3 |
+| fab_clk insertion and skew, SS | 350 and 80 ps | 325.7 and 71.0 ps (scan_clk in shift: 71.7 ps) | eco-checks-3 |
+| flat timing of both levels, paths between registers | at least 0 | setup 25.7 ps at SS, hold 9.5 ps at FF | eco-checks-3 |
+| scan shift through every chain | 36 chains | 36 pass | eco-checks-3 |
+| switch simulation on RTL and the routed netlists, reset simulation | pass | pass | eco-checks-3 |
+| lane clock phases with SDF delays at the lane and SRAM clock pins | no phase under the pin's steady phase less 2 ps | met at SS and FF; steady duty distortion at most 47.4 ps at SS and 23.4 ps at FF | eco-checks-3 |
+| idle standard-cell power against full-rate load, TT | at most 15% | 5.95% (14.463 of 243.063 mW) | eco-checks-3 |
+| SLVT share, all levels | at most 32% | 0.7% | eco-checks-3 |
+| final netlist against the patched RTL | proved equal | equal on eco-16, eco-17 (and a bad copy found different) | `make eco-equivalence` |
+| frame check of the reference model, runs A and B | no loss of frame from one fault; detection within `tx_train` + 129 stored symbols | met (make-signoff-2; the model is unchanged) | make-signoff-2 |
 
 ## Release 1.0
 
@@ -163,13 +175,20 @@ project's own scripts on bad inputs.
 Release 1.1 is made as an ECO on the routed top of release 1.0
 (`flow/eco.mk`, `flow/release.mk`), so the release's RTL, bench and layout
 scripts stay as they are. `make eco-gds eco-equivalence` applies the
-patches in `eco/` to a copy of the sources, synthesizes it, rebuilds the
-changed cones in the routed top, gives the new flops and clock gates their
-clock drivers beside the tree's leaves, sized by clock arrival, repairs and
-routes them, repairs hold on
-the scan inputs into the lanes on the routed extraction, and proves the
-final netlist equal to the patched RTL; on the release 1.0 build it takes
-about 3 minutes. `make eco-frozen-except` writes the except list of
+patches in `eco/` to a copy of the sources and synthesizes it; compares the
+fan-in cones of every register, macro pin and output with the release's;
+keeps the routed top's own gates where a changed cone lines up with them
+and rewires only their differing inputs, builds the rest of the changed
+cones from the new netlist, and checks the patched netlist by simulation at
+every endpoint and by proof at each changed one before it is applied
+(`flow/eco/cones.py`); gives the new flops and clock gates their clock
+drivers beside the tree's leaves, sized by clock arrival; repairs the nets
+that break a limit, setup with no release cell made larger, and hold;
+routes incrementally, repairs again on the routed extraction, including
+hold on the scan inputs into the lanes; and proves the final netlist equal
+to the patched RTL. On the release 1.0 build it takes about 5 minutes.
+`make eco-cones-bad` plants a wrongly rewired pin that the patch's check
+must stop. `make eco-frozen-except` writes the except list of
 `signoff/dmt_dsp_eco.toml`. `make signoff` is release 1.1's target: it
 rebuilds the release 1.0 levels from a clean checkout, applies the ECO,
 runs the sign-off command on the lane and on the ECO's top, the model's
@@ -178,11 +197,12 @@ eco-checks`: clock insertion and skew, flat timing of the whole hierarchy,
 the switch simulation on RTL, on the routed netlists and with SDF delays,
 the reset and scan simulations, idle power, the SLVT share and the hand-off
 views), then the timing tables (`make eco-tables`). Each of these checks has
-a bad input on which it is seen to fail. It was not run from an empty build
-folder for release 1.1. `make signoff-1.0` is release 1.0's target, which
-took 8,519 s from an empty build folder with `make -j3 THREADS=4
-SIGNOFF_ARGS=--record` (run make-signoff-1). The layouts repeat exactly at
-a fixed thread count, and `THREADS=4` is the count of every recorded run.
+a bad input on which it is seen to fail. `SIGNOFF_ARGS` passes options to
+both levels' sign-off runs (`--release` for a release run). `make
+signoff-1.0` is release 1.0's target, which took 8,519 s from an empty
+build folder with `make -j3 THREADS=4 SIGNOFF_ARGS=--record` (run
+make-signoff-1). The layouts repeat exactly at a fixed thread count, and
+`THREADS=4` is the count of every recorded run.
 
 The integration notes for a chip team are in `doc/integration.rst`.
 
