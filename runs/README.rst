@@ -317,3 +317,39 @@ check.
      - 0
      - not recorded
      - ECO of release 1.1, commit 19ff983 (``eco_4.rst``)
+   * - make-signoff-3
+     - ``make signoff SIGNOFF_ARGS=--release`` from an empty build folder at e8af0b5, stopped during the lane's sign-off once eco-16's electrical failure was known; the lane's run ended: SIGNOFF PASS, 28 checks, lock and record compared
+     - 27.2 (lane)
+     - 0
+     - 9.5 (lane)
+     - 0
+     - 0
+     - not recorded
+     - Lane release run (``make_signoff_3_lane.txt``, ``eco_4.rst``)
+   * - eco-signoff-3
+     - whole sign-off of the ECO top of run eco-17 with ``--record``: SIGNOFF FAIL, 28 checks pass; electrical (21 pins over the slew limit) and the shift hold goal (7.2 ps against 8) fail
+     - 27.2
+     - 0
+     - 7.2
+     - 0
+     - 0
+     - 10,960 (top)
+     - Release 1.1's sign-off (``eco_signoff_3.txt``, ``eco_4.rst``)
+   * - eco-checks-3
+     - the project's checks of the target on run eco-17: all pass
+     - 25.7 (flat)
+     - 0
+     - 9.5 (flat)
+     - 0
+     - 0
+     - not recorded
+     - ``eco_checks_3.txt``
+   * - eco-18
+     - eco-17 with the test controls freed while limits are repaired: 6,658 added, 298 moved; no pin over the slew limit on the layout's extraction; no sign-off run
+     - 21.3
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - not recorded
+     - ECO of release 1.1, commit b212ff6 (``eco_4.rst``)
