@@ -25,9 +25,10 @@ c5b2439, with its records at commit ac26c64 (section Release 1.0 below).
 **Release 1.1 is built and not signed off.** It adds the demapper's frame
 check, the loss of frame, overflow and far-end restart status, the mapper's
 restart mark and the FRAME_ERRORS register (Specification, Marker and
-framing, Frame check; Interface, Frame status and recovery), and it brings
-the top's shift hold on the scan inputs into the lanes back above 8 ps. It
-is made as a functional ECO on the routed top of release 1.0 (`flow/eco.mk`,
+framing, Frame check; Interface, Frame status and recovery), and its own
+goal is to bring the top's hold at FF in shift back to 8 ps or more (2.3 ps
+in release 1.0, on the scan inputs into the lanes; 7.2 ps on run eco-17,
+below). It is made as a functional ECO on the routed top of release 1.0 (`flow/eco.mk`,
 `eco/rtl.patch`, `eco/tb.patch`); the lane is that of release 1.0.
 
 Since run make-signoff-2, the ECO keeps 600 gates of the release layout in
