@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 export PLATFORM_DIR THREADS
 
-.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci signoff signoff-1.0 slvt-share slvt-share-bad
+.PHONY: FORCE synth-lane synth-top early-lane early-top model-check function-check ci signoff slvt-share slvt-share-bad
 .DEFAULT_GOAL := lane-place
 FORCE:
 
@@ -52,9 +52,7 @@ include flow/lane.mk
 -include tests/sim.mk
 -include tests/scan.mk
 -include tests/power.mk
-include flow/eco.mk
-include flow/release.mk
--include eco/model.mk
+include model/frames.mk
 
 # constraints and taps before routing
 
@@ -77,23 +75,14 @@ function-check:
 	signoff run signoff/dmt_dsp.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD_DIR)/signoff/function
 
-# the same on the patched design of release 1.1, and the ECO top's early
-# sign-off on its synthesized netlist
-eco-function-check: $(ECO_SRC)/patched.txt
-	signoff run signoff/dmt_dsp_eco.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD_DIR)/signoff/eco_function
-
-early-eco: $(ECO_DIR)/synth/dmt_dsp.v
-	signoff run signoff/dmt_dsp_eco.toml --early $<
-
 # landing checks; other includes add theirs to CI_CHECKS
-ci: model-check function-check eco-function-check lane-equivalence early-lane early-top early-eco $(CI_CHECKS)
+ci: model-check function-check lane-equivalence early-lane early-top $(CI_CHECKS)
 
-# Release 1.0: every level from a clean checkout to GDS, the sign-off command
-# on each, and the project's own checks of the targets that the command does
-# not measure; the includes add theirs to SIGNOFF_CHECKS. Release 1.1's
-# signoff target is in flow/release.mk.
-signoff-1.0: lane-signoff top-signoff switch-sim switch-sim-fault switch-sim-routed-fault xreset-sim xreset-sim-fault scan-sim \
+# The release run: every level from a clean checkout to GDS, the sign-off
+# command on each, the reference model's frame check runs, and the project's
+# own checks of the targets that the command does not measure; the includes
+# add theirs to SIGNOFF_CHECKS.
+signoff: lane-signoff top-signoff model-frames model-frames-bad switch-sim switch-sim-fault switch-sim-routed-fault xreset-sim xreset-sim-fault scan-sim \
   idle-power idle-power-bad top-clocks top-clocks-bad top-flat-timing slvt-share-bad slvt-share \
   views switch-sim-sdf switch-sim-sdf-fault $(SIGNOFF_CHECKS)
 	$(MAKE) --no-print-directory timing-tables timing-tables-bad top-cell-units

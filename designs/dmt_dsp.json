@@ -31,17 +31,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reduced,burst +seed=2",
-      "+test=switch +seed=3",
-      "+test=registers,fab_reset +seed=4",
-      "+test=phy_reset +seed=5",
-      "+test=lane_reset,all_resets +seed=6",
+      "+test=reduced,burst,slow_host +seed=2",
+      "+test=switch,switch_traffic +seed=3",
+      "+test=registers,fab_reset,frame_registers +seed=4",
+      "+test=phy_reset,frame_resets +seed=5",
+      "+test=lane_reset,all_resets,restart_alignment +seed=6",
       "+test=lane_held,test_mode +seed=8",
       "+test=equalizer +seed=12",
-      "+test=lost_symbol +seed=13",
+      "+test=lost_symbol,frame_faults +seed=13",
       "+test=padding +seed=14",
       "+test=phy_rate +seed=15",
-      "+test=one_sided_reset +seed=16"
+      "+test=one_sided_reset,far_end_reset +seed=16"
     ]
   },
   "spec": ["doc/specification.rst", "doc/interface.rst"],

@@ -106,10 +106,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "a transfer starts on NONSEQ and SEQ alike, which share ahb_htrans[1], and IDLE and BUSY, with that bit low, start none"
 
-[[allow]]
-what = "unread_input"
-names = ["ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "no writable register has a field above bit 23"
+# The shift hold on the scan inputs into the lanes comes back to the 8 ps of
+# the layouts before release 1.0 (2.3 ps in release 1.0).
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.008
 
 # The PLLs keep running in shift, where only the lane clock switches' own
 # flops use them, with the periods and margins of full and reduced.

@@ -154,6 +154,14 @@ module dmt_dsp_tb;
   longint inject_from [LANES];
   logic [7:0] inject_samples [LANES][SYMBOL_SAMPLES];
 
+  longint inject_tick [LANES];
+
+  // every DAC word of a lane while a test records them
+  bit raw_on [LANES];
+  longint raw_first [LANES];
+  logic [15:0] raw_words [LANES][$];
+  real raw_times [LANES][$];
+
   function automatic bit known(logic value);
     return value === 1'b0 || value === 1'b1;
   endfunction
@@ -247,6 +255,7 @@ module dmt_dsp_tb;
       dac_word[lane] = '0;
       loop_extra[lane] = '0;
       inject_from[lane] = -1;
+      raw_on[lane] = 0;
     end
 
     always @(posedge converter_clock[lane]) begin
@@ -254,8 +263,18 @@ module dmt_dsp_tb;
       #0.2;
       dac_word[lane] = dac_data[lane];
       dac_count[lane]++;
+      if (raw_on[lane]) begin
+        if (raw_words[lane].size() == 0) begin
+          raw_first[lane] = dac_count[lane];
+        end
+        raw_words[lane].push_back(dac_data[lane]);
+        raw_times[lane].push_back($realtime);
+      end
       ->dac_sampled;
       #0.1;
+      if (dac_count[lane] == inject_from[lane]) begin
+        inject_tick[lane] = host_ticks;
+      end
       next = dac_count[lane] + 1 - inject_from[lane];
       if (inject_from[lane] >= 0 && next >= 0 && next < SYMBOL_CYCLES) begin
         loop_extra[lane] = {inject_samples[lane][2 * next + 1], inject_samples[lane][2 * next]};
@@ -546,7 +565,9 @@ module dmt_dsp_tb;
       case_beats[which] = beats;
       case_received_count[which] = -1;
       if (which >= CASE_DISPERSIVE) begin
-        read_beats($sformatf("tests/cases/%s_received.hex", case_name(which)), beats, case_received_count[which]);
+        // the trained receiver adapts on the restart mark, so the link's
+        // received beats are those of a link that sends it
+        read_beats($sformatf("tests/cases/mark/%s_received.hex", case_name(which)), beats, case_received_count[which]);
         case_received_beats[which] = beats;
       end
       read_case_dac(which);
@@ -760,6 +781,30 @@ module dmt_dsp_tb;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF;
 
+  // A lane whose source restarted without it takes the old stream's next
+  // beats until its demapper reports, and counts the others. Once it has
+  // reported it delivers nothing, and after its recovery it delivers from
+  // the first frame start that its source sent after frame_after_ns, whose
+  // beats are counted from frame_base.
+  bit rx_unreported [LANES];
+  int rx_unreported_wrong [LANES];
+  bit rx_silent [LANES];
+  bit rx_frame_wait [LANES];
+  bit rx_frame_any [LANES];
+  real rx_frame_after_ns [LANES];
+  longint rx_frame_base [LANES];
+
+  // a slow host: symbols are lost at full RX FIFOs, so beats may be
+  // missing or wrong up to the second frame start after the lost symbol
+  bit rx_lossy [LANES];
+  bit rx_lossy_open [LANES];
+  longint rx_lossy_from [LANES];
+  longint rx_lossy_bound [LANES];
+  int rx_lossy_wrong [LANES];
+  longint rx_lossy_missed [LANES];
+  int rx_lossy_windows [LANES];
+  bit rx_half = 0;
+
   function automatic longint rx_bound(int lane);
     int source;
     int later;
@@ -841,6 +886,98 @@ module dmt_dsp_tb;
     end
   endfunction
 
+  // the first beat after a recovery must start the source's first frame
+  // sent after it
+  function automatic void frame_resume(int lane, logic [63:0] data);
+    int source;
+    longint expected;
+    source = source_of[lane];
+    expected = -1;
+    foreach (dac_frame_times[source][index]) begin
+      if (dac_frame_times[source][index] >= rx_frame_after_ns[lane]
+          && (expected < 0 || (rx_frame_any[lane] && !beat_matches(source, expected, data)))) begin
+        expected = rx_frame_base[lane] + dac_frame_beats[source][index];
+      end
+    end
+    rx_frame_wait[lane] = 0;
+    rx_frame_any[lane] = 0;
+    if (expected < 0) begin
+      fail($sformatf("lane %0d delivered %0h%s before lane %0d sent its first frame start after the recovery", lane, data,
+                     sent_as(source, data), source));
+    end else if (expected >= tx_sent[source] || !beat_matches(source, expected, data)) begin
+      fail($sformatf("lane %0d resumed with %0h%s, but lane %0d's first frame after the recovery starts with beat %0d", lane, data,
+                     sent_as(source, data), source, expected));
+    end
+    if (expected >= 0) begin
+      rx_start[lane] = expected;
+      rx_next[lane] = expected + 1;
+    end
+  endfunction
+
+  // data symbol of a source that carries the first bit of a beat
+  function automatic longint beat_symbol(int source, longint beat);
+    longint symbol;
+    symbol = 0;
+    foreach (dac_frame_beats[source][index]) begin
+      if (dac_frame_beats[source][index] <= beat) begin
+        symbol = dac_frame_symbols[source][index] + (64 * (beat - dac_frame_beats[source][index])) / payload_bits(tx_bitload[source]);
+      end
+    end
+    return symbol;
+  endfunction
+
+  function automatic longint second_frame_beat(int source, longint symbol);
+    int later;
+    later = 0;
+    foreach (dac_frame_symbols[source][index]) begin
+      if (dac_frame_symbols[source][index] > symbol) begin
+        later++;
+        if (later == 2) begin
+          return dac_frame_beats[source][index];
+        end
+      end
+    end
+    return NEVER;
+  endfunction
+
+  // Beats of a slow host's lane: as sent, or a jump to a frame start over
+  // missing beats, or wrong beats that open a window up to the second frame
+  // start after the symbol of the first beat that was not as sent, which
+  // they may not outnumber.
+  function automatic void lossy_accept(int lane, logic [63:0] data);
+    int source;
+    longint found;
+    source = source_of[lane];
+    found = -1;
+    if (rx_next[lane] < tx_sent[source] && beat_matches(source, rx_next[lane], data)) begin
+      found = rx_next[lane];
+    end
+    foreach (dac_frame_beats[source][index]) begin
+      if (found < 0 && dac_frame_beats[source][index] > rx_next[lane] && dac_frame_beats[source][index] < tx_sent[source]
+          && beat_matches(source, dac_frame_beats[source][index], data)) begin
+        found = dac_frame_beats[source][index];
+      end
+    end
+    if (found >= 0) begin
+      rx_lossy_missed[lane] += found - rx_next[lane];
+      rx_next[lane] = found + 1;
+      rx_lossy_open[lane] = 0;
+      return;
+    end
+    if (!rx_lossy_open[lane]) begin
+      rx_lossy_open[lane] = 1;
+      rx_lossy_windows[lane]++;
+      rx_lossy_from[lane] = rx_next[lane];
+      rx_lossy_bound[lane] = second_frame_beat(source, beat_symbol(source, rx_next[lane]));
+      rx_lossy_wrong[lane] = 0;
+    end
+    rx_lossy_wrong[lane]++;
+    if (rx_lossy_wrong[lane] > rx_lossy_bound[lane] - rx_lossy_from[lane]) begin
+      fail($sformatf("lane %0d delivered %0d wrong beats from beat %0d, more than the %0d up to the second frame start after its symbol",
+                     lane, rx_lossy_wrong[lane], rx_lossy_from[lane], rx_lossy_bound[lane] - rx_lossy_from[lane]));
+    end
+  endfunction
+
   // where a wrong beat was sent, if it was
   function automatic string sent_as(int source, logic [63:0] data);
     for (longint index = 0; index < tx_sent[source]; index++) begin
@@ -857,6 +994,26 @@ module dmt_dsp_tb;
     source = source_of[lane];
     rx_times[lane].push_back($realtime);
     rx_count[lane]++;
+    if (rx_silent[lane]) begin
+      fail($sformatf("lane %0d delivered %0h%s after its demapper reported, before its recovery", lane, data, sent_as(source, data)));
+      return;
+    end
+    if (rx_frame_wait[lane]) begin
+      frame_resume(lane, data);
+      return;
+    end
+    if (rx_unreported[lane]) begin
+      if (rx_next[lane] < tx_sent[source] && beat_matches(source, rx_next[lane], data)) begin
+        rx_next[lane]++;
+      end else begin
+        rx_unreported_wrong[lane]++;
+      end
+      return;
+    end
+    if (rx_lossy[lane]) begin
+      lossy_accept(lane, data);
+      return;
+    end
     if (rx_damaged[lane]) begin
       damage_accept(lane, data);
       return;
@@ -944,6 +1101,18 @@ module dmt_dsp_tb;
       rx_loose[lane] = 0;
       rx_loose_count[lane] = 0;
       rx_faults_seen[lane] = 0;
+      rx_unreported[lane] = 0;
+      rx_unreported_wrong[lane] = 0;
+      rx_silent[lane] = 0;
+      rx_frame_wait[lane] = 0;
+      rx_frame_any[lane] = 0;
+      rx_frame_after_ns[lane] = 0.0;
+      rx_frame_base[lane] = 0;
+      rx_lossy[lane] = 0;
+      rx_lossy_open[lane] = 0;
+      rx_lossy_wrong[lane] = 0;
+      rx_lossy_missed[lane] = 0;
+      rx_lossy_windows[lane] = 0;
       tx_bitload[lane] = BITLOAD_RESET[23:0];
       rx_bitload[lane] = BITLOAD_RESET[23:0];
     end
@@ -971,7 +1140,7 @@ module dmt_dsp_tb;
       end else if (rx_stall_percent > 0 && random_below(rx_random, 100) < rx_stall_percent) begin
         rx_stall_left = 1 + random_below(rx_random, rx_stall_longest);
       end
-      m_axis_tready = (rx_stall_left == 0) && !rx_hold;
+      m_axis_tready = (rx_stall_left == 0) && !rx_hold && !(rx_half && host_ticks[0]);
     end
   end
 
@@ -1438,6 +1607,7 @@ module dmt_dsp_tb;
   int dac_phase [LANES];
   int dac_data_symbols [LANES];
   int dac_padded [LANES];
+  int dac_marks [LANES];
   int dac_since_frame [LANES];
   bit dac_after_padded [LANES];
   bit dac_lost [LANES];
@@ -1447,6 +1617,7 @@ module dmt_dsp_tb;
   longint dac_bits [LANES];
   int dac_frame_symbols [LANES][$];
   longint dac_frame_beats [LANES][$];
+  real dac_frame_times [LANES][$];
 
   // bin 14 of the 32 samples after the prefix, turned so that the training
   // vectors of phases 0 to 3 decode as 0 to 3
@@ -1527,10 +1698,12 @@ module dmt_dsp_tb;
     return -1;
   endfunction
 
-  // Codes of data symbols: a frame start first after a reset, after a padded
-  // symbol and 32 symbols after the last frame start. The bits sent so far
-  // give the beat that each frame starts with, where a padded symbol carries
-  // the rest of the open beat, or a whole beat when none is open.
+  // Codes of data symbols: the restart mark first after a reset, then a
+  // frame start, and a frame start after a padded symbol and 32 symbols
+  // after the last frame start. The bits sent so far give the beat that each
+  // frame starts with, where a padded symbol carries the rest of the open
+  // beat, or a whole beat when none is open, and the mark carries none. The
+  // mark leaves the framing as a padded symbol does.
   function automatic void follow_code(int lane, int code);
     int index;
     int expected;
@@ -1538,6 +1711,20 @@ module dmt_dsp_tb;
     if (code == CODE_TRAINING) begin
       dac_data_index[lane].push_back(-1);
       return;
+    end
+    // a stream without the mark is followed from the symbol that breaks it
+    if (dac_data_symbols[lane] == 0 && dac_marks[lane] < MARK_SYMBOLS) begin
+      if (code == mark_code(dac_marks[lane])) begin
+        dac_marks[lane]++;
+        dac_data_index[lane].push_back(-1);
+        dac_after_padded[lane] = 1;
+        return;
+      end
+      if (dac_framing) begin
+        fail($sformatf("lane %0d: symbol %0d after its reset at the DAC has code %0d, the restart mark gives %0d", lane, dac_marks[lane],
+                       code, mark_code(dac_marks[lane])));
+      end
+      dac_marks[lane] = MARK_SYMBOLS;
     end
     index = dac_data_symbols[lane];
     dac_data_index[lane].push_back(index);
@@ -1558,6 +1745,7 @@ module dmt_dsp_tb;
       end
       dac_frame_symbols[lane].push_back(index);
       dac_frame_beats[lane].push_back(dac_bits[lane] / 64);
+      dac_frame_times[lane].push_back($realtime);
     end
     dac_bits[lane] += payload_bits(tx_bitload[lane]);
     dac_since_frame[lane] = (code == CODE_FRAME) ? 1 : dac_since_frame[lane] + 1;
@@ -1599,17 +1787,19 @@ module dmt_dsp_tb;
     dac_data_index[lane].delete();
     dac_frame_symbols[lane].delete();
     dac_frame_beats[lane].delete();
+    dac_frame_times[lane].delete();
     dac_bits[lane] = 0;
     dac_periods[lane] = 0;
     dac_phase[lane] = 0;
     dac_data_symbols[lane] = 0;
     dac_padded[lane] = 0;
+    dac_marks[lane] = 0;
     dac_since_frame[lane] = 0;
     dac_after_padded[lane] = 0;
     dac_lost[lane] = 0;
     which = lane_case[lane];
     symbols = (!with_data || which == CASE_NONE) ? 0 : case_symbols[which];
-    needed = 400 + SYMBOL_CYCLES * (train_count + symbols);
+    needed = 400 + SYMBOL_CYCLES * (train_count + MARK_SYMBOLS + symbols);
     dac_start[lane] = -1;
     seen = dac_count[lane];
     while (dac_words[lane].size() < needed || (dac_watch_long && !dac_watch_done)) begin
@@ -1663,24 +1853,36 @@ module dmt_dsp_tb;
       begin
         int phase;
         phase = 0;
-        for (int symbol = 0; symbol < train_count + symbols; symbol++) begin
+        for (int symbol = 0; symbol < train_count + MARK_SYMBOLS + symbols; symbol++) begin
           bit wrong;
           int first;
+          int data;
           wrong = 0;
           first = start + SYMBOL_CYCLES * symbol;
-          phase = (phase + ((symbol < train_count) ? CODE_TRAINING : case_code(which, symbol - train_count))) % 4;
+          data = symbol - train_count - MARK_SYMBOLS;
+          phase = (phase + ((symbol < train_count) ? CODE_TRAINING : (data < 0) ? mark_code(symbol - train_count) : case_code(which, data))) % 4;
+
+          // the mark's data points are not in the vectors, so only its bin 14 is checked
+          if (symbol >= train_count && data < 0) begin
+            if (period_phase(lane, first) != phase) begin
+              fail($sformatf("lane %0d: symbol %0d of the restart mark at the DAC decodes at marker phase %0d, expected %0d", lane,
+                             symbol - train_count, period_phase(lane, first), phase));
+              break;
+            end
+            continue;
+          end
           for (int word = 0; word < SYMBOL_CYCLES && !wrong; word++) begin
             logic [15:0] expected;
             logic [15:0] found;
             if (symbol < train_count) begin
               expected = training_words[phase][word];
             end else begin
-              expected = case_dac_words[which][phase][SYMBOL_CYCLES * (symbol - train_count) + word];
+              expected = case_dac_words[which][phase][SYMBOL_CYCLES * data + word];
             end
             found = dac_words[lane][first + word];
             if (found !== expected) begin
               fail($sformatf("lane %0d: DAC word %0d of %s symbol %0d, at marker phase %0d, is %04h, the model gives %04h", lane,
-                             word, (symbol < train_count) ? "training" : "data", (symbol < train_count) ? symbol : symbol - train_count,
+                             word, (symbol < train_count) ? "training" : "data", (symbol < train_count) ? symbol : data,
                              phase, found, expected));
               wrong = 1;
             end
@@ -2276,6 +2478,13 @@ module dmt_dsp_tb;
     ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE | CTRL_TX_TRAIN);
     host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
     ahb_write(lane_reg(lane, LANE_CMD), 32'h1);
+
+    // the drain takes the far end's next frame start, so the beats before
+    // it are not delivered
+    rx_resync[lane] = 1;
+    rx_old_left[lane] = 0;
+    rx_new_lo[lane] = rx_next[lane];
+    rx_new_hi[lane] = -1;
     dropped = 0;
     for (int poll = 0; poll < 100 && !dropped; poll++) begin
       ahb_read(lane_reg(lane, LANE_STATUS), status);
@@ -2757,7 +2966,7 @@ module dmt_dsp_tb;
         fail($sformatf("bench: lane %0d does not send data steadily", lane));
         continue;
       end
-      target[lane] = FRAME_SYMBOLS * ((last + 1) / FRAME_SYMBOLS + 2) + position;
+      target[lane] = FRAME_SYMBOLS * ((last + 1) / FRAME_SYMBOLS + 4) + position;
       period[lane] = dac_periods[lane] - 1 + (target[lane] - last);
       phase[lane] = phase_ahead(lane, target[lane]);
       for (int index = 0; index < SYMBOL_SAMPLES; index++) begin
@@ -2866,6 +3075,71 @@ module dmt_dsp_tb;
     end
   endtask
 
+  // A beat that reaches the mapper in its 64th idle cycle clears the count and
+  // no padded symbol is sent, while one a cycle later follows the padded
+  // symbol (Interface, Host streams). The beat is placed from the last beat
+  // of an eight-beat transfer into an empty gearbox, which at 70 or 72 bits a
+  // symbol fills seven symbols and leaves 22 or 8 bits held. The gearbox goes
+  // idle 31 cycles after the router pushes that last beat, so a beat taken
+  // EDGE_TICKS cycles after it is pushed in the 64th idle cycle. At 70 bits
+  // the last two words of the seventh symbol are taken with fewer than 70
+  // bits held and no beat waiting, so a count that also ran during them
+  // would reach 64 two cycles early.
+  localparam int EDGE_BEATS = 8;
+  localparam int EDGE_TICKS = 31 + IDLE_CYCLES - 1;
+
+  task automatic idle_edge(int lane, int late);
+    int bits;
+    int held;
+    int padded_before;
+    int expected;
+    longint last_tick;
+    longint target;
+    real deadline;
+    bits = payload_bits(tx_bitload[lane]);
+    held = (64 * EDGE_BEATS) % bits;
+    if (bits != 70 && bits != 72) begin
+      fail($sformatf("bench: the idle edge is placed for 70 or 72 bits a symbol, lane %0d has %0d", lane, bits));
+      return;
+    end
+    padded_before = dac_padded[lane];
+    tx_limit[lane] = tx_sent[lane] + EDGE_BEATS;
+    while (tx_sent[lane] < tx_limit[lane]) begin
+      host_tick();
+    end
+    last_tick = tx_ticks[lane][$];
+    target = last_tick + EDGE_TICKS + late;
+
+    // the limit is raised between two ticks, the driver presents the beat at
+    // the next tick and the router takes it at the one after
+    while (host_ticks < target - 2) begin
+      host_tick();
+    end
+    #0.3;
+    tx_limit[lane] = tx_sent[lane] + 1;
+    while (tx_sent[lane] < tx_limit[lane]) begin
+      host_tick();
+    end
+    if (tx_ticks[lane][$] != target) begin
+      fail($sformatf("bench: lane %0d took the beat after a pause at tick %0d, %0d ticks after the one it was placed for", lane,
+                     tx_ticks[lane][$], tx_ticks[lane][$] - target));
+    end
+    expected = late ? 1 + padded_symbols(1, bits) : padded_symbols(EDGE_BEATS + 1, bits);
+    deadline = $realtime + 3000.0;
+    while (rx_next[lane] < tx_sent[lane] && $realtime < deadline) begin
+      host_tick();
+    end
+    if (rx_next[lane] < tx_sent[lane]) begin
+      fail($sformatf("lane %0d: %0d beats of a transfer paused for %0d idle cycles had not reached m_axis after 3000 ns", lane,
+                     tx_sent[lane] - rx_next[lane], IDLE_CYCLES + late - 1));
+    end
+    host_wait(2 * IDLE_CYCLES);
+    if (dac_padded[lane] - padded_before != expected) begin
+      fail($sformatf("lane %0d: a beat pushed in idle cycle %0d after %0d bits were left held was followed by %0d padded symbols, expected %0d",
+                     lane, IDLE_CYCLES + late, held, dac_padded[lane] - padded_before, expected));
+    end
+  endtask
+
   real transfer_longest [LANES];
   int transfers_done = 0;
 
@@ -2917,6 +3191,13 @@ module dmt_dsp_tb;
       join_none
     end
     wait (transfers_done == LANES);
+
+    // a beat in the 64th idle cycle and in the 65th, on the lanes at 70 and 72 bits
+    for (int lane = 0; lane < 5; lane++) begin
+      idle_edge(lane, 0);
+      idle_edge(lane, 1);
+    end
+
     for (int lane = 0; lane < LANES; lane++) begin
       $display("lane %0d, %0d bits a symbol: the last beat of a transfer reached m_axis at most %0.1f ns after it was sent", lane,
                payload_bits(tx_bitload[lane]), transfer_longest[lane]);
@@ -3333,6 +3614,1008 @@ module dmt_dsp_tb;
     drain_and_check('1, 4000.0);
   endtask
 
+  // frame check of release 1.1 (Specification, Marker and framing, Frame check)
+
+  // irq as the host samples it
+  longint irq_rise_tick = -1;
+  longint irq_fall_tick = -1;
+  bit irq_high = 0;
+
+  always @(posedge host_clk) begin
+    #0.05;
+    if (irq === 1'b1 && !irq_high) begin
+      irq_rise_tick = host_ticks;
+    end
+    if (irq !== 1'b1 && irq_high) begin
+      irq_fall_tick = host_ticks;
+    end
+    irq_high = (irq === 1'b1);
+  end
+
+  task automatic read_frame_errors(int lane, output int errors, output int overflows);
+    logic [31:0] data;
+    ahb_read(lane_reg(lane, FRAME_ERRORS), data);
+    errors = int'(data[15:0]);
+    overflows = int'(data[31:16]);
+  endtask
+
+  task automatic expect_frame_clear(logic [LANES-1:0] lanes, string when);
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane]) begin
+        continue;
+      end
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      if (status & STATUS_FRAME) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h %s, expected frame_lost, far_restart and rx_overflow clear", lane, status, when));
+      end
+      ahb_expect(lane_reg(lane, FRAME_ERRORS), 32'h0, $sformatf("FRAME_ERRORS of lane %0d %s", lane, when));
+    end
+  endtask
+
+  // no lane in the mask may report a loss of frame or a far-end restart
+  task automatic check_no_halt(logic [LANES-1:0] lanes, string when);
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane]) begin
+        continue;
+      end
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      if (status & (STATUS_FRAME_LOST | STATUS_FAR_RESTART)) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h %s, frame_lost or far_restart set", lane, status, when));
+      end
+    end
+    ahb_read(REG_IRQ_STATUS, status);
+    if ((status >> IRQ_FRAME) & 32'(lanes)) begin
+      fail($sformatf("IRQ_STATUS %08h %s, a demapper reported a loss of frame or a far-end restart", status, when));
+    end
+  endtask
+
+  // Bin 14 of one data symbol of each lane in the mask turned by turn
+  // quarters at its DAC, position symbols from a frame start that lies
+  // frames ahead. The extra
+  // samples are differences of training symbols, as in marker_faults. With
+  // damage set, each lane's beats may be damaged from the turned symbol on.
+  int fault_target [LANES];
+  bit fault_placed [LANES];
+
+  task automatic turn_markers(logic [LANES-1:0] lanes, int position [LANES], int turn [LANES], int frames, bit damage,
+                              input bit retry = 0);
+    int period [LANES];
+    int phase [LANES];
+    logic [LANES-1:0] pending;
+    logic [LANES-1:0] opened;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int last;
+      int frame;
+      if (!lanes[lane]) begin
+        continue;
+      end
+      last = dac_data_symbols[lane] - 1;
+      if (dac_lost[lane] || dac_codes[lane].size() == 0 || dac_codes[lane][$] == CODE_TRAINING || dac_codes[lane][$] == CODE_PADDED
+          || dac_frame_symbols[lane].size() == 0) begin
+        fail($sformatf("bench: lane %0d does not send data steadily", lane));
+        continue;
+      end
+      frame = dac_frame_symbols[lane][$];
+      fault_target[lane] = frame + FRAME_SYMBOLS * ((last + 1 - frame) / FRAME_SYMBOLS + frames) + position[lane];
+      period[lane] = dac_periods[lane] - 1 + (fault_target[lane] - last);
+      phase[lane] = dac_phase[lane];
+      for (int index = last + 1; index <= fault_target[lane]; index++) begin
+        phase[lane] = (phase[lane] + (((index - frame) % FRAME_SYMBOLS == 0) ? CODE_FRAME : CODE_DATA)) % 4;
+      end
+      for (int index = 0; index < SYMBOL_SAMPLES; index++) begin
+        inject_samples[lane][index] = saturate8(training_sample((phase[lane] + turn[lane]) % 4, index)
+                                                - training_sample(phase[lane], index));
+      end
+      inject_tick[lane] = -1;
+      inject_from[lane] = dac_base[lane] + dac_start[lane] + SYMBOL_CYCLES * period[lane];
+    end
+    // the damage window opens as the turned symbol leaves the DAC
+    pending = lanes;
+    opened = '0;
+    while (pending != '0) begin
+      host_tick();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (damage && pending[lane] && !opened[lane] && dac_periods[lane] >= period[lane]) begin
+          damage_from(lane, fault_target[lane]);
+          opened[lane] = 1'b1;
+        end
+        if (pending[lane] && (dac_periods[lane] > period[lane] + 1 || dac_lost[lane])) begin
+          pending[lane] = 1'b0;
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane]) begin
+        continue;
+      end
+      inject_from[lane] = -1;
+      fault_placed[lane] = !dac_lost[lane] && dac_data_index[lane][period[lane]] == fault_target[lane]
+                           && dac_phases[lane][period[lane]] == phase[lane];
+      if (!fault_placed[lane] && !retry) begin
+        fail($sformatf("bench: lane %0d did not send data symbol %0d at phase %0d where its bin 14 was turned", lane,
+                       fault_target[lane], phase[lane]));
+      end
+    end
+  endtask
+
+  // two early frame starts a frame apart on the DAC of a lane: the first
+  // makes two frame errors and the second the third, a loss of frame; a
+  // fault that a training gap or a padded symbol moved is sent again
+  task automatic lose_frame(int lane);
+    int position [LANES];
+    int turn [LANES];
+    for (int other = 0; other < LANES; other++) begin
+      position[other] = 8;
+      turn[other] = 1;
+    end
+    for (int fault = 0; fault < 2; fault++) begin
+      int tries;
+      tries = 0;
+      do begin
+        turn_markers(LANES'(1) << lane, position, turn, 1, 1'b0, 1'b1);
+        tries++;
+      end while (!fault_placed[lane] && tries < 3);
+      if (!fault_placed[lane]) begin
+        fail($sformatf("bench: lane %0d did not send the data symbols where its bin 14 was turned", lane));
+      end
+    end
+  endtask
+
+  // The recovery of the Interface (Frame status and recovery) on the end
+  // that reported: restart its receiver and clear its status, the far end
+  // sends training until it is trained, and then the far end is trained in
+  // turn if it waits. Each end then delivers from the other's next frame.
+  task automatic recover(int near, longint base);
+    int far;
+    logic [31:0] status;
+    far = source_of[near];
+    ahb_write(REG_IRQ_STATUS, 32'h1 << (IRQ_TRAINED + near));
+    ahb_write(lane_reg(near, LANE_CMD), CMD_RX_RESTART | CMD_CLEAR_FRAME);
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE | CTRL_TX_TRAIN);
+    wait_trained_irq(near, 4000.0, "trained after its recovery");
+    rx_silent[near] = 0;
+    rx_frame_wait[near] = 1;
+    rx_frame_base[near] = base;
+    rx_frame_after_ns[near] = $realtime;
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE);
+    if (far == near) begin
+      return;
+    end
+    ahb_read(lane_reg(far, LANE_STATUS), status);
+    if (status & STATUS_RX_WAIT) begin
+      ahb_write(REG_IRQ_STATUS, 32'h1 << (IRQ_TRAINED + far));
+      ahb_write(lane_reg(near, LANE_CTRL), CTRL_ENABLE | CTRL_TX_TRAIN);
+      wait_trained_irq(far, 4000.0, "trained after its far end's recovery");
+      if (!rx_frame_any[far]) begin
+        rx_frame_after_ns[far] = $realtime;
+      end
+      ahb_write(lane_reg(near, LANE_CTRL), CTRL_ENABLE);
+    end
+  endtask
+
+  // rx_trained rising, as IRQ_STATUS bit 8+N shows it
+  task automatic wait_trained_irq(int lane, real timeout_ns, string what);
+    logic [31:0] data;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    do begin
+      ahb_read(REG_IRQ_STATUS, data);
+    end while (!data[IRQ_TRAINED + lane] && $realtime < deadline);
+    if (!data[IRQ_TRAINED + lane]) begin
+      fail($sformatf("lane %0d: %s not reached in %0.0f ns, IRQ_STATUS %08h", lane, what, timeout_ns, data));
+    end
+  endtask
+
+  task automatic wait_resumed(logic [LANES-1:0] lanes, real timeout_ns);
+    real deadline;
+    bit waiting;
+    deadline = $realtime + timeout_ns;
+    do begin
+      host_tick();
+      waiting = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        waiting |= lanes[lane] && rx_frame_wait[lane];
+      end
+    end while (waiting && $realtime < deadline);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && rx_frame_wait[lane]) begin
+        fail($sformatf("lane %0d delivered nothing in %0.0f ns after its recovery", lane, timeout_ns));
+        rx_frame_wait[lane] = 0;
+      end
+    end
+  endtask
+
+  // waits for the irq of a lane's frame bit, which alone is enabled; the
+  // demapper may still deliver beats that were complete before its report
+  task automatic wait_report(int lane, real timeout_ns, output real report_ns);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (irq !== 1'b1 && $realtime < deadline) begin
+      host_tick();
+    end
+    report_ns = $realtime;
+    if (irq !== 1'b1) begin
+      fail($sformatf("lane %0d reported neither frame_lost nor far_restart in %0.0f ns", lane, timeout_ns));
+      report_ns = -1.0;
+    end
+    host_wait(16);
+    rx_unreported[lane] = 0;
+    rx_silent[lane] = 1;
+  endtask
+
+  // Stored symbols that a lane decided on its source's old symbol timing
+  // before report_ns, from the old period that holds the source's reset:
+  // every period less those whose bin 14 shows a training decision, which
+  // is never stored. Only periods stored by report_ns are counted.
+  function automatic int stale_symbols(int source, longint old_ref, longint reset_count, real report_ns);
+    logic [15:0] words [SYMBOL_CYCLES];
+    longint first_period;
+    real re;
+    real im;
+    real last_re;
+    real last_im;
+    int count;
+    bit known_last;
+    count = 0;
+    known_last = 0;
+    first_period = (reset_count - old_ref) / SYMBOL_CYCLES;
+    for (longint period = first_period - 1; ; period++) begin
+      longint first;
+      first = old_ref + SYMBOL_CYCLES * period - raw_first[source];
+      if (first < 0) begin
+        continue;
+      end
+      if (first + SYMBOL_CYCLES > raw_words[source].size()) begin
+        break;
+      end
+      if (raw_times[source][first] > report_ns - STORE_CYCLES * pll_a_ns) begin
+        break;
+      end
+      for (int word = 0; word < SYMBOL_CYCLES; word++) begin
+        words[word] = raw_words[source][first + word];
+      end
+      marker_bin(words, re, im);
+      if (period >= first_period) begin
+        real step_re;
+        real step_im;
+        real size;
+        step_re = re * last_re + im * last_im;
+        step_im = im * last_re - re * last_im;
+        size = $sqrt(step_re * step_re + step_im * step_im);
+        if (!known_last || !(step_re + step_im < -0.2 * size && step_re - step_im < -0.2 * size)) begin
+          count++;
+        end
+      end
+      last_re = re;
+      last_im = im;
+      known_last = 1;
+    end
+    return count;
+  endfunction
+
+  // The far end of one link reset alone in mid-traffic, its release placed
+  // so that its new symbol timing starts cycles lane cycles after the old
+  // (-1 for wherever it falls). The far end's host beats stop shortly
+  // before, so that its new stream starts at a known beat while its DAC
+  // still sends data.
+  int far_offset = -1;
+
+  task automatic far_reset_round(int near, int cycles, inout longint latency);
+    int far;
+    longint old_ref;
+    longint reset_count;
+    longint clear_count;
+    longint new_ref;
+    longint base;
+    int offset;
+    int stale;
+    real reset_ns;
+    real report_ns;
+    logic [31:0] status;
+    far = source_of[near];
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_IRQ_ENABLE, 32'h1 << (IRQ_FRAME + near));
+    old_ref = dac_base[far] + dac_start[far];
+    raw_words[far].delete();
+    raw_times[far].delete();
+    raw_on[far] = 1;
+    tx_allowed[far] = 0;
+    host_wait(8);
+    while (s_axis_tvalid && int'(s_axis_tdest) == far) begin
+      host_tick();
+    end
+    host_wait(24);
+    base = tx_sent[far];
+
+    reset_count = dac_count[far];
+    reset_ns = $realtime;
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE | CTRL_RESET);
+    rx_unreported[near] = 1;
+    rx_unreported_wrong[near] = 0;
+    host_wait(lane_reset_cycles(pll_a_ns));
+    if (cycles >= 0 && latency >= 0) begin
+      while (((dac_count[far] + latency - old_ref - cycles) % SYMBOL_CYCLES + SYMBOL_CYCLES) % SYMBOL_CYCLES > 1) begin
+        host_tick();
+      end
+    end
+    clear_count = dac_count[far];
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE);
+    watch_dac(LANES'(1) << far, 1'b0);
+    host_wait(8);
+
+    // the reset end's demapper delivers from a frame start of the near end,
+    // which may come before the recovery where the near end's mapper ran
+    // dry and sent training while the reset end's beats held the host
+    // stream
+    rx_frame_wait[far] = 1;
+    rx_frame_any[far] = 1;
+    rx_frame_base[far] = 0;
+    rx_frame_after_ns[far] = reset_ns;
+    wait_status(LANES'(1) << far, STATUS_READY, STATUS_READY, 400.0, "ready after its reset");
+    tx_allowed[far] = 1;
+    while (dac_start[far] < 0 && $realtime < reset_ns + 1000.0) begin
+      host_tick();
+    end
+    new_ref = dac_base[far] + dac_start[far];
+    offset = 2 * int'(((new_ref - old_ref) % SYMBOL_CYCLES + SYMBOL_CYCLES) % SYMBOL_CYCLES);
+    far_offset = offset;
+
+    // the next round aims by what this one reached
+    if (latency < 0) begin
+      latency = new_ref - clear_count;
+    end else if (cycles >= 0) begin
+      latency += ((offset / 2 - cycles) % SYMBOL_CYCLES + SYMBOL_CYCLES + SYMBOL_CYCLES / 2) % SYMBOL_CYCLES - SYMBOL_CYCLES / 2;
+    end
+
+    wait_report(near, 5000.0, report_ns);
+    ahb_read(lane_reg(near, LANE_STATUS), status);
+    stale = stale_symbols(far, old_ref, reset_count, report_ns);
+    $display("lane %0d restarted %0d samples after its old symbol timing; lane %0d reported%s%s after %0d stored symbols, with %0d wrong beats before",
+             far, offset, near, (status & STATUS_FRAME_LOST) ? " frame_lost" : "", (status & STATUS_FAR_RESTART) ? " far_restart" : "",
+             stale, rx_unreported_wrong[near]);
+    if ((status & (STATUS_FRAME_LOST | STATUS_FAR_RESTART)) == 0) begin
+      fail($sformatf("lane %0d: LANE_STATUS %04h after its report, neither frame_lost nor far_restart", near, status));
+    end
+    if (report_ns >= 0.0 && stale > int'(train_setting[7:0]) + DETECT_SYMBOLS) begin
+      fail($sformatf("lane %0d reported %0d stored symbols after the first one decided on lane %0d's old timing, more than tx_train + %0d",
+                     near, stale, far, DETECT_SYMBOLS));
+    end
+    ahb_read(REG_IRQ_STATUS, status);
+    if ((status & 32'hFF00_0000) != (32'h1 << (IRQ_FRAME + near))) begin
+      fail($sformatf("IRQ_STATUS %08h after the report of lane %0d, expected its frame bit alone in bits 31:24", status, near));
+    end
+    if (irq !== 1'b1) begin
+      fail("irq is not high after the report");
+    end
+
+    // nothing from the halted lane until its recovery
+    host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    recover(near, base);
+    wait_resumed((LANES'(1) << near) | (LANES'(1) << far), 4000.0);
+    raw_on[far] = 0;
+    ahb_write(REG_IRQ_STATUS, 32'h1 << (IRQ_FRAME + near));
+    host_wait(2);
+    if (irq !== 1'b0) begin
+      fail("irq is still high after the frame bit was cleared");
+    end
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    wait_received((LANES'(1) << near) | (LANES'(1) << far), 24, 3000.0, "traffic after the recovery");
+    expect_frame_clear((LANES'(1) << near) | (LANES'(1) << far), "after the recovery");
+  endtask
+
+  // One link end reset alone at several symbol phases of the new timing:
+  // 3 lane cycles (6 samples, just past what the prefix keeps free of the
+  // previous symbol) and phases where the old timing decides garbage. The
+  // release lands within a lane cycle or two of its aim, so the 6-sample
+  // phase is tried again, up to four more times, until it is reached.
+  task automatic test_far_end_reset();
+    int phases [4];
+    longint latency;
+    bit edge_reached;
+    phases = '{-1, 3, 9, 3};
+    loop_pairs();
+    set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    bring_up_quiet('1);
+    tx_run = 1;
+    wait_received('1, 24, 3000.0, "traffic before the resets");
+    latency = -1;
+    edge_reached = 0;
+    for (int round = 0; round < 8 && (round < 4 || !edge_reached); round++) begin
+      far_reset_round(2 * (round % 4) + 1, (round < 4) ? phases[round] : 3, latency);
+      edge_reached |= (far_offset == 6);
+    end
+    if (!edge_reached) begin
+      fail("bench: no far end's reset landed its new timing 6 samples after the old");
+    end
+    dac_watch_done = 1;
+    drain_and_check('1, 3000.0);
+  endtask
+
+  // frame errors of every lane, both counts together
+  task automatic frame_counts(output int counts [LANES], output int overflows [LANES]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int errors;
+      read_frame_errors(lane, errors, overflows[lane]);
+      counts[lane] = errors + overflows[lane];
+    end
+  endtask
+
+  task automatic check_fault_counts(int start_counts [LANES], int end_counts [LANES], string what, output int total);
+    total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      total += end_counts[lane] - start_counts[lane];
+      if (end_counts[lane] - start_counts[lane] > FAULT_ERRORS) begin
+        fail($sformatf("lane %0d counted %0d frame errors and overflows after %s, more than %0d", lane, end_counts[lane] - start_counts[lane],
+                       what, FAULT_ERRORS));
+      end
+    end
+  endtask
+
+  // m_axis_tready low for about 19 symbol periods, so that a full RX FIFO
+  // drops one symbol or a few; the last that can be lost is the one stored
+  // just before the release
+  task automatic lose_symbols(int periods);
+    real release_ns;
+    for (int lane = 0; lane < LANES; lane++) begin
+      damage_from(lane, NEVER);
+    end
+    rx_hold = 1;
+    host_wait(int'(periods * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    release_ns = $realtime;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint symbol;
+      symbol = 0;
+      for (int period = 0; period < dac_periods[lane]; period++) begin
+        int first;
+        first = dac_start[lane] + SYMBOL_CYCLES * period;
+        if (dac_times[lane][first] <= release_ns - (STORE_CYCLES - SYMBOL_CYCLES) * pll_a_ns && dac_data_index[lane][period] >= 0) begin
+          symbol = dac_data_index[lane][period];
+        end
+      end
+      damage_from(lane, symbol);
+    end
+    rx_hold = 0;
+  endtask
+
+  // one wrong bin-14 value at every position from 3 before to 3 after a
+  // frame start, and lost symbols at full RX FIFOs, at 72 and 70 bits
+  task automatic test_frame_faults();
+    int start_counts [LANES];
+    int end_counts [LANES];
+    int overflows [LANES];
+    int total;
+    int damaged;
+    loop_self(1'b1);
+    set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_bitload[lane] = lane[0] ? 24'hFFFFFE : 24'hFFFFFF;
+      rx_bitload[lane] = tx_bitload[lane];
+    end
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    tx_weighted = 1;
+    power_up();
+    ahb_write(REG_IRQ_ENABLE, 32'hFF00_0000);
+    bring_up_quiet('1);
+    tx_run = 1;
+    wait_received('1, 40, 4000.0, "traffic before the faults");
+    for (int round = 0; round < 3; round++) begin
+      int position [LANES];
+      int turn [LANES];
+        for (int lane = 0; lane < LANES; lane++) begin
+        int combination;
+        combination = (lane + LANES * round) % 21;
+        position[lane] = combination % 7 - 3;
+        turn[lane] = combination / 7 + 1;
+        end
+      frame_counts(start_counts, overflows);
+      turn_markers('1, position, turn, 4, 1'b1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        $display("lane %0d: bin 14 of data symbol %0d, %0d from a frame start, turned by %0d quarters", lane, fault_target[lane],
+                 position[lane], turn[lane]);
+      end
+      wait_picked_up('1, 4000.0, "after a wrong marker decision");
+      host_wait(int'(FRAME_SYMBOLS * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+      frame_counts(end_counts, overflows);
+      check_fault_counts(start_counts, end_counts, "one wrong bin-14 value", total);
+      $display("round %0d of wrong bin-14 values: %0d frame errors counted over the lanes", round, total);
+      if (total == 0) begin
+        fail("no frame error was counted for eight wrong bin-14 values");
+      end
+      check_no_halt('1, "after one wrong bin-14 value");
+    end
+    for (int round = 0; round < 3; round++) begin
+      frame_counts(start_counts, overflows);
+      damaged = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        damaged -= rx_faults_seen[lane];
+      end
+      lose_symbols(18 + round);
+      wait_picked_up('1, 4000.0, "after its RX FIFO overflowed");
+      host_wait(int'(FRAME_SYMBOLS * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+      for (int lane = 0; lane < LANES; lane++) begin
+        damaged += rx_faults_seen[lane];
+      end
+      frame_counts(end_counts, overflows);
+      check_fault_counts(start_counts, end_counts, "symbols lost at a full RX FIFO", total);
+      $display("round %0d of lost symbols: %0d lanes lost beats, %0d frame errors and overflows counted", round, damaged, total);
+      check_no_halt('1, "after symbols lost at a full RX FIFO");
+      host_wait(int'(4.0 * FRAME_SYMBOLS * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    end
+    wait_received('1, 24, 4000.0, "traffic after the faults");
+    dac_watch_done = 1;
+    drain_and_check('1, 4000.0);
+    check_no_halt('1, "at the end");
+  endtask
+
+  // the host takes a beat every other cycle while every lane carries 72
+  // bits a symbol, so the RX FIFOs fill and drop symbols
+  task automatic test_slow_host();
+    logic [31:0] status;
+    int errors;
+    int overflows;
+    loop_self(1'b1);
+    set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    ahb_write(REG_IRQ_ENABLE, 32'hFF00_0000);
+    bring_up_quiet('1);
+    tx_run = 1;
+    wait_received('1, 24, 3000.0, "traffic before the slow host");
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_lossy[lane] = 1;
+    end
+    rx_half = 1;
+    for (int part = 0; part < 8; part++) begin
+      host_wait(1000);
+      if (irq !== 1'b0) begin
+        fail("irq rose while the host was slow");
+      end
+    end
+    rx_half = 0;
+    host_wait(int'(3.0 * FRAME_SYMBOLS * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_lossy[lane] = 0;
+      if (rx_lossy_open[lane]) begin
+        fail($sformatf("lane %0d did not pick its stream up again once the host was fast", lane));
+      end
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      read_frame_errors(lane, errors, overflows);
+      $display("lane %0d: %0d frame errors and %0d overflows, %0d windows of wrong beats, %0d beats missing, LANE_STATUS %04h", lane,
+               errors, overflows, rx_lossy_windows[lane], rx_lossy_missed[lane], status);
+      if (status & STATUS_FRAME_LOST) begin
+        fail($sformatf("lane %0d lost its frame while the host was slow", lane));
+      end
+      if (overflows == 0 || (status & STATUS_RX_OVERFLOW) == 0) begin
+        fail($sformatf("lane %0d: FRAME_ERRORS %0d overflows and LANE_STATUS %04h after its RX FIFO overflowed, expected overflows and rx_overflow",
+                       lane, overflows, status));
+      end
+      if (rx_lossy_missed[lane] == 0 && rx_lossy_windows[lane] == 0) begin
+        fail($sformatf("bench: lane %0d lost no beat while the host was slow", lane));
+      end
+    end
+    check_no_halt('1, "after the slow host");
+    drain_and_check('1, 3000.0);
+  endtask
+
+  // receive restarts at 70 and 72 bits a symbol: one while the far end
+  // sends data, and the recovery after a loss of frame
+  task automatic test_restart_alignment();
+    real report_ns;
+    logic [31:0] status;
+    loop_pairs();
+    set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_bitload[lane] = (lane < 4) ? 24'hFFFFFE : 24'hFFFFFF;
+      rx_bitload[lane] = tx_bitload[lane];
+    end
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    tx_weighted = 1;
+    power_up();
+    bring_up_quiet('1);
+    tx_run = 1;
+    wait_received('1, 24, 3000.0, "traffic before the restarts");
+
+    // LANE_CMD bit 0 with the far end's data flowing
+    for (int index = 0; index < 2; index++) begin
+      int near;
+      int far;
+      near = (index == 0) ? 1 : 5;
+      far = source_of[near];
+      random_delay_ticks(200);
+      ahb_write(lane_reg(near, LANE_CMD), CMD_RX_RESTART);
+      host_wait(16);
+      rx_frame_wait[near] = 1;
+      rx_frame_base[near] = 0;
+      rx_frame_after_ns[near] = 1.0e18;
+      wait_status(LANES'(1) << near, STATUS_LOCKED | STATUS_TRAINED | STATUS_RX_WAIT, STATUS_LOCKED | STATUS_RX_WAIT, 2000.0,
+                  "waiting for training after a receive restart");
+      host_wait(int'(40.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+      ahb_write(REG_IRQ_STATUS, 32'h1 << (IRQ_TRAINED + near));
+      ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE | CTRL_TX_TRAIN);
+      wait_trained_irq(near, 4000.0, "trained after its restart");
+      rx_frame_after_ns[near] = $realtime;
+      ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE);
+      wait_resumed(LANES'(1) << near, 4000.0);
+      $display("lane %0d, %0d bits a symbol: restarted while lane %0d sent data, resumed at beat %0d", near,
+               payload_bits(rx_bitload[near]), far, rx_start[near]);
+    end
+
+    // a loss of frame and its recovery
+    for (int index = 0; index < 2; index++) begin
+      int near;
+      int far;
+      int errors;
+      int overflows;
+      near = (index == 0) ? 3 : 7;
+      far = source_of[near];
+      ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+      ahb_write(REG_IRQ_ENABLE, 32'h1 << (IRQ_FRAME + near));
+      rx_unreported[near] = 1;
+      rx_unreported_wrong[near] = 0;
+      lose_frame(far);
+      wait_report(near, 2000.0, report_ns);
+      ahb_read(lane_reg(near, LANE_STATUS), status);
+      read_frame_errors(near, errors, overflows);
+      if ((status & STATUS_FRAME_LOST) == 0 || errors < 3) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h and %0d frame errors after three of them in a frame, expected frame_lost", near,
+                       status, errors));
+      end
+      host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+      recover(near, 0);
+      wait_resumed(LANES'(1) << near, 4000.0);
+      $display("lane %0d, %0d bits a symbol: frame_lost with %0d wrong beats before, resumed at beat %0d", near,
+               payload_bits(rx_bitload[near]), rx_unreported_wrong[near], rx_start[near]);
+      expect_frame_clear(LANES'(1) << near, "after the recovery");
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    end
+    wait_received('1, 24, 3000.0, "traffic after the restarts");
+    dac_watch_done = 1;
+    drain_and_check('1, 3000.0);
+  endtask
+
+  // rate switches under traffic keep the frame state
+  task automatic test_switch_traffic();
+    loop_self(1'b0);
+    set_channels(CHANNEL_INVERT, CHANNEL_PLAIN, CHANNEL_INVERT_DOWN, CHANNEL_DOWN);
+    train_setting = train_word(64, 32, 8, 4);
+    power_up();
+    ahb_write(REG_IRQ_ENABLE, 32'hFF00_0000);
+    bring_up('1, CTRL_ENABLE, 12);
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        ahb_write(lane_reg(lane, LANE_CTRL), CTRL_ENABLE | ((round == 0) ? CTRL_RATE : 32'h0));
+        random_delay_ticks(20);
+      end
+      wait_trained('1, round == 0, 6000.0);
+      wait_received('1, 16, 4000.0, "traffic after a rate switch");
+      expect_frame_clear('1, "after a rate switch under traffic");
+      if (irq !== 1'b0) begin
+        fail("irq rose during rate switches");
+      end
+    end
+    drain_and_check('1, 3000.0);
+    expect_frame_clear('1, "at the end");
+  endtask
+
+  // a loss of frame on every lane in the mask, to be cleared by a reset
+  task automatic lose_frames(logic [LANES-1:0] lanes);
+    int position [LANES];
+    int turn [LANES];
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    for (int lane = 0; lane < LANES; lane++) begin
+      position[lane] = 8;
+      turn[lane] = 1;
+      if (lanes[lane]) begin
+        rx_unreported[lane] = 1;
+      end
+    end
+    turn_markers(lanes, position, turn, 1, 1'b0);
+    turn_markers(lanes, position, turn, 1, 1'b0);
+    host_wait(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] status;
+      int errors;
+      int overflows;
+      if (!lanes[lane]) begin
+        continue;
+      end
+      rx_unreported[lane] = 0;
+      rx_silent[lane] = 1;
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      read_frame_errors(lane, errors, overflows);
+      if ((status & STATUS_FRAME_LOST) == 0 || errors == 0) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h with %0d frame errors, expected frame_lost before the reset", lane, status, errors));
+      end
+    end
+  endtask
+
+  // each reset alone in mid-traffic clears the frame status and counts,
+  // read in the first cycle after it, and releases the halted demappers
+  task automatic test_frame_resets();
+    logic [31:0] data;
+    int lane;
+    loop_self(1'b1);
+    set_channels(CHANNEL_INVERT, CHANNEL_PLAIN, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    bring_up_quiet('1);
+    tx_run = 1;
+    wait_received('1, 24, 3000.0, "traffic before the resets");
+
+    // fab_rst_n, with a read of FRAME_ERRORS held through it
+    lane = random_below(test_random, LANES);
+    ahb_write(REG_IRQ_ENABLE, 32'hFF00_0000);
+    lose_frames('1);
+    ahb_expect(REG_IRQ_STATUS, 32'hFF00_0000, "IRQ_STATUS after a loss of frame on every lane");
+    random_offset();
+    fab_rst_n = 1'b0;
+    note_reset('1, 0, 0);
+    tx_run = 0;
+    s_axis_tvalid = 1'b0;
+    ahb_address(lane_reg(lane, FRAME_ERRORS), 1'b0);
+    #20.0;
+    fab_rst_n = 1'b1;
+    last_tick_ns = $realtime;
+    ahb_address_phase();
+    ahb_idle();
+    ahb_data_phase(lane_reg(lane, FRAME_ERRORS), 1, data);
+    if (data !== 32'h0) begin
+      fail($sformatf("FRAME_ERRORS of lane %0d read in the first cycle after fab_rst_n is %08h", lane, data));
+    end
+    for (int other = 0; other < LANES; other++) begin
+      rx_silent[other] = 0;
+      ahb_expect(lane_reg(other, LANE_STATUS), 32'h0, "LANE_STATUS after fab_rst_n");
+    end
+    expect_frame_clear('1, "after fab_rst_n");
+    ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after fab_rst_n");
+    ahb_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after fab_rst_n");
+    for (int other = 0; other < LANES; other++) begin
+      tx_bitload[other] = BITLOAD_RESET[23:0];
+      rx_bitload[other] = BITLOAD_RESET[23:0];
+    end
+    bring_up('1, CTRL_ENABLE, 24);
+
+    // phy_rst_n; the IRQ_STATUS bits are registers and stay
+    ahb_write(REG_IRQ_ENABLE, 32'hFF00_0000);
+    lose_frames('1);
+    random_offset();
+    phy_rst_n = 1'b0;
+    note_reset('1, 8, 4);
+    #30.0;
+    phy_rst_n = 1'b1;
+    watch_dac('1, 1'b0);
+    last_tick_ns = $realtime;
+    ahb_read(lane_reg(lane, FRAME_ERRORS), data);
+    if (data !== 32'h0) begin
+      fail($sformatf("FRAME_ERRORS of lane %0d read in the first cycle after phy_rst_n is %08h", lane, data));
+    end
+    for (int other = 0; other < LANES; other++) begin
+      rx_silent[other] = 0;
+    end
+    expect_frame_clear('1, "after phy_rst_n");
+    ahb_expect(REG_IRQ_STATUS, 32'hFF00_0000, "IRQ_STATUS after phy_rst_n");
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    wait_trained('1, 1'b0, 6000.0);
+    wait_received('1, 24, 3000.0, "traffic after phy_rst_n");
+
+    // LANE_CTRL.reset of one lane, its neighbour halted beside it
+    begin
+      int neighbour;
+      int cycles;
+      neighbour = (lane + 1) % LANES;
+      lose_frames((LANES'(1) << lane) | (LANES'(1) << neighbour));
+      cycles = lane_reset_cycles(pll_a_ns);
+      ahb_write(lane_reg(lane, LANE_CTRL), CTRL_ENABLE | CTRL_RESET);
+      note_reset(LANES'(1) << lane, 8, 4);
+      rx_silent[lane] = 0;
+      host_wait(cycles - 2);
+      ahb_write(lane_reg(lane, LANE_CTRL), CTRL_ENABLE);
+      watch_dac(LANES'(1) << lane, 1'b0);
+      ahb_read(lane_reg(lane, FRAME_ERRORS), data);
+      if (data !== 32'h0) begin
+        fail($sformatf("FRAME_ERRORS of lane %0d read in the first cycle after LANE_CTRL.reset is %08h", lane, data));
+      end
+      expect_frame_clear(LANES'(1) << lane, "after LANE_CTRL.reset");
+      ahb_read(lane_reg(neighbour, LANE_STATUS), data);
+      if ((data & STATUS_FRAME_LOST) == 0) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h after the reset of lane %0d alone, expected its own frame_lost kept", neighbour, data,
+                       lane));
+      end
+      ahb_expect(REG_IRQ_STATUS, (32'h1 << (IRQ_FRAME + lane)) | (32'h1 << (IRQ_FRAME + neighbour)),
+                 "IRQ_STATUS after LANE_CTRL.reset");
+      wait_trained(LANES'(1) << lane, 1'b0, 6000.0);
+      wait_received(LANES'(1) << lane, 24, 3000.0, "traffic after LANE_CTRL.reset");
+      recover(neighbour, rx_start[neighbour]);
+      wait_resumed(LANES'(1) << neighbour, 4000.0);
+      ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    end
+    wait_received('1, 12, 3000.0, "traffic after the resets");
+    dac_watch_done = 1;
+    drain_and_check('1, 3000.0);
+  endtask
+
+  // a write whose data phase ends at host tick phase_tick
+  task automatic write_at(longint tick, logic [11:0] address, logic [31:0] data, output longint phase_tick);
+    host_align();
+    while (host_ticks < tick - 2) begin
+      host_tick();
+    end
+    ahb_write(address, data);
+    phase_tick = host_ticks;
+  endtask
+
+  // the frame registers, and writes in the cycle in which an event sets
+  // what they clear (Interface, Frame status and recovery)
+  task automatic test_frame_registers();
+    logic [31:0] data;
+    longint phase_tick;
+    longint clear_lag;
+    longint latency;
+    longint aim [2];
+    int hits [2];
+    ahb_strict = 1;
+    loop_self(1'b1);
+    set_channels(CHANNEL_PLAIN, CHANNEL_DOWN, CHANNEL_INVERT, CHANNEL_INVERT_DOWN);
+    train_setting = train_word(64, 32, 8, 4);
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahb_expect(lane_reg(lane, FRAME_ERRORS), 32'h0, "FRAME_ERRORS after reset");
+      ahb_write(lane_reg(lane, FRAME_ERRORS), 32'hFFFF_FFFF);
+      ahb_expect(lane_reg(lane, FRAME_ERRORS), 32'h0, "FRAME_ERRORS after a write");
+      ahb_write(lane_reg(lane, LANE_STATUS), STATUS_FRAME);
+      ahb_expect(lane_reg(lane, LANE_STATUS), 32'h0, "LANE_STATUS after a write of its frame bits");
+    end
+    ahb_write(REG_IRQ_ENABLE, 32'hA500_0000);
+    ahb_expect(REG_IRQ_ENABLE, 32'hA500_0000, "IRQ_ENABLE bits 31:24");
+    ahb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    ahb_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, "IRQ_ENABLE");
+    ahb_write(REG_IRQ_STATUS, 32'hFF00_0000);
+    ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after a write of ones to bits 31:24");
+    if (irq !== 1'b0) begin
+      fail("irq is high with every bit enabled and no event");
+    end
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    bring_up_quiet('1);
+    tx_run = 1;
+    wait_received('1, 24, 3000.0, "traffic before the events");
+
+    // lane 0: the tick from an injected fault to irq, and from a write's
+    // data phase to the fall of irq; the later lanes, and again lanes 1 to
+    // 4 where needed, place their writes from these
+    hits = '{0, 0};
+    latency = -1;
+    clear_lag = -1;
+    for (int attempt = 0; attempt < 12 && (attempt < LANES || hits[0] == 0 || hits[1] == 0); attempt++) begin
+      real report_ns;
+      longint rise;
+      longint effect;
+      int errors;
+      int overflows;
+      int kind;
+      int lane;
+      logic [31:0] status;
+      lane = (attempt < LANES) ? attempt : 1 + attempt % (LANES - 1);
+      ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+      ahb_write(REG_IRQ_ENABLE, 32'h1 << (IRQ_FRAME + lane));
+      irq_rise_tick = -1;
+      rx_unreported[lane] = 1;
+      kind = attempt % 2;
+      if (lane == 0) begin
+        lose_frame(lane);
+        wait_report(lane, 2000.0, report_ns);
+        latency = irq_rise_tick - inject_tick[lane];
+        aim = '{latency, latency};
+        ahb_read(lane_reg(lane, LANE_STATUS), status);
+        if ((status & STATUS_FRAME) != STATUS_FRAME_LOST) begin
+          fail($sformatf("lane %0d: LANE_STATUS %04h after three frame errors in a frame, expected frame_lost alone", lane, status));
+        end
+        read_frame_errors(lane, errors, overflows);
+        if (errors < 3 || overflows != 0) begin
+          fail($sformatf("lane %0d: FRAME_ERRORS %0d and %0d overflows after a loss of frame, expected 3 or more and none", lane,
+                         errors, overflows));
+        end
+
+        // bit 2 clears the status and counts but keeps the demapper halted
+        // and the IRQ_STATUS bit set
+        ahb_write(lane_reg(lane, LANE_CMD), CMD_CLEAR_FRAME);
+        expect_frame_clear(LANES'(1) << lane, "after LANE_CMD bit 2");
+        ahb_expect(REG_IRQ_STATUS, 32'h1 << (IRQ_FRAME + lane), "IRQ_STATUS after LANE_CMD bit 2");
+        host_wait(int'(2.0 * FRAME_SYMBOLS * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+        irq_fall_tick = -1;
+        write_at(host_ticks + 4, REG_IRQ_STATUS, 32'h1 << (IRQ_FRAME + lane), phase_tick);
+        host_wait(4);
+        clear_lag = irq_fall_tick - phase_tick;
+        $display("irq rises %0d host cycles after the injected symbol and falls %0d cycles after a write's data phase", latency,
+                 clear_lag);
+      end else begin
+        longint target;
+        lose_frame(lane);
+        target = inject_tick[lane] + aim[kind] - clear_lag;
+        if (host_ticks > target - 3) begin
+          fail("bench: the write could not be placed ahead of the event");
+        end
+        write_at(target, kind ? REG_IRQ_STATUS : lane_reg(lane, LANE_CMD), kind ? 32'h1 << (IRQ_FRAME + lane) : CMD_CLEAR_FRAME,
+                 phase_tick);
+        wait_report(lane, 2000.0, report_ns);
+        rise = irq_rise_tick;
+        effect = phase_tick + clear_lag;
+        if (rise < 0) begin
+          rise = host_ticks;
+        end
+        ahb_read(REG_IRQ_STATUS, data);
+        ahb_read(lane_reg(lane, LANE_STATUS), status);
+        read_frame_errors(lane, errors, overflows);
+        $display("lane %0d: %s cleared %0d cycles %s the loss of frame", lane, kind ? "IRQ_STATUS" : "LANE_CMD bit 2",
+                 (rise > effect) ? rise - effect : effect - rise, (rise > effect) ? "before" : (rise == effect) ? "in the cycle of" : "after");
+        if (rise == effect) begin
+          hits[kind]++;
+        end
+
+        // the next write of this kind aims at the cycle that this one
+        // missed; odd lanes see their samples one sample later
+        aim[kind] += rise - effect;
+        if (kind == 1) begin
+          if (data[IRQ_FRAME + lane] !== (rise >= effect)) begin
+            fail($sformatf("IRQ_STATUS %08h after a write of its bit %0d %0d cycles from the loss of frame that sets it", data,
+                           IRQ_FRAME + lane, rise - effect));
+          end
+        end else begin
+          if ((status & STATUS_FRAME_LOST) != ((rise >= effect) ? STATUS_FRAME_LOST : 32'h0) || errors != ((rise >= effect) ? 1 : 0)) begin
+            fail($sformatf("lane %0d: LANE_STATUS %04h and %0d frame errors after LANE_CMD bit 2 %0d cycles from the loss of frame", lane,
+                           status, errors, rise - effect));
+          end
+        end
+      end
+      host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+      recover(lane, 0);
+      wait_resumed(LANES'(1) << lane, 4000.0);
+      expect_frame_clear(LANES'(1) << lane, "after the recovery");
+      ahb_write(REG_IRQ_ENABLE, 32'h0);
+      ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    end
+    if (hits[0] == 0 || hits[1] == 0) begin
+      fail($sformatf("bench: a write fell in the cycle of the loss of frame %0d times for LANE_CMD bit 2 and %0d for IRQ_STATUS, not both",
+                     hits[0], hits[1]));
+    end
+
+    // overflows on every lane, cleared by bit 2
+    overflow_rx_fifos();
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] status;
+      int errors;
+      int overflows;
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      read_frame_errors(lane, errors, overflows);
+      if ((status & STATUS_FRAME) != STATUS_RX_OVERFLOW || overflows == 0) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h with %0d overflows after its RX FIFO overflowed, expected rx_overflow alone", lane,
+                       status, overflows));
+      end
+      ahb_write(lane_reg(lane, LANE_CMD), CMD_CLEAR_FRAME);
+    end
+    expect_frame_clear('1, "after LANE_CMD bit 2");
+    dac_watch_done = 1;
+    drain_and_check('1, 3000.0);
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -3358,6 +4641,13 @@ module dmt_dsp_tb;
       "padding": return 13;
       "phy_rate": return 14;
       "one_sided_reset": return 15;
+      "far_end_reset": return 16;
+      "frame_faults": return 17;
+      "slow_host": return 18;
+      "restart_alignment": return 19;
+      "switch_traffic": return 20;
+      "frame_resets": return 21;
+      "frame_registers": return 22;
       default: return -1;
     endcase
   endfunction
@@ -3504,6 +4794,62 @@ module dmt_dsp_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 16);
+      test_far_end_reset();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 17);
+      test_frame_faults();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 18);
+      test_slow_host();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 19);
+      test_restart_alignment();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 20);
+      test_switch_traffic();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 21);
+      test_frame_resets();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 22);
+      test_frame_registers();
+      test_finished = test_step;
+    end
+  end
+
   // bench state back to its start, between the tests of one run
   task automatic bench_clear();
     rx_hold = 1;
@@ -3535,7 +4881,16 @@ module dmt_dsp_tb;
       lane_ns[lane] = pll_a_ns;
       phy_delay_ns[lane] = 20.0 + 3.0 * lane;
       inject_from[lane] = -1;
+      raw_on[lane] = 0;
+      raw_words[lane].delete();
+      raw_times[lane].delete();
+      rx_unreported[lane] = 0;
+      rx_silent[lane] = 0;
+      rx_frame_wait[lane] = 0;
+      rx_lossy[lane] = 0;
+      rx_lossy_open[lane] = 0;
     end
+    rx_half = 0;
     loop_self(1'b0);
     set_channels(CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN);
     tx_gap_percent = 0;
@@ -3576,7 +4931,9 @@ module dmt_dsp_tb;
         rx_random = mix64((64'(seed) ^ 64'h3000) + 64'(step) * 64'h1_0000_0000);
       end
       test_now = names[step];
-      watchdog_end_ns = $realtime + ((test_now == "phy_rate" || test_now == "lost_symbol") ? 2.0 * watchdog_ns : watchdog_ns);
+      watchdog_end_ns = $realtime + ((test_now == "frame_registers") ? 3.0 * watchdog_ns
+                                     : (test_now == "phy_rate" || test_now == "lost_symbol" || test_now == "far_end_reset"
+                                        || test_now == "frame_faults") ? 2.0 * watchdog_ns : watchdog_ns);
       $display("test %s starts at %0.1f ns", test_now, $realtime);
       test_code = test_number(test_now);
       test_step++;

@@ -16,6 +16,7 @@ package dmt_tb_pkg;
   localparam logic [11:0] TRAIN = 12'h010;
   localparam logic [11:0] LANE_STATUS = 12'h014;
   localparam logic [11:0] DROPPED = 12'h018;
+  localparam logic [11:0] FRAME_ERRORS = 12'h01C;
 
   localparam logic [31:0] ID_VALUE = 32'h444D_5408;
   localparam logic [31:0] BITLOAD_RESET = 32'h00FF_FFFF;
@@ -38,13 +39,20 @@ package dmt_tb_pkg;
   localparam logic [31:0] STATUS_RATE_ERROR = 32'h80;
   localparam logic [31:0] STATUS_PHY_RATE = 32'h100;
   localparam logic [31:0] STATUS_PHY_RATE_ACK = 32'h200;
+  localparam logic [31:0] STATUS_FRAME_LOST = 32'h400;
+  localparam logic [31:0] STATUS_FAR_RESTART = 32'h800;
+  localparam logic [31:0] STATUS_RX_OVERFLOW = 32'h1000;
+  localparam logic [31:0] STATUS_FRAME = 32'h1C00;
 
   // LANE_CMD fields
   localparam logic [31:0] CMD_RX_RESTART = 32'h1;
   localparam logic [31:0] CMD_CLEAR_ERROR = 32'h2;
+  localparam logic [31:0] CMD_CLEAR_FRAME = 32'h4;
 
-  // IRQ_STATUS bit of lane 0's rate time-out
+  // IRQ_STATUS bits of lane 0's training, rate time-out and frame loss
+  localparam int IRQ_TRAINED = 8;
   localparam int IRQ_RATE_TIMEOUT = 16;
+  localparam int IRQ_FRAME = 24;
 
   // loopback channels, none with gain above 1, since random 64-QAM peaks
   // reach 121 and a clipped sample can flip decisions
@@ -66,6 +74,21 @@ package dmt_tb_pkg;
   localparam int CODE_TRAINING = 2;
   localparam int CODE_PADDED = 3;
   localparam int FRAME_SYMBOLS = 32;
+
+  // the restart mark that a mapper sends after reset: padded, data, data,
+  // padded, data
+  localparam int MARK_SYMBOLS = 5;
+
+  function automatic int mark_code(int index);
+    return (index == 0 || index == 3) ? CODE_PADDED : CODE_DATA;
+  endfunction
+
+  // frame check: frame errors of one fault, stored symbols beyond tx_train
+  // decided before a far end's reset is detected, and lane cycles from a
+  // symbol's start at the DAC to its store in loopback
+  localparam int FAULT_ERRORS = 2;
+  localparam int DETECT_SYMBOLS = 129;
+  localparam int STORE_CYCLES = 139;
 
   // fab_clk cycles of the mapper's idle count and of the rate time-out
   localparam int IDLE_CYCLES = 64;

@@ -5,7 +5,7 @@ module ahb_regs (
   input  logic [11:2]      ahb_haddr,
   input  logic [1:0]       ahb_htrans,
   input  logic             ahb_hwrite,
-  input  logic [23:0]      ahb_hwdata,
+  input  logic [31:0]      ahb_hwdata,
   input  logic             ahb_hready,
   output logic [31:0]      ahb_hrdata,
   output logic             ahb_hreadyout,
@@ -21,12 +21,20 @@ module ahb_regs (
   input  logic [7:0]       phy_rate,
   input  logic [7:0]       phy_rate_ack,
   input  logic [7:0]       drop,
+  input  logic [7:0]       frame_lost,
+  input  logic [7:0]       far_restart,
+  input  logic [7:0]       rx_overflow,
+  input  logic [7:0]       frame_alarm,
+  input  logic [7:0][15:0] error_count,
+  input  logic [7:0][15:0] overflow_count,
   output logic [7:0]       lane_enable,
   output logic [7:0]       lane_run,
   output logic [7:0]       ctl_rate,
   output logic [7:0]       ctl_tx_train,
   output logic [7:0]       ctl_rx_restart,
   output logic [7:0]       rate_clear,
+  output logic [7:0]       rx_drain,
+  output logic [7:0]       frame_clear,
   output logic [7:0][23:0] tx_bitload,
   output logic [7:0][23:0] rx_bitload,
   output logic [7:0][7:0]  cfg_tx_train,
@@ -40,7 +48,7 @@ module ahb_regs (
   logic             address_valid;
   logic             address_write;
   logic [9:0]       address;
-  logic [23:0]      write_data;
+  logic [31:0]      write_data;
   logic             write_pending;
   logic [9:0]       write_address;
 
@@ -49,12 +57,12 @@ module ahb_regs (
   logic [2:0]       write_index;
   logic [7:0]       write_select;
 
-  logic [23:0]      irq_status;
-  logic [23:0]      irq_enable;
-  logic [23:0]      irq_clear;
-  logic [23:0]      irq_events;
-  logic [23:0]      irq_status_next;
-  logic [23:0]      irq_enable_next;
+  logic [31:0]      irq_status;
+  logic [31:0]      irq_enable;
+  logic [31:0]      irq_clear;
+  logic [31:0]      irq_events;
+  logic [31:0]      irq_status_next;
+  logic [31:0]      irq_enable_next;
   logic [7:0]       busy_last;
   logic [7:0]       trained_last;
   logic [7:0]       error_last;
@@ -132,13 +140,13 @@ module ahb_regs (
           ctl_rx_restart[lane] <= !ctl_rx_restart[lane];
         end
         if (write_select[lane] && write_index == 3'd2) begin
-          tx_bitload[lane] <= write_data;
+          tx_bitload[lane] <= write_data[23:0];
         end
         if (write_select[lane] && write_index == 3'd3) begin
-          rx_bitload[lane] <= write_data;
+          rx_bitload[lane] <= write_data[23:0];
         end
         if (write_select[lane] && write_index == 3'd4) begin
-          train[lane] <= write_data;
+          train[lane] <= write_data[23:0];
         end
       end
     end
@@ -148,6 +156,14 @@ module ahb_regs (
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       rate_clear[lane] = write_select[lane] && write_index == 3'd1 && write_data[1];
+    end
+  end
+
+  // receive drain and frame status clear, LANE_CMD bits 0 and 2
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      rx_drain[lane] = write_select[lane] && write_index == 3'd1 && write_data[0];
+      frame_clear[lane] = write_select[lane] && write_index == 3'd1 && write_data[2];
     end
   end
 
@@ -196,7 +212,8 @@ module ahb_regs (
   assign irq_events[7:0] = busy_last & ~ready_busy & status_ready;
   assign irq_events[15:8] = ~trained_last & ready_rx_trained;
   assign irq_events[23:16] = ~error_last & rate_error;
-  assign irq_clear = (write_global && write_address[1:0] == 2'd1) ? write_data : 24'd0;
+  assign irq_events[31:24] = frame_alarm;
+  assign irq_clear = (write_global && write_address[1:0] == 2'd1) ? write_data : 32'd0;
   assign irq_status_next = (irq_status & ~irq_clear) | irq_events;
   assign irq_enable_next = (write_global && write_address[1:0] == 2'd2) ? write_data : irq_enable;
 
@@ -227,8 +244,8 @@ module ahb_regs (
     if (address[9:2] == 8'd0) begin
       case (address[1:0])
         2'd0: read_value = BLOCK_ID;
-        2'd1: read_value = {8'd0, irq_status};
-        2'd2: read_value = {8'd0, irq_enable};
+        2'd1: read_value = irq_status;
+        2'd2: read_value = irq_enable;
         default: read_value = 32'd0;
       endcase
     end else if (address[9:6] == 4'b0001) begin
@@ -238,11 +255,13 @@ module ahb_regs (
         3'd2: read_value = {8'd0, tx_bitload[read_lane]};
         3'd3: read_value = {8'd0, rx_bitload[read_lane]};
         3'd4: read_value = {8'd0, train[read_lane]};
-        3'd5: read_value = {22'd0, phy_rate_ack[read_lane], phy_rate[read_lane], rate_error[read_lane],
+        3'd5: read_value = {19'd0, rx_overflow[read_lane], far_restart[read_lane], frame_lost[read_lane],
+                            phy_rate_ack[read_lane], phy_rate[read_lane], rate_error[read_lane],
                             rate_pending[read_lane], rx_wait[read_lane], status_ready[read_lane],
                             ready_rx_trained[read_lane], ready_rx_locked[read_lane], ready_busy[read_lane],
                             ready_rate[read_lane]};
         3'd6: read_value = {16'd0, dropped[read_lane]};
+        3'd7: read_value = {overflow_count[read_lane], error_count[read_lane]};
         default: read_value = 32'd0;
       endcase
     end

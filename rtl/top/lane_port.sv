@@ -26,6 +26,14 @@ module lane_port (
   output logic        beat_valid,
   output logic [63:0] beat_data,
   input  logic        beat_ack,
+  input  logic        rx_drain,
+  input  logic        frame_clear,
+  output logic        frame_lost,
+  output logic        far_restart,
+  output logic        rx_overflow,
+  output logic        frame_alarm,
+  output logic [15:0] error_count,
+  output logic [15:0] overflow_count,
   output logic        status_rate,
   output logic        status_busy,
   output logic        status_rx_locked,
@@ -155,17 +163,26 @@ module lane_port (
   );
 
   rx_demapper u_rx_demapper (
-    .clk        (fab_clk),
-    .rst        (port_rst),
-    .bitload    (rx_bitload),
-    .wptr_sync  (rx_wptr_sync),
-    .rptr_gray  (rx_rptr),
-    .sram_ren   (rx_ren),
-    .sram_raddr (rx_raddr),
-    .sram_rdata (rx_rdata),
-    .beat_valid (beat_valid),
-    .beat_data  (beat_data),
-    .beat_ack   (beat_ack)
+    .clk            (fab_clk),
+    .rst            (port_rst),
+    .scan_en        (scan_en),
+    .bitload        (rx_bitload),
+    .wptr_sync      (rx_wptr_sync),
+    .rptr_gray      (rx_rptr),
+    .sram_ren       (rx_ren),
+    .sram_raddr     (rx_raddr),
+    .sram_rdata     (rx_rdata),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_ack       (beat_ack),
+    .drain          (rx_drain),
+    .status_clear   (frame_clear),
+    .frame_lost     (frame_lost),
+    .far_restart    (far_restart),
+    .rx_overflow    (rx_overflow),
+    .frame_alarm    (frame_alarm),
+    .error_count    (error_count),
+    .overflow_count (overflow_count)
   );
 
 endmodule

@@ -1,6 +1,7 @@
 module rx_demapper (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [23:0] bitload,
   input  logic [4:0]  wptr_sync,
   output logic [4:0]  rptr_gray,
@@ -9,8 +10,21 @@ module rx_demapper (
   input  logic [63:0] sram_rdata,
   output logic        beat_valid,
   output logic [63:0] beat_data,
-  input  logic        beat_ack
+  input  logic        beat_ack,
+  input  logic        drain,
+  input  logic        status_clear,
+  output logic        frame_lost,
+  output logic        far_restart,
+  output logic        rx_overflow,
+  output logic        frame_alarm,
+  output logic [15:0] error_count,
+  output logic [15:0] overflow_count
 );
+
+  localparam logic [1:0] SEARCH = 2'd0;
+  localparam logic [1:0] IN_FRAME = 2'd1;
+  localparam logic [1:0] OUT_OF_FRAME = 2'd2;
+  localparam logic [1:0] HALTED = 2'd3;
 
   logic [3:0][5:0] word_codes;
   logic [3:0][4:0] word_need;
@@ -58,6 +72,51 @@ module rx_demapper (
   logic [6:0]      pad_open;
   logic [4:0]      word_take;
   logic [17:0]     word_mask;
+  logic            pack;
+  logic            beat_drop;
+
+  logic [1:0]      frame_state;
+  logic [1:0]      state_next;
+  logic [5:0]      symbol_count;
+  logic            frame_due;
+  logic            hunt_due;
+  logic            after_padded;
+  logic [2:0]      mark_match;
+  logic [2:0]      match_next;
+  logic            mark_taken;
+  logic            frame_open;
+  logic            symbol_first;
+  logic            symbol_pass;
+  logic            symbol_kept;
+  logic            checking;
+  logic            code_start;
+  logic            code_padded;
+  logic            code_data;
+  logic            restart_mark;
+  logic            count_clear;
+  logic            frame_error;
+  logic            mark_seen;
+  logic            overflow;
+  logic            counted_error;
+  logic            lost;
+
+  logic            check_clk;
+  logic            loss_window;
+  logic [6:0]      window_symbols;
+  logic            window_second;
+
+  logic [4:0]      wptr_binary;
+  logic [4:0]      fill;
+  logic            fifo_high;
+  logic            fifo_seen_full;
+
+  logic            draining;
+  logic            drain_end;
+
+  logic            error_event;
+  logic            overflow_event;
+  logic            lost_event;
+  logic            mark_event;
 
   // a decision lies on the grid, where the level index of a part of h bits is the top
   // h bits of the value plus 128, that is of the value with bit 7 inverted
@@ -184,12 +243,19 @@ module rx_demapper (
   // A frame start drops the bits of an open beat, and a padded symbol gives only the
   // bits that complete it, or drops the beat with its padding where it has too few.
   // Code 2 is never stored and counts as data.
+  // Only the symbols that the frame check passes are packed. Where it drops the open
+  // beat, held keeps stale bits that the next frame start clears, and a complete beat
+  // still waiting in held is delivered.
   assign emit = held_count[6] && !beat_valid;
   assign append = queue0_valid && (!held_count[6] || emit);
-  assign frame_start = append && queue0_word == 2'd0 && queue0_code == 2'd1;
+  assign symbol_first = append && queue0_word == 2'd0;
+  assign pack = append && !drain && (queue0_word == 2'd0 ? symbol_pass : symbol_kept);
+  assign beat_drop = drain || (symbol_first && !symbol_pass);
+  assign frame_start = pack && queue0_word == 2'd0 && queue0_code == 2'd1;
+  assign frame_open = pack && queue0_word == 2'd0 && frame_state != IN_FRAME;
   assign padded = queue0_code == 2'd3;
   assign pad_open = queue0_word == 2'd0 ? 7'd64 - 7'(held_count[5:0]) : pad_left;
-  assign pad_drop = append && padded && queue0_word == 2'd3 && pad_open != 7'(word_take);
+  assign pad_drop = pack && padded && queue0_word == 2'd3 && pad_open != 7'(word_take);
 
   always_comb begin
     if (!padded) begin
@@ -204,8 +270,8 @@ module rx_demapper (
     end
   end
 
-  assign held_base = (frame_start || pad_drop) ? 81'd0 : (emit ? (held >> 64) : held);
-  assign held_word = (!append || pad_drop) ? 81'd0
+  assign held_base = (frame_start || frame_open || pad_drop) ? 81'd0 : (emit ? (held >> 64) : held);
+  assign held_word = (!pack || pad_drop) ? 81'd0
                    : frame_start ? 81'(queue0_bits)
                    : (81'(queue0_bits & word_mask) << held_count[5:0]);
 
@@ -226,8 +292,10 @@ module rx_demapper (
         held_count <= 7'(queue0_need);
       end else if (pad_drop) begin
         held_count <= 7'd0;
+      end else if (beat_drop) begin
+        held_count <= {held_count[6] && !emit, 6'd0};
       end else begin
-        held_count <= held_count - (emit ? 7'd64 : 7'd0) + (append ? 7'(word_take) : 7'd0);
+        held_count <= held_count - (emit ? 7'd64 : 7'd0) + (pack ? 7'(word_take) : 7'd0);
       end
       if (emit) begin
         beat_valid <= 1'b1;
@@ -241,6 +309,238 @@ module rx_demapper (
     if (emit) begin
       beat_data <= held[63:0];
     end
+  end
+
+  // frame check, at the first word of each symbol
+  // Symbols are counted from the last frame start in frame, and
+  // from the last frame error, reset or drain out of frame and in search.
+  // frame_due and hunt_due flag the counts of 31 and 32 a symbol ahead, to keep the
+  // compare off the path into the packer.
+  // In search the symbol after a restart mark opens the frame, whether it is a frame start
+  // or a padded symbol that flushes a short transfer.
+  assign checking = symbol_first && !drain && !draining && frame_state != HALTED;
+  assign code_start = queue0_code == 2'd1;
+  assign code_padded = queue0_code == 2'd3;
+  assign code_data = !code_start && !code_padded;
+
+  // restart mark, codes padded, data, data, padded, data
+  // mark_match counts the codes matched so far. A symbol read while the FIFO holds 14 or
+  // more restarts the match, and a whole mark leaves its last two codes matched.
+  assign restart_mark = mark_match == 3'd4 && code_data && !fifo_high;
+
+  always_comb begin
+    if (fifo_high || code_start) begin
+      match_next = 3'd0;
+    end else if (code_padded) begin
+      match_next = mark_match == 3'd3 ? 3'd4 : 3'd1;
+    end else begin
+      case (mark_match)
+        3'd1: match_next = 3'd2;
+        3'd2: match_next = 3'd3;
+        3'd4: match_next = 3'd2;
+        default: match_next = 3'd0;
+      endcase
+    end
+  end
+
+  always_comb begin
+    state_next = frame_state;
+    count_clear = 1'b0;
+    frame_error = 1'b0;
+    mark_seen = 1'b0;
+    if (restart_mark) begin
+      count_clear = 1'b1;
+      if (frame_state != SEARCH) begin
+        state_next = HALTED;
+        mark_seen = 1'b1;
+      end
+    end else if (frame_state == IN_FRAME) begin
+      if (code_start) begin
+        count_clear = 1'b1;
+        frame_error = !frame_due && !after_padded;
+      end else if (!code_padded && (frame_due || after_padded)) begin
+        state_next = OUT_OF_FRAME;
+        count_clear = 1'b1;
+        frame_error = 1'b1;
+      end
+    end else if (code_start || (code_padded && mark_taken)) begin
+      state_next = IN_FRAME;
+      count_clear = 1'b1;
+    end else if (hunt_due) begin
+      state_next = OUT_OF_FRAME;
+      count_clear = 1'b1;
+      frame_error = 1'b1;
+    end
+    overflow = frame_error && fifo_seen_full;
+    counted_error = frame_error && !fifo_seen_full;
+    lost = counted_error && loss_window && window_second;
+    if (lost) begin
+      state_next = HALTED;
+    end
+  end
+
+  assign symbol_pass = !draining && frame_state != HALTED && state_next == IN_FRAME;
+
+  // The frame check's state takes its clock through a gate that opens at each checked
+  // symbol, a reset and a drain, in place of a hold mux on every bit.
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (rst || drain || draining || checking),
+    .test_enable (scan_en),
+    .gclk        (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    if (rst || drain || draining) begin
+      frame_state <= SEARCH;
+      symbol_count <= '0;
+      frame_due <= 1'b0;
+      hunt_due <= 1'b0;
+      after_padded <= 1'b0;
+      mark_match <= '0;
+      mark_taken <= 1'b0;
+    end else begin
+      frame_state <= state_next;
+      symbol_count <= count_clear ? 6'd0 : symbol_count + 6'd1;
+      frame_due <= !count_clear && symbol_count == 6'd30;
+      hunt_due <= !count_clear && symbol_count == 6'd31;
+      after_padded <= code_padded;
+      mark_match <= match_next;
+      mark_taken <= restart_mark && state_next == SEARCH;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || drain) begin
+      symbol_kept <= 1'b0;
+    end else if (symbol_first) begin
+      symbol_kept <= symbol_pass;
+    end
+  end
+
+  // loss window of 96 stored symbols from a frame error that is not an overflow
+  // While the receive path drains, the window's count counts the drain's cycles.
+  always_ff @(posedge check_clk) begin
+    if (rst || drain || draining) begin
+      loss_window <= 1'b0;
+      window_second <= 1'b0;
+      if (rst) begin
+        window_symbols <= '0;
+      end else if (drain) begin
+        window_symbols <= 7'd1;
+      end else if (!window_symbols[6]) begin
+        window_symbols <= window_symbols + 7'd1;
+      end
+    end else begin
+      if (!loss_window) begin
+        loss_window <= counted_error;
+        window_symbols <= '0;
+        window_second <= 1'b0;
+      end else begin
+        loss_window <= window_symbols != 7'd95;
+        window_symbols <= window_symbols + 7'd1;
+        window_second <= window_second || counted_error;
+      end
+    end
+  end
+
+  // symbols in the RX FIFO, as seen through the write pointer's synchronizer
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      wptr_binary[index] = ^(wptr_sync >> index);
+    end
+  end
+
+  assign fill = wptr_binary - rptr;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_high <= 1'b0;
+      fifo_seen_full <= 1'b0;
+    end else begin
+      fifo_high <= fill >= 5'd14;
+      if (drain || draining || (checking && overflow)) begin
+        fifo_seen_full <= 1'b0;
+      end else if (fifo_high) begin
+        fifo_seen_full <= 1'b1;
+      end
+    end
+  end
+
+  // drain after a receive restart, until the FIFO is found empty 64 cycles on
+  assign drain_end = draining && window_symbols[6] && empty && !returning && !queue0_valid && !queue1_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      draining <= 1'b0;
+    end else if (drain) begin
+      draining <= 1'b1;
+    end else if (drain_end) begin
+      draining <= 1'b0;
+    end
+  end
+
+  // frame status and counts, a cycle after the decision
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error_event <= 1'b0;
+      overflow_event <= 1'b0;
+      lost_event <= 1'b0;
+      mark_event <= 1'b0;
+    end else begin
+      error_event <= checking && counted_error;
+      overflow_event <= checking && overflow;
+      lost_event <= checking && lost;
+      mark_event <= checking && mark_seen;
+    end
+  end
+
+  assign frame_alarm = lost_event || mark_event;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_lost <= 1'b0;
+      far_restart <= 1'b0;
+      rx_overflow <= 1'b0;
+    end else begin
+      frame_lost <= (frame_lost && !status_clear) || lost_event;
+      far_restart <= (far_restart && !status_clear) || mark_event;
+      rx_overflow <= (rx_overflow && !status_clear) || overflow_event;
+    end
+  end
+
+  // The counts take their clock through a gate each, in place of a hold mux on every
+  // bit. A frame error is counted either as an error or as an overflow, never both,
+  // so both counts share one saturating incrementer.
+  logic [15:0] count_pick;
+  logic [15:0] count_next;
+  logic        count_step;
+  logic        error_clk;
+  logic        overflow_clk;
+  assign count_pick = error_event ? error_count : overflow_count;
+  assign count_next = count_pick + 16'd1;
+  assign count_step = count_pick != 16'hFFFF;
+
+  clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (rst || status_clear || (error_event && count_step)),
+    .test_enable (scan_en),
+    .gclk        (error_clk)
+  );
+
+  clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (rst || status_clear || (overflow_event && count_step)),
+    .test_enable (scan_en),
+    .gclk        (overflow_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    error_count <= (rst || status_clear) ? 16'(error_event && !rst) : count_next;
+  end
+
+  always_ff @(posedge overflow_clk) begin
+    overflow_count <= (rst || status_clear) ? 16'(overflow_event && !rst) : count_next;
   end
 
 endmodule

@@ -63,6 +63,9 @@ module tx_mapper (
   logic              pad_end;
   logic [6:0]        pad_left;
   logic              pad_keeps_beat;
+  logic [2:0]        mark_left;
+  logic              marking;
+  logic [1:0]        mark_code;
 
   logic [4:0]        frame_count;
   logic [1:0]        start_code;
@@ -217,7 +220,7 @@ module tx_mapper (
   end
 
   assign head_valid_next = pop || (head_valid && !load);
-  assign padding_next = pad_decide || (padding && !pad_end);
+  assign padding_next = pad_decide || (padding && !pad_end) || (pad_end && mark_left != 3'd0);
   assign pad_ready_next = padding && !pad_end;
   assign wptr_gray_early_next = (take && word == 2'd3) ? wptr_next ^ (wptr_next >> 1) : wptr_gray_early;
   assign full = wptr_gray_early == {~rptr_sync[4:3], rptr_sync[2:0]};
@@ -281,6 +284,8 @@ module tx_mapper (
   // idle count and padded symbol
   // The rest of the beat open at the far end is r = h, or h - 64 when h > 64, and the
   // h - r bits left form the next symbol's first beat.
+  // The restart mark runs as five padded symbols that take no bits, each following at the
+  // end of the one before, so that no beat is loaded between. Only their codes differ.
   assign idle = word == 2'd0 && !padding && held_count != 7'd0 && symbol_surplus[8]
               && buffer_count == 5'd0 && !head_valid && !push;
   assign pad_decide = idle && idle_count == 6'd63;
@@ -288,17 +293,28 @@ module tx_mapper (
   always_ff @(posedge clk) begin
     if (rst) begin
       idle_count <= '0;
-      padding <= 1'b0;
+      padding <= 1'b1;
       pad_ready <= 1'b0;
+      mark_left <= 3'd4;
+      marking <= 1'b1;
     end else begin
       idle_count <= idle ? idle_count + 6'd1 : 6'd0;
       padding <= padding_next;
       pad_ready <= pad_ready_next;
+      if (pad_end && mark_left != 3'd0) begin
+        mark_left <= mark_left - 3'd1;
+      end
+      if (pad_end && mark_left == 3'd0) begin
+        marking <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pad_decide) begin
+    if (rst) begin
+      pad_left <= '0;
+      pad_keeps_beat <= 1'b0;
+    end else if (pad_decide) begin
       pad_left <= held_count > 7'd64 ? held_count - 7'd64 : held_count;
       pad_keeps_beat <= held_count > 7'd64;
     end else if (padding && take) begin
@@ -306,8 +322,10 @@ module tx_mapper (
     end
   end
 
-  // symbol code, a frame start after reset, 32 symbols after the last one and after a padded symbol
-  assign start_code = padding ? 2'd3 : {1'b0, frame_count == 5'd0};
+  // symbol code, a frame start after the restart mark, 32 symbols after the last one and after a padded symbol
+  // restart mark codes padded, data, data, padded, data
+  assign mark_code = (mark_left == 3'd4 || mark_left == 3'd1) ? 2'd3 : 2'd0;
+  assign start_code = marking ? mark_code : padding ? 2'd3 : {1'b0, frame_count == 5'd0};
   assign word_code = word == 2'd0 ? start_code : symbol_code;
 
   always_ff @(posedge clk) begin
@@ -325,13 +343,15 @@ module tx_mapper (
   end
 
   // map the word's three slots, with the bits past the word's share cleared
+  // The mark's data bits are all 1. Zero bits put every slot on its outermost level, on
+  // which the far end's equalizer overshoots.
   always_comb begin
     for (int bit_index = 0; bit_index < 18; bit_index++) begin
       word_mask[bit_index] = shift > 5'(bit_index);
     end
   end
 
-  assign word_bits = held[17:0] & word_mask;
+  assign word_bits = marking ? 18'h3_FFFF : held[17:0] & word_mask;
   assign second_field = 6'(word_bits >> {slot_codes[1:0], 1'b0});
   assign third_field = 6'(word_bits >> third_offset);
 
