@@ -78,7 +78,8 @@ set_timing_derate -late 1.05 -net_delay
 # The SRAMs have a typical view only. Their delays and checks take the kit's
 # cell-delay ratio to TT, the median over every delay table of the RVT
 # libraries (corner_ratio.py: 1.45 at SS, 0.73 at FF), and never less than
-# 10% either way.
+# 10% either way. The timer scales a setup check by the late derate and a
+# hold check by the early one, so both checks take the late factor.
 switch $role {
   slow    { set sram_late 1.45; set sram_early 0.90 }
   fast    { set sram_late 1.10; set sram_early 0.73 }
@@ -88,6 +89,7 @@ set sram [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late $sram_late -cell_delay $sram
 set_timing_derate -early $sram_early -cell_delay $sram
 set_timing_derate -late $sram_late -cell_check $sram
+set_timing_derate -early $sram_late -cell_check $sram
 
 # test controls
 
@@ -115,9 +117,12 @@ if {![info exists ::env(SDC_VIEWS)]} {
 set_load [expr {$mode eq "shift" ? 10 : 5}] [get_ports dac_data_*]
 set_load 10 [get_ports {s_axis_tready m_axis_t* ahb_hrdata* ahb_hreadyout ahb_hresp irq phy_rate_? scan_out*}]
 
-# The converters count from the PLL pin in full and reduced. Every other
-# port, and the converters in shift, where every data port has a fifth of the
-# period, count from the mean clock arrival at the fabric registers.
+# The converters count from the PLL pin in full and reduced. Their delays
+# name the lane clock with its source latency included, since the timer
+# would otherwise add the insertion from the PLL pin to the switch output to
+# their outside edge. Every other port, and the converters in shift, where
+# every data port has a fifth of the period, count from the mean clock
+# arrival at the fabric registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $fabric]
 set shift_budget 1000
@@ -129,7 +134,7 @@ for {set n 0} {$n < $lanes} {incr n} {
     set dac $shift_budget
     set adc $shift_budget
   } else {
-    set against [list -clock lane_clk_$n]
+    set against [list -clock lane_clk_$n -source_latency_included]
     set dac [expr {$mode eq "reduced" ? 533 : 356}]
     set adc [expr {$mode eq "reduced" ? 600 : 400}]
   }

@@ -236,8 +236,9 @@ Port timing
 -----------
 
 In full and reduced the converters count from the clock edge at the PLL
-pin, since their delays are set on ``lane_clk_N``, whose source is the pin
-of the mode's PLL. Every other port, and every port in shift, counts from
+pin. Their delays are set on ``lane_clk_N``, whose source is the pin of the
+mode's PLL, with the source latency included, so the insertion from the PLL
+pin to the switch output counts against the budget. Every other port, and every port in shift, counts from
 the mean arrival of the fabric clock (``fab_clk``, or ``scan_clk`` in shift)
 at the block's fabric registers. A chip register that exchanges data with
 these ports therefore meets the budgets when its clock arrives with the
@@ -416,12 +417,14 @@ project's own model.
 
 The constraints scale the SRAM's delays and checks by the kit's median
 cell-delay ratio to TT, 1.45 at SS and 0.73 at FF, and never by less than
-10% either way, and sign-off times the SRAM paths with them.
+10% either way, and sign-off times the SRAM paths with them. Setup and hold
+checks both take the late factor, so the 50 ps hold check is 72.5 ps at SS
+and 55 ps at TT and FF.
 
 .. csv-table:: SRAM derates
    :header-rows: 1
 
-   Corner role, Late (delays and checks), Early (delays)
+   Corner role, Late (delays; setup and hold checks), Early (delays)
    slow (SS), 1.45, 0.90
    typical (TT), 1.10, 0.90
    fast (FF), 1.10, 0.73
