@@ -318,8 +318,8 @@ acknowledge equals it, so an old acknowledge is never taken for a new
 request, through lane and fabric resets alike. The lane trains, and its
 reset is released, only once the handshake is settled.
 
-If the acknowledge differs from the request for 1024 ``fab_clk`` cycles in a
-row (1.024 us), the lane is in rate error. It is held in reset, its switch
+If the synchronized acknowledge differs from the request for 1024
+``fab_clk`` cycles in a row (1.024 us), the lane is in rate error. It is held in reset, its switch
 returns to ``pll_a``, ``LANE_STATUS.rate_error`` and ``IRQ_STATUS`` bit 16+N
 are set, and the host beats for the lane are dropped and counted in
 ``DROPPED`` while the other lanes run on. The error stands until
@@ -342,8 +342,9 @@ Resets
      - registers, router, arbiter, mappers, demappers, rate errors and every
        lane, but not the PHY rate requests
      - 20 ns
-     - ``ahb_hreadyout`` and ``s_axis_tready`` rise 3 ``fab_clk`` cycles
-       after the rising edge, and every lane is disabled
+     - ``ahb_hreadyout`` and ``s_axis_tready`` rise after the third rising
+       edge of ``fab_clk`` that follows the release, and every lane is
+       disabled
    * - ``phy_rst_n``
      - every lane clock switch, every lane and, through ``ready``, every
        lane's fabric side
@@ -353,9 +354,10 @@ Resets
    * - ``LANE_CTRL.reset``
      - one lane and its fabric side, with its clock running
      - 20 lane cycles and 4 ``fab_clk`` cycles
-     - ready 16 ``fab_clk`` cycles and 22 lane cycles after the bit is
-       cleared and the handshake is settled, plus 2 ``fab_clk`` cycles of
-       synchronization
+     - ready 16 ``fab_clk`` cycles and 22 lane cycles after the first
+       ``fab_clk`` cycle in which the bit is 0 and the handshake is
+       settled, plus 2 ``fab_clk`` cycles of synchronization, within one
+       ``fab_clk`` cycle either way
 
 Each reset asserts asynchronously and is released through synchronizers, so
 its clocks must run for the release to act. A reset shorter than its minimum
@@ -371,8 +373,10 @@ Resets). Bring-up follows from these rules:
 3. Software writes ``TX_BITLOAD``, ``RX_BITLOAD`` and ``TRAIN`` while the
    lane is disabled, and then sets ``LANE_CTRL.enable``.
 4. The lane clock opens, the lane leaves reset 16 ``fab_clk`` cycles after
-   the handshake is settled, reports ``ready`` 22 lane cycles later, and
-   sends ``tx_train`` training symbols before data.
+   the first cycle in which the handshake is settled, reports ``ready`` 22
+   lane cycles and 2 ``fab_clk`` cycles of synchronization later, within one
+   ``fab_clk`` cycle either way (36 to 38 ``fab_clk`` cycles at full rate),
+   and sends ``tx_train`` training symbols before data.
 
 Test mode and scan
 ------------------

@@ -363,9 +363,10 @@ beats leaves 68 bits and is flushed by two (4 bits, then 64 after another
 
 Each lane's beat buffer holds 16 beats, and the router, the mapper's head
 register and its gearbox hold a few more. At full rate a lane drains 4 bits a
-lane cycle, that is 4.5 bits a fabric cycle. A burst to one idle lane is
-accepted at one beat a cycle for up to 22 beats. The stream then slows to
-the lane's own rate.
+lane cycle, that is 4.5 bits a fabric cycle. At full rate with every slot at
+64-QAM, a burst to one idle lane is accepted at one beat a cycle for 23
+beats before the first stall. The stream then slows to the lane's own
+rate. The figure is given for that loading and rate only.
 
 Receive
 ~~~~~~~
@@ -375,6 +376,10 @@ least significant bit first, packed as on transmit. ``m_axis_tid`` gives the
 lane. A lane offers a beat once it has 64 bits. The arbiter serves lanes with
 a beat round robin, one beat a cycle, and holds ``m_axis_tdata``,
 ``m_axis_tid`` and ``m_axis_tvalid`` steady while ``m_axis_tready`` is low.
+It takes beats up to three ahead of ``m_axis`` (its output register and two
+spare places), so after a stall the first three beats are those that it
+took before the stall, and the rotation goes on from the lane of the
+third.
 
 The demapper reads each symbol's code with its words. At a frame start it
 drops the bits of an incomplete beat that it holds, so every frame starts a
@@ -403,8 +408,10 @@ defined: the size is not checked and byte lanes are not separate.
 cycle. A read takes one wait state (``ahb_hreadyout`` low in its first data
 cycle), because every AHB input and output is registered at the north edge.
 While the register file is in reset ``ahb_hreadyout`` is held low and the
-transfer waits (see Resets). Reads of unused addresses return 0, and writes
-to them are ignored.
+transfer waits (see Resets). Reads of unused addresses, of ``LANE_CMD`` and
+of every undefined bit of a register return 0, and writes to them are
+ignored. ``irq`` changes in the same cycle as ``IRQ_STATUS`` and
+``IRQ_ENABLE``.
 
 .. list-table::
    :header-rows: 1
@@ -496,6 +503,11 @@ Writing ``rate`` starts a rate switch. The lane finishes the symbol in
 progress, sends ``guard`` training symbols, asks its clock switch for the
 other clock, and then sends ``tx_train`` training symbols while its receiver
 re-acquires. ``busy`` is high from the request to the end of that training.
+The guard symbols are counted as they are fetched, and about four symbols
+are still in the transmit pipeline when the clock moves, so ``guard`` - 4 of
+them leave the DAC before it. A lane enabled with ``rate`` at 1 comes up on
+``pll_a`` and then switches as above (``guard`` symbols, the switch,
+``tx_train`` symbols and ``IRQ_STATUS`` bit N).
 A new ``rate`` value written while ``busy`` is high is taken when the switch
 in progress ends; the lane then switches again if the value differs from the
 rate in effect.
@@ -503,7 +515,9 @@ rate in effect.
 ``LANE_CMD`` restarts the receiver alone: its timing and its training count
 start again while the transmitter goes on. Setting ``tx_train`` makes the
 transmitter send training symbols for as long as it is set, so that the far
-end can re-acquire.
+end can re-acquire. Data symbols can still start at the DAC for up to about
+5.5 symbol periods and 20 ``fab_clk`` cycles after the write (the
+synchronizer, the symbol in progress and the transmit pipeline).
 
 ``TX_BITLOAD``, ``RX_BITLOAD`` and ``TRAIN`` are read by the lane without
 synchronization. Change them only while the lane is disabled or in reset.
@@ -598,8 +612,10 @@ sends training symbols until the acknowledge matches, and only then do its
 training counts and its receiver's acquisition start. The lane's reset is
 released only while the handshake is settled.
 
-If the acknowledge differs from the request for 1024 ``fab_clk`` cycles in a
-row, the lane is in rate error, whether it is enabled or not: ``rate_error`` and ``IRQ_STATUS`` bit 16+N
+If the synchronized acknowledge differs from the request for 1024
+``fab_clk`` cycles in a row, the lane is in rate error (at the port, an
+acknowledge 1021 cycles late sets the error and one 1020 cycles late does
+not), whether it is enabled or not: ``rate_error`` and ``IRQ_STATUS`` bit 16+N
 are set, the lane is held in reset and its clock switch is returned to
 ``pll_a``, and the router takes every host beat for that lane and drops it,
 counting it in ``DROPPED``. The other lanes' beats pass as usual. The error
@@ -650,7 +666,7 @@ Resets
    * - ``fab_rst_n``
      - registers, router, arbiter, mappers, demappers, rate errors and every lane, but not the PHY rate requests, which keep their handshake
      - 20 ns
-     - ``ahb_hreadyout`` and ``s_axis_tready`` rise 3 ``fab_clk`` cycles after the rising edge; every lane is disabled
+     - ``ahb_hreadyout`` and ``s_axis_tready`` rise after the third rising edge of ``fab_clk`` that follows the release; every lane is disabled
    * - ``phy_rst_n``
      - every lane clock switch, every lane and, through ``ready``, every lane's fabric side
      - 30 ns
@@ -658,14 +674,16 @@ Resets
    * - ``LANE_CTRL.reset``
      - one lane and its fabric side; the lane clock keeps running
      - 20 lane cycles and 4 ``fab_clk`` cycles
-     - the lane is ready 16 ``fab_clk`` cycles and 22 lane cycles after the bit is cleared and the rate handshake is settled, plus 2 ``fab_clk`` cycles of synchronization
+     - the lane is ready 16 ``fab_clk`` cycles and 22 lane cycles after the first ``fab_clk`` cycle in which the bit is 0 and the rate handshake is settled, plus 2 ``fab_clk`` cycles of synchronization, within one ``fab_clk`` cycle either way (36 to 38 cycles at full rate)
 
 Each reset asserts asynchronously. A reset shorter than its minimum may
 leave a synchronizer or a handshake that it must clear in its old state. A
 lane in reset sends zero samples to its DAC and stores nothing. While the
 register file is in reset, an AHB transfer is held with ``ahb_hreadyout``
 low, and it completes once the reset has been released. While a lane is in
-reset, a host beat for it waits in the skid register.
+reset, a host beat for it waits in the skid register. A lane reset drops the
+beats that have reached the lane's mapper (its beat buffer, head register
+and gearbox); the beats held in the router wait and go on after it.
 
 After every lane reset the transmitter sends ``tx_train`` training symbols
 before data, as after a switch.
@@ -673,7 +691,8 @@ before data, as after a switch.
 Test
 ----
 
-In shift mode ``test_mode`` is 1 and ``scan_clk`` clocks every flop: each
+``scan_en`` must be 0 outside shift. In shift mode ``test_mode`` is 1 and
+``scan_clk`` clocks every flop: each
 lane clock switch opens its scan leg, and ``fab_clk`` is replaced by
 ``scan_clk`` at a static test mux. Fabric state is not kept across a change
 of ``test_mode``, because the mux may cut a ``fab_clk`` pulse. Apply

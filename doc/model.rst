@@ -157,7 +157,10 @@ follows. The RTL must take the same reading for the vectors to match.
        symbols but checks and counts none.
    * - frame_demapper
      - The drain is one event between two stored symbols, after which the
-       demapper is in search. The symbols that the drain drops are left out
+       demapper is in search. The design's drain acts in the cycle of the
+       ``LANE_CMD`` write, between two beats, so where a symbol completes
+       two beats the design can deliver the first and drop the second, and
+       the model can differ from it by that beat. The symbols that the drain drops are left out
        of the input, and no mark is taken across the drain. The status bits
        and counts stay until ``clear``.
    * - frame_demapper

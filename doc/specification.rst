@@ -690,8 +690,10 @@ Only ``phy_rst_n`` clears the request, through its synchronizer on
 ``fab_clk``, without any lane clock. The handshake is settled when the
 synchronized acknowledge, the request and ``clock_rate`` are equal.
 
-While the acknowledge differs from the request, a counter on ``fab_clk``
-runs, and at 1024 cycles the lane is in rate error. The count is kept at the
+While the synchronized acknowledge differs from the request, a counter
+on ``fab_clk`` runs, and at 1024 cycles the lane is in rate error. At the
+port, through the synchronizer, an acknowledge 1021 cycles late sets the
+error and one 1020 cycles late does not. The count is kept at the
 top, because the lane clock stops when the requested PLL does not run. A
 rate error holds the lane in reset, forces ``clock_rate`` to 0, sets the
 lane's error status and interrupt, and makes the router drop and count the
