@@ -112,9 +112,19 @@ $(TOP_DIR)/9_groute_shift.sum: $(TOP_DIR)/9_groute_full.odb $(TOP_REPAIR_DEPS) f
 $(TOP_DIR)/9_groute_shift.odb: $(TOP_DIR)/9_groute_shift.sum
 	$(call run_layout,$(TOP_REPAIR_ENV) SIGNOFF_MODE=shift GROUTE_FROM=9_groute_full,flow/top/9_groute.tcl,$(TOP_DIR)/logs/9_groute_shift.log)
 
-# detailed route, then fill, the final database, DEF, netlist and parasitics
+# detailed route; hold in shift repaired on the routes' own extraction and
+# rerouted; then fill, the final database, DEF, netlist and parasitics
+TOP_PORT_HOLD_MARGIN ?= 10
 $(eval $(call top_stage,10_route,$(TOP_DIR)/9_groute_shift.odb $(TOP_LANE_LIBS) flow/top/corners.tcl))
-$(eval $(call top_stage,11_final,$(TOP_DIR)/10_route.odb))
+
+$(TOP_DIR)/10_hold.sum: $(TOP_DIR)/10_route.odb $(TOP_REPAIR_DEPS) flow/top/edits.tcl flow/top/10_hold.tcl
+	$(call content_stamp,$(TOP_SETTINGS) PORT_HOLD=$(TOP_PORT_HOLD_MARGIN))
+
+$(TOP_DIR)/10_hold.odb: $(TOP_DIR)/10_hold.sum
+	$(call run_layout,$(TOP_ENV) SIGNOFF_MODE=shift TOP_PORT_HOLD_MARGIN=$(TOP_PORT_HOLD_MARGIN),flow/top/10_hold.tcl,$(TOP_DIR)/logs/10_hold.log)
+
+$(eval $(call top_stage,10_reroute,$(TOP_DIR)/10_hold.odb $(TOP_LANE_LIBS) flow/top/corners.tcl))
+$(eval $(call top_stage,11_final,$(TOP_DIR)/10_reroute.odb))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/11_final.odb ;
 

@@ -1,7 +1,7 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(TOP_DIR)
 
-read_db $build/10_route.odb
+read_db $build/10_reroute.odb
 
 # every row filled, taps kept
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
