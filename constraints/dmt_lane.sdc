@@ -119,6 +119,11 @@ set_false_path -hold -from $async_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
+# lane_rst_n gates dac_data to 0 asynchronously, and the output flop is held
+# at 0 for 22 cycles after the reset rises, so the gate's path has no edge to
+# meet and is cut; the converter budget above still times the flop's path.
+set_false_path -from [get_ports lane_rst_n] -to [get_ports dac_data*]
+
 # cfg_* are quasi-static: software changes them only while the lane is
 # disabled or in reset, so they settle long before rst falls. The bound of one
 # lane period keeps their wires short, and they have no hold check.

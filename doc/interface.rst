@@ -662,7 +662,12 @@ Resets
 
 Each reset asserts asynchronously. A reset shorter than its minimum may
 leave a synchronizer or a handshake that it must clear in its old state. A
-lane in reset sends zero samples to its DAC and stores nothing. While the
+lane in reset stores nothing and sends zero samples to its DAC from the
+moment its reset asserts, whether its clock runs or not. This holds for a
+lane that has never been enabled, for a lane whose clock ``phy_rst_n``
+stops, and in an event-driven simulation for a lane reset that is low from
+power-up, because the lane gates its DAC port with its ``lane_rst_n``
+input. While the
 register file is in reset, an AHB transfer is held with ``ahb_hreadyout``
 low, and it completes once the reset has been released. While a lane is in
 reset, a host beat for it waits in the skid register.

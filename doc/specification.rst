@@ -388,7 +388,8 @@ tx_prefix buffers a whole symbol and sends ``x[28]`` to ``x[31]`` and then
 ``x[0]`` to ``x[31]``, two samples a cycle, the earlier in ``dac_data[7:0]``.
 Each sample is ``sat(unscale(x), 8)``. The buffer reorders the IFFT output,
 and a second buffer lets one symbol be sent while the next is written. A lane
-in reset sends 0.
+in reset sends 0 from the fall of ``lane_rst_n``: the output register clears
+only at a clock edge, so the port is gated by ``lane_rst_n`` itself.
 
 Receive
 -------

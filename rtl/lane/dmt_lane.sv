@@ -67,6 +67,7 @@ module dmt_lane
   logic [3:0]              time_index;
   logic signed [WIDTH-1:0] time_re;
   logic signed [WIDTH-1:0] time_im;
+  logic [15:0]             prefix_data;
 
   // receive chain
   logic [15:0]             sample_pair;
@@ -167,8 +168,14 @@ module dmt_lane
     .time_index (time_index),
     .time_re    (time_re),
     .time_im    (time_im),
-    .dac_data   (dac_data)
+    .dac_data   (prefix_data)
   );
+
+  // The raw reset gates the DAC port, because the output flop clears only at
+  // a clock edge: a lane whose clock never ran, or was stopped by phy_rst_n
+  // before the synchronized reset arrived, would hold its last word. The flop
+  // is already 0 when lane_rst_n rises.
+  assign dac_data = prefix_data & {16{lane_rst_n}};
 
   rx_capture u_rx_capture (
     .clk         (lane_clk),

@@ -84,7 +84,7 @@ module tx_prefix
     end
   end
 
-  // the port is driven by this flop alone
+  // the DAC port takes this flop through the lane's reset gate and nothing else
   always_ff @(posedge clk) begin
     if (rst || !running) begin
       dac_data <= '0;
