@@ -495,7 +495,11 @@ keeps a stopped lane's power-up state out of the fabric there too.
 Writing ``rate`` starts a rate switch. The lane finishes the symbol in
 progress, sends ``guard`` training symbols, asks its clock switch for the
 other clock, and then sends ``tx_train`` training symbols while its receiver
-re-acquires. ``busy`` is high from the request to the end of that training.
+re-acquires. The receiver waits after the PHY's acknowledge until no
+sample sent before the converters switched can still be on the line, for
+channel delays up to the longest that the Specification gives (Lane
+control, Channel delay). ``busy`` is high from the request to the end of
+that training.
 A new ``rate`` value written while ``busy`` is high is taken when the switch
 in progress ends; the lane then switches again if the value differs from the
 rate in effect.

@@ -415,9 +415,11 @@ training symbols differ only in the marker, so at a wrong offset it compares
 the waveform with itself 4 samples earlier and can win. The model picked a
 wrong offset on a channel that turns the band by 90 degrees in every seed it
 ran, and the squared difference picked the right one in all of them.
-Acquisition starts after reset, after a rate switch and on a receive restart,
-in each case once the PHY's rate acknowledge matches (see Lane control), and
-``rx_locked`` rises when it ends.
+Acquisition starts after reset, after a rate switch and on a receive
+restart, in each case only once lane control releases the receiver (Lane
+control), and ``rx_locked`` rises when it ends. The 8 symbol periods must
+hold samples of one symbol timing, because samples of another timing in
+any of them can move the smallest metric to a wrong offset.
 
 rx_strip
 ~~~~~~~~
@@ -570,12 +572,56 @@ store the far end's last data symbols. An acknowledge that is lost in normal
 running has the same effect and reloads no count, and it ends in a rate
 error at the top unless it returns.
 
-The receiver is restarted at least ``18 (guard + 1) + 33`` cycles after the
-last data symbol starts, and it must have stored the last data symbol of the
-far end by then. In loopback with no channel delay that symbol is stored 139
-to 142 cycles after it starts, so ``guard`` must be at least 6. Its reset
-value is 8, which leaves 3 symbols for the channel and the far end's own
-timing.
+The receiver's hold ends later than the transmitter's. The receiver takes
+its first sample 56 cycles after the edge at which the synchronized
+``rate_ack`` matches ``rate_sel`` (a hold of 54 cycles, then the restart
+pulse), and 38 cycles after the edge at which the lane leaves reset (a hold
+of 36 cycles). A receive restart has no hold: the far end's timing has not
+changed, so the samples on the line already carry it.
+
+Channel delay
+^^^^^^^^^^^^^
+
+The channel delay is counted in samples from ``dac_data`` to ``adc_data``
+beyond the one lane cycle of a direct loop from the DAC register to the ADC
+capture. The longest channel delay for which bring-up, a rate switch and the
+guard at its reset value work is 100 samples (50 lane cycles, 44 ns at full
+rate and 67 ns at reduced rate). Where the far end is another lane, the
+delay also counts the time by which the far end's converters switch, and
+its last data symbol before a switch starts, after this lane's.
+
+The figures follow from four bounds, each at 100 samples.
+
+- Rate switch. The PHY acknowledges once the converters run on the new
+  rate, and the synchronizer sees the acknowledge at least one cycle later,
+  so the receiver's first sample is captured at least 57 cycles after the
+  converters switched. A sample sent before the switch reaches the capture
+  within 50 + 1 cycles, which leaves 6 cycles for a PHY whose acknowledge
+  runs ahead of its converters. The reference model acquires the right
+  boundary after every switch with delays up to 125 samples.
+- Bring-up and lane reset. The DAC sends 0 from the fall of ``lane_rst_n``,
+  which stays low for at least 32 cycles (20 lane cycles and the top's
+  release delay of 16 ``fab_clk`` cycles at reduced rate), and the receiver
+  starts 22 + 38 cycles after the rise. At least 92 cycles of zero samples
+  therefore separate the samples sent before the reset from the receiver's
+  start, which covers 182 samples. In a direct loop the first training
+  symbol reaches the capture 62 samples after the receiver's start, so at
+  100 samples of delay the first 162 samples of acquisition are zero and
+  the last 161 hold 4 whole symbol periods of training.
+- Guard. The receiver is restarted at least ``18 (guard + 1) + 33`` cycles
+  after the last data symbol starts, and it must have stored the last data
+  symbol of the far end by then. In a direct loop that symbol is stored 139
+  to 142 cycles after it starts, and the delay adds 50, so ``guard`` must be
+  at least 8. Its reset value is 8, which leaves 3 cycles.
+- Training. The transmitter's count must cover acquisition (8 symbol periods
+  and up to 35 samples, so the first symbol received starts up to 324
+  samples after acquisition begins), the pipeline (2 symbols), the
+  receiver's count and the receiver's later start (56 cycles after a switch,
+  about 3 symbols). The reset values (64 and 32) leave about 18 symbols of
+  margin.
+
+A longer channel needs a longer hold in lane_ctrl, since ``guard`` alone does
+not move the receiver's start.
 
 Once its timing is acquired, the receiver counts the symbols that it decides
 as training. It is trained (``rx_trained``) when ``rx_train`` of them have
@@ -596,14 +642,9 @@ the reset end's symbols on the old boundaries. From release 1.1 its
 demapper reports ``far_restart`` at the reset end's restart mark, or
 ``frame_lost`` where its decisions are garbage, and halts (Marker and
 framing, Frame check); software then restarts it with ``LANE_CMD`` bit 0
-while the reset end sends its training. The
-transmitter's count must cover
-acquisition (8 symbol periods and up to 35 samples, so the first symbol
-received starts up to 324 samples after acquisition begins), the pipeline (2
-symbols) and the receiver's count. The reset values (64 and 32) leave about
-21 symbols of margin. The step is not normalized per tone, so a channel
-whose tones differ by 8 dB or more needs a larger ``tx_train`` and
-``rx_train`` (the model needed 132 symbols at an 8 dB tilt).
+while the reset end sends its training. The step is not normalized per
+tone, so a channel whose tones differ by 8 dB or more needs a larger
+``tx_train`` and ``rx_train`` (the model needed 132 symbols at an 8 dB tilt).
 
 At W = 9 ``scale`` drops the lowest ADC bit, and 64-QAM is not error-free
 even without noise. W = 9 carries 16-QAM and below.
@@ -700,8 +741,9 @@ lane's host beats, so the other lanes keep their traffic. It stands until
 software clears it (Interface, Lane control).
 
 The lane itself waits for the synchronized ``rate_ack`` to equal its
-``rate_sel`` (Lane control above), and the fabric releases a lane's reset
-only once its handshake is settled.
+``rate_sel``, and holds its receiver for 54 more cycles (Lane control
+above). The fabric releases a lane's reset only once its handshake is
+settled.
 
 Memories
 --------

@@ -25,6 +25,8 @@ module lane_ctrl
 
   localparam int HOLD_CYCLES = 20;
   localparam int SWITCH_CYCLES = 32;
+  localparam int RESET_SETTLE = 36;
+  localparam int SWITCH_SETTLE = 54;
 
   typedef enum logic [1:0] {
     RUN,
@@ -40,6 +42,8 @@ module lane_ctrl
   logic          train_level;
   logic          ack_level;
   logic          ack_match;
+  logic [5:0]    settle_left;
+  logic          ack_settled;
   logic          restart_seen;
   switch_state_t state;
   logic [3:0]    guard_left;
@@ -81,6 +85,22 @@ module lane_ctrl
   );
 
   assign ack_match = (ack_level == rate_sel);
+
+  // The receiver acquires only once samples sent before the converters ran on
+  // the lane's rate have crossed the longest channel: 54 cycles after the
+  // acknowledge matches, or 36 after a reset, whose DAC zeros have been
+  // running since lane_rst_n fell.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_left <= 6'(RESET_SETTLE);
+    end else if (!ack_match) begin
+      settle_left <= 6'(SWITCH_SETTLE);
+    end else if (settle_left != '0) begin
+      settle_left <= settle_left - 6'd1;
+    end
+  end
+
+  assign ack_settled = ack_match && (settle_left == '0);
 
   always_ff @(posedge clk) begin
     restart_seen <= restart_level;
@@ -153,16 +173,16 @@ module lane_ctrl
   assign tx_send_training = (state != RUN) || (train_left != '0) || train_level || !ack_match;
 
   // Restart pulse on each toggle of ctl_rx_restart and at the end of a
-  // switch, held while the acknowledge differs. The hold waits out the first
-  // 32 cycles of a switch, because the guard symbols count on the receiver
-  // to store the far end's last data symbol within them.
+  // switch, held until the acknowledge has settled. The hold waits out the
+  // first 32 cycles of a switch, because the guard symbols count on the
+  // receiver to store the far end's last data symbol within them.
   assign switch_settling = (state == SWITCH) && (switch_count != 5'(SWITCH_CYCLES - 1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rx_restart <= 1'b0;
+      rx_restart <= 1'b1;
     end else begin
-      rx_restart <= (restart_level != restart_seen) || switch_done || (!ack_match && !switch_settling);
+      rx_restart <= (restart_level != restart_seen) || switch_done || (!ack_settled && !switch_settling);
     end
   end
 
