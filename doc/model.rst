@@ -176,6 +176,11 @@ follows. The RTL must take the same reading for the vectors to match.
      - Acquisition ends with sample 322 (counted from its start), the last
        that the metric uses. The first symbol received is the first that
        starts after it, at sample ``d + 324``, or at 323 for ``d = 35``.
+   * - rx_timing
+     - Sample 0 of acquisition is the pair that the lane captures
+       ``settled_start(RESET_SETTLE)`` (38) cycles after the edge at which
+       its reset falls, and ``settled_start(SWITCH_SETTLE)`` (56) cycles
+       after the edge at which the synchronized rate acknowledge matches.
    * - equalizer
      - The update uses the unequalized bin Y of the same symbol.
    * - equalizer
@@ -215,6 +220,11 @@ Every command runs from the top of the repository on ``python3`` or
        from the frame check
    * - ``python3 model/loopback.py``
      - end-to-end figures, see below
+   * - ``python3 model/loopback.py --sweep switch --sweep enable --sweep reset``
+     - acquisition and traffic at every channel delay from 0 to 100 samples
+       (``--longest``) after rate switches both ways, an enable and a lane
+       reset, exit status 1 on any wrong offset or bit (see Acquisition
+       over channel delays)
    * - ``python3 model/trace.py --case qam64 --symbol 2``
      - every unit's output for one symbol, for comparison with an RTL unit
    * - ``make model-frames THREADS=4``
@@ -836,6 +846,89 @@ that the rounding of the 10-bit datapath and the 8-bit converters leave.
 ``python3 model/loopback.py --acquire 200`` finds the channel delay in each
 of 200 noise seeds on every channel.
 
+Acquisition over channel delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``loopback.py --sweep`` runs a lane looped to itself through a pure delay
+and the ``through`` channel (``--channel`` picks another), at every delay
+from 0 to ``--longest`` samples and ``--seeds`` seeds, and checks that the
+receiver picks the symbol boundary of the new stream and delivers 24 data
+symbols of random beats without a bit error. The lane's own cycles are
+followed on each PLL's edges.
+
+- ``switch``: the lane sends training through a switch each way. Its clock
+  leaves the old PLL 4 to 13 ns after ``rate_sel`` changes and runs on the
+  new one after a gap of 1 to 6 ns, while the converters stay on the old PLL
+  until the PHY acknowledges, 22 to 304 ns after the change. The samples in
+  between are repeated or lost as the two clocks give them. The receiver
+  starts ``settled_start(SWITCH_SETTLE)`` cycles after the acknowledge has
+  passed its synchronizer (``--settle`` sets the hold).
+- ``enable``: the DAC sends 0 until the first training symbol, and the
+  receiver starts ``settled_start(RESET_SETTLE)`` cycles after the reset
+  falls (``--reset-settle``). With ``--stale WORD`` the reset gate is left
+  out and the DAC holds the word until the lane's clock starts, 12 to 30
+  cycles before the reset input rises.
+- ``reset``: as ``enable``, after data symbols that the reset input cuts
+  at a random cycle of the first 8, and 32 cycles of reset.
+
+.. list-table:: Acquisition over channel delays, 2 seeds at each delay
+   :header-rows: 1
+
+   * - Run
+     - Options
+     - Delays (samples)
+     - Links failed
+     - First failing delay
+   * - switch both ways, enable, reset
+     - none (noise 1.0)
+     - 0 to 100
+     - 0 of 808
+     -
+   * - switch both ways, enable, reset
+     - ``--noise 0``
+     - 0 to 100
+     - 0 of 808
+     -
+   * - switch, full to reduced
+     - ``--noise 0 --longest 140``
+     - 0 to 140
+     - 0 of 282
+     -
+   * - switch, reduced to full
+     - ``--noise 0 --longest 140``
+     - 0 to 140
+     - 7 of 282
+     - 126
+   * - switch both ways, no hold
+     - ``--settle 1 --delay-step 2``
+     - 0 to 100, every second
+     - 83 of 204
+     - 20
+   * - enable, no hold after reset
+     - ``--noise 0 --reset-settle -1 --longest 200 --delay-step 4``
+     - 0 to 200, every fourth
+     - 22 of 102
+     - 156
+   * - reset, no hold after reset
+     - as above
+     - 0 to 200, every fourth
+     - 44 of 102
+     - 116
+   * - enable without the gate, no hold
+     - ``--noise 0 --reset-settle -1 --stale 0xE44B --longest 160 --delay-step 4 --seeds 4``
+     - 0 to 160, every fourth
+     - 66 of 164
+     - 80
+
+Without the hold, acquisition after a switch picks a boundary of the samples
+sent before the converters moved, and the failures start at 20 samples. A
+stale DAC word before the lane's clock runs gives wrong offsets at bring-up
+from 80 samples. With the holds of lane control every run passes up to 100
+samples, and after a switch up to 125. On ``echo`` at noise 1.0
+(``--channel echo --delay-step 4``) one link of 156 has one wrong bit with
+the right offset, where the equalizer has not yet converged on the first
+data symbols. With ``--settle 1`` the sweep exits 1.
+
 The band edges of ``quadrature`` are 8.3 dB down, and the step is not
 normalized per tone, so its weak tones converge slowly. The receiver adapts
 on training only until it is trained, so at the reset values these tones
@@ -1019,8 +1112,11 @@ that the coefficients saturate, and its 36 beats fill 32 symbols. The
 received beats assume that the data symbols, the padded one included,
 follow the training without a gap, as they do when the beats are pushed
 during the training. They also depend on one pipeline figure: the receiver
-starts to acquire 136 samples before the lane's first training symbol leaves
-its DAC. A change of the lane's latency needs the cases generated again.
+starts to acquire 62 samples before the lane's first training symbol leaves
+its DAC, after lane control's hold of 36 cycles after reset. A change of the
+lane's latency or of that hold needs the cases generated again. The beats
+depend on the figure only through the marker phase of the first symbol
+after lock, so any lead from 36 to 70 samples gives the same files.
 
 In release 1.1 the five symbols of the restart mark come between the
 training and the first data symbol. The mark takes no host bits and leaves

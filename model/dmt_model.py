@@ -8,6 +8,9 @@ PREFIX = 4
 TRAINING_LEVEL = 90
 ROOT_HALF = 181
 ACQUIRE_PERIODS = 8
+# lane cycles by which lane control holds the receiver before it acquires
+RESET_SETTLE = 36
+SWITCH_SETTLE = 54
 STEPS = {2: 64, 4: 32, 6: 16}
 
 # symbol codes, carried in bits 61:60 of every FIFO word
@@ -656,6 +659,12 @@ def channel(samples, taps=(1,), shift=0, noise=0.0, seed=1, delay=0):
 
 
 # receive
+
+def settled_start(settle):
+    # lane cycle of the receiver's first pair, counted from the edge after
+    # which the reset has fallen or the synchronized acknowledge matches
+    return settle + 2
+
 
 def acquisition_length():
     return SYMBOL_SAMPLES * (ACQUIRE_PERIODS - 1) + (SYMBOL_SAMPLES - 1) + PREFIX + 32

@@ -62,11 +62,12 @@ def qpsk_stream():
 
 CASES = [("qam64", qam64_stream), ("mixed", mixed_stream), ("qpsk", qpsk_stream)]
 
-# A lane's receiver starts acquiring 136 samples (68 lane cycles) before the
+# A lane's receiver starts acquiring 62 samples (31 lane cycles) before the
 # lane's first training symbol leaves its DAC port, where the testbench loops
 # that port back to the lane's own ADC port without delay. The lead comes from
-# the RTL's pipelines, so the link cases must be generated again if it changes.
-ACQUIRE_LEAD = 136
+# the RTL's pipelines and lane control's hold after reset, so the link cases
+# must be generated again if it changes.
+ACQUIRE_LEAD = 62
 
 # Links whose received beats the testbench compares with the model's, errors
 # included. Each gives the testbench's loopback channel, the TRAIN fields
