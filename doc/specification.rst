@@ -572,11 +572,11 @@ store the far end's last data symbols. An acknowledge that is lost in normal
 running has the same effect and reloads no count, and it ends in a rate
 error at the top unless it returns.
 
-The receiver's hold ends later than the transmitter's. The receiver takes
-its first sample 56 cycles after the edge at which the synchronized
-``rate_ack`` matches ``rate_sel`` (a hold of 54 cycles, then the restart
-pulse), and 38 cycles after the edge at which the lane leaves reset (a hold
-of 36 cycles). A receive restart has no hold: the far end's timing has not
+The receiver is held longer than the transmitter's count. It takes its
+first sample 56 cycles after the edge at which the synchronized ``rate_ack``
+matches ``rate_sel`` (a hold of 54 cycles, then the restart pulse), and 38
+cycles after the edge at which the lane's internal reset falls (a hold of 36
+cycles). A receive restart has no hold: the far end's timing has not
 changed, so the samples on the line already carry it.
 
 Channel delay
