@@ -502,12 +502,15 @@ keeps a stopped lane's power-up state out of the fabric there too.
 Writing ``rate`` starts a rate switch. The lane finishes the symbol in
 progress, sends ``guard`` training symbols, asks its clock switch for the
 other clock, and then sends ``tx_train`` training symbols while its receiver
-re-acquires. ``busy`` is high from the request to the end of that training.
-The guard symbols are counted as they are fetched, and about four symbols
-are still in the transmit pipeline when the clock moves, so ``guard`` - 4 of
-them leave the DAC before it. A lane enabled with ``rate`` at 1 comes up on
-``pll_a`` and then switches as above (``guard`` symbols, the switch,
-``tx_train`` symbols and ``IRQ_STATUS`` bit N).
+re-acquires. The receiver waits after the PHY's acknowledge until no
+sample sent before the converters switched can still be on the line, for
+channel delays up to the longest that the Specification gives (Lane
+control, Channel delay). ``busy`` is high from the request to the end of
+that training. The guard symbols are counted as they are fetched, and about
+four symbols are still in the transmit pipeline when the clock moves, so
+``guard`` - 4 of them leave the DAC before it. A lane enabled with ``rate``
+at 1 comes up on ``pll_a`` and then switches as above (``guard`` symbols,
+the switch, ``tx_train`` symbols and ``IRQ_STATUS`` bit N).
 A new ``rate`` value written while ``busy`` is high is taken when the switch
 in progress ends; the lane then switches again if the value differs from the
 rate in effect.
@@ -678,7 +681,12 @@ Resets
 
 Each reset asserts asynchronously. A reset shorter than its minimum may
 leave a synchronizer or a handshake that it must clear in its old state. A
-lane in reset sends zero samples to its DAC and stores nothing. While the
+lane in reset stores nothing and sends zero samples to its DAC from the
+moment its reset asserts, whether its clock runs or not. This holds for a
+lane that has never been enabled, for a lane whose clock ``phy_rst_n``
+stops, and in an event-driven simulation for a lane reset that is low from
+power-up, because the lane gates its DAC port with its ``lane_rst_n``
+input. While the
 register file is in reset, an AHB transfer is held with ``ahb_hreadyout``
 low, and it completes once the reset has been released. While a lane is in
 reset, a host beat for it waits in the skid register. A lane reset drops the
