@@ -1084,8 +1084,6 @@ module dmt_dsp_tb;
     rx_resync[lane] = 0;
   endfunction
 
-  int fab_reset_ticks = 0;
-
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       rx_next[lane] = 0;
@@ -1119,7 +1117,6 @@ module dmt_dsp_tb;
     wait (settings_ready);
     forever begin
       host_tick();
-      fab_reset_ticks = fab_rst_n ? 0 : fab_reset_ticks + 1;
       if (rx_valid_seen && !rx_reset_seen && fab_rst_n) begin
         if (m_axis_tready) begin
           rx_accept(int'(rx_tid_seen), rx_data_seen);
@@ -1127,8 +1124,7 @@ module dmt_dsp_tb;
           fail("m_axis changed while m_axis_tready was low");
         end
       end
-      // flops reset synchronously, so outputs are judged once the synchronizer and one more edge have acted
-      if (fab_reset_ticks > 3 && m_axis_tvalid === 1'b1) begin
+      if (!fab_rst_n && m_axis_tvalid === 1'b1) begin
         fail("m_axis_tvalid is high in fabric reset");
       end
       rx_reset_seen = 0;

@@ -64,6 +64,7 @@ module dmt_dsp (
 
   logic             fabric_clk;
   logic             fab_rst;
+  logic             host_open;
   logic             phy_rst;
   logic [7:0]       lane_rst_n;
   logic [7:0]       lane_released;
@@ -131,6 +132,11 @@ module dmt_dsp (
   logic [7:0]       sts_ready;
   logic [7:0]       lane_up;
 
+  logic             regs_ready;
+  logic             regs_irq;
+  logic             router_ready;
+  logic             arbiter_valid;
+
   // rate handshake ports of each lane
   assign {phy_rate_7, phy_rate_6, phy_rate_5, phy_rate_4,
           phy_rate_3, phy_rate_2, phy_rate_1, phy_rate_0} = phy_rate;
@@ -154,6 +160,7 @@ module dmt_dsp (
     .lane_settled  (rate_settled),
     .lane_ready    (status_ready),
     .fab_rst       (fab_rst),
+    .host_open     (host_open),
     .phy_rst       (phy_rst),
     .lane_rst_n    (lane_rst_n),
     .lane_released (lane_released),
@@ -171,9 +178,9 @@ module dmt_dsp (
     .ahb_hwdata        (ahb_hwdata),
     .ahb_hready        (ahb_hready),
     .ahb_hrdata        (ahb_hrdata),
-    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hreadyout     (regs_ready),
     .ahb_hresp         (ahb_hresp),
-    .irq               (irq),
+    .irq               (regs_irq),
     .status_rate       (status_rate),
     .status_busy       (status_busy),
     .status_rx_locked  (status_rx_locked),
@@ -212,7 +219,7 @@ module dmt_dsp (
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tdest  (s_axis_tdest),
     .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
+    .s_axis_tready (router_ready),
     .lane_ready    (push_ready),
     .lane_rst      (port_rst),
     .lane_error    (rate_error),
@@ -229,9 +236,15 @@ module dmt_dsp (
     .beat_ack      (beat_ack),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tid    (m_axis_tid),
-    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tvalid (arbiter_valid),
     .m_axis_tready (m_axis_tready)
   );
+
+  // host outputs closed from the fall of fab_rst_n
+  assign ahb_hreadyout = regs_ready & host_open;
+  assign irq = regs_irq & host_open;
+  assign s_axis_tready = router_ready & host_open;
+  assign m_axis_tvalid = arbiter_valid & host_open;
 
   // the top's own chains are stitched by the layout flow
   assign scan_out[35:32] = 4'd0;

@@ -7,6 +7,7 @@ module reset_ctrl (
   input  logic [7:0] lane_settled,
   input  logic [7:0] lane_ready,
   output logic       fab_rst,
+  output logic       host_open,
   output logic       phy_rst,
   output logic [7:0] lane_rst_n,
   output logic [7:0] lane_released,
@@ -36,6 +37,18 @@ module reset_ctrl (
 
   assign fab_rst = !fab_rst_sync_n;
   assign phy_rst = !phy_rst_sync_n;
+
+  // The host, AHB and interrupt outputs are gated with this flop, because their
+  // own flops reset only at the next edge. It clears with fab_rst_n and opens at
+  // the edge after the fabric leaves reset, when those flops can first be set.
+  // Its D is still 0 when fab_rst_n rises, so the release needs no stage of its own.
+  always_ff @(posedge clk or negedge fab_rst_n) begin
+    if (!fab_rst_n) begin
+      host_open <= 1'b0;
+    end else begin
+      host_open <= fab_rst_sync_n;
+    end
+  end
 
   // A lane's reset is released once its run bit has been set and its rate
   // handshake settled for 16 cycles in a row, so its clock has run in reset,
