@@ -341,8 +341,9 @@ Resets
      - registers, router, arbiter, mappers, demappers, rate errors and every
        lane, but not the PHY rate requests
      - 20 ns
-     - ``ahb_hreadyout`` and ``s_axis_tready`` rise 3 ``fab_clk`` cycles
-       after the rising edge, and every lane is disabled
+     - ``ahb_hreadyout`` and ``s_axis_tready``, low from the falling edge,
+       rise 3 ``fab_clk`` cycles after the rising edge, and every lane is
+       disabled
    * - ``phy_rst_n``
      - every lane clock switch, every lane and, through ``ready``, every
        lane's fabric side
@@ -359,7 +360,19 @@ Resets
 Each reset asserts asynchronously and is released through synchronizers, so
 its clocks must run for the release to act. A reset shorter than its minimum
 may leave a synchronizer or a handshake in its old state (Interface, section
-Resets). Bring-up follows from these rules:
+Resets).
+
+The flops behind ``ahb_hreadyout``, ``s_axis_tready``, ``m_axis_tvalid`` and
+``irq`` are scan flops, which reset only at a clock edge, so each of these
+outputs passes through an AND gate with a third stage of the fabric reset
+synchronizer. That stage clears with ``fab_rst_n`` and opens at the
+``fab_clk`` edge after the fabric leaves reset, and the outputs are low from
+the falling edge of ``fab_rst_n`` until then. Their fall is asynchronous and
+is not timed against ``fab_clk``. A host that must see them low at a given
+edge has to assert ``fab_rst_n`` early enough for the output path and its
+own input budget, or reset its own port logic with the same signal.
+
+Bring-up follows from these rules:
 
 1. Assert ``fab_rst_n`` and ``phy_rst_n`` for at least their minimum times
    with ``fab_clk`` and the PLLs running, ``test_mode`` at 0 and

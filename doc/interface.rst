@@ -650,7 +650,7 @@ Resets
    * - ``fab_rst_n``
      - registers, router, arbiter, mappers, demappers, rate errors and every lane, but not the PHY rate requests, which keep their handshake
      - 20 ns
-     - ``ahb_hreadyout`` and ``s_axis_tready`` rise 3 ``fab_clk`` cycles after the rising edge; every lane is disabled
+     - ``ahb_hreadyout`` and ``s_axis_tready``, low from the falling edge, rise 3 ``fab_clk`` cycles after the rising edge; every lane is disabled
    * - ``phy_rst_n``
      - every lane clock switch, every lane and, through ``ready``, every lane's fabric side
      - 30 ns
@@ -662,10 +662,19 @@ Resets
 
 Each reset asserts asynchronously. A reset shorter than its minimum may
 leave a synchronizer or a handshake that it must clear in its old state. A
-lane in reset sends zero samples to its DAC and stores nothing. While the
-register file is in reset, an AHB transfer is held with ``ahb_hreadyout``
-low, and it completes once the reset has been released. While a lane is in
-reset, a host beat for it waits in the skid register.
+lane in reset sends zero samples to its DAC and stores nothing. While a lane
+is in reset, a host beat for it waits in the skid register.
+
+``ahb_hreadyout``, ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` fall
+when ``fab_rst_n`` falls, without waiting for a ``fab_clk`` edge, and stay
+low until the fabric has left reset. No host beat and no AHB transfer
+completes at a ``fab_clk`` edge at which ``fab_rst_n`` is low.
+``m_axis_tvalid`` can therefore fall without a transfer, and its beat is
+lost with the rest of the fabric's contents. An AHB transfer whose
+address phase is held through the reset is performed once the reset has
+been released. A transfer whose data phase is under way when ``fab_rst_n``
+falls is held with ``ahb_hreadyout`` low and completes after the release
+with OKAY, but a write is not performed and a read returns 0.
 
 After every lane reset the transmitter sends ``tx_train`` training symbols
 before data, as after a switch.
