@@ -669,7 +669,7 @@ Resets
    * - ``fab_rst_n``
      - registers, router, arbiter, mappers, demappers, rate errors and every lane, but not the PHY rate requests, which keep their handshake
      - 20 ns
-     - ``ahb_hreadyout`` and ``s_axis_tready`` rise after the third rising edge of ``fab_clk`` that follows the release; every lane is disabled
+     - ``ahb_hreadyout`` and ``s_axis_tready``, low from the falling edge, rise after the third rising edge of ``fab_clk`` that follows the release; every lane is disabled
    * - ``phy_rst_n``
      - every lane clock switch, every lane and, through ``ready``, every lane's fabric side
      - 30 ns
@@ -686,12 +686,21 @@ moment its reset asserts, whether its clock runs or not. This holds for a
 lane that has never been enabled, for a lane whose clock ``phy_rst_n``
 stops, and in an event-driven simulation for a lane reset that is low from
 power-up, because the lane gates its DAC port with its ``lane_rst_n``
-input. While the
-register file is in reset, an AHB transfer is held with ``ahb_hreadyout``
-low, and it completes once the reset has been released. While a lane is in
-reset, a host beat for it waits in the skid register. A lane reset drops the
-beats that have reached the lane's mapper (its beat buffer, head register
-and gearbox); the beats held in the router wait and go on after it.
+input. While a lane is in reset, a host beat for it waits in the skid
+register. A lane reset drops the beats that have reached the lane's mapper
+(its beat buffer, head register and gearbox); the beats held in the router
+wait and go on after it.
+
+``ahb_hreadyout``, ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` fall
+when ``fab_rst_n`` falls, without waiting for a ``fab_clk`` edge, and stay
+low until the fabric has left reset. No host beat and no AHB transfer
+completes at a ``fab_clk`` edge at which ``fab_rst_n`` is low.
+``m_axis_tvalid`` can therefore fall without a transfer, and its beat is
+lost with the rest of the fabric's contents. An AHB transfer whose
+address phase is held through the reset is performed once the reset has
+been released. A transfer whose data phase is under way when ``fab_rst_n``
+falls is held with ``ahb_hreadyout`` low and completes after the release
+with OKAY, but a write is not performed and a read returns 0.
 
 After every lane reset the transmitter sends ``tx_train`` training symbols
 before data, as after a switch.
