@@ -90,7 +90,7 @@ All ports of ``dmt_dsp`` are active high unless the name ends in ``_n``.
      - 1
      - ``fab_clk``
      - north
-     - host transmit handshake; ``s_axis_tready`` comes from a flop
+     - host transmit handshake; ``s_axis_tready`` comes from a flop, gated by the fabric reset
    * - ``m_axis_tdata``
      - out
      - 64
@@ -152,7 +152,9 @@ All ports of ``dmt_dsp`` are active high unless the name ends in ``_n``.
      - north
      - chains 4N to 4N+3 run through lane N, chains 32 to 35 through the top
 
-Every host, AHB and interrupt port is registered at the north edge. The
+Every host, AHB and interrupt port is registered at the north edge.
+``ahb_hreadyout``, ``s_axis_tready``, ``m_axis_tvalid`` and ``irq`` then
+pass a gate that holds them low in fabric reset (Resets). The
 converter buses and the rate handshake of lane N leave the south edge under
 that lane.
 
