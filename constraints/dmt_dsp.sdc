@@ -264,6 +264,11 @@ foreach cell [get_cells {*.stage1?*}] {
 set_max_delay 400 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
+# Each lane gates its DAC port with lane_rst_n, which forces 0 while the
+# lane is in reset and opens while the DAC flop is still held at 0 for 22
+# lane cycles, so no edge of the reset is ever sampled at the port.
+set_false_path -through [get_pins u_lane_*/lane_rst_n] -to [get_ports dac_data_*]
+
 # A crossing into or out of a lane has the whole period, from the launching
 # flop to the first stage, and the top takes what the lane leaves. The lane's
 # view counts the lane's own part: its path from an input pin to its
