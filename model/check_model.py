@@ -191,7 +191,7 @@ def check_vectors():
             if slots:
                 wrong[index] = slots
         codes = [word >> 60 for word in words] == [word >> 60 for word in stored]
-        passed = len(stored) == len(words) and codes and all(index in clipped for index in wrong)
+        passed = len(stored) == len(words) and codes and not clipped and not wrong
         detail = "%d of %d symbols stored" % (len(stored) // 4, len(fifo))
         if not codes:
             detail += ", codes differ"
@@ -204,14 +204,14 @@ def check_vectors():
 
 
 LINKS = [
-    {"channel": "through", "noise": 1.0},
-    {"channel": "echo", "noise": 1.0},
-    {"channel": "inverted", "noise": 1.0},
-    {"channel": "quadrature", "noise": 0.5, "tx_train": 255, "rx_train": 128},
-    {"channel": "echo", "noise": 1.0, "bitload": gen_cases.bitload_of(gen_cases.MIXED_CODES)},
-    {"channel": "through", "noise": 0.5, "width": 9, "bitload": 0xAAAAAA},
-    {"channel": "echo", "noise": 0.5, "width": 11},
-    {"channel": "inverted", "noise": 0.5, "width": 12},
+    {"channel": "through", "noise": 0.5},
+    {"channel": "echo", "noise": 0.5},
+    {"channel": "inverted", "noise": 0.5},
+    {"channel": "quadrature", "noise": 0.25, "tx_train": 255, "rx_train": 128},
+    {"channel": "echo", "noise": 0.5, "bitload": gen_cases.bitload_of(gen_cases.MIXED_CODES)},
+    {"channel": "through", "noise": 0.25, "width": 9, "bitload": 0xAAAAAA},
+    {"channel": "echo", "noise": 0.25, "width": 11},
+    {"channel": "inverted", "noise": 0.25, "width": 12},
 ]
 
 
@@ -292,7 +292,7 @@ def check_links(symbols, fault=None):
     try:
         for settings in LINKS:
             result = link_errors(settings, symbols, fault)
-            label = "link %s, width %d, bit loading 0x%06x, noise %.1f" % (
+            label = "link %s, width %d, bit loading 0x%06x, noise %.2f" % (
                 settings["channel"], settings.get("width", 10), settings.get("bitload", 0xFFFFFF), settings["noise"])
             check(label, result["bit_errors"] == 0 and result["stored_symbols"] == result["data_symbols"],
                   "%d of %d bits wrong, %d of %d symbols stored, EVM %.1f dB"
@@ -302,8 +302,9 @@ def check_links(symbols, fault=None):
         undo()
 
 
-# framing over a looped lane, 64-QAM on the plain channel at noise 1.0
+# framing over a looped lane, 64-QAM on the plain channel at noise 0.5
 FRAMING_CHANNEL = loopback.CHANNELS["through"]
+FRAMING_NOISE = 0.5
 FRAMING_FRAMES = 5
 ROTATIONS = (("+j", lambda v: model.cj(v, 1)), ("-1", lambda v: model.cj(v, 2)), ("-j", lambda v: model.cj(v, 3)),
              ("0", lambda v: (0, 0)))
@@ -314,7 +315,7 @@ def framing_samples(transfers, bitload):
     words, _, codes, _ = model.map_transfers(transfers, bitload)
     fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
     samples, _ = model.transmit_lane(fifo, 64 + len(fifo) + 3, 10)
-    received = model.channel(samples, FRAMING_CHANNEL["taps"], FRAMING_CHANNEL["shift"], 1.0, 1001,
+    received = model.channel(samples, FRAMING_CHANNEL["taps"], FRAMING_CHANNEL["shift"], FRAMING_NOISE, 1001,
                              FRAMING_CHANNEL["delay"])
     return words, codes, received
 

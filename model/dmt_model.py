@@ -607,7 +607,7 @@ def tx_prefix(values, width):
         samples.append(re)
         samples.append(im)
     ordered = samples[32 - PREFIX:] + samples
-    return [sat(unscale(sample, width), 8, "tx_prefix") for sample in ordered]
+    return [sat(sample >> (width - 9), 8, "tx_prefix") for sample in ordered]
 
 
 def dac_words(samples):
@@ -683,7 +683,7 @@ def first_symbol(offset):
 
 def rx_strip(samples, start, width):
     body = samples[start + PREFIX:start + SYMBOL_SAMPLES]
-    return [(scale(body[2 * m], width), scale(body[2 * m + 1], width)) for m in range(16)]
+    return [(body[2 * m] << (width - 9), body[2 * m + 1] << (width - 9)) for m in range(16)]
 
 
 def fft16(values, width):

@@ -26,7 +26,7 @@ def corner_bits(bitload, code):
 
 
 def peak_bits(sample):
-    # outer levels whose signs add up at one DAC sample, so that it clips
+    # outer levels whose signs add up at one DAC sample
     bits = []
     for slot in range(model.SLOTS):
         for part in range(2):
@@ -41,7 +41,7 @@ def peak_bits(sample):
 
 def qam64_stream():
     bitload = 0xFFFFFF
-    # both outer corners, a symbol that clips, then random
+    # both outer corners, a peak at DAC sample 9, then random
     bits = corner_bits(bitload, lambda width: 0)
     bits += corner_bits(bitload, lambda width: model.binary_to_gray((1 << (width // 2)) - 1))
     bits += peak_bits(9)

@@ -11,14 +11,11 @@ module rx_strip
   output logic signed [WIDTH-1:0] strip_im
 );
 
-  localparam int UP = (WIDTH >= 10) ? WIDTH - 10 : 0;
-  localparam int DOWN = (WIDTH >= 10) ? 0 : 1;
-
   logic [7:0] held_second;
   logic [1:0] frame_delay;
 
   function automatic logic signed [WIDTH-1:0] scale(input logic [7:0] sample);
-    return (WIDTH'(signed'(sample)) <<< UP) >>> DOWN;
+    return WIDTH'(signed'(sample)) <<< (WIDTH - 9);
   endfunction
 
   // a frame starts on the first pair wholly inside the symbol, so the data

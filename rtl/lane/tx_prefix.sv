@@ -10,13 +10,10 @@ module tx_prefix
   output logic [15:0]             dac_data
 );
 
-  localparam int UP = (WIDTH >= 10) ? 0 : 10 - WIDTH;
-  localparam int DOWN = (WIDTH >= 10) ? WIDTH - 10 : 0;
-
-  // sat(unscale(x), 8)
+  // sat(x >> (W-9), 8)
   function automatic logic [7:0] dac_sample(input logic signed [WIDTH-1:0] value);
     logic signed [WIDTH:0] unscaled;
-    unscaled = ((WIDTH + 1)'(value) <<< UP) >>> DOWN;
+    unscaled = (WIDTH + 1)'(value) >>> (WIDTH - 9);
     if (unscaled > 127) begin
       return 8'd127;
     end
