@@ -9,6 +9,8 @@ TRAINING_LEVEL = 90
 ROOT_HALF = 181
 ACQUIRE_PERIODS = 8
 STEPS = {2: 64, 4: 32, 6: 16}
+MU_SHIFT_LEAST = 4
+DATA_STEP_SHIFT = 2
 
 # symbol codes, carried in bits 61:60 of every FIFO word
 DATA = 0
@@ -713,8 +715,14 @@ def equalizer(coefficients, tones, width):
     return out
 
 
-def equalizer_update(errors, tones, mu_shift, width):
-    shift = mu_shift + width - 10
+def update_shift(mu_shift, width, data):
+    # mu_shift below its least value acts as that value
+    shift = max(mu_shift, MU_SHIFT_LEAST) + width - 10
+    return shift + DATA_STEP_SHIFT if data else shift
+
+
+def equalizer_update(errors, tones, mu_shift, width, data=False):
+    shift = update_shift(mu_shift, width, data)
     return [crnd(cmul(e, conj(y)), shift) for e, y in zip(errors, tones)]
 
 
@@ -800,7 +808,7 @@ def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4
         references = respread(decisions, width)
         errors = [csub(v, r) for v, r in zip(products, references)]
         # training decisions adapt until the receiver is trained, data decisions after
-        update = equalizer_update(errors, tones, mu_shift, width) if training != trained else None
+        update = equalizer_update(errors, tones, mu_shift, width, trained) if training != trained else None
 
         # update of the symbol before lands after this read
         if pending is not None:

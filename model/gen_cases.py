@@ -72,8 +72,8 @@ ACQUIRE_LEAD = 136
 # included. Each gives the testbench's loopback channel, the TRAIN fields
 # (tx_train, rx_train, guard, mu_shift), the data symbols and the seed of its
 # beats. At the reset TRAIN value the equalizer of the dispersive channel is
-# still converging when data arrives, and with mu_shift 0 the coefficients on
-# the plain channel saturate.
+# still converging when data arrives. The plain channel writes mu_shift 0,
+# which the lane takes as its least value of 4.
 LINKS = [
     ("dispersive", {"taps": (4, 2, -1), "shift": 3, "delay": 0}, (64, 32, 8, 4), 60, 7),
     ("divergent", {"taps": (1,), "shift": 0, "delay": 0}, (64, 32, 8, 0), 32, 8),

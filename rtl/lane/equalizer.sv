@@ -43,6 +43,7 @@ module equalizer
   localparam int VALUE = 5;
   localparam int LOW_SLICE = 18;
   localparam int HIGH_SLICE = 19;
+  localparam int STEP = 18;
   localparam int LOW_ERROR = 19;
   localparam int STORE = 20;
   localparam int UPDATE = 20;
@@ -128,10 +129,12 @@ module equalizer
   // and held from UPDATE through the symbol's writes.
   logic adapt_decided;
   logic adapt;
+  logic data_decided;
 
   always_ff @(posedge clk) begin
     if (token[COUNT]) begin
       adapt_decided <= (symbol_training == training_left);
+      data_decided <= ~symbol_training;
     end
     if (token[UPDATE]) begin
       adapt <= adapt_decided;
@@ -377,27 +380,27 @@ module equalizer
     fi_high <= error_im * y_old_im_high;
   end
 
-  // The shift is mu_shift + W - 10, and 0 where that would be negative
-  // (W = 9). It and its rounding constant are taken into flops, because
-  // cfg_mu_shift changes only in reset and would otherwise sit in front of
-  // the update sum.
-  localparam int RW = WIDTH + 5;
+  // The shift is max(mu_shift, 4) + W - 10, and 2 more for a data
+  // decision. It and its rounding constant are set in flops at STEP, after
+  // the last write of the symbol before, and hold through this symbol's
+  // writes, so no shift logic sits in front of the update sum.
+  localparam int RW = WIDTH + 7;
 
+  logic [3:0] mu_setting;
   logic [4:0] shift_setting;
   logic [4:0] step_shift;
   logic [RW-1:0] step_round;
   logic signed [UW-1:0] u_re;
   logic signed [UW-1:0] u_im;
 
-  if (WIDTH >= 10) begin : g_step_wide
-    assign shift_setting = 5'(cfg_mu_shift) + 5'(WIDTH - 10);
-  end else begin : g_step_narrow
-    assign shift_setting = (cfg_mu_shift == 4'd0) ? 5'd0 : 5'(cfg_mu_shift) - 5'd1;
-  end
+  assign mu_setting = (cfg_mu_shift < 4'd4) ? 4'd4 : cfg_mu_shift;
+  assign shift_setting = 5'(mu_setting) + (data_decided ? 5'd2 : 5'd0) + 5'(WIDTH) - 5'd10;
 
   always_ff @(posedge clk) begin
-    step_shift <= shift_setting;
-    step_round <= (shift_setting == 5'd0) ? '0 : (RW'(1) << (shift_setting - 5'd1));
+    if (token[STEP]) begin
+      step_shift <= shift_setting;
+      step_round <= RW'(1) << (shift_setting - 5'd1);
+    end
   end
 
   always_ff @(posedge clk) begin
