@@ -453,7 +453,7 @@ to them are ignored.
      - ``TRAIN``
      - RW
      - 0x0048_2040
-     - bits 7:0 ``tx_train`` count, 15:8 ``rx_train`` count (at least 1), 19:16 ``guard``, 23:20 ``mu_shift``
+     - bits 7:0 ``tx_train`` count, 15:8 ``rx_train`` count (at least 1), 19:16 ``guard``, 23:20 ``mu_shift`` (0 to 3 act as 4)
    * - 0x114 + 0x20 N
      - ``LANE_STATUS``
      - RO

@@ -60,7 +60,8 @@ Units
      - products V of the 12 tones
    * - ``equalizer_update``, ``equalizer_write``
      - receive
-     - rounded update ``rnd(E conj(Y), mu_shift + W - 10)`` and the written coefficient
+     - rounded update ``rnd(E conj(Y), s)``, with the shift ``s`` of ``update_shift`` for a training or a
+       data decision, and the written coefficient
    * - ``despread``
      - receive
      - 12 slot values
@@ -171,7 +172,7 @@ follows. The RTL must take the same reading for the vectors to match.
        gives all its bits to that beat, and the beat is dropped as
        incomplete. Code 2 is never stored and would be taken as data.
    * - tx_prefix
-     - ``unscale`` truncates towards minus infinity for W above 10.
+     - The shift by W - 9 truncates towards minus infinity.
    * - rx_timing
      - Acquisition ends with sample 322 (counted from its start), the last
        that the metric uses. The first symbol received is the first that
@@ -179,9 +180,8 @@ follows. The RTL must take the same reading for the vectors to match.
    * - equalizer
      - The update uses the unequalized bin Y of the same symbol.
    * - equalizer
-     - ``rnd`` is not defined for a negative shift, which the update reaches
-       only with ``mu_shift`` 0 at W = 9. The model stops with an error
-       there.
+     - An update takes the shift of its own symbol's decision. The symbol
+       that completes the training count updates as training.
    * - slicer
      - The first symbol after lock is decided as data, because the bin 14
        before it is taken as 0. Before the receiver is trained it is neither
@@ -207,6 +207,12 @@ Every command runs from the top of the repository on ``python3`` or
      - the link and framing checks with a planted fault (``marker``,
        ``twiddle``, ``update``, ``gray``, ``restart`` or ``padding``), which
        must fail
+   * - ``python3 model/bounds.py --jobs 4``
+     - the numerics checks below, exit status 1 on any failure
+   * - ``python3 model/bounds.py --plant scaling``
+     - the same with a planted fault (``scaling``, the transmit and receive
+       scales without the halving, or ``step``, data updates at the training
+       step and ``mu_shift`` taken as written), which must fail
    * - ``python3 model/gen_cases.py``
      - rewrites every file in ``tests/cases``
    * - ``python3 model/gen_cases.py --mark``
@@ -240,7 +246,8 @@ a scratch folder and compares them with ``tests/cases`` and, with ``--mark``,
 with ``tests/cases/mark``. It then checks that
 rx_timing finds every delay from 0 to 35 on each channel without noise and
 takes offset 0 when every metric is equal, loops the words of each vector
-case back without noise, runs eight links without a bit error and runs the
+case back without noise, where no symbol may clip or be decided wrongly,
+runs eight links at noise 0.5 or less without a bit error and runs the
 framing checks below. Four planted faults (inverted marker rule, which adds
 2 to every code, conjugate twiddle in herm_unmap, wrong update sign, no Gray
 decoding) must each give bit errors, and two more must fail a framing check:
@@ -259,15 +266,15 @@ mark's one bits, since the last data symbol of the mark leaves them open.
 The planted faults ``window`` (a window of 64 symbols), ``overflow`` (the
 full FIFO ignored) and ``mark`` (no halt at a restart mark) must each fail
 the rules. With ``--plant marker`` it exits 1
-with 14101 of 14400 bits wrong on the first link.
+with 14102 of 14400 bits wrong on the first link.
 
-The self-check passes, in about 15 s.
+The self-check passes, in about 27 s.
 
 Framing
 -------
 
 The framing checks loop a lane to itself on the ``through`` channel at noise
-1.0 with 64-QAM on every slot, and read the stored words with the release
+0.5 with 64-QAM on every slot, and read the stored words with the release
 1.0 ``demapper``. Without a fault the receiver stores every word
 as sent, and five frames of data (160 symbols, 180 beats) arrive as sent. After
 a fault, the beats are as sent from the first beat of the longest run at the
@@ -778,9 +785,11 @@ Figures
 
 All figures are at W = 10 with the reset values of the ``TRAIN`` register
 (``tx_train`` 64, ``rx_train`` 32, ``mu_shift`` 4), 64-QAM on every slot,
-noise 1.0 and seed 1, unless the command says otherwise.
+noise 0.5 and seed 1, unless the command says otherwise. The DAC carries
+half of the IFFT output (Specification, tx_prefix), so noise in ADC steps
+weighs twice as much against the points as it would at full swing.
 
-``python3 model/loopback.py --symbols 5000 --limit`` gives:
+``python3 model/loopback.py --symbols 5000 --limit --noise 0.5`` gives:
 
 .. list-table::
    :header-rows: 1
@@ -795,70 +804,69 @@ noise 1.0 and seed 1, unless the command says otherwise.
    * - ``through``
      - 0
      - 0 of 180000
-     - -28.3
+     - -28.1
      - 1
      - 0 of 360000
-     - 1.75
+     - 0.75
    * - ``echo``
      - 2
      - 0 of 180000
-     - -27.7
-     - 12
+     - -27.2
+     - 13
      - 0 of 360000
-     - 1.50
+     - 0.75
    * - ``quadrature``
      - 1
      - 0 of 180000
-     - -21.2
+     - -21.3
      - not converged
-     - 27976 of 360000
-     - 1.00
+     - 19471 of 360000
+     - 0.50
    * - ``inverted``
      - 3
      - 0 of 180000
-     - -28.6
+     - -28.1
      - 23
      - 0 of 360000
-     - 1.50
+     - 0.75
 
 Every offset is the channel delay. The first symbol after lock is decided as
 data and is not sliced against the training points, so no run converges
-before symbol 1. Random 64-QAM data never reached the DAC limits in 180000
-samples. The peaks of a symbol can exceed them, and the third symbol of the
-``qam64`` vectors was built to clip one sample. The search for the first
-errors starts at noise 1.0. At the noise of the first errors the EVM is
-between -26.1 and -25.0 dB on ``through``, ``echo`` and ``inverted``, and
-``quadrature`` already has errors at noise 1.0. Without noise
-(``python3 model/loopback.py --noise 0 --symbols 2000``) the EVM is -34.2 dB
-on ``through`` and ``inverted`` and -31.7 dB on ``echo``, which is the floor
-that the rounding of the 10-bit datapath and the 8-bit converters leave.
+before symbol 1. No DAC sample clips, and none can (Numerics below). The
+search for the first errors starts at noise 0.5 and goes up in steps of
+0.25. At the noise of the first errors the EVM is -26.0 dB on ``through``
+and -25.1 dB on ``echo``, and ``quadrature`` already has errors at noise
+0.5. Without noise (``python3 model/loopback.py --noise 0 --symbols 2000``)
+the EVM is -32.6 dB on ``through`` and ``inverted`` and -30.4 dB on
+``echo``, which is the floor that the rounding of the 10-bit datapath and
+the 8-bit converters leave.
 
 ``python3 model/loopback.py --acquire 200`` finds the channel delay in each
-of 200 noise seeds on every channel.
+of 200 noise seeds on every channel, at noise 1.0 and at 0.5.
 
 The band edges of ``quadrature`` are 8.3 dB down, and the step is not
 normalized per tone, so its weak tones converge slowly. The receiver adapts
 on training only until it is trained, so at the reset values these tones
 have only 32 training updates, and the updates on data decisions that
-follow do not bring them in. In the run above it never converges, and its
-bit errors grow towards the end of the run. Without noise
-(``python3 model/loopback.py --noise 0 --symbols 2000``) it has 11308 bit
-errors of 144000 and does not converge, at an EVM of -21.7 dB. At noise 0.5
-(``python3 model/loopback.py --channel quadrature --noise 0.5 --symbols
-2000``) it has 6960 bit errors at the reset values, and with
-``--tx-train 160 --rx-train 128`` added it has none and converges after 86
-symbols at an EVM of -29.0 dB. With the same training lengths it has no bit
-error without noise (converged after 73 symbols, -30.8 dB), and at noise 1.0
-(``python3 model/loopback.py --channel quadrature --symbols 5000 --tx-train
-160 --rx-train 128``) it has 11 bit errors of 360000 at an EVM of -26.1 dB.
-Such a channel needs the longer ``rx_train`` as well as the longer
-``tx_train``.
+follow, at a quarter of the training step, do not bring them in. In the
+run above it never converges. Without noise
+(``python3 model/loopback.py --noise 0 --symbols 2000``) it has 8738 bit
+errors of 144000 and does not converge, at an EVM of -21.7 dB. At noise
+0.25 (``python3 model/loopback.py --channel quadrature --noise 0.25
+--symbols 2000``) it has 7910 bit errors at the reset values, and with
+``--tx-train 160 --rx-train 128`` added it has none and converges after 87
+symbols at an EVM of -27.9 dB. With the same training lengths it has 1 bit
+error of 144000 without noise (converged after 78 symbols, -29.7 dB), and at
+noise 0.5 (``python3 model/loopback.py --channel quadrature --symbols 5000
+--noise 0.5 --tx-train 160 --rx-train 128``) it has 22 bit errors of 360000
+at an EVM of -25.6 dB. Such a channel needs the longer ``rx_train`` as well
+as the longer ``tx_train``, and the self-check runs it with 255 and 128.
 
-Because the update is rounded by ``mu_shift + W - 10``, the reset value of
-``mu_shift`` gives the same step at every W. Runs on ``through`` and
+Because the update is rounded by ``s``, which grows with W, the reset value
+of ``mu_shift`` gives the same step at every W. Runs on ``through`` and
 ``inverted`` over 2000 symbols
 (``python3 model/loopback.py --width W --symbols 2000 --channel through
---channel inverted``) give:
+--channel inverted --noise 0.5``) give:
 
 .. list-table::
    :header-rows: 1
@@ -868,34 +876,155 @@ Because the update is rounded by ``mu_shift + W - 10``, the reset value of
      - Converged after (symbols)
      - Bit errors (of 144000)
    * - 9
-     - -24.9, -25.4
-     - not converged, 1998
-     - 10, 3
+     - -25.2, -25.6
+     - 2006, 2044
+     - 7, 2
    * - 10
-     - -28.3, -28.5
+     - -28.0, -28.1
      - 1, 23
      - 0, 0
    * - 11
-     - -29.7, -29.8
-     - 1, 23
+     - -28.7, -28.8
+     - 1, 24
      - 0, 0
    * - 12
-     - -30.1, -30.0
+     - -29.0, -29.0
      - 1, 23
      - 0, 0
 
-``inverted`` converges after the same number of symbols at W of 10, 11 and
-12. At W = 9 the receiver drops the ADC's least significant bit, and at
-noise 1.0 the EVM of 64-QAM stays near the -25 dB limit with bit errors on
-both channels. Without noise
+At W = 9 the datapath rounds at twice the step of W = 10, and at noise 0.5
+the EVM of 64-QAM stays near the -25 dB limit with bit errors on both
+channels. Without noise
 (``python3 model/loopback.py --width 9 --noise 0 --symbols 5000``) 64-QAM is
-error-free on ``through`` and ``inverted`` but has 6 bit errors of 360000 on
-``echo`` and 46981 on ``quadrature``, which has 67 with ``--tx-train 160
---rx-train 128``. 16-QAM at W = 9 runs error-free at noise 1.0
+error-free on ``through`` and ``inverted`` but has 1 bit error of 360000 on
+``echo`` and 24319 on ``quadrature``, which has 57 with ``--tx-train 160
+--rx-train 128``. 16-QAM at W = 9 runs error-free at noise 0.5
 (``python3 model/loopback.py --width 9 --bitload 0xAAAAAA
---symbols 2000 --channel through --channel inverted``, 0 of 96000 bits on
-each). Two DAC samples clip on each channel in that run, and one ADC sample
-on ``through``, without a bit error.
+--symbols 2000 --channel through --channel inverted --noise 0.5``, 0 of
+96000 bits on each), and no converter sample clips.
+
+Numerics
+--------
+
+``model/bounds.py`` checks the numbers that the Specification chapter gives
+for the transmit scale (Transmit, tx_prefix), the decision margin (Receive,
+slicer) and the equalizer step (Receive, equalizer) at W of 9 to 12, and
+ends with status 1 on any miss. It runs the units of the model on values
+that are linear forms of the 24 slot parts, each anywhere in +-112 (scaled),
+which holds every level of every bit loading, at each of the four marker
+phases. Each rounding adds a term of its own, as wide as the rounding can
+move an integer that is known modulo a power of two. Every level and 0 is a
+multiple of 16, so some roundings are exact. The largest value of a form is
+exact for its linear part, and its rounding terms all at their worst, with
+the sign that hurts, bound the rest. A receive unit is bounded the same way
+on a clean channel with every coefficient at 1.0, where the product of the
+equalizer is exact.
+
+.. list-table:: Bounds over every host data, bit loading and marker phase (10-bit units)
+   :header-rows: 1
+
+   * - W
+     - DAC sample, linear part
+     - DAC sample
+     - Slot error
+     - Half distance
+     - Bin 14 error
+     - Beyond receive saturation
+     - ``|Y|``
+   * - 9
+     - 93.4
+     - 97.6
+     - 44.7
+     - 32 (16-QAM)
+     - 35.2
+     - 24.4
+     - 481.4
+   * - 10
+     - 92.3
+     - 94.7
+     - 22.6
+     - 16
+     - 20.8
+     - 10.7
+     - 467.8
+   * - 11
+     - 92.2
+     - 93.6
+     - 14.4
+     - 16
+     - 17.5
+     - 7.3
+     - 465.0
+   * - 12
+     - 92.3
+     - 93.2
+     - 11.1
+     - 16
+     - 15.9
+     - 5.8
+     - 463.5
+
+The DAC bound stays inside 8 bits at every W, and no transmit unit can
+saturate, so the check of the transmit chain holds for any host data. The
+slot error bound closes against the half decision distance only at W = 11
+and 12, and the receive bound lets fft16 saturate at every W. The bound of
+bin 14 lies inside the 34.4 that keeps both of its codes at W of 10 to 12.
+The check of decisions therefore runs the bit-exact chain on random
+symbols, 20,000 at each W (64-QAM, and 16-QAM at W = 9):
+
+.. list-table:: Random symbols on the clean loop (``python3 model/bounds.py --jobs 4``)
+   :header-rows: 1
+
+   * - W
+     - Slot error, largest
+     - Bin 14 error, largest
+     - Saturations
+   * - 9
+     - 12.0
+     - 10.8
+     - 0
+   * - 10
+     - 9.0
+     - 9.1
+     - 0
+   * - 11
+     - 5.5
+     - 6.3
+     - 0
+   * - 12
+     - 5.0
+     - 5.9
+     - 0
+
+For the step, the largest ``|Y|`` of the table and the largest training
+tone give ``a`` of at most 0.88 (W = 9, data at ``mu_shift`` 4) for every
+``mu_shift`` from 0 to 15, and every product of up to 20 steps of the
+recursion with ``a`` at 0 or 0.88 stays below 1.89 in norm. Looped lanes at
+the reset training counts then deliver every beat as sent:
+
+- 144 beats whose symbols repeat three contents with peaks beyond 8 bits at
+  a scale of 1 (bits 71:64, then 63:0: 0x4C and 0x4120648619FC46B3, 0x83
+  and 0x940197FC3A9251E5, 0x00 and 0x4606124F24AC0C49), through 0 to 4
+  samples of delay, and each content alone at every marker phase
+- 45 random beats, 45 beats of 0 and 45 random beats at every ``mu_shift``
+  from 0 to 15
+- 120 single beats, each followed by 150 idle cycles and so by a padded
+  symbol, at 0xAAAAAA and 0xAAEEAB
+
+The whole run takes 45 s on 4 jobs. ``--plant scaling`` puts back the scale
+of 1 (``sat(unscale(x), 8)`` and ``scale(r)``), and 8 checks fail: the DAC
+bound reaches 189.3 at W = 10, random symbols saturate at W = 10 and 12, each
+content is decided wrongly at some phase, and 42 of the 144 beats arrive
+wrong at every delay. ``--plant step`` updates on data decisions with the
+training step and takes ``mu_shift`` as written, and 4 checks fail: the
+step reaches ``a`` of 3.3 at ``mu_shift`` 4 (56.6 at 0 and W = 9), and of
+the 135 beats 82 arrive wrong at ``mu_shift`` 4 and 62 at 5, and none from
+6, while 59 and 39 of the single beats arrive wrong.
+
+The search is not a proof. At W of 9 and 10 the decisions of every host
+data rest on the bound not being reached, which would take more than 200
+roundings at their worst with the same sign, and on the margin between the
+largest error found and the half distance (9.0 against 16 at W = 10).
 
 Test vectors
 ------------
@@ -934,7 +1063,8 @@ cycles, so the mapper pads the last symbol where the beats do not fill it.
 The ``mixed`` loading has slots 0, 4 and 9 off, slots 1, 6 and 11 at QPSK,
 slots 2, 7 and 10 at 16-QAM and slots 3, 5 and 8 at 64-QAM (36 bits). The
 first two ``qam64`` symbols put every slot on the corner -112-112j and on
-+112+112j, and the third clips one DAC sample at every marker phase.
++112+112j, and the third puts every part on an outer level with the sign
+that adds up at DAC sample 9 (68 to 79 at the four marker phases).
 
 .. list-table::
    :header-rows: 1
@@ -1007,15 +1137,16 @@ phases:
 A training symbol between data symbols adds 2 to the phase, so a testbench
 that follows the phase symbol by symbol picks the file for each. Looped
 back without noise at the reset values, the receiver stores the words of
-``NAME_words.hex``, codes included. The clipped third ``qam64`` symbol is
-still decided right at phase 1 (``python3 model/check_model.py`` reports
-any symbol that is not).
+``NAME_words.hex``, codes included, and no symbol clips
+(``python3 model/check_model.py`` fails on any symbol that clips or is
+decided wrongly).
 
 The two link cases run a lane looped to itself from reset. ``dispersive``
 uses the channel (4, 2, -1)/8 at the reset ``TRAIN`` value, so that the
 equalizer is still converging when data arrives, and its 68 beats end in a
-padded symbol. ``divergent`` uses the plain channel with ``mu_shift`` 0, so
-that the coefficients saturate, and its 36 beats fill 32 symbols. The
+padded symbol, and 65 of them arrive wrong. ``divergent`` uses the plain
+channel with ``mu_shift`` 0, which acts as 4, so every one of its 36 beats
+arrives as sent, and they fill 32 symbols. The
 received beats assume that the data symbols, the padded one included,
 follow the training without a gap, as they do when the beats are pushed
 during the training. They also depend on one pipeline figure: the receiver

@@ -64,7 +64,9 @@ index is ``L = gray_to_binary(g)`` and its value is
 ``(2L - (2**(b/2) - 1)) * step`` with step 64 (QPSK), 32 (16-QAM) or 16
 (64-QAM). The levels are therefore +-64, {+-32, +-96} and {+-16, +-48, +-80,
 +-112}, and share the thresholds 0, +-32, +-64 and +-96. A slot that is off
-carries the point 0.
+carries the point 0. Every part therefore lies within +-112 at any bit
+loading, and the bounds of the transmit scale, the decisions and the
+equalizer step below rest on that.
 
 Training symbol
 ---------------
@@ -386,9 +388,21 @@ tx_prefix
 
 tx_prefix buffers a whole symbol and sends ``x[28]`` to ``x[31]`` and then
 ``x[0]`` to ``x[31]``, two samples a cycle, the earlier in ``dac_data[7:0]``.
-Each sample is ``sat(unscale(x), 8)``. The buffer reorders the IFFT output,
-and a second buffer lets one symbol be sent while the next is written. A lane
-in reset sends 0.
+Each sample is ``sat(x >> (W-9), 8)`` with an arithmetic shift, half of
+``unscale(x)``. The buffer reorders the IFFT output, and a second buffer lets
+one symbol be sent while the next is written. A lane in reset sends 0.
+
+The halving keeps every symbol inside the DAC's 8 bits. Each sample is a
+linear function of the 24 slot parts and of bin 14, up to rounding. With
+every part at +-112 and each sign chosen to add, the largest sample at any
+marker phase is 183.7 before the halving, where the DAC would clip, and
+92.3 after it. Every rounding of the transmit chain at its worst adds at
+most 2.4 at W = 10, so no sample of any symbol leaves +-94.7 (+-97.6 at
+W = 9, +-93.7 at W = 11 and 12), and ``sat`` never acts on a data or a
+training symbol. The largest power-of-two scale that does this is 1/2, and
+it leaves 6 dB less swing at the converters than the scale of 1, so noise
+at the converters counts twice as much against the decisions. The
+reference model checks these bounds (Reference model, Numerics).
 
 Receive
 -------
@@ -423,8 +437,10 @@ rx_strip
 
 rx_strip drops the 4 prefix samples of each symbol that starts at the chosen
 offset and pairs the next 32 as ``z[m] = r[2m] + j r[2m+1]``, re-pairing
-across cycles when the offset is odd. Samples are taken to W bits with
-``scale``.
+across cycles when the offset is odd. Samples are taken to W bits as
+``r << (W-9)``, twice ``scale(r)``, which undoes the halving of tx_prefix,
+so the tones of a clean channel come out at the magnitude of the points
+sent.
 
 fft16
 ~~~~~
@@ -459,11 +475,39 @@ receive restart keep the coefficients.
 - error, from respread: ``E_k = V_k - R_k``, W+1 bits, not saturated
 - update: ``U = E conj(Y)``, that is ``Re U = Re E Re Y + Im E Im Y`` and
   ``Im U = Im E Re Y - Re E Im Y``, then
-  ``C_k <= sat(C_k - rnd(U, mu_shift + W - 10), W+6)``
+  ``C_k <= sat(C_k - rnd(U, s), W+6)``, with ``s = m + W - 10`` for a
+  symbol decided as training and ``s = m + W - 8`` for one decided as data,
+  where ``m = max(mu_shift, 4)``
 
 The shift grows with W because U grows by two bits for each bit of W while
 the coefficient gains one fractional bit, so the step stays the same at
-every W.
+every W. A ``mu_shift`` of 0 to 3 acts as 4.
+
+Stability. With the right decisions on a channel that multiplies tone k by
+g, the error ``d = C_k / 2**(W+2) - 1/g`` of a coefficient follows
+``d[n+1] = d[n] - a[n-1] d[n-1]``, one symbol late as the schedule below
+requires, with ``a = |Y|**2 / 2**(12+m)`` for a training update and
+``|Y|**2 / 2**(14+m)`` for a data update (``|Y|`` of the symbol's own bin in
+10-bit units), and ``a = 0`` where a symbol does not adapt. For a steady
+``a`` the error decays when ``a < 1``, oscillating with a ratio of
+``sqrt(a)`` a symbol once ``a > 1/4``, and grows when ``a > 1``. The
+reference model finds that no sequence of up to 20 symbols whose ``a`` is 0
+or 0.88 gains more than 1.9 in the error's norm.
+
+The tones of a training symbol have ``|Y|`` of 90, so a training update has
+``a = 0.124`` at ``m = 4``, and the training counts of Lane control rest on
+that step. A data symbol whose slots all sit on one outermost corner (host
+zeros, or the zero padding of a padded symbol at 64-QAM) puts all its energy
+on one tone of each subband, ``|Y|`` of 448 on bin 6 and 317 on bin 2. Over
+every host data, bit loading and marker phase on a clean channel, ``|Y|``
+stays below 467.8 at W = 10 and 481.4 at W = 9 with every rounding at its
+worst, so a data update has ``a`` of at most 0.84 (0.88 at W = 9) at
+``m = 4`` and half of that for each step of ``mu_shift`` above 4. The update
+is therefore stable for every value of ``mu_shift``, the reset value 4
+included, for any host data at every bit loading, on a channel whose gain
+at no data tone exceeds 1.06. The data step is a quarter of the training
+step because a data tone can be five times the training tone, and without
+it a data update would reach ``a = 3.3`` at ``m = 4``.
 
 The coefficient that the update subtracts from is the one stored when the
 update is written, never the one that the product read. Tone k of symbol n is
@@ -532,6 +576,22 @@ loading, scaled to W bits: the decision is the nearest level, a part exactly
 on a threshold takes the upper level, and a part beyond the outermost level
 takes that level. A slot that is off decides 0.
 For a symbol decided as training the decisions are the training points.
+
+Decision margin. On a clean channel with every coefficient at 1.0 a despread
+part differs from the level sent only by rounding, since the transforms with
+their rounded constants invert each other to within 0.18 of a part (0.87 at
+W = 9). Adding every rounding of the transmit and receive chains at its
+worst, with the sign that hurts, bounds that error by 14.4 at W = 11 and
+11.1 at W = 12, inside the half decision distance of 16 at 64-QAM. At W = 10
+the same bound is 22.6 and at W = 9 it is 44.7 against 32 at 16-QAM, so
+there the bound does not by itself exclude a wrong decision, and it also
+leaves fft16 up to 10.7 beyond its saturation at W = 10. The bound needs
+more than 200 roundings at their worst with the same sign. Over 20,000
+random symbols at each width the largest error of a part is 9.0 at W = 10
+and 12.0 at W = 9 (16-QAM), no receive unit saturates, and bin 14 stays
+within 9.1 (10.8 at W = 9) of its value, well inside the 34.4 (90 sin 22.5 degrees)
+that keeps both codes of it. The bin 14 bound with
+every rounding at its worst is 20.8 at W = 10 and 35.2 at W = 9.
 
 respread
 ~~~~~~~~
@@ -604,8 +664,9 @@ symbols) and the receiver's count. The reset values (64 and 32) leave about
 whose tones differ by 8 dB or more needs a larger ``tx_train`` and
 ``rx_train`` (the model needed 132 symbols at an 8 dB tilt).
 
-At W = 9 ``scale`` drops the lowest ADC bit, and 64-QAM is not error-free
-even without noise. W = 9 carries 16-QAM and below.
+At W = 9 the datapath rounds at twice the step of W = 10, and 64-QAM is
+not error-free on every channel even without noise. W = 9 carries 16-QAM
+and below.
 
 Clocks
 ------
