@@ -65,7 +65,8 @@ def main():
     show("respread", references)
     errors = [model.csub(v, r) for v, r in zip(products, references)]
     show("error", errors)
-    show("update", model.equalizer_update(errors, bins[2:14], 4, width))
+    # trained, so a data decision updates with the data shift
+    show("update", model.equalizer_update(errors, bins[2:14], 4, width, code != model.TRAINING))
     if code != model.TRAINING:
         words = model.rx_store(decisions, code, width)
         print("%-13s %s" % ("rx_store", " ".join("%016x" % word for word in words)))
