@@ -914,11 +914,12 @@ that are linear forms of the 24 slot parts, each anywhere in +-112 (scaled),
 which holds every level of every bit loading, at each of the four marker
 phases. Each rounding adds a term of its own, as wide as the rounding can
 move an integer that is known modulo a power of two. Every level and 0 is a
-multiple of 16, so some roundings are exact. The largest value of a form is
-exact for its linear part, and its rounding terms all at their worst, with
-the sign that hurts, bound the rest. A receive unit is bounded the same way
-on a clean channel with every coefficient at 1.0, where the product of the
-equalizer is exact.
+multiple of 16, so some roundings are exact. Where the bound of a value
+reaches past the range of its saturation, the excess becomes one more term.
+The largest value of a form is exact for its linear part, and its other
+terms all at their worst, with the sign that hurts, bound the rest. A
+receive unit is bounded the same way on a clean channel with every
+coefficient at 1.0, where the product of the equalizer is exact.
 
 .. list-table:: Bounds over every host data, bit loading and marker phase (10-bit units)
    :header-rows: 1
@@ -934,15 +935,15 @@ equalizer is exact.
    * - 9
      - 93.4
      - 97.6
-     - 44.7
+     - 52.2
      - 32 (16-QAM)
      - 35.2
      - 24.4
-     - 481.4
+     - 492.6
    * - 10
      - 92.3
      - 94.7
-     - 22.6
+     - 25.9
      - 16
      - 20.8
      - 10.7
@@ -950,7 +951,7 @@ equalizer is exact.
    * - 11
      - 92.2
      - 93.6
-     - 14.4
+     - 17.0
      - 16
      - 17.5
      - 7.3
@@ -958,7 +959,7 @@ equalizer is exact.
    * - 12
      - 92.3
      - 93.2
-     - 11.1
+     - 12.7
      - 16
      - 15.9
      - 5.8
@@ -966,13 +967,14 @@ equalizer is exact.
 
 The DAC bound stays inside 8 bits at every W, and no transmit unit can
 saturate, so the check of the transmit chain holds for any host data. The
-slot error bound closes against the half decision distance only at W = 11
-and 12, and the receive bound lets fft16 saturate at every W. The bound of
-bin 14 lies inside the 34.4 that keeps both of its codes at W of 10 to 12.
-The check of decisions therefore runs the bit-exact chain on random
-symbols, 20,000 at each W (64-QAM, and 16-QAM at W = 9):
+slot error bound closes against the half decision distance only at W = 12,
+and the receive bound lets fft16 saturate at every W. The bound of bin 14
+lies inside the 34.4 that keeps both of its codes at W of 10 to 12. The
+check of decisions therefore runs the bit-exact chain on random symbols,
+20,000 at each W by default (64-QAM, and 16-QAM at W = 9). The table gives
+a run of 200,000 at each W, which takes 3.3 min on 4 jobs:
 
-.. list-table:: Random symbols on the clean loop (``python3 model/bounds.py --jobs 4``)
+.. list-table:: Random symbols on the clean loop (``python3 model/bounds.py --jobs 4 --symbols 200000``)
    :header-rows: 1
 
    * - W
@@ -980,7 +982,7 @@ symbols, 20,000 at each W (64-QAM, and 16-QAM at W = 9):
      - Bin 14 error, largest
      - Saturations
    * - 9
-     - 12.0
+     - 14.0
      - 10.8
      - 0
    * - 10
@@ -988,18 +990,18 @@ symbols, 20,000 at each W (64-QAM, and 16-QAM at W = 9):
      - 9.1
      - 0
    * - 11
+     - 6.5
+     - 7.2
+     - 0
+   * - 12
      - 5.5
      - 6.3
      - 0
-   * - 12
-     - 5.0
-     - 5.9
-     - 0
 
 For the step, the largest ``|Y|`` of the table and the largest training
-tone give ``a`` of at most 0.88 (W = 9, data at ``mu_shift`` 4) for every
+tone give ``a`` of at most 0.93 (W = 9, data at ``mu_shift`` 4) for every
 ``mu_shift`` from 0 to 15, and every product of up to 20 steps of the
-recursion with ``a`` at 0 or 0.88 stays below 1.89 in norm. Looped lanes at
+recursion with ``a`` at 0 or 0.93 stays below 1.93 in norm. Looped lanes at
 the reset training counts then deliver every beat as sent:
 
 - 144 beats whose symbols repeat three contents with peaks beyond 8 bits at
@@ -1011,17 +1013,18 @@ the reset training counts then deliver every beat as sent:
 - 120 single beats, each followed by 150 idle cycles and so by a padded
   symbol, at 0xAAAAAA and 0xAAEEAB
 
-The whole run takes 45 s on 4 jobs. ``--plant scaling`` puts back the scale
-of 1 (``sat(unscale(x), 8)`` and ``scale(r)``), and 8 checks fail: the DAC
-bound reaches 189.3 at W = 10, random symbols saturate at W = 10 and 12, each
-content is decided wrongly at some phase, and 42 of the 144 beats arrive
-wrong at every delay. ``--plant step`` updates on data decisions with the
-training step and takes ``mu_shift`` as written, and 4 checks fail: the
-step reaches ``a`` of 3.3 at ``mu_shift`` 4 (56.6 at 0 and W = 9), and of
-the 135 beats 82 arrive wrong at ``mu_shift`` 4 and 62 at 5, and none from
-6, while 59 and 39 of the single beats arrive wrong.
+The whole run takes 25 to 45 s on 4 jobs. ``--plant scaling`` puts back the
+scale of 1 (``sat(unscale(x), 8)`` and ``scale(r)``), and 10 checks fail:
+the DAC bound reaches 189.3 at W = 10, the bound of ``|Y|`` then passes the
+step's limit, random symbols saturate at W = 10 and 12, each content is
+decided wrongly at some phase, and 42 of the 144 beats arrive wrong at every
+delay. ``--plant step`` updates on data decisions with the training step and
+takes ``mu_shift`` as written, and 4 checks fail: the step reaches ``a`` of
+3.3 at ``mu_shift`` 4 (59.2 at 0 and W = 9), and of the 135 beats 82 arrive
+wrong at ``mu_shift`` 4 and 62 at 5, and none from 6, while 59 and 39 of the
+single beats arrive wrong.
 
-The search is not a proof. At W of 9 and 10 the decisions of every host
+The search is not a proof. At W of 9 to 11 the decisions of every host
 data rest on the bound not being reached, which would take more than 200
 roundings at their worst with the same sign, and on the margin between the
 largest error found and the half distance (9.0 against 16 at W = 10).

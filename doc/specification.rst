@@ -492,7 +492,7 @@ requires, with ``a = |Y|**2 / 2**(12+m)`` for a training update and
 ``a`` the error decays when ``a < 1``, oscillating with a ratio of
 ``sqrt(a)`` a symbol once ``a > 1/4``, and grows when ``a > 1``. The
 reference model finds that no sequence of up to 20 symbols whose ``a`` is 0
-or 0.88 gains more than 1.9 in the error's norm.
+or 0.93, or anything between, gains more than 1.93 in the error's norm.
 
 The tones of a training symbol have ``|Y|`` of 90, so a training update has
 ``a = 0.124`` at ``m = 4``, and the training counts of Lane control rest on
@@ -500,12 +500,12 @@ that step. A data symbol whose slots all sit on one outermost corner (host
 zeros, or the zero padding of a padded symbol at 64-QAM) puts all its energy
 on one tone of each subband, ``|Y|`` of 448 on bin 6 and 317 on bin 2. Over
 every host data, bit loading and marker phase on a clean channel, ``|Y|``
-stays below 467.8 at W = 10 and 481.4 at W = 9 with every rounding at its
-worst, so a data update has ``a`` of at most 0.84 (0.88 at W = 9) at
-``m = 4`` and half of that for each step of ``mu_shift`` above 4. The update
-is therefore stable for every value of ``mu_shift``, the reset value 4
-included, for any host data at every bit loading, on a channel whose gain
-at no data tone exceeds 1.06. The data step is a quarter of the training
+stays below 467.8 at W = 10 and 492.6 at W = 9 with every rounding and
+saturation at its worst, so a data update has ``a`` of at most 0.84 (0.93 at
+W = 9) at ``m = 4`` and half of that for each step of ``mu_shift`` above 4.
+The update is therefore stable for every value of ``mu_shift``, the reset
+value 4 included, for any host data at every bit loading, on a channel
+whose gain at no data tone exceeds 1.09 (1.03 at W = 9). The data step is a quarter of the training
 step because a data tone can be five times the training tone, and without
 it a data update would reach ``a = 3.3`` at ``m = 4``.
 
@@ -577,21 +577,22 @@ on a threshold takes the upper level, and a part beyond the outermost level
 takes that level. A slot that is off decides 0.
 For a symbol decided as training the decisions are the training points.
 
-Decision margin. On a clean channel with every coefficient at 1.0 a despread
-part differs from the level sent only by rounding, since the transforms with
-their rounded constants invert each other to within 0.18 of a part (0.87 at
-W = 9). Adding every rounding of the transmit and receive chains at its
-worst, with the sign that hurts, bounds that error by 14.4 at W = 11 and
-11.1 at W = 12, inside the half decision distance of 16 at 64-QAM. At W = 10
-the same bound is 22.6 and at W = 9 it is 44.7 against 32 at 16-QAM, so
-there the bound does not by itself exclude a wrong decision, and it also
-leaves fft16 up to 10.7 beyond its saturation at W = 10. The bound needs
-more than 200 roundings at their worst with the same sign. Over 20,000
-random symbols at each width the largest error of a part is 9.0 at W = 10
-and 12.0 at W = 9 (16-QAM), no receive unit saturates, and bin 14 stays
-within 9.1 (10.8 at W = 9) of its value, well inside the 34.4 (90 sin 22.5 degrees)
-that keeps both codes of it. The bin 14 bound with
-every rounding at its worst is 20.8 at W = 10 and 35.2 at W = 9.
+Decision margin. On a clean channel with every coefficient at 1.0 a
+despread part differs from the level sent only by rounding and saturation,
+since the transforms with their rounded constants invert each other to
+within 0.18 of a part (0.87 at W = 9). Every rounding of the transmit and
+receive chains at its worst, with the sign that hurts, and every saturation
+that the bound lets act, bound that error by 12.7 at W = 12, inside the half
+decision distance of 16 at 64-QAM. At W = 11 the bound is 17.0, at W = 10
+it is 25.9 and at W = 9 it is 52.2 against 32 at 16-QAM, so there it does
+not by itself exclude a wrong decision. The bound also lets fft16 reach up
+to 10.7 beyond its saturation at W = 10, and it needs more than 200
+roundings at their worst with the same sign. Over 200,000 random symbols at
+each width the largest error of a part is 9.0 at W = 10, 6.5 at W = 11, 5.5
+at W = 12 and 14.0 at W = 9 (16-QAM), no receive unit saturates, and bin 14
+stays within 9.1 (10.8 at W = 9) of its value, well inside the 34.4 (90 sin
+22.5 degrees) that keeps both codes of it. The bin 14 bound with every
+rounding at its worst is 20.8 at W = 10 and 35.2 at W = 9.
 
 respread
 ~~~~~~~~

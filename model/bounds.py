@@ -33,7 +33,7 @@ class Affine:
     # An integer of the datapath as a linear form of the 24 slot parts, each
     # in [-limit, limit], and of one term in [-1, 1] for each rounding so far,
     # plus a constant. The value is also known to be r modulo g, which makes
-    # some roundings exact. Comparisons note where saturation could act.
+    # some roundings exact.
     size = 24 + 1024
     terms = 24
     limit = 1
@@ -119,15 +119,33 @@ class Affine:
     def __lshift__(self, shift):
         return self * (1 << shift)
 
-    def __gt__(self, other):
-        if self.high() > other:
-            Affine.reach.append(("above", other, self.high()))
-        return False
+    def clipped(self, excess, sign):
+        # saturation takes off up to the excess, as one more term
+        linear = self.linear.copy()
+        linear[Affine.terms] = excess / 2.0
+        Affine.terms += 1
+        return Affine(linear, self.constant + sign * excess / 2.0)
 
-    def __lt__(self, other):
-        if self.low() < other:
-            Affine.reach.append(("below", other, self.low()))
-        return False
+
+plain_sat = model.sat
+
+
+def bounded_sat(value, bits, unit=None):
+    # where a bound reaches past the range the excess is noted, and the
+    # saturated value keeps a bound
+    if not isinstance(value, Affine):
+        return plain_sat(value, bits, unit)
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    above = value.high() - high
+    below = low - value.low()
+    if above > 0:
+        Affine.reach.append((unit, high + above))
+        value = value.clipped(above, -1)
+    if below > 0:
+        Affine.reach.append((unit, low - below))
+        value = value.clipped(below, 1)
+    return value
 
 
 def slot_parts(width):
@@ -172,14 +190,19 @@ def loop_bounds(width):
         slots = slot_parts(width)
         samples = transmit(slots, phase, width)
         found["transmit"].extend(Affine.reach)
-        found["high"] = max(found["high"], max(sample.high() for sample in samples))
-        found["low"] = min(found["low"], min(sample.low() for sample in samples))
+        # a sample that saturation may have cut is bounded by its value before it
+        dac = [reached for unit, reached in Affine.reach if unit == "tx_prefix"]
+        highs = [reached for reached in dac if reached > 0] or [sample.high() for sample in samples]
+        lows = [reached for reached in dac if reached < 0] or [sample.low() for sample in samples]
+        found["high"] = max([found["high"]] + highs)
+        found["low"] = min([found["low"]] + lows)
         found["linear"] = max(found["linear"], max(abs(sample.constant) + sample.spread() - sample.rounding()
                                                    for sample in samples))
         Affine.reach = []
         bins, values = receive(samples, width)
-        for _, limit, bound in Affine.reach:
-            found["receive"] = max(found["receive"], (abs(bound) - abs(limit)) / unit)
+        for _, reached in Affine.reach:
+            limit = (1 << (width - 1)) - 1 if reached > 0 else -(1 << (width - 1))
+            found["receive"] = max(found["receive"], abs(reached - limit) / unit)
         for value, sent in zip(values, slots):
             for part in range(2):
                 error = value[part] - sent[part]
@@ -288,6 +311,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--symbols", type=int, default=20000, help="random symbols searched at each width")
     args = parser.parse_args()
+    model.sat = bounded_sat
     if args.plant:
         plant(args.plant)
 
