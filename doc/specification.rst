@@ -504,10 +504,11 @@ stays below 467.8 at W = 10 and 492.6 at W = 9 with every rounding and
 saturation at its worst, so a data update has ``a`` of at most 0.84 (0.93 at
 W = 9) at ``m = 4`` and half of that for each step of ``mu_shift`` above 4.
 The update is therefore stable for every value of ``mu_shift``, the reset
-value 4 included, for any host data at every bit loading, on a channel
-whose gain at no data tone exceeds 1.09 (1.03 at W = 9). The data step is a quarter of the training
-step because a data tone can be five times the training tone, and without
-it a data update would reach ``a = 3.3`` at ``m = 4``.
+value 4 included, for any host data at every bit loading, on a channel whose
+gain at no data tone exceeds 1.09 (1.03 at W = 9). The data step is a
+quarter of the training step because a data tone can be five times the
+training tone, and without it a data update would reach ``a = 3.3`` at
+``m = 4``.
 
 The coefficient that the update subtracts from is the one stored when the
 update is written, never the one that the product read. Tone k of symbol n is
