@@ -12,6 +12,8 @@ ACQUIRE_PERIODS = 8
 RESET_SETTLE = 36
 SWITCH_SETTLE = 54
 STEPS = {2: 64, 4: 32, 6: 16}
+MU_SHIFT_LEAST = 4
+DATA_STEP_SHIFT = 2
 
 # symbol codes, carried in bits 61:60 of every FIFO word
 DATA = 0
@@ -610,7 +612,7 @@ def tx_prefix(values, width):
         samples.append(re)
         samples.append(im)
     ordered = samples[32 - PREFIX:] + samples
-    return [sat(unscale(sample, width), 8, "tx_prefix") for sample in ordered]
+    return [sat(sample >> (width - 9), 8, "tx_prefix") for sample in ordered]
 
 
 def dac_words(samples):
@@ -692,7 +694,7 @@ def first_symbol(offset):
 
 def rx_strip(samples, start, width):
     body = samples[start + PREFIX:start + SYMBOL_SAMPLES]
-    return [(scale(body[2 * m], width), scale(body[2 * m + 1], width)) for m in range(16)]
+    return [(body[2 * m] << (width - 9), body[2 * m + 1] << (width - 9)) for m in range(16)]
 
 
 def fft16(values, width):
@@ -722,8 +724,14 @@ def equalizer(coefficients, tones, width):
     return out
 
 
-def equalizer_update(errors, tones, mu_shift, width):
-    shift = mu_shift + width - 10
+def update_shift(mu_shift, width, data):
+    # mu_shift below its least value acts as that value
+    shift = max(mu_shift, MU_SHIFT_LEAST) + width - 10
+    return shift + DATA_STEP_SHIFT if data else shift
+
+
+def equalizer_update(errors, tones, mu_shift, width, data=False):
+    shift = update_shift(mu_shift, width, data)
     return [crnd(cmul(e, conj(y)), shift) for e, y in zip(errors, tones)]
 
 
@@ -809,7 +817,7 @@ def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4
         references = respread(decisions, width)
         errors = [csub(v, r) for v, r in zip(products, references)]
         # training decisions adapt until the receiver is trained, data decisions after
-        update = equalizer_update(errors, tones, mu_shift, width) if training != trained else None
+        update = equalizer_update(errors, tones, mu_shift, width, trained) if training != trained else None
 
         # update of the symbol before lands after this read
         if pending is not None:

@@ -26,7 +26,7 @@ def corner_bits(bitload, code):
 
 
 def peak_bits(sample):
-    # outer levels whose signs add up at one DAC sample, so that it clips
+    # outer levels whose signs add up at one DAC sample
     bits = []
     for slot in range(model.SLOTS):
         for part in range(2):
@@ -41,7 +41,7 @@ def peak_bits(sample):
 
 def qam64_stream():
     bitload = 0xFFFFFF
-    # both outer corners, a symbol that clips, then random
+    # both outer corners, a peak at DAC sample 9, then random
     bits = corner_bits(bitload, lambda width: 0)
     bits += corner_bits(bitload, lambda width: model.binary_to_gray((1 << (width // 2)) - 1))
     bits += peak_bits(9)
@@ -73,8 +73,8 @@ ACQUIRE_LEAD = 62
 # included. Each gives the testbench's loopback channel, the TRAIN fields
 # (tx_train, rx_train, guard, mu_shift), the data symbols and the seed of its
 # beats. At the reset TRAIN value the equalizer of the dispersive channel is
-# still converging when data arrives, and with mu_shift 0 the coefficients on
-# the plain channel saturate.
+# still converging when data arrives. The plain channel writes mu_shift 0,
+# which the lane takes as its least value of 4.
 LINKS = [
     ("dispersive", {"taps": (4, 2, -1), "shift": 3, "delay": 0}, (64, 32, 8, 4), 60, 7),
     ("divergent", {"taps": (1,), "shift": 0, "delay": 0}, (64, 32, 8, 0), 32, 8),
