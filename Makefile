@@ -62,9 +62,16 @@ early-lane: $(LANE_DIR)/5_place.def
 early-top: $(SYNTH_DIR)/dmt_dsp.v
 	signoff run signoff/dmt_dsp.toml --early $<
 
-# reference model self-check
+# reference model self-check, and the bounds of the lane's numerics, which
+# must fail with the old transmit scale or the old equalizer step
 model-check:
 	python3 model/check_model.py
+	python3 model/bounds.py --jobs $(THREADS)
+	@for fault in scaling step; do \
+	  python3 model/bounds.py --plant $$fault --jobs $(THREADS) > $(BUILD_DIR)/model_bounds_$$fault.log 2>&1; status=$$?; \
+	  test $$status -eq 1 || { tail -n 5 $(BUILD_DIR)/model_bounds_$$fault.log; echo "the bounds ended with $$status with the $$fault fault, not 1"; exit 1; }; \
+	  echo "numeric bounds with the $$fault fault: fail, as expected"; \
+	done
 
 # whole sign-off runs of a level, one at a time, at 6 jobs for the top's memory
 SIGNOFF_RUN_JOBS ?= 6
