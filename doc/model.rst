@@ -144,10 +144,10 @@ follows. The RTL must take the same reading for the vectors to match.
        padded symbol that opens a frame is packed as in frame. A padded
        symbol read in search otherwise opens none.
    * - frame_demapper
-     - The flag that the FIFO was seen with 14 or more symbols is given with
-       each stored symbol and takes effect before that symbol is checked, so
-       a frame error at the same symbol is already an overflow, and no mark
-       is taken from five symbols of which one has the flag.
+     - The mark of a loss is read with each stored symbol and takes effect
+       before that symbol is checked, so a frame error at the same symbol is
+       already an overflow, and no mark is taken from five symbols of which
+       one but the first has it.
    * - frame_demapper
      - Code 2, where it is stored, counts as data in the cadence, in the
        count of 33 and in the mark.
@@ -188,7 +188,7 @@ follows. The RTL must take the same reading for the vectors to match.
        counted, stored nor used to adapt.
    * - rx_store
      - The model's RX FIFO never fills. The framing checks drop a symbol
-       from its output to model a full FIFO.
+       from its output, and mark the next one or not, to model a full FIFO.
 
 Running
 -------
@@ -314,105 +314,141 @@ and all 28 cases pass.
 Frame check
 -----------
 
-``FrameDemapper`` models the demapper of release 1.1 (Specification, Marker
-and framing, Frame check). It reads stored symbols one at a time, each with
-the flag that the RX FIFO was seen with 14 or more symbols, and takes a
+``FrameDemapper`` models the demapper's frame check (Specification, Marker
+and framing, Frame check). It reads stored symbols one at a time, with the
+lane's mark of a loss in bit 62 of their words (``LOST_BIT``), and takes a
 drain and a clear of the status (``LANE_CMD`` bits 0 and 2) as events
 between two symbols. Beats are packed as by ``demapper`` in frame and not
-at all in the other states. The mark is taken from the last five stored
-symbols whose codes are ``RESTART_MARK`` (padded, data, data, padded, data)
-and none of which was read with the flag set. ``frame_demapper`` runs the
-model over a list of words. The mapper sends the mark, five symbols of one
+at all in the other states. A padded symbol that it packs has bad padding
+when it carries no bit past the open beat or one of those bits is 1, and
+the symbol after it is checked for that. The mark is taken from the last
+five stored symbols whose codes are ``RESTART_MARK`` (padded, data, data,
+padded, data) and none of which but the first follows a loss.
+``frame_demapper`` runs the model over a list of words, with a list of the
+symbols that follow a loss. The mapper sends the mark, five symbols of one
 bits, only when ``map_transfers`` is given ``restart_mark``, so the release
 1.0 streams, the vectors and the framing checks above are unchanged.
 
-``make model-frames THREADS=4`` runs three sets of cases on the model
+``make model-frames THREADS=4`` runs four sets of cases on the model
 (``model/frame_runs.py``) and then the mark margin search
 (``model/mark_margin.py``). It lists every case that misses its rule and
-ends with status 1 while one stands. The whole target takes 54 s on 4 jobs
-(3.5 min of processor time): run A 5 s, run B 40 s, the transfers 1 s and
-the margin search 9 s. That is too long for the self-check, so it is not
-part of CI. Every case passes. ``make model-frames-bad THREADS=4`` takes
-21 s.
+ends with status 1 while one stands. The whole target takes about 11 min on
+4 jobs: run A 1 min, run B 9 min, run C and the transfers a few seconds
+each and the margin search 9 s. That is too long for the self-check, so it
+is not part of CI. Every case passes. ``make model-frames-bad THREADS=4``
+runs the planted faults below and takes about 4 min.
 
 Run A
 ~~~~~
 
-Run A puts one fault on a lane looped to itself (plain channel, noise 1.0,
-five frames after the restart mark) at 72 bits a symbol and at 70 (slot 11
-at 16-QAM), at each of the last 3 symbols of frame 1, the 32 symbols of
-frame 2 and the first 3 of frame 3. A lost symbol is dropped from the
-stored words, once without and once with the FIFO seen full at the symbol
-after it. A noisy bin-14 value replaces bin 14 of one symbol with a value
-that decides two codes of that symbol and the next through
-``marker_code``. The values are bin 14 turned in 1 degree steps and 0, and
-each distinct pair of codes is one case. Where a code becomes training the
-whole receive chain runs again, because that symbol is neither stored nor
-adapted on. Otherwise only the two codes of the stored words change. Each
-case must set neither ``frame_lost`` nor ``far_restart``, count at most 2
-frame errors, and deliver every beat as sent up to the fault and from the
-second frame start after it.
+Run A puts one fault on a lane looped to itself (plain channel, noise 1.0)
+after the restart mark, in two kinds of stream. The first is five frames of
+one transfer at 72 bits a symbol and at 70 (slot 11 at 16-QAM), with a fault
+at each of the last 3 symbols of frame 1, the 32 symbols of frame 2 and the
+first 3 of frame 3. The second is 30 short transfers of 1, 2, 3, 1, 4 and 2
+beats in turn, each flushed by a padded symbol and followed by 0, 1 or 3
+training symbols in turn, at 48, 70 and 72 bits a symbol, with a fault at
+each of stored symbols 20 to 59. A lost symbol is dropped from the stored
+words, once with the next symbol unmarked and once marked as following a
+loss. A noisy bin-14 value replaces bin 14 of one symbol, or of one of the
+training symbols right after it, with a value that decides two codes of that
+symbol and the next through ``marker_code``. The values are bin 14 turned in
+1 degree steps and 0, and each distinct pair of codes is one case. Where a
+code becomes training, or a training symbol is turned, the whole receive
+chain runs again, because a training symbol is neither stored nor adapted
+on. Otherwise only the two codes of the stored words change. Each case must
+set neither ``frame_lost`` nor ``far_restart``, count at most 2 frame
+errors, and deliver every beat as sent up to the fault and from the second
+frame start after it.
 
 .. list-table:: Run A (``make model-frames``)
    :header-rows: 1
 
    * - Bits a symbol
+     - Stream
      - Fault
      - Cases
      - Frame errors, most
-     - ``frame_lost``
-     - ``far_restart``
-     - Beats as sent from
+     - Beats as sent from frame start
    * - 70
-     - lost symbol
-     - 38
-     - 1
-     - 0
-     - 0
-     - the first frame start after it
+     - frames
+     - lost symbol, unmarked and marked
+     - 38 and 38
+     - 1 (1 overflow when marked)
+     - the first after it
    * - 70
-     - lost symbol, FIFO seen full
-     - 38
-     - 0 (1 overflow)
-     - 0
-     - 0
-     - the first frame start after it
-   * - 70
+     - frames
      - noisy bin-14 value
      - 226
      - 2
-     - 0
-     - 0
-     - the first or second frame start after it
+     - the first or second after it
    * - 72
-     - lost symbol
-     - 38
-     - 1
-     - 0
-     - 0
-     - the first frame start after it
+     - frames
+     - lost symbol, unmarked and marked
+     - 38 and 38
+     - 1 (1 overflow when marked)
+     - the first after it
    * - 72
-     - lost symbol, FIFO seen full
-     - 38
-     - 0 (1 overflow)
-     - 0
-     - 0
-     - the first frame start after it
-   * - 72
+     - frames
      - noisy bin-14 value
      - 228
      - 2
-     - 0
-     - 0
-     - the first or second frame start after it
+     - the first or second after it
+   * - 48
+     - transfers
+     - lost symbol, unmarked and marked
+     - 40 and 40
+     - 1 (1 overflow when marked)
+     - the first after it
+   * - 48
+     - transfers
+     - noisy bin-14 value
+     - 324
+     - 2
+     - the first or second after it
+   * - 70
+     - transfers
+     - lost symbol, unmarked and marked
+     - 40 and 40
+     - 1 (1 overflow when marked)
+     - the first after it
+   * - 70
+     - transfers
+     - noisy bin-14 value
+     - 432
+     - 2
+     - the first or second after it
+   * - 72
+     - transfers
+     - lost symbol, unmarked and marked
+     - 40 and 40
+     - 1 (1 overflow when marked)
+     - the first after it
+   * - 72
+     - transfers
+     - noisy bin-14 value
+     - 428
+     - 2
+     - the first or second after it
 
-Every case passes. At most two frame errors follow one fault, as the
+Every case passes, with neither status set and a marked loss always counted
+as an overflow. At most two frame errors follow one fault, as the
 Specification derives, and many faults reach exactly two, so the loss rule
 has one error of margin. The planted fault ``errors`` (``frame_lost`` at
-the second frame error) sets ``frame_lost`` in 176 of the cases. With the
+the second frame error) sets ``frame_lost`` in many of the cases. With the
 mark of two padded symbols, one noisy value at a frame boundary turned a
 data symbol and a frame start into that pair in 8 of these cases, and the
 five-symbol mark removes them.
+
+The short transfers show why a frame start right after a frame start makes
+no frame error. A noisy value that turns a padded symbol and the training
+symbol after it into two frame starts, or a data symbol and the padded
+symbol after it, gives three frame starts in a row before the next one, and
+with the early frame start rule alone 15 of the cases on short transfers set
+``frame_lost``. The padding check alone adds cases where a padded symbol
+decided as data leaves the next padded symbol without padding, and a frame
+start after a padded symbol with bad padding must open a new frame to keep
+the beats as sent from the second frame start.
 
 Transfers
 ~~~~~~~~~
@@ -421,7 +457,8 @@ The transfers of the framing checks above are sent after the restart mark
 and read straight from the mapper's words. At more than 64 bits a symbol
 the mapper puts two padded symbols in a row in ordinary framing (a transfer
 that leaves more than 64 bits is flushed by two padded symbols, Interface,
-Host streams), which the frame check accepts.
+Host streams), which the frame check accepts. Every padded symbol has good
+padding.
 
 .. list-table:: Transfers through the frame check (``make model-frames``)
    :header-rows: 1
@@ -455,21 +492,26 @@ end's receiver keeping its old timing. The far end's old stream (training,
 its own restart mark and three frames) is cut just after its frame start
 2, so the first symbol decided on stale timing is at position 1, where a
 run of data codes takes longest to reach a frame error. Zero samples
-follow for 8 symbol periods, then the far end's ``tx_train`` training
-symbols, its restart mark and five new frames, starting 0 to 35 samples
-after a boundary of the old timing. Each channel runs at the noise and
-training of its link check (``quadrature`` at noise 0.5 with ``tx_train``
-255 and ``rx_train`` 128, the others with 64 and 32) and without noise. A
-far end of release 1.0 runs the same cases without either mark. Detection
-is counted in stored symbols from the first on stale timing to the one
-that sets the status, both included, and must come within ``tx_train`` +
-129. A beat delivered after the first stale symbol is wrong when it is not
-the next beat sent.
+follow, then the far end's ``tx_train`` training symbols and its restart
+mark, starting 0 to 35 samples after a boundary of the old timing. A far
+end with host data sends five new frames after its mark, after 8 symbol
+periods of zero samples, at 72 and 48 bits a symbol. An idle far end sends
+200 training symbols after its mark, after 5 symbol periods of zero
+samples, at 72, 70, 64 and 48 bits a symbol. Each channel runs at the noise
+and training of its link check (``quadrature`` at noise 0.5 with
+``tx_train`` 255 and ``rx_train`` 128, the others with 64 and 32) and
+without noise. A far end of release 1.0 runs the cases with data at 72 bits
+a symbol without either mark. Detection is counted in stored symbols from
+the first on stale timing to the one that sets the status, both included,
+and must come within ``tx_train`` + 129 for a far end of release 1.1 that
+stores more than that. A beat delivered after the first stale symbol is
+wrong when it is not the next beat sent.
 
 .. list-table:: Run B, far end of release 1.1, 36 phases a row (``make model-frames``)
    :header-rows: 1
 
-   * - Channel
+   * - Far end
+     - Channel
      - Noise
      - ``frame_lost``
      - ``far_restart``
@@ -477,87 +519,250 @@ the next beat sent.
      - Stored symbols to detection, most
      - ``tx_train`` + 129
      - Wrong beats before detection, most
-   * - ``through``
-     - 1.0
-     - 14
-     - 22
+   * - data, 72
+     - ``through``
+     - 1.0 and 0
+     - 29 and 19
+     - 7 and 17
      - 0
-     - 124
+     - 71 and 77
      - 193
-     - 110
-   * - ``through``
+     - 41 and 35
+   * - data, 72
+     - ``echo``
+     - 1.0 and 0
+     - 28 and 18
+     - 8 and 18
      - 0
-     - 12
-     - 24
-     - 0
-     - 119
+     - 44 and 100
      - 193
-     - 104
-   * - ``echo``
-     - 1.0
-     - 19
-     - 17
+     - 40 and 41
+   * - data, 72
+     - ``inverted``
+     - 1.0 and 0
+     - 23 and 18
+     - 13 and 18
      - 0
-     - 117
+     - 69 and 77
      - 193
-     - 101
-   * - ``echo``
+     - 45 and 35
+   * - data, 72
+     - ``quadrature``
+     - 0.5 and 0
+     - 36 and 25
+     - 0 and 11
      - 0
-     - 11
-     - 25
-     - 0
-     - 100
-     - 193
-     - 91
-   * - ``inverted``
-     - 1.0
-     - 15
-     - 21
-     - 0
-     - 122
-     - 193
-     - 116
-   * - ``inverted``
-     - 0
-     - 11
-     - 25
-     - 0
-     - 119
-     - 193
-     - 109
-   * - ``quadrature``
-     - 0.5
-     - 27
-     - 9
-     - 0
-     - 278
+     - 38 and 98
      - 384
-     - 271
-   * - ``quadrature``
+     - 40 and 46
+   * - data, 48
+     - ``through``
+     - 1.0 and 0
+     - 29 and 18
+     - 7 and 18
      - 0
-     - 16
-     - 20
+     - 70 and 111
+     - 193
+     - 29 and 41
+   * - data, 48
+     - ``echo``
+     - 1.0 and 0
+     - 30 and 17
+     - 6 and 19
      - 0
-     - 285
+     - 69 and 111
+     - 193
+     - 28 and 41
+   * - data, 48
+     - ``inverted``
+     - 1.0 and 0
+     - 24 and 17
+     - 12 and 19
+     - 0
+     - 69 and 110
+     - 193
+     - 32 and 41
+   * - data, 48
+     - ``quadrature``
+     - 0.5 and 0
+     - 36 and 25
+     - 0 and 11
+     - 0
+     - 38 and 98
      - 384
-     - 277
+     - 27 and 31
+   * - idle, 72
+     - ``through``
+     - 1.0 and 0
+     - 21 and 19
+     - 15 and 17
+     - 0
+     - 142 and 74
+     - 193
+     - 92 and 35
+   * - idle, 72
+     - ``echo``
+     - 1.0 and 0
+     - 26 and 18
+     - 10 and 18
+     - 0
+     - 69 and 98
+     - 193
+     - 37 and 35
+   * - idle, 72
+     - ``inverted``
+     - 1.0 and 0
+     - 22 and 18
+     - 14 and 18
+     - 0
+     - 69 and 74
+     - 193
+     - 37 and 35
+   * - idle, 72
+     - ``quadrature``
+     - 0.5 and 0
+     - 26 and 24
+     - 9 and 11
+     - 1 and 1
+     - 70 and 98
+     - 384
+     - 41 and 42
+   * - idle, 70
+     - ``through``
+     - 1.0 and 0
+     - 21 and 19
+     - 15 and 17
+     - 0
+     - 141 and 98
+     - 193
+     - 90 and 34
+   * - idle, 70
+     - ``echo``
+     - 1.0 and 0
+     - 25 and 18
+     - 11 and 17
+     - 0 and 1
+     - 69 and 98
+     - 193
+     - 37 and 34
+   * - idle, 70
+     - ``inverted``
+     - 1.0 and 0
+     - 22 and 18
+     - 14 and 17
+     - 0 and 1
+     - 69 and 98
+     - 193
+     - 37 and 34
+   * - idle, 70
+     - ``quadrature``
+     - 0.5 and 0
+     - 26 and 24
+     - 9 and 11
+     - 1 and 1
+     - 69 and 99
+     - 384
+     - 40 and 41
+   * - idle, 64
+     - ``through``
+     - 1.0 and 0
+     - 21 and 19
+     - 15 and 17
+     - 0
+     - 141 and 98
+     - 193
+     - 84 and 31
+   * - idle, 64
+     - ``echo``
+     - 1.0 and 0
+     - 25 and 17
+     - 11 and 19
+     - 0
+     - 69 and 98
+     - 193
+     - 34 and 31
+   * - idle, 64
+     - ``inverted``
+     - 1.0 and 0
+     - 22 and 17
+     - 14 and 19
+     - 0
+     - 69 and 98
+     - 193
+     - 34 and 31
+   * - idle, 64
+     - ``quadrature``
+     - 0.5 and 0
+     - 26 and 24
+     - 9 and 11
+     - 1 and 1
+     - 70 and 98
+     - 384
+     - 37 and 38
+   * - idle, 48
+     - ``through``
+     - 1.0 and 0
+     - 21 and 19
+     - 15 and 17
+     - 0
+     - 141 and 98
+     - 193
+     - 63 and 24
+   * - idle, 48
+     - ``echo``
+     - 1.0 and 0
+     - 26 and 18
+     - 10 and 18
+     - 0
+     - 69 and 98
+     - 193
+     - 26 and 24
+   * - idle, 48
+     - ``inverted``
+     - 1.0 and 0
+     - 22 and 18
+     - 14 and 18
+     - 0
+     - 69 and 98
+     - 193
+     - 26 and 24
+   * - idle, 48
+     - ``quadrature``
+     - 0.5 and 0
+     - 26 and 24
+     - 9 and 11
+     - 1 and 1
+     - 70 and 98
+     - 384
+     - 28 and 29
 
-Every case is detected within ``tx_train`` + 129 stored symbols, and no
-beat is delivered after a detection. Without noise the zero samples decide
-as data symbols, and where the far end's training decides as training, the
+Every case that stores more than ``tx_train`` + 129 symbols after the first
+stale one is detected within that bound, and no beat is delivered after a
+detection. Where the far end's training decides on stale timing as
+alternating frame starts and padded symbols, the padding check finds it:
+the padded symbols carry the data decisions of a training symbol, which
+are never all 0 past the open beat, and at 64 bits a symbol a padded symbol
+after a frame start carries no padding at all. Each frame start after such
+a padded symbol is a frame error, so ``frame_lost`` comes 10 to 12 stored
+symbols after the first stale one at phases 12, 13 and 20 on ``through``,
+where without the check nothing was reported while the far end idled. The
+most wrong beats before detection, 92, come at phase 25 on ``through``
+with noise, where the training decides as data codes and the loss rule
+takes three windows of 33 symbols. In 10 idle cases (phase 15 on
+``quadrature`` in every idle row, and phases 11 and 14 on ``echo`` and
+``inverted`` at 70 bits without noise) the far end's training decides as
+training on stale timing, so only 9 to 12 symbols are stored, those of the
+cut and of the zero samples, and 1 to 10 of their beats pass with no status
+until the far end sends data. Without noise the zero samples decide as
+data symbols, and where the far end's training decides as training, the
 mark sets ``far_restart`` 13 to 16 stored symbols after the first stale one
-(the partly cut symbol, 8 symbols of zero samples and the mark). At most 13
-beats are wrong, those of the zero symbols that are delivered in frame. At
-the link noise the same comes after 9 to 24 stored symbols and at most 20
-wrong beats. Where the far end's training is decided on stale timing as
-alternating frame start and padded codes, which the cadence accepts, its
-beats are delivered until the mark is read after it (48 to 77 stored
-symbols with 64 training symbols, 266 to 269 on ``quadrature``). The other
-cases end in ``frame_lost``. The damage before detection is at most 116
-wrong beats with 64 training symbols and 277 on ``quadrature``. With the
-mark of two padded symbols, random codes made a mark within 6 stored
-symbols at noise 1.0. That no longer happens, so the loss rule now detects
-those cases, later and after more wrong beats.
+(the partly cut symbol, the symbols of zero samples and the mark).
+
+On stale timing the closest that the padding came to 0 in these runs was 2
+bits set of 12, at phase 14 on ``through`` at 70 bits a symbol. The check
+rests on the decisions of the far end's training symbol, which differ from
+the most negative corner on which zero padding sits, and not on a bound
+that holds for every channel.
 
 .. list-table:: Run B, far end of release 1.0, 36 phases a row (``make model-frames``)
    :header-rows: 1
@@ -572,90 +777,140 @@ those cases, later and after more wrong beats.
      - Wrong beats without detection, most
    * - ``through``
      - 1.0
-     - 32
+     - 29
      - 0
-     - 4
-     - 84
-     - 84
-     - 188
+     - 7
+     - 55
+     - 57
+     - 187
    * - ``through``
      - 0
-     - 26
-     - 3
+     - 28
+     - 1
      - 7
-     - 109
-     - 91
+     - 83
+     - 68
      - 193
    * - ``echo``
      - 1.0
-     - 30
+     - 29
      - 0
-     - 6
-     - 128
-     - 94
-     - 187
+     - 7
+     - 51
+     - 41
+     - 186
    * - ``echo``
      - 0
-     - 26
-     - 4
+     - 28
+     - 2
      - 6
      - 107
      - 119
      - 190
    * - ``inverted``
      - 1.0
-     - 30
+     - 29
      - 0
-     - 6
-     - 83
-     - 83
-     - 186
+     - 7
+     - 55
+     - 57
+     - 185
    * - ``inverted``
      - 0
-     - 26
-     - 3
+     - 28
+     - 1
      - 7
-     - 109
-     - 91
+     - 83
+     - 68
      - 193
    * - ``quadrature``
      - 0.5
-     - 26
+     - 24
      - 9
-     - 1
-     - 304
-     - 305
+     - 3
+     - 50
+     - 42
      - 184
    * - ``quadrature``
      - 0
-     - 32
-     - 1
+     - 33
+     - 0
      - 3
-     - 328
-     - 331
+     - 98
+     - 45
      - 190
 
 A far end of release 1.0 sends no mark. Where the codes of its new stream
 are decided right, near phase 0 and 35, the frame check cannot see the
-reset: at phases 1, 3, 4 and 35 on ``through`` at noise 1.0, 0 to 5 and 35
-on ``through`` and ``inverted`` without noise, 0 to 4 and 35 on ``echo``
-and ``inverted`` at noise 1.0, 0 to 5 on ``echo`` without noise, 2 on
-``quadrature`` at noise 0.5 and 0 to 2 on ``quadrature`` without noise. Up
-to 193 wrong beats pass there, every beat of the run. At phase 0 the data
-is right too, and only the beats of the zero symbols are wrong (6 to 10).
-Every detected case lies within ``tx_train`` + 129. The Specification
-(Damage before detection) states that a far end of release 1.0 is detected
-only by the loss rule, but the model also finds ``far_restart`` in five
-rows, from codes decided on stale timing. On ``quadrature`` at noise 0.5
-the partly cut symbol decides as padded and the zero samples as data,
-data, padded, data in 9 phases, so the far end's reset output itself makes
-the mark 5 stored symbols after the first stale one. Without noise it comes
-20 to 100 stored symbols after the first stale one in 1 to 4 phases a row,
-and once after 269 on ``quadrature``.
+reset, and up to 193 wrong beats pass there, every beat of the run. Every
+detected case lies within ``tx_train`` + 129. The Specification (Damage
+before detection) states that a far end of release 1.0 is detected only by
+the loss rule, but the model also finds ``far_restart`` in four rows, from
+codes decided on stale timing.
 
 ``make model-frames`` prints each case's status, symbols and wrong beats by
-phase. The planted fault ``mark`` (no halt at a restart mark) leaves 35 of
-the 48 cases of 6 phases with a far end of release 1.1 undetected.
+phase. The planted fault ``mark`` (no halt at a restart mark) leaves cases
+with a far end of release 1.1 undetected on 6 phases, and the planted fault
+``padding`` (no padding check) leaves 20 cases of an idle far end at 72 bits
+a symbol undetected on 21 phases, among them phases 12, 13 and 20 on
+``through``, with up to 269 wrong beats.
+
+Run C
+~~~~~
+
+Run C loads one lane of eight with back-pressure from the host on a clean
+link. The lane decides a symbol every 16 ``fab_clk`` cycles and stores it
+in a FIFO of 16 symbols, or drops it and marks the next one stored, as
+the lane sees the read count three cycles late. The demapper takes a word a
+cycle while it holds fewer than 64 bits or delivers a beat, and sees the
+write count three cycles late. The host takes the lane's beat in a cycle
+with the probability of its share of the cycles over eight lanes. In run A
+the far end sends 400 beats after its restart
+mark while the host takes beats in half the cycles, at 70 and 72 bits a
+symbol. In run B it sends 40 rounds of 30 to 70 beats, each flushed by a
+padded symbol, while the host takes beats in 10 to 30% of the cycles, and
+then keeps up for 300 to 900 cycles, at 72 bits a symbol. The stored
+symbols go through ``FrameDemapper``, which must count no frame error and
+set neither ``frame_lost`` nor ``far_restart``.
+
+.. list-table:: Run C, 8 seeds a row (``make model-frames``)
+   :header-rows: 1
+
+   * - Run
+     - Bits a symbol
+     - Symbols dropped
+     - Frame errors
+     - Overflows
+     - ``frame_lost``
+     - Frame errors with the rule on the fill
+   * - A
+     - 70
+     - 154
+     - 0
+     - 36
+     - 0
+     - 2 (in 2 seeds)
+   * - A
+     - 72
+     - 220
+     - 0
+     - 45
+     - 0
+     - 2 (in 2 seeds)
+   * - B
+     - 72
+     - 4335
+     - 0
+     - 193
+     - 0
+     - 20 (in 7 seeds)
+
+The planted fault ``fill`` runs the rule of the Specification before the
+lane marked its losses: the FIFO seen by the demapper with 14 or more
+symbols makes the next frame error an overflow and is forgotten there. It
+counts frame errors in 11 of the 24 runs, because a second symbol is
+dropped at the same full FIFO before the demapper reads the one after the
+first, and the frame error of that second loss comes after the overflow.
 
 Mark margin
 ~~~~~~~~~~~
@@ -719,13 +974,15 @@ lost frame start makes it (ordinary DDDDDPFDDPP stored as DDDDDPDDPP).
 Not checked
 ~~~~~~~~~~~
 
-Neither run checks the threshold of 14 symbols. The model has no RX FIFO
-timing, so the flag that the FIFO was seen full is an input, and the runs
-and rules set it by hand. The 96-symbol window is checked at its end by
-the rules of the self-check (frame errors at symbols 40, 100 and 136 halt,
-and at 40, 100 and 137 do not). The margin search covers one fault of each
-kind, not two faults together and not garbage decided on stale timing,
-which run B covers on the model's channels only.
+The FIFO timing of run C is a sketch of the RTL's, with the demapper
+packing every symbol and the arbiter's round robin taken as a random share,
+so it shows the rule on losses and not the RTL's cycles. The 96-symbol
+window is checked at its end by the rules of the self-check (frame errors
+at symbols 40, 100 and 136 halt, and at 40, 100 and 137 do not). The margin
+search covers one fault of each kind, not two faults together and not
+garbage decided on stale timing, which run B covers on the model's channels
+only. The padding check on stale timing is shown on those channels and
+phases, not bounded.
 
 Channel
 -------

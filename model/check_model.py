@@ -260,7 +260,8 @@ def plant(fault):
         return lambda: setattr(model, name, original)
     if fault == "overflow":
         original = model.FrameDemapper.read
-        model.FrameDemapper.read = lambda self, words, full=False: original(self, words, False)
+        model.FrameDemapper.read = lambda self, words, lost=False: original(
+            self, [word & ~model.LOST_BIT for word in words], False)
         return lambda: setattr(model.FrameDemapper, "read", original)
     if fault == "mark":
         # the mark goes out of frame without a halt
@@ -434,12 +435,15 @@ def check_framing(fault=None, parts=("lost", "bin14", "transfers")):
 
 # frame check rules on code sequences: F frame start, D data, P padded, T training
 
-def code_words(text, points=None):
-    letters = {"D": model.DATA, "F": model.FRAME_START, "T": model.TRAINING, "P": model.PADDED}
-    zero = [(0, 0)] * model.SLOTS
+def code_words(text, points=None, bitload=0xFFFFFF):
+    # every bit 0, and B a padded symbol whose bits are all 1
+    letters = {"D": model.DATA, "F": model.FRAME_START, "T": model.TRAINING, "P": model.PADDED, "B": model.PADDED}
+    widths = model.slot_bits(bitload)
+    zero = model.symbol_points([0] * sum(widths), widths)
+    ones = model.symbol_points([1] * sum(widths), widths)
     words = []
     for index, letter in enumerate(text.replace(" ", "")):
-        words.extend(model.pack_words(points[index] if points else zero, letters[letter]))
+        words.extend(model.pack_words(points[index] if points else ones if letter == "B" else zero, letters[letter]))
     return words
 
 
@@ -461,7 +465,7 @@ def frame_events(result, kinds=("frame error", "overflow", "frame lost", "far re
 
 
 FRAME_RULES = [
-    # name, codes, symbols read with the FIFO seen full, drains, events, final state
+    # name, codes, symbols stored after a loss, drains, events, final state
     ("frames of 32 symbols", "F" + "D" * 31 + "F" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
     ("frame start taken in search", "D" * 32 + "F", (), (), [], model.IN_FRAME),
     ("33 symbols without a frame start in search", "D" * 33, (), (), [(32, "frame error")],
@@ -487,8 +491,16 @@ FRAME_RULES = [
      model.OUT_OF_FRAME),
     ("a mark in search restarts the count of symbols without a frame start", "PDDPD" + "D" * 33, (), (),
      [(37, "frame error")], model.OUT_OF_FRAME),
-    ("mark with a symbol read at a full FIFO", "F" + "D" * 4 + "PDDPDF" + "D" * 31 + "F", (5,), (),
+    ("mark with a symbol stored after a loss", "F" + "D" * 4 + "PDDPDF" + "D" * 31 + "F", (6,), (),
      [(6, "overflow")], model.IN_FRAME),
+    ("mark whose first symbol follows a loss", "F" + "D" * 4 + "PDDPDF" + "D" * 3, (5,), (),
+     [(6, "overflow"), (9, "far restart")], model.HALTED),
+    ("frame start after a padded symbol with bad padding", "F" + "D" * 4 + "BF" + "D" * 31 + "F", (), (),
+     [(6, "frame error")], model.IN_FRAME),
+    ("padded symbol after one with bad padding", "F" + "D" * 4 + "BPF" + "D" * 31 + "F", (), (),
+     [(6, "frame error")], model.IN_FRAME),
+    ("frame starts after padded symbols with bad padding", "F" + "BF" * 5, (), (),
+     [(2, "frame error"), (6, "frame error"), (10, "frame error"), (10, "frame lost")], model.HALTED),
     ("third frame error at the end of the window", cadence(150, (40, 100, 136)), (), (),
      [(40, "frame error"), (100, "frame error"), (136, "frame error"), (136, "frame lost")], model.HALTED),
     ("third frame error after the window", cadence(150, (40, 100, 137)), (), (),
@@ -497,12 +509,16 @@ FRAME_RULES = [
      [(32, "frame error"), (65, "frame error"), (98, "frame error"), (98, "frame lost")], model.HALTED),
     ("an overflow is kept out of the loss rule", cadence(150, (40, 100, 136)), (90,), (),
      [(40, "frame error"), (100, "overflow"), (136, "frame error")], model.IN_FRAME),
-    ("a full FIFO is forgotten at its overflow", cadence(150, (40, 100, 136)), (30,), (),
+    ("a loss is forgotten at the next frame start", cadence(150, (40, 100, 136)), (30,), (),
+     [(40, "frame error"), (100, "frame error"), (136, "frame error"), (136, "frame lost")], model.HALTED),
+    ("a loss is kept until its frame error", cadence(150, (40, 100, 136)), (34,), (),
      [(40, "overflow"), (100, "frame error"), (136, "frame error")], model.IN_FRAME),
+    ("each loss makes its own overflow", "F" + "D" * 9 + "F" + "D" * 3 + "F" + "D" * 31 + "F", (10, 14), (),
+     [(10, "overflow"), (14, "overflow")], model.IN_FRAME),
     ("drain releases a halt and closes the window", "F" + "D" * 4 + "PDDPD" + "D" * 3 + "F" + "D" * 32 + "F" + "D" * 9
      + "F", (), (13,), [(6, "frame error"), (9, "far restart"), (45, "frame error"), (56, "frame error")],
      model.IN_FRAME),
-    ("drain forgets a full FIFO", "F" + "D" * 5 + "D" * 33, (2,), (3,), [(35, "frame error")], model.OUT_OF_FRAME),
+    ("drain forgets a loss", "F" + "D" * 5 + "D" * 33, (2,), (3,), [(35, "frame error")], model.OUT_OF_FRAME),
     ("a halt takes no frame start", "F" + "D" * 32 + "D" * 33 + "D" * 33 + "F" + "D" * 9, (), (),
      [(32, "frame error"), (65, "frame error"), (98, "frame error"), (98, "frame lost")], model.HALTED),
 ]
@@ -517,6 +533,12 @@ def check_frame_rules():
     check("frame check rules on code sequences", not wrong, "%d sequences%s" % (
         len(FRAME_RULES), ", wrong: " + "; ".join(wrong) if wrong else ""))
 
+    # at 64 bits a symbol a padded symbol completes a whole beat and has no padding bit
+    bitload = gen_cases.bitload_of([3] * 8 + [2] * 4)
+    result = model.frame_demapper(code_words("F" + "D" * 31 + "FPF", bitload=bitload), bitload)
+    check("a padded symbol without a padding bit at 64 bits a symbol", frame_events(result) == [(34, "frame error")],
+          "%s" % frame_events(result))
+
     # status bits and counts
     result = model.frame_demapper(code_words(cadence(150, (40, 100, 136))), 0xFFFFFF, (90,))
     flags = (result.frame_errors, result.overflows, result.rx_overflow, result.frame_lost, result.far_restart)
@@ -525,7 +547,7 @@ def check_frame_rules():
     check("status bits and counts, and their clear", flags == (2, 1, True, False, False)
           and cleared == (0, 0, False, model.IN_FRAME), "%s, then %s" % (flags, cleared))
 
-    # an overflow every 33 symbols with the FIFO always full, until the count stops
+    # an overflow every 33 symbols with a loss before each symbol, until the count stops
     symbols = model.MISSING_START * (model.COUNT_LIMIT + 3)
     check_words = model.pack_words([(0, 0)] * model.SLOTS, model.DATA)
     demapper = model.FrameDemapper(0xFFFFFF)

@@ -19,6 +19,9 @@ FRAME_SYMBOLS = 32
 IDLE_CYCLES = 64
 BEAT_BITS = 64
 RESTART_MARK = (PADDED, DATA, DATA, PADDED, DATA)
+# bit 62 of an RX word: the lane dropped a symbol at its full FIFO since it
+# stored the one before
+LOST_BIT = 1 << 62
 
 TRAINING_POINTS = [
     (90, 0), (90, 0), (90, 0), (-90, 0),
@@ -336,6 +339,7 @@ class FrameDemapper:
 
     def __init__(self, bitload):
         self.widths = slot_bits(bitload)
+        self.bits = sum(self.widths)
         self.beats = []
         self.starts = []
         self.states = []
@@ -350,69 +354,91 @@ class FrameDemapper:
         self.position = 0
         self.missing = 0
         self.after_padded = False
+        self.after_start = False
+        self.padding_fault = False
         self.recent = []
         self.marked = False
-        self.seen_full = False
+        self.loss = False
         self.window_end = None
         self.window_errors = 0
         self.open_bits = []
 
-    def read(self, words, full=False):
-        # full: the FIFO was seen with 14 or more symbols by this read
+    def read(self, words, lost=False):
+        # lost: the lane dropped a symbol before this one (bit 62 of its words)
         index = self.symbols
         self.symbols += 1
         self.starts.append(len(self.beats))
         if self.state != HALTED:
-            self.check(index, words, full)
+            self.check(index, words, lost or bool(words[0] & LOST_BIT))
         self.states.append(self.state)
 
-    def check(self, index, words, full):
-        if full:
-            self.seen_full = True
+    def check(self, index, words, lost):
+        # a loss is held until the next frame start, frame error or mark
+        if lost:
+            self.loss = True
         code = word_code(words[0])
         if code == TRAINING:
             code = DATA
         after_padded = self.after_padded
+        after_start = self.after_start
+        padding_fault = self.padding_fault
         self.after_padded = code == PADDED
+        self.after_start = code == FRAME_START
+        self.padding_fault = False
 
-        # a mark takes no symbol read with the FIFO at 14 or more
-        self.recent = (self.recent + [None if full else code])[-len(RESTART_MARK):]
+        # a mark takes no symbol stored after a loss but its first
+        self.recent = ([None] * len(self.recent) if lost else self.recent) + [code]
+        self.recent = self.recent[-len(RESTART_MARK):]
         mark = tuple(self.recent) == RESTART_MARK
         opens = self.marked and code in (FRAME_START, PADDED)
         self.marked = False
+        restart = False
 
         if self.state == IN_FRAME:
             self.position += 1
             if code == FRAME_START:
-                # an early frame start still opens a new frame
-                early = self.position < FRAME_SYMBOLS and not after_padded
+                # an early or misplaced frame start still opens a new frame
+                early = self.position < FRAME_SYMBOLS and not after_padded and not after_start
                 self.open_bits = []
                 self.position = 0
-                if early:
-                    self.frame_error(index, "early frame start")
-            elif code == DATA and (self.position >= FRAME_SYMBOLS or after_padded):
+                restart = True
+                if early or padding_fault:
+                    self.frame_error(index, "bad padding" if padding_fault else "early frame start")
+            elif after_padded and (padding_fault or code == DATA):
                 self.open_bits = []
                 self.state = OUT_OF_FRAME
                 self.missing = 0
+                restart = True
+                self.frame_error(index, "bad padding" if padding_fault else "data after a padded symbol")
+            elif code == DATA and self.position >= FRAME_SYMBOLS:
+                self.open_bits = []
+                self.state = OUT_OF_FRAME
+                self.missing = 0
+                restart = True
                 self.frame_error(index, "data where a frame start is due")
         elif code == FRAME_START or opens:
             self.state = IN_FRAME
             self.position = 0
             self.open_bits = []
+            restart = True
         elif mark:
             # a mark restarts the count, even on its 33rd symbol
             self.missing = 0
+            restart = True
         else:
             self.missing += 1
             if self.missing == MISSING_START:
                 self.missing = 0
                 self.state = OUT_OF_FRAME
+                restart = True
                 self.frame_error(index, "no frame start in %d symbols" % MISSING_START)
 
         if mark and self.state == SEARCH:
             self.marked = True
         elif mark and self.state != HALTED:
             self.halt(index, "far restart")
+        if restart or mark:
+            self.loss = False
 
         if self.state == IN_FRAME:
             self.pack(words, code)
@@ -420,7 +446,10 @@ class FrameDemapper:
     def pack(self, words, code):
         bits = symbol_field(words, self.widths)
         if code == PADDED:
-            bits = bits[:BEAT_BITS - len(self.open_bits)]
+            # the rest of the open beat, then at least one padding bit, all 0
+            rest = BEAT_BITS - len(self.open_bits)
+            self.padding_fault = rest >= len(bits) or any(bits[rest:])
+            bits = bits[:rest]
         self.open_bits.extend(bits)
         while len(self.open_bits) >= BEAT_BITS:
             self.beats.append(sum(bit << place for place, bit in enumerate(self.open_bits[:BEAT_BITS])))
@@ -429,8 +458,7 @@ class FrameDemapper:
             self.open_bits = []
 
     def frame_error(self, index, cause):
-        if self.seen_full:
-            self.seen_full = False
+        if self.loss:
             self.overflows = min(self.overflows + 1, COUNT_LIMIT)
             self.rx_overflow = True
             self.events.append((index, "overflow", cause))
@@ -458,9 +486,11 @@ class FrameDemapper:
         self.position = 0
         self.missing = 0
         self.after_padded = False
+        self.after_start = False
+        self.padding_fault = False
         self.recent = []
         self.marked = False
-        self.seen_full = False
+        self.loss = False
         self.window_end = None
         self.window_errors = 0
         self.open_bits = []
@@ -475,13 +505,14 @@ class FrameDemapper:
         self.rx_overflow = False
 
 
-def frame_demapper(words, bitload, full=(), drains=()):
-    # full and drains hold symbol numbers; a drain ends just before its symbol
+def frame_demapper(words, bitload, lost=(), drains=()):
+    # lost and drains hold symbol numbers; a symbol in lost follows a drop,
+    # and a drain ends just before its symbol
     check = FrameDemapper(bitload)
     for index, first in enumerate(range(0, len(words) - 3, 4)):
         if index in drains:
             check.drain()
-        check.read(words[first:first + 4], index in full)
+        check.read(words[first:first + 4], index in lost)
     return check
 
 
