@@ -379,8 +379,9 @@ a beat round robin, one beat a cycle, and holds ``m_axis_tdata``,
 The demapper reads each symbol's code with its words. At a frame start it
 drops the bits of an incomplete beat that it holds, so every frame starts a
 new beat. Of a padded symbol it takes only the bits that complete the open
-beat (64 when none is open), delivers that beat and drops the rest. A
-received symbol that finds its RX FIFO full is dropped by the lane, and a
+beat (64 when none is open), delivers that beat and drops the rest, the
+padding, which the frame check requires to be present and 0. A received
+symbol that finds its RX FIFO full is dropped by the lane, and a
 symbol whose code is decided wrongly is taken for another kind. In both
 cases the beats of that lane from the symbol to the end of the next frame
 may be missing or wrong, and from the second frame start after it the beats
@@ -528,7 +529,7 @@ Each demapper checks the frame cadence of the symbols that it reads
      - a restart mark is read in frame or out of frame (not in search)
      - halted
    * - ``rx_overflow`` (bit 12)
-     - a frame error follows a time at which the RX FIFO held 14 or more symbols
+     - a frame error follows a symbol lost at the full RX FIFO, before the next frame start, frame error or restart mark
      - out of frame, or in a new frame at an early frame start
 
 ``frame_lost`` and ``far_restart`` set ``IRQ_STATUS`` bit 24+N in the cycle
@@ -575,11 +576,11 @@ Where events meet, the outcome is as follows.
      - the command wins: the frame start is dropped with the drain
    * - ``LANE_CMD`` bits 0 and 2 in one write
      - both act; the drain does not clear the counts by itself
-   * - a restart mark while the RX FIFO is full
-     - no mark: a symbol read while the RX FIFO holds 14 or more symbols
-       is not taken as part of a mark, and the mark's symbols are read as
-       ordinary ones (its first data symbol in frame is a frame error,
-       counted as an overflow)
+   * - a restart mark with a symbol lost at the full RX FIFO between its symbols
+     - no mark: a symbol stored after a loss is taken only as the first of
+       a mark, and the mark's symbols are read as ordinary ones (its first
+       data symbol in frame is a frame error, counted as an overflow where
+       the loss lies before it)
    * - a lane reset while out of frame or halted
      - the demapper is reset: search, status and counts cleared
    * - a rate switch while out of frame, in search or halted

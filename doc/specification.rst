@@ -54,8 +54,10 @@ Points and words
 A point is a complex value in 10-bit units. Points cross the SRAMs three to
 a 64-bit word: point p of the word has its real part in bits ``20p+9:20p``
 and its imaginary part in bits ``20p+19:20p+10``. Bits 61:60 of every word
-of a symbol hold the symbol's code (see Marker and framing), and bits 63:62
-are 0. A symbol is 4 words, word w holding slots ``3w`` to ``3w+2``, so each
+of a symbol hold the symbol's code (see Marker and framing). Bit 62 of every
+word of a received symbol is 1 when the lane dropped one or more symbols at
+its full RX FIFO after it stored the symbol before (see Frame check), and 0
+in every transmitted word. Bit 63 is 0. A symbol is 4 words, word w holding slots ``3w`` to ``3w+2``, so each
 SRAM holds 16 symbols at any W.
 
 A slot with ``b`` bits (0, 2, 4 or 6) uses ``b/2`` bits for each part. The
@@ -129,7 +131,9 @@ frame start after it, beats are delivered as sent.
 
 A padded symbol ends exactly one beat at the receiver. Its first ``r`` bits
 are the rest of the beat that is open at the demapper (``r = 64`` when no
-beat is open) and its other ``B - r`` bits are 0. The demapper delivers that
+beat is open) and its other ``B - r`` bits, the padding, are 0. The mapper
+sends one only while it holds fewer than ``B`` bits, so the padding is never
+empty. The demapper delivers that
 beat, drops the padding and starts a new beat, and the next symbol is a frame
 start. A padded symbol takes the padded code even where a frame start is due,
 and the frame start then goes to the symbol after it. After a loss a padded
@@ -183,15 +187,31 @@ writes.
 
    * - Symbol read in frame
      - Result
-   * - frame start, at position 32 or right after a padded symbol
+   * - frame start at position 32, right after a frame start, or right
+       after a padded symbol with good padding
      - a new frame
-   * - frame start at positions 1 to 31, not after a padded symbol
+   * - frame start at positions 2 to 31 after a data symbol, or right after
+       a padded symbol with bad padding
      - frame error (early frame start); a new frame starts there, so one
        wrong decision still heals at the second frame start after it
-   * - data at positions 1 to 31, or padded at any position
+   * - data at positions 1 to 31 after a data symbol or a frame start, or
+       padded at any position, except right after a padded symbol with bad
+       padding
      - none
-   * - data at position 32, or data right after a padded symbol
+   * - data at position 32, data right after a padded symbol, or a padded
+       symbol right after one with bad padding
      - frame error; out of frame
+
+A padded symbol has good padding when it carries at least one bit past the
+rest ``r`` of the open beat and every such bit is decided as 0. Its padding
+is known only after its last word, so the check falls on the symbol after
+it, and a beat that it completes is delivered. The padding check finds
+the far end's training decided on stale timing (see Damage before
+detection). A frame start right after a frame start never occurs in
+ordinary framing, and it is taken as a new frame without a frame error
+because one noisy bin-14 value can turn a padded symbol and the training
+symbol after it into two frame starts, which with the frame start after
+them would otherwise make three frame errors.
 
 Code 2 is never stored and counts as data. Out of frame and in search, 33
 stored symbols in a row without a frame start are a frame error, after which
@@ -200,15 +220,21 @@ again, even on its 33rd symbol), since ordinary framing puts at most 32 other sy
 between two frame starts. A demapper that decides garbage therefore keeps
 finding frame errors even where its codes never show a frame start.
 
-Overflow. Once the demapper has seen 14 or more symbols in its RX FIFO, the
-next frame error is an overflow. It is handled as above, but counted as an
-overflow, not as a frame error, sets ``rx_overflow`` and is kept out of the
-loss rule. The threshold lies below the 16 symbols at which the lane drops
-one because the lane sees the read pointer through its synchronizer, two
-lane cycles late, and the demapper may read a symbol in that time. Seeing
-the FIFO so full is forgotten at that overflow, at a receive restart and at
-a reset. The host that holds ``m_axis_tready`` low for long therefore gets
-overflows, not a loss of frame.
+Overflow. The lane marks the first symbol that it stores after dropping one
+or more at its full RX FIFO (bit 62, Points and words). A frame error from
+a marked symbol up to the next frame start, frame error or restart mark that
+the demapper reads, the marked symbol included, is an overflow. It is
+handled as above, but counted as an overflow, not as a frame error, sets
+``rx_overflow`` and is kept out of the loss rule. A loss moves the cadence
+only until the next frame start that the demapper reads, which realigns it,
+or until the frame error that it makes first, and every later loss marks
+its own next symbol, however many symbols are lost before the demapper
+reads one. Every frame error that a loss makes is therefore an overflow, and
+the host that holds ``m_axis_tready`` low for long gets overflows, never a
+loss of frame. A loss that makes no frame error (a data symbol lost before a
+padded symbol) is forgotten at the next frame start, so that a later fault
+is still counted. The mark is cleared with the lane's training count, so
+symbols dropped before a receive restart mark nothing after it.
 
 Loss of frame. A window opens at a frame error that is not an overflow and
 spans the 96 stored symbols that follow it. ``frame_lost`` is set, and the
@@ -219,7 +245,9 @@ symbol or one noisy bin-14 value, at any position around a frame boundary,
 makes at most two frame errors: a moved or missed frame start is met
 again, as an early frame start or as data where one is due, at the next
 frame start of the far end. The reference model checks this bound at every
-position at 70 and 72 bits a symbol. A demapper that decides only data codes
+position around a frame boundary at 70 and 72 bits a symbol, and at every
+symbol of short transfers at 48, 70 and 72 bits a symbol, with the training
+symbols after their padded symbols. A demapper that decides only data codes
 after a loss finds a frame error every 33 stored symbols, so three of them
 lie within 67 stored symbols, and the window of 96 catches them with room for
 the position of the first.
@@ -236,9 +264,8 @@ transfer is flushed before it fills a symbol, and the first frame opens on a
 beat boundary.
 
 The demapper reads the mark in five stored symbols with those codes in a
-row, none of them read while its RX FIFO holds 14 or more symbols (the
-fill that the demapper sees, from the synchronized write pointer, when it
-reads the symbol), since lost symbols could make one. Marks may overlap: the
+row, none of them but the first marked as stored after a loss, since lost
+symbols could make one. Marks may overlap: the
 last two symbols of one are the first two of the next. Out of frame and in
 frame (where the mark's first data symbol is a frame error) the mark sets
 ``far_restart``, unless that frame error sets ``frame_lost`` first. In
@@ -278,28 +305,37 @@ reduced rate), and the pointer returns through a two-stage synchronizer, so
 64 ns covers every symbol decided on the old timing, and the new timing
 stores nothing before its 8 symbol periods of acquisition and its training
 count. The drain also releases a halted demapper, closes the loss window and
-forgets an RX FIFO seen full.
+forgets a loss.
 
 Damage before detection. A reset of the far end alone leaves this end's
 receiver on the old symbol timing. While the far end is in reset its DAC
 sends zero samples, which are decided as data symbols and, in frame, are
-delivered until a frame start is due. Its training follows, and on the old
-timing it can be decided as a cadence that the frame check accepts (on a
-channel of the model that turns the band by 90 degrees it gave alternating
-frame starts and padded symbols, each pair delivering two beats). Where the
-decisions after that are garbage, ``frame_lost`` comes within the 96 stored
-symbols after the first frame error, so detection comes within
+delivered until a frame start is due. Its training follows. On the old
+timing each window straddles two of its symbols, and since every training
+symbol has the same data tones, bin 14 of consecutive ones is ``L +
+(-1)**k M`` (leakage ``L`` of the data tones and the marker part ``M``).
+The codes then come in pairs: data and data, which the count of 33 finds,
+training and training, which is never stored, or a frame start and a
+padded symbol. The padded symbols of the last pattern carry the data
+decisions of a training symbol, which do not leave the padding 0, and at
+64 bits a symbol the frame start completes a beat, so the padded symbol
+has no padding at all. Every such frame start is then a frame error.
+Where the decisions after that are garbage, ``frame_lost`` comes within the
+96 stored symbols after the first frame error, so detection comes within
 ``tx_train + 129`` stored symbols of the first symbol decided on the old
-timing. Where the codes are still decided correctly, the mark is read five
-stored symbols after the far end's training and sets ``far_restart``. Only
-beats read in frame are delivered before detection, and none after it. The
-Reference model chapter gives the figures of every channel and phase of the
-model. Where the codes are decided correctly but the mark is not (a symbol
-of it lost at a full FIFO, or decided wrongly) and the data decisions are
-wrong, the frame check cannot see it, and wrong beats flow with no status.
-A far end of release 1.0 sends no mark. Its reset is detected by the loss
-rule, or where the decisions of its reset output happen to form the mark,
-by ``far_restart``.
+timing, whatever the far end sends after its mark. Where the codes are
+still decided correctly, the mark is read five stored symbols after the
+far end's training and sets ``far_restart``. Only beats read in frame are
+delivered before detection, and none after it. The Reference model chapter
+gives the figures of every channel and phase of the model. Where the far
+end's training is decided as training and its host stays idle, nothing
+after the zero samples is stored, and their beats pass with no status until
+the far end sends data. Where the codes are decided correctly but the mark
+is not (a symbol of it lost at a full FIFO, or decided wrongly) and the data
+decisions are wrong, the frame check cannot see it, and wrong beats flow
+with no status. A far end of release 1.0 sends no mark. Its reset is
+detected by the loss rule, or where the decisions of its reset output
+happen to form the mark, by ``far_restart``.
 
 Transmit
 --------

@@ -48,6 +48,8 @@ module rx_store
   logic [1:0] word;
   logic [1:0] code;
   logic advance;
+  logic dropped;
+  logic after_drop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -71,6 +73,17 @@ module rx_store
   always_ff @(posedge clk) begin
     if (store_start) begin
       code <= symbol_code;
+      after_drop <= dropped;
+    end
+  end
+
+  // a symbol dropped at the full FIFO marks the next one stored, so that the
+  // demapper counts the frame error that the loss makes as an overflow
+  always_ff @(posedge clk) begin
+    if (rst || !rx_trained) begin
+      dropped <= 1'b0;
+    end else if (store_start && symbol_code != 2'd2) begin
+      dropped <= full;
     end
   end
 
@@ -78,6 +91,7 @@ module rx_store
 
   always_comb begin
     word_data = '0;
+    word_data[62] = after_drop;
     word_data[61:60] = code;
     for (int place = 0; place < 3; place++) begin
       word_data[20*place+:10] = unscale(decision_re[3*word+place]);

@@ -39,6 +39,7 @@ module rx_demapper (
   logic            returning;
   logic [1:0]      return_word;
   logic [1:0]      return_code;
+  logic            return_dropped;
   logic [1:0]      symbol_code;
   logic [5:0]      return_codes;
   logic [4:0]      return_need;
@@ -53,11 +54,13 @@ module rx_demapper (
   logic [4:0]      queue0_need;
   logic [1:0]      queue0_word;
   logic [1:0]      queue0_code;
+  logic            queue0_dropped;
   logic            queue1_valid;
   logic [17:0]     queue1_bits;
   logic [4:0]      queue1_need;
   logic [1:0]      queue1_word;
   logic [1:0]      queue1_code;
+  logic            queue1_dropped;
 
   logic [80:0]     held;
   logic [6:0]      held_count;
@@ -68,6 +71,11 @@ module rx_demapper (
   logic            frame_start;
   logic            padded;
   logic            pad_drop;
+  logic            pad_one;
+  logic            pad_room;
+  logic            pad_set;
+  logic            pad_none;
+  logic            pad_fault;
   logic [6:0]      pad_left;
   logic [6:0]      pad_open;
   logic [4:0]      word_take;
@@ -81,6 +89,7 @@ module rx_demapper (
   logic            frame_due;
   logic            hunt_due;
   logic            after_padded;
+  logic            after_start;
   logic [2:0]      mark_match;
   logic [2:0]      match_next;
   logic            mark_taken;
@@ -92,6 +101,7 @@ module rx_demapper (
   logic            code_start;
   logic            code_padded;
   logic            code_data;
+  logic            code_dropped;
   logic            restart_mark;
   logic            count_clear;
   logic            frame_error;
@@ -99,16 +109,12 @@ module rx_demapper (
   logic            overflow;
   logic            counted_error;
   logic            lost;
+  logic            drop_held;
 
   logic            check_clk;
   logic            loss_window;
   logic [6:0]      window_symbols;
   logic            window_second;
-
-  logic [4:0]      wptr_binary;
-  logic [4:0]      fill;
-  logic            fifo_high;
-  logic            fifo_seen_full;
 
   logic            draining;
   logic            drain_end;
@@ -193,8 +199,9 @@ module rx_demapper (
                      | (18'(second_field) << {return_codes[1:0], 1'b0})
                      | (18'(third_field) << return_third_offset);
 
-  // symbol code, from bits 61:60 of the first word
+  // symbol code, from bits 61:60 of the first word, and the lane's mark of a loss before it in bit 62
   assign return_code = return_word == 2'd0 ? sram_rdata[61:60] : symbol_code;
+  assign return_dropped = sram_rdata[62];
 
   always_ff @(posedge clk) begin
     if (returning && return_word == 2'd0) begin
@@ -224,17 +231,20 @@ module rx_demapper (
       queue0_need <= queue1_valid ? queue1_need : return_need;
       queue0_word <= queue1_valid ? queue1_word : return_word;
       queue0_code <= queue1_valid ? queue1_code : return_code;
+      queue0_dropped <= queue1_valid ? queue1_dropped : return_dropped;
     end else if (!queue0_valid) begin
       queue0_bits <= return_bits;
       queue0_need <= return_need;
       queue0_word <= return_word;
       queue0_code <= return_code;
+      queue0_dropped <= return_dropped;
     end
     if (!queue1_valid || append) begin
       queue1_bits <= return_bits;
       queue1_need <= return_need;
       queue1_word <= return_word;
       queue1_code <= return_code;
+      queue1_dropped <= return_dropped;
     end
   end
 
@@ -281,6 +291,20 @@ module rx_demapper (
     end
   end
 
+  // A padded symbol must leave at least one bit past the open beat, and all such bits 0.
+  // The flags are complete before the next symbol's first word, where the check reads them.
+  assign pad_one = |(queue0_bits & ~word_mask);
+  assign pad_room = word_take != queue0_need;
+
+  always_ff @(posedge clk) begin
+    if (pack && padded) begin
+      pad_set <= pad_one || (queue0_word != 2'd0 && pad_set);
+      pad_none <= !pad_room && (queue0_word == 2'd0 || pad_none);
+    end
+  end
+
+  assign pad_fault = pad_set || pad_none;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= '0;
@@ -318,21 +342,27 @@ module rx_demapper (
   // compare off the path into the packer.
   // In search the symbol after a restart mark opens the frame, whether it is a frame start
   // or a padded symbol that flushes a short transfer.
+  // A frame start right after a frame start opens a frame without a frame error, so that
+  // one noisy value that makes two frame starts of a padded and a training symbol makes
+  // no more than two frame errors.
   assign checking = symbol_first && !drain && !draining && frame_state != HALTED;
   assign code_start = queue0_code == 2'd1;
   assign code_padded = queue0_code == 2'd3;
   assign code_data = !code_start && !code_padded;
+  assign code_dropped = queue0_dropped;
 
   // restart mark, codes padded, data, data, padded, data
-  // mark_match counts the codes matched so far. A symbol read while the FIFO holds 14 or
-  // more restarts the match, and a whole mark leaves its last two codes matched.
-  assign restart_mark = mark_match == 3'd4 && code_data && !fifo_high;
+  // mark_match counts the codes matched so far. A symbol stored after a loss starts the
+  // match again, and a whole mark leaves its last two codes matched.
+  assign restart_mark = mark_match == 3'd4 && code_data && !code_dropped;
 
   always_comb begin
-    if (fifo_high || code_start) begin
+    if (code_start) begin
       match_next = 3'd0;
     end else if (code_padded) begin
-      match_next = mark_match == 3'd3 ? 3'd4 : 3'd1;
+      match_next = (mark_match == 3'd3 && !code_dropped) ? 3'd4 : 3'd1;
+    end else if (code_dropped) begin
+      match_next = 3'd0;
     end else begin
       case (mark_match)
         3'd1: match_next = 3'd2;
@@ -357,8 +387,8 @@ module rx_demapper (
     end else if (frame_state == IN_FRAME) begin
       if (code_start) begin
         count_clear = 1'b1;
-        frame_error = !frame_due && !after_padded;
-      end else if (!code_padded && (frame_due || after_padded)) begin
+        frame_error = after_padded ? pad_fault : !frame_due && !after_start;
+      end else if (after_padded ? (pad_fault || code_data) : (code_data && frame_due)) begin
         state_next = OUT_OF_FRAME;
         count_clear = 1'b1;
         frame_error = 1'b1;
@@ -371,8 +401,9 @@ module rx_demapper (
       count_clear = 1'b1;
       frame_error = 1'b1;
     end
-    overflow = frame_error && fifo_seen_full;
-    counted_error = frame_error && !fifo_seen_full;
+    // a frame error is an overflow up to the first count restart after a loss
+    overflow = frame_error && (drop_held || code_dropped);
+    counted_error = frame_error && !(drop_held || code_dropped);
     lost = counted_error && loss_window && window_second;
     if (lost) begin
       state_next = HALTED;
@@ -397,16 +428,20 @@ module rx_demapper (
       frame_due <= 1'b0;
       hunt_due <= 1'b0;
       after_padded <= 1'b0;
+      after_start <= 1'b0;
       mark_match <= '0;
       mark_taken <= 1'b0;
+      drop_held <= 1'b0;
     end else begin
       frame_state <= state_next;
       symbol_count <= count_clear ? 6'd0 : symbol_count + 6'd1;
       frame_due <= !count_clear && symbol_count == 6'd30;
       hunt_due <= !count_clear && symbol_count == 6'd31;
       after_padded <= code_padded;
+      after_start <= code_start;
       mark_match <= match_next;
       mark_taken <= restart_mark && state_next == SEARCH;
+      drop_held <= (drop_held || code_dropped) && !count_clear;
     end
   end
 
@@ -440,29 +475,6 @@ module rx_demapper (
         loss_window <= window_symbols != 7'd95;
         window_symbols <= window_symbols + 7'd1;
         window_second <= window_second || counted_error;
-      end
-    end
-  end
-
-  // symbols in the RX FIFO, as seen through the write pointer's synchronizer
-  always_comb begin
-    for (int index = 0; index < 5; index++) begin
-      wptr_binary[index] = ^(wptr_sync >> index);
-    end
-  end
-
-  assign fill = wptr_binary - rptr;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fifo_high <= 1'b0;
-      fifo_seen_full <= 1'b0;
-    end else begin
-      fifo_high <= fill >= 5'd14;
-      if (drain || draining || (checking && overflow)) begin
-        fifo_seen_full <= 1'b0;
-      end else if (fifo_high) begin
-        fifo_seen_full <= 1'b1;
       end
     end
   end
