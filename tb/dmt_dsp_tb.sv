@@ -3990,8 +3990,13 @@ module dmt_dsp_tb;
       fail("irq is not high after the report");
     end
 
-    // nothing from the halted lane until its recovery
+    // nothing from the halted lane until its recovery, whose training
+    // request waits for the far end's restart mark, since the DAC check
+    // expects the mark right after the far end's own training
     host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    while (dac_start[far] >= 0 && dac_count[far] < new_ref + longint'(int'(train_setting[7:0]) + MARK_SYMBOLS) * SYMBOL_CYCLES) begin
+      host_tick();
+    end
     recover(near, base);
     wait_resumed((LANES'(1) << near) | (LANES'(1) << far), 4000.0);
     raw_on[far] = 0;
