@@ -246,9 +246,10 @@ framing checks below. Four planted faults (inverted marker rule, which adds
 decoding) must each give bit errors, and two more must fail a framing check:
 ``restart`` (the demapper reads frame starts as data) fails the lost-symbol
 check and ``padding`` (the demapper reads padded symbols as data) fails the
-transfer checks. It then checks the frame check rules on 26 code
-sequences, the status bits and their clear, the overflow count stopping at
-0xFFFF, and that beats are delivered only in frame. At 36, 70 and 72 bits a
+transfer checks. It then checks the frame check rules on 33 code
+sequences and on a padded symbol without padding at 64 bits a symbol, the
+status bits and their clear, the overflow count stopping at 0xFFFF, and
+that beats are delivered only in frame. At 36, 70 and 72 bits a
 symbol it sends the restart mark before two transfers, once with a first
 transfer of one beat, which the mapper flushes by a padded symbol right
 after the mark above 64 bits a symbol. The frame check must deliver every
@@ -257,8 +258,8 @@ one bits first (one at 36 bits a symbol) and, where a padded symbol
 follows the mark, a first host beat whose lowest ``B - 64`` bits are the
 mark's one bits, since the last data symbol of the mark leaves them open.
 The planted faults ``window`` (a window of 64 symbols), ``overflow`` (the
-full FIFO ignored) and ``mark`` (no halt at a restart mark) must each fail
-the rules. With ``--plant marker`` it exits 1
+lane's mark of a loss ignored) and ``mark`` (no halt at a restart mark)
+must each fail the rules. With ``--plant marker`` it exits 1
 with 14101 of 14400 bits wrong on the first link.
 
 The self-check passes, in about 15 s.
