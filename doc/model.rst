@@ -333,11 +333,11 @@ bits, only when ``map_transfers`` is given ``restart_mark``, so the release
 ``make model-frames THREADS=4`` runs four sets of cases on the model
 (``model/frame_runs.py``) and then the mark margin search
 (``model/mark_margin.py``). It lists every case that misses its rule and
-ends with status 1 while one stands. The whole target takes about 11 min on
-4 jobs: run A 1 min, run B 9 min, run C and the transfers a few seconds
-each and the margin search 9 s. That is too long for the self-check, so it
+ends with status 1 while one stands. The whole target takes about 9 min on
+4 jobs: run A 77 s, run B 7.5 min, run C and the transfers a few seconds
+each and the margin search 20 s. That is too long for the self-check, so it
 is not part of CI. Every case passes. ``make model-frames-bad THREADS=4``
-runs the planted faults below and takes about 4 min.
+runs the planted faults below and takes about 2.5 min.
 
 Run A
 ~~~~~
@@ -436,7 +436,7 @@ Every case passes, with neither status set and a marked loss always counted
 as an overflow. At most two frame errors follow one fault, as the
 Specification derives, and many faults reach exactly two, so the loss rule
 has one error of margin. The planted fault ``errors`` (``frame_lost`` at
-the second frame error) sets ``frame_lost`` in many of the cases. With the
+the second frame error) sets ``frame_lost`` in 346 of the cases. With the
 mark of two padded symbols, one noisy value at a frame boundary turned a
 data symbol and a frame start into that pair in 8 of these cases, and the
 five-symbol mark removes them.
@@ -504,8 +504,8 @@ and training of its link check (``quadrature`` at noise 0.5 with
 without noise. A far end of release 1.0 runs the cases with data at 72 bits
 a symbol without either mark. Detection is counted in stored symbols from
 the first on stale timing to the one that sets the status, both included,
-and must come within ``tx_train`` + 129 for a far end of release 1.1 that
-stores more than that. A beat delivered after the first stale symbol is
+and must come within ``tx_train`` + 129 for a far end of release 1.1, or
+for an idle one that stores more than that. A beat delivered after the first stale symbol is
 wrong when it is not the next beat sent.
 
 .. list-table:: Run B, far end of release 1.1, 36 phases a row (``make model-frames``)
@@ -850,11 +850,11 @@ the loss rule, but the model also finds ``far_restart`` in four rows, from
 codes decided on stale timing.
 
 ``make model-frames`` prints each case's status, symbols and wrong beats by
-phase. The planted fault ``mark`` (no halt at a restart mark) leaves cases
-with a far end of release 1.1 undetected on 6 phases, and the planted fault
-``padding`` (no padding check) leaves 20 cases of an idle far end at 72 bits
-a symbol undetected on 21 phases, among them phases 12, 13 and 20 on
-``through``, with up to 269 wrong beats.
+phase. The planted fault ``mark`` (no halt at a restart mark) leaves 70
+cases with a far end of release 1.1 undetected on 6 phases, and the planted
+fault ``padding`` (no padding check) leaves 20 cases of an idle far end at
+72 bits a symbol undetected on 21 phases, among them phases 12, 13 and 20
+on ``through``, with up to 269 wrong beats.
 
 Run C
 ~~~~~
@@ -902,14 +902,14 @@ set neither ``frame_lost`` nor ``far_restart``.
      - 72
      - 4335
      - 0
-     - 193
+     - 223
      - 0
-     - 20 (in 7 seeds)
+     - 26 (in 8 seeds)
 
 The planted fault ``fill`` runs the rule of the Specification before the
 lane marked its losses: the FIFO seen by the demapper with 14 or more
 symbols makes the next frame error an overflow and is forgotten there. It
-counts frame errors in 11 of the 24 runs, because a second symbol is
+counts frame errors in 12 of the 24 runs, because a second symbol is
 dropped at the same full FIFO before the demapper reads the one after the
 first, and the frame error of that second loss comes after the overflow.
 

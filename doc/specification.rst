@@ -57,8 +57,8 @@ and its imaginary part in bits ``20p+19:20p+10``. Bits 61:60 of every word
 of a symbol hold the symbol's code (see Marker and framing). Bit 62 of every
 word of a received symbol is 1 when the lane dropped one or more symbols at
 its full RX FIFO after it stored the symbol before (see Frame check), and 0
-in every transmitted word. Bit 63 is 0. A symbol is 4 words, word w holding slots ``3w`` to ``3w+2``, so each
-SRAM holds 16 symbols at any W.
+in every transmitted word. Bit 63 is 0. A symbol is 4 words, word w holding
+slots ``3w`` to ``3w+2``, so each SRAM holds 16 symbols at any W.
 
 A slot with ``b`` bits (0, 2, 4 or 6) uses ``b/2`` bits for each part. The
 part's bits ``g``, first bit as least significant, are a Gray code. Its level
@@ -133,9 +133,8 @@ A padded symbol ends exactly one beat at the receiver. Its first ``r`` bits
 are the rest of the beat that is open at the demapper (``r = 64`` when no
 beat is open) and its other ``B - r`` bits, the padding, are 0. The mapper
 sends one only while it holds fewer than ``B`` bits, so the padding is never
-empty. The demapper delivers that
-beat, drops the padding and starts a new beat, and the next symbol is a frame
-start. A padded symbol takes the padded code even where a frame start is due,
+empty. The demapper delivers that beat, drops the padding and starts a new
+beat, and the next symbol is a frame start. A padded symbol takes the padded code even where a frame start is due,
 and the frame start then goes to the symbol after it. After a loss a padded
 symbol may hold too few bits to complete the open beat; the demapper then
 drops that incomplete beat with the padding. When and how the mapper sends one is given in the Interface chapter
@@ -187,19 +186,18 @@ writes.
 
    * - Symbol read in frame
      - Result
-   * - frame start at position 32, right after a frame start, or right
+   * - frame start at position 1 (right after a frame start) or 32, or right
        after a padded symbol with good padding
      - a new frame
-   * - frame start at positions 2 to 31 after a data symbol, or right after
-       a padded symbol with bad padding
+   * - frame start at positions 2 to 31 right after a data symbol, or right
+       after a padded symbol with bad padding
      - frame error (early frame start); a new frame starts there, so one
        wrong decision still heals at the second frame start after it
-   * - data at positions 1 to 31 after a data symbol or a frame start, or
-       padded at any position, except right after a padded symbol with bad
-       padding
+   * - data at positions 1 to 31 not right after a padded symbol, or padded
+       at any position not right after a padded symbol with bad padding
      - none
-   * - data at position 32, data right after a padded symbol, or a padded
-       symbol right after one with bad padding
+   * - data at position 32, data right after a padded symbol, or padded
+       right after a padded symbol with bad padding
      - frame error; out of frame
 
 A padded symbol has good padding when it carries at least one bit past the
@@ -233,7 +231,7 @@ reads one. Every frame error that a loss makes is therefore an overflow, and
 the host that holds ``m_axis_tready`` low for long gets overflows, never a
 loss of frame. A loss that makes no frame error (a data symbol lost before a
 padded symbol) is forgotten at the next frame start, so that a later fault
-is still counted. The mark is cleared with the lane's training count, so
+is still counted. The lane forgets a drop while it is not trained, so
 symbols dropped before a receive restart mark nothing after it.
 
 Loss of frame. A window opens at a frame error that is not an overflow and
@@ -312,30 +310,31 @@ receiver on the old symbol timing. While the far end is in reset its DAC
 sends zero samples, which are decided as data symbols and, in frame, are
 delivered until a frame start is due. Its training follows. On the old
 timing each window straddles two of its symbols, and since every training
-symbol has the same data tones, bin 14 of consecutive ones is ``L +
-(-1)**k M`` (leakage ``L`` of the data tones and the marker part ``M``).
-The codes then come in pairs: data and data, which the count of 33 finds,
-training and training, which is never stored, or a frame start and a
+symbol has the same data tones, bin 14 of consecutive ones is
+``L + (-1)**k M`` (leakage ``L`` of the data tones and the marker part
+``M``). The codes then come in pairs: data and data, which the count of 33
+finds, training and training, which is never stored, or a frame start and a
 padded symbol. The padded symbols of the last pattern carry the data
-decisions of a training symbol, which do not leave the padding 0, and at
-64 bits a symbol the frame start completes a beat, so the padded symbol
-has no padding at all. Every such frame start is then a frame error.
-Where the decisions after that are garbage, ``frame_lost`` comes within the
-96 stored symbols after the first frame error, so detection comes within
-``tx_train + 129`` stored symbols of the first symbol decided on the old
-timing, whatever the far end sends after its mark. Where the codes are
-still decided correctly, the mark is read five stored symbols after the
-far end's training and sets ``far_restart``. Only beats read in frame are
-delivered before detection, and none after it. The Reference model chapter
-gives the figures of every channel and phase of the model. Where the far
-end's training is decided as training and its host stays idle, nothing
-after the zero samples is stored, and their beats pass with no status until
-the far end sends data. Where the codes are decided correctly but the mark
-is not (a symbol of it lost at a full FIFO, or decided wrongly) and the data
-decisions are wrong, the frame check cannot see it, and wrong beats flow
-with no status. A far end of release 1.0 sends no mark. Its reset is
-detected by the loss rule, or where the decisions of its reset output
-happen to form the mark, by ``far_restart``.
+decisions of a training symbol, which on every channel and phase of the
+model leave some padding bit at 1, and at 64 bits a symbol the frame start
+completes a beat, so the padded symbol has no padding at all. Every such
+frame start is then a frame error. Where the decisions after that are
+garbage, ``frame_lost`` comes within the 96 stored symbols after the first
+frame error, so detection comes within ``tx_train + 129`` stored symbols of
+the first symbol decided on the old timing, whether the far end sends data
+or training after its mark. Where the codes are still decided correctly, the
+mark is read five stored symbols after the far end's training and sets
+``far_restart``. Only beats read in frame are delivered before detection,
+and none after it. The Reference model chapter gives the figures of every
+channel and phase of the model. Where the far end's training is decided as
+training and its host stays idle, nothing after the zero samples is stored,
+and their beats pass with no status until the far end sends data. Where the
+codes are decided correctly but the mark is not (a symbol of it lost at a
+full FIFO, or decided wrongly) and the data decisions are wrong, the frame
+check cannot see it, and wrong beats flow with no status. A far end of
+release 1.0 sends no mark. Its reset is detected by the loss rule, or where
+the decisions of its reset output happen to form the mark, by
+``far_restart``.
 
 Transmit
 --------

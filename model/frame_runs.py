@@ -385,8 +385,8 @@ def report_b(results):
             if case["symbols"] is not None and case["symbols"] > case["bound"]:
                 misses.append("%s: %s after %d stored symbols, bound %d" % (label, case["status"], case["symbols"],
                                                                            case["bound"]))
-            # a far end whose training decides as training stores nothing to detect
-            if mark and case["symbols"] is None and case["stored"] > case["bound"]:
+            # an idle far end whose training decides as training stores nothing to detect
+            if mark and case["symbols"] is None and (not case["idle"] or case["stored"] > case["bound"]):
                 misses.append("%s: not detected in %d stored symbols, %d wrong beats" % (label, case["stored"],
                                                                                          case["damage"]))
     print()

@@ -1,5 +1,5 @@
 # Frame check runs of the reference model for release 1.1, outside CI: about
-# 12 min on 4 jobs. They end with status 1 on any miss that they list
+# 9 min on 4 jobs. They end with status 1 on any miss that they list
 # (Reference model, Frame check).
 .PHONY: model-frames model-frames-bad
 
