@@ -199,7 +199,7 @@ module rx_demapper (
                      | (18'(second_field) << {return_codes[1:0], 1'b0})
                      | (18'(third_field) << return_third_offset);
 
-  // symbol code, from bits 61:60 of the first word, and the lane's mark of a loss before it in bit 62
+  // symbol code from bits 61:60 of the first word, and bit 62, the lane's mark of a drop
   assign return_code = return_word == 2'd0 ? sram_rdata[61:60] : symbol_code;
   assign return_dropped = sram_rdata[62];
 
