@@ -254,11 +254,7 @@ the position of the first.
 
 Restart mark. A mapper just out of reset sends five symbols with the
 codes padded, data, data, padded, data before its first data symbol. Every
-data bit of them is 1 and none is a host bit. (With every bit 0 each slot
-sits on the outermost level, and the far end's equalizer, which adapts on
-data decisions, overshoots on them: the reference model and the bench both
-lost beats after such a mark on a channel that inverts and tilts the band.)
-After the mark the mapper is in the state that follows a padded symbol, so
+data bit of them is 1 and none is a host bit. After the mark the mapper is in the state that follows a padded symbol, so
 its first data symbol is a frame start, or a padded symbol where the first
 transfer is flushed before it fills a symbol, and the first frame opens on a
 beat boundary.

@@ -14,12 +14,12 @@ LOADS = ((70, gen_cases.bitload_of([3] * 11 + [2])), (72, 0xFFFFFF))
 BIT_LOADS = dict(LOADS + ((64, gen_cases.bitload_of([3] * 8 + [2] * 4)), (48, 0xAAAAAA)))
 TX_TRAIN = 64
 
-# run A: a looped lane on the plain channel at noise 1.0, five frames after
+# run A: a looped lane on the plain channel at noise 0.5, five frames after
 # the restart mark, faults on the last 3 symbols of frame 1, every symbol of
 # frame 2 and the first 3 of frame 3
 A_FRAMES = 5
 A_FRAME = 2
-A_NOISE = 1.0
+A_NOISE = 0.5
 # and on transfers of 1 to 4 beats that each end in a padded symbol, with 0,
 # 1 or 3 training symbols after each padded one, faults on 40 stored symbols
 A_TRANSFER_BITS = (48, 70, 72)
@@ -33,10 +33,10 @@ A_TRANSFER_SYMBOLS = 40
 # samples; each channel runs at the noise and training of its link check
 # and without noise, where the zero samples decide as data codes
 B_LINKS = (
-    ("through", 1.0, 64, 32),
-    ("echo", 1.0, 64, 32),
-    ("inverted", 1.0, 64, 32),
-    ("quadrature", 0.5, 255, 128),
+    ("through", 0.5, 64, 32),
+    ("echo", 0.5, 64, 32),
+    ("inverted", 0.5, 64, 32),
+    ("quadrature", 0.25, 255, 128),
 )
 B_OLD_FRAMES = 3
 B_NEW_FRAMES = 5

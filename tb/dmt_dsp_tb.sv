@@ -2420,8 +2420,9 @@ module dmt_dsp_tb;
 
   // every lane through the model's link cases: the dispersive channel at the
   // reset TRAIN value, where the equalizer is still converging when data
-  // arrives, and the plain channel with mu_shift 0, where the coefficients
-  // saturate; each received beat must be the model's, errors included
+  // arrives, and the plain channel with mu_shift 0, which the lane takes as
+  // its smallest stable step; each received beat must be the model's,
+  // errors included
   task automatic test_equalizer();
     loop_self(1'b0);
     set_channels(CHANNEL_DISPERSIVE, CHANNEL_DISPERSIVE, CHANNEL_DISPERSIVE, CHANNEL_DISPERSIVE);
