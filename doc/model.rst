@@ -362,7 +362,7 @@ runs the planted faults below and takes about 2.5 min.
 Run A
 ~~~~~
 
-Run A puts one fault on a lane looped to itself (plain channel, noise 1.0)
+Run A puts one fault on a lane looped to itself (plain channel, noise 0.5)
 after the restart mark, in two kinds of stream. The first is five frames of
 one transfer at 72 bits a symbol and at 70 (slot 11 at 16-QAM), with a fault
 at each of the last 3 symbols of frame 1, the 32 symbols of frame 2 and the
@@ -519,9 +519,9 @@ end with host data sends five new frames after its mark, after 8 symbol
 periods of zero samples, at 72 and 48 bits a symbol. An idle far end sends
 200 training symbols after its mark, after 5 symbol periods of zero
 samples, at 72, 70, 64 and 48 bits a symbol. Each channel runs at the noise
-and training of its link check (``quadrature`` at noise 0.5 with
-``tx_train`` 255 and ``rx_train`` 128, the others with 64 and 32) and
-without noise. A far end of release 1.0 runs the cases with data at 72 bits
+and training of its link check (``quadrature`` at noise 0.25 with
+``tx_train`` 255 and ``rx_train`` 200, the others at 0.5 with 64 and 32)
+and without noise. A far end of release 1.0 runs the cases with data at 72 bits
 a symbol without either mark. Detection is counted in stored symbols from
 the first on stale timing to the one that sets the status, both included,
 and must come within ``tx_train`` + 129 for a far end of release 1.1, or
@@ -1214,7 +1214,9 @@ error of 144000 without noise (converged after 78 symbols, -29.7 dB), and at
 noise 0.5 (``python3 model/loopback.py --channel quadrature --symbols 5000
 --noise 0.5 --tx-train 160 --rx-train 128``) it has 22 bit errors of 360000
 at an EVM of -25.6 dB. Such a channel needs the longer ``rx_train`` as well
-as the longer ``tx_train``, and the self-check runs it with 255 and 128.
+as the longer ``tx_train``. With 255 and 128 the frame check runs found a
+bit error in the data before a far-end reset at 70 bits a symbol and noise
+0.25, so the self-check and the frame check runs take 255 and 200.
 
 Because the update is rounded by ``s``, which grows with W, the reset value
 of ``mu_shift`` gives the same step at every W. Runs on ``through`` and

@@ -65,7 +65,9 @@ lane-picture: $(LANE_REPORTS)/place_full.txt
 # clock tree, routing and hand-off views
 
 LANE_CTS_MAX_SKEW ?= 40
-LANE_DAC_TAP_LEVELS ?= 2
+# the DAC launch flops tap the tree three levels above their leaf, since
+# the port's reset gate and its buffer follow them
+LANE_DAC_TAP_LEVELS ?= 3
 LANE_SETUP_MARGIN ?= 5
 LANE_HOLD_MARGIN ?= 10
 LANE_ROUTE_ADJUSTMENT ?= 0.25

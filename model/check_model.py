@@ -207,7 +207,7 @@ LINKS = [
     {"channel": "through", "noise": 0.5},
     {"channel": "echo", "noise": 0.5},
     {"channel": "inverted", "noise": 0.5},
-    {"channel": "quadrature", "noise": 0.25, "tx_train": 255, "rx_train": 128},
+    {"channel": "quadrature", "noise": 0.25, "tx_train": 255, "rx_train": 200},
     {"channel": "echo", "noise": 0.5, "bitload": gen_cases.bitload_of(gen_cases.MIXED_CODES)},
     {"channel": "through", "noise": 0.25, "width": 9, "bitload": 0xAAAAAA},
     {"channel": "echo", "noise": 0.25, "width": 11},

@@ -36,7 +36,7 @@ B_LINKS = (
     ("through", 0.5, 64, 32),
     ("echo", 0.5, 64, 32),
     ("inverted", 0.5, 64, 32),
-    ("quadrature", 0.25, 255, 128),
+    ("quadrature", 0.25, 255, 200),
 )
 B_OLD_FRAMES = 3
 B_NEW_FRAMES = 5
@@ -377,7 +377,7 @@ def report_b(results):
             "%d beats" % max(case["damage"] for case in missed) if missed else "-",
             max(case["after"] for case in cases)))
         for case in cases:
-            label = "%s, noise %.1f, far end %s, phase %d" % (name, noise, b_label(mark, idle, bits), case["phase"])
+            label = "%s, noise %.3g, far end %s, phase %d" % (name, noise, b_label(mark, idle, bits), case["phase"])
             if not case["setup"]:
                 misses.append("%s: the old stream is not delivered as sent" % label)
             if case["after"]:
@@ -401,7 +401,7 @@ def report_b(results):
         line = " ".join("%d:%s%s/%d" % (case["phase"], {"frame lost": "L", "far restart": "R", "none": "-"}[
             case["status"]], case["stored"] if case["symbols"] is None else case["symbols"], case["damage"])
             for case in cases)
-        print("%-13s %-10s %3.1f %s" % (b_label(mark, idle, bits), name, noise, line))
+        print("%-13s %-10s %-5.3g %s" % (b_label(mark, idle, bits), name, noise, line))
     return misses
 
 

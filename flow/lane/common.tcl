@@ -56,3 +56,48 @@ proc reconnect {iterm net} {
   if {$net ne "NULL"} { $iterm connect $net }
   $inst setDoNotTouch $held
 }
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+# the cells from a DAC port back to its launch flop, the flop last; at a
+# gate with more inputs the walk follows the one that reaches a flop, since
+# the port's reset gate also takes lane_rst_n
+proc dac_launch_path {port} {
+  set cells {}
+  set net [[[block] findBTerm $port] getNet]
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      return $cells
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[reaches_flop [$iterm getNet] 4]} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  error "dac_launch_path: no launch flop behind $port"
+}
+
+proc reaches_flop {net depth} {
+  set driver [driver_of $net]
+  if {$driver eq "" || $depth == 0} { return 0 }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential]} { return 1 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [reaches_flop [$iterm getNet] [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}

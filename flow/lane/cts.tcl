@@ -17,23 +17,9 @@ clock_tree_synthesis -buf_list $clock_cells -root_buf BUFx24_ASAP7_75t_SL \
 # The DAC launch flops leave their leaf for a buffer of their own on the
 # tree some levels up, so that they are clocked ahead of the rest. The DAC
 # budget at the top's pin leaves the lane too little for a leaf's latency.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 set launch {}
 foreach port [get_ports dac_data*] {
-  set net [[[block] findBTerm [get_name $port]] getNet]
-  while {$net ne "NULL" && [set driver [driver_of $net]] ne ""} {
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} {
-      lappend launch $inst
-      break
-    }
-    set net [[$inst findITerm A] getNet]
-  }
+  lappend launch [lindex [dac_launch_path [get_name $port]] end]
 }
 set net [[[lindex $launch 0] findITerm CLK] getNet]
 for {set level 0} {$level < [setting LANE_DAC_TAP_LEVELS 2]} {incr level} {

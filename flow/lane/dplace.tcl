@@ -10,7 +10,10 @@ proc buffer_like {inst} {
   set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
   return [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
 }
-set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+# The DAC ports, on the lane's longest path behind their reset gate, take
+# a stronger SLVT buffer.
+set data_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set dac_buffer [$db findMaster BUFx4f_ASAP7_75t_SL]
 set added 0
 foreach bterm [[block] getBTerms] {
   set net [$bterm getNet]
@@ -28,6 +31,7 @@ foreach bterm [[block] getBTerms] {
   # The inner net takes the bit index as a suffix (adc_data_0_port), as a
   # bracket with more of the name after it goes unescaped into the SPEF.
   set inner [odb::dbNet_create [block] [regsub -all {\[([0-9]+)\]} $name {_\1}]_port]
+  set buffer [expr {[string match dac_data* $name] ? $dac_buffer : $data_buffer}]
   set inst [odb::dbInst_create [block] $buffer port_buffer_[$bterm getId]]
   foreach iterm $iterms {
     reconnect $iterm $inner

@@ -4,28 +4,12 @@ open_stage 1_floorplan
 set db [ord::get_db]
 
 # the DAC launch flops and the cells between them and the pins go to SLVT
-# and stay as they are through every repair
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
+# and stay as they are through every repair, the port's reset gate at a
+# stronger drive
 set launch {}
 foreach port [get_ports dac_data*] {
-  set net [[[block] findBTerm [get_name $port]] getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq ""} break
-    set inst [$driver getInst]
+  foreach inst [dac_launch_path [get_name $port]] {
     lappend launch [$inst getName]
-    if {[string match DFF* [[$inst getMaster] getName]]} break
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { lappend inputs $iterm }
-    }
-    if {[llength $inputs] != 1} break
-    set net [[lindex $inputs 0] getNet]
   }
 }
 
@@ -65,7 +49,10 @@ foreach inst [[block] getInsts] {
 foreach name $launch {
   set inst [[block] findInst $name]
   set master [$inst getMaster]
-  if {[regsub {_ASAP7_75t_[RL]$} [$master getName] _ASAP7_75t_SL other]} {
+  set other [$master getName]
+  regsub {^(NOR2|NAND2|AND2|OR2)x[0-9p]+_} $other {\1x2_} other
+  regsub {_ASAP7_75t_[RL]$} $other _ASAP7_75t_SL other
+  if {$other ne [$master getName]} {
     $inst swapMaster [$db findMaster $other]
     incr slvt
   }
