@@ -132,6 +132,8 @@ module dmt_dsp_tb;
   // after phy_delay_ns, and they cannot follow a request for pll_b while
   // pll_b is stopped
   real phy_delay_ns [LANES];
+  real phy_spread_ns [LANES];
+  longint unsigned phy_random = 4;
   bit pll_b_stopped = 0;
   bit phy_checked = 0;
   logic phy_request [LANES];
@@ -161,6 +163,14 @@ module dmt_dsp_tb;
   longint raw_first [LANES];
   logic [15:0] raw_words [LANES][$];
   real raw_times [LANES][$];
+
+  // a test may spread each acknowledge over phy_spread_ns beyond the delay
+  function automatic real phy_wait_ns(int lane);
+    if (phy_spread_ns[lane] <= 0.0) begin
+      return phy_delay_ns[lane];
+    end
+    return phy_delay_ns[lane] + random_below(phy_random, int'(phy_spread_ns[lane] * 1000.0) + 1) / 1000.0;
+  endfunction
 
   function automatic bit known(logic value);
     return value === 1'b0 || value === 1'b1;
@@ -201,12 +211,13 @@ module dmt_dsp_tb;
       phy_ack_ns[lane] = 0.0;
       phy_changes[lane] = 0;
       phy_delay_ns[lane] = 20.0 + 3.0 * lane;
+      phy_spread_ns[lane] = 0.0;
       wait (settings_ready);
       forever begin
         logic wanted;
         wait (known(phy_rate[lane]) && phy_rate[lane] !== phy_rate_ack[lane]);
         wanted = phy_rate[lane];
-        #(phy_delay_ns[lane] + 0.37);
+        #(phy_wait_ns(lane) + 0.37);
         while (wanted === 1'b1 && pll_b_stopped) begin
           wait (!pll_b_stopped);
           #(phy_delay_ns[lane] + 0.37);
@@ -288,6 +299,7 @@ module dmt_dsp_tb;
   int source_of [LANES];
   logic shift_of [LANES];
   logic [2:0] channel_of [LANES];
+  int loop_delay [LANES];
   wire [15:0] loop_in [LANES];
   wire [15:0] loop_add [LANES];
   wire loop_clock [LANES];
@@ -303,6 +315,7 @@ module dmt_dsp_tb;
       .extra        (loop_add[lane]),
       .shift        (shift_of[lane]),
       .channel      (channel_of[lane]),
+      .delay        (loop_delay[lane]),
       .adc          (adc_data[lane])
     );
   end
@@ -329,7 +342,14 @@ module dmt_dsp_tb;
     return int'(value % longint'(limit));
   endfunction
 
+  // the first failure since the test began, for its closing $error
+  int test_errors_before = 0;
+  string test_first_miss = "";
+
   function automatic void fail(string text);
+    if (test_first_miss == "") begin
+      test_first_miss = text;
+    end
     errors++;
     $display("ERROR at %0.3f ns: %s", $realtime, text);
     if (errors >= 40) begin
@@ -362,7 +382,9 @@ module dmt_dsp_tb;
       source_of[lane] = lane;
       shift_of[lane] = 1'b0;
       channel_of[lane] = CHANNEL_PLAIN;
+      loop_delay[lane] = 0;
     end
+    phy_random = mix64(64'(seed) ^ 64'h4000);
     $display("test %s seed %0d pll_a %0.4f ns", test_name, seed, pll_a_ns);
     settings_ready = 1;
   end
@@ -606,8 +628,32 @@ module dmt_dsp_tb;
     return lane_case[lane] != CASE_NONE && case_received_count[lane_case[lane]] >= 0;
   endfunction
 
-  // a lane's stream opens with its vector's beats
+  // a lane's stream opens with its vector's beats; a test may set a range of
+  // zero beats, or send the three symbols that clip at the DAC in turn
+  longint tx_zero_from [LANES];
+  longint tx_zero_to [LANES];
+  bit tx_clip [LANES];
+
+  localparam logic [71:0] CLIP_SYMBOLS [3] = '{72'h4C_4120_6486_19FC_46B3, 72'h83_9401_97FC_3A92_51E5,
+                                               72'h00_4606_124F_24AC_0C49};
+
+  function automatic logic [63:0] clip_beat(longint index);
+    logic [63:0] beat;
+    for (int position = 0; position < 64; position++) begin
+      longint stream_bit;
+      stream_bit = 64 * index + position;
+      beat[position] = CLIP_SYMBOLS[(stream_bit / 72) % 3][stream_bit % 72];
+    end
+    return beat;
+  endfunction
+
   function automatic logic [63:0] stream_beat(int lane, longint index);
+    if (index >= tx_zero_from[lane] && index < tx_zero_to[lane]) begin
+      return '0;
+    end
+    if (tx_clip[lane]) begin
+      return clip_beat(index);
+    end
     if (lane_case[lane] != CASE_NONE && index < case_beat_count[lane_case[lane]]) begin
       return case_beat(lane_case[lane], index);
     end
@@ -717,6 +763,9 @@ module dmt_dsp_tb;
       tx_limit[lane] = 64'h7FFF_FFFF_FFFF;
       tx_sent[lane] = 0;
       tx_credit[lane] = 0;
+      tx_zero_from[lane] = 0;
+      tx_zero_to[lane] = 0;
+      tx_clip[lane] = 0;
     end
     wait (settings_ready);
     forever begin
@@ -988,12 +1037,37 @@ module dmt_dsp_tb;
     return "";
   endfunction
 
+  // a lane in tally mode counts the beats that arrive other than as sent,
+  // for a test that judges a whole transfer at its end
+  bit rx_tally [LANES];
+  int rx_tally_wrong [LANES];
+  string rx_tally_first [LANES];
+  longint rx_tally_from [LANES];
+  longint rx_tally_count [LANES];
+
+  function automatic void tally_accept(int lane, logic [63:0] data);
+    int source;
+    source = source_of[lane];
+    if (rx_next[lane] >= tx_sent[source] || !beat_matches(source, rx_next[lane], data)) begin
+      if (rx_tally_wrong[lane] == 0) begin
+        rx_tally_first[lane] = $sformatf("beat %0d arrived as %0h%s, sent as %0h", rx_next[lane], data, sent_as(source, data),
+                                         stream_beat(source, rx_next[lane]));
+      end
+      rx_tally_wrong[lane]++;
+    end
+    rx_next[lane]++;
+  endfunction
+
   function automatic void rx_accept(int lane, logic [63:0] data);
     int source;
     longint high;
     source = source_of[lane];
     rx_times[lane].push_back($realtime);
     rx_count[lane]++;
+    if (rx_tally[lane]) begin
+      tally_accept(lane, data);
+      return;
+    end
     if (rx_silent[lane]) begin
       fail($sformatf("lane %0d delivered %0h%s after its demapper reported, before its recovery", lane, data, sent_as(source, data)));
       return;
@@ -1113,6 +1187,8 @@ module dmt_dsp_tb;
       rx_lossy_wrong[lane] = 0;
       rx_lossy_missed[lane] = 0;
       rx_lossy_windows[lane] = 0;
+      rx_tally[lane] = 0;
+      rx_tally_wrong[lane] = 0;
       tx_bitload[lane] = BITLOAD_RESET[23:0];
       rx_bitload[lane] = BITLOAD_RESET[23:0];
     end
@@ -4616,6 +4692,79 @@ module dmt_dsp_tb;
     drain_and_check('1, 3000.0);
   endtask
 
+  // beats on clean links, rate switches behind a channel delay, the DAC in reset
+
+  // a test ends with $error once any of its checks has failed, naming the
+  // first, so that the run stops there
+  task automatic test_begin();
+    test_errors_before = errors;
+    test_first_miss = "";
+  endtask
+
+  task automatic test_end();
+    if (errors > test_errors_before) begin
+      $error("test %s: %0d checks failed, the first: %s", test_now, errors - test_errors_before, test_first_miss);
+    end
+  endtask
+
+  // every lane in the mask counts its beats from the next one sent
+  task automatic tally_start(logic [LANES-1:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        rx_tally[lane] = 1;
+        rx_tally_wrong[lane] = 0;
+        rx_tally_first[lane] = "";
+        rx_next[lane] = tx_sent[source_of[lane]];
+        rx_tally_from[lane] = rx_next[lane];
+        rx_tally_count[lane] = rx_count[lane];
+      end
+    end
+  endtask
+
+  // waits until every beat sent to the lanes in the mask has had time to
+  // arrive, and then each must have arrived once, as sent
+  task automatic tally_check(logic [LANES-1:0] lanes, real timeout_ns, string when);
+    real deadline;
+    bit done;
+    deadline = $realtime + timeout_ns;
+    do begin
+      host_tick();
+      done = !s_axis_tvalid;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lanes[lane] && (tx_sent[source_of[lane]] < tx_limit[source_of[lane]]
+                            || rx_count[lane] - rx_tally_count[lane] < tx_sent[source_of[lane]] - rx_tally_from[lane])) begin
+          done = 0;
+        end
+      end
+    end while (!done && $realtime < deadline);
+    host_wait(4 * IDLE_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint sent;
+      longint delivered;
+      logic [31:0] status;
+      logic [31:0] counts;
+      if (!lanes[lane]) begin
+        continue;
+      end
+      sent = tx_sent[source_of[lane]] - rx_tally_from[lane];
+      delivered = rx_count[lane] - rx_tally_count[lane];
+      if (rx_tally_wrong[lane] > 0 || delivered != sent) begin
+        string first;
+        ahb_read(lane_reg(lane, LANE_STATUS), status);
+        ahb_read(lane_reg(lane, FRAME_ERRORS), counts);
+        first = "";
+        if (rx_tally_wrong[lane] > 0) begin
+          first = {rx_tally_first[lane], "; "};
+        end
+        fail($sformatf("lane %0d %s: %0d beats sent, %0d delivered, %0d of them not as sent, expected every beat once as sent (%sLANE_STATUS %03h, FRAME_ERRORS %08h)",
+                       lane, when, sent, delivered, rx_tally_wrong[lane], first, status, counts));
+      end else begin
+        $display("lane %0d %s: %0d beats sent and delivered as sent", lane, when, sent);
+      end
+      rx_tally[lane] = 0;
+    end
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4889,6 +5038,12 @@ module dmt_dsp_tb;
       rx_frame_wait[lane] = 0;
       rx_lossy[lane] = 0;
       rx_lossy_open[lane] = 0;
+      rx_tally[lane] = 0;
+      tx_zero_from[lane] = 0;
+      tx_zero_to[lane] = 0;
+      tx_clip[lane] = 0;
+      loop_delay[lane] = 0;
+      phy_spread_ns[lane] = 0.0;
     end
     rx_half = 0;
     loop_self(1'b0);
@@ -4929,6 +5084,7 @@ module dmt_dsp_tb;
         test_random = mix64((64'(seed) ^ 64'h1000) + 64'(step) * 64'h1_0000_0000);
         tx_random = mix64((64'(seed) ^ 64'h2000) + 64'(step) * 64'h1_0000_0000);
         rx_random = mix64((64'(seed) ^ 64'h3000) + 64'(step) * 64'h1_0000_0000);
+        phy_random = mix64((64'(seed) ^ 64'h4000) + 64'(step) * 64'h1_0000_0000);
       end
       test_now = names[step];
       watchdog_end_ns = $realtime + ((test_now == "frame_registers") ? 3.0 * watchdog_ns

@@ -8,6 +8,7 @@ module dmt_loopback
   input  logic [15:0] extra,
   input  logic        shift,
   input  logic [2:0]  channel,
+  input  int          delay,
   output logic [15:0] adc
 );
 
@@ -18,6 +19,18 @@ module dmt_loopback
   logic [7:0]  older = '0;
   logic [7:0]  first;
   logic [7:0]  second;
+
+  // channel delay line, in samples of the sending converter clock
+  logic [7:0]  history [DELAY_SAMPLES];
+  int          newest = 1;
+  logic [15:0] channel_out;
+  logic [15:0] delayed = '0;
+
+  initial begin
+    foreach (history[index]) begin
+      history[index] = '0;
+    end
+  end
 
   // The converter clock of the sending lane's PHY times the channel, so a
   // lane whose PHY runs on the other PLL sees samples repeated or lost. The
@@ -35,8 +48,16 @@ module dmt_loopback
     dispersed = {dispersed_sample(second, first, held), dispersed_sample(first, held, older)};
     older = first;
     held = second;
+
+    channel_out = (channel == CHANNEL_DISPERSIVE) ? dispersed : (shift ? shifted : direct);
+    newest = (newest + 2) % DELAY_SAMPLES;
+    history[(newest + DELAY_SAMPLES - 1) % DELAY_SAMPLES] = channel_out[7:0];
+    history[newest] = channel_out[15:8];
+    delayed = {history[(newest + DELAY_SAMPLES - delay) % DELAY_SAMPLES],
+               history[(newest + DELAY_SAMPLES - 1 - delay) % DELAY_SAMPLES]};
   end
 
-  assign adc = (channel == CHANNEL_DISPERSIVE) ? dispersed : (shift ? shifted : direct);
+  // with no delay the channel's output is passed on as it changes
+  assign adc = (delay == 0) ? ((channel == CHANNEL_DISPERSIVE) ? dispersed : (shift ? shifted : direct)) : delayed;
 
 endmodule

@@ -65,6 +65,11 @@ package dmt_tb_pkg;
   // rounds, with bin 14 about 12 dB down
   localparam logic [2:0] CHANNEL_DISPERSIVE = 3'd4;
 
+  // length of the loopback's delay line, and the longest channel delay that
+  // a lane must bring up and switch rates over, both in samples
+  localparam int DELAY_SAMPLES = 256;
+  localparam int LONGEST_DELAY_SAMPLES = 100;
+
   localparam int SYMBOL_CYCLES = 18;
   localparam int SYMBOL_SAMPLES = 36;
 
