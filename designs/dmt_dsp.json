@@ -37,7 +37,7 @@
       "+test=phy_reset,frame_resets +seed=5",
       "+test=lane_reset,all_resets,restart_alignment +seed=6",
       "+test=lane_held,test_mode +seed=8",
-      "+test=equalizer +seed=12",
+      "+test=equalizer,zero_beats,padded_beats +seed=12",
       "+test=lost_symbol,frame_faults +seed=13",
       "+test=padding +seed=14",
       "+test=phy_rate +seed=15",

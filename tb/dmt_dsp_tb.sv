@@ -4765,6 +4765,54 @@ module dmt_dsp_tb;
     end
   endtask
 
+  // One lane looped to itself at the reset bit loading and TRAIN, trained
+  // before any beat: 45 random beats, 45 beats of 0 and 45 random beats,
+  // back to back. A symbol of zero bits puts every slot on its outermost
+  // negative level, and each subband's energy on one tone.
+  task automatic test_zero_beats();
+    test_begin();
+    loop_self(1'b0);
+    train_setting = TRAIN_RESET;
+    power_up();
+    bring_up_quiet(8'h01);
+    tally_start(8'h01);
+    tx_zero_from[0] = 45;
+    tx_zero_to[0] = 90;
+    tx_limit[0] = 135;
+    tx_run = 1;
+    tally_check(8'h01, 4000.0, "after 45 random beats, 45 of 0 and 45 random");
+    test_end();
+  endtask
+
+  // One lane at 48 bits a symbol and the reset TRAIN: single beats, each
+  // followed by a pause longer than the idle count, so that each makes a
+  // frame start and a padded symbol whose last 32 bits are 0. At this pause
+  // a padded symbol is often followed at once by the next frame start,
+  // which adapts before the padded symbol's update has been written.
+  localparam int PADDED_BEATS = 60;
+  localparam int PADDED_PAUSE = 90;
+
+  task automatic test_padded_beats();
+    test_begin();
+    loop_self(1'b0);
+    train_setting = TRAIN_RESET;
+    tx_bitload[0] = 24'hAAAAAA;
+    rx_bitload[0] = 24'hAAAAAA;
+    power_up();
+    bring_up_quiet(8'h01);
+    tally_start(8'h01);
+    tx_run = 1;
+    for (int beat = 0; beat < PADDED_BEATS; beat++) begin
+      tx_limit[0] = tx_sent[0] + 1;
+      while (tx_sent[0] < tx_limit[0]) begin
+        host_tick();
+      end
+      host_wait(PADDED_PAUSE);
+    end
+    tally_check(8'h01, 4000.0, $sformatf("after %0d single beats at 48 bits a symbol", PADDED_BEATS));
+    test_end();
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4797,6 +4845,8 @@ module dmt_dsp_tb;
       "switch_traffic": return 20;
       "frame_resets": return 21;
       "frame_registers": return 22;
+      "zero_beats": return 40;
+      "padded_beats": return 41;
       default: return -1;
     endcase
   endfunction
@@ -4995,6 +5045,22 @@ module dmt_dsp_tb;
     forever begin
       wait (test_step > test_finished && test_code == 22);
       test_frame_registers();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 40);
+      test_zero_beats();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 41);
+      test_padded_beats();
       test_finished = test_step;
     end
   end
