@@ -39,7 +39,7 @@
       "+test=lane_held,test_mode +seed=8",
       "+test=equalizer,zero_beats,padded_beats +seed=12",
       "+test=lost_symbol,frame_faults +seed=13",
-      "+test=padding +seed=14",
+      "+test=padding,dac_clip +seed=14",
       "+test=phy_rate +seed=15",
       "+test=one_sided_reset,far_end_reset +seed=16"
     ]

@@ -4813,6 +4813,31 @@ module dmt_dsp_tb;
     test_end();
   endtask
 
+  // Lanes 0 to 4 looped to themselves through 0 to 4 samples of delay at the
+  // reset settings, 144 beats each whose symbols are three contents in
+  // turn, each of which clips at the DAC at some marker phase. The four
+  // frames of the transfer take four marker phases.
+  task automatic test_dac_clip();
+    logic [LANES-1:0] lanes;
+    test_begin();
+    lanes = 8'h1F;
+    loop_self(1'b0);
+    train_setting = TRAIN_RESET;
+    for (int lane = 0; lane < 5; lane++) begin
+      loop_delay[lane] = lane;
+      tx_clip[lane] = 1;
+    end
+    power_up();
+    bring_up_quiet(lanes);
+    tally_start(lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_limit[lane] = lanes[lane] ? 144 : 0;
+    end
+    tx_run = 1;
+    tally_check(lanes, 4000.0, "after 144 beats of symbols that clip at the DAC");
+    test_end();
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4847,6 +4872,7 @@ module dmt_dsp_tb;
       "frame_registers": return 22;
       "zero_beats": return 40;
       "padded_beats": return 41;
+      "dac_clip": return 42;
       default: return -1;
     endcase
   endfunction
@@ -5061,6 +5087,14 @@ module dmt_dsp_tb;
     forever begin
       wait (test_step > test_finished && test_code == 41);
       test_padded_beats();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 42);
+      test_dac_clip();
       test_finished = test_step;
     end
   end
