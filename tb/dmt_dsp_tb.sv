@@ -4838,6 +4838,75 @@ module dmt_dsp_tb;
     test_end();
   endtask
 
+  // Each round waits until the lanes are trained at the rate in effect and
+  // then sends 30 beats to every lane in the mask, checked beat for beat.
+  // Round 0 follows the enable, and every later round a switch.
+  task automatic switch_rounds(logic [LANES-1:0] lanes, bit first_reduced, int switches, string channel);
+    for (int round = 0; round <= switches; round++) begin
+      bit reduced;
+      string when;
+      reduced = first_reduced ^ round[0];
+      when = "after its enable";
+      if (round > 0) begin
+        write_lanes(lanes, LANE_CTRL, CTRL_ENABLE | (reduced ? CTRL_RATE : 32'h0));
+        when = $sformatf("after switch %0d", round);
+      end
+      if (reduced) begin
+        when = {when, ", at the reduced rate, ", channel};
+      end else begin
+        when = {when, ", at the full rate, ", channel};
+      end
+      wait_trained(lanes, reduced, 5000.0);
+      tally_start(lanes);
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_allowed[lane] = lanes[lane];
+        tx_limit[lane] = tx_sent[lane] + (lanes[lane] ? 30 : 0);
+      end
+      tx_run = 1;
+      tally_check(lanes, 4000.0, when);
+      tx_run = 0;
+    end
+  endtask
+
+  // Every lane looped to itself through 6 + N samples, TRAIN 0x006B1A3E,
+  // and a PHY that acknowledges 20 to 300 ns after each request. Each lane
+  // is enabled with LANE_CTRL 0x3, so it comes up at full rate and switches
+  // at once, and the rate is then toggled three times.
+  task automatic test_switch_delay();
+    test_begin();
+    loop_self(1'b0);
+    train_setting = 32'h006B_1A3E;
+    for (int lane = 0; lane < LANES; lane++) begin
+      loop_delay[lane] = 6 + lane;
+      phy_delay_ns[lane] = 20.0;
+      phy_spread_ns[lane] = 280.0;
+    end
+    power_up();
+    configure_all('1);
+    write_lanes('1, LANE_CTRL, CTRL_ENABLE | CTRL_RATE);
+    switch_rounds('1, 1'b1, 3, "through 6 + N samples");
+    test_end();
+  endtask
+
+  // every lane looped through the longest channel delay at the reset TRAIN,
+  // with the same PHY, brought up at full rate and switched to the reduced
+  // rate and back
+  task automatic test_longest_delay();
+    test_begin();
+    loop_self(1'b0);
+    train_setting = TRAIN_RESET;
+    for (int lane = 0; lane < LANES; lane++) begin
+      loop_delay[lane] = LONGEST_DELAY_SAMPLES;
+      phy_delay_ns[lane] = 20.0;
+      phy_spread_ns[lane] = 280.0;
+    end
+    power_up();
+    configure_all('1);
+    write_lanes('1, LANE_CTRL, CTRL_ENABLE);
+    switch_rounds('1, 1'b0, 2, $sformatf("through %0d samples", LONGEST_DELAY_SAMPLES));
+    test_end();
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4873,6 +4942,8 @@ module dmt_dsp_tb;
       "zero_beats": return 40;
       "padded_beats": return 41;
       "dac_clip": return 42;
+      "switch_delay": return 43;
+      "longest_delay": return 44;
       default: return -1;
     endcase
   endfunction
@@ -5095,6 +5166,22 @@ module dmt_dsp_tb;
     forever begin
       wait (test_step > test_finished && test_code == 42);
       test_dac_clip();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 43);
+      test_switch_delay();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 44);
+      test_longest_delay();
       test_finished = test_step;
     end
   end
