@@ -36,7 +36,7 @@
       "+test=registers,fab_reset,frame_registers +seed=4",
       "+test=phy_reset,frame_resets +seed=5",
       "+test=lane_reset,all_resets,restart_alignment +seed=6",
-      "+test=lane_held,test_mode,longest_delay +seed=8",
+      "+test=dac_power_up,lane_held,test_mode,longest_delay +seed=8 +verilator+rand+reset+2",
       "+test=equalizer,zero_beats,padded_beats +seed=12",
       "+test=lost_symbol,frame_faults +seed=13",
       "+test=padding,dac_clip +seed=14",

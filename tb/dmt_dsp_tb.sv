@@ -4907,6 +4907,90 @@ module dmt_dsp_tb;
     test_end();
   endtask
 
+  // every lane whose dac_data_N is other than 0 while dac_zero_on is set
+  bit dac_zero_on = 0;
+  bit dac_zero_seen [LANES];
+  logic [15:0] dac_zero_value [LANES];
+  real dac_zero_ns [LANES];
+
+  initial begin
+    forever begin
+      wait (dac_zero_on);
+      while (dac_zero_on) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (!dac_zero_seen[lane] && dac_data[lane] !== 16'h0000) begin
+            dac_zero_seen[lane] = 1;
+            dac_zero_value[lane] = dac_data[lane];
+            dac_zero_ns[lane] = $realtime;
+          end
+        end
+        #0.5;
+      end
+    end
+  end
+
+  function automatic void dac_zero_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      dac_zero_seen[lane] = 0;
+    end
+  endfunction
+
+  function automatic void dac_zero_verdict(logic [LANES-1:0] lanes, string when, real since_ns);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && dac_zero_seen[lane]) begin
+        fail($sformatf("lane %0d sent %04h to its DAC at %0.1f ns %s, in reset since %0.1f ns, expected 0 from the reset on", lane,
+                       dac_zero_value[lane], dac_zero_ns[lane], when, since_ns));
+      end
+    end
+  endfunction
+
+  // Step 1 of the bring-up from the simulator's power-up state, with every
+  // lane left disabled, and then phy_rst_n alone while lane 0 sends data.
+  // The DAC is judged from 5 ns after the resets fall. A run starts from a
+  // random state only where its plusargs ask the simulator for one.
+  logic [63:0] power_probe;
+
+  task automatic test_dac_power_up();
+    real fall_ns;
+    test_begin();
+    if (power_probe === 64'h0) begin
+      note("the simulator started from zeros, so this run tries no random power-up state");
+    end
+    dac_zero_clear();
+    fork
+      begin
+        wait (!fab_rst_n && !phy_rst_n);
+        #5.0;
+        dac_zero_on = 1;
+      end
+    join_none
+    power_up();
+    host_wait(500);
+    dac_zero_on = 0;
+    dac_zero_verdict('1, "while disabled since power-up", phy_reset_ns);
+
+    train_setting = TRAIN_RESET;
+    configure_all(8'h01);
+    ahb_write(lane_reg(0, LANE_CTRL), CTRL_ENABLE);
+    wait_trained(8'h01, 1'b0, 6000.0);
+    tx_allowed[0] = 1;
+    tx_run = 1;
+    wait_received(8'h01, 8, 3000.0, "traffic before phy_rst_n");
+    random_offset();
+    dac_zero_clear();
+    phy_rst_n = 1'b0;
+    fall_ns = $realtime;
+    note_reset('1, 8, 4);
+    #5.0;
+    dac_zero_on = 1;
+    #25.0;
+    dac_zero_on = 0;
+    phy_rst_n = 1'b1;
+    tx_run = 0;
+    dac_zero_verdict(8'h01, "in phy_rst_n after sending data", fall_ns);
+    test_end();
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4944,6 +5028,7 @@ module dmt_dsp_tb;
       "dac_clip": return 42;
       "switch_delay": return 43;
       "longest_delay": return 44;
+      "dac_power_up": return 45;
       default: return -1;
     endcase
   endfunction
@@ -5182,6 +5267,14 @@ module dmt_dsp_tb;
     forever begin
       wait (test_step > test_finished && test_code == 44);
       test_longest_delay();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 45);
+      test_dac_power_up();
       test_finished = test_step;
     end
   end
