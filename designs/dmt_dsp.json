@@ -31,16 +31,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reduced,burst,slow_host +seed=2",
+      "+test=reduced,burst,slow_host,padded_beats +seed=2",
       "+test=switch,switch_traffic,switch_delay +seed=3",
       "+test=registers,fab_reset,frame_registers +seed=4",
       "+test=phy_reset,frame_resets +seed=5",
       "+test=lane_reset,all_resets,restart_alignment +seed=6",
-      "+test=dac_power_up,lane_held,test_mode,longest_delay +seed=8 +verilator+rand+reset+2",
-      "+test=equalizer,zero_beats,padded_beats +seed=12",
+      "+test=lane_held,test_mode,longest_delay +seed=8",
+      "+test=equalizer,zero_beats +seed=12",
       "+test=lost_symbol,frame_faults +seed=13",
       "+test=padding,dac_clip +seed=14",
-      "+test=phy_rate +seed=15",
+      "+test=dac_power_up,phy_rate +seed=15 +verilator+rand+reset+2",
       "+test=one_sided_reset,far_end_reset +seed=16"
     ]
   },
