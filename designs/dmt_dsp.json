@@ -34,9 +34,9 @@
       "+test=reduced,burst,slow_host,padded_beats +seed=2",
       "+test=switch,switch_traffic,switch_delay +seed=3",
       "+test=registers,fab_reset,frame_registers +seed=4",
-      "+test=phy_reset,frame_resets +seed=5",
+      "+test=phy_reset,frame_resets,longest_delay +seed=5",
       "+test=lane_reset,all_resets,restart_alignment +seed=6",
-      "+test=lane_held,test_mode,longest_delay +seed=8",
+      "+test=lane_held,test_mode +seed=8",
       "+test=equalizer,zero_beats +seed=12",
       "+test=lost_symbol,frame_faults +seed=13",
       "+test=padding,dac_clip +seed=14",
