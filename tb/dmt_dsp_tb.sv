@@ -4707,6 +4707,12 @@ module dmt_dsp_tb;
     end
   endtask
 
+  // A test at the reset TRAIN reads it back after power-up instead of
+  // writing it, so that it follows a change of the reset value.
+  task automatic reset_train();
+    ahb_read(lane_reg(0, TRAIN), train_setting);
+  endtask
+
   // every lane in the mask counts its beats from the next one sent
   task automatic tally_start(logic [LANES-1:0] lanes);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -4772,8 +4778,8 @@ module dmt_dsp_tb;
   task automatic test_zero_beats();
     test_begin();
     loop_self(1'b0);
-    train_setting = TRAIN_RESET;
     power_up();
+    reset_train();
     bring_up_quiet(8'h01);
     tally_start(8'h01);
     tx_zero_from[0] = 45;
@@ -4795,10 +4801,10 @@ module dmt_dsp_tb;
   task automatic test_padded_beats();
     test_begin();
     loop_self(1'b0);
-    train_setting = TRAIN_RESET;
     tx_bitload[0] = 24'hAAAAAA;
     rx_bitload[0] = 24'hAAAAAA;
     power_up();
+    reset_train();
     bring_up_quiet(8'h01);
     tally_start(8'h01);
     tx_run = 1;
@@ -4822,12 +4828,12 @@ module dmt_dsp_tb;
     test_begin();
     lanes = 8'h1F;
     loop_self(1'b0);
-    train_setting = TRAIN_RESET;
     for (int lane = 0; lane < 5; lane++) begin
       loop_delay[lane] = lane;
       tx_clip[lane] = 1;
     end
     power_up();
+    reset_train();
     bring_up_quiet(lanes);
     tally_start(lanes);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -4894,13 +4900,13 @@ module dmt_dsp_tb;
   task automatic test_longest_delay();
     test_begin();
     loop_self(1'b0);
-    train_setting = TRAIN_RESET;
     for (int lane = 0; lane < LANES; lane++) begin
       loop_delay[lane] = LONGEST_DELAY_SAMPLES;
       phy_delay_ns[lane] = 20.0;
       phy_spread_ns[lane] = 280.0;
     end
     power_up();
+    reset_train();
     configure_all('1);
     write_lanes('1, LANE_CTRL, CTRL_ENABLE);
     switch_rounds('1, 1'b0, 2, $sformatf("through %0d samples", LONGEST_DELAY_SAMPLES));
@@ -4969,7 +4975,7 @@ module dmt_dsp_tb;
     dac_zero_on = 0;
     dac_zero_verdict('1, "while disabled since power-up", phy_reset_ns);
 
-    train_setting = TRAIN_RESET;
+    reset_train();
     configure_all(8'h01);
     ahb_write(lane_reg(0, LANE_CTRL), CTRL_ENABLE);
     wait_trained(8'h01, 1'b0, 6000.0);
