@@ -132,6 +132,8 @@ module dmt_dsp_tb;
   // after phy_delay_ns, and they cannot follow a request for pll_b while
   // pll_b is stopped
   real phy_delay_ns [LANES];
+  real phy_spread_ns [LANES];
+  longint unsigned phy_random = 4;
   bit pll_b_stopped = 0;
   bit phy_checked = 0;
   logic phy_request [LANES];
@@ -161,6 +163,14 @@ module dmt_dsp_tb;
   longint raw_first [LANES];
   logic [15:0] raw_words [LANES][$];
   real raw_times [LANES][$];
+
+  // a test may spread each acknowledge over phy_spread_ns beyond the delay
+  function automatic real phy_wait_ns(int lane);
+    if (phy_spread_ns[lane] <= 0.0) begin
+      return phy_delay_ns[lane];
+    end
+    return phy_delay_ns[lane] + random_below(phy_random, int'(phy_spread_ns[lane] * 1000.0) + 1) / 1000.0;
+  endfunction
 
   function automatic bit known(logic value);
     return value === 1'b0 || value === 1'b1;
@@ -201,12 +211,13 @@ module dmt_dsp_tb;
       phy_ack_ns[lane] = 0.0;
       phy_changes[lane] = 0;
       phy_delay_ns[lane] = 20.0 + 3.0 * lane;
+      phy_spread_ns[lane] = 0.0;
       wait (settings_ready);
       forever begin
         logic wanted;
         wait (known(phy_rate[lane]) && phy_rate[lane] !== phy_rate_ack[lane]);
         wanted = phy_rate[lane];
-        #(phy_delay_ns[lane] + 0.37);
+        #(phy_wait_ns(lane) + 0.37);
         while (wanted === 1'b1 && pll_b_stopped) begin
           wait (!pll_b_stopped);
           #(phy_delay_ns[lane] + 0.37);
@@ -288,6 +299,7 @@ module dmt_dsp_tb;
   int source_of [LANES];
   logic shift_of [LANES];
   logic [2:0] channel_of [LANES];
+  int loop_delay [LANES];
   wire [15:0] loop_in [LANES];
   wire [15:0] loop_add [LANES];
   wire loop_clock [LANES];
@@ -303,6 +315,7 @@ module dmt_dsp_tb;
       .extra        (loop_add[lane]),
       .shift        (shift_of[lane]),
       .channel      (channel_of[lane]),
+      .delay        (loop_delay[lane]),
       .adc          (adc_data[lane])
     );
   end
@@ -329,7 +342,14 @@ module dmt_dsp_tb;
     return int'(value % longint'(limit));
   endfunction
 
+  // the first failure since the test began, for its closing $error
+  int test_errors_before = 0;
+  string test_first_miss = "";
+
   function automatic void fail(string text);
+    if (test_first_miss == "") begin
+      test_first_miss = text;
+    end
     errors++;
     $display("ERROR at %0.3f ns: %s", $realtime, text);
     if (errors >= 40) begin
@@ -362,7 +382,9 @@ module dmt_dsp_tb;
       source_of[lane] = lane;
       shift_of[lane] = 1'b0;
       channel_of[lane] = CHANNEL_PLAIN;
+      loop_delay[lane] = 0;
     end
+    phy_random = mix64(64'(seed) ^ 64'h4000);
     $display("test %s seed %0d pll_a %0.4f ns", test_name, seed, pll_a_ns);
     settings_ready = 1;
   end
@@ -606,8 +628,32 @@ module dmt_dsp_tb;
     return lane_case[lane] != CASE_NONE && case_received_count[lane_case[lane]] >= 0;
   endfunction
 
-  // a lane's stream opens with its vector's beats
+  // a lane's stream opens with its vector's beats; a test may set a range of
+  // zero beats, or send the three symbols that clip at the DAC in turn
+  longint tx_zero_from [LANES];
+  longint tx_zero_to [LANES];
+  bit tx_clip [LANES];
+
+  localparam logic [71:0] CLIP_SYMBOLS [3] = '{72'h4C_4120_6486_19FC_46B3, 72'h83_9401_97FC_3A92_51E5,
+                                               72'h00_4606_124F_24AC_0C49};
+
+  function automatic logic [63:0] clip_beat(longint index);
+    logic [63:0] beat;
+    for (int position = 0; position < 64; position++) begin
+      longint stream_bit;
+      stream_bit = 64 * index + position;
+      beat[position] = CLIP_SYMBOLS[(stream_bit / 72) % 3][stream_bit % 72];
+    end
+    return beat;
+  endfunction
+
   function automatic logic [63:0] stream_beat(int lane, longint index);
+    if (index >= tx_zero_from[lane] && index < tx_zero_to[lane]) begin
+      return '0;
+    end
+    if (tx_clip[lane]) begin
+      return clip_beat(index);
+    end
     if (lane_case[lane] != CASE_NONE && index < case_beat_count[lane_case[lane]]) begin
       return case_beat(lane_case[lane], index);
     end
@@ -717,6 +763,9 @@ module dmt_dsp_tb;
       tx_limit[lane] = 64'h7FFF_FFFF_FFFF;
       tx_sent[lane] = 0;
       tx_credit[lane] = 0;
+      tx_zero_from[lane] = 0;
+      tx_zero_to[lane] = 0;
+      tx_clip[lane] = 0;
     end
     wait (settings_ready);
     forever begin
@@ -988,12 +1037,37 @@ module dmt_dsp_tb;
     return "";
   endfunction
 
+  // a lane in tally mode counts the beats that arrive other than as sent,
+  // for a test that judges a whole transfer at its end
+  bit rx_tally [LANES];
+  int rx_tally_wrong [LANES];
+  string rx_tally_first [LANES];
+  longint rx_tally_from [LANES];
+  longint rx_tally_count [LANES];
+
+  function automatic void tally_accept(int lane, logic [63:0] data);
+    int source;
+    source = source_of[lane];
+    if (rx_next[lane] >= tx_sent[source] || !beat_matches(source, rx_next[lane], data)) begin
+      if (rx_tally_wrong[lane] == 0) begin
+        rx_tally_first[lane] = $sformatf("beat %0d arrived as %0h%s, sent as %0h", rx_next[lane], data, sent_as(source, data),
+                                         stream_beat(source, rx_next[lane]));
+      end
+      rx_tally_wrong[lane]++;
+    end
+    rx_next[lane]++;
+  endfunction
+
   function automatic void rx_accept(int lane, logic [63:0] data);
     int source;
     longint high;
     source = source_of[lane];
     rx_times[lane].push_back($realtime);
     rx_count[lane]++;
+    if (rx_tally[lane]) begin
+      tally_accept(lane, data);
+      return;
+    end
     if (rx_silent[lane]) begin
       fail($sformatf("lane %0d delivered %0h%s after its demapper reported, before its recovery", lane, data, sent_as(source, data)));
       return;
@@ -1111,6 +1185,8 @@ module dmt_dsp_tb;
       rx_lossy_wrong[lane] = 0;
       rx_lossy_missed[lane] = 0;
       rx_lossy_windows[lane] = 0;
+      rx_tally[lane] = 0;
+      rx_tally_wrong[lane] = 0;
       tx_bitload[lane] = BITLOAD_RESET[23:0];
       rx_bitload[lane] = BITLOAD_RESET[23:0];
     end
@@ -4618,6 +4694,311 @@ module dmt_dsp_tb;
     drain_and_check('1, 3000.0);
   endtask
 
+  // beats on clean links, rate switches behind a channel delay, the DAC in reset
+
+  // a test ends with $error once any of its checks has failed, naming the
+  // first, so that the run stops there
+  task automatic test_begin();
+    test_errors_before = errors;
+    test_first_miss = "";
+  endtask
+
+  task automatic test_end();
+    if (errors > test_errors_before) begin
+      $error("test %s: %0d checks failed, the first: %s", test_now, errors - test_errors_before, test_first_miss);
+    end
+  endtask
+
+  // A test at the reset TRAIN reads it back after power-up instead of
+  // writing it, so that it follows a change of the reset value.
+  task automatic reset_train();
+    ahb_read(lane_reg(0, TRAIN), train_setting);
+  endtask
+
+  // every lane in the mask counts its beats from the next one sent
+  task automatic tally_start(logic [LANES-1:0] lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        rx_tally[lane] = 1;
+        rx_tally_wrong[lane] = 0;
+        rx_tally_first[lane] = "";
+        rx_next[lane] = tx_sent[source_of[lane]];
+        rx_tally_from[lane] = rx_next[lane];
+        rx_tally_count[lane] = rx_count[lane];
+      end
+    end
+  endtask
+
+  // waits until every beat sent to the lanes in the mask has had time to
+  // arrive, and then each must have arrived once, as sent
+  task automatic tally_check(logic [LANES-1:0] lanes, real timeout_ns, string when);
+    real deadline;
+    bit done;
+    deadline = $realtime + timeout_ns;
+    do begin
+      host_tick();
+      done = !s_axis_tvalid;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lanes[lane] && (tx_sent[source_of[lane]] < tx_limit[source_of[lane]]
+                            || rx_count[lane] - rx_tally_count[lane] < tx_sent[source_of[lane]] - rx_tally_from[lane])) begin
+          done = 0;
+        end
+      end
+    end while (!done && $realtime < deadline);
+    host_wait(4 * IDLE_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      longint sent;
+      longint delivered;
+      logic [31:0] status;
+      logic [31:0] counts;
+      if (!lanes[lane]) begin
+        continue;
+      end
+      sent = tx_sent[source_of[lane]] - rx_tally_from[lane];
+      delivered = rx_count[lane] - rx_tally_count[lane];
+      if (rx_tally_wrong[lane] > 0 || delivered != sent) begin
+        string first;
+        ahb_read(lane_reg(lane, LANE_STATUS), status);
+        ahb_read(lane_reg(lane, FRAME_ERRORS), counts);
+        first = "";
+        if (rx_tally_wrong[lane] > 0) begin
+          first = {rx_tally_first[lane], "; "};
+        end
+        fail($sformatf("lane %0d %s: %0d beats sent, %0d delivered, %0d of them not as sent, expected every beat once as sent (%sLANE_STATUS %03h, FRAME_ERRORS %08h)",
+                       lane, when, sent, delivered, rx_tally_wrong[lane], first, status, counts));
+      end else begin
+        $display("lane %0d %s: %0d beats sent and delivered as sent", lane, when, sent);
+      end
+      rx_tally[lane] = 0;
+    end
+  endtask
+
+  // One lane looped to itself at the reset bit loading and TRAIN, trained
+  // before any beat: 45 random beats, 45 beats of 0 and 45 random beats,
+  // back to back. A symbol of zero bits puts every slot on its outermost
+  // negative level, and each subband's energy on one tone.
+  task automatic test_zero_beats();
+    test_begin();
+    loop_self(1'b0);
+    power_up();
+    reset_train();
+    bring_up_quiet(8'h01);
+    tally_start(8'h01);
+    tx_zero_from[0] = 45;
+    tx_zero_to[0] = 90;
+    tx_limit[0] = 135;
+    tx_run = 1;
+    tally_check(8'h01, 4000.0, "after 45 random beats, 45 of 0 and 45 random");
+    test_end();
+  endtask
+
+  // One lane at 48 bits a symbol and the reset TRAIN: single beats, each
+  // followed by a pause longer than the idle count, so that each makes a
+  // frame start and a padded symbol whose last 32 bits are 0. At this pause
+  // a padded symbol is often followed at once by the next frame start,
+  // which adapts before the padded symbol's update has been written.
+  localparam int PADDED_BEATS = 60;
+  localparam int PADDED_PAUSE = 90;
+
+  task automatic test_padded_beats();
+    test_begin();
+    loop_self(1'b0);
+    tx_bitload[0] = 24'hAAAAAA;
+    rx_bitload[0] = 24'hAAAAAA;
+    power_up();
+    reset_train();
+    bring_up_quiet(8'h01);
+    tally_start(8'h01);
+    tx_run = 1;
+    for (int beat = 0; beat < PADDED_BEATS; beat++) begin
+      tx_limit[0] = tx_sent[0] + 1;
+      while (tx_sent[0] < tx_limit[0]) begin
+        host_tick();
+      end
+      host_wait(PADDED_PAUSE);
+    end
+    tally_check(8'h01, 4000.0, $sformatf("after %0d single beats at 48 bits a symbol", PADDED_BEATS));
+    test_end();
+  endtask
+
+  // Lanes 0 to 4 looped to themselves through 0 to 4 samples of delay at the
+  // reset settings, 144 beats each whose symbols are three contents in
+  // turn, each of which clips at the DAC at some marker phase. The four
+  // frames of the transfer take four marker phases.
+  task automatic test_dac_clip();
+    logic [LANES-1:0] lanes;
+    test_begin();
+    lanes = 8'h1F;
+    loop_self(1'b0);
+    for (int lane = 0; lane < 5; lane++) begin
+      loop_delay[lane] = lane;
+      tx_clip[lane] = 1;
+    end
+    power_up();
+    reset_train();
+    bring_up_quiet(lanes);
+    tally_start(lanes);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_limit[lane] = lanes[lane] ? 144 : 0;
+    end
+    tx_run = 1;
+    tally_check(lanes, 4000.0, "after 144 beats of symbols that clip at the DAC");
+    test_end();
+  endtask
+
+  // Each round waits until the lanes are trained at the rate in effect and
+  // then sends 30 beats to every lane in the mask, checked beat for beat.
+  // Round 0 follows the enable, and every later round a switch.
+  task automatic switch_rounds(logic [LANES-1:0] lanes, bit first_reduced, int switches, string channel);
+    for (int round = 0; round <= switches; round++) begin
+      bit reduced;
+      string when;
+      reduced = first_reduced ^ round[0];
+      when = "after its enable";
+      if (round > 0) begin
+        write_lanes(lanes, LANE_CTRL, CTRL_ENABLE | (reduced ? CTRL_RATE : 32'h0));
+        when = $sformatf("after switch %0d", round);
+      end
+      if (reduced) begin
+        when = {when, ", at the reduced rate, ", channel};
+      end else begin
+        when = {when, ", at the full rate, ", channel};
+      end
+      wait_trained(lanes, reduced, 5000.0);
+      tally_start(lanes);
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_allowed[lane] = lanes[lane];
+        tx_limit[lane] = tx_sent[lane] + (lanes[lane] ? 30 : 0);
+      end
+      tx_run = 1;
+      tally_check(lanes, 4000.0, when);
+      tx_run = 0;
+    end
+  endtask
+
+  // Every lane looped to itself through 6 + N samples, TRAIN 0x006B1A3E,
+  // and a PHY that acknowledges 20 to 300 ns after each request. Each lane
+  // is enabled with LANE_CTRL 0x3, so it comes up at full rate and switches
+  // at once, and the rate is then toggled three times.
+  task automatic test_switch_delay();
+    test_begin();
+    loop_self(1'b0);
+    train_setting = 32'h006B_1A3E;
+    for (int lane = 0; lane < LANES; lane++) begin
+      loop_delay[lane] = 6 + lane;
+      phy_delay_ns[lane] = 20.0;
+      phy_spread_ns[lane] = 280.0;
+    end
+    power_up();
+    configure_all('1);
+    write_lanes('1, LANE_CTRL, CTRL_ENABLE | CTRL_RATE);
+    switch_rounds('1, 1'b1, 3, "through 6 + N samples");
+    test_end();
+  endtask
+
+  // every lane looped through the longest channel delay at the reset TRAIN,
+  // with the same PHY, brought up at full rate and switched to the reduced
+  // rate and back
+  task automatic test_longest_delay();
+    test_begin();
+    loop_self(1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      loop_delay[lane] = LONGEST_DELAY_SAMPLES;
+      phy_delay_ns[lane] = 20.0;
+      phy_spread_ns[lane] = 280.0;
+    end
+    power_up();
+    reset_train();
+    configure_all('1);
+    write_lanes('1, LANE_CTRL, CTRL_ENABLE);
+    switch_rounds('1, 1'b0, 2, $sformatf("through %0d samples", LONGEST_DELAY_SAMPLES));
+    test_end();
+  endtask
+
+  // every lane whose dac_data_N is other than 0 while dac_zero_on is set
+  bit dac_zero_on = 0;
+  bit dac_zero_seen [LANES];
+  logic [15:0] dac_zero_value [LANES];
+  real dac_zero_ns [LANES];
+
+  initial begin
+    forever begin
+      wait (dac_zero_on);
+      while (dac_zero_on) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (!dac_zero_seen[lane] && dac_data[lane] !== 16'h0000) begin
+            dac_zero_seen[lane] = 1;
+            dac_zero_value[lane] = dac_data[lane];
+            dac_zero_ns[lane] = $realtime;
+          end
+        end
+        #0.5;
+      end
+    end
+  end
+
+  function automatic void dac_zero_clear();
+    for (int lane = 0; lane < LANES; lane++) begin
+      dac_zero_seen[lane] = 0;
+    end
+  endfunction
+
+  function automatic void dac_zero_verdict(logic [LANES-1:0] lanes, string when, real since_ns);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane] && dac_zero_seen[lane]) begin
+        fail($sformatf("lane %0d sent %04h to its DAC at %0.1f ns %s, in reset since %0.1f ns, expected 0 from the reset on", lane,
+                       dac_zero_value[lane], dac_zero_ns[lane], when, since_ns));
+      end
+    end
+  endfunction
+
+  // Step 1 of the bring-up from the simulator's power-up state, with every
+  // lane left disabled, and then phy_rst_n alone while lane 0 sends data.
+  // The DAC is judged from 5 ns after the resets fall. A run starts from a
+  // random state only where its plusargs ask the simulator for one.
+  logic [63:0] power_probe;
+
+  task automatic test_dac_power_up();
+    real fall_ns;
+    test_begin();
+    if (power_probe === 64'h0) begin
+      note("the simulator started from zeros, so this run tries no random power-up state");
+    end
+    dac_zero_clear();
+    fork
+      begin
+        wait (!fab_rst_n && !phy_rst_n);
+        #5.0;
+        dac_zero_on = 1;
+      end
+    join_none
+    power_up();
+    host_wait(500);
+    dac_zero_on = 0;
+    dac_zero_verdict('1, "while disabled since power-up", phy_reset_ns);
+
+    reset_train();
+    configure_all(8'h01);
+    ahb_write(lane_reg(0, LANE_CTRL), CTRL_ENABLE);
+    wait_trained(8'h01, 1'b0, 6000.0);
+    tx_allowed[0] = 1;
+    tx_run = 1;
+    wait_received(8'h01, 8, 3000.0, "traffic before phy_rst_n");
+    random_offset();
+    dac_zero_clear();
+    phy_rst_n = 1'b0;
+    fall_ns = $realtime;
+    note_reset('1, 8, 4);
+    #5.0;
+    dac_zero_on = 1;
+    #25.0;
+    dac_zero_on = 0;
+    phy_rst_n = 1'b1;
+    tx_run = 0;
+    dac_zero_verdict(8'h01, "in phy_rst_n after sending data", fall_ns);
+    test_end();
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4650,6 +5031,12 @@ module dmt_dsp_tb;
       "switch_traffic": return 20;
       "frame_resets": return 21;
       "frame_registers": return 22;
+      "zero_beats": return 40;
+      "padded_beats": return 41;
+      "dac_clip": return 42;
+      "switch_delay": return 43;
+      "longest_delay": return 44;
+      "dac_power_up": return 45;
       default: return -1;
     endcase
   endfunction
@@ -4852,6 +5239,54 @@ module dmt_dsp_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 40);
+      test_zero_beats();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 41);
+      test_padded_beats();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 42);
+      test_dac_clip();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 43);
+      test_switch_delay();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 44);
+      test_longest_delay();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 45);
+      test_dac_power_up();
+      test_finished = test_step;
+    end
+  end
+
   // bench state back to its start, between the tests of one run
   task automatic bench_clear();
     rx_hold = 1;
@@ -4891,6 +5326,12 @@ module dmt_dsp_tb;
       rx_frame_wait[lane] = 0;
       rx_lossy[lane] = 0;
       rx_lossy_open[lane] = 0;
+      rx_tally[lane] = 0;
+      tx_zero_from[lane] = 0;
+      tx_zero_to[lane] = 0;
+      tx_clip[lane] = 0;
+      loop_delay[lane] = 0;
+      phy_spread_ns[lane] = 0.0;
     end
     rx_half = 0;
     loop_self(1'b0);
@@ -4931,6 +5372,7 @@ module dmt_dsp_tb;
         test_random = mix64((64'(seed) ^ 64'h1000) + 64'(step) * 64'h1_0000_0000);
         tx_random = mix64((64'(seed) ^ 64'h2000) + 64'(step) * 64'h1_0000_0000);
         rx_random = mix64((64'(seed) ^ 64'h3000) + 64'(step) * 64'h1_0000_0000);
+        phy_random = mix64((64'(seed) ^ 64'h4000) + 64'(step) * 64'h1_0000_0000);
       end
       test_now = names[step];
       watchdog_end_ns = $realtime + ((test_now == "frame_registers") ? 3.0 * watchdog_ns
