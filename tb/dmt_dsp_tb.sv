@@ -287,6 +287,7 @@ module dmt_dsp_tb;
   // loopback
   int source_of [LANES];
   logic shift_of [LANES];
+  int delay_of [LANES];
   logic [2:0] channel_of [LANES];
   wire [15:0] loop_in [LANES];
   wire [15:0] loop_add [LANES];
@@ -302,6 +303,7 @@ module dmt_dsp_tb;
       .dac          (loop_in[lane]),
       .extra        (loop_add[lane]),
       .shift        (shift_of[lane]),
+      .delay        (delay_of[lane]),
       .channel      (channel_of[lane]),
       .adc          (adc_data[lane])
     );
@@ -329,8 +331,14 @@ module dmt_dsp_tb;
     return int'(value % longint'(limit));
   endfunction
 
+  // the first failure since a test cleared it, for the test's closing $error
+  string first_failure = "";
+
   function automatic void fail(string text);
     errors++;
+    if (first_failure == "") begin
+      first_failure = text;
+    end
     $display("ERROR at %0.3f ns: %s", $realtime, text);
     if (errors >= 40) begin
       $display("test %s stopped after %0d errors", test_name, errors);
@@ -361,6 +369,7 @@ module dmt_dsp_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       source_of[lane] = lane;
       shift_of[lane] = 1'b0;
+      delay_of[lane] = 0;
       channel_of[lane] = CHANNEL_PLAIN;
     end
     $display("test %s seed %0d pll_a %0.4f ns", test_name, seed, pll_a_ns);
@@ -805,6 +814,9 @@ module dmt_dsp_tb;
   int rx_lossy_windows [LANES];
   bit rx_half = 0;
 
+  // m_axis_tready high in a random share of the cycles, in percent
+  int rx_ready_percent = 100;
+
   function automatic longint rx_bound(int lane);
     int source;
     int later;
@@ -1141,6 +1153,9 @@ module dmt_dsp_tb;
         rx_stall_left = 1 + random_below(rx_random, rx_stall_longest);
       end
       m_axis_tready = (rx_stall_left == 0) && !rx_hold && !(rx_half && host_ticks[0]);
+      if (rx_ready_percent < 100 && random_below(rx_random, 100) >= rx_ready_percent) begin
+        m_axis_tready = 1'b0;
+      end
     end
   end
 
@@ -4616,6 +4631,13 @@ module dmt_dsp_tb;
     drain_and_check('1, 3000.0);
   endtask
 
+  // a test that failed ends with $error, which stops the run
+  task automatic close_test(string name, int errors_before);
+    if (errors > errors_before) begin
+      $error("test %s: %0d errors, the first: %s", name, errors - errors_before, first_failure);
+    end
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4881,6 +4903,7 @@ module dmt_dsp_tb;
       lane_ns[lane] = pll_a_ns;
       phy_delay_ns[lane] = 20.0 + 3.0 * lane;
       inject_from[lane] = -1;
+      delay_of[lane] = 0;
       raw_on[lane] = 0;
       raw_words[lane].delete();
       raw_times[lane].delete();
@@ -4891,6 +4914,7 @@ module dmt_dsp_tb;
       rx_lossy_open[lane] = 0;
     end
     rx_half = 0;
+    rx_ready_percent = 100;
     loop_self(1'b0);
     set_channels(CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN);
     tx_gap_percent = 0;
