@@ -41,7 +41,7 @@
       "+test=lost_symbol,frame_faults +seed=13",
       "+test=padding +seed=14",
       "+test=phy_rate +seed=15",
-      "+test=one_sided_reset,far_end_reset +seed=16"
+      "+test=one_sided_reset,far_end_reset,far_end_idle +seed=16"
     ]
   },
   "spec": ["doc/specification.rst", "doc/interface.rst"],

@@ -4638,6 +4638,233 @@ module dmt_dsp_tb;
     end
   endtask
 
+  // bin 14 of the 32 samples after the prefix that starts at sample first
+  // of a lane's recorded DAC words, seen through a delay of early_delay
+  // samples before sample change and later_delay from it
+  function automatic void delayed_marker(int source, longint first, longint change, int early_delay, int later_delay,
+                                         output real re, output real im, output real sent_ns);
+    re = 0.0;
+    im = 0.0;
+    sent_ns = -1.0;
+    for (int n = 0; n < 32; n++) begin
+      longint sample;
+      longint word;
+      int delay;
+      int value;
+      delay = (first + 4 + n < change) ? early_delay : later_delay;
+      sample = first + 4 + n - delay;
+      word = sample / 2 - raw_first[source];
+      if (word < 0 || word >= raw_words[source].size()) begin
+        sent_ns = -1.0;
+        return;
+      end
+      value = (sample % 2 == 0) ? int'($signed(raw_words[source][word][7:0])) : int'($signed(raw_words[source][word][15:8]));
+      re += value * marker_cos[n];
+      im -= value * marker_sin[n];
+      if (n == 31) begin
+        sent_ns = raw_times[source][word] + 0.5 * delay * pll_a_ns;
+      end
+    end
+  endfunction
+
+  // Stored symbols that a receiver on the old symbol timing of its source
+  // decided by report_ns, from the old period that holds the source's reset,
+  // through a delay that changes at sample change: every period less those
+  // whose bin 14 shows a training decision.
+  function automatic int delayed_stale(int source, longint old_ref, longint reset_count, longint change, int early_delay,
+                                       int later_delay, real report_ns);
+    longint first_period;
+    real last_re;
+    real last_im;
+    int count;
+    bit known_last;
+    count = 0;
+    known_last = 0;
+    first_period = (reset_count - old_ref) / SYMBOL_CYCLES;
+    for (longint period = first_period - 1; ; period++) begin
+      real re;
+      real im;
+      real sent_ns;
+      delayed_marker(source, 2 * old_ref + early_delay + SYMBOL_SAMPLES * period, change, early_delay, later_delay, re, im, sent_ns);
+      if (sent_ns < 0.0) begin
+        if (known_last) begin
+          break;
+        end
+        continue;
+      end
+      if (sent_ns > report_ns - STORE_CYCLES * pll_a_ns) begin
+        break;
+      end
+      if (period >= first_period) begin
+        real step_re;
+        real step_im;
+        real size;
+        step_re = re * last_re + im * last_im;
+        step_im = im * last_re - re * last_im;
+        size = $sqrt(step_re * step_re + step_im * step_im);
+        if (!known_last || !(step_re + step_im < -0.2 * size && step_re - step_im < -0.2 * size)) begin
+          count++;
+        end
+      end
+      last_re = re;
+      last_im = im;
+      known_last = 1;
+    end
+    return count;
+  endfunction
+
+  // End B sends three frames, idles on training and is reset alone, so
+  // that after its restart mark it sends training for as long as its host
+  // sends nothing. While B's DAC sends zero, the delay to end A changes so
+  // that B's new symbol timing reaches A exactly offset samples after A's
+  // old boundary, whatever lane cycle B's release fell on. A must report
+  // within tx_train + 129 stored symbols and deliver nothing after it.
+  task automatic idle_reset_round(int near, int offset, int frames);
+    int far;
+    int bound;
+    int early_delay;
+    int later_delay;
+    int reached;
+    int stale;
+    int errors_seen;
+    int overflows_seen;
+    longint old_ref;
+    longint reset_count;
+    longint new_ref;
+    longint change;
+    longint base;
+    real reset_ns;
+    real report_ns;
+    real deadline;
+    logic [31:0] status;
+    far = source_of[near];
+    bound = int'(train_setting[7:0]) + DETECT_SYMBOLS;
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_IRQ_ENABLE, 32'h1 << (IRQ_FRAME + near));
+
+    // three frames of data, then training
+    tx_limit[far] = tx_sent[far] + (frames * FRAME_SYMBOLS * payload_bits(tx_bitload[far])) / 64;
+    tx_allowed[far] = 1;
+    tx_run = 1;
+    wait_sent(LANES'(1) << far, 4000.0);
+    tx_allowed[far] = 0;
+    wait_resumed(LANES'(1) << near, 4000.0);
+    deadline = $realtime + 4000.0;
+    while (rx_next[near] < tx_sent[far] && $realtime < deadline) begin
+      host_tick();
+    end
+    if (rx_next[near] < tx_sent[far]) begin
+      fail($sformatf("lane %0d delivered %0d of the %0d beats that lane %0d sent before its reset", near,
+                     rx_next[near] - rx_start[near], tx_sent[far] - rx_start[near], far));
+    end
+    old_ref = dac_base[far] + dac_start[far];
+    raw_words[far].delete();
+    raw_times[far].delete();
+    raw_on[far] = 1;
+    host_wait(int'(4.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+
+    // far end reset alone
+    base = tx_sent[far];
+    reset_count = dac_count[far];
+    reset_ns = $realtime;
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE | CTRL_RESET);
+    rx_unreported[near] = 1;
+    rx_unreported_wrong[near] = 0;
+    host_wait(lane_reset_cycles(pll_a_ns));
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE);
+    watch_dac(LANES'(1) << far, 1'b0);
+    while (dac_start[far] < 0 && $realtime < reset_ns + 1000.0) begin
+      host_tick();
+    end
+    if (dac_start[far] < 0) begin
+      fail($sformatf("bench: lane %0d sent no training symbol in 1000 ns after its reset", far));
+      return;
+    end
+
+    // The new delay lies between 42 and 77 samples, so that both taps
+    // still read the zero samples of the reset at the change.
+    new_ref = dac_base[far] + dac_start[far];
+    reached = 2 * int'(((new_ref - old_ref) % SYMBOL_CYCLES + SYMBOL_CYCLES) % SYMBOL_CYCLES);
+    early_delay = 2 * delay_of[near] + int'(shift_of[near]);
+    later_delay = 42 + ((early_delay + offset - reached - 42) % SYMBOL_SAMPLES + 2 * SYMBOL_SAMPLES) % SYMBOL_SAMPLES;
+    change = 2 * (dac_count[far] + 1);
+    for (longint word = (change - ((early_delay > later_delay) ? early_delay : later_delay)) / 2 - 2; word < new_ref; word++) begin
+      if (word < raw_first[far] || raw_words[far][word - raw_first[far]] !== 16'h0000) begin
+        fail($sformatf("bench: lane %0d's DAC word %0d is not a zero of its reset where the delay to lane %0d changes", far, word, near));
+        break;
+      end
+    end
+    delay_of[near] = later_delay / 2;
+    shift_of[near] = later_delay[0];
+
+    // report, or the bound passed without one
+    deadline = reset_ns + 8000.0;
+    stale = 0;
+    for (int tick = 1; irq !== 1'b1 && stale <= bound + 4 && $realtime < deadline; tick++) begin
+      host_tick();
+      if (tick % 100 == 0) begin
+        stale = delayed_stale(far, old_ref, reset_count, change, early_delay, later_delay, $realtime);
+      end
+    end
+    report_ns = $realtime;
+    ahb_read(lane_reg(near, LANE_STATUS), status);
+    read_frame_errors(near, errors_seen, overflows_seen);
+    if (irq === 1'b1) begin
+      host_wait(16);
+      rx_unreported[near] = 0;
+      rx_silent[near] = 1;
+      stale = delayed_stale(far, old_ref, reset_count, change, early_delay, later_delay, report_ns);
+      $display("lane %0d restarted %0d samples after lane %0d's old boundary; lane %0d reported LANE_STATUS %04h after %0d stored symbols, with %0d wrong beats before",
+               far, offset, near, near, status, stale, rx_unreported_wrong[near]);
+      if ((status & (STATUS_FRAME_LOST | STATUS_FAR_RESTART)) == 0) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h after its frame interrupt, expected frame_lost or far_restart", near, status));
+      end
+      if (stale > bound) begin
+        fail($sformatf("lane %0d reported %0d stored symbols after the first one decided on lane %0d's old timing, expected at most tx_train + %0d = %0d",
+                       near, stale, far, DETECT_SYMBOLS, bound));
+      end
+      host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    end else begin
+      fail($sformatf("lane %0d: neither frame_lost nor far_restart within tx_train + %0d = %0d stored symbols of lane %0d's reset at %0d samples from the old boundary; seen %0d symbols stored on the old timing, LANE_STATUS %04h, FRAME_ERRORS %0d and %0d overflows, %0d wrong beats delivered",
+                     near, DETECT_SYMBOLS, bound, far, offset, stale, status, errors_seen, overflows_seen, rx_unreported_wrong[near]));
+    end
+
+    // recovery, after which A delivers from B's next frame start
+    recover(near, base);
+    rx_unreported[near] = 0;
+    raw_on[far] = 0;
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_far_end_idle();
+    int errors_before;
+    int offsets [2];
+    errors_before = errors;
+    first_failure = "";
+    offsets = '{13, 20};
+    loop_pairs();
+
+    // Lane 0 hears lane 1 through 24 lane cycles and a sample, so that the
+    // delay can change by up to a symbol within the zeros of a reset.
+    delay_of[0] = 24;
+    train_setting = TRAIN_RESET;
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    bring_up_quiet(LANES'(3));
+    tx_allowed[0] = 0;
+    foreach (offsets[index]) begin
+      idle_reset_round(0, offsets[index], 3);
+    end
+    tx_limit[1] = tx_sent[1] + 36;
+    tx_allowed[1] = 1;
+    wait_resumed(LANES'(1), 4000.0);
+    dac_watch_done = 1;
+    drain_and_check(LANES'(1), 3000.0);
+    close_test("far_end_idle", errors_before);
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4670,6 +4897,7 @@ module dmt_dsp_tb;
       "switch_traffic": return 20;
       "frame_resets": return 21;
       "frame_registers": return 22;
+      "far_end_idle": return 30;
       default: return -1;
     endcase
   endfunction
@@ -4868,6 +5096,14 @@ module dmt_dsp_tb;
     forever begin
       wait (test_step > test_finished && test_code == 22);
       test_frame_registers();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 30);
+      test_far_end_idle();
       test_finished = test_step;
     end
   end
