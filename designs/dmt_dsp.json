@@ -31,7 +31,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reduced,burst,slow_host +seed=2",
+      "+test=reduced,burst,slow_host,slow_transfers +seed=2",
       "+test=switch,switch_traffic +seed=3",
       "+test=registers,fab_reset,frame_registers +seed=4",
       "+test=phy_reset,frame_resets +seed=5",

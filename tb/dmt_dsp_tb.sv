@@ -4865,6 +4865,125 @@ module dmt_dsp_tb;
     close_test("far_end_idle", errors_before);
   endtask
 
+  // Transfers to every lane while the host takes beats in a share of the
+  // cycles, so that RX FIFOs fill and the padded symbol that ends a
+  // transfer can be lost with the symbols before it. Every frame error that
+  // follows is an overflow. The host keeps up once the lanes have sent the
+  // padded symbols, for a while after each transfer.
+  task automatic slow_transfer(int beats [LANES], int ready_percent, int keep_cycles);
+    int padded [LANES];
+    real deadline;
+    bit waiting;
+    for (int lane = 0; lane < LANES; lane++) begin
+      padded[lane] = dac_padded[lane] + padded_symbols(beats[lane], payload_bits(tx_bitload[lane]));
+      tx_limit[lane] = tx_sent[lane] + beats[lane];
+    end
+    rx_ready_percent = ready_percent;
+    tx_run = 1;
+    wait_sent('1, 8000.0);
+    deadline = $realtime + 2000.0;
+    do begin
+      host_tick();
+      waiting = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        waiting |= dac_padded[lane] < padded[lane];
+      end
+    end while (waiting && $realtime < deadline);
+    if (waiting) begin
+      fail("bench: a lane did not send the padded symbols of its transfer in 2000 ns");
+    end
+    host_wait(int'(STORE_CYCLES * pll_a_ns / fab_ns));
+    rx_ready_percent = 100;
+    host_wait(keep_cycles);
+  endtask
+
+  task automatic check_slow_counts(string when);
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int errors_seen;
+      int overflows_seen;
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      read_frame_errors(lane, errors_seen, overflows_seen);
+      $display("lane %0d %s: %0d frame errors, %0d overflows, %0d windows of wrong beats, %0d beats missing, LANE_STATUS %04h", lane,
+               when, errors_seen, overflows_seen, rx_lossy_windows[lane], rx_lossy_missed[lane], status);
+      if (errors_seen != 0) begin
+        fail($sformatf("lane %0d: FRAME_ERRORS counts %0d frame errors and %0d overflows %s, expected no frame error, only overflows",
+                       lane, errors_seen, overflows_seen, when));
+      end
+      if (status & STATUS_FRAME_LOST) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h %s, expected frame_lost clear", lane, status, when));
+      end
+    end
+    if (irq !== 1'b0) begin
+      fail($sformatf("irq is high %s, a demapper reported a loss of frame or a far-end restart", when));
+    end
+  endtask
+
+  // the next transfer, with the host keeping up, comes back whole
+  task automatic check_resumed(int beats);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_lossy[lane] = 0;
+      rx_lossy_open[lane] = 0;
+      rx_next[lane] = tx_sent[lane];
+      rx_start[lane] = tx_sent[lane];
+      tx_limit[lane] = tx_sent[lane] + beats;
+    end
+    tx_run = 1;
+    drain_and_check('1, 4000.0);
+  endtask
+
+  task automatic test_slow_transfers();
+    int errors_before;
+    int beats [LANES];
+    errors_before = errors;
+    first_failure = "";
+
+    // one long transfer at 70 and 72 bits a symbol, 0 to 4 samples of delay
+    loop_self(1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      delay_of[lane] = (lane % 5) / 2;
+      shift_of[lane] = (lane % 5) % 2;
+      tx_bitload[lane] = lane[0] ? 24'hFFFFFE : 24'hFFFFFF;
+      rx_bitload[lane] = tx_bitload[lane];
+      beats[lane] = 250;
+      rx_lossy[lane] = 1;
+    end
+    train_setting = TRAIN_RESET;
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    ahb_write(REG_IRQ_ENABLE, 32'hFF00_0000);
+    bring_up_quiet('1);
+    slow_transfer(beats, 50, 400);
+    check_resumed(40);
+    check_slow_counts("after a long transfer to a slow host");
+
+    // short transfers at 72 bits a symbol
+    write_lanes('1, LANE_CTRL, 32'h0);
+    host_wait(40);
+    restart_streams();
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_bitload[lane] = BITLOAD_RESET[23:0];
+      rx_bitload[lane] = BITLOAD_RESET[23:0];
+      rx_lossy[lane] = 1;
+    end
+    train_setting = 32'h0058_2040;
+    bring_up_quiet('1);
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        beats[lane] = 30 + random_below(test_random, 41);
+        if (padded_symbols(beats[lane], 72) == 0) begin
+          beats[lane]++;
+        end
+      end
+      slow_transfer(beats, 10 + random_below(test_random, 21), 300 + random_below(test_random, 601));
+    end
+    check_resumed(36);
+    check_slow_counts("after short transfers to a slow host");
+    dac_watch_done = 1;
+    close_test("slow_transfers", errors_before);
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -4898,6 +5017,7 @@ module dmt_dsp_tb;
       "frame_resets": return 21;
       "frame_registers": return 22;
       "far_end_idle": return 30;
+      "slow_transfers": return 31;
       default: return -1;
     endcase
   endfunction
@@ -5104,6 +5224,14 @@ module dmt_dsp_tb;
     forever begin
       wait (test_step > test_finished && test_code == 30);
       test_far_end_idle();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 31);
+      test_slow_transfers();
       test_finished = test_step;
     end
   end
