@@ -34,7 +34,7 @@
       "+test=reduced,burst,slow_host,slow_transfers +seed=2",
       "+test=switch,switch_traffic +seed=3",
       "+test=registers,fab_reset,frame_registers +seed=4",
-      "+test=phy_reset,frame_resets +seed=5",
+      "+test=phy_reset,frame_resets,fab_reset_edge +seed=5",
       "+test=lane_reset,all_resets,restart_alignment +seed=6",
       "+test=lane_held,test_mode +seed=8",
       "+test=equalizer +seed=12",

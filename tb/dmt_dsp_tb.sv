@@ -4984,6 +4984,105 @@ module dmt_dsp_tb;
     close_test("slow_transfers", errors_before);
   endtask
 
+  // A fabric reset that falls 250 ps before a fab_clk edge, in a cycle in
+  // which a host beat is offered with s_axis_tready high, m_axis holds a
+  // beat and an AHB transfer is in its last data cycle (a write, or the
+  // second cycle of a read). The ports are read 100 ps after the fall and
+  // 10 ps before the edge.
+  task automatic reset_before_edge(bit read, logic [11:0] address, logic [31:0] data);
+    bit ready;
+    bit placed;
+    bit completed;
+    logic [31:0] rdata;
+    logic resp;
+    real edge_ns;
+    string kind;
+    kind = read ? "read" : "write";
+    placed = 0;
+    rx_hold = 1;
+    for (int attempt = 0; attempt < 50 && !placed; attempt++) begin
+      host_align();
+      ahb_address(address, !read);
+      ahb_address_phase();
+      ahb_idle();
+      ahb_hwdata = data;
+      if (read) begin
+        ahb_edge(ready, rdata, resp);
+        if (ready) begin
+          continue;
+        end
+      end
+      #0.05;
+      placed = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && m_axis_tvalid === 1'b1 && ahb_hreadyout === 1'b1;
+      if (!placed) begin
+        host_align();
+        ahb_address_phase();
+      end
+    end
+    if (!placed) begin
+      fail("bench: no cycle in 50 had a host beat offered with s_axis_tready high, m_axis_tvalid high and an AHB data phase ending");
+      rx_hold = 0;
+      return;
+    end
+
+    edge_ns = last_tick_ns - 0.1 + fab_ns;
+    #(edge_ns - 0.25 - $realtime);
+    fab_rst_n = 1'b0;
+    note_reset('1, 0, 0);
+    tx_run = 0;
+    #0.1;
+    if (ahb_hreadyout !== 1'b0 || s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("100 ps after fab_rst_n fell: ahb_hreadyout %b, s_axis_tready %b, m_axis_tvalid %b, expected 0 0 0", ahb_hreadyout,
+                     s_axis_tready, m_axis_tvalid));
+    end
+    #(edge_ns - 0.01 - $realtime);
+    if (s_axis_tready !== 1'b0) begin
+      fail($sformatf("a host beat for lane %0d was taken at the fab_clk edge 250 ps after fab_rst_n fell, expected s_axis_tready 0",
+                     s_axis_tdest));
+    end
+    completed = ahb_hreadyout === 1'b1;
+    if (completed) begin
+      fail($sformatf("an AHB %s of %03h completed at the fab_clk edge 250 ps after fab_rst_n fell, expected ahb_hreadyout 0",
+                     kind, address));
+    end
+    #0.06;
+    s_axis_tvalid = 1'b0;
+    rx_hold = 0;
+    #(20.0 - 0.3);
+    fab_rst_n = 1'b1;
+
+    // the transfer held through the reset ends once the register file is out of it
+    host_tick();
+    for (int cycle = 0; cycle < 20 && !completed; cycle++) begin
+      ahb_edge(ready, rdata, resp);
+      completed = ready;
+    end
+    if (!completed) begin
+      fail("the AHB transfer held through fab_rst_n had not completed 20 cycles after its release");
+    end
+  endtask
+
+  task automatic test_fab_reset_edge();
+    int errors_before;
+    errors_before = errors;
+    first_failure = "";
+    loop_self(1'b0);
+    train_setting = TRAIN_RESET;
+    tx_gap_percent = 60;
+    power_up();
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_bitload[lane] = BITLOAD_RESET[23:0];
+        rx_bitload[lane] = BITLOAD_RESET[23:0];
+      end
+      bring_up('1, CTRL_ENABLE, 8);
+      reset_before_edge(round == 1, (round == 1) ? REG_ID : REG_IRQ_ENABLE, 32'h0);
+    end
+    bring_up('1, CTRL_ENABLE, 8);
+    drain_and_check('1, 3000.0);
+    close_test("fab_reset_edge", errors_before);
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -5018,6 +5117,7 @@ module dmt_dsp_tb;
       "frame_registers": return 22;
       "far_end_idle": return 30;
       "slow_transfers": return 31;
+      "fab_reset_edge": return 32;
       default: return -1;
     endcase
   endfunction
@@ -5232,6 +5332,14 @@ module dmt_dsp_tb;
     forever begin
       wait (test_step > test_finished && test_code == 31);
       test_slow_transfers();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 32);
+      test_fab_reset_edge();
       test_finished = test_step;
     end
   end
