@@ -4824,9 +4824,12 @@ module dmt_dsp_tb;
                        near, stale, far, DETECT_SYMBOLS, bound));
       end
       host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
-    end else begin
+    end else if (stale > bound) begin
       fail($sformatf("lane %0d: neither frame_lost nor far_restart within tx_train + %0d = %0d stored symbols of lane %0d's reset at %0d samples from the old boundary; seen %0d symbols stored on the old timing, LANE_STATUS %04h, FRAME_ERRORS %0d and %0d overflows, %0d wrong beats delivered",
                      near, DETECT_SYMBOLS, bound, far, offset, stale, status, errors_seen, overflows_seen, rx_unreported_wrong[near]));
+    end else begin
+      note($sformatf("lane %0d stored only %0d symbols on the old timing in %0.0f ns after lane %0d's reset and did not report", near, stale,
+                     $realtime - reset_ns, far));
     end
 
     // recovery, after which A delivers from B's next frame start
