@@ -298,6 +298,7 @@ module dmt_dsp_tb;
   // loopback
   int source_of [LANES];
   logic shift_of [LANES];
+  int delay_of [LANES];
   logic [2:0] channel_of [LANES];
   int loop_delay [LANES];
   wire [15:0] loop_in [LANES];
@@ -314,6 +315,7 @@ module dmt_dsp_tb;
       .dac          (loop_in[lane]),
       .extra        (loop_add[lane]),
       .shift        (shift_of[lane]),
+      .word_delay   (delay_of[lane]),
       .channel      (channel_of[lane]),
       .delay        (loop_delay[lane]),
       .adc          (adc_data[lane])
@@ -381,6 +383,7 @@ module dmt_dsp_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       source_of[lane] = lane;
       shift_of[lane] = 1'b0;
+      delay_of[lane] = 0;
       channel_of[lane] = CHANNEL_PLAIN;
       loop_delay[lane] = 0;
     end
@@ -854,6 +857,9 @@ module dmt_dsp_tb;
   int rx_lossy_windows [LANES];
   bit rx_half = 0;
 
+  // m_axis_tready high in a random share of the cycles, in percent
+  int rx_ready_percent = 100;
+
   function automatic longint rx_bound(int lane);
     int source;
     int later;
@@ -1213,6 +1219,9 @@ module dmt_dsp_tb;
         rx_stall_left = 1 + random_below(rx_random, rx_stall_longest);
       end
       m_axis_tready = (rx_stall_left == 0) && !rx_hold && !(rx_half && host_ticks[0]);
+      if (rx_ready_percent < 100 && random_below(rx_random, 100) >= rx_ready_percent) begin
+        m_axis_tready = 1'b0;
+      end
     end
   end
 
@@ -4999,6 +5008,461 @@ module dmt_dsp_tb;
     test_end();
   endtask
 
+  // a test that failed ends with $error, which stops the run
+  task automatic close_test(string name, int errors_before);
+    if (errors > errors_before) begin
+      $error("test %s: %0d errors, the first: %s", name, errors - errors_before, test_first_miss);
+    end
+  endtask
+
+  // bin 14 of the 32 samples after the prefix that starts at sample first
+  // of a lane's recorded DAC words, seen through a delay of early_delay
+  // samples before sample change and later_delay from it
+  function automatic void delayed_marker(int source, longint first, longint change, int early_delay, int later_delay,
+                                         output real re, output real im, output real sent_ns);
+    re = 0.0;
+    im = 0.0;
+    sent_ns = -1.0;
+    for (int n = 0; n < 32; n++) begin
+      longint sample;
+      longint word;
+      int delay;
+      int value;
+      delay = (first + 4 + n < change) ? early_delay : later_delay;
+      sample = first + 4 + n - delay;
+      word = sample / 2 - raw_first[source];
+      if (word < 0 || word >= raw_words[source].size()) begin
+        sent_ns = -1.0;
+        return;
+      end
+      value = (sample % 2 == 0) ? int'($signed(raw_words[source][word][7:0])) : int'($signed(raw_words[source][word][15:8]));
+      re += value * marker_cos[n];
+      im -= value * marker_sin[n];
+      if (n == 31) begin
+        sent_ns = raw_times[source][word] + 0.5 * delay * pll_a_ns;
+      end
+    end
+  endfunction
+
+  // Stored symbols that a receiver on the old symbol timing of its source
+  // decided by report_ns, from the old period that holds the source's reset,
+  // through a delay that changes at sample change: every period less those
+  // whose bin 14 shows a training decision.
+  function automatic int delayed_stale(int source, longint old_ref, longint reset_count, longint change, int early_delay,
+                                       int later_delay, real report_ns);
+    longint first_period;
+    real last_re;
+    real last_im;
+    int count;
+    bit known_last;
+    count = 0;
+    known_last = 0;
+    first_period = (reset_count - old_ref) / SYMBOL_CYCLES;
+    for (longint period = first_period - 1; ; period++) begin
+      real re;
+      real im;
+      real sent_ns;
+      delayed_marker(source, 2 * old_ref + early_delay + SYMBOL_SAMPLES * period, change, early_delay, later_delay, re, im, sent_ns);
+      if (sent_ns < 0.0) begin
+        if (known_last) begin
+          break;
+        end
+        continue;
+      end
+      if (sent_ns > report_ns - STORE_CYCLES * pll_a_ns) begin
+        break;
+      end
+      if (period >= first_period) begin
+        real step_re;
+        real step_im;
+        real size;
+        step_re = re * last_re + im * last_im;
+        step_im = im * last_re - re * last_im;
+        size = $sqrt(step_re * step_re + step_im * step_im);
+        if (!known_last || !(step_re + step_im < -0.2 * size && step_re - step_im < -0.2 * size)) begin
+          count++;
+        end
+      end
+      last_re = re;
+      last_im = im;
+      known_last = 1;
+    end
+    return count;
+  endfunction
+
+  // End B sends three frames, idles on training and is reset alone, so
+  // that after its restart mark it sends training for as long as its host
+  // sends nothing. While B's DAC sends zero, the delay to end A changes so
+  // that B's new symbol timing reaches A exactly offset samples after A's
+  // old boundary, whatever lane cycle B's release fell on. A must report
+  // within tx_train + 129 stored symbols and deliver nothing after it.
+  task automatic idle_reset_round(int near, int offset, int frames);
+    int far;
+    int bound;
+    int early_delay;
+    int later_delay;
+    int reached;
+    int stale;
+    int errors_seen;
+    int overflows_seen;
+    longint old_ref;
+    longint reset_count;
+    longint new_ref;
+    longint change;
+    longint base;
+    real reset_ns;
+    real report_ns;
+    real deadline;
+    logic [31:0] status;
+    far = source_of[near];
+    bound = int'(train_setting[7:0]) + DETECT_SYMBOLS;
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    ahb_write(REG_IRQ_ENABLE, 32'h1 << (IRQ_FRAME + near));
+
+    // three frames of data, then training
+    tx_limit[far] = tx_sent[far] + (frames * FRAME_SYMBOLS * payload_bits(tx_bitload[far])) / 64;
+    tx_allowed[far] = 1;
+    tx_run = 1;
+    wait_sent(LANES'(1) << far, 4000.0);
+    tx_allowed[far] = 0;
+    wait_resumed(LANES'(1) << near, 4000.0);
+    deadline = $realtime + 4000.0;
+    while (rx_next[near] < tx_sent[far] && $realtime < deadline) begin
+      host_tick();
+    end
+    if (rx_next[near] < tx_sent[far]) begin
+      fail($sformatf("lane %0d delivered %0d of the %0d beats that lane %0d sent before its reset", near,
+                     rx_next[near] - rx_start[near], tx_sent[far] - rx_start[near], far));
+    end
+    old_ref = dac_base[far] + dac_start[far];
+    raw_words[far].delete();
+    raw_times[far].delete();
+    raw_on[far] = 1;
+    host_wait(int'(4.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+
+    // far end reset alone
+    base = tx_sent[far];
+    reset_count = dac_count[far];
+    reset_ns = $realtime;
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE | CTRL_RESET);
+    rx_unreported[near] = 1;
+    rx_unreported_wrong[near] = 0;
+    host_wait(lane_reset_cycles(pll_a_ns));
+    ahb_write(lane_reg(far, LANE_CTRL), CTRL_ENABLE);
+    watch_dac(LANES'(1) << far, 1'b0);
+    while (dac_start[far] < 0 && $realtime < reset_ns + 1000.0) begin
+      host_tick();
+    end
+    if (dac_start[far] < 0) begin
+      fail($sformatf("bench: lane %0d sent no training symbol in 1000 ns after its reset", far));
+      return;
+    end
+
+    // The new delay lies between 42 and 77 samples, so that both taps
+    // still read the zero samples of the reset at the change.
+    new_ref = dac_base[far] + dac_start[far];
+    reached = 2 * int'(((new_ref - old_ref) % SYMBOL_CYCLES + SYMBOL_CYCLES) % SYMBOL_CYCLES);
+    early_delay = 2 * delay_of[near] + int'(shift_of[near]);
+    later_delay = 42 + ((early_delay + offset - reached - 42) % SYMBOL_SAMPLES + 2 * SYMBOL_SAMPLES) % SYMBOL_SAMPLES;
+    change = 2 * (dac_count[far] + 1);
+    for (longint word = (change - ((early_delay > later_delay) ? early_delay : later_delay)) / 2 - 2; word < new_ref; word++) begin
+      if (word < raw_first[far] || raw_words[far][word - raw_first[far]] !== 16'h0000) begin
+        fail($sformatf("bench: lane %0d's DAC word %0d is not a zero of its reset where the delay to lane %0d changes", far, word, near));
+        break;
+      end
+    end
+    delay_of[near] = later_delay / 2;
+    shift_of[near] = later_delay[0];
+
+    // report, or the bound passed without one
+    deadline = reset_ns + 8000.0;
+    stale = 0;
+    for (int tick = 1; irq !== 1'b1 && stale <= bound + 4 && $realtime < deadline; tick++) begin
+      host_tick();
+      if (tick % 100 == 0) begin
+        stale = delayed_stale(far, old_ref, reset_count, change, early_delay, later_delay, $realtime);
+      end
+    end
+    report_ns = $realtime;
+    ahb_read(lane_reg(near, LANE_STATUS), status);
+    read_frame_errors(near, errors_seen, overflows_seen);
+    if (irq === 1'b1) begin
+      host_wait(16);
+      rx_unreported[near] = 0;
+      rx_silent[near] = 1;
+      stale = delayed_stale(far, old_ref, reset_count, change, early_delay, later_delay, report_ns);
+      $display("lane %0d restarted %0d samples after lane %0d's old boundary; lane %0d reported LANE_STATUS %04h after %0d stored symbols, with %0d wrong beats before",
+               far, offset, near, near, status, stale, rx_unreported_wrong[near]);
+      if ((status & (STATUS_FRAME_LOST | STATUS_FAR_RESTART)) == 0) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h after its frame interrupt, expected frame_lost or far_restart", near, status));
+      end
+      if (stale > bound) begin
+        fail($sformatf("lane %0d reported %0d stored symbols after the first one decided on lane %0d's old timing, expected at most tx_train + %0d = %0d",
+                       near, stale, far, DETECT_SYMBOLS, bound));
+      end
+      host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    end else if (stale > bound) begin
+      fail($sformatf("lane %0d: neither frame_lost nor far_restart within tx_train + %0d = %0d stored symbols of lane %0d's reset at %0d samples from the old boundary; seen %0d symbols stored on the old timing, LANE_STATUS %04h, FRAME_ERRORS %0d and %0d overflows, %0d wrong beats delivered",
+                     near, DETECT_SYMBOLS, bound, far, offset, stale, status, errors_seen, overflows_seen, rx_unreported_wrong[near]));
+    end else begin
+      note($sformatf("lane %0d stored only %0d symbols on the old timing in %0.0f ns after lane %0d's reset and did not report", near, stale,
+                     $realtime - reset_ns, far));
+    end
+
+    // recovery, after which A delivers from B's next frame start
+    recover(near, base);
+    rx_unreported[near] = 0;
+    raw_on[far] = 0;
+    ahb_write(REG_IRQ_ENABLE, 32'h0);
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_far_end_idle();
+    int errors_before;
+    int offsets [2];
+    errors_before = errors;
+    test_first_miss = "";
+    offsets = '{13, 20};
+    loop_pairs();
+
+    // Lane 0 hears lane 1 through 24 lane cycles and a sample, so that the
+    // delay can change by up to a symbol within the zeros of a reset.
+    delay_of[0] = 24;
+    train_setting = TRAIN_RESET;
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    bring_up_quiet(LANES'(3));
+    tx_allowed[0] = 0;
+    foreach (offsets[index]) begin
+      idle_reset_round(0, offsets[index], 3);
+    end
+    tx_limit[1] = tx_sent[1] + 36;
+    tx_allowed[1] = 1;
+    wait_resumed(LANES'(1), 4000.0);
+    dac_watch_done = 1;
+    drain_and_check(LANES'(1), 3000.0);
+    close_test("far_end_idle", errors_before);
+  endtask
+
+  // Transfers to every lane while the host takes beats in a share of the
+  // cycles, so that RX FIFOs fill and the padded symbol that ends a
+  // transfer can be lost with the symbols before it. Every frame error that
+  // follows is an overflow. The host keeps up once the lanes have sent the
+  // padded symbols, for a while after each transfer.
+  task automatic slow_transfer(int beats [LANES], int ready_percent, int keep_cycles);
+    int padded [LANES];
+    real deadline;
+    bit waiting;
+    for (int lane = 0; lane < LANES; lane++) begin
+      padded[lane] = dac_padded[lane] + padded_symbols(beats[lane], payload_bits(tx_bitload[lane]));
+      tx_limit[lane] = tx_sent[lane] + beats[lane];
+    end
+    rx_ready_percent = ready_percent;
+    tx_run = 1;
+    wait_sent('1, 8000.0);
+    deadline = $realtime + 2000.0;
+    do begin
+      host_tick();
+      waiting = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        waiting |= dac_padded[lane] < padded[lane];
+      end
+    end while (waiting && $realtime < deadline);
+    if (waiting) begin
+      fail("bench: a lane did not send the padded symbols of its transfer in 2000 ns");
+    end
+    host_wait(int'(STORE_CYCLES * pll_a_ns / fab_ns));
+    rx_ready_percent = 100;
+    host_wait(keep_cycles);
+  endtask
+
+  task automatic check_slow_counts(string when);
+    logic [31:0] status;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int errors_seen;
+      int overflows_seen;
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      read_frame_errors(lane, errors_seen, overflows_seen);
+      $display("lane %0d %s: %0d frame errors, %0d overflows, %0d windows of wrong beats, %0d beats missing, LANE_STATUS %04h", lane,
+               when, errors_seen, overflows_seen, rx_lossy_windows[lane], rx_lossy_missed[lane], status);
+      if (errors_seen != 0) begin
+        fail($sformatf("lane %0d: FRAME_ERRORS counts %0d frame errors and %0d overflows %s, expected no frame error, only overflows",
+                       lane, errors_seen, overflows_seen, when));
+      end
+      if (status & STATUS_FRAME_LOST) begin
+        fail($sformatf("lane %0d: LANE_STATUS %04h %s, expected frame_lost clear", lane, status, when));
+      end
+    end
+    if (irq !== 1'b0) begin
+      fail($sformatf("irq is high %s, a demapper reported a loss of frame or a far-end restart", when));
+    end
+  endtask
+
+  // the next transfer, with the host keeping up, comes back whole
+  task automatic check_resumed(int beats);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_lossy[lane] = 0;
+      rx_lossy_open[lane] = 0;
+      rx_next[lane] = tx_sent[lane];
+      rx_start[lane] = tx_sent[lane];
+      tx_limit[lane] = tx_sent[lane] + beats;
+    end
+    tx_run = 1;
+    drain_and_check('1, 4000.0);
+  endtask
+
+  task automatic test_slow_transfers();
+    int errors_before;
+    int beats [LANES];
+    errors_before = errors;
+    test_first_miss = "";
+
+    // one long transfer at 70 and 72 bits a symbol, 0 to 4 samples of delay
+    loop_self(1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      delay_of[lane] = (lane % 5) / 2;
+      shift_of[lane] = (lane % 5) % 2;
+      tx_bitload[lane] = lane[0] ? 24'hFFFFFE : 24'hFFFFFF;
+      rx_bitload[lane] = tx_bitload[lane];
+      beats[lane] = 250;
+      rx_lossy[lane] = 1;
+    end
+    train_setting = TRAIN_RESET;
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    ahb_write(REG_IRQ_ENABLE, 32'hFF00_0000);
+    bring_up_quiet('1);
+    slow_transfer(beats, 50, 400);
+    check_resumed(40);
+    check_slow_counts("after a long transfer to a slow host");
+
+    // short transfers at 72 bits a symbol
+    write_lanes('1, LANE_CTRL, 32'h0);
+    host_wait(40);
+    restart_streams();
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_bitload[lane] = BITLOAD_RESET[23:0];
+      rx_bitload[lane] = BITLOAD_RESET[23:0];
+      rx_lossy[lane] = 1;
+    end
+    train_setting = 32'h0058_2040;
+    bring_up_quiet('1);
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        beats[lane] = 30 + random_below(test_random, 41);
+        if (padded_symbols(beats[lane], 72) == 0) begin
+          beats[lane]++;
+        end
+      end
+      slow_transfer(beats, 10 + random_below(test_random, 21), 300 + random_below(test_random, 601));
+    end
+    check_resumed(36);
+    check_slow_counts("after short transfers to a slow host");
+    dac_watch_done = 1;
+    close_test("slow_transfers", errors_before);
+  endtask
+
+  // A fabric reset that falls 250 ps before a fab_clk edge, in a cycle in
+  // which a host beat is offered with s_axis_tready high, m_axis holds a
+  // beat and an AHB transfer is in its last data cycle (a write, or the
+  // second cycle of a read). The ports are read 100 ps after the fall and
+  // 10 ps before the edge.
+  task automatic reset_before_edge(bit read, logic [11:0] address, logic [31:0] data);
+    bit ready;
+    bit placed;
+    bit completed;
+    logic [31:0] rdata;
+    logic resp;
+    real edge_ns;
+    string kind;
+    kind = read ? "read" : "write";
+    placed = 0;
+    rx_hold = 1;
+    for (int attempt = 0; attempt < 50 && !placed; attempt++) begin
+      host_align();
+      ahb_address(address, !read);
+      ahb_address_phase();
+      ahb_idle();
+      ahb_hwdata = data;
+      if (read) begin
+        ahb_edge(ready, rdata, resp);
+        if (ready) begin
+          continue;
+        end
+      end
+      #0.05;
+      placed = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && m_axis_tvalid === 1'b1 && ahb_hreadyout === 1'b1;
+      if (!placed) begin
+        host_align();
+        ahb_address_phase();
+      end
+    end
+    if (!placed) begin
+      fail("bench: no cycle in 50 had a host beat offered with s_axis_tready high, m_axis_tvalid high and an AHB data phase ending");
+      rx_hold = 0;
+      return;
+    end
+
+    edge_ns = last_tick_ns - 0.1 + fab_ns;
+    #(edge_ns - 0.25 - $realtime);
+    fab_rst_n = 1'b0;
+    note_reset('1, 0, 0);
+    tx_run = 0;
+    #0.1;
+    if (ahb_hreadyout !== 1'b0 || s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("100 ps after fab_rst_n fell: ahb_hreadyout %b, s_axis_tready %b, m_axis_tvalid %b, expected 0 0 0", ahb_hreadyout,
+                     s_axis_tready, m_axis_tvalid));
+    end
+    #(edge_ns - 0.01 - $realtime);
+    if (s_axis_tready !== 1'b0) begin
+      fail($sformatf("a host beat for lane %0d was taken at the fab_clk edge 250 ps after fab_rst_n fell, expected s_axis_tready 0",
+                     s_axis_tdest));
+    end
+    completed = ahb_hreadyout === 1'b1;
+    if (completed) begin
+      fail($sformatf("an AHB %s of %03h completed at the fab_clk edge 250 ps after fab_rst_n fell, expected ahb_hreadyout 0",
+                     kind, address));
+    end
+    #0.06;
+    s_axis_tvalid = 1'b0;
+    rx_hold = 0;
+    #(20.0 - 0.3);
+    fab_rst_n = 1'b1;
+
+    // the transfer held through the reset ends once the register file is out of it
+    host_tick();
+    for (int cycle = 0; cycle < 20 && !completed; cycle++) begin
+      ahb_edge(ready, rdata, resp);
+      completed = ready;
+    end
+    if (!completed) begin
+      fail("the AHB transfer held through fab_rst_n had not completed 20 cycles after its release");
+    end
+  endtask
+
+  task automatic test_fab_reset_edge();
+    int errors_before;
+    errors_before = errors;
+    test_first_miss = "";
+    loop_self(1'b0);
+    train_setting = TRAIN_RESET;
+    tx_gap_percent = 60;
+    power_up();
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        tx_bitload[lane] = BITLOAD_RESET[23:0];
+        rx_bitload[lane] = BITLOAD_RESET[23:0];
+      end
+      bring_up('1, CTRL_ENABLE, 8);
+      reset_before_edge(round == 1, (round == 1) ? REG_ID : REG_IRQ_ENABLE, 32'h0);
+    end
+    bring_up('1, CTRL_ENABLE, 8);
+    drain_and_check('1, 3000.0);
+    close_test("fab_reset_edge", errors_before);
+  endtask
+
   // Each test runs in a process of its own, started by name, which keeps
   // the simulator's compiled code for each process to one test.
   int test_step = 0;
@@ -5037,6 +5501,9 @@ module dmt_dsp_tb;
       "switch_delay": return 43;
       "longest_delay": return 44;
       "dac_power_up": return 45;
+      "far_end_idle": return 30;
+      "slow_transfers": return 31;
+      "fab_reset_edge": return 32;
       default: return -1;
     endcase
   endfunction
@@ -5249,8 +5716,24 @@ module dmt_dsp_tb;
 
   initial begin
     forever begin
+      wait (test_step > test_finished && test_code == 30);
+      test_far_end_idle();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
       wait (test_step > test_finished && test_code == 41);
       test_padded_beats();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 31);
+      test_slow_transfers();
       test_finished = test_step;
     end
   end
@@ -5287,6 +5770,14 @@ module dmt_dsp_tb;
     end
   end
 
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 32);
+      test_fab_reset_edge();
+      test_finished = test_step;
+    end
+  end
+
   // bench state back to its start, between the tests of one run
   task automatic bench_clear();
     rx_hold = 1;
@@ -5318,6 +5809,7 @@ module dmt_dsp_tb;
       lane_ns[lane] = pll_a_ns;
       phy_delay_ns[lane] = 20.0 + 3.0 * lane;
       inject_from[lane] = -1;
+      delay_of[lane] = 0;
       raw_on[lane] = 0;
       raw_words[lane].delete();
       raw_times[lane].delete();
@@ -5334,6 +5826,7 @@ module dmt_dsp_tb;
       phy_spread_ns[lane] = 0.0;
     end
     rx_half = 0;
+    rx_ready_percent = 100;
     loop_self(1'b0);
     set_channels(CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN, CHANNEL_PLAIN);
     tx_gap_percent = 0;
