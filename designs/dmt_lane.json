@@ -40,17 +40,17 @@
     "instance": "dut.u_lane_0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=reduced,burst +seed=2",
-      "+test=switch +seed=3",
-      "+test=registers,fab_reset +seed=4",
-      "+test=phy_reset +seed=5",
-      "+test=lane_reset,all_resets +seed=6",
+      "+test=reduced,burst,slow_host,padded_beats,slow_transfers +seed=2",
+      "+test=switch,switch_traffic,switch_delay +seed=3",
+      "+test=registers,fab_reset,frame_registers +seed=4",
+      "+test=phy_reset,frame_resets,longest_delay,fab_reset_edge +seed=5",
+      "+test=lane_reset,all_resets,restart_alignment +seed=6",
       "+test=lane_held,test_mode +seed=8",
-      "+test=equalizer +seed=12",
-      "+test=lost_symbol +seed=13",
-      "+test=padding +seed=14",
-      "+test=phy_rate +seed=15",
-      "+test=one_sided_reset +seed=16"
+      "+test=equalizer,zero_beats +seed=12",
+      "+test=lost_symbol,frame_faults +seed=13",
+      "+test=padding,dac_clip +seed=14",
+      "+test=dac_power_up,phy_rate +seed=15 +verilator+rand+reset+2",
+      "+test=one_sided_reset,far_end_reset,far_end_idle +seed=16"
     ]
   },
   "spec": [

@@ -68,6 +68,18 @@ reason = "the PHY reset clears each switch's run synchronizers, which close the 
 
 [[crossing]]
 scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_reset_ctrl.host_open"]
+reason = "host_open, which gates ahb_hreadyout, s_axis_tready, m_axis_tvalid and irq, clears with fab_rst_n and is set from the fabric reset synchronizer's output, which is still 0 when fab_rst_n rises, so it opens one fab_clk edge after the fabric leaves reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reset_ctrl.lane_release"]
+to = ["dac_data_*"]
+reason = "each lane gates its DAC port with lane_rst_n, which forces 0 while the lane is in reset and opens while the DAC flop is still held at 0 for 22 lane cycles, so no edge of the reset reaches the converter"
+
+[[crossing]]
+scheme = "other"
 from = ["fab_rst_n", "phy_rst_n", "u_reset_ctrl.lane_release"]
 to = ["u_lane_*.lane_rst_n"]
 reason = "each lane's reset asserts asynchronously and is released through the lane's own reset synchronizer, which the lane's own run lists"

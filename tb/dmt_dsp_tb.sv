@@ -5209,7 +5209,12 @@ module dmt_dsp_tb;
                      $realtime - reset_ns, far));
     end
 
-    // recovery, after which A delivers from B's next frame start
+    // recovery, after which A delivers from B's next frame start; its
+    // training request waits for B's restart mark, since the DAC check
+    // expects the mark right after B's own training
+    while (dac_start[far] >= 0 && dac_count[far] < new_ref + longint'(int'(train_setting[7:0]) + MARK_SYMBOLS) * SYMBOL_CYCLES) begin
+      host_tick();
+    end
     recover(near, base);
     rx_unreported[near] = 0;
     raw_on[far] = 0;
