@@ -118,11 +118,11 @@ set_load [expr {$mode eq "shift" ? 10 : 5}] [get_ports dac_data_*]
 set_load 10 [get_ports {s_axis_tready m_axis_t* ahb_hrdata* ahb_hreadyout ahb_hresp irq phy_rate_? scan_out*}]
 
 # The converters count from the PLL pin in full and reduced. Their delays
-# name the lane clock with its source latency included, since the timer
-# would otherwise add the insertion from the PLL pin to the switch output to
-# their outside edge. Every other port, and the converters in shift, where
-# every data port has a fifth of the period, count from the mean clock
-# arrival at the fabric registers.
+# name the mode's PLL clock, whose edge is at its pin, since against
+# lane_clk_N the timer would add the insertion from the PLL pin to the
+# switch output to their outside edge. Every other port, and the converters
+# in shift, where every data port has a fifth of the period, count from the
+# mean clock arrival at the fabric registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $fabric]
 set shift_budget 1000
@@ -134,7 +134,7 @@ for {set n 0} {$n < $lanes} {incr n} {
     set dac $shift_budget
     set adc $shift_budget
   } else {
-    set against [list -clock lane_clk_$n -source_latency_included]
+    set against [list -clock $lane_master]
     set dac [expr {$mode eq "reduced" ? 533 : 356}]
     set adc [expr {$mode eq "reduced" ? 600 : 400}]
   }
@@ -181,8 +181,13 @@ if {$mode eq "shift"} {
   set_false_path -hold -from $lane_scan_inputs
   set_max_delay 888.9 -ignore_clock_latency -to $lane_scan_outputs
   set_false_path -hold -to $lane_scan_outputs
-  set_false_path -from [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
-  set_false_path -to [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+
+  # The top's own chains exist once the layout flow has swapped in its scan
+  # flops and stitched them. Before that their ports reach nothing.
+  if {[llength [get_cells -quiet -filter "ref_name =~ SDF*" *]] > 0} {
+    set_false_path -from [get_ports {scan_in[32] scan_in[33] scan_in[34] scan_in[35]}]
+    set_false_path -to [get_ports {scan_out[32] scan_out[33] scan_out[34] scan_out[35]}]
+  }
 }
 
 # Outside shift scan_clk is held low, as test_mode changes only while it is

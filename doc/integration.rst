@@ -236,9 +236,9 @@ Port timing
 -----------
 
 In full and reduced the converters count from the clock edge at the PLL
-pin. Their delays are set on ``lane_clk_N``, whose source is the pin of the
-mode's PLL, with the source latency included, so the insertion from the PLL
-pin to the switch output counts against the budget. Every other port, and every port in shift, counts from
+pin. Their delays are set on the mode's PLL clock (``pll_a`` or ``pll_b``),
+whose edge is at its pin, so the insertion from the PLL pin through the
+switch to the converter registers counts against the budget. Every other port, and every port in shift, counts from
 the mean arrival of the fabric clock (``fab_clk``, or ``scan_clk`` in shift)
 at the block's fabric registers. A chip register that exchanges data with
 these ports therefore meets the budgets when its clock arrives with the
@@ -257,12 +257,12 @@ block's fabric registers, whose insertion is given above. Minimum delays are
      - full, reduced
      -
      - 356, 533
-     - ``lane_clk_N`` at the PLL pin
+     - the mode's PLL at its pin
    * - ``adc_data_N``
      - full, reduced
      - 400, 600
      -
-     - ``lane_clk_N`` at the PLL pin, captured on the falling edge
+     - the mode's PLL at its pin, captured on the falling edge
    * - ``s_axis_*``, ``m_axis_*``, ``ahb_*``, ``irq``
      - full, reduced
      - 550
