@@ -409,16 +409,16 @@ is not kept across a change of ``test_mode``, because the test mux may cut a
    :header-rows: 1
 
    Chains, Through, Flops, Clock in shift
-   "4N to 4N+3, ``scan_in[4N+3:4N]`` to ``scan_out[4N+3:4N]``", lane N (N = 0 to 7), "2,035, 2,036, 2,035 and 2,036", ``scan_clk`` through the scan leg
-   32 to 35, the top, "3,630, 3,626, 3,630 and 3,632", ``scan_clk`` through the test mux
+   "4N to 4N+3, ``scan_in[4N+3:4N]`` to ``scan_out[4N+3:4N]``", lane N (N = 0 to 7), "2,037, 2,038, 2,038 and 2,038", ``scan_clk`` through the scan leg
+   32 to 35, the top, "3,792, 3,780, 3,781 and 3,789", ``scan_clk`` through the test mux
 
-The counts are those of the routed netlists of run make-signoff-1.
-The longest chain takes 3,632 cycles, 18.2 us at 200 MHz. Chain 4N+2 has 15
-falling-edge flops at its head and chain 4N+3 has one, which shortens their
+The counts are those of the stitched netlists of run rel11-1.
+The longest chain takes 3,792 cycles, 19.0 us at 200 MHz. Chain 4N+2 has 10
+falling-edge flops at its head and chain 4N+3 has 6, which shortens their
 latency by one cycle. The flops of the lane clock switches, each switch's
 select and its test count on ``fab_clk``, and the reset synchronizers are on
 no chain. ``make scan-sim`` shifted all 36 chains of the routed netlists in
-run make-signoff-1. Capture, the entry into and exit from
+run make-signoff-1 and has not been run on run rel11-1. Capture, the entry into and exit from
 test mode under a running ``fab_clk``, and fault coverage have not been
 simulated or measured.
 
@@ -516,57 +516,18 @@ Release 1.1
 -----------
 
 Release 1.1 adds the demapper's frame check and the mapper's restart mark
-(Specification, Marker and framing, Frame check) as a functional ECO on the
-routed top of release 1.0. The lane, its layout and its views are those of
-release 1.0. The frozen RTL, bench and layout scripts are unchanged, so
-``make`` still rebuilds the release 1.0 databases in ``build/top``, and the
-change is ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make eco-source``
-applies to a copy in ``build/eco/src``.
+(Specification, Marker and framing, Frame check) and the repairs that
+followed them: the equalizer's data step, the transmit halving, the
+receiver's wait for the channel, the frame check's padding rule and the
+lane's mark of a lost symbol, the host outputs closed at the fall of
+``fab_rst_n``, the DAC gated by the lane's reset, and the two constraints
+above. Both levels are laid out again by ``make`` from release 1.1's own
+RTL. The lane's ports are those of release 1.0; the RX FIFO words carry
+the mark of a lost symbol in bit 62 (Specification, Points and words).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result
-   * - ``make eco-gds``
-     - the ECO's routed top, ``build/eco/top/8_final.odb``, with its
-       ``final.def``, ``final.v``, ``final.spef`` and ``dmt_dsp.gds``
-   * - ``make eco-equivalence``
-     - the final netlist proved equal to the patched RTL
-   * - ``make eco-signoff``
-     - one whole sign-off run of the ECO's top (``signoff/dmt_dsp_eco.toml``),
-       after the lane's
-   * - ``make eco-checks``, ``make eco-tables``
-     - the project's checks and tables of release 1.0, run on the ECO's top
-       into ``build/eco/checks``
-   * - ``make signoff``
-     - all of the above from an empty build folder, with the lane's whole run
-       and the model's frame check runs (``make model-frames``)
-   * - ``make signoff-1.0``
-     - the sign-off target of release 1.0, on the release 1.0 top
-
-The ECO keeps the ports, pins, pin order, outline, the lanes and SRAMs, and
-the placement and clock tree of every cell that the change does not touch,
-which the sign-off command's frozen check holds against the release 1.0
-routed DEF. The top's scan chains keep their ports and order. The ECO's 592
-new flops are scan flops stitched behind their nearest flops on the top's
-own chains, which now hold 3,638, 4,142, 3,688 and 3,642 flops (chains 32 to
-35), so a shift of the top takes 4,142 ``scan_clk`` cycles, 510 more than in
-release 1.0. The ECO adds 24 clock gates (three in each lane port's
-demapper: its frame check's state, its frame error count and its overflow
-count) and 27 clock buffers for groups of new flops; each hangs beside a
-leaf of the fabric clock's tree, with the size that brings its flops'
-arrival to the middle of the tree's (``runs/eco_3.rst``).
-
-The ECO keeps 600 gates of the release layout in place with a new function
-and rewires 1,943 of their inputs, and builds 4,926 cells of changed cones;
-its repairs buffer only the nets that break a limit of the kit or the
-constraints (``runs/eco_4.rst``). The nets of the patch that run into or over
-the lanes therefore have no buffers for sharper edges against crosstalk,
-which laypnr's own repair adds on every net (it warned of 436 pins among the
-lanes on a trial patch); no limit of the specification and no sign-off
-check asks for them, and a chip team with a crosstalk analysis should run it
-on these nets.
+Release 1.1 was first made as a functional ECO on the routed top of release
+1.0. Its patches and scripts (``eco/``, ``flow/eco.mk``, ``flow/eco/``,
+``flow/release.mk``) are no longer built and run at commit 1bec4a3.
 
 New and changed registers (Interface, Registers):
 
@@ -598,28 +559,20 @@ Open items
 
 Release 1.0 gave SIGNOFF PASS on both levels in all three modes at SS, TT
 and FF in one ``make signoff`` from an empty build folder (run
-make-signoff-1, commit c5b2439, now ``make signoff-1.0``), every project
-check of that target passed, and its release runs passed with the locked
-limits compared. Release 1.1 is not signed off. Its ECO now keeps the
-release layout's gates where the changed cones line up with them and
-repairs only what a limit asks for (``runs/eco_4.rst``); its frozen figures
-lie inside the ECO's own goals. The whole sign-off run eco-signoff-3 of the
-ECO top of run eco-17 failed on electrical alone (21 pins over the slew
-limit on scan-enable nets), and every project check of the target passed on
-that top (run eco-checks-3). The flow's fix (run eco-18) has had no
-sign-off run.
+make-signoff-1, commit c5b2439), every project check of that target
+passed, and its release runs passed with the locked limits compared.
+Release 1.1 is not signed off (README, section Status).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - ``dmt_dsp_eco:electrical``
-     - 21 pins over the 320 ps slew limit at SS, up to 334 ps, on run
-       eco-17; none on the layout's extraction of run eco-18, which has had
-       no sign-off run
-   * - release run of release 1.1
-     - not run on run eco-18's flow; the lane's sign-off with ``--release``
-       from an empty build folder passed (run make-signoff-3)
-   * - crosstalk on the ECO's nets into or over the lanes
-     - not analysed; no limit asks for it (above)
+   * - whole sign-off of the top of run rel11-1, and the release run of
+       release 1.1
+     - not run
+   * - the project's checks of the target on run rel11-1
+     - not run
+   * - the AHB transfer whose data phase meets the fall of ``fab_rst_n``
+     - completes after the release with OKAY and is not performed
+       (Interface, Resets)

@@ -901,17 +901,17 @@ Both levels lie within that ceiling.
    * - ``dmt_lane``
      - about 30,000
      - 60,000
-     - 39,033
+     - 40,075
      - W = 10, needed for 64-QAM on every channel of the model
    * - ``dmt_dsp``
      - about 16,000
      - 32,000
-     - 39,484
+     - 47,860
      - the eight 16-beat transmit buffers (8,192 flops) that carry a
        one-lane burst at the host's rate
 
-The synthesized counts are those of the last layouts signed off (runs
-lane-route-5 and top-signoff-2).
+The synthesized counts are those of run rel11-1. The top's count lies
+within the ceiling of 48,000.
 
 Top cells by unit
 ~~~~~~~~~~~~~~~~~

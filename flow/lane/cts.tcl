@@ -25,7 +25,7 @@ set net [[[lindex $launch 0] findITerm CLK] getNet]
 for {set level 0} {$level < [setting LANE_DAC_TAP_LEVELS 2]} {incr level} {
   set net [[[[driver_of $net] getInst] findITerm A] getNet]
 }
-set buffer [odb::dbInst_create [block] [$db findMaster BUFx12f_ASAP7_75t_SL] clkbuf_dac_lane_clk]
+set buffer [odb::dbInst_create [block] [$db findMaster [setting LANE_DAC_TAP_BUFFER BUFx12f_ASAP7_75t_SL]] clkbuf_dac_lane_clk]
 set branch [odb::dbNet_create [block] clknet_dac_lane_clk]
 $branch setSigType CLOCK
 [$buffer findITerm A] connect $net
