@@ -67,6 +67,7 @@ early-top: $(SYNTH_DIR)/dmt_dsp.v
 model-check:
 	python3 model/check_model.py
 	python3 model/bounds.py --jobs $(THREADS)
+	@mkdir -p $(BUILD_DIR)
 	@for fault in scaling step; do \
 	  python3 model/bounds.py --plant $$fault --jobs $(THREADS) > $(BUILD_DIR)/model_bounds_$$fault.log 2>&1; status=$$?; \
 	  test $$status -eq 1 || { tail -n 5 $(BUILD_DIR)/model_bounds_$$fault.log; echo "the bounds ended with $$status with the $$fault fault, not 1"; exit 1; }; \
