@@ -49,7 +49,7 @@
       "+test=equalizer,zero_beats +seed=12",
       "+test=lost_symbol,frame_faults +seed=13",
       "+test=padding,dac_clip +seed=14",
-      "+test=dac_power_up,phy_rate +seed=15 +verilator+rand+reset+2",
+      "+test=dac_power_up,phy_rate,rate_timeout_all +seed=15 +verilator+rand+reset+2",
       "+test=one_sided_reset,far_end_reset,far_end_idle +seed=16"
     ]
   },

@@ -424,6 +424,31 @@ of survivor 94's copy ended one ``fab_clk`` cycle later (4712.7 ns against
 95 were not made again for survivor 94, and survivor 9's copy was not
 simulated with a stopped ``pll_b``.
 
+Survivors of release 1.1 with its repairs
+-----------------------------------------
+
+``make ci`` at commit b7da28a (the function checks of ``dmt_dsp`` on the
+repaired RTL, twelve runs) caught 25 of 30 mutants of the whole draw, 83.3%
+against 85%, and failed. Three survivors are those of the release 1.1 top:
+9 is survivor 8 above, 14 is survivor 14 above, and 94 is survivor 95
+above, each renumbered by the changed text. Three are new.
+
+- 16, the acknowledge time-out count of lane 4's port stuck at its value:
+  that lane never reaches a rate error. The bench's ``phy_dead`` case
+  stops one lane's PHY, drawn from the seed, and its lane was not 4. The
+  bench gained ``rate_timeout_all``, which stops ``pll_b`` under every lane
+  at once and checks each lane's rate error between 1016 and 1064
+  ``fab_clk`` cycles after its request; it ends the ``phy_rate`` run.
+- 2, the most negative value to which the imaginary part of lane 7's
+  coefficients saturates, one step higher. The bench's diverging link ran
+  the plain channel at ``mu_shift`` 0 to drive the coefficients into
+  saturation, and ``mu_shift`` below 4 now acts as 4, so no bench link
+  reaches the bound. A test would need a channel that attenuates and turns
+  the band far enough to pull a coefficient past -8.0; none was written.
+- 8, one bit of a constant in the prefix metric of lane 0's symbol timing.
+  The metric's smallest term changes, and acquisition still picks the same
+  offset on every bench channel. It was not analysed further.
+
 Not proven
 ~~~~~~~~~~
 

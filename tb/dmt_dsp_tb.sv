@@ -4703,6 +4703,92 @@ module dmt_dsp_tb;
     drain_and_check('1, 3000.0);
   endtask
 
+  // every lane's acknowledge time-out on its own count: with pll_b stopped,
+  // each lane asks for the reduced rate and must set its rate error 1024 to
+  // 1032 fab_clk cycles after its request leaves, and not before
+  task automatic test_rate_timeout_all();
+    logic [31:0] status;
+    real asked_ns [LANES];
+    real first_ns;
+    real last_ns;
+    real start_ns;
+    bit pending;
+    test_begin();
+    drain_and_check('1, 4000.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_allowed[lane] = 0;
+      asked_ns[lane] = -1.0;
+    end
+
+    // every lane at the full rate first, its handshake settled
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahb_write(lane_reg(lane, LANE_CTRL), CTRL_ENABLE);
+    end
+    start_ns = $realtime;
+    pending = 1'b1;
+    while (pending && $realtime < start_ns + 4000.0) begin
+      host_tick();
+      pending = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        pending |= phy_rate[lane] !== 1'b0 || phy_rate_ack[lane] !== 1'b0;
+      end
+    end
+    if (pending) begin
+      fail("the lanes did not settle at the full rate");
+    end
+    ahb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    pll_b_stopped = 1;
+    host_wait(8);
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahb_write(lane_reg(lane, LANE_CTRL), CTRL_ENABLE | CTRL_RATE);
+    end
+
+    // the requests leave once each lane has sent its guard symbols
+    start_ns = $realtime;
+    pending = 1'b1;
+    while (pending && $realtime < start_ns + 4000.0) begin
+      host_tick();
+      pending = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (asked_ns[lane] < 0.0 && phy_rate[lane] === 1'b1) begin
+          asked_ns[lane] = $realtime;
+        end
+        pending |= asked_ns[lane] < 0.0;
+      end
+    end
+    first_ns = asked_ns[0];
+    last_ns = asked_ns[0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (asked_ns[lane] < 0.0) begin
+        fail($sformatf("lane %0d: no request for the reduced rate", lane));
+      end
+      first_ns = (asked_ns[lane] < first_ns) ? asked_ns[lane] : first_ns;
+      last_ns = (asked_ns[lane] > last_ns) ? asked_ns[lane] : last_ns;
+    end
+
+    while ($realtime < first_ns + (RATE_TIMEOUT_CYCLES - 8) * fab_ns) begin
+      host_tick();
+    end
+    ahb_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_RATE_TIMEOUT +: LANES] != '0) begin
+      fail($sformatf("IRQ_STATUS %08h before any lane's acknowledge could time out, expected bits 23:16 clear", status));
+    end
+    while ($realtime < last_ns + (RATE_TIMEOUT_CYCLES + 40) * fab_ns) begin
+      host_tick();
+    end
+    ahb_read(REG_IRQ_STATUS, status);
+    if (status[IRQ_RATE_TIMEOUT +: LANES] != '1) begin
+      fail($sformatf("IRQ_STATUS %08h after every lane's acknowledge timed out, expected bits 23:16 set", status));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahb_read(lane_reg(lane, LANE_STATUS), status);
+      if ((status & STATUS_RATE_ERROR) == 0) begin
+        fail($sformatf("lane %0d: LANE_STATUS %03h after its acknowledge timed out, expected rate_error", lane, status));
+      end
+    end
+    test_end();
+  endtask
+
   // beats on clean links, rate switches behind a channel delay, the DAC in reset
 
   // a test ends with $error once any of its checks has failed, naming the
@@ -5506,6 +5592,7 @@ module dmt_dsp_tb;
       "switch_delay": return 43;
       "longest_delay": return 44;
       "dac_power_up": return 45;
+      "rate_timeout_all": return 46;
       "far_end_idle": return 30;
       "slow_transfers": return 31;
       "fab_reset_edge": return 32;
@@ -5771,6 +5858,14 @@ module dmt_dsp_tb;
     forever begin
       wait (test_step > test_finished && test_code == 45);
       test_dac_power_up();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (test_step > test_finished && test_code == 46);
+      test_rate_timeout_all();
       test_finished = test_step;
     end
   end
