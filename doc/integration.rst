@@ -410,15 +410,16 @@ is not kept across a change of ``test_mode``, because the test mux may cut a
 
    Chains, Through, Flops, Clock in shift
    "4N to 4N+3, ``scan_in[4N+3:4N]`` to ``scan_out[4N+3:4N]``", lane N (N = 0 to 7), "2,037, 2,038, 2,038 and 2,038", ``scan_clk`` through the scan leg
-   32 to 35, the top, "3,792, 3,780, 3,781 and 3,789", ``scan_clk`` through the test mux
+   32 to 35, the top, "3,789, 3,783, 3,780 and 3,790", ``scan_clk`` through the test mux
 
-The counts are those of the stitched netlists of run rel11-1.
-The longest chain takes 3,792 cycles, 19.0 us at 200 MHz. Chain 4N+2 has 10
+The counts are those of the stitched netlists of run rel11-2.
+The longest chain takes 3,790 cycles, 19.0 us at 200 MHz. Chain 4N+2 has 10
 falling-edge flops at its head and chain 4N+3 has 6, which shortens their
 latency by one cycle. The flops of the lane clock switches, each switch's
 select and its test count on ``fab_clk``, and the reset synchronizers are on
 no chain. ``make scan-sim`` shifted all 36 chains of the routed netlists in
-run make-signoff-1 and has not been run on run rel11-1. Capture, the entry into and exit from
+run make-signoff-1, and on run rel11-1, whose chains differ from run
+rel11-2's only in the top's counts. Capture, the entry into and exit from
 test mode under a running ``fab_clk``, and fault coverage have not been
 simulated or measured.
 
@@ -568,10 +569,12 @@ Release 1.1 is not signed off (README, section Status).
 
    * - Item
      - State
-   * - whole sign-off of the top of run rel11-1, and the release run of
+   * - whole sign-off of the top of run rel11-2, and the release run of
        release 1.1
      - not run
-   * - the project's checks of the target on run rel11-1
+   * - ``fab_clk`` insertion at SS
+     - 355.7 ps on run rel11-2 (full mode), over the 350 ps target
+   * - the project's other checks of the target on run rel11-2
      - not run
    * - the AHB transfer whose data phase meets the fall of ``fab_rst_n``
      - completes after the release with OKAY and is not performed

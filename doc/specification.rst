@@ -910,7 +910,7 @@ Both levels lie within that ceiling.
      - the eight 16-beat transmit buffers (8,192 flops) that carry a
        one-lane burst at the host's rate
 
-The synthesized counts are those of run rel11-1. The top's count lies
+The synthesized counts are those of runs rel11-1 and rel11-2. The top's count lies
 within the ceiling of 48,000.
 
 Top cells by unit

@@ -353,3 +353,21 @@ check.
      - 0
      - not recorded
      - ECO of release 1.1, commit b212ff6 (``eco_4.rst``)
+   * - rel11-1
+     - release 1.1 with its repairs, laid out by the release flow from its own RTL, the lane's DAC flops tapped three levels above their leaf; lane sign-off PASS; the top's clock check read 89.2 ps of skew within each lane, over 80
+     - 24.4 (lane)
+     - 0
+     - 9.0 (lane)
+     - 0
+     - 0 and 0 (lane)
+     - 6,658 (lane)
+     - Release 1.1 repairs (``repairs_1.rst``, ``lane_signoff_rel11_1.txt``)
+   * - rel11-2
+     - rel11-1 with the DAC flops tapped two levels above their leaf; lane sign-off PASS; top not signed off, its ``fab_clk`` insertion 355.7 ps at SS against 350
+     - 12.6 (lane)
+     - 0
+     - 8.7 (lane)
+     - 0
+     - 0 and 0 (lane)
+     - 6,651 (lane)
+     - Release 1.1 repairs (``repairs_1.rst``, ``lane_signoff_rel11_2.txt``)

@@ -69,6 +69,24 @@ below.
      - 28 of 30 (93.3%)
      - 19 of 20 (95%)
      - PASS
+   * - make ci
+     - ``dmt_dsp``
+     - twelve runs, commit b7da28a
+     - 25 of 30 (83.3%)
+     - 19 of 20 (95%)
+     - FAIL
+   * - make ci
+     - ``dmt_dsp``
+     - twelve runs with ``rate_timeout_all``, commit 88ee15c
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95%)
+     - PASS
+   * - rel11-2
+     - ``dmt_lane``
+     - twelve runs with ``rate_timeout_all``, commit 88ee15c
+     - 27 of 30 (90%)
+     - 19 of 20 (95%)
+     - PASS
 
 Round 1 left survivors in the equalizer, despread, respread, slicer, symbol
 timing and the transmit prefix, all in lanes whose data the bench did not
@@ -438,7 +456,11 @@ above, each renumbered by the changed text. Three are new.
   stops one lane's PHY, drawn from the seed, and its lane was not 4. The
   bench gained ``rate_timeout_all``, which stops ``pll_b`` under every lane
   at once and checks each lane's rate error between 1016 and 1064
-  ``fab_clk`` cycles after its request; it ends the ``phy_rate`` run.
+  ``fab_clk`` cycles after its request; it ends the ``phy_rate`` run. On a
+  hand-made copy of the RTL whose lane 4 port alone counts by 0, it failed
+  with ``IRQ_STATUS`` 0x00EF0F0F (bit 20 missing), and it passes on the
+  design. ``make ci`` at commit 88ee15c then caught 26 of 30 (86.7%) and 19
+  of 20 in control (95%).
 - 2, the most negative value to which the imaginary part of lane 7's
   coefficients saturates, one step higher. The bench's diverging link ran
   the plain channel at ``mu_shift`` 0 to drive the coefficients into

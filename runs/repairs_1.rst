@@ -157,8 +157,16 @@ worst shift hold at FF went from 1.4 to 10.2 ps.
 Not run or open
 ---------------
 
-- The whole sign-off of the top on run rel11-1 and the release run (``make
+- The lane of run rel11-2 passed the whole sign-off command (27 checks,
+  setup 12.6 ps at SS, hold 8.7 ps at FF, ``lane_signoff_rel11_2.txt``).
+  The whole sign-off of the top of run rel11-2 and the release run (``make
   signoff SIGNOFF_ARGS=--release`` from an empty build folder) were not run.
+- The project's clock check of the top of run rel11-2 (full mode, SS) reads
+  68.0 ps of skew within each lane and 289.2 ps from the PLL pin to the DAC
+  flops, but 355.7 ps of ``fab_clk`` insertion against 350 ps (330.8 ps on
+  run rel11-1); the cause is not found. The project's other checks were not
+  run on run rel11-2; the scan simulation passed all 36 chains on run
+  rel11-1.
 - The decision error of the clean loop is bounded only at W = 12 (12.7
   against 16); at W = 10 the bound is 25.9 and the largest error in 200,000
   random symbols 9.0, so "every beat as sent on a clean channel" rests on

@@ -35,21 +35,21 @@ dmt_dsp_eco,setup_slack_ns,0.027226
 dmt_dsp_eco,synth_cells,47720
 dmt_dsp_eco,timed_endpoints,99071
 dmt_dsp_eco,wire_length_um,558218
-dmt_lane,bench_idle_end_ns,5966.83
-dmt_lane,bench_idle_start_ns,3965.83
+dmt_lane,bench_idle_end_ns,6046.83
+dmt_lane,bench_idle_start_ns,4045.83
 dmt_lane,bench_lane_bits_per_cycle,4
-dmt_lane,bench_load_end_ns,2951.83
-dmt_lane,bench_load_start_ns,1815.83
-dmt_lane,cell_area_um2,6624.73
-dmt_lane,core_area_um2,11022.1
-dmt_lane,die_area_um2,11825.5
-dmt_lane,excepted_endpoints,1014
-dmt_lane,exceptions,10
-dmt_lane,hold_slack_ns,0.009533
+dmt_lane,bench_load_end_ns,3031.83
+dmt_lane,bench_load_start_ns,1894.83
+dmt_lane,cell_area_um2,6650.81
+dmt_lane,core_area_um2,11094.3
+dmt_lane,die_area_um2,11900.2
+dmt_lane,excepted_endpoints,1158
+dmt_lane,exceptions,11
+dmt_lane,hold_slack_ns,0.008726
 dmt_lane,max_delays_ns,7.6222
 dmt_lane,period_ns,0.8889
-dmt_lane,power_mw,16.2964
-dmt_lane,setup_slack_ns,0.027191
-dmt_lane,synth_cells,39281
-dmt_lane,timed_endpoints,49185
-dmt_lane,wire_length_um,165474
+dmt_lane,power_mw,16.2418
+dmt_lane,setup_slack_ns,0.012615
+dmt_lane,synth_cells,40075
+dmt_lane,timed_endpoints,49236
+dmt_lane,wire_length_um,167026

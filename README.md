@@ -11,98 +11,81 @@ bit-loading mappers, the lane clock switches and 16 two-clock SRAMs. The
 lanes run at 1.125 GHz (`pll_a`, mode full) or 750 MHz (`pll_b`, mode
 reduced), the fabric at 1.0 GHz, and scan shifts at 200 MHz (mode shift).
 
-<img src="runs/top_eco_routed.png" alt="routed top of release 1.1" width="600">
+<img src="runs/top_rel11_routed.png" alt="routed top of release 1.1" width="600">
 
 The picture is the routed top of release 1.1, 785.160 x 261.900 um, on M4
-and M5, with its eight lanes and the 16 SRAMs above them (run eco-17, the
-ECO on the top of release 1.0, commit 19ff983).
+and M5, with its eight lanes along the south edge and the 16 SRAMs above
+them (run rel11-2, the flow of commit 2891269).
 
 ## Status
 
 **Release 1.0 is signed off**: the design, constraints and flow of commit
 c5b2439, with its records at commit ac26c64 (section Release 1.0 below).
 
-**Release 1.1 is built and not signed off.** It adds the demapper's frame
-check, the loss of frame, overflow and far-end restart status, the mapper's
-restart mark and the FRAME_ERRORS register (Specification, Marker and
-framing, Frame check; Interface, Frame status and recovery), and its own
-goal is to bring the top's hold at FF in shift back to 8 ps or more (2.3 ps
-in release 1.0, on the scan inputs into the lanes; 7.2 ps on run eco-17,
-below). It is made as a functional ECO on the routed top of release 1.0 (`flow/eco.mk`,
-`eco/rtl.patch`, `eco/tb.patch`); the lane is that of release 1.0.
+**Release 1.1 is laid out and not signed off.** It adds the demapper's
+frame check, the loss of frame, overflow and far-end restart status, the
+mapper's restart mark and the FRAME_ERRORS register (Specification, Marker
+and framing, Frame check; Interface, Frame status and recovery), and the
+repairs of `runs/repairs_1.rst`: the equalizer's data step and least
+`mu_shift`, the transmit halving that keeps every symbol inside the DAC, the
+receiver's wait for the channel after a rate switch and a reset (longest
+channel delay 100 samples), the padding check and the lane's mark of a lost
+symbol in the frame check, the host and AHB outputs closed at the fall of
+`fab_rst_n`, the DAC gated by the lane's reset, the converter budgets
+counted from the PLL pin and the SRAMs' hold checks derated. Both levels
+are laid out by the release flow from release 1.1's own RTL (run rel11-2,
+the flow of commit 2891269; `runs/repairs_1.rst`).
 
-Since run make-signoff-2, the ECO keeps 600 gates of the release layout in
-place with a new function, rewires only the inputs where the changed cones
-part from the layout's, and repairs only what a limit asks for
-(`runs/eco_4.rst`). Its layout (run eco-17, commit 19ff983) adds 6,499
-cells and moves 309 release cells, inside the ECO's own goals of 6,678 and
-668, where run eco-10 of make-signoff-2 added 11,088 and moved 1,382.
+The lane of run rel11-2 is signed off: SIGNOFF PASS with 27 checks, setup 12.6 ps at SS and hold 8.7 ps at FF (`runs/lane_signoff_rel11_2.txt`). The
+top of run rel11-2 has had no whole sign-off run. The project's clock check
+of the top (full mode, SS) reads 68.0 ps of skew within each lane and with
+its SRAM ports, against 80 and 100 ps, but 355.7 ps of `fab_clk` insertion,
+over the 350 ps target. Run rel11-1, which tapped the lane's DAC flops one
+level higher, read 89.2 ps of skew within each lane and was laid out again;
+its lane had passed the sign-off command (`runs/lane_signoff_rel11_1.txt`).
 
-The whole sign-off run of that ECO top (run eco-signoff-3, `signoff run -j 4
---record signoff/dmt_dsp_eco.toml` in the build folder at commit 34dcbef,
-`runs/eco_signoff_3.txt`) gave SIGNOFF FAIL with 28 checks passing and two
-failing:
+Open for release 1.1:
 
-- electrical: 21 pins over the 320 ps slew limit at SS, up to 334 ps, on
-  scan-enable nets that took new scan flops. The layout's timer had given
-  them 33 ps, since `scan_en` is held by case analysis in every mode. The
-  fix, the ECO's limit repair with the test controls freed (run eco-18, in
-  the flow at this README's commit), leaves no pin over the limit on the
-  layout's own extraction, which reads the same 21 pins on eco-17. Run
-  eco-18 adds 6,658 cells and moves 298, inside the goals, and the frozen
-  check passes on it (`signoff run --only frozen`); it has had no whole
-  sign-off run.
-- goals, hold in shift at FF: 7.2 ps against the ECO's own goal of 8 ps, on
-  the path from `ahb_hwdata[27]` through its new port buffer to the new flop
-  `u_regs.write_data[27]` (the layout's extraction read 10.4 ps, with
-  another register as the port budgets' reference). Not repaired yet; the
-  ECO's other goals pass (6,499 cells added, 309 moved).
-
-Every other check passed on eco-17, among them frozen, slack in every mode
-and corner, DRC, LVS, IR, clocks, mutants and coverage (figures below). The
-project's checks of the target ran on eco-17 (run eco-checks-3,
-`runs/eco_checks_3.txt`) and all passed. The lane's sign-off with
-`--release` from an empty build folder passed on this machine (run
-make-signoff-3, `runs/make_signoff_3_lane.txt`). Run make-signoff-2
-(`runs/make_signoff_2.rst`) is the last whole `make signoff` from an empty
-build folder, on the ECO of run eco-10. `runs/signoff.csv` holds run
-eco-signoff-3's figures of the ECO top.
-
-Open for release 1.1 (`signoff/pending` lists the first two):
-
-- electrical on the ECO top: fixed in the flow (run eco-18), not signed off.
-- the ECO's goal of 8 ps hold at FF in shift: 7.2 ps on eco-17.
-- the release run of release 1.1 (`make signoff SIGNOFF_ARGS=--release`
-  from an empty build folder).
-- The ECO top's chain 33 took most of the 592 new scan flops (4,142 flops,
-  510 more shift cycles than release 1.0); balancing the chains was not
-  tried.
+- the whole sign-off of the top on run rel11-2, and the release run (`make
+  signoff SIGNOFF_ARGS=--release` from an empty build folder), were not
+  run. `runs/signoff.csv` holds the lane's figures of run rel11-2, the
+  top's of release 1.0 and the ECO top's of run eco-signoff-3.
+- `fab_clk` insertion at SS: 355.7 ps against 350 ps on run rel11-2 (330.8
+  ps on run rel11-1, whose top differed only in the lane's views); the
+  cause is not found yet.
+- the project's other checks of the target (flat timing, switch and reset
+  simulations, idle power, SLVT share, views, the clock check in the other
+  modes and corners) were not run on run rel11-2. The scan simulation
+  passed all 36 chains on run rel11-1.
+- the weaknesses that `runs/repairs_1.rst` lists: the clean-loop decision
+  bound closes at W = 12 only, the frame check's padding rule rests on the
+  model's evidence, the slower data step needs `rx_train` 200 on the
+  model's `quadrature` channel, and an AHB transfer in its data phase at the
+  fall of `fab_rst_n` completes after the release without being performed.
 
 | Target, release 1.1 | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off of the ECO top, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF FAIL: electrical, goals (shift hold); 28 checks pass | eco-signoff-3 (eco-17) |
-| slew on every pin, SS | at most 320 ps | 334 ps on 21 pins (eco-17); none over it on the layout's extraction of eco-18 | eco-signoff-3; eco-18 |
-| ECO's own goals: cells added, cells moved | at most 6,678 and 668 | 6,499 and 309 (eco-17); 6,658 and 298 (eco-18) | eco-signoff-3; eco-18 |
-| ECO's own goal: hold at FF in shift | at least 8 ps | 7.2 ps (eco-17) | eco-signoff-3 |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | pass on eco-17 and on eco-18 | eco-signoff-3; eco-18 (`--only frozen`) |
-| top setup slack at SS (full, reduced, shift) | at least 27 ps, release 1.0's margin | 27.2, 36.7, 80.0 ps | eco-signoff-3 |
-| top hold slack at FF (full, reduced, shift) | at least 8 ps | 10.3, 10.3, 7.2 ps | eco-signoff-3 |
-| top IR drop | under 2% | 1.63% | eco-signoff-3 |
-| synthesized top cells | at most 48,000 | 47,720 | eco-signoff-3 |
-| clock slew, TT | at most 60 ps | 55.7 ps | eco-signoff-3 |
-| DRC, LVS, routing | clean | clean | eco-signoff-3 |
-| bench, 12 runs with the 7 new tests of the frame check | pass | 18 of 18 items | eco-signoff-3 |
-| mutants caught (all, control) | 85%, 70% | 93.3%, 95% (survivors 9, 14, 94 as in `runs/mutants.rst`) | eco-signoff-3 |
-| RTL lines and branches covered | 90% | 99.6%, 99.4% | eco-signoff-3 |
-| fab_clk insertion and skew, SS | 350 and 80 ps | 325.7 and 71.0 ps (scan_clk in shift: 71.7 ps) | eco-checks-3 |
-| flat timing of both levels, paths between registers | at least 0 | setup 25.7 ps at SS, hold 9.5 ps at FF | eco-checks-3 |
-| scan shift through every chain | 36 chains | 36 pass | eco-checks-3 |
-| switch simulation on RTL and the routed netlists, reset simulation | pass | pass | eco-checks-3 |
-| lane clock phases with SDF delays at the lane and SRAM clock pins | no phase under the pin's steady phase less 2 ps | met at SS and FF; steady duty distortion at most 47.4 ps at SS and 23.4 ps at FF | eco-checks-3 |
-| idle standard-cell power against full-rate load, TT | at most 15% | 5.95% (14.463 of 243.063 mW) | eco-checks-3 |
-| SLVT share, all levels | at most 32% | 0.7% | eco-checks-3 |
-| final netlist against the patched RTL | proved equal | equal on eco-16, eco-17 (and a bad copy found different) | `make eco-equivalence` |
-| frame check of the reference model, runs A and B | no loss of frame from one fault; detection within `tx_train` + 129 stored symbols | met (make-signoff-2; the model is unchanged) | make-signoff-2 |
+| sign-off of the lane, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup 12.6 ps, hold 8.7 ps | rel11-2 (`runs/lane_signoff_rel11_2.txt`) |
+| sign-off of the top, all three modes | SIGNOFF PASS | not run | |
+| bench, 12 runs with the 9 tests of the repairs and `rate_timeout_all` | pass, and each new test failing before its repair | 18 of 18 items; each new test failed on the RTL before the repairs (`runs/repairs_1.rst`) | rel11-2 sources, and `make ci` |
+| mutants caught (all, control), lines and branches covered | 85%, 70%; 90% | 86.7% and 95% (survivors 2, 8, 9, 14, 94 as in `runs/mutants.rst`); 99.8% and 99.5% | `make ci` at commit 88ee15c |
+| model: clean loop, DAC peak, equalizer step at every mu_shift | no clip, no wrong decision, loop gain under 1 | met; the decision bound closes at W = 12 only, and W = 9 to 11 rest on 200,000 random symbols | `make model-check` |
+| model frame check runs A, B, C | no loss of frame from one fault or from back-pressure; detection within `tx_train` + 129 stored symbols | met | `make model-frames model-frames-bad` |
+| lane clock skew within a lane and with its SRAM ports, SS, full | 80 and 100 ps | 68.0 and 68.0 ps | rel11-2 (project clock check) |
+| lane clock insertion from the PLL pin to the DAC flops, SS, full | at most 345 ps | 289.2 ps | rel11-2 (project clock check) |
+| fab_clk insertion and skew, SS, full | 350 and 80 ps | 355.7 ps (over) and 75.3 ps | rel11-2 (project clock check) |
+| shift hold at FF, the top | at least 8 ps | 11.8 ps on the layout's own routed extraction; not signed off | rel11-2 |
+| DAC output budget from the PLL pin, SS, full | met | 74.1 ps of slack (sign-off's slack check, full mode) | rel11-1 |
+| synthesized cells, lane and top | about 30,000 and 16,000 (planned 60,000 and 32,000, ceiling 48,000 for the top) | 40,075 and 47,860 | rel11-2 |
+
+The ECO of release 1.1 on the routed top of release 1.0 (`flow/eco.mk`,
+`flow/eco/`, `flow/release.mk`, `eco/rtl.patch`, `eco/tb.patch`,
+`signoff/dmt_dsp_eco.toml`, `designs/dmt_dsp_eco.json`, records in
+`runs/eco_*.rst`) is no longer part of the build: its RTL is folded into
+`rtl/` and `tb/`, and its scripts and patches run at commit 1bec4a3, where
+`make eco-gds eco-equivalence` applies them to release 1.0's build. Its last
+whole sign-off (run eco-signoff-3, on run eco-17) gave SIGNOFF FAIL with 28
+checks passing.
 
 ## Release 1.0
 
@@ -110,7 +93,7 @@ Release 1.0 is the design, constraints and flow of commit c5b2439, with
 its records and documents at commit ac26c64, which adds only a report
 target (`make top-trace-port-hold`) and changes no built file. Its release
 run is one `make signoff` from a clean checkout with an empty build folder
-(run make-signoff-1, at c5b2439; the target is now `make signoff-1.0`),
+(run make-signoff-1, the `make signoff` of commit c5b2439),
 followed by `signoff run --release` on both levels on that build folder,
 from clean checkouts whose changes since c5b2439 are documents, records and
 open items only:
@@ -166,44 +149,30 @@ and the run record is `runs/make_signoff_1.rst`.
 
 ## Using it
 
-`make ci` runs the landing checks: the reference model's self-check, the
-function checks of the sign-off command on release 1.0's design (bench,
-coverage, mutants) and on release 1.1's patched design (bench), the lane's
-flow through placement with its equivalence check, the early sign-off of
-both levels and of the ECO's top, the floorplan check and the checks of the
-project's own scripts on bad inputs.
+`make ci` runs the landing checks: the reference model's self-check and
+the bounds of the lane's numerics (each seen to fail with the old transmit
+scale and the old equalizer step), the function checks of the sign-off
+command on the design (bench, coverage, mutants), the lane's flow through
+placement with its equivalence check, the early sign-off of both levels,
+the floorplan check and the checks of the project's own scripts on bad
+inputs.
 
-Release 1.1 is made as an ECO on the routed top of release 1.0
-(`flow/eco.mk`, `flow/release.mk`), so the release's RTL, bench and layout
-scripts stay as they are. `make eco-gds eco-equivalence` applies the
-patches in `eco/` to a copy of the sources and synthesizes it; compares the
-fan-in cones of every register, macro pin and output with the release's;
-keeps the routed top's own gates where a changed cone lines up with them
-and rewires only their differing inputs, builds the rest of the changed
-cones from the new netlist, and checks the patched netlist by simulation at
-every endpoint and by proof at each changed one before it is applied
-(`flow/eco/cones.py`); gives the new flops and clock gates their clock
-drivers beside the tree's leaves, sized by clock arrival; repairs the nets
-that break a limit, setup with no release cell made larger, and hold;
-routes incrementally, repairs again on the routed extraction, including
-hold on the scan inputs into the lanes; and proves the final netlist equal
-to the patched RTL. On the release 1.0 build it takes about 5 minutes.
-`make eco-cones-bad` plants a wrongly rewired pin that the patch's check
-must stop. `make eco-frozen-except` writes the except list of
-`signoff/dmt_dsp_eco.toml`. `make signoff` is release 1.1's target: it
-rebuilds the release 1.0 levels from a clean checkout, applies the ECO,
-runs the sign-off command on the lane and on the ECO's top, the model's
-frame check runs, and the project's own checks on the ECO's top (`make
-eco-checks`: clock insertion and skew, flat timing of the whole hierarchy,
-the switch simulation on RTL, on the routed netlists and with SDF delays,
-the reset and scan simulations, idle power, the SLVT share and the hand-off
-views), then the timing tables (`make eco-tables`). Each of these checks has
-a bad input on which it is seen to fail. `SIGNOFF_ARGS` passes options to
-both levels' sign-off runs (`--release` for a release run). `make
-signoff-1.0` is release 1.0's target, which took 8,519 s from an empty
-build folder with `make -j3 THREADS=4 SIGNOFF_ARGS=--record` (run
-make-signoff-1). The layouts repeat exactly at a fixed thread count, and
-`THREADS=4` is the count of every recorded run.
+`make signoff` is the release run: from a clean checkout it synthesizes
+and lays out the lane and the top, runs the sign-off command on each, the
+model's frame check runs (`make model-frames model-frames-bad`, about 12
+minutes on 4 jobs) and the project's own checks of the targets that the
+command does not measure (clock insertion and skew, flat timing of the
+whole hierarchy, the switch simulation on RTL, on the routed netlists and
+with SDF delays, the reset and scan simulations, idle power, the SLVT share
+and the hand-off views), then the timing tables. Each of these checks has a
+bad input on which it is seen to fail. `SIGNOFF_ARGS` passes options to both
+levels' sign-off runs (`--release` for a release run, `--record` to renew
+`runs/signoff.csv`). The layout of both levels takes about 20 minutes from
+an empty build folder (`make -j3 THREADS=4 top-gds`); the lane's sign-off
+takes 45 to 80 minutes and the top's about three hours at 4 jobs. The
+layouts repeat exactly at a fixed thread count, and `THREADS=4` is the
+count of every recorded run. The count is one of every layout stage's
+settings, so a make call with another count lays the stages out again.
 
 The integration notes for a chip team are in `doc/integration.rst`.
 
@@ -217,13 +186,13 @@ reports, pictures and the GDS merge.
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, floorplan and clocking, model, design review, integration notes |
-| `rtl/` | SystemVerilog of both levels and the shared wrappers, as in release 1.0 |
-| `eco/` | release 1.1's RTL and bench patches, and the model's frame check targets |
-| `model/` | bit-exact reference model and the vector generator |
+| `rtl/` | SystemVerilog of both levels and the shared wrappers |
+| `eco/` | the RTL and bench patches of release 1.1's ECO, which run at commit 1bec4a3 |
+| `model/` | bit-exact reference model, its numeric bounds and frame check runs, and the vector generator |
 | `tb/` | testbench and the project's own simulations |
 | `tests/` | vectors and bad inputs that the project writes, and the simulation targets |
 | `constraints/` | SDC of both levels for every mode |
-| `flow/` | layout scripts of both levels, one per stage, the ECO's stages and the measurement scripts |
+| `flow/` | layout scripts of both levels, one per stage, the measurement scripts, and the ECO's stages of commit 1bec4a3 |
 | `tools/` | tool commands and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and records |
