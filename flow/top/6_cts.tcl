@@ -233,6 +233,23 @@ foreach iterm $fabric_loads {
 }
 lappend built_nets $net
 
+# The test mux that passes fab_clk to the fabric tree is its first stage
+# after the port buffer: SLVT, as the lane switches' gates, and kept from
+# repair once the scan clock's stage has wired its delay buffers to it. Its
+# output is the root of the fabric tree.
+set fabric_mux ""
+foreach iterm [$net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match OA222* [[$inst getMaster] getName]]} {
+    set fabric_mux $inst
+  }
+}
+if {$fabric_mux eq ""} {
+  error "no test mux behind fab_clk"
+}
+$fabric_mux swapMaster [$db findMaster OA222x2_ASAP7_75t_SL]
+set fabric_root [[[$fabric_mux findITerm Y] getNet] getName]
+
 set skip {}
 foreach port {pll_a pll_b scan_clk fab_clk} {
   lappend skip [[[$block findBTerm $port] getNet] getName]
@@ -252,8 +269,18 @@ foreach inst [$block getInsts] {
 set tree_cells {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set_cts_config -skip_nets $skip
 unset_dont_use $tree_cells
-clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_SL
+# Leaves aim at 4/5 of a 50 ps slew at the registers in place of the
+# libraries' 35.7 ps: fewer, fuller leaves and one level less in the fabric
+# tree (runs/clock_fabric_1.rst); sign-off holds clock pins to 60 ps at TT.
+clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx16f_ASAP7_75t_SL -max_slew 50
 set_dont_use $tree_cells
+
+# the fabric tree's late leaves, past 99% of its registers, move up the tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [retap_late_branches $fabric_root 0.99 5.0 120.0 {estimate_parasitics -placement}] kept undone mark before after
+puts [format "fabric tree: %d late leaves moved, %d moves undone; 99%% of registers by %.1f ps; latest %.1f ps, was %.1f" \
+  $kept $undone $mark $after $before]
 
 # Each fabric pin of an SRAM, a load of 25 fF, gets a buffer of its own
 # beside it, fed from the net of the register tree within 100 um whose

@@ -98,6 +98,9 @@ build_delay $best
 puts [format "scan clock: %d delay buffers ahead of the fabric mux, fabric %+.1f ps from the lanes' DAC flops at %.1f ps" \
   $best [dict get $tried $best] [lanes_dac_arrival]]
 keep_clock_cells {scan_clk_fabric_*}
+foreach iterm $::mux_pins {
+  [$iterm getInst] setDoNotTouch 1
+}
 
 detailed_placement
 check_placement

@@ -274,3 +274,157 @@ proc match_sram_branches {before after} {
       $lane [sram_branch_delays $lane] $miss $inside]
   }
 }
+
+# Late branches of a built tree
+#
+# The tree builder balances its branches coarsely, so a few leaves run well
+# behind the rest and set the clock's insertion. Each leaf driver of the
+# tree on 'root' (the nets named clknet_*<root>) whose latest register
+# stands past the given share of the tree's registers moves to the net of
+# the same tree, within 'reach' um, that brings that arrival nearest to
+# 'aim' ps before that mark. The guess takes the new net's driver arrival and
+# 0.15 ps/um of wire; no net takes more than two moved leaves. Each move is
+# then timed and one that brings its registers no earlier is undone; if the
+# tree's latest register is no earlier after all moves, every move is undone.
+# 'after' brings the timing up to date.
+proc tree_nets {root} {
+  return [lsearch -all -inline -glob [lmap net [[ord::get_db_block] getNets] {$net getName}] "clknet_*$root"]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# the arrivals at the registers that a net reaches through buffers and clock
+# gates
+proc arrivals_below {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+      if {[$output getNet] ne "NULL"} {
+        lappend arrivals {*}[arrivals_below [$output getNet]]
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend arrivals [arrival $iterm]
+    }
+  }
+  return $arrivals
+}
+
+proc latest_below {net} {
+  return [tcl::mathfunc::max -1e30 {*}[arrivals_below $net]]
+}
+
+# the tail of a tree: its latest register and the time past 'mark' summed
+# over its registers
+proc tree_tail {root mark} {
+  set arrivals [arrivals_below [[ord::get_db_block] findNet $root]]
+  set excess 0.0
+  foreach value $arrivals {
+    set excess [expr {$excess + max(0.0, $value - $mark)}]
+  }
+  return [list [tcl::mathfunc::max {*}$arrivals] $excess]
+}
+
+proc retap_late_branches {root share aim reach after} {
+  set block [ord::get_db_block]
+  set names [tree_nets $root]
+  set leaves {}
+  set drivers {}
+  foreach name $names {
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict set drivers $name $driver
+    set feeds_tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getName] in $names} {
+        set feeds_tree 1
+      }
+    }
+    if {!$feeds_tree} {
+      lappend leaves [[$driver getInst] getName]
+    }
+  }
+  set all [lsort -real [arrivals_below [$block findNet $root]]]
+  set mark [lindex $all [expr {int($share * ([llength $all] - 1))}]]
+  lassign [tree_tail $root $mark] first_latest excess
+  set latest_now $first_latest
+  set late {}
+  foreach leaf $leaves {
+    set latest [latest_below [[[$block findInst $leaf] findITerm Y] getNet]]
+    if {$latest > $mark} {
+      lappend late [list $leaf $latest]
+    }
+  }
+  set kept 0
+  set undone 0
+  foreach entry [lsort -real -decreasing -index 1 $late] {
+    set leaf [lindex $entry 0]
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    set output [[$inst findITerm Y] getNet]
+    set latest [latest_below $output]
+    lassign [centre_of $inst] x y
+    set start [arrival $input]
+    set best ""
+    foreach name $names {
+      if {$name eq [$output getName] || $name eq [[$input getNet] getName]} {
+        continue
+      }
+      set driver [dict get $drivers $name]
+      lassign [pin_centre $driver] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$distance > $reach} {
+        continue
+      }
+      set guess [expr {$latest - $start + [arrival $driver] + 0.15 * $distance}]
+      if {$guess > $latest - 5.0} {
+        continue
+      }
+      set cost [expr {abs($guess - $mark + $aim)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $name
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    # one move at a time: kept only if the tree's tail shrinks and its
+    # latest register comes no later
+    set old [$input getNet]
+    $input connect [$block findNet $best]
+    uplevel #0 $after
+    lassign [tree_tail $root $mark] new_latest new_excess
+    if {$new_latest <= $latest_now + 0.05 && $new_excess < $excess} {
+      puts [format "  %s to %s: its latest register %.1f ps, was %.1f; tree's latest %.1f ps" \
+        $leaf $best [latest_below $output] $latest $new_latest]
+      set latest_now $new_latest
+      set excess $new_excess
+      incr kept
+    } else {
+      $input connect $old
+      uplevel #0 $after
+      incr undone
+    }
+  }
+  return [list $kept $undone $mark $first_latest $latest_now]
+}
