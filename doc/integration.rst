@@ -562,20 +562,26 @@ Release 1.0 gave SIGNOFF PASS on both levels in all three modes at SS, TT
 and FF in one ``make signoff`` from an empty build folder (run
 make-signoff-1, commit c5b2439), every project check of that target
 passed, and its release runs passed with the locked limits compared.
-Release 1.1 is not signed off (README, section Status).
+Release 1.1 passes the sign-off command on both levels (the lane of run
+rel11-2 and the top of run rel11-3, whose lane is the same) and every
+project check of the target on run rel11-3; its release run is still to
+come (README, section Status).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - whole sign-off of the top of run rel11-2, and the release run of
-       release 1.1
+   * - the release run of release 1.1 (``make signoff`` from an empty build
+       folder, then ``signoff run --release`` on both levels)
      - not run
    * - ``fab_clk`` insertion at SS
-     - 355.7 ps on run rel11-2 (full mode), over the 350 ps target
-   * - the project's other checks of the target on run rel11-2
-     - not run
+     - 319.4 ps on run rel11-3 (full mode) against the 350 ps target; run
+       rel11-2 read 355.7 ps (``runs/clock_fabric_1.rst``)
+   * - hold of port paths in shift at FF
+     - -5.4 ps at ``m_axis_tvalid`` and -4.2 ps at ``ahb_hreadyout`` in the
+       flat timing of run rel11-3, shown for information; the host ports
+       have no budget in shift and sign-off does not judge them there
    * - the AHB transfer whose data phase meets the fall of ``fab_rst_n``
      - completes after the release with OKAY and is not performed
        (Interface, Resets)

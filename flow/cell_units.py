@@ -29,7 +29,7 @@ TOP_UNITS = [
 ADDED = [
     ("clock tree", re.compile(r"^(clkbuf|clkload|cts)|_trunk_\d+$|^scan_clk_(drop|fabric)_\d+$|^pll_[ab]_lane_\d+"
                               r"|^lane_\d+_sram|^fab_clk_(port|sram_\d+_(tx|rx))$|^eco_clock_buffer_\d+$")),
-    ("hold buffers", re.compile(r"^(eco_scan_)?hold\d+$")),
+    ("hold buffers", re.compile(r"^(eco_scan_|scan_)?hold\d+$")),
     ("repair buffers and gates", re.compile(r"^(rebuffer|load_slew|max_length|wire|split|clone|remap|gate)\d+$")),
     ("port buffers", re.compile(r"^(input|output)\d+$|^(port|scan_in|scan_out)_buffer")),
     ("tie cells", None),

@@ -371,3 +371,12 @@ check.
      - 0 and 0 (lane)
      - 6,651 (lane)
      - Release 1.1 repairs (``repairs_1.rst``, ``lane_signoff_rel11_2.txt``)
+   * - rel11-3
+     - rel11-2 with the top's clock trees rebuilt (fabric test mux SLVT, 50 ps slew aim, late leaves moved up the fabric tree); top sign-off PASS with ``--record`` (29 checks); the project's checks all pass; fab_clk insertion 319.4 ps at SS
+     - 44.3 (top)
+     - 0
+     - 9.1 (top)
+     - 0
+     - 0
+     - 11,132 (top)
+     - fab_clk insertion (``clock_fabric_1.rst``, ``top_signoff_rel11_3.txt``, ``checks_rel11_3.txt``)

@@ -481,3 +481,18 @@ Survivor 95 loses other beats than the design at a full RX FIFO, as traced
 above, and is left as a survivor. The copies of survivors 8, 14 and 95
 passed all twelve runs, which shows only that the bench sees no difference.
 The mutants check ran again with the padding run's new check in the bench in runs eco-function-2 and eco-signoff-2.
+
+Top sign-off of run rel11-3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of the top of run rel11-3 (``runs/top_signoff_rel11_3.txt``)
+drew the same mutants and left the same survivors, 2, 8, 9, 14 and 94
+(26 of 30 and 19 of 20 caught). Survivor 8 reads as follows on the RTL
+(reasoned, not simulated): the mutated index makes one sample of each pair
+take the low-nibble square of the other sample's difference. On every bench
+channel the prefix matches the symbol's end at the true boundary, so both
+differences there are 0 and the metric is 0 in the design and in the
+mutant, while the other offsets stay far above it; the pick is the same. A
+test would need a channel whose prefix differs from the symbol's end by
+amounts of 1 to 15 in one sample of a pair and not the other, near an
+offset whose metric is close; none was written.

@@ -13,16 +13,17 @@ reduced), the fabric at 1.0 GHz, and scan shifts at 200 MHz (mode shift).
 
 <img src="runs/top_rel11_routed.png" alt="routed top of release 1.1" width="600">
 
-The picture is the routed top of release 1.1, 785.160 x 261.900 um, on M4
-and M5, with its eight lanes along the south edge and the 16 SRAMs above
-them (run rel11-2, the flow of commit 2891269).
+The picture is the routed top of release 1.1, on M4 and M5, with its eight lanes along the south edge and the 16 SRAMs above
+them (run rel11-3, the flow of commit 4f8f254; 787.2 x 263.9 um,
+207,717 um2 in sign-off's figures).
 
 ## Status
 
 **Release 1.0 is signed off**: the design, constraints and flow of commit
 c5b2439, with its records at commit ac26c64 (section Release 1.0 below).
 
-**Release 1.1 is laid out and not signed off.** It adds the demapper's
+**Release 1.1 passes the sign-off command on both levels; its release run
+is still to come.** It adds the demapper's
 frame check, the loss of frame, overflow and far-end restart status, the
 mapper's restart mark and the FRAME_ERRORS register (Specification, Marker
 and framing, Frame check; Interface, Frame status and recovery), and the
@@ -36,27 +37,35 @@ counted from the PLL pin and the SRAMs' hold checks derated. Both levels
 are laid out by the release flow from release 1.1's own RTL (run rel11-2,
 the flow of commit 2891269; `runs/repairs_1.rst`).
 
-The lane of run rel11-2 is signed off: SIGNOFF PASS with 27 checks, setup 12.6 ps at SS and hold 8.7 ps at FF (`runs/lane_signoff_rel11_2.txt`). The
-top of run rel11-2 has had no whole sign-off run. The project's clock check
-of the top (full mode, SS) reads 68.0 ps of skew within each lane and with
-its SRAM ports, against 80 and 100 ps, but 355.7 ps of `fab_clk` insertion,
-over the 350 ps target. Run rel11-1, which tapped the lane's DAC flops one
-level higher, read 89.2 ps of skew within each lane and was laid out again;
-its lane had passed the sign-off command (`runs/lane_signoff_rel11_1.txt`).
+Run rel11-3 is run rel11-2 with the top's clock trees rebuilt
+(`runs/clock_fabric_1.rst`): the lane's layout and views are byte for byte
+those of run rel11-2. Both levels pass the sign-off command with `--record`:
+
+- the lane of run rel11-2: SIGNOFF PASS, 27 checks, setup 12.6 ps at SS,
+  hold 8.7 ps at FF (`runs/lane_signoff_rel11_2.txt`);
+- the top of run rel11-3: SIGNOFF PASS, 29 checks, setup 44.3 ps, hold
+  9.1 ps, mutants 86.7% and 95% (`runs/top_signoff_rel11_3.txt`).
+
+`runs/signoff.csv` holds both levels' figures. Every project check of the
+`make signoff` target ran on run rel11-3 and passed, each bad case failing
+as expected (`runs/checks_rel11_3.txt`); `make ci` (`.ci/run` with an empty
+HOME on a clean clone of commit 4f8f254) passed.
 
 Open for release 1.1:
 
-- the whole sign-off of the top on run rel11-2, and the release run (`make
-  signoff SIGNOFF_ARGS=--release` from an empty build folder), were not
-  run. `runs/signoff.csv` holds the lane's figures of run rel11-2, the
-  top's of release 1.0 and the ECO top's of run eco-signoff-3.
-- `fab_clk` insertion at SS: 355.7 ps against 350 ps on run rel11-2 (330.8
-  ps on run rel11-1, whose top differed only in the lane's views); the
-  cause is not found yet.
-- the project's other checks of the target (flat timing, switch and reset
-  simulations, idle power, SLVT share, views, the clock check in the other
-  modes and corners) were not run on run rel11-2. The scan simulation
-  passed all 36 chains on run rel11-1.
+- the release run (`make signoff SIGNOFF_ARGS=--release` from an empty build
+  folder) was not run; the figures above come from one build folder that
+  was built stage by stage.
+- mutant survivors 2 (the imaginary coefficient's negative saturation in
+  lane 7, which no bench link reaches since `mu_shift` below 4 acts as 4)
+  and 8 (lane 0's prefix metric squares the other sample's low nibble, and
+  on every bench channel the metric at the true boundary is 0 either way)
+  have no better test (`runs/mutants.rst`); 9, 14 and 94 stand as reasoned
+  there.
+- port paths in shift mode at FF read -5.4 ps of hold at `m_axis_tvalid`
+  and -4.2 ps at `ahb_hreadyout` in the flat timing, which shows port paths
+  for information only; the locked limits give the host ports no budget in
+  shift, and sign-off does not judge them there.
 - the weaknesses that `runs/repairs_1.rst` lists: the clean-loop decision
   bound closes at W = 12 only, the frame check's padding rule rests on the
   model's evidence, the slower data step needs `rx_train` 200 on the
@@ -66,17 +75,17 @@ Open for release 1.1:
 | Target, release 1.1 | Limit | Measured | Run |
 |---|---|---|---|
 | sign-off of the lane, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup 12.6 ps, hold 8.7 ps | rel11-2 (`runs/lane_signoff_rel11_2.txt`) |
-| sign-off of the top, all three modes | SIGNOFF PASS | not run | |
+| sign-off of the top, all three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup 44.3 ps, hold 9.1 ps | rel11-3 (`runs/top_signoff_rel11_3.txt`) |
 | bench, 12 runs with the 9 tests of the repairs and `rate_timeout_all` | pass, and each new test failing before its repair | 18 of 18 items; each new test failed on the RTL before the repairs (`runs/repairs_1.rst`) | rel11-2 sources, and `make ci` |
-| mutants caught (all, control), lines and branches covered | 85%, 70%; 90% | 86.7% and 95% (survivors 2, 8, 9, 14, 94 as in `runs/mutants.rst`); 99.8% and 99.5% | `make ci` at commit 88ee15c |
+| mutants caught (all, control), lines and branches covered | 85%, 70%; 90% | 86.7% and 95% (survivors 2, 8, 9, 14, 94 as in `runs/mutants.rst`); 99.8% and 99.5% | `make ci` at commit 88ee15c; the top's sign-off of rel11-3 the same |
 | model: clean loop, DAC peak, equalizer step at every mu_shift | no clip, no wrong decision, loop gain under 1 | met; the decision bound closes at W = 12 only, and W = 9 to 11 rest on 200,000 random symbols | `make model-check` |
 | model frame check runs A, B, C | no loss of frame from one fault or from back-pressure; detection within `tx_train` + 129 stored symbols | met | `make model-frames model-frames-bad` |
-| lane clock skew within a lane and with its SRAM ports, SS, full | 80 and 100 ps | 68.0 and 68.0 ps | rel11-2 (project clock check) |
-| lane clock insertion from the PLL pin to the DAC flops, SS, full | at most 345 ps | 289.2 ps | rel11-2 (project clock check) |
-| fab_clk insertion and skew, SS, full | 350 and 80 ps | 355.7 ps (over) and 75.3 ps | rel11-2 (project clock check) |
-| shift hold at FF, the top | at least 8 ps | 11.8 ps on the layout's own routed extraction; not signed off | rel11-2 |
-| DAC output budget from the PLL pin, SS, full | met | 74.1 ps of slack (sign-off's slack check, full mode) | rel11-1 |
-| synthesized cells, lane and top | about 30,000 and 16,000 (planned 60,000 and 32,000, ceiling 48,000 for the top) | 40,075 and 47,860 | rel11-2 |
+| lane clock skew within a lane and with its SRAM ports, SS, full | 80 and 100 ps | 68.0 and 68.0 ps | rel11-3 (`make top-clocks`, all modes and corners pass) |
+| lane clock insertion from the PLL pin to the DAC flops, SS, full | at most 345 ps | 302.7 ps (289.2 on rel11-2: the 50 ps slew aim reaches the PLL trees too) | rel11-3 (`make top-clocks`) |
+| fab_clk insertion and skew, SS, full | 350 and 80 ps | 319.4 and 67.4 ps (355.7, over, and 75.3 on rel11-2) | rel11-3 (`make top-clocks`) |
+| shift hold at FF, the top | at least 8 ps | sign-off's hold slack 9.1 ps over all modes at FF; flat timing 8.7 ps between registers | rel11-3 |
+| DAC output budget from the PLL pin, SS, full | met | sign-off's slack check passes in full and reduced (74.1 ps of slack on rel11-1; the rel11-3 figure was not read out) | rel11-3 |
+| synthesized cells, lane and top | about 30,000 and 16,000 (planned 60,000 and 32,000, ceiling 48,000 for the top) | 40,075 and 47,836 | rel11-3 (sign-off's figures) |
 
 The ECO of release 1.1 on the routed top of release 1.0 (`flow/eco.mk`,
 `flow/eco/`, `flow/release.mk`, `eco/rtl.patch`, `eco/tb.patch`,
