@@ -357,7 +357,10 @@ rest of the beat that is open at the far end's demapper, and the ``h - r``
 bits left (0 or 64) go into the next symbol, a frame start. A beat pushed in
 the 64th cycle clears the count, and no padded symbol is sent. A beat pushed
 once the padded symbol is decided goes into the symbols after it. A padded
-symbol waits for room in the TX FIFO like any other. At 70 bits a symbol, a
+symbol waits for room in the TX FIFO like any other. The lane sends a
+training symbol between a frame start and a padded symbol that follows it,
+so a transfer that ends one symbol into its frame takes one symbol period
+more. At 70 bits a symbol, a
 transfer that pauses after 11 beats of a frame leaves 4 bits of its 11th
 beat and is flushed by one padded symbol, and one that pauses after 12
 beats leaves 68 bits and is flushed by two (4 bits, then 64 after another

@@ -56,8 +56,10 @@ a 64-bit word: point p of the word has its real part in bits ``20p+9:20p``
 and its imaginary part in bits ``20p+19:20p+10``. Bits 61:60 of every word
 of a symbol hold the symbol's code (see Marker and framing). Bit 62 of every
 word of a received symbol is 1 when the lane dropped one or more symbols at
-its full RX FIFO after it stored the symbol before (see Frame check), and 0
-in every transmitted word. Bit 63 is 0. A symbol is 4 words, word w holding
+its full RX FIFO after it stored the symbol before (see Frame check). Bit 63
+of every word of a received symbol is 1 when the symbol that the lane
+decided just before it was decided as training. Bits 63:62 are 0 in every
+transmitted word. A symbol is 4 words, word w holding
 slots ``3w`` to ``3w+2``, so each SRAM holds 16 symbols at any W.
 
 A slot with ``b`` bits (0, 2, 4 or 6) uses ``b/2`` bits for each part. The
@@ -131,6 +133,10 @@ the frame start. The damage of one lost symbol or one wrong decision is
 bounded by the rest of its frame and the whole next frame. From the second
 frame start after it, beats are delivered as sent.
 
+The lane never sends a padded symbol right after a frame start. It sends a
+training symbol between them (see tx_fetch), which costs the transfer one
+symbol period and keeps the frame's cadence.
+
 A padded symbol ends exactly one beat at the receiver. Its first ``r`` bits
 are the rest of the beat that is open at the demapper (``r = 64`` when no
 beat is open) and its other ``B - r`` bits, the padding, are 0. The mapper
@@ -203,7 +209,9 @@ writes.
      - frame error; out of frame
 
 A padded symbol has good padding when it carries at least one bit past the
-rest ``r`` of the open beat and every such bit is decided as 0. Its padding
+rest ``r`` of the open beat, every such bit is decided as 0, and, where it is
+read right after a frame start, the lane decided a training symbol just
+before it (bit 63, Points and words). Its padding
 is known only after its last word, so the check falls on the symbol after
 it, and a beat that it completes is delivered. The padding check finds
 the far end's training decided on stale timing (see Damage before
@@ -288,7 +296,13 @@ may complete the beat that it held open, and the mark's last data symbol
 leaves ``B - 64`` one bits open. Where the far end's first transfer is then
 flushed by a padded symbol before a frame start, its first host beat begins
 with those bits and loses its last ``B - 64`` bits. A far end of release 1.0
-sends no mark.
+sends no mark. Its lane also sends a padded symbol right after a frame start
+with no training symbol between them where its TX FIFO holds the two back to
+back, and this end then counts a frame error at the frame start that follows
+the padded symbol. A host of such a far end that ends one short transfer
+after another while its TX FIFO holds a backlog can therefore bring
+``frame_lost``. A demapper of release 1.0 takes the training symbol between
+a frame start and a padded symbol as a gap of training.
 
 Receive restart. ``LANE_CMD`` bit 0 restarts the lane's receiver, and the
 symbols already in the RX FIFO, or stored before the restart reaches the
@@ -310,13 +324,15 @@ delivered until a frame start is due. Its training follows. On the old
 timing each window straddles two of its symbols, and since every training
 symbol has the same data tones, bin 14 of consecutive ones is
 ``L + (-1)**k M`` (leakage ``L`` of the data tones and the marker part
-``M``). The codes then come in pairs: data and data, which the count of 33
-finds, training and training, which is never stored, or a frame start and a
-padded symbol. The padded symbols of the last pattern carry the data
-decisions of a training symbol, which on every channel and phase of the
-model leave some padding bit at 1, and at 64 bits a symbol the frame start
-completes a beat, so the padded symbol has no padding at all. Every such
-frame start is then a frame error. Where the decisions after that are
+``M``). The differential decisions of consecutive symbols are then complex
+conjugates, so the codes alternate between ``c`` and ``-c``: data and data,
+which the count of 33 finds, training and training, which is never stored,
+or a frame start and a padded symbol with no training decided between them.
+In ordinary framing a padded symbol read right after a frame start always
+follows a training symbol, so every padded symbol of the last pattern has
+bad padding and every frame start after one is a frame error, whatever the
+data decisions of the stale windows read. The detection therefore rests on
+the codes alone, at every W and bit loading, and not on the padding bits. Where the decisions after that are
 garbage, ``frame_lost`` comes within the 96 stored symbols after the first
 frame error, so detection comes within ``tx_train + 129`` stored symbols of
 the first symbol decided on the old timing, whether the far end sends data
@@ -347,6 +363,11 @@ not ask for training. It then reads the 4 words of the symbol at addresses
 ``{rptr[3:0], w[1:0]}``, passes 12 points on, and advances its Gray read
 pointer ``tx_rptr`` by one symbol after the last read. Otherwise it sends the
 training symbol. Points are taken to W bits with ``scale``.
+
+Where the symbol read is a padded symbol and the symbol sent before it was a
+frame start, tx_fetch sends the training symbol in that period and keeps the
+padded symbol for the next one. The read pointer does not move, and the
+marker steps by the training code.
 
 The code of a data symbol is read from bits 61:60 of its first word, and a
 training symbol has code 2. The marker phase ``q`` of symbol n is
@@ -642,7 +663,9 @@ rx_store
 Once the receiver is trained, each symbol decided as data (codes 0, 1 and
 3) has its 12 decisions taken to 10-bit units with ``unscale`` and written as
 4 words at ``{wptr[3:0], w[1:0]}``, with its code in bits 61:60 of every
-word. Symbols decided as training are never stored. The Gray write pointer
+word. Bit 63 of the words is 1 when the symbol decided just before was
+training, and after the receiver is trained the first symbol stored counts
+as following training. Symbols decided as training are never stored. The Gray write pointer
 ``rx_wptr`` advances after the fourth word. A symbol that finds the FIFO full
 is dropped.
 

@@ -50,6 +50,8 @@ module rx_store
   logic advance;
   logic dropped;
   logic after_drop;
+  logic last_training;
+  logic after_training;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,6 +76,16 @@ module rx_store
     if (store_start) begin
       code <= symbol_code;
       after_drop <= dropped;
+      after_training <= last_training;
+    end
+  end
+
+  // bit 63 tells the demapper that the symbol before was decided as training
+  always_ff @(posedge clk) begin
+    if (rst || !rx_trained) begin
+      last_training <= 1'b1;
+    end else if (store_start) begin
+      last_training <= symbol_code == 2'd2;
     end
   end
 
@@ -91,6 +103,7 @@ module rx_store
 
   always_comb begin
     word_data = '0;
+    word_data[63] = after_training;
     word_data[62] = after_drop;
     word_data[61:60] = code;
     for (int place = 0; place < 3; place++) begin

@@ -42,6 +42,9 @@ module tx_fetch
   logic        fifo_filled;
   logic        send_data;
   logic        data_symbol;
+  logic [1:0]  sent_code;
+  logic        last_start;
+  logic        held_back;
   logic [59:0] words [WORDS_PER_SYMBOL];
 
   sync_2ff #(
@@ -91,6 +94,26 @@ module tx_fetch
     end
   end
 
+  // A padded symbol read right after a frame start is held back a symbol
+  // period and a training symbol goes in its place, so that the far end
+  // can tell it from the frame start and padded symbol pairs that its
+  // stale timing makes of training.
+  always_ff @(posedge clk) begin
+    if (phase == 5'd2) begin
+      sent_code <= data_symbol ? txm_rdata[61:60] : 2'd2;
+    end
+  end
+
+  assign held_back = data_symbol && last_start && sent_code == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_start <= 1'b0;
+    end else if (phase == 5'd5) begin
+      last_start <= !held_back && sent_code == 2'd1;
+    end
+  end
+
   // advance by one symbol after the fourth read
   assign rptr_next = rptr_binary + 5'd1;
 
@@ -98,7 +121,7 @@ module tx_fetch
     if (rst) begin
       rptr_binary <= '0;
       tx_rptr <= '0;
-    end else if (data_symbol && phase == 5'd5) begin
+    end else if (data_symbol && !held_back && phase == 5'd5) begin
       rptr_binary <= rptr_next;
       tx_rptr <= rptr_next ^ (rptr_next >> 1);
     end
@@ -108,18 +131,25 @@ module tx_fetch
   always_ff @(posedge clk) begin
     for (int w = 0; w < WORDS_PER_SYMBOL; w++) begin
       if (phase == 5'(w + 2)) begin
-        words[w] <= data_symbol ? txm_rdata[59:0] : training_word(w);
+        words[w] <= (data_symbol && !(w > 0 && held_back)) ? txm_rdata[59:0] : training_word(w);
       end
+    end
+    if (phase == 5'd3 && held_back) begin
+      words[0] <= training_word(0);
     end
   end
 
-  // The marker phase steps by the code as word 0 arrives in phase 2. The
-  // spreader takes it with the slots in phase 6, so it is stable by then.
+  // The marker phase steps by the code as word 0 arrives in phase 2, and a
+  // held back padded symbol's step of 3 is made the training step of 2 in
+  // phase 3. The spreader takes it with the slots in phase 6, so it is
+  // stable by then.
   always_ff @(posedge clk) begin
     if (rst) begin
       marker_phase <= '0;
     end else if (phase == 5'd2) begin
       marker_phase <= marker_phase + (data_symbol ? txm_rdata[61:60] : 2'd2);
+    end else if (phase == 5'd3 && held_back) begin
+      marker_phase <= marker_phase + 2'd3;
     end
   end
 

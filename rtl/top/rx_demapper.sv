@@ -40,6 +40,7 @@ module rx_demapper (
   logic [1:0]      return_word;
   logic [1:0]      return_code;
   logic            return_dropped;
+  logic            return_trained;
   logic [1:0]      symbol_code;
   logic [5:0]      return_codes;
   logic [4:0]      return_need;
@@ -55,12 +56,14 @@ module rx_demapper (
   logic [1:0]      queue0_word;
   logic [1:0]      queue0_code;
   logic            queue0_dropped;
+  logic            queue0_trained;
   logic            queue1_valid;
   logic [17:0]     queue1_bits;
   logic [4:0]      queue1_need;
   logic [1:0]      queue1_word;
   logic [1:0]      queue1_code;
   logic            queue1_dropped;
+  logic            queue1_trained;
 
   logic [80:0]     held;
   logic [6:0]      held_count;
@@ -75,6 +78,7 @@ module rx_demapper (
   logic            pad_room;
   logic            pad_set;
   logic            pad_none;
+  logic            pad_untrained;
   logic            pad_fault;
   logic [6:0]      pad_left;
   logic [6:0]      pad_open;
@@ -199,9 +203,11 @@ module rx_demapper (
                      | (18'(second_field) << {return_codes[1:0], 1'b0})
                      | (18'(third_field) << return_third_offset);
 
-  // symbol code from bits 61:60 of the first word, and bit 62, the lane's mark of a drop
+  // symbol code from bits 61:60 of the first word, bit 62, the lane's mark of a drop,
+  // and bit 63, its mark of a training symbol decided before
   assign return_code = return_word == 2'd0 ? sram_rdata[61:60] : symbol_code;
   assign return_dropped = sram_rdata[62];
+  assign return_trained = sram_rdata[63];
 
   always_ff @(posedge clk) begin
     if (returning && return_word == 2'd0) begin
@@ -232,12 +238,14 @@ module rx_demapper (
       queue0_word <= queue1_valid ? queue1_word : return_word;
       queue0_code <= queue1_valid ? queue1_code : return_code;
       queue0_dropped <= queue1_valid ? queue1_dropped : return_dropped;
+      queue0_trained <= queue1_valid ? queue1_trained : return_trained;
     end else if (!queue0_valid) begin
       queue0_bits <= return_bits;
       queue0_need <= return_need;
       queue0_word <= return_word;
       queue0_code <= return_code;
       queue0_dropped <= return_dropped;
+      queue0_trained <= return_trained;
     end
     if (!queue1_valid || append) begin
       queue1_bits <= return_bits;
@@ -245,6 +253,7 @@ module rx_demapper (
       queue1_word <= return_word;
       queue1_code <= return_code;
       queue1_dropped <= return_dropped;
+      queue1_trained <= return_trained;
     end
   end
 
@@ -291,7 +300,9 @@ module rx_demapper (
     end
   end
 
-  // A padded symbol must leave at least one bit past the open beat, and all such bits 0.
+  // A padded symbol must leave at least one bit past the open beat, and all such bits 0,
+  // and right after a frame start it must follow a training symbol, which the far end's
+  // lane sends between them and its stale timing never makes.
   // The flags are complete before the next symbol's first word, where the check reads them.
   assign pad_one = |(queue0_bits & ~word_mask);
   assign pad_room = word_take != queue0_need;
@@ -301,9 +312,12 @@ module rx_demapper (
       pad_set <= pad_one || (queue0_word != 2'd0 && pad_set);
       pad_none <= !pad_room && (queue0_word == 2'd0 || pad_none);
     end
+    if (pack && padded && queue0_word == 2'd0) begin
+      pad_untrained <= after_start && !queue0_trained;
+    end
   end
 
-  assign pad_fault = pad_set || pad_none;
+  assign pad_fault = pad_set || pad_none || pad_untrained;
 
   always_ff @(posedge clk) begin
     if (rst) begin
