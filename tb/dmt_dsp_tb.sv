@@ -519,6 +519,9 @@ module dmt_dsp_tb;
   int case_received_count [CASES];
   int lane_case [LANES];
 
+  // a build at another width reads the model's vectors of that width from +cases
+  string cases_folder = "tests/cases";
+
   function automatic string case_name(int which);
     case (which)
       CASE_QAM64: return "qam64";
@@ -556,7 +559,7 @@ module dmt_dsp_tb;
       for (int index = 0; index < CASE_WORDS; index++) begin
         words[index] = {1'b1, 16'h0};
       end
-      $readmemh($sformatf("tests/cases/%s_dac_q%0d.hex", case_name(which), phase), words);
+      $readmemh($sformatf("%s/%s_dac_q%0d.hex", cases_folder, case_name(which), phase), words);
       count = filled17(words);
       if (count == 0 || count % SYMBOL_CYCLES != 0 || (phase > 0 && count / SYMBOL_CYCLES != case_symbols[which])) begin
         vectors_read = 0;
@@ -579,20 +582,21 @@ module dmt_dsp_tb;
   initial begin
     logic [16:0] training [CASE_WORDS];
     logic [64:0] beats [CASE_BEATS];
+    void'($value$plusargs("cases=%s", cases_folder));
     for (int index = 0; index < 8; index++) begin
       case_loads[index] = {1'b1, 24'h0};
       link_train[index] = {1'b1, 32'h0};
     end
-    $readmemh("tests/cases/bitload.hex", case_loads);
-    $readmemh("tests/cases/links.hex", link_train);
+    $readmemh({cases_folder, "/bitload.hex"}, case_loads);
+    $readmemh({cases_folder, "/links.hex"}, link_train);
     for (int which = 0; which < CASES; which++) begin
-      read_beats($sformatf("tests/cases/%s_beats.hex", case_name(which)), beats, case_beat_count[which]);
+      read_beats($sformatf("%s/%s_beats.hex", cases_folder, case_name(which)), beats, case_beat_count[which]);
       case_beats[which] = beats;
       case_received_count[which] = -1;
       if (which >= CASE_DISPERSIVE) begin
         // the trained receiver adapts on the restart mark, so the link's
         // received beats are those of a link that sends it
-        read_beats($sformatf("tests/cases/mark/%s_received.hex", case_name(which)), beats, case_received_count[which]);
+        read_beats($sformatf("%s/mark/%s_received.hex", cases_folder, case_name(which)), beats, case_received_count[which]);
         case_received_beats[which] = beats;
       end
       read_case_dac(which);
@@ -601,7 +605,7 @@ module dmt_dsp_tb;
       for (int index = 0; index < CASE_WORDS; index++) begin
         training[index] = {1'b1, 16'h0};
       end
-      $readmemh($sformatf("tests/cases/training_dac_q%0d.hex", phase), training);
+      $readmemh($sformatf("%s/training_dac_q%0d.hex", cases_folder, phase), training);
       if (filled17(training) != SYMBOL_CYCLES) begin
         vectors_read = 0;
       end
@@ -1784,7 +1788,8 @@ module dmt_dsp_tb;
   // after the last frame start. The bits sent so far give the beat that each
   // frame starts with, where a padded symbol carries the rest of the open
   // beat, or a whole beat when none is open, and the mark carries none. The
-  // mark leaves the framing as a padded symbol does.
+  // mark leaves the framing as a padded symbol does. A padded symbol never
+  // comes right after a frame start, as the lane sends training between them.
   function automatic void follow_code(int lane, int code);
     int index;
     int expected;
@@ -1811,6 +1816,10 @@ module dmt_dsp_tb;
     dac_data_index[lane].push_back(index);
     dac_data_symbols[lane]++;
     if (code == CODE_PADDED) begin
+      if (dac_framing && dac_codes[lane].size() >= 2 && dac_codes[lane][dac_codes[lane].size() - 2] == CODE_FRAME) begin
+        fail($sformatf("lane %0d: data symbol %0d at the DAC is a padded symbol right after a frame start, with no training symbol between",
+                       lane, index));
+      end
       dac_padded[lane]++;
       dac_after_padded[lane] = 1;
       dac_bits[lane] += 64 - dac_bits[lane] % 64;
@@ -2025,7 +2034,7 @@ module dmt_dsp_tb;
       end
     end
     if (!vectors_read || case_beat_count[CASE_QAM64] == 0 || case_symbols[CASE_QAM64] == 0) begin
-      fail("bench: the vectors in tests/cases could not be read");
+      fail($sformatf("bench: the vectors in %s could not be read", cases_folder));
     end
     dac_check_armed = 1;
   endtask
@@ -2035,7 +2044,7 @@ module dmt_dsp_tb;
     logic [32:0] train;
     train = link_train[which - CASE_DISPERSIVE];
     if (!vectors_read || case_beat_count[which] == 0 || case_symbols[which] == 0 || case_received_count[which] <= 0 || train[32]) begin
-      fail("bench: the link vectors in tests/cases could not be read");
+      fail($sformatf("bench: the link vectors in %s could not be read", cases_folder));
     end
     train_setting = train[31:0];
     for (int lane = 0; lane < LANES; lane++) begin
@@ -5189,6 +5198,8 @@ module dmt_dsp_tb;
     int later_delay;
     int reached;
     int stale;
+    int late_wrong;
+    int wrong_at_bound;
     int errors_seen;
     int overflows_seen;
     longint old_ref;
@@ -5269,6 +5280,23 @@ module dmt_dsp_tb;
         stale = delayed_stale(far, old_ref, reset_count, change, early_delay, later_delay, $realtime);
       end
     end
+
+    // The estimate takes a step within 37 degrees of the training step as
+    // training, and the lane a step within 45, so a lane near that edge
+    // stores none of what the estimate counts. Past the bound the lane is
+    // watched for 32 more symbol periods, in which one that stores the
+    // stale windows delivers wrong beats.
+    late_wrong = 0;
+    if (irq !== 1'b1 && stale > bound) begin
+      wrong_at_bound = rx_unreported_wrong[near];
+      for (int tick = 1; irq !== 1'b1 && stale <= bound + 36 && $realtime < deadline + 1000.0; tick++) begin
+        host_tick();
+        if (tick % 100 == 0) begin
+          stale = delayed_stale(far, old_ref, reset_count, change, early_delay, later_delay, $realtime);
+        end
+      end
+      late_wrong = rx_unreported_wrong[near] - wrong_at_bound;
+    end
     report_ns = $realtime;
     ahb_read(lane_reg(near, LANE_STATUS), status);
     read_frame_errors(near, errors_seen, overflows_seen);
@@ -5287,9 +5315,12 @@ module dmt_dsp_tb;
                        near, stale, far, DETECT_SYMBOLS, bound));
       end
       host_wait(int'(8.0 * SYMBOL_CYCLES * pll_a_ns / fab_ns));
+    end else if (stale > bound && late_wrong > 0) begin
+      fail($sformatf("lane %0d: neither frame_lost nor far_restart within tx_train + %0d = %0d stored symbols of lane %0d's reset at %0d samples from the old boundary; seen %0d symbols stored on the old timing, LANE_STATUS %04h, FRAME_ERRORS %0d and %0d overflows, %0d wrong beats delivered, %0d of them past the bound",
+                     near, DETECT_SYMBOLS, bound, far, offset, stale, status, errors_seen, overflows_seen, rx_unreported_wrong[near], late_wrong));
     end else if (stale > bound) begin
-      fail($sformatf("lane %0d: neither frame_lost nor far_restart within tx_train + %0d = %0d stored symbols of lane %0d's reset at %0d samples from the old boundary; seen %0d symbols stored on the old timing, LANE_STATUS %04h, FRAME_ERRORS %0d and %0d overflows, %0d wrong beats delivered",
-                     near, DETECT_SYMBOLS, bound, far, offset, stale, status, errors_seen, overflows_seen, rx_unreported_wrong[near]));
+      note($sformatf("lane %0d decided lane %0d's idle training at %0d samples from the old boundary as training: no report and no beat in 32 symbol periods past the bound, %0d wrong beats in all, FRAME_ERRORS %0d",
+                     near, far, offset, rx_unreported_wrong[near], errors_seen));
     end else begin
       note($sformatf("lane %0d stored only %0d symbols on the old timing in %0.0f ns after lane %0d's reset and did not report", near, stale,
                      $realtime - reset_ns, far));
@@ -5334,6 +5365,44 @@ module dmt_dsp_tb;
     dac_watch_done = 1;
     drain_and_check(LANES'(1), 3000.0);
     close_test("far_end_idle", errors_before);
+  endtask
+
+  // The far end idle at 66 bits a symbol (slots 3, 6 and 11 at 16-QAM),
+  // where a padded symbol has only 4 bits of padding, at every shift of its
+  // new timing from 1 to 35 samples, or from +idle_first to +idle_last.
+  task automatic test_idle_66_bits();
+    int errors_before;
+    int first;
+    int last;
+    errors_before = errors;
+    test_first_miss = "";
+    if (!$value$plusargs("idle_first=%d", first)) begin
+      first = 1;
+    end
+    if (!$value$plusargs("idle_last=%d", last)) begin
+      last = SYMBOL_SAMPLES - 1;
+    end
+    loop_pairs();
+    for (int lane = 0; lane < 2; lane++) begin
+      tx_bitload[lane] = 24'hBF_EFBF;
+      rx_bitload[lane] = 24'hBF_EFBF;
+    end
+    delay_of[0] = 24;
+    train_setting = TRAIN_RESET;
+    dac_watch_long = 1;
+    dac_framing = 1;
+    power_up();
+    bring_up_quiet(LANES'(3));
+    tx_allowed[0] = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      idle_reset_round(0, offset, 3);
+    end
+    tx_limit[1] = tx_sent[1] + 33;
+    tx_allowed[1] = 1;
+    wait_resumed(LANES'(1), 4000.0);
+    dac_watch_done = 1;
+    drain_and_check(LANES'(1), 3000.0);
+    close_test("idle_66_bits", errors_before);
   endtask
 
   // Transfers to every lane while the host takes beats in a share of the
@@ -5594,6 +5663,7 @@ module dmt_dsp_tb;
       "dac_power_up": return 45;
       "rate_timeout_all": return 46;
       "far_end_idle": return 30;
+      "idle_66_bits": return 33;
       "slow_transfers": return 31;
       "fab_reset_edge": return 32;
       default: return -1;
@@ -5824,6 +5894,14 @@ module dmt_dsp_tb;
 
   initial begin
     forever begin
+      wait (test_step > test_finished && test_code == 33);
+      test_idle_66_bits();
+      test_finished = test_step;
+    end
+  end
+
+  initial begin
+    forever begin
       wait (test_step > test_finished && test_code == 31);
       test_slow_transfers();
       test_finished = test_step;
@@ -5968,7 +6046,8 @@ module dmt_dsp_tb;
         phy_random = mix64((64'(seed) ^ 64'h4000) + 64'(step) * 64'h1_0000_0000);
       end
       test_now = names[step];
-      watchdog_end_ns = $realtime + ((test_now == "frame_registers") ? 3.0 * watchdog_ns
+      watchdog_end_ns = $realtime + ((test_now == "idle_66_bits") ? 8.0 * watchdog_ns
+                                     : (test_now == "frame_registers") ? 3.0 * watchdog_ns
                                      : (test_now == "phy_rate" || test_now == "lost_symbol" || test_now == "far_end_reset"
                                         || test_now == "frame_faults") ? 2.0 * watchdog_ns : watchdog_ns);
       $display("test %s starts at %0.1f ns", test_now, $realtime);

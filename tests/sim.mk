@@ -181,6 +181,37 @@ xreset-sim-fault: $(XRESET_FAULT_LIST)
 	  echo "rate_sel reset removed: XRESET FAIL, as expected"; \
 	else echo "rate_sel reset removed: the bench did not see rate_sel unknown (exit $$code)"; exit 1; fi
 
+# the top's bench at WIDTH 12
+
+# The sign-off command builds the bench at the default width, so the tests
+# that need another width run here. The DAC checks compare the lanes with the
+# model's vectors of WIDTH 12, written into the run folder, so a build that
+# is not at WIDTH 12 fails at its first training symbol.
+
+.PHONY: bench-width12
+
+WIDTH12_DIR ?= $(BUILD_DIR)/width12
+WIDTH12_TESTS ?= idle_66_bits
+WIDTH12_SEED ?= 16
+WIDTH12_LIST := $(WIDTH12_DIR)/files.f
+WIDTH12_CASES := $(WIDTH12_DIR)/cases
+WIDTH12_BENCH := tb/dmt_tb_pkg.sv tb/dmt_loopback.sv tb/dmt_dsp_tb.sv
+
+$(WIDTH12_LIST): FORCE
+	$(call write_list,+define+DMT_WIDTH=12 $(TOP_RTL) $(SIM_MODELS) $(SIM_CELLS) $(WIDTH12_BENCH))
+
+$(WIDTH12_CASES)/training_dac_q0.hex: model/gen_cases.py model/dmt_model.py
+	python3 model/gen_cases.py --width 12 --out $(WIDTH12_CASES)
+	python3 model/gen_cases.py --width 12 --out $(WIDTH12_CASES) --mark
+
+bench-width12: $(WIDTH12_LIST) $(WIDTH12_CASES)/training_dac_q0.hex
+	$(need_simulate)
+	@log=$(WIDTH12_DIR)/run.log; start=$$(date +%s); failed=0; \
+	timeout $(SIM_TIME_LIMIT) $(call simulate,$(WIDTH12_LIST),dmt_dsp_tb,+test=$(WIDTH12_TESTS) +seed=$(WIDTH12_SEED) +cases=$(WIDTH12_CASES),$$log); \
+	code=$$?; grep -E '^(ERROR|lane [0-9] restarted|test |BENCH )' $$log; echo "four-state at WIDTH 12: $$(( $$(date +%s) - start )) s"; \
+	$(call verdict,BENCH,$$log,code); \
+	if [ $$failed -eq 0 ]; then echo "WIDTH 12 PASS"; else echo "WIDTH 12 FAIL"; exit 1; fi
+
 # lane clock switches on the routed netlists
 
 # The netlists run without delays, so the meters see the logical phases at
