@@ -50,7 +50,7 @@
       "+test=lost_symbol,frame_faults +seed=13",
       "+test=padding,dac_clip +seed=14",
       "+test=dac_power_up,phy_rate,rate_timeout_all +seed=15 +verilator+rand+reset+2",
-      "+test=one_sided_reset,far_end_reset,far_end_idle +seed=16"
+      "+test=one_sided_reset,far_end_reset,far_end_idle,idle_66_bits +seed=16 +idle_first=9 +idle_last=16"
     ]
   },
   "spec": [

@@ -212,6 +212,9 @@ bench-width12: $(WIDTH12_LIST) $(WIDTH12_CASES)/training_dac_q0.hex
 	$(call verdict,BENCH,$$log,code); \
 	if [ $$failed -eq 0 ]; then echo "WIDTH 12 PASS"; else echo "WIDTH 12 FAIL"; exit 1; fi
 
+CI_CHECKS += bench-width12
+SIGNOFF_CHECKS += bench-width12
+
 # lane clock switches on the routed netlists
 
 # The netlists run without delays, so the meters see the logical phases at
