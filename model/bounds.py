@@ -270,10 +270,10 @@ def content_beats(contents, count):
 
 def looped(transfers, bitload, mu_shift, delay=0, width=model.WIDTH):
     # one lane looped to itself from reset at the reset training counts
-    words, _, _, _ = model.map_transfers(transfers, bitload, True)
+    words, _, codes, _ = model.map_transfers(transfers, bitload, True)
     fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
     model.saturations.clear()
-    samples, _ = model.transmit_lane(fifo, 64 + len(fifo) + 3, width, 64)
+    samples, _ = model.transmit_lane(fifo, 64 + len(fifo) + model.held_symbols(codes) + 3, width, 64)
     clipped = model.saturations["tx_prefix"]
     received = model.channel(samples, (1,), 0, 0.0, 1, delay)
     stored = model.receive_lane(received, bitload, width, 32, mu_shift)[0]

@@ -11,7 +11,8 @@ import dmt_model as model
 import gen_cases
 import loopback
 
-FAULTS = ("marker", "twiddle", "update", "gray", "restart", "padding", "window", "overflow", "mark", "errors")
+FAULTS = ("marker", "twiddle", "update", "gray", "restart", "padding", "window", "overflow", "mark", "errors",
+          "untrained")
 
 failures = []
 planted = []
@@ -190,11 +191,15 @@ def check_vectors():
             slots = [slot for slot in range(model.SLOTS) if slot >= len(got) or got[slot] != sent[slot]]
             if slots:
                 wrong[index] = slots
-        codes = [word >> 60 for word in words] == [word >> 60 for word in stored]
-        passed = len(stored) == len(words) and codes and not clipped and not wrong
+        codes = [(word >> 60) & 3 for word in words] == [(word >> 60) & 3 for word in stored]
+        # bit 63 on the first symbol stored after training, and on none after it
+        marks = [word >> 62 for word in stored] == [2] * 4 + [0] * (len(stored) - 4)
+        passed = len(stored) == len(words) and codes and marks and not clipped and not wrong
         detail = "%d of %d symbols stored" % (len(stored) // 4, len(fifo))
         if not codes:
             detail += ", codes differ"
+        if not marks:
+            detail += ", bits 63:62 wrong"
         for index, slots in sorted(wrong.items())[:3]:
             detail += ", symbol %d wrong in slots %s%s" % (index, " ".join(map(str, slots)),
                                                           " (clipped)" if index in clipped else "")
@@ -263,6 +268,11 @@ def plant(fault):
         model.FrameDemapper.read = lambda self, words, lost=False: original(
             self, [word & ~model.LOST_BIT for word in words], False)
         return lambda: setattr(model.FrameDemapper, "read", original)
+    if fault == "untrained":
+        # a padded symbol after a frame start is checked for its padding bits only
+        original = model.FrameDemapper.pack
+        model.FrameDemapper.pack = lambda self, words, code, after_start=False: original(self, words, code)
+        return lambda: setattr(model.FrameDemapper, "pack", original)
     if fault == "mark":
         # the mark goes out of frame without a halt
         original = model.FrameDemapper.halt
@@ -315,10 +325,14 @@ TRANSFER_PAUSES = (64, 63, 128, 127, 0, 200, None)
 def framing_samples(transfers, bitload):
     words, _, codes, _ = model.map_transfers(transfers, bitload)
     fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
-    samples, _ = model.transmit_lane(fifo, 64 + len(fifo) + 3, 10)
+    samples, _ = model.transmit_lane(fifo, 64 + len(fifo) + model.held_symbols(codes) + 3, 10)
     received = model.channel(samples, FRAMING_CHANNEL["taps"], FRAMING_CHANNEL["shift"], FRAMING_NOISE, 1001,
                              FRAMING_CHANNEL["delay"])
     return words, codes, received
+
+
+def fifo_words(words):
+    return [words[n:n + 4] for n in range(0, len(words), 4)]
 
 
 def intact_from(sent, got):
@@ -357,7 +371,7 @@ def framing_link():
     words, codes, received = framing_samples([(beats, None)], bitload)
     stored = model.receive_lane(received, bitload, 10)[0]
     marks = model.demapper(words, bitload)[1]
-    clean = stored == words and model.demapper(stored, bitload)[0] == beats
+    clean = stored == model.clean_store(fifo_words(words)) and model.demapper(stored, bitload)[0] == beats
     check("framing link without a fault", clean, "%d symbols, %d frames" % (len(codes), FRAMING_FRAMES))
     return bitload, beats, words, codes, received, stored, marks, clean
 
@@ -437,14 +451,17 @@ def check_framing(fault=None, parts=("lost", "bin14", "transfers")):
 # frame check rules on code sequences: F frame start, D data, P padded, T training
 
 def code_words(text, points=None, bitload=0xFFFFFF):
-    # every bit 0, and B a padded symbol whose bits are all 1
-    letters = {"D": model.DATA, "F": model.FRAME_START, "T": model.TRAINING, "P": model.PADDED, "B": model.PADDED}
+    # every bit 0, B a padded symbol whose bits are all 1, and Q a padded
+    # symbol after a training symbol (bit 63)
+    letters = {"D": model.DATA, "F": model.FRAME_START, "T": model.TRAINING, "P": model.PADDED, "B": model.PADDED,
+               "Q": model.PADDED}
     widths = model.slot_bits(bitload)
     zero = model.symbol_points([0] * sum(widths), widths)
     ones = model.symbol_points([1] * sum(widths), widths)
     words = []
     for index, letter in enumerate(text.replace(" ", "")):
-        words.extend(model.pack_words(points[index] if points else ones if letter == "B" else zero, letters[letter]))
+        symbol = model.pack_words(points[index] if points else ones if letter == "B" else zero, letters[letter])
+        words.extend(word | model.TRAINED_BIT if letter == "Q" else word for word in symbol)
     return words
 
 
@@ -503,6 +520,12 @@ FRAME_RULES = [
     ("frame starts after padded symbols with bad padding", "F" + "BF" * 5, (), (),
      [(2, "frame error"), (4, "frame error"), (6, "frame error"), (6, "frame lost")], model.HALTED),
     ("frame starts in a row open frames", "FFF" + "D" * 31 + "F", (), (), [], model.IN_FRAME),
+    ("padded symbol after a frame start and training", "F" + "D" * 31 + "FQF" + "D" * 31 + "F", (), (), [],
+     model.IN_FRAME),
+    ("padded symbol right after a frame start without training", "F" + "D" * 31 + "FPF" + "D" * 31 + "F", (), (),
+     [(34, "frame error")], model.IN_FRAME),
+    ("frame starts and padded symbols in turn, as stale training decides", "FP" * 4, (), (),
+     [(2, "frame error"), (4, "frame error"), (6, "frame error"), (6, "frame lost")], model.HALTED),
     ("third frame error at the end of the window", cadence(150, (40, 100, 136)), (), (),
      [(40, "frame error"), (100, "frame error"), (136, "frame error"), (136, "frame lost")], model.HALTED),
     ("third frame error after the window", cadence(150, (40, 100, 137)), (), (),
@@ -537,7 +560,7 @@ def check_frame_rules():
 
     # at 64 bits a symbol a padded symbol completes a whole beat and has no padding bit
     bitload = gen_cases.bitload_of([3] * 8 + [2] * 4)
-    result = model.frame_demapper(code_words("F" + "D" * 31 + "FPF", bitload=bitload), bitload)
+    result = model.frame_demapper(code_words("F" + "D" * 31 + "FQF", bitload=bitload), bitload)
     check("a padded symbol without a padding bit at 64 bits a symbol", frame_events(result) == [(34, "frame error")],
           "%s" % frame_events(result))
 
@@ -569,11 +592,12 @@ def check_frame_beats():
         # a first transfer of one beat is flushed before it fills a symbol above 64 bits
         for transfers in ([(beats, 200), (beats[:7], None)], [(beats[:1], 200), (beats[1:9], None)]):
             words, _, codes, _ = model.map_transfers(transfers, bitload, True)
+            stored = model.clean_store(model.tx_schedule(fifo_words(words), 2 * len(codes), 0))
             sent = [beat for part, _ in transfers for beat in part]
             first = model.PADDED if len(transfers[0][0]) * model.BEAT_BITS < bits else model.FRAME_START
             marked = tuple(codes[:5]) == model.RESTART_MARK and codes[5] == first and all(
                 model.unpack_words(words[4 * n:4 * n + 4]) == mark_points for n in range(5))
-            result = model.frame_demapper(words, bitload)
+            result = model.frame_demapper(stored, bitload)
 
             # a release 1.0 demapper delivers beats of one bits, and a padded
             # symbol after the mark completes the beat of one bits left open
@@ -614,7 +638,7 @@ def check_faults(symbols):
         check("planted fault %s is caught" % fault, result["bit_errors"] > 0,
               "%d bits wrong" % result["bit_errors"])
     for fault, part in (("restart", "lost"), ("padding", "transfers"), ("window", "rules"), ("overflow", "rules"),
-                        ("mark", "rules")):
+                        ("mark", "rules"), ("untrained", "rules")):
         before = len(failures)
         planted.append(fault)
         try:

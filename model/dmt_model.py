@@ -25,8 +25,9 @@ IDLE_CYCLES = 64
 BEAT_BITS = 64
 RESTART_MARK = (PADDED, DATA, DATA, PADDED, DATA)
 # bit 62 of an RX word: the lane dropped a symbol at its full FIFO since it
-# stored the one before
+# stored the one before; bit 63: the symbol decided before it was training
 LOST_BIT = 1 << 62
+TRAINED_BIT = 1 << 63
 
 TRAINING_POINTS = [
     (90, 0), (90, 0), (90, 0), (-90, 0),
@@ -446,14 +447,17 @@ class FrameDemapper:
             self.loss = False
 
         if self.state == IN_FRAME:
-            self.pack(words, code)
+            self.pack(words, code, after_start)
 
-    def pack(self, words, code):
+    def pack(self, words, code, after_start=False):
         bits = symbol_field(words, self.widths)
         if code == PADDED:
-            # the rest of the open beat, then at least one padding bit, all 0
+            # the rest of the open beat, then at least one padding bit, all 0,
+            # and right after a frame start a training symbol decided before it
             rest = BEAT_BITS - len(self.open_bits)
             self.padding_fault = rest >= len(bits) or any(bits[rest:])
+            if after_start and not words[0] & TRAINED_BIT:
+                self.padding_fault = True
             bits = bits[:rest]
         self.open_bits.extend(bits)
         while len(self.open_bits) >= BEAT_BITS:
@@ -658,18 +662,51 @@ def transmit_symbol(words, phase, width):
     return tx_prefix(outputs, width), phase
 
 
-def transmit_lane(fifo, symbols, width=WIDTH, tx_train=64, training_at=()):
+def tx_schedule(fifo, symbols, tx_train=64, training_at=(), hold=True):
+    # the FIFO symbol sent in each symbol period, None for training; with
+    # hold a padded symbol right after a frame start waits a period behind a
+    # training symbol, which a lane of release 1.0 does not do
     pending = list(fifo)
+    sent = []
+    last = TRAINING
+    for index in range(symbols):
+        words = None
+        if index >= tx_train and index not in training_at and pending:
+            if not (hold and last == FRAME_START and word_code(pending[0][0]) == PADDED):
+                words = pending.pop(0)
+        last = TRAINING if words is None else word_code(words[0])
+        sent.append(words)
+    return sent
+
+
+def held_symbols(codes):
+    # padded symbols right after a frame start, each sent a period late
+    return sum(1 for index in range(1, len(codes)) if codes[index - 1] == FRAME_START and codes[index] == PADDED)
+
+
+def transmit_lane(fifo, symbols, width=WIDTH, tx_train=64, training_at=(), hold=True):
     phase = 0
     stream = []
     kinds = []
-    for index in range(symbols):
-        training = index < tx_train or index in training_at or not pending
-        words = None if training else pending.pop(0)
+    for words in tx_schedule(fifo, symbols, tx_train, training_at, hold):
         samples, phase = transmit_symbol(words, phase, width)
         stream.extend(samples)
-        kinds.append("training" if training else "data")
+        kinds.append("training" if words is None else "data")
     return stream, kinds
+
+
+def clean_store(periods):
+    # words that a trained receiver stores of these symbol periods on a
+    # clean link, bit 63 included
+    stored = []
+    after_training = True
+    for words in periods:
+        if words is None:
+            after_training = True
+            continue
+        stored.extend(word | (TRAINED_BIT if after_training else 0) for word in words)
+        after_training = False
+    return stored
 
 
 # channel for end-to-end runs
@@ -816,8 +853,9 @@ def respread(decisions, width):
     return spreader(decisions, width, "respread")
 
 
-def rx_store(decisions, code, width):
-    return pack_words([(unscale(re, width), unscale(im, width)) for re, im in decisions], code)
+def rx_store(decisions, code, width, after_training=False):
+    words = pack_words([(unscale(re, width), unscale(im, width)) for re, im in decisions], code)
+    return [word | TRAINED_BIT for word in words] if after_training else words
 
 
 def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4, invert_marker=False,
@@ -831,6 +869,8 @@ def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4
     count = 0
     stored = []
     records = []
+    # held at 1 until the receiver is trained
+    after_training = True
     while start + SYMBOL_SAMPLES <= len(samples):
         inputs = rx_strip(samples, start, width)
         outputs = fft16(inputs, width)
@@ -858,7 +898,8 @@ def receive_lane(samples, bitload=0xFFFFFF, width=WIDTH, rx_train=32, mu_shift=4
         if training:
             count += 1
         elif trained:
-            stored.extend(rx_store(decisions, code, width))
+            stored.extend(rx_store(decisions, code, width, after_training))
+        after_training = training or not trained
         records.append({
             "start": start, "bins": bins, "bin14": bin14, "products": products, "slots": slots,
             "decisions": decisions, "code": code, "training": training, "trained": trained,

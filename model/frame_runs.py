@@ -11,7 +11,7 @@ import gen_cases
 import loopback
 
 LOADS = ((70, gen_cases.bitload_of([3] * 11 + [2])), (72, 0xFFFFFF))
-BIT_LOADS = dict(LOADS + ((64, gen_cases.bitload_of([3] * 8 + [2] * 4)), (48, 0xAAAAAA)))
+BIT_LOADS = dict(LOADS + ((64, gen_cases.bitload_of([3] * 8 + [2] * 4)), (48, 0xAAAAAA), (66, 0xBFEFBF)))
 TX_TRAIN = 64
 
 # run A: a looped lane on the plain channel at noise 0.5, five frames after
@@ -22,7 +22,7 @@ A_FRAME = 2
 A_NOISE = 0.5
 # and on transfers of 1 to 4 beats that each end in a padded symbol, with 0,
 # 1 or 3 training symbols after each padded one, faults on 40 stored symbols
-A_TRANSFER_BITS = (48, 70, 72)
+A_TRANSFER_BITS = (48, 66, 70, 72)
 A_TRANSFER_BEATS = (1, 2, 3, 1, 4, 2)
 A_TRANSFER_GAPS = (0, 1, 3)
 A_TRANSFER_FIRST = 20
@@ -47,6 +47,9 @@ B_BOUND = 129
 # mark, or training only (an idle host), after 5 periods of zero samples
 B_DATA_BITS = (72, 48)
 B_IDLE_BITS = (72, 70, 64, 48)
+# and at 66 bits a symbol, whose padded symbol after a frame start has only 4
+# padding bits (one 16-QAM slot), at W = 12 and 10
+B_IDLE_WIDE = ((66, 12), (66, 10))
 B_IDLE_PERIODS = 5
 B_IDLE_SYMBOLS = 200
 
@@ -63,17 +66,23 @@ C_SEEDS = 8
 def stream(beats, bitload, mark, tx_train, width=10, transfers=None, gaps=(0,), tail=3):
     words, _, codes, _ = model.map_transfers(transfers or [(beats, None)], bitload, mark)
     fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
-    # training symbols after each padded symbol of the host's transfers
+    # training symbols after each padded symbol of the host's transfers; a
+    # lane of release 1.1 (with the mark) also sends one between a frame
+    # start and a padded symbol
     training_at = set()
     sent = tx_train
     padded = 0
     for index, code in enumerate(codes):
+        if mark and code == model.PADDED and index and codes[index - 1] == model.FRAME_START:
+            sent += 1
         sent += 1
         if code == model.PADDED and index >= len(model.RESTART_MARK) * mark:
             training_at.update(range(sent, sent + gaps[padded % len(gaps)]))
             sent += gaps[padded % len(gaps)]
             padded += 1
-    samples, _ = model.transmit_lane(fifo, sent + tail, width, tx_train, training_at)
+    samples, kinds = model.transmit_lane(fifo, sent + tail, width, tx_train, training_at, hold=mark)
+    if kinds[:sent].count("data") != len(codes):
+        raise ValueError("the lane's symbol periods differ from the stream's")
     return words, codes, samples
 
 
@@ -151,7 +160,7 @@ def run_a_load(task):
         first = base = A_TRANSFER_FIRST
         last = first + A_TRANSFER_SYMBOLS
     cases = []
-    setup = stored == words and clean.beats == beats and not clean.events
+    setup = [word & ~model.TRAINED_BIT for word in stored] == words and clean.beats == beats and not clean.events
     for symbol in range(first + part, last, parts):
         position = symbol - base
         lost = stored[:4 * symbol] + stored[4 * symbol + 4:]
@@ -244,17 +253,19 @@ def report_a(results):
 
 
 def run_transfers():
-    # the mapper's words go straight to the frame check, as the lane stores
-    # them on a clean link (the self-check's transfer checks)
+    # the mapper's words go to the frame check as a lane sends them back to
+    # back and stores them on a clean link (the self-check's transfer checks)
     results = []
-    for bits, bitload in LOADS + ((36, gen_cases.bitload_of(gen_cases.MIXED_CODES)),):
+    for bits, bitload in LOADS + ((66, BIT_LOADS[66]), (36, gen_cases.bitload_of(gen_cases.MIXED_CODES))):
         generator = random.Random(12)
         for count in range(1, 13):
             transfers = [([generator.getrandbits(64) for _ in range(count)], pause)
                          for pause in check_model.TRANSFER_PAUSES]
             sent = [beat for part, _ in transfers for beat in part]
             words, _, codes, _ = model.map_transfers(transfers, bitload, True)
-            result = model.frame_demapper(words, bitload)
+            fifo = [words[n:n + 4] for n in range(0, len(words), 4)]
+            stored = model.clean_store(model.tx_schedule(fifo, 2 * len(fifo), 0))
+            result = model.frame_demapper(stored, bitload)
             results.append({"bits": bits, "count": count, "codes": codes, "result": result,
                             "passed": result.beats == sent and not result.events, "sent": len(sent)})
     return results
@@ -264,14 +275,18 @@ def report_transfers(results):
     print()
     print("transfers: seven transfers of n beats for n from 1 to 12 with pauses %s, after the restart mark"
           % " ".join("end" if pause is None else str(pause) for pause in check_model.TRANSFER_PAUSES))
-    print("%-5s %8s %7s %16s %7s" % ("bits", "streams", "padded", "padded after one", "failed"))
+    print("%-5s %8s %7s %16s %18s %7s" % ("bits", "streams", "padded", "padded after one", "padded after start",
+                                          "failed"))
     misses = []
     for bits in sorted({result["bits"] for result in results}):
         cases = [result for result in results if result["bits"] == bits]
         pairs = sum(sum(1 for index in range(1, len(case["codes"])) if case["codes"][index] == model.PADDED
                         and case["codes"][index - 1] == model.PADDED) for case in cases)
-        print("%-5d %8d %7d %16d %7d" % (bits, len(cases), sum(case["codes"].count(model.PADDED) - 2 for case in cases),
-                                         pairs, sum(not case["passed"] for case in cases)))
+        held = sum(sum(1 for index in range(1, len(case["codes"])) if case["codes"][index] == model.PADDED
+                       and case["codes"][index - 1] == model.FRAME_START) for case in cases)
+        print("%-5d %8d %7d %16d %18d %7d" % (bits, len(cases), sum(case["codes"].count(model.PADDED) - 2
+                                                                     for case in cases),
+                                              pairs, held, sum(not case["passed"] for case in cases)))
         for case in cases:
             if not case["passed"]:
                 result = case["result"]
@@ -284,13 +299,13 @@ def report_transfers(results):
 
 
 def run_b_case(task):
-    name, noise, tx_train, rx_train, phase, mark, bits, idle = task
+    name, noise, tx_train, rx_train, phase, mark, bits, idle, width = task
     settings = loopback.CHANNELS[name]
     bitload = BIT_LOADS[bits]
     old_beats = loopback.random_beats(B_OLD_FRAMES * model.FRAME_SYMBOLS * bits // 64, 31)
     new_beats = [] if idle else loopback.random_beats(B_NEW_FRAMES * model.FRAME_SYMBOLS * bits // 64, 32)
-    old_words, old_codes, old_samples = stream(old_beats, bitload, mark, tx_train)
-    _, _, new_samples = stream(new_beats, bitload, mark, tx_train, tail=B_IDLE_SYMBOLS if idle else 3)
+    old_words, old_codes, old_samples = stream(old_beats, bitload, mark, tx_train, width)
+    _, _, new_samples = stream(new_beats, bitload, mark, tx_train, width, tail=B_IDLE_SYMBOLS if idle else 3)
 
     # cut after the frame start of old frame 2, mid-symbol for a phase above 0
     cut_symbol = [index for index, code in enumerate(old_codes) if code == model.FRAME_START][2] + 1
@@ -298,7 +313,7 @@ def run_b_case(task):
     resume = cut + model.SYMBOL_SAMPLES * (B_IDLE_PERIODS if idle else B_RESET_PERIODS)
     far = old_samples[:cut] + [0] * (resume - cut) + new_samples
     received = model.channel(far, settings["taps"], settings["shift"], noise, 1001, settings["delay"])
-    stored, records, _, _ = model.receive_lane(received, bitload, 10, rx_train)
+    stored, records, _, _ = model.receive_lane(received, bitload, width, rx_train)
     kept = stored_records(records)
     stale = next(number for number, index in enumerate(kept)
                  if records[index]["start"] + model.SYMBOL_SAMPLES > cut + settings["delay"])
@@ -328,28 +343,31 @@ def run_b_case(task):
             break
     after = len(demapper.beats) - demapper.starts[detected] if detected is not None else 0
     return {"channel": name, "noise": noise, "phase": phase, "mark": mark, "bits": bits, "idle": idle,
-            "setup": setup, "status": status, "bound": tx_train + B_BOUND,
+            "width": width, "setup": setup, "status": status, "bound": tx_train + B_BOUND,
             "symbols": None if detected is None else detected - stale + 1, "damage": damage, "after": after,
             "stored": len(kept) - stale, "errors": demapper.frame_errors,
             "delivered": len(demapper.beats) - demapper.starts[stale]}
 
 
 def b_rows():
-    # far end release, its host idle after the mark, bits a symbol, channel, noise
-    rows = [(True, False, bits) for bits in B_DATA_BITS] + [(True, True, bits) for bits in B_IDLE_BITS] + \
-        [(False, False, 72)]
-    return [(mark, idle, bits, name, noise) for mark, idle, bits in rows for name, link_noise, _, _ in B_LINKS
-            for noise in (link_noise, 0.0)]
+    # far end release, its host idle after the mark, bits a symbol, W, channel, noise
+    rows = [(True, False, bits, 10) for bits in B_DATA_BITS] + [(True, True, bits, 10) for bits in B_IDLE_BITS] + \
+        [(True, True, bits, width) for bits, width in B_IDLE_WIDE] + [(False, False, 72, 10)]
+    return [(mark, idle, bits, width, name, noise) for mark, idle, bits, width in rows
+            for name, link_noise, _, _ in B_LINKS for noise in (link_noise, 0.0)]
 
 
-def b_tasks(phases, idle_only=False, loads=None):
+def b_tasks(phases, idle_only=False, loads=None, widths=None):
     links = {name: (tx_train, rx_train) for name, _, tx_train, rx_train in B_LINKS}
-    return [(name, noise) + links[name] + (phase, mark, bits, idle) for mark, idle, bits, name, noise in b_rows()
-            if (idle or not idle_only) and (loads is None or bits in loads) for phase in range(phases)]
+    return [(name, noise) + links[name] + (phase, mark, bits, idle, width)
+            for mark, idle, bits, width, name, noise in b_rows()
+            if (idle or not idle_only) and (loads is None or bits in loads) and (widths is None or width in widths)
+            for phase in range(phases)]
 
 
-def b_label(mark, idle, bits):
-    return "%s %s %d" % ("1.1" if mark else "1.0", "idle" if idle else "data", bits)
+def b_label(mark, idle, bits, width):
+    return "%s %s %d%s" % ("1.1" if mark else "1.0", "idle" if idle else "data", bits,
+                           "" if width == 10 else " W%d" % width)
 
 
 def report_b(results):
@@ -358,26 +376,28 @@ def report_b(results):
           "periods (%d before an idle host), then its training, the restart mark (release 1.1) and %d frames or "
           "%d training symbols, %d phases" % (B_RESET_PERIODS, B_IDLE_PERIODS, B_NEW_FRAMES, B_IDLE_SYMBOLS,
                                               len({case["phase"] for case in results})))
-    print("%-13s %-11s %-5s %10s %11s %5s %13s %6s %12s %12s %11s" % (
+    print("%-17s %-11s %-5s %10s %11s %5s %13s %6s %12s %12s %11s" % (
         "far end", "channel", "noise", "frame lost", "far restart", "none", "symbols (max)", "bound",
         "damage (max)", "undetected", "after (max)"))
     misses = []
-    for mark, idle, bits, name, noise in b_rows():
+    for mark, idle, bits, width, name, noise in b_rows():
         cases = [case for case in results if case["channel"] == name and case["mark"] == mark
-                 and case["noise"] == noise and case["bits"] == bits and case["idle"] == idle]
+                 and case["noise"] == noise and case["bits"] == bits and case["idle"] == idle
+                 and case["width"] == width]
         if not cases:
             continue
         found = [case for case in cases if case["symbols"] is not None]
         missed = [case for case in cases if case["symbols"] is None]
-        print("%-13s %-11s %-5.1f %10d %11d %5d %13s %6d %12s %12s %11d" % (
-            b_label(mark, idle, bits), name, noise, sum(case["status"] == "frame lost" for case in cases),
+        print("%-17s %-11s %-5.1f %10d %11d %5d %13s %6d %12s %12s %11d" % (
+            b_label(mark, idle, bits, width), name, noise, sum(case["status"] == "frame lost" for case in cases),
             sum(case["status"] == "far restart" for case in cases), len(missed),
             max(case["symbols"] for case in found) if found else "-", cases[0]["bound"],
             max(case["damage"] for case in found) if found else "-",
             "%d beats" % max(case["damage"] for case in missed) if missed else "-",
             max(case["after"] for case in cases)))
         for case in cases:
-            label = "%s, noise %.3g, far end %s, phase %d" % (name, noise, b_label(mark, idle, bits), case["phase"])
+            label = "%s, noise %.3g, far end %s, phase %d" % (name, noise, b_label(mark, idle, bits, width),
+                                                              case["phase"])
             if not case["setup"]:
                 misses.append("%s: the old stream is not delivered as sent" % label)
             if case["after"]:
@@ -392,16 +412,17 @@ def report_b(results):
     print()
     print("per phase: L frame_lost or R far_restart with the stored symbols from the first on stale timing, "
           "or - for none with the stored symbols, then the beats delivered wrong before detection")
-    for mark, idle, bits, name, noise in b_rows():
+    for mark, idle, bits, width, name, noise in b_rows():
         cases = sorted((case for case in results if case["channel"] == name and case["mark"] == mark
-                        and case["noise"] == noise and case["bits"] == bits and case["idle"] == idle),
+                        and case["noise"] == noise and case["bits"] == bits and case["idle"] == idle
+                        and case["width"] == width),
                        key=lambda case: case["phase"])
         if not cases:
             continue
         line = " ".join("%d:%s%s/%d" % (case["phase"], {"frame lost": "L", "far restart": "R", "none": "-"}[
             case["status"]], case["stored"] if case["symbols"] is None else case["symbols"], case["damage"])
             for case in cases)
-        print("%-13s %-10s %-5.3g %s" % (b_label(mark, idle, bits), name, noise, line))
+        print("%-17s %-10s %-5.3g %s" % (b_label(mark, idle, bits, width), name, noise, line))
     return misses
 
 
@@ -463,6 +484,7 @@ def run_c_case(task):
     read_count = 0
     high = False
     highs = []
+    after_training = True
     cycle = 0
     for period, (symbol, share) in enumerate(zip(symbols, shares)):
         for step in range(C_SYMBOL_CYCLES):
@@ -476,8 +498,10 @@ def run_c_case(task):
                     loss = True
                 else:
                     written.append(cycle)
-                    stored.append((symbol, loss))
+                    stored.append((symbol, loss, after_training))
                     loss = False
+            if step == 0:
+                after_training = symbol is None
             high = high or seen_written - read_count >= 14
             if beat_waiting and generator.random() < share / C_LANES:
                 beat_waiting = False
@@ -496,8 +520,9 @@ def run_c_case(task):
                     high = False
             cycle += 1
 
-    words = [word for symbol, _ in stored[:read_count] for word in symbol]
-    lost = tuple(number for number, (_, marked) in enumerate(stored[:read_count]) if marked)
+    words = [word | (model.TRAINED_BIT if trained else 0) for symbol, _, trained in stored[:read_count]
+             for word in symbol]
+    lost = tuple(number for number, (_, marked, _) in enumerate(stored[:read_count]) if marked)
     demapper = c_demapper(words, BIT_LOADS[bits], lost, highs)
     delivered = set(beats)
     return {"kind": kind, "bits": bits, "seed": seed, "drops": drops, "stored": read_count,
@@ -560,12 +585,20 @@ class FillRule(model.FrameDemapper):
 
 def plant(fault):
     global c_demapper
+    if fault == "hold":
+        # the lane sends a padded symbol right after a frame start, as in release 1.0
+        original = model.tx_schedule
+
+        def tx_schedule(fifo, symbols, tx_train=64, training_at=(), hold=True):
+            return original(fifo, symbols, tx_train, training_at, False)
+        model.tx_schedule = tx_schedule
+        return lambda: setattr(model, "tx_schedule", original)
     if fault == "padding":
-        # no check of the padding, as in release 1.1
+        # no check of the padding
         original = model.FrameDemapper.pack
 
-        def pack(self, words, code):
-            original(self, words, code)
+        def pack(self, words, code, after_start=False):
+            original(self, words, code, after_start)
             self.padding_fault = False
         model.FrameDemapper.pack = pack
         return lambda: setattr(model.FrameDemapper, "pack", original)
@@ -587,9 +620,12 @@ def plant(fault):
 
 
 # each plant must give a miss with this text: frame_lost at the second frame
-# error (run A), no far_restart at the mark or no padding check (run B), or
-# the FIFO's fill in place of the lane's loss mark (run C)
-PLANTS = {"errors": "frame_lost", "mark": "not detected", "padding": "not detected", "fill": "frame errors counted"}
+# error (run A), no far_restart at the mark, no padding check or no check of
+# the training before a padded symbol after a frame start (run B), the FIFO's
+# fill in place of the lane's loss mark (run C), or a lane that sends a
+# padded symbol right after a frame start (transfers)
+PLANTS = {"errors": "frame_lost", "mark": "not detected", "padding": "not detected", "untrained": "not detected",
+          "fill": "frame errors counted", "hold": "transfers of"}
 
 
 def main():
@@ -601,6 +637,7 @@ def main():
     parser.add_argument("--phases", type=int, default=model.SYMBOL_SAMPLES, help="phases 0 to N-1 in run B")
     parser.add_argument("--idle", action="store_true", help="only the rows of an idle far end in run B")
     parser.add_argument("--bits", type=int, action="append", help="only these bit loadings in run B")
+    parser.add_argument("--width", type=int, action="append", help="only these W in run B")
     args = parser.parse_args()
     runs = args.run or ["A", "B", "C", "transfers"]
     # forked workers would print the parent's buffered lines again
@@ -617,7 +654,7 @@ def main():
             print("run A took %.0f s" % (time.time() - began))
         if "B" in runs:
             middle = time.time()
-            misses += report_b(pool.map(run_b_case, b_tasks(args.phases, args.idle, args.bits), chunksize=1))
+            misses += report_b(pool.map(run_b_case, b_tasks(args.phases, args.idle, args.bits, args.width), chunksize=1))
             print("run B took %.0f s" % (time.time() - middle))
         if "C" in runs:
             middle = time.time()

@@ -13,6 +13,8 @@ model-frames-bad:
 	python3 model/frame_runs.py --run A --plant errors --jobs $(THREADS)
 	python3 model/frame_runs.py --run B --plant mark --phases 6 --jobs $(THREADS)
 	python3 model/frame_runs.py --run B --plant padding --idle --bits 72 --phases 21 --jobs $(THREADS)
+	python3 model/frame_runs.py --run B --plant untrained --idle --bits 66 --width 12 --phases 15 --jobs $(THREADS)
+	python3 model/frame_runs.py --run transfers --plant hold --jobs $(THREADS)
 	python3 model/frame_runs.py --run C --plant fill --jobs $(THREADS)
 	mkdir -p build/model
 	! python3 model/mark_margin.py --mark PDDPP --jobs $(THREADS) > build/model/mark_margin_bad.log

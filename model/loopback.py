@@ -50,7 +50,8 @@ def run_link(width=10, bitload=0xFFFFFF, channel="through", noise=1.0, seed=1, d
 
     model.saturations.clear()
     tail = 3
-    samples, kinds = model.transmit_lane(fifo, tx_train + len(fifo) + tail, width, tx_train)
+    held = model.held_symbols([model.word_code(symbol[0]) for symbol in fifo])
+    samples, kinds = model.transmit_lane(fifo, tx_train + len(fifo) + held + tail, width, tx_train)
     # training symbols never clip, so every clipped sample is a data sample
     clipped = model.saturations["tx_prefix"]
 
