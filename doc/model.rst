@@ -43,6 +43,11 @@ Units
    * - ``tx_prefix``
      - transmit
      - 36 DAC samples, prefix first
+   * - ``tx_schedule``
+     - transmit
+     - the FIFO symbol sent in each symbol period, or none for a training
+       symbol, with a padded symbol right after a frame start held back one
+       period behind a training symbol
    * - ``rx_timing``
      - receive
      - chosen offset and the 36 metrics
@@ -76,7 +81,12 @@ Units
      - references R of the 12 tones
    * - ``rx_store``
      - receive
-     - RX FIFO words of a data symbol with its code
+     - RX FIFO words of a data symbol with its code, and bit 63 when the
+       symbol decided before it was training
+   * - ``clean_store``
+     - receive
+     - the words that a trained lane stores of a list of symbol periods on a
+       clean link, bit 63 included
    * - ``demapper``
      - top, receive
      - release 1.0: 64-bit beats, restarted at each frame start and ended by
@@ -89,7 +99,9 @@ Units
        bits and both counts of ``FRAME_ERRORS``
 
 ``transmit_lane`` and ``receive_lane`` chain the units for a whole lane from
-reset. The receive loop reads the coefficients of symbol n before it writes
+reset. ``transmit_lane`` takes its symbol periods from ``tx_schedule``, and
+with ``hold=False`` it sends as a lane of release 1.0 does, a padded symbol
+right after a frame start included. The receive loop reads the coefficients of symbol n before it writes
 the update of symbol n-1, so the update of symbol n first acts on symbol n+2
 and is subtracted from the coefficient as stored at write time, as the
 equalizer section of the Specification chapter requires. A symbol that does
@@ -122,6 +134,12 @@ follows. The RTL must take the same reading for the vectors to match.
    * - tx_fetch
      - The training points are taken to W bits with ``scale``, like data
        points.
+   * - tx_fetch
+     - The hold looks only at the symbol sent in the period before. Where a
+       training symbol already lies between a frame start and a padded
+       symbol (an empty FIFO or ``training_at``), no period is added. A held
+       back period sends the training symbol exactly, marker step 2
+       included.
    * - mapper
      - A pause is counted in the mapper's idle cycles, so a pause of ``p``
        cycles sends at most ``p // 64`` padded symbols, and a pause of 63
@@ -195,6 +213,16 @@ follows. The RTL must take the same reading for the vectors to match.
        before it is taken as 0. Before the receiver is trained it is neither
        counted, stored nor used to adapt.
    * - rx_store
+     - Bit 63 follows the symbol decided just before, whether it was stored,
+       dropped or decided as training. It is 1 on the first symbol stored
+       after the receiver is trained, because the symbol that completes the
+       training count is not trained.
+   * - frame_demapper
+     - Bit 63 is read from the first word of a padded symbol. It is checked
+       only where the symbol checked before was a frame start, so a padded
+       symbol that opens a frame after a restart mark in search is not
+       checked for it.
+   * - rx_store
      - The model's RX FIFO never fills. The framing checks drop a symbol
        from its output, and mark the next one or not, to model a full FIFO.
 
@@ -213,8 +241,8 @@ Every command runs from the top of the repository on ``python3`` or
      - self-check, exit status 1 on any failure
    * - ``python3 model/check_model.py --plant marker``
      - the link and framing checks with a planted fault (``marker``,
-       ``twiddle``, ``update``, ``gray``, ``restart`` or ``padding``), which
-       must fail
+       ``twiddle``, ``update``, ``gray``, ``restart``, ``padding`` or
+       ``untrained``), which must fail
    * - ``python3 model/bounds.py --jobs 4``
      - the numerics checks below, exit status 1 on any failure
    * - ``python3 model/bounds.py --plant scaling``
@@ -237,13 +265,16 @@ Every command runs from the top of the repository on ``python3`` or
    * - ``python3 model/trace.py --case qam64 --symbol 2``
      - every unit's output for one symbol, for comparison with an RTL unit
    * - ``make model-frames THREADS=4``
-     - the frame check runs A and B and the transfers through the frame
-       check (``python3 model/frame_runs.py --jobs 4``), exit status 1 while
-       a miss stands
+     - the frame check runs A, B and C and the transfers through the frame
+       check (``python3 model/frame_runs.py --jobs 4``), and the mark margin
+       search, exit status 1 while a miss stands
    * - ``make model-frames-bad THREADS=4``
      - the frame check runs with a planted fault (``errors``, the loss rule
-       at the second frame error, in run A, and ``mark``, no halt at a
-       restart mark, in run B), each of which must be caught, and the mark
+       at the second frame error, in run A, ``mark``, no halt at a restart
+       mark, ``padding``, no padding check, and ``untrained``, no check of
+       bit 63 after a frame start, in run B, ``fill`` in run C and
+       ``hold``, a lane that sends a padded symbol right after a frame
+       start, in the transfers), each of which must be caught, and the mark
        margin search on the mark PDDPP, which must exit 1
    * - ``python3 model/mark_margin.py --jobs 4``
      - the mark margin search, exit status 1 when the model's restart mark
@@ -259,15 +290,18 @@ a scratch folder and compares them with ``tests/cases`` and, with ``--mark``,
 with ``tests/cases/mark``. It then checks that
 rx_timing finds every delay from 0 to 35 on each channel without noise and
 takes offset 0 when every metric is equal, loops the words of each vector
-case back without noise, where no symbol may clip or be decided wrongly,
+case back without noise, where no symbol may clip or be decided wrongly
+and only the first symbol stored may carry bit 63,
 runs eight links at noise 0.5 or less without a bit error and runs the
 framing checks below. Four planted faults (inverted marker rule, which adds
 2 to every code, conjugate twiddle in herm_unmap, wrong update sign, no Gray
 decoding) must each give bit errors, and two more must fail a framing check:
 ``restart`` (the demapper reads frame starts as data) fails the lost-symbol
 check and ``padding`` (the demapper reads padded symbols as data) fails the
-transfer checks. It then checks the frame check rules on 33 code
-sequences and on a padded symbol without padding at 64 bits a symbol, the
+transfer checks. It then checks the frame check rules on 36 code
+sequences, three of them on a padded symbol right after a frame start with
+and without a training symbol decided between them, and on a padded symbol
+without padding at 64 bits a symbol, the
 status bits and their clear, the overflow count stopping at 0xFFFF, and
 that beats are delivered only in frame. At 36, 70 and 72 bits a
 symbol it sends the restart mark before two transfers, once with a first
@@ -277,12 +311,16 @@ beat without a status. A release 1.0 demapper must deliver five beats of
 one bits first (one at 36 bits a symbol) and, where a padded symbol
 follows the mark, a first host beat whose lowest ``B - 64`` bits are the
 mark's one bits, since the last data symbol of the mark leaves them open.
-The planted faults ``window`` (a window of 64 symbols), ``overflow`` (the
-lane's mark of a loss ignored) and ``mark`` (no halt at a restart mark)
-must each fail the rules. With ``--plant marker`` it exits 1
+The transfers of these checks are stored as a clean looped lane stores
+them (``clean_store`` of ``tx_schedule``). The planted faults ``window`` (a
+window of 64 symbols), ``overflow`` (the lane's mark of a loss ignored),
+``mark`` (no halt at a restart mark) and ``untrained`` (a padded symbol
+right after a frame start checked for its padding only) must each fail
+the rules. ``untrained`` fails two of them, the frame starts and padded
+symbols in turn among them. With ``--plant marker`` it exits 1
 with 14102 of 14400 bits wrong on the first link.
 
-The self-check passes, in about 27 s.
+The self-check passes, in about 45 s.
 
 Framing
 -------
@@ -290,7 +328,7 @@ Framing
 The framing checks loop a lane to itself on the ``through`` channel at noise
 0.5 with 64-QAM on every slot, and read the stored words with the release
 1.0 ``demapper``. Without a fault the receiver stores every word
-as sent, and five frames of data (160 symbols, 180 beats) arrive as sent. After
+as sent (bit 63 aside), and five frames of data (160 symbols, 180 beats) arrive as sent. After
 a fault, the beats are as sent from the first beat of the longest run at the
 end of the received beats that matches the end of the sent beats, and a check
 names the frame start after the fault from which that holds. The
@@ -341,8 +379,10 @@ lane's mark of a loss in bit 62 of their words (``LOST_BIT``), and takes a
 drain and a clear of the status (``LANE_CMD`` bits 0 and 2) as events
 between two symbols. Beats are packed as by ``demapper`` in frame and not
 at all in the other states. A padded symbol that it packs has bad padding
-when it carries no bit past the open beat or one of those bits is 1, and
-the symbol after it is checked for that. The mark is taken from the last
+when it carries no bit past the open beat or one of those bits is 1, or
+when it comes right after a frame start and bit 63 of its first word
+(``TRAINED_BIT``) is 0, that is, when no training symbol was decided
+between the two. The symbol after it is checked for that. The mark is taken from the last
 five stored symbols whose codes are ``RESTART_MARK`` (padded, data, data,
 padded, data) and none of which but the first follows a loss.
 ``frame_demapper`` runs the model over a list of words, with a list of the
@@ -354,10 +394,10 @@ bits, only when ``map_transfers`` is given ``restart_mark``, so the release
 (``model/frame_runs.py``) and then the mark margin search
 (``model/mark_margin.py``). It lists every case that misses its rule and
 ends with status 1 while one stands. The whole target takes about 9 min on
-4 jobs: run A 77 s, run B 7.5 min, run C and the transfers a few seconds
-each and the margin search 20 s. That is too long for the self-check, so it
+4 jobs: run A 70 to 80 s, run B 7 to 8.5 min, run C and the transfers a few
+seconds each and the margin search 27 s. That is too long for the self-check, so it
 is not part of CI. Every case passes. ``make model-frames-bad THREADS=4``
-runs the planted faults below and takes about 2.5 min.
+runs the planted faults below and takes about 3.5 min.
 
 Run A
 ~~~~~
@@ -368,8 +408,12 @@ one transfer at 72 bits a symbol and at 70 (slot 11 at 16-QAM), with a fault
 at each of the last 3 symbols of frame 1, the 32 symbols of frame 2 and the
 first 3 of frame 3. The second is 30 short transfers of 1, 2, 3, 1, 4 and 2
 beats in turn, each flushed by a padded symbol and followed by 0, 1 or 3
-training symbols in turn, at 48, 70 and 72 bits a symbol, with a fault at
-each of stored symbols 20 to 59. A lost symbol is dropped from the stored
+training symbols in turn, at 48, 66 (slots 3, 6 and 11 at 16-QAM), 70 and
+72 bits a symbol, with a fault at each of stored symbols 20 to 59. Above
+64 bits a symbol every transfer of two beats is a frame start and a padded
+symbol (one of one beat at 48), so the lane holds 10 padded symbols of each
+stream (5 at 48 bits) back behind a training symbol, and the noisy values
+fall on that training symbol too. A lost symbol is dropped from the stored
 words, once with the next symbol unmarked and once marked as following a
 loss. A noisy bin-14 value replaces bin 14 of one symbol, or of one of the
 training symbols right after it, with a value that decides two codes of that
@@ -400,7 +444,7 @@ frame start after it.
    * - 70
      - frames
      - noisy bin-14 value
-     - 226
+     - 247
      - 2
      - the first or second after it
    * - 72
@@ -412,7 +456,7 @@ frame start after it.
    * - 72
      - frames
      - noisy bin-14 value
-     - 228
+     - 236
      - 2
      - the first or second after it
    * - 48
@@ -424,7 +468,19 @@ frame start after it.
    * - 48
      - transfers
      - noisy bin-14 value
-     - 324
+     - 354
+     - 2
+     - the first or second after it
+   * - 66
+     - transfers
+     - lost symbol, unmarked and marked
+     - 40 and 40
+     - 1 (1 overflow when marked)
+     - the first after it
+   * - 66
+     - transfers
+     - noisy bin-14 value
+     - 489
      - 2
      - the first or second after it
    * - 70
@@ -436,7 +492,7 @@ frame start after it.
    * - 70
      - transfers
      - noisy bin-14 value
-     - 432
+     - 488
      - 2
      - the first or second after it
    * - 72
@@ -448,7 +504,7 @@ frame start after it.
    * - 72
      - transfers
      - noisy bin-14 value
-     - 428
+     - 491
      - 2
      - the first or second after it
 
@@ -456,7 +512,7 @@ Every case passes, with neither status set and a marked loss always counted
 as an overflow. At most two frame errors follow one fault, as the
 Specification derives, and many faults reach exactly two, so the loss rule
 has one error of margin. The planted fault ``errors`` (``frame_lost`` at
-the second frame error) sets ``frame_lost`` in 346 of the cases. With the
+the second frame error) sets ``frame_lost`` in 443 of the cases. With the
 mark of two padded symbols, one noisy value at a frame boundary turned a
 data symbol and a frame start into that pair in 8 of these cases, and the
 five-symbol mark removes them.
@@ -475,11 +531,14 @@ Transfers
 ~~~~~~~~~
 
 The transfers of the framing checks above are sent after the restart mark
-and read straight from the mapper's words. At more than 64 bits a symbol
+and stored as a clean looped lane of release 1.1 stores them
+(``clean_store`` of ``tx_schedule``), at 36, 66, 70 and 72 bits a symbol. At more than 64 bits a symbol
 the mapper puts two padded symbols in a row in ordinary framing (a transfer
 that leaves more than 64 bits is flushed by two padded symbols, Interface,
-Host streams), which the frame check accepts. Every padded symbol has good
-padding.
+Host streams), which the frame check accepts. A transfer that ends one
+symbol into its frame puts a padded symbol right after a frame start, and
+the lane sends a training symbol between the two. Every padded symbol has
+good padding.
 
 .. list-table:: Transfers through the frame check (``make model-frames``)
    :header-rows: 1
@@ -488,22 +547,39 @@ padding.
      - Streams
      - Padded symbols
      - Padded right after padded
+     - Padded right after a frame start
      - Streams with a status or a wrong beat
    * - 36
      - 12
      - 55
      - 0
+     - 3
+     - 0
+   * - 66
+     - 12
+     - 60
+     - 2
+     - 5
      - 0
    * - 70
      - 12
      - 63
+     - 5
      - 5
      - 0
    * - 72
      - 12
      - 55
      - 2
+     - 5
      - 0
+
+The planted fault ``hold`` sends these streams without the lane's hold
+(``python3 model/frame_runs.py --run transfers --plant hold``). The streams
+of transfers of one and two beats (of one beat at 36 bits a symbol) then
+count frame errors, 7 streams in all, at the frame start that follows a
+padded symbol sent right after a frame start. The hold is what keeps ordinary framing clear
+of the check on bit 63.
 
 Run B
 ~~~~~
@@ -518,7 +594,9 @@ mark, starting 0 to 35 samples after a boundary of the old timing. A far
 end with host data sends five new frames after its mark, after 8 symbol
 periods of zero samples, at 72 and 48 bits a symbol. An idle far end sends
 200 training symbols after its mark, after 5 symbol periods of zero
-samples, at 72, 70, 64 and 48 bits a symbol. Each channel runs at the noise
+samples, at 72, 70, 64 and 48 bits a symbol, and at 66 bits a symbol
+(``0xBFEFBF``, slots 3, 6 and 11 at 16-QAM) at W = 12 and at W = 10. Every
+other row runs at W = 10. Each channel runs at the noise
 and training of its link check (``quadrature`` at noise 0.25 with
 ``tx_train`` 255 and ``rx_train`` 200, the others at 0.5 with 64 and 32)
 and without noise. A far end of release 1.0 runs the cases with data at 72 bits
@@ -542,248 +620,420 @@ wrong when it is not the next beat sent.
      - Wrong beats before detection, most
    * - data, 72
      - ``through``
-     - 1.0 and 0
-     - 29 and 19
-     - 7 and 17
+     - 0.5 and 0
+     - 28 and 17
+     - 8 and 19
      - 0
-     - 71 and 77
+     - 40 and 88
      - 193
-     - 41 and 35
+     - 40 and 38
    * - data, 72
      - ``echo``
-     - 1.0 and 0
-     - 28 and 18
-     - 8 and 18
+     - 0.5 and 0
+     - 29 and 17
+     - 7 and 19
      - 0
-     - 44 and 100
+     - 39 and 100
      - 193
-     - 40 and 41
+     - 24 and 43
    * - data, 72
      - ``inverted``
-     - 1.0 and 0
-     - 23 and 18
-     - 13 and 18
+     - 0.5 and 0
+     - 36 and 17
+     - 0 and 19
      - 0
-     - 69 and 77
+     - 40 and 88
      - 193
-     - 45 and 35
+     - 40 and 38
    * - data, 72
      - ``quadrature``
-     - 0.5 and 0
-     - 36 and 25
-     - 0 and 11
+     - 0.25 and 0
+     - 30 and 27
+     - 6 and 9
      - 0
-     - 38 and 98
+     - 72 and 98
      - 384
-     - 40 and 46
+     - 43 and 46
    * - data, 48
      - ``through``
-     - 1.0 and 0
-     - 29 and 18
-     - 7 and 18
+     - 0.5 and 0
+     - 28 and 16
+     - 8 and 20
      - 0
-     - 70 and 111
+     - 39 and 111
      - 193
-     - 29 and 41
+     - 27 and 41
    * - data, 48
      - ``echo``
-     - 1.0 and 0
-     - 30 and 17
-     - 6 and 19
+     - 0.5 and 0
+     - 30 and 16
+     - 6 and 20
      - 0
-     - 69 and 111
+     - 25 and 105
      - 193
-     - 28 and 41
+     - 17 and 37
    * - data, 48
      - ``inverted``
-     - 1.0 and 0
+     - 0.5 and 0
+     - 36 and 16
+     - 0 and 20
+     - 0
+     - 11 and 111
+     - 193
+     - 5 and 41
+   * - data, 48
+     - ``quadrature``
+     - 0.25 and 0
+     - 29 and 27
+     - 7 and 9
+     - 0
+     - 72 and 98
+     - 384
+     - 28 and 31
+   * - idle, 72
+     - ``through``
+     - 0.5 and 0
+     - 23 and 17
+     - 13 and 19
+     - 0
+     - 69 and 98
+     - 193
+     - 37 and 35
+   * - idle, 72
+     - ``echo``
+     - 0.5 and 0
+     - 26 and 17
+     - 10 and 19
+     - 0
+     - 69 and 98
+     - 193
+     - 37 and 35
+   * - idle, 72
+     - ``inverted``
+     - 0.5 and 0
+     - 23 and 17
+     - 13 and 19
+     - 0
+     - 82 and 98
+     - 193
+     - 43 and 35
+   * - idle, 72
+     - ``quadrature``
+     - 0.25 and 0
+     - 27 and 24
+     - 8 and 9
+     - 1 and 3
+     - 71 and 98
+     - 384
+     - 40 and 42
+   * - idle, 70
+     - ``through``
+     - 0.5 and 0
+     - 24 and 17
+     - 12 and 17
+     - 0 and 2
+     - 69 and 98
+     - 193
+     - 37 and 34
+   * - idle, 70
+     - ``echo``
+     - 0.5 and 0
+     - 26 and 17
+     - 10 and 17
+     - 0 and 2
+     - 69 and 98
+     - 193
+     - 37 and 34
+   * - idle, 70
+     - ``inverted``
+     - 0.5 and 0
+     - 23 and 17
+     - 13 and 17
+     - 0 and 2
+     - 51 and 98
+     - 193
+     - 38 and 34
+   * - idle, 70
+     - ``quadrature``
+     - 0.25 and 0
+     - 26 and 24
+     - 8 and 9
+     - 2 and 3
+     - 72 and 99
+     - 384
+     - 40 and 41
+   * - idle, 64
+     - ``through``
+     - 0.5 and 0
+     - 23 and 17
+     - 13 and 19
+     - 0
+     - 69 and 98
+     - 193
+     - 34 and 31
+   * - idle, 64
+     - ``echo``
+     - 0.5 and 0
+     - 26 and 17
+     - 10 and 19
+     - 0
+     - 69 and 98
+     - 193
+     - 35 and 31
+   * - idle, 64
+     - ``inverted``
+     - 0.5 and 0
+     - 23 and 17
+     - 13 and 19
+     - 0
+     - 51 and 98
+     - 193
+     - 35 and 31
+   * - idle, 64
+     - ``quadrature``
+     - 0.25 and 0
+     - 26 and 24
+     - 8 and 9
+     - 2 and 3
+     - 71 and 98
+     - 384
+     - 36 and 38
+   * - idle, 48
+     - ``through``
+     - 0.5 and 0
+     - 23 and 17
+     - 13 and 19
+     - 0
+     - 69 and 98
+     - 193
+     - 26 and 24
+   * - idle, 48
+     - ``echo``
+     - 0.5 and 0
+     - 27 and 17
+     - 9 and 19
+     - 0
+     - 37 and 98
+     - 193
+     - 26 and 24
+   * - idle, 48
+     - ``inverted``
+     - 0.5 and 0
      - 24 and 17
      - 12 and 19
      - 0
-     - 69 and 110
+     - 51 and 98
      - 193
-     - 32 and 41
-   * - data, 48
-     - ``quadrature``
-     - 0.5 and 0
-     - 36 and 25
-     - 0 and 11
-     - 0
-     - 38 and 98
-     - 384
-     - 27 and 31
-   * - idle, 72
-     - ``through``
-     - 1.0 and 0
-     - 21 and 19
-     - 15 and 17
-     - 0
-     - 142 and 74
-     - 193
-     - 92 and 35
-   * - idle, 72
-     - ``echo``
-     - 1.0 and 0
-     - 26 and 18
-     - 10 and 18
-     - 0
-     - 69 and 98
-     - 193
-     - 37 and 35
-   * - idle, 72
-     - ``inverted``
-     - 1.0 and 0
-     - 22 and 18
-     - 14 and 18
-     - 0
-     - 69 and 74
-     - 193
-     - 37 and 35
-   * - idle, 72
-     - ``quadrature``
-     - 0.5 and 0
      - 26 and 24
-     - 9 and 11
-     - 1 and 1
-     - 70 and 98
-     - 384
-     - 41 and 42
-   * - idle, 70
-     - ``through``
-     - 1.0 and 0
-     - 21 and 19
-     - 15 and 17
-     - 0
-     - 141 and 98
-     - 193
-     - 90 and 34
-   * - idle, 70
-     - ``echo``
-     - 1.0 and 0
-     - 25 and 18
-     - 11 and 17
-     - 0 and 1
-     - 69 and 98
-     - 193
-     - 37 and 34
-   * - idle, 70
-     - ``inverted``
-     - 1.0 and 0
-     - 22 and 18
-     - 14 and 17
-     - 0 and 1
-     - 69 and 98
-     - 193
-     - 37 and 34
-   * - idle, 70
+   * - idle, 48
      - ``quadrature``
-     - 0.5 and 0
-     - 26 and 24
-     - 9 and 11
-     - 1 and 1
-     - 69 and 99
+     - 0.25 and 0
+     - 25 and 24
+     - 9
+     - 2 and 3
+     - 71 and 98
      - 384
-     - 40 and 41
-   * - idle, 64
+     - 27 and 29
+   * - idle, 66, W = 12
      - ``through``
-     - 1.0 and 0
-     - 21 and 19
-     - 15 and 17
-     - 0
-     - 141 and 98
-     - 193
-     - 84 and 31
-   * - idle, 64
-     - ``echo``
-     - 1.0 and 0
+     - 0.5 and 0
      - 25 and 17
      - 11 and 19
      - 0
      - 69 and 98
      - 193
-     - 34 and 31
-   * - idle, 64
-     - ``inverted``
-     - 1.0 and 0
-     - 22 and 17
-     - 14 and 19
-     - 0
-     - 69 and 98
-     - 193
-     - 34 and 31
-   * - idle, 64
-     - ``quadrature``
-     - 0.5 and 0
-     - 26 and 24
-     - 9 and 11
-     - 1 and 1
-     - 70 and 98
-     - 384
-     - 37 and 38
-   * - idle, 48
-     - ``through``
-     - 1.0 and 0
-     - 21 and 19
-     - 15 and 17
-     - 0
-     - 141 and 98
-     - 193
-     - 63 and 24
-   * - idle, 48
+     - 35 and 32
+   * - idle, 66, W = 12
      - ``echo``
-     - 1.0 and 0
-     - 26 and 18
-     - 10 and 18
-     - 0
-     - 69 and 98
-     - 193
-     - 26 and 24
-   * - idle, 48
-     - ``inverted``
-     - 1.0 and 0
-     - 22 and 18
-     - 14 and 18
-     - 0
-     - 69 and 98
-     - 193
-     - 26 and 24
-   * - idle, 48
-     - ``quadrature``
      - 0.5 and 0
-     - 26 and 24
-     - 9 and 11
-     - 1 and 1
-     - 70 and 98
+     - 25 and 18
+     - 11 and 18
+     - 0
+     - 69 and 98
+     - 193
+     - 45 and 32
+   * - idle, 66, W = 12
+     - ``inverted``
+     - 0.5 and 0
+     - 25 and 17
+     - 11 and 19
+     - 0
+     - 68 and 98
+     - 193
+     - 36 and 32
+   * - idle, 66, W = 12
+     - ``quadrature``
+     - 0.25 and 0
+     - 27 and 24
+     - 8 and 11
+     - 1
+     - 72 and 99
      - 384
-     - 28 and 29
+     - 48 and 39
+   * - idle, 66
+     - ``through``
+     - 0.5 and 0
+     - 23 and 16
+     - 13 and 18
+     - 0 and 2
+     - 69 and 98
+     - 193
+     - 35 and 32
+   * - idle, 66
+     - ``echo``
+     - 0.5 and 0
+     - 25 and 17
+     - 11 and 18
+     - 0 and 1
+     - 69 and 98
+     - 193
+     - 35 and 32
+   * - idle, 66
+     - ``inverted``
+     - 0.5 and 0
+     - 23 and 16
+     - 13 and 18
+     - 0 and 2
+     - 70 and 98
+     - 193
+     - 36 and 32
+   * - idle, 66
+     - ``quadrature``
+     - 0.25 and 0
+     - 27 and 24
+     - 7 and 9
+     - 2 and 3
+     - 72 and 99
+     - 384
+     - 38 and 39
 
 Every case that stores more than ``tx_train`` + 129 symbols after the first
 stale one is detected within that bound, and no beat is delivered after a
-detection. Where the far end's training decides on stale timing as
-alternating frame starts and padded symbols, the padding check finds it:
-the padded symbols carry the data decisions of a training symbol, which
-are never all 0 past the open beat, and at 64 bits a symbol a padded symbol
-after a frame start carries no padding at all. Each frame start after such
-a padded symbol is a frame error, so ``frame_lost`` comes 10 to 12 stored
-symbols after the first stale one at phases 12, 13 and 20 on ``through``,
-where without the check nothing was reported while the far end idled. The
-most wrong beats before detection, 92, come at phase 25 on ``through``
-with noise, where the training decides as data codes and the loss rule
-takes three windows of 33 symbols. In 10 idle cases (phase 15 on
-``quadrature`` in every idle row, and phases 11 and 14 on ``echo`` and
-``inverted`` at 70 bits without noise) the far end's training decides as
-training on stale timing, so only 9 to 12 symbols are stored, those of the
-cut and of the zero samples, and 1 to 10 of their beats pass with no status
-until the far end sends data. Without noise the zero samples decide as
-data symbols, and where the far end's training decides as training, the
-mark sets ``far_restart`` 13 to 16 stored symbols after the first stale one
-(the partly cut symbol, the symbols of zero samples and the mark).
+detection. On stale timing each window straddles two training symbols of
+the far end, and bin 14 of consecutive windows is ``L + (-1)**k M``, so
+the codes come in pairs ``c`` and ``-c``. Where they are frame starts and
+padded symbols, no training symbol is decided between them, so bit 63 of
+every such padded symbol is 0 and it has bad padding whatever its data
+decisions read. Each frame start after one is a frame error. At phases 11
+to 16 on ``through`` at 66 bits and W = 12, for example, ``frame_lost``
+comes 8 to 12 stored symbols after the first stale one. The most wrong beats before detection, 48, come at
+phase 21 on ``quadrature`` with noise at 66 bits a symbol and W = 12. In 37
+idle cases, on ``quadrature`` in every idle row and at phase 11 or 14 on
+the other channels at 70 and 66 bits and W = 10 without noise, the far
+end's training decides as training on stale timing, so only 9 to 19
+symbols are stored, those of the cut and of the zero samples, and 1 to 12
+of their beats pass with no status until the far end sends data. Without
+noise the zero samples decide as data symbols, and where the far end's
+training decides as training, the mark sets ``far_restart``. Over all rows
+``far_restart`` comes 5 to 77 stored symbols after the first stale one.
 
-On stale timing the closest that the padding came to 0 in these runs was 2
-bits set of 12, at phase 14 on ``through`` at 70 bits a symbol. The check
-rests on the decisions of the far end's training symbol, which differ from
-the most negative corner on which zero padding sits, and not on a bound
-that holds for every channel.
+The rows at 66 bits a symbol are the case of a far end that idles after a
+reset at W = 12. The padded symbol after a frame start then carries
+``2B - 128 = 4`` padding bits, the two parts of slot 11 at 16-QAM, and the
+stale decision of a training symbol reads them as 0, so the padding check
+alone passes it. With the check on padding bits only, which the planted
+fault ``untrained`` restores
+(``python3 model/frame_runs.py --run B --plant untrained --idle --bits 66 --jobs 4``),
+the run misses seven cases at W = 12, where ``FRAME_ERRORS`` stops at 2 and
+about one wrong beat a symbol passes for as long as the far end idles.
+
+.. list-table:: Run B, idle far end at 66 bits a symbol, cases with no status
+   :header-rows: 1
+
+   * - W
+     - Channel
+     - Noise
+     - Padding bits only
+     - With bit 63 (``make model-frames``)
+   * - 12
+     - ``through``
+     - 0.5
+     - phase 14, 214 stored, 207 wrong beats
+     - none
+   * - 12
+     - ``through``
+     - 0
+     - phase 11, 273 stored, 268 wrong beats; phase 14, 273 stored, 268 wrong beats
+     - none
+   * - 12
+     - ``echo``
+     - 0.5
+     - none
+     - none
+   * - 12
+     - ``echo``
+     - 0
+     - phase 11, 273 stored, 268 wrong beats
+     - none
+   * - 12
+     - ``inverted``
+     - 0.5
+     - phase 14, 213 stored, 203 wrong beats
+     - none
+   * - 12
+     - ``inverted``
+     - 0
+     - phase 11, 273 stored, 268 wrong beats; phase 14, 273 stored, 268 wrong beats
+     - none
+   * - 12
+     - ``quadrature``
+     - 0.25
+     - phase 15, 13 stored, 9 wrong beats
+     - phase 15, 13 stored, 9 wrong beats
+   * - 12
+     - ``quadrature``
+     - 0
+     - phase 15, 10 stored, 8 wrong beats
+     - phase 15, 10 stored, 8 wrong beats
+   * - 10
+     - ``through``
+     - 0.5
+     - phase 14, 97 stored, 90 wrong beats
+     - none
+   * - 10
+     - ``through``
+     - 0
+     - phase 11, 13 stored, 8 wrong beats; phase 14, 12 stored, 7 wrong beats
+     - phase 11, 13 stored, 8 wrong beats; phase 14, 12 stored, 7 wrong beats
+   * - 10
+     - ``echo``
+     - 0.5
+     - none
+     - none
+   * - 10
+     - ``echo``
+     - 0
+     - phase 11, 12 stored, 7 wrong beats
+     - phase 11, 12 stored, 7 wrong beats
+   * - 10
+     - ``inverted``
+     - 0.5
+     - phase 14, 91 stored, 82 wrong beats
+     - none
+   * - 10
+     - ``inverted``
+     - 0
+     - phase 11, 13 stored, 8 wrong beats; phase 14, 12 stored, 7 wrong beats
+     - phase 11, 13 stored, 8 wrong beats; phase 14, 12 stored, 7 wrong beats
+   * - 10
+     - ``quadrature``
+     - 0.25
+     - phase 8, 11 stored, 8 wrong beats; phase 15, 19 stored, 12 wrong beats
+     - phase 8, 11 stored, 8 wrong beats; phase 15, 19 stored, 12 wrong beats
+   * - 10
+     - ``quadrature``
+     - 0
+     - phase 8, 9 stored, 8 wrong beats; phase 15, 10 stored, 8 wrong beats; phase 16, 10 stored, 8 wrong beats
+     - phase 8, 9 stored, 8 wrong beats; phase 15, 10 stored, 8 wrong beats; phase 16, 10 stored, 8 wrong beats
+
+Cases with at most 19 stored symbols are those where the far end's training
+decides as training, and they stay as they were. At W = 10 the check on
+padding bits alone left phase 14 on ``through`` and ``inverted`` with noise
+undetected for the 97 and 91 symbols stored before the run ended, with 90
+and 82 wrong beats. They were within the bound only because the run
+ended before 193 symbols were stored, and with bit 63 they set ``frame_lost`` after 8 and 10 stored
+symbols. Every other row of the table above is the same, case by case, as
+before bit 63 and the lane's hold.
 
 .. list-table:: Run B, far end of release 1.0, 36 phases a row (``make model-frames``)
    :header-rows: 1
@@ -797,7 +1047,7 @@ that holds for every channel.
      - Wrong beats before detection, most
      - Wrong beats without detection, most
    * - ``through``
-     - 1.0
+     - 0.5
      - 29
      - 0
      - 7
@@ -813,27 +1063,27 @@ that holds for every channel.
      - 68
      - 193
    * - ``echo``
-     - 1.0
-     - 29
+     - 0.5
+     - 31
      - 0
-     - 7
-     - 51
-     - 41
+     - 5
+     - 81
+     - 86
      - 186
    * - ``echo``
      - 0
      - 28
-     - 2
-     - 6
-     - 107
-     - 119
+     - 1
+     - 7
+     - 85
+     - 54
      - 190
    * - ``inverted``
-     - 1.0
+     - 0.5
      - 29
      - 0
      - 7
-     - 55
+     - 56
      - 57
      - 185
    * - ``inverted``
@@ -845,19 +1095,19 @@ that holds for every channel.
      - 68
      - 193
    * - ``quadrature``
-     - 0.5
-     - 24
-     - 9
+     - 0.25
+     - 33
+     - 0
      - 3
-     - 50
-     - 42
-     - 184
+     - 70
+     - 37
+     - 189
    * - ``quadrature``
      - 0
      - 33
      - 0
      - 3
-     - 98
+     - 75
      - 45
      - 190
 
@@ -866,15 +1116,36 @@ are decided right, near phase 0 and 35, the frame check cannot see the
 reset, and up to 193 wrong beats pass there, every beat of the run. Every
 detected case lies within ``tx_train`` + 129. The Specification (Damage
 before detection) states that a far end of release 1.0 is detected only by
-the loss rule, but the model also finds ``far_restart`` in four rows, from
-codes decided on stale timing.
+the loss rule, but the model also finds ``far_restart`` in three rows, from
+codes decided on stale timing. Its stream of one long transfer has no
+padded symbol right after a frame start, so the missing hold of its lane
+does not show here.
 
 ``make model-frames`` prints each case's status, symbols and wrong beats by
-phase. The planted fault ``mark`` (no halt at a restart mark) leaves 70
-cases with a far end of release 1.1 undetected on 6 phases, and the planted
-fault ``padding`` (no padding check) leaves 20 cases of an idle far end at
-72 bits a symbol undetected on 21 phases, among them phases 12, 13 and 20
-on ``through``, with up to 269 wrong beats.
+phase. The planted faults of ``make model-frames-bad`` give:
+
+.. list-table:: Planted faults of run B (``make model-frames-bad``)
+   :header-rows: 1
+
+   * - Fault
+     - Rows and phases
+     - Cases undetected
+     - Wrong beats, most
+   * - ``mark``, no halt at a restart mark
+     - every row, phases 0 to 5
+     - 64, every one with a far end of release 1.1
+     - 191
+   * - ``padding``, no padding check
+     - idle at 72 bits, phases 0 to 20
+     - 19, phases 12, 13, 15 and 20 on ``through`` among them
+     - 464
+   * - ``untrained``, no check of bit 63
+     - idle at 66 bits and W = 12, phases 0 to 14
+     - 7, the seven of the table above
+     - 268
+
+With ``untrained`` over all 36 phases of both rows at 66 bits, every case
+reads exactly as the model did before bit 63 and the lane's hold.
 
 Run C
 ~~~~~
@@ -890,7 +1161,10 @@ the far end sends 400 beats after its restart
 mark while the host takes beats in half the cycles, at 70 and 72 bits a
 symbol. In run B it sends 40 rounds of 30 to 70 beats, each flushed by a
 padded symbol, while the host takes beats in 10 to 30% of the cycles, and
-then keeps up for 300 to 900 cycles, at 72 bits a symbol. The stored
+then keeps up for 300 to 900 cycles, at 72 bits a symbol. Each stored
+symbol carries bit 63 when the symbol period before it was training, and
+a dropped symbol clears it as a data decision does. The far end's padded
+symbols follow 4 periods of training, so none follows a frame start. The stored
 symbols go through ``FrameDemapper``, which must count no frame error and
 set neither ``frame_lost`` nor ``far_restart``.
 
@@ -1002,8 +1276,12 @@ window is checked at its end by the rules of the self-check (frame errors
 at symbols 40, 100 and 136 halt, and at 40, 100 and 137 do not). The margin
 search covers one fault of each kind, not two faults together and not
 garbage decided on stale timing, which run B covers on the model's channels
-only. The padding check on stale timing is shown on those channels and
-phases, not bounded.
+only. Detection of stale training that decides as frame starts and padded
+symbols rests on the codes and bit 63, not on the padding bits, and holds
+at any bit loading where the lane decides no training symbol between the
+pairs. Run B runs W = 12 at 66 bits a symbol only, and W = 9 and 11 not at
+all. A far end of release 1.0 that sends a padded symbol right after a
+frame start is not in run B, whose 1.0 far end sends one long transfer.
 
 Channel
 -------
