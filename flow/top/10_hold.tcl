@@ -66,6 +66,12 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 puts "routed hold: $inserted delay buffers on the lanes' scan inputs"
 
+# Slew on the routes' own extraction. On run rel11-4 a BUFx2 of the scan_en
+# tree drove 40 loads in port 2 and read 364 ps at SS against the 320 ps limit,
+# which the global-route repair had not seen with scan_en held.
+set repaired [repair_limits $build/reports/10_hold_limits.rpt 0.95]
+puts "routed limits: $repaired nets repaired"
+
 # every other path under the margin, with no cell made smaller
 repair_timing -hold -hold_margin $margin -hold_missed_only -skip_size_down
 

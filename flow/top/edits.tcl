@@ -59,3 +59,76 @@ proc legalize_changed {before} {
   }
   check_placement
 }
+
+# repair_design on the nets that break a slew or capacitance limit at the
+# loaded parasitics, and on no other net, since on every net it also buffers
+# wires into or over the lanes against crosstalk, which no limit asks for.
+# The test controls are freed from their case analysis meanwhile: on a held
+# net the timer gives no real slew, and sign-off judges those nets too. The
+# slew limit is judged and repaired at the share given of the kit's, to keep
+# a margin against sign-off's extraction. Returns the number of nets repaired.
+proc repair_limits {report slew_share} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  report_check_types -max_slew > $report
+  set limit ""
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \((VIOLATED|MET)\)$} $line -> limit]} {
+      break
+    }
+  }
+  close $channel
+  if {$limit eq ""} {
+    error "repair_limits: no slew limit in $report"
+  }
+  set_max_transition [expr {$limit * $slew_share}] [current_design]
+
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set bad [dict create]
+  set violations 0
+  set parsed 0
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      incr violations
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    incr parsed
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set objects [get_pins -quiet $pattern]
+    if {[llength $objects] == 0} {
+      set objects [get_ports -quiet $pattern]
+    }
+    if {[llength $objects] == 0} {
+      error "repair_limits: no pin or port $name in $report"
+    }
+    foreach net [get_nets -quiet -of_objects $objects] {
+      dict set bad [get_full_name $net] 1
+    }
+  }
+  if {$parsed != $violations} {
+    error "repair_limits: $parsed of the $violations violations in $report read"
+  }
+
+  if {[dict size $bad] > 0} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isDoNotTouch] && ![dict exists $bad [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    repair_design -case_ports
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+  set_max_transition $limit [current_design]
+  read_sdc $::env(TOP_SDC)
+  set_propagated_clock [all_clocks]
+  return [dict size $bad]
+}
