@@ -254,8 +254,9 @@ makes at most two frame errors: a moved or missed frame start is met
 again, as an early frame start or as data where one is due, at the next
 frame start of the far end. The reference model checks this bound at every
 position around a frame boundary at 70 and 72 bits a symbol, and at every
-symbol of short transfers at 48, 70 and 72 bits a symbol, with the training
-symbols after their padded symbols. A demapper that decides only data codes
+symbol of short transfers at 48, 66, 70 and 72 bits a symbol, with the
+training symbols after their padded symbols and those that the lane sends
+between a frame start and a padded symbol. A demapper that decides only data codes
 after a loss finds a frame error every 33 stored symbols, so three of them
 lie within 67 stored symbols, and the window of 96 catches them with room for
 the position of the first.

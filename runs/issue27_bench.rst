@@ -11,8 +11,7 @@ read as 0 at some shifts of the new timing. The mended lane sends a training
 symbol between a frame start and a padded symbol that follows it, marks
 every stored word whose symbol follows a training decision in bit 63, and
 the demapper takes a padded symbol right after a frame start without that
-mark as bad padding (Specification, Frame check). The RTL of the mend is
-not part of this commit.
+mark as bad padding (Specification, Frame check).
 
 Test
 ----

@@ -40,16 +40,16 @@ dmt_lane,bench_idle_start_ns,4045.83
 dmt_lane,bench_lane_bits_per_cycle,4
 dmt_lane,bench_load_end_ns,3031.83
 dmt_lane,bench_load_start_ns,1894.83
-dmt_lane,cell_area_um2,6650.81
-dmt_lane,core_area_um2,11094.3
-dmt_lane,die_area_um2,11900.2
+dmt_lane,cell_area_um2,6654.08
+dmt_lane,core_area_um2,11084.3
+dmt_lane,die_area_um2,11890
 dmt_lane,excepted_endpoints,1158
 dmt_lane,exceptions,11
-dmt_lane,hold_slack_ns,0.008726
+dmt_lane,hold_slack_ns,0.008991
 dmt_lane,max_delays_ns,7.6222
 dmt_lane,period_ns,0.8889
-dmt_lane,power_mw,16.2418
-dmt_lane,setup_slack_ns,0.012615
-dmt_lane,synth_cells,40075
-dmt_lane,timed_endpoints,49236
-dmt_lane,wire_length_um,167026
+dmt_lane,power_mw,16.3156
+dmt_lane,setup_slack_ns,0.024437
+dmt_lane,synth_cells,39508
+dmt_lane,timed_endpoints,49266
+dmt_lane,wire_length_um,165651
