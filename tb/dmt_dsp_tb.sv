@@ -1692,6 +1692,7 @@ module dmt_dsp_tb;
   int dac_phase [LANES];
   int dac_data_symbols [LANES];
   int dac_padded [LANES];
+  int dac_held [LANES];
   int dac_marks [LANES];
   int dac_since_frame [LANES];
   bit dac_after_padded [LANES];
@@ -1820,6 +1821,10 @@ module dmt_dsp_tb;
         fail($sformatf("lane %0d: data symbol %0d at the DAC is a padded symbol right after a frame start, with no training symbol between",
                        lane, index));
       end
+      if (dac_codes[lane].size() >= 3 && dac_codes[lane][dac_codes[lane].size() - 2] == CODE_TRAINING
+          && dac_codes[lane][dac_codes[lane].size() - 3] == CODE_FRAME) begin
+        dac_held[lane]++;
+      end
       dac_padded[lane]++;
       dac_after_padded[lane] = 1;
       dac_bits[lane] += 64 - dac_bits[lane] % 64;
@@ -1852,6 +1857,21 @@ module dmt_dsp_tb;
                        dac_periods[lane]));
         return;
       end
+
+      // Every period with the training step must be the training symbol of
+      // its phase, the one in place of a held back padded symbol included.
+      // It is compared once the next period shows a marker, because a reset
+      // or a disable can cut a period short and still leave its marker.
+      if (dac_periods[lane] > 0 && dac_codes[lane][$] == CODE_TRAINING
+          && training_phase(lane, dac_start[lane] + SYMBOL_CYCLES * (dac_periods[lane] - 1)) != dac_phase[lane]) begin
+        string after;
+        after = "";
+        if (dac_codes[lane].size() >= 2 && dac_codes[lane][dac_codes[lane].size() - 2] == CODE_FRAME) begin
+          after = " after a frame start";
+        end
+        fail($sformatf("lane %0d: symbol period %0d at the DAC has the training code at marker phase %0d%s, but not the model's training symbol",
+                       lane, dac_periods[lane] - 1, dac_phase[lane], after));
+      end
       follow_code(lane, (phase - dac_phase[lane] + 4) % 4);
       dac_phases[lane].push_back(phase);
       dac_phase[lane] = phase;
@@ -1883,6 +1903,7 @@ module dmt_dsp_tb;
     dac_phase[lane] = 0;
     dac_data_symbols[lane] = 0;
     dac_padded[lane] = 0;
+    dac_held[lane] = 0;
     dac_marks[lane] = 0;
     dac_since_frame[lane] = 0;
     dac_after_padded[lane] = 0;
@@ -3253,6 +3274,7 @@ module dmt_dsp_tb;
   endtask
 
   task automatic test_padding();
+    int held;
     loop_self(1'b1);
     set_channels(CHANNEL_PLAIN, CHANNEL_INVERT, CHANNEL_DOWN, CHANNEL_INVERT_DOWN);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -3294,6 +3316,13 @@ module dmt_dsp_tb;
                payload_bits(tx_bitload[lane]), transfer_longest[lane]);
       tx_limit[lane] = 64'h7FFF_FFFF_FFFF;
     end
+
+    // the training symbols in place of held back padded symbols, which the DAC check compares
+    held = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      held += dac_held[lane];
+    end
+    $display("%0d padded symbols were held back behind a training symbol at the DAC", held);
     dac_watch_done = 1;
     drain_and_check('1, 3000.0);
   endtask
