@@ -519,12 +519,14 @@ Release 1.1
 Release 1.1 adds the demapper's frame check and the mapper's restart mark
 (Specification, Marker and framing, Frame check) and the repairs that
 followed them: the equalizer's data step, the transmit halving, the
-receiver's wait for the channel, the frame check's padding rule and the
-lane's mark of a lost symbol, the host outputs closed at the fall of
+receiver's wait for the channel, the frame check's padding rule with the
+training symbol that the lane sends between a frame start and a padded
+symbol, the lane's marks of a lost symbol and of a symbol after training, the host outputs closed at the fall of
 ``fab_rst_n``, the DAC gated by the lane's reset, and the two constraints
 above. Both levels are laid out again by ``make`` from release 1.1's own
 RTL. The lane's ports are those of release 1.0; the RX FIFO words carry
-the mark of a lost symbol in bit 62 (Specification, Points and words).
+the mark of a lost symbol in bit 62 and that of a symbol decided after a
+training symbol in bit 63 (Specification, Points and words).
 
 Release 1.1 was first made as a functional ECO on the routed top of release
 1.0. Its patches and scripts (``eco/``, ``flow/eco.mk``, ``flow/eco/``,
@@ -553,7 +555,10 @@ gives it (Frame status and recovery): on the end that reported, write
 until this end's ``rx_trained`` rises, then clear it; if the far end shows
 ``rx_wait``, set this end's ``tx_train`` until the far end is trained. A far
 end of release 1.0 sends no restart mark, so a mixed link detects a reset of
-its release 1.0 end only by the loss rule.
+its release 1.0 end only by the loss rule. It also sends a padded symbol
+right after a frame start with no training symbol between them where its TX
+FIFO holds the two back to back, and the release 1.1 end counts a frame
+error there (Specification, Frame check).
 
 Open items
 ----------
