@@ -567,10 +567,12 @@ Release 1.0 gave SIGNOFF PASS on both levels in all three modes at SS, TT
 and FF in one ``make signoff`` from an empty build folder (run
 make-signoff-1, commit c5b2439), every project check of that target
 passed, and its release runs passed with the locked limits compared.
-Release 1.1 passes the sign-off command on both levels (the lane of run
-rel11-2 and the top of run rel11-3, whose lane is the same) and every
-project check of the target on run rel11-3; its release run is still to
-come (README, section Status).
+Release 1.1 passed the sign-off command on both levels in run rel11-3. Run
+rel11-4 lays both levels out again with the repair of the frame check at
+short padding: its lane passes the sign-off command, the top's whole run
+did not finish, and every project check of the target passes but the
+routed switch simulation, which stops at its time limit; the release run is
+still to come (README, section Status).
 
 .. list-table::
    :header-rows: 1
@@ -580,12 +582,18 @@ come (README, section Status).
    * - the release run of release 1.1 (``make signoff`` from an empty build
        folder, then ``signoff run --release`` on both levels)
      - not run
+   * - the whole sign-off of the top of run rel11-4
+     - stopped with 20 checks passed and 9 not reported
+   * - ``make switch-sim-routed`` on run rel11-4
+     - stopped at the 900 s limit after about 3 us of simulated time; no
+       loop or glitch found (``runs/repairs_2.rst``)
    * - ``fab_clk`` insertion at SS
-     - 319.4 ps on run rel11-3 (full mode) against the 350 ps target; run
-       rel11-2 read 355.7 ps (``runs/clock_fabric_1.rst``)
+     - 312.3 ps on run rel11-4 and 319.4 ps on run rel11-3 (full mode)
+       against the 350 ps target; run rel11-2 read 355.7 ps
+       (``runs/clock_fabric_1.rst``)
    * - hold of port paths in shift at FF
-     - -5.4 ps at ``m_axis_tvalid`` and -4.2 ps at ``ahb_hreadyout`` in the
-       flat timing of run rel11-3, shown for information; the host ports
+     - -11.8 ps at ``ahb_hrdata[27]`` in the flat timing of run rel11-4
+       (-5.4 ps at ``m_axis_tvalid`` on run rel11-3), shown for information; the host ports
        have no budget in shift and sign-off does not judge them there
    * - the AHB transfer whose data phase meets the fall of ``fab_rst_n``
      - completes after the release with OKAY and is not performed

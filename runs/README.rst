@@ -380,3 +380,12 @@ check.
      - 0
      - 11,132 (top)
      - fab_clk insertion (``clock_fabric_1.rst``, ``top_signoff_rel11_3.txt``, ``checks_rel11_3.txt``)
+   * - rel11-4
+     - both levels from the RTL of the short-padding repair; the routed hold stage repairs slew with the test controls freed; lane sign-off PASS with ``--record`` (27 checks); the top's whole sign-off stopped with 20 checks passed; the project's checks pass but ``switch-sim-routed`` (time limit)
+     - 24.4 (lane), 77.2 (top)
+     - 0
+     - 9.0 (lane), 10.5 (top)
+     - 0
+     - 0
+     - 6,654 (lane)
+     - Frame check at short padding (``repairs_2.rst``, ``lane_signoff_rel11_4.txt``, ``top_signoff_rel11_4_partial.txt``, ``checks_rel11_4.txt``)

@@ -82,8 +82,54 @@ Both levels were laid out again by the release flow, unchanged since
 commit 4f8f254, from the repaired RTL (run rel11-4, ``make top-gds`` from an
 empty build folder, about 15 minutes at 4 threads).
 
+The top's routed hold stage now also repairs slew and capacitance on the
+routes' own extraction, with the test controls freed from their case
+analysis and only on the nets that break a limit, at 95% of the slew limit.
+On the first top of run rel11-4 a BUFx2 of the ``scan_en`` tree drove 40
+loads in port 2 and read 357 ps at SS in sign-off's electrical check
+(limit 320 ps), which the global-route repair had not seen with ``scan_en``
+held. The stage repaired 2 nets, the worst slew on the layout's extraction
+fell to 280 ps, and sign-off's electrical check passed on the new top.
+
+.. list-table:: Run rel11-4
+   :header-rows: 1
+
+   * - Level
+     - Sign-off command
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Mutants (all, control)
+   * - ``dmt_lane``
+     - SIGNOFF PASS, 27 checks (``lane_signoff_rel11_4.txt``)
+     - 24.4
+     - 9.0
+     - 86.7%, 95%; 90%, 95% with the bench of commit 4090239
+   * - ``dmt_dsp``
+     - stopped at the session's end with 20 checks passed and constrained,
+       clocks, exceptions, sdc, macros, ir, routing, levels and goals not
+       reported (``top_signoff_rel11_4_partial.txt``)
+     - 77.2
+     - 10.5
+     - 86.7%, 95%
+
+The project's checks of the target are in ``checks_rel11_4.txt``. Every one
+passed but ``switch-sim-routed``: the switch bench on the routed top with
+the routed lanes, without delays, advances about 5 ns of simulated time a
+second, and each seed was stopped at the 900 s limit after about 3 us of
+its 90 us. Simulated time advances evenly from time 0, the netlists hold no
+combinational loop, and the nets toggle as with the RTL top, so no design
+fault was found. The routed top with RTL lanes ran seed 1 to a pass in
+about 2.5 minutes, and the same routed netlists with SDF delays pass at SS
+and FF (``switch-sim-sdf``). Why the two routed netlists together run about
+a hundred times slower than release 1.0's was not found.
+
 Not run or open
 ---------------
+
+- The whole sign-off of the top of run rel11-4 did not finish, so the top
+  is not signed off; its next whole run needs ``--record``, since
+  ``signoff.csv`` holds the top's figures of run rel11-3.
+- ``switch-sim-routed`` fails by its time limit, as above.
 
 - W = 9 and 11 were not run in the bench or in run B; W = 12 only at 66
   bits a symbol. Loadings of 68 and 70 bits were run in the bench at W = 10

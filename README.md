@@ -14,16 +14,17 @@ reduced), the fabric at 1.0 GHz, and scan shifts at 200 MHz (mode shift).
 <img src="runs/top_rel11_routed.png" alt="routed top of release 1.1" width="600">
 
 The picture is the routed top of release 1.1, on M4 and M5, with its eight lanes along the south edge and the 16 SRAMs above
-them (run rel11-3, the flow of commit 4f8f254; 787.2 x 263.9 um,
-207,717 um2 in sign-off's figures).
+them (run rel11-4, the RTL of commit d289bd8 and the flow of commit
+addb6d3; a die of 788.8 x 263.0 um in the layout).
 
 ## Status
 
 **Release 1.0 is signed off**: the design, constraints and flow of commit
 c5b2439, with its records at commit ac26c64 (section Release 1.0 below).
 
-**Release 1.1 passes the sign-off command on both levels; its release run
-is still to come.** It adds the demapper's
+**Release 1.1 is laid out again for the frame check at short padding
+(run rel11-4); the lane passes the sign-off command, and the top's whole
+run and the release run are still to come.** It adds the demapper's
 frame check, the loss of frame, overflow and far-end restart status, the
 mapper's restart mark and the FRAME_ERRORS register (Specification, Marker
 and framing, Frame check; Interface, Frame status and recovery), and the
@@ -33,59 +34,90 @@ receiver's wait for the channel after a rate switch and a reset (longest
 channel delay 100 samples), the padding check and the lane's mark of a lost
 symbol in the frame check, the host and AHB outputs closed at the fall of
 `fab_rst_n`, the DAC gated by the lane's reset, the converter budgets
-counted from the PLL pin and the SRAMs' hold checks derated. Both levels
-are laid out by the release flow from release 1.1's own RTL (run rel11-2,
-the flow of commit 2891269; `runs/repairs_1.rst`).
+counted from the PLL pin and the SRAMs' hold checks derated.
 
-Run rel11-3 is run rel11-2 with the top's clock trees rebuilt
-(`runs/clock_fabric_1.rst`): the lane's layout and views are byte for byte
-those of run rel11-2. Both levels pass the sign-off command with `--record`:
+Run rel11-4 adds the repair of `runs/repairs_2.rst`: a far end reset alone
+that idled was never reported at 66 bits a symbol and W = 12, since its
+stale training passed the padding check. The lane now sends a training
+symbol between a frame start and a padded symbol and marks every stored
+symbol that follows a training symbol (bit 63), and a padded symbol right
+after a frame start without that mark has bad padding, so the detection
+rests on the codes alone. Both levels are laid out again by the release
+flow from that RTL (RTL of commit d289bd8, flow of commit addb6d3, whose
+routed hold stage now also repairs slew on the routes' own extraction with
+the test controls freed). Results:
 
-- the lane of run rel11-2: SIGNOFF PASS, 27 checks, setup 12.6 ps at SS,
-  hold 8.7 ps at FF (`runs/lane_signoff_rel11_2.txt`);
-- the top of run rel11-3: SIGNOFF PASS, 29 checks, setup 44.3 ps, hold
-  9.1 ps, mutants 86.7% and 95% (`runs/top_signoff_rel11_3.txt`).
-
-`runs/signoff.csv` holds both levels' figures. Every project check of the
-`make signoff` target ran on run rel11-3 and passed, each bad case failing
-as expected (`runs/checks_rel11_3.txt`); `make ci` (`.ci/run` with an empty
-HOME on a clean clone of commit 4f8f254) passed.
+- the lane: SIGNOFF PASS with `--record`, 27 checks, setup 24.4 ps at SS,
+  hold 9.0 ps at FF, mutants 86.7% and 95% (`runs/lane_signoff_rel11_4.txt`);
+  with the bench of commit 4090239, which also compares every
+  training symbol at the DAC with the model's, the lane's mutants read 90%
+  and 95% (`runs/mutants.rst`);
+- the top: the whole sign-off run (`signoff run -j 6 --record`, started at
+  commit addb6d3) had passed 20 checks when the session ended and the run
+  with it: bench 18 of 18, coverage, gate simulation, mutants (survivors 2,
+  7, 8, 13 and 94, the survivors of run rel11-3 under new numbers),
+  equivalence, crossings, DRC, LVS, grid, power, electrical, slack in all
+  modes and corners (setup 77.2 ps at SS, hold 10.5 ps at FF in full and
+  reduced and 16.7 ps in shift) and corners. Constrained, clocks,
+  exceptions, sdc, macros, ir, routing, levels and goals had not reported,
+  so the top of run rel11-4 is not signed off
+  (`runs/top_signoff_rel11_4_partial.txt`). `runs/signoff.csv` still holds
+  the top's figures of run rel11-3, so its next whole run needs `--record`.
+- the project's checks of the `make signoff` target on run rel11-4
+  (`runs/checks_rel11_4.txt`): every one passed, each bad case failing as
+  expected, but `switch-sim-routed`. Clock check in every mode and corner,
+  flat timing (setup 24.4 ps at SS, hold 9.0 ps at FF between registers),
+  switch simulations on the RTL and with SDF delays (duty distortion at
+  most 26.4 ps at FF), reset X checks, scan (36 chains), idle power 5.95%,
+  SLVT 0.7%, views, the model's frame runs with their planted faults, and
+  `make bench-width12`;
+- `make ci` (`.ci/run`'s `make ci` with an empty HOME on a clean clone of
+  commit 8a881e2, at 4 sign-off jobs rather than 8 since the top's sign-off
+  ran beside it) passed in 49 minutes.
 
 Open for release 1.1:
 
+- the whole sign-off of the top of run rel11-4, stopped at the session's
+  end with 20 checks passed and 9 not reported (above).
+- `switch-sim-routed` fails by its 900 s limit: the switch bench on the
+  routed top with the routed lanes, without delays, advances about 5 ns of
+  simulated time a second and stops after about 3 us of 90 us. No loop or
+  glitch was found and the routed top with RTL lanes passed seed 1 in about
+  2.5 minutes; the cause of the slowdown is not found
+  (`runs/repairs_2.rst`).
 - the release run (`make signoff SIGNOFF_ARGS=--release` from an empty build
   folder) was not run; the figures above come from one build folder that
   was built stage by stage.
-- mutant survivors 2 (the imaginary coefficient's negative saturation in
-  lane 7, which no bench link reaches since `mu_shift` below 4 acts as 4)
-  and 8 (lane 0's prefix metric squares the other sample's low nibble, and
-  on every bench channel the metric at the true boundary is 0 either way)
-  have no better test (`runs/mutants.rst`); 9, 14 and 94 stand as reasoned
-  there.
-- port paths in shift mode at FF read -5.4 ps of hold at `m_axis_tvalid`
-  and -4.2 ps at `ahb_hreadyout` in the flat timing, which shows port paths
-  for information only; the locked limits give the host ports no budget in
+- mutant survivors of the top's draw as in `runs/mutants.rst` (2, 8, 9, 14
+  and 94 of run rel11-3), and of the lane's draw of run rel11-4 (5, 13 and
+  17 reasoned, 106 equivalent) have no better test.
+- port paths in shift mode at FF read negative hold at `m_axis_tvalid` and
+  `ahb_hreadyout` in the flat timing, which shows port paths for
+  information only; the locked limits give the host ports no budget in
   shift, and sign-off does not judge them there.
-- the weaknesses that `runs/repairs_1.rst` lists: the clean-loop decision
-  bound closes at W = 12 only, the frame check's padding rule rests on the
-  model's evidence, the slower data step needs `rx_train` 200 on the
-  model's `quadrature` channel, and an AHB transfer in its data phase at the
-  fall of `fab_rst_n` completes after the release without being performed.
+- the weaknesses that `runs/repairs_1.rst` and `runs/repairs_2.rst` list:
+  the clean-loop decision bound closes at W = 12 only, the slower data step
+  needs `rx_train` 200 on the model's `quadrature` channel, an AHB transfer
+  in its data phase at the fall of `fab_rst_n` completes after the release
+  without being performed, the short-padding case runs at W = 12 only at 66
+  bits a symbol, and a far end of release 1.0 that sends a padded symbol
+  right after a frame start makes a frame error here.
 
 | Target, release 1.1 | Limit | Measured | Run |
 |---|---|---|---|
-| sign-off of the lane, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup 12.6 ps, hold 8.7 ps | rel11-2 (`runs/lane_signoff_rel11_2.txt`) |
-| sign-off of the top, all three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup 44.3 ps, hold 9.1 ps | rel11-3 (`runs/top_signoff_rel11_3.txt`) |
-| bench, 12 runs with the 9 tests of the repairs and `rate_timeout_all` | pass, and each new test failing before its repair | 18 of 18 items; each new test failed on the RTL before the repairs (`runs/repairs_1.rst`) | rel11-2 sources, and `make ci` |
-| mutants caught (all, control), lines and branches covered | 85%, 70%; 90% | 86.7% and 95% (survivors 2, 8, 9, 14, 94 as in `runs/mutants.rst`); 99.8% and 99.5% | `make ci` at commit 88ee15c; the top's sign-off of rel11-3 the same |
+| sign-off of the lane, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup 24.4 ps, hold 9.0 ps | rel11-4 (`runs/lane_signoff_rel11_4.txt`) |
+| sign-off of the top, all three modes | SIGNOFF PASS | not finished: 20 checks passed, 9 not reported; setup 77.2 ps at SS, hold 10.5 ps at FF in its slack check | rel11-4 (`runs/top_signoff_rel11_4_partial.txt`); rel11-3 passed (`runs/top_signoff_rel11_3.txt`) |
+| bench, 12 runs with the tests of the repairs and `idle_66_bits` | pass, and each new test failing before its repair | 18 of 18 items; `idle_66_bits` failed at W = 12 before the repair (`runs/repairs_2.rst`) | rel11-4, and `make ci` |
+| the idle far end at 66 bits a symbol, W = 12 (`make bench-width12`) | report within `tx_train` + 129 stored symbols | every shift 1 to 35 reports within 9 stored symbols | rel11-4 sources |
+| mutants caught (all, control), lines and branches covered | 85%, 70%; 90% | top 86.7% and 95% (survivors 2, 7, 8, 13, 94); lane 90% and 95% with the bench of commit 4090239; top coverage 99.8% and 99.5% | rel11-4 sign-off runs, `runs/mutants.rst` |
 | model: clean loop, DAC peak, equalizer step at every mu_shift | no clip, no wrong decision, loop gain under 1 | met; the decision bound closes at W = 12 only, and W = 9 to 11 rest on 200,000 random symbols | `make model-check` |
-| model frame check runs A, B, C | no loss of frame from one fault or from back-pressure; detection within `tx_train` + 129 stored symbols | met | `make model-frames model-frames-bad` |
-| lane clock skew within a lane and with its SRAM ports, SS, full | 80 and 100 ps | 68.0 and 68.0 ps | rel11-3 (`make top-clocks`, all modes and corners pass) |
-| lane clock insertion from the PLL pin to the DAC flops, SS, full | at most 345 ps | 302.7 ps (289.2 on rel11-2: the 50 ps slew aim reaches the PLL trees too) | rel11-3 (`make top-clocks`) |
-| fab_clk insertion and skew, SS, full | 350 and 80 ps | 319.4 and 67.4 ps (355.7, over, and 75.3 on rel11-2) | rel11-3 (`make top-clocks`) |
-| shift hold at FF, the top | at least 8 ps | sign-off's hold slack 9.1 ps over all modes at FF; flat timing 8.7 ps between registers | rel11-3 |
-| DAC output budget from the PLL pin, SS, full | met | sign-off's slack check passes in full and reduced (74.1 ps of slack on rel11-1; the rel11-3 figure was not read out) | rel11-3 |
-| synthesized cells, lane and top | about 30,000 and 16,000 (planned 60,000 and 32,000, ceiling 48,000 for the top) | 40,075 and 47,836 | rel11-3 (sign-off's figures) |
+| model frame check runs A, B, C | no loss of frame from one fault or from back-pressure; detection within `tx_train` + 129 stored symbols | met, the idle far end at 66 bits within 12 stored symbols | `make model-frames model-frames-bad` |
+| lane clock skew within a lane and with its SRAM ports, SS, full | 80 and 100 ps | 66.8 and 73.6 ps | rel11-4 (`make top-clocks`, all modes and corners pass) |
+| lane clock insertion from the PLL pin to the DAC flops, SS, full | at most 345 ps | 290.4 ps | rel11-4 (`make top-clocks`) |
+| fab_clk insertion and skew, SS, full | 350 and 80 ps | 312.3 and 66.3 ps | rel11-4 (`make top-clocks`) |
+| shift hold at FF, the top | at least 8 ps | 16.7 ps in sign-off's slack check in shift; flat timing 9.0 ps between registers | rel11-4 |
+| slew on every pin, SS | at most 320 ps | sign-off's electrical check passes on both levels | rel11-4 |
+| synthesized cells, lane and top | about 30,000 and 16,000 (planned 60,000 and 32,000, ceiling 48,000 for the top) | 39,508 and 47,796 in synthesis's own count | rel11-4 |
 
 The ECO of release 1.1 on the routed top of release 1.0 (`flow/eco.mk`,
 `flow/eco/`, `flow/release.mk`, `eco/rtl.patch`, `eco/tb.patch`,
