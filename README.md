@@ -67,8 +67,8 @@ the test controls freed). Results:
   (`runs/checks_rel11_4.txt`): every one passed, each bad case failing as
   expected, but `switch-sim-routed`. Clock check in every mode and corner,
   flat timing (setup 24.4 ps at SS, hold 9.0 ps at FF between registers),
-  switch simulations on the RTL and with SDF delays (duty distortion at
-  most 26.4 ps at FF), reset X checks, scan (36 chains), idle power 5.95%,
+  switch simulations on the RTL and with SDF delays (steady duty
+  distortion at most 45.4 ps at SS and 26.4 ps at FF), reset X checks, scan (36 chains), idle power 5.95%,
   SLVT 0.7%, views, the model's frame runs with their planted faults, and
   `make bench-width12`;
 - `make ci` (`.ci/run`'s `make ci` with an empty HOME on a clean clone of
@@ -88,11 +88,11 @@ Open for release 1.1:
 - the release run (`make signoff SIGNOFF_ARGS=--release` from an empty build
   folder) was not run; the figures above come from one build folder that
   was built stage by stage.
-- mutant survivors of the top's draw as in `runs/mutants.rst` (2, 8, 9, 14
-  and 94 of run rel11-3), and of the lane's draw of run rel11-4 (5, 13 and
+- mutant survivors of the top's draw (2, 7, 8, 13 and 94 of run rel11-4,
+  reasoned in `runs/mutants.rst`), and of the lane's draw of run rel11-4 (5, 13 and
   17 reasoned, 106 equivalent) have no better test.
-- port paths in shift mode at FF read negative hold at `m_axis_tvalid` and
-  `ahb_hreadyout` in the flat timing, which shows port paths for
+- port paths in shift mode at FF read negative hold in the flat timing
+  (-11.8 ps at `ahb_hrdata[27]` on run rel11-4), which shows port paths for
   information only; the locked limits give the host ports no budget in
   shift, and sign-off does not judge them there.
 - the weaknesses that `runs/repairs_1.rst` and `runs/repairs_2.rst` list:
