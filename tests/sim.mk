@@ -277,15 +277,31 @@ define need_simulate_activity
 	@$(if $(value simulate_activity),true,echo "tools/tools.mk defines no simulate_activity macro"; exit 1)
 endef
 
-# the same seeds and verdict as the RTL runs
-switch-sim-routed: $(SWITCH_ROUTED_LIST)
+# The same seeds and verdict as the RTL runs, one seed a make job, so that
+# make -j runs them side by side. With the lanes carrying traffic in their
+# loops from about 0.4 us on, the routed netlists simulate about 12 ns a second
+# in the four-state simulator (each lane's equalizer, FFT and IFFT toggle every
+# cycle), so a seed's 85 to 92 us take about two hours and the time limit is
+# SWITCH_ROUTED_TIME_LIMIT. Each run writes the toggles of the top as SAIF
+# (activity.saif), which gives the nets that toggle most; in runs of the first
+# 2 us the simulator ran about twice as fast with that record as without it.
+SWITCH_ROUTED_TIME_LIMIT ?= 10800
+SWITCH_ROUTED_RUNS := $(foreach seed,$(SWITCH_SEEDS),switch-sim-routed-seed-$(seed))
+.PHONY: $(SWITCH_ROUTED_RUNS)
+
+$(SWITCH_ROUTED_RUNS): switch-sim-routed-seed-%: $(SWITCH_ROUTED_LIST)
 	$(need_simulate_activity)
-	@failed=0; mkdir -p $(SWITCH_ROUTED_DIR)/design/4state; \
+	@dir=$(SWITCH_ROUTED_DIR)/design/4state; mkdir -p $$dir; log=$$dir/seed$*.log; rm -f $$log $$dir/seed$*.verdict; start=$$(date +%s); \
+	timeout $(SWITCH_ROUTED_TIME_LIMIT) $(call simulate_activity,$(SWITCH_ROUTED_LIST),$(SWITCH_TOP),+seed=$* $(SWITCH_PLUSARGS),$$log,$$dir/seed$*.saif,$(SWITCH_TOP).dut,0); \
+	code=$$?; failed=0; $(call verdict,SWITCH,$$log,code) > $$dir/seed$*.verdict; \
+	echo "routed, seed $*: $$(( $$(date +%s) - start )) s (limit $(SWITCH_ROUTED_TIME_LIMIT) s)" >> $$dir/seed$*.verdict
+
+switch-sim-routed: $(SWITCH_ROUTED_RUNS)
+	@failed=0; dir=$(SWITCH_ROUTED_DIR)/design/4state; \
 	for seed in $(SWITCH_SEEDS); do \
-	  log=$(SWITCH_ROUTED_DIR)/design/4state/seed$$seed.log; start=$$(date +%s); \
-	  timeout $(SIM_TIME_LIMIT) $(call simulate_activity,$(SWITCH_ROUTED_LIST),$(SWITCH_TOP),+seed=$$seed $(SWITCH_PLUSARGS),$$log); \
-	  code=$$?; sed -n '/^seed /,/^SWITCH /p' $$log; echo "routed, seed $$seed: $$(( $$(date +%s) - start )) s"; \
-	  $(call verdict,SWITCH,$$log,code); \
+	  log=$$dir/seed$$seed.log; sed -n '/^seed /,/^SWITCH /p' $$log; \
+	  if [ -f $$dir/seed$$seed.verdict ]; then cat $$dir/seed$$seed.verdict; else echo "$$log: no verdict"; failed=1; fi; \
+	  grep -q ': SWITCH PASS$$' $$dir/seed$$seed.verdict 2>/dev/null || failed=1; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "SWITCH PASS"; else echo "SWITCH FAIL"; exit 1; fi
 
