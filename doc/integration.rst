@@ -224,7 +224,8 @@ the new (Specification, section Clocks).
 By this interlock no phase of a lane clock is shorter than the faster
 clock's half period, 444 ps, at the switch's logic. The switch simulation
 holds it on the RTL (``make switch-sim``) and on the routed netlists without
-delays (``make switch-sim-routed``), both in run make-signoff-1. With SDF
+delays (``make switch-sim-routed``), both in run make-signoff-1 and again
+in run rel11-4. With SDF
 delays the rule is that no phase at a pin under a switch, reset or test
 mode visit is shorter than that pin's steady phase less 2 ps, and it holds
 (``make switch-sim-sdf``, run make-signoff-1). The steady duty distortion of
@@ -569,10 +570,10 @@ make-signoff-1, commit c5b2439), every project check of that target
 passed, and its release runs passed with the locked limits compared.
 Release 1.1 passed the sign-off command on both levels in run rel11-3. Run
 rel11-4 lays both levels out again with the repair of the frame check at
-short padding: its lane passes the sign-off command, the top's whole run
-did not finish, and every project check of the target passes but the
-routed switch simulation, which stops at its time limit; the release run is
-still to come (README, section Status).
+short padding: both levels pass the sign-off command, and every project
+check of the target passes, the routed switch simulation with a time limit
+of 10,800 s a seed (about two hours a seed); the release run is still to
+come (README, section Status).
 
 .. list-table::
    :header-rows: 1
@@ -582,11 +583,11 @@ still to come (README, section Status).
    * - the release run of release 1.1 (``make signoff`` from an empty build
        folder, then ``signoff run --release`` on both levels)
      - not run
-   * - the whole sign-off of the top of run rel11-4
-     - stopped with 20 checks passed and 9 not reported
    * - ``make switch-sim-routed`` on run rel11-4
-     - stopped at the 900 s limit after about 3 us of simulated time; no
-       loop or glitch found (``runs/repairs_2.rst``)
+     - passes, three seeds in 6,173 to 6,892 s each; why the routed
+       netlists simulate about a hundred times slower than release 1.0's
+       was not found, as release 1.0's were not run again to compare
+       (``runs/repairs_2.rst``)
    * - ``fab_clk`` insertion at SS
      - 312.3 ps on run rel11-4 and 319.4 ps on run rel11-3 (full mode)
        against the 350 ps target; run rel11-2 read 355.7 ps

@@ -381,11 +381,11 @@ check.
      - 11,132 (top)
      - fab_clk insertion (``clock_fabric_1.rst``, ``top_signoff_rel11_3.txt``, ``checks_rel11_3.txt``)
    * - rel11-4
-     - both levels from the RTL of the short-padding repair; the routed hold stage repairs slew with the test controls freed; lane sign-off PASS with ``--record`` (27 checks); the top's whole sign-off stopped with 20 checks passed; the project's checks pass but ``switch-sim-routed`` (time limit)
+     - both levels from the RTL of the short-padding repair; the routed hold stage repairs slew with the test controls freed; lane sign-off PASS with ``--record`` (27 checks); top sign-off PASS with ``--record`` (29 checks); the project's checks all pass, ``switch-sim-routed`` with one seed a make job and 10,800 s a seed
      - 24.4 (lane), 77.2 (top)
      - 0
      - 9.0 (lane), 10.5 (top)
      - 0
      - 0
-     - 6,654 (lane)
-     - Frame check at short padding (``repairs_2.rst``, ``lane_signoff_rel11_4.txt``, ``top_signoff_rel11_4_partial.txt``, ``checks_rel11_4.txt``)
+     - 6,654 (lane), 11,503 (top)
+     - Frame check at short padding (``repairs_2.rst``, ``lane_signoff_rel11_4.txt``, ``top_signoff_rel11_4.txt``, ``checks_rel11_4.txt``, ``switch_routed_rel11_4.txt``, ``timing_tables_rel11_4.rst``, ``top_cell_units_rel11_4.rst``)

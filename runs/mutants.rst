@@ -500,9 +500,11 @@ offset whose metric is close; none was written.
 Top sign-off of run rel11-4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's sign-off run of rel11-4 (``runs/top_signoff_rel11_4_partial.txt``)
-caught 26 of 30 and 19 of 20 with the bench of commit addb6d3, and left
-survivors 2, 7, 8, 13 and 94. They are survivors 2, 8, 9, 14 and 94 of run
+The top's sign-off run of rel11-4 at commit addb6d3, which did not finish,
+caught 26 of 30 and 19 of 20 with the bench of that commit, and the whole
+run at commit 0e1ffc5 (``runs/top_signoff_rel11_4.txt``, SIGNOFF PASS, with
+the bench of commit 4090239) drew the same and left the same survivors 2, 7,
+8, 13 and 94. They are survivors 2, 8, 9, 14 and 94 of run
 rel11-3 under new numbers (the same places and changes), and the reasons
 above stand for them. Two of the draw fell on the repair's new lines in
 tx_fetch, number 20 (the data select of the words) and number 97 (the reset

@@ -105,31 +105,47 @@ fell to 280 ps, and sign-off's electrical check passed on the new top.
      - 9.0
      - 86.7%, 95%; 90%, 95% with the bench of commit 4090239
    * - ``dmt_dsp``
-     - stopped at the session's end with 20 checks passed and constrained,
-       clocks, exceptions, sdc, macros, ir, routing, levels and goals not
-       reported (``top_signoff_rel11_4_partial.txt``)
+     - SIGNOFF PASS, 29 checks, with ``--record`` (``top_signoff_rel11_4.txt``,
+       run at commit 0e1ffc5 on the same layout, its GDS and views written
+       again from the same stage databases)
      - 77.2
      - 10.5
      - 86.7%, 95%
 
 The project's checks of the target are in ``checks_rel11_4.txt``. Every one
 passed but ``switch-sim-routed``: the switch bench on the routed top with
-the routed lanes, without delays, advances about 5 ns of simulated time a
-second, and each seed was stopped at the 900 s limit after about 3 us of
-its 90 us. Simulated time advances evenly from time 0, the netlists hold no
-combinational loop, and the nets toggle as with the RTL top, so no design
-fault was found. The routed top with RTL lanes ran seed 1 to a pass in
-about 2.5 minutes, and the same routed netlists with SDF delays pass at SS
-and FF (``switch-sim-sdf``). Why the two routed netlists together run about
-a hundred times slower than release 1.0's was not found.
+the routed lanes, without delays, was stopped in each seed at the 900 s
+limit after about 3 us of its 90 us. Runs of seed 1 by hand, up to 0.4, 0.6,
+1 and 2 us, all beside the top's sign-off, showed where the time goes: a run
+to 0.4 us took 22 s with its build, and once the lanes carry traffic in
+their loops (from about 0.4 us) the netlists advance about 5 ns a second (2
+us in 379 to 490 s), or 9 to 16 ns a second with the simulator writing the
+top's toggles as SAIF (2 us in 125 to 220 s). In the SAIF of 1.9 to 2.0 us every lane toggled
+about 0.7 to 1.0 million times in the 100 ns, most in ``u_equalizer``
+(about 0.38 million over its 21,850 nets in lane 0), ``u_ifft16``,
+``u_fft16`` and ``u_rx_timing``, and no net toggled more often than its
+clock, so the nets settle once a step and nothing oscillates. Copies of both
+netlists without their filler and tap cells took a quarter to nearly half
+less time; the check keeps those cells. The target now runs each seed as a
+make job of its own, writes the SAIF, and has a limit of 10,800 s a seed
+(commit 23475fd); on run rel11-4 the three seeds passed unchanged
+(``switch_routed_rel11_4.txt``: shortest phase 444 ps, no symbol lost,
+6,892, 6,615 and 6,173 s, beside the top's sign-off). Release 1.0's
+netlists ran the same bench in 99 s for three seeds; they were not run
+again beside these to compare their activity, so why they ran a hundred
+times faster is not known.
+
+After the top's sign-off, ``make timing-tables timing-tables-bad
+top-cell-units`` wrote ``timing_tables_rel11_4.rst`` and
+``top_cell_units_rel11_4.rst``; the timing table failed on its bad input, as
+expected.
 
 Not run or open
 ---------------
 
-- The whole sign-off of the top of run rel11-4 did not finish, so the top
-  is not signed off; its next whole run needs ``--record``, since
-  ``signoff.csv`` holds the top's figures of run rel11-3.
-- ``switch-sim-routed`` fails by its time limit, as above.
+- Why the routed switch simulation runs a hundred times slower than
+  release 1.0's is not known, as above.
+- The release run of release 1.1 was not run.
 
 - W = 9 and 11 were not run in the bench or in run B; W = 12 only at 66
   bits a symbol. Loadings of 68 and 70 bits were run in the bench at W = 10

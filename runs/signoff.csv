@@ -4,19 +4,19 @@ dmt_dsp,bench_idle_start_ns,4045.83
 dmt_dsp,bench_lane_bits_per_cycle,4
 dmt_dsp,bench_load_end_ns,3031.83
 dmt_dsp,bench_load_start_ns,1894.83
-dmt_dsp,cell_area_um2,11132.3
-dmt_dsp,core_area_um2,207717
-dmt_dsp,die_area_um2,207717
+dmt_dsp,cell_area_um2,11503.3
+dmt_dsp,core_area_um2,207433
+dmt_dsp,die_area_um2,207433
 dmt_dsp,excepted_endpoints,6798
 dmt_dsp,exceptions,29
-dmt_dsp,hold_slack_ns,0.009148
+dmt_dsp,hold_slack_ns,0.01051
 dmt_dsp,max_delays_ns,2.0889
 dmt_dsp,period_ns,0.8889
-dmt_dsp,power_mw,244.646
-dmt_dsp,setup_slack_ns,0.04425
-dmt_dsp,synth_cells,47836
-dmt_dsp,timed_endpoints,99269
-dmt_dsp,wire_length_um,539974
+dmt_dsp,power_mw,244.987
+dmt_dsp,setup_slack_ns,0.077173
+dmt_dsp,synth_cells,47772
+dmt_dsp,timed_endpoints,99413
+dmt_dsp,wire_length_um,540844
 dmt_dsp_eco,bench_idle_end_ns,6046.83
 dmt_dsp_eco,bench_idle_start_ns,4045.83
 dmt_dsp_eco,bench_lane_bits_per_cycle,4

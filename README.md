@@ -23,8 +23,9 @@ addb6d3; a die of 788.8 x 263.0 um in the layout).
 c5b2439, with its records at commit ac26c64 (section Release 1.0 below).
 
 **Release 1.1 is laid out again for the frame check at short padding
-(run rel11-4); the lane passes the sign-off command, and the top's whole
-run and the release run are still to come.** It adds the demapper's
+(run rel11-4), and both levels pass the sign-off command (SIGNOFF PASS, all
+three modes); the release run from an empty build folder is still to
+come.** It adds the demapper's
 frame check, the loss of frame, overflow and far-end restart status, the
 mapper's restart mark and the FRAME_ERRORS register (Specification, Marker
 and framing, Frame check; Interface, Frame status and recovery), and the
@@ -52,39 +53,38 @@ the test controls freed). Results:
   with the bench of commit 4090239, which also compares every
   training symbol at the DAC with the model's, the lane's mutants read 90%
   and 95% (`runs/mutants.rst`);
-- the top: the whole sign-off run (`signoff run -j 6 --record`, started at
-  commit addb6d3) had passed 20 checks when the session ended and the run
-  with it: bench 18 of 18, coverage, gate simulation, mutants (survivors 2,
-  7, 8, 13 and 94, the survivors of run rel11-3 under new numbers),
-  equivalence, crossings, DRC, LVS, grid, power, electrical, slack in all
-  modes and corners (setup 77.2 ps at SS, hold 10.5 ps at FF in full and
-  reduced and 16.7 ps in shift) and corners. Constrained, clocks,
-  exceptions, sdc, macros, ir, routing, levels and goals had not reported,
-  so the top of run rel11-4 is not signed off
-  (`runs/top_signoff_rel11_4_partial.txt`). `runs/signoff.csv` still holds
-  the top's figures of run rel11-3, so its next whole run needs `--record`.
+- the top: SIGNOFF PASS with `--record` (`signoff run -j 6 --record` at
+  commit 0e1ffc5, 29 checks, 13,858 s), setup 77.2 ps at SS and hold 10.5 ps
+  at FF in every mode, mutants 86.7% and 95% (survivors 2, 7, 8, 13 and 94,
+  the survivors of run rel11-3 under new numbers), coverage passed
+  (`runs/top_signoff_rel11_4.txt`; both levels by mode and corner in
+  `runs/timing_tables_rel11_4.rst`, the top's cells by unit in
+  `runs/top_cell_units_rel11_4.rst`). The layout is the build of run
+  rel11-4, its GDS and views written again from the same stage databases.
 - the project's checks of the `make signoff` target on run rel11-4
   (`runs/checks_rel11_4.txt`): every one passed, each bad case failing as
-  expected, but `switch-sim-routed`. Clock check in every mode and corner,
+  expected. Clock check in every mode and corner,
   flat timing (setup 24.4 ps at SS, hold 9.0 ps at FF between registers),
   switch simulations on the RTL and with SDF delays (steady duty
   distortion at most 45.4 ps at SS and 26.4 ps at FF), reset X checks, scan (36 chains), idle power 5.95%,
   SLVT 0.7%, views, the model's frame runs with their planted faults, and
-  `make bench-width12`;
+  `make bench-width12`; `switch-sim-routed` passed all three seeds
+  (shortest phase 444 ps, no symbol lost) once it ran each seed as a make
+  job of its own under a limit of 10,800 s (commit 23475fd,
+  `runs/switch_routed_rel11_4.txt`; 6,173 to 6,892 s a seed), since with the
+  lanes' equalizer, FFT and IFFT toggling every cycle the routed netlists
+  simulate about 12 to 16 ns a second, and the 900 s limit had stopped each
+  seed after about 3 us; the timing tables and their bad input, and the
+  top's cells by unit, were written after the top's sign-off;
 - `make ci` (`.ci/run`'s `make ci` with an empty HOME on a clean clone of
   commit 8a881e2, at 4 sign-off jobs rather than 8 since the top's sign-off
   ran beside it) passed in 49 minutes.
 
 Open for release 1.1:
 
-- the whole sign-off of the top of run rel11-4, stopped at the session's
-  end with 20 checks passed and 9 not reported (above).
-- `switch-sim-routed` fails by its 900 s limit: the switch bench on the
-  routed top with the routed lanes, without delays, advances about 5 ns of
-  simulated time a second and stops after about 3 us of 90 us. No loop or
-  glitch was found and the routed top with RTL lanes passed seed 1 in about
-  2.5 minutes; the cause of the slowdown is not found
-  (`runs/repairs_2.rst`).
+- why the routed switch simulation runs about a hundred times slower than
+  release 1.0's (99 s for three seeds) was not found: release 1.0's
+  netlists were not run again beside these to compare their activity.
 - the release run (`make signoff SIGNOFF_ARGS=--release` from an empty build
   folder) was not run; the figures above come from one build folder that
   was built stage by stage.
@@ -106,16 +106,17 @@ Open for release 1.1:
 | Target, release 1.1 | Limit | Measured | Run |
 |---|---|---|---|
 | sign-off of the lane, all three modes, SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks, setup 24.4 ps, hold 9.0 ps | rel11-4 (`runs/lane_signoff_rel11_4.txt`) |
-| sign-off of the top, all three modes | SIGNOFF PASS | not finished: 20 checks passed, 9 not reported; setup 77.2 ps at SS, hold 10.5 ps at FF in its slack check | rel11-4 (`runs/top_signoff_rel11_4_partial.txt`); rel11-3 passed (`runs/top_signoff_rel11_3.txt`) |
+| sign-off of the top, all three modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup 77.2 ps, hold 10.5 ps | rel11-4 (`runs/top_signoff_rel11_4.txt`) |
 | bench, 12 runs with the tests of the repairs and `idle_66_bits` | pass, and each new test failing before its repair | 18 of 18 items; `idle_66_bits` failed at W = 12 before the repair (`runs/repairs_2.rst`) | rel11-4, and `make ci` |
 | the idle far end at 66 bits a symbol, W = 12 (`make bench-width12`) | report within `tx_train` + 129 stored symbols | every shift 1 to 35 reports within 9 stored symbols | rel11-4 sources |
-| mutants caught (all, control), lines and branches covered | 85%, 70%; 90% | top 86.7% and 95% (survivors 2, 7, 8, 13, 94); lane 90% and 95% with the bench of commit 4090239; top coverage 99.8% and 99.5% | rel11-4 sign-off runs, `runs/mutants.rst` |
+| mutants caught (all, control), lines and branches covered | 85%, 70%; 90% | top 86.7% and 95% (survivors 2, 7, 8, 13, 94); lane 90% and 95% with the bench of commit 4090239; top coverage 99.8% and 99.6% (lines and branches) | rel11-4 sign-off runs, `runs/mutants.rst` |
 | model: clean loop, DAC peak, equalizer step at every mu_shift | no clip, no wrong decision, loop gain under 1 | met; the decision bound closes at W = 12 only, and W = 9 to 11 rest on 200,000 random symbols | `make model-check` |
 | model frame check runs A, B, C | no loss of frame from one fault or from back-pressure; detection within `tx_train` + 129 stored symbols | met, the idle far end at 66 bits within 12 stored symbols | `make model-frames model-frames-bad` |
 | lane clock skew within a lane and with its SRAM ports, SS, full | 80 and 100 ps | 66.8 and 73.6 ps | rel11-4 (`make top-clocks`, all modes and corners pass) |
 | lane clock insertion from the PLL pin to the DAC flops, SS, full | at most 345 ps | 290.4 ps | rel11-4 (`make top-clocks`) |
 | fab_clk insertion and skew, SS, full | 350 and 80 ps | 312.3 and 66.3 ps | rel11-4 (`make top-clocks`) |
-| shift hold at FF, the top | at least 8 ps | 16.7 ps in sign-off's slack check in shift; flat timing 9.0 ps between registers | rel11-4 |
+| shift hold at FF, the top | at least 8 ps | 10.5 ps in sign-off's slack check in shift; flat timing 9.0 ps between registers | rel11-4 |
+| lane clock phases in the switch simulation, routed netlists without delays | at least 444 ps | 444 ps, no symbol lost, three seeds | rel11-4 (`make switch-sim-routed`, `runs/switch_routed_rel11_4.txt`) |
 | slew on every pin, SS | at most 320 ps | sign-off's electrical check passes on both levels | rel11-4 |
 | synthesized cells, lane and top | about 30,000 and 16,000 (planned 60,000 and 32,000, ceiling 48,000 for the top) | 39,508 and 47,796 in synthesis's own count | rel11-4 |
 
@@ -210,7 +211,9 @@ bad input on which it is seen to fail. `SIGNOFF_ARGS` passes options to both
 levels' sign-off runs (`--release` for a release run, `--record` to renew
 `runs/signoff.csv`). The layout of both levels takes about 20 minutes from
 an empty build folder (`make -j3 THREADS=4 top-gds`); the lane's sign-off
-takes 45 to 80 minutes and the top's about three hours at 4 jobs. The
+takes 45 to 80 minutes and the top's three to four hours at 4 to 6 jobs;
+`switch-sim-routed` takes about two hours a seed, so give `make signoff` -j3
+or more to run its three seeds side by side. The
 layouts repeat exactly at a fixed thread count, and `THREADS=4` is the
 count of every recorded run. The count is one of every layout stage's
 settings, so a make call with another count lays the stages out again.
